@@ -1,0 +1,468 @@
+..
+   ==========================================================================
+   interface.rst : ports, registers and visible behaviour of Kapiti-LTR
+   ==========================================================================
+
+=========================
+Kapiti-LTR interface
+=========================
+
+Kapiti-LTR trains and repairs the links of one die-to-die module. The top
+level ``ltr_top`` contains four copies of the hardened partition
+``ltr_cluster`` (one for each 16-lane cluster with two spare lanes), a
+result store of eight 256x128 SRAMs, the sweep sequencer, the eye-center
+unit, the fault classifier and an APB4 register port. This document states
+what can be seen at the ports and in the registers, fully enough to verify
+the block from it. Sizes, clock and timing budgets and the floorplan are
+derived in the design plan.
+
+1. Conventions
+==============
+
+A bit is asserted when it is 1, except for names that end in ``_n``. Lane
+``l`` of cluster ``c`` is physical lane ``l`` (0 to 17) of that cluster,
+and its global index is ``18c + l`` (0 to 71). Logical lanes are numbered
+0 to 15. Within a 16-bit lane word, bit 0 is the first bit in time.
+
+PRBS31 is the sequence ``s[n] = s[n-31] xor s[n-28]`` (polynomial
+x^31 + x^28 + 1). A lane carries 16 consecutive sequence bits a cycle, so
+word ``k`` holds ``s[16k]`` in bit 0 to ``s[16k+15]`` in bit 15.
+
+2. Ports
+========
+
+2.1 Top level ``ltr_top``
+-------------------------
+
+The top's ports are listed below by interface. Budgets are in the design
+plan, section 5.
+
+==================  ======  =====  ===========  ===============================================
+Port                Dir     Width  Clock        Function
+==================  ======  =====  ===========  ===============================================
+clk_core            in      1      -            core clock, 1.0 GHz
+rst_core_n          in      1      async        core reset, active low
+fclk_rx0..3         in      1      -            forwarded clock of cluster 0 to 3, 1.0 GHz
+rst_rx0_n..3        in      1      async        reset of each cluster's fclk_rx domain
+pclk                in      1      -            APB clock, 100 MHz
+presetn             in      1      async        APB reset, active low
+phy_rx_data         in      1152   fclk_rxc     cluster c at [288c+287:288c], lane l at [16l+15:16l]
+phy_tx_data         out     1152   clk_core     same arrangement as ``phy_rx_data``
+phy_ctl_req         out     1      clk_core     PHY setting request (four-phase handshake)
+phy_ctl_all         out     1      clk_core     setting applies to all 72 lanes
+phy_ctl_lane        out     7      clk_core     global lane index when ``phy_ctl_all`` is 0
+phy_ctl_phase       out     5      clk_core     sampling phase, 0 to 31
+phy_ctl_vref        out     4      clk_core     reference voltage step, 0 to 15
+phy_ctl_ack         in      1      clk_core     PHY acknowledge
+adp_tx_data         in      1024   clk_core     cluster c at [256c+255:256c], logical lane i at [16i+15:16i]
+adp_tx_valid        in      4      clk_core     one bit a cluster
+adp_tx_ready        out     4      clk_core     one bit a cluster
+adp_rx_data         out     1024   clk_core     same arrangement as ``adp_tx_data``
+adp_rx_valid        out     4      clk_core     one bit a cluster
+apb_paddr           in      12     pclk         byte address
+apb_psel            in      1      pclk
+apb_penable         in      1      pclk
+apb_pwrite          in      1      pclk
+apb_pwdata          in      32     pclk
+apb_pstrb           in      4      pclk         byte strobes of a write
+apb_pprot           in      3      pclk         accepted and ignored
+apb_prdata          out     32     pclk
+apb_pready          out     1      pclk
+apb_pslverr         out     1      pclk
+scan_clk            in      1      -            scan shift clock, 100 MHz
+scan_mode           in      1      static       1 selects ``scan_clk`` for every clock root
+scan_en             in      1      scan_clk     1 shifts the scan chains
+scan_in             in      36     scan_clk     chains 8c to 8c+7 in cluster c, 32 to 35 at the top
+scan_out            out     36     scan_clk     same numbering as ``scan_in``
+==================  ======  =====  ===========  ===============================================
+
+The PHY control port carries the lane field so that the sequencer can set
+each lane to its own eye centre after training (section 4.4).
+
+2.2 Partition ``ltr_cluster``
+-----------------------------
+
+The partition's ports are listed below. Every ``ctl_`` input is registered
+on entry and every ``res_`` and ``sts_`` output leaves a register, so the
+control interface adds one cycle each way.
+
+==================  ====  =====  =========  =================================================
+Port                Dir   Width  Clock      Function
+==================  ====  =====  =========  =================================================
+clk_core            in    1      -          core clock, already behind the top's test mux
+core_rst_n          in    1      clk_core   synchronous core reset from the top
+fclk_rx             in    1      -          forwarded clock
+rst_rx_n            in    1      async      fclk_rx domain reset
+phy_rx_data         in    288    fclk_rx    captured on the falling edge of fclk_rx
+phy_tx_data         out   288    clk_core
+adp_tx_data         in    256    clk_core
+adp_tx_valid        in    1      clk_core
+adp_tx_ready        out   1      clk_core
+adp_rx_data         out   256    clk_core
+adp_rx_valid        out   1      clk_core
+ctl_tx_prbs         in    1      clk_core   TX lanes send their generators (outside ACTIVE)
+ctl_active          in    1      clk_core   crossbars carry mission data
+ctl_check_en        in    1      clk_core   checkers run
+ctl_reseed          in    1      clk_core   pulse: every checker drops lock and seeds again
+ctl_count_clear     in    1      clk_core   pulse: every error count to 0
+ctl_count_en        in    1      clk_core   dwell window: counts follow the errors
+ctl_map_load        in    1      clk_core   pulse: training boundary, active selects from shadow maps
+ctl_map_wr          in    1      clk_core   pulse: write one shadow map entry
+ctl_map_tx          in    1      clk_core   0 selects the RX map, 1 the TX map
+ctl_map_index       in    5      clk_core   logical lane (RX map) or physical lane (TX map)
+ctl_map_value       in    5      clk_core   the entry's new select
+ctl_rx_open         in    1      clk_core   adapter RX port may present words
+ctl_tx_open         in    1      clk_core   adapter TX port may take words
+ctl_eb_clear        in    1      clk_core   pulse: clear the sticky elastic buffer flag
+res_lane            out   126    clk_core   lane l at [7l+6:7l] = {lock, count[5:0]}
+sts_rx_map          out   80     clk_core   RX shadow map, entry i at [5i+4:5i]
+sts_tx_map          out   90     clk_core   TX shadow map, entry j at [5j+4:5j]
+sts_eb_slip         out   1      clk_core   sticky: the elastic buffer left its safe band
+sts_rx_reset        out   1      clk_core   the fclk_rx domain is in reset, as seen in clk_core
+scan_clk            in    1      -
+scan_mode           in    1      static
+scan_en             in    1      scan_clk
+scan_in             in    8      scan_clk
+scan_out            out   8      scan_clk
+==================  ====  =====  =========  =================================================
+
+3. Data paths
+=============
+
+3.1 Receive path
+----------------
+
+Each cluster captures its 288 PHY bits on the falling edge of its
+``fclk_rx`` and writes them into the elastic buffer on the next rising
+edge. The buffer is read in clk_core. fclk_rx is frequency-locked to
+clk_core with an unknown, slowly wandering phase, and its duty cycle is
+50% with at most 5% error.
+
+In ACTIVE, the RX crossbar gives logical lane ``i`` the physical lane that
+its active RX select names. A select of 18 or more gives a zero word. From
+the PHY pins to ``adp_rx_data`` the path takes at most 8 clk_core cycles,
+with one cycle of phase uncertainty included.
+
+``adp_rx_valid[c]`` is asserted in a cycle where all of the following hold:
+
+* the link state is ACTIVE, and cluster c's link-up bit and RX-open bit are set;
+* neither clk_core nor cluster c's fclk_rx domain is in reset or closing (section 6);
+* the word leaving the elastic buffer is neither skipped nor repeated.
+
+In ACTIVE, with the conditions above, a valid word is presented every
+cycle. Framing, idle words and the alignment of the four clusters are the
+adapter layer's job: the clusters' RX latencies may differ by up to two
+cycles.
+
+3.2 Elastic buffer
+------------------
+
+The buffer holds ``EB_DEPTH`` words of 288 bits. Its read position is set
+from the true occupancy, the words still in the pointer synchroniser
+included, and sits mid-buffer. When the wandering phase moves the read
+position out of its safe band, the buffer recentres: it sets the sticky
+flag ``sts_eb_slip`` (STATUS.eb_slip), and ``adp_rx_valid`` is low for each
+word that is skipped or repeated. The delivered data is otherwise the
+received data, in order, word by word. While the fclk_rx domain is in
+reset, the read side and the flag are frozen.
+
+3.3 Transmit path
+-----------------
+
+A word is accepted on a cycle with ``adp_tx_valid[c]`` and
+``adp_tx_ready[c]`` both high. It passes an input register, the crossbar
+register and an output register, and is at ``phy_tx_data`` exactly 3
+cycles after the accepting edge. A cycle without an accepted word sends an
+all-zero word on every logical lane.
+
+``adp_tx_ready[c]`` is asserted when the link state is ACTIVE, cluster c's
+link-up and TX-open bits are set, and neither clk_core nor cluster c's
+fclk_rx domain is in reset or closing.
+
+Physical lane ``j`` sends, by state:
+
+==================  ===================================================
+State               Physical lane j sends
+==================  ===================================================
+IDLE, FAILED        zero
+SEND, TRAIN,        its own PRBS31 generator
+ANALYZE, CENTER,
+READY
+ACTIVE              by its active TX select: 0 to 15 the logical lane,
+                    16 its own generator, 17 to 31 zero
+==================  ===================================================
+
+Generator ``j`` of every cluster starts from the seed ``{26'h2AAAAAA, j[4:0]}``
+when the core reset ends and runs without stopping in every state.
+
+3.4 Crossbar selects
+--------------------
+
+Each crossbar has an active select a lane and a shadow map. The shadow maps
+are written by the fault classifier (RX) and by software (RX and TX). The
+training boundary loads every active select of all four clusters from its
+shadow map in one clk_core cycle. After the core reset both shadow maps and
+both sets of active selects are the identity: logical lane i to physical
+lane i for RX, and physical lane j to logical lane j for TX, with physical
+lanes 16 and 17 (the spares) selecting zero (value 31).
+
+4. Link training
+================
+
+4.1 Link states
+---------------
+
+The sequencer keeps one link state for the module. Its value is
+STATUS.state.
+
+=====  ========  ===============================================================
+Code   State     Meaning
+=====  ========  ===============================================================
+0      IDLE      after the core reset, TX lanes send zero, checkers stopped
+1      SEND      TX sends PRBS31, no sweep, waiting for software's start
+2      TRAIN     the 512-point sweep runs
+3      ANALYZE   the eye-center unit reads the store and the classifier builds maps
+4      CENTER    each usable lane is set to its eye centre at the PHY
+5      READY     maps built, TX still sends PRBS31, waiting for the boundary
+6      ACTIVE    mission data through the crossbars
+7      FAILED    training ended on an abort or an acknowledge time-out
+=====  ========  ===============================================================
+
+SEND lets software keep its TX sending PRBS31 until the far die confirms,
+over the sideband, that it sends PRBS31 too. Only then should training
+start, so that neither die sweeps against an idle transmitter.
+
+4.2 Commands
+------------
+
+Software gives commands by writing ones to CTRL. Where one write sets
+several command bits, only the first of abort, boundary, start and send
+acts. The outcome of each command in each state is:
+
+========  ===========================  ===================================================
+Command   Accepted in                  Outcome
+========  ===========================  ===================================================
+start     IDLE, SEND, READY, ACTIVE,   TRAIN from the first sweep point. STATUS.cause is
+          FAILED                       cleared. In TRAIN, ANALYZE or CENTER it is ignored
+                                       and sets STATUS.cmd_error.
+send      IDLE, READY, ACTIVE, FAILED  SEND. In SEND it does nothing. In TRAIN, ANALYZE or
+                                       CENTER it is ignored and sets STATUS.cmd_error.
+boundary  IDLE, SEND, READY, ACTIVE,   One ``ctl_map_load`` pulse to all four clusters,
+          FAILED                       then ACTIVE. LINK_OPEN is cleared in the same cycle.
+                                       In TRAIN, ANALYZE or CENTER it is ignored and sets
+                                       STATUS.cmd_error.
+abort     every state but IDLE         FAILED with STATUS.cause = 1. A PHY request in
+                                       flight is dropped. In IDLE it does nothing.
+========  ===========================  ===================================================
+
+4.3 Sweep
+---------
+
+TRAIN visits 512 points, phase outer (0 to 31) and Vref inner (0 to 15).
+At each point the sequencer:
+
+1. waits for ``phy_ctl_ack`` low,
+2. drives ``phy_ctl_phase``, ``phy_ctl_vref``, ``phy_ctl_all`` = 1 and raises ``phy_ctl_req``,
+3. waits for ``phy_ctl_ack`` high and lowers ``phy_ctl_req``,
+4. waits SETTLE cycles,
+5. makes every checker drop its lock and seed again, and waits LOCK_TIME cycles,
+6. clears the error counts and counts for DWELL cycles,
+7. writes the four clusters' results into the result store in one cycle.
+
+Each wait for the acknowledge (steps 1 and 3) that lasts more than TIMEOUT
+cycles ends training in FAILED with STATUS.cause = 2. A TIMEOUT of 0
+disables the limit. ``phy_ctl_lane`` is 0 during the sweep.
+
+A checker that is not locked while counting is enabled sets its count to
+63, so a lane that has not locked when the dwell starts fails that point.
+
+4.4 Analysis and centring
+-------------------------
+
+After the last point the eye-center unit reads the store cluster by
+cluster, one word a cycle, 2,048 reads in all (section 5). After each
+cluster's 512 reads the classifier writes that cluster's lane classes, its
+link-up bit and, if the cluster can be repaired, its RX shadow map.
+
+CENTER then sends one four-phase request for each usable lane (class good
+or marginal) in global lane order, with ``phy_ctl_all`` = 0,
+``phy_ctl_lane`` = the lane, and its centre phase and Vref centre. The
+acknowledge time-out applies. After the last acknowledge the state is
+READY.
+
+4.5 Boundary and opening the ports
+----------------------------------
+
+The boundary loads both crossbars' active selects and clears every bit of
+LINK_OPEN. Software sets a cluster's RX-open bit once the far die has taken
+its own boundary, and its TX-open bit once the far die reports that
+cluster's RX open, so that no word is sent before the far die can deliver
+it and no PRBS31 is delivered as data. A cluster whose link-up bit is clear
+keeps both ports idle in ACTIVE.
+
+5. Eye analysis
+===============
+
+5.1 Result store
+----------------
+
+At sweep point (phase p, Vref v), cluster c's result is written to SRAM
+``2c + p[4]`` at address ``{p[3:0], v[3:0]}``. Word bits ``[7l+6:7l]``
+hold lane l's ``{lock, count}`` and bits 127:126 are zero.
+
+5.2 Eye centre of a lane
+------------------------
+
+For each lane the unit computes the following, with THRESHOLD and
+REF_VREF from the registers:
+
+* A point passes when its lock bit is set and its count is at most
+  THRESHOLD. A count of 63 never passes.
+* Phase p is open when the point (p, REF_VREF) passes.
+* A run is a maximal set of consecutive open phases, taken around the
+  circle, so that a run may wrap from phase 31 to phase 0. The window is
+  the widest run. Among runs of equal width, the one with the lowest start
+  phase is taken, where a run that wraps starts at its phase above 15.
+  With all 32 phases open the window starts at 0 and is 32 wide.
+* At each open phase, the Vref range is the largest contiguous range of
+  passing Vref points that contains REF_VREF, and its height is
+  ``high - low + 1``.
+* The window's Vref span is the range of greatest height among its phases.
+  Among equal heights, the phase that comes first from the window's start
+  is taken.
+* The centre phase is ``(start + (width - 1) / 2) mod 32`` and the Vref
+  centre is ``(low + high) / 2``, both rounded down.
+* A lane with no open phase has width 0 and all other results 0.
+
+5.3 Lane classes and maps
+-------------------------
+
+============  ====  ==============================================================
+Class         Code  Condition
+============  ====  ==============================================================
+good          0     width >= GOOD_WIDTH and height >= GOOD_HEIGHT
+marginal      1     not good, width >= MARGINAL_WIDTH and height >= MARGINAL_HEIGHT
+failed        2     neither, or width 0
+============  ====  ==============================================================
+
+The usable lanes are the good and marginal ones. When a cluster has 16 or
+more, the classifier writes its RX shadow map so that logical lanes 0
+upwards take the good physical lanes in ascending order and then the
+marginal ones in ascending order, and sets its link-up bit. With fewer
+than 16 the cluster cannot be repaired: its shadow map is left as it was
+and its link-up bit is cleared. The TX shadow map is never written by the
+classifier, because it follows the far die's repair result.
+
+6. Resets
+=========
+
+Each clock domain has its own reset pin. A reset pin is asserted
+asynchronously, and every port is closed from a register in its own clock
+before the logic behind it is reset, so a port never changes
+asynchronously.
+
+==============  ===============================================================================
+Reset           What it does alone
+==============  ===============================================================================
+rst_core_n      Within 6 clk_core cycles of the pin falling, every ``adp_tx_ready`` and
+                ``adp_rx_valid`` is low. The core logic, the partitions' core side included, is
+                reset 10 cycles after the pin falls and leaves reset 10 cycles after it rises, in
+                the same cycle in all four partitions. The core reset returns the link state to
+                IDLE, every register in section 7 to its reset value, the maps to identity and
+                the generators to their seeds. The fclk_rx domains and the APB side are not
+                reset. An APB access that has not been acknowledged is completed after the core
+                reset ends, on the registers' reset values. ``phy_ctl_req`` is low in reset.
+rst_rxN_n       Within 4 clk_core cycles of the pin falling, cluster N's ``adp_rx_valid`` and
+                ``adp_tx_ready`` are low, and STATUS.rx_reset[N] is set. The fclk_rx logic of
+                cluster N is reset 8 fclk_rx cycles after the pin falls. The elastic buffer's
+                read side and its flag are frozen until the domain leaves reset, after which
+                the buffer recentres and the ports reopen. Checkers of that cluster see no new
+                data meanwhile. Nothing else is affected.
+presetn         The APB side is reset at once, and an access in progress is abandoned: its
+                write may or may not take effect. ``apb_pready`` is low while presetn is low.
+                The core side's acknowledge path is cleared through a reset synchroniser.
+                Core registers keep their values. The first access after presetn rises
+                completes normally.
+==============  ===============================================================================
+
+An access may start in the first pclk cycle after presetn rises, and a
+transfer may be offered in the first clk_core cycle after a reset's ports
+reopen.
+
+7. Registers
+============
+
+The registers are 32 bits wide at word addresses. A write sets a byte only
+where its strobe is set. Reads and writes of an address not listed answer
+PSLVERR, and so do the accesses marked below. Writes to read-only fields
+are ignored. Every access completes with ``apb_pready`` after its core
+side has acted, which takes a few pclk cycles because of the clock
+crossing. Reset values apply after the core reset.
+
+7.1 Register map
+----------------
+
+The map is shown below.
+
+=============  ============  ====  ==========================================================
+Address        Name          Type  Fields
+=============  ============  ====  ==========================================================
+0x000          ID            RO    [31:0] 0x4C545231
+0x004          CTRL          W1P   [0] start, [1] abort, [2] boundary, [3] send,
+                                   [4] clear the sticky STATUS bits. Reads 0.
+0x008          STATUS        RO    [2:0] state, [5:4] cause (0 none, 1 abort, 2 time-out),
+                                   [8] cmd_error (sticky), [15:12] link_up copy,
+                                   [19:16] eb_slip (sticky, one a cluster),
+                                   [23:20] rx_reset (one a cluster, live)
+0x00C          LINK_OPEN     RW    [3:0] rx_open, [7:4] tx_open. Reset 0.
+                                   Cleared by the boundary, which wins over a write.
+0x010          SETTLE        RW    [15:0] cycles, reset 16
+0x014          LOCK_TIME     RW    [15:0] cycles, reset 16
+0x018          DWELL         RW    [15:0] cycles, reset 256
+0x01C          TIMEOUT       RW    [23:0] cycles, reset 4096, 0 disables
+0x020          THRESHOLD     RW    [5:0] highest passing count, reset 0
+0x024          REF_VREF      RW    [3:0] reference Vref, reset 8
+0x028          CLASS_LIMITS  RW    [5:0] GOOD_WIDTH (reset 8), [11:8] GOOD_HEIGHT (reset 4),
+                                   [21:16] MARGINAL_WIDTH (reset 4),
+                                   [27:24] MARGINAL_HEIGHT (reset 2)
+0x02C          LINK_UP       RW    [3:0] one a cluster, reset 0. Written by the classifier.
+                                   A write in TRAIN, ANALYZE or CENTER answers PSLVERR.
+0x030          STORE_ADDR    RW    [7:0] word address, [10:8] SRAM, [13:12] 32-bit slice
+0x034          STORE_DATA    RO    the slice of the store word that STORE_ADDR names.
+                                   A read in TRAIN or ANALYZE answers PSLVERR and 0.
+0x038          POINT         RO    [4:0] phase and [11:8] Vref of the current sweep point
+0x03C          ANALYZE_CYC   RO    [15:0] store read cycles of the last analysis
+0x100 + 16c    RX_MAP c      RW    four words a cluster, word k holds logical lanes 4k to 4k+3,
+  + 4k                             lane i in byte i mod 4 at bits [4:0] of that byte.
+                                   A write in TRAIN, ANALYZE or CENTER answers PSLVERR.
+0x200 + 32c    TX_MAP c      RW    five words a cluster, word k holds physical lanes 4k to
+  + 4k                             4k+3 in the same layout (word 4 holds lanes 16 and 17).
+                                   Writes are accepted in every state.
+0x300 + 8c     CLASS c       RO    two words a cluster, lane l's class at bits
+  + 4k                             [2(l mod 16)+1 : 2(l mod 16)] of word l / 16
+0x400 + 8n     EYE n         RO    two words for global lane n (0 to 71).
+                                   Word 0: [4:0] start, [13:8] width, [20:16] centre phase.
+                                   Word 1: [3:0] Vref low, [11:8] Vref high,
+                                   [19:16] Vref centre
+=============  ============  ====  ==========================================================
+
+The shadow map fields read back the partition's shadow map. The eye
+results and classes are cleared by the core reset and written by the
+analysis, cluster by cluster.
+
+7.2 Requests that meet
+----------------------
+
+Where two requests meet on one register or resource, the outcome is:
+
+* A software write to an RX shadow map or LINK_UP during TRAIN, ANALYZE or
+  CENTER is refused with PSLVERR, because the classifier owns them then.
+* A TX shadow map write is accepted in every state. In ACTIVE it changes
+  only the shadow map; the active selects change at the next boundary.
+* A read of STORE_DATA during TRAIN or ANALYZE is refused with PSLVERR,
+  because the sequencer and the eye-center unit own the store then.
+* A boundary, start or send in TRAIN, ANALYZE or CENTER is ignored and
+  sets STATUS.cmd_error. An abort there ends in FAILED.
+* A start during training is ignored, as above. The running sweep goes on.
+* The boundary and a LINK_OPEN write in the same cycle leave LINK_OPEN
+  cleared.
