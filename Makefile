@@ -1,0 +1,103 @@
+# ============================================================================
+# Makefile : synthesis and layout of each level, stage by stage
+# ============================================================================
+
+LEVEL ?= ltr_cluster
+
+include tools/tools.mk
+include flow/common/asap7.mk
+include flow/$(LEVEL)/config.mk
+
+export LEVEL
+export THREADS
+export BUILD_DIR ?= build/$(LEVEL)
+
+BUILD = $(BUILD_DIR)
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place cts grt route final images check early clean
+
+# ============================================================================
+# Stamps
+# ============================================================================
+
+# $(call stamp,STAGE,FILES) rewrites BUILD/STAGE/inputs.sha256 only when the
+# content of the files, the tool versions or the thread count changed, and
+# returns its name. A stage is then redone on new content, never on dates.
+stamp = $(shell mkdir -p $(BUILD)/$1 && \
+          new=$$( (echo '$(TOOL_VERSIONS) $(THREADS)'; cat $(sort $2) 2>/dev/null) | sha256sum | cut -c1-64) && \
+          [ "$$new" = "$$(cat $(BUILD)/$1/inputs.sha256 2>/dev/null)" ] || echo $$new > $(BUILD)/$1/inputs.sha256; \
+          echo $(BUILD)/$1/inputs.sha256)
+
+FLOW_COMMON = $(wildcard flow/common/*.tcl) flow/common/asap7.mk \
+              flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
+              $(SDC_FUNC) tools/tools.mk
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_TOP      = $(DESIGN_TOP)
+export SYNTH_DIR      = $(BUILD)/synth
+export SYNTH_RTL      = $(RTL)
+export SYNTH_LIBS     = $(LIBS_SS) $(MACRO_LIBS_SS)
+export SYNTH_LEFS     = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+export SYNTH_RC       = $(RC_TCL)
+export SYNTH_SDC      = $(SDC_FUNC)
+export SYNTH_SDC_DIR  = /opt/signoff
+export SYNTH_DONT_USE = $(DONT_USE_CELLS)
+
+SYNTH_INPUTS = $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC) \
+               flow/common/asap7.mk flow/$(LEVEL)/config.mk
+
+$(BUILD)/synth/$(DESIGN_TOP).v: $(call stamp,synth,$(SYNTH_INPUTS))
+	$(call synth_run,$(BUILD)/synth/synth.log)
+
+synth: $(BUILD)/synth/$(DESIGN_TOP).v
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# Each stage starts from the database of the one before and saves its own
+# database and DEF under BUILD/STAGE.
+STAGE_SCRIPTS_floorplan = flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl
+STAGE_SCRIPTS_place     = flow/$(LEVEL)/place.tcl
+STAGE_SCRIPTS_cts       = flow/$(LEVEL)/cts.tcl
+STAGE_SCRIPTS_grt       = flow/$(LEVEL)/grt.tcl
+STAGE_SCRIPTS_route     = flow/$(LEVEL)/route.tcl
+STAGE_SCRIPTS_final     = flow/$(LEVEL)/final.tcl
+
+# $(call stage_rule,STAGE,INPUT)
+define stage_rule
+$(BUILD)/$1/$(DESIGN_TOP).odb: $2 $(call stamp,$1,$(FLOW_COMMON) $(STAGE_SCRIPTS_$1))
+	STAGE=$1 PREVIOUS=$2 $$(call pnr_run,$(BUILD)/$1/$1.log,flow/$(LEVEL)/$1.tcl)
+
+$1: $(BUILD)/$1/$(DESIGN_TOP).odb
+endef
+
+$(eval $(call stage_rule,floorplan,$(BUILD)/synth/$(DESIGN_TOP).v))
+$(eval $(call stage_rule,place,$(BUILD)/floorplan/$(DESIGN_TOP).odb))
+$(eval $(call stage_rule,cts,$(BUILD)/place/$(DESIGN_TOP).odb))
+$(eval $(call stage_rule,grt,$(BUILD)/cts/$(DESIGN_TOP).odb))
+$(eval $(call stage_rule,route,$(BUILD)/grt/$(DESIGN_TOP).odb))
+$(eval $(call stage_rule,final,$(BUILD)/route/$(DESIGN_TOP).odb))
+
+# ============================================================================
+# Pictures and checks
+# ============================================================================
+
+$(BUILD)/%/$(DESIGN_TOP).png: $(BUILD)/%/$(DESIGN_TOP).odb flow/common/image.tcl
+	DEF=$(BUILD)/$*/$(DESIGN_TOP).def IMAGE=$@ $(call viewer_run,$(BUILD)/$*/image.log,flow/common/image.tcl)
+
+images: $(BUILD)/floorplan/$(DESIGN_TOP).png $(BUILD)/place/$(DESIGN_TOP).png
+
+check: $(BUILD)/place/$(DESIGN_TOP).odb
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) \
+	  --config flow/$(LEVEL)/config.mk --def $(BUILD)/place/$(DESIGN_TOP).def
+
+early: $(BUILD)/place/$(DESIGN_TOP).odb
+	$(call early_run,signoff/$(LEVEL).toml,$(BUILD)/place/$(DESIGN_TOP).def,build/signoff-early-$(LEVEL))
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,276 @@
+# ============================================================================
+# scan.tcl : scan flop swap and chain stitching on the database
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Netlist tracing
+# ----------------------------------------------------------------------------
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc scan_is_flop {master} {
+  regexp {^(DFF|SDF)} [$master getName]
+}
+
+# The functional clock port behind a clock pin. Clock gates are followed
+# through their clock input alone, and other cells (buffers, the test clock
+# mux) through every input, so the first functional clock port found names
+# the domain. Flops end a trace.
+proc scan_clock_root {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 12} {
+    return ""
+  }
+  set name [$net getName]
+  if {[info exists ::scan_roots($name)]} {
+    return $::scan_roots($name)
+  }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $::scan_clock_ports} {
+      set root [$bterm getName]
+    }
+  }
+  set driver [scan_driver $net]
+  if {$root eq "" && $driver ne ""} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![scan_is_flop $master]} {
+      if {[string match ICG* [$master getName]]} {
+        set inputs [list [$inst findITerm CLK]]
+      } else {
+        set inputs [$inst getITerms]
+      }
+      foreach iterm $inputs {
+        if {[$iterm isInputSignal] && $root eq ""} {
+          set root [scan_clock_root [$iterm getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  set ::scan_roots($name) $root
+  return $root
+}
+
+proc scan_domain {inst} {
+  scan_clock_root [[$inst findITerm CLK] getNet]
+}
+
+# Flops that reach a pin through a few levels of logic, at most 64 of them.
+proc scan_cone_flops {net depth} {
+  set found {}
+  set driver [expr {$net eq "NULL" ? "" : [scan_driver $net]}]
+  if {$driver eq ""} {
+    return $found
+  }
+  set inst [$driver getInst]
+  if {[scan_is_flop [$inst getMaster]]} {
+    return [list $inst]
+  }
+  if {$depth == 0} {
+    return $found
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [llength $found] < 64} {
+      lappend found {*}[scan_cone_flops [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
+# The first stage of a synchroniser reads exactly one flop of another
+# domain within three levels of logic (the synchronous reset gate counts as
+# one). A data register behind an elastic buffer reads several, and stays
+# a scan flop.
+proc scan_is_sync_stage {inst} {
+  set domain [scan_domain $inst]
+  set foreign 0
+  foreach source [lsort -unique [scan_cone_flops [[$inst findITerm D] getNet] 3]] {
+    if {[scan_domain $source] ne $domain} {
+      incr foreign
+    }
+  }
+  expr {$foreign == 1}
+}
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# Plain flops become scan flops of the same drive and flavour (DFFHQNx2 to
+# SDFHx2, DFFLQNx1 to SDFLx1). The kit has no scan flop with an asynchronous
+# reset, and synchroniser first stages are kept plain so that no chain can
+# end on one. The new cell takes the old name, place and nets.
+proc scan_swap {scan_enable clock_ports} {
+  set ::scan_clock_ports $clock_ports
+  array unset ::scan_roots
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set swapped 0
+  set kept {}
+
+  set plain {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName]]} {
+      lappend plain $inst
+    }
+  }
+
+  foreach inst $plain {
+    regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge drive flavour
+    if {[scan_is_sync_stage $inst]} {
+      lappend kept [$inst getName]
+      continue
+    }
+    set master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]
+    set name   [$inst getName]
+    set pins   {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {VDD VSS}} {
+        lappend pins $pin [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $master $name]
+    foreach {pin net} $pins {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable_net
+    incr swapped
+  }
+
+  puts "scan_swap: $swapped flops swapped, [llength $kept] synchroniser stages kept plain"
+  foreach name $kept {
+    puts "scan_swap: kept $name"
+  }
+  return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Orders flops in bands of rows, west to east in one band and back in the
+# next, so that each link is short.
+proc scan_order {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [scan_center $inst] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+proc scan_connect_output {block port net} {
+  set bterm  [$block findBTerm $port]
+  set driver [scan_driver [$bterm getNet]]
+  # The RTL ties scan_out low, and synthesis leaves a tie cell with a
+  # buffer on each port. The buffer is kept as the port driver.
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set tie [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    set tie [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+  }
+  if {[llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+    set cell [[lindex [$tie getITerms] 0] getInst]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $tie
+  }
+}
+
+# Chains are shared out between clock domains by flop count, each domain
+# is cut into slices west to east, and each slice is ordered by place.
+# Falling-edge flops lead their chains, so that no rising-edge flop feeds
+# one in the same shift cycle.
+proc scan_stitch {chains max_length scan_in scan_out clock_ports} {
+  set ::scan_clock_ports $clock_ports
+  array unset ::scan_roots
+  set block [ord::get_db_block]
+  set band [expr {16 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict lappend domains [scan_domain $inst] $inst
+    }
+  }
+
+  # Chains by domain: the fewest that keep each within the limit, then one
+  # more at a time to the domain with the longest chains
+  set shares {}
+  dict for {domain insts} $domains {
+    dict set shares $domain [expr {int(ceil(double([llength $insts]) / $max_length))}]
+  }
+  if {[tcl::mathop::+ {*}[dict values $shares]] > $chains} {
+    error "scan_stitch: the flops need more than $chains chains of $max_length"
+  }
+  while {[tcl::mathop::+ {*}[dict values $shares]] < $chains} {
+    set longest ""
+    dict for {domain share} $shares {
+      set length [expr {double([llength [dict get $domains $domain]]) / $share}]
+      if {$longest eq "" || $length > $best} {
+        set longest $domain
+        set best $length
+      }
+    }
+    dict incr shares $longest
+  }
+
+  # Cut and link
+  set chain 0
+  dict for {domain insts} $domains {
+    set share [dict get $shares $domain]
+    set keyed [lmap inst $insts { list [lindex [scan_center $inst] 0] $inst }]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+    set size [expr {int(ceil(double([llength $sorted]) / $share))}]
+    for {set part 0} {$part < $share} {incr part} {
+      set slice [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      set falling {}
+      set rising {}
+      foreach inst $slice {
+        if {[string match SDFL* [[$inst getMaster] getName]]} {
+          lappend falling $inst
+        } else {
+          lappend rising $inst
+        }
+      }
+      set order [concat [scan_order $falling $band] [scan_order $rising $band]]
+
+      set net [[$block findBTerm "$scan_in\[$chain\]"] getNet]
+      foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "scan_link_[$inst getName]"]
+          [$inst findITerm QN] connect $net
+        }
+      }
+      scan_connect_output $block "$scan_out\[$chain\]" $net
+      puts [format "scan_stitch: chain %d  domain %-10s  flops %4d  falling %4d" \
+              $chain $domain [llength $order] [llength $falling]]
+      incr chain
+    }
+  }
+  return $chain
+}

@@ -1,0 +1,70 @@
+# ============================================================================
+# config.mk : flow settings of the cluster partition
+# ============================================================================
+
+export DESIGN_TOP = ltr_cluster
+
+export RTL = rtl/common/ltr_sync.sv \
+      rtl/common/ltr_reset_sync.sv \
+      rtl/common/ltr_clock_gate.sv \
+      rtl/common/ltr_clock_mux.sv \
+      $(sort $(wildcard rtl/cluster/*.sv))
+
+export SDC_FUNC  = constraints/ltr_cluster_func.sdc
+export SDC_SHIFT = constraints/ltr_cluster_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The first flavour gives the flops and the clock tree.
+export VT_LIST          = LVT RVT SLVT
+export SYNTH_BLACKBOXES =
+export SYNTH_EFFORT     = medium
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and the flops of the second and
+# third flavour would mix thresholds inside the scan swap.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* \
+                 DFFHQx4_ASAP7* DFFLQx4_ASAP7* \
+                 DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_UTILIZATION = 52
+export CORE_ASPECT      = 3.5
+export CORE_MARGIN      = 1.08
+export PIN_LAYER        = M5
+export PIN_DEPTH        = 0.384
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_STRAP_LAYERS = M5 M6
+export PDN_PIN_LAYER    = M6
+export PDN_STRAP_PITCH  = 5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.62
+export TAP_DISTANCE      = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export CLOCK_WIRE_LAYER  = M5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS     = 8
+export SCAN_MAX_LENGTH = 800
+
+# ----------------------------------------------------------------------------
+# Timing corners of each stage
+# ----------------------------------------------------------------------------
+
+export CORNERS_PLACE = SS

@@ -1,0 +1,34 @@
+# ============================================================================
+# pdn.tcl : power grid of the cluster partition
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M6 straps are the block pins. They run the full core width, so the
+# top's M7 straps reach them anywhere over the partition.
+define_pdn_grid -name core -voltage_domains CORE -pins [setting PDN_PIN_LAYER]
+
+set pitch [setting PDN_STRAP_PITCH]
+
+# ----------------------------------------------------------------------------
+# Rails and straps
+# ----------------------------------------------------------------------------
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.513
+
+# ----------------------------------------------------------------------------
+# Vias
+# ----------------------------------------------------------------------------
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+pdngen
