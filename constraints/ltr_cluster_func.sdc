@@ -1,0 +1,85 @@
+# ============================================================================
+# ltr_cluster_func.sdc : functional mode of the cluster partition
+# ============================================================================
+
+# Times in ps, capacitance in fF.
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Mission mode: the test clock mux passes fclk_rx, and every scan flop
+# and clock gate takes its functional input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name fclk_rx  -period 1000 [get_ports fclk_rx]
+
+set_clock_uncertainty -setup 30 [get_clocks {clk_core fclk_rx}]
+set_clock_uncertainty -hold  8  [get_clocks {clk_core fclk_rx}]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# clk_core interfaces
+# ============================================================================
+
+# Adapter ports keep 550 ps of the cycle for the top's wires and registers.
+set outside [at_mean_arrival clk_core]
+set_input_delay  {*}$outside -max 450 [get_ports {adp_tx_data[*] adp_tx_valid}]
+set_input_delay  {*}$outside -min 0   [get_ports {adp_tx_data[*] adp_tx_valid}]
+set_output_delay {*}$outside -max 450 [get_ports {adp_tx_ready adp_rx_data[*] adp_rx_valid}]
+set_output_delay {*}$outside -min 0   [get_ports {adp_tx_ready adp_rx_data[*] adp_rx_valid}]
+
+# Control ports and the timed core reset keep 500 ps.
+set_input_delay  {*}$outside -max 500 [get_ports {ctl_* core_rst_n}]
+set_input_delay  {*}$outside -min 0   [get_ports {ctl_* core_rst_n}]
+set_output_delay {*}$outside -max 500 [get_ports {res_* sts_*}]
+set_output_delay {*}$outside -min 0   [get_ports {res_* sts_*}]
+
+# PHY TX data leaves 350 ps for the PHY.
+set_output_delay {*}$outside -max 350 [get_ports {phy_tx_data[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {phy_tx_data[*]}]
+
+# ============================================================================
+# fclk_rx interface
+# ============================================================================
+
+# PHY RX data is timed against the fclk_rx pin and captured on the falling
+# edge, so the 40 ps minimum leaves half a cycle for hold.
+set_input_delay -clock fclk_rx -max 350 [get_ports {phy_rx_data[*]}]
+set_input_delay -clock fclk_rx -min 40  [get_ports {phy_rx_data[*]}]
+
+# ============================================================================
+# Asynchronous and test inputs
+# ============================================================================
+
+# rst_rx_n asserts asynchronously and is released through reset
+# synchronisers in both domains. Its paths are bounded to one cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_rx_n]
+set_false_path -hold -from [get_ports rst_rx_n]
+
+# scan_in reaches only SI pins, which scan_en = 0 leaves unused, and
+# scan_out carries chain tails that only shift mode reads. Both are held to
+# half the scan cycle so that no path is left open.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
