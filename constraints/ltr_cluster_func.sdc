@@ -8,10 +8,11 @@
 # Mode
 # ============================================================================
 
-# Mission mode: the test clock mux passes fclk_rx, and every scan flop
-# and clock gate takes its functional input.
+# Mission mode: the test clock mux passes fclk_rx, every scan flop and
+# clock gate takes its functional input, and the scan clock is parked low.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_clk]
 
 # ============================================================================
 # Clocks
@@ -73,12 +74,15 @@ set_input_delay -clock fclk_rx -min 40  [get_ports {phy_rx_data[*]}]
 
 # rst_rx_n asserts asynchronously and is released through reset
 # synchronisers in both domains. Its paths are bounded to one cycle.
+set_input_delay -clock fclk_rx 0 [get_ports rst_rx_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_rx_n]
 set_false_path -hold -from [get_ports rst_rx_n]
 
 # scan_in reaches only SI pins, which scan_en = 0 leaves unused, and
-# scan_out carries chain tails that only shift mode reads. Both are held to
-# half the scan cycle so that no path is left open.
+# scan_out carries chain tails that only shift mode reads. Both are bounded
+# to half the scan cycle whatever domain the chain belongs to.
+set_input_delay  -clock clk_core 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_core 0 [get_ports {scan_out[*]}]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -1,0 +1,55 @@
+# ============================================================================
+# ltr_cluster_shift.sdc : scan shift mode of the cluster partition
+# ============================================================================
+
+# Times in ps, capacitance in fF.
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift mode: the test clock mux passes scan_clk, and every scan flop and
+# clock gate takes its test input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# The top's own test mux sends scan_clk into clk_core, so both ports carry
+# the one shift clock. The fclk_rx port is not used in this mode.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_core}]
+
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8  [get_clocks scan_clk]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+set inputs [get_ports {phy_rx_data[*] adp_tx_data[*] adp_tx_valid ctl_* core_rst_n rst_rx_n scan_in[*]}]
+
+set outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$outside -max 5000 $inputs
+set_input_delay  {*}$outside -min 0    $inputs
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0    [all_outputs]
+
+# fclk_rx reaches only the unused arm of the test clock mux here. It gets
+# a delay so that no input is left open.
+set_input_delay  {*}$outside 0 [get_ports fclk_rx]
