@@ -94,7 +94,8 @@ images: $(BUILD)/floorplan/$(DESIGN_TOP).png $(BUILD)/place/$(DESIGN_TOP).png
 
 check: $(BUILD)/place/$(DESIGN_TOP).odb
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) \
-	  --config flow/$(LEVEL)/config.mk --def $(BUILD)/place/$(DESIGN_TOP).def
+	  --config flow/$(LEVEL)/config.mk --def $(BUILD)/place/$(DESIGN_TOP).def \
+	  --lef $(SC_LEFS) $(MACRO_LEFS)
 
 early: $(BUILD)/place/$(DESIGN_TOP).odb
 	$(call early_run,signoff/$(LEVEL).toml,$(BUILD)/place/$(DESIGN_TOP).def,build/signoff-early-$(LEVEL))

@@ -8,6 +8,10 @@ foreach lef [concat $::env(SC_LEFS) [expr {[info exists ::env(MACRO_LEFS)] ? $::
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.05 $::env(IMAGE)
+# Signal nets and names hide the cells at this scale.
+save_image -resolution 0.05 \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {{Shape Types/Pin Names} false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(IMAGE)

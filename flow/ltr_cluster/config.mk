@@ -60,8 +60,9 @@ export CLOCK_WIRE_LAYER  = M5
 # Scan
 # ----------------------------------------------------------------------------
 
-export SCAN_CHAINS     = 8
-export SCAN_MAX_LENGTH = 800
+export SCAN_CHAINS      = 8
+export SCAN_MAX_LENGTH  = 800
+export SCAN_CLOCK_PORTS = clk_core fclk_rx
 
 # ----------------------------------------------------------------------------
 # Timing corners of each stage

@@ -6,7 +6,7 @@ source flow/ltr_cluster/setup.tcl
 
 read_libraries [setting CORNERS_PLACE SS]
 load_netlist [setting PREVIOUS]
-read_sdc [setting SDC_FUNC]
+read_constraints [setting SDC_FUNC]
 source flow/common/rc.tcl
 
 set block [ord::get_db_block]

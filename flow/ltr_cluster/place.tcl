@@ -6,7 +6,7 @@ source flow/ltr_cluster/setup.tcl
 
 read_libraries [setting CORNERS_PLACE SS]
 load_stage
-read_sdc [setting SDC_FUNC]
+read_constraints [setting SDC_FUNC]
 source flow/common/rc.tcl
 
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
@@ -31,7 +31,6 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
-check_placement
 
 # ============================================================================
 # Results
@@ -42,3 +41,4 @@ report_stage
 report_instance_groups
 
 save_stage
+check_stage

@@ -7,5 +7,6 @@ source flow/common/libraries.tcl
 source flow/common/database.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
+source flow/common/checks.tcl
 
-set clock_ports {clk_core fclk_rx}
+set clock_ports [setting SCAN_CLOCK_PORTS]
