@@ -69,6 +69,29 @@ set_input_delay -clock fclk_rx -max 350 [get_ports {phy_rx_data[*]}]
 set_input_delay -clock fclk_rx -min 40  [get_ports {phy_rx_data[*]}]
 
 # ============================================================================
+# Crossings from fclk_rx to clk_core
+# ============================================================================
+
+# The Johnson write pointer enters its two-flop synchroniser. One bit moves
+# a step, so a bound of one cycle keeps the bits in order.
+set_max_delay 1000 -ignore_clock_latency \
+  -from [get_cells {u_elastic_buffer.wr_pointer*}] \
+  -to   [get_cells {u_elastic_buffer.u_pointer_sync.stage[0]*}]
+set_false_path -hold \
+  -from [get_cells {u_elastic_buffer.wr_pointer*}] \
+  -to   [get_cells {u_elastic_buffer.u_pointer_sync.stage[0]*}]
+
+# Buffer entries are read through the read register only at least one
+# cycle after they are written, as the synchronised pointer shows. One cycle
+# bounds the data path.
+set_max_delay 1000 -ignore_clock_latency \
+  -from [get_cells {u_elastic_buffer.entry*word*}] \
+  -to   [get_cells {u_elastic_buffer.rd_data*}]
+set_false_path -hold \
+  -from [get_cells {u_elastic_buffer.entry*word*}] \
+  -to   [get_cells {u_elastic_buffer.rd_data*}]
+
+# ============================================================================
 # Asynchronous and test inputs
 # ============================================================================
 
