@@ -62,10 +62,14 @@ proc scan_domain {inst} {
   scan_clock_root [[$inst findITerm CLK] getNet]
 }
 
-# Flops that reach a pin through a few levels of logic, at most 64 of them.
-proc scan_cone_flops {net depth} {
-  set found {}
-  set driver [expr {$net eq "NULL" ? "" : [scan_driver $net]}]
+# Flops and input ports that reach a pin through a few levels of logic,
+# at most 64 of them.
+proc scan_cone_sources {net depth} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set found [lmap bterm [$net getBTerms] { $bterm getName }]
+  set driver [scan_driver $net]
   if {$driver eq ""} {
     return $found
   }
@@ -78,21 +82,23 @@ proc scan_cone_flops {net depth} {
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [llength $found] < 64} {
-      lappend found {*}[scan_cone_flops [$iterm getNet] [expr {$depth - 1}]]
+      lappend found {*}[scan_cone_sources [$iterm getNet] [expr {$depth - 1}]]
     }
   }
   return $found
 }
 
 # The first stage of a synchroniser reads exactly one flop of another
-# domain within three levels of logic (the synchronous reset gate counts as
-# one). A data register behind an elastic buffer reads several, and stays
-# a scan flop.
+# domain, or one asynchronous input, within three levels of logic (the
+# synchronous reset gate counts as one). A data register behind an elastic
+# buffer reads several, and stays a scan flop.
 proc scan_is_sync_stage {inst} {
   set domain [scan_domain $inst]
   set foreign 0
-  foreach source [lsort -unique [scan_cone_flops [[$inst findITerm D] getNet] 3]] {
-    if {[scan_domain $source] ne $domain} {
+  foreach source [lsort -unique [scan_cone_sources [[$inst findITerm D] getNet] 3]] {
+    if {$source in $::scan_async_ports} {
+      incr foreign
+    } elseif {[string match "*_p_odb__dbInst" $source] && [scan_domain $source] ne $domain} {
       incr foreign
     }
   }
@@ -107,8 +113,9 @@ proc scan_is_sync_stage {inst} {
 # SDFHx2, DFFLQNx1 to SDFLx1). The kit has no scan flop with an asynchronous
 # reset, and synchroniser first stages are kept plain so that no chain can
 # end on one. The new cell takes the old name, place and nets.
-proc scan_swap {scan_enable clock_ports} {
+proc scan_swap {scan_enable clock_ports async_ports} {
   set ::scan_clock_ports $clock_ports
+  set ::scan_async_ports $async_ports
   array unset ::scan_roots
   set block [ord::get_db_block]
   set enable_net [[$block findBTerm $scan_enable] getNet]

@@ -63,6 +63,7 @@ export CLOCK_WIRE_LAYER  = M5
 export SCAN_CHAINS      = 8
 export SCAN_MAX_LENGTH  = 800
 export SCAN_CLOCK_PORTS = clk_core fclk_rx
+export SCAN_ASYNC_PORTS = rst_rx_n
 
 # ----------------------------------------------------------------------------
 # Timing corners of each stage

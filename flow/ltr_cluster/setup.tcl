@@ -10,3 +10,4 @@ source flow/common/reports.tcl
 source flow/common/checks.tcl
 
 set clock_ports [setting SCAN_CLOCK_PORTS]
+set async_ports [setting SCAN_ASYNC_PORTS]
