@@ -42,20 +42,22 @@ source /opt/signoff/sdc.tcl
 # clk_core interfaces
 # ============================================================================
 
-# Adapter ports keep 550 ps of the cycle for the top's wires and registers.
+# Adapter ports leave 550 ps outside, the top's 450 ps budget and 100 ps
+# for its wires.
 set outside [at_mean_arrival clk_core]
-set_input_delay  {*}$outside -max 450 [get_ports {adp_tx_data[*] adp_tx_valid}]
+set_input_delay  {*}$outside -max 550 [get_ports {adp_tx_data[*] adp_tx_valid}]
 set_input_delay  {*}$outside -min 0   [get_ports {adp_tx_data[*] adp_tx_valid}]
-set_output_delay {*}$outside -max 450 [get_ports {adp_tx_ready adp_rx_data[*] adp_rx_valid}]
+set_output_delay {*}$outside -max 550 [get_ports {adp_tx_ready adp_rx_data[*] adp_rx_valid}]
 set_output_delay {*}$outside -min 0   [get_ports {adp_tx_ready adp_rx_data[*] adp_rx_valid}]
 
-# Control ports and the timed core reset keep 500 ps.
+# Control ports and the timed core reset leave 500 ps outside.
 set_input_delay  {*}$outside -max 500 [get_ports {ctl_* core_rst_n}]
 set_input_delay  {*}$outside -min 0   [get_ports {ctl_* core_rst_n}]
 set_output_delay {*}$outside -max 500 [get_ports {res_* sts_*}]
 set_output_delay {*}$outside -min 0   [get_ports {res_* sts_*}]
 
-# PHY TX data leaves 350 ps for the PHY.
+# PHY TX data leaves 350 ps for the PHY, as at the top, since the
+# partition's south edge lies on the die edge.
 set_output_delay {*}$outside -max 350 [get_ports {phy_tx_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {phy_tx_data[*]}]
 

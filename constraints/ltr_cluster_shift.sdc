@@ -42,14 +42,12 @@ source /opt/signoff/sdc.tcl
 # Ports
 # ============================================================================
 
-set inputs [get_ports {phy_rx_data[*] adp_tx_data[*] adp_tx_valid ctl_* core_rst_n rst_rx_n scan_in[*]}]
+# fclk_rx reaches only the unused arm of the test clock mux here. It is
+# given the port delay all the same, so that no input is left open.
+set inputs [get_ports {phy_rx_data[*] adp_tx_data[*] adp_tx_valid ctl_* core_rst_n rst_rx_n fclk_rx scan_in[*]}]
 
 set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max 5000 $inputs
 set_input_delay  {*}$outside -min 0    $inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
-
-# fclk_rx reaches only the unused arm of the test clock mux here. It gets
-# a delay so that no input is left open.
-set_input_delay  {*}$outside 0 [get_ports fclk_rx]
