@@ -76,6 +76,7 @@ module ltr_cluster #(
   // Control
   // ==========================================================================
 
+  logic       core_reset_n;
   logic       send_data;
   logic       send_pattern;
   logic       check_en;
@@ -94,8 +95,9 @@ module ltr_cluster #(
 
   ltr_cluster_control u_control (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .core_rst_n      (core_rst_n),
     .rst_rx_n        (rst_rx_n),
+    .rst_n           (core_reset_n),
     .ctl_tx_prbs     (ctl_tx_prbs),
     .ctl_active      (ctl_active),
     .ctl_check_en    (ctl_check_en),
@@ -150,7 +152,7 @@ module ltr_cluster #(
     .wr_rst_n   (rx_rst_n),
     .wr_data    (captured),
     .rd_clk     (clk_core),
-    .rd_rst_n   (core_rst_n),
+    .rd_rst_n   (core_reset_n),
     .rd_hold    (eb_hold),
     .slip_clear (eb_clear),
     .scan_en    (scan_en),
@@ -161,7 +163,7 @@ module ltr_cluster #(
 
   ltr_rx_crossbar u_rx_crossbar (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .active        (send_data),
     .map_write     (rx_map_write),
@@ -189,7 +191,7 @@ module ltr_cluster #(
   for (genvar lane = 0; lane < 18; lane++) begin : lane_check
     ltr_prbs_checker u_checker (
       .clk         (checker_clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (core_reset_n),
       .data        (received[16*lane +: 16]),
       .data_valid  (eb_valid),
       .check_en    (check_en),
@@ -212,14 +214,14 @@ module ltr_cluster #(
       .LANE (lane)
     ) u_generator (
       .clk   (clk_core),
-      .rst_n (core_rst_n),
+      .rst_n (core_reset_n),
       .word  (pattern[16*lane +: 16])
     );
   end
 
   ltr_tx_crossbar u_tx_crossbar (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_reset_n),
     .adp_tx_data  (adp_tx_data),
     .adp_tx_valid (adp_tx_valid),
     .adp_tx_ready (adp_tx_ready),

@@ -4,8 +4,9 @@
 
 module ltr_cluster_control (
   input  logic       clk,
-  input  logic       rst_n,
+  input  logic       core_rst_n,
   input  logic       rst_rx_n,
+  output logic       rst_n,
 
   input  logic       ctl_tx_prbs,
   input  logic       ctl_active,
@@ -42,6 +43,17 @@ module ltr_cluster_control (
   output logic       adp_rx_valid,
   output logic       sts_rx_reset
 );
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  // The core reset is registered at the partition edge, because its port
+  // budget leaves too little of the cycle for a tree to every reset flop.
+  // The partition therefore enters and leaves reset one cycle after the pin.
+  always_ff @(posedge clk) begin
+    rst_n <= core_rst_n;
+  end
 
   // ==========================================================================
   // Control inputs
@@ -146,20 +158,32 @@ module ltr_cluster_control (
   // rx_hold follows the fclk_rx reset alone and ignores the core reset. It
   // stays set until the fclk_rx logic has left reset (8 to 9 cycles after
   // the pin rises) and its write pointer has crossed the synchroniser.
-  always_ff @(posedge clk) begin
+  logic rx_hold_next;
+
+  always_comb begin
+    rx_hold_next = rx_hold;
     if (!rx_released) begin
-      rx_hold       <= 1'b1;
-      release_count <= 4'd0;
-    end else if (rx_hold) begin
-      release_count <= release_count + 4'd1;
-      if (release_count == 4'(RELEASE_CYCLES - 1)) begin
-        rx_hold <= 1'b0;
-      end
+      rx_hold_next = 1'b1;
+    end else if (release_count == 4'(RELEASE_CYCLES - 1)) begin
+      rx_hold_next = 1'b0;
     end
   end
 
-  assign eb_hold      = rx_hold;
-  assign sts_rx_reset = rx_hold;
+  always_ff @(posedge clk) begin
+    if (!rx_released) begin
+      release_count <= 4'd0;
+    end else if (rx_hold) begin
+      release_count <= release_count + 4'd1;
+    end
+  end
+
+  // sts_rx_reset is a copy of rx_hold that drives only the port.
+  always_ff @(posedge clk) begin
+    rx_hold      <= rx_hold_next;
+    sts_rx_reset <= rx_hold_next;
+  end
+
+  assign eb_hold = rx_hold;
 
   // ==========================================================================
   // Adapter ports

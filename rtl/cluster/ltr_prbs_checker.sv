@@ -26,6 +26,7 @@ module ltr_prbs_checker (
   logic [15:0] mismatch;
   logic        seeded;
   logic        clean;
+  logic        locked;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -41,7 +42,7 @@ module ltr_prbs_checker (
     if (!rst_n) begin
       history <= '0;
     end else if (data_valid) begin
-      history <= {lock ? expected : data, history[30:16]};
+      history <= {locked ? expected : data, history[30:16]};
     end
   end
 
@@ -49,23 +50,37 @@ module ltr_prbs_checker (
   // Lock
   // ==========================================================================
 
+  logic       lock_next;
   logic [1:0] clean_run;
+  logic [1:0] clean_run_next;
 
+  always_comb begin
+    lock_next      = locked;
+    clean_run_next = clean_run;
+    if (!check_en || reseed) begin
+      lock_next      = 1'b0;
+      clean_run_next = 2'd0;
+    end else if (data_valid && !locked) begin
+      if (!clean) begin
+        clean_run_next = 2'd0;
+      end else if (clean_run == 2'd3) begin
+        lock_next = 1'b1;
+      end else begin
+        clean_run_next = clean_run + 2'd1;
+      end
+    end
+  end
+
+  // The port copy of the lock flag carries no other load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      locked    <= 1'b0;
       lock      <= 1'b0;
       clean_run <= 2'd0;
-    end else if (!check_en || reseed) begin
-      lock      <= 1'b0;
-      clean_run <= 2'd0;
-    end else if (data_valid && !lock) begin
-      if (!clean) begin
-        clean_run <= 2'd0;
-      end else if (clean_run == 2'd3) begin
-        lock <= 1'b1;
-      end else begin
-        clean_run <= clean_run + 2'd1;
-      end
+    end else begin
+      locked    <= lock_next;
+      lock      <= lock_next;
+      clean_run <= clean_run_next;
     end
   end
 
@@ -98,12 +113,12 @@ module ltr_prbs_checker (
       errors_valid <= 1'b0;
       count        <= 6'd0;
     end else begin
-      errors_valid <= check_en && lock && data_valid;
+      errors_valid <= check_en && locked && data_valid;
 
       if (count_clear) begin
         count <= 6'd0;
       end else if (check_en && count_en) begin
-        if (!lock) begin
+        if (!locked) begin
           count <= 6'd63;
         end else if (errors_valid) begin
           count <= count_sum[6] ? 6'd63 : count_sum[5:0];
