@@ -23,6 +23,7 @@ proc report_stage {} {
   report_to summary.rpt {
     report_wns -digits 1
     report_tns -digits 1
+    report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     report_design_area
     report_check_types -max_slew -max_capacitance -max_fanout

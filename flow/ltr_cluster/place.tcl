@@ -18,6 +18,22 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
 
 # ============================================================================
+# Clock entry
+# ============================================================================
+
+# Placement pulls the fclk_rx test mux toward the scan pins on the north
+# edge. It is moved beside the fclk_rx pin, so that no wire across the
+# partition enters the 350 ps insertion budget.
+set block   [ord::get_db_block]
+set rx_pin  [$block findBTerm fclk_rx]
+set pin_box [$rx_pin getBBox]
+set mux_x   [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set mux_y   [expr {[setting CORE_MARGIN] + 0.27}]
+foreach iterm [[$rx_pin getNet] getITerms] {
+  place_inst -name [[$iterm getInst] getName] -location [list $mux_x $mux_y] -status PLACED
+}
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
