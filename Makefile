@@ -15,7 +15,7 @@ export BUILD_DIR ?= build/$(LEVEL)
 BUILD = $(BUILD_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route final images check early clean
+.PHONY: synth floorplan place cts grt route final images check early early-synth ci clean
 
 # ============================================================================
 # Stamps
@@ -99,6 +99,22 @@ check: $(BUILD)/place/$(DESIGN_TOP).odb
 
 early: $(BUILD)/place/$(DESIGN_TOP).odb
 	$(call early_run,signoff/$(LEVEL).toml,$(BUILD)/place/$(DESIGN_TOP).def,build/signoff-early-$(LEVEL))
+
+# A level that is not placed here is judged on its synthesised netlist.
+early-synth: $(BUILD)/synth/$(DESIGN_TOP).v
+	$(call early_run,signoff/$(LEVEL).toml,$(BUILD)/synth/$(DESIGN_TOP).v,build/signoff-early-$(LEVEL))
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Sources and bench of both levels, the partition through placement with
+# its floorplan and scan check, and the early sign-off of each level.
+ci:
+	$(SIGNOFF) run signoff/ltr_cluster.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ltr_top.toml --only lock,design,bench
+	$(MAKE) LEVEL=ltr_cluster place check early
+	$(MAKE) LEVEL=ltr_top early-synth
 
 clean:
 	rm -rf $(BUILD)

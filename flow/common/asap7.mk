@@ -3,8 +3,9 @@
 # ============================================================================
 
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
-LEF_DIR      = $(PLATFORM_DIR)/lef
+
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
 
 # Flavour tags of the cell names (BUFx4_ASAP7_75t_L is LVT)
 vt_tag = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$1)))
@@ -13,9 +14,9 @@ vt_tag = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$1)))
 # Physical views
 # ----------------------------------------------------------------------------
 
-export TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
-export SC_LEFS  = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
-export RC_TCL   = $(PLATFORM_DIR)/setRC.tcl
+export TECH_LEF   = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS    = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export RC_TCL     = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
