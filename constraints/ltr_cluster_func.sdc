@@ -42,8 +42,8 @@ source /opt/signoff/sdc.tcl
 # clk_core interfaces
 # ============================================================================
 
-# Adapter ports leave 550 ps outside, the top's 450 ps budget and 100 ps
-# for its wires.
+# Adapter ports leave 550 ps outside the partition, which is the top's own
+# 450 ps budget and 100 ps for its wires.
 set outside [at_mean_arrival clk_core]
 set_input_delay  {*}$outside -max 550 [get_ports {adp_tx_data[*] adp_tx_valid}]
 set_input_delay  {*}$outside -min 0   [get_ports {adp_tx_data[*] adp_tx_valid}]
