@@ -252,11 +252,11 @@ module ltr_elastic_buffer #(
   // ==========================================================================
 
   write_pointer_legal : assert property (
-    @(posedge wr_clk) disable iff (!wr_rst_n) johnson_legal(wr_pointer)
+    @(posedge wr_clk) disable iff (wr_rst_n !== 1'b1) johnson_legal(wr_pointer)
   );
 
   read_select_single : assert property (
-    @(posedge rd_clk) disable iff (!rd_rst_n)
+    @(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
     !centred || ((rd_select != '0) && ((rd_select & (rd_select - 1'b1)) == '0))
   );
 
