@@ -355,8 +355,9 @@ def check_chains(design, netlist, settings, faults):
     chains = int(settings["SCAN_CHAINS"])
     longest = int(settings["SCAN_MAX_LENGTH"])
     clock_ports = settings["SCAN_CLOCK_PORTS"].split()
+    first = int(settings.get("SCAN_FIRST_CHAIN") or 0)
     found = 0
-    for index in range(chains):
+    for index in range(first, first + chains):
         port = f"scan_out[{index}]"
         net = design["pins"].get(f"scan_in[{index}]", {}).get("net")
         flops = []
@@ -433,10 +434,10 @@ def main():
     check_layers(design, settings, arguments.level, faults)
     if arguments.level == "ltr_cluster":
         check_cluster_pins(design, faults)
-        check_chains(design, netlist, settings, faults)
     else:
         check_top_pins(design, faults)
         check_macros(design, macros, faults)
+    check_chains(design, netlist, settings, faults)
     return faults.report()
 
 

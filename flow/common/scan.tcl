@@ -209,8 +209,8 @@ proc scan_connect_output {block port net} {
 # Chains are shared out between clock domains by flop count, each domain
 # is cut into slices west to east, and each slice is ordered by place.
 # Falling-edge flops lead their chains, so that no rising-edge flop feeds
-# one in the same shift cycle.
-proc scan_stitch {chains max_length scan_in scan_out clock_ports} {
+# one in the same shift cycle. Chain ports are numbered from first.
+proc scan_stitch {chains max_length scan_in scan_out clock_ports {first 0}} {
   set ::scan_clock_ports $clock_ports
   array unset ::scan_roots
   set block [ord::get_db_block]
@@ -264,7 +264,8 @@ proc scan_stitch {chains max_length scan_in scan_out clock_ports} {
       }
       set order [concat [scan_order $falling $band] [scan_order $rising $band]]
 
-      set net [[$block findBTerm "$scan_in\[$chain\]"] getNet]
+      set port [expr {$first + $chain}]
+      set net [[$block findBTerm "$scan_in\[$port\]"] getNet]
       foreach inst $order {
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]
@@ -273,9 +274,9 @@ proc scan_stitch {chains max_length scan_in scan_out clock_ports} {
           [$inst findITerm QN] connect $net
         }
       }
-      scan_connect_output $block "$scan_out\[$chain\]" $net
+      scan_connect_output $block "$scan_out\[$port\]" $net
       puts [format "scan_stitch: chain %d  domain %-10s  flops %4d  falling %4d" \
-              $chain $domain [llength $order] [llength $falling]]
+              $port $domain [llength $order] [llength $falling]]
       incr chain
     }
   }
