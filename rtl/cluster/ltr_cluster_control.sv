@@ -121,8 +121,8 @@ module ltr_cluster_control (
   assign tx_map_write = map_wr_q && map_tx_q;
   assign eb_clear     = eb_clear_q;
 
-  // Checker clock: one cycle after check_en falls lets the checkers drop
-  // lock, and a clear or the core reset must reach them while stopped.
+  // The checker clock runs one cycle past check_en to drop the lock flags,
+  // and for a clear or the core reset, which must act on stopped checkers.
   logic check_en_last;
 
   always_ff @(posedge clk) begin
@@ -136,7 +136,7 @@ module ltr_cluster_control (
   assign checker_enable = check_en_q || check_en_last || count_clear_q || !rst_n;
 
   // ==========================================================================
-  // fclk_rx domain reset as seen in clk_core
+  // fclk_rx reset in clk_core
   // ==========================================================================
 
   localparam int RELEASE_CYCLES = 16;

@@ -23,8 +23,9 @@ module ltr_elastic_buffer #(
   // Depth and read band
   // ==========================================================================
 
-  // Any depth but 5 or 6 stops elaboration here. Smaller ones lose the cycle
-  // of margin around a read, larger ones break the RX latency limit.
+  // Any depth but 5 or 6 stops elaboration here. At 4 and below no read
+  // position keeps its margin when the synchroniser resolves a cycle late,
+  // and from 7 up the read can sit too far back for the RX latency limit.
   if (EB_DEPTH != 5 && EB_DEPTH != 6) begin : depth_refused
     ltr_elastic_buffer_depth_must_be_5_or_6 u_refuse ();
   end

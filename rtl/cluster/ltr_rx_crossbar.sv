@@ -51,7 +51,7 @@ module ltr_rx_crossbar (
   // Steering
   // ==========================================================================
 
-  // Selects of 18 and above match no lane and give a zero word.
+  // Selects of 18 and up give zero
   logic [255:0] steered;
 
   always_comb begin

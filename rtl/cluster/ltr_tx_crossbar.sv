@@ -55,7 +55,7 @@ module ltr_tx_crossbar (
   // Input register
   // ==========================================================================
 
-  // A cycle without an accepted word carries zero on every logical lane.
+  // Zero unless a word is accepted
   logic [255:0] accepted;
 
   always_ff @(posedge clk) begin
