@@ -1,0 +1,88 @@
+# ============================================================================
+# config.mk : flow settings of the top level
+# ============================================================================
+
+export DESIGN_TOP = ltr_top
+
+# The partition's RTL is read for its ports alone: synthesis keeps it as a
+# black box, and layout takes the hardened block's views.
+export RTL = $(sort $(wildcard rtl/common/*.sv)) \
+      $(sort $(wildcard rtl/cluster/*.sv)) \
+      $(sort $(wildcard rtl/top/*.sv))
+
+export SDC_FUNC  = constraints/ltr_top_func.sdc
+export SDC_SHIFT = constraints/ltr_top_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The partition's views come from its own flow. Synthesis can run before
+# they exist, with the partition as a plain black box, but layout needs them.
+CLUSTER_VIEWS ?= build/ltr_cluster/views
+
+export MACRO_LEFS    = $(LEF_DIR)/fakeram_256x128.lef $(wildcard $(CLUSTER_VIEWS)/ltr_cluster.lef)
+export MACRO_LIBS_SS = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_SS.lib) $(LIB_DIR)/fakeram_256x128.lib
+export MACRO_LIBS_TT = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_TT.lib) $(LIB_DIR)/fakeram_256x128.lib
+export MACRO_LIBS_FF = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_FF.lib) $(LIB_DIR)/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VT_LIST          = LVT RVT SLVT
+export SYNTH_BLACKBOXES = ltr_cluster
+export SYNTH_EFFORT     = medium
+
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* \
+                 DFFHQx4_ASAP7* DFFLQx4_ASAP7* \
+                 DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_ASPECT        = 4
+export CORE_MARGIN       = 1.08
+export PARTITION_CHANNEL = 10
+export PHY_ESCAPE        = 1.92
+export SRAM_GAP          = 4.32
+export SRAM_CHANNEL      = 14
+export SRAM_HALO         = 1.08
+export BAND_MIN          = 16
+export PIN_LAYER         = M5
+export PIN_SIDE_LAYER    = M4
+export PIN_DEPTH         = 0.384
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_PIN_LAYER    = M6
+export PDN_BUMP_PITCH   = 40
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.55
+export TAP_DISTANCE      = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export CLOCK_WIRE_LAYER  = M5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS      = 4
+export SCAN_FIRST_CHAIN = 32
+export SCAN_MAX_LENGTH  = 800
+export SCAN_CLOCK_PORTS = clk_core pclk
+export SCAN_ASYNC_PORTS = rst_core_n presetn
+
+# ----------------------------------------------------------------------------
+# Timing corners of each stage
+# ----------------------------------------------------------------------------
+
+export CORNERS_PLACE = SS

@@ -1,0 +1,227 @@
+# ============================================================================
+# floorplan.tcl : die, partitions, SRAM pairs, pins and grid of the top
+# ============================================================================
+
+source flow/ltr_top/setup.tcl
+
+read_libraries [setting CORNERS_PLACE SS]
+load_netlist [setting PREVIOUS]
+read_constraints [setting SDC_FUNC]
+source flow/common/rc.tcl
+
+set db    [ord::get_db]
+set tech  [$db getTech]
+set block [ord::get_db_block]
+
+# ============================================================================
+# Placement steps
+# ============================================================================
+
+proc common_step {values} {
+  set step 1
+  foreach value $values {
+    set a $step
+    set b $value
+    while {$b != 0} {
+      lassign [list $b [expr {$a % $b}]] a b
+    }
+    set step [expr {$step / $a * $value}]
+  }
+  return $step
+}
+
+proc round_up {value step} {
+  expr {int(ceil(double($value) / $step)) * $step}
+}
+
+proc round_down {value step} {
+  expr {int(floor(double($value) / $step)) * $step}
+}
+
+set site [[$db findMaster [setting TAP_CELL_NAME]] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+set vertical_pitches   {}
+set horizontal_pitches {}
+foreach name {M3 M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    lappend vertical_pitches [$layer getPitchX]
+  } else {
+    lappend horizontal_pitches [$layer getPitchY]
+  }
+}
+
+# A partition moves by whole sites and whole tracks of every layer that can
+# reach its pins, so its pins and grid land on the top's tracks. An SRAM has
+# pins on M4 alone and moves by whole sites and M5 tracks.
+set partition_x_step [common_step [concat $site_width $vertical_pitches]]
+set y_step           [common_step $horizontal_pitches]
+set sram_x_step      [common_step [list $site_width [[$tech findLayer M5] getPitchX]]]
+
+# ============================================================================
+# Macros by master
+# ============================================================================
+
+set cluster_master [$db findMaster ltr_cluster]
+set sram_master    [$db findMaster fakeram_256x128]
+
+set partitions {}
+set srams      {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ltr_cluster"} {
+    lappend partitions [$inst getName]
+  } elseif {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend srams [$inst getName]
+  }
+}
+
+# Names sort into cluster order (u_cluster0 to u_cluster3), and the SRAMs
+# into store order, where SRAMs 2c and 2c+1 hold cluster c.
+set partitions [lmap name [lsort -dictionary $partitions] { $block findInst $name }]
+set srams      [lmap name [lsort -dictionary $srams] { $block findInst $name }]
+if {[llength $partitions] != 4 || [llength $srams] != 8} {
+  error "floorplan: expected 4 partitions and 8 SRAMs, found [llength $partitions] and [llength $srams]"
+}
+
+set partition_width  [$cluster_master getWidth]
+set partition_height [$cluster_master getHeight]
+set sram_width       [$sram_master getWidth]
+set sram_height      [$sram_master getHeight]
+
+# ============================================================================
+# Die
+# ============================================================================
+
+# Partitions abut the west and east edges with channels of at least the
+# planned width between them. The specification allows at most 12 um.
+set partition_pitch [round_up [expr {$partition_width + [ord::microns_to_dbu [setting PARTITION_CHANNEL]]}] $partition_x_step]
+set channel [expr {$partition_pitch - $partition_width}]
+if {$channel > [ord::microns_to_dbu 12]} {
+  error "floorplan: partition channel of [ord::dbu_to_microns $channel] um is over 12 um"
+}
+
+set margin      [round_up [ord::microns_to_dbu [setting CORE_MARGIN]] $row_height]
+set partition_y [round_up [ord::microns_to_dbu [setting PHY_ESCAPE]] $y_step]
+set sram_y      [round_up [expr {$partition_y + $partition_height + [ord::microns_to_dbu [setting SRAM_GAP]]}] $y_step]
+
+# Rows start above the partitions, so the strip under them and the channels
+# between them carry wires alone.
+set core_bottom [round_up [expr {$partition_y + $partition_height + [ord::microns_to_dbu [setting SRAM_HALO]]}] $row_height]
+
+set die_width  [round_up [expr {3 * $partition_pitch + $partition_width}] $site_width]
+set rows       [expr {int(round(double($die_width) / [setting DIE_ASPECT] / $row_height)) - ($core_bottom + $margin) / $row_height}]
+set needed     [expr {$sram_y + $sram_height + [ord::microns_to_dbu [setting BAND_MIN]] - $core_bottom}]
+set rows       [expr {max($rows, [round_up $needed $row_height] / $row_height)}]
+set die_height [expr {$core_bottom + $rows * $row_height + $margin}]
+
+initialize_floorplan -site [$site getName] \
+  -die_area  [lmap value [list 0 0 $die_width $die_height] { ord::dbu_to_microns $value }] \
+  -core_area [lmap value [list $margin $core_bottom [expr {$die_width - $margin}] [expr {$die_height - $margin}]] { ord::dbu_to_microns $value }]
+source [setting TRACKS_TCL]
+
+puts [format "floorplan: die %.3f x %.3f um, partition channel %.3f um" \
+        [ord::dbu_to_microns $die_width] [ord::dbu_to_microns $die_height] [ord::dbu_to_microns $channel]]
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+# Cluster 0 to 3 west to east along the south edge, lane pins facing the PHY
+set cluster 0
+foreach inst $partitions {
+  $inst setOrient R0
+  $inst setLocation [expr {$cluster * $partition_pitch}] $partition_y
+  $inst setPlacementStatus FIRM
+  incr cluster
+}
+
+# ============================================================================
+# SRAM pairs
+# ============================================================================
+
+# Each pair stands over its partition's control pins, which feed the write
+# registers in the channel between the two SRAMs.
+set control_low  ""
+set control_high ""
+foreach mterm [$cluster_master getMTerms] {
+  if {[regexp {^(ctl|res|sts)_} [$mterm getName]]} {
+    set box [$mterm getBBox]
+    if {$control_low eq "" || [$box xMin] < $control_low} {
+      set control_low [$box xMin]
+    }
+    if {$control_high eq "" || [$box xMax] > $control_high} {
+      set control_high [$box xMax]
+    }
+  }
+}
+
+set sram_channel [ord::microns_to_dbu [setting SRAM_CHANNEL]]
+set pair_width   [expr {2 * $sram_width + $sram_channel}]
+
+for {set cluster 0} {$cluster < 4} {incr cluster} {
+  set partition_x [expr {$cluster * $partition_pitch}]
+  set left [expr {$partition_x + ($control_low + $control_high) / 2 - $pair_width / 2}]
+  set left [expr {min(max($left, $partition_x), $partition_x + $partition_width - $pair_width)}]
+  set left [round_down $left $sram_x_step]
+  set right [round_up [expr {$left + $sram_width + $sram_channel}] $sram_x_step]
+
+  # The west SRAM is mirrored, so both pin edges face the channel
+  lassign [lrange $srams [expr {2 * $cluster}] [expr {2 * $cluster + 1}]] west east
+  $west setOrient MY
+  $west setLocation $left $sram_y
+  $east setOrient R0
+  $east setLocation $right $sram_y
+
+  $west setPlacementStatus FIRM
+  $east setPlacementStatus FIRM
+}
+
+# ============================================================================
+# Rows and taps
+# ============================================================================
+
+# The halo keeps rows, and so cells, clear of the SRAM edges and pins.
+tapcell \
+  -distance       [setting TAP_DISTANCE] \
+  -tapcell_master [setting TAP_CELL_NAME] \
+  -endcap_master  [setting TAP_CELL_NAME] \
+  -halo_width_x   [setting SRAM_HALO] \
+  -halo_width_y   [setting SRAM_HALO]
+
+# ============================================================================
+# Pins and power grid
+# ============================================================================
+
+source flow/ltr_top/pins.tcl
+source flow/ltr_top/pdn.tcl
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+scan_swap scan_en $clock_ports $async_ports
+
+# ============================================================================
+# Results
+# ============================================================================
+
+set macro_table {}
+foreach inst [concat $partitions $srams] {
+  set box [$inst getBBox]
+  lappend macro_table [format "%-36s %-3s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+                         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+report_to floorplan.rpt {
+  puts [format "die        %.3f x %.3f um" [ord::dbu_to_microns $die_width] [ord::dbu_to_microns $die_height]]
+  puts [format "channel    %.3f um" [ord::dbu_to_microns $channel]]
+  puts [join $macro_table \n]
+  report_design_area
+  report_cell_usage
+}
+report_instance_groups
+
+save_stage

@@ -1,0 +1,59 @@
+# ============================================================================
+# pdn.tcl : power grid of the top, partitions and SRAMs
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Standard-cell grid
+# ============================================================================
+
+# Rails on M1 and M2, straps up to M7, and the M8 and M9 mesh at the bump
+# pitch. The mesh spans the whole die, partitions included, and M9 carries
+# the block pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8  -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 20.48 -offset 5.12
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch [setting PDN_BUMP_PITCH] -offset 10 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch [setting PDN_BUMP_PITCH] -offset 10 -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+# The partitions bring their own grid up to M6 pins. Over each partition,
+# below the core, M7 straps and an M8 pair join those pins to the M9 mesh.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells ltr_cluster -grid_over_pg_pins
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.16 -pitch 20.48 -offset 5.12
+add_pdn_stripe -grid partition -layer M8 -width 1.6   -spacing 1.6  -pitch 20    -offset 5
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
+add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# SRAMs
+# ============================================================================
+
+# The SRAM supply pins are M4 bars across the macro, crossed here by M5
+# straps that reach the core grid's M6.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen

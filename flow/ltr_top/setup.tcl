@@ -1,0 +1,13 @@
+# ============================================================================
+# setup.tcl : common start of every top-level stage
+# ============================================================================
+
+source flow/common/settings.tcl
+source flow/common/libraries.tcl
+source flow/common/database.tcl
+source flow/common/scan.tcl
+source flow/common/reports.tcl
+source flow/common/checks.tcl
+
+set clock_ports [setting SCAN_CLOCK_PORTS]
+set async_ports [setting SCAN_ASYNC_PORTS]
