@@ -32,7 +32,7 @@
   "model": "model/ltr_model_pkg.sv",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/ltr_top_func.sdc"]},
+  "flow": {"config": "flow/ltr_top/config.mk", "sdc": ["constraints/ltr_top_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

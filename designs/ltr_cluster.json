@@ -60,7 +60,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/cluster/config.mk",
+    "config": "flow/ltr_cluster/config.mk",
     "sdc": [
       "constraints/ltr_cluster_func.sdc"
     ]

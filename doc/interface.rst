@@ -147,7 +147,7 @@ with one cycle of phase uncertainty included.
 
 * the link state is ACTIVE, and cluster c's link-up bit and RX-open bit are set;
 * neither clk_core nor cluster c's fclk_rx domain is in reset or closing (section 6);
-* the word leaving the elastic buffer is neither skipped nor repeated.
+* the word leaving the elastic buffer is not a repeated one.
 
 In ACTIVE, with the conditions above, a valid word is presented every
 cycle. Framing, idle words and the alignment of the four clusters are the
@@ -160,10 +160,11 @@ cycles.
 The buffer holds ``EB_DEPTH`` words of 288 bits. Its read position is set
 from the true occupancy, the words still in the pointer synchroniser
 included, and sits mid-buffer. When the wandering phase moves the read
-position out of its safe band, the buffer recentres: it sets the sticky
-flag ``sts_eb_slip`` (STATUS.eb_slip), and ``adp_rx_valid`` is low for each
-word that is skipped or repeated. The delivered data is otherwise the
-received data, in order, word by word. While the fclk_rx domain is in
+position out of its safe band, the buffer recentres by two words and sets
+the sticky flag ``sts_eb_slip`` (STATUS.eb_slip). A repeated word is
+presented with ``adp_rx_valid`` low. Skipped words are not presented at
+all, and the flag tells software that words were lost. The delivered data
+is otherwise the received data, in order, word by word. While the fclk_rx domain is in
 reset, the read side and the flag are frozen.
 
 3.3 Transmit path
@@ -366,8 +367,9 @@ Reset           What it does alone
 ==============  ===============================================================================
 rst_core_n      Within 6 clk_core cycles of the pin falling, every ``adp_tx_ready`` and
                 ``adp_rx_valid`` is low. The core logic, the partitions' core side included, is
-                reset 10 cycles after the pin falls and leaves reset 10 cycles after it rises, in
-                the same cycle in all four partitions. The core reset returns the link state to
+                reset 10 cycles after the pin falls and leaves reset 10 cycles after it rises.
+                The partitions' core side follows one cycle later, in the same cycle in
+                all four partitions. The core reset returns the link state to
                 IDLE, every register in section 7 to its reset value, the maps to identity and
                 the generators to their seeds. The fclk_rx domains and the APB side are not
                 reset. An APB access that has not been acknowledged is completed after the core
