@@ -42,13 +42,17 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* \
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline follows from the partitions and the 4:1 shape, so the use of
+# the rows is an outcome. Counted with the macros, over the rows above the
+# partitions, it is the figure that the floorplan check holds the top to.
+export CORE_UTILIZATION  = 70
 export DIE_ASPECT        = 4
 export CORE_MARGIN       = 1.08
 export PARTITION_CHANNEL = 10
 export PHY_ESCAPE        = 1.92
 export SRAM_GAP          = 4.32
 export SRAM_CHANNEL      = 14
-export SRAM_HALO         = 1.08
+export MACRO_HALO        = 1.08
 export BAND_MIN          = 16
 export PIN_LAYER         = M5
 export PIN_SIDE_LAYER    = M4
@@ -58,7 +62,7 @@ export PIN_DEPTH         = 0.384
 # Power grid
 # ----------------------------------------------------------------------------
 
-export PDN_PIN_LAYER    = M6
+export PDN_PIN_LAYER    = M9
 export PDN_BUMP_PITCH   = 40
 
 # ----------------------------------------------------------------------------

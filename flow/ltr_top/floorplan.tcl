@@ -108,7 +108,7 @@ set sram_y      [round_up [expr {$partition_y + $partition_height + [ord::micron
 
 # Rows start above the partitions, so the strip under them and the channels
 # between them carry wires alone.
-set core_bottom [round_up [expr {$partition_y + $partition_height + [ord::microns_to_dbu [setting SRAM_HALO]]}] $row_height]
+set core_bottom [round_up [expr {$partition_y + $partition_height + [ord::microns_to_dbu [setting MACRO_HALO]]}] $row_height]
 
 set die_width  [round_up [expr {3 * $partition_pitch + $partition_width}] $site_width]
 set rows       [expr {int(round(double($die_width) / [setting DIE_ASPECT] / $row_height)) - ($core_bottom + $margin) / $row_height}]
@@ -129,11 +129,14 @@ puts [format "floorplan: die %.3f x %.3f um, partition channel %.3f um" \
 # ============================================================================
 
 # Cluster 0 to 3 west to east along the south edge, lane pins facing the PHY
+set halo [ord::microns_to_dbu [setting MACRO_HALO]]
+
 set cluster 0
 foreach inst $partitions {
   $inst setOrient R0
   $inst setLocation [expr {$cluster * $partition_pitch}] $partition_y
   $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst $halo $halo $halo $halo
   incr cluster
 }
 
@@ -174,21 +177,24 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
   $east setOrient R0
   $east setLocation $right $sram_y
 
-  $west setPlacementStatus FIRM
-  $east setPlacementStatus FIRM
+  foreach inst [list $west $east] {
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
 }
 
 # ============================================================================
 # Rows and taps
 # ============================================================================
 
-# The halo keeps rows, and so cells, clear of the SRAM edges and pins.
+# Rows are cut around each macro and its halo, which keeps cells clear of
+# the SRAM edges and pins.
 tapcell \
   -distance       [setting TAP_DISTANCE] \
   -tapcell_master [setting TAP_CELL_NAME] \
   -endcap_master  [setting TAP_CELL_NAME] \
-  -halo_width_x   [setting SRAM_HALO] \
-  -halo_width_y   [setting SRAM_HALO]
+  -halo_width_x   [setting MACRO_HALO] \
+  -halo_width_y   [setting MACRO_HALO]
 
 # ============================================================================
 # Pins and power grid

@@ -13,16 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # Rails on M1 and M2, straps up to M7, and the M8 and M9 mesh at the bump
-# pitch. The mesh spans the whole die, partitions included, and M9 carries
-# the block pins.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# pitch. M9 runs over the partitions too and carries the block pins.
+define_pdn_grid -name core -voltage_domains CORE -pins [setting PDN_PIN_LAYER]
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8  -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 20.48 -offset 5.12
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch [setting PDN_BUMP_PITCH] -offset 10 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch [setting PDN_BUMP_PITCH] -offset 10
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch [setting PDN_BUMP_PITCH] -offset 10 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
