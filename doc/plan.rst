@@ -1,0 +1,513 @@
+..
+   ==========================================================================
+   plan.rst : design plan of Kapiti-LTR, sizes and margins
+   ==========================================================================
+
+======================
+Kapiti-LTR design plan
+======================
+
+Kapiti-LTR trains and repairs the die-to-die links of one module in ASAP7
+at 1.0 GHz. The top level ``ltr_top`` holds four placements of the hardened
+partition ``ltr_cluster``, eight 256x128 SRAMs and the training logic. Each
+partition serves one cluster of 16 logical lanes carried on 18 physical
+lanes, and moves 256 bits a cycle each way between the PHY and the adapter
+layer. What is seen at the ports and in the registers is specified in the
+Kapiti-LTR interface, which is binding. This plan sets the structure, the
+clocking, the budgets and the floorplan, and derives the main sizes and
+margins.
+
+1. Operation
+============
+
+After the core reset the link state is IDLE, the TX lanes send zero and the
+checkers are stopped. Software first gives ``send``, so that every TX lane
+sends its own PRBS31 generator (SEND) without any sweep. Once the far die
+confirms over the sideband that it sends PRBS31 too, software gives
+``start``. Neither die then sweeps against an idle transmitter.
+
+In TRAIN the sweep sequencer visits 32 phases by 16 Vref steps, phase
+outer. At each point it sets the PHY through the four-phase request and
+acknowledge port with ``phy_ctl_all`` at 1, waits SETTLE cycles, makes
+every checker drop its lock and seed again, waits LOCK_TIME cycles, clears
+the error counts and counts for DWELL cycles. It then writes the 72 lanes'
+results into the result store, one word for each cluster in one cycle.
+With the reset values (16, 16 and 256 cycles) a point takes 289 cycles
+plus the handshake, so the sweep takes about 148,000 cycles (0.15 ms) plus
+512 handshakes.
+
+In ANALYZE the eye-center unit reads the store cluster by cluster, one word
+a cycle, 2,048 reads in all. For each lane it finds the widest window of
+open phases at REF_VREF, wrapping from phase 31 to phase 0, and the tallest
+contiguous Vref range around REF_VREF at any one phase of that window. The
+fault classifier turns each cluster's 18 results into lane classes, a
+link-up bit and, when 16 or more lanes are usable, a new RX shadow map.
+
+In CENTER the sequencer sends one request for each usable lane, in global
+lane order, with ``phy_ctl_all`` at 0 and the lane's own centre phase and
+Vref centre, so the PHY is not left at the last sweep point. The state then
+becomes READY, and TX still sends PRBS31 because the far die may still be
+sweeping.
+
+Software writes the TX shadow map from the far die's repair result and
+gives ``boundary``. One ``ctl_map_load`` pulse reaches all four partitions
+in the same cycle and loads every active select from its shadow map, the
+state becomes ACTIVE and every LINK_OPEN bit is cleared. Software sets a
+cluster's RX-open bit once the far die has taken its own boundary, and its
+TX-open bit once the far die reports that cluster's RX open. The adapter
+ports of a cluster carry data only with its link-up bit and both open bits
+set. An acknowledge time-out or ``abort`` ends training in FAILED.
+
+The states, commands, eye rules and register map are those of the
+Kapiti-LTR interface, sections 4, 5 and 7.
+
+2. Partition ``ltr_cluster``
+============================
+
+Data flows from the PHY pins on the south edge to the adapter pins on the
+north edge, and TX data flows the other way. The partition contains the
+units below, one module a file.
+
+=======================  ==============  ========================================================
+Unit                     Clock           Function
+=======================  ==============  ========================================================
+``ltr_rx_capture``       fclk_rx (fall)  registers 18 lanes x 16 bits on the falling edge
+``ltr_elastic_buffer``   fclk_rx, core   ``EB_DEPTH`` entries of 288 bits, Johnson pointers of
+                                         2 x ``EB_DEPTH`` states, read position from the true
+                                         occupancy, sticky slip flag
+``ltr_prbs_checker``     clk_core        18 copies. Seeds from 31 received bits, refuses an
+                                         all-zero seed, locks after a run of clean words and
+                                         then runs free. Saturating 6-bit count of bit errors
+``ltr_rx_crossbar``      clk_core        16 logical lanes, each selecting one of 18 physical
+                                         lanes or zero, one register stage
+``ltr_prbs_generator``   clk_core        18 copies, PRBS31 at 16 bits a cycle, seed a lane
+``ltr_tx_crossbar``      clk_core        18 physical lanes, each selecting a logical lane, its
+                                         generator or zero, with input and output registers
+``ltr_cluster_control``  clk_core        registered ``ctl_`` inputs, active and shadow maps,
+                                         result and status registers, port closing
+=======================  ==============  ========================================================
+
+A reseed makes every checker drop its lock. A checker that is not locked
+while counting is enabled holds its count at 63, so a lane that has not
+locked by the start of the dwell fails that point. A checker that stayed
+locked from one point to the next would run past the data edge and pass
+phases that are closed.
+
+The partition is hardened once and placed four times, so it has no
+parameter override at the top. Flops with a reset use a synchronous one,
+the reset synchronisers aside, because the ASAP7 scan flop has no
+asynchronous reset. SRAMs, clock gates, clock muxes and synchronisers sit
+behind the wrappers ``ltr_sram_256x128``, ``ltr_clock_gate``,
+``ltr_clock_mux``, ``ltr_sync`` and ``ltr_reset_sync``.
+
+3. Top ``ltr_top``
+==================
+
+The top contains the units below besides the four partitions.
+
+==========================  ============  =====================================================
+Unit                        Clock         Function
+==========================  ============  =====================================================
+``ltr_sweep_sequencer``     clk_core      link state, sweep, PHY handshake, settle, lock and
+                                          dwell timers, centring, boundary, time-out
+``ltr_result_store``        clk_core      eight ``ltr_sram_256x128``, cluster c in SRAMs 2c
+                                          (phases 0 to 15) and 2c+1 (phases 16 to 31)
+``ltr_eye_center``          clk_core      18 lane engines (``ltr_eye_lane``), one pass in
+                                          address order
+``ltr_fault_classifier``    clk_core      lane classes, link-up bits, RX shadow maps
+``ltr_apb_bridge``          pclk, core    APB4 slave, toggle request and acknowledge into
+                                          clk_core
+``ltr_registers``           clk_core      configuration, status, eye results, classes, maps,
+                                          indirect read window on the store
+==========================  ============  =====================================================
+
+Each lane engine keeps a constant amount of state. A run's Vref span is
+the tallest range seen at any of its phases so far, and ties keep the
+earlier phase, so the span can be kept as the run grows. The first run,
+from phase 0, is kept apart so that a run still open at phase 31 can be
+joined to it. The joined run keeps its own start and takes the first run's
+span only when that span is strictly taller. Taking the AND of the phases'
+pass masks instead would shrink the span to that of the narrowest phase in
+the window.
+
+One register set at the top drives the shared address and write data of
+both SRAMs of a pair. The APB bridge acts in the core only on a request
+seen since its own reset, and the acknowledge path back to pclk is reset
+by presetn alone.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. All functional clocks are asynchronous to
+each other, and fclk_rx is frequency-locked to clk_core with a slowly
+wandering phase.
+
+============  ========  ============================  =============================================
+Clock         Period    Enters at                     Domain
+============  ========  ============================  =============================================
+clk_core      1.0 ns    top, south edge, test mux     core logic, SRAMs, partitions' core side
+                        at the top
+fclk_rx0..3   1.0 ns    top, to partition pin         capture and buffer write side
+                        ``fclk_rx``, test mux inside
+pclk          10 ns     top, west edge, test mux      APB side of the bridge
+scan_clk      10 ns     top, west edge                every flop in shift mode
+============  ========  ============================  =============================================
+
+The crossings are the elastic buffer (Johnson pointer through ``ltr_sync``,
+data read only behind the synchronised pointer), the APB handshake (toggle
+request and acknowledge synchronised, address and data held) and the
+reset synchronisers.
+
+4.2 Modes
+---------
+
+Each level has one constraint file for each mode, as below.
+
+=======  ===========  =========  =================================================
+Mode     scan_mode    scan_en    Clocks
+=======  ===========  =========  =================================================
+func     0            0          functional clocks at their periods
+shift    1            1          every clock root muxed to scan_clk, 100 MHz
+=======  ===========  =========  =================================================
+
+Setup is met at SS, 0.63 V, 100 C. Hold is met at SS, TT and FF in both
+modes. Uncertainty is 30 ps for setup and 8 ps for hold. OCV derates are
+5% early and late, and 10% on the SRAMs, whose view is typical only. Shift mode runs
+on trees built for functional timing, so shift hold is repaired in the
+same flow as functional hold.
+
+4.3 Resets
+----------
+
+Each domain has its own reset pin, asserted asynchronously. The assertion
+is first synchronised into the clock of each port that the reset closes,
+and the port is closed from a register in that clock. Only then is the
+logic behind the port reset, through a longer chain of stages. A port
+therefore never changes asynchronously and never takes a transfer at the
+edge where a reset starts. The behaviour that the testbench checks is
+stated in the Kapiti-LTR interface, section 6. It is built as follows.
+
+=============  ==========================================  ==========================================
+Reset          Port closing                                Logic reset
+=============  ==========================================  ==========================================
+rst_core_n     two synchroniser stages in clk_core, then   ten clk_core stages from the pin, sent to
+               the top's control register and the          the partitions as the timed
+               partition edge registers (within 6 cycles)  ``core_rst_n`` from one register, so all
+                                                           four enter and leave reset in one cycle
+rst_rxN_n      two synchroniser stages in clk_core, then   eight fclk_rx stages inside the partition,
+               the partition edge registers (within 4      so the ports are closed first even with
+               cycles), STATUS.rx_reset[N] set             a late resolution
+presetn        ``apb_pready`` held low at once             the core side of the acknowledge path,
+                                                           through a reset synchroniser. Core
+                                                           registers keep their values
+=============  ==========================================  ==========================================
+
+A core reset leaves the APB side alone. Its acknowledge path is reset only
+by presetn, so an access that is waiting when the core reset starts is
+completed after the core reset ends, on the registers' reset values. While
+a fclk_rx domain is in reset its elastic buffer's read side and flag are
+frozen, because the write pointer can move several steps at once. The
+buffer recentres once the domain leaves reset.
+
+5. Budgets
+==========
+
+The specification's limits are shared out between the partition and the
+top below. Port budgets count from the mean clock arrival at the
+registers.
+
+5.1 Clock insertion and skew
+----------------------------
+
+The clk_core tree is split as in the table.
+
+=====================  ======================  =============================  ==============
+Item                   Partition               Top                            Limit
+=====================  ======================  =============================  ==============
+clk_core insertion     280 ps from its pin     250 ps to the partition pins,  575 ps
+                                               the four within 10 ps
+clk_core skew          50 ps                   100 ps across the hierarchy    80 ps a
+                                                                              partition,
+                                                                              100 ps in all
+SRAM clock offset                              about 30 ps ahead of their
+                                               input registers
+fclk_rx insertion      350 ps from its pin,                                   350 ps
+                       test mux included
+=====================  ======================  =============================  ==============
+
+The latest partition flop is clocked 250 + 280 = 530 ps after the top pin.
+The 45 ps left below 575 ps take the 5% late derate on the tree (about
+27 ps) and the difference between the partition's own extraction and the
+flat one. Across the hierarchy the partition's 50 ps, the 10 ps between
+partition pins and the 30 ps SRAM offset add to 90 ps in the worst case,
+which leaves 10 ps for the top's own flops within the 100 ps limit.
+
+The top's own flops are aimed at the partitions' mean arrival and kept
+inside their window. Top port budgets count from the top's registers,
+while the adapter and PHY data ports reach partition registers only, so a
+top clock away from the partitions' would turn into hold buffers on the
+1,024 adapter inputs.
+
+The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins are
+taken from an earlier tap, about 30 ps ahead of their input registers, to
+avoid buffering about 1,100 inputs (138 a macro). The read data leaves
+218 ps after the clock in the typical view (196 ps with the 10% early
+derate), so the offset adds no hold buffers on the read side. These
+figures rest on the typical-only SRAM model.
+
+5.2 Port budgets between the levels
+-----------------------------------
+
+The partition's port budgets follow from the block's interface budgets as
+below. Each is the delay left outside the partition.
+
+================================  ==========================  ===============  ================
+Partition ports                   Block budget                Top wires        Partition budget
+================================  ==========================  ===============  ================
+adp_*                             450 ps                      at least 100 ps  550 ps
+ctl_*, res_*, sts_*, core_rst_n   400 ps (as the PHY control  at least 100 ps  500 ps
+                                  port)
+phy_rx_data                       350 ps max, 40 ps min,      none             same as block
+                                  against fclk_rx
+phy_tx_data                       350 ps                      none             same as block
+================================  ==========================  ===============  ================
+
+The control ports are registered on both sides of the boundary, so the top
+drives them from a register and the budget leaves it the PHY control port's
+400 ps plus 100 ps of wire. The PHY pins of the top lie directly under the
+partition's lane pins, so those wires are a few micrometres long.
+
+5.3 Hold buffers
+----------------
+
+Hold buffers must stay under 8% of the standard-cell area of each
+partition and under 10% at the top. The plan keeps the large path groups
+free of them as follows.
+
+=============================  ===================================================
+Path group                     Hold without buffers from
+=============================  ===================================================
+PHY RX data (288 a partition)  falling-edge capture (section 6.3)
+adapter inputs (1,024)         top flops at the partitions' mean arrival, 10 ps of
+                               hold margin kept inside the partition
+SRAM inputs (about 1,100)      SRAM clock offset (section 5.1)
+SRAM read data                 218 ps SRAM clock-to-output
+shift mode                     chains by location within one domain, falling-edge
+                               flops at the head of their chain
+=============================  ===================================================
+
+The partition's timing views are written from a constraint file without
+driving cells, one corner a session. With a driving cell on the clock port
+every arc carries about 25 ps and the top reads hold about 23 ps better
+than flat timing, so boundary hold is judged flat and the partition keeps
+its 10 ps margin.
+
+5.4 Static IR drop
+------------------
+
+The drops of the two levels add, because the partition's grid hangs from
+the top's. The limit of 3% a rail is split as 2% for the top, from the
+bump feed points down to the partition supply pins and the SRAMs, and 1%
+inside the partition, from its M6 pins to the M1 rails. The top carries
+the current of the whole block and of the eight SRAMs at 3 mW each, while
+the partition current only runs from its M6 pins to its rails.
+
+5.5 Threshold voltages
+----------------------
+
+SLVT cells must be at most 28% of the cells at each level. LVT is
+unrestricted and gives the flops and clock buffers. RVT is also allowed.
+
+6. Pipeline and latency
+=======================
+
+6.1 Receive path
+----------------
+
+The receive path has the stages below, counted in clk_core cycles from the
+PHY pins.
+
+=====================================================  ========================
+Stage                                                  Cycles
+=====================================================  ========================
+PHY pins to the falling-edge capture                   0.5
+capture to the buffer write (next rising edge)         0.5
+buffer write to the read register                      1 + phi + k to 3 + phi + k
+read register to the crossbar register                 1
+rounding to whole clk_core cycles                      up to 1
+=====================================================  ========================
+
+Here phi in [0, 1) is the phase of the first clk_core edge after the write
+and k is the read offset of section 6.2 (0 to ``EB_DEPTH`` - 5). The sum is
+below 7 cycles at k = 0 and below 8 at k = 1, within the limit of 8. The
+crossbar register drives ``adp_rx_data`` at the partition edge, and the
+top adds no register. The clusters' latencies can differ by up to two
+cycles.
+
+6.2 Elastic buffer depth
+------------------------
+
+An entry is written at fclk_rx edge w. Its pointer passes two flops, so
+the read side sees it 1 + phi to 2 + phi cycles later, and one more cycle
+when the first flop resolves late. The read register takes the entry k
+cycles after the pointer is seen, that is 1 + phi + k to 3 + phi + k after
+the write. The read must come at least one cycle after the write, which
+holds for every k >= 0. It must also come at least one cycle before the
+writer returns to the entry at w + ``EB_DEPTH``. With k = 0 the latest read
+is at 3 + phi, so 3 + phi <= ``EB_DEPTH`` - 1 must hold for every phi below
+1.
+
+=========  =================  ====================  ==========================  =======
+Depth      Read allowed up    Latest read, normal   Latest read, late           Result
+           to                 resolution            resolution
+=========  =================  ====================  ==========================  =======
+3          2                  2 + phi               3 + phi                     refused
+4          3                  2 + phi               3 + phi                     refused
+5          4                  2 + phi               3 + phi                     safe
+6          5                  2 + phi               3 + phi (4 + phi at k = 1)  safe
+=========  =================  ====================  ==========================  =======
+
+Depth 3 fails at every phi above 0 even without a late resolution. Depth 4
+fails whenever the synchroniser resolves late. The safe depths are 5 and 6,
+and the RTL refuses the others at elaboration. The read offset can range
+from 0 to ``EB_DEPTH`` - 5, so depth 6 keeps one spare cycle against phase
+wander before a recentre. Throughput does not depend on the depth. The
+depth is chosen among 5 and 6 at the first synthesis, as the RTL's default
+and not as an override, because the partition is hardened.
+
+6.3 Falling-edge capture
+------------------------
+
+PHY RX data is captured on the falling edge of fclk_rx, which assumes a
+duty cycle of 50% with at most 5% error. The falling edge then lies 450 to
+550 ps after the launching rising edge, and the previous falling edge 450
+to 550 ps before it.
+
+For setup, data arrives at most 350 ps after the launching edge, so
+450 - 350 - 30 = 70 ps remain before the capture tree delay, which adds to
+the margin because the port is timed against the pin. For hold, data
+changes at least 40 ps after a rising edge, so the check has
+40 + 450 - 8 = 482 ps less the capture tree delay (at most 350 ps), which
+leaves about 130 ps for the flop's hold time. A capture on the rising edge
+would have 40 ps less the tree delay, which needs about 90 ps of added
+delay on each of 288 bits a partition, 60 to 80% of its hold buffer share.
+
+6.4 Transmit path
+-----------------
+
+A word accepted at a clk_core edge passes the input register, the
+crossbar register and the output register, and is at ``phy_tx_data``
+exactly 3 cycles later, against the limit of 4. The crossbar is one stage
+between registers with its select fanout included, in both directions.
+Throughput is 1,024 bits a cycle each way in ACTIVE.
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The partition's outline follows from its cell area at 52% utilisation,
+with an aspect of about 3.5 to 1 to suit its pins. The cell area will be
+set at the first synthesis and entered in the table below. Until then the
+outline is an estimate of about 150 x 43 um, which holds about 3,350 um2 of
+cells.
+
+=============================  ==========================================
+Item                           Value
+=============================  ==========================================
+cell area, first synthesis     to be set at the first synthesis
+utilisation                    52%
+outline                        about 150 x 43 um (estimate)
+south edge                     578 pins in the PHY's bump order,
+                               physical lane 0 at the west, RX and TX
+                               of a lane together, ``fclk_rx`` and
+                               ``rst_rx_n`` between lanes 8 and 9
+north edge                     about 850 core pins in logical lane order
+routing layers                 M1 to M6, supply pins on M6
+=============================  ==========================================
+
+The fclk_rx logic lies along the south edge next to its pins, the checkers
+and crossbars fill the middle, and the adapter registers lie along the
+north edge.
+
+7.2 Top
+-------
+
+The top is a 4:1 rectangle on the die edge, with the PHY to the south, the
+adapter to the north and APB to the west. Its main figures are below.
+
+=============================  ===================================================
+Item                           Value
+=============================  ===================================================
+outline                        about 630 x 158 um
+partitions                     a row along the south edge, cluster 0 to 3 west to
+                               east, 10 um channels
+SRAM pairs                     above each partition, mirrored, pins facing a 14 um
+                               channel that holds their registers
+adapter corridors              the rest of the width above each partition, about
+                               100 um, for its 515 adapter signals
+training logic                 strip above the SRAMs, near the middle
+APB and test pins              west edge, beside the APB bridge
+clk_core and PHY control       south edge, in the channel between clusters 1 and 2
+routing layers                 signals up to M7, power on M8 and M9
+supply feed                    one VDD and one VSS point every 40 um each way on M9
+=============================  ===================================================
+
+The width is four partitions and three channels, 4 x 150 + 3 x 10 = 630 um,
+so the 4:1 outline is about 158 um tall. That height holds a partition
+(43 um), an SRAM (84 um) and about 31 um of logic and routing. An SRAM pair
+is 2 x 16.72 + 14 = 47.4 um wide. The adapter signals run straight north
+to pins in the same cluster order. clk_core enters in the middle channel so
+that its tree reaches the four partition pins within 10 ps. The bump feed
+points are the power sources for the IR drop analysis, not every strap end.
+
+8. Scan
+=======
+
+Flops are replaced by scan flops after the floorplan, and the chains are
+stitched by location after the first global placement. The chains are set
+as below.
+
+===========  ======  ==================  ===================================
+Level        Chains  Numbers             Domains
+===========  ======  ==================  ===================================
+partition    8       8c to 8c + 7        clk_core, fclk_rx
+top          4       32 to 35            clk_core, pclk
+all          36
+===========  ======  ==================  ===================================
+
+No chain holds more than 800 flops or mixes two domains, and the chains
+are shared between the domains in proportion to their flops. Falling-edge
+capture flops stand at the head of their chain, because a rising-edge flop
+that fed a falling-edge one would pass a bit through both in one shift
+cycle. The
+ASAP7 scan flop has an inverted output only, so the data inverts at every
+stage and the shift simulation expects each chain's parity. Synchroniser
+stages behind asynchronous inputs are not scanned, and no chain ends on a
+synchroniser's first stage.
+
+9. Size
+=======
+
+The cell counts below are planned estimates. They are replaced by the
+figures of the first synthesis.
+
+============================  ==================
+Item                          Cells (estimate)
+============================  ==================
+partition ``ltr_cluster``     about 24,000
+top, own logic                about 13,000
+unique logic                  about 37,000
+as placed                     about 109,000 and
+                              8 SRAM macros
+============================  ==================
+
+The placed count is four partitions and the top's own logic,
+4 x 24,000 + 13,000 = 109,000.
+
+The elastic buffer depth moves the partition's size most, by 288 flops
+for each entry.
