@@ -193,10 +193,11 @@ stated in the Kapiti-LTR interface, section 6. It is built as follows.
 =============  ==========================================  ==========================================
 Reset          Port closing                                Logic reset
 =============  ==========================================  ==========================================
-rst_core_n     two synchroniser stages in clk_core, then   ten clk_core stages from the pin, sent to
-               the top's control register and the          the partitions as the timed
-               partition edge registers (within 6 cycles)  ``core_rst_n`` from one register, so all
-                                                           four enter and leave reset in one cycle
+rst_core_n     two synchroniser stages in clk_core, then   ten clk_core stages from the pin. The
+               the top's control register and the          timed ``core_rst_n`` is registered again
+               partition edge registers (within 6 cycles)  at each partition edge, so the four
+                                                           partitions follow one cycle after the top,
+                                                           all in the same cycle
 rst_rxN_n      two synchroniser stages in clk_core, then   eight fclk_rx stages inside the partition,
                the partition edge registers (within 4      so the ports are closed first even with
                cycles), STATUS.rx_reset[N] set             a late resolution
