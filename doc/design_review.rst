@@ -1,0 +1,200 @@
+..
+   ==========================================================================
+   design_review.rst : review findings, fixes and covering tests
+   ==========================================================================
+
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and saw only the requirements and the plan. Each finding below comes
+with the case that fails, and the fixes are in the design plan and the
+Kapiti-LTR interface. A second review of the interface specification then
+worked through training and the resets again.
+
+1. Plan review
+==============
+
+The findings of the plan review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At depth 4 the read register took an entry as the writer returned to
+       it when phi neared 1 or the synchroniser resolved late (at depth 3
+       always), and the torn word left with valid high and no flag.
+     - serious
+     - Read position from the true occupancy. Only depths 5 and 6 are
+       safe at every phase (plan, section 6.2), and the RTL refuses the
+       others. A recentre sets the slip flag and no repeated word is
+       presented as valid.
+     - bench runs eb_phase and eb_wander
+   * - R2
+     - A self-synchronising checker read a stuck lane or a far die sending
+       zeros as clean at all 512 points, and counted each bit error three
+       times.
+     - serious
+     - A local generator seeded from 31 received bits, with the all-zero
+       seed refused, locks after a run of clean words and then runs free.
+       A count of 63 never passes.
+     - bench run faults (stuck lanes, zeros, single errors)
+   * - R3
+     - The maps were loaded right after the block's own analysis, while the TX
+       shadow map still held identity, and TX stopped sending PRBS31 while
+       the far die could still be sweeping.
+     - serious
+     - READY state with TX on PRBS31. The boundary is taken only on
+       software's command, after it has written the TX shadow map.
+     - bench run workload
+   * - R4
+     - The Vref column at the window centre was gone by the time the
+       window was known, and keeping every column cost about 2,300 flops.
+     - serious
+     - The span is kept per run as it grows, and the first run is kept to
+       join a wrapping window (the AND of pass masks first proposed was
+       replaced after finding S5).
+     - bench run eyes against the reference model, model check bench
+   * - R5
+     - A TX cycle without valid sent a word the far die could not tell
+       from data, and the clusters' RX latencies differ by up to two
+       cycles.
+     - minor
+     - None in the block. An all-zero word is sent, and framing, idle
+       words and cluster alignment are stated as the adapter layer's job.
+     - bench run workload (zero word without valid)
+   * - R6
+     - A write acted in the core, then a core reset came before the
+       acknowledge reached pclk, so the access was lost or repeated, and
+       after a pclk reset a new access took an old acknowledge.
+     - serious
+     - Toggle request, a core that serves only requests seen since its own
+       reset, an acknowledge path reset by presetn alone, and PSLVERR for
+       store reads during TRAIN and ANALYZE.
+     - bench runs reset_core and reset_apb
+   * - R7
+     - A port register still open at the edge where a reset started took
+       a word that was then lost, and a write-side reset moved the pointer
+       several steps at once.
+     - serious
+     - Reset assertion synchronised into the port's clock and the port
+       closed from a register before the logic is reset. The buffer's read
+       side is frozen during a write-side reset.
+     - bench runs reset_core, reset_rx and reset_apb
+   * - R8
+     - An unrepairable cluster entered ACTIVE with valid high, a silent
+       PHY hung training, and a stale acknowledge completed the next first
+       point at once.
+     - serious
+     - Link-up bit a cluster, FAILED on time-out or abort, and a request
+       only after the acknowledge has fallen.
+     - bench runs faults and commands
+   * - R9
+     - Partition flops at 250 + 300 ps and top flops 30 ps later came to
+       580 ps against 575 ps, and the skew parts added to 110 ps against
+       100 ps.
+     - serious
+     - 280 ps and 50 ps in the partition, 250 ps to the partition pins
+       within 10 ps, top flops at the partitions' mean, SRAM offset as its
+       own 30 ps (plan, section 5.1).
+     - clock report by level and across the hierarchy, every corner and
+       mode
+   * - R10
+     - Rising-edge capture against the clock pin needed about 90 ps of
+       added delay on each of 288 bits, 60 to 80% of the hold share.
+     - serious
+     - Falling-edge capture with a duty cycle of 50% and at most 5% error,
+       about 130 ps of hold margin (plan, section 6.3).
+     - flat timing of the PHY RX ports at every corner, hold buffer
+       report by clock pair
+   * - R11
+     - Views written with a driving cell on the clock port read boundary
+       hold about 23 ps better than flat, so +10 ps on the view was about
+       -13 ps flat.
+     - serious
+     - Views from a constraint file without driving cells, one corner a
+       session, 10 ps of hold margin in the partition, boundary hold
+       judged flat.
+     - flat timing run, both modes, SS, TT and FF
+   * - R12
+     - Inside 140 x 43 um at 52%, the 4,354 or more flops of depth 4 left
+       about 0.08 um2 for each other cell.
+     - minor
+     - Outline from the first synthesis, about 150 x 43 um, top about
+       630 x 158 um.
+     - floorplan check of utilisation at placement
+
+One point was raised and set aside. A reviewer held that shift mode times
+the fclk_rx to clk_core data paths with 270 to 470 ps of tree skew. With
+``scan_en`` at 1 the ASAP7 scan flop has no hold check on its data pin, so
+these paths should be untimed. The first shift-mode timing run must show
+this, or the paths need an exception with its proof.
+
+2. Second review
+================
+
+The second review worked through training and the resets on the interface
+specification. Its cases and their resolution are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - S1
+     - After training the PHY stayed at the last sweep point, and its
+       control port could not address a single lane.
+     - serious
+     - Fixed. ``phy_ctl_lane`` and ``phy_ctl_all`` added, and the CENTER
+       state sets each usable lane to its own eye centre.
+     - bench run eyes
+   * - S2
+     - The adapter ports opened at the boundary on local state alone,
+       before the far die could deliver.
+     - serious
+     - Fixed. LINK_OPEN holds an RX-open and a TX-open bit a cluster,
+       cleared at the boundary, and software sets them after the far die
+       confirms.
+     - bench runs workload and commands
+   * - S3
+     - A checker that stayed locked from one point to the next ran past
+       the data edge and passed phases beyond it.
+     - serious
+     - Fixed. Every checker reseeds after the settle time and gets
+       LOCK_TIME to lock, and an unlocked checker counts 63 during the
+       dwell.
+     - bench runs eyes and faults
+   * - S4
+     - ``adp_tx_ready`` and ``adp_rx_valid`` fell asynchronously to the
+       clock that samples them.
+     - serious
+     - Fixed. Each reset's assertion is synchronised into the port's
+       clock and the port closed from a register, the logic behind it is
+       reset later (8 or 10 stages), and the APB acknowledge path is reset
+       only by presetn.
+     - bench runs reset_core, reset_rx and reset_apb
+   * - S5
+     - ANDing the pass masks of the window's phases cut the Vref span
+       down to that of the narrowest phase.
+     - serious
+     - Fixed. The span is the tallest contiguous range around REF_VREF at
+       any one phase of the window.
+     - bench run eyes, model check bench (narrowing eye)
+   * - S6
+     - The die that started first swept against a far transmitter that was
+       still idle.
+     - serious
+     - Fixed. The SEND state sends PRBS31 without sweeping until software
+       starts training.
+     - bench run workload
