@@ -210,6 +210,56 @@ source flow/ltr_top/pdn.tcl
 scan_swap scan_en $clock_ports $async_ports
 
 # ============================================================================
+# SRAM input registers
+# ============================================================================
+
+# The flop behind an SRAM input pin, through buffers and inverters
+proc input_register {iterm} {
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [scan_driver [$iterm getNet]]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+# The flops that drive a pair's SRAM inputs are fenced into the channel
+# between its two SRAMs, so every SRAM input arrives over a short wire of
+# known length. That is what holds the SRAMs' 50 ps of hold.
+for {set cluster 0} {$cluster < 4} {incr cluster} {
+  lassign [lrange $srams [expr {2 * $cluster}] [expr {2 * $cluster + 1}]] west east
+  set region [odb::dbRegion_create $block sram_channel_$cluster]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [expr {[[$west getBBox] xMax] + $halo}] [[$west getBBox] yMin] \
+    [expr {[[$east getBBox] xMin] - $halo}] [[$west getBBox] yMax]
+  set group [odb::dbGroup_create $region sram_inputs_$cluster]
+
+  foreach sram [list $west $east] {
+    foreach iterm [$sram getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+        continue
+      }
+      set flop [input_register $iterm]
+      if {$flop ne "" && [$flop getGroup] eq "NULL"} {
+        $group addInst $flop
+      }
+    }
+  }
+  puts "floorplan: [llength [$group getInsts]] SRAM input registers fenced beside cluster $cluster"
+}
+
+# ============================================================================
 # Results
 # ============================================================================
 
