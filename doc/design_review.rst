@@ -198,3 +198,11 @@ specification. Its cases and their resolution are listed below.
      - Fixed. The SEND state sends PRBS31 without sweeping until software
        starts training.
      - bench run workload
+   * - A1
+     - The top's own logic holds about 4,200 scan flops, which the planned
+       four chains of at most 800 flops cannot carry (found at the top's
+       first placement).
+     - serious
+     - Fixed. The top has eight chains (32 to 39), seven for clk_core and
+       one for pclk, so ``scan_in`` and ``scan_out`` are 40 bits wide.
+     - floorplan and scan check at the top's placement

@@ -72,8 +72,8 @@ apb_pslverr         out     1      pclk
 scan_clk            in      1      -            scan shift clock, 100 MHz
 scan_mode           in      1      static       1 selects ``scan_clk`` for every clock root
 scan_en             in      1      scan_clk     1 shifts the scan chains
-scan_in             in      36     scan_clk     chains 8c to 8c+7 in cluster c, 32 to 35 at the top
-scan_out            out     36     scan_clk     same numbering as ``scan_in``
+scan_in             in      40     scan_clk     chains 8c to 8c+7 in cluster c, 32 to 39 at the top
+scan_out            out     40     scan_clk     same numbering as ``scan_in``
 ==================  ======  =====  ===========  ===============================================
 
 The PHY control port carries the lane field so that the sequencer can set

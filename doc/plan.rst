@@ -477,9 +477,14 @@ as below.
 Level        Chains  Numbers             Domains
 ===========  ======  ==================  ===================================
 partition    8       8c to 8c + 7        clk_core, fclk_rx
-top          4       32 to 35            clk_core, pclk
-all          36
+top          8       32 to 39            clk_core, pclk
+all          40
 ===========  ======  ==================  ===================================
+
+The top was planned with four chains, but its own logic holds about
+4,200 flops (the eye results of 72 lanes alone take about 2,000), which
+four chains of at most 800 cannot carry. It therefore has eight chains,
+seven for clk_core and one for pclk, and the block has 40 in all.
 
 No chain holds more than 800 flops or mixes two domains, and the chains
 are shared between the domains in proportion to their flops. Falling-edge

@@ -79,7 +79,7 @@ export CLOCK_WIRE_LAYER  = M5
 # Scan
 # ----------------------------------------------------------------------------
 
-export SCAN_CHAINS      = 4
+export SCAN_CHAINS      = 8
 export SCAN_FIRST_CHAIN = 32
 export SCAN_MAX_LENGTH  = 800
 export SCAN_CLOCK_PORTS = clk_core pclk

@@ -48,9 +48,9 @@ module ltr_top (
   input  logic          scan_mode,
   input  logic          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]   scan_in,
+  input  logic [39:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [35:0]   scan_out
+  output logic [39:0]   scan_out
 );
 
   // --------------------------------------------------------------------------
@@ -618,6 +618,6 @@ module ltr_top (
   );
 
   // The top's own chains 32 to 35 are stitched in the layout flow.
-  assign scan_out[35:32] = '0;
+  assign scan_out[39:32] = '0;
 
 endmodule
