@@ -617,7 +617,7 @@ module ltr_top (
     .scan_out        (scan_out[31:24])
   );
 
-  // The top's own chains 32 to 35 are stitched in the layout flow.
+  // The top's own chains 32 to 39 are stitched in the layout flow.
   assign scan_out[39:32] = '0;
 
 endmodule
