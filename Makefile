@@ -29,9 +29,12 @@ stamp = $(shell mkdir -p $(BUILD)/$1 && \
           [ "$$new" = "$$(cat $(BUILD)/$1/inputs.sha256 2>/dev/null)" ] || echo $$new > $(BUILD)/$1/inputs.sha256; \
           echo $(BUILD)/$1/inputs.sha256)
 
+# Macro views count by content, so new partition views redo the top's
+# stages from the floorplan on.
 FLOW_COMMON = $(wildcard flow/common/*.tcl) flow/common/asap7.mk \
               flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-              $(SDC_FUNC) tools/tools.mk
+              $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
+              $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
 
 # ============================================================================
 # Synthesis
@@ -61,7 +64,8 @@ synth: $(BUILD)/synth/$(DESIGN_TOP).v
 
 # Each stage starts from the database of the one before and saves its own
 # database and DEF under BUILD/STAGE.
-STAGE_SCRIPTS_floorplan = flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl
+STAGE_SCRIPTS_floorplan = flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl \
+                          $(wildcard flow/$(LEVEL)/pins.tcl)
 STAGE_SCRIPTS_place     = flow/$(LEVEL)/place.tcl
 STAGE_SCRIPTS_cts       = flow/$(LEVEL)/cts.tcl
 STAGE_SCRIPTS_grt       = flow/$(LEVEL)/grt.tcl
