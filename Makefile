@@ -122,3 +122,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include tools/equiv.mk
