@@ -26,6 +26,10 @@ synth_run  = $(SYNTH) tools/synth.tcl > $1 2>&1
 # $(call pnr_run,LOG,SCRIPT)
 pnr_run    = $(PNR) -no_splash -no_init -threads $(THREADS) -exit $2 > $1 2>&1
 
+# Settings and options of the router beyond OpenROAD's, sourced by the
+# layout scripts.
+export PNR_HOOKS = tools/pnr_hooks.tcl
+
 # $(call viewer_run,LOG,SCRIPT)
 viewer_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -no_init -threads $(THREADS) -exit $2 > $1 2>&1
 

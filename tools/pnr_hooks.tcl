@@ -1,0 +1,32 @@
+# ============================================================================
+# pnr_hooks.tcl : router settings and options beyond OpenROAD's own
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings kept in the database
+# ----------------------------------------------------------------------------
+
+# The repair buffers long nets and nets into blocks against crosstalk,
+# which no limit of the specification asks for. At the top that added
+# about 13,000 buffers on the adapter and SRAM nets, so it is turned off.
+proc hook_settings {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# ----------------------------------------------------------------------------
+# Design repair
+# ----------------------------------------------------------------------------
+
+# Nets of ports under case analysis (scan_en) are buffered too.
+proc hook_repair_design {args} {
+  repair_design -case_ports {*}$args
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder spends skew on timing unless it is bounded.
+proc hook_clock_tree {max_skew args} {
+  clock_tree_synthesis -max_skew $max_skew {*}$args
+}
