@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_chains.py : scan chains of a netlist, traced from scan_out
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+
+
+# ============================================================================
+# Netlist reading
+# ============================================================================
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.widths = {}
+        self.instances = []
+        self.assigns = []
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+def split_top_level(text):
+    """Splits on commas outside brackets, parentheses and braces."""
+    parts = []
+    depth = 0
+    current = []
+    for token in re.findall(r"\\\S+\s|[^,(){}\[\]\\]+|.", text):
+        if token in "({[":
+            depth += 1
+        elif token in ")}]":
+            depth -= 1
+        if token == "," and depth == 0:
+            parts.append("".join(current))
+            current = []
+        else:
+            current.append(token)
+    parts.append("".join(current))
+    return [part.strip() for part in parts if part.strip()]
+
+
+def bits(expression, module):
+    """Net bits of an expression, most significant first."""
+    expression = expression.strip()
+    if expression.startswith("{"):
+        result = []
+        for part in split_top_level(expression[1:-1]):
+            result.extend(bits(part, module))
+        return result
+    if re.fullmatch(r"\d*'[bB][01xz_]+", expression):
+        digits = expression.split("'")[1][1:].replace("_", "")
+        return ["1'b" + digit for digit in digits]
+    match = re.fullmatch(rf"({IDENTIFIER})\s*\[(\d+):(\d+)\]", expression)
+    if match:
+        name, high, low = match.group(1).strip(), int(match.group(2)), int(match.group(3))
+        step = -1 if high >= low else 1
+        return [f"{name}[{index}]" for index in range(high, low + step, step)]
+    match = re.fullmatch(rf"({IDENTIFIER})\s*\[(\d+)\]", expression)
+    if match:
+        return [f"{match.group(1).strip()}[{match.group(2)}]"]
+    name = expression.strip()
+    if name in module.widths:
+        high, low = module.widths[name]
+        step = -1 if high >= low else 1
+        return [f"{name}[{index}]" for index in range(high, low + step, step)]
+    return [name]
+
+
+def read_netlists(paths):
+    modules = {}
+    for path in paths:
+        with open(path) as handle:
+            text = strip_comments(handle.read())
+        for match in re.finditer(r"\bmodule\s+(\S+?)\s*[(;](.*?)\bendmodule\b", text, re.S):
+            module = Module(match.group(1))
+            for statement in match.group(2).split(";"):
+                read_statement(module, statement.strip())
+            modules[module.name] = module
+    return modules
+
+
+def read_statement(module, statement):
+    declaration = re.match(r"(input|output|inout|wire)\b\s*(?:\[(\d+):(\d+)\])?\s*(.*)", statement, re.S)
+    if declaration:
+        kind, high, low, names = declaration.groups()
+        for name in split_top_level(names):
+            if high is not None:
+                module.widths[name] = (int(high), int(low))
+            if kind != "wire":
+                module.ports[name] = kind
+        return
+    assign = re.match(r"assign\s+(.*?)\s*=\s*(.*)", statement, re.S)
+    if assign:
+        module.assigns.append((assign.group(1), assign.group(2)))
+        return
+    instance = re.match(rf"({IDENTIFIER})\s+(?:#\s*\(.*?\)\s*)?({IDENTIFIER})\s*\((.*)\)\s*$", statement, re.S)
+    if instance and instance.group(1) not in ("module", "endmodule"):
+        pins = {}
+        for connection in split_top_level(instance.group(3)):
+            pin = re.match(r"\.(\w+)\s*\((.*)\)\s*$", connection, re.S)
+            if pin:
+                pins[pin.group(1)] = pin.group(2).strip()
+        module.instances.append((instance.group(1), instance.group(2).strip(), pins))
+
+
+# ============================================================================
+# Tracing
+# ============================================================================
+
+def is_scan_flop(cell):
+    return cell.startswith("SDF")
+
+
+class Tracer:
+    def __init__(self, modules):
+        self.modules = modules
+        self.drivers = {}
+
+    def driver_map(self, module):
+        if module.name in self.drivers:
+            return self.drivers[module.name]
+        drivers = {}
+        for cell, name, pins in module.instances:
+            child = self.modules.get(cell)
+            for pin, expression in pins.items():
+                if child is not None:
+                    if child.ports.get(pin) != "output":
+                        continue
+                elif pin not in OUTPUT_PINS:
+                    continue
+                nets = bits(expression, module)
+                for index, net in enumerate(nets):
+                    drivers[net] = (cell, name, pin, len(nets) - 1 - index, pins)
+        for left, right in module.assigns:
+            for net, source in zip(bits(left, module), bits(right, module)):
+                drivers[net] = ("assign", None, None, 0, {"A": source})
+        self.drivers[module.name] = drivers
+        return drivers
+
+    def trace(self, module, out_bit, scan_in, path):
+        """Returns the scan_in bit and the chain, head first, as a list of
+        (instance path, cell) and the count of inverters on the way."""
+        drivers = self.driver_map(module)
+        net = out_bit
+        flops = []
+        inverters = 0
+        seen = set()
+        while True:
+            match = re.fullmatch(rf"{re.escape(scan_in)}\[(\d+)\]", net)
+            if match:
+                return int(match.group(1)), flops, inverters
+            if net in seen or net not in drivers:
+                raise ValueError(f"{path or module.name}: chain from {out_bit} stops at net {net}")
+            seen.add(net)
+            cell, name, pin, index, pins = drivers[net]
+            if cell == "assign":
+                net = bits(pins["A"], module)[0]
+            elif cell.startswith("BUF"):
+                net = bits(pins["A"], module)[0]
+            elif cell.startswith("INV"):
+                inverters += 1
+                net = bits(pins["A"], module)[0]
+            elif is_scan_flop(cell):
+                flops.insert(0, (path + name, cell))
+                net = bits(pins["SI"], module)[0]
+            elif cell in self.modules:
+                child = self.modules[cell]
+                port = f"{pin}[{index}]" if pin in child.widths else pin
+                first, inner, inner_inverters = self.trace(child, port, scan_in, f"{path}{name}/")
+                flops = inner + flops
+                inverters += inner_inverters
+                inputs = bits(pins[scan_in], module)
+                net = inputs[len(inputs) - 1 - first]
+            else:
+                raise ValueError(f"{path or module.name}: chain from {out_bit} reaches {cell} {name}")
+
+    def count_scan_flops(self, module):
+        total = 0
+        for cell, _, _ in module.instances:
+            if is_scan_flop(cell):
+                total += 1
+            elif cell in self.modules:
+                total += self.count_scan_flops(self.modules[cell])
+        return total
+
+
+def shift_latency(flops):
+    """Shift cycles from scan_in to scan_out, with scan_in set just after a
+    rising edge and scan_out sampled after the falling edge. Positions are
+    counted in half cycles, rising edges even and falling edges odd."""
+    position = 0
+    for _, cell in flops:
+        parity = 1 if cell.startswith("SDFL") else 0
+        position += 1
+        if position % 2 != parity:
+            position += 1
+    return position // 2
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--include", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--report", required=True, help="chain table to write")
+    parser.add_argument("netlists", nargs="+")
+    args = parser.parse_args()
+
+    modules = read_netlists(args.netlists)
+    top = modules[args.top]
+    tracer = Tracer(modules)
+    high, low = top.widths[args.scan_out]
+
+    chains = []
+    errors = []
+    for port in range(low, high + 1):
+        try:
+            first, flops, inverters = tracer.trace(top, f"{args.scan_out}[{port}]", args.scan_in, "")
+        except ValueError as error:
+            errors.append(str(error))
+            continue
+        if first != port:
+            errors.append(f"chain {port} starts at {args.scan_in}[{first}]")
+        falling = sum(1 for _, cell in flops if cell.startswith("SDFL"))
+        invert = (len(flops) + inverters) % 2
+        chains.append((port, len(flops), falling, inverters, shift_latency(flops), invert, flops))
+
+    on_chains = [name for chain in chains for name, _ in chain[6]]
+    total = tracer.count_scan_flops(top)
+    if len(set(on_chains)) != len(on_chains):
+        errors.append("a scan flop is on two chains")
+    if len(on_chains) != total:
+        errors.append(f"{total} scan flops, {len(on_chains)} of them on chains")
+
+    with open(args.report, "w") as report:
+        report.write(f"{'chain':>5}  {'flops':>5}  {'falling':>7}  {'inverters':>9}  {'latency':>7}  invert  head\n")
+        for port, length, falling, inverters, latency, invert, flops in chains:
+            head = flops[0][0] if flops else "-"
+            report.write(f"{port:>5}  {length:>5}  {falling:>7}  {inverters:>9}  {latency:>7}  {invert:>6}  {head}\n")
+        report.write(f"scan flops {total}, on chains {len(on_chains)}\n")
+        for error in errors:
+            report.write(f"error: {error}\n")
+
+    count = len(chains)
+    with open(args.include, "w") as include:
+        include.write(f"localparam int SCAN_WIDTH = {high - low + 1};\n")
+        include.write(f"localparam int SCAN_CHAINS = {count};\n")
+        include.write(f"localparam int SCAN_PORT [{count}] = '{{{', '.join(str(c[0]) for c in chains)}}};\n")
+        include.write(f"localparam int SCAN_LENGTH [{count}] = '{{{', '.join(str(c[1]) for c in chains)}}};\n")
+        include.write(f"localparam int SCAN_LATENCY [{count}] = '{{{', '.join(str(c[4]) for c in chains)}}};\n")
+        include.write(f"localparam bit SCAN_INVERT [{count}] = '{{{', '.join(str(c[5]) for c in chains)}}};\n")
+
+    with open(args.report) as report:
+        sys.stdout.write(report.read())
+    return 1 if errors or not chains else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
