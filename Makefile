@@ -124,3 +124,4 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/equiv.mk
+include tools/gatesim.mk
