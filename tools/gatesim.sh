@@ -39,8 +39,7 @@ done
 # Simulation
 # ----------------------------------------------------------------------------
 
-# The cell models carry timing checks on delayed copies of their pins,
-# which run only with specify blocks off.
+# Zero delay, timing checks off
 start=$(date +%s)
 status=0
 poppy sim -f "$work/files.f" --top "$bench" -nospecify --seed 1 \
