@@ -112,13 +112,23 @@ early-synth: $(BUILD)/synth/$(DESIGN_TOP).v
 # Continuous integration
 # ============================================================================
 
-# Sources and bench of both levels, the partition through placement with
-# its floorplan and scan check, and the early sign-off of each level.
+# Every step of CI runs and is counted, and the run fails if any step did.
 ci:
-	$(SIGNOFF) run signoff/ltr_cluster.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/ltr_top.toml --only lock,design,bench
-	$(MAKE) LEVEL=ltr_cluster place check early
-	$(MAKE) LEVEL=ltr_top early-synth
+	scripts/ci.sh
+
+model-check:
+	mkdir -p build/model_check
+	verilator --binary --timing -j $(THREADS) --top-module model_check_tb \
+	  -Mdir build/model_check model/ltr_model_pkg.sv tests/model/model_check_tb.sv > build/model_check/build.log 2>&1
+	build/model_check/Vmodel_check_tb | tee build/model_check/run.log
+	grep -qx 'BENCH PASS' build/model_check/run.log
+	! grep -q 'BENCH FAIL' build/model_check/run.log
+
+# The checker must refuse a settings file that routes the partition on M7.
+check-fail: build/ltr_cluster/place/ltr_cluster.odb
+	! $(PYTHON) scripts/check_floorplan.py --level ltr_cluster \
+	  --config tests/cases/ltr_cluster_layer_m7.mk --def build/ltr_cluster/place/ltr_cluster.def \
+	  --lef $(SC_LEFS)
 
 clean:
 	rm -rf $(BUILD)
