@@ -30,3 +30,9 @@ proc hook_repair_design {args} {
 proc hook_clock_tree {max_skew args} {
   clock_tree_synthesis -max_skew $max_skew {*}$args
 }
+
+# The test clock mux of a partition stays one cell, so that each clock port
+# drives a single load, as sign-off asks of a port without a buffer.
+proc hook_clock_tree_single_mux {max_skew args} {
+  clock_tree_synthesis -max_skew $max_skew -no_gate_clones {*}$args
+}

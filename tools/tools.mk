@@ -30,6 +30,12 @@ pnr_run    = $(PNR) -no_splash -no_init -threads $(THREADS) -exit $2 > $1 2>&1
 # layout scripts.
 export PNR_HOOKS = tools/pnr_hooks.tcl
 
+# Python with KLayout's module, for the GDS merge.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# $(call gds_run,LOG,SCRIPT AND OPTIONS)
+gds_run    = $(LAYOUT_PYTHON) $2 > $1 2>&1
+
 # $(call viewer_run,LOG,SCRIPT)
 viewer_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -no_init -threads $(THREADS) -exit $2 > $1 2>&1
 
