@@ -44,10 +44,25 @@ source /opt/signoff/sdc.tcl
 
 # fclk_rx reaches only the unused arm of the test clock mux here. It is
 # given the port delay all the same, so that no input is left open.
-set inputs [get_ports {phy_rx_data[*] adp_tx_data[*] adp_tx_valid ctl_* core_rst_n rst_rx_n fclk_rx scan_in[*]}]
+set inputs [get_ports {adp_tx_data[*] adp_tx_valid ctl_* core_rst_n rst_rx_n fclk_rx scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 
 set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max 5000 $inputs
 set_input_delay  {*}$outside -min 0    $inputs
+
+# PHY RX data is timed against the scan_clk pin, as it is against the
+# fclk_rx pin in functional mode, so its falling-edge capture keeps half a
+# cycle for hold. The capture flops take SI in this mode, and D is timed
+# only because the kit's SDFL checks it whatever scan_en holds.
+set_input_delay -clock scan_clk -max 5000 [get_ports {phy_rx_data[*]}]
+set_input_delay -clock scan_clk -min 0    [get_ports {phy_rx_data[*]}]
+
+# Chains 5 to 7 carry the fclk_rx flops and start with falling-edge capture
+# flops. Their scan inputs count from the falling edge, because from the
+# rising edge the 5 ns would take the whole half cycle.
+set heads [get_ports {scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$outside -clock_fall -max 5000 $heads
+set_input_delay {*}$outside -clock_fall -min 0    $heads
+
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
