@@ -15,7 +15,7 @@ export BUILD_DIR ?= build/$(LEVEL)
 BUILD = $(BUILD_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route final images check early early-synth ci clean
+.PHONY: synth floorplan place cts grt route eco final views gds images check early early-synth ci clean
 
 # ============================================================================
 # Stamps
@@ -70,7 +70,12 @@ STAGE_SCRIPTS_place     = flow/$(LEVEL)/place.tcl
 STAGE_SCRIPTS_cts       = flow/$(LEVEL)/cts.tcl
 STAGE_SCRIPTS_grt       = flow/$(LEVEL)/grt.tcl
 STAGE_SCRIPTS_route     = flow/$(LEVEL)/route.tcl
+STAGE_SCRIPTS_eco       = flow/$(LEVEL)/eco.tcl
 STAGE_SCRIPTS_final     = flow/$(LEVEL)/final.tcl
+
+# A level with an ECO script finishes the repaired database, any other the
+# routed one.
+FINAL_INPUT = $(if $(wildcard flow/$(LEVEL)/eco.tcl),eco,route)
 
 # $(call stage_rule,STAGE,INPUT)
 define stage_rule
@@ -85,7 +90,33 @@ $(eval $(call stage_rule,place,$(BUILD)/floorplan/$(DESIGN_TOP).odb))
 $(eval $(call stage_rule,cts,$(BUILD)/place/$(DESIGN_TOP).odb))
 $(eval $(call stage_rule,grt,$(BUILD)/cts/$(DESIGN_TOP).odb))
 $(eval $(call stage_rule,route,$(BUILD)/grt/$(DESIGN_TOP).odb))
-$(eval $(call stage_rule,final,$(BUILD)/route/$(DESIGN_TOP).odb))
+$(eval $(call stage_rule,eco,$(BUILD)/route/$(DESIGN_TOP).odb))
+$(eval $(call stage_rule,final,$(BUILD)/$(FINAL_INPUT)/$(DESIGN_TOP).odb))
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEW_CORNERS = SS TT FF
+VIEW_SDC     = $(BUILD)/views/$(DESIGN_TOP)_views.sdc
+
+# Views are timed without driving cells, since a driving cell on the clock
+# port would add its delay to every arc of the view.
+$(VIEW_SDC): $(SDC_FUNC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(BUILD)/views/$(DESIGN_TOP)_%.lib: $(BUILD)/final/$(DESIGN_TOP).odb $(VIEW_SDC) flow/common/views.tcl
+	STAGE=views CORNER=$* VIEW_SDC=$(VIEW_SDC) $(call pnr_run,$(BUILD)/views/views_$*.log,flow/common/views.tcl)
+
+$(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).odb flow/common/gds.py
+	$(call gds_run,$(BUILD)/final/gds.log,flow/common/gds.py \
+	  --def $(BUILD)/final/$(DESIGN_TOP).def --top $(DESIGN_TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) $(MACRO_GDS) --out $@)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_TOP)_$(corner).lib)
+
+gds: $(BUILD)/final/$(DESIGN_TOP).gds
 
 # ============================================================================
 # Pictures and checks

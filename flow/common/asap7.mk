@@ -43,3 +43,14 @@ export LIBS_FF = $(strip $(call corner_libs,FF))
 PRIMARY_TAG   = $(call vt_tag,$(firstword $(VT_LIST)))
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
 export PLACE_SITE    = asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Extraction and streaming
+# ----------------------------------------------------------------------------
+
+export RCX_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export SC_GDS       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+# Each flavour's rows take fillers and decaps of that flavour.
+export FILL_CELLS = $(foreach vt,$(VT_LIST),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))

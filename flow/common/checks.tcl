@@ -2,10 +2,15 @@
 # checks.tcl : constraint and layout checks that stop a stage
 # ============================================================================
 
-# Reads an SDC file and stops on a name that matches nothing or a command
-# that does nothing, as the timer only warns of both.
-proc read_constraints {file} {
-  tee -variable text -quiet [list read_sdc $file]
+# Reads an SDC file, into a mode if one is named, and stops on a name that
+# matches nothing or a command that does nothing, as the timer only warns
+# of both.
+proc read_constraints {file {mode ""}} {
+  set command [list read_sdc $file]
+  if {$mode ne ""} {
+    set command [list read_sdc -mode $mode $file]
+  }
+  tee -variable text -quiet $command
   puts -nonewline $text
   set faults [regexp -all -line -inline {^\[WARNING STA-[0-9]+\].*(not found|does nothing).*$} $text]
   if {[llength $faults]} {

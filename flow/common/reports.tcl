@@ -13,12 +13,18 @@ proc report_to {file commands} {
   }
 }
 
+proc scene_names {} {
+  lmap scene [get_scenes] { $scene name }
+}
+
+# Paths are searched in every scene, so that each group shows its worst
+# mode and corner.
 proc report_stage {} {
   report_to timing_setup.rpt {
-    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1
+    report_checks -scenes [scene_names] -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1
   }
   report_to timing_hold.rpt {
-    report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1
+    report_checks -scenes [scene_names] -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1
   }
   report_to summary.rpt {
     report_wns -digits 1
@@ -59,6 +65,94 @@ proc report_instance_groups {} {
   puts $channel [format "%-28s %8s %8s %12s" unit cells flops area_um2]
   foreach unit [lsort [array names cells]] {
     puts $channel [format "%-28s %8d %8d %12.1f" $unit $cells($unit) $flops($unit) $area($unit)]
+  }
+  close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# The register's clock in the functional mode, or the port's bus name.
+proc hold_path_end {pin domains} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    regsub {\[[0-9]+\]$} $name {} bus
+    return "port:$bus"
+  }
+  set instance [file dirname $name]
+  if {[dict exists $domains $instance]} {
+    return [dict get $domains $instance]
+  }
+  return "other"
+}
+
+# Share of the standard-cell area (taps and fillers aside) taken by the
+# buffers that hold repair added (named hold*), and their count and area by
+# the clocks at both ends of the paths they serve.
+proc report_hold_buffers {file limit_pct} {
+  set domains {}
+  foreach clock [all_clocks] {
+    foreach cell [all_registers -cells -clock $clock] {
+      dict set domains [get_full_name $cell] [get_name $clock]
+    }
+  }
+
+  set cell_area 0.0
+  set hold_area 0.0
+  set pairs {}
+  set areas {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set hold_area [expr {$hold_area + $area}]
+    set cell   [get_cells [$inst getName]]
+    set input  [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set starts [lsort -unique [lmap pin [get_fanin -to $input -startpoints_only] { hold_path_end $pin $domains }]]
+    set ends   [lsort -unique [lmap pin [get_fanout -from $output -endpoints_only] { hold_path_end $pin $domains }]]
+    set pair "[join $starts ,] > [join $ends ,]"
+    dict incr pairs $pair
+    dict set areas $pair [expr {[dict exists $areas $pair] ? [dict get $areas $pair] + $area : $area}]
+  }
+
+  set share [expr {100.0 * $hold_area / $cell_area}]
+  set channel [open $::stage_dir/$file w]
+  puts $channel [format "%-24s %10.1f um2" "standard-cell area" $cell_area]
+  puts $channel [format "%-24s %10.1f um2" "hold buffer area" $hold_area]
+  puts $channel [format "%-24s %10.2f %%   (limit %s %%)" "hold buffer share" $share $limit_pct]
+  puts $channel ""
+  puts $channel [format "%-48s %8s %10s %8s" "launch > capture" buffers area_um2 share_%]
+  foreach pair [lsort [dict keys $pairs]] {
+    set area [dict get $areas $pair]
+    puts $channel [format "%-48s %8d %10.2f %8.2f" $pair [dict get $pairs $pair] $area [expr {100.0 * $area / $cell_area}]]
+  }
+  close $channel
+  return $share
+}
+
+# ----------------------------------------------------------------------------
+# Slack by scene
+# ----------------------------------------------------------------------------
+
+# Worst and total negative slack of setup and hold in every scene, in ps.
+proc report_scene_slacks {file} {
+  set channel [open $::stage_dir/$file w]
+  puts $channel [format "%-10s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
+  foreach scene [get_scenes] {
+    set values {}
+    foreach side {max min} {
+      lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $channel [format "%-10s %10.1f %12.1f %10.1f %12.1f" [$scene name] {*}$values]
   }
   close $channel
 }

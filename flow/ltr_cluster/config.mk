@@ -69,4 +69,23 @@ export SCAN_ASYNC_PORTS = rst_rx_n
 # Timing corners of each stage
 # ----------------------------------------------------------------------------
 
-export CORNERS_PLACE = SS
+export CORNERS_PLACE  = SS
+export CORNERS_REPAIR = SS TT FF
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+# Trees are built of LVT buffers, the flavour of the flops.
+export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW      = 30
+export MIN_CLOCK_LAYER   = M4
+export HOLD_MARGIN       = 10
+export HOLD_BUFFER_LIMIT = 8
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export GRT_LAYER_ADJUSTMENT = 0.25

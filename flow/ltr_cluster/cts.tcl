@@ -1,0 +1,79 @@
+# ============================================================================
+# cts.tcl : clock trees, port budgets and timing repair
+# ============================================================================
+
+source flow/ltr_cluster/setup.tcl
+
+set corners [setting CORNERS_REPAIR]
+read_libraries $corners
+load_stage
+define_modes $corners
+hook_settings
+read_constraints [setting SDC_FUNC] func
+source flow/common/rc.tcl
+
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+  -clock [setting MIN_CLOCK_LAYER]-[setting MAX_ROUTING_LAYER]
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every switching port meets a buffer before any logic. Clock ports are
+# left out, and keep their single load. The scan_en tree is repaired with
+# the rest, although case analysis holds it in both modes, because its
+# slew is still judged.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+hook_repair_design
+detailed_placement
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# Trees are built in the functional mode alone. In shift mode scan_clk comes
+# in through the top's test mux on clk_core and through the partition's own
+# mux on the fclk_rx tree, so both trees serve it unchanged.
+estimate_parasitics -placement
+hook_clock_tree_single_mux [setting CTS_MAX_SKEW] \
+  -buf_list [setting CTS_BUFFERS] \
+  -root_buf [setting CTS_ROOT_BUFFER]
+report_to cts.rpt {
+  report_cts
+}
+
+buffer_bare_clock_nets [lindex [setting CTS_BUFFERS] 0]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The constraints are read again with the tree and its parasitics, so that
+# the port delays count from the mean arrival of the registers.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_modes
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+report_scene_slacks slack_before_repair.rpt
+
+repair_timing -setup
+repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+detailed_placement
+
+# ============================================================================
+# Results
+# ============================================================================
+
+estimate_parasitics -placement
+report_stage
+report_scene_slacks slack.rpt
+report_clock_trees clocks.rpt
+report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT]
+
+save_stage
+check_stage
