@@ -51,6 +51,15 @@ name      = ["phy_tx_*"]
 modes     = ["func"]
 output_ns = [0.0, 0.350]
 
+# In shift mode PHY RX data is timed against the scan_clk pin, as against
+# the fclk_rx pin in functional mode, so that its falling-edge capture keeps
+# half a cycle for hold.
+[[timing.port]]
+name     = ["phy_rx_*"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+against  = "pin"
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
@@ -61,3 +70,42 @@ output_ns = [0.0, 5.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan, so the RTL ties scan_out low"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic_buffer.wr_pointer*"]
+reason = "Johnson-coded write pointer of the elastic buffer, one bit a step, through a two-flop synchroniser into clk_core"
+
+# The tails of chains 5 to 7 are buffer entries, whose scan outputs only
+# shift mode reads, with every flop on scan_clk. This entry comes first so
+# that it takes those paths from the qualified one below.
+[[crossing]]
+scheme = "other"
+from   = ["u_elastic_buffer.entry*"]
+to     = ["scan_out*"]
+reason = "chain tails on scan_out, read only in shift mode, where every flop is on scan_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_elastic_buffer.entry*"]
+reason = "buffer entries are read only a cycle or more after the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_rx_n"]
+modes  = ["func"]
+reason = "the fclk_rx domain reset pin, synchronised in fclk_rx (eight stages) and in clk_core (two stages)"
