@@ -162,4 +162,8 @@ module ltr_apb_bridge (
     end
   end
 
+  // apb_pready is a single-cycle pulse from a register
+  a_ready_pulse: assert property (@(posedge pclk) disable iff (apb_rst_n !== 1'b1)
+    apb_pready |=> !apb_pready);
+
 endmodule

@@ -54,7 +54,7 @@ module ltr_eye_center (
   end
 
   assign analysis_start = active & !started;
-  assign store_read     = reading;
+  assign store_read     = reading & active;
   assign store_sram     = read_index[10:8];
   assign store_addr     = read_index[7:0];
 
@@ -62,17 +62,24 @@ module ltr_eye_center (
   // Lane engine controls
   // --------------------------------------------------------------------------
 
+  // The controls below lead the lane stages by one cycle, and every lane
+  // registers its own copy.
   logic [POINT_DELAY-1:0] read_pipe;
+  logic                   point_next;
   logic                   point_valid;
-  logic                   last_vref;
   logic [10:0]            point_index;
+  logic [10:0]            next_index;
+  logic                   phase_end_next;
   logic                   phase_end;
   logic [4:0]             phase;
+  logic                   cluster_end_next;
   logic                   cluster_end;
 
-  assign point_valid = read_pipe[POINT_DELAY-1];
-
-  assign last_vref = point_valid & (point_index[3:0] == 4'd15);
+  assign point_next       = read_pipe[POINT_DELAY-2];
+  assign point_valid      = read_pipe[POINT_DELAY-1];
+  assign next_index       = point_valid ? point_index + 11'd1 : point_index;
+  assign phase_end_next   = point_valid & (point_index[3:0] == 4'd15);
+  assign cluster_end_next = phase_end & (phase == 5'd31);
 
   // Phase and cluster are held from the last point of a phase, so they stay
   // valid through the phase and cluster stages while the next points arrive.
@@ -87,13 +94,11 @@ module ltr_eye_center (
       result_valid   <= 1'b0;
     end else begin
       read_pipe    <= {read_pipe[POINT_DELAY-2:0], reading};
-      phase_end    <= last_vref;
-      cluster_end  <= phase_end & (phase == 5'd31);
+      point_index  <= next_index;
+      phase_end    <= phase_end_next;
+      cluster_end  <= cluster_end_next;
       result_valid <= cluster_end;
-      if (point_valid) begin
-        point_index <= point_index + 11'd1;
-      end
-      if (last_vref) begin
+      if (phase_end_next) begin
         phase          <= point_index[8:4];
         result_cluster <= point_index[10:9];
       end
@@ -115,20 +120,20 @@ module ltr_eye_center (
 
   for (genvar l = 0; l < 18; l++) begin : lane
     ltr_eye_lane u_lane (
-      .clk         (lane_clk),
-      .threshold   (threshold),
-      .ref_vref    (ref_vref),
-      .lock        (store_data[7*l+6]),
-      .count       (store_data[7*l+5:7*l]),
-      .point_valid (point_valid),
-      .point_vref  (point_index[3:0]),
-      .phase_end   (phase_end),
-      .phase       (phase),
-      .cluster_end (cluster_end),
-      .start       (result_start[l]),
-      .width       (result_width[l]),
-      .low         (result_low[l]),
-      .high        (result_high[l])
+      .clk              (lane_clk),
+      .threshold        (threshold),
+      .ref_vref         (ref_vref),
+      .lock             (store_data[7*l+6]),
+      .count            (store_data[7*l+5:7*l]),
+      .point_next       (point_next),
+      .vref_next        (next_index[3:0]),
+      .phase_end_next   (phase_end_next),
+      .phase            (phase),
+      .cluster_end_next (cluster_end_next),
+      .start            (result_start[l]),
+      .width            (result_width[l]),
+      .low              (result_low[l]),
+      .high             (result_high[l])
     );
   end
 

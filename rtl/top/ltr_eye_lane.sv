@@ -11,11 +11,11 @@ module ltr_eye_lane (
   input  logic       lock,
   input  logic [5:0] count,
 
-  input  logic       point_valid,
-  input  logic [3:0] point_vref,
-  input  logic       phase_end,
+  input  logic       point_next,
+  input  logic [3:0] vref_next,
+  input  logic       phase_end_next,
   input  logic [4:0] phase,
-  input  logic       cluster_end,
+  input  logic       cluster_end_next,
 
   output logic [4:0] start,
   output logic [5:0] width,
@@ -27,10 +27,22 @@ module ltr_eye_lane (
   // Point check
   // --------------------------------------------------------------------------
 
-  logic pass;
+  // Each lane keeps its own copy of the stage controls, so that no shared
+  // register drives the enables of all 18 engines.
+  logic       pass;
+  logic       point_valid;
+  logic [3:0] point_vref;
+  logic       at_ref;
+  logic       phase_end;
+  logic       cluster_end;
 
   always_ff @(posedge clk) begin
-    pass <= lock & (count <= threshold) & (count != 6'd63);
+    pass        <= lock & (count <= threshold) & (count != 6'd63);
+    point_valid <= point_next;
+    point_vref  <= vref_next;
+    at_ref      <= (vref_next == ref_vref);
+    phase_end   <= phase_end_next;
+    cluster_end <= cluster_end_next;
   end
 
   // --------------------------------------------------------------------------
@@ -56,7 +68,7 @@ module ltr_eye_lane (
         run_low <= 4'd0;
       end
 
-      if (point_vref == ref_vref) begin
+      if (at_ref) begin
         open       <= pass;
         extending  <= pass;
         range_low  <= run_low_now;
@@ -83,13 +95,12 @@ module ltr_eye_lane (
   logic [5:0] first_width;
   logic [3:0] first_low;
   logic [3:0] first_high;
+  logic [5:0] joined_width;
   logic       taller;
   logic       first_taller;
-  logic [5:0] joined_width;
 
   assign taller       = (range_high - range_low) > (current_high - current_low);
   assign first_taller = (first_high - first_low) > (current_high - current_low);
-  assign joined_width = current_width + first_width;
 
   always_ff @(posedge clk) begin
     if (phase_end) begin
@@ -108,10 +119,12 @@ module ltr_eye_lane (
         if (current_width == '0) begin
           current_start <= phase;
           current_width <= 6'd1;
+          joined_width  <= first_width + 6'd1;
           current_low   <= range_low;
           current_high  <= range_high;
         end else begin
           current_width <= current_width + 6'd1;
+          joined_width  <= joined_width + 6'd1;
           if (taller) begin
             current_low  <= range_low;
             current_high <= range_high;
@@ -133,7 +146,8 @@ module ltr_eye_lane (
       end
     end else if (cluster_end && (current_width != '0)) begin
       // A run that reaches phase 31 joins the run from phase 0 and starts
-      // at its own first phase, so it wins only when strictly wider.
+      // at its own first phase, so it wins only when strictly wider. The
+      // joined width has been counted alongside the run.
       if (first_open && (current_start != '0)) begin
         if (joined_width > width) begin
           start <= current_start;

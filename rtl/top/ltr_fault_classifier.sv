@@ -95,14 +95,17 @@ module ltr_fault_classifier (
   // Map scan: good lanes ascending, then marginal lanes ascending
   // --------------------------------------------------------------------------
 
-  logic       scanning;
-  logic       scan_marginal;
-  logic [4:0] scan_lane;
-  logic       candidate;
-  logic       map_full;
+  logic             scanning;
+  logic             scan_marginal;
+  logic [4:0]       scan_lane;
+  logic [31:0][1:0] scan_class;
+  logic             candidate;
+  logic             map_full;
 
+  // Unused scan positions hold code 3, which no pass selects
+  assign scan_class    = {{14{2'b11}}, lane_class};
   assign link_up_value = repairable;
-  assign candidate     = (lane_class[scan_lane] == {1'b0, scan_marginal});
+  assign candidate     = (scan_class[scan_lane] == {1'b0, scan_marginal});
   assign map_wr        = scanning & candidate;
   assign map_value     = scan_lane;
   assign map_full      = map_wr & (map_index == 5'd15);
@@ -144,5 +147,9 @@ module ltr_fault_classifier (
       end
     end
   end
+
+  // A map is written only for a repairable cluster, 16 entries at most
+  a_map_repairable: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !active)
+    map_wr |-> (repairable && (map_index <= 5'd15)));
 
 endmodule

@@ -394,6 +394,19 @@ module ltr_registers (
   logic [71:0][3:0] lane_high;
   logic [71:0][1:0] lane_class;
 
+  // Lookup tables padded to the index range, lanes 72 to 127 reading zero
+  logic [127:0][4:0] start_table;
+  logic [127:0][5:0] width_table;
+  logic [127:0][3:0] low_table;
+  logic [127:0][3:0] high_table;
+  logic [127:0][1:0] class_table;
+
+  assign start_table = {{56{5'd0}}, lane_start};
+  assign width_table = {{56{6'd0}}, lane_width};
+  assign low_table   = {{56{4'd0}}, lane_low};
+  assign high_table  = {{56{4'd0}}, lane_high};
+  assign class_table = {{56{2'd0}}, lane_class};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_start <= '0;
@@ -455,11 +468,11 @@ module ltr_registers (
 
   always_ff @(posedge clk) begin
     if (lookup_select) begin
-      lookup_class       <= lane_class[lookup_lane];
-      lookup_start_phase <= lane_start[lookup_lane];
-      lookup_width       <= lane_width[lookup_lane];
-      lookup_low         <= lane_low[lookup_lane];
-      lookup_high        <= lane_high[lookup_lane];
+      lookup_class       <= class_table[lookup_lane];
+      lookup_start_phase <= start_table[lookup_lane];
+      lookup_width       <= width_table[lookup_lane];
+      lookup_low         <= low_table[lookup_lane];
+      lookup_high        <= high_table[lookup_lane];
     end
   end
 
@@ -485,7 +498,7 @@ module ltr_registers (
   logic [31:0] tx_map_data;
   logic [31:0] class_data;
   logic [79:0] rx_map_cluster;
-  logic [99:0] tx_map_cluster;
+  logic [159:0] tx_map_cluster;
   logic [63:0] class_cluster;
 
   always_comb begin
@@ -511,7 +524,7 @@ module ltr_registers (
   end
 
   assign rx_map_cluster = sts_rx_map[map_cluster];
-  assign tx_map_cluster = {10'd0, sts_tx_map[map_cluster]};
+  assign tx_map_cluster = {70'd0, sts_tx_map[map_cluster]};
   assign class_cluster  = {28'd0, lane_class[18*access_addr[4:3] +: 18]};
 
   always_comb begin
@@ -550,12 +563,30 @@ module ltr_registers (
       map_tx    = 1'b0;
       map_index = classifier_map_index;
       map_value = classifier_map_value;
-    end else begin
-      map_wr    = map_grant ? (4'd1 << map_cluster) : 4'd0;
+    end else if (map_grant) begin
+      map_wr    = 4'd1 << map_cluster;
       map_tx    = tx_map_hit;
       map_index = {map_word, map_entry};
       map_value = access_wdata[8*map_entry +: 5];
+    end else begin
+      map_wr    = '0;
+      map_tx    = 1'b0;
+      map_index = '0;
+      map_value = '0;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  a_access_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    access_valid |-> access_idle);
+
+  a_lookup_lane_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    lookup_select |-> (lookup_lane < 7'd72));
+
+  a_map_write_one_cluster: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(map_wr));
 
 endmodule

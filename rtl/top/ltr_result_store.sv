@@ -100,4 +100,16 @@ module ltr_result_store (
     read_data <= read_word;
   end
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The sweep writes only in TRAIN, where reads are refused or absent
+  a_write_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    write |-> !(eye_read || apb_read));
+
+  // APB reads are refused while the eye-center unit reads
+  a_one_reader: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(eye_read && apb_read));
+
 endmodule

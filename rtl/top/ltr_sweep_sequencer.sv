@@ -81,6 +81,8 @@ module ltr_sweep_sequencer (
 
   logic [2:0]  step;
   logic [23:0] timer;
+  logic        timer_zero;
+  logic        timeout_enabled;
   logic        ack_sampled;
   logic        training;
   logic        sweeping;
@@ -89,7 +91,6 @@ module ltr_sweep_sequencer (
   logic        start_taken;
   logic        send_taken;
   logic        refused;
-  logic        timer_zero;
   logic        timed_out;
   logic        last_point;
   logic        last_lane;
@@ -97,6 +98,20 @@ module ltr_sweep_sequencer (
   // PHY acknowledge input register
   always_ff @(posedge clk) begin
     ack_sampled <= phy_ctl_ack;
+  end
+
+  // Zero flags of the loaded values. They trail a register write by one
+  // cycle, which no wait can notice, and keep the 24-bit compares off the
+  // timer's own path.
+  logic settle_zero;
+  logic lock_zero;
+  logic dwell_zero;
+
+  always_ff @(posedge clk) begin
+    timeout_enabled <= (timeout != '0);
+    settle_zero     <= (settle == '0);
+    lock_zero       <= (lock_time == '0);
+    dwell_zero      <= (dwell == '0);
   end
 
   // Command decode
@@ -110,8 +125,7 @@ module ltr_sweep_sequencer (
   // Step decode
   assign sweeping   = (state == TRAIN);
   assign centring   = (state == CENTER);
-  assign timer_zero = (timer == '0);
-  assign timed_out  = timer_zero & (timeout != '0);
+  assign timed_out  = timer_zero & timeout_enabled;
   assign last_point = (point_phase == 5'd31) & (point_vref == 4'd15);
   assign last_lane  = (center_lane == 7'd71);
 
@@ -127,98 +141,119 @@ module ltr_sweep_sequencer (
   assign tx_prbs     = (state != IDLE) & (state != ACTIVE) & (state != FAILED);
 
   // --------------------------------------------------------------------------
-  // Link state, sweep and centring
+  // Link state
   // --------------------------------------------------------------------------
+
+  logic wait_failed;
+  logic sweep_done;
+  logic centring_done;
+
+  assign wait_failed   = timed_out & (((step == STEP_ACK_LOW) & ack_sampled)
+                                    | ((step == STEP_ACK_HIGH) & !ack_sampled));
+  assign sweep_done    = (step == STEP_STORE) & last_point;
+  assign centring_done = last_lane & (((step == STEP_ACK_HIGH) & ack_sampled)
+                                    | ((step == STEP_LOOKUP) & center_ack & !center_usable));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state         <= IDLE;
+      state <= IDLE;
+      cause <= CAUSE_NONE;
+    end else if (abort_taken) begin
+      state <= FAILED;
+      cause <= CAUSE_ABORT;
+    end else if (boundary_taken) begin
+      state <= ACTIVE;
+    end else if (start_taken) begin
+      state <= TRAIN;
+      cause <= CAUSE_NONE;
+    end else if (send_taken) begin
+      state <= SEND;
+    end else if ((sweeping || centring) && wait_failed) begin
+      state <= FAILED;
+      cause <= CAUSE_TIMEOUT;
+    end else if (sweeping && sweep_done) begin
+      state <= ANALYZE;
+    end else if (centring && centring_done) begin
+      state <= READY;
+    end else if (analyzing && analysis_done) begin
+      state <= CENTER;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sweep and centring steps
+  // --------------------------------------------------------------------------
+
+  // Only start among the commands loads these registers, and it is never
+  // taken while they run, so they need no command priority. A state change
+  // above leaves them where they stopped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       step          <= STEP_ACK_LOW;
       timer         <= '0;
-      cause         <= CAUSE_NONE;
+      timer_zero    <= 1'b1;
       point_phase   <= '0;
       point_vref    <= '0;
       center_lane   <= '0;
-      phy_ctl_req   <= 1'b0;
       phy_ctl_all   <= 1'b0;
       phy_ctl_lane  <= '0;
       phy_ctl_phase <= '0;
       phy_ctl_vref  <= '0;
-    end else if (abort_taken) begin
-      state       <= FAILED;
-      cause       <= CAUSE_ABORT;
-      phy_ctl_req <= 1'b0;
-    end else if (boundary_taken) begin
-      state <= ACTIVE;
-    end else if (start_taken) begin
-      state       <= TRAIN;
-      step        <= STEP_ACK_LOW;
-      timer       <= timeout;
-      cause       <= CAUSE_NONE;
-      point_phase <= '0;
-      point_vref  <= '0;
-    end else if (send_taken) begin
-      state <= SEND;
     end else if (sweeping || centring) begin
       if (!timer_zero) begin
-        timer <= timer - 24'd1;
+        timer      <= timer - 24'd1;
+        timer_zero <= (timer == 24'd1);
       end
 
       case (step)
         STEP_ACK_LOW: begin
           if (!ack_sampled) begin
-            phy_ctl_req <= 1'b1;
-            step        <= STEP_ACK_HIGH;
-            timer       <= timeout;
+            step       <= STEP_ACK_HIGH;
+            timer      <= timeout;
+            timer_zero <= !timeout_enabled;
             if (sweeping) begin
               phy_ctl_all   <= 1'b1;
               phy_ctl_lane  <= '0;
               phy_ctl_phase <= point_phase;
               phy_ctl_vref  <= point_vref;
             end
-          end else if (timed_out) begin
-            state <= FAILED;
-            cause <= CAUSE_TIMEOUT;
           end
         end
 
         STEP_ACK_HIGH: begin
           if (ack_sampled) begin
-            phy_ctl_req <= 1'b0;
             if (sweeping) begin
-              step  <= STEP_SETTLE;
-              timer <= {8'd0, settle};
-            end else if (last_lane) begin
-              state <= READY;
-            end else begin
+              step       <= STEP_SETTLE;
+              timer      <= {8'd0, settle};
+              timer_zero <= settle_zero;
+            end else if (!last_lane) begin
               center_lane <= center_lane + 7'd1;
               step        <= STEP_LOOKUP;
             end
-          end else if (timed_out) begin
-            state       <= FAILED;
-            cause       <= CAUSE_TIMEOUT;
-            phy_ctl_req <= 1'b0;
           end
         end
 
         STEP_SETTLE: begin
           if (timer_zero) begin
-            step  <= STEP_LOCK;
-            timer <= {8'd0, lock_time};
+            step       <= STEP_LOCK;
+            timer      <= {8'd0, lock_time};
+            timer_zero <= lock_zero;
           end
         end
 
         STEP_LOCK: begin
           if (timer_zero) begin
-            step  <= STEP_DWELL;
-            timer <= {8'd0, dwell};
+            step       <= STEP_DWELL;
+            timer      <= {8'd0, dwell};
+            timer_zero <= dwell_zero;
           end
         end
 
         STEP_DWELL: begin
           if (timer_zero) begin
-            step  <= STEP_DRAIN;
-            timer <= DRAIN_CYCLES;
+            step       <= STEP_DRAIN;
+            timer      <= DRAIN_CYCLES;
+            timer_zero <= 1'b0;
           end
         end
 
@@ -229,12 +264,11 @@ module ltr_sweep_sequencer (
         end
 
         STEP_STORE: begin
-          if (last_point) begin
-            state <= ANALYZE;
-          end else begin
+          if (!last_point) begin
             {point_phase, point_vref} <= {point_phase, point_vref} + 9'd1;
-            step  <= STEP_ACK_LOW;
-            timer <= timeout;
+            step       <= STEP_ACK_LOW;
+            timer      <= timeout;
+            timer_zero <= !timeout_enabled;
           end
         end
 
@@ -243,22 +277,39 @@ module ltr_sweep_sequencer (
             if (center_usable) begin
               step          <= STEP_ACK_LOW;
               timer         <= timeout;
+              timer_zero    <= !timeout_enabled;
               phy_ctl_all   <= 1'b0;
               phy_ctl_lane  <= center_lane;
               phy_ctl_phase <= center_phase;
               phy_ctl_vref  <= center_vref;
-            end else if (last_lane) begin
-              state <= READY;
-            end else begin
+            end else if (!last_lane) begin
               center_lane <= center_lane + 7'd1;
             end
           end
         end
       endcase
-    end else if (analyzing && analysis_done) begin
-      state       <= CENTER;
+    end else if (start_taken) begin
+      step        <= STEP_ACK_LOW;
+      timer       <= timeout;
+      timer_zero  <= !timeout_enabled;
+      point_phase <= '0;
+      point_vref  <= '0;
+    end else if (analyzing) begin
       step        <= STEP_LOOKUP;
       center_lane <= '0;
+    end
+  end
+
+  // PHY request, dropped at once by an abort or a time-out
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_taken) begin
+      phy_ctl_req <= 1'b0;
+    end else if (sweeping || centring) begin
+      if ((step == STEP_ACK_LOW) && !ack_sampled) begin
+        phy_ctl_req <= 1'b1;
+      end else if ((step == STEP_ACK_HIGH) && (ack_sampled || timed_out)) begin
+        phy_ctl_req <= 1'b0;
+      end
     end
   end
 
@@ -272,5 +323,20 @@ module ltr_sweep_sequencer (
       cmd_error <= 1'b0;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The synchronised reset is unknown until its chain has filled, so the
+  // checks wait for a known high reset.
+
+  // Commands arrive already reduced to the first one set
+  a_one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0({cmd_start, cmd_abort, cmd_boundary, cmd_send}));
+
+  // Four-phase handshake: a request rises only after the acknowledge fell
+  a_request_after_ack_low: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $rose(phy_ctl_req) |-> $past(!ack_sampled));
 
 endmodule
