@@ -1,0 +1,844 @@
+// ============================================================================
+// ltr_tb_tests.svh : test sequences of the top-level testbench
+// ============================================================================
+
+// ============================================================================
+// Eye cases
+// ============================================================================
+
+task automatic load_eyes_workload();
+  `include "tests/cases/ltr_eyes_workload.svh"
+endtask
+
+task automatic load_eyes_shapes();
+  `include "tests/cases/ltr_eyes_shapes.svh"
+endtask
+
+task automatic load_eyes_faults();
+  `include "tests/cases/ltr_eyes_faults.svh"
+endtask
+
+task automatic check_case_expectations();
+  for (int n = 0; n < GLOBAL_LANES; n++) begin
+    if (case_given[n]) begin
+      check(expected_eye[n] == case_eye[n],
+            $sformatf("reference model gives lane %0d start %0d width %0d centre %0d Vref %0d..%0d centre %0d, the case file %0d %0d %0d %0d..%0d %0d",
+                      n, expected_eye[n].start, expected_eye[n].width, expected_eye[n].centre,
+                      expected_eye[n].vref_low, expected_eye[n].vref_high, expected_eye[n].vref_centre,
+                      case_eye[n].start, case_eye[n].width, case_eye[n].centre,
+                      case_eye[n].vref_low, case_eye[n].vref_high, case_eye[n].vref_centre));
+    end
+  end
+endtask
+
+// ============================================================================
+// Clock set-ups
+// ============================================================================
+
+function automatic void random_clocks();
+  for (int c = 0; c < CLUSTERS; c++) begin
+    fclk_phase[c]    = real'($urandom_range(999)) / 1000.0;
+    fclk_duty[c]     = 0.5;
+    rx_present_ns[c] = 0.04 + real'($urandom_range(310)) / 1000.0;
+  end
+endfunction
+
+// Eight fclk_rx phases over two runs, at the duty cycle and input delay
+// limits of the interface.
+function automatic void phase_clocks(input int seed);
+  real duty [4];
+  real present [4];
+
+  duty    = (seed % 2 == 1) ? '{0.475, 0.5, 0.525, 0.5} : '{0.525, 0.475, 0.5, 0.5};
+  present = (seed % 2 == 1) ? '{0.04, 0.35, 0.2, 0.1} : '{0.35, 0.04, 0.1, 0.3};
+  for (int c = 0; c < CLUSTERS; c++) begin
+    fclk_phase[c]    = (real'(c) * 0.25) + ((seed % 2 == 1) ? 0.0 : 0.125);
+    fclk_duty[c]     = duty[c];
+    rx_present_ns[c] = present[c];
+  end
+endfunction
+
+// ============================================================================
+// Shared steps
+// ============================================================================
+
+// Software maps and a boundary without training
+task automatic software_link(input logic check_same_cycle);
+  for (int c = 0; c < CLUSTERS; c++) begin
+    write_rx_map(c);
+    write_tx_map(c);
+  end
+  reg_write(ADDR_LINK_UP, 32'h0000000F);
+  expected_link_up = 4'hF;
+  send_prbs();
+  boundary_into_active(check_same_cycle);
+  open_ports(4'hF, 4'h0, 4'hF);
+  cycles(20);
+  open_ports(4'hF, 4'hF, 4'hF);
+endtask
+
+task automatic print_figures(input int read_cycles);
+  longint tx_words;
+  longint rx_words;
+
+  tx_words = 0;
+  rx_words = 0;
+  for (int c = 0; c < CLUSTERS; c++) begin
+    tx_words += measure_tx_words[c];
+    rx_words += measure_rx_words[c];
+  end
+  check(measure_cycles > 0, "no cycles measured");
+  if (measure_cycles > 0) begin
+    $display("FIGURE tx_bits_per_cycle %0d", (256 * tx_words) / measure_cycles);
+    $display("FIGURE rx_bits_per_cycle %0d", (256 * rx_words) / measure_cycles);
+  end
+  $display("FIGURE eye_read_cycles %0d", read_cycles);
+  $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+  $display("FIGURE tx_latency_cycles %0d", tx_latency_seen);
+  check(tx_latency_seen >= 0, "TX latency never measured");
+endtask
+
+task automatic measure(input int count);
+  cycles(1);
+  #(0.1);
+  measure_on = 1'b1;
+  cycles(count);
+  #(0.1);
+  measure_on = 1'b0;
+endtask
+
+// Wait for the APB master to reach the access phase, then the given time
+task automatic wait_access_phase(input real delay_ns);
+  while (!(apb_psel && apb_penable)) begin
+    @(posedge pclk);
+  end
+  #(delay_ns);
+endtask
+
+task automatic expect_rx_reset_bits(input logic [3:0] bits, input string what);
+  reg_expect(ADDR_STATUS, {8'd0, bits, 20'd0}, 32'h00F00000, what);
+endtask
+
+// ============================================================================
+// Sustained workload
+// ============================================================================
+
+task automatic test_workload();
+  int read_cycles;
+  int requests;
+
+  load_eyes_workload();
+  bring_up();
+  write_sweep_settings(12, 16, 16);
+
+  // SEND: PRBS31 without a sweep
+  send_prbs();
+  expect_state(STATE_SEND, "after send");
+  requests = phy_requests;
+  cycles(200);
+  check(phy_requests == requests, "the PHY was asked for a setting in SEND");
+
+  start_training();
+  finish_training();
+  check_analysis_time(read_cycles);
+  check_training_results("workload");
+
+  // Far-die repair result into the TX shadow maps
+  for (int c = 0; c < CLUSTERS; c++) begin
+    tx_map_inverse(c, 5'd31);
+    write_tx_map(c);
+  end
+
+  // LINK_OPEN set before the boundary must not open a port
+  reg_write(ADDR_LINK_OPEN, 32'h000000FF);
+  cycles(40);
+  boundary_into_active(1'b1);
+  cycles(40);
+
+  open_ports(4'hF, 4'h0, expected_link_up);
+  cycles(60);
+  open_ports(4'hF, 4'hF, expected_link_up);
+  cycles(40);
+
+  traffic(0, 100);
+  measure(3000);
+  check_traffic_seen(4'hF, "workload");
+  print_figures(read_cycles);
+endtask
+
+// ============================================================================
+// Eye shapes against the model
+// ============================================================================
+
+task automatic test_eyes();
+  logic [127:0] word;
+  logic [6:0]   entry;
+  logic [6:0]   expected;
+
+  load_eyes_shapes();
+  bring_up();
+  write_sweep_settings(12, 16, 32);
+  write_analysis_settings();
+  send_prbs();
+  start_training();
+  finish_training();
+  check_case_expectations();
+  check_training_results("eye shapes");
+
+  // Sampled store words of cluster 0 down the middle of the sweep
+  for (int p = 0; p < PHASES; p += 5) begin
+    read_store_point(0, p, int'(reg_ref_vref), word);
+    for (int l = 0; l < LANES; l++) begin
+      entry    = word[7*l +: 7];
+      expected = point_value(l, p, int'(reg_ref_vref));
+      if (expected[6]) begin
+        check(entry == expected, $sformatf("store phase %0d lane %0d holds lock %0d count %0d, expected count %0d",
+                                           p, l, entry[6], entry[5:0], expected[5:0]));
+      end else begin
+        check(!entry[6] || entry[5:0] > reg_threshold,
+              $sformatf("store phase %0d lane %0d passes at a closed point (lock %0d count %0d)",
+                        p, l, entry[6], entry[5:0]));
+      end
+    end
+  end
+endtask
+
+// ============================================================================
+// Faulty lanes, mid-training resets and an unrepairable cluster
+// ============================================================================
+
+task automatic test_faults();
+  logic [127:0] word;
+  logic [6:0]   entry;
+  logic [31:0]  data;
+  logic [31:0]  unused;
+  logic         error;
+  logic         abandoned;
+  int           lane;
+  int           point;
+  int           l;
+  int           p;
+  int           v;
+
+  load_eyes_faults();
+  bring_up();
+  write_sweep_settings(12, 16, 32);
+  write_analysis_settings();
+  send_prbs();
+  start_training();
+
+  // presetn in the middle of a read during training
+  wait (sweep_next >= 100);
+  fork
+    apb_access(1'b0, ADDR_POINT, '0, 4'h0, unused, error, abandoned);
+  join_none
+  wait_access_phase(3.0);
+  reset_pin("presetn", 1'b0);
+  #(25.0);
+  reset_pin("presetn", 1'b1);
+  check(abandoned, "read in flight across presetn was not abandoned");
+  point = sweep_next;
+  reg_read(ADDR_POINT, data);
+  check(int'(data[4:0]) == point / VREFS || int'(data[4:0]) == (point - 1) / VREFS,
+        $sformatf("POINT reads phase %0d after presetn, the sweep is at point %0d", data[4:0], point));
+
+  // rst_rx2_n while every lane of cluster 2 is closed
+  wait (sweep_next >= 29 * VREFS + 2);
+  reset_pin("rst_rx2_n", 1'b0);
+  expect_rx_reset_bits(4'b0100, "cluster 2 fclk_rx in reset");
+  wait (sweep_next >= 30 * VREFS + 4);
+  reset_pin("rst_rx2_n", 1'b1);
+  cycles(40);
+  expect_rx_reset_bits(4'b0000, "cluster 2 fclk_rx out of reset");
+
+  finish_training();
+  check_training_results("faults");
+
+  // Single bit errors counted once each
+  for (int index = 0; index < LANES * POINTS; index++) begin
+    l     = index / POINTS;
+    p     = (index % POINTS) / VREFS;
+    v     = index % VREFS;
+    lane  = 3 * LANES + l;
+    if (eye_errors[lane][p][v] != 0 && eye_pass[lane][p][v]) begin
+      read_store_point(3, p, v, word);
+      entry = word[7*l +: 7];
+      check(entry == {1'b1, 3'd0, eye_errors[lane][p][v]},
+            $sformatf("lane %0d phase %0d Vref %0d: lock %0d count %0d after %0d single bit errors",
+                      lane, p, v, entry[6], entry[5:0], eye_errors[lane][p][v]));
+    end
+  end
+
+  // Stuck lanes and a far die sending zeros never lock
+  read_store_point(0, 12, 8, word);
+  check(!word[7*2 + 6], "cluster 0 lane 2 (stuck at 0) locked");
+  check(!word[7*9 + 6], "cluster 0 lane 9 (stuck at 1) locked");
+  read_store_point(2, 6, 8, word);
+  for (int l = 0; l < LANES; l++) begin
+    check(!word[7*l + 6], $sformatf("cluster 2 lane %0d locked on a far die sending zeros", l));
+  end
+
+  // Traffic on the repairable clusters, cluster 1 stays idle
+  for (int c = 0; c < CLUSTERS; c++) begin
+    tx_map_inverse(c, 5'd31);
+    write_tx_map(c);
+  end
+  boundary_into_active(1'b1);
+  open_ports(4'hF, 4'hF, expected_link_up);
+  check(expected_link_up == 4'b1101, $sformatf("faults case expects link-up 1101, the model gives %04b", expected_link_up));
+  traffic(1500, 90);
+  check_traffic_seen(expected_link_up, "faults");
+endtask
+
+// ============================================================================
+// Commands and requests that meet
+// ============================================================================
+
+task automatic test_commands();
+  logic [31:0] data;
+  logic [31:0] status;
+  longint      started;
+  int          requests;
+
+  load_eyes_workload();
+  bring_up();
+
+  // Reset values
+  reg_expect(ADDR_STATUS, 32'h0, 32'h00FFF13F, "STATUS after reset");
+  reg_expect(ADDR_LINK_OPEN, 32'h0, 32'hFF, "LINK_OPEN reset value");
+  reg_expect(ADDR_SETTLE, 32'd16, 32'hFFFF, "SETTLE reset value");
+  reg_expect(ADDR_LOCK_TIME, 32'd16, 32'hFFFF, "LOCK_TIME reset value");
+  reg_expect(ADDR_DWELL, 32'd256, 32'hFFFF, "DWELL reset value");
+  reg_expect(ADDR_TIMEOUT, 32'd4096, 32'hFFFFFF, "TIMEOUT reset value");
+  reg_expect(ADDR_THRESHOLD, 32'd0, 32'h3F, "THRESHOLD reset value");
+  reg_expect(ADDR_REF_VREF, 32'd8, 32'hF, "REF_VREF reset value");
+  reg_expect(ADDR_CLASS_LIMITS, 32'h02040408, 32'h0F3F0F3F, "CLASS_LIMITS reset value");
+  reg_expect(ADDR_LINK_UP, 32'h0, 32'hF, "LINK_UP reset value");
+  for (int c = 0; c < CLUSTERS; c++) begin
+    check_maps(c, "reset maps");
+  end
+  reg_expect(ADDR_EYE + 12'(8*40), 32'h0, 32'h001F3F1F, "EYE after reset");
+  reg_expect(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL reads 0");
+
+  // Unlisted addresses, read-only fields and byte strobes
+  reg_read(12'h040, data, 1'b1);
+  reg_write(12'h0FC, 32'h1, 1'b1);
+  reg_write(ADDR_ID, 32'h12345678);
+  reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
+  reg_write(ADDR_SETTLE, 32'h00001234, 1'b0, 4'b0001);
+  reg_expect(ADDR_SETTLE, 32'h00000034, 32'hFFFF, "SETTLE after a byte 0 write");
+  reg_write(ADDR_SETTLE, 32'h0000AB00, 1'b0, 4'b0010);
+  reg_expect(ADDR_SETTLE, 32'h0000AB34, 32'hFFFF, "SETTLE after a byte 1 write");
+  reg_write(ADDR_SETTLE, 32'h00000000, 1'b0, 4'b0000);
+  reg_expect(ADDR_SETTLE, 32'h0000AB34, 32'hFFFF, "SETTLE after a write without strobes");
+
+  // abort in IDLE does nothing
+  command(CMD_ABORT);
+  reg_expect(ADDR_STATUS, {26'd0, 2'd0, 1'b0, STATE_IDLE}, 32'h37, "abort in IDLE");
+
+  // boundary and send in one write: the boundary acts
+  maps_boundary();
+  tx_mode_expect(4'hF, TX_ACTIVE);
+  command(CMD_BOUNDARY | CMD_SEND);
+  expect_state(STATE_ACTIVE, "boundary with send");
+  tx_settle();
+
+  // start and send in one write: the start acts
+  write_sweep_settings(12, 16, 16);
+  start_training();
+  reg_write(ADDR_CTRL, CMD_START | CMD_SEND);
+  expect_state(STATE_TRAIN, "start with send");
+
+  // Refusals in TRAIN
+  wait (sweep_next >= 3);
+  requests = sweep_next;
+  command(CMD_BOUNDARY);
+  command(CMD_START);
+  command(CMD_SEND);
+  read_status(status);
+  check(status[2:0] == STATE_TRAIN && status[8], $sformatf("commands in TRAIN: STATUS %08h", status));
+  check(sweep_next >= requests, "start in TRAIN restarted the sweep");
+  reg_write(ADDR_RX_MAP + 12'h4, 32'h1F1F1F1F, 1'b1);
+  reg_write(ADDR_LINK_UP, 32'hF, 1'b1);
+  reg_read(ADDR_STORE_DATA, data, 1'b1);
+  check(data == 32'h0, $sformatf("STORE_DATA in TRAIN reads %08h", data));
+  tx_shadow[2][5] = 5'd16;
+  write_tx_map(2);
+  check_maps(2, "TX map write in TRAIN");
+  command(CMD_CLEAR);
+  reg_expect(ADDR_STATUS, {23'd0, 1'b0, 5'd0, STATE_TRAIN}, 32'h107, "sticky bits cleared in TRAIN");
+
+  // Refusals in ANALYZE
+  wait (sweep_next >= POINTS);
+  ack_delay_min = 30;
+  ack_delay_max = 40;
+  cycles(80);
+  expect_state(STATE_ANALYZE, "after the last sweep point");
+  reg_read(ADDR_STORE_DATA, data, 1'b1);
+  reg_write(ADDR_RX_MAP, 32'h03020100, 1'b1);
+  command(CMD_BOUNDARY);
+  reg_expect(ADDR_STATUS, {23'd0, 1'b1, 5'd0, STATE_ANALYZE}, 32'h107, "boundary in ANALYZE");
+
+  // Refusals in CENTER, where the store may be read
+  wait (centre_next >= 2);
+  expect_state(STATE_CENTER, "during centring");
+  reg_write(ADDR_LINK_UP, 32'h0, 1'b1);
+  reg_write(ADDR_RX_MAP + 12'h10, 32'h03020100, 1'b1);
+  reg_read(ADDR_STORE_DATA, data, 1'b0);
+  command(CMD_START);
+  command(CMD_SEND);
+  expect_state(STATE_CENTER, "commands in CENTER");
+  ack_delay_min = 1;
+  ack_delay_max = 4;
+
+  finish_training();
+  check_training_results("commands");
+  reg_expect(ADDR_STATUS, {23'd0, 1'b1, 8'd0}, 32'h100, "cmd_error sticky after refusals");
+  command(CMD_CLEAR);
+  reg_expect(ADDR_STATUS, 32'h0, 32'h100, "cmd_error after clear");
+
+  // abort with a request in flight: the request is dropped
+  ack_delay_min = 300;
+  ack_delay_max = 300;
+  phy_drop_allowed = 1'b1;
+  requests = phy_dropped;
+  start_training();
+  wait (u_phy.pending);
+  cycles(20);
+  tx_mode_expect(4'hF, TX_ZERO);
+  command(CMD_ABORT);
+  reg_expect(ADDR_STATUS, {26'd0, 2'd1, 1'b0, STATE_FAILED}, 32'h37, "abort in TRAIN");
+  tx_settle();
+  cycles(20);
+  check(phy_dropped == requests + 1, "the request in flight at the abort was not dropped");
+  sweep_next = -1;
+
+  // Stale acknowledge: abort while the PHY holds ack high, then start again
+  ack_delay_min = 1;
+  ack_delay_max = 2;
+  ack_fall_min  = 400;
+  ack_fall_max  = 400;
+  start_training();
+  reg_expect(ADDR_STATUS, {26'd0, 2'd0, 1'b0, STATE_TRAIN}, 32'h37, "start from FAILED clears the cause");
+  wait (sweep_next >= 1);
+  cycles(30);
+  check(phy_ctl_ack, "the PHY no longer holds its acknowledge");
+  tx_mode_expect(4'hF, TX_ZERO);
+  command(CMD_ABORT);
+  expect_state(STATE_FAILED, "abort with the acknowledge high");
+  tx_settle();
+  ack_fall_min = 1;
+  ack_fall_max = 4;
+  start_training();
+  wait (sweep_next >= 3);
+  tx_mode_expect(4'hF, TX_ZERO);
+  command(CMD_ABORT);
+  tx_settle();
+  cycles(10);
+
+  // Acknowledge time-out
+  reg_write(ADDR_TIMEOUT, 32'd200);
+  phy_silent = 1'b1;
+  start_training();
+  wait (u_phy.pending);
+  started = req_rise_cycle;
+  requests = phy_dropped;
+  wait (phy_dropped > requests);
+  check(core_cycle - started >= 200 && core_cycle - started <= 230,
+        $sformatf("request dropped %0d cycles after it rose, TIMEOUT is 200", core_cycle - started));
+  tx_mode_expect(4'hF, TX_ZERO);
+  reg_expect(ADDR_STATUS, {26'd0, 2'd2, 1'b0, STATE_FAILED}, 32'h37, "acknowledge time-out");
+  tx_settle();
+
+  // TIMEOUT 0 disables the limit
+  reg_write(ADDR_TIMEOUT, 32'd0);
+  start_training();
+  cycles(5000);
+  reg_expect(ADDR_STATUS, {26'd0, 2'd0, 1'b0, STATE_TRAIN}, 32'h37, "TIMEOUT 0 with a silent PHY");
+  phy_silent = 1'b0;
+  wait (sweep_next >= 2);
+  tx_mode_expect(4'hF, TX_ZERO);
+  command(CMD_ABORT);
+  tx_settle();
+  phy_drop_allowed = 1'b0;
+  sweep_next = -1;
+  cycles(10);
+
+  // send from FAILED, send again in SEND, then a boundary with LINK_OPEN set
+  send_prbs();
+  expect_state(STATE_SEND, "send from FAILED");
+  command(CMD_SEND);
+  reg_expect(ADDR_STATUS, {23'd0, 1'b0, 5'd0, STATE_SEND}, 32'h107, "send in SEND");
+  for (int c = 0; c < CLUSTERS; c++) begin
+    tx_map_inverse(c, 5'd31);
+    write_tx_map(c);
+  end
+  reg_write(ADDR_LINK_UP, {28'd0, expected_link_up});
+  reg_write(ADDR_LINK_OPEN, 32'h000000FF);
+  boundary_into_active(1'b1);
+  open_ports(4'hF, 4'hF, expected_link_up);
+  traffic(600, 95);
+
+  // TX shadow write in ACTIVE changes only the shadow map
+  tx_shadow[0][16] = 5'd16;
+  tx_shadow[0][17] = 5'd16;
+  write_tx_map(0);
+  check_maps(0, "TX map write in ACTIVE");
+  traffic(300, 95);
+
+  // Boundary in ACTIVE with RX open: LINK_OPEN cleared, new TX selects
+  close_ports(4'hF, 4'h0);
+  traffic(20, 0);
+  boundary_into_active(1'b0);
+  cycles(20);
+  open_ports(4'hF, 4'hF, expected_link_up);
+  traffic(600, 95);
+  check_traffic_seen(expected_link_up, "commands");
+endtask
+
+// ============================================================================
+// Core reset in training, in traffic and across APB accesses
+// ============================================================================
+
+task automatic test_reset_core();
+  logic [31:0] data;
+  logic        error;
+  logic        abandoned;
+  logic        in_flight;
+
+  bring_up();
+  write_sweep_settings(12, 16, 16);
+  send_prbs();
+  start_training();
+
+  // A write in flight across the core reset completes after it, once
+  wait (sweep_next >= 40);
+  fork
+    apb_access(1'b1, ADDR_SETTLE, 32'h21, 4'hF, data, error, abandoned);
+  join_none
+  wait_access_phase(4.0);
+  in_flight = u_apb.request;
+  core_reset_assert();
+  cycles(40);
+  check(in_flight, "the write finished before rst_core_n fell");
+  check(u_apb.request, "the write completed during the core reset");
+  core_reset_release();
+  while (u_apb.request) begin
+    @(posedge pclk);
+  end
+  check(!error && !abandoned, "the write across the core reset did not complete cleanly");
+  reg_expect(ADDR_SETTLE, 32'h21, 32'hFFFF, "write across the core reset");
+  reg_expect(ADDR_STATUS, 32'h0, 32'h00F0013F, "STATUS after the core reset");
+  reg_expect(ADDR_LOCK_TIME, 32'd16, 32'hFFFF, "LOCK_TIME after the core reset");
+  reg_expect(ADDR_LINK_UP, 32'h0, 32'hF, "LINK_UP after the core reset");
+  for (int c = 0; c < CLUSTERS; c++) begin
+    check_maps(c, "maps after the core reset");
+  end
+
+  // Traffic, then a core reset with a read in flight
+  for (int c = 0; c < CLUSTERS; c++) begin
+    tx_map_inverse(c, 5'd16);
+  end
+  software_link(1'b1);
+  traffic(800, 90);
+  reg_write(ADDR_SETTLE, 32'h77);
+  fork
+    apb_access(1'b0, ADDR_SETTLE, '0, 4'h0, data, error, abandoned);
+  join_none
+  wait_access_phase(4.0);
+  in_flight = u_apb.request;
+  core_reset_assert();
+  cycles(30);
+  check(in_flight, "the read finished before rst_core_n fell");
+  core_reset_release();
+  while (u_apb.request) begin
+    @(posedge pclk);
+  end
+  check(!error && !abandoned && data[15:0] == 16'd16,
+        $sformatf("read across the core reset returned %08h, expected the reset value 16", data));
+  reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "first access after the core reset");
+
+  // Traffic resumes after a new boundary
+  for (int c = 0; c < CLUSTERS; c++) begin
+    tx_map_inverse(c, 5'd16);
+  end
+  software_link(1'b1);
+  traffic(800, 90);
+  check_traffic_seen(4'hF, "after the core reset");
+endtask
+
+// ============================================================================
+// Each fclk_rx reset alone in traffic
+// ============================================================================
+
+task automatic test_reset_rx();
+  logic [31:0] data;
+  logic        error;
+  logic        abandoned;
+  logic [3:0]  bit_of;
+  int          waited;
+
+  random_clocks();
+  bring_up();
+  for (int c = 0; c < CLUSTERS; c++) begin
+    tx_map_inverse(c, 5'd31);
+  end
+  software_link(1'b1);
+  traffic(600, 90);
+
+  for (int n = 0; n < CLUSTERS; n++) begin
+    bit_of = 4'(1 << n);
+
+    // APB accesses across the reset are not affected by it
+    if (n == 1) begin
+      fork
+        apb_access(1'b1, ADDR_THRESHOLD, 32'h5, 4'hF, data, error, abandoned);
+      join_none
+      wait_access_phase(3.0);
+    end else if (n == 2) begin
+      fork
+        apb_access(1'b0, ADDR_ID, '0, 4'h0, data, error, abandoned);
+      join_none
+      wait_access_phase(3.0);
+    end
+
+    reset_pin($sformatf("rst_rx%0d_n", n), 1'b0);
+    fork
+      close_ports_within(bit_of, 4);
+    join_none
+    cycles(30);
+    if (n == 1) begin
+      check(!error && !abandoned, "write across rst_rx1_n failed");
+      reg_expect(ADDR_THRESHOLD, 32'h5, 32'h3F, "write across rst_rx1_n");
+    end else if (n == 2) begin
+      check(!error && !abandoned && data == ID_VALUE, $sformatf("read across rst_rx2_n returned %08h", data));
+    end
+    expect_rx_reset_bits(bit_of, $sformatf("rst_rx%0d_n asserted", n));
+    cycles(150);
+
+    reset_pin($sformatf("rst_rx%0d_n", n), 1'b1);
+    rx_allow[n]   = 1'b1;
+    tx_allow[n]   = 1'b1;
+    rx_realign[n] = 1'b1;
+    waited = 0;
+    while (!(adp_rx_valid[n] && adp_tx_ready[n]) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    check(waited < 200, $sformatf("cluster %0d ports did not reopen after rst_rx%0d_n", n, n));
+    cycles(3);
+    #(0.1);
+    rx_expect[n] = 1'b1;
+    tx_expect[n] = 1'b1;
+    expect_rx_reset_bits(4'b0000, $sformatf("rst_rx%0d_n released", n));
+    traffic(400, 90);
+  end
+  reg_write(ADDR_THRESHOLD, 32'h0);
+  check_traffic_seen(4'hF, "fclk_rx resets");
+endtask
+
+// ============================================================================
+// presetn alone in traffic and across accesses
+// ============================================================================
+
+task automatic test_reset_apb();
+  logic [31:0] data;
+  logic [31:0] unused;
+  logic        error;
+  logic        abandoned;
+
+  random_clocks();
+  bring_up();
+  for (int c = 0; c < CLUSTERS; c++) begin
+    tx_map_inverse(c, 5'd16);
+  end
+  software_link(1'b1);
+  reg_write(ADDR_SETTLE, 32'h40);
+  reg_write(ADDR_THRESHOLD, 32'h0);
+  traffic(300, 90);
+
+  // Write abandoned by presetn: the next access gets its own answer
+  fork
+    apb_access(1'b1, ADDR_THRESHOLD, 32'h5, 4'hF, unused, error, abandoned);
+  join_none
+  wait_access_phase(2.0);
+  reset_pin("presetn", 1'b0);
+  #(25.0);
+  reset_pin("presetn", 1'b1);
+  check(abandoned, "write in flight across presetn was not abandoned");
+  reg_expect(ADDR_REF_VREF, 32'd8, 32'hF, "first access after presetn");
+  reg_read(ADDR_THRESHOLD, data);
+  check(data[5:0] == 6'd0 || data[5:0] == 6'd5, $sformatf("THRESHOLD reads %0d after an abandoned write", data[5:0]));
+  reg_expect(ADDR_SETTLE, 32'h40, 32'hFFFF, "core register across presetn");
+  traffic(200, 90);
+
+  // Read abandoned by presetn
+  fork
+    apb_access(1'b0, ADDR_ID, '0, 4'h0, unused, error, abandoned);
+  join_none
+  wait_access_phase(6.0);
+  reset_pin("presetn", 1'b0);
+  #(43.0);
+  reset_pin("presetn", 1'b1);
+  check(abandoned, "read in flight across presetn was not abandoned");
+  reg_expect(ADDR_SETTLE, 32'h40, 32'hFFFF, "first access after presetn during a read");
+
+  // presetn in the setup phase of a write
+  fork
+    apb_access(1'b1, ADDR_LOCK_TIME, 32'h33, 4'hF, unused, error, abandoned);
+  join_none
+  while (!apb_psel) begin
+    @(posedge pclk);
+  end
+  #(1.0);
+  presetn = 1'b0;
+  #(12.0);
+  presetn = 1'b1;
+  reg_read(ADDR_LOCK_TIME, data);
+  check(data[15:0] == 16'd16 || data[15:0] == 16'h33, $sformatf("LOCK_TIME reads %0d after an abandoned write", data[15:0]));
+  reg_write(ADDR_LOCK_TIME, 32'd16);
+  reg_expect(ADDR_LOCK_TIME, 32'd16, 32'hFFFF, "write after presetn");
+  traffic(300, 90);
+  check_traffic_seen(4'hF, "presetn");
+endtask
+
+// ============================================================================
+// Elastic buffer at fixed fclk_rx phases and under slow wander
+// ============================================================================
+
+task automatic eb_maps();
+  logic [4:0] map1 [LOGICAL];
+
+  // cluster 0: logical 3 and 7 on the spares, their lanes send the generator
+  rx_shadow[0][3] = 5'd16;
+  rx_shadow[0][7] = 5'd17;
+  tx_map_inverse(0, 5'd16);
+
+  // cluster 1: lanes in reverse, physical 0 and 1 send the generator
+  for (int i = 0; i < LOGICAL; i++) begin
+    rx_shadow[1][i] = 5'(17 - i);
+  end
+  tx_map_inverse(1, 5'd16);
+
+  // cluster 2: logical 5 selects 20 and reads zero, unused lanes send 17
+  rx_shadow[2][5] = 5'd20;
+  tx_map_inverse(2, 5'd17);
+
+  // cluster 3 keeps the reset maps
+endtask
+
+task automatic test_eb_phase(input int seed);
+  logic [31:0] data;
+
+  phase_clocks(seed);
+  bring_up();
+  eb_maps();
+
+  // RX map word written in two halves by byte strobes
+  reg_write(ADDR_RX_MAP + 12'(16*1 + 4), rx_map_word(1, 1) & 32'h0000FFFF, 1'b0, 4'b0011);
+  reg_write(ADDR_RX_MAP + 12'(16*1 + 4), rx_map_word(1, 1) & 32'hFFFF0000, 1'b0, 4'b1100);
+  reg_expect(ADDR_RX_MAP + 12'(16*1 + 4), rx_map_word(1, 1), 32'h1F1F1F1F, "RX map word written by halves");
+  software_link(1'b1);
+  traffic(2500, 85);
+
+  // New TX selects wait for the next boundary
+  tx_shadow[0][3] = 5'd31;
+  write_tx_map(0);
+  traffic(200, 85);
+  close_ports(4'hF, 4'h0);
+  traffic(20, 0);
+  boundary_into_active(1'b0);
+  cycles(20);
+  open_ports(4'hF, 4'hF, 4'hF);
+  traffic(1000, 85);
+
+  reg_read(ADDR_STATUS, data);
+  check(data[19:16] == 4'h0, $sformatf("STATUS.eb_slip %04b at fixed fclk_rx phases", data[19:16]));
+  check_traffic_seen(4'hF, "fixed phases");
+endtask
+
+task automatic test_eb_wander();
+  logic [31:0] data;
+
+  random_clocks();
+  channel_margin = 6;
+  bring_up();
+  software_link(1'b1);
+  traffic(300, 90);
+
+  // Clusters 0 and 2 drift late and back, cluster 1 early and back, 3 stays
+  for (int c = 0; c < 3; c++) begin
+    rx_drop_allowed[c] = 1'b1;
+  end
+  fclk_wander_ps[0]     = 2.0;
+  fclk_wander_cycles[0] = 1500;
+  fclk_wander_ps[1]     = -2.0;
+  fclk_wander_cycles[1] = 1500;
+  fclk_wander_ps[2]     = 1.0;
+  fclk_wander_cycles[2] = 3000;
+  wander_start_cycle    = core_cycle;
+  traffic(6000, 90);
+
+  for (int c = 0; c < 3; c++) begin
+    check(rx_slips[c] > 0, $sformatf("cluster %0d never recentred under wander", c));
+  end
+  check(rx_slips[3] == 0, "cluster 3 recentred without wander");
+  reg_read(ADDR_STATUS, data);
+  check(data[19:16] == 4'b0111, $sformatf("STATUS.eb_slip %04b after wander on clusters 0 to 2", data[19:16]));
+  command(CMD_CLEAR);
+  for (int c = 0; c < 3; c++) begin
+    fclk_wander_cycles[c] = 0;
+  end
+  reg_read(ADDR_STATUS, data);
+  $display("wander: recentres seen %0d %0d %0d %0d", rx_slips[0], rx_slips[1], rx_slips[2], rx_slips[3]);
+  check_traffic_seen(4'hF, "wander");
+endtask
+
+// ============================================================================
+// Selection and watchdog
+// ============================================================================
+
+string test_name = "workload";
+int    test_seed = 1;
+real   watchdog_ns = 400000.0;
+real   period_arg = 1.0;
+
+initial begin
+  if (!$value$plusargs("test=%s", test_name)) begin
+    test_name = "workload";
+  end
+  if (!$value$plusargs("seed=%d", test_seed)) begin
+    test_seed = 1;
+  end
+  if ($value$plusargs("period_ns=%f", period_arg)) begin
+    period_ns = period_arg;
+  end
+  void'($urandom(test_seed));
+  bench_init();
+  for (int c = 0; c < CLUSTERS; c++) begin
+    fclk_phase[c]    = real'($urandom_range(999)) / 1000.0;
+    rx_present_ns[c] = 0.04 + real'($urandom_range(310)) / 1000.0;
+  end
+  $display("test %s seed %0d period %0.3f ns", test_name, test_seed, period_ns);
+
+  case (test_name)
+    "workload":   test_workload();
+    "eyes":       test_eyes();
+    "faults":     test_faults();
+    "commands":   test_commands();
+    "reset_core": test_reset_core();
+    "reset_rx":   test_reset_rx();
+    "reset_apb":  test_reset_apb();
+    "eb_phase":   test_eb_phase(test_seed);
+    "eb_wander":  test_eb_wander();
+    default:      fail($sformatf("unknown test %s", test_name));
+  endcase
+  cycles(20);
+  finish_run();
+end
+
+initial begin
+  #(watchdog_ns);
+  fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, watchdog_ns));
+  finish_run();
+end

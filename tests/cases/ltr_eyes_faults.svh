@@ -1,0 +1,40 @@
+// ============================================================================
+// ltr_eyes_faults.svh : stuck lanes, a silent far die and counted errors
+// ============================================================================
+
+reg_threshold = 6'd2;
+
+for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
+  eye_healthy(lane);
+end
+
+// Cluster 0: two stuck lanes, repaired by the spares
+eye_stuck(2, 1'b0);
+eye_stuck(9, 1'b1);
+
+// Cluster 1: three failed lanes, not repairable
+eye_stuck(22, 1'b0);
+eye_stuck(29, 1'b1);
+eye_close(33);
+
+// Cluster 2: the far die sends zeros until the sweep reaches phase 8
+far_zero[2]     = 1'b1;
+far_zero_end[2] = 8;
+
+// Cluster 3: single bit errors, counted against THRESHOLD 2
+for (int lane = 54; lane < 58; lane++) begin
+  eye_close(lane);
+  eye_window(lane, 6, 16, 3, 13);
+end
+eye_error_point(54, 10, 8, 1);
+eye_error_point(54, 12, 8, 2);
+eye_error_point(54, 14, 5, 3);
+eye_error_point(55, 9, 8, 3);
+eye_error_point(56, 20, 8, 2);
+eye_error_point(56, 11, 2, 1);
+eye_error_point(57, 7, 8, 1);
+eye_error_point(57, 8, 8, 2);
+eye_error_point(57, 15, 8, 3);
+
+eye_expect(55, 10, 12, 15, 3, 13, 8);
+eye_expect(57, 6, 9, 10, 3, 13, 8);
