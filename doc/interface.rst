@@ -380,8 +380,9 @@ rst_rxN_n       Within 4 clk_core cycles of the pin falling, cluster N's ``adp_r
                 read side and its flag are frozen until the domain leaves reset, after which
                 the buffer recentres and the ports reopen. Checkers of that cluster see no new
                 data meanwhile. Nothing else is affected.
-presetn         The APB side is reset at once, and an access in progress is abandoned: its
-                write may or may not take effect. ``apb_pready`` is low while presetn is low.
+presetn         The APB side is reset, and an access in progress is abandoned: its write
+                may or may not take effect. ``apb_pready`` is a pclk register, low from
+                the first pclk edge after presetn falls until presetn rises.
                 The core side's acknowledge path is cleared through a reset synchroniser.
                 Core registers keep their values. The first access after presetn rises
                 completes normally.
