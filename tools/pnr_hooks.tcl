@@ -36,3 +36,13 @@ proc hook_clock_tree {max_skew args} {
 proc hook_clock_tree_single_mux {max_skew args} {
   clock_tree_synthesis -max_skew $max_skew -no_gate_clones {*}$args
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Only ends that miss the margin are mended. Without that, the repair also
+# pads every end that meets hold narrowly, about 3,400 buffers at the top.
+proc hook_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
