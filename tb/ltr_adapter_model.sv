@@ -291,7 +291,13 @@ module ltr_adapter_model #(
         end
       end
       if (found < 0) begin
-        fail($sformatf("cluster %0d RX word %064h does not match the words sent", CLUSTER, word));
+        for (longint index = cycle - 40; index <= cycle - 1; index++) begin
+          if (found < 0 && index >= 0 && rx_expected(index) == word) begin
+            found = index;
+          end
+        end
+        fail($sformatf("cluster %0d RX word %064h does not match the word sent %0d cycles earlier (it matches %0d cycles earlier)",
+                       CLUSTER, word, cycle - nominal, found < 0 ? -1 : cycle - found));
         rx_aligned = 1'b0;
         return;
       end
@@ -305,7 +311,7 @@ module ltr_adapter_model #(
         end
       end
       if (match_count == 0) begin
-        fail($sformatf("cluster %0d RX word %064h match_count no word sent", CLUSTER, word));
+        fail($sformatf("cluster %0d RX word %064h matches no word sent", CLUSTER, word));
         return;
       end
       if (match_count > 1) begin

@@ -31,6 +31,7 @@ module ltr_apb_master (
   logic [31:0] result_data = '0;
   logic        result_error = 1'b0;
   logic        result_abandoned = 1'b0;
+  real         result_time = 0.0;
   int          accesses = 0;
 
   initial begin
@@ -101,7 +102,8 @@ module ltr_apb_master (
       end
 
       accesses++;
-      request = 1'b0;
+      result_time = $realtime;
+      request     = 1'b0;
     end
   end
 

@@ -198,6 +198,7 @@ module ltr_tb;
   // ==========================================================================
 
   logic core_in_reset = 1'b0;
+  real  reset_time = 0.0;
 
   always @(posedge clk_core) begin
     if (armed && core_in_reset) begin
@@ -408,6 +409,7 @@ module ltr_tb;
       "rst_rx3_n":  rst_rx_n[3] = value;
       default:      presetn = value;
     endcase
+    reset_time = $realtime;
     #(0.01);
     later = output_snapshot(with_apb);
     check(earlier == later, $sformatf("outputs changed asynchronously when %s went to %0d", name, value));

@@ -464,6 +464,10 @@ task automatic test_commands();
   sweep_next = -1;
   cycles(10);
 
+  // The aborted sweeps left every lane at an early sweep point, so the
+  // channel is made clean at every setting for the traffic that follows.
+  eye_reset_all();
+
   // send from FAILED, send again in SEND, then a boundary with LINK_OPEN set
   send_prbs();
   expect_state(STATE_SEND, "send from FAILED");
@@ -504,7 +508,6 @@ task automatic test_reset_core();
   logic [31:0] data;
   logic        error;
   logic        abandoned;
-  logic        in_flight;
 
   bring_up();
   write_sweep_settings(12, 16, 16);
@@ -517,15 +520,15 @@ task automatic test_reset_core();
     apb_access(1'b1, ADDR_SETTLE, 32'h21, 4'hF, data, error, abandoned);
   join_none
   wait_access_phase(4.0);
-  in_flight = u_apb.request;
   core_reset_assert();
   cycles(40);
-  check(in_flight, "the write finished before rst_core_n fell");
-  check(u_apb.request, "the write completed during the core reset");
+  check(u_apb.request, $sformatf("the write completed at %0.3f ns, rst_core_n fell at %0.3f ns",
+                                 u_apb.result_time, reset_time));
   core_reset_release();
   while (u_apb.request) begin
     @(posedge pclk);
   end
+  $display("write across the core reset: pin fell %0.3f ns, access completed %0.3f ns", reset_time, u_apb.result_time);
   check(!error && !abandoned, "the write across the core reset did not complete cleanly");
   reg_expect(ADDR_SETTLE, 32'h21, 32'hFFFF, "write across the core reset");
   reg_expect(ADDR_STATUS, 32'h0, 32'h00F0013F, "STATUS after the core reset");
@@ -546,14 +549,15 @@ task automatic test_reset_core();
     apb_access(1'b0, ADDR_SETTLE, '0, 4'h0, data, error, abandoned);
   join_none
   wait_access_phase(4.0);
-  in_flight = u_apb.request;
   core_reset_assert();
   cycles(30);
-  check(in_flight, "the read finished before rst_core_n fell");
+  check(u_apb.request, $sformatf("the read completed at %0.3f ns, rst_core_n fell at %0.3f ns",
+                                 u_apb.result_time, reset_time));
   core_reset_release();
   while (u_apb.request) begin
     @(posedge pclk);
   end
+  $display("read across the core reset: pin fell %0.3f ns, access completed %0.3f ns", reset_time, u_apb.result_time);
   check(!error && !abandoned && data[15:0] == 16'd16,
         $sformatf("read across the core reset returned %08h, expected the reset value 16", data));
   reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "first access after the core reset");
@@ -607,6 +611,9 @@ task automatic test_reset_rx();
       close_ports_within(bit_of, 4);
     join_none
     cycles(30);
+    while (u_apb.request) begin
+      @(posedge pclk);
+    end
     if (n == 1) begin
       check(!error && !abandoned, "write across rst_rx1_n failed");
       reg_expect(ADDR_THRESHOLD, 32'h5, 32'h3F, "write across rst_rx1_n");
@@ -779,6 +786,12 @@ task automatic test_eb_wander();
   wander_start_cycle    = core_cycle;
   traffic(6000, 90);
 
+  // Stop where every triangle is back at zero drift
+  for (int c = 0; c < 3; c++) begin
+    fclk_wander_cycles[c] = 0;
+  end
+  traffic(300, 90);
+
   for (int c = 0; c < 3; c++) begin
     check(rx_slips[c] > 0, $sformatf("cluster %0d never recentred under wander", c));
   end
@@ -786,10 +799,8 @@ task automatic test_eb_wander();
   reg_read(ADDR_STATUS, data);
   check(data[19:16] == 4'b0111, $sformatf("STATUS.eb_slip %04b after wander on clusters 0 to 2", data[19:16]));
   command(CMD_CLEAR);
-  for (int c = 0; c < 3; c++) begin
-    fclk_wander_cycles[c] = 0;
-  end
   reg_read(ADDR_STATUS, data);
+  check(data[19:16] == 4'b0000, $sformatf("STATUS.eb_slip %04b after clear", data[19:16]));
   $display("wander: recentres seen %0d %0d %0d %0d", rx_slips[0], rx_slips[1], rx_slips[2], rx_slips[3]);
   check_traffic_seen(4'hF, "wander");
 endtask
