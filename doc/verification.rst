@@ -1,0 +1,236 @@
+..
+   ==========================================================================
+   verification.rst : test plan of the top-level testbench
+   ==========================================================================
+
+=============================
+Kapiti-LTR verification plan
+=============================
+
+1. Testbench
+============
+
+The testbench ``ltr_tb`` holds ``ltr_top`` once as ``dut`` and surrounds it
+with models of the PHY, the adapter layer and software. It is written from
+the interface specification alone. Eye results, lane classes, RX maps and
+PRBS31 words are predicted by the reference model package
+``ltr_model_pkg``. Every check compares the design with an expectation that
+the bench computes itself, prints a ``BENCH FAIL`` line on a mismatch and
+lets the run continue. The last line is ``BENCH PASS`` only when nothing
+failed.
+
+The bench is made of the modules below.
+
+=====================  ==============================================================
+Module                 Role
+=====================  ==============================================================
+ltr_tb                 clocks, resets, register access, test sequences
+ltr_tb_pkg             lane eyes, PHY settings, maps, generator reference, figures
+ltr_fclk_source        fclk_rxN locked to clk_core, with phase, duty cycle and wander
+ltr_phy_channel        loopback of one cluster's TX pins to its RX pins through the eyes
+ltr_phy_control        four-phase setting port, request order and centring checks
+ltr_adapter_model      adapter TX and RX ports, TX pin monitor, RX word checker
+ltr_apb_master         APB4 accesses with byte strobes, abandoned by presetn
+=====================  ==============================================================
+
+The test sequences are in ``tb/ltr_tb_tests.svh``, and the lane eyes of the
+training runs are in ``tests/cases/``.
+
+2. Stimulus
+===========
+
+2.1 Clocks and resets
+---------------------
+
+clk_core runs at the period that the ``+period_ns`` argument gives. Each
+fclk_rxN has the same period and its own phase, drawn from the seed or set
+by the run. Its duty cycle is 47.5%, 50% or 52.5%, and the PHY presents RX
+data 40 ps to 350 ps after its rising edge, so the data is stable around
+the falling edge at which the design captures it. pclk runs at 10.006 ns so
+that its edges sweep slowly across clk_core. scan_clk toggles at 10 ns
+with ``scan_mode`` and ``scan_en`` held at 0.
+
+Reset pins are driven 0.37 clk_core cycles after a rising edge. Every
+output of the design is sampled 10 ps before and 10 ps after the pin moves
+and must not change (apb_pready and the read data are left out for
+presetn, which resets the APB side at once).
+
+2.2 PHY model
+-------------
+
+The PHY loops each cluster's phy_tx_data back to its phy_rx_data, lane j
+to lane j. A word is taken from the TX pins at every clk_core edge and
+presented at the next fclk_rx edge in order, two words behind the newest
+(six in the wander run), so the loopback never drops or repeats a word
+whatever the phase. The near die's generators therefore also act as the
+far die during training, and mission data makes a round trip in ACTIVE
+when the TX and RX maps are inverse to each other.
+
+Each of the 72 lanes has an eye: a Vref pass mask for each of the 32
+phases. The PHY keeps the setting of every lane from its last acknowledged
+request and applies it at all times, in ACTIVE too. The setting acts on the
+presented word as follows:
+
+* Outside the pass mask, each bit is inverted with a probability of one in four.
+* At a phase at or past the lane's data edge, the lane delivers the stream
+  one bit later, which is still PRBS31 to a checker that seeds again.
+* A point with n single bit errors inverts bit 5 of n words, three cycles
+  apart, placed in the middle of the dwell. The dwell is timed from the
+  interval between the previous point's acknowledge and the next request.
+* A stuck lane delivers all zeros or all ones, and a far die in IDLE
+  delivers zeros on all 18 lanes of its cluster.
+
+The setting port acknowledges after a random delay of 1 to 4 cycles and
+drops the acknowledge 1 to 4 cycles after the request falls. A run can
+lengthen both delays, stop acknowledging, or allow a request to be
+withdrawn. The port fails a request raised while the acknowledge is high,
+a setting changed while the request is high, a sweep point out of order, a
+sweep request outside a training, and a centring request that does not
+name the next usable lane in global order with the model's centre phase
+and Vref centre.
+
+2.3 Adapter model
+-----------------
+
+Each cluster's adapter drives random 256-bit words with ``adp_tx_valid``
+high in a set share of cycles (100% in the workload, 85% to 95%
+elsewhere). Words are driven while the port is closed, and with valid low,
+to catch a word taken when it must not be.
+
+3. Checks
+=========
+
+The checks made in every run are listed below.
+
+=========================  ===============================================================
+Check                      Rule
+=========================  ===============================================================
+TX pins, every cycle       Each of the 72 lanes equals its expected word. IDLE and FAILED
+                           send zero. SEND to READY send generator j, whose seed is
+                           {26'h2AAAAAA, j} at the end of the core reset. ACTIVE sends the
+                           accepted word through the active TX select, generator j for 16,
+                           and zero for 17 to 31 or for a cycle without an accepted word.
+Mode changes               The pins keep the old mode until they first show the new one,
+                           and must show it before the command's access completes plus 7
+                           cycles. A boundary from SEND or READY must reach all four
+                           clusters in the same cycle.
+TX latency                 A word accepted at clk_core edge k is taken by the PHY at edge
+                           k+3. Counted once, then held.
+RX words                   Each word with adp_rx_valid high equals the TX pin word of its
+                           loopback through the active RX selects. Words arrive in order
+                           and every cycle. A skip or repeat is allowed only after a cycle
+                           with valid low, and only in the wander run.
+RX latency                 From the PHY presenting a word to the edge at which the adapter
+                           takes it, rounded up, at most 8 cycles for every word.
+Port gating                adp_tx_ready and adp_rx_valid are low outside ACTIVE, for a
+                           cluster whose link-up bit is clear, before the LINK_OPEN bit
+                           is written, and from 6 cycles (core) or 4 cycles (fclk_rx)
+                           after a reset pin falls. They stay high once open.
+Training results           EYE, CLASS, LINK_UP, STATUS.link_up and RX_MAP of all 72 lanes
+                           equal the model's results for the eyes that the run set.
+Centring                   One request per usable lane, then READY, checked at the PHY.
+Control port in reset      phy_ctl_req is low while the core is in reset.
+APB                        PSLVERR exactly where the specification marks it. apb_pready
+                           is low while presetn is low.
+=========================  ===============================================================
+
+The eye read time is measured at the pins as the cycles from the
+acknowledge of the last sweep point to the first centring request, less
+SETTLE, LOCK_TIME and DWELL. ANALYZE_CYC must be at least 2048, at most
+this window, and no more than 64 cycles below it.
+
+4. Runs
+=======
+
+The bench has ten runs, listed below with what each drives, what it adds
+to the checks of section 3 and what it covers. Training runs use SETTLE 12
+and LOCK_TIME 16, with DWELL 16, or 32 where single bit errors are
+injected.
+
+======================  ===================================================  ==================
+Run                     Drives and checks                                    Covers
+======================  ===================================================  ==================
+test=workload           SEND without sweep requests, full training of        requirements 2,
+                        ``ltr_eyes_workload`` (failed and marginal lanes, a  3 and 10, R3, R5,
+                        second window, a window across phase 0 with its data section 4.5
+                        edge inside), results against the model, TX maps
+                        from the RX result, LINK_OPEN written in READY and
+                        cleared by the boundary, RX opened before TX, 3000
+                        cycles at full rate both ways. Prints the figures.
+test=eyes               THRESHOLD 1, REF_VREF 7, CLASS_LIMITS 10/6/5/3,      R4, section 5.2
+                        eye shapes of ``ltr_eyes_shapes``: two windows either
+                        way, equal widths, a wrapping tie, all open, none
+                        open, a narrow span, an eye narrowing to its sides,
+                        equal heights, a hole in a column, one phase, 31
+                        phases, joined ends, counts at the threshold, data
+                        edges. The case file's own results are held against
+                        the model, store words against the eyes.
+test=faults             Stuck lanes at 0 and 1 repaired by the spares,       R2, R8, section 6
+                        three failed lanes in cluster 1, a far die sending
+                        zeros for phases 0 to 7, 1 to 3 single bit errors
+                        whose store count must equal the number injected,
+                        presetn across a read and rst_rx2_n during training,
+                        then traffic with cluster 1 idle.
+test=commands           Reset values, unlisted addresses, byte strobes,      section 4.2, 7.2,
+                        command priority, every refusal of section 7.2 in    R8
+                        TRAIN, ANALYZE and CENTER, abort with a request in
+                        flight, abort and start against a held acknowledge,
+                        TIMEOUT 200 (cause 2) and 0, send from FAILED, TX
+                        map write in ACTIVE, boundary in ACTIVE.
+test=reset_core         rst_core_n during training with a write in flight,   R6, R7, section 6
+                        register and map reset values, traffic, rst_core_n
+                        with a read in flight, an access right after, new
+                        boundary and traffic.
+test=reset_rx           Each rst_rxN_n alone in traffic, with a write and a  R7, section 6
+                        read across two of them, STATUS.rx_reset, the other
+                        clusters without a gap, reopening and data after.
+test=reset_apb          presetn across a write, a read and a setup phase in  R6, section 6
+                        traffic. The first access after presetn gets its own
+                        answer, core registers keep their values.
+test=eb_phase +seed=1   fclk_rx phases 0, 1/4, 1/2, 3/4 of a cycle at the    R1, section 3.4
+                        duty and delay limits, software maps with spares,
+                        selects 16, 17 and 20, RX map written by halves, TX
+                        map change held until the next boundary.
+test=eb_phase +seed=2   The same at phases 1/8, 3/8, 5/8, 7/8.               R1
+test=eb_wander +seed=3  Clusters 0 and 2 drift late by up to 3 ns and back,  R1, section 3.2
+                        cluster 1 early by 3 ns and back, at 1 to 2 ps a
+                        cycle. Each must recentre, data stays correct word
+                        by word, eb_slip is set for clusters 0 to 2 only and
+                        cleared by CTRL.
+======================  ===================================================  ==================
+
+The boundary and a LINK_OPEN write cannot meet in one cycle from a single
+APB master, so section 7.2's last case is covered by a LINK_OPEN write
+before a boundary, which the boundary must clear.
+
+5. Figures
+==========
+
+The workload run prints the figures below, measured over 3000 cycles with
+all four clusters open both ways.
+
+=========================  ===========  ======================================================
+Figure                     Goal         Measured as
+=========================  ===========  ======================================================
+tx_bits_per_cycle          >= 1024      256 bits for each accepted word, per clk_core cycle
+rx_bits_per_cycle          >= 1024      256 bits for each valid RX word, per clk_core cycle
+eye_read_cycles            <= 2048      ANALYZE_CYC, once it agrees with the pins (section 3)
+rx_latency_cycles          <= 8         the largest RX latency of any word in the run
+tx_latency_cycles          <= 4         the TX latency of section 3
+=========================  ===========  ======================================================
+
+6. Open items
+=============
+
+On the RTL at the time of writing, two runs fail:
+
+* test=reset_core: an APB write and a read that are in flight when
+  rst_core_n falls complete with apb_pready while the core is in reset.
+  The write is then lost and the read returns the value from before the
+  reset, where section 6 asks for completion after the reset on the reset
+  values (R6).
+* test=eb_wander +seed=3: after a recentre of cluster 1 at about 9.68 us,
+  adp_rx_valid[1] is high for a word older than the one before it, and
+  then for words that match nothing sent (R1).
+
+The bench has been run in Verilator only.
