@@ -372,8 +372,16 @@ rst_core_n      Within 6 clk_core cycles of the pin falling, every ``adp_tx_read
                 all four partitions. The core reset returns the link state to
                 IDLE, every register in section 7 to its reset value, the maps to identity and
                 the generators to their seeds. The fclk_rx domains and the APB side are not
-                reset. An APB access that has not been acknowledged is completed after the core
-                reset ends, on the registers' reset values. ``phy_ctl_req`` is low in reset.
+                reset. ``phy_ctl_req`` is low in reset. The APB side sees the pin through a
+                two-stage synchroniser in pclk, and the core stops serving accesses within
+                3 clk_core cycles of the pin falling. An access whose completion has not
+                reached the APB side by the time it sees the pin is not completed then. It is
+                issued to the core again after the core reset ends and completes on the values
+                after the reset: a write takes effect after the reset (and may also have taken
+                effect before it), and a read returns the value after the reset. Only an
+                access that the core served before the pin fell can complete in the first
+                three pclk cycles after it. rst_core_n must stay low for at least three pclk
+                cycles.
 rst_rxN_n       Within 4 clk_core cycles of the pin falling, cluster N's ``adp_rx_valid`` and
                 ``adp_tx_ready`` are low, and STATUS.rx_reset[N] is set. The fclk_rx logic of
                 cluster N is reset 8 fclk_rx cycles after the pin falls. The elastic buffer's

@@ -15,8 +15,11 @@ module ltr_apb_bridge (
   output logic        apb_pready,
   output logic        apb_pslverr,
 
+  input  logic        rst_core_pin_n,
+
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        core_open,
   output logic        access_valid,
   output logic        access_write,
   output logic [11:0] access_addr,
@@ -35,6 +38,8 @@ module ltr_apb_bridge (
   logic        apb_rst_n;
   logic        request_toggle;
   logic        pending;
+  logic        reissue;
+  logic        core_up;
   logic        ack_synced;
   logic        access_start;
   logic        held_write;
@@ -52,20 +57,35 @@ module ltr_apb_bridge (
     .rst_out_n (apb_rst_n)
   );
 
-  ltr_sync u_ack_sync (
+  // The acknowledge takes one stage more than the core reset pin, so an
+  // acknowledge sent after the pin fell is never seen before the pin is.
+  ltr_sync #(
+    .STAGES (3)
+  ) u_ack_sync (
     .clk   (pclk),
     .rst_n (apb_rst_n),
     .d     (ack_toggle),
     .q     (ack_synced)
   );
 
+  ltr_sync u_core_reset_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (rst_core_pin_n),
+    .q     (core_up)
+  );
+
   assign access_start = apb_psel & apb_penable & !pending & !apb_pready;
 
   // Request toggle and completion
+  // An access still pending when the core reset is seen is not completed.
+  // It is issued again once the reset has ended, against the acknowledge
+  // that the core then holds, so the core serves it exactly once more.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       request_toggle <= 1'b0;
       pending        <= 1'b0;
+      reissue        <= 1'b0;
       apb_pready     <= 1'b0;
       apb_prdata     <= '0;
       apb_pslverr    <= 1'b0;
@@ -79,7 +99,12 @@ module ltr_apb_bridge (
         pending        <= 1'b1;
       end
 
-      if (pending && (ack_synced == request_toggle)) begin
+      if (pending && !core_up) begin
+        reissue <= 1'b1;
+      end else if (pending && reissue) begin
+        request_toggle <= !ack_synced;
+        reissue        <= 1'b0;
+      end else if (pending && (ack_synced == request_toggle)) begin
         pending     <= 1'b0;
         apb_pready  <= 1'b1;
         apb_prdata  <= hold_rdata;
@@ -102,8 +127,8 @@ module ltr_apb_bridge (
   // clk_core side
   // --------------------------------------------------------------------------
 
-  // The handshake state here is reset by presetn alone. A core reset only
-  // stops serving, so a request that spans it is served once, after it ends.
+  // The handshake state here is reset by presetn alone. The core stops
+  // serving as soon as its reset pin is seen and resumes after the reset.
   logic bridge_rst_n;
   logic request_synced;
   logic busy;
@@ -122,7 +147,7 @@ module ltr_apb_bridge (
     .q     (request_synced)
   );
 
-  assign serve = core_rst_n & access_idle & !busy & (request_synced != ack_toggle);
+  assign serve = core_rst_n & core_open & access_idle & !busy & (request_synced != ack_toggle);
 
   // Access in progress
   always_ff @(posedge clk) begin
