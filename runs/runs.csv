@@ -1,3 +1,7 @@
 run,level,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 ltr_cluster-01,ltr_cluster,9d13115,synth,105.4,0,,,,2955.4,first synthesis at EB_DEPTH 6; 18155 cells; 5218 flops; slack by synthesis estimate
 ltr_cluster-02,ltr_cluster,4d92090,place,88.9,0,1.3,,,3463.0,scan swapped; 8 chains; ideal clocks; 54.0% placed utilisation
+ltr_cluster-03,ltr_cluster,9558ee1,cts,124.0,0,10.0,,,3795.0,shift-mode inputs of falling-edge flops were half a cycle short (-144.8 ps at SS before); PHY RX data now against the scan_clk pin and chain heads 5 to 7 from the falling edge
+ltr_cluster-04,ltr_cluster,9558ee1,cts,124.0,0,10.0,,,3795.0,shift scenes made after the parasitics were timed without wires (shift hold -29.0 ps at FF before); scenes now made first; hold buffers 4.17%
+ltr_cluster-05,ltr_cluster,9558ee1,final,119.9,0,11.9,0,0,3848.0,routed and filled with views and GDS; shift setup +65.1 ps; hold buffers 5.44%; 8 gcell edges over the 25% reserve with free tracks; scan_en slew and scan_out crossing mended after a partial sign-off
+ltr_cluster-06,ltr_cluster,f9deca4,signoff,121.3,0,11.5,0,0,3825.0,first whole sign-off: 24 checks passed; gatesim (top RTL assertion) mutants and record failed and stand in signoff/pending; IR drop 0.34%; 15.5 min
