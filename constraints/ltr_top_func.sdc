@@ -96,8 +96,26 @@ set apb_outside [at_mean_arrival pclk]
 
 set apb_inputs  [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay  {*}$apb_outside -max 5000 $apb_inputs
-set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+
+# apb_pprot is ignored, and synthesis keeps only the write data bits that
+# some register takes. Once the tree is built, a delay against the mean
+# register arrival makes such an input its own endpoint, which the timer
+# reports as unconstrained, so inputs without a load count from pclk.
+set apb_used   {}
+set apb_unused {}
+foreach port $apb_inputs {
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+    lappend apb_used $port
+  } else {
+    lappend apb_unused $port
+  }
+}
+set_input_delay  {*}$apb_outside -max 5000 $apb_used
+set_input_delay  {*}$apb_outside -min 0    $apb_used
+if {[llength $apb_unused]} {
+  set_input_delay -clock pclk -max 5000 $apb_unused
+  set_input_delay -clock pclk -min 0    $apb_unused
+}
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
 

@@ -56,8 +56,56 @@ set test_outside [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {rst_core_n rst_rx*_n presetn phy_rx_data[*] phy_ctl_ack
                              adp_tx_data[*] adp_tx_valid[*] apb_paddr[*] apb_psel apb_penable
                              apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*] scan_in[*]}]
-set_input_delay  {*}$test_outside -max 5000 $shift_inputs
-set_input_delay  {*}$test_outside -min 0    $shift_inputs
+
+# The partitions capture PHY RX data on the falling edge, and chains 8c+5
+# to 8c+7 of each partition start with those capture flops. These inputs
+# count from the falling edge, as in the partition's own shift
+# constraints, because from the rising edge the 5 ns budget would take the
+# whole half cycle.
+set falling_heads [get_ports {phy_rx_data[*]}]
+foreach cluster {0 1 2 3} {
+  foreach chain {5 6 7} {
+    lappend falling_heads [get_ports "scan_in\[[expr {8 * $cluster + $chain}]\]"]
+  }
+}
+
+# Inputs that drive nothing count from scan_clk itself, since a delay
+# against the mean register arrival makes them endpoints of their own.
+set rising_inputs {}
+set unused_inputs {}
+foreach port $shift_inputs {
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    lappend unused_inputs $port
+  } elseif {[get_name $port] ni [lmap head $falling_heads { get_name $head }]} {
+    lappend rising_inputs $port
+  }
+}
+
+set_input_delay  {*}$test_outside -max 5000 $rising_inputs
+set_input_delay  {*}$test_outside -min 0    $rising_inputs
+set_input_delay  {*}$test_outside -clock_fall -max 5000 $falling_heads
+set_input_delay  {*}$test_outside -clock_fall -min 0    $falling_heads
+if {[llength $unused_inputs]} {
+  set_input_delay -clock scan_clk -max 5000 $unused_inputs
+  set_input_delay -clock scan_clk -min 0    $unused_inputs
+}
 set_output_delay {*}$test_outside -max 5000 [all_outputs]
 set_output_delay {*}$test_outside -min 0    [all_outputs]
+
+# ============================================================================
+# Partition data inputs
+# ============================================================================
+
+# With scan_en at 1 every partition flop takes its scan input, so the
+# checks on the D pins behind the partition's clk_core data inputs are void,
+# as the kit's own flops hold them off at the top. The partition's timing
+# views are written in the functional mode, where those checks stand, so
+# their arcs are disabled here. Otherwise hold repair pads about 1,000
+# adapter inputs for a path that shifting never uses. Before the partition
+# is hardened it has no view and no arcs to disable.
+if {[llength [get_lib_cells -quiet */ltr_cluster]]} {
+  foreach pin [get_pins {u_cluster*/adp_tx_data[*] u_cluster*/adp_tx_valid u_cluster*/ctl_* u_cluster*/core_rst_n}] {
+    set_disable_timing -from clk_core -to [get_name $pin] [get_property $pin instance]
+  }
+}
 
