@@ -33,7 +33,8 @@ stamp = $(shell mkdir -p $(BUILD)/$1 && \
 # stages from the floorplan on.
 FLOW_COMMON = $(wildcard flow/common/*.tcl) flow/common/asap7.mk \
               flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
-              $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
+              $(wildcard flow/$(LEVEL)/reports.tcl) \
+              $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PNR_HOOKS) \
               $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
 
 # ============================================================================
@@ -109,10 +110,11 @@ $(VIEW_SDC): $(SDC_FUNC)
 $(BUILD)/views/$(DESIGN_TOP)_%.lib: $(BUILD)/final/$(DESIGN_TOP).odb $(VIEW_SDC) flow/common/views.tcl
 	STAGE=views CORNER=$* VIEW_SDC=$(VIEW_SDC) $(call pnr_run,$(BUILD)/views/views_$*.log,flow/common/views.tcl)
 
-$(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).odb flow/common/gds.py
+$(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).odb flow/common/gds.py $(MACRO_GDS)
 	$(call gds_run,$(BUILD)/final/gds.log,flow/common/gds.py \
 	  --def $(BUILD)/final/$(DESIGN_TOP).def --top $(DESIGN_TOP) --tech $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) $(MACRO_GDS) --out $@)
+	  --lef $(TECH_LEF) $(SC_LEFS) $(abspath $(MACRO_LEFS)) --gds $(SC_GDS) $(MACRO_GDS) \
+	  $(if $(GDS_ALLOW_EMPTY),--allow-empty '$(GDS_ALLOW_EMPTY)') --out $@)
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_TOP)_$(corner).lib)
 

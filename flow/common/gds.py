@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 
 import klayout.db as kdb
@@ -15,6 +16,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology (.lyt)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
+    parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -44,6 +46,8 @@ def main():
 
     children = [layout.cell(index) for index in top.each_child_cell()]
     empty = [cell.name for cell in children if cell.is_empty()]
+    if args.allow_empty:
+        empty = [name for name in empty if not re.fullmatch(args.allow_empty, name)]
     if empty:
         sys.exit(f"gds.py: cells without a layout: {', '.join(sorted(set(empty))[:20])}")
 

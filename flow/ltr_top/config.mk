@@ -26,6 +26,12 @@ export MACRO_LIBS_SS = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_SS.lib) $(LIB_DIR
 export MACRO_LIBS_TT = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_TT.lib) $(LIB_DIR)/fakeram_256x128.lib
 export MACRO_LIBS_FF = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_FF.lib) $(LIB_DIR)/fakeram_256x128.lib
 
+CLUSTER_GDS ?= build/ltr_cluster/final/ltr_cluster.gds
+
+# The kit ships no SRAM layout, so the SRAMs stay empty cells in the GDS.
+export MACRO_GDS       = $(wildcard $(CLUSTER_GDS))
+export GDS_ALLOW_EMPTY = fakeram_256x128
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -86,7 +92,38 @@ export SCAN_CLOCK_PORTS = clk_core pclk
 export SCAN_ASYNC_PORTS = rst_core_n presetn
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Tree buffers in the flops' flavour
+export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW      = 30
+export CLOCK_LAYERS      = M4-M7
+export SRAM_MASTER       = fakeram_256x128
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_TAP_DROP     = 2
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold is repaired to no margin before routing, and the repair on the
+# extracted layout keeps a few picoseconds for the difference to sign-off.
+export SETUP_MARGIN       = 10
+export HOLD_MARGIN        = 0
+export HOLD_MARGIN_ROUTED = 2
+export HOLD_LIMIT_PCT     = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export GRT_LAYER_ADJUSTMENT = 0.25
+
+# ----------------------------------------------------------------------------
 # Timing corners of each stage
 # ----------------------------------------------------------------------------
 
 export CORNERS_PLACE = SS
+export CORNERS       = SS TT FF

@@ -8,6 +8,7 @@ read_libraries [setting CORNERS_PLACE SS]
 load_stage
 read_constraints [setting SDC_FUNC]
 source flow/common/rc.tcl
+hook_settings
 
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 
@@ -30,7 +31,7 @@ scan_stitch [setting SCAN_CHAINS] [setting SCAN_MAX_LENGTH] scan_in scan_out $cl
 # scan_en is held by case analysis here but drives every scan flop when
 # shifting, so its port net is buffered too.
 estimate_parasitics -placement
-repair_design -case_ports
+hook_repair_design
 
 # The register read mux gathers the partitions' map outputs from the whole
 # die width, and needs buffering by timing even with ideal clocks.

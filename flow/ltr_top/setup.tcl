@@ -8,6 +8,10 @@ source flow/common/database.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/common/checks.tcl
+source flow/common/modes.tcl
+source flow/common/clocks.tcl
+source [setting PNR_HOOKS]
+source flow/ltr_top/reports.tcl
 
 set clock_ports [setting SCAN_CLOCK_PORTS]
 set async_ports [setting SCAN_ASYNC_PORTS]

@@ -1,0 +1,136 @@
+# ============================================================================
+# cts.tcl : clock trees, SRAM clock taps and timing repair
+# ============================================================================
+
+source flow/ltr_top/setup.tcl
+
+set corners [setting CORNERS]
+read_libraries $corners
+define_modes $corners
+load_stage
+read_modes
+source flow/common/rc.tcl
+hook_settings
+
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+  -clock [setting CLOCK_LAYERS]
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every switching port meets a buffer before any logic or partition pin.
+# Clock ports are left out and keep their single load.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+hook_repair_design
+detailed_placement
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well before their input registers. Their clock pins are taken off here and
+# hung on the register tree once it is built.
+set srams [sram_instances]
+foreach sram $srams {
+  [$sram findITerm clk] disconnect
+}
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# The partitions' views carry their own tree delay, so the builder clocks
+# their pins early by that much and the top's flops meet the partitions'
+# flops. fclk_rx0 to fclk_rx3 drive nothing but a partition pin each.
+estimate_parasitics -placement
+hook_clock_tree [setting CTS_MAX_SKEW] \
+  -buf_list [setting CTS_BUFFERS] \
+  -root_buf [setting CTS_ROOT_BUFFER]
+
+# ============================================================================
+# SRAM clock taps
+# ============================================================================
+
+# Each SRAM pair takes its clock two stages above the leaf buffers of its
+# input registers (fenced beside the pair at the floorplan), through a
+# buffer of its own between the two clock pins. That puts the SRAM clocks
+# about 30 ps ahead of those registers and keeps the 50 ps SRAM hold
+# without buffers on about 140 inputs a pair. Taken straight off a tree
+# net, the 25 fF clock pins slowed that branch and the SRAMs came late.
+proc tap_above {net} {
+  [[[scan_driver $net] getInst] findITerm A] getNet
+}
+
+proc sram_tap {group} {
+  set votes {}
+  foreach inst [$group getInsts] {
+    if {[scan_is_flop [$inst getMaster]]} {
+      dict incr votes [tap_above [tap_above [[$inst findITerm CLK] getNet]]]
+    }
+  }
+  set best ""
+  dict for {net count} $votes {
+    if {$best eq "" || $count > [dict get $votes $best]} {
+      set best $net
+    }
+  }
+  return $best
+}
+
+set tap_drop [ord::microns_to_dbu [setting SRAM_TAP_DROP]]
+for {set cluster 0} {$cluster < 4} {incr cluster} {
+  set pair [lrange $srams [expr {2 * $cluster}] [expr {2 * $cluster + 1}]]
+  set tap  [sram_tap [$block findGroup sram_inputs_$cluster]]
+
+  set xs {}
+  set ys {}
+  foreach sram $pair {
+    set iterm [$sram findITerm clk]
+    $iterm connect $tap
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [$box yMin]
+  }
+  set location [list [ord::dbu_to_microns [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]] \
+                     [ord::dbu_to_microns [expr {[tcl::mathfunc::min {*}$ys] - $tap_drop}]]]
+
+  insert_buffer -buffer_cell [setting SRAM_CLOCK_BUFFER] \
+    -load_pins [lmap sram $pair { get_pins [$sram getName]/clk }] \
+    -location $location \
+    -buffer_name sram_clock_$cluster -net_name sram_clock_$cluster
+  puts "cts: SRAM pair $cluster clocked from [$tap getName] at $location"
+}
+detailed_placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Port budgets count from the mean arrival of the built tree.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_modes
+
+repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+hook_repair_hold [setting HOLD_MARGIN]
+
+detailed_placement
+
+# ============================================================================
+# Results
+# ============================================================================
+
+estimate_parasitics -placement
+report_stage
+report_scene_slacks slacks.rpt
+report_clock_trees clock_trees.rpt
+report_clock_arrivals $srams
+report_hold_buffers hold_buffers.rpt [setting HOLD_LIMIT_PCT]
+
+save_stage
+check_stage

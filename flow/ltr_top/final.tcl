@@ -1,0 +1,48 @@
+# ============================================================================
+# final.tcl : fill, final database, netlist and parasitics
+# ============================================================================
+
+source flow/ltr_top/setup.tcl
+
+set corners [setting CORNERS]
+read_libraries $corners
+define_modes $corners
+load_stage
+source flow/common/rc.tcl
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement [setting FILL_CELLS]
+global_connect
+check_placement
+
+# The router checks the rows again with the fillers in place, and mends
+# what they touch.
+detailed_route -output_drc $stage_dir/drc.rpt \
+  -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+  -top_routing_layer [setting MAX_ROUTING_LAYER] \
+  -verbose 1
+
+save_stage
+write_verilog -remove_cells [concat [setting FILL_CELLS] [setting TAP_CELL_NAME]] \
+  $stage_dir/${design_top}_netlist.v
+
+# ============================================================================
+# Parasitics and results
+# ============================================================================
+
+extract_parasitics -ext_model_file [setting RCX_RULES]
+write_spef $stage_dir/$design_top.spef
+read_spef $stage_dir/$design_top.spef
+set ::clock_tree_built 1
+read_modes
+
+check_antennas -report_file $stage_dir/antennas.rpt
+report_stage
+report_scene_slacks slacks.rpt
+report_clock_trees clock_trees.rpt
+report_clock_arrivals [sram_instances]
+report_hold_buffers hold_buffers.rpt [setting HOLD_LIMIT_PCT]
+check_stage
