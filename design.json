@@ -30,7 +30,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/ltr_model_pkg.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": ["fakeram_256x128", "ltr_cluster"],
   "platform": "asap7",
   "flow": {"config": "flow/ltr_top/config.mk", "sdc": ["constraints/ltr_top_func.sdc"]},
   "goal": {"figure": null, "claimed": null},

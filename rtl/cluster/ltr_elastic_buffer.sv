@@ -252,12 +252,32 @@ module ltr_elastic_buffer #(
   // Assertions
   // ==========================================================================
 
+  // Checks start at the first reset, because a random start state need not
+  // be reachable.
+  bit write_checks_armed = 1'b0;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst_n === 1'b0) begin
+      write_checks_armed <= 1'b1;
+    end
+  end
+
+  // Checks start at the first reset, because a random start state need not
+  // be reachable.
+  bit read_checks_armed = 1'b0;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst_n === 1'b0) begin
+      read_checks_armed <= 1'b1;
+    end
+  end
+
   write_pointer_legal : assert property (
-    @(posedge wr_clk) disable iff (wr_rst_n !== 1'b1) johnson_legal(wr_pointer)
+    @(posedge wr_clk) disable iff (!write_checks_armed || (wr_rst_n !== 1'b1)) johnson_legal(wr_pointer)
   );
 
   read_select_single : assert property (
-    @(posedge rd_clk) disable iff (rd_rst_n !== 1'b1)
+    @(posedge rd_clk) disable iff (!read_checks_armed || (rd_rst_n !== 1'b1))
     !centred || ((rd_select != '0) && ((rd_select & (rd_select - 1'b1)) == '0))
   );
 

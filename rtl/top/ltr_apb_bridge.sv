@@ -187,8 +187,18 @@ module ltr_apb_bridge (
     end
   end
 
+  // Checks start at the first reset, because a random start state need not
+  // be reachable.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (apb_rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // apb_pready is a single-cycle pulse from a register
-  a_ready_pulse: assert property (@(posedge pclk) disable iff (apb_rst_n !== 1'b1)
+  a_ready_pulse: assert property (@(posedge pclk) disable iff (!checks_armed || (apb_rst_n !== 1'b1))
     apb_pready |=> !apb_pready);
 
 endmodule

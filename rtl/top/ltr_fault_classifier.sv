@@ -148,8 +148,18 @@ module ltr_fault_classifier (
     end
   end
 
+  // Checks start at the first reset, because a random start state need not
+  // be reachable.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A map is written only for a repairable cluster, 16 entries at most
-  a_map_repairable: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !active)
+  a_map_repairable: assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1) || !active)
     map_wr |-> (repairable && (map_index <= 5'd15)));
 
 endmodule

@@ -580,13 +580,23 @@ module ltr_registers (
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_access_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start at the first reset, because a random start state need not
+  // be reachable.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_access_when_idle: assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     access_valid |-> access_idle);
 
-  a_lookup_lane_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_lookup_lane_range: assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     lookup_select |-> (lookup_lane < 7'd72));
 
-  a_map_write_one_cluster: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_map_write_one_cluster: assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     $onehot0(map_wr));
 
 endmodule

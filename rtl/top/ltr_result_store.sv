@@ -104,12 +104,22 @@ module ltr_result_store (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, because a random start state need not
+  // be reachable.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The sweep writes only in TRAIN, where reads are refused or absent
-  a_write_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_write_alone: assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     write |-> !(eye_read || apb_read));
 
   // APB reads are refused while the eye-center unit reads
-  a_one_reader: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_reader: assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     !(eye_read && apb_read));
 
 endmodule

@@ -331,12 +331,22 @@ module ltr_sweep_sequencer (
   // The synchronised reset is unknown until its chain has filled, so the
   // checks wait for a known high reset.
 
+  // Checks start at the first reset, because a random start state need not
+  // be reachable.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Commands arrive already reduced to the first one set
-  a_one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_command: assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     $onehot0({cmd_start, cmd_abort, cmd_boundary, cmd_send}));
 
   // Four-phase handshake: a request rises only after the acknowledge fell
-  a_request_after_ack_low: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_request_after_ack_low: assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     $rose(phy_ctl_req) |-> $past(!ack_sampled));
 
 endmodule
