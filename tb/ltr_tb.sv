@@ -206,11 +206,52 @@ module ltr_tb;
     end
   end
 
-  always @(posedge pclk) begin
-    if (armed && !presetn) begin
+  // apb_pready is a pclk register, so it must be low from the first pclk
+  // edge after presetn falls until presetn rises.
+  int presetn_edges = 0;
+
+  always @(posedge pclk or posedge presetn) begin
+    presetn_edges <= presetn ? 0 : presetn_edges + 1;
+  end
+
+  always @(negedge pclk) begin
+    if (armed && !presetn && presetn_edges > 0) begin
       check(!apb_pready, "apb_pready high while presetn is low");
     end
   end
+
+  // ==========================================================================
+  // Long procedures
+  // ==========================================================================
+
+  // Each runs in a process of its own, so that the simulator keeps one copy
+  // of its code however many tests call it.
+  localparam int JOB_EXPECTATIONS = 1;
+  localparam int JOB_RESULTS      = 2;
+  localparam int JOB_RESET_PIN    = 3;
+
+  int    job = 0;
+  string job_text = "";
+  logic  job_value = 1'b0;
+
+  initial begin
+    forever begin
+      wait (job != 0);
+      case (job)
+        JOB_EXPECTATIONS: compute_expectations();
+        JOB_RESULTS:      training_results_body(job_text);
+        JOB_RESET_PIN:    reset_pin_body(job_text, job_value);
+        default:          fail($sformatf("unknown job %0d", job));
+      endcase
+      job = 0;
+    end
+  end
+
+  task automatic run_job(input int which, input string text);
+    job_text = text;
+    job      = which;
+    wait (job == 0);
+  endtask
 
   // ==========================================================================
   // Register access
@@ -237,6 +278,28 @@ module ltr_tb;
     read_data = u_apb.result_data;
     error     = u_apb.result_error;
     abandoned = u_apb.result_abandoned;
+  endtask
+
+  // An access left in flight while the test goes on, to be judged later
+  logic        flight_busy = 1'b0;
+  logic [31:0] flight_data = '0;
+  logic        flight_error = 1'b0;
+  logic        flight_abandoned = 1'b0;
+  real         flight_time = 0.0;
+
+  task automatic access_in_flight(input logic write, input logic [11:0] address, input logic [31:0] data);
+    flight_busy = 1'b1;
+    fork
+      begin
+        apb_access(write, address, data, 4'hF, flight_data, flight_error, flight_abandoned);
+        flight_time = u_apb.result_time;
+        flight_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic wait_in_flight();
+    wait (!flight_busy);
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
@@ -380,12 +443,13 @@ module ltr_tb;
 
   function automatic logic [2303:0] output_snapshot(input logic with_apb);
     return {phy_tx_data, adp_rx_data, adp_tx_ready, adp_rx_valid, phy_ctl_req, phy_ctl_all,
-            phy_ctl_lane, phy_ctl_phase, phy_ctl_vref,
-            with_apb ? {apb_pready, apb_pslverr, apb_prdata} : 34'd0};
+            phy_ctl_lane, phy_ctl_phase, phy_ctl_vref, apb_pready,
+            with_apb ? {apb_pslverr, apb_prdata} : 33'd0};
   endfunction
 
   // Drive a reset pin in the middle of a clk_core cycle, and compare every
-  // output 10 ps before and after it.
+  // output 10 ps before and after it. The APB read data and error may be
+  // reset at once by presetn.
   task automatic reset_pin(input string name, input logic value);
     job_value = value;
     run_job(JOB_RESET_PIN, name);
@@ -682,39 +746,6 @@ module ltr_tb;
       end
     end
   endfunction
-
-  // ==========================================================================
-  // Long procedures
-  // ==========================================================================
-
-  // Each runs in a process of its own, so that the simulator keeps one copy
-  // of its code however many tests call it.
-  localparam int JOB_EXPECTATIONS = 1;
-  localparam int JOB_RESULTS      = 2;
-  localparam int JOB_RESET_PIN    = 3;
-
-  int    job = 0;
-  string job_text = "";
-  logic  job_value = 1'b0;
-
-  initial begin
-    forever begin
-      wait (job != 0);
-      case (job)
-        JOB_EXPECTATIONS: compute_expectations();
-        JOB_RESULTS:      training_results_body(job_text);
-        JOB_RESET_PIN:    reset_pin_body(job_text, job_value);
-        default:          fail($sformatf("unknown job %0d", job));
-      endcase
-      job = 0;
-    end
-  end
-
-  task automatic run_job(input int which, input string text);
-    job_text = text;
-    job      = which;
-    wait (job == 0);
-  endtask
 
   // ==========================================================================
   // Ending a run

@@ -119,6 +119,10 @@ package ltr_tb_pkg;
   logic        far_zero [CLUSTERS];
   int          far_zero_end [CLUSTERS];
 
+  // Eye results that a case file states by hand, to hold the model to them
+  logic                case_given [GLOBAL_LANES];
+  ltr_model_pkg::eye_t case_eye [GLOBAL_LANES];
+
   function automatic void eye_reset_all();
     for (int g = 0; g < GLOBAL_LANES; g++) begin
       for (int point = 0; point < POINTS; point++) begin
@@ -232,10 +236,6 @@ package ltr_tb_pkg;
     return {1'b1, 3'd0, eye_errors[lane][phase][vref]};
   endfunction
 
-  // Eye results that a case file states by hand, to hold the model to them
-  logic                case_given [GLOBAL_LANES];
-  ltr_model_pkg::eye_t case_eye [GLOBAL_LANES];
-
   function automatic void eye_expect(input int lane, input int start, input int width, input int centre,
                                      input int low, input int high, input int vref_centre);
     case_given[lane]           = 1'b1;
@@ -342,7 +342,6 @@ package ltr_tb_pkg;
   int          reg_settle = 16;
   int          reg_lock_time = 16;
   int          reg_dwell = 256;
-  int          reg_timeout = 4096;
   logic [5:0]  reg_threshold = 6'd0;
   logic [3:0]  reg_ref_vref = 4'd8;
   logic [5:0]  reg_good_width = 6'd8;
@@ -359,7 +358,6 @@ package ltr_tb_pkg;
     reg_settle          = 16;
     reg_lock_time       = 16;
     reg_dwell           = 256;
-    reg_timeout         = 4096;
     reg_threshold       = 6'd0;
     reg_ref_vref        = 4'd8;
     reg_good_width      = 6'd8;

@@ -211,9 +211,6 @@ task automatic test_faults();
   logic [127:0] word;
   logic [6:0]   entry;
   logic [31:0]  data;
-  logic [31:0]  unused;
-  logic         error;
-  logic         abandoned;
   int           lane;
   int           point;
   int           l;
@@ -229,14 +226,13 @@ task automatic test_faults();
 
   // presetn in the middle of a read during training
   wait (sweep_next >= 100);
-  fork
-    apb_access(1'b0, ADDR_POINT, '0, 4'h0, unused, error, abandoned);
-  join_none
+  access_in_flight(1'b0, ADDR_POINT, '0);
   wait_access_phase(3.0);
   reset_pin("presetn", 1'b0);
   #(25.0);
   reset_pin("presetn", 1'b1);
-  check(abandoned, "read in flight across presetn was not abandoned");
+  wait_in_flight();
+  check(flight_abandoned, "read in flight across presetn was not abandoned");
   point = sweep_next;
   reg_read(ADDR_POINT, data);
   check(int'(data[4:0]) == point / VREFS || int'(data[4:0]) == (point - 1) / VREFS,
@@ -504,33 +500,43 @@ endtask
 // Core reset in training, in traffic and across APB accesses
 // ============================================================================
 
+// An access caught by rst_core_n completes within three pclk cycles of the
+// pin when the core served it before the pin fell, or else after the core
+// reset, issued again. Gives 1 for the second case.
+task automatic judge_across_core_reset(input string what, input real fall, input real rise, output logic again);
+  real done;
+
+  wait_in_flight();
+  done  = flight_time;
+  again = (done > rise + 10.0 * period_ns);
+  check(again || done <= fall + 3.0 * PCLK_PERIOD + 0.1,
+        $sformatf("%s: pin fell at %0.3f ns and rose at %0.3f ns, the access completed at %0.3f ns",
+                  what, fall, rise, done));
+  $display("%s: %s", what, again ? "issued again after the core reset" : "served before the core reset");
+endtask
+
 task automatic test_reset_core();
-  logic [31:0] data;
-  logic        error;
-  logic        abandoned;
+  logic        again;
+  real         fall;
+  real         access_start;
+  real         access_time;
 
   bring_up();
   write_sweep_settings(12, 16, 16);
   send_prbs();
   start_training();
 
-  // A write in flight across the core reset completes after it, once
+  // Write during training, caught before the core serves it
   wait (sweep_next >= 40);
-  fork
-    apb_access(1'b1, ADDR_SETTLE, 32'h21, 4'hF, data, error, abandoned);
-  join_none
+  access_in_flight(1'b1, ADDR_SETTLE, 32'h21);
   wait_access_phase(4.0);
   core_reset_assert();
-  cycles(40);
-  check(u_apb.request, $sformatf("the write completed at %0.3f ns, rst_core_n fell at %0.3f ns",
-                                 u_apb.result_time, reset_time));
+  fall = reset_time;
+  cycles(60);
   core_reset_release();
-  while (u_apb.request) begin
-    @(posedge pclk);
-  end
-  $display("write across the core reset: pin fell %0.3f ns, access completed %0.3f ns", reset_time, u_apb.result_time);
-  check(!error && !abandoned, "the write across the core reset did not complete cleanly");
-  reg_expect(ADDR_SETTLE, 32'h21, 32'hFFFF, "write across the core reset");
+  judge_across_core_reset("write across the core reset", fall, reset_time, again);
+  check(!flight_error && !flight_abandoned, "the write across the core reset did not complete cleanly");
+  reg_expect(ADDR_SETTLE, again ? 32'h21 : 32'd16, 32'hFFFF, "SETTLE after a write across the core reset");
   reg_expect(ADDR_STATUS, 32'h0, 32'h00F0013F, "STATUS after the core reset");
   reg_expect(ADDR_LOCK_TIME, 32'd16, 32'hFFFF, "LOCK_TIME after the core reset");
   reg_expect(ADDR_LINK_UP, 32'h0, 32'hF, "LINK_UP after the core reset");
@@ -538,28 +544,30 @@ task automatic test_reset_core();
     check_maps(c, "maps after the core reset");
   end
 
-  // Traffic, then a core reset with a read in flight
+  // Traffic, then a read caught after the core may have served it
   for (int c = 0; c < CLUSTERS; c++) begin
     tx_map_inverse(c, 5'd16);
   end
   software_link(1'b1);
   traffic(800, 90);
   reg_write(ADDR_SETTLE, 32'h77);
-  fork
-    apb_access(1'b0, ADDR_SETTLE, '0, 4'h0, data, error, abandoned);
-  join_none
-  wait_access_phase(4.0);
+
+  // Time a plain read, then catch the next one just over a pclk cycle
+  // before it would complete, when the core has served it.
+  access_in_flight(1'b0, ADDR_SETTLE, '0);
+  wait_access_phase(0.0);
+  access_start = $realtime;
+  wait_in_flight();
+  access_time = flight_time - access_start;
+  access_in_flight(1'b0, ADDR_SETTLE, '0);
+  wait_access_phase(access_time - PCLK_PERIOD - 4.0);
   core_reset_assert();
-  cycles(30);
-  check(u_apb.request, $sformatf("the read completed at %0.3f ns, rst_core_n fell at %0.3f ns",
-                                 u_apb.result_time, reset_time));
+  fall = reset_time;
+  cycles(60);
   core_reset_release();
-  while (u_apb.request) begin
-    @(posedge pclk);
-  end
-  $display("read across the core reset: pin fell %0.3f ns, access completed %0.3f ns", reset_time, u_apb.result_time);
-  check(!error && !abandoned && data[15:0] == 16'd16,
-        $sformatf("read across the core reset returned %08h, expected the reset value 16", data));
+  judge_across_core_reset("read across the core reset", fall, reset_time, again);
+  check(!flight_error && !flight_abandoned && flight_data[15:0] == (again ? 16'd16 : 16'h77),
+        $sformatf("read across the core reset returned %08h", flight_data));
   reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "first access after the core reset");
 
   // Traffic resumes after a new boundary
@@ -576,9 +584,6 @@ endtask
 // ============================================================================
 
 task automatic test_reset_rx();
-  logic [31:0] data;
-  logic        error;
-  logic        abandoned;
   logic [3:0]  bit_of;
   int          waited;
 
@@ -595,14 +600,10 @@ task automatic test_reset_rx();
 
     // APB accesses across the reset are not affected by it
     if (n == 1) begin
-      fork
-        apb_access(1'b1, ADDR_THRESHOLD, 32'h5, 4'hF, data, error, abandoned);
-      join_none
+      access_in_flight(1'b1, ADDR_THRESHOLD, 32'h5);
       wait_access_phase(3.0);
     end else if (n == 2) begin
-      fork
-        apb_access(1'b0, ADDR_ID, '0, 4'h0, data, error, abandoned);
-      join_none
+      access_in_flight(1'b0, ADDR_ID, '0);
       wait_access_phase(3.0);
     end
 
@@ -611,14 +612,13 @@ task automatic test_reset_rx();
       close_ports_within(bit_of, 4);
     join_none
     cycles(30);
-    while (u_apb.request) begin
-      @(posedge pclk);
-    end
+    wait_in_flight();
     if (n == 1) begin
-      check(!error && !abandoned, "write across rst_rx1_n failed");
+      check(!flight_error && !flight_abandoned, "write across rst_rx1_n failed");
       reg_expect(ADDR_THRESHOLD, 32'h5, 32'h3F, "write across rst_rx1_n");
     end else if (n == 2) begin
-      check(!error && !abandoned && data == ID_VALUE, $sformatf("read across rst_rx2_n returned %08h", data));
+      check(!flight_error && !flight_abandoned && flight_data == ID_VALUE,
+            $sformatf("read across rst_rx2_n returned %08h", flight_data));
     end
     expect_rx_reset_bits(bit_of, $sformatf("rst_rx%0d_n asserted", n));
     cycles(150);
@@ -650,9 +650,6 @@ endtask
 
 task automatic test_reset_apb();
   logic [31:0] data;
-  logic [31:0] unused;
-  logic        error;
-  logic        abandoned;
 
   random_clocks();
   bring_up();
@@ -665,14 +662,13 @@ task automatic test_reset_apb();
   traffic(300, 90);
 
   // Write abandoned by presetn: the next access gets its own answer
-  fork
-    apb_access(1'b1, ADDR_THRESHOLD, 32'h5, 4'hF, unused, error, abandoned);
-  join_none
+  access_in_flight(1'b1, ADDR_THRESHOLD, 32'h5);
   wait_access_phase(2.0);
   reset_pin("presetn", 1'b0);
   #(25.0);
   reset_pin("presetn", 1'b1);
-  check(abandoned, "write in flight across presetn was not abandoned");
+  wait_in_flight();
+  check(flight_abandoned, "write in flight across presetn was not abandoned");
   reg_expect(ADDR_REF_VREF, 32'd8, 32'hF, "first access after presetn");
   reg_read(ADDR_THRESHOLD, data);
   check(data[5:0] == 6'd0 || data[5:0] == 6'd5, $sformatf("THRESHOLD reads %0d after an abandoned write", data[5:0]));
@@ -680,20 +676,17 @@ task automatic test_reset_apb();
   traffic(200, 90);
 
   // Read abandoned by presetn
-  fork
-    apb_access(1'b0, ADDR_ID, '0, 4'h0, unused, error, abandoned);
-  join_none
+  access_in_flight(1'b0, ADDR_ID, '0);
   wait_access_phase(6.0);
   reset_pin("presetn", 1'b0);
   #(43.0);
   reset_pin("presetn", 1'b1);
-  check(abandoned, "read in flight across presetn was not abandoned");
+  wait_in_flight();
+  check(flight_abandoned, "read in flight across presetn was not abandoned");
   reg_expect(ADDR_SETTLE, 32'h40, 32'hFFFF, "first access after presetn during a read");
 
   // presetn in the setup phase of a write
-  fork
-    apb_access(1'b1, ADDR_LOCK_TIME, 32'h33, 4'hF, unused, error, abandoned);
-  join_none
+  access_in_flight(1'b1, ADDR_LOCK_TIME, 32'h33);
   while (!apb_psel) begin
     @(posedge pclk);
   end
@@ -714,7 +707,6 @@ endtask
 // ============================================================================
 
 task automatic eb_maps();
-  logic [4:0] map1 [LOGICAL];
 
   // cluster 0: logical 3 and 7 on the spares, their lanes send the generator
   rx_shadow[0][3] = 5'd16;
