@@ -46,8 +46,7 @@ module ltr_adapter_model #(
     return 1'b0;
   endfunction
 
-  // The generators' delay to the pins is found once after each core reset
-  // and must then hold for every lane of every cluster.
+  // Generator delay to the pins
   function automatic logic generator_search(input int mode, input logic previous, input longint cycle,
                                             input logic [287:0] word);
     logic ok;
@@ -99,7 +98,7 @@ module ltr_adapter_model #(
     endcase
   endfunction
 
-  // First accepted word at the pins: the TX latency of this cluster
+  // TX latency from the first accepted word
   function automatic void latency_search(input logic previous, input longint cycle, input logic [287:0] word);
     logic [4:0]   select;
     logic         ok;

@@ -21,8 +21,7 @@ module ltr_apb_master (
 
   localparam int WAIT_LIMIT = 400;
 
-  // Request slot: the caller fills it and raises request, and the master
-  // lowers request when the access has ended.
+  // Request slot
   logic        request = 1'b0;
   logic        request_write = 1'b0;
   logic [11:0] request_address = '0;
@@ -44,8 +43,7 @@ module ltr_apb_master (
     apb_pprot   = '0;
   end
 
-  // An access starts at the first pclk edge after the request. A presetn
-  // that falls during the access abandons it, as the design's APB side does.
+  // One access a request, abandoned by presetn
   initial begin
     int waited;
 
@@ -55,7 +53,7 @@ module ltr_apb_master (
       result_error     = 1'b0;
       result_abandoned = 1'b0;
 
-      // setup phase
+      // Setup phase
       @(posedge pclk);
       if (!presetn) begin
         result_abandoned = 1'b1;
@@ -68,7 +66,7 @@ module ltr_apb_master (
         apb_psel    <= 1'b1;
         apb_penable <= 1'b0;
 
-        // access phase
+        // Access phase
         @(posedge pclk or negedge presetn);
         if (presetn) begin
           apb_penable <= 1'b1;

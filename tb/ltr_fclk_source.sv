@@ -29,7 +29,7 @@ module ltr_fclk_source #(
       fclk_rx = 1'b0;
       edges++;
 
-      // Slow wander: a triangle of the given slope and length, repeated
+      // Triangle wander
       if (fclk_wander_cycles[CLUSTER] > 0 && core_cycle > wander_start_cycle) begin
         leg = int'((core_cycle - wander_start_cycle) % (2 * fclk_wander_cycles[CLUSTER]));
         if (leg > fclk_wander_cycles[CLUSTER]) begin

@@ -74,8 +74,8 @@ module ltr_phy_control (
     end
   endfunction
 
-  // Apply the setting and plan the single bit errors of this point, in the
-  // middle of its dwell window as the previous point timed it.
+  // Plan the single bit errors of a point in the middle of its dwell, as
+  // the previous point timed it.
   function automatic void request_done();
     int     point;
     int     count;

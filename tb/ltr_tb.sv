@@ -146,7 +146,7 @@ module ltr_tb;
   // Clock generation
   // ==========================================================================
 
-  // pclk runs 0.06% slow so that its edges sweep across clk_core.
+  // Run pclk 0.06% slow so that its edges sweep across clk_core.
   localparam real PCLK_PERIOD = 10.006;
   localparam real SCAN_PERIOD = 10.0;
 
@@ -175,10 +175,10 @@ module ltr_tb;
     end
   end
 
-  // Cycle count and generator reference move on the falling edge, so that
-  // every model sees the same values at the rising edge. The reference
+  // Move the cycle count and generator reference on the falling edge, so
+  // that every model sees the same values at the rising edge. The reference
   // restarts when rst_core_n rises, because the design's generators run on
-  // for some cycles after the pin falls.
+  // for 10 cycles after the pin falls.
   logic core_pin_last = 1'b0;
 
   always @(negedge clk_core) begin
@@ -206,8 +206,7 @@ module ltr_tb;
     end
   end
 
-  // apb_pready is a pclk register, so it must be low from the first pclk
-  // edge after presetn falls until presetn rises.
+  // apb_pready in presetn
   int presetn_edges = 0;
 
   always @(posedge pclk or posedge presetn) begin
@@ -257,8 +256,7 @@ module ltr_tb;
   // Register access
   // ==========================================================================
 
-  // One access through the master's request slot, waiting for any access
-  // still in flight
+  // Access through the request slot
   task automatic apb_access(input  logic        write,
                             input  logic [11:0] address,
                             input  logic [31:0] write_data,
@@ -280,7 +278,7 @@ module ltr_tb;
     abandoned = u_apb.result_abandoned;
   endtask
 
-  // An access left in flight while the test goes on, to be judged later
+  // Access left in flight
   logic        flight_busy = 1'b0;
   logic [31:0] flight_data = '0;
   logic        flight_error = 1'b0;
@@ -447,9 +445,8 @@ module ltr_tb;
             with_apb ? {apb_pslverr, apb_prdata} : 33'd0};
   endfunction
 
-  // Drive a reset pin in the middle of a clk_core cycle, and compare every
-  // output 10 ps before and after it. The APB read data and error may be
-  // reset at once by presetn.
+  // Drive a reset pin mid-cycle and compare every output 10 ps either side.
+  // presetn may clear the APB read data and error at once.
   task automatic reset_pin(input string name, input logic value);
     job_value = value;
     run_job(JOB_RESET_PIN, name);
@@ -479,8 +476,7 @@ module ltr_tb;
     check(earlier == later, $sformatf("outputs changed asynchronously when %s went to %0d", name, value));
   endtask
 
-  // Ports of the affected clusters must be closed within the given number
-  // of clk_core cycles of the pin falling.
+  // Port closing after a reset pin
   task automatic close_ports_within(input logic [3:0] clusters, input int count);
     for (int c = 0; c < CLUSTERS; c++) begin
       if (clusters[c]) begin
@@ -569,7 +565,7 @@ module ltr_tb;
     tx_settle();
   endtask
 
-  // Start the sweep and wait for READY, with the PHY order checks armed.
+  // Training start and end
   task automatic start_training();
     logic [3:0] mask;
 
@@ -637,7 +633,7 @@ module ltr_tb;
     end
   endtask
 
-  // The eye analysis window as seen at the PHY port, against ANALYZE_CYC
+  // Eye analysis time
   task automatic check_analysis_time(output int read_cycles);
     logic [31:0] data;
     longint      window;
@@ -656,7 +652,7 @@ module ltr_tb;
   task automatic boundary_into_active(input logic check_same_cycle);
     logic [31:0] data;
 
-    // The boundary clears LINK_OPEN, so every port may close from here.
+    // Every port may close from here, since the boundary clears LINK_OPEN.
     for (int c = 0; c < CLUSTERS; c++) begin
       rx_expect[c] = 1'b0;
       tx_expect[c] = 1'b0;
@@ -681,8 +677,7 @@ module ltr_tb;
     check(data[7:0] == 8'h00, $sformatf("LINK_OPEN reads %02h after the boundary", data[7:0]));
   endtask
 
-  // Open the ports of the given clusters. Those whose link is down must
-  // stay closed.
+  // Port opening by LINK_OPEN
   task automatic open_ports(input logic [3:0] rx, input logic [3:0] tx, input logic [3:0] link_up);
     for (int c = 0; c < CLUSTERS; c++) begin
       rx_allow[c] = rx[c] && link_up[c];
@@ -716,7 +711,7 @@ module ltr_tb;
     end
   endtask
 
-  // Read one point of the result store, all four slices
+  // Store point, four slices
   task automatic read_store_point(input int cluster, input int phase, input int vref, output logic [127:0] word);
     logic [31:0] slice;
 

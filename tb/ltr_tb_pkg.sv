@@ -30,7 +30,7 @@ package ltr_tb_pkg;
   localparam logic [1:0] CLASS_MARGINAL = 2'd1;
   localparam logic [1:0] CLASS_FAILED   = 2'd2;
 
-  // register map
+  // Register map
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CTRL         = 12'h004;
   localparam logic [11:0] ADDR_STATUS       = 12'h008;
@@ -109,9 +109,7 @@ package ltr_tb_pkg;
   // Eyes of the 72 lanes
   // ==========================================================================
 
-  // eye_pass holds the Vref pass mask of each phase. Points outside it are
-  // corrupted at about one bit in four. eye_errors adds single bit errors in
-  // the middle of the dwell of a passing point.
+  // Pass masks, errors and faults by lane
   logic [15:0] eye_pass [GLOBAL_LANES][PHASES];
   logic [2:0]  eye_errors [GLOBAL_LANES][PHASES][VREFS];
   int          eye_edge [GLOBAL_LANES];
@@ -119,7 +117,7 @@ package ltr_tb_pkg;
   logic        far_zero [CLUSTERS];
   int          far_zero_end [CLUSTERS];
 
-  // Eye results that a case file states by hand, to hold the model to them
+  // Eye results stated by a case file
   logic                case_given [GLOBAL_LANES];
   ltr_model_pkg::eye_t case_eye [GLOBAL_LANES];
 
@@ -155,7 +153,7 @@ package ltr_tb_pkg;
     return mask;
   endfunction
 
-  // Rectangle of phases start .. start+width-1 (taken around the circle)
+  // Rectangle of phases around the circle
   function automatic void eye_window(input int lane, input int start, input int width,
                                      input int low, input int high);
     for (int k = 0; k < width; k++) begin
@@ -171,8 +169,7 @@ package ltr_tb_pkg;
     eye_pass[lane][phase % PHASES][vref] = 1'b0;
   endfunction
 
-  // Eye that narrows towards its sides: full height at the middle phase,
-  // one Vref step less on each side for each phase away from it.
+  // Eye narrowing towards its sides
   function automatic void eye_diamond(input int lane, input int start, input int width,
                                       input int middle_vref, input int half_height);
     int middle;
@@ -203,8 +200,7 @@ package ltr_tb_pkg;
     lane_fault[lane] = value ? FAULT_STUCK1 : FAULT_STUCK0;
   endfunction
 
-  // A healthy lane: a window of 14 to 20 phases and Vref 3 to 13 at most,
-  // placed from the lane number so that centres differ.
+  // Healthy lane placed by lane number
   function automatic void eye_healthy(input int lane);
     int start;
     int width;
@@ -219,7 +215,7 @@ package ltr_tb_pkg;
     eye_window(lane, start, width, low, high);
   endfunction
 
-  // Expected result store entry {lock, count} of one point
+  // Expected store entry of a point
   function automatic logic [6:0] point_value(input int lane, input int phase, input int vref);
     int cluster;
 
@@ -274,7 +270,7 @@ package ltr_tb_pkg;
   int     centre_total = 0;
   int     centre_next = -1;
 
-  // Scheduled single bit errors, by clk_core cycle at the RX pins
+  // Single bit errors by clk_core cycle
   longint error_cycle [GLOBAL_LANES][4];
   int     error_pending [GLOBAL_LANES];
 
@@ -322,8 +318,7 @@ package ltr_tb_pkg;
     end
   endfunction
 
-  // TX shadow map that returns every logical lane through the loopback,
-  // with the other physical lanes sending the given select.
+  // TX map inverse to the RX map
   function automatic void tx_map_inverse(input int cluster, input logic [4:0] spare_select);
     for (int j = 0; j < LANES; j++) begin
       tx_shadow[cluster][j] = spare_select;
@@ -366,8 +361,7 @@ package ltr_tb_pkg;
     reg_marginal_height = 4'd2;
   endfunction
 
-  // Results of a full training, from the model. The RX shadow map of an
-  // unrepairable cluster keeps the map that rx_shadow holds.
+  // Model results of a full training
   function automatic void compute_expectations();
     logic [6:0] point [PHASES][VREFS];
     logic [1:0] classes [LANES];
@@ -447,7 +441,7 @@ package ltr_tb_pkg;
   // Port expectations and traffic figures
   // ==========================================================================
 
-  // allow: the port may be open. expect: it must be open.
+  // Ports allowed or expected open
   logic   tx_allow [CLUSTERS];
   logic   tx_expect [CLUSTERS];
   logic   rx_allow [CLUSTERS];

@@ -43,8 +43,7 @@ function automatic void random_clocks();
   end
 endfunction
 
-// Eight fclk_rx phases over two runs, at the duty cycle and input delay
-// limits of the interface.
+// Eight phases over two runs, at the duty and delay limits
 function automatic void phase_clocks(input int seed);
   real duty [4];
   real present [4];
@@ -62,7 +61,7 @@ endfunction
 // Shared steps
 // ============================================================================
 
-// Software maps and a boundary without training
+// Software maps and boundary
 task automatic software_link(input logic check_same_cycle);
   for (int c = 0; c < CLUSTERS; c++) begin
     write_rx_map(c);
@@ -107,7 +106,7 @@ task automatic measure(input int count);
   measure_on = 1'b0;
 endtask
 
-// Wait for the APB master to reach the access phase, then the given time
+// Access phase wait
 task automatic wait_access_phase(input real delay_ns);
   while (!(apb_psel && apb_penable)) begin
     @(posedge pclk);
@@ -131,7 +130,7 @@ task automatic test_workload();
   bring_up();
   write_sweep_settings(12, 16, 16);
 
-  // SEND: PRBS31 without a sweep
+  // SEND without a sweep
   send_prbs();
   expect_state(STATE_SEND, "after send");
   requests = phy_requests;
@@ -143,13 +142,13 @@ task automatic test_workload();
   check_analysis_time(read_cycles);
   check_training_results("workload");
 
-  // Far-die repair result into the TX shadow maps
+  // Far-die repair result
   for (int c = 0; c < CLUSTERS; c++) begin
     tx_map_inverse(c, 5'd31);
     write_tx_map(c);
   end
 
-  // LINK_OPEN set before the boundary must not open a port
+  // LINK_OPEN before the boundary
   reg_write(ADDR_LINK_OPEN, 32'h000000FF);
   cycles(40);
   boundary_into_active(1'b1);
@@ -185,7 +184,7 @@ task automatic test_eyes();
   check_case_expectations();
   check_training_results("eye shapes");
 
-  // Sampled store words of cluster 0 down the middle of the sweep
+  // Store words of cluster 0
   for (int p = 0; p < PHASES; p += 5) begin
     read_store_point(0, p, int'(reg_ref_vref), word);
     for (int l = 0; l < LANES; l++) begin
@@ -224,7 +223,7 @@ task automatic test_faults();
   send_prbs();
   start_training();
 
-  // presetn in the middle of a read during training
+  // presetn across a read
   wait (sweep_next >= 100);
   access_in_flight(1'b0, ADDR_POINT, '0);
   wait_access_phase(3.0);
@@ -238,7 +237,7 @@ task automatic test_faults();
   check(int'(data[4:0]) == point / VREFS || int'(data[4:0]) == (point - 1) / VREFS,
         $sformatf("POINT reads phase %0d after presetn, the sweep is at point %0d", data[4:0], point));
 
-  // rst_rx2_n while every lane of cluster 2 is closed
+  // rst_rx2_n over closed points
   wait (sweep_next >= 29 * VREFS + 2);
   reset_pin("rst_rx2_n", 1'b0);
   expect_rx_reset_bits(4'b0100, "cluster 2 fclk_rx in reset");
@@ -250,7 +249,7 @@ task automatic test_faults();
   finish_training();
   check_training_results("faults");
 
-  // Single bit errors counted once each
+  // Single bit errors counted once
   for (int index = 0; index < LANES * POINTS; index++) begin
     l     = index / POINTS;
     p     = (index % POINTS) / VREFS;
@@ -265,7 +264,7 @@ task automatic test_faults();
     end
   end
 
-  // Stuck lanes and a far die sending zeros never lock
+  // Stuck lanes and silent far die
   read_store_point(0, 12, 8, word);
   check(!word[7*2 + 6], "cluster 0 lane 2 (stuck at 0) locked");
   check(!word[7*9 + 6], "cluster 0 lane 9 (stuck at 1) locked");
@@ -274,7 +273,7 @@ task automatic test_faults();
     check(!word[7*l + 6], $sformatf("cluster 2 lane %0d locked on a far die sending zeros", l));
   end
 
-  // Traffic on the repairable clusters, cluster 1 stays idle
+  // Traffic with cluster 1 idle
   for (int c = 0; c < CLUSTERS; c++) begin
     tx_map_inverse(c, 5'd31);
     write_tx_map(c);
@@ -316,7 +315,7 @@ task automatic test_commands();
   reg_expect(ADDR_EYE + 12'(8*40), 32'h0, 32'h001F3F1F, "EYE after reset");
   reg_expect(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL reads 0");
 
-  // Unlisted addresses, read-only fields and byte strobes
+  // Unlisted addresses and strobes
   reg_read(12'h040, data, 1'b1);
   reg_write(12'h0FC, 32'h1, 1'b1);
   reg_write(ADDR_ID, 32'h12345678);
@@ -328,18 +327,18 @@ task automatic test_commands();
   reg_write(ADDR_SETTLE, 32'h00000000, 1'b0, 4'b0000);
   reg_expect(ADDR_SETTLE, 32'h0000AB34, 32'hFFFF, "SETTLE after a write without strobes");
 
-  // abort in IDLE does nothing
+  // abort in IDLE
   command(CMD_ABORT);
   reg_expect(ADDR_STATUS, {26'd0, 2'd0, 1'b0, STATE_IDLE}, 32'h37, "abort in IDLE");
 
-  // boundary and send in one write: the boundary acts
+  // boundary with send
   maps_boundary();
   tx_mode_expect(4'hF, TX_ACTIVE);
   command(CMD_BOUNDARY | CMD_SEND);
   expect_state(STATE_ACTIVE, "boundary with send");
   tx_settle();
 
-  // start and send in one write: the start acts
+  // start with send
   write_sweep_settings(12, 16, 16);
   start_training();
   reg_write(ADDR_CTRL, CMD_START | CMD_SEND);
@@ -376,7 +375,7 @@ task automatic test_commands();
   command(CMD_BOUNDARY);
   reg_expect(ADDR_STATUS, {23'd0, 1'b1, 5'd0, STATE_ANALYZE}, 32'h107, "boundary in ANALYZE");
 
-  // Refusals in CENTER, where the store may be read
+  // Refusals in CENTER
   wait (centre_next >= 2);
   expect_state(STATE_CENTER, "during centring");
   reg_write(ADDR_LINK_UP, 32'h0, 1'b1);
@@ -395,7 +394,7 @@ task automatic test_commands();
   command(CMD_CLEAR);
   reg_expect(ADDR_STATUS, 32'h0, 32'h100, "cmd_error after clear");
 
-  // abort with a request in flight: the request is dropped
+  // abort with a request in flight
   ack_delay_min = 300;
   ack_delay_max = 300;
   phy_drop_allowed = 1'b1;
@@ -411,7 +410,7 @@ task automatic test_commands();
   check(phy_dropped == requests + 1, "the request in flight at the abort was not dropped");
   sweep_next = -1;
 
-  // Stale acknowledge: abort while the PHY holds ack high, then start again
+  // Stale acknowledge
   ack_delay_min = 1;
   ack_delay_max = 2;
   ack_fall_min  = 400;
@@ -448,7 +447,7 @@ task automatic test_commands();
   reg_expect(ADDR_STATUS, {26'd0, 2'd2, 1'b0, STATE_FAILED}, 32'h37, "acknowledge time-out");
   tx_settle();
 
-  // TIMEOUT 0 disables the limit
+  // TIMEOUT of 0
   reg_write(ADDR_TIMEOUT, 32'd0);
   start_training();
   cycles(5000);
@@ -462,11 +461,11 @@ task automatic test_commands();
   sweep_next = -1;
   cycles(10);
 
-  // The aborted sweeps left every lane at an early sweep point, so the
-  // channel is made clean at every setting for the traffic that follows.
+  // Clean the channel at every setting, because the aborted sweeps left
+  // every lane at an early sweep point.
   eye_reset_all();
 
-  // send from FAILED, send again in SEND, then a boundary with LINK_OPEN set
+  // send, then a boundary from SEND
   send_prbs();
   expect_state(STATE_SEND, "send from FAILED");
   command(CMD_SEND);
@@ -481,14 +480,14 @@ task automatic test_commands();
   open_ports(4'hF, 4'hF, expected_link_up);
   traffic(600, 95);
 
-  // TX shadow write in ACTIVE changes only the shadow map
+  // TX shadow write in ACTIVE
   tx_shadow[0][16] = 5'd16;
   tx_shadow[0][17] = 5'd16;
   write_tx_map(0);
   check_maps(0, "TX map write in ACTIVE");
   traffic(300, 95);
 
-  // Boundary in ACTIVE with RX open: LINK_OPEN cleared, new TX selects
+  // Boundary in ACTIVE
   close_ports(4'hF, 4'h0);
   traffic(20, 0);
   boundary_into_active(1'b0);
@@ -528,7 +527,7 @@ task automatic test_reset_core();
   send_prbs();
   start_training();
 
-  // Write during training, caught before the core serves it
+  // Write caught before service
   wait (sweep_next >= 40);
   access_in_flight(1'b1, ADDR_SETTLE, 32'h21);
   wait_access_phase(4.0);
@@ -546,7 +545,7 @@ task automatic test_reset_core();
     check_maps(c, "maps after the core reset");
   end
 
-  // Traffic, then a read caught after the core may have served it
+  // Read caught after service
   for (int c = 0; c < CLUSTERS; c++) begin
     tx_map_inverse(c, 5'd16);
   end
@@ -600,7 +599,7 @@ task automatic test_reset_rx();
   for (int n = 0; n < CLUSTERS; n++) begin
     bit_of = 4'(1 << n);
 
-    // APB accesses across the reset are not affected by it
+    // APB accesses across the reset
     if (n == 1) begin
       access_in_flight(1'b1, ADDR_THRESHOLD, 32'h5);
       wait_access_phase(3.0);
@@ -663,7 +662,7 @@ task automatic test_reset_apb();
   reg_write(ADDR_THRESHOLD, 32'h0);
   traffic(300, 90);
 
-  // Write abandoned by presetn: the next access gets its own answer
+  // Write abandoned by presetn
   access_in_flight(1'b1, ADDR_THRESHOLD, 32'h5);
   wait_access_phase(2.0);
   reset_pin("presetn", 1'b0);
@@ -710,22 +709,22 @@ endtask
 
 task automatic eb_maps();
 
-  // cluster 0: logical 3 and 7 on the spares, their lanes send the generator
+  // Cluster 0 spares for logical 3 and 7
   rx_shadow[0][3] = 5'd16;
   rx_shadow[0][7] = 5'd17;
   tx_map_inverse(0, 5'd16);
 
-  // cluster 1: lanes in reverse, physical 0 and 1 send the generator
+  // Cluster 1 in reverse
   for (int i = 0; i < LOGICAL; i++) begin
     rx_shadow[1][i] = 5'(17 - i);
   end
   tx_map_inverse(1, 5'd16);
 
-  // cluster 2: logical 5 selects 20 and reads zero, unused lanes send 17
+  // Cluster 2 with a zero select
   rx_shadow[2][5] = 5'd20;
   tx_map_inverse(2, 5'd17);
 
-  // cluster 3 keeps the reset maps
+  // Cluster 3 keeps the reset maps
 endtask
 
 task automatic test_eb_phase(input int seed);
@@ -735,7 +734,7 @@ task automatic test_eb_phase(input int seed);
   bring_up();
   eb_maps();
 
-  // RX map word written in two halves by byte strobes
+  // RX map word by byte strobes
   reg_write(ADDR_RX_MAP + 12'(16*1 + 4), rx_map_word(1, 1) & 32'h0000FFFF, 1'b0, 4'b0011);
   reg_write(ADDR_RX_MAP + 12'(16*1 + 4), rx_map_word(1, 1) & 32'hFFFF0000, 1'b0, 4'b1100);
   reg_expect(ADDR_RX_MAP + 12'(16*1 + 4), rx_map_word(1, 1), 32'h1F1F1F1F, "RX map word written by halves");
@@ -767,7 +766,7 @@ task automatic test_eb_wander();
   software_link(1'b1);
   traffic(300, 90);
 
-  // Clusters 0 and 2 drift late and back, cluster 1 early and back, 3 stays
+  // Wander on clusters 0 to 2
   for (int c = 0; c < 3; c++) begin
     rx_drop_allowed[c] = 1'b1;
   end
@@ -780,7 +779,7 @@ task automatic test_eb_wander();
   wander_start_cycle    = core_cycle;
   traffic(6000, 90);
 
-  // Stop where every triangle is back at zero drift
+  // Stop at zero drift
   for (int c = 0; c < 3; c++) begin
     fclk_wander_cycles[c] = 0;
   end

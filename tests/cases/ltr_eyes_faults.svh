@@ -8,20 +8,20 @@ for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
   eye_healthy(lane);
 end
 
-// Cluster 0: two stuck lanes, repaired by the spares
+// Two stuck lanes in cluster 0
 eye_stuck(2, 1'b0);
 eye_stuck(9, 1'b1);
 
-// Cluster 1: three failed lanes, not repairable
+// Three failed lanes in cluster 1
 eye_stuck(22, 1'b0);
 eye_stuck(29, 1'b1);
 eye_close(33);
 
-// Cluster 2: the far die sends zeros until the sweep reaches phase 8
+// Silent far die of cluster 2 up to phase 8
 far_zero[2]     = 1'b1;
 far_zero_end[2] = 8;
 
-// Cluster 3: single bit errors, counted against THRESHOLD 2
+// Single bit errors in cluster 3
 for (int lane = 54; lane < 58; lane++) begin
   eye_close(lane);
   eye_window(lane, 6, 16, 3, 13);

@@ -25,13 +25,13 @@ eye_window(1, 4, 10, 2, 12);
 eye_window(1, 20, 6, 2, 12);
 eye_expect(1, 4, 10, 8, 2, 12, 7);
 
-// Two windows of equal width: the lower start
+// Equal widths, lower start
 eye_close(2);
 eye_window(2, 3, 6, 4, 11);
 eye_window(2, 17, 6, 4, 11);
 eye_expect(2, 3, 6, 5, 4, 11, 7);
 
-// Equal widths, one across phase 0: a wrapping run starts above 15
+// Wrapping run against a lower start
 eye_close(3);
 eye_window(3, 28, 8, 5, 9);
 eye_window(3, 10, 8, 5, 9);
@@ -43,12 +43,12 @@ eye_window(4, 26, 12, 3, 11);
 eye_data_edge(4, 28);
 eye_expect(4, 26, 12, 31, 3, 11, 7);
 
-// Every point passes
+// Every point open
 eye_close(5);
 eye_window(5, 0, 32, 0, 15);
 eye_expect(5, 0, 32, 15, 0, 15, 7);
 
-// Open only above the reference Vref: no open phase
+// Open above the reference only
 eye_close(6);
 eye_window(6, 5, 16, 10, 14);
 eye_expect(6, 0, 0, 0, 0, 0, 0);
@@ -58,19 +58,19 @@ eye_close(7);
 eye_window(7, 8, 13, 6, 8);
 eye_expect(7, 8, 13, 14, 6, 8, 7);
 
-// Eye that narrows towards its sides: the span is the tallest column
+// Narrowing eye, tallest column
 eye_close(8);
 eye_diamond(8, 6, 17, 7, 6);
 eye_expect(8, 6, 17, 14, 1, 13, 7);
 
-// Two columns of equal height: the first from the window start
+// Equal heights, first column
 eye_close(9);
 eye_window(9, 10, 12, 5, 9);
 eye_column(9, 12, 3, 11);
 eye_column(9, 18, 5, 13);
 eye_expect(9, 10, 12, 15, 3, 11, 7);
 
-// A hole in the tallest column limits its range
+// Hole in the tallest column
 eye_close(10);
 eye_window(10, 5, 14, 4, 9);
 eye_column(10, 11, 2, 13);
@@ -93,7 +93,7 @@ eye_window(13, 27, 10, 4, 10);
 eye_window(13, 12, 7, 4, 10);
 eye_expect(13, 27, 10, 31, 4, 10, 7);
 
-// Counts against THRESHOLD 1: two errors close phase 13, one passes
+// Errors at THRESHOLD 1
 eye_close(14);
 eye_window(14, 6, 16, 3, 12);
 eye_error_point(14, 13, 7, 2);
@@ -114,12 +114,12 @@ eye_window(19, 10, 16, 3, 12);
 eye_data_edge(19, 18);
 eye_expect(19, 10, 16, 17, 3, 12, 7);
 
-// The reference Vref at the bottom of the range
+// Reference Vref at the bottom
 eye_close(20);
 eye_window(20, 12, 9, 7, 15);
 eye_expect(20, 12, 9, 16, 7, 15, 11);
 
-// The reference Vref at the top of the range, window from phase 0
+// Reference Vref at the top
 eye_close(22);
 eye_window(22, 0, 10, 0, 7);
 eye_expect(22, 0, 10, 4, 0, 7, 3);

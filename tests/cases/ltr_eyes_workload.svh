@@ -6,13 +6,12 @@ for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
   eye_healthy(lane);
 end
 
-// Cluster 1: lane 3 closed, lane 10 marginal at six phases
+// Failed and marginal lanes of cluster 1
 eye_close(21);
 eye_close(28);
 eye_window(28, 10, 6, 4, 12);
 
-// Cluster 2: lane 5 three phases wide, lane 0 two Vref steps high and
-// lane 17 five phases wide, so logical lane 15 takes marginal lane 0
+// Failed and marginal lanes of cluster 2
 eye_close(41);
 eye_window(41, 12, 3, 3, 12);
 eye_close(36);
@@ -20,8 +19,7 @@ eye_window(36, 6, 12, 7, 8);
 eye_close(53);
 eye_window(53, 20, 5, 4, 12);
 
-// Cluster 3: two windows on lane 8, and on lane 12 a window across phase 0
-// whose phases from 28 on deliver the next bit
+// Second window and data edge in cluster 3
 eye_close(62);
 eye_window(62, 2, 5, 4, 12);
 eye_window(62, 18, 10, 3, 13);
