@@ -117,9 +117,9 @@ Mode changes               The pins keep the old mode until they first show the 
 TX latency                 A word accepted at clk_core edge k is taken by the PHY at edge
                            k+3. Counted once, then held.
 RX words                   Each word with adp_rx_valid high equals the TX pin word of its
-                           loopback through the active RX selects. Words arrive in order
-                           and every cycle. A skip or repeat is allowed only after a cycle
-                           with valid low, and only in the wander run.
+                           loopback through the active RX selects. Words arrive in order,
+                           one every cycle. Only in the wander run may words be skipped
+                           or valid fall, and a repeated word must have valid low.
 RX latency                 From the PHY presenting a word to the edge at which the adapter
                            takes it, rounded up, at most 8 cycles for every word.
 Port gating                adp_tx_ready and adp_rx_valid are low outside ACTIVE, for a
