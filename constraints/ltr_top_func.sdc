@@ -104,7 +104,7 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set apb_used   {}
 set apb_unused {}
 foreach port $apb_inputs {
-  if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet [get_name $port]]]]} {
     lappend apb_used $port
   } else {
     lappend apb_unused $port

@@ -74,7 +74,7 @@ foreach cluster {0 1 2 3} {
 set rising_inputs {}
 set unused_inputs {}
 foreach port $shift_inputs {
-  if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet [get_name $port]]]] == 0} {
     lappend unused_inputs $port
   } elseif {[get_name $port] ni [lmap head $falling_heads { get_name $head }]} {
     lappend rising_inputs $port
@@ -105,7 +105,7 @@ set_output_delay {*}$test_outside -min 0    [all_outputs]
 # is hardened it has no view and no arcs to disable.
 if {[llength [get_lib_cells -quiet */ltr_cluster]]} {
   foreach pin [get_pins {u_cluster*/adp_tx_data[*] u_cluster*/adp_tx_valid u_cluster*/ctl_* u_cluster*/core_rst_n}] {
-    set_disable_timing -from clk_core -to [get_name $pin] [get_property $pin instance]
+    set_disable_timing -from clk_core -to [get_name $pin] [get_cells -of_objects $pin]
   }
 }
 
