@@ -192,8 +192,8 @@ test=reset_rx           Each rst_rxN_n alone in traffic, with a write and a  R7,
 test=reset_apb          presetn across a write, a read and a setup phase in  R6, section 6
                         traffic. The first access after presetn gets its own
                         answer, core registers keep their values.
-test=eb_phase +seed=1   fclk_rx phases 0, 1/4, 1/2, 3/4 of a cycle at the    R1, section 3.4
-                        duty and delay limits, software maps with spares,
+test=eb_phase +seed=1   fclk_rx phases 0, 1/4, 1/2, 3/4 of a cycle with the  R1, section 3.4
+                        duty and delay spread, software maps with spares,
                         selects 16, 17 and 20, RX map written by halves, TX
                         map change held until the next boundary.
 test=eb_phase +seed=2   The same at phases 1/8, 3/8, 5/8, 7/8.               R1

@@ -43,7 +43,7 @@ function automatic void random_clocks();
   end
 endfunction
 
-// Eight phases over two runs, at the duty and delay limits
+// Eight phases over two runs, duty and delay spread
 function automatic void phase_clocks(input int seed);
   real duty [4];
   real present [4];
