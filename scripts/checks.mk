@@ -1,0 +1,137 @@
+# ============================================================================
+# checks.mk : the project's own sign-off checks and their failing cases
+# ============================================================================
+
+.PHONY: flat-timing clock-report hold-buffers vt-mix utilisation ir-share \
+        flat-timing-fail clock-report-fail hold-buffers-fail vt-mix-fail \
+        utilisation-fail ir-share-fail checks-fail
+
+CHECKS_DIR    = build/checks
+SIGNOFF_DIR   = build/signoff
+CLUSTER_FINAL = build/ltr_cluster/final/ltr_cluster.def
+TOP_FINAL     = build/ltr_top/final/ltr_top.def
+
+FLAT_MODES   = func shift
+FLAT_CORNERS = SS TT FF
+
+# Hold buffer shares of the standard-cell area, in percent
+HOLD_LIMIT_ltr_cluster = 8
+HOLD_LIMIT_ltr_top     = 10
+
+# The levels' static IR drops add, and their sum is held to this figure.
+IR_TOTAL_LIMIT = 3
+
+# Only the partition has a planned utilisation at its floorplan. The top's
+# outline follows from the partitions, so its figure is reported alone.
+UTILISATION_JUDGE_ltr_cluster = --judge
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# $(call check_run,NAME,LOG,COMMAND) keeps the command's output in LOG and
+# shows its figures. A run that stopped without a FAIL line of its own
+# gets one here, so a crash never reads as a pass.
+check_run = mkdir -p $(dir $2); rm -f $2; { $3; } >> $2 2>&1; status=$$?; \
+  grep -E '^(FAIL |$1)' $2; \
+  if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $2; then \
+    echo "FAIL $1: stopped with exit $$status, see $2"; fi; \
+  [ $$status -eq 0 ]
+
+# $(call check_fails,LOG,COMMAND,PATTERN) passes only when the command
+# fails with a FAIL line that matches PATTERN.
+check_fails = mkdir -p $(dir $1); rm -f $1; { $2; } >> $1 2>&1; status=$$?; \
+  grep -E '^FAIL ' $1; \
+  [ $$status -ne 0 ] && grep -qE '$(strip $3)' $1
+
+# $(call flat_run,MODE,CORNER,FOLDER,EXTRA_SDC)
+flat_run = BUILD_DIR=$(CHECKS_DIR) STAGE=$3/$1_$2 MODE=$1 CORNER=$2 \
+  TOP_SDC=constraints/ltr_top_$1.sdc CLUSTER_SDC=constraints/ltr_cluster_$1.sdc \
+  TOP_RUN=$(SIGNOFF_DIR)/ltr_top CLUSTER_RUN=$(SIGNOFF_DIR)/ltr_cluster \
+  FLAT_MACRO_LEFS=$(LEF_DIR)/fakeram_256x128.lef FLAT_MACRO_LIBS=$(LIB_DIR)/fakeram_256x128.lib \
+  EXTRA_SDC=$4 $(call pnr_run,$(CHECKS_DIR)/$3/$1_$2.log,scripts/flat_timing.tcl)
+
+# $(call hold_run,DEF,SDC,LIMIT,NAME)
+hold_run = BUILD_DIR=$(CHECKS_DIR) STAGE=hold/$4 DESIGN_TOP=$4 \
+  CHECK_DEF=$1 CHECK_SDC=$2 HOLD_LIMIT=$3 \
+  $(call pnr_run,$(CHECKS_DIR)/hold/$4.log,scripts/hold_buffers.tcl)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Flat timing of the whole hierarchy, one session for each mode and corner.
+# Each run also writes the clock arrivals that the clock report reads.
+flat-timing:
+	@rm -rf $(CHECKS_DIR)/flat; status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  ( $(call check_run,flat_timing,$(CHECKS_DIR)/flat/$(mode)_$(corner).log,$(call flat_run,$(mode),$(corner),flat)) ) || status=1;)) \
+	exit $$status
+
+clock-report:
+	@$(call check_run,clock_report,$(CHECKS_DIR)/clock_report.log, \
+	  $(PYTHON) scripts/clock_report.py --flat $(CHECKS_DIR)/flat --modes $(FLAT_MODES) \
+	    --corners $(FLAT_CORNERS) --report $(CHECKS_DIR)/clock_report.rpt)
+
+hold-buffers:
+	@$(call check_run,hold_buffers,$(CHECKS_DIR)/hold/$(DESIGN_TOP).log, \
+	  $(call hold_run,$(BUILD)/final/$(DESIGN_TOP).def,$(SDC_FUNC),$(HOLD_LIMIT_$(LEVEL)),$(DESIGN_TOP)))
+
+vt-mix:
+	@$(call check_run,vt_mix,$(CHECKS_DIR)/vt_mix.log, \
+	  $(PYTHON) scripts/vt_mix.py --level ltr_cluster=$(CLUSTER_FINAL) --level ltr_top=$(TOP_FINAL))
+
+utilisation:
+	@$(call check_run,utilisation,$(CHECKS_DIR)/utilisation/$(LEVEL).log, \
+	  $(PYTHON) scripts/utilisation.py --level $(LEVEL) --config flow/$(LEVEL)/config.mk \
+	    --floorplan $(BUILD)/floorplan/$(DESIGN_TOP).def --final $(BUILD)/final/$(DESIGN_TOP).def \
+	    $(UTILISATION_JUDGE_$(LEVEL)) --lef $(SC_LEFS) $(MACRO_LEFS))
+
+ir-share:
+	@$(call check_run,ir_share,$(CHECKS_DIR)/ir_share.log, \
+	  $(PYTHON) scripts/ir_share.py --total $(IR_TOTAL_LIMIT) \
+	    --level ltr_cluster $(SIGNOFF_DIR)/ltr_cluster/report.json signoff/ltr_cluster.limits.toml \
+	    --level ltr_top $(SIGNOFF_DIR)/ltr_top/report.json signoff/ltr_top.limits.toml)
+
+# ============================================================================
+# Failing cases
+# ============================================================================
+
+# Each check must refuse its bad input from tests/cases with its own FAIL
+# line.
+CASES_DIR   = $(CHECKS_DIR)/cases
+SMALL_BLOCK = tests/cases/ltr_small_block
+
+flat-timing-fail:
+	@$(call check_fails,$(CASES_DIR)/func_FF.log, \
+	  $(call flat_run,func,FF,cases,tests/cases/ltr_flat_hold_uncertainty.sdc), \
+	  ^FAIL flat_timing func FF: hold -)
+
+clock-report-fail:
+	@$(call check_fails,$(CASES_DIR)/clock_report.log, \
+	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_late_clock --modes func --corners SS, \
+	  ^FAIL clock_report func SS: clk_core insertion from the top pin)
+
+hold-buffers-fail:
+	@$(call check_fails,$(CHECKS_DIR)/hold/ltr_small_block.log, \
+	  $(call hold_run,$(SMALL_BLOCK).def,$(SMALL_BLOCK).sdc,$(HOLD_LIMIT_ltr_cluster),ltr_small_block), \
+	  ^FAIL hold_buffers ltr_small_block)
+
+vt-mix-fail:
+	@$(call check_fails,$(CASES_DIR)/vt_mix.log, \
+	  $(PYTHON) scripts/vt_mix.py --level ltr_small_block=$(SMALL_BLOCK).def,^FAIL vt_mix ltr_small_block)
+
+utilisation-fail:
+	@$(call check_fails,$(CASES_DIR)/utilisation.log, \
+	  $(PYTHON) scripts/utilisation.py --level ltr_small_block --config flow/ltr_cluster/config.mk \
+	    --floorplan $(SMALL_BLOCK).def --final $(SMALL_BLOCK).def --judge --lef $(SC_LEFS), \
+	  ^FAIL utilisation ltr_small_block)
+
+ir-share-fail:
+	@$(call check_fails,$(CASES_DIR)/ir_share.log, \
+	  $(PYTHON) scripts/ir_share.py --total $(IR_TOTAL_LIMIT) \
+	    --level ltr_cluster tests/cases/ltr_ir_over/ltr_cluster.json signoff/ltr_cluster.limits.toml \
+	    --level ltr_top tests/cases/ltr_ir_over/ltr_top.json signoff/ltr_top.limits.toml, \
+	  ^FAIL ir_share sum VDD)
+
+checks-fail: flat-timing-fail clock-report-fail hold-buffers-fail vt-mix-fail utilisation-fail ir-share-fail

@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : clean build, sign-off and own checks of every level
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+out=build/checks/run
+cores=${SIGNOFF_CORES:-4}
+passed=0
+failed=0
+results=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    results+=("PASS  $name ($((SECONDS - start)) s)")
+  else
+    failed=$((failed + 1))
+    results+=("FAIL  $name ($((SECONDS - start)) s)")
+  fi
+  case $name in
+    *-fail) ;;
+    *) grep -E '^(FAIL |SIGNOFF )' "$out/$name.log" | head -20 ;;
+  esac
+}
+
+rm -rf build/checks
+mkdir -p "$out"
+
+# ----------------------------------------------------------------------------
+# Layout of each level from a clean build
+# ----------------------------------------------------------------------------
+
+make LEVEL=ltr_cluster clean
+make LEVEL=ltr_top clean
+step cluster-build make LEVEL=ltr_cluster final views gds
+step top-build     make LEVEL=ltr_top final gds
+
+# ----------------------------------------------------------------------------
+# Sign-off command, one whole run at a time
+# ----------------------------------------------------------------------------
+
+step cluster-signoff signoff run signoff/ltr_cluster.toml -j "$cores"
+step top-signoff     signoff run signoff/ltr_top.toml -j "$cores"
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+step flat-timing  make flat-timing
+step clock-report make clock-report
+step vt-mix       make vt-mix
+step ir-share     make ir-share
+for level in ltr_cluster ltr_top; do
+  step "$level-hold-buffers"    make LEVEL=$level hold-buffers
+  step "$level-utilisation"     make LEVEL=$level utilisation
+  step "$level-xcheck"          make LEVEL=$level xcheck
+  step "$level-xcheck-fail"     make LEVEL=$level xcheck-fail
+  step "$level-scan-shift"      make LEVEL=$level scan-shift
+  step "$level-scan-shift-fail" make LEVEL=$level scan-shift-fail
+done
+step checks-fail make checks-fail
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+echo
+echo "=== summary (logs in $out)"
+printf '%s\n' "${results[@]}"
+echo
+verdicts=0
+for level in cluster top; do
+  verdict=$(grep -E '^SIGNOFF ' "$out/$level-signoff.log" | tail -1)
+  echo "$level: ${verdict:-no verdict}"
+  case $verdict in
+    "SIGNOFF PASS"*) verdicts=$((verdicts + 1)) ;;
+  esac
+done
+echo
+# Expected failures of the failing cases are left out.
+for log in "$out"/*.log; do
+  case $log in
+    *-fail.log) ;;
+    *) grep -hE '^FAIL ' "$log" ;;
+  esac
+done
+echo
+if [ "$failed" -eq 0 ] && [ "$verdicts" -eq 2 ]; then
+  echo "signed off: every level passed sign-off and every own check passed"
+else
+  echo "not signed off"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$verdicts" -eq 2 ]
