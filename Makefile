@@ -166,5 +166,17 @@ check-fail: build/ltr_cluster/place/ltr_cluster.odb
 clean:
 	rm -rf $(BUILD)
 
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level is rebuilt to GDS from a clean build, judged by the sign-off
+# command and by the project's own checks, and the run ends in a summary.
+# It runs outside CI and takes about an hour.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
+include scripts/checks.mk
 include tools/equiv.mk
 include tools/gatesim.mk
