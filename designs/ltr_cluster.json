@@ -52,7 +52,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_cluster0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=eyes",
+      "+test=faults",
+      "+test=commands",
+      "+test=reset_core",
+      "+test=reset_rx",
+      "+test=reset_apb",
+      "+test=eb_phase +seed=1",
+      "+test=eb_phase +seed=2",
+      "+test=eb_wander +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
