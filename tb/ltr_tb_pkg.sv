@@ -147,8 +147,8 @@ package ltr_tb_pkg;
     logic [15:0] mask;
 
     mask = '0;
-    for (int v = low; v <= high; v++) begin
-      mask[v] = 1'b1;
+    for (int v = 0; v < VREFS; v++) begin
+      mask[v] = (v >= low && v <= high);
     end
     return mask;
   endfunction
@@ -359,6 +359,78 @@ package ltr_tb_pkg;
     reg_good_height     = 4'd4;
     reg_marginal_width  = 6'd4;
     reg_marginal_height = 4'd2;
+  endfunction
+
+  // Catalogue of usable shapes, spread over the 18 eye engines by the case
+  // files. Vref ranges follow the reference Vref of the run.
+  localparam int EYE_SHAPES = 16;
+
+  int shape_offset = 0;
+
+  function automatic void eye_shape(input int lane, input int kind);
+    int r;
+
+    r = int'(reg_ref_vref);
+    eye_close(lane);
+    case (kind % EYE_SHAPES)
+      1: begin
+        eye_window(lane, 2, 5, r - 4, r + 4);
+        eye_window(lane, 18, 9, r - 4, r + 4);
+      end
+      2: begin
+        eye_window(lane, 3, 10, r - 5, r + 4);
+        eye_window(lane, 20, 6, r - 5, r + 4);
+      end
+      3: begin
+        eye_window(lane, 4, 8, r - 3, r + 3);
+        eye_window(lane, 18, 8, r - 3, r + 3);
+      end
+      4: begin
+        eye_window(lane, 28, 8, r - 2, r + 3);
+        eye_window(lane, 12, 8, r - 2, r + 3);
+      end
+      5: begin
+        eye_window(lane, 20, 16, r - 4, r + 4);
+        eye_data_edge(lane, 30);
+      end
+      6: begin
+        eye_window(lane, 0, 32, 1, 14);
+      end
+      7: begin
+        eye_window(lane, 0, 12, r - 4, r + 5);
+      end
+      8: begin
+        eye_window(lane, 20, 12, r - 3, r + 4);
+      end
+      9: begin
+        eye_diamond(lane, 5, 19, r, 6);
+      end
+      10: begin
+        eye_window(lane, 8, 14, r - 2, r + 2);
+        eye_column(lane, 10, r - 4, r + 4);
+        eye_column(lane, 16, r - 2, r + 6);
+      end
+      11: begin
+        eye_window(lane, 6, 14, r - 2, r + 2);
+        eye_column(lane, 12, r - 5, r + 5);
+        eye_cut(lane, 12, r + 2);
+      end
+      12: begin
+        eye_window(lane, (lane * 7) % PHASES + 1, 31, r - 5, r + 5);
+      end
+      13: begin
+        eye_window(lane, 9, 14, r, 15);
+      end
+      14: begin
+        eye_window(lane, 9, 14, 0, r);
+      end
+      15: begin
+        eye_window(lane, 6, 14, r, r + 1);
+      end
+      default: begin
+        eye_healthy(lane);
+      end
+    endcase
   endfunction
 
   // Model results of a full training

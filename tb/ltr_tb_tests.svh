@@ -128,7 +128,7 @@ task automatic test_workload();
 
   load_eyes_workload();
   bring_up();
-  write_sweep_settings(12, 16, 16);
+  write_sweep_settings(12, 16, 8);
 
   // SEND without a sweep
   send_prbs();
@@ -295,6 +295,7 @@ task automatic test_commands();
   longint      started;
   int          requests;
 
+  shape_offset = 2;
   load_eyes_workload();
   bring_up();
 
@@ -339,7 +340,7 @@ task automatic test_commands();
   tx_settle();
 
   // start with send
-  write_sweep_settings(12, 16, 16);
+  write_sweep_settings(12, 16, 8);
   start_training();
   reg_write(ADDR_CTRL, CMD_START | CMD_SEND);
   expect_state(STATE_TRAIN, "start with send");
@@ -389,6 +390,7 @@ task automatic test_commands();
   ack_delay_max = 4;
 
   finish_training();
+  eye_check_clusters = 4'b0101;
   check_training_results("commands");
   reg_expect(ADDR_STATUS, {23'd0, 1'b1, 8'd0}, 32'h100, "cmd_error sticky after refusals");
   command(CMD_CLEAR);
@@ -545,12 +547,24 @@ task automatic test_reset_core();
     check_maps(c, "maps after the core reset");
   end
 
-  // Read caught after service
+  // Full training after the core reset
+  shape_offset = 1;
+  load_eyes_workload();
+  write_sweep_settings(12, 16, 8);
+  send_prbs();
+  start_training();
+  finish_training();
+  eye_check_clusters = 4'b1010;
+  check_training_results("training after the core reset");
   for (int c = 0; c < CLUSTERS; c++) begin
     tx_map_inverse(c, 5'd16);
+    write_tx_map(c);
   end
-  software_link(1'b1);
+  boundary_into_active(1'b1);
+  open_ports(4'hF, 4'hF, expected_link_up);
   traffic(800, 90);
+
+  // Read caught after service
   reg_write(ADDR_SETTLE, 32'h77);
 
   // Time a plain read, then catch the next one just over a pclk cycle
@@ -572,6 +586,7 @@ task automatic test_reset_core();
   reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "first access after the core reset");
 
   // Traffic resumes after a new boundary
+  eye_reset_all();
   for (int c = 0; c < CLUSTERS; c++) begin
     tx_map_inverse(c, 5'd16);
   end
@@ -752,9 +767,40 @@ task automatic test_eb_phase(input int seed);
   open_ports(4'hF, 4'hF, 4'hF);
   traffic(1000, 85);
 
+  crossbar_rounds(seed);
+
   reg_read(ADDR_STATUS, data);
   check(data[19:16] == 4'h0, $sformatf("STATUS.eb_slip %04b at fixed fclk_rx phases", data[19:16]));
   check_traffic_seen(4'hF, "fixed phases");
+endtask
+
+// Nine map rotations a run, so that the two phase runs give each cluster
+// all 18, and every crossbar pair carries data both ways. One logical lane
+// and one physical lane a round take a zero select above the lane range.
+task automatic crossbar_rounds(input int seed);
+  int turn;
+  int source;
+
+  for (int round = 0; round < 9; round++) begin
+    close_ports(4'h0, 4'h0);
+    traffic(20, 0);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      turn = (2 * round + seed % 2 + c) % LANES;
+      for (int i = 0; i < LOGICAL; i++) begin
+        rx_shadow[c][i] = 5'((i + turn) % LANES);
+      end
+      rx_shadow[c][round % LOGICAL] = 5'(18 + (round + c) % 14);
+      for (int j = 0; j < LANES; j++) begin
+        source = (j + LANES - turn) % LANES;
+        tx_shadow[c][j] = (source == 17) ? 5'(17 + (round + c) % 15) : 5'(source);
+      end
+      write_rx_map(c);
+      write_tx_map(c);
+    end
+    boundary_into_active(1'b0);
+    open_ports(4'hF, 4'hF, 4'hF);
+    traffic(60, 85);
+  end
 endtask
 
 task automatic test_eb_wander();

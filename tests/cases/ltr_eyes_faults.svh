@@ -4,8 +4,13 @@
 
 reg_threshold = 6'd2;
 
+// Catalogue shapes, but cluster 2 closed from phase 29 on
 for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
-  eye_healthy(lane);
+  if (lane / LANES == 2) begin
+    eye_healthy(lane);
+  end else begin
+    eye_shape(lane, lane % LANES + 4 * (lane / LANES) + 11);
+  end
 end
 
 // Two stuck lanes in cluster 0

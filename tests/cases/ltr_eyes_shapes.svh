@@ -9,8 +9,13 @@ reg_good_height     = 4'd6;
 reg_marginal_width  = 6'd5;
 reg_marginal_height = 4'd3;
 
+// Catalogue shapes on clusters 1 to 3
 for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
-  eye_healthy(lane);
+  if (lane < LANES) begin
+    eye_healthy(lane);
+  end else begin
+    eye_shape(lane, lane % LANES + 4 * (lane / LANES) + 8);
+  end
 end
 
 // Two windows, the second wider

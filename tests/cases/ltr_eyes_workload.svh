@@ -2,8 +2,9 @@
 // ltr_eyes_workload.svh : lane eyes of the sustained workload
 // ============================================================================
 
+// Catalogue shapes, a different one on each engine of each cluster
 for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
-  eye_healthy(lane);
+  eye_shape(lane, lane % LANES + 4 * (lane / LANES) + shape_offset);
 end
 
 // Failed and marginal lanes of cluster 1
