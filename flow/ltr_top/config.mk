@@ -108,11 +108,12 @@ export SRAM_TAP_DROP     = 2
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired to no margin before routing, and the repair on the
-# extracted layout keeps a few picoseconds for the difference to sign-off.
+# Hold is repaired to no margin before routing. The repair on the
+# extracted layout keeps 5 ps, because sign-off read a scan link about
+# 3 ps worse than the flow's own extraction.
 export SETUP_MARGIN       = 10
 export HOLD_MARGIN        = 0
-export HOLD_MARGIN_ROUTED = 2
+export HOLD_MARGIN_ROUTED = 5
 export HOLD_LIMIT_PCT     = 10
 
 # ----------------------------------------------------------------------------

@@ -31,7 +31,7 @@ report_to timing_before_repair.rpt {
 # ============================================================================
 
 global_route -start_incremental
-repair_design
+hook_repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 hook_repair_hold [setting HOLD_MARGIN_ROUTED]
 detailed_placement

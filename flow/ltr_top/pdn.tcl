@@ -12,16 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # ============================================================================
 
-# Rails on M1 and M2, straps up to M7, and the M8 and M9 mesh at the bump
-# pitch. M9 runs over the partitions too and carries the block pins.
+# Rails on M1 and M2, straps up to M8, and M9 at the bump pitch. M9 runs
+# over the partitions too and carries the block pins. The straps below M9
+# are twice as close as a first grid that read 6% of drop at sign-off,
+# which feeds each rail at one point a bump.
 define_pdn_grid -name core -voltage_domains CORE -pins [setting PDN_PIN_LAYER]
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8  -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 20.48 -offset 5.12
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch [setting PDN_BUMP_PITCH] -offset 10
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 10.24 -offset 5.12
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 20    -offset 5
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch [setting PDN_BUMP_PITCH] -offset 10 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -36,10 +38,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 
 # The partitions bring their own grid up to M6 pins. Over each partition,
-# below the core, M7 straps and an M8 pair join those pins to the M9 mesh.
+# below the core, M7 and M8 straps join those pins to the M9 mesh. Sign-off
+# draws a partition's current at one point in its middle, so these straps
+# are dense enough to take it there without a long run of M6.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells ltr_cluster -grid_over_pg_pins
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.16 -pitch 20.48 -offset 5.12
-add_pdn_stripe -grid partition -layer M8 -width 1.6   -spacing 1.6  -pitch 20    -offset 5
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.16 -pitch 5.12  -offset 1.28
+add_pdn_stripe -grid partition -layer M8 -width 1.6   -spacing 1.6  -pitch 10    -offset 2.5
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8}
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
