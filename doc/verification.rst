@@ -148,33 +148,43 @@ this window, and no more than 64 cycles below it.
 
 The bench has ten runs, listed below with what each drives, what it adds
 to the checks of section 3 and what it covers. Training runs use SETTLE 12
-and LOCK_TIME 16, with DWELL 16, or 32 where single bit errors are
+and LOCK_TIME 16, with DWELL 8, or 32 where single bit errors are
 injected.
+
+Most lanes of the training runs take one of sixteen usable shapes from a
+catalogue in the bench package: two windows either way, equal widths, a
+wrapping tie, a window joined across phase 0 with a data edge inside it,
+all phases open, windows that start at phase 0 or end at phase 31, a
+narrowing eye, equal column heights, a hole in the tallest column, 31
+open phases, the reference Vref at either end of the range and a span two
+steps high. Lane l of cluster c takes shape l + 4c plus an offset that
+differs between runs, so each of the 18 eye engines meets a different
+shape in every cluster and run.
 
 ======================  ===================================================  ==================
 Run                     Drives and checks                                    Covers
 ======================  ===================================================  ==================
 test=workload           SEND without sweep requests, full training of        requirements 2,
-                        ``ltr_eyes_workload`` (failed and marginal lanes, a  3 and 10, R3, R5,
-                        second window, a window across phase 0 with its data section 4.5
-                        edge inside), results against the model, TX maps
-                        from the RX result, LINK_OPEN written in READY and
-                        cleared by the boundary, RX opened before TX, 3000
-                        cycles at full rate both ways. Prints the figures.
-test=eyes               THRESHOLD 1, REF_VREF 7, CLASS_LIMITS 10/6/5/3,      R4, section 5.2
-                        eye shapes of ``ltr_eyes_shapes``: two windows either
-                        way, equal widths, a wrapping tie, all open, none
-                        open, a narrow span, an eye narrowing to its sides,
-                        equal heights, a hole in a column, one phase, 31
-                        phases, joined ends, counts at the threshold, data
-                        edges. The case file's own results are held against
-                        the model, store words against the eyes.
+                        ``ltr_eyes_workload`` (catalogue shapes, failed and  3 and 10, R3, R5,
+                        marginal lanes), results of all 72 lanes against     section 4.5
+                        the model, TX maps from the RX result, LINK_OPEN
+                        written in READY and cleared by the boundary, RX
+                        opened before TX, 3000 cycles at full rate both
+                        ways. Prints the figures.
+test=eyes               THRESHOLD 1, REF_VREF 7, CLASS_LIMITS 10/6/5/3 and   R4, section 5.2
+                        the shapes of ``ltr_eyes_shapes`` in cluster 0 (two
+                        windows either way, equal widths, a wrapping tie,
+                        all open, none open, a narrow span, a narrowing
+                        eye, equal heights, a hole in a column, one phase,
+                        31 phases, joined ends, counts at the threshold,
+                        data edges). The case file's own results are held
+                        against the model, store words against the eyes.
 test=faults             Stuck lanes at 0 and 1 repaired by the spares,       R2, R8, section 6
                         three failed lanes in cluster 1, a far die sending
                         zeros for phases 0 to 7, 1 to 3 single bit errors
                         whose store count must equal the number injected,
-                        presetn across a read and rst_rx2_n during training,
-                        then traffic with cluster 1 idle.
+                        presetn across a read and rst_rx2_n during
+                        training, then traffic with cluster 1 idle.
 test=commands           Reset values, unlisted addresses, byte strobes,      section 4.2, 7.2,
                         command priority, every refusal of section 7.2 in    R8
                         TRAIN, ANALYZE and CENTER, abort with a request in
@@ -183,25 +193,30 @@ test=commands           Reset values, unlisted addresses, byte strobes,      sec
                         map write in ACTIVE, boundary in ACTIVE.
 test=reset_core         rst_core_n during training with a write that the     R6, R7, section 6
                         core has not yet served, register and map reset
-                        values, traffic, rst_core_n with a read that the
-                        core has served but not yet acknowledged, an access
-                        right after, new boundary and traffic.
+                        values, a full training and traffic, rst_core_n
+                        with a read that the core has served but not yet
+                        acknowledged, an access right after, new boundary
+                        and traffic.
 test=reset_rx           Each rst_rxN_n alone in traffic, with a write and a  R7, section 6
                         read across two of them, STATUS.rx_reset, the other
                         clusters without a gap, reopening and data after.
 test=reset_apb          presetn across a write, a read and a setup phase in  R6, section 6
-                        traffic. The first access after presetn gets its own
-                        answer, core registers keep their values.
+                        traffic. The first access after presetn gets its
+                        own answer, core registers keep their values.
 test=eb_phase +seed=1   fclk_rx phases 0, 1/4, 1/2, 3/4 of a cycle with the  R1, section 3.4
                         duty and delay spread, software maps with spares,
                         selects 16, 17 and 20, RX map written by halves, TX
-                        map change held until the next boundary.
-test=eb_phase +seed=2   The same at phases 1/8, 3/8, 5/8, 7/8.               R1
+                        map change held until the next boundary, then nine
+                        rotations of both maps with zero selects from 17 to
+                        31.
+test=eb_phase +seed=2   The same at phases 1/8, 3/8, 5/8, 7/8, with the      R1, section 3.4
+                        other nine rotations, so that every crossbar pair
+                        of every cluster carries data.
 test=eb_wander +seed=3  Clusters 0 and 2 drift late by up to 3 ns and back,  R1, section 3.2
                         cluster 1 early by 3 ns and back, at 1 to 2 ps a
                         cycle. Each must recentre, data stays correct word
-                        by word, eb_slip is set for clusters 0 to 2 only and
-                        cleared by CTRL.
+                        by word, eb_slip is set for clusters 0 to 2 only
+                        and cleared by CTRL.
 ======================  ===================================================  ==================
 
 The boundary and a LINK_OPEN write cannot meet in one cycle from a single

@@ -43,6 +43,17 @@ module ltr_apb_master (
     apb_pprot   = '0;
   end
 
+  // Random address and data between accesses, which APB allows
+  always @(posedge pclk) begin
+    if (!request && !apb_psel) begin
+      apb_paddr  <= 12'($urandom());
+      apb_pwrite <= 1'($urandom());
+      apb_pwdata <= $urandom();
+      apb_pstrb  <= 4'($urandom());
+      apb_pprot  <= 3'($urandom());
+    end
+  end
+
   // One access a request, abandoned by presetn
   initial begin
     int waited;

@@ -233,9 +233,6 @@ module ltr_tb;
   string job_text = "";
   logic  job_value = 1'b0;
 
-  // Clusters whose EYE registers the result check reads
-  logic [3:0] eye_check_clusters = 4'hF;
-
   initial begin
     forever begin
       wait (job != 0);
@@ -603,9 +600,6 @@ module ltr_tb;
     logic [31:0] expected;
 
     for (int n = 0; n < GLOBAL_LANES; n++) begin
-      if (!eye_check_clusters[n / LANES]) begin
-        continue;
-      end
       reg_read(ADDR_EYE + 12'(8*n), word0);
       reg_read(ADDR_EYE + 12'(8*n + 4), word1);
       check(word0[4:0] == expected_eye[n].start && word0[13:8] == expected_eye[n].width &&

@@ -391,10 +391,12 @@ package ltr_tb_pkg;
       end
       5: begin
         eye_window(lane, 20, 16, r - 4, r + 4);
+        eye_column(lane, 2, r - 6, r + 6);
         eye_data_edge(lane, 30);
       end
       6: begin
         eye_window(lane, 0, 32, 1, 14);
+        eye_column(lane, 20, 0, 15);
       end
       7: begin
         eye_window(lane, 0, 12, r - 4, r + 5);
@@ -416,13 +418,16 @@ package ltr_tb_pkg;
         eye_cut(lane, 12, r + 2);
       end
       12: begin
-        eye_window(lane, (lane * 7) % PHASES + 1, 31, r - 5, r + 5);
+        eye_window(lane, 9 + lane % 16, 31, r - 4, r + 4);
+        eye_column(lane, 3, r - 6, r + 6);
       end
       13: begin
         eye_window(lane, 9, 14, r, 15);
       end
       14: begin
-        eye_window(lane, 9, 14, 0, r);
+        eye_window(lane, 26, 16, r - 2, r + 2);
+        eye_column(lane, 28, r - 4, r + 3);
+        eye_column(lane, 4, r - 3, r + 4);
       end
       15: begin
         eye_window(lane, 6, 14, r, r + 1);

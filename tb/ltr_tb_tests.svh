@@ -390,7 +390,6 @@ task automatic test_commands();
   ack_delay_max = 4;
 
   finish_training();
-  eye_check_clusters = 4'b0101;
   check_training_results("commands");
   reg_expect(ADDR_STATUS, {23'd0, 1'b1, 8'd0}, 32'h100, "cmd_error sticky after refusals");
   command(CMD_CLEAR);
@@ -532,10 +531,11 @@ task automatic test_reset_core();
   // Write caught before service
   wait (sweep_next >= 40);
   access_in_flight(1'b1, ADDR_SETTLE, 32'h21);
+  // The pin is held for the shortest time allowed, three pclk cycles.
   wait_access_phase(4.0);
   core_reset_assert();
   fall = reset_time;
-  cycles(60);
+  #(fall + 3.0 * PCLK_PERIOD + 0.2 - $realtime);
   core_reset_release();
   judge_across_core_reset("write across the core reset", fall, reset_time, again);
   check(!flight_error && !flight_abandoned, "the write across the core reset did not complete cleanly");
@@ -554,7 +554,6 @@ task automatic test_reset_core();
   send_prbs();
   start_training();
   finish_training();
-  eye_check_clusters = 4'b1010;
   check_training_results("training after the core reset");
   for (int c = 0; c < CLUSTERS; c++) begin
     tx_map_inverse(c, 5'd16);

@@ -9,7 +9,7 @@ for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
   if (lane / LANES == 2) begin
     eye_healthy(lane);
   end else begin
-    eye_shape(lane, lane % LANES + 4 * (lane / LANES) + 11);
+    eye_shape(lane, lane % LANES + 4 * (lane / LANES) + 3);
   end
 end
 
