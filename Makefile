@@ -120,6 +120,33 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_TOP)_$(corner).l
 
 gds: $(BUILD)/final/$(DESIGN_TOP).gds
 
+# The partition's abstract comes from its final stage. Any other level
+# gets its abstract from the finished database here.
+$(BUILD)/views/$(DESIGN_TOP).lef: $(BUILD)/final/$(DESIGN_TOP).odb flow/common/abstract.tcl
+	STAGE=views $(call pnr_run,$(BUILD)/views/abstract.log,flow/common/abstract.tcl)
+
+abstract: $(BUILD)/views/$(DESIGN_TOP).lef
+
+# ============================================================================
+# Hand-off package
+# ============================================================================
+
+HANDOFF_LEVELS = ltr_cluster ltr_top
+
+# GDS, abstract, Liberty a corner, netlist, parasitics, constraints of both
+# modes and the hold budget report of each level, gathered in one folder.
+handoff:
+	$(MAKE) LEVEL=ltr_cluster final views gds hold-buffers
+	$(MAKE) LEVEL=ltr_top final views abstract gds hold-buffers
+	for level in $(HANDOFF_LEVELS); do \
+	  dest=build/handoff/$$level; rm -rf $$dest; mkdir -p $$dest; \
+	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.spef $$dest/; \
+	  cp build/$$level/final/$${level}_netlist.v $$dest/$$level.v; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $$dest/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$dest/; \
+	  cp build/checks/hold/$$level.log $$dest/$${level}_hold_buffers.rpt; \
+	done
+
 # ============================================================================
 # Pictures and checks
 # ============================================================================
