@@ -89,13 +89,17 @@ sweep request outside a training, and a centring request that does not
 name the next usable lane in global order with the model's centre phase
 and Vref centre.
 
-2.3 Adapter model
------------------
+2.3 Adapter model and APB master
+--------------------------------
 
 Each cluster's adapter drives random 256-bit words with ``adp_tx_valid``
 high in a set share of cycles (100% in the workload, 85% to 95%
 elsewhere). Words are driven while the port is closed, and with valid low,
 to catch a word taken when it must not be.
+
+The APB master drives random address, data, strobes and protection
+between accesses, with ``apb_psel`` low, and random ``apb_pprot`` in every
+access.
 
 3. Checks
 =========
@@ -153,13 +157,15 @@ injected.
 
 Most lanes of the training runs take one of sixteen usable shapes from a
 catalogue in the bench package: two windows either way, equal widths, a
-wrapping tie, a window joined across phase 0 with a data edge inside it,
-all phases open, windows that start at phase 0 or end at phase 31, a
-narrowing eye, equal column heights, a hole in the tallest column, 31
-open phases, the reference Vref at either end of the range and a span two
-steps high. Lane l of cluster c takes shape l + 4c plus an offset that
-differs between runs, so each of the 18 eye engines meets a different
-shape in every cluster and run.
+wrapping run against a lower start, all phases open, windows that start
+at phase 0 or end at phase 31, a narrowing eye, equal column heights, a
+hole in the tallest column, the reference Vref at the bottom of the range
+and a span two steps high. Three shapes join across phase 0 (one with a
+data edge inside, one 31 phases wide, one with tied columns on either
+side of the join), and their tallest or first tied column lies where the
+sweep reaches it before the window's start. Lane l of cluster c takes
+shape l + 4c plus an offset that differs between runs, so that every eye
+engine meets all sixteen shapes over the runs.
 
 ======================  ===================================================  ==================
 Run                     Drives and checks                                    Covers

@@ -400,9 +400,11 @@ package ltr_tb_pkg;
       end
       7: begin
         eye_window(lane, 0, 12, r - 4, r + 5);
+        eye_window(lane, 25, 6, r - 4, r + 5);
       end
       8: begin
         eye_window(lane, 20, 12, r - 3, r + 4);
+        eye_window(lane, 1, 5, r - 3, r + 4);
       end
       9: begin
         eye_diamond(lane, 5, 19, r, 6);
@@ -419,7 +421,8 @@ package ltr_tb_pkg;
       end
       12: begin
         eye_window(lane, 9 + lane % 16, 31, r - 4, r + 4);
-        eye_column(lane, 3, r - 6, r + 6);
+        eye_column(lane, 0, r - 6, r + 6);
+        eye_column(lane, 5, r - 5, r + 7);
       end
       13: begin
         eye_window(lane, 9, 14, r, 15);
