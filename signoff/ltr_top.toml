@@ -27,3 +27,92 @@ sdc  = ["constraints/ltr_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ltr_top_shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's eight chains are stitched after placement, so the RTL ties scan_out low"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "apb_pprot is accepted and ignored, and no register has a field in write data bits 31 to 29 (Kapiti-LTR interface, section 7.1)"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# Scan inputs and chain tails are read only in shift mode, where every flop
+# is on scan_clk. These entries come first so that they take those paths.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_cluster*.scan_in"]
+reason = "partition scan inputs, read only in shift mode, where every partition flop is on scan_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_bridge.apb_pready", "u_cluster*.scan_out"]
+to     = ["scan_out"]
+reason = "chain tails on scan_out, read only in shift mode, where every flop is on scan_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_rx*_n"]
+to     = ["u_cluster*.rst_rx_n"]
+reason = "each cluster's fclk_rx reset pin runs straight to its partition, whose own sign-off holds it to reset synchronisers in fclk_rx and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request_toggle"]
+reason = "toggle-tagged APB request, pclk into a two-flop synchroniser in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.ack_toggle"]
+reason = "acknowledge toggle, clk_core into a two-flop synchroniser in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_write", "u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.held_strb"]
+reason = "the APB access is held in pclk and taken into clk_core only once the synchronised request toggle has changed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.hold_rdata", "u_apb_bridge.hold_error"]
+reason = "the response is held in clk_core and taken into pclk only once the synchronised acknowledge toggle has changed"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "presetn"]
+modes  = ["func"]
+reason = "core and APB reset pins, asserted asynchronously and released through reset synchronisers in each clock that they close"
+
+# ============================================================================
+# Power feed
+# ============================================================================
+
+# One VDD and one VSS bump every 40 um each way, on the centre lines of the
+# M9 straps, as the package feeds the block.
+[power]
+sources.VDD = [
+  ["M9", 14.28, 20.60], ["M9", 54.28, 20.60], ["M9", 94.28, 20.60], ["M9", 134.28, 20.60], ["M9", 174.28, 20.60], ["M9", 214.28, 20.60], ["M9", 254.28, 20.60], ["M9", 294.28, 20.60], ["M9", 334.28, 20.60], ["M9", 374.28, 20.60], ["M9", 414.28, 20.60], ["M9", 454.28, 20.60], ["M9", 494.28, 20.60], ["M9", 534.28, 20.60], ["M9", 574.28, 20.60], ["M9", 614.28, 20.60],
+  ["M9", 14.28, 60.60], ["M9", 54.28, 60.60], ["M9", 94.28, 60.60], ["M9", 134.28, 60.60], ["M9", 174.28, 60.60], ["M9", 214.28, 60.60], ["M9", 254.28, 60.60], ["M9", 294.28, 60.60], ["M9", 334.28, 60.60], ["M9", 374.28, 60.60], ["M9", 414.28, 60.60], ["M9", 454.28, 60.60], ["M9", 494.28, 60.60], ["M9", 534.28, 60.60], ["M9", 574.28, 60.60], ["M9", 614.28, 60.60],
+  ["M9", 14.28, 100.60], ["M9", 54.28, 100.60], ["M9", 94.28, 100.60], ["M9", 134.28, 100.60], ["M9", 174.28, 100.60], ["M9", 214.28, 100.60], ["M9", 254.28, 100.60], ["M9", 294.28, 100.60], ["M9", 334.28, 100.60], ["M9", 374.28, 100.60], ["M9", 414.28, 100.60], ["M9", 454.28, 100.60], ["M9", 494.28, 100.60], ["M9", 534.28, 100.60], ["M9", 574.28, 100.60], ["M9", 614.28, 100.60],
+  ["M9", 14.28, 140.60], ["M9", 54.28, 140.60], ["M9", 94.28, 140.60], ["M9", 134.28, 140.60], ["M9", 174.28, 140.60], ["M9", 214.28, 140.60], ["M9", 254.28, 140.60], ["M9", 294.28, 140.60], ["M9", 334.28, 140.60], ["M9", 374.28, 140.60], ["M9", 414.28, 140.60], ["M9", 454.28, 140.60], ["M9", 494.28, 140.60], ["M9", 534.28, 140.60], ["M9", 574.28, 140.60], ["M9", 614.28, 140.60]
+]
+sources.VSS = [
+  ["M9", 11.08, 20.60], ["M9", 51.08, 20.60], ["M9", 91.08, 20.60], ["M9", 131.08, 20.60], ["M9", 171.08, 20.60], ["M9", 211.08, 20.60], ["M9", 251.08, 20.60], ["M9", 291.08, 20.60], ["M9", 331.08, 20.60], ["M9", 371.08, 20.60], ["M9", 411.08, 20.60], ["M9", 451.08, 20.60], ["M9", 491.08, 20.60], ["M9", 531.08, 20.60], ["M9", 571.08, 20.60], ["M9", 611.08, 20.60],
+  ["M9", 11.08, 60.60], ["M9", 51.08, 60.60], ["M9", 91.08, 60.60], ["M9", 131.08, 60.60], ["M9", 171.08, 60.60], ["M9", 211.08, 60.60], ["M9", 251.08, 60.60], ["M9", 291.08, 60.60], ["M9", 331.08, 60.60], ["M9", 371.08, 60.60], ["M9", 411.08, 60.60], ["M9", 451.08, 60.60], ["M9", 491.08, 60.60], ["M9", 531.08, 60.60], ["M9", 571.08, 60.60], ["M9", 611.08, 60.60],
+  ["M9", 11.08, 100.60], ["M9", 51.08, 100.60], ["M9", 91.08, 100.60], ["M9", 131.08, 100.60], ["M9", 171.08, 100.60], ["M9", 211.08, 100.60], ["M9", 251.08, 100.60], ["M9", 291.08, 100.60], ["M9", 331.08, 100.60], ["M9", 371.08, 100.60], ["M9", 411.08, 100.60], ["M9", 451.08, 100.60], ["M9", 491.08, 100.60], ["M9", 531.08, 100.60], ["M9", 571.08, 100.60], ["M9", 611.08, 100.60],
+  ["M9", 11.08, 140.60], ["M9", 51.08, 140.60], ["M9", 91.08, 140.60], ["M9", 131.08, 140.60], ["M9", 171.08, 140.60], ["M9", 211.08, 140.60], ["M9", 251.08, 140.60], ["M9", 291.08, 140.60], ["M9", 331.08, 140.60], ["M9", 371.08, 140.60], ["M9", 411.08, 140.60], ["M9", 451.08, 140.60], ["M9", 491.08, 140.60], ["M9", 531.08, 140.60], ["M9", 571.08, 140.60], ["M9", 611.08, 140.60]
+]
