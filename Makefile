@@ -15,7 +15,7 @@ export BUILD_DIR ?= build/$(LEVEL)
 BUILD = $(BUILD_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco final views gds images check early early-synth ci clean
+.PHONY: synth floorplan place cts grt route eco final views abstract gds handoff images check check-fail early early-synth ci model-check clean
 
 # ============================================================================
 # Stamps
