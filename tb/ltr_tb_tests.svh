@@ -232,10 +232,11 @@ task automatic test_faults();
   reset_pin("presetn", 1'b1);
   wait_in_flight();
   check(flight_abandoned, "read in flight across presetn was not abandoned");
-  point = sweep_next;
+  point = sweep_next - 1;
   reg_read(ADDR_POINT, data);
-  check(int'(data[4:0]) == point / VREFS || int'(data[4:0]) == (point - 1) / VREFS,
-        $sformatf("POINT reads phase %0d after presetn, the sweep is at point %0d", data[4:0], point));
+  check(int'(data[4:0]) >= point / VREFS && int'(data[4:0]) <= sweep_next / VREFS,
+        $sformatf("POINT reads phase %0d after presetn, the sweep is between points %0d and %0d",
+                  data[4:0], point, sweep_next));
 
   // rst_rx2_n over closed points
   wait (sweep_next >= 29 * VREFS + 2);
