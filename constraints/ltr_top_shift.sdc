@@ -57,26 +57,33 @@ set shift_inputs [get_ports {rst_core_n rst_rx*_n presetn phy_rx_data[*] phy_ctl
                              adp_tx_data[*] adp_tx_valid[*] apb_paddr[*] apb_psel apb_penable
                              apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*] scan_in[*]}]
 
-# The partitions capture PHY RX data on the falling edge, and chains 8c+5
-# to 8c+7 of each partition start with those capture flops. These inputs
-# count from the falling edge, as in the partition's own shift
-# constraints, because from the rising edge the 5 ns budget would take the
-# whole half cycle.
-set falling_heads [get_ports {phy_rx_data[*]}]
+# Chains 8c+5 to 8c+7 of each partition start with its falling-edge PHY
+# RX capture flops. Their scan inputs count from the falling edge, as in
+# the partition's own shift constraints, because from the rising edge the
+# 5 ns budget would take the whole half cycle.
+set falling_heads {}
 foreach cluster {0 1 2 3} {
   foreach chain {5 6 7} {
     lappend falling_heads [get_ports "scan_in\[[expr {8 * $cluster + $chain}]\]"]
   }
 }
 
+# PHY RX data counts from the scan_clk pin, as it does from the fclk_rx
+# pin in functional mode and in the partition's own shift constraints. The
+# kit's SDFL checks its D pin whatever scan_en holds, and counted from the
+# falling edge at the mean arrival that check missed hold by 89 ps in flat
+# timing, a same-edge check against a capture clock well after the mean.
+set phy_rx_inputs [get_ports {phy_rx_data[*]}]
+
 # Inputs that drive nothing count from scan_clk itself, since a delay
 # against the mean register arrival makes them endpoints of their own.
 set rising_inputs {}
 set unused_inputs {}
+set special [lmap port [concat $falling_heads $phy_rx_inputs] { get_name $port }]
 foreach port $shift_inputs {
   if {[llength [get_pins -quiet -of_objects [get_nets -quiet [get_name $port]]]] == 0} {
     lappend unused_inputs $port
-  } elseif {[get_name $port] ni [lmap head $falling_heads { get_name $head }]} {
+  } elseif {[get_name $port] ni $special} {
     lappend rising_inputs $port
   }
 }
@@ -85,6 +92,8 @@ set_input_delay  {*}$test_outside -max 5000 $rising_inputs
 set_input_delay  {*}$test_outside -min 0    $rising_inputs
 set_input_delay  {*}$test_outside -clock_fall -max 5000 $falling_heads
 set_input_delay  {*}$test_outside -clock_fall -min 0    $falling_heads
+set_input_delay  -clock scan_clk -max 5000 $phy_rx_inputs
+set_input_delay  -clock scan_clk -min 0    $phy_rx_inputs
 if {[llength $unused_inputs]} {
   set_input_delay -clock scan_clk -max 5000 $unused_inputs
   set_input_delay -clock scan_clk -min 0    $unused_inputs
