@@ -248,6 +248,17 @@ tx_latency_cycles          <= 4         the TX latency of section 3
 6. Status
 =========
 
-All ten runs pass on the RTL in Verilator and in the four-state simulator.
-Neither gate-level runs, coverage nor mutants have been judged with this
-bench yet, and the scan shift simulation is not part of it.
+All ten runs pass on the RTL in Verilator and in the four-state simulator,
+and take about 20 s of processor time together in Verilator. With the
+sign-off command's coverage check the runs reach 100% of the RTL's lines
+and 94% of its branches. Its mutants check catches 27 of 30 mutants over
+all modules and 12 of 20 in control logic, where 14 are needed. The
+control survivors change the checker's count of clean words before lock,
+reset-release counters inside the partition's control and the APB
+bridge's address capture, none of which the interface specifies, and two
+flags of the eye engine's first run that no shape has yet told apart.
+
+The workload, reset_core, reset_apb and eb_phase seed 1 runs also pass on
+the synthesized top netlist from a random start, with the partitions as
+RTL. They run 50 to 100 times slower there. The scan shift simulation is
+not part of this bench.
