@@ -104,6 +104,9 @@ export SRAM_MASTER       = fakeram_256x128
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_TAP_DROP     = 2
 
+export SCAN_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_CLOCK_DELAY_MAX    = 8
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
@@ -115,6 +118,7 @@ export SETUP_MARGIN       = 10
 export HOLD_MARGIN        = 0
 export HOLD_MARGIN_ROUTED = 5
 export HOLD_LIMIT_PCT     = 10
+export ECO_ROUNDS         = 2
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -116,6 +116,32 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_modes
 
+# ============================================================================
+# Partition scan clock pins
+# ============================================================================
+
+# In shift mode a partition's fclk_rx tree starts at its scan_clk pin and
+# its clk_core tree at its clk_core pin, and its own constraints take both
+# pins as clocked together. The scan_clk tree reached those pins up to
+# 65 ps early at SS, which left the elastic buffer's crossings into clk_core
+# short of hold in flat timing. Each scan_clk pin is held back by buffers
+# until it is no earlier than the clk_core pin.
+foreach partition {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
+  set scan_pin [get_pins $partition/scan_clk]
+  set core_pin [get_pins $partition/clk_core]
+  set added 0
+  while {[late_arrival $scan_pin shift_SS] < [late_arrival $core_pin shift_SS]
+         && $added < [setting SCAN_CLOCK_DELAY_MAX]} {
+    insert_buffer -buffer_cell [setting SCAN_CLOCK_DELAY_BUFFER] -load_pins $scan_pin \
+      -buffer_name scan_clock_delay_${partition}_$added -net_name scan_clock_delay_${partition}_$added
+    detailed_placement
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "cts: %s scan_clk %.1f ps, clk_core %.1f ps in shift at SS, %d delay buffers" $partition \
+          [late_arrival $scan_pin shift_SS] [late_arrival $core_pin shift_SS] $added]
+}
+
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 hook_repair_hold [setting HOLD_MARGIN]
 

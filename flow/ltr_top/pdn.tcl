@@ -13,15 +13,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # Rails on M1 and M2, straps up to M8, and M9 at the bump pitch. M9 runs
-# over the partitions too and carries the block pins. The straps below M9
-# are twice as close as a first grid that read 6% of drop at sign-off,
-# which feeds each rail at one point a bump.
+# over the partitions too and carries the block pins. M7 and M8 stand twice
+# as close as in a first grid that read 6% of drop at sign-off, which feeds
+# each rail at one point a bump. M5 and M6 keep their pitch, since closer
+# straps there took the clock tree's routes and spread the partition pins
+# from 18 to 35 ps after routing.
 define_pdn_grid -name core -voltage_domains CORE -pins [setting PDN_PIN_LAYER]
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8  -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 10.24 -offset 5.12
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 20    -offset 5
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch [setting PDN_BUMP_PITCH] -offset 10 -extend_to_boundary
