@@ -151,8 +151,8 @@ this window, and no more than 64 cycles below it.
 =======
 
 The bench has ten runs, listed below with what each drives, what it adds
-to the checks of section 3 and what it covers. Training runs use SETTLE 12
-and LOCK_TIME 16, with DWELL 8, or 32 where single bit errors are
+to the checks of section 3 and what it covers. Training runs use SETTLE 8
+and LOCK_TIME 8, with DWELL 8, or 32 where single bit errors are
 injected.
 
 Most lanes of the training runs take one of sixteen usable shapes from a

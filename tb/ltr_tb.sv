@@ -711,11 +711,13 @@ module ltr_tb;
     end
   endtask
 
-  // Store point, four slices
-  task automatic read_store_point(input int cluster, input int phase, input int vref, output logic [127:0] word);
+  // Store point, the slices that hold the given lanes
+  task automatic read_store_point(input int cluster, input int phase, input int vref, output logic [127:0] word,
+                                  input int first_lane = 0, input int last_lane = LANES - 1);
     logic [31:0] slice;
 
-    for (int s = 0; s < 4; s++) begin
+    word = '0;
+    for (int s = (7 * first_lane) / 32; s <= (7 * last_lane + 6) / 32; s++) begin
       reg_write(ADDR_STORE_ADDR, {18'd0, 2'(s), 1'b0, 3'(2 * cluster + phase / 16), 4'(phase % 16), 4'(vref)});
       reg_read(ADDR_STORE_DATA, slice);
       word[32*s +: 32] = slice;

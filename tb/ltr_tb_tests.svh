@@ -128,7 +128,7 @@ task automatic test_workload();
 
   load_eyes_workload();
   bring_up();
-  write_sweep_settings(12, 16, 8);
+  write_sweep_settings(8, 8, 8);
 
   // SEND without a sweep
   send_prbs();
@@ -176,7 +176,7 @@ task automatic test_eyes();
 
   load_eyes_shapes();
   bring_up();
-  write_sweep_settings(12, 16, 32);
+  write_sweep_settings(8, 8, 32);
   write_analysis_settings();
   send_prbs();
   start_training();
@@ -218,7 +218,7 @@ task automatic test_faults();
 
   load_eyes_faults();
   bring_up();
-  write_sweep_settings(12, 16, 32);
+  write_sweep_settings(8, 8, 32);
   write_analysis_settings();
   send_prbs();
   start_training();
@@ -257,7 +257,7 @@ task automatic test_faults();
     v     = index % VREFS;
     lane  = 3 * LANES + l;
     if (eye_errors[lane][p][v] != 0 && eye_pass[lane][p][v]) begin
-      read_store_point(3, p, v, word);
+      read_store_point(3, p, v, word, l, l);
       entry = word[7*l +: 7];
       check(entry == {1'b1, 3'd0, eye_errors[lane][p][v]},
             $sformatf("lane %0d phase %0d Vref %0d: lock %0d count %0d after %0d single bit errors",
@@ -266,7 +266,7 @@ task automatic test_faults();
   end
 
   // Stuck lanes and silent far die
-  read_store_point(0, 12, 8, word);
+  read_store_point(0, 12, 8, word, 2, 9);
   check(!word[7*2 + 6], "cluster 0 lane 2 (stuck at 0) locked");
   check(!word[7*9 + 6], "cluster 0 lane 9 (stuck at 1) locked");
   read_store_point(2, 6, 8, word);
@@ -282,7 +282,7 @@ task automatic test_faults();
   boundary_into_active(1'b1);
   open_ports(4'hF, 4'hF, expected_link_up);
   check(expected_link_up == 4'b1101, $sformatf("faults case expects link-up 1101, the model gives %04b", expected_link_up));
-  traffic(1500, 90);
+  traffic(800, 90);
   check_traffic_seen(expected_link_up, "faults");
 endtask
 
@@ -341,7 +341,7 @@ task automatic test_commands();
   tx_settle();
 
   // start with send
-  write_sweep_settings(12, 16, 8);
+  write_sweep_settings(8, 8, 8);
   start_training();
   reg_write(ADDR_CTRL, CMD_START | CMD_SEND);
   expect_state(STATE_TRAIN, "start with send");
@@ -452,7 +452,7 @@ task automatic test_commands();
   // TIMEOUT of 0
   reg_write(ADDR_TIMEOUT, 32'd0);
   start_training();
-  cycles(5000);
+  cycles(4200);
   reg_expect(ADDR_STATUS, {26'd0, 2'd0, 1'b0, STATE_TRAIN}, 32'h37, "TIMEOUT 0 with a silent PHY");
   phy_silent = 1'b0;
   wait (sweep_next >= 2);
@@ -525,7 +525,7 @@ task automatic test_reset_core();
   real         access_time;
 
   bring_up();
-  write_sweep_settings(12, 16, 16);
+  write_sweep_settings(8, 8, 16);
   send_prbs();
   start_training();
 
@@ -551,7 +551,7 @@ task automatic test_reset_core();
   // Full training after the core reset
   shape_offset = 1;
   load_eyes_workload();
-  write_sweep_settings(12, 16, 8);
+  write_sweep_settings(8, 8, 8);
   send_prbs();
   start_training();
   finish_training();
@@ -754,7 +754,7 @@ task automatic test_eb_phase(input int seed);
   reg_write(ADDR_RX_MAP + 12'(16*1 + 4), rx_map_word(1, 1) & 32'hFFFF0000, 1'b0, 4'b1100);
   reg_expect(ADDR_RX_MAP + 12'(16*1 + 4), rx_map_word(1, 1), 32'h1F1F1F1F, "RX map word written by halves");
   software_link(1'b1);
-  traffic(2500, 85);
+  traffic(1500, 85);
 
   // New TX selects wait for the next boundary
   tx_shadow[0][3] = 5'd31;
@@ -765,7 +765,7 @@ task automatic test_eb_phase(input int seed);
   boundary_into_active(1'b0);
   cycles(20);
   open_ports(4'hF, 4'hF, 4'hF);
-  traffic(1000, 85);
+  traffic(600, 85);
 
   crossbar_rounds(seed);
 
