@@ -274,8 +274,13 @@ Each wait for the acknowledge (steps 1 and 3) that lasts more than TIMEOUT
 cycles ends training in FAILED with STATUS.cause = 2. A TIMEOUT of 0
 disables the limit. ``phy_ctl_lane`` is 0 during the sweep.
 
-A checker that is not locked while counting is enabled sets its count to
-63, so a lane that has not locked when the dwell starts fails that point.
+After a reseed, a checker predicts each word from the 31 bits received
+before it and locks on the fourth consecutive word that it predicts
+without error. A word with any error starts the run of four again, and a
+history of all zeros predicts no word, so a lane stuck at 0 never locks.
+Once locked, the checker runs free until the next reseed. A checker that
+is not locked while counting is enabled sets its count to 63, so a lane
+that has not locked when the dwell starts fails that point.
 
 4.4 Analysis and centring
 -------------------------
@@ -386,7 +391,8 @@ rst_rxN_n       Within 4 clk_core cycles of the pin falling, cluster N's ``adp_r
                 ``adp_tx_ready`` are low, and STATUS.rx_reset[N] is set. The fclk_rx logic of
                 cluster N is reset 8 fclk_rx cycles after the pin falls. The elastic buffer's
                 read side and its flag are frozen until the domain leaves reset, after which
-                the buffer recentres and the ports reopen. Checkers of that cluster see no new
+                the buffer recentres and the ports reopen. STATUS.rx_reset[N] clears 17 to
+                19 clk_core cycles after the pin rises, and the ports may reopen from then. Checkers of that cluster see no new
                 data meanwhile. Nothing else is affected.
 presetn         The APB side is reset, and an access in progress is abandoned: its write
                 may or may not take effect. ``apb_pready`` is a pclk register, low from
