@@ -5,3 +5,7 @@ ltr_cluster-03,ltr_cluster,9558ee1,cts,124.0,0,10.0,,,3795.0,shift-mode inputs o
 ltr_cluster-04,ltr_cluster,9558ee1,cts,124.0,0,10.0,,,3795.0,shift scenes made after the parasitics were timed without wires (shift hold -29.0 ps at FF before); scenes now made first; hold buffers 4.17%
 ltr_cluster-05,ltr_cluster,9558ee1,final,119.9,0,11.9,0,0,3848.0,routed and filled with views and GDS; shift setup +65.1 ps; hold buffers 5.44%; 8 gcell edges over the 25% reserve with free tracks; scan_en slew and scan_out crossing mended after a partial sign-off
 ltr_cluster-06,ltr_cluster,f9deca4,signoff,121.3,0,11.5,0,0,3825.0,first whole sign-off: 24 checks passed; gatesim (top RTL assertion) mutants and record failed and stand in signoff/pending; IR drop 0.34%; 15.5 min
+ltr_top-01,ltr_top,85f3a1e,place,53.2,0,9.6,,,3141.0,eight chains (7 clk_core and 1 pclk); crosstalk repair off took design repair from 15295 to 2487 buffers; ideal clocks; partition final views
+ltr_top-02,ltr_top,85f3a1e,final,10.5,0,2.6,0,0,3734.2,routed and filled with the partition GDS; port buffers; hold buffers 0.70%; partition pins 17.9 ps apart; SRAMs 10.7 to 26.4 ps ahead of their input registers
+ltr_top-03,ltr_top,85f3a1e,signoff,12.9,0,-0.3,0,0,3735.0,first whole sign-off: 22 checks passed; IR drop 5.92% and 6.16% slew of 27 scan enable pins hold 0.3 ps and 49 unlisted crossings failed and were mended in flow and configuration; coverage mutants and levels stand open; 77 min
+ltr_top-04,ltr_top,33b90fd,signoff,51.7,0,3.7,0,0,3881.9,partial sign-off after the grid and repair changes: IR drop 3.41% and 2.68% (from 5.92% and 6.16%); 2 slews over; slack crossings routing clocks passed; levels failed with the partition; DRC and LVS not rerun
