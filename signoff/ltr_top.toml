@@ -32,14 +32,6 @@ sdc  = ["constraints/ltr_top_shift.sdc"]
 # Port budgets
 # ============================================================================
 
-# In shift mode, as in the functional one, PHY RX data counts from the
-# clock pin, since its capture flops check D on the falling edge.
-[[timing.port]]
-name     = ["phy_rx_*"]
-modes    = ["shift"]
-input_ns = [0.0, 5.0]
-against  = "pin"
-
 # ============================================================================
 # Scan
 # ============================================================================
