@@ -17,7 +17,7 @@ step() {
   shift
   local start=$SECONDS
   echo "=== $name"
-  if "$@" > "$out/$name.log" 2>&1; then
+  if "$@" >> "$out/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
   else
@@ -30,9 +30,17 @@ step() {
 
 # Lock and sources
 step lock            signoff lock
-step top-function    signoff run signoff/ltr_top.toml --only lock,design,bench${CI_MUTANTS:+,mutants} --out "$out/ltr_top-function"
-step cluster-function signoff run signoff/ltr_cluster.toml --only lock,design,bench${CI_MUTANTS:+,mutants} --out "$out/ltr_cluster-function"
 step model-check     make model-check
+
+# Bench, coverage and mutants of both levels run beside the layout steps,
+# because each takes about 20 minutes.
+function_checks=lock,design,bench,coverage,mutants
+signoff run signoff/ltr_top.toml --only $function_checks -j 4 --out "$out/ltr_top-function" \
+  > "$out/top-function.log" 2>&1 &
+top_function=$!
+signoff run signoff/ltr_cluster.toml --only $function_checks -j 4 --out "$out/ltr_cluster-function" \
+  > "$out/cluster-function.log" 2>&1 &
+cluster_function=$!
 
 # Partition through global placement
 step cluster-place   make LEVEL=ltr_cluster place
@@ -45,6 +53,10 @@ step cluster-scan    make LEVEL=ltr_cluster scan-shift
 # Early sign-off of every level
 step cluster-early   make LEVEL=ltr_cluster early
 step top-early       make LEVEL=ltr_top early-synth
+
+step top-function     wait $top_function
+step cluster-function wait $cluster_function
+grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$out/top-function.log" "$out/cluster-function.log"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
