@@ -79,6 +79,9 @@ presented word as follows:
   interval between the previous point's acknowledge and the next request.
 * A stuck lane delivers all zeros or all ones, and a far die in IDLE
   delivers zeros on all 18 lanes of its cluster.
+* A probe inverts bit 15 of one word on every lane a set number of cycles
+  after a sweep point's acknowledge, or sends zeros on every lane for one
+  sweep point.
 
 The setting port acknowledges after a random delay of 1 to 4 cycles and
 drops the acknowledge 1 to 4 cycles after the request falls. A run can
@@ -134,6 +137,8 @@ Training results           EYE, CLASS, LINK_UP, STATUS.link_up and RX_MAP of all
                            equal the model's results for the eyes that the run set.
 Centring                   One request per usable lane, then READY, checked at the PHY.
 Control port in reset      phy_ctl_req is low while the core is in reset.
+fclk_rx reopening          adp_rx_valid and adp_tx_ready stay low for 17 cycles after an
+                           rst_rxN_n pin rises, as STATUS.rx_reset does.
 APB                        PSLVERR exactly where the specification marks it. apb_pready
                            is low from the first pclk edge after presetn falls until it
                            rises.
@@ -183,14 +188,20 @@ test=eyes               THRESHOLD 1, REF_VREF 7, CLASS_LIMITS 10/6/5/3 and   R4,
                         all open, none open, a narrow span, a narrowing
                         eye, equal heights, a hole in a column, one phase,
                         31 phases, joined ends, counts at the threshold,
-                        data edges). The case file's own results are held
-                        against the model, store words against the eyes.
+                        data edges). Cluster 2 has a run from phase 0 with
+                        a full-height column on every engine and cluster 3
+                        a low window up to phase 31 with phase 0 closed,
+                        so that no engine carries the first run's span into
+                        the next cluster. Lane 34 is marginal. The case
+                        file's own results are held against the model,
+                        store words against the eyes.
 test=faults             Stuck lanes at 0 and 1 repaired by the spares,       R2, R8, section 6
                         three failed lanes in cluster 1, a far die sending
                         zeros for phases 0 to 7, 1 to 3 single bit errors
                         whose store count must equal the number injected,
-                        presetn across a read and rst_rx2_n during
-                        training, then traffic with cluster 1 idle.
+                        presetn across a read and rst_rx2_n during           section 4.3
+                        training, then traffic with cluster 1 idle. Then
+                        the lock rule at single sweep points (section 4.1).
 test=commands           Reset values, unlisted addresses, byte strobes,      section 4.2, 7.2,
                         command priority, every refusal of section 7.2 in    R8
                         TRAIN, ANALYZE and CENTER, abort with a request in
@@ -205,7 +216,8 @@ test=reset_core         rst_core_n during training with a write that the     R6,
                         and traffic.
 test=reset_rx           Each rst_rxN_n alone in traffic, with a write and a  R7, section 6
                         read across two of them, STATUS.rx_reset, the other
-                        clusters without a gap, reopening and data after.
+                        clusters without a gap, reopening no earlier than
+                        17 cycles after the pin rises, and data after.
 test=reset_apb          presetn across a write, a read and a setup phase in  R6, section 6
                         traffic. The first access after presetn gets its
                         own answer, core registers keep their values.
@@ -228,6 +240,37 @@ test=eb_wander +seed=3  Clusters 0 and 2 drift late by up to 3 ns and back,  R1,
 The boundary and a LINK_OPEN write cannot meet in one cycle from a single
 APB master, so section 7.2's last case is covered by a LINK_OPEN write
 before a boundary, which the boundary must clear.
+
+4.1 Lock rule
+-------------
+
+The faults run ends with three sweeps that are aborted after a few points,
+and the store entries of those points are read back for all 72 lanes. A
+checker locks on the fourth clean word after a reseed, so an error in one
+of those four words must fail the point and a later error must not. On
+this design a clean lane passes from LOCK_TIME 3 up, and the bench holds
+that minimum. A point fails when its count is 63.
+
+The sweeps and their expected entries are listed below.
+
+=========  ===========================================  ==============================================
+LOCK_TIME  Stimulus                                     Expected entry
+=========  ===========================================  ==============================================
+3          one bit 15 error on every lane, at 10        four to six consecutive points fail on each
+           offsets one cycle apart (phase 1)            lane, the others hold lock and a count of 0
+                                                        or 1, and the last has count 1
+3          clean point (phase 2, Vref 0)                lock, count 0
+3          zeros on every lane (phase 2, Vref 1)        no lock, count 63
+3          rst_rx0_n falls in the dwell (phase 2,       lock, count 0 in cluster 0
+           Vref 2)
+5          error in word 1, 2, 3 or 5 after the         fail for words 1 to 3, pass for word 5
+           reseed, placed by the first sweep
+2          clean                                        count 63 on every lane
+=========  ===========================================  ==============================================
+
+Six failing points are accepted in the first sweep because the
+specification can be read to count bits received just before the reseed
+in the first predictions.
 
 5. Figures
 ==========

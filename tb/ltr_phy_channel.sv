@@ -47,7 +47,7 @@ module ltr_phy_channel #(
     word        = tx_pins[CLUSTER][index % RING][16*lane +: 16];
     previous    = tx_pins[CLUSTER][(index - 1) % RING][16*lane +: 16];
 
-    if (far_zero[CLUSTER]) begin
+    if (far_zero[CLUSTER] || probe_zero[phase][vref]) begin
       return '0;
     end
     case (lane_fault[global_lane])
@@ -65,6 +65,10 @@ module ltr_phy_channel #(
                  core_cycle >= error_cycle[global_lane][error_pending[global_lane] - 1]) begin
       word ^= 16'h0020;
       error_pending[global_lane]--;
+    end
+    if (probe_pending[global_lane] && core_cycle >= probe_cycle[global_lane]) begin
+      word ^= probe_mask;
+      probe_pending[global_lane] = 1'b0;
     end
     return word;
   endfunction

@@ -91,6 +91,12 @@ module ltr_phy_control (
           far_zero[c] = 1'b0;
         end
       end
+      if (probe_offset[held_phase][held_vref] >= 0) begin
+        for (int g = 0; g < GLOBAL_LANES; g++) begin
+          probe_cycle[g]   = core_cycle + probe_offset[held_phase][held_vref] + probe_lane_offset[g];
+          probe_pending[g] = 1'b1;
+        end
+      end
       point = sweep_next;
       sweep_ack_cycle = core_cycle;
       if (point >= 0 && point < POINTS) begin

@@ -117,6 +117,15 @@ package ltr_tb_pkg;
   logic        far_zero [CLUSTERS];
   int          far_zero_end [CLUSTERS];
 
+  // Lock rule probes by sweep point: an error of probe_mask at a set number
+  // of cycles after the point's acknowledge, or zeros on every lane
+  int          probe_offset [PHASES][VREFS];
+  logic        probe_zero [PHASES][VREFS];
+  int          probe_lane_offset [GLOBAL_LANES];
+  logic [15:0] probe_mask = 16'h8000;
+  longint      probe_cycle [GLOBAL_LANES];
+  logic        probe_pending [GLOBAL_LANES];
+
   // Eye results stated by a case file
   logic                case_given [GLOBAL_LANES];
   ltr_model_pkg::eye_t case_eye [GLOBAL_LANES];
@@ -134,6 +143,19 @@ package ltr_tb_pkg;
     for (int c = 0; c < CLUSTERS; c++) begin
       far_zero[c]     = 1'b0;
       far_zero_end[c] = 0;
+    end
+    probes_clear();
+  endfunction
+
+  function automatic void probes_clear();
+    for (int point = 0; point < POINTS; point++) begin
+      probe_offset[point / VREFS][point % VREFS] = -1;
+      probe_zero[point / VREFS][point % VREFS]   = 1'b0;
+    end
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      probe_lane_offset[g] = 0;
+      probe_pending[g]     = 1'b0;
+      probe_cycle[g]       = 0;
     end
   endfunction
 
@@ -223,7 +245,7 @@ package ltr_tb_pkg;
     if (lane_fault[lane] != FAULT_NONE) begin
       return {1'b0, 6'd63};
     end
-    if (phase < far_zero_end[cluster]) begin
+    if (phase < far_zero_end[cluster] || probe_zero[phase][vref]) begin
       return {1'b0, 6'd63};
     end
     if (!eye_pass[lane][phase][vref]) begin

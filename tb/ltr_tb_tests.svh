@@ -284,6 +284,172 @@ task automatic test_faults();
   check(expected_link_up == 4'b1101, $sformatf("faults case expects link-up 1101, the model gives %04b", expected_link_up));
   traffic(800, 90);
   check_traffic_seen(expected_link_up, "faults");
+
+  lock_rule();
+endtask
+
+// ============================================================================
+// Checker lock rule at single sweep points
+// ============================================================================
+
+// LOCK_MINIMUM is the shortest LOCK_TIME at which a clean lane passes, as
+// found on the design. The checks hold it there: one cycle less fails every
+// lane, and an error in any of the four lock words fails the point. The
+// probe offsets put the scan's errors from a word before the reseed to
+// inside the dwell.
+localparam int LOCK_MINIMUM = 3;
+localparam int PROBE_FIRST  = 7;
+localparam int PROBE_POINTS = 10;
+
+// Store entries of one sweep point for all 72 lanes
+task automatic read_point_all(input int phase, input int vref, output logic [6:0] entry [GLOBAL_LANES]);
+  logic [127:0] word;
+
+  for (int c = 0; c < CLUSTERS; c++) begin
+    read_store_point(c, phase, vref, word);
+    for (int l = 0; l < LANES; l++) begin
+      entry[c * LANES + l] = word[7*l +: 7];
+    end
+  end
+endtask
+
+// Sweep up to a point, then abort
+task automatic partial_sweep(input int lock_time, input int points);
+  write_sweep_settings(8, lock_time, 24);
+  phy_drop_allowed = 1'b1;
+  start_training();
+  wait (sweep_next >= points);
+  tx_mode_expect(4'hF, TX_ZERO);
+  command(CMD_ABORT);
+  tx_settle();
+  cycles(10);
+  phy_drop_allowed = 1'b0;
+  sweep_next = -1;
+endtask
+
+task automatic lock_rule();
+  logic [6:0]   entry [GLOBAL_LANES];
+  logic [127:0] word;
+  logic         failed [GLOBAL_LANES][PROBE_POINTS];
+  int           word_of [4];
+  int           first_word [GLOBAL_LANES];
+  int           fails;
+  int           last_fail;
+  int           first_fail;
+  longint       ack;
+
+  close_ports(4'h0, 4'h0);
+  traffic(20, 0);
+  eye_reset_all();
+
+  // Scan at the shortest lock time
+  // Phase 1 carries one error in bit 15 of every lane, one cycle later at
+  // each Vref step. Phase 2 has a clean point, a point of zeros, and an
+  // fclk_rx reset of cluster 0 in the middle of a dwell.
+  for (int v = 0; v < PROBE_POINTS; v++) begin
+    probe_offset[1][v] = PROBE_FIRST + v;
+  end
+  probe_zero[2][1] = 1'b1;
+  write_sweep_settings(8, LOCK_MINIMUM, 24);
+  phy_drop_allowed = 1'b1;
+  start_training();
+  wait (sweep_next >= 2 * VREFS + 3);
+  ack = sweep_ack_cycle;
+  wait (core_cycle >= ack + PROBE_FIRST + 20);
+  reset_pin("rst_rx0_n", 1'b0);
+  wait (sweep_next >= 2 * VREFS + 4);
+  tx_mode_expect(4'hF, TX_ZERO);
+  command(CMD_ABORT);
+  tx_settle();
+  reset_pin("rst_rx0_n", 1'b1);
+  cycles(40);
+  phy_drop_allowed = 1'b0;
+  sweep_next = -1;
+
+  for (int v = 0; v < PROBE_POINTS; v++) begin
+    read_point_all(1, v, entry);
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      failed[g][v] = !entry[g][6] || entry[g][5:0] == 6'd63;
+      if (!failed[g][v]) begin
+        check(entry[g][5:0] <= 6'd1, $sformatf("lane %0d probe %0d: count %0d after one error", g, v, entry[g][5:0]));
+      end
+    end
+    if (v == PROBE_POINTS - 1) begin
+      for (int g = 0; g < GLOBAL_LANES; g++) begin
+        check(entry[g] == {1'b1, 6'd1}, $sformatf("lane %0d: error in the dwell gives lock %0d count %0d",
+                                                  g, entry[g][6], entry[g][5:0]));
+      end
+    end
+  end
+
+  // The failing probes of a lane are the error in one of the four lock
+  // words, and two more when bits received before the reseed count.
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    fails      = 0;
+    first_fail = -1;
+    last_fail  = -1;
+    for (int v = 0; v < PROBE_POINTS; v++) begin
+      if (failed[g][v]) begin
+        fails++;
+        if (first_fail < 0) begin
+          first_fail = v;
+        end
+        last_fail = v;
+      end
+    end
+    check(fails >= 4 && fails <= 6 && last_fail - first_fail + 1 == fails,
+          $sformatf("lane %0d: errors at probes %0d to %0d (%0d of them) stop the lock, expected four or up to six in a row",
+                    g, first_fail, last_fail, fails));
+    first_word[g] = PROBE_FIRST + last_fail - 3;
+  end
+  $display("lock rule: first lock word %0d %0d %0d %0d cycles after the acknowledge in clusters 0 to 3",
+           first_word[0], first_word[LANES], first_word[2 * LANES], first_word[3 * LANES]);
+
+  read_point_all(2, 0, entry);
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    check(entry[g] == {1'b1, 6'd0}, $sformatf("lane %0d clean at the shortest lock time: lock %0d count %0d",
+                                              g, entry[g][6], entry[g][5:0]));
+  end
+  read_point_all(2, 1, entry);
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    check(entry[g] == {1'b0, 6'd63}, $sformatf("lane %0d locked on zeros: lock %0d count %0d",
+                                               g, entry[g][6], entry[g][5:0]));
+  end
+  read_store_point(0, 2, 2, word);
+  for (int l = 0; l < LANES; l++) begin
+    check(word[7*l +: 7] == {1'b1, 6'd0}, $sformatf("lane %0d across an fclk_rx reset in the dwell: lock %0d count %0d",
+                                                    l, word[7*l + 6], word[7*l +: 6]));
+  end
+
+  // Two cycles more lock time
+  // Each lane takes its error in lock word 1, 2 or 3, or in word 5, placed
+  // by the scan above.
+  word_of = '{1, 2, 3, 5};
+  probes_clear();
+  for (int v = 0; v < 4; v++) begin
+    probe_offset[1][v] = word_of[v] - 1;
+  end
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    probe_lane_offset[g] = first_word[g];
+  end
+  partial_sweep(LOCK_MINIMUM + 2, VREFS + 5);
+  for (int v = 0; v < 4; v++) begin
+    read_point_all(1, v, entry);
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      check((word_of[v] <= 4) == (!entry[g][6] || entry[g][5:0] == 6'd63),
+            $sformatf("lane %0d, LOCK_TIME %0d, error in word %0d after the reseed: lock %0d count %0d",
+                      g, LOCK_MINIMUM + 2, word_of[v], entry[g][6], entry[g][5:0]));
+    end
+  end
+
+  // One cycle less than the shortest lock time
+  probes_clear();
+  partial_sweep(LOCK_MINIMUM - 1, 3);
+  read_point_all(0, 1, entry);
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    check(entry[g][5:0] == 6'd63, $sformatf("lane %0d passes at LOCK_TIME %0d: lock %0d count %0d",
+                                            g, LOCK_MINIMUM - 1, entry[g][6], entry[g][5:0]));
+  end
 endtask
 
 // ============================================================================
@@ -602,6 +768,8 @@ endtask
 task automatic test_reset_rx();
   logic [3:0]  bit_of;
   int          waited;
+  real         released;
+  real         reopened;
 
   random_clocks();
   bring_up();
@@ -640,15 +808,27 @@ task automatic test_reset_rx();
     cycles(150);
 
     reset_pin($sformatf("rst_rx%0d_n", n), 1'b1);
+    released = reset_time;
+    reopened = 0.0;
     rx_allow[n]   = 1'b1;
     tx_allow[n]   = 1'b1;
     rx_realign[n] = 1'b1;
     waited = 0;
     while (!(adp_rx_valid[n] && adp_tx_ready[n]) && waited < 200) begin
       cycles(1);
+      #(0.1);
+      if ((adp_rx_valid[n] || adp_tx_ready[n]) && reopened == 0.0) begin
+        reopened = $realtime - 0.1;
+      end
       waited++;
     end
     check(waited < 200, $sformatf("cluster %0d ports did not reopen after rst_rx%0d_n", n, n));
+
+    // STATUS.rx_reset clears no earlier than 17 cycles after the pin rises,
+    // and the ports do not reopen before it.
+    check(reopened - released >= 17.0 * period_ns,
+          $sformatf("cluster %0d ports reopened %0.2f cycles after rst_rx%0d_n rose", n,
+                    (reopened - released) / period_ns, n));
     cycles(3);
     #(0.1);
     rx_expect[n] = 1'b1;

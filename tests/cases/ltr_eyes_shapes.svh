@@ -18,6 +18,27 @@ for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
   end
 end
 
+// Cluster 2 on every engine: a run from phase 0 with a full-height column,
+// so that the engine keeps that run's span when cluster 3 follows
+for (int lane = 2 * LANES; lane < 3 * LANES; lane++) begin
+  eye_close(lane);
+  eye_window(lane, 0, 6, 5, 9);
+  eye_column(lane, 2, 0, 15);
+end
+
+// Cluster 3 on every engine: phase 0 closed and a low window up to phase 31
+for (int lane = 3 * LANES; lane < GLOBAL_LANES; lane++) begin
+  eye_close(lane);
+  eye_window(lane, 20, 12, 6, 8);
+end
+eye_expect(2 * LANES, 0, 6, 2, 0, 15, 7);
+eye_expect(3 * LANES, 20, 12, 25, 6, 8, 7);
+
+// Marginal spare lane of cluster 1
+eye_close(34);
+eye_window(34, 12, 8, 4, 10);
+eye_expect(34, 12, 8, 15, 4, 10, 7);
+
 // Two windows, the second wider
 eye_close(0);
 eye_window(0, 2, 5, 3, 12);
