@@ -412,17 +412,16 @@ Throughput is 1,024 bits a cycle each way in ACTIVE.
 -------------
 
 The partition's outline follows from its cell area at 52% utilisation,
-with an aspect of about 3.5 to 1 to suit its pins. The cell area will be
-set at the first synthesis and entered in the table below. Until then the
-outline is an estimate of about 150 x 43 um, which holds about 3,350 um2 of
-cells.
+with an aspect of about 3.5 to 1 to suit its pins. The first synthesis
+gave 2,955 um2 of cells, and about 380 um2 were added for the scan flops,
+which sets a core of 150.39 x 42.66 um.
 
 =============================  ==========================================
 Item                           Value
 =============================  ==========================================
-cell area, first synthesis     to be set at the first synthesis
+cell area, first synthesis     2,955 um2, 18,155 cells
 utilisation                    52%
-outline                        about 150 x 43 um (estimate)
+core                           150.39 x 42.66 um (die 152.55 x 44.82 um)
 south edge                     578 pins in the PHY's bump order,
                                physical lane 0 at the west, RX and TX
                                of a lane together, ``fclk_rx`` and
@@ -444,7 +443,7 @@ adapter to the north and APB to the west. Its main figures are below.
 =============================  ===================================================
 Item                           Value
 =============================  ===================================================
-outline                        about 630 x 158 um
+outline                        645.03 x 161.19 um (planned about 630 x 158 um)
 partitions                     a row along the south edge, cluster 0 to 3 west to
                                east, 10 um channels
 SRAM pairs                     above each partition, mirrored, pins facing a 14 um
@@ -499,21 +498,28 @@ synchroniser's first stage.
 9. Size
 =======
 
-The cell counts below are planned estimates. They are replaced by the
-figures of the first synthesis.
+The cell counts were planned as estimates and are now set from the first
+synthesis and the first routed layouts. They are listed below, planned
+against measured.
 
-============================  ==================
-Item                          Cells (estimate)
-============================  ==================
-partition ``ltr_cluster``     about 24,000
-top, own logic                about 13,000
-unique logic                  about 37,000
-as placed                     about 109,000 and
-                              8 SRAM macros
-============================  ==================
+============================  ==================  ==========================
+Item                          Planned             Measured
+============================  ==================  ==========================
+partition ``ltr_cluster``     about 24,000        18,155 synthesised,
+                                                  23,440 placed
+top, own logic                about 13,000        17,684 synthesised,
+                                                  26,887 placed
+unique logic                  about 37,000        35,839 synthesised
+as placed                     about 109,000 and   120,647 and
+                              8 SRAM macros       8 SRAM macros
+============================  ==================  ==========================
 
-The placed count is four partitions and the top's own logic,
-4 x 24,000 + 13,000 = 109,000.
+The partition came out about a quarter below its plan at the safe depth
+nearest it (6), and nothing was added to reach the plan. The top's own
+logic is about a third over, mostly the eye results of 72 lanes in
+registers (about 2,000 flops) and the 18 lane engines. The placed counts
+include clock, hold and port buffers. The placed figures are from the
+sign-off runs ltr_cluster-07 and ltr_top-03.
 
 The elastic buffer depth moves the partition's size most, by 288 flops
 for each entry.
