@@ -8,4 +8,6 @@ ltr_cluster-06,ltr_cluster,f9deca4,signoff,121.3,0,11.5,0,0,3825.0,first whole s
 ltr_top-01,ltr_top,85f3a1e,place,53.2,0,9.6,,,3141.0,eight chains (7 clk_core and 1 pclk); crosstalk repair off took design repair from 15295 to 2487 buffers; ideal clocks; partition final views
 ltr_top-02,ltr_top,85f3a1e,final,10.5,0,2.6,0,0,3734.2,routed and filled with the partition GDS; port buffers; hold buffers 0.70%; partition pins 17.9 ps apart; SRAMs 10.7 to 26.4 ps ahead of their input registers
 ltr_top-03,ltr_top,85f3a1e,signoff,12.9,0,-0.3,0,0,3735.0,first whole sign-off: 22 checks passed; IR drop 5.92% and 6.16% slew of 27 scan enable pins hold 0.3 ps and 49 unlisted crossings failed and were mended in flow and configuration; coverage mutants and levels stand open; 77 min
+ltr_cluster-07,ltr_cluster,fcc31e6,signoff,121.3,0,11.5,0,0,3825.0,second whole sign-off on the layout of run 05 with the RTL at freeze: 24 checks passed; gatesim now passes; mutants open (24 of 30 and 13 of 20); figures recorded in runs/signoff.csv; 14.5 min at 8 cores
 ltr_top-04,ltr_top,33b90fd,signoff,51.7,0,3.7,0,0,3881.9,partial sign-off after the grid and repair changes: IR drop 3.41% and 2.68% (from 5.92% and 6.16%); 2 slews over; slack crossings routing clocks passed; levels failed with the partition; DRC and LVS not rerun
+ltr_cluster-08,ltr_cluster,86225ca,signoff,121.3,0,11.5,0,0,3825.0,third whole sign-off from a clean checkout of 86225ca on the layout of run 05: SIGNOFF OPEN; 25 checks passed; mutants open (24 of 30 and 13 of 20); 31 min at 4 cores beside the top's run
