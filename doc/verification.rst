@@ -192,9 +192,9 @@ test=eyes               THRESHOLD 1, REF_VREF 7, CLASS_LIMITS 10/6/5/3 and   R4,
                         a full-height column on every engine and cluster 3
                         a low window up to phase 31 with phase 0 closed,
                         so that no engine carries the first run's span into
-                        the next cluster. Lane 34 is marginal. The case
-                        file's own results are held against the model,
-                        store words against the eyes.
+                        the next cluster. Lanes 17 and 34 are marginal.
+                        The case file's own results are held against the
+                        model, store words against the eyes.
 test=faults             Stuck lanes at 0 and 1 repaired by the spares,       R2, R8, section 6
                         three failed lanes in cluster 1, a far die sending
                         zeros for phases 0 to 7, 1 to 3 single bit errors
@@ -291,15 +291,38 @@ tx_latency_cycles          <= 4         the TX latency of section 3
 6. Status
 =========
 
-All ten runs pass on the RTL in Verilator and in the four-state simulator,
-and take about 20 s of processor time together in Verilator. With the
-sign-off command's coverage check the runs reach 100% of the RTL's lines
-and 94% of its branches. Its mutants check catches 27 of 30 mutants over
-all modules and 12 of 20 in control logic, where 14 are needed. The
-control survivors change the checker's count of clean words before lock,
-reset-release counters inside the partition's control and the APB
-bridge's address capture, none of which the interface specifies, and two
-flags of the eye engine's first run that no shape has yet told apart.
+All ten runs pass on the RTL in Verilator and take about 27 s of processor
+time together on an idle host, 7.6 s of it in the faults run. The
+four-state simulator passed all ten before the lock rule sweeps, the
+cluster 2 and 3 eyes and the reopening check were added, and has not
+repeated the faults, eyes and reset_rx runs since. With the sign-off
+command's coverage check the runs reach 100% of the RTL's lines and 95%
+of its branches.
+
+The mutant check of each level gives the counts below.
+
+=================  ===========================  ===========================
+Level              All modules (26 needed)      Control logic (14 needed)
+=================  ===========================  ===========================
+ltr_top            28 of 30                     16 of 20
+ltr_cluster        26 of 30                     17 of 20
+=================  ===========================  ===========================
+
+At the top, the class survivor (``lane_class`` bit 34, which is lane 17)
+is answered by the marginal lane 17 of the eyes run, added after these
+counts. The survivors below were traced by hand and look unobservable at
+the ports. A TX crossbar select is reloaded from its
+shadow map by every boundary before ``ctl_active`` reaches the crossbar,
+so its reset value is never sent. With bit 1 of the checker's clean run
+inverted, the run counts 2, 1, 0, 3 and still locks on the fourth word.
+The eye engine's ``first_high`` is rewritten at the end of the run from
+phase 0 before anything reads it. The checker clock enable during the core
+reset is followed by a reseed and a count clear before any store write.
+No stimulus was found for the APB bridge's core-side reset released a
+cycle early or its address taken in every cycle. The partition survivors
+in the elastic buffer's write pointer reset, the RX crossbar select read
+and the checker clock enable after ``ctl_check_en`` falls were not
+analysed. The clock gate's test enable acts only in scan mode.
 
 The workload, reset_core, reset_apb and eb_phase seed 1 runs also pass on
 the synthesized top netlist from a random start, with the partitions as

@@ -34,7 +34,10 @@ end
 eye_expect(2 * LANES, 0, 6, 2, 0, 15, 7);
 eye_expect(3 * LANES, 20, 12, 25, 6, 8, 7);
 
-// Marginal spare lane of cluster 1
+// Marginal spare lanes of clusters 0 and 1
+eye_close(17);
+eye_window(17, 12, 8, 4, 10);
+eye_expect(17, 12, 8, 15, 4, 10, 7);
 eye_close(34);
 eye_window(34, 12, 8, 4, 10);
 eye_expect(34, 12, 8, 15, 4, 10, 7);
