@@ -11,3 +11,5 @@ ltr_top-03,ltr_top,85f3a1e,signoff,12.9,0,-0.3,0,0,3735.0,first whole sign-off: 
 ltr_cluster-07,ltr_cluster,fcc31e6,signoff,121.3,0,11.5,0,0,3825.0,second whole sign-off on the layout of run 05 with the RTL at freeze: 24 checks passed; gatesim now passes; mutants open (24 of 30 and 13 of 20); figures recorded in runs/signoff.csv; 14.5 min at 8 cores
 ltr_top-04,ltr_top,33b90fd,signoff,51.7,0,3.7,0,0,3881.9,partial sign-off after the grid and repair changes: IR drop 3.41% and 2.68% (from 5.92% and 6.16%); 2 slews over; slack crossings routing clocks passed; levels failed with the partition; DRC and LVS not rerun
 ltr_cluster-08,ltr_cluster,86225ca,signoff,121.3,0,11.5,0,0,3825.0,third whole sign-off from a clean checkout of 86225ca on the layout of run 05: SIGNOFF OPEN; 25 checks passed; mutants open (24 of 30 and 13 of 20); 31 min at 4 cores beside the top's run
+ltr_cluster-09,ltr_cluster,812a01f,signoff,121.3,0,11.5,0,0,3825.0,whole sign-off with the bench of 5cf9c68: SIGNOFF PASS; 26 checks passed; mutants 26 of 30 and 17 of 20; into its own folder beside the top's run; 63 min at 5 cores
+ltr_top-05,ltr_top,53c4ebb,signoff,51.7,0,3.7,0,0,3882.7,whole sign-off of the top rebuilt at 33b90fd: SIGNOFF FAIL; 23 passed; IR 2.56% and 2.13%; 2 slews; shift PHY RX budget against the mean (limit); bench of that commit caught 12 of 20 control mutants (16 of 20 with the bench of 5cf9c68 in a run of its own); stale coverage row; 64 min at 6 cores

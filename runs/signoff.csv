@@ -12,7 +12,7 @@ ltr_cluster,exceptions,15
 ltr_cluster,hold_slack_ns,0.011509
 ltr_cluster,max_delays_ns,6
 ltr_cluster,period_ns,1
-ltr_cluster,power_mw,13.2126
+ltr_cluster,power_mw,13.0788
 ltr_cluster,setup_slack_ns,0.066767
 ltr_cluster,synth_cells,18155
 ltr_cluster,timed_endpoints,22578
@@ -22,7 +22,7 @@ ltr_top,bench_rx_bits_per_cycle,1024
 ltr_top,bench_rx_latency_cycles,6
 ltr_top,bench_tx_bits_per_cycle,1024
 ltr_top,bench_tx_latency_cycles,3
-ltr_top,cell_area_um2,3735.05
+ltr_top,cell_area_um2,3882.7
 ltr_top,core_area_um2,72033.6
 ltr_top,die_area_um2,103972
 ltr_top,excepted_endpoints,344
@@ -30,7 +30,7 @@ ltr_top,exceptions,25
 ltr_top,hold_slack_ns,0.003734
 ltr_top,max_delays_ns,6
 ltr_top,period_ns,1
-ltr_top,power_mw,113.228
+ltr_top,power_mw,60.3773
 ltr_top,setup_slack_ns,0.051748
 ltr_top,synth_cells,17684
 ltr_top,timed_endpoints,25998
