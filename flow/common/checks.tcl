@@ -21,8 +21,26 @@ proc read_constraints {file {mode ""}} {
 # Stops on an unconstrained endpoint or port, an unclocked register, an
 # illegal placement or a supply net in pieces.
 proc check_stage {} {
-  tee -file $::stage_dir/check_setup.rpt -variable text -quiet {check_setup -verbose}
-  if {[regexp {Warning:} $text]} {
+  tee -variable text -quiet {check_setup -verbose}
+  set channel [open $::stage_dir/check_setup.rpt w]
+  puts -nonewline $channel $text
+  close $channel
+
+  # Spare flops have their clock pins tied, so they may be the only
+  # unclocked registers.
+  set gaps 0
+  set unclocked 0
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: There are [0-9]+ unclocked register} $line]} {
+      set unclocked 1
+    } elseif {[regexp {^Warning:} $line]} {
+      set unclocked 0
+      incr gaps
+    } elseif {$unclocked && [regexp {^\s+(\S+)} $line -> pin] && ![string match ${::spare_prefix}* $pin]} {
+      incr gaps
+    }
+  }
+  if {$gaps} {
     error "check_stage: the constraints leave gaps, see $::stage_dir/check_setup.rpt"
   }
   check_placement

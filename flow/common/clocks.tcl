@@ -5,9 +5,13 @@
 # Register clock pins on a net whose driver is not a buffer of the tree (a
 # port, a clock gate or the test clock mux). The tree builder can leave a
 # clock of ten registers or fewer so, and sign-off takes that as no tree.
+# The tie nets of spare flops carry no clock.
 proc bare_clock_nets {} {
   set bare {}
   foreach net [[ord::get_db_block] getNets] {
+    if {[string match ${::spare_prefix}* [$net getName]]} {
+      continue
+    }
     set sinks 0
     set driver_is_buffer 0
     foreach iterm [$net getITerms] {

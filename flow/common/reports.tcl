@@ -42,14 +42,17 @@ proc report_stage {} {
 }
 
 # Cells, flops and area by top-level instance of the flat netlist, so the
-# units of the RTL can be compared with their estimates.
+# units of the RTL can be compared with their estimates. Spare cells and
+# their ties form a group of their own.
 proc report_instance_groups {} {
   array set cells {}
   array set flops {}
   array set area {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^(u_[^./]+)[./]} [$inst getName] -> unit]} {
+    if {[string match ${::spare_prefix}* [$inst getName]]} {
+      set unit "(spares)"
+    } elseif {![regexp {^(u_[^./]+)[./]} [$inst getName] -> unit]} {
       set unit "(top)"
     }
     if {![info exists cells($unit)]} {
@@ -87,9 +90,9 @@ proc hold_path_end {pin domains} {
   return "other"
 }
 
-# Share of the standard-cell area (taps and fillers aside) taken by the
-# buffers that hold repair added (named hold*), and their count and area by
-# the clocks at both ends of the paths they serve.
+# Share of the standard-cell area (taps, fillers and spares aside) taken
+# by the buffers that hold repair added (named hold*), and their count and
+# area by the clocks at both ends of the paths they serve.
 proc report_hold_buffers {file limit_pct} {
   set domains {}
   foreach clock [all_clocks] {
@@ -99,6 +102,7 @@ proc report_hold_buffers {file limit_pct} {
   }
 
   set cell_area 0.0
+  set spare_area 0.0
   set hold_area 0.0
   set pairs {}
   set areas {}
@@ -108,6 +112,10 @@ proc report_hold_buffers {file limit_pct} {
       continue
     }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[string match ${::spare_prefix}* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {![string match hold* [$inst getName]]} {
       continue
@@ -126,6 +134,7 @@ proc report_hold_buffers {file limit_pct} {
   set share [expr {100.0 * $hold_area / $cell_area}]
   set channel [open $::stage_dir/$file w]
   puts $channel [format "%-24s %10.1f um2" "standard-cell area" $cell_area]
+  puts $channel [format "%-24s %10.1f um2" "spare cell area" $spare_area]
   puts $channel [format "%-24s %10.1f um2" "hold buffer area" $hold_area]
   puts $channel [format "%-24s %10.2f %%   (limit %s %%)" "hold buffer share" $share $limit_pct]
   puts $channel ""

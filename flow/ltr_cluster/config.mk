@@ -89,3 +89,14 @@ export HOLD_BUFFER_LIMIT = 8
 # ----------------------------------------------------------------------------
 
 export GRT_LAYER_ADJUSTMENT = 0.25
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+export SPARE_SITES    = 24
+export SPARE_CELLS    = INVx2_ASAP7_75t_L 48 NAND2x1_ASAP7_75t_L 48 NOR2x1_ASAP7_75t_L 48 \
+                        AOI21x1_ASAP7_75t_L 24 AO22x1_ASAP7_75t_L 24 BUFx4_ASAP7_75t_L 24 \
+                        SDFHx1_ASAP7_75t_L 24 SDFLx1_ASAP7_75t_L 8 DFFHQNx1_ASAP7_75t_L 8
+export SPARE_TIE_LOW  = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L

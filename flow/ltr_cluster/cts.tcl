@@ -44,6 +44,7 @@ report_to cts.rpt {
 }
 
 buffer_bare_clock_nets [lindex [setting CTS_BUFFERS] 0]
+keep_spare_flops
 
 # ============================================================================
 # Port budgets
@@ -77,3 +78,4 @@ report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT]
 
 save_stage
 check_stage
+check_spares [spare_count]

@@ -51,3 +51,4 @@ report_scene_slacks slack.rpt
 report_clock_trees clocks.rpt
 report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT]
 check_stage
+check_spares [spare_count]

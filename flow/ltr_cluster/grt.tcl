@@ -63,3 +63,4 @@ report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT]
 
 save_stage
 check_stage
+check_spares [spare_count]

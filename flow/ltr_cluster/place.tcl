@@ -40,6 +40,12 @@ foreach iterm [[$rx_pin getNet] getITerms] {
 scan_stitch [setting SCAN_CHAINS] [setting SCAN_MAX_LENGTH] scan_in scan_out $clock_ports
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+place_spares [setting SPARE_SITES] [setting SPARE_CELLS] [setting SPARE_TIE_LOW] [setting SPARE_TIE_HIGH]
+
+# ============================================================================
 # Repair and legalisation
 # ============================================================================
 
@@ -47,6 +53,7 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
+fix_spares
 
 # ============================================================================
 # Results
@@ -58,3 +65,4 @@ report_instance_groups
 
 save_stage
 check_stage
+check_spares [spare_count]

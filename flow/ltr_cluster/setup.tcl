@@ -6,6 +6,7 @@ source flow/common/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/database.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/reports.tcl
 source flow/common/checks.tcl
 source flow/common/modes.tcl

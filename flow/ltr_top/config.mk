@@ -162,3 +162,14 @@ export GRT_LAYER_ADJUSTMENT = 0.25
 
 export CORNERS_PLACE = SS
 export CORNERS       = SS TT FF
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+export SPARE_SITES    = 30
+export SPARE_CELLS    = INVx2_ASAP7_75t_L 60 NAND2x1_ASAP7_75t_L 60 NOR2x1_ASAP7_75t_L 60 \
+                        AOI21x1_ASAP7_75t_L 30 AO22x1_ASAP7_75t_L 30 BUFx4_ASAP7_75t_L 30 \
+                        SDFHx1_ASAP7_75t_L 20 DFFHQNx1_ASAP7_75t_L 6 DFFASRHQNx1_ASAP7_75t_L 4
+export SPARE_TIE_LOW  = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L

@@ -40,6 +40,7 @@ estimate_parasitics -placement
 hook_clock_tree [setting CTS_MAX_SKEW] \
   -buf_list [setting CTS_BUFFERS] \
   -root_buf [setting CTS_ROOT_BUFFER]
+keep_spare_flops
 
 # ============================================================================
 # SRAM clock taps
@@ -186,3 +187,4 @@ report_hold_buffers hold_buffers.rpt [setting HOLD_LIMIT_PCT]
 
 save_stage
 check_stage
+check_spares [spare_count]

@@ -248,3 +248,4 @@ report_clock_trees clock_trees.rpt
 report_clock_arrivals [sram_instances]
 report_hold_buffers hold_buffers.rpt [setting HOLD_LIMIT_PCT]
 check_stage
+check_spares [spare_count]

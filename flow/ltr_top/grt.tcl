@@ -64,3 +64,4 @@ report_hold_buffers hold_buffers.rpt [setting HOLD_LIMIT_PCT]
 
 save_stage
 check_stage
+check_spares [spare_count]

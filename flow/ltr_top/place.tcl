@@ -57,6 +57,12 @@ global_connect
 place_port_buffers [ord::microns_to_dbu [setting PORT_BUFFER_REACH]]
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+place_spares [setting SPARE_SITES] [setting SPARE_CELLS] [setting SPARE_TIE_LOW] [setting SPARE_TIE_HIGH]
+
+# ============================================================================
 # Repair and legalisation
 # ============================================================================
 
@@ -70,6 +76,7 @@ hook_repair_design
 repair_timing -setup
 
 detailed_placement
+fix_spares
 
 # ============================================================================
 # Results
@@ -80,3 +87,4 @@ report_stage
 
 save_stage
 check_stage
+check_spares [spare_count]
