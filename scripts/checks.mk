@@ -3,8 +3,8 @@
 # ============================================================================
 
 .PHONY: flat-timing clock-report hold-buffers hold-budget placement-legal placement-legal-fail vt-mix utilisation ir-share \
-        flat-timing-fail clock-report-fail hold-buffers-fail hold-budget-fail vt-mix-fail \
-        utilisation-fail ir-share-fail checks-fail
+        spare-map flat-timing-fail clock-report-fail hold-buffers-fail hold-budget-fail vt-mix-fail \
+        utilisation-fail ir-share-fail spare-map-fail checks-fail
 
 CHECKS_DIR    = build/checks
 SIGNOFF_DIR   = build/signoff
@@ -144,6 +144,14 @@ ir-share:
 	    --level ltr_cluster $(SIGNOFF_DIR)/ltr_cluster/report.json signoff/ltr_cluster.limits.toml \
 	    --level ltr_top $(SIGNOFF_DIR)/ltr_top/report.json signoff/ltr_top.limits.toml)
 
+# Spare cells by type and region on the final layout, in four columns of
+# the die (about one partition wide at the top) and two bands
+spare-map:
+	@$(call check_run,spare_map,$(CHECKS_DIR)/spares/$(DESIGN_TOP).log, \
+	  $(PYTHON) scripts/spare_map.py --level $(LEVEL) --def $(BUILD)/final/$(DESIGN_TOP).def \
+	    --config flow/$(LEVEL)/config.mk --columns 4 --lines 2 \
+	    --report $(CHECKS_DIR)/spares/$(DESIGN_TOP).rpt --lef $(SC_LEFS))
+
 # ============================================================================
 # Failing cases
 # ============================================================================
@@ -199,4 +207,12 @@ ir-share-fail:
 	    --level ltr_top tests/cases/ltr_ir_over/ltr_top.json signoff/ltr_top.limits.toml, \
 	  ^FAIL ir_share sum VDD)
 
-checks-fail: flat-timing-fail clock-report-fail hold-buffers-fail hold-budget-fail placement-legal-fail vt-mix-fail utilisation-fail ir-share-fail
+# A spare flop on the clock and a spare gate that drives logic
+spare-map-fail:
+	@$(call check_fails,$(CASES_DIR)/spare_map.log, \
+	  $(PYTHON) scripts/spare_map.py --level ltr_spare_clocked --def tests/cases/ltr_spare_clocked.def \
+	    --config tests/cases/ltr_spare_clocked.mk --report $(CASES_DIR)/spare_map.rpt --lef $(SC_LEFS), \
+	  ^FAIL spare_map ltr_spare_clocked: spare_00_2/CLK is on clk_core)
+
+checks-fail: flat-timing-fail clock-report-fail hold-buffers-fail hold-budget-fail placement-legal-fail vt-mix-fail utilisation-fail ir-share-fail \
+             spare-map-fail

@@ -4,6 +4,7 @@
 
 source flow/common/settings.tcl
 source flow/common/libraries.tcl
+source flow/common/spares.tcl
 
 set step   [setting BUDGET_STEP scene]
 set mode   [setting MODE]
@@ -178,11 +179,11 @@ proc run_scene {} {
     }
   }
 
-  # Hold buffers and the standard-cell area (taps and fillers aside)
+  # Hold buffers and the standard-cell area (taps, fillers and spares aside)
   set cell_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} {
+    if {[$master getType] ne "CORE" || [string match ${::spare_prefix}* [$inst getName]]} {
       continue
     }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

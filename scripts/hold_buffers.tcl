@@ -5,6 +5,7 @@
 source flow/common/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
 
 set def   [setting CHECK_DEF]
 set sdc   [setting CHECK_SDC]

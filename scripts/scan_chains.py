@@ -8,6 +8,9 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+
+# Spare cells are tied off and stand on no chain.
+SPARE_PREFIX = "spare_"
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 
 
@@ -184,13 +187,19 @@ class Tracer:
                 raise ValueError(f"{path or module.name}: chain from {out_bit} reaches {cell} {name}")
 
     def count_scan_flops(self, module):
-        total = 0
-        for cell, _, _ in module.instances:
+        """Scan flops of the function and spare scan flops."""
+        total = spares = 0
+        for cell, name, _ in module.instances:
             if is_scan_flop(cell):
-                total += 1
+                if name.startswith(SPARE_PREFIX):
+                    spares += 1
+                else:
+                    total += 1
             elif cell in self.modules:
-                total += self.count_scan_flops(self.modules[cell])
-        return total
+                inner, inner_spares = self.count_scan_flops(self.modules[cell])
+                total += inner
+                spares += inner_spares
+        return total, spares
 
 
 def shift_latency(flops):
@@ -240,7 +249,7 @@ def main():
         chains.append((port, len(flops), falling, inverters, shift_latency(flops), invert, flops))
 
     on_chains = [name for chain in chains for name, _ in chain[6]]
-    total = tracer.count_scan_flops(top)
+    total, spares = tracer.count_scan_flops(top)
     if len(set(on_chains)) != len(on_chains):
         errors.append("a scan flop is on two chains")
     if len(on_chains) != total:
@@ -251,7 +260,7 @@ def main():
         for port, length, falling, inverters, latency, invert, flops in chains:
             head = flops[0][0] if flops else "-"
             report.write(f"{port:>5}  {length:>5}  {falling:>7}  {inverters:>9}  {latency:>7}  {invert:>6}  {head}\n")
-        report.write(f"scan flops {total}, on chains {len(on_chains)}\n")
+        report.write(f"scan flops {total}, on chains {len(on_chains)}, spare {spares}\n")
         for error in errors:
             report.write(f"error: {error}\n")
 

@@ -77,6 +77,7 @@ for level in ltr_cluster ltr_top; do
   step "$level-hold-budget"     make LEVEL=$level hold-budget
   step "$level-placement-legal" make LEVEL=$level placement-legal
   step "$level-utilisation"     make LEVEL=$level utilisation
+  step "$level-spare-map"       make LEVEL=$level spare-map
   step "$level-xcheck"          make LEVEL=$level xcheck
   step "$level-xcheck-fail"     make LEVEL=$level xcheck-fail
   step "$level-scan-shift"      make LEVEL=$level scan-shift

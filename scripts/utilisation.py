@@ -14,9 +14,13 @@ FLOORPLAN_TOLERANCE = 2.0
 
 PHYSICAL_ONLY = ("FILLER", "DECAP")
 
+# Spare cells are counted in the utilisation and reported apart.
+SPARE_PREFIX = "spare_"
+
 
 def utilisation(path, macros):
-    """Cells, taps and macros over the core box of the rows, in percent."""
+    """Cells, taps and macros over the core box of the rows, in percent,
+    the core area and the spare cells' share of it."""
     design = read_def(path)
     if not design["rows"]:
         raise ValueError(f"{path} has no rows")
@@ -30,7 +34,8 @@ def utilisation(path, macros):
     core = (right - left) * (top - bottom) / units ** 2
 
     used = 0.0
-    for component in design["components"].values():
+    spare = 0.0
+    for name, component in design["components"].items():
         master = component["master"]
         if master.startswith(PHYSICAL_ONLY):
             continue
@@ -38,7 +43,9 @@ def utilisation(path, macros):
             raise ValueError(f"{path}: no LEF for {master}")
         width, length = macros[master]["size"]
         used += width * length
-    return 100.0 * used / core, core
+        if name.startswith(SPARE_PREFIX):
+            spare += width * length
+    return 100.0 * used / core, core, 100.0 * spare / core
 
 
 def main():
@@ -55,8 +62,8 @@ def main():
     try:
         planned = float(read_config(arguments.config)["CORE_UTILIZATION"])
         macros = read_lef_macros(arguments.lef)
-        floorplan, floorplan_core = utilisation(arguments.floorplan, macros)
-        final, final_core = utilisation(arguments.final, macros)
+        floorplan, floorplan_core, _ = utilisation(arguments.floorplan, macros)
+        final, final_core, final_spare = utilisation(arguments.final, macros)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL utilisation {arguments.level}: cannot run, {error}")
         return 1
@@ -66,6 +73,7 @@ def main():
     print(f"utilisation  {arguments.level:12} floorplan {floorplan:5.1f} %  of {floorplan_core:9.1f} um2  "
           f"{limit if arguments.judge else 'reported'}")
     print(f"utilisation  {arguments.level:12} final     {final:5.1f} %  of {final_core:9.1f} um2  reported")
+    print(f"utilisation  {arguments.level:12} spares    {final_spare:5.1f} %  of {final_core:9.1f} um2  reported")
     if missed:
         print(f"FAIL utilisation {arguments.level}: {floorplan:.1f} % at the floorplan, planned {planned:g} %")
     print(f"utilisation {arguments.level}: {'FAIL' if missed else 'PASS'}")
