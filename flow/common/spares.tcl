@@ -33,7 +33,8 @@ proc spare_bin_cover {rows x0 y0 pitch} {
 }
 
 # Bins at least half covered by rows, each with the row point nearest its
-# middle, in rows of bins from south to north.
+# middle. Lines of bins run west to east and back again, so that bins
+# dropped evenly along the list are spread over the whole core.
 proc spare_bins {rows core pitch} {
   lassign $core cx0 cy0 cx1 cy1
   set columns [expr {max(1, int(round(double($cx1 - $cx0) / $pitch)))}]
@@ -42,7 +43,8 @@ proc spare_bins {rows core pitch} {
   set step_y  [expr {double($cy1 - $cy0) / $lines}]
   set bins {}
   for {set j 0} {$j < $lines} {incr j} {
-    for {set i 0} {$i < $columns} {incr i} {
+    for {set k 0} {$k < $columns} {incr k} {
+      set i [expr {$j % 2 ? $columns - 1 - $k : $k}]
       set x0 [expr {int($cx0 + $i * $step_x)}]
       set y0 [expr {int($cy0 + $j * $step_y)}]
       set size [expr {int(min($step_x, $step_y))}]
@@ -92,7 +94,7 @@ proc spare_sites {count} {
   set total [llength $bins]
   set sites {}
   for {set k 0} {$k < $count} {incr k} {
-    lappend sites [lindex $bins [expr {int($k * double($total) / $count)}]]
+    lappend sites [lindex $bins [expr {int(($k + 0.5) * $total / $count)}]]
   }
   puts [format "spares: %d sites from %d bins of %.2f um" $count $total [ord::dbu_to_microns [expr {int($pitch)}]]]
   return $sites
