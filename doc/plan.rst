@@ -477,6 +477,86 @@ macro, so the partitions stand at 4.22 um, 2.30 um higher than with no
 band, and the logic above them has eight rows fewer. The band holds no
 other cells, and the channels between the partitions hold no rows.
 
+7.3 Spare cells
+---------------
+
+Each level carries spare cells, so that a logic fix found after tape-out
+can be made in the metal layers alone. A late fix usually adds or inverts
+a term of a decode, gates an enable, selects between an old and a new
+value, drives a longer net or adds a register. A spare site therefore
+holds two inverters (INVx2), two NAND2x1 and two NOR2x1, one AOI21x1, one
+2:1 mux and one BUFx4, which serve one such fix of up to about eight
+gates. The kit has no mux cell, so the mux is an AO22x1 whose select is
+inverted by one of the site's inverters. All spares are LVT, the flavour
+of the flops and the clock trees.
+
+A spare flop must be of the kind that the fix joins. The masters of the
+release run's final layouts are below. A synchronous reset is a gate in
+front of the D pin, so it needs no flop of its own, and every scan flop
+has a synchronous reset or none.
+
+===============================  ===============  ===============
+Flop master                      Partition        Top
+===============================  ===============  ===============
+SDFHx1 to SDFHx3, rising, scan   4,922            4,192
+SDFLx1, falling, scan            288              none
+DFFHQNx1 and x2, synchronisers   8                84
+DFFASRHQNx1, asynchronous reset  none             4
+===============================  ===============  ===============
+
+The spares take about 1% of each level's standard-cell area, measured on
+the release run's final layouts as 3,825.0 um2 in the partition and
+3,631.0 um2 at the top. The rows are cut into square bins of the row
+area over the site count, made 5% smaller until enough bins are at least
+half covered by rows, and bins are dropped evenly where there are more.
+A fix then finds a site within about one bin of any cell. The partition
+has 24 sites in 27 bins of 16.35 um, so no cell is more than about 12 um
+from a site. The top has 30 sites in 37 bins of 44.0 um, because its
+logic is spread over the width of the die around the SRAMs. Bins that
+rows cover less than half, such as those over the PHY port buffer band
+and the partitions, get none. The mix is
+given below, with the area of each cell.
+
+==============  ==========  ===========  ===========
+Cell            Area (um2)  Partition    Top
+==============  ==========  ===========  ===========
+INVx2           0.058       48           60
+NAND2x1         0.087       48           60
+NOR2x1          0.087       48           60
+AOI21x1         0.117       24           30
+AO22x1 (mux)    0.131       24           30
+BUFx4           0.102       24           30
+SDFHx1          0.365       24           20
+SDFLx1          0.365       8            none
+DFFHQNx1        0.292       8            6
+DFFASRHQNx1     0.379       none         4
+TIELOx1         0.044       24           30
+TIEHIx1         0.044       none         4
+total           \           280, 34.6    334, 36.5
+share of area   \           0.91%        1.01%
+==============  ==========  ===========  ===========
+
+The falling-edge spares sit with the rest, although the capture flops
+lie along the south edge, because a PHY RX fix may also be needed in the
+logic behind the capture. There are fewer spare scan flops at the top,
+where most flops hold eye results that a fix is unlikely to touch.
+
+Spares are created after the first global placement and the scan stitch,
+so they are neither swapped to scan flops nor put on a chain, and the
+legaliser then places them beside their site. Every input is tied to a
+tie cell of its own site (high for the active-low set and reset pins,
+low elsewhere), every output is left open and the cells are fixed. Tie
+cells are used rather than the supply rails because a signal pin on a
+rail is an open net for the router and for LVS. Gates and tie cells are
+kept from repair and removal at once. Flops are kept only once the clock
+tree is built, because the tree builder stops on a kept flop. A spare
+flop's clock pin is tied, so it is never a sink of the tree and the stage
+check allows unclocked register pins on spares alone. The spares are
+named ``spare_NN_K`` (site NN), their tie cells ``spare_NN_tie_low`` and
+``spare_NN_tie_high``, and the tie nets ``spare_NN_low`` and
+``spare_NN_high``. Cell counts, utilisation, the scan chain trace and
+the hold-buffer share count them apart from the logic.
+
 8. Scan
 =======
 
@@ -524,16 +604,20 @@ top, own logic                about 13,000        17,696 synthesised,
 unique logic                  about 37,000        35,851 synthesised
 as placed                     about 109,000 and   119,913 and
                               8 SRAM macros       8 SRAM macros
+spare cells, not logic        about 1% of the     280 a partition and 334
+                              cell area           at the top, ties included
+                              (section 7.3)       (0.91% and 1.02%)
 ============================  ==================  ==========================
 
 The partition came out about a quarter below its plan at the safe depth
 nearest it (6), and nothing was added to reach the plan. The top's own
 logic is about a third over, mostly the eye results of 72 lanes in
 registers (about 2,000 flops) and the 18 lane engines. The placed counts
-include clock, hold and port buffers, and leave out fillers and tap
-cells. The measured figures are from the final layouts of commit
-``0b92375``, of which the partition's is the layout of run
-ltr_cluster-05.
+include clock, hold and port buffers, and leave out fillers, tap cells
+and spare cells. The measured figures are from the final layouts of
+commit ``0b92375``, of which the partition's is the layout of run
+ltr_cluster-05, except the spare cells, which are from the layouts of
+runs ltr_cluster-12 and ltr_top-12 (commit ``04d46aa``).
 
 The elastic buffer depth moves the partition's size most, by 288 flops
 for each entry.

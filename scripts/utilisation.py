@@ -73,7 +73,7 @@ def main():
     print(f"utilisation  {arguments.level:12} floorplan {floorplan:5.1f} %  of {floorplan_core:9.1f} um2  "
           f"{limit if arguments.judge else 'reported'}")
     print(f"utilisation  {arguments.level:12} final     {final:5.1f} %  of {final_core:9.1f} um2  reported")
-    print(f"utilisation  {arguments.level:12} spares    {final_spare:5.1f} %  of {final_core:9.1f} um2  reported")
+    print(f"utilisation  {arguments.level:12} spares    {final_spare:5.2f} %  of {final_core:9.1f} um2  reported")
     if missed:
         print(f"FAIL utilisation {arguments.level}: {floorplan:.1f} % at the floorplan, planned {planned:g} %")
     print(f"utilisation {arguments.level}: {'FAIL' if missed else 'PASS'}")
