@@ -32,10 +32,29 @@ proc spare_bin_cover {rows x0 y0 pitch} {
   expr {$covered / (double($pitch) * $pitch)}
 }
 
-# Bins at least half covered by rows, each with the row point nearest its
-# middle. Lines of bins run west to east and back again, so that bins
-# dropped evenly along the list are spread over the whole core.
-proc spare_bins {rows core pitch} {
+# Cell area of the level's standard cells by square tile, as global
+# placement left them
+proc spare_density {core tile} {
+  lassign $core cx0 cy0
+  set density {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $tile - $cx0 / $tile}],[expr {([$box yMin] + [$box yMax]) / 2 / $tile - $cy0 / $tile}]
+    dict incr density $key [expr {[$master getWidth] * [$master getHeight] / 1000}]
+  }
+  return $density
+}
+
+# Bins at least half covered by rows. In each, the site is the middle of
+# the tile with the least cell area among the tiles whose middle lies on a
+# row, so that spares take free room and push no logic aside. Lines of
+# bins run west to east and back again, so that bins dropped evenly along
+# the list are spread over the whole core.
+proc spare_bins {rows core pitch tile density} {
   lassign $core cx0 cy0 cx1 cy1
   set columns [expr {max(1, int(round(double($cx1 - $cx0) / $pitch)))}]
   set lines   [expr {max(1, int(round(double($cy1 - $cy0) / $pitch)))}]
@@ -54,15 +73,35 @@ proc spare_bins {rows core pitch} {
         continue
       }
       set best ""
-      foreach row $rows {
-        lassign $row rx0 ry0 rx1 ry1
-        set x [expr {min(max($mid_x, $rx0), $rx1)}]
-        set distance [expr {abs($x - $mid_x) + abs($ry0 - $mid_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $x $ry0]
+      set first_x [expr {($mid_x - $size / 2 - $cx0) / $tile}]
+      set first_y [expr {($mid_y - $size / 2 - $cy0) / $tile}]
+      set count   [expr {max(1, $size / $tile)}]
+      for {set tx $first_x} {$tx < $first_x + $count} {incr tx} {
+        for {set ty $first_y} {$ty < $first_y + $count} {incr ty} {
+          set x [expr {$cx0 + $tx * $tile + $tile / 2}]
+          set y [expr {$cy0 + $ty * $tile + $tile / 2}]
+          set row_y ""
+          foreach row $rows {
+            lassign $row rx0 ry0 rx1 ry1
+            if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+              set row_y $ry0
+              break
+            }
+          }
+          if {$row_y eq ""} {
+            continue
+          }
+          set used [expr {[dict exists $density $tx,$ty] ? [dict get $density $tx,$ty] : 0}]
+          set cost [list $used [expr {abs($x - $mid_x) + abs($y - $mid_y)}]]
+          if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0] ||
+              ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+            set best [list $cost $x $row_y]
+          }
         }
       }
-      lappend bins [lrange $best 1 2]
+      if {$best ne ""} {
+        lappend bins [lrange $best 1 2]
+      }
     }
   }
   return $bins
@@ -82,14 +121,18 @@ proc spare_sites {count} {
   set core [$block getCoreArea]
   set core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
+  # Tiles of eight rows square
+  set tile [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set density [spare_density $core $tile]
+
   set pitch [expr {sqrt($area / $count)}]
-  set bins [spare_bins $rows $core $pitch]
+  set bins [spare_bins $rows $core $pitch $tile $density]
   for {set round 0} {[llength $bins] < $count} {incr round} {
     if {$round == 40} {
       error "spares: the rows hold fewer than $count bins"
     }
     set pitch [expr {$pitch * 0.95}]
-    set bins [spare_bins $rows $core $pitch]
+    set bins [spare_bins $rows $core $pitch $tile $density]
   }
   set total [llength $bins]
   set sites {}
