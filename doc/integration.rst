@@ -20,7 +20,7 @@ commit ``79474d8`` and ran the sign-off command on each. The partition is
 signed off by run ltr_cluster-11, which passed all 28 of its checks. The
 top passed 29 checks in run ltr_top-11, and its placement check stays
 open because that check stops with an error on the top's rows (section
-9). Figures name the run or layout they come from, and the run records
+10). Figures name the run or layout they come from, and the run records
 are kept in ``runs/``.
 
 The *final layouts* are the layouts that the release run built from
@@ -34,7 +34,7 @@ ltr_top-08, the design repair of the nets behind ``scan_mode`` and
 the layouts of commit ``0b92375``, built before that ECO change. Every
 figure that the release run measures is taken from it. The release run
 gathered the hand-off package at its end in 213 s. The package's read-back
-in section 10 was made on the layouts of ``0b92375`` and was not repeated
+in section 11 was made on the layouts of ``0b92375`` and was not repeated
 on the release layouts.
 
 1. Hand-off package
@@ -391,7 +391,79 @@ Chains 8c+5 to 8c+7 start with the partition's falling-edge PHY RX capture
 flops (64, 160 and 64 of them). The block holds 25,032 scan flops, all on
 a chain. The SRAMs are not on any chain.
 
-8. Typical-only SRAM model
+8. Spare cells
+==============
+
+Both levels carry spare cells for a fix in the metal layers alone, about
+1% of each level's standard-cell area. Every spare has its inputs tied to
+a tie cell of its own site, its outputs open and its placement fixed. The
+cells are named ``spare_NN_K``, where NN is the site, the tie cells
+``spare_NN_tie_low`` and ``spare_NN_tie_high``, and the tie nets
+``spare_NN_low`` and ``spare_NN_high``. A fix disconnects a spare's pin
+from its tie net and routes it to the logic. The spare flops are on no
+scan chain and on no clock tree, so a fix that uses one must also connect
+its clock, and its scan pins if it is to be tested. The final netlists
+contain the spares, which drive nothing, and the timing views have no arc
+through them. The layouts of the release run hold no spares. They were
+added after it, and their layouts have passed only the partial sign-off
+runs named in section 11.
+
+``make spare-map`` writes the map of each level from its final layout
+into ``build/checks/spares/LEVEL.rpt``. It also fails if a spare is not
+fixed, if an input is off its tie or an output drives a net, or if a
+count differs from the plan. The maps below are those of the final
+layouts of runs ltr_cluster-13 and ltr_top-13 (commit ``e8768b5``), in
+four columns of the die and two bands split at half its height. The
+partition's regions are 38.1 um wide and split at y = 22.4 um. The top's
+columns are 161.3 um wide, about one partition each (cluster 0 to 3 west
+to east), and split at y = 80.6 um.
+
+The spares of one partition are given below. Each of the four copies
+holds the same cells. The partition's sites lie in three lines of eight,
+at about y = 2, 15 to 26 and 35 to 38 um, so the middle line counts
+mostly to the south band.
+
+=====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
+Region                 INV  NAND2  NOR2  AOI21  MUX  BUF  SDFH  SDFL  DFFHQN  Total
+=====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
+south, x 0 to 38       6    7      6     3      3    3    3     2     2       35
+south, x 38 to 76      8    7      8     4      4    4    4     2     2       43
+south, x 76 to 114     8    8      8     4      4    4    4     0     0       40
+south, x 114 to 153    8    8      8     4      4    4    4     2     2       44
+north, x 0 to 38       6    6      6     3      3    3    3     0     0       30
+north, x 38 to 76      4    4      4     2      2    2    2     1     1       22
+north, x 76 to 114     4    4      4     2      2    2    2     1     1       22
+north, x 114 to 153    4    4      4     2      2    2    2     0     0       20
+all                    48   48     48    24     24   24   24    8     8       256
+=====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
+
+The spares of the top's own logic are given below. The south band holds
+the rows above the partitions, and the north band those around and above
+the SRAMs.
+
+=========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
+Region                     INV  NAND2  NOR2  AOI21  MUX  BUF  SDFH  DFFHQN  DFFASR  Total
+=========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
+south, above cluster 0     4    4      4     2      2    2    2     0       1       21
+south, above cluster 1     4    4      4     2      2    2    1     1       0       20
+south, above cluster 2     4    4      4     2      2    2    1     0       0       19
+south, above cluster 3     4    4      4     2      2    2    2     1       1       22
+north, x 0 to 161          12   12     12    6      6    6    4     1       0       59
+north, x 161 to 322        10   10     10    5      5    5    3     1       0       49
+north, x 322 to 484        10   10     10    5      5    5    3     0       1       49
+north, x 484 to 645        12   12     12    6      6    6    4     2       1       61
+all                        60   60     60    30     30   30   20    6       4       300
+=========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
+
+The cells are INVx2, NAND2x1, NOR2x1, AOI21x1, AO22x1 (a 2:1 mux with
+one of the site's inverters on the select), BUFx4, the rising-edge scan
+flop SDFHx1, the falling-edge scan flop SDFLx1, DFFHQNx1 and the
+asynchronous set and reset flop DFFASRHQNx1, all LVT. On top of these
+each partition has 24 tie cells and the top 34. The partition's spares
+take 34.64 um2 and the top's 36.54 um2. The Kapiti-LTR design plan
+(section 7.3) derives the mix and the count.
+
+9. Typical-only SRAM model
 ==========================
 
 The ``fakeram_256x128`` view is typical only. It carries a 10% derate
@@ -399,8 +471,8 @@ early and late in both modes, and every figure that rests on it is an
 estimate: the SRAM hold buffers and read-data slack of section 6, the SRAM
 clock offsets of section 4 and the IR drop of section 3.
 
-9. Open items
-=============
+10. Open items
+==============
 
 One item is open on the final layouts. It stands in ``signoff/pending``
 with its cause, and its meaning for integration is given beside it.
@@ -427,7 +499,7 @@ round of the clock ECO had moved their tap one stage nearer the root and
 left them 49.8 and 50.4 ps ahead, and the ECO now moves no SRAM tap in its
 last round.
 
-10. What was run and what was not
+11. What was run and what was not
 ==================================
 
 The release run built both levels from a clean checkout of commit
@@ -439,6 +511,18 @@ mix, utilisation, scan shift, the X check after reset and placement
 legality by the router's own check. Every one of them passed, and each
 check with a failing case failed on it. ``make handoff`` was not part of
 the release run.
+
+The spare cells of section 8 were added after the release run. Their
+layouts were rebuilt from synthesis at commit ``e8768b5`` and given
+partial sign-off runs: the partition (run ltr_cluster-13) the groups
+logic, layout, timing and lvs and the DRC check, which all passed, and the
+top (run ltr_top-13) the groups logic, layout and timing, which passed
+but for the placement check, open on the fault of section 10. The top's
+setup slack there is +11.7 ps at SS and its hold slack +6.1 ps at FF,
+against +28.5 and +8.7 ps in the release run, and its hold buffers take
+4.02% of its cell area, against 1.69%.
+The function checks, the levels check and the top's DRC and LVS were not
+run on these layouts, and no package was gathered from them.
 
 The package was gathered on the layouts of commit ``0b92375``. Before
 that, the partition was rebuilt from its floorplan at that commit, and its

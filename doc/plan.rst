@@ -509,7 +509,10 @@ the release run's final layouts as 3,825.0 um2 in the partition and
 3,631.0 um2 at the top. The rows are cut into square bins of the row
 area over the site count, made 5% smaller until enough bins are at least
 half covered by rows, and bins are dropped evenly where there are more.
-A fix then finds a site within about one bin of any cell. The partition
+Within its bin a site takes the tile of eight rows square that holds the
+least cell area after global placement, so that the spares fill free
+room and push no logic aside. A fix then finds a site within about one
+bin of any cell. The partition
 has 24 sites in 27 bins of 16.35 um, so no cell is more than about 12 um
 from a site. The top has 30 sites in 37 bins of 44.0 um, because its
 logic is spread over the width of the die around the SRAMs. Bins that
@@ -606,7 +609,7 @@ as placed                     about 109,000 and   119,913 and
                               8 SRAM macros       8 SRAM macros
 spare cells, not logic        about 1% of the     280 a partition and 334
                               cell area           at the top, ties included
-                              (section 7.3)       (0.91% and 1.02%)
+                              (section 7.3)       (0.91% and 0.99%)
 ============================  ==================  ==========================
 
 The partition came out about a quarter below its plan at the safe depth
@@ -617,7 +620,7 @@ include clock, hold and port buffers, and leave out fillers, tap cells
 and spare cells. The measured figures are from the final layouts of
 commit ``0b92375``, of which the partition's is the layout of run
 ltr_cluster-05, except the spare cells, which are from the layouts of
-runs ltr_cluster-12 and ltr_top-12 (commit ``04d46aa``).
+runs ltr_cluster-13 and ltr_top-13 (commit ``e8768b5``).
 
 The elastic buffer depth moves the partition's size most, by 288 flops
 for each entry.
