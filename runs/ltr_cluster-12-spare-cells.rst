@@ -15,7 +15,7 @@ rebuilt twice from the release run's build folder, at commit ``04d46aa``
 ltr_cluster-13 and ltr_top-13). The partition was rebuilt from synthesis
 to GDS and views each time, and the top on the new partition views, from
 synthesis in run 12 and from placement in run 13 (a later rebuild of run
-13 from synthesis gave the same layout, section 4). Each partition layout was given partial sign-off runs
+13 from synthesis gave the same figures, section 4). Each partition layout was given partial sign-off runs
 of the groups logic, layout, timing and lvs, and of drc alone. Each top
 layout was given the groups logic and layout, and timing beyond them.
 
@@ -175,8 +175,9 @@ cells), the spare map and placement legality by the router's own check
 The top's scan shift ran the partition's place stage into the top's own
 build folder, because the top's make passed its folder on, and the next
 two checks therefore rebuilt the top from synthesis before they ran. The
-rebuilt layout read the same slacks and the same spare map as run 13.
-The simulation targets now give the partition its own folder.
+rebuilt layout read the same slacks, hold buffers and spare map as run 13,
+and its DEF has the same size. The simulation targets now give the
+partition its own folder.
 
 5. Not checked
 ==============
