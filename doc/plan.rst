@@ -512,13 +512,11 @@ half covered by rows, and bins are dropped evenly where there are more.
 Within its bin a site takes the tile of eight rows square that holds the
 least cell area after global placement, so that the spares fill free
 room and push no logic aside. A fix then finds a site within about one
-bin of any cell. The partition
-has 24 sites in 27 bins of 16.35 um, so no cell is more than about 12 um
-from a site. The top has 30 sites in 37 bins of 44.0 um, because its
-logic is spread over the width of the die around the SRAMs. Bins that
-rows cover less than half, such as those over the PHY port buffer band
-and the partitions, get none. The mix is
-given below, with the area of each cell.
+bin of any cell. The partition has 24 sites in 27 bins of 16.35 um. The
+top has 30 sites in 37 bins of 44.0 um, because its logic is spread over
+the width of the die around the SRAMs. Bins that rows cover less than
+half, such as those over the PHY port buffer band and the partitions, get
+none. The mix is given below, with the area of each cell.
 
 ==============  ==========  ===========  ===========
 Cell            Area (um2)  Partition    Top
@@ -548,9 +546,10 @@ Spares are created after the first global placement and the scan stitch,
 so they are neither swapped to scan flops nor put on a chain, and the
 legaliser then places them beside their site. Every input is tied to a
 tie cell of its own site (high for the active-low set and reset pins,
-low elsewhere), every output is left open and the cells are fixed. Tie
-cells are used rather than the supply rails because a signal pin on a
-rail is an open net for the router and for LVS. Gates and tie cells are
+low elsewhere), every output is left open and the cells are fixed. The
+ties are tie cells, as for the RTL's own constants, so every spare input
+is an ordinary routed signal net that the routing and LVS checks judge
+like any other. Gates and tie cells are
 kept from repair and removal at once. Flops are kept only once the clock
 tree is built, because the tree builder stops on a kept flop. A spare
 flop's clock pin is tied, so it is never a sink of the tree and the stage
