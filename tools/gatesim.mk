@@ -23,7 +23,7 @@ $(GATESIM_CELLS): scripts/asap7_cell_models.py
 # partition's own build at the same stage, and CLUSTER_MAKE brings that up
 # to date first.
 CLUSTER_BUILD = build/ltr_cluster
-CLUSTER_MAKE  = $(MAKE) LEVEL=ltr_cluster BUILD_DIR=$(CLUSTER_BUILD)
+CLUSTER_MAKE  = $(MAKE) LEVEL=ltr_cluster
 
 # $(call gatesim_netlists,STAGE)
 gatesim_netlists_ltr_cluster = $(BUILD)/$1/ltr_cluster.v
