@@ -412,7 +412,7 @@ runs named in section 11.
 into ``build/checks/spares/LEVEL.rpt``. It also fails if a spare is not
 fixed, if an input is off its tie or an output drives a net, or if a
 count differs from the plan. The maps below are those of the final
-layouts of runs ltr_cluster-13 and ltr_top-13 (commit ``e8768b5``), in
+layouts of runs ltr_cluster-13 and ltr_top-15 (commit ``e8768b5``), in
 four columns of the die and two bands split at half its height. The
 partition's regions are 38.1 um wide and split at y = 22.4 um. The top's
 columns are 161.3 um wide, about one partition each (cluster 0 to 3 west
@@ -516,8 +516,9 @@ The spare cells of section 8 were added after the release run. Their
 layouts were rebuilt from synthesis at commit ``e8768b5`` and given
 partial sign-off runs: the partition (run ltr_cluster-13) the groups
 logic, layout, timing and lvs and the DRC check, which all passed, and the
-top (run ltr_top-13) the groups logic, layout and timing, which passed
-but for the placement check, open on the fault of section 10. The top's
+top (run ltr_top-15) the groups logic, layout and timing, which passed
+but for the placement check, which gave no verdict on that layout's rows,
+as in the release run. The top's
 setup slack there is +11.7 ps at SS and its hold slack +6.1 ps at FF,
 against +28.5 and +8.7 ps in the release run, and its hold buffers take
 4.02% of its cell area, against 1.69%.

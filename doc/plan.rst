@@ -619,7 +619,7 @@ include clock, hold and port buffers, and leave out fillers, tap cells
 and spare cells. The measured figures are from the final layouts of
 commit ``0b92375``, of which the partition's is the layout of run
 ltr_cluster-05, except the spare cells, which are from the layouts of
-runs ltr_cluster-13 and ltr_top-13 (commit ``e8768b5``).
+runs ltr_cluster-13 and ltr_top-15 (commit ``e8768b5``).
 
 The elastic buffer depth moves the partition's size most, by 288 flops
 for each entry.

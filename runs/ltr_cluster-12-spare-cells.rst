@@ -3,21 +3,23 @@
    ltr_cluster-12-spare-cells.rst : spare cells at both levels
    ==========================================================================
 
-====================================================
-Runs ltr_cluster-12 to ltr_top-13: spare cells
-====================================================
+======================================================================
+Runs ltr_cluster-12 and -13, ltr_top-14 and -15: spare cells
+======================================================================
 
 Spare cells were added to both levels (Kapiti-LTR design plan, section
 7.3): 256 gates and flops with 24 tie cells on 24 sites in the partition,
 and 300 with 34 tie cells on 30 sites at the top. Both levels were
 rebuilt twice from the release run's build folder, at commit ``04d46aa``
-(runs ltr_cluster-12 and ltr_top-12) and at ``e8768b5`` (runs
-ltr_cluster-13 and ltr_top-13). The partition was rebuilt from synthesis
+(runs ltr_cluster-12 and ltr_top-14) and at ``e8768b5`` (runs
+ltr_cluster-13 and ltr_top-15). The partition was rebuilt from synthesis
 to GDS and views each time, and the top on the new partition views, from
-synthesis in run 12 and from placement in run 13 (a later rebuild of run
-13 from synthesis gave the same figures, section 4). Each partition layout was given partial sign-off runs
-of the groups logic, layout, timing and lvs, and of drc alone. Each top
-layout was given the groups logic and layout, and timing beyond them.
+synthesis in run 14 and from placement in run 15 (a later rebuild of run
+15 from synthesis gave the same figures, section 4). Each partition
+layout was given partial sign-off runs of the groups logic, layout,
+timing and lvs, and of drc alone. Each top layout was given the groups
+logic and layout, and timing beyond them. The top's runs have no channel
+rows, which the flow got later.
 
 1. Placement
 ============
@@ -25,7 +27,7 @@ layout was given the groups logic and layout, and timing beyond them.
 The spares are created after the first global placement and the scan
 stitch, placed at their sites and legalised with the rest. Gates and tie
 cells are kept from repair at once, and flops only after the clock tree.
-The flow logs of run 13 read::
+The flow logs of runs 13 and 15 read::
 
     spares: 24 sites from 27 bins of 16.35 um
     spares: 256 cells on 24 sites
@@ -39,7 +41,7 @@ The check is repeated at the end of the place, cts, grt and final stages
 (and eco at the top), and every spare was in place, tied and open each
 time.
 
-2. Faults before run 12
+2. Faults before the first runs
 =======================
 
 The first build of the partition tied only the inputs marked as signals,
@@ -61,10 +63,10 @@ left the partition's east column with 14 and 18 spares against about 40
 in the other columns. The bins are now taken in serpentine order and the
 dropped ones are centred.
 
-3. Top setup miss in run 12
+3. Top setup miss in run 14
 ===========================
 
-Run ltr_top-12 passed the logic and layout groups (placement open on the
+Run ltr_top-14 passed the logic and layout groups (placement open on the
 known fault of the command's check), but its timing group failed::
 
     FAIL  slack        44 of 45 items passed
@@ -81,20 +83,20 @@ bin, nearest the bin's middle among equals (commit ``e8768b5``), so that
 spares fill free room. At the top that moved only the site in the
 register block, to (270.0, 71.3) um. The flow's SS setup slack of the top
 then read +50.9, -6.9 and +2.8 ps after the tree, global routing and
-routing (+39.9, -61.2 and -36.6 ps in run 12), and +10.5 ps at the final
-stage (-9.8 ps in run 12). Sign-off timing of run 13 passed.
+routing (+39.9, -61.2 and -36.6 ps in run 14), and +10.5 ps at the final
+stage (-9.8 ps in run 14). Sign-off timing of run 15 passed.
 
 The spares were not the cause, however. A copy of the top at the release
 commit, without spares, built from synthesis on the partition views of
 run ltr_cluster-12 in a scratch build folder, missed setup on the same
-path by more than run 12 did (flow, final stage, SS)::
+path by more than run 14 did (flow, final stage, SS)::
 
     u_apb_bridge.access_addr[2]$_DFFE_PP_ to u_registers.response_data[9]$_SDFFE_PP0P_
-    SS  setup wns -21.1 ps  tns -21.1 ps  (run 12 with spares: -9.8 ps, -22.1 ps)
+    SS  setup wns -21.1 ps  tns -21.1 ps  (run 14 with spares: -9.8 ps, -22.1 ps)
 
 The register read path met setup by 13.6 ps in the flow and 28.5 ps at
 sign-off in the release run, and a new synthesis of the top on new
-partition views moves it by about that much either way. Run 13 passing
+partition views moves it by about that much either way. Run 15 passing
 is therefore no proof that the new site rule mended it, and the path
 stays the top's nearest setup miss.
 
@@ -148,7 +150,7 @@ the partial runs (``build/signoff-spares-top`` and
 ``build/signoff-spares2-top``, each with a ``-timing`` run beside it).
 
 =================================  ==============  ==============  ==============
-Figure                             run 11          run 12          run 13
+Figure                             run 11          run 14          run 15
 =================================  ==============  ==============  ==============
 placed cells (sign-off)            26,153          26,187          27,351
 of which spares and ties           none            334             334
@@ -161,11 +163,11 @@ hold buffers (flow, final)         743, 1.69%      595, 1.40%      1,812, 4.02%
 
 Both top runs passed the logic and layout groups but for the placement
 check, which stays open on the fault of the command listed in
-``signoff/pending``. Run 13 also passed every timing check. Its hold
+``signoff/pending``. Run 15 also passed every timing check. Its hold
 buffers rose to 1,812 (4.02% of 3,694.4 um2, limit 10%), of which 1,342
 serve ``phy_tx_data`` of clusters 2 and 3. Global routing added them, and
-the release run and run 12 had none there. Their cause was not traced. The
-own checks of the top passed on run 13: the hold-buffer share, the scan
+the release run and run 14 had none there. Their cause was not traced. The
+own checks of the top passed on run 15: the hold-buffer share, the scan
 shift through all 40 chains (25,032 scan flops on chains, 148 spare scan
 flops counted apart) and its failing case, utilisation (spares 0.04% of
 the core), the threshold-voltage mix (SLVT 4.6% of all 122,015 placed
@@ -175,9 +177,10 @@ cells), the spare map and placement legality by the router's own check
 The top's scan shift ran the partition's place stage into the top's own
 build folder, because the top's make passed its folder on, and the next
 two checks therefore rebuilt the top from synthesis before they ran. The
-rebuilt layout read the same slacks, hold buffers and spare map as run 13,
-and its DEF has the same size. The simulation targets now give the
-partition its own folder.
+rebuilt layout read the same slacks, hold buffers and spare map as run 15,
+and its DEF has the same size. A make of another level now starts from
+a clean environment, which keeps the partition's stages in their own
+folder.
 
 5. Not checked
 ==============

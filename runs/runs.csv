@@ -22,6 +22,6 @@ ltr_cluster-10,ltr_cluster,455b9d4,signoff,121.3,0,11.5,0,0,3825.0,whole sign-of
 ltr_cluster-11,ltr_cluster,79474d8,signoff,121.3,0,11.5,0,0,3825.0,release run (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; mutants 27 of 30 and 18 of 20; IR 0.34%; about 21 min at 8 jobs beside the top's build
 ltr_top-11,ltr_top,79474d8,signoff,28.5,0,8.7,0,0,3631.8,release run (make signoff from a clean checkout): SIGNOFF OPEN; 29 passed; placement legal open (tool: check_placement stops on the gap in the rows; the router's own check finds the placement legal); IR 1.63% and 1.52%; mutants 29 of 30 and 16 of 20; levels pass; about 40 min at 8 jobs
 ltr_cluster-12,ltr_cluster,04d46aa,signoff,119.4,0,9.5,0,0,3864.7,spare cells (256 and 24 ties on 24 sites); partial sign-off of logic layout timing lvs and of drc: all passed with no configuration entry; hold buffers 5.61%; layout superseded by run 13
-ltr_top-12,ltr_top,04d46aa,signoff,-17.2,-33.5,6.4,0,0,3624.0,spare cells (300 and 34 ties on 30 sites) on the views of ltr_cluster-12; logic and layout passed (placement open on the tool fault); timing failed setup at func SS on the register read path with a spare site 3 to 4 um from its start; hold buffers 1.40%
+ltr_top-14,ltr_top,04d46aa,signoff,-17.2,-33.5,6.4,0,0,3624.0,spare cells (300 and 34 ties on 30 sites) on the views of ltr_cluster-12; logic and layout passed (placement open on the tool fault); timing failed setup at func SS on the register read path with a spare site 3 to 4 um from its start; hold buffers 1.40%
 ltr_cluster-13,ltr_cluster,e8768b5,signoff,133.7,0,11.3,0,0,3855.8,spare sites on the least-filled tile of each bin; partial sign-off of logic layout timing lvs and of drc: all passed; hold buffers 5.46%; scan shift hold budget and spare map passed
-ltr_top-13,ltr_top,e8768b5,signoff,11.7,0,6.1,0,0,3731.8,spare sites on the least-filled tile of each bin on the views of ltr_cluster-13; logic layout and timing passed (placement open on the tool fault); hold buffers 4.02% with 1342 on phy_tx_data of clusters 2 and 3; a copy of the top without spares at the release commit on the views of ltr_cluster-12 missed setup on the same register read path by 21.1 ps in the flow
+ltr_top-15,ltr_top,e8768b5,signoff,11.7,0,6.1,0,0,3731.8,spare sites on the least-filled tile of each bin on the views of ltr_cluster-13; logic layout and timing passed (placement open on the tool fault); hold buffers 4.02% with 1342 on phy_tx_data of clusters 2 and 3; a copy of the top without spares at the release commit on the views of ltr_cluster-12 missed setup on the same register read path by 21.1 ps in the flow
