@@ -42,7 +42,7 @@ The check is repeated at the end of the place, cts, grt and final stages
 time.
 
 2. Faults before the first runs
-=======================
+===============================
 
 The first build of the partition tied only the inputs marked as signals,
 and so left the flops' clock pins unconnected. The stage check passed
