@@ -353,8 +353,8 @@ falls, so a checker keeps its lock while stopped.
 ---------------------
 
 The survivors are listed below by the number that the mutant check gives
-them. Each was traced in the RTL. All but the last cannot be seen at a
-port of the top, for the reasons given after the table.
+them. Each was traced in the RTL. None of them can be seen at a port of
+the top, for the reasons given after the table.
 
 =======  =====  ===================================================  ==========================
 Level    No.    Change                                               Seen only at
@@ -372,7 +372,7 @@ top      96     ``!rst_n`` inverted in the checker clock enable      partition p
 top      102    bit 1 of one checker's clean-run register inverted   none
 top      103    ``open`` stuck at 0 where an eye engine writes       none
                 ``first_high``
-top      112    APB bridge copies the held access in every cycle,    none found
+top      112    APB bridge copies the held access in every cycle,    none
                 not only when it serves one
 =======  =====  ===================================================  ==========================
 
@@ -431,16 +431,53 @@ reaches phase 31 and the run from phase 0 has closed. With all 32 phases
 open the run never closes and the value is not read.
 
 **Access copy in every cycle (top 112).** The held pclk registers change
-only when the pclk side starts an access. In normal operation that comes
-after the acknowledge of the previous one, when the core side is idle and
-reads its copy only in the cycles after ``access_valid``. After presetn
-the core may still be finishing an abandoned access. A TX map write that
-waits for the classifier's own map write lasts up to about 20 cycles in
-the core, while the next access reaches the held registers at the second
-pclk edge after a short presetn pulse, 11 to 20 clk_core cycles after it
-fell. The remaining entries of the abandoned write would then go to the
-new access's address. No stimulus was found that meets that window in
-the classifier's 16-cycle map write, so this survivor stays open.
+only when the pclk side starts an access. Without presetn that comes after
+the acknowledge of the previous access, when the register block is idle,
+and the block reads ``access_addr`` only from the cycle after
+``access_valid``. After presetn the block may still be finishing the
+abandoned access. The longest such access is a TX map write that waits for
+the classifier's map write, and the mutant would send its remaining
+entries to the next access's address. The count below shows that the next
+access always loads the held registers after that write has ended. Cycles
+are clk_core cycles from the edge at which ``access_valid`` rises for the
+TX map write.
+
+=======  ====================================================================
+Cycle    Event
+=======  ====================================================================
+0        ``access_valid`` rises, 2 to 3 cycles after the pclk edge that
+         toggled the request
+2        the register block enters its map step
+21       the last of four entries is written, at the latest (16 cycles of
+         classifier writes and the 4 entries)
+24       the register block is idle again
+27       the next access loads the held registers, at the earliest
+28       the mutant copies the new address into ``access_addr``
+=======  ====================================================================
+
+presetn can fall only after cycle 0, because an earlier fall clears
+``access_valid`` and the write is never served. The first pclk edge after
+it comes 10 ns after the edge that toggled the write's request, at cycle
+7 to 8. The write holds the bus until presetn falls, and a new access
+raises ``apb_psel`` and ``apb_penable`` only at pclk edges, so the next
+access has its setup phase from that edge at the earliest and its access
+phase from the edge after. The held registers load at the edge after
+that, 20 ns after the first one, at cycle 27 to 28. The classifier writes
+at most 16 entries for one cluster, and the clusters' map writes are 512
+cycles apart, so a map write never waits longer than 16 cycles. The other
+steps of the register block take a fixed few cycles in ANALYZE. An eye
+read in CENTER can wait longer behind the sequencer's lookups, but it
+writes nothing, and presetn discards its result.
+
+Every access in ANALYZE is served 2 to 3 cycles after the pclk edge that
+toggled its request. Only a register block still busy with an abandoned
+access could hold a request back, and the next request is synchronised
+at cycle 29 of the abandoned access at the earliest, five cycles after
+even the longest map write has ended. The core reset also holds requests
+back, but it ends the training and the classifier's map write with it.
+The held registers therefore never change while the register block reads
+them, and the mutant changes no output of the top under any stimulus that
+the interface allows.
 
 6.2 Check time
 --------------
