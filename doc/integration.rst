@@ -473,7 +473,10 @@ flop).
 The sign-off command's checks of the final layouts, among them timing,
 slew, IR drop, DRC and LVS, come from the release run. The top's setup
 slack is 28.5 ps (functional, SS) and its hold slack 8.7 ps (FF) in run
-ltr_top-11. The package was not read back on the final layouts. The
+ltr_top-11. The partition's worst setup slack is 66.8 ps in run
+ltr_cluster-11, on the shift-mode path from ``phy_rx_data`` into a
+falling-edge capture flop at FF, and its functional setup slack at SS is
+121.3 ps. The package was not read back on the final layouts. The
 views were not compared against flat timing in a chip context, and no
 chip-level run has read the package. The top's shift view rests on the
 partitions' shift views, and neither was checked by the sign-off command,

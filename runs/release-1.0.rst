@@ -45,20 +45,32 @@ check and every failing case of the run passed.
 
 The table below holds the main figures of both levels.
 
-=================================  ===============  ====================
-Figure                             ltr_cluster-11   ltr_top-11
-=================================  ===============  ====================
-setup slack, func SS               +121.3 ps        +28.5 ps
-hold slack, worst (FF)             +11.5 ps         +8.7 ps
-clk_core skew (own registers)      74.9 ps          51.4 ps
-IR drop VDD / VSS                  0.31% / 0.34%    1.63% / 1.52%
-mutants, all and control           90% / 90%        96.7% / 80%
-coverage, lines and branches       100% / 98.9%     100% / 95.0%
-DRC, LVS                           clean            clean
-outline                            6,837.3 um2      103,972.4 um2
-placed cells                       23,440           26,153 (119,913 in all)
-power at the workload              13.1 mW          108.9 mW with macros
-=================================  ===============  ====================
+=================================  =====================  =====================
+Figure                             ltr_cluster-11         ltr_top-11
+=================================  =====================  =====================
+setup slack, worst                 +66.8 ps (shift FF)    +28.5 ps (func SS)
+setup slack, func SS               +121.3 ps              +28.5 ps
+hold slack, worst (FF)             +11.5 ps               +8.7 ps
+clock skew, own registers          74.9 ps (shift SS)     51.4 ps (shift SS)
+IR drop VDD / VSS                  0.31% / 0.34%          1.63% / 1.52%
+mutants, all and control           90% / 90%              96.7% / 80%
+coverage, lines and branches       100% / 98.9%           100% / 95.0%
+DRC, LVS                           clean                  clean
+outline                            6,837.3 um2            103,972.4 um2
+placed cells                       23,440                 26,153 (119,913 in all)
+power at the workload              13.1 mW                108.9 mW with macros
+=================================  =====================  =====================
+
+The worst setup slack is the sign-off figure. In the partition it is the
+shift-mode input ``phy_rx_data[134]`` into its falling-edge capture flop
+``u_rx_capture.captured[134]$_DFF_N_`` at FF, with the 5 ns input delay
+counted from the ``scan_clk`` pin. The clock skew is the sign-off
+command's largest spread of clock arrivals over a level's own registers,
+which both levels reach in shift mode at SS, where ``scan_clk`` clocks
+every tree. In the partition it runs
+from 164.8 ps on the clk_core tree to 239.7 ps on the fclk_rx tree, which
+the test clock mux reaches later. The clk_core tree alone spreads over
+12.3 ps there.
 
 The own checks read flat timing of the hierarchy at +28.0 ps of setup
 (func SS) and +3.4 ps of hold (shift FF), the clock report as passing at

@@ -4,20 +4,20 @@ ltr_cluster-02,ltr_cluster,4d92090,place,88.9,0,1.3,,,3463.0,scan swapped; 8 cha
 ltr_cluster-03,ltr_cluster,9558ee1,cts,124.0,0,10.0,,,3795.0,shift-mode inputs of falling-edge flops were half a cycle short (-144.8 ps at SS before); PHY RX data now against the scan_clk pin and chain heads 5 to 7 from the falling edge
 ltr_cluster-04,ltr_cluster,9558ee1,cts,124.0,0,10.0,,,3795.0,shift scenes made after the parasitics were timed without wires (shift hold -29.0 ps at FF before); scenes now made first; hold buffers 4.17%
 ltr_cluster-05,ltr_cluster,9558ee1,final,119.9,0,11.9,0,0,3848.0,routed and filled with views and GDS; shift setup +65.1 ps; hold buffers 5.44%; 8 gcell edges over the 25% reserve with free tracks; scan_en slew and scan_out crossing mended after a partial sign-off
-ltr_cluster-06,ltr_cluster,f9deca4,signoff,121.3,0,11.5,0,0,3825.0,first whole sign-off: 24 checks passed; gatesim (top RTL assertion) mutants and record failed and stand in signoff/pending; IR drop 0.34%; 15.5 min
+ltr_cluster-06,ltr_cluster,f9deca4,signoff,66.8,0,11.5,0,0,3825.0,first whole sign-off: 24 checks passed; gatesim (top RTL assertion) mutants and record failed and stand in signoff/pending; IR drop 0.34%; 15.5 min
 ltr_top-01,ltr_top,85f3a1e,place,53.2,0,9.6,,,3141.0,eight chains (7 clk_core and 1 pclk); crosstalk repair off took design repair from 15295 to 2487 buffers; ideal clocks; partition final views
 ltr_top-02,ltr_top,85f3a1e,final,10.5,0,2.6,0,0,3734.2,routed and filled with the partition GDS; port buffers; hold buffers 0.70%; partition pins 17.9 ps apart; SRAMs 10.7 to 26.4 ps ahead of their input registers
 ltr_top-03,ltr_top,85f3a1e,signoff,12.9,0,-0.3,0,0,3735.0,first whole sign-off: 22 checks passed; IR drop 5.92% and 6.16% slew of 27 scan enable pins hold 0.3 ps and 49 unlisted crossings failed and were mended in flow and configuration; coverage mutants and levels stand open; 77 min
-ltr_cluster-07,ltr_cluster,fcc31e6,signoff,121.3,0,11.5,0,0,3825.0,second whole sign-off on the layout of run 05 with the RTL at freeze: 24 checks passed; gatesim now passes; mutants open (24 of 30 and 13 of 20); figures recorded in runs/signoff.csv; 14.5 min at 8 cores
+ltr_cluster-07,ltr_cluster,fcc31e6,signoff,66.8,0,11.5,0,0,3825.0,second whole sign-off on the layout of run 05 with the RTL at freeze: 24 checks passed; gatesim now passes; mutants open (24 of 30 and 13 of 20); figures recorded in runs/signoff.csv; 14.5 min at 8 cores
 ltr_top-04,ltr_top,33b90fd,signoff,51.7,0,3.7,0,0,3881.9,partial sign-off after the grid and repair changes: IR drop 3.41% and 2.68% (from 5.92% and 6.16%); 2 slews over; slack crossings routing clocks passed; levels failed with the partition; DRC and LVS not rerun
-ltr_cluster-08,ltr_cluster,86225ca,signoff,121.3,0,11.5,0,0,3825.0,third whole sign-off from a clean checkout of 86225ca on the layout of run 05: SIGNOFF OPEN; 25 checks passed; mutants open (24 of 30 and 13 of 20); 31 min at 4 cores beside the top's run
-ltr_cluster-09,ltr_cluster,812a01f,signoff,121.3,0,11.5,0,0,3825.0,whole sign-off with the bench of 5cf9c68: SIGNOFF PASS; 26 checks passed; mutants 26 of 30 and 17 of 20; into its own folder beside the top's run; 63 min at 5 cores
+ltr_cluster-08,ltr_cluster,86225ca,signoff,66.8,0,11.5,0,0,3825.0,third whole sign-off from a clean checkout of 86225ca on the layout of run 05: SIGNOFF OPEN; 25 checks passed; mutants open (24 of 30 and 13 of 20); 31 min at 4 cores beside the top's run
+ltr_cluster-09,ltr_cluster,812a01f,signoff,66.8,0,11.5,0,0,3825.0,whole sign-off with the bench of 5cf9c68: SIGNOFF PASS; 26 checks passed; mutants 26 of 30 and 17 of 20; into its own folder beside the top's run; 63 min at 5 cores
 ltr_top-05,ltr_top,53c4ebb,signoff,51.7,0,3.7,0,0,3882.7,whole sign-off of the top rebuilt at 33b90fd: SIGNOFF FAIL; 23 passed; IR 2.56% and 2.13%; 2 slews; shift PHY RX budget against the mean (limit); bench of that commit caught 12 of 20 control mutants (16 of 20 with the bench of 5cf9c68 in a run of its own); stale coverage row; 64 min at 6 cores
 ltr_top-06,ltr_top,c9cfe01,signoff,28.7,0,4.2,0,0,3602.3,PHY port buffers in three rows under the partitions beside their pins: longest PHY net 117.04 to 5.03 um; no slew over 320 ps (394.7 ps before by the flow); hold buffers 5.51% to 1.28%; partial sign-off on timing electrical and sdc (sdc fails on a stale pending row alone) and on grid and IR (2.40% and 2.25%); 39 min at 2 jobs
 ltr_top-07,ltr_top,53a628a,final,11.5,0,5.1,0,0,3689.4,partial sign-off (IR alone) on three rebuilds of the top: M8 on the bump rows at 5 um pitch and VSS bumps on their own M8 row took IR drop from 2.56% and 2.13% to 1.32% and 1.28% (1.61% and 1.68% with each partition at 13.3 mW); flow figures of the final stage; 1 gcell edge over the 25% reserve with free tracks; grid routing DRC and LVS passed; timing not run at sign-off
 ltr_top-08,ltr_top,b926d31,final,48.9,0,10.1,0,0,3715.8,clock balance at the ECO stage: partition clk_core pins 8.6 / 8.1 / 12.7 ps apart at SS / TT / FF (from 20.2 / 15.1 / 17.3); SRAMs 23.2 to 32.6 ps ahead of their input registers at every corner (from -14.0 to 20.3); skew across the hierarchy 68.1 ps at SS (from 89.6); flat timing passes both modes; hold buffers 1.30%
 ltr_top-09,ltr_top,90e7346,final,31.8,0,5.1,0,0,3612.5,M5 fitted to the SRAM pair pitch with a strap pair at each end and the middle of every SRAM channel and SRAM grid halo halved in y: partial sign-off IR drop 1.668% and 1.815% to 0.752% and 0.925% (partitions at 0 mW) and 1.700% and 1.819% to 1.663% and 1.546% at 13.331 mW (worst now the partition draw point); grid routing and slack passed; electrical fails on 2 pins of one net at 359.2 ps slew (a 195 um router detour of net7558; passed before); 1059 gcell edges over the 25% reserve with free tracks; DRC and LVS not run
 ltr_top-10,ltr_top,50bf19a,signoff,28.5,0,8.4,0,0,,partial sign-off (timing electrical sdc ir levels) after the port buffer band grid and clock merges: 33 slews over 320 ps at SS on nets behind scan_mode and scan_en (386 ps) on 0bba4be; design repair with their case analysis lifted leaves none (298.7 ps); IR 1.63% and 1.52% with partition power; SRAM pair 3 moved in the last ECO round to 49.8 ps ahead
-ltr_cluster-10,ltr_cluster,455b9d4,signoff,121.3,0,11.5,0,0,3825.0,whole sign-off of the partition rebuilt at four threads a stage: SIGNOFF PASS; 28 passed with the outline goal (6837.3 um2 of 6840); layout and figures as at eight threads; 47 min at 3 jobs on a host shared with four layout runs
-ltr_cluster-11,ltr_cluster,79474d8,signoff,121.3,0,11.5,0,0,3825.0,release run (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; mutants 27 of 30 and 18 of 20; IR 0.34%; about 21 min at 8 jobs beside the top's build
+ltr_cluster-10,ltr_cluster,455b9d4,signoff,66.8,0,11.5,0,0,3825.0,whole sign-off of the partition rebuilt at four threads a stage: SIGNOFF PASS; 28 passed with the outline goal (6837.3 um2 of 6840); layout and figures as at eight threads; 47 min at 3 jobs on a host shared with four layout runs
+ltr_cluster-11,ltr_cluster,79474d8,signoff,66.8,0,11.5,0,0,3825.0,release run (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; mutants 27 of 30 and 18 of 20; IR 0.34%; about 21 min at 8 jobs beside the top's build
 ltr_top-11,ltr_top,79474d8,signoff,28.5,0,8.7,0,0,3631.8,release run (make signoff from a clean checkout): SIGNOFF OPEN; 29 passed; placement legal open (tool: check_placement stops on the gap in the rows; the router's own check finds the placement legal); IR 1.63% and 1.52%; mutants 29 of 30 and 16 of 20; levels pass; about 40 min at 8 jobs
