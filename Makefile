@@ -175,8 +175,10 @@ HANDOFF_DIR     = build/handoff
 HANDOFF_CORNERS = SS TT FF
 
 # Both levels are finished and their views written before either hold
-# budget runs, since the top's budget times the hierarchy flat. A failing
-# budget still leaves the package gathered, and make then fails.
+# budget runs. The top's budget times the hierarchy flat on the sign-off
+# runs' extraction, so a sign-off run of both levels on the same layouts
+# must come first, as in make signoff. A failing budget still leaves the
+# package gathered, and make then fails.
 #
 # Each sub-make is given its level's build folder, because the folder of
 # this make is in the environment and would otherwise hold for both.

@@ -92,12 +92,11 @@ hold-buffers:
 	  $(call hold_run,$(BUILD)/final/$(DESIGN_TOP).def,$(SDC_FUNC),$(HOLD_LIMIT_$(LEVEL)),$(DESIGN_TOP)))
 
 # Hold budget of a level from its final layout, one session a mode and
-# corner and then the report. The top's report also holds the flat hold of
-# the hierarchy, timed on the final layouts of both levels, which are
-# linked into the folder form that the flat timing script reads.
+# corner and then the report. The top's report also holds the flat timing
+# of the hierarchy. It reads the sign-off runs' netlists and extraction, as
+# make flat-timing does, so that both give one figure. On the flow's own
+# extraction the same layouts read 14.4 ps less setup slack.
 BUDGET_DIR          = $(CHECKS_DIR)/hold_budget
-BUDGET_LEVELS       = ltr_cluster ltr_top
-BUDGET_LAYOUTS      = $(BUDGET_DIR)/layouts
 BUDGET_FLAT_ltr_top = $(BUDGET_DIR)/flat
 
 hold-budget: $(BUILD)/final/$(DESIGN_TOP).odb
@@ -105,15 +104,9 @@ hold-budget: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  ( $(call check_run,hold_budget,$(BUDGET_DIR)/$(DESIGN_TOP)/$(mode)_$(corner).log,$(call budget_scene,$(mode),$(corner))) ) || status=1;)) \
 	$(if $(BUDGET_FLAT_$(LEVEL)), \
-	  for level in $(BUDGET_LEVELS); do \
-	    dir=$(BUDGET_LAYOUTS)/$$level; rm -rf $$dir; mkdir -p $$dir/layout $$dir/parasitics; \
-	    ln -s $(CURDIR)/build/$$level/final/$${level}_netlist.v $$dir/layout/final.v; \
-	    for corner in $(FLAT_CORNERS); do \
-	      ln -s $(CURDIR)/build/$$level/final/$$level.spef $$dir/parasitics/$$corner.spef; done; \
-	  done; \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	    ( $(call check_run,flat_timing,$(BUDGET_FLAT_$(LEVEL))/$(mode)_$(corner).log, \
-	        $(call flat_run,$(mode),$(corner),hold_budget/flat,,$(BUDGET_LAYOUTS)/ltr_top,$(BUDGET_LAYOUTS)/ltr_cluster)) ) || status=1;))) \
+	        $(call flat_run,$(mode),$(corner),hold_budget/flat,)) ) || status=1;))) \
 	( $(call check_run,hold_budget,$(BUDGET_DIR)/$(DESIGN_TOP).log, \
 	    $(call budget_summary,$(DESIGN_TOP),$(BUDGET_DIR)/$(DESIGN_TOP),$(HOLD_LIMIT_$(LEVEL)),$(BUDGET_FLAT_$(LEVEL)))) ) || status=1; \
 	exit $$status
