@@ -222,18 +222,35 @@ Clock             Period    Insertion at SS (limit)             What the chip pr
 ================  ========  ==================================  =====================================
 
 The same report gives the balance inside the block, below in ps, the
-worst over both modes (release run). Every figure is within its limit at
-every corner.
+worst over both modes (release run, flat timing). Every figure except the
+two scan_clk skews of shift mode is within its limit at every corner.
 
-====================================  ============  ============  ============  ===============
-Figure                                SS            TT            FF            Limit
-====================================  ============  ============  ============  ===============
-clk_core skew across the hierarchy    76.1          55.2          44.5          100
-partition clk_core pins, spread       4.4           4.0           4.1           10 (plan)
-clk_core skew in a partition          16.3          11.8          11.7          80
-fclk_rx skew in a partition           28.0          18.0          14.4          80
-SRAMs ahead of their input registers  25.8 to 39.5  22.8 to 31.1  20.8 to 27.1  20 to 40 (plan)
-====================================  ============  ============  ============  ===============
+=========================================  =============  ============  ============  ===============
+Figure                                     SS             TT            FF            Limit
+=========================================  =============  ============  ============  ===============
+clk_core skew across the hierarchy         76.1           55.2          44.5          100
+partition clk_core pins, spread            4.4            4.0           4.1           10 (plan)
+clk_core skew in a partition               16.3           11.8          11.7          80
+fclk_rx skew in a partition                28.0           18.0          14.4          80
+scan_clk skew in a partition, both trees   95.0 to 132.3  62.3 to 88.6  46.4 to 68.2  80
+scan_clk skew across the hierarchy         154.8          106.6         82.0          100
+SRAMs ahead of their input registers       25.8 to 39.5   22.8 to 31.1  20.8 to 27.1  20 to 40 (plan)
+=========================================  =============  ============  ============  ===============
+
+In shift mode ``scan_clk`` clocks both trees of a partition and every
+register of the top. The fclk_rx tree is reached through the partition's
+test clock mux, and at SS its insertion from the ``scan_clk`` pin (258.5
+to 263.8 ps) exceeds that of the clk_core tree from the ``clk_core`` pin
+(186.7 to 189.9 ps). The top also delivers ``scan_clk`` to each
+partition's ``scan_clk`` pin 10.0 to 40.6 ps after its ``clk_core`` pin. The spread over both trees of a partition is
+therefore over 80 ps at SS in all four partitions and at TT in clusters 2
+and 3, and the spread over every register of the block is over 100 ps at
+SS and TT. No scan chain mixes the two trees, so no shift path runs
+between them, and hold in shift mode is met in flat timing (3.4 ps at
+FF). The item stands open in ``signoff/pending``. The partition's own
+sign-off gives the same spread with both clock pins at time zero as its
+clock skew, 74.9 ps at SS in run ltr_cluster-11, from 164.8 ps on the
+clk_core tree to 239.7 ps on the fclk_rx tree.
 
 The port budgets count from the mean clock arrival at the block's own port
 registers, not from the 575 ps figure. In run ltr_top-11 the mean clk_core

@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: flat-timing clock-report hold-buffers hold-budget placement-legal placement-legal-fail vt-mix utilisation ir-share \
-        flat-timing-fail clock-report-fail hold-buffers-fail hold-budget-fail vt-mix-fail \
+        flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail vt-mix-fail \
         utilisation-fail ir-share-fail checks-fail
 
 CHECKS_DIR    = build/checks
@@ -156,6 +156,13 @@ clock-report-fail:
 	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_late_clock --modes func --corners SS, \
 	  ^FAIL clock_report func SS: clk_core insertion from the top pin)
 
+# Shift arrivals whose fclk_rx tree lags the partition's clk_core tree
+# by 85 ps.
+clock-report-shift-fail:
+	@$(call check_fails,$(CASES_DIR)/clock_report_shift.log, \
+	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_shift_skew --modes func shift --corners SS, \
+	  ^FAIL clock_report shift SS: u_cluster0 scan_clk skew over both trees)
+
 hold-buffers-fail:
 	@$(call check_fails,$(CHECKS_DIR)/hold/ltr_small_block.log, \
 	  $(call hold_run,$(SMALL_BLOCK).def,$(SMALL_BLOCK).sdc,$(HOLD_LIMIT_ltr_cluster),ltr_small_block), \
@@ -192,4 +199,4 @@ ir-share-fail:
 	    --level ltr_top tests/cases/ltr_ir_over/ltr_top.json signoff/ltr_top.limits.toml, \
 	  ^FAIL ir_share sum VDD)
 
-checks-fail: flat-timing-fail clock-report-fail hold-buffers-fail hold-budget-fail placement-legal-fail vt-mix-fail utilisation-fail ir-share-fail
+checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail placement-legal-fail vt-mix-fail utilisation-fail ir-share-fail

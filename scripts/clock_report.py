@@ -121,8 +121,17 @@ def judge(report, mode, corner, rows, functional_clock):
             report.figure(mode, corner, f"{partition} {tree} skew", spread(tree_sinks),
                           high=PARTITION_SKEW, source="spec", budget=PARTITION_SKEW_BUDGET)
 
+        # Shift mode puts both trees of a partition on scan_clk, so its
+        # registers have one skew between them.
+        if mode != "func":
+            report.figure(mode, corner, f"{partition} scan_clk skew over both trees",
+                          spread([row["late_ps"] for row in own]), high=PARTITION_SKEW, source="spec")
+
     report.figure(mode, corner, "clk_core skew across the hierarchy",
                   spread([row["late_ps"] for row in core_tree]), high=HIERARCHY_SKEW, source="spec")
+    if mode != "func":
+        report.figure(mode, corner, "scan_clk skew across the hierarchy, every tree",
+                      spread([row["late_ps"] for row in sinks]), high=HIERARCHY_SKEW, source="spec")
     report.figure(mode, corner, "partition clk_core pins spread",
                   spread([pins[partition]["clk_core"] for partition in partitions]),
                   high=PARTITION_PIN_SPREAD, source="plan")
