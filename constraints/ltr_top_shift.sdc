@@ -107,11 +107,17 @@ set_output_delay {*}$test_outside -min 0    [all_outputs]
 
 # With scan_en at 1 every partition flop takes its scan input, so the
 # checks on the D pins behind the partition's clk_core data inputs are void,
-# as the kit's own flops hold them off at the top. The partition's timing
-# views are written in the functional mode, where those checks stand, so
-# their arcs are disabled here. Otherwise hold repair pads about 1,000
-# adapter inputs for a path that shifting never uses. Before the partition
-# is hardened it has no view and no arcs to disable.
+# as the kit's own flops hold them off at the top. The partition's views
+# keep those checks as arcs, the shift views too, so the arcs are disabled
+# here. Otherwise hold repair pads about 1,000 adapter inputs for a path
+# that shifting never uses. Before the partition is hardened it has no view
+# and no arcs to disable.
+#
+# Sign-off times this mode on the partition's functional views, because its
+# configuration gives a macro one view a corner for every mode. Those views
+# refer PHY RX data to the fclk_rx pin, which is held low here, so PHY RX
+# into the partitions is untimed in this scene. Flat timing of the
+# hierarchy (make flat-timing) times it and stands in.
 if {[llength [get_lib_cells -quiet */ltr_cluster]]} {
   foreach pin [get_pins {u_cluster*/adp_tx_data[*] u_cluster*/adp_tx_valid u_cluster*/ctl_* u_cluster*/core_rst_n}] {
     set_disable_timing -from clk_core -to [get_name $pin] [get_cells -of_objects $pin]
