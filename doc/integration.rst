@@ -88,7 +88,10 @@ on ``scan_out`` reaches a port, so those arcs are tighter than the
 constraints.
 
 The kit has one set of extraction rules, so the three SPEF files of a
-level hold the same extraction, as in sign-off. The SRAM cells in the GDS
+level hold the same extraction, as in sign-off. That extraction is the
+flow's own, not sign-off's. In flat timing of the final layouts it reads
+13.6 ps of setup slack (functional, SS) and 8.8 ps of hold slack (shift,
+FF), where sign-off's extraction reads 28.0 ps and 3.4 ps (section 6). The SRAM cells in the GDS
 are empty, because the kit ships no layout for ``fakeram_256x128``. The
 chip must merge the memory layout there.
 
@@ -329,28 +332,34 @@ hierarchy, both netlists with their parasitics, in both modes. A report
 that cannot be read, a hold miss or a share over the limit fails the
 check.
 
-The results of the release run on the final layouts are below. Both levels
-passed. The hold budget times each level with the flow's own extraction,
-and the last row is the release run's flat timing with the parasitics of
-runs ltr_top-11 and ltr_cluster-11. Slack is the worst in ps over both
-modes.
+The results on the final layouts are below. Both levels passed. The
+hold budget times each level with the flow's own extraction, and the flat
+hierarchy with the netlists and parasitics of runs ltr_top-11 and
+ltr_cluster-11, as ``make flat-timing`` does. The first three rows come
+from the release run and the flat row from the hold budget run again on
+its layouts. Slack is the worst in ps over both modes.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
 ======================================  ===================  ===================  ========================
 partition, own timing                   29.6                 17.9                 11.9
 top, own timing                         24.8                 16.0                 10.1
-flat hierarchy                          24.8                 16.0                 8.8
-flat hierarchy, sign-off's extraction   24.2                 11.8                 3.4
+flat hierarchy                          24.2                 11.8                 3.4
 ======================================  ===================  ===================  ========================
 
-The flat boundary paths of the hold budget at FF had these worst hold
-slacks: partition to top 12.2 ps, top to partition 85.3 ps, inputs to
-partitions 29.4 ps (functional, ``adp_tx_data``) and 15.9 ps (shift,
-``scan_in``), and partitions to outputs 17.7 ps (functional) and 8.8 ps
-(shift), both to ``phy_tx_data``. With sign-off's extraction the worst
-hold path is the shift-mode path from a partition to ``phy_tx_data`` at
-FF (3.4 ps), and the worst setup slack is 28.0 ps (functional, SS).
+In the release run the top's hold budget timed the flat hierarchy on the
+flow's own extraction and read 8.8 ps of hold at FF and 13.6 ps of setup
+at SS, against 3.4 ps and 28.0 ps from ``make flat-timing`` on the same
+layouts. Constraints, derates and netlists were the same in both, and
+only the parasitics differed. The figures on sign-off's extraction stand,
+because sign-off times both levels with it, and its own setup slack of the
+top (28.5 ps) lies within 0.5 ps of the flat 28.0 ps.
+
+The flat boundary paths at FF have these worst hold slacks: partition to
+top 7.7 ps, top to partition 79.3 ps, inputs to partitions 31.3 ps
+(functional, ``adp_tx_data``) and 17.1 ps (shift, ``scan_in``), and
+partitions to outputs 16.7 ps (functional) and 3.4 ps (shift), both to
+``phy_tx_data``. The worst setup slack is 28.0 ps (functional, SS).
 
 The hold buffers of each level are below (release run).
 
@@ -497,5 +506,22 @@ falling-edge capture flop at FF, and its functional setup slack at SS is
 views were not compared against flat timing in a chip context, and no
 chip-level run has read the package. The top's shift view rests on the
 partitions' shift views, and neither was checked by the sign-off command,
-which judges the top with the functional views. The package's GDS was not
+which judges the top with the functional views.
+
+The sign-off configuration cannot give each mode its own partition views.
+A macro has one view a corner for the whole run, the variables in its
+paths are filled in once a run, and a mode's variables reach only that
+mode's constraints. A trial run showed this, since its shift scenes read
+``ltr_cluster_SS.lib`` with the mode's variable set to the shift view. In
+sign-off's shift scene, PHY RX data into the partitions is therefore
+untimed, and the arcs of the partitions' clk_core data inputs stay
+disabled, as the top's shift constraints state. Flat timing of the
+hierarchy stands in for that scene at the partition boundary, and reads
+301.7 ps of setup from ``phy_rx_data`` at FF. A second trial gave the
+shift views for the whole run and dropped the disabled arcs. Its shift
+scenes passed, with 299.4 ps of setup from ``phy_rx_data`` and 7.8 ps of
+hold at FF, and 24.1 ps of hold at the adapter inputs, whose checks the
+shift views keep. That run also timed the functional mode on the shift
+views, so it cannot stand as sign-off. Both trials were made on the
+release layouts and are recorded in run ltr_top-12. The package's GDS was not
 given a DRC or LVS run of its own beyond the sign-off runs of each level.
