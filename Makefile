@@ -14,6 +14,13 @@ export BUILD_DIR ?= build/$(LEVEL)
 
 BUILD = $(BUILD_DIR)
 
+# A make of another level, started from a recipe, must not inherit the
+# build folder or the settings that this level's config.mk exports, or it
+# builds with them and hashes them into its stamps. LEVEL_ENV takes them
+# out of the environment.
+LEVEL_SETTINGS := $(shell sed -n 's/^export  *\([A-Z0-9_]*\).*/\1/p' flow/$(LEVEL)/config.mk)
+LEVEL_ENV       = env -u BUILD_DIR $(addprefix -u ,$(LEVEL_SETTINGS))
+
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: synth floorplan place cts grt route eco final views abstract gds handoff images pictures check check-fail check-fail-top early early-synth ci model-check clean
@@ -178,17 +185,14 @@ HANDOFF_CORNERS = SS TT FF
 # budget runs, since the top's budget times the hierarchy flat. A failing
 # budget still leaves the package gathered, and make then fails.
 #
-# Each sub-make is given its level's build folder, because the folder of
-# this make is in the environment and would otherwise hold for both.
-#
 # The kit has one set of extraction rules, so the one extraction of each
 # level is given under the name of every corner.
 handoff:
-	$(MAKE) LEVEL=ltr_cluster BUILD_DIR=build/ltr_cluster final views gds
-	$(MAKE) LEVEL=ltr_top BUILD_DIR=build/ltr_top final views abstract gds
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_cluster BUILD_DIR=build/ltr_cluster final views gds
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top BUILD_DIR=build/ltr_top final views abstract gds
 	status=0; \
 	for level in $(HANDOFF_LEVELS); do \
-	  $(MAKE) LEVEL=$$level BUILD_DIR=build/$$level hold-budget || status=1; \
+	  $(LEVEL_ENV) $(MAKE) LEVEL=$$level BUILD_DIR=build/$$level hold-budget || status=1; \
 	done; \
 	for level in $(HANDOFF_LEVELS); do \
 	  dest=$(HANDOFF_DIR)/$$level; rm -rf $$dest; mkdir -p $$dest; \
@@ -252,10 +256,8 @@ early-synth: $(BUILD)/synth/$(DESIGN_TOP).v
 # ============================================================================
 
 # Every step of CI runs and is counted, and the run fails if any step did.
-# The scripts call make for each level, which must not inherit this
-# level's build folder.
 ci:
-	env -u BUILD_DIR scripts/ci.sh
+	$(LEVEL_ENV) scripts/ci.sh
 
 model-check:
 	mkdir -p build/model_check
@@ -291,7 +293,7 @@ clean:
 # It runs outside CI and takes about an hour.
 .PHONY: signoff
 signoff:
-	env -u BUILD_DIR scripts/signoff.sh
+	$(LEVEL_ENV) scripts/signoff.sh
 
 include scripts/checks.mk
 include tools/equiv.mk
