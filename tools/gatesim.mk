@@ -22,12 +22,8 @@ $(GATESIM_CELLS): scripts/asap7_cell_models.py
 # The top holds the partition as a black box. Its netlist comes from the
 # partition's own build at the same stage, and CLUSTER_MAKE brings that up
 # to date first.
-#
-# The sub-make is given the partition's build folder, because the top's
-# folder is in the environment. Without it the partition's stamps overwrote
-# the top's, and the next make of the top redid every stage.
 CLUSTER_BUILD = build/ltr_cluster
-CLUSTER_MAKE  = $(MAKE) LEVEL=ltr_cluster BUILD_DIR=$(CLUSTER_BUILD)
+CLUSTER_MAKE  = $(LEVEL_ENV) $(MAKE) LEVEL=ltr_cluster BUILD_DIR=$(CLUSTER_BUILD)
 
 # $(call gatesim_netlists,STAGE)
 gatesim_netlists_ltr_cluster = $(BUILD)/$1/ltr_cluster.v
