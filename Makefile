@@ -220,10 +220,14 @@ $(BUILD)/%/$(DESIGN_TOP).png: $(BUILD)/%/$(DESIGN_TOP).odb flow/common/image.tcl
 
 images: $(BUILD)/floorplan/$(DESIGN_TOP).png $(BUILD)/place/$(DESIGN_TOP).png
 
-# Routed pictures for the run records. At the top the M8 and M9 straps are
-# hidden and the cells show as their placement density.
+# Routed pictures for the run records, with the cells shown as their
+# placement density. At the top the M8 and M9 straps are hidden. The
+# partition hides its M1 and M2 rails, which cover the cells, and keeps its
+# M5 and M6 straps and the markers of its lane and core pins. The settings
+# stand here, since config.mk is hashed into every stage's stamp.
 PICTURE_ltr_top     = IMAGE_HIDE_LAYERS="M8 M9" IMAGE_HIDE_SUPPLY=1 IMAGE_DENSITY=1 IMAGE_RESOLUTION=0.4
-PICTURE_ltr_cluster = IMAGE_RESOLUTION=0.17
+PICTURE_ltr_cluster = IMAGE_HIDE_LAYERS="M1 M2" IMAGE_DENSITY=1 IMAGE_DENSITY_GRID=3 IMAGE_PIN_MARKERS=1 \
+                      IMAGE_RESOLUTION=0.17
 
 $(BUILD)/final/$(DESIGN_TOP)_routed.png: $(BUILD)/final/$(DESIGN_TOP).odb flow/common/image.tcl
 	DEF=$(BUILD)/final/$(DESIGN_TOP).def IMAGE=$@ $(PICTURE_$(LEVEL)) \
