@@ -70,7 +70,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    layout.write(args.out)
+    # The file is written without dates, so that the same layout always
+    # gives the same bytes, which the sign-off report's checksum relies on.
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds.py: {args.out} written, {len(children)} cell masters, {copied} pin shapes drawn")
 
 
