@@ -14,6 +14,13 @@ export BUILD_DIR ?= build/$(LEVEL)
 
 BUILD = $(BUILD_DIR)
 
+# A make of another level, started from a recipe, must not inherit the
+# build folder or the settings that this level's config.mk exports, or it
+# builds with them and hashes them into its stamps. LEVEL_ENV takes them
+# out of the environment.
+LEVEL_SETTINGS := $(shell sed -n 's/^export  *\([A-Z0-9_]*\).*/\1/p' flow/$(LEVEL)/config.mk)
+LEVEL_ENV       = env -u BUILD_DIR $(addprefix -u ,$(LEVEL_SETTINGS))
+
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: synth floorplan place cts grt route eco final views abstract gds handoff images pictures check check-fail check-fail-top early early-synth ci model-check clean
@@ -180,17 +187,14 @@ HANDOFF_CORNERS = SS TT FF
 # must come first, as in make signoff. A failing budget still leaves the
 # package gathered, and make then fails.
 #
-# Each sub-make is given its level's build folder, because the folder of
-# this make is in the environment and would otherwise hold for both.
-#
 # The kit has one set of extraction rules, so the one extraction of each
 # level is given under the name of every corner.
 handoff:
-	$(MAKE) LEVEL=ltr_cluster BUILD_DIR=build/ltr_cluster final views gds
-	$(MAKE) LEVEL=ltr_top BUILD_DIR=build/ltr_top final views abstract gds
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_cluster BUILD_DIR=build/ltr_cluster final views gds
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top BUILD_DIR=build/ltr_top final views abstract gds
 	status=0; \
 	for level in $(HANDOFF_LEVELS); do \
-	  $(MAKE) LEVEL=$$level BUILD_DIR=build/$$level hold-budget || status=1; \
+	  $(LEVEL_ENV) $(MAKE) LEVEL=$$level BUILD_DIR=build/$$level hold-budget || status=1; \
 	done; \
 	for level in $(HANDOFF_LEVELS); do \
 	  dest=$(HANDOFF_DIR)/$$level; rm -rf $$dest; mkdir -p $$dest; \
@@ -218,10 +222,14 @@ $(BUILD)/%/$(DESIGN_TOP).png: $(BUILD)/%/$(DESIGN_TOP).odb flow/common/image.tcl
 
 images: $(BUILD)/floorplan/$(DESIGN_TOP).png $(BUILD)/place/$(DESIGN_TOP).png
 
-# Routed pictures for the run records. At the top the M8 and M9 straps are
-# hidden and the cells show as their placement density.
+# Routed pictures for the run records, with the cells shown as their
+# placement density. At the top the M8 and M9 straps are hidden. The
+# partition hides its M1 and M2 rails, which cover the cells, and keeps its
+# M5 and M6 straps and the markers of its lane and core pins. The settings
+# stand here, since config.mk is hashed into every stage's stamp.
 PICTURE_ltr_top     = IMAGE_HIDE_LAYERS="M8 M9" IMAGE_HIDE_SUPPLY=1 IMAGE_DENSITY=1 IMAGE_RESOLUTION=0.4
-PICTURE_ltr_cluster = IMAGE_RESOLUTION=0.17
+PICTURE_ltr_cluster = IMAGE_HIDE_LAYERS="M1 M2" IMAGE_DENSITY=1 IMAGE_DENSITY_GRID=3 IMAGE_PIN_MARKERS=1 \
+                      IMAGE_RESOLUTION=0.17
 
 $(BUILD)/final/$(DESIGN_TOP)_routed.png: $(BUILD)/final/$(DESIGN_TOP).odb flow/common/image.tcl
 	DEF=$(BUILD)/final/$(DESIGN_TOP).def IMAGE=$@ $(PICTURE_$(LEVEL)) \
@@ -254,10 +262,8 @@ early-synth: $(BUILD)/synth/$(DESIGN_TOP).v
 # ============================================================================
 
 # Every step of CI runs and is counted, and the run fails if any step did.
-# The scripts call make for each level, which must not inherit this
-# level's build folder.
 ci:
-	env -u BUILD_DIR scripts/ci.sh
+	$(LEVEL_ENV) scripts/ci.sh
 
 model-check:
 	mkdir -p build/model_check
@@ -293,7 +299,7 @@ clean:
 # It runs outside CI and takes about an hour.
 .PHONY: signoff
 signoff:
-	env -u BUILD_DIR scripts/signoff.sh
+	$(LEVEL_ENV) scripts/signoff.sh
 
 include scripts/checks.mk
 include tools/equiv.mk
