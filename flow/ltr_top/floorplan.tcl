@@ -159,18 +159,30 @@ initialize_floorplan -site [$site getName] \
   -core_area [lmap value [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] { ord::dbu_to_microns $value }]
 source [setting TRACKS_TCL]
 
-# Rows beside the partitions are removed, so the channels between them
-# carry wires alone.
+# Between the band and the logic rows, rows stay only in the channels
+# between the partitions. The tap cell halo cuts them back from each
+# partition below.
+set channel_rows {}
 foreach row [$block getRows] {
   set row_y [lindex [$row getOrigin] 1]
   if {$row_y >= $band_top && $row_y < $logic_y} {
+    lappend channel_rows [list [$row getName] $row_y [$row getOrient] [$row getSite]]
     odb::dbRow_destroy $row
   }
 }
 
-puts [format "floorplan: die %.3f x %.3f um, partition channel %.3f um, %d band rows for %d port buffers" \
+foreach row $channel_rows {
+  lassign $row name row_y orient row_site
+  for {set cluster 0} {$cluster < 3} {incr cluster} {
+    set row_x [expr {$margin + [round_up [expr {$cluster * $partition_pitch + $partition_width - $margin}] $site_width]}]
+    set sites [expr {(($cluster + 1) * $partition_pitch - $row_x) / $site_width}]
+    odb::dbRow_create $block ${name}_channel_$cluster $row_site $row_x $row_y $orient HORIZONTAL $sites $site_width
+  }
+}
+
+puts [format "floorplan: die %.3f x %.3f um, partition channel %.3f um, %d band rows for %d port buffers, %d rows in each channel" \
         [ord::dbu_to_microns $die_width] [ord::dbu_to_microns $die_height] [ord::dbu_to_microns $channel] \
-        $band_rows $south_ports]
+        $band_rows $south_ports [llength $channel_rows]]
 
 # ============================================================================
 # Partitions
@@ -256,8 +268,26 @@ source flow/ltr_top/pdn.tcl
 # ============================================================================
 
 # Every switching port meets a buffer before any logic or partition pin.
-# Clock ports are left out and keep their single load.
+# Clock ports are left out and keep their single load, except clk_core,
+# whose pin lies 47 um below its mux at the foot of the middle channel. It
+# gets a buffer of the tree's root size at the pin, which drives the
+# channel's height, and the tree is built behind it.
 buffer_ports -inputs -outputs -buffer_cell [setting PORT_BUFFER]
+set clock_net    [$block findNet clk_core]
+set clock_buffer [odb::dbInst_create $block [$db findMaster [setting CTS_ROOT_BUFFER]] clk_core_buffer]
+set buffered     [odb::dbNet_create $block clk_core_buffered]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+[$clock_buffer findITerm A] connect $clock_net
+[$clock_buffer findITerm Y] connect $buffered
+global_connect
+
+# The tree builder put a root buffer of its own on the pin's net, beside
+# the mux 47 um up, so the clock crossed the channel three times. Kept
+# from that net, it starts the tree behind this buffer.
+$clock_net setDoNotTouch 1
 place_port_buffers [ord::microns_to_dbu [setting PORT_BUFFER_REACH]]
 
 # The band is fenced for the buffers that stand in it, since a cell of the
@@ -272,6 +302,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "floorplan: [llength [$group getInsts]] port buffers fenced in the band"
+
+# ============================================================================
+# Channel rows
+# ============================================================================
+
+# The channels take taps, the fixed port and clock buffers, spare cells,
+# decaps and fillers, but no placed logic. Their neighbours are partition
+# pins that face north or south, so a cell of the training logic placed
+# there would reach its fanout over up to 47 um of the channel's height.
+# A fence with no members keeps them clear as the band's fence does. A
+# placement blockage would fail the placement check on every fixed cell
+# under it.
+set region [odb::dbRegion_create $block channels]
+$region setRegionType INCLUSIVE
+for {set cluster 0} {$cluster < 3} {incr cluster} {
+  set channel_x [expr {$cluster * $partition_pitch + $partition_width}]
+  odb::dbBox_create $region $channel_x $band_top [expr {$channel_x + $channel}] $logic_y
+}
+odb::dbGroup_create $region channel_cells
 
 # ============================================================================
 # Scan flops
