@@ -272,12 +272,22 @@ check-fail: build/ltr_cluster/place/ltr_cluster.odb
 	  --lef $(SC_LEFS)
 
 # The checker must refuse a top whose PHY port buffer stands far from its
-# pin.
+# pin, and one whose channel holds no rows, whose clk_core pin meets its
+# mux unbuffered, or whose PHY control buffer is not fixed.
+BARE_CHANNEL = $(PYTHON) scripts/check_floorplan.py --level ltr_top --config flow/ltr_top/config.mk \
+  --def tests/cases/ltr_top_bare_channel.def --lef $(SC_LEFS) tests/cases/ltr_top_channel_partition.lef
+
 check-fail-top:
 	@$(call check_fails,build/checks/cases/port_buffers.log, \
 	  $(PYTHON) scripts/check_floorplan.py --level ltr_top --config flow/ltr_top/config.mk \
 	    --def tests/cases/ltr_top_far_port_buffer.def --lef $(SC_LEFS), \
 	  ^FAIL port_buffers: buffer far_buffer of phy_rx_data)
+	@$(call check_fails,build/checks/cases/channel_rows.log,$(BARE_CHANNEL), \
+	  ^FAIL channels: channel 0 \(u_cluster0 to u_cluster1\) holds no rows)
+	@$(call check_fails,build/checks/cases/clock_entry.log,$(BARE_CHANNEL), \
+	  ^FAIL clock_entry: clk_core meets AO22x2_ASAP7_75t_R u_core_clock_mux.u_ao)
+	@$(call check_fails,build/checks/cases/channel_ports.log,$(BARE_CHANNEL), \
+	  ^FAIL channel_ports: buffer control_buffer of phy_ctl_req is PLACED)
 
 clean:
 	rm -rf $(BUILD)

@@ -32,6 +32,11 @@ PORT_GROUPS = (
     ("core", ("rst_core_n",)),
 )
 
+# The partitions stand in a row with channels between them, and clk_core
+# enters through the middle channel beside the PHY control port.
+PARTITION_MASTER = "ltr_cluster"
+CLOCK_PORT = "clk_core"
+
 CORE_PREFIXES = ("adp_", "ctl_", "res_", "sts_")
 CORE_SINGLES = ("clk_core", "core_rst_n")
 
@@ -408,6 +413,109 @@ def check_port_buffers(design, netlist, macros, faults):
         faults.add("port_buffers", "no PHY data port meets a buffer")
 
 
+def site_height(macros):
+    for macro in macros.values():
+        if macro["class"].startswith("CORE") and macro["size"][1] > 0:
+            return macro["size"][1]
+    return None
+
+
+def channels(design, macros):
+    """Span of each channel between neighbouring partitions, in DEF units:
+    the gap itself and the part of it outside both halos."""
+    units = design["units"]
+    partitions = []
+    for name, component in design["components"].items():
+        if component["master"] == PARTITION_MASTER:
+            width, height = macros[PARTITION_MASTER]["size"]
+            halo = component["halo"] or (0, 0, 0, 0)
+            partitions.append((component["x"], component["y"], component["x"] + width * units,
+                               component["y"] + height * units, halo, name))
+    partitions.sort()
+    spans = []
+    for west, east in zip(partitions, partitions[1:]):
+        spans.append({
+            "name": f"{west[5]} to {east[5]}",
+            "gap": (west[2], east[0]),
+            "free": (west[2] + west[4][2], east[0] - east[4][0]),
+            "height": (max(west[1], east[1]), min(west[3], east[3])),
+        })
+    return spans
+
+
+def check_channels(design, netlist, macros, faults):
+    """Rows fill each channel but for the partitions' halos, and the clock
+    and PHY control ports in a channel meet fixed buffers inside it."""
+    units = design["units"]
+    spans = channels(design, macros)
+    if not spans:
+        faults.add("channels", f"fewer than two {PARTITION_MASTER} partitions, so no channel to check")
+        return
+    row_height = site_height(macros) * units
+
+    for index, span in enumerate(spans):
+        low, high = span["free"]
+        bottom, top = span["height"]
+        rows = sorted((y, x, x + count * step) for _, x, y, count, _, step in design["rows"]
+                      if span["gap"][0] <= x and x + count * step <= span["gap"][1])
+        step = max((row[5] for row in design["rows"]), default=1)
+        cover = [row for row in rows if row[1] - low < step and high - row[2] < step]
+        heights = [y for y, _, _ in cover]
+        gaps = [upper - lower for lower, upper in zip(heights, heights[1:]) if upper - lower > row_height]
+        if not cover:
+            faults.add("channels", f"channel {index} ({span['name']}) holds no rows")
+            continue
+        if heights[0] > bottom or heights[-1] + row_height < top or gaps:
+            faults.add("channels", f"rows of channel {index} ({span['name']}) run from "
+                       f"{heights[0] / units:.2f} to {(heights[-1] + row_height) / units:.2f} um with "
+                       f"{len(gaps)} gaps, short of the partitions' {bottom / units:.2f} to {top / units:.2f} um")
+        if len(cover) != len(rows):
+            faults.add("channels", f"{len(rows) - len(cover)} rows of channel {index} ({span['name']}) "
+                       f"are cut short of the halos")
+        print(f"channel {index}      {len(cover)} rows {(high - low) / units:.2f} um wide, "
+              f"{low / units:.2f} to {high / units:.2f} um, y {heights[0] / units:.2f} to "
+              f"{(heights[-1] + row_height) / units:.2f} um")
+
+    # Ports whose pins face a channel meet fixed buffers inside it
+    reach = PORT_BUFFER_REACH * units
+    clock_seen = False
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+            continue
+        span = next((span for span in spans if span["gap"][0] < pin["x"] < span["gap"][1]), None)
+        if name == CLOCK_PORT:
+            clock_seen = True
+            if span is None:
+                faults.add("clock_entry", f"{name} does not enter through a channel")
+                continue
+        elif span is None:
+            continue
+        cells = [inst for inst, _ in design["nets"].get(pin["net"], []) if inst != "PIN"]
+        rule = "clock_entry" if name == CLOCK_PORT else "channel_ports"
+        if len(cells) != 1:
+            faults.add(rule, f"{name} meets {len(cells)} cells at its pin, not a single buffer")
+            continue
+        if not is_buffer(netlist.master(cells[0])):
+            faults.add(rule, f"{name} meets {netlist.master(cells[0])} {cells[0]} at its pin, not a buffer")
+            continue
+        buffer = cells[0]
+        x, y = cell_middle(design, macros, buffer)
+        distance = abs(x - pin["x"]) + abs(y - pin["y"])
+        status = design["components"][buffer]["status"]
+        if distance > reach:
+            faults.add(rule, f"buffer {buffer} of {name} lies {distance / units:.2f} um from its pin, "
+                       f"over {PORT_BUFFER_REACH:g} um")
+        if not span["gap"][0] <= x <= span["gap"][1]:
+            faults.add(rule, f"buffer {buffer} of {name} stands outside the channel it enters")
+        if status != "FIXED":
+            faults.add(rule, f"buffer {buffer} of {name} is {status}, not FIXED")
+        if name == CLOCK_PORT:
+            print(f"clock entry    {name} meets {netlist.master(buffer)} {buffer} "
+                  f"{distance / units:.2f} um from its pin, {status}")
+    if not clock_seen:
+        faults.add("clock_entry", f"the design has no {CLOCK_PORT} pin")
+
+
 def check_layers(design, settings, level, faults):
     rules = LEVEL_RULES[level]
     if settings.get("MAX_ROUTING_LAYER") != rules["top_layer"]:
@@ -543,6 +651,7 @@ def main():
         check_top_pins(design, faults)
         check_macros(design, macros, faults)
         check_port_buffers(design, netlist, macros, faults)
+        check_channels(design, netlist, macros, faults)
     check_chains(design, netlist, settings, faults)
     return faults.report()
 
