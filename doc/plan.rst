@@ -445,7 +445,9 @@ Item                           Value
 =============================  ===================================================
 outline                        645.03 x 161.19 um (planned about 630 x 158 um)
 partitions                     a row along the south edge, cluster 0 to 3 west to
-                               east, 10 um channels
+                               east, 11.61 um channels (10 um planned)
+partition channels             179 rows of 9.45 um each, taps, fixed buffers,
+                               spare cells, decaps and fillers, no placed logic
 PHY port buffers               three rows under the partitions, each buffer
                                below its pin, partitions 4.22 um above the edge
 SRAM pairs                     above each partition, mirrored, pins facing a 14 um
@@ -454,7 +456,8 @@ adapter corridors              the rest of the width above each partition, about
                                100 um, for its 515 adapter signals
 training logic                 strip above the SRAMs, near the middle
 APB and test pins              west edge, beside the APB bridge
-clk_core and PHY control       south edge, in the channel between clusters 1 and 2
+clk_core and PHY control       south edge, in the channel between clusters 1 and 2,
+                               each pin with a fixed buffer beside it
 routing layers                 signals up to M7, power on M8 and M9
 supply feed                    one VDD and one VSS point every 40 um each way on M9
 =============================  ===================================================
@@ -472,10 +475,34 @@ and the partitions, so a PHY wire runs from the pin through the buffer to
 the partition pin in a few micrometres. A partition has 577 buffered PHY
 ports over its 152.55 um, and at 0.324 um a buffer and at most half fill
 they need 577 x 0.324 / (152.55 x 0.5) = 2.45, so three rows (0.81 um)
-above the 1.08 um margin. Rows are cut two halos (2.16 um) short of a
-macro, so the partitions stand at 4.22 um, 2.30 um higher than with no
-band, and the logic above them has eight rows fewer. The band holds no
-other cells, and the channels between the partitions hold no rows.
+above the 1.08 um margin. The partitions stand two halos (2.16 um) above
+the band, rounded to the track step, at 4.22 um, 2.30 um higher than with
+no band, and the logic above them has eight rows fewer. The band holds no
+other cells.
+
+The partition pitch of 152.55 + 10 um is rounded up to the common step of
+the sites and the M3 to M7 tracks, 164.16 um, so each channel is 11.61 um
+wide. Its rows run from the top of the band (1.89 um) to the first logic
+row above the partitions (50.22 um), 179 rows a channel, and are cut back
+by the 1.08 um halo on either side, which leaves 11.61 - 2 x 1.08 =
+9.45 um (175 sites) a row. Each row ends in a tap cell on both sides, so
+the 25 um tap distance is met without taps between them. A fence with no
+members keeps placed logic out of these rows, as the band's fence does for
+the band. The partitions' pins face north and south, so a cell of the top's
+logic in a channel would reach its fanout over up to 47 um of the
+channel's height. The channel rows take fixed cells placed by script
+(spare cells among them), and at the end of the flow decaps and fillers
+take every free site. Decaps add no current path, so they leave the static
+IR drop unchanged.
+
+clk_core enters at the foot of the middle channel (x = 322.04 um). Its pin
+meets a buffer of the tree's root size (BUFx16f, LVT), fixed beside it,
+which drives the 49 um up the channel to the test clock mux above the
+partitions, where the tree starts. The pin's net is closed to the tree
+builder, which would otherwise add its own root buffer beside the mux and
+run the clock up and down the channel once more. The PHY control port and
+rst_core_n meet their buffers beside their pins in the same channel, in the
+rows of the band.
 
 8. Scan
 =======
