@@ -492,8 +492,10 @@ the band. The partitions' pins face north and south, so a cell of the top's
 logic in a channel would reach its fanout over up to 47 um of the
 channel's height. The channel rows take fixed cells placed by script
 (spare cells among them), and at the end of the flow decaps and fillers
-take every free site. Decaps add no current path, so they leave the static
-IR drop unchanged.
+take every free site. A static analysis gives the decaps no current, so
+they leave the static IR drop as it was (1.632% on VDD in run ltr_top-12
+against 1.632% in the release run). Their charge only serves switching
+transients, which the project does not analyse.
 
 clk_core enters at the foot of the middle channel (x = 322.04 um). Its pin
 meets a buffer of the tree's root size (BUFx16f, LVT), fixed beside it,
