@@ -21,3 +21,4 @@ ltr_top-10,ltr_top,50bf19a,signoff,28.5,0,8.4,0,0,,partial sign-off (timing elec
 ltr_cluster-10,ltr_cluster,455b9d4,signoff,121.3,0,11.5,0,0,3825.0,whole sign-off of the partition rebuilt at four threads a stage: SIGNOFF PASS; 28 passed with the outline goal (6837.3 um2 of 6840); layout and figures as at eight threads; 47 min at 3 jobs on a host shared with four layout runs
 ltr_cluster-11,ltr_cluster,79474d8,signoff,121.3,0,11.5,0,0,3825.0,release run (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; mutants 27 of 30 and 18 of 20; IR 0.34%; about 21 min at 8 jobs beside the top's build
 ltr_top-11,ltr_top,79474d8,signoff,28.5,0,8.7,0,0,3631.8,release run (make signoff from a clean checkout): SIGNOFF OPEN; 29 passed; placement legal open (tool: check_placement stops on the gap in the rows; the router's own check finds the placement legal); IR 1.63% and 1.52%; mutants 29 of 30 and 16 of 20; levels pass; about 40 min at 8 jobs
+ltr_top-12,ltr_top,9fe335e,signoff,9.9,0,2.9,0,0,3560.3,partial sign-off (placement routing antenna parasitics; ir; slack electrical clocks; drc) with rows in the three partition channels (179 rows of 9.45 um each; decaps and taps; no placed logic) and clk_core buffered at its pin: placement passes (release: check_placement crash); clk_core insertion 469.4 to 453.1 ps at SS; partition pins 7.1 ps apart; skew across the hierarchy 76.1 to 91.7 ps; hold 6.6 ps and shift removal 2.9 ps at FF; IR 1.63% and 1.52% unchanged
