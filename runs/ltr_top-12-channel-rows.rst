@@ -141,9 +141,11 @@ the APB bridge's reset synchroniser in shift mode at FF fell from +56.8 to
 which the flow's report puts 22.8 ps earlier at FF than in the release
 run. None of these was traced further.
 
-Not run on this layout: the function checks, LVS, the hand-off views, and
-the project's own checks other than flat timing and the clock report
-(hold budget, hold buffers, Vt mix, utilisation, IR share and the
-router's placement check). The spare cells that the place stage is to add
+The project's own checks of hold buffers (1.13% of 3,559.5 um2 against
+1.69%), Vt mix (SLVT 19.9% of the top's cells, 4.2% of all), utilisation,
+IR share (1.940% and 1.853% for both levels) and the router's placement
+check (235,097 cells in 3,507 rows, legal) pass on this layout. Not run on
+it: the function checks, LVS, the hand-off views and the hold budget. The
+spare cells that the place stage is to add
 were not part of this build, and must be placed fixed, since the channel
 fence keeps every cell that the legaliser moves out of the channel rows.
