@@ -88,7 +88,10 @@ on ``scan_out`` reaches a port, so those arcs are tighter than the
 constraints.
 
 The kit has one set of extraction rules, so the three SPEF files of a
-level hold the same extraction, as in sign-off. The SRAM cells in the GDS
+level hold the same extraction, as in sign-off. That extraction is the
+flow's own, not sign-off's. In flat timing of the final layouts it reads
+13.6 ps of setup slack (functional, SS) and 8.8 ps of hold slack (shift,
+FF), where sign-off's extraction reads 28.0 ps and 3.4 ps (section 6). The SRAM cells in the GDS
 are empty, because the kit ships no layout for ``fakeram_256x128``. The
 chip must merge the memory layout there.
 
@@ -222,18 +225,35 @@ Clock             Period    Insertion at SS (limit)             What the chip pr
 ================  ========  ==================================  =====================================
 
 The same report gives the balance inside the block, below in ps, the
-worst over both modes (release run). Every figure is within its limit at
-every corner.
+worst over both modes (release run, flat timing). Every figure except the
+two scan_clk skews of shift mode is within its limit at every corner.
 
-====================================  ============  ============  ============  ===============
-Figure                                SS            TT            FF            Limit
-====================================  ============  ============  ============  ===============
-clk_core skew across the hierarchy    76.1          55.2          44.5          100
-partition clk_core pins, spread       4.4           4.0           4.1           10 (plan)
-clk_core skew in a partition          16.3          11.8          11.7          80
-fclk_rx skew in a partition           28.0          18.0          14.4          80
-SRAMs ahead of their input registers  25.8 to 39.5  22.8 to 31.1  20.8 to 27.1  20 to 40 (plan)
-====================================  ============  ============  ============  ===============
+=========================================  =============  ============  ============  ===============
+Figure                                     SS             TT            FF            Limit
+=========================================  =============  ============  ============  ===============
+clk_core skew across the hierarchy         76.1           55.2          44.5          100
+partition clk_core pins, spread            4.4            4.0           4.1           10 (plan)
+clk_core skew in a partition               16.3           11.8          11.7          80
+fclk_rx skew in a partition                28.0           18.0          14.4          80
+scan_clk skew in a partition, both trees   95.0 to 132.3  62.3 to 88.6  46.4 to 68.2  80
+scan_clk skew across the hierarchy         154.8          106.6         82.0          100
+SRAMs ahead of their input registers       25.8 to 39.5   22.8 to 31.1  20.8 to 27.1  20 to 40 (plan)
+=========================================  =============  ============  ============  ===============
+
+In shift mode ``scan_clk`` clocks both trees of a partition and every
+register of the top. The fclk_rx tree is reached through the partition's
+test clock mux, and at SS its insertion from the ``scan_clk`` pin (258.5
+to 263.8 ps) exceeds that of the clk_core tree from the ``clk_core`` pin
+(186.7 to 189.9 ps). The top also delivers ``scan_clk`` to each
+partition's ``scan_clk`` pin 10.0 to 40.6 ps after its ``clk_core`` pin. The spread over both trees of a partition is
+therefore over 80 ps at SS in all four partitions and at TT in clusters 2
+and 3, and the spread over every register of the block is over 100 ps at
+SS and TT. No scan chain mixes the two trees, so no shift path runs
+between them, and hold in shift mode is met in flat timing (3.4 ps at
+FF). The item stands open in ``signoff/pending``. The partition's own
+sign-off gives the same spread with both clock pins at time zero as its
+clock skew, 74.9 ps at SS in run ltr_cluster-11, from 164.8 ps on the
+clk_core tree to 239.7 ps on the fclk_rx tree.
 
 The port budgets count from the mean clock arrival at the block's own port
 registers, not from the 575 ps figure. In run ltr_top-11 the mean clk_core
@@ -312,28 +332,34 @@ hierarchy, both netlists with their parasitics, in both modes. A report
 that cannot be read, a hold miss or a share over the limit fails the
 check.
 
-The results of the release run on the final layouts are below. Both levels
-passed. The hold budget times each level with the flow's own extraction,
-and the last row is the release run's flat timing with the parasitics of
-runs ltr_top-11 and ltr_cluster-11. Slack is the worst in ps over both
-modes.
+The results on the final layouts are below. Both levels passed. The
+hold budget times each level with the flow's own extraction, and the flat
+hierarchy with the netlists and parasitics of runs ltr_top-11 and
+ltr_cluster-11, as ``make flat-timing`` does. The first three rows come
+from the release run and the flat row from the hold budget run again on
+its layouts. Slack is the worst in ps over both modes.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
 ======================================  ===================  ===================  ========================
 partition, own timing                   29.6                 17.9                 11.9
 top, own timing                         24.8                 16.0                 10.1
-flat hierarchy                          24.8                 16.0                 8.8
-flat hierarchy, sign-off's extraction   24.2                 11.8                 3.4
+flat hierarchy                          24.2                 11.8                 3.4
 ======================================  ===================  ===================  ========================
 
-The flat boundary paths of the hold budget at FF had these worst hold
-slacks: partition to top 12.2 ps, top to partition 85.3 ps, inputs to
-partitions 29.4 ps (functional, ``adp_tx_data``) and 15.9 ps (shift,
-``scan_in``), and partitions to outputs 17.7 ps (functional) and 8.8 ps
-(shift), both to ``phy_tx_data``. With sign-off's extraction the worst
-hold path is the shift-mode path from a partition to ``phy_tx_data`` at
-FF (3.4 ps), and the worst setup slack is 28.0 ps (functional, SS).
+In the release run the top's hold budget timed the flat hierarchy on the
+flow's own extraction and read 8.8 ps of hold at FF and 13.6 ps of setup
+at SS, against 3.4 ps and 28.0 ps from ``make flat-timing`` on the same
+layouts. Constraints, derates and netlists were the same in both, and
+only the parasitics differed. The figures on sign-off's extraction stand,
+because sign-off times both levels with it, and its own setup slack of the
+top (28.5 ps) lies within 0.5 ps of the flat 28.0 ps.
+
+The flat boundary paths at FF have these worst hold slacks: partition to
+top 7.7 ps, top to partition 79.3 ps, inputs to partitions 31.3 ps
+(functional, ``adp_tx_data``) and 17.1 ps (shift, ``scan_in``), and
+partitions to outputs 16.7 ps (functional) and 3.4 ps (shift), both to
+``phy_tx_data``. The worst setup slack is 28.0 ps (functional, SS).
 
 The hold buffers of each level are below (release run).
 
@@ -558,9 +584,29 @@ flop).
 The sign-off command's checks of the final layouts, among them timing,
 slew, IR drop, DRC and LVS, come from the release run. The top's setup
 slack is 28.5 ps (functional, SS) and its hold slack 8.7 ps (FF) in run
-ltr_top-11. The package was not read back on the final layouts. The
+ltr_top-11. The partition's worst setup slack is 66.8 ps in run
+ltr_cluster-11, on the shift-mode path from ``phy_rx_data`` into a
+falling-edge capture flop at FF, and its functional setup slack at SS is
+121.3 ps. The package was not read back on the final layouts. The
 views were not compared against flat timing in a chip context, and no
 chip-level run has read the package. The top's shift view rests on the
 partitions' shift views, and neither was checked by the sign-off command,
-which judges the top with the functional views. The package's GDS was not
+which judges the top with the functional views.
+
+The sign-off configuration cannot give each mode its own partition views.
+A macro has one view a corner for the whole run, the variables in its
+paths are filled in once a run, and a mode's variables reach only that
+mode's constraints. A trial run showed this, since its shift scenes read
+``ltr_cluster_SS.lib`` with the mode's variable set to the shift view. In
+sign-off's shift scene, PHY RX data into the partitions is therefore
+untimed, and the arcs of the partitions' clk_core data inputs stay
+disabled, as the top's shift constraints state. Flat timing of the
+hierarchy stands in for that scene at the partition boundary, and reads
+301.7 ps of setup from ``phy_rx_data`` at FF. A second trial gave the
+shift views for the whole run and dropped the disabled arcs. Its shift
+scenes passed, with 299.4 ps of setup from ``phy_rx_data`` and 7.8 ps of
+hold at FF, and 24.1 ps of hold at the adapter inputs, whose checks the
+shift views keep. That run also timed the functional mode on the shift
+views, so it cannot stand as sign-off. Both trials were made on the
+release layouts and are recorded in run ltr_top-12. The package's GDS was not
 given a DRC or LVS run of its own beyond the sign-off runs of each level.
