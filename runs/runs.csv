@@ -23,3 +23,7 @@ ltr_cluster-11,ltr_cluster,79474d8,signoff,66.8,0,11.5,0,0,3825.0,release run (m
 ltr_top-11,ltr_top,79474d8,signoff,28.5,0,8.7,0,0,3631.8,release run (make signoff from a clean checkout): SIGNOFF OPEN; 29 passed; placement legal open (tool: check_placement stops on the gap in the rows; the router's own check finds the placement legal); IR 1.63% and 1.52%; mutants 29 of 30 and 16 of 20; levels pass; about 40 min at 8 jobs
 ltr_top-12,ltr_top,648145c,signoff,28.5,0,7.8,0,0,,partial sign-off (timing) on the release layouts with the partitions' shift views for the whole run and the shift scene's disabled arcs dropped: shift setup +299.4 ps (PHY RX at FF) and hold +7.8 ps pass; sdc fails on the functional scan ports timed on the shift views; a mode's vars do not reach the macro views so sign-off keeps the functional views and flat timing stands in
 ltr_top-13,ltr_top,9fe335e,signoff,9.9,0,2.9,0,0,3560.3,partial sign-off (placement routing antenna parasitics; ir; slack electrical clocks; drc) with rows in the three partition channels (179 rows of 9.45 um each; decaps and taps; no placed logic) and clk_core buffered at its pin: placement passes (release: check_placement crash); clk_core insertion 469.4 to 453.1 ps at SS; partition pins 7.1 ps apart; skew across the hierarchy 76.1 to 91.7 ps; hold 6.6 ps and shift removal 2.9 ps at FF; IR 1.63% and 1.52% unchanged
+ltr_cluster-12,ltr_cluster,04d46aa,signoff,72.4,0,9.5,0,0,3864.7,spare cells (256 and 24 ties on 24 sites); partial sign-off of logic layout timing lvs and of drc: all passed with no configuration entry; hold buffers 5.61%; layout superseded by run 13
+ltr_top-14,ltr_top,04d46aa,signoff,-17.2,-33.5,6.4,0,0,3624.0,spare cells (300 and 34 ties on 30 sites) on the views of ltr_cluster-12; logic and layout passed (placement open on the tool fault); timing failed setup at func SS on the register read path with a spare site 3 to 4 um from its start; hold buffers 1.40%
+ltr_cluster-13,ltr_cluster,e8768b5,signoff,74.1,0,11.3,0,0,3855.8,spare sites on the least-filled tile of each bin; partial sign-off of logic layout timing lvs and of drc: all passed; hold buffers 5.46%; scan shift hold budget and spare map passed
+ltr_top-15,ltr_top,e8768b5,signoff,11.7,0,6.1,0,0,3731.8,spare sites on the least-filled tile of each bin on the views of ltr_cluster-13; logic layout and timing passed (placement open on the tool fault); hold buffers 4.02% with 1342 on phy_tx_data of clusters 2 and 3; a copy of the top without spares at the release commit on the views of ltr_cluster-12 missed setup on the same register read path by 21.1 ps in the flow
