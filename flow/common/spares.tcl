@@ -125,6 +125,37 @@ proc spare_sites {count} {
   set tile [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set density [spare_density $core $tile]
 
+  # Each box of a fence in SPARE_FENCES takes one site, in the row nearest
+  # its middle. Its cells join the fence's group, since the legaliser keeps
+  # every other cell out of a fence.
+  set fenced {}
+  foreach name [setting SPARE_FENCES] {
+    set group [$block findGroup $name]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+      error "spares: no fence $name"
+    }
+    foreach box [[$group getRegion] getBoundaries] {
+      set mid_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set mid_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      foreach row $rows {
+        lassign $row rx0 ry0 rx1 ry1
+        if {$rx0 < [$box xMin] || $rx1 > [$box xMax] || $ry0 < [$box yMin] || $ry1 > [$box yMax]} {
+          continue
+        }
+        set distance [expr {abs($ry0 - $mid_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [expr {min(max($mid_x, $rx0), $rx1)}] $ry0]
+        }
+      }
+      if {$best eq ""} {
+        error "spares: fence $name has a box with no row inside"
+      }
+      lappend fenced [list {*}[lrange $best 1 2] $group]
+    }
+  }
+  set count [expr {$count - [llength $fenced]}]
+
   set pitch [expr {sqrt($area / $count)}]
   set bins [spare_bins $rows $core $pitch $tile $density]
   for {set round 0} {[llength $bins] < $count} {incr round} {
@@ -139,8 +170,9 @@ proc spare_sites {count} {
   for {set k 0} {$k < $count} {incr k} {
     lappend sites [lindex $bins [expr {int(($k + 0.5) * $total / $count)}]]
   }
-  puts [format "spares: %d sites from %d bins of %.2f um" $count $total [ord::dbu_to_microns [expr {int($pitch)}]]]
-  return $sites
+  puts [format "spares: %d sites from %d bins of %.2f um, %d in fences" $count $total \
+          [ord::dbu_to_microns [expr {int($pitch)}]] [llength $fenced]]
+  return [concat $sites $fenced]
 }
 
 # ----------------------------------------------------------------------------
@@ -170,7 +202,7 @@ proc place_spares {site_count cells tie_low tie_high} {
 
   set created 0
   for {set s 0} {$s < $site_count} {incr s} {
-    lassign [lindex $sites $s] x y
+    lassign [lindex $sites $s] x y group
     set tag [format %s%02d $spare_prefix $s]
     set ties {}
     set index 0
@@ -178,6 +210,9 @@ proc place_spares {site_count cells tie_low tie_high} {
       set inst [odb::dbInst_create $block $master ${tag}_[incr index]]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      if {$group ne ""} {
+        $group addInst $inst
+      }
       foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
           continue
@@ -188,6 +223,9 @@ proc place_spares {site_count cells tie_low tie_high} {
           set tie [odb::dbInst_create $block $tie_master ${tag}_tie_$level]
           $tie setLocation $x $y
           $tie setPlacementStatus PLACED
+          if {$group ne ""} {
+            $group addInst $tie
+          }
           set net [odb::dbNet_create $block ${tag}_$level]
           foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} {

@@ -167,7 +167,9 @@ export CORNERS       = SS TT FF
 # Spare cells
 # ----------------------------------------------------------------------------
 
+# One site of the 30 stands in each partition channel, inside its fence.
 export SPARE_SITES    = 30
+export SPARE_FENCES   = channel_cells
 export SPARE_CELLS    = INVx2_ASAP7_75t_L 60 NAND2x1_ASAP7_75t_L 60 NOR2x1_ASAP7_75t_L 60 \
                         AOI21x1_ASAP7_75t_L 30 AO22x1_ASAP7_75t_L 30 BUFx4_ASAP7_75t_L 30 \
                         SDFHx1_ASAP7_75t_L 20 DFFHQNx1_ASAP7_75t_L 6 DFFASRHQNx1_ASAP7_75t_L 4
