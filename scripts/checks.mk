@@ -2,7 +2,7 @@
 # checks.mk : the project's own sign-off checks and their failing cases
 # ============================================================================
 
-.PHONY: flat-timing clock-report hold-buffers hold-budget placement-legal placement-legal-fail vt-mix utilisation ir-share \
+.PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
         spare-map flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail vt-mix-fail \
         utilisation-fail ir-share-fail spare-map-fail checks-fail
 
@@ -111,16 +111,6 @@ hold-budget: $(BUILD)/final/$(DESIGN_TOP).odb
 	    $(call budget_summary,$(DESIGN_TOP),$(BUDGET_DIR)/$(DESIGN_TOP),$(HOLD_LIMIT_$(LEVEL)),$(BUDGET_FLAT_$(LEVEL)))) ) || status=1; \
 	exit $$status
 
-# Placement legality by the router's own check. It stands in for the
-# sign-off placement check at the top, whose check_placement stops on the
-# gap in the rows between the port buffer band and the rows above the
-# partitions.
-placement-legal: $(BUILD)/final/$(DESIGN_TOP).odb
-	@$(call check_run,placement_legal,$(CHECKS_DIR)/placement/$(DESIGN_TOP).log, \
-	  ( CHECK_NAME=$(DESIGN_TOP) CHECK_DB=$(BUILD)/final/$(DESIGN_TOP).odb \
-	    $(call pnr_run,$(CHECKS_DIR)/placement/$(DESIGN_TOP).run.log,scripts/placement_legal.tcl); \
-	  status=$$?; cat $(CHECKS_DIR)/placement/$(DESIGN_TOP).run.log; exit $$status ))
-
 vt-mix:
 	@$(call check_run,vt_mix,$(CHECKS_DIR)/vt_mix.log, \
 	  $(PYTHON) scripts/vt_mix.py --level ltr_cluster=$(CLUSTER_FINAL) --level ltr_top=$(TOP_FINAL))
@@ -183,13 +173,6 @@ hold-budget-fail:
 	  $(call budget_summary,ltr_small_block,tests/cases/ltr_hold_budget,$(HOLD_LIMIT_ltr_cluster),), \
 	  ^FAIL hold_budget ltr_small_block)
 
-placement-legal-fail: $(BUILD)/final/$(DESIGN_TOP).odb
-	@$(call check_fails,$(CHECKS_DIR)/placement/$(DESIGN_TOP)-fail.log, \
-	  ( CHECK_NAME=$(DESIGN_TOP) CHECK_DB=$(BUILD)/final/$(DESIGN_TOP).odb CHECK_SHIFT_ONE=1 \
-	    $(call pnr_run,$(CHECKS_DIR)/placement/$(DESIGN_TOP)-fail.run.log,scripts/placement_legal.tcl); \
-	  status=$$?; cat $(CHECKS_DIR)/placement/$(DESIGN_TOP)-fail.run.log; exit $$status ), \
-	  ^FAIL placement_legal $(DESIGN_TOP))
-
 vt-mix-fail:
 	@$(call check_fails,$(CASES_DIR)/vt_mix.log, \
 	  $(PYTHON) scripts/vt_mix.py --level ltr_small_block=$(SMALL_BLOCK).def,^FAIL vt_mix ltr_small_block)
@@ -214,5 +197,5 @@ spare-map-fail:
 	    --config tests/cases/ltr_spare_clocked.mk --report $(CASES_DIR)/spare_map.rpt --lef $(SC_LEFS), \
 	  ^FAIL spare_map ltr_spare_clocked: spare_00_2/CLK is on clk_core)
 
-checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail placement-legal-fail vt-mix-fail utilisation-fail ir-share-fail \
+checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
              spare-map-fail

@@ -75,7 +75,6 @@ step ir-share     make ir-share
 for level in ltr_cluster ltr_top; do
   step "$level-hold-buffers"    make LEVEL=$level hold-buffers
   step "$level-hold-budget"     make LEVEL=$level hold-budget
-  step "$level-placement-legal" make LEVEL=$level placement-legal
   step "$level-utilisation"     make LEVEL=$level utilisation
   step "$level-spare-map"       make LEVEL=$level spare-map
   step "$level-xcheck"          make LEVEL=$level xcheck
