@@ -206,3 +206,101 @@ specification. Its cases and their resolution are listed below.
      - Fixed. The top has eight chains (32 to 39), seven for clk_core and
        one for pclk, so ``scan_in`` and ``scan_out`` are 40 bits wide.
      - floorplan and scan check at the top's placement
+
+3. Floorplan review of the channel rows
+=======================================
+
+Rows were added to the three channels between the partitions after the
+first release. The change was reviewed against the requirements and the
+plan alone, with cases worked for the channel width against the halos and
+rows, the clock insertion from the middle channel, and the static IR
+drop. Its cases and their resolution are listed below, with the run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - F1
+     - With rows cut two halos short of a partition, a channel row would be
+       7.29 um (135 sites), not the 9.45 um that the change stated, and
+       each row would need a tap of its own.
+     - minor
+     - Resolved in the plan. The rows are cut by the one halo of the tap
+       placement (1.08 um) on either side, so each of the 179 rows a
+       channel is 9.45 um (175 sites) and ends in a tap on both sides
+       (plan, section 7.2).
+     - floorplan check (rows in every channel between the halos); sign-off
+       placement taps item, run ltr_top-13
+   * - F2
+     - The channel rails are short stubs, and the top has no strap over a
+       partition below M7, so a channel whose span held no strap would
+       leave its rails open.
+     - serious
+     - No change needed. The M5 strap pitch is a fifteenth of the partition
+       pitch, so every channel holds one VDD and one VSS strap over its
+       full height (x = 161.1 to 161.4 um in the first channel), tied to
+       the M2 rails and to M6. The channel rows draw through it.
+     - sign-off grid and IR drop checks, runs ltr_top-13 and the release
+       run
+   * - F3
+     - A buffer at the clk_core pin adds about 20 ps that the plan's clock
+       budget (section 5.1) does not list.
+     - minor
+     - The buffer stands in place of the root buffer that the tree builder
+       had put beside the test mux, and the pin's net is closed to the
+       tree builder. Insertion from the top pin fell from 469.4 to 453.1 ps
+       at SS, and the partition pins stayed within 10 ps.
+     - clock report, run ltr_top-13 and the release run
+   * - F4
+     - Decap cells draw no static current, so they cannot lower the
+       static IR drop, and the channel cells add under 0.03% to it.
+     - minor
+     - Stated in the plan (section 7.2). The worst drop stays at the
+       cluster 0 draw point, 1.632% on VDD before and after.
+     - sign-off IR drop, run ltr_top-13
+   * - F5
+     - Spare cells spread over every row would stand in the port buffer
+       band, which holds the PHY port buffers alone.
+     - minor
+     - Spare sites are taken from bins that rows cover at least half, which
+       the three band rows never do, and one site stands in each channel
+       inside its fence (plan, section 7.3).
+     - spare map, release run
+   * - F6
+     - Decap, filler, tap and spare cells counted as standard-cell area
+       would dilute the hold-buffer share, the SLVT share and the cell
+       counts.
+     - serious
+     - Spare cells are counted apart in the cell counts, the utilisation,
+       the scan trace and the hold-buffer share, and fillers, decaps and
+       taps are left out of every share as before.
+     - hold-buffer, Vt-mix and utilisation checks, release run
+   * - F7
+     - Spare flops created before the scan swap would be converted and
+       stitched into the chains.
+     - serious
+     - Spares are created after the first global placement and the scan
+       stitch, with their clock pins tied, so no chain holds one.
+     - scan shift simulation and scan chain trace, release run
+   * - F8
+     - Repair buffers on nets that end at the channel's fixed buffers could
+       be placed in the channel and then moved far by the legaliser.
+     - minor
+     - A fence keeps every placed cell but its own members (the channel's
+       spare cells) out of the channel rows, as the band's fence does, and
+       the port and clock buffers there are fixed. A placement blockage was tried first and stopped the
+       place stage on the fixed taps under it.
+     - floorplan check (fixed buffers within their channel); sign-off
+       placement legal item, run ltr_top-13
+   * - F9
+     - The plan still gave 10 um channels, a 630 um width and channels
+       without rows.
+     - minor
+     - Plan section 7.2 updated (11.61 um channels, 645.03 um).
+     - none needed

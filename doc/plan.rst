@@ -486,9 +486,9 @@ wide. Its rows run from the top of the band (1.89 um) to the first logic
 row above the partitions (50.22 um), 179 rows a channel, and are cut back
 by the 1.08 um halo on either side, which leaves 11.61 - 2 x 1.08 =
 9.45 um (175 sites) a row. Each row ends in a tap cell on both sides, so
-the 25 um tap distance is met without taps between them. A fence with no
-members keeps placed logic out of these rows, as the band's fence does for
-the band. The partitions' pins face north and south, so a cell of the top's
+the 25 um tap distance is met without taps between them. A fence keeps
+placed logic out of these rows, as the band's fence does for the band.
+Its only members are the channel's spare cells. The partitions' pins face north and south, so a cell of the top's
 logic in a channel would reach its fanout over up to 47 um of the
 channel's height. The channel rows take fixed cells placed by script
 (spare cells among them), and at the end of the flow decaps and fillers
@@ -542,10 +542,12 @@ Within its bin a site takes the tile of eight rows square that holds the
 least cell area after global placement, so that the spares fill free
 room and push no logic aside. A fix then finds a site within about one
 bin of any cell. The partition has 24 sites in 27 bins of 16.35 um. The
-top has 30 sites in 37 bins of 44.0 um, because its logic is spread over
+top has 27 sites in 34 bins of 44.6 um, because its logic is spread over
 the width of the die around the SRAMs. Bins that rows cover less than
-half, such as those over the PHY port buffer band and the partitions, get
-none. The mix is given below, with the area of each cell.
+half, such as those over the PHY port buffer band, the partitions and the
+9.45 um channel rows, get none. The top's other three sites stand one in
+each partition channel, in the row nearest its middle, and their cells
+join the channel's fence so that the legaliser keeps them there. The mix is given below, with the area of each cell.
 
 ==============  ==========  ===========  ===========
 Cell            Area (um2)  Partition    Top
