@@ -27,3 +27,5 @@ ltr_cluster-12,ltr_cluster,04d46aa,signoff,72.4,0,9.5,0,0,3864.7,spare cells (25
 ltr_top-14,ltr_top,04d46aa,signoff,-17.2,-33.5,6.4,0,0,3624.0,spare cells (300 and 34 ties on 30 sites) on the views of ltr_cluster-12; logic and layout passed (placement open on the tool fault); timing failed setup at func SS on the register read path with a spare site 3 to 4 um from its start; hold buffers 1.40%
 ltr_cluster-13,ltr_cluster,e8768b5,signoff,74.1,0,11.3,0,0,3855.8,spare sites on the least-filled tile of each bin; partial sign-off of logic layout timing lvs and of drc: all passed; hold buffers 5.46%; scan shift hold budget and spare map passed
 ltr_top-15,ltr_top,e8768b5,signoff,11.7,0,6.1,0,0,3731.8,spare sites on the least-filled tile of each bin on the views of ltr_cluster-13; logic layout and timing passed (placement open on the tool fault); hold buffers 4.02% with 1342 on phy_tx_data of clusters 2 and 3; a copy of the top without spares at the release commit on the views of ltr_cluster-12 missed setup on the same register read path by 21.1 ps in the flow
+ltr_cluster-14,ltr_cluster,ad507a5,signoff,74.1,0,11.3,0,0,3855.8,whole sign-off of the partition with spare cells (layout of the integrated flow; same as run 13): SIGNOFF PASS; 27 passed; figures recorded with --record
+ltr_top-16,ltr_top,ad507a5,signoff,9.5,0,9.3,0,0,3647.5,partial sign-off (size logic timing layout) of the top with channel rows and spare cells (one site in each channel) on the views of ltr_cluster-14: 19 passed with placement 4 of 4; figures recorded; power and IR recorded again after the partition's run (108.76 mW)

@@ -4,34 +4,34 @@ ltr_cluster,bench_rx_bits_per_cycle,1024
 ltr_cluster,bench_rx_latency_cycles,6
 ltr_cluster,bench_tx_bits_per_cycle,1024
 ltr_cluster,bench_tx_latency_cycles,3
-ltr_cluster,cell_area_um2,3824.98
+ltr_cluster,cell_area_um2,3855.83
 ltr_cluster,core_area_um2,6415.64
 ltr_cluster,die_area_um2,6837.29
 ltr_cluster,excepted_endpoints,624
 ltr_cluster,exceptions,15
-ltr_cluster,hold_slack_ns,0.011509
+ltr_cluster,hold_slack_ns,0.011276
 ltr_cluster,max_delays_ns,6
 ltr_cluster,period_ns,1
-ltr_cluster,power_mw,13.0788
-ltr_cluster,setup_slack_ns,0.066767
+ltr_cluster,power_mw,13.0619
+ltr_cluster,setup_slack_ns,0.074073
 ltr_cluster,synth_cells,18155
 ltr_cluster,timed_endpoints,22578
-ltr_cluster,wire_length_um,170949
+ltr_cluster,wire_length_um,171187
 ltr_top,bench_eye_read_cycles,2048
 ltr_top,bench_rx_bits_per_cycle,1024
 ltr_top,bench_rx_latency_cycles,6
 ltr_top,bench_tx_bits_per_cycle,1024
 ltr_top,bench_tx_latency_cycles,3
-ltr_top,cell_area_um2,3631.85
+ltr_top,cell_area_um2,3647.51
 ltr_top,core_area_um2,102236
 ltr_top,die_area_um2,103972
 ltr_top,excepted_endpoints,344
 ltr_top,exceptions,25
-ltr_top,hold_slack_ns,0.00865
+ltr_top,hold_slack_ns,0.009313
 ltr_top,max_delays_ns,6
 ltr_top,period_ns,1
-ltr_top,power_mw,108.861
-ltr_top,setup_slack_ns,0.028543
-ltr_top,synth_cells,17684
+ltr_top,power_mw,108.761
+ltr_top,setup_slack_ns,0.009456
+ltr_top,synth_cells,17649
 ltr_top,timed_endpoints,25998
-ltr_top,wire_length_um,761505
+ltr_top,wire_length_um,762919
