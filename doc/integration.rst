@@ -15,27 +15,30 @@ around the block and what the hand-off package holds. The ports, registers
 and the behaviour at the ports are given in the Kapiti-LTR interface, and
 the budgets and their derivations in the Kapiti-LTR design plan.
 
-The release run built both levels with ``make`` from a clean checkout of
-commit ``79474d8`` and ran the sign-off command on each. The partition is
-signed off by run ltr_cluster-11, which passed all 28 of its checks. The
-top passed 29 checks in run ltr_top-11, and its placement check stays
-open because that check stops with an error on the top's rows (section
-10). Figures name the run or layout they come from, and the run records
-are kept in ``runs/``.
+The release run of version 1.1 was ``make signoff`` from a clean checkout
+of commit ``77b8d9d``. It built both levels, ran the sign-off command on
+each, ran the project's own checks and gathered the hand-off package.
+The partition passed all 28 checks of its sign-off run ltr_cluster-15 and
+the top all 30 of run ltr_top-17, both with SIGNOFF PASS. The project's
+own checks, the pictures and the hand-off step of that run followed the
+sign-off runs, and their results are not yet in these notes. Figures of
+the own checks therefore name the earlier runs that made them.
+Figures name the run or layout they come from, and the run records are
+kept in ``runs/``.
 
-The *final layouts* are the layouts that the release run built from
-commit ``79474d8`` on four threads. The partition's final layout has the
-3,825.0 um2 of cells and 5.44% of hold buffers of run ltr_cluster-05. The
-top's final layout holds the PHY port buffer band of run ltr_top-06, the
+The *final layouts* are the layouts that the release run built on four
+threads a stage. Since release 1.0 (commit ``79474d8``, runs
+ltr_cluster-11 and ltr_top-11) the top has rows in the three channels
+between the partitions and a fixed buffer at its ``clk_core`` pin (run
+ltr_top-13), and both levels carry spare cells (section 8). The top's
+final layout also holds the PHY port buffer band of run ltr_top-06, the
 grid of runs ltr_top-07 and ltr_top-09, the clock balance of run
 ltr_top-08, the design repair of the nets behind ``scan_mode`` and
-``scan_en``, and a clock ECO that moves no SRAM tap in its last round
-(commits ``23ff0a2`` and ``7fd7dde``). These notes were first measured on
-the layouts of commit ``0b92375``, built before that ECO change. Every
-figure that the release run measures is taken from it. The release run
-gathered the hand-off package at its end in 213 s. The package's read-back
-in section 11 was made on the layouts of ``0b92375`` and was not repeated
-on the release layouts.
+``scan_en``, and a clock ECO that moves no SRAM tap in its last round.
+The partition's final layout has 3,855.8 um2 of cells and 23,666 placed
+cells, as in runs ltr_cluster-13 and ltr_cluster-14, whose hold buffers
+took 5.46% of that area without the spares. Every figure that
+the release run measures is taken from it.
 
 1. Hand-off package
 ===================
@@ -43,8 +46,8 @@ on the release layouts.
 ``make handoff`` finishes both levels, writes their views, runs the hold
 budget of each level and gathers the files below under
 ``build/handoff/LEVEL/``. Every file is built from committed sources, and
-none is committed. In the release run the command took 213 s on four
-threads from the finished layouts.
+none is committed. In the release run of version 1.0 the command took
+213 s from the finished layouts.
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
@@ -89,11 +92,17 @@ constraints.
 
 The kit has one set of extraction rules, so the three SPEF files of a
 level hold the same extraction, as in sign-off. That extraction is the
-flow's own, not sign-off's. In flat timing of the final layouts it reads
-13.6 ps of setup slack (functional, SS) and 8.8 ps of hold slack (shift,
-FF), where sign-off's extraction reads 28.0 ps and 3.4 ps (section 6). The SRAM cells in the GDS
-are empty, because the kit ships no layout for ``fakeram_256x128``. The
-chip must merge the memory layout there.
+flow's own, not sign-off's. On the layouts of release 1.0 (runs
+ltr_cluster-11 and ltr_top-11), flat timing on it read 13.6 ps of setup
+slack (functional, SS) and 8.8 ps of hold slack (shift, FF), where
+sign-off's extraction read 28.0 ps and 3.4 ps. The release run times the flat hierarchy on sign-off's
+extraction alone (section 6), so that comparison was not repeated on the
+final layouts.
+
+The SRAM cells in the GDS are empty, because the kit ships no layout for
+``fakeram_256x128``. The chip must merge the memory layout there. The GDS
+is written without dates, so two writes of one layout give the same file
+and the same checksum.
 
 The constraint files of the package are written by the timer after the
 project's constraints (``constraints/``) are read on the final layout. Port
@@ -115,9 +124,17 @@ Level            Outline              Placement
                                       west to east
 ===============  ===================  ===================================================
 
-The three rows between the south edge and the partitions hold the PHY
-port buffers, each placed beside its pin, and no other cells. The channels
-between the partitions hold no rows.
+The three rows between the south edge and the partitions form the port
+buffer band. It holds the buffers of the PHY ports, of the PHY control
+port and of ``rst_core_n``, each placed beside its pin, and no other
+cells. Each of the three channels between the partitions is 11.61 um wide
+and holds 179 rows of 9.45 um, from the band up to the logic rows above
+the partitions, between the 1.08 um halos of its two partitions. Every
+channel row ends in a tap cell on both sides. A fence keeps placed logic
+out of the channel rows, and its only members are the channel's spare
+cells (section 8). Decaps and fillers take the remaining sites. In the
+final layout of run ltr_top-17 the channel rows hold taps, decaps,
+fillers and the spare cells of sites 27 to 29, and no other cell.
 
 The pins of ``ltr_top`` are on three sides, as below (final layout).
 
@@ -185,21 +202,24 @@ between the chip's supply and the feed points is the chip's and adds to
 the block's, so the chip must keep the supply at the feed points within
 its own budget, above the block's 3%.
 
-The drops on the final layouts are given below, from runs ltr_top-11 and
-ltr_cluster-11 of the release run.
+The drops on the final layouts are given below, from runs ltr_top-17 and
+ltr_cluster-15 of the release run. The sum is that of the two sign-off
+figures, since the run's own IR share check is not yet in these notes.
 
 ==========  ===================  ======================  ==========================
 Rail        Top (limit 2%)       Partition (limit 1%)    Sum (limit 3%)
 ==========  ===================  ======================  ==========================
-VDD         1.632%               0.308%                  1.941%
-VSS         1.517%               0.337%                  1.854%
+VDD         1.630%               0.365%                  1.995%
+VSS         1.515%               0.306%                  1.821%
 ==========  ===================  ======================  ==========================
 
 The top's worst drop on both rails lies at the node in the middle of
 ``u_cluster0`` where the check draws that partition's current (11.4 mV on
-VDD and 10.6 mV on VSS). The power check of run ltr_top-11 counts each
-partition at the 13.08 mW of its own run. The SRAM power and so every drop that includes it rests on
-the typical SRAM model and is an estimate.
+VDD and 10.6 mV on VSS). The power check of run ltr_top-17 counts each
+partition at the 13.06 mW of its own run. The decaps in the channels draw
+no static current, so they do not lower these drops. The SRAM power and so
+every drop that includes it rests on the typical SRAM model and is an
+estimate.
 
 4. Clocks
 =========
@@ -207,8 +227,11 @@ the typical SRAM model and is an estimate.
 The clocks that the chip provides are listed below. Every functional clock
 is asynchronous to the others. The insertion figures are the latest clock
 arrival at any register or macro at SS. They come from the project's clock
-report in the release run, read on flat timing of the final layouts with
-the parasitics that runs ltr_top-11 and ltr_cluster-11 extracted.
+report of release 1.0, read on flat timing of its layouts with the
+parasitics that runs ltr_top-11 and ltr_cluster-11 extracted, because
+the clock report of the release run is not yet in these notes. Run
+ltr_top-13 showed that the channel rows move these figures by up to
+about 16 ps.
 
 ================  ========  ==================================  =====================================
 Clock             Period    Insertion at SS (limit)             What the chip provides
@@ -224,8 +247,14 @@ Clock             Period    Insertion at SS (limit)             What the chip pr
                             limited)
 ================  ========  ==================================  =====================================
 
+The ``clk_core`` pin drives one BUFx16f_ASAP7_75t_L, fixed beside the pin
+in the port buffer band at the foot of the middle channel. That
+buffer carries the clock up the channel to the test clock mux above the
+partitions, where the tree starts, so the pin's load is that one buffer
+input.
+
 The same report gives the balance inside the block, below in ps, the
-worst over both modes (release run, flat timing). Every figure except the
+worst over both modes (release 1.0, flat timing). Every figure except the
 two scan_clk skews of shift mode is within its limit at every corner.
 
 =========================================  =============  ============  ============  ===============
@@ -242,22 +271,24 @@ SRAMs ahead of their input registers       25.8 to 39.5   22.8 to 31.1  20.8 to 
 
 In shift mode ``scan_clk`` clocks both trees of a partition and every
 register of the top. The fclk_rx tree is reached through the partition's
-test clock mux, and at SS its insertion from the ``scan_clk`` pin (258.5
-to 263.8 ps) exceeds that of the clk_core tree from the ``clk_core`` pin
-(186.7 to 189.9 ps). The top also delivers ``scan_clk`` to each
-partition's ``scan_clk`` pin 10.0 to 40.6 ps after its ``clk_core`` pin. The spread over both trees of a partition is
-therefore over 80 ps at SS in all four partitions and at TT in clusters 2
-and 3, and the spread over every register of the block is over 100 ps at
-SS and TT. No scan chain mixes the two trees, so no shift path runs
-between them, and hold in shift mode is met in flat timing (3.4 ps at
-FF). The item stands open in ``signoff/pending``. The partition's own
-sign-off gives the same spread with both clock pins at time zero as its
-clock skew, 74.9 ps at SS in run ltr_cluster-11, from 164.8 ps on the
-clk_core tree to 239.7 ps on the fclk_rx tree.
+test clock mux, and at SS its insertion from the ``scan_clk`` pin
+(258.5 to 263.8 ps) exceeds that of the clk_core tree from the
+``clk_core`` pin (186.7 to 189.9 ps). The top also delivers ``scan_clk``
+to each partition's ``scan_clk`` pin 10.0 to 40.6 ps after its
+``clk_core`` pin. The spread over both trees of a partition is therefore
+over 80 ps at SS in all four partitions and at TT in clusters 2 and 3, and
+the spread over every register of the block is over 100 ps at SS and TT.
+No scan chain mixes the two trees, so no shift path runs between them, and
+hold in shift mode is met in flat timing (3.4 ps at FF). These figures
+are those of release 1.0. The item stands
+open in ``signoff/pending`` (section 10). The partition's own sign-off
+gives the same spread with both clock pins at time zero as its clock skew,
+87.9 ps at SS in run ltr_cluster-15, from 166.1 ps on the clk_core tree
+to 254.0 ps on the fclk_rx tree.
 
 The port budgets count from the mean clock arrival at the block's own port
-registers, not from the 575 ps figure. In run ltr_top-11 the mean clk_core
-arrival at the top's 19 port registers is 414.8 ps at SS and 254.1 ps at
+registers, not from the 575 ps figure. In run ltr_top-17 the mean clk_core
+arrival at the top's 19 port registers is 402.5 ps at SS and 244.5 ps at
 FF. On the layouts of ``0b92375`` the mean of the early and late clk_core
 arrivals at the partitions' registers was 390.9 ps at SS and 242.9 ps at
 FF (flat timing of the hold budget), and the release run gives no figure
@@ -332,12 +363,13 @@ hierarchy, both netlists with their parasitics, in both modes. A report
 that cannot be read, a hold miss or a share over the limit fails the
 check.
 
-The results on the final layouts are below. Both levels passed. The
-hold budget times each level with the flow's own extraction, and the flat
-hierarchy with the netlists and parasitics of runs ltr_top-11 and
-ltr_cluster-11, as ``make flat-timing`` does. The first three rows come
-from the release run and the flat row from the hold budget run again on
-its layouts. Slack is the worst in ps over both modes.
+The hold budget times each level alone with the flow's own extraction,
+and the flat hierarchy with the netlists and parasitics of the sign-off
+runs, as ``make flat-timing`` does, so that both give the same flat
+figures. The hold budgets of the release run are not yet in these notes.
+The results below are those of release 1.0 (layouts of runs ltr_top-11
+and ltr_cluster-11, flat row as in run ltr_top-12), where both levels
+passed. Slack is the worst in ps over both modes.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
@@ -347,21 +379,15 @@ top, own timing                         24.8                 16.0               
 flat hierarchy                          24.2                 11.8                 3.4
 ======================================  ===================  ===================  ========================
 
-In the release run the top's hold budget timed the flat hierarchy on the
-flow's own extraction and read 8.8 ps of hold at FF and 13.6 ps of setup
-at SS, against 3.4 ps and 28.0 ps from ``make flat-timing`` on the same
-layouts. Constraints, derates and netlists were the same in both, and
-only the parasitics differed. The figures on sign-off's extraction stand,
-because sign-off times both levels with it, and its own setup slack of the
-top (28.5 ps) lies within 0.5 ps of the flat 28.0 ps.
-
 The flat boundary paths at FF have these worst hold slacks: partition to
 top 7.7 ps, top to partition 79.3 ps, inputs to partitions 31.3 ps
 (functional, ``adp_tx_data``) and 17.1 ps (shift, ``scan_in``), and
 partitions to outputs 16.7 ps (functional) and 3.4 ps (shift), both to
 ``phy_tx_data``. The worst setup slack is 28.0 ps (functional, SS).
 
-The hold buffers of each level are below (release run).
+The hold buffers of each level are below (release 1.0, before the spare
+cells). The share is now taken over the level's standard-cell area
+without the spare cells.
 
 ===================================  ==================  ==================
 Place                                ``ltr_cluster``     ``ltr_top``
@@ -394,12 +420,13 @@ The block has 40 scan chains, numbered by their ``scan_in`` and
 to 39 at the top. No chain holds more than 800 flops or mixes two clock
 domains. The ASAP7 scan flop has an inverted output only, so a chain
 inverts its data once for each flop and inverter on it, and the tester
-must expect each chain's parity. The chains are below, as the release
-run's scan shift test traced them through the placed netlists of both
-levels. The package's scan chain reports of ``0b92375`` give the same
-figures. Latency is the number of
-shift cycles from ``scan_in`` to ``scan_out``, which is one less than the
-flops where a falling-edge flop is followed by a rising-edge one.
+must expect each chain's parity. The chains are below, as the scan shift
+test of release 1.0 traced them through the placed netlists of both
+levels. The scan shift test of the release run is not yet in these
+notes. Latency
+is the number of shift cycles from ``scan_in`` to ``scan_out``, which is
+one less than the flops where a falling-edge flop is followed by a
+rising-edge one.
 
 ============  ========  ======  ========  =========
 Chains        Domain    Flops   Latency   Inverted
@@ -415,7 +442,8 @@ Chains        Domain    Flops   Latency   Inverted
 
 Chains 8c+5 to 8c+7 start with the partition's falling-edge PHY RX capture
 flops (64, 160 and 64 of them). The block holds 25,032 scan flops, all on
-a chain. The SRAMs are not on any chain.
+a chain. The 148 spare scan flops of the spare cell layouts (run
+ltr_top-15, section 8) and the SRAMs are on no chain.
 
 8. Spare cells
 ==============
@@ -430,22 +458,21 @@ from its tie net and routes it to the logic. The spare flops are on no
 scan chain and on no clock tree, so a fix that uses one must also connect
 its clock, and its scan pins if it is to be tested. The final netlists
 contain the spares, which drive nothing, and the timing views have no arc
-through them. The layouts of the release run hold no spares. They were
-added after it, and their layouts have passed only the partial sign-off
-runs named in section 11.
+through them.
 
 ``make spare-map`` writes the map of each level from its final layout
 into ``build/checks/spares/LEVEL.rpt``. It also fails if a spare is not
 fixed, if an input is off its tie or an output drives a net, or if a
-count differs from the plan. The maps below are those of the final
-layouts of runs ltr_cluster-13 and ltr_top-15 (commit ``e8768b5``), in
-four columns of the die and two bands split at half its height. The
+count differs from the plan. The spare maps of the release run are not
+yet in these notes. The maps below are those of the final layouts of runs
+ltr_cluster-13 and ltr_top-15 (commit ``e8768b5``), in four
+columns of the die and two bands split at half its height. The
 partition's regions are 38.1 um wide and split at y = 22.4 um. The top's
 columns are 161.3 um wide, about one partition each (cluster 0 to 3 west
 to east), and split at y = 80.6 um.
 
 The spares of one partition are given below. Each of the four copies
-holds the same cells. The partition's sites lie in three lines of eight,
+holds the same cells. The partition's 24 sites lie in three lines of eight,
 at about y = 2, 15 to 26 and 35 to 38 um, so the middle line counts
 mostly to the south band.
 
@@ -463,9 +490,14 @@ north, x 114 to 153    4    4      4     2      2    2    2     0     0       20
 all                    48   48     48    24     24   24   24    8     8       256
 =====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
 
-The spares of the top's own logic are given below. The south band holds
-the rows above the partitions, and the north band those around and above
-the SRAMs.
+The spares of the top's own logic are given below. The top has 30
+sites. In the final layout of run ltr_top-17, 27 stand in bins over its
+logic rows, and one stands in each partition channel, in the row nearest
+the channel's middle (sites 27, 28 and 29, at y = 25.7 to 26.2 um and x =
+157.9, 322.1 and 486.3 um). The map below is that of run ltr_top-15,
+before the channel sites, so all 30 of its sites stood in bins. The south
+band holds the rows above the partitions, and the north band those around
+and above the SRAMs.
 
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 Region                     INV  NAND2  NOR2  AOI21  MUX  BUF  SDFH  DFFHQN  DFFASR  Total
@@ -486,7 +518,8 @@ one of the site's inverters on the select), BUFx4, the rising-edge scan
 flop SDFHx1, the falling-edge scan flop SDFLx1, DFFHQNx1 and the
 asynchronous set and reset flop DFFASRHQNx1, all LVT. On top of these
 each partition has 24 tie cells and the top 34. The partition's spares
-take 34.64 um2 and the top's 36.54 um2. The Kapiti-LTR design plan
+take 34.64 um2 and the top's 36.54 um2 (runs ltr_cluster-13 and
+ltr_top-15). The Kapiti-LTR design plan
 (section 7.3) derives the mix and the count.
 
 9. Typical-only SRAM model
@@ -500,69 +533,64 @@ clock offsets of section 4 and the IR drop of section 3.
 10. Open items
 ==============
 
-One item is open on the final layouts. It stands in ``signoff/pending``
-with its cause, and its meaning for integration is given beside it.
+Both sign-off runs of the release run passed. One item of the project's
+own checks stays open. It stands in ``signoff/pending`` with its figure,
+and its meaning for integration is given beside it.
 
 ==============================  ===========================================  =========================================
 Item                            Figure                                       For integration
 ==============================  ===========================================  =========================================
-placement legality of the top   the sign-off command's placement check       none. The router's own placement check
-                                stops on the gap in the top's rows between   finds all 229,543 cells of the top in
-                                the PHY port buffer band and the rows        2,970 rows legal, and all 52,032 cells
-                                above the partitions, and gives no verdict   of the partition in 158 rows (release
-                                (ltr_top-11). With rows added over the gap   run). The partition's own placement
-                                in a copy of the database the same check     check passes (ltr_cluster-11)
-                                passes, which points at the check rather
-                                than the layout
+shift-mode skew of scan_clk     over both trees of a partition 95.0 to       none. No scan chain mixes the clk_core
+(``clock_shift_skew``)          132.3 ps at SS and up to 88.6 ps at TT       and fclk_rx trees, and shift-mode hold
+                                (limit 80), over every register 154.8 ps     is met in flat timing (3.4 ps at FF).
+                                at SS and 106.6 ps at TT (limit 100), on     The chip's ``scan_clk`` is timed against
+                                the layouts of release 1.0                   the port budgets of section 4 alone
 ==============================  ===========================================  =========================================
 
-The two items that were open on the layouts of ``0b92375`` are closed in
-the release run. The partition clock pins lie 4.4, 4.0 and 4.1 ps apart at
-SS, TT and FF against the plan's 10 ps, where run ltr_top-08 read 8.6, 8.1
-and 12.7 ps. SRAMs 6 and 7 lead their input registers by 25.8 and 26.4 ps
-at SS, within the plan's 20 to 40 ps. On the earlier layouts the last
-round of the clock ECO had moved their tap one stage nearer the root and
-left them 49.8 and 50.4 ps ahead, and the ECO now moves no SRAM tap in its
-last round.
+The release run's own checks, which would renew this figure, are not
+yet in these notes.
+
+The item that stood open in release 1.0 is closed. The sign-off command's
+placement check stopped with an error on the top's rows there, because
+the rows left a gap between the port buffer band and the rows above the
+partitions. The channel rows close that gap, and the check passes 4 of 4
+items on the top in run ltr_top-17. The router's own placement check,
+which stood in for it, is no longer run.
 
 11. What was run and what was not
 ==================================
 
 The release run built both levels from a clean checkout of commit
-``79474d8`` and ran the sign-off command on each (runs ltr_cluster-11 and
-ltr_top-11). It also ran the project's own checks on the final layouts:
-the hold budget and hold-buffer share of each level, the clock report and
-flat timing on sign-off's extraction, the IR share, the threshold-voltage
-mix, utilisation, scan shift, the X check after reset and placement
-legality by the router's own check. Every one of them passed, and each
-check with a failing case failed on it. ``make handoff`` was not part of
-the release run.
+``77b8d9d`` and ran the sign-off command on each (runs ltr_cluster-15
+and ltr_top-17). Both passed. It then ran the project's own checks on the final
+layouts: flat timing and the clock report on sign-off's extraction, the
+threshold-voltage mix and the IR share, and for each level the
+hold-buffer share, the hold budget, utilisation, the spare map, the X
+check after reset and the scan shift. Each check with a failing case was
+run on it as well. The run ended with the pictures and ``make handoff``.
+The partition's
+sign-off run, beside the top's build, ended its last check after 1,946 s,
+and the top's after 4,601 s, with its DRC check ending at 4,562 s. The results of the own
+checks, the pictures and the hand-off step are not yet in these notes.
+The build steps ran synthesis and the seven layout stages once for each
+level.
 
-The spare cells of section 8 were added after the release run. Their
-layouts were rebuilt from synthesis at commit ``e8768b5`` and given
-partial sign-off runs: the partition (run ltr_cluster-13) the groups
-logic, layout, timing and lvs and the DRC check, which all passed, and the
-top (run ltr_top-15) the groups logic, layout and timing, which passed
-but for the placement check, which gave no verdict on that layout's rows,
-as in the release run. The top's
-setup slack there is +11.7 ps at SS and its hold slack +6.1 ps at FF,
-against +28.5 and +8.7 ps in the release run, and its hold buffers take
-4.02% of its cell area, against 1.69%.
-The function checks, the levels check and the top's DRC and LVS were not
-run on these layouts, and no package was gathered from them.
+The sign-off command's checks of the final layouts, among them timing,
+slew, IR drop, DRC and LVS, come from the release run. The top's setup
+slack is 9.5 ps (functional, SS) and its hold slack 9.3 ps (FF) in run
+ltr_top-17, against 28.5 ps and 8.7 ps in run ltr_top-11 of release 1.0. The partition's worst setup slack is 74.1 ps in run
+ltr_cluster-15, on the shift-mode path from ``phy_rx_data`` into a
+falling-edge capture flop at FF, its functional setup slack at SS is
+133.7 ps, and its worst hold slack is 11.3 ps at FF.
 
-The package was gathered on the layouts of commit ``0b92375``. Before
-that, the partition was rebuilt from its floorplan at that commit, and its
-final DEF, abstract, views and reports were the same byte for byte as
-those of the earlier build of its layout. ``make handoff`` was then run on
-those layouts, and both hold budgets passed.
-
-The package of each level was read back by hand in the open timer alone:
-the netlist, one corner's SPEF, the constraints of a mode and, at the top,
+The package was read back by hand on the layouts of commit ``0b92375``,
+built before release 1.0, and this was not repeated on the final
+layouts. Each level's package was read in the open timer alone: the
+netlist, one corner's SPEF, the constraints of a mode and, at the top,
 the partition's view of that mode and the SRAM view, with no file of the
 project or the sign-off tools. Neither read gave a warning other than
-those of the kit's own libraries. The results matched the flow's own final
-report on the same layout, as below (slack in ps, layouts of
+those of the kit's own libraries. The results matched the flow's own
+final report on the same layout, as below (slack in ps, layouts of
 ``0b92375``).
 
 ===========  ===============  ========================  ========================
@@ -581,32 +609,28 @@ untimed. The shift views time them, and the 290.9 ps agree with flat
 timing of the hierarchy (291.0 ps, from ``phy_rx_data`` to a capture
 flop).
 
-The sign-off command's checks of the final layouts, among them timing,
-slew, IR drop, DRC and LVS, come from the release run. The top's setup
-slack is 28.5 ps (functional, SS) and its hold slack 8.7 ps (FF) in run
-ltr_top-11. The partition's worst setup slack is 66.8 ps in run
-ltr_cluster-11, on the shift-mode path from ``phy_rx_data`` into a
-falling-edge capture flop at FF, and its functional setup slack at SS is
-121.3 ps. The package was not read back on the final layouts. The
-views were not compared against flat timing in a chip context, and no
-chip-level run has read the package. The top's shift view rests on the
-partitions' shift views, and neither was checked by the sign-off command,
-which judges the top with the functional views.
-
 The sign-off configuration cannot give each mode its own partition views.
 A macro has one view a corner for the whole run, the variables in its
 paths are filled in once a run, and a mode's variables reach only that
 mode's constraints. A trial run showed this, since its shift scenes read
-``ltr_cluster_SS.lib`` with the mode's variable set to the shift view. In
-sign-off's shift scene, PHY RX data into the partitions is therefore
-untimed, and the arcs of the partitions' clk_core data inputs stay
-disabled, as the top's shift constraints state. Flat timing of the
-hierarchy stands in for that scene at the partition boundary, and reads
-301.7 ps of setup from ``phy_rx_data`` at FF. A second trial gave the
-shift views for the whole run and dropped the disabled arcs. Its shift
-scenes passed, with 299.4 ps of setup from ``phy_rx_data`` and 7.8 ps of
-hold at FF, and 24.1 ps of hold at the adapter inputs, whose checks the
-shift views keep. That run also timed the functional mode on the shift
-views, so it cannot stand as sign-off. Both trials were made on the
-release layouts and are recorded in run ltr_top-12. The package's GDS was not
-given a DRC or LVS run of its own beyond the sign-off runs of each level.
+``ltr_cluster_SS.lib`` with the mode's variable set to the shift view.
+Sign-off's shift scene therefore stays on the functional views, as the
+top's shift constraints state. PHY RX data into the partitions is untimed
+there, and the arcs of the partitions' clk_core data inputs stay
+disabled. Flat timing of the hierarchy stands in for that scene at the
+partition boundary, and read 301.7 ps of setup from ``phy_rx_data`` in
+shift mode at FF on the layouts of release 1.0. A second trial gave the shift views
+for the whole run and dropped the disabled arcs. Its shift scenes passed,
+with 299.4 ps of setup from ``phy_rx_data`` and 7.8 ps of hold at FF, and
+24.1 ps of hold at the adapter inputs, whose checks the shift views keep.
+That run also timed the functional mode on the shift views, so it cannot
+stand as sign-off. Both trials were made on the layouts of release 1.0
+and are recorded in run ltr_top-12.
+
+The package was not read back on the final layouts. The views were not
+compared against flat timing in a chip context, and no chip-level run has
+read the package. The top's shift view rests on the partitions' shift
+views, and neither was checked by the sign-off command. The package's GDS
+was not given a DRC or LVS run of its own beyond the sign-off runs of
+each level. No analysis of switching transients was made, so the charge
+that the channel decaps hold is not credited anywhere.
