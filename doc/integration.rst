@@ -95,9 +95,9 @@ level hold the same extraction, as in sign-off. That extraction is the
 flow's own, not sign-off's. On the layouts of release 1.0 (runs
 ltr_cluster-11 and ltr_top-11), flat timing on it read 13.6 ps of setup
 slack (functional, SS) and 8.8 ps of hold slack (shift, FF), where
-sign-off's extraction read 28.0 ps and 3.4 ps. The release run times the flat hierarchy on sign-off's
-extraction alone (section 6), so that comparison was not repeated on the
-final layouts.
+sign-off's extraction read 28.0 ps and 3.4 ps. The release run times the
+flat hierarchy on sign-off's extraction alone (section 6), so that
+comparison was not repeated on the final layouts.
 
 The SRAM cells in the GDS are empty, because the kit ships no layout for
 ``fakeram_256x128``. The chip must merge the memory layout there. The GDS
@@ -561,27 +561,27 @@ which stood in for it, is no longer run.
 ==================================
 
 The release run built both levels from a clean checkout of commit
-``77b8d9d`` and ran the sign-off command on each (runs ltr_cluster-15
-and ltr_top-17). Both passed. It then ran the project's own checks on the final
-layouts: flat timing and the clock report on sign-off's extraction, the
-threshold-voltage mix and the IR share, and for each level the
+``77b8d9d`` and ran the sign-off command on each (runs ltr_cluster-15 and
+ltr_top-17). Both passed. It then ran the project's own checks on the
+final layouts: flat timing and the clock report on sign-off's extraction,
+the threshold-voltage mix and the IR share, and for each level the
 hold-buffer share, the hold budget, utilisation, the spare map, the X
 check after reset and the scan shift. Each check with a failing case was
 run on it as well. The run ended with the pictures and ``make handoff``.
-The partition's
-sign-off run, beside the top's build, ended its last check after 1,946 s,
-and the top's after 4,601 s, with its DRC check ending at 4,562 s. The results of the own
-checks, the pictures and the hand-off step are not yet in these notes.
-The build steps ran synthesis and the seven layout stages once for each
-level.
+The partition's sign-off run, beside the top's build, ended its last check
+after 1,946 s, and the top's after 4,601 s, with its DRC check ending at
+4,562 s. The results of the own checks, the pictures and the hand-off step
+are not yet in these notes. The build steps ran synthesis and the seven
+layout stages once for each level.
 
 The sign-off command's checks of the final layouts, among them timing,
 slew, IR drop, DRC and LVS, come from the release run. The top's setup
 slack is 9.5 ps (functional, SS) and its hold slack 9.3 ps (FF) in run
-ltr_top-17, against 28.5 ps and 8.7 ps in run ltr_top-11 of release 1.0. The partition's worst setup slack is 74.1 ps in run
-ltr_cluster-15, on the shift-mode path from ``phy_rx_data`` into a
-falling-edge capture flop at FF, its functional setup slack at SS is
-133.7 ps, and its worst hold slack is 11.3 ps at FF.
+ltr_top-17, against 28.5 ps and 8.7 ps in run ltr_top-11 of release 1.0.
+The partition's worst setup slack is 74.1 ps in run ltr_cluster-15, on the
+shift-mode path from ``phy_rx_data`` into a falling-edge capture flop at
+FF, its functional setup slack at SS is 133.7 ps, and its worst hold slack
+is 11.3 ps at FF.
 
 The package was read back by hand on the layouts of commit ``0b92375``,
 built before release 1.0, and this was not repeated on the final
@@ -616,16 +616,16 @@ mode's constraints. A trial run showed this, since its shift scenes read
 ``ltr_cluster_SS.lib`` with the mode's variable set to the shift view.
 Sign-off's shift scene therefore stays on the functional views, as the
 top's shift constraints state. PHY RX data into the partitions is untimed
-there, and the arcs of the partitions' clk_core data inputs stay
-disabled. Flat timing of the hierarchy stands in for that scene at the
-partition boundary, and read 301.7 ps of setup from ``phy_rx_data`` in
-shift mode at FF on the layouts of release 1.0. A second trial gave the shift views
-for the whole run and dropped the disabled arcs. Its shift scenes passed,
-with 299.4 ps of setup from ``phy_rx_data`` and 7.8 ps of hold at FF, and
-24.1 ps of hold at the adapter inputs, whose checks the shift views keep.
-That run also timed the functional mode on the shift views, so it cannot
-stand as sign-off. Both trials were made on the layouts of release 1.0
-and are recorded in run ltr_top-12.
+there, and the arcs of the partitions' clk_core data inputs stay disabled.
+Flat timing of the hierarchy stands in for that scene at the partition
+boundary, and read 301.7 ps of setup from ``phy_rx_data`` in shift mode at
+FF on the layouts of release 1.0. A second trial gave the shift views for
+the whole run and dropped the disabled arcs. Its shift scenes passed, with
+299.4 ps of setup from ``phy_rx_data`` and 7.8 ps of hold at FF, and 24.1
+ps of hold at the adapter inputs, whose checks the shift views keep. That
+run also timed the functional mode on the shift views, so it cannot stand
+as sign-off. Both trials were made on the layouts of release 1.0 and are
+recorded in run ltr_top-12.
 
 The package was not read back on the final layouts. The views were not
 compared against flat timing in a chip context, and no chip-level run has
