@@ -29,3 +29,5 @@ ltr_cluster-13,ltr_cluster,e8768b5,signoff,74.1,0,11.3,0,0,3855.8,spare sites on
 ltr_top-15,ltr_top,e8768b5,signoff,11.7,0,6.1,0,0,3731.8,spare sites on the least-filled tile of each bin on the views of ltr_cluster-13; logic layout and timing passed (placement open on the tool fault); hold buffers 4.02% with 1342 on phy_tx_data of clusters 2 and 3; a copy of the top without spares at the release commit on the views of ltr_cluster-12 missed setup on the same register read path by 21.1 ps in the flow
 ltr_cluster-14,ltr_cluster,ad507a5,signoff,74.1,0,11.3,0,0,3855.8,whole sign-off of the partition with spare cells (layout of the integrated flow; same as run 13): SIGNOFF PASS; 27 passed; figures recorded with --record
 ltr_top-16,ltr_top,ad507a5,signoff,9.5,0,9.3,0,0,3647.5,partial sign-off (size logic timing layout) of the top with channel rows and spare cells (one site in each channel) on the views of ltr_cluster-14: 19 passed with placement 4 of 4; figures recorded; power and IR recorded again after the partition's run (108.76 mW)
+ltr_cluster-15,ltr_cluster,77b8d9d,signoff,74.1,0,11.3,0,0,3855.8,release run 1.1 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; mutants 27 of 30 and 18 of 20; IR 0.36%; 32.6 min beside the top build
+ltr_top-17,ltr_top,77b8d9d,signoff,9.5,0,9.3,0,0,3647.5,release run 1.1 (make signoff from a clean checkout): SIGNOFF PASS; 30 passed; placement 4 of 4; IR 1.63%; own checks 27 of 28 steps (clock report fails on shift-mode scan_clk skew); 121 min in all
