@@ -19,10 +19,10 @@ The release run of version 1.1 was ``make signoff`` from a clean checkout
 of commit ``77b8d9d``. It built both levels, ran the sign-off command on
 each, ran the project's own checks and gathered the hand-off package.
 The partition passed all 28 checks of its sign-off run ltr_cluster-15 and
-the top all 30 of run ltr_top-17, both with SIGNOFF PASS. The project's
-own checks, the pictures and the hand-off step of that run followed the
-sign-off runs, and their results are not yet in these notes. Figures of
-the own checks therefore name the earlier runs that made them.
+the top all 30 of run ltr_top-17, both with SIGNOFF PASS. Of the
+project's own checks in that run, every one passed but the clock report,
+which fails on the shift-mode skew of ``scan_clk`` (section 4), and every
+failing case failed as it should.
 Figures name the run or layout they come from, and the run records are
 kept in ``runs/``.
 
@@ -46,8 +46,8 @@ the release run measures is taken from it.
 ``make handoff`` finishes both levels, writes their views, runs the hold
 budget of each level and gathers the files below under
 ``build/handoff/LEVEL/``. Every file is built from committed sources, and
-none is committed. In the release run of version 1.0 the command took
-213 s from the finished layouts.
+none is committed. In release run 1.1 the command took 134 s from the
+finished layouts.
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
@@ -204,7 +204,7 @@ its own budget, above the block's 3%.
 
 The drops on the final layouts are given below, from runs ltr_top-17 and
 ltr_cluster-15 of the release run. The sum is that of the two sign-off
-figures, since the run's own IR share check is not yet in these notes.
+figures, as the run's own IR share check reads them.
 
 ==========  ===================  ======================  ==========================
 Rail        Top (limit 2%)       Partition (limit 1%)    Sum (limit 3%)
@@ -227,22 +227,19 @@ estimate.
 The clocks that the chip provides are listed below. Every functional clock
 is asynchronous to the others. The insertion figures are the latest clock
 arrival at any register or macro at SS. They come from the project's clock
-report of release 1.0, read on flat timing of its layouts with the
-parasitics that runs ltr_top-11 and ltr_cluster-11 extracted, because
-the clock report of the release run is not yet in these notes. Run
-ltr_top-13 showed that the channel rows move these figures by up to
-about 16 ps.
+report of release run 1.1, read on flat timing of its layouts with the
+parasitics that runs ltr_top-17 and ltr_cluster-15 extracted.
 
 ================  ========  ==================================  =====================================
 Clock             Period    Insertion at SS (limit)             What the chip provides
 ================  ========  ==================================  =====================================
-``clk_core``      1.0 ns    469.4 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
+``clk_core``      1.0 ns    457.1 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
                                                                 adapter layer are balanced to 575 ps
-``fclk_rx0..3``   1.0 ns    227.9 ps from the partition pin     the PHY's forwarded clocks,
+``fclk_rx0..3``   1.0 ns    243.8 ps from the partition pin     the PHY's forwarded clocks,
                             in each partition (350 ps)          frequency-locked to clk_core, duty
                                                                 cycle 50% with at most 5% error
 ``pclk``          10 ns     not limited                         the APB clock
-``scan_clk``      10 ns     625.8 ps from the top pin to the    the shift clock, which every clock
+``scan_clk``      10 ns     611.4 ps from the top pin to the    the shift clock, which every clock
                             clk_core tree in shift mode (not    root takes in shift mode
                             limited)
 ================  ========  ==================================  =====================================
@@ -254,33 +251,33 @@ partitions, where the tree starts, so the pin's load is that one buffer
 input.
 
 The same report gives the balance inside the block, below in ps, the
-worst over both modes (release 1.0, flat timing). Every figure except the
+worst over both modes (release run 1.1, flat timing). Every figure except the
 two scan_clk skews of shift mode is within its limit at every corner.
 
-=========================================  =============  ============  ============  ===============
-Figure                                     SS             TT            FF            Limit
-=========================================  =============  ============  ============  ===============
-clk_core skew across the hierarchy         76.1           55.2          44.5          100
-partition clk_core pins, spread            4.4            4.0           4.1           10 (plan)
-clk_core skew in a partition               16.3           11.8          11.7          80
-fclk_rx skew in a partition                28.0           18.0          14.4          80
-scan_clk skew in a partition, both trees   95.0 to 132.3  62.3 to 88.6  46.4 to 68.2  80
-scan_clk skew across the hierarchy         154.8          106.6         82.0          100
-SRAMs ahead of their input registers       25.8 to 39.5   22.8 to 31.1  20.8 to 27.1  20 to 40 (plan)
-=========================================  =============  ============  ============  ===============
+=========================================  ==============  =============  =============  ===============
+Figure                                     SS              TT             FF             Limit
+=========================================  ==============  =============  =============  ===============
+clk_core skew across the hierarchy         76.3            65.9           63.7           100
+partition clk_core pins, spread            7.6             7.0            7.8            10 (plan)
+clk_core skew in a partition               17.3            12.0           11.5           80
+fclk_rx skew in a partition                24.2            15.5           12.4           80
+scan_clk skew in a partition, both trees   128.7 to 137.3  89.2 to 95.1   68.5 to 74.0   80
+scan_clk skew across the hierarchy         141.2           102.6          85.2           100
+SRAMs ahead of their input registers       29.2 to 35.3    27.0 to 32.0   23.2 to 33.3   20 to 40 (plan)
+=========================================  ==============  =============  =============  ===============
 
 In shift mode ``scan_clk`` clocks both trees of a partition and every
 register of the top. The fclk_rx tree is reached through the partition's
 test clock mux, and at SS its insertion from the ``scan_clk`` pin
-(258.5 to 263.8 ps) exceeds that of the clk_core tree from the
-``clk_core`` pin (186.7 to 189.9 ps). The top also delivers ``scan_clk``
-to each partition's ``scan_clk`` pin 10.0 to 40.6 ps after its
-``clk_core`` pin. The spread over both trees of a partition is therefore
-over 80 ps at SS in all four partitions and at TT in clusters 2 and 3, and
-the spread over every register of the block is over 100 ps at SS and TT.
+(273.1 to 277.4 ps) exceeds that of the clk_core tree from the
+``clk_core`` pin (186.0 to 189.6 ps). The top also delivers ``scan_clk``
+to each partition's ``scan_clk`` pin no earlier than its ``clk_core`` pin,
+as the partition's shift constraints assume. The spread over both trees of
+a partition is therefore over 80 ps at SS and TT in all four partitions,
+and the spread over every register of the block is over 100 ps at SS and
+TT.
 No scan chain mixes the two trees, so no shift path runs between them, and
-hold in shift mode is met in flat timing (3.4 ps at FF). These figures
-are those of release 1.0. The item stands
+hold in shift mode is met in flat timing (7.0 ps at FF). The item stands
 open in ``signoff/pending`` (section 10). The partition's own sign-off
 gives the same spread with both clock pins at time zero as its clock skew,
 87.9 ps at SS in run ltr_cluster-15, from 166.1 ps on the clk_core tree
@@ -366,51 +363,46 @@ check.
 The hold budget times each level alone with the flow's own extraction,
 and the flat hierarchy with the netlists and parasitics of the sign-off
 runs, as ``make flat-timing`` does, so that both give the same flat
-figures. The hold budgets of the release run are not yet in these notes.
-The results below are those of release 1.0 (layouts of runs ltr_top-11
-and ltr_cluster-11, flat row as in run ltr_top-12), where both levels
-passed. Slack is the worst in ps over both modes.
+figures. The results below are those of release run 1.1 (layouts of runs
+ltr_cluster-15 and ltr_top-17), where both levels passed. The worst hold
+slack of each level alone is 11.4 ps in the partition and 10.0 ps at the
+top. The flat hierarchy's worst hold slack, in ps over both modes, is
+below.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
 ======================================  ===================  ===================  ========================
-partition, own timing                   29.6                 17.9                 11.9
-top, own timing                         24.8                 16.0                 10.1
-flat hierarchy                          24.2                 11.8                 3.4
+flat hierarchy, functional mode         24.7                 16.2                 9.0
+flat hierarchy, shift mode              23.8                 11.0                 7.0
 ======================================  ===================  ===================  ========================
 
-The flat boundary paths at FF have these worst hold slacks: partition to
-top 7.7 ps, top to partition 79.3 ps, inputs to partitions 31.3 ps
-(functional, ``adp_tx_data``) and 17.1 ps (shift, ``scan_in``), and
-partitions to outputs 16.7 ps (functional) and 3.4 ps (shift), both to
-``phy_tx_data``. The worst setup slack is 28.0 ps (functional, SS).
+The worst flat setup slack is 9.6 ps (functional, SS), on the register
+read path from ``u_apb_bridge.access_addr`` to
+``u_registers.response_data``.
 
-The hold buffers of each level are below (release 1.0, before the spare
-cells). The share is now taken over the level's standard-cell area
-without the spare cells.
+The hold buffers of each level are below. The share is taken over the
+level's standard-cell area without the spare cells.
 
-===================================  ==================  ==================
-Place                                ``ltr_cluster``     ``ltr_top``
-===================================  ==================  ==================
-scan chains                          2,187 (4.64%)       431 (0.96%)
-crossbar inputs                      319 (0.71%)         none
-SRAM inputs                          none                136 (0.32%)
-SRAM read data                       none                none
-PHY and adapter ports                none                none
-``phy_ctl_ack`` and ``rst_core_n``   none                11 (0.03%)
-other ports and core logic           41 (0.09%)          156 (0.36%)
-on no worst hold path                none                9 (0.02%)
-total (limit)                        2,547, 5.44% (8%)   743, 1.69% (10%)
-===================================  ==================  ==================
+==========================================  ==================  ==================
+Place                                       ``ltr_cluster``     ``ltr_top``
+==========================================  ==================  ==================
+scan chains                                 2,187 (4.72%)       309 (0.69%)
+crossbar inputs                             256 (0.61%)         none
+SRAM inputs                                 none                40 (0.09%)
+partition boundary, ``phy_tx_data``         none                662 (1.35%)
+partition boundary, ``res_lane``            none                98 (0.22%)
+other partition boundary pins               42 (0.09%)          10 (0.02%)
+core logic                                  4 (0.01%)           37 (0.09%)
+total (limit)                               5.46% (8%)          2.46% (10%)
+==========================================  ==================  ==================
 
 Inside the partition the buffers pile up on the scan links of the fclk_rx
-chains (1,678 of them). Those links are short, and the fclk_rx tree has
-28.0 ps of skew at SS. The crossbar inputs take 319. At the top the scan
-chains take most, followed by the core logic and the SRAM inputs. The PHY
-and adapter ports take none at the top, because the PHY port buffers stand
-beside their pins and the top's flops are balanced to the partitions'.
-SRAM read data needs none, since the SRAM's clock-to-output is 218 ps. The
-SRAM figures rest on the typical SRAM model and are estimates.
+chains. At the top most buffers stand on ``phy_tx_data`` between the
+partitions and their port buffers, which release 1.0 did not need
+(1.69% in all then). They came with the new placement of the channel and
+spare-cell layouts and were not traced further. SRAM read data needs none,
+since the SRAM's clock-to-output is 218 ps. The SRAM figures rest on the
+typical SRAM model and are estimates.
 
 7. Scan
 =======
@@ -422,8 +414,8 @@ domains. The ASAP7 scan flop has an inverted output only, so a chain
 inverts its data once for each flop and inverter on it, and the tester
 must expect each chain's parity. The chains are below, as the scan shift
 test of release 1.0 traced them through the placed netlists of both
-levels. The scan shift test of the release run is not yet in these
-notes. Latency
+levels. The scan shift test of release run 1.1 passed on its own
+layouts, whose chain lengths were not copied into this table. Latency
 is the number of shift cycles from ``scan_in`` to ``scan_out``, which is
 one less than the flops where a falling-edge flop is followed by a
 rising-edge one.
@@ -570,8 +562,8 @@ check after reset and the scan shift. Each check with a failing case was
 run on it as well. The run ended with the pictures and ``make handoff``.
 The partition's sign-off run, beside the top's build, ended its last check
 after 1,946 s, and the top's after 4,601 s, with its DRC check ending at
-4,562 s. The results of the own checks, the pictures and the hand-off step
-are not yet in these notes. The build steps ran synthesis and the seven
+4,562 s. The own checks took 220 s, the pictures 17 s and the hand-off
+step 134 s, and the whole run 121 minutes. The build steps ran synthesis and the seven
 layout stages once for each level.
 
 The sign-off command's checks of the final layouts, among them timing,
