@@ -18,12 +18,12 @@ The top was built once in the build step and then partly or wholly again
 in five later steps of the sign-off script. The logs of those steps hold
 these synthesis and stage commands::
 
-    ltr_top-xcheck          gatesyn (under make[2])
-    ltr_top-xcheck-fail     gatesyn, gatesyn
-    ltr_top-scan-shift      gatesyn, floorplan and place of ltr_top, then
-                            gatesyn, floorplan and place of ltr_cluster in build/ltr_top
+    ltr_top-xcheck          synthesis (under make[2])
+    ltr_top-xcheck-fail     synthesis, synthesis
+    ltr_top-scan-shift      synthesis, floorplan and place of ltr_top, then
+                            synthesis, floorplan and place of ltr_cluster in build/ltr_top
     ltr_top-scan-shift-fail the same six commands
-    top-pictures            gatesyn and all seven stages of ltr_top
+    top-pictures            synthesis and all seven stages of ltr_top
 
 2. Cause
 ========
