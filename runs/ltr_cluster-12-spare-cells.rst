@@ -182,6 +182,14 @@ and its DEF has the same size. A make of another level now starts from
 a clean environment, which keeps the partition's stages in their own
 folder.
 
+The top was built once more from synthesis after the channel rows were
+merged (commit ``b511996``), on the partition of run ltr_cluster-13. The
+spares took 30 sites in 34 bins of 44.53 um and none in the channels, the
+floorplan check passed with the three channels of rows, and the spare map
+passed. The flow's final stage read +36.7 ps of setup slack at SS and
++10.1 ps of hold slack at FF, with hold buffers at 2.42%. That layout was
+given no sign-off run.
+
 5. Not checked
 ==============
 
