@@ -188,7 +188,8 @@ spares took 30 sites in 34 bins of 44.53 um and none in the channels, the
 floorplan check passed with the three channels of rows, and the spare map
 passed. The flow's final stage read +36.7 ps of setup slack at SS and
 +10.1 ps of hold slack at FF, with hold buffers at 2.42%. That layout was
-given no sign-off run.
+given no sign-off run. The channel spare sites were added after it (one
+site of the 30 in each channel), and the release 1.1 layouts carry them.
 
 5. Not checked
 ==============
