@@ -122,9 +122,11 @@ $(VIEW_SDC): $(SDC_FUNC)
 # The view gives clk_core a clock of its own, so that the arcs of the
 # clk_core chains refer to the clk_core pin, which the top drives through
 # its own tree and test mux. Only the partition's file has that line.
+# The lead of the clk_core pin over the scan_clk pin is left out too: it
+# is the arrival that the level above delivers, not an arc of the view.
 $(VIEW_SDC_SHIFT): $(SDC_SHIFT)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< | \
+	grep -v -e '^set_driving_cell' -e '^set_clock_latency -source' $< | \
 	  sed -e 's/^create_clock -name scan_clk \(.*\) \[get_ports {scan_clk clk_core}\]$$/create_clock -name scan_clk \1 [get_ports scan_clk]\ncreate_clock -name scan_clk_core \1 [get_ports clk_core]/' \
 	      -e 's/^\(set_clock_uncertainty .*\) \[get_clocks scan_clk\]$$/\1 [get_clocks {scan_clk scan_clk_core}]/' > $@
 

@@ -21,6 +21,15 @@ set_case_analysis 1 [get_ports scan_en]
 # the one shift clock. The fclk_rx port is not used in this mode.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_core}]
 
+# The top drives the clk_core pin after the scan_clk pin, by 42 to 58 ps
+# at SS, 30 to 46 ps at TT and 22 to 38 ps at FF, because the fclk_rx tree
+# behind the test clock mux is about 87 ps longer at SS than the clk_core
+# tree. Hold is judged at the top of each band, where paths from the
+# fclk_rx tree into the clk_core tree are shortest, plus the 5% derate on
+# the top's clock paths to the two pins. No path runs the other way.
+set scan_clock_lead [dict get {slow 76 typical 59 fast 49} $::env(SIGNOFF_ROLE)]
+set_clock_latency -source $scan_clock_lead -clock scan_clk [get_ports clk_core]
+
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 
@@ -54,8 +63,9 @@ set_input_delay  {*}$outside -min 0    $inputs
 # fclk_rx pin in functional mode, so its falling-edge capture keeps half a
 # cycle for hold. The capture flops take SI in this mode, and D is timed
 # only because the kit's SDFL checks it whatever scan_en holds.
-set_input_delay -clock scan_clk -max 5000 [get_ports {phy_rx_data[*]}]
-set_input_delay -clock scan_clk -min 0    [get_ports {phy_rx_data[*]}]
+# The clk_core pin's lead is no latency of these inputs.
+set_input_delay -clock scan_clk -source_latency_included -max 5000 [get_ports {phy_rx_data[*]}]
+set_input_delay -clock scan_clk -source_latency_included -min 0    [get_ports {phy_rx_data[*]}]
 
 # Chains 5 to 7 carry the fclk_rx flops and start with falling-edge capture
 # flops. Their scan inputs count from the falling edge, because from the

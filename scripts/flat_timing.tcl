@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/settings.tcl
+source flow/common/libraries.tcl
 
 set mode   [setting MODE func]
 set corner [setting CORNER SS]
@@ -144,9 +145,11 @@ proc scoped_exception {command args} {
 
 set exceptions_applied 0
 set exceptions_skipped 0
+set_corner_role $corner
 foreach instance [dict keys $partitions] {
   set reader [interp create]
   $reader eval {proc unknown {args} {}}
+  $reader eval [list set ::env(SIGNOFF_ROLE) $::env(SIGNOFF_ROLE)]
   $reader alias source list
   foreach kind {cells pins} {
     $reader alias get_$kind scoped_objects $kind $instance

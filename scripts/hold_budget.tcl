@@ -87,6 +87,7 @@ proc run_scene {} {
   read_spef $spef
 
   set ::clock_tree_built 1
+  set_corner_role $::corner
   read_sdc $sdc
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {

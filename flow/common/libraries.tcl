@@ -25,3 +25,9 @@ proc read_libraries {corners} {
 
   set_dont_use [setting DONT_USE_CELLS]
 }
+
+# Constraints that differ by corner read its role from SIGNOFF_ROLE, as
+# sign-off sets it.
+proc set_corner_role {corner} {
+  set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
+}

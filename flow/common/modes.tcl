@@ -3,16 +3,19 @@
 # ============================================================================
 
 # The functional mode takes over the scenes that define_corners made, named
-# after the corners (SS, TT, FF), and the shift mode gets a scene of its own
-# at each corner (shift_SS and so on). Scenes get parasitics only when they
-# exist at the time of estimate_parasitics or read_spef, so they are made
-# right after the libraries are read.
+# after the corners (SS, TT, FF). Shift mode gets a mode and a scene of its
+# own at each corner (shift_SS and so on), because the partition's shift
+# constraints differ by corner. Scenes get parasitics only when they exist
+# at the time of estimate_parasitics or read_spef, so they are made right
+# after the libraries are read.
 proc define_modes {corners} {
+  set ::shift_modes {}
   set_mode func
-  set_mode shift
   foreach corner $corners {
-    define_scene shift_$corner -mode shift \
+    set_mode shift_$corner
+    define_scene shift_$corner -mode shift_$corner \
       -liberty [concat [setting LIBS_$corner] [setting MACRO_LIBS_$corner]]
+    lappend ::shift_modes shift_$corner
   }
   set_mode func
 }
@@ -21,7 +24,15 @@ proc define_modes {corners} {
 # arrival that the constraints find with the parasitics of the moment, so
 # they are read after those.
 proc read_modes {} {
-  foreach {mode file} [list func [setting SDC_FUNC] shift [setting SDC_SHIFT]] {
+  set modes [list func [setting SDC_FUNC]]
+  foreach mode $::shift_modes {
+    lappend modes $mode [setting SDC_SHIFT]
+  }
+  foreach {mode file} $modes {
+    if {$mode ne "func"} {
+
+      set_corner_role [string range $mode 6 end]
+    }
     read_constraints $file $mode
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       set_mode $mode
@@ -36,7 +47,7 @@ proc read_modes {} {
 # Design repair runs with their case analysis lifted, and the modes are
 # read again after it.
 proc repair_design_every_net {} {
-  foreach mode {func shift} {
+  foreach mode [concat func $::shift_modes] {
     set_mode $mode
     foreach port [setting STATIC_TEST_PORTS] {
       unset_case_analysis [get_ports $port]

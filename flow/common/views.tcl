@@ -13,6 +13,7 @@ read_db $build_dir/final/$design_top.odb
 read_spef $build_dir/final/$design_top.spef
 
 set ::clock_tree_built 1
+set_corner_role $corner
 read_sdc [setting VIEW_SDC]
 set_propagated_clock [all_clocks]
 
