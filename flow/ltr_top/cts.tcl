@@ -30,6 +30,18 @@ foreach sram $srams {
 }
 
 # ============================================================================
+# Partition scan clock pins off the tree
+# ============================================================================
+
+# On the scan_clk tree among the two test muxes, the partitions' scan_clk
+# pins were reached by way of the die's centre and clocked after their
+# clk_core pins. They are taken off here and get a trunk of their own.
+set partitions [partition_instances]
+foreach partition $partitions {
+  [[$block findInst $partition] findITerm scan_clk] disconnect
+}
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 
@@ -147,26 +159,117 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
 # Partition scan clock pins
 # ============================================================================
 
+# Each partition's scan_clk pin is fed from the scan_clk input of the test
+# mux nearest to it, out along the partitions' north edge. The chain has a
+# buffer at each pin, repeaters at most SCAN_CLOCK_TRUNK_STEP apart between
+# them, and a driver of the pin's own.
+proc scan_clock_taps {} {
+  set taps {}
+  set nets [list [[ord::get_db_block] findNet scan_clk]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend taps $iterm
+      }
+    }
+  }
+  return $taps
+}
+
+set taps [scan_clock_taps]
+if {![llength $taps]} {
+  error "cts: the scan_clk tree reaches no test mux"
+}
+foreach tap $taps {
+  set tap_x($tap) [ord::dbu_to_microns [lindex [[$tap getInst] getLocation] 0]]
+}
+
+set fed {}
+foreach partition $partitions {
+  set box [[[$block findInst $partition] findITerm scan_clk] getBBox]
+  set pin_x($partition) [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set trunk_y [ord::dbu_to_microns [expr {[$box yMax] + [ord::microns_to_dbu [setting SCAN_CLOCK_TRUNK_RISE]]}]]
+  set nearest [lindex $taps 0]
+  foreach tap $taps {
+    if {abs($tap_x($tap) - $pin_x($partition)) < abs($tap_x($nearest) - $pin_x($partition))} {
+      set nearest $tap
+    }
+  }
+  dict lappend fed $nearest $partition
+}
+
+set step [setting SCAN_CLOCK_TRUNK_STEP]
+dict for {tap fed_partitions} $fed {
+  set source [$tap getNet]
+  set west {}
+  set east {}
+  foreach partition $fed_partitions {
+    [[$block findInst $partition] findITerm scan_clk] connect $source
+    if {$pin_x($partition) < $tap_x($tap)} {
+      lappend west [list $pin_x($partition) $partition]
+    } else {
+      lappend east [list $pin_x($partition) $partition]
+    }
+  }
+  puts "cts: [join $fed_partitions {, }] fed from [[$tap getInst] getName]/[[$tap getMTerm] getName]"
+
+  foreach side [list [lsort -real -decreasing -index 0 $west] [lsort -real -index 0 $east]] {
+    set rest [lmap entry $side { lindex $entry 1 }]
+    set x $tap_x($tap)
+    while {[llength $rest]} {
+      set partition [lindex $rest 0]
+      set loads [lmap other $rest { get_pins $other/scan_clk }]
+      set hops [expr {max(1, int(ceil(abs($pin_x($partition) - $x) / $step)))}]
+      for {set hop 1} {$hop <= $hops} {incr hop} {
+        set name scan_clk_trunk_${partition}_$hop
+        insert_buffer -buffer_cell [setting SCAN_CLOCK_TRUNK_BUFFER] -load_pins $loads \
+          -location [list [expr {$x + ($pin_x($partition) - $x) * $hop / $hops}] $trunk_y] \
+          -buffer_name $name -net_name $name
+      }
+      insert_buffer -buffer_cell [setting SCAN_CLOCK_TRUNK_BUFFER] -load_pins [get_pins $partition/scan_clk] \
+        -location [list $pin_x($partition) $trunk_y] \
+        -buffer_name scan_clk_driver_$partition -net_name scan_clk_driver_$partition
+      set x $pin_x($partition)
+      set rest [lrange $rest 1 end]
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # In shift mode a partition's fclk_rx tree starts at its scan_clk pin and
-# its clk_core tree at its clk_core pin, and its own constraints take both
-# pins as clocked together. The scan_clk tree reached those pins up to
-# 65 ps early at SS, which left the elastic buffer's crossings into clk_core
-# short of hold in flat timing. Each scan_clk pin is held back by buffers
-# until it is no earlier than the clk_core pin.
-foreach partition {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
-  set scan_pin [get_pins $partition/scan_clk]
-  set core_pin [get_pins $partition/clk_core]
+# passes its test clock mux, and ends about 87 ps later at SS than its
+# clk_core tree does from the clk_core pin. Each scan_clk pin is therefore
+# clocked ahead of the clk_core pin by a lead, aimed at each corner inside
+# the bands that the partition's shift constraints allow. Delay buffers
+# are added at the pin while the lead at SS is above its aim, and the
+# pin's own buffers are then sized for the aims of all corners.
+lassign [scan_lead_band SS] lead_aim
+set lead_high [expr {$lead_aim + [setting SCAN_CLOCK_LEAD_TOLERANCE]}]
+
+foreach partition $partitions {
+  set pin [get_pins $partition/scan_clk]
   set added 0
-  while {[late_arrival $scan_pin shift_SS] < [late_arrival $core_pin shift_SS]
-         && $added < [setting SCAN_CLOCK_DELAY_MAX]} {
-    insert_buffer -buffer_cell [setting SCAN_CLOCK_DELAY_BUFFER] -load_pins $scan_pin \
+  while {[scan_clock_lead $partition SS] > $lead_high && $added < [setting SCAN_CLOCK_DELAY_MAX]} {
+    insert_buffer -buffer_cell [setting SCAN_CLOCK_DELAY_BUFFER] -load_pins $pin \
       -buffer_name scan_clock_delay_${partition}_$added -net_name scan_clock_delay_${partition}_$added
     detailed_placement
     estimate_parasitics -placement
     incr added
   }
-  puts [format "cts: %s scan_clk %.1f ps, clk_core %.1f ps in shift at SS, %d delay buffers" $partition \
-          [late_arrival $scan_pin shift_SS] [late_arrival $core_pin shift_SS] $added]
+  size_scan_branch $partition
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: %s scan_clk lead over clk_core %s ps at SS TT FF, %d delay buffers" $partition \
+          [join [lmap corner {SS TT FF} { format %.1f [scan_clock_lead $partition $corner] }] " "] $added]
 }
 
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]

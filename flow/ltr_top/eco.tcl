@@ -72,21 +72,6 @@ proc corner_arrivals {pins} {
   lmap corner $::corners { lmap pin $pins { late_arrival $pin $corner } }
 }
 
-# Buffers that feed one partition pin and nothing else, leaf first
-proc branch_buffers {pin} {
-  set buffers {}
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {[llength [$net getITerms]] == 2} {
-    set driver [scan_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    lappend buffers [$driver getInst]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $buffers
-}
-
 # Worst spread of the partition pins over the corners, with a tenth of the
 # shift of their mean at the first corner, so that the tree stays centred
 # on the top's own flops.
@@ -97,34 +82,6 @@ proc pin_cost {mean_before} {
     set worst [expr {max($worst, [spread $values])}]
   }
   expr {$worst + 0.1 * abs([mean [lindex $arrivals 0]] - $mean_before)}
-}
-
-# Tries every cell of its list on each buffer in turn and keeps the best,
-# twice over. Returns whether any buffer ends in another cell.
-proc size_for_cost {buffers cell_lists cost_command} {
-  set before [lmap inst $buffers { [$inst getMaster] getName }]
-  for {set pass 0} {$pass < 2} {incr pass} {
-    foreach inst $buffers cells $cell_lists {
-      set name [$inst getName]
-      set best_cell [[$inst getMaster] getName]
-      set best_cost [uplevel #0 $cost_command]
-      foreach cell $cells {
-        if {$cell eq $best_cell} {
-          continue
-        }
-        replace_cell $name $cell
-        set cost [uplevel #0 $cost_command]
-        if {$cost < $best_cost - 0.05} {
-          set best_cell $cell
-          set best_cost $cost
-        }
-      }
-      if {[[$inst getMaster] getName] ne $best_cell} {
-        replace_cell $name $best_cell
-      }
-    }
-  }
-  expr {[lmap inst $buffers { [$inst getMaster] getName }] ne $before}
 }
 
 # The buffers of every branch, with the cells each may take. The buffer
@@ -206,8 +163,25 @@ proc balance_sram_taps {last_round} {
   return $changed
 }
 
+# Each partition's scan_clk branch is sized again for its lead on the
+# extracted layout.
+proc balance_scan_leads {} {
+  set changed 0
+  foreach partition [partition_instances] {
+    if {[size_scan_branch $partition]} {
+      set changed 1
+    }
+    puts [format "eco: %s scan_clk lead over clk_core %s ps at SS TT FF" $partition \
+            [join [lmap corner $::corners { format %.1f [scan_clock_lead $partition $corner] }] " "]]
+  }
+  return $changed
+}
+
 for {set round 1} {$round <= [setting CLOCK_ECO_ROUNDS]} {incr round} {
   set changed [balance_partition_pins]
+  if {[balance_scan_leads]} {
+    set changed 1
+  }
   if {[balance_sram_taps [expr {$round == [setting CLOCK_ECO_ROUNDS]}]]} {
     set changed 1
   }

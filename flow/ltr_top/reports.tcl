@@ -23,6 +23,95 @@ proc sram_instances {} {
   lmap name [lsort -dictionary $names] { $block findInst $name }
 }
 
+# Partition instances in name order
+proc partition_instances {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq [setting PARTITION_MASTER]} {
+      lappend names [$inst getName]
+    }
+  }
+  lsort -dictionary $names
+}
+
+# Lead of a partition's clk_core pin over its scan_clk pin in shift mode
+proc scan_clock_lead {partition corner} {
+  expr {[late_arrival [get_pins $partition/clk_core] shift_$corner]
+        - [late_arrival [get_pins $partition/scan_clk] shift_$corner]}
+}
+
+# Buffers that feed one partition pin and nothing else, leaf first
+proc branch_buffers {pin} {
+  set buffers {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend buffers [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $buffers
+}
+
+# Tries every cell of its list on each buffer in turn and keeps the best,
+# twice over. Returns whether any buffer ends in another cell.
+proc size_for_cost {buffers cell_lists cost_command} {
+  set before [lmap inst $buffers { [$inst getMaster] getName }]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst $buffers cells $cell_lists {
+      set name [$inst getName]
+      set best_cell [[$inst getMaster] getName]
+      set best_cost [uplevel #0 $cost_command]
+      foreach cell $cells {
+        if {$cell eq $best_cell} {
+          continue
+        }
+        replace_cell $name $cell
+        set cost [uplevel #0 $cost_command]
+        if {$cost < $best_cost - 0.05} {
+          set best_cell $cell
+          set best_cost $cost
+        }
+      }
+      if {[[$inst getMaster] getName] ne $best_cell} {
+        replace_cell $name $best_cell
+      }
+    }
+  }
+  expr {[lmap inst $buffers { [$inst getMaster] getName }] ne $before}
+}
+
+# Aim, floor and ceiling of the shift lead at a corner
+proc scan_lead_band {corner} {
+  foreach {name aim low high} [setting SCAN_CLOCK_LEAD] {
+    if {$name eq $corner} {
+      return [list $aim $low $high]
+    }
+  }
+  error "scan_lead_band: no lead set for $corner"
+}
+
+# Distance of a partition's shift lead from its aim at each corner, with
+# any excess over the corner's band weighted tenfold
+proc scan_lead_cost {partition} {
+  set cost 0.0
+  foreach {corner aim low high} [setting SCAN_CLOCK_LEAD] {
+    set lead [scan_clock_lead $partition $corner]
+    set cost [expr {$cost + abs($lead - $aim) + 10 * (max(0, $low - $lead) + max(0, $lead - $high))}]
+  }
+  return $cost
+}
+
+# Sizes the buffers that feed a partition's scan_clk pin alone for its
+# lead, and returns whether any changed
+proc size_scan_branch {partition} {
+  set buffers [branch_buffers [get_pins $partition/scan_clk]]
+  size_for_cost $buffers [lrepeat [llength $buffers] [setting SCAN_CLOCK_TRIM_BUFFERS]] \
+    [list scan_lead_cost $partition]
+}
+
 proc mean {values} {
   expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }
