@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
-        spare-map flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail vt-mix-fail \
+        spare-map flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail hold-buffers-fail hold-budget-fail vt-mix-fail \
         utilisation-fail ir-share-fail spare-map-fail checks-fail
 
 CHECKS_DIR    = build/checks
@@ -161,6 +161,12 @@ clock-report-shift-fail:
 	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_shift_skew --modes func shift --corners SS, \
 	  ^FAIL clock_report shift SS: u_cluster0 scan_clk skew over both trees)
 
+# The same arrivals put the scan_clk pin 55 ps after the clk_core pin.
+clock-report-lead-fail:
+	@$(call check_fails,$(CASES_DIR)/clock_report_lead.log, \
+	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_shift_skew --modes func shift --corners SS, \
+	  ^FAIL clock_report shift SS: u_cluster0 scan_clk lead of its clk_core pin)
+
 hold-buffers-fail:
 	@$(call check_fails,$(CHECKS_DIR)/hold/ltr_small_block.log, \
 	  $(call hold_run,$(SMALL_BLOCK).def,$(SMALL_BLOCK).sdc,$(HOLD_LIMIT_ltr_cluster),ltr_small_block), \
@@ -197,5 +203,5 @@ spare-map-fail:
 	    --config tests/cases/ltr_spare_clocked.mk --report $(CASES_DIR)/spare_map.rpt --lef $(SC_LEFS), \
 	  ^FAIL spare_map ltr_spare_clocked: spare_00_2/CLK is on clk_core)
 
-checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
+checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail hold-buffers-fail hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
              spare-map-fail

@@ -21,6 +21,11 @@ PARTITION_SKEW_BUDGET = 50
 HIERARCHY_SKEW = 100
 PARTITION_PIN_SPREAD = 10
 
+# In shift mode each partition's clk_core pin follows its scan_clk pin by
+# a lead within these bands, which the partition's shift constraints
+# take for hold.
+SCAN_CLOCK_LEAD = {"SS": (42, 58), "TT": (30, 46), "FF": (22, 38)}
+
 # SRAM clock pins stand about 30 ps ahead of their input registers. Less
 # costs hold buffers on the SRAM inputs, and more takes from the skew
 # budget, so 10 ps either way is allowed.
@@ -124,6 +129,11 @@ def judge(report, mode, corner, rows, functional_clock):
         # Shift mode puts both trees of a partition on scan_clk, so its
         # registers have one skew between them.
         if mode != "func":
+            if "clk_core" not in pins[partition]:
+                raise ValueError(f"{mode} {corner}: no arrival at the clk_core pin of {partition}")
+            report.figure(mode, corner, f"{partition} scan_clk lead of its clk_core pin",
+                          pins[partition]["clk_core"] - pins[partition]["scan_clk"],
+                          low=SCAN_CLOCK_LEAD[corner][0], high=SCAN_CLOCK_LEAD[corner][1], source="plan")
             report.figure(mode, corner, f"{partition} scan_clk skew over both trees",
                           spread([row["late_ps"] for row in own]), high=PARTITION_SKEW, source="spec")
 
