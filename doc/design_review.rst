@@ -304,3 +304,110 @@ covers each.
      - minor
      - Plan section 7.2 updated (11.61 um channels, 645.03 um).
      - none needed
+
+4. Review of the shift clock lead
+=================================
+
+The shift clock lead between each partition's scan_clk and clk_core pins
+(plan, section 5.6) was reviewed against the requirements and the plan
+alone, with cases worked for the lead at SS, TT and FF, hold on the
+crossings and on the chains in shift mode, the top's scan_clk distribution
+to the four pins and the test clock muxes. Its cases and their resolution
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - S1
+     - The TT and FF bands did not follow from any figure. With the trunk
+       mostly wire, the lead would fall by corner faster than the trees
+       (55k - W(1 - k) for k the corner ratio and W the wire delay at SS),
+       and below 0 at FF for W above 82 ps, while delay buffers that speed
+       up more than the tree's cells from SS to FF would push the FF lead
+       over its ceiling.
+     - serious
+     - Resolved in the plan and the flow. The trunk is built of the tree's
+       own LVT buffer (BUFx16f) from the nearest test mux's scan_clk input,
+       each pin has a driver of its own, and after the delay buffers the
+       pin's buffers are sized for the aims at all three corners (50, 38
+       and 30 ps), again on the extracted layout in the clock ECO. Each
+       corner has its own band (42 to 58, 30 to 46 and 22 to 38 ps), and
+       the skew over both trees stays within 80 ps at both ends of each.
+     - clock report (lead of each partition against its band at SS, TT
+       and FF), release run 1.2
+   * - S2
+     - Judging hold at the top of each band left out the 5% derate on the
+       top's own clock paths to the two pins, about 19 ps at SS, 14 ps at
+       TT and 12 ps at FF, so a crossing that the partition closes with
+       less margin fails in flat timing.
+     - serious
+     - Resolved. The partition's shift constraints judge hold at the top
+       of each band plus that derate: 76 ps at SS, 59 ps at TT and 49 ps
+       at FF.
+     - partition sign-off hold and flat timing at every corner, release
+       run 1.2
+   * - S3
+     - The block-wide shift skew was given at SS only and left out the
+       pclk registers, which shift through the pclk test mux.
+     - minor
+     - No change to the design. The clock report's figure over every
+       register and macro includes the pclk registers and the SRAMs at each
+       corner, and the plan now says so.
+     - clock report, release run 1.2
+   * - S4
+     - Capture in test mode (scan_mode at 1, scan_en at 0) is covered by no
+       mode, and the elastic buffer's crossings become synchronous on
+       scan_clk there.
+     - minor
+     - Not changed. The specification names the functional and shift
+       modes only. The plan states that capture is not timed, and that the
+       kit's scan flops check D in shift mode whatever scan_en holds.
+     - none
+   * - S5
+     - The check that no path runs from the clk_core tree into the fclk_rx
+       tree covered the partition's registers only, not its ports.
+     - minor
+     - The chains run straight from the top's scan ports to the partition
+       pins and back. Flat timing times those ports against the real
+       arrivals at every corner, in shift mode too.
+     - flat timing, release run 1.2
+   * - S6
+     - The partition's constraints take the lead from the corner role, but
+       nothing said where TT shift hold is timed and repaired.
+     - minor
+     - The flow times shift mode as one mode a corner, at SS, TT and FF,
+       each with its own lead (59 ps at TT), and flat timing checks TT.
+     - partition flow and flat timing, release run 1.2
+   * - S7
+     - Leads were tuned at SS only, repairs after the tuning could resize
+       the trunk, no step checked TT and FF, and the scan_clk pin's place
+       was missing from the plan.
+     - minor
+     - The clock stage and the clock ECO size each pin's own buffers for
+       all three corners on the extracted layout, and the clock report
+       judges every lead. The pin's place is in the plan (section 7.1).
+     - clock report, release run 1.2
+   * - S8
+     - The test clock muxes were not specified: select, glitches, and the
+       state of fclk_rx in shift mode.
+     - minor
+     - No change. Every test clock mux is an AO22 with an inverter,
+       selected by the static scan_mode, and the top holds fclk_rx0 to
+       fclk_rx3 low in shift mode by case analysis. The shift simulation
+       does not toggle fclk_rx, so the mux's blocking of it is read from
+       the netlist only.
+     - none
+   * - S9
+     - The plan's figure of 47.7 ps between the block's latest clk_core
+       register and the partitions' latest was inferred, not measured, and
+       did not agree with the budget of section 5.1.
+     - minor
+     - The figure was removed from the plan. The skew over every register
+       and macro is measured in the clock report at each corner.
+     - clock report, release run 1.2

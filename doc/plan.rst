@@ -322,6 +322,90 @@ the partition current only runs from its M6 pins to its rails.
 SLVT cells must be at most 28% of the cells at each level. LVT is
 unrestricted and gives the flops and clock buffers. RVT is also allowed.
 
+5.6 Shift clock at the partition pins
+-------------------------------------
+
+In shift mode scan_clk reaches each partition twice: at its clk_core pin
+through the top's test mux and clk_core tree, and at its scan_clk pin,
+from which the partition's own test mux drives the fclk_rx tree. The two
+trees of a partition were measured in flat timing of release 1.1 (u_cluster0)
+as below.
+
+===============================  ================  =====  =====  =====
+Tree                             Figure            SS     TT     FF
+===============================  ================  =====  =====  =====
+clk_core, from the clk_core pin  latest register   189.6  140.6  113.6
+                                 skew              17.2   11.9   11.5
+fclk_rx, from the scan_clk pin   latest register   276.8  201.0  159.8
+                                 skew              24.2   15.5   12.4
+difference of the latest                           87.2   60.4   46.2
+===============================  ================  =====  =====  =====
+
+With the clk_core pin clocked a lead L after the scan_clk pin, the
+registers of both trees spread over the later of the two latest arrivals
+less the earlier of the two earliest. At SS that gives the following.
+
+=========  ==============================
+Lead (ps)  Skew over both trees at SS (ps)
+=========  ==============================
+0          104.4
+35         69.4
+55         49.4
+87         24.2
+=========  ==============================
+
+The lead is aimed at 50 ps at SS. On the scan_clk tree among the test
+muxes, the partitions' scan_clk pins were reached by way of the die's
+centre and came 14 to 29 ps after their clk_core pins at SS. They are
+therefore taken off that tree before it is built and fed from the
+scan_clk input of the nearest test mux: u_cluster0 and u_cluster1 from the
+pclk mux, u_cluster2 and u_cluster3 from the clk_core mux. From there a
+trunk of the tree's own LVT buffers runs along the partitions' north edge,
+with repeaters at most 60 um apart, a buffer at each partition and a
+driver of each pin's own. Delay buffers at a pin bring its lead at SS to
+within 6 ps of the aim, and the pin's own buffers are then sized for the
+aims at all three corners. The routed layout is sized again in the clock
+ECO.
+
+The lead is the difference of two paths of about 200 ps at SS. The trunk
+holds more wire than the clk_core path below the mux, and wire delay is
+the same at every corner, so the lead does not scale exactly with the
+trees. The budget between the levels is therefore a band at each corner,
+as below. The bands keep the skew over both trees within the limit with
+room at both ends.
+
+======  ==========  =========  ==========  ====================================
+Corner  Aim (ps)    Band (ps)  Difference  Skew over both trees at the ends (ps)
+======  ==========  =========  ==========  ====================================
+SS      50          42 to 58   87.2        62.4 at 42, 46.4 at 58
+TT      38          30 to 46   60.4        42.3 at 30, 26.3 at 46
+FF      30          22 to 38   46.2        35.7 at 22, 19.7 at 38
+======  ==========  =========  ==========  ====================================
+
+Across the hierarchy the registers of both trees and of pclk, and the
+SRAMs, are held to 100 ps at each corner. A partition whose fclk_rx tree
+ends after the block's latest clk_core register widens that figure, which
+sets the floor of the SS band.
+
+The only paths between the two trees run from the fclk_rx tree into the
+clk_core tree (the elastic buffer's pointer synchroniser and its read
+data). A timing report from every clk_core register to every fclk_rx
+register of the partition's netlist finds no path, constrained or not. A
+larger lead brings the clk_core capture nearer the fclk_rx launch, so the
+partition's shift constraints judge hold at the top of each band, plus
+the 5% derate on the top's own clock paths to the two pins, which the
+partition does not see (about 175 ps each at SS): 76 ps at SS, 59 ps at
+TT and 49 ps at FF. The constraints read the corner from the role that
+sign-off gives it (slow, typical or fast), and the flow times shift mode
+as one mode a corner to match, all three corners included. Flat timing
+checks the real arrivals at every corner, and the clock report holds each
+lead to its band.
+
+Capture in test mode (scan_mode at 1 and scan_en at 0) is no mode of the
+specification and is not timed. The scan flops' D pins are timed in shift
+mode all the same, because the kit's scan flops check D whatever scan_en
+holds.
+
 6. Pipeline and latency
 =======================
 
@@ -426,7 +510,9 @@ south edge                     578 pins in the PHY's bump order,
                                physical lane 0 at the west, RX and TX
                                of a lane together, ``fclk_rx`` and
                                ``rst_rx_n`` between lanes 8 and 9
-north edge                     about 850 core pins in logical lane order
+north edge                     about 850 core pins in logical lane order,
+                               ``clk_core`` at 80.6 um and ``scan_clk``
+                               at 1.2 um from the west corner
 routing layers                 M1 to M6, supply pins on M6
 =============================  ==========================================
 
