@@ -3,8 +3,9 @@
 # ============================================================================
 
 .PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
-        spare-map flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail vt-mix-fail \
-        utilisation-fail ir-share-fail spare-map-fail checks-fail
+        spare-map channel-cells flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail \
+        hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail spare-map-fail channel-cells-fail \
+        checks-fail
 
 CHECKS_DIR    = build/checks
 SIGNOFF_DIR   = build/signoff
@@ -135,6 +136,13 @@ spare-map:
 	    --config flow/$(LEVEL)/config.mk --columns 4 --lines 2 \
 	    --report $(CHECKS_DIR)/spares/$(DESIGN_TOP).rpt --lef $(SC_LEFS))
 
+# Taps, decaps, fillers, spares and other cells in each channel between
+# the partitions of the top's final layout, counted by where they stand
+channel-cells:
+	@$(call check_run,channel_cells,$(CHECKS_DIR)/channels/$(DESIGN_TOP).log, \
+	  $(PYTHON) scripts/channel_cells.py --level $(LEVEL) --def $(BUILD)/final/$(DESIGN_TOP).def \
+	    --report $(CHECKS_DIR)/channels/$(DESIGN_TOP).rpt --lef $(SC_LEFS) $(MACRO_LEFS))
+
 # ============================================================================
 # Failing cases
 # ============================================================================
@@ -197,5 +205,16 @@ spare-map-fail:
 	    --config tests/cases/ltr_spare_clocked.mk --report $(CASES_DIR)/spare_map.rpt --lef $(SC_LEFS), \
 	  ^FAIL spare_map ltr_spare_clocked: spare_00_2/CLK is on clk_core)
 
+# A top whose channel holds no cell, and a block with no channel
+channel-cells-fail:
+	@$(call check_fails,$(CASES_DIR)/channel_cells.log, \
+	  $(PYTHON) scripts/channel_cells.py --level ltr_top_bare_channel --def tests/cases/ltr_top_bare_channel.def \
+	    --report $(CASES_DIR)/channel_cells.rpt --lef $(SC_LEFS) tests/cases/ltr_top_channel_partition.lef, \
+	  ^FAIL channel_cells ltr_top_bare_channel: channel 0 \(u_cluster0 to u_cluster1\) holds no cells)
+	@$(call check_fails,$(CASES_DIR)/channel_cells_none.log, \
+	  $(PYTHON) scripts/channel_cells.py --level ltr_small_block --def $(SMALL_BLOCK).def \
+	    --report $(CASES_DIR)/channel_cells_none.rpt --lef $(SC_LEFS) tests/cases/ltr_top_channel_partition.lef, \
+	  ^FAIL channel_cells ltr_small_block: no channel)
+
 checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-             spare-map-fail
+             spare-map-fail channel-cells-fail
