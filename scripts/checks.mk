@@ -3,8 +3,8 @@
 # ============================================================================
 
 .PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
-        spare-map channel-cells flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail \
-        hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail spare-map-fail channel-cells-fail \
+        spare-map channel-cells scan-table flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail \
+        hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail spare-map-fail channel-cells-fail scan-table-fail \
         checks-fail
 
 CHECKS_DIR    = build/checks
@@ -143,6 +143,15 @@ channel-cells:
 	  $(PYTHON) scripts/channel_cells.py --level $(LEVEL) --def $(BUILD)/final/$(DESIGN_TOP).def \
 	    --report $(CHECKS_DIR)/channels/$(DESIGN_TOP).rpt --lef $(SC_LEFS) $(MACRO_LEFS))
 
+# Scan chain table of the integration notes, from a trace of the top's
+# netlists with the partition's. The hand-off package's trace is the
+# default, and the scan shift test writes one of the same form.
+SCAN_TRACE ?= build/handoff/ltr_top/ltr_top_scan_chains.rpt
+
+scan-table:
+	@$(call check_run,scan_table,$(CHECKS_DIR)/scan_table.log, \
+	  $(PYTHON) scripts/scan_table.py --trace $(SCAN_TRACE) --output $(CHECKS_DIR)/scan_table.rst)
+
 # ============================================================================
 # Failing cases
 # ============================================================================
@@ -216,5 +225,11 @@ channel-cells-fail:
 	    --report $(CASES_DIR)/channel_cells_none.rpt --lef $(SC_LEFS) tests/cases/ltr_top_channel_partition.lef, \
 	  ^FAIL channel_cells ltr_small_block: no channel)
 
+# A trace whose chain stops short of scan_in
+scan-table-fail:
+	@$(call check_fails,$(CASES_DIR)/scan_table.log, \
+	  $(PYTHON) scripts/scan_table.py --trace tests/cases/ltr_scan_trace_broken.rpt --output $(CASES_DIR)/scan_table.rst, \
+	  ^FAIL scan_table: cannot run, .* the trace holds an error, ltr_top: chain from scan_out\[39\] stops)
+
 checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-             spare-map-fail channel-cells-fail
+             spare-map-fail channel-cells-fail scan-table-fail

@@ -123,10 +123,16 @@ def is_scan_flop(cell):
     return cell.startswith("SDF")
 
 
+def is_flop(cell):
+    return cell.startswith(("SDF", "DFF", "DHL", "DLL"))
+
+
 class Tracer:
-    def __init__(self, modules):
+    def __init__(self, modules, clocks):
         self.modules = modules
+        self.clocks = set(clocks)
         self.drivers = {}
+        self.roots = {}
 
     def driver_map(self, module):
         if module.name in self.drivers:
@@ -149,9 +155,45 @@ class Tracer:
         self.drivers[module.name] = drivers
         return drivers
 
+    def clock_ports(self, module, net):
+        """Functional clock ports that reach a net. Clock gates are followed
+        through their clock input alone, other cells through every input,
+        and flops end the search."""
+        key = (module.name, net)
+        if key in self.roots:
+            return self.roots[key]
+        self.roots[key] = set()
+        port = re.sub(r"\[\d+\]$", "", net)
+        driver = self.driver_map(module).get(net)
+        if module.ports.get(port) == "input":
+            found = {port} & self.clocks
+        elif driver is None:
+            found = set()
+        else:
+            cell, _, _, _, pins = driver
+            if cell == "assign":
+                inputs = [pins["A"]]
+            elif cell in self.modules or is_flop(cell):
+                inputs = []
+            elif cell.startswith("ICG"):
+                inputs = [pins["CLK"]]
+            else:
+                inputs = [expression for pin, expression in pins.items() if pin not in OUTPUT_PINS]
+            found = set()
+            for expression in inputs:
+                for bit in bits(expression, module):
+                    found |= self.clock_ports(module, bit)
+        self.roots[key] = found
+        return found
+
+    def domain(self, module, pins):
+        nets = bits(pins.get("CLK", ""), module)
+        return self.clock_ports(module, nets[0]) if nets and nets[0] else set()
+
     def trace(self, module, out_bit, scan_in, path):
         """Returns the scan_in bit and the chain, head first, as a list of
-        (instance path, cell) and the count of inverters on the way."""
+        (instance path, cell, clock ports) and the count of inverters on the
+        way."""
         drivers = self.driver_map(module)
         net = out_bit
         flops = []
@@ -173,7 +215,7 @@ class Tracer:
                 inverters += 1
                 net = bits(pins["A"], module)[0]
             elif is_scan_flop(cell):
-                flops.insert(0, (path + name, cell))
+                flops.insert(0, (path + name, cell, self.domain(module, pins)))
                 net = bits(pins["SI"], module)[0]
             elif cell in self.modules:
                 child = self.modules[cell]
@@ -207,7 +249,7 @@ def shift_latency(flops):
     rising edge and scan_out sampled after the falling edge. Positions are
     counted in half cycles, rising edges even and falling edges odd."""
     position = 0
-    for _, cell in flops:
+    for _, cell, _ in flops:
         parity = 1 if cell.startswith("SDFL") else 0
         position += 1
         if position % 2 != parity:
@@ -224,6 +266,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--clock-ports", nargs="+", default=["clk_core", "fclk_rx", "pclk"],
+                        help="functional clock ports that name a flop's domain, in any module")
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
     parser.add_argument("--report", required=True, help="chain table to write")
     parser.add_argument("netlists", nargs="+")
@@ -231,7 +275,7 @@ def main():
 
     modules = read_netlists(args.netlists)
     top = modules[args.top]
-    tracer = Tracer(modules)
+    tracer = Tracer(modules, args.clock_ports)
     high, low = top.widths[args.scan_out]
 
     chains = []
@@ -244,11 +288,13 @@ def main():
             continue
         if first != port:
             errors.append(f"chain {port} starts at {args.scan_in}[{first}]")
-        falling = sum(1 for _, cell in flops if cell.startswith("SDFL"))
+        falling = sum(1 for _, cell, _ in flops if cell.startswith("SDFL"))
         invert = (len(flops) + inverters) % 2
-        chains.append((port, len(flops), falling, inverters, shift_latency(flops), invert, flops))
+        domains = set().union(*(domain for _, _, domain in flops)) if flops else set()
+        domain = "+".join(sorted(domains)) or "-"
+        chains.append((port, len(flops), falling, inverters, shift_latency(flops), invert, domain, flops))
 
-    on_chains = [name for chain in chains for name, _ in chain[6]]
+    on_chains = [name for chain in chains for name, _, _ in chain[7]]
     total, spares = tracer.count_scan_flops(top)
     if len(set(on_chains)) != len(on_chains):
         errors.append("a scan flop is on two chains")
@@ -256,10 +302,12 @@ def main():
         errors.append(f"{total} scan flops, {len(on_chains)} of them on chains")
 
     with open(args.report, "w") as report:
-        report.write(f"{'chain':>5}  {'flops':>5}  {'falling':>7}  {'inverters':>9}  {'latency':>7}  invert  head\n")
-        for port, length, falling, inverters, latency, invert, flops in chains:
+        report.write(f"{'chain':>5}  {'flops':>5}  {'falling':>7}  {'inverters':>9}  {'latency':>7}  invert  "
+                     f"{'domain':12}  head\n")
+        for port, length, falling, inverters, latency, invert, domain, flops in chains:
             head = flops[0][0] if flops else "-"
-            report.write(f"{port:>5}  {length:>5}  {falling:>7}  {inverters:>9}  {latency:>7}  {invert:>6}  {head}\n")
+            report.write(f"{port:>5}  {length:>5}  {falling:>7}  {inverters:>9}  {latency:>7}  {invert:>6}  "
+                         f"{domain:12}  {head}\n")
         report.write(f"scan flops {total}, on chains {len(on_chains)}, spare {spares}\n")
         for error in errors:
             report.write(f"error: {error}\n")
