@@ -187,8 +187,10 @@ HANDOFF_CORNERS = SS TT FF
 # must come first, as in make signoff. A failing budget still leaves the
 # package gathered, and make then fails.
 #
-# The kit has one set of extraction rules, so the one extraction of each
-# level is given under the name of every corner.
+# The parasitics are those that each level's sign-off run extracted and
+# timed, one file a corner. A run of another layout gives none, and the
+# flow's own extraction never stands in for them, since sign-off did not
+# time it.
 handoff:
 	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_cluster BUILD_DIR=build/ltr_cluster final views gds
 	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top BUILD_DIR=build/ltr_top final views abstract gds
@@ -202,8 +204,9 @@ handoff:
 	  cp build/$$level/final/$${level}_netlist.v $$dest/$$level.v; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cp build/$$level/views/$${level}_$$corner.lib build/$$level/views/$${level}_shift_$$corner.lib $$dest/; \
-	    cp build/$$level/final/$$level.spef $$dest/$${level}_$$corner.spef; \
 	  done; \
+	  $(PYTHON) scripts/handoff_parasitics.py --level $$level --run $(SIGNOFF_DIR)/$$level \
+	    --def build/$$level/final/$$level.def --corners $(HANDOFF_CORNERS) --out $$dest/$$level || status=1; \
 	  cp build/$$level/views/$${level}_func.sdc build/$$level/views/$${level}_shift.sdc $$dest/; \
 	  cp $(CHECKS_DIR)/hold_budget/$$level/$$level.rpt $$dest/$${level}_hold_budget.rpt || status=1; \
 	  netlists=$$dest/$$level.v; [ $$level = ltr_top ] && netlists="$$netlists $(HANDOFF_DIR)/ltr_cluster/ltr_cluster.v"; \

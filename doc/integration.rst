@@ -45,9 +45,10 @@ the release run measures is taken from it.
 
 ``make handoff`` finishes both levels, writes their views, runs the hold
 budget of each level and gathers the files below under
-``build/handoff/LEVEL/``. Every file is built from committed sources, and
-none is committed. In release run 1.1 the command took 134 s from the
-finished layouts.
+``build/handoff/LEVEL/``. The parasitics are taken from each level's
+sign-off run, which must have been made from the same final layout. Every
+file is built from committed sources, and none is committed. In release
+run 1.1 the command took 134 s from the finished layouts.
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
@@ -60,7 +61,7 @@ File                           Contents
 ``LEVEL_CORNER.lib``           functional-mode timing view, one corner a file
 ``LEVEL_shift_CORNER.lib``     shift-mode timing view, one corner a file
 ``LEVEL.v``                    final netlist without fillers and tap cells
-``LEVEL_CORNER.spef``          parasitics of the final layout
+``LEVEL_CORNER.spef``          parasitics that sign-off extracted and timed at that corner
 ``LEVEL_func.sdc``             functional-mode constraints as read on the final layout
 ``LEVEL_shift.sdc``            shift-mode constraints as read on the final layout
 ``LEVEL_hold_budget.rpt``      hold budget by clock pair and place (section 6)
@@ -90,14 +91,34 @@ exceptions that name their end points (``-to``), of which only the bound
 on ``scan_out`` reaches a port, so those arcs are tighter than the
 constraints.
 
-The kit has one set of extraction rules, so the three SPEF files of a
-level hold the same extraction, as in sign-off. That extraction is the
-flow's own, not sign-off's. On the layouts of release 1.0 (runs
-ltr_cluster-11 and ltr_top-11), flat timing on it read 13.6 ps of setup
-slack (functional, SS) and 8.8 ps of hold slack (shift, FF), where
-sign-off's extraction read 28.0 ps and 3.4 ps. The release run times the
-flat hierarchy on sign-off's extraction alone (section 6), so that
-comparison was not repeated on the final layouts.
+The SPEF files are those that the sign-off command writes for each corner
+of a level's run (``parasitics/CORNER.spef`` in its output folder) and
+times that level with. The kit has one set of extraction rules, so the
+three files of a level are identical. ``make handoff`` does not run the
+command again. The run's record of its inputs must hold the checksum of
+the level's final DEF, and its slack check must have run, or the SPEF
+files are left out and the command fails. The flow's own extraction is
+never put in their place.
+
+The flow's own extraction differs from sign-off's. Both use the kit's
+rules, but sign-off gives each via layer a resistance before it extracts,
+where the kit's technology LEF gives none. The packages of releases 1.0
+and 1.1 held the flow's extraction. On the layouts of release 1.0 (runs
+ltr_cluster-11 and ltr_top-11), flat timing on it read 8.8 ps of hold
+slack (shift, FF) where sign-off's extraction read 3.4 ps, so it was
+5.4 ps optimistic there.
+
+The two extractions were compared again on the partition of a build of
+commit ``e01904e`` (the release 1.1 design), with a sign-off run limited
+to the slack check. Over the same 24,269 nets the flow's extraction holds
+32.68 pF and 8.33 MΩ, and sign-off's 30.04 pF and 8.50 MΩ. Neither
+difference was traced to its nets. Timed alone at FF in the hold budget's
+session, the partition's worst hold slack is 11.4 ps on the flow's
+extraction and 11.3 ps on sign-off's in both modes, and the sign-off run
+reads 11.3 ps. Both SPEF files leave the same 258 drivers of the final
+netlist unannotated, all of them open outputs (the spare cells' among
+them). No such comparison was made at the top, since that build has no
+sign-off run of the top.
 
 The SRAM cells in the GDS are empty, because the kit ships no layout for
 ``fakeram_256x128``. The chip must merge the memory layout there. The GDS

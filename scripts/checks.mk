@@ -5,7 +5,7 @@
 .PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
         spare-map channel-cells scan-table flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail \
         hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail spare-map-fail channel-cells-fail scan-table-fail \
-        checks-fail
+        handoff-parasitics-fail checks-fail
 
 CHECKS_DIR    = build/checks
 SIGNOFF_DIR   = build/signoff
@@ -231,5 +231,12 @@ scan-table-fail:
 	  $(PYTHON) scripts/scan_table.py --trace tests/cases/ltr_scan_trace_broken.rpt --output $(CASES_DIR)/scan_table.rst, \
 	  ^FAIL scan_table: cannot run, .* the trace holds an error, ltr_top: chain from scan_out\[39\] stops)
 
+# A sign-off run of another layout than the one handed off
+handoff-parasitics-fail:
+	@$(call check_fails,$(CASES_DIR)/handoff_parasitics.log, \
+	  $(PYTHON) scripts/handoff_parasitics.py --level ltr_small_block --run tests/cases/ltr_signoff_other_layout \
+	    --def $(SMALL_BLOCK).def --corners SS --out $(CASES_DIR)/ltr_small_block, \
+	  ^FAIL handoff_parasitics ltr_small_block: tests/cases/ltr_signoff_other_layout was made from another layout)
+
 checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail hold-buffers-fail hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-             spare-map-fail channel-cells-fail scan-table-fail
+             spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail
