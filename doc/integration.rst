@@ -111,13 +111,14 @@ slack (shift, FF) where sign-off's extraction read 3.4 ps, so it was
 The two extractions were compared again on the partition of a build of
 commit ``e01904e`` (the release 1.1 design), with a sign-off run limited
 to the slack check. Over the same 24,269 nets the flow's extraction holds
-32.68 pF and 8.33 MΩ, and sign-off's 30.04 pF and 8.50 MΩ. Neither
-difference was traced to its nets. Timed alone at FF in the hold budget's
+32.68 pF of capacitance and 8.33 Mohm of summed resistance, and
+sign-off's 30.04 pF and 8.50 Mohm. Neither difference was traced to its
+nets. Timed alone at FF in the hold budget's
 session, the partition's worst hold slack is 11.4 ps on the flow's
 extraction and 11.3 ps on sign-off's in both modes, and the sign-off run
 reads 11.3 ps. Both SPEF files leave the same 258 drivers of the final
-netlist unannotated, all of them open outputs (the spare cells' among
-them). No such comparison was made at the top, since that build has no
+netlist unannotated, which are the open outputs of 256 spare cells and
+two half adders. No such comparison was made at the top, since that build has no
 sign-off run of the top.
 
 The SRAM cells in the GDS are empty, because the kit ships no layout for
