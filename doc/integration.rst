@@ -45,9 +45,10 @@ the release run measures is taken from it.
 
 ``make handoff`` finishes both levels, writes their views, runs the hold
 budget of each level and gathers the files below under
-``build/handoff/LEVEL/``. Every file is built from committed sources, and
-none is committed. In release run 1.1 the command took 134 s from the
-finished layouts.
+``build/handoff/LEVEL/``. The parasitics are taken from each level's
+sign-off run, which must have been made from the same final layout. Every
+file is built from committed sources, and none is committed. In release
+run 1.1 the command took 134 s from the finished layouts.
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
@@ -60,7 +61,7 @@ File                           Contents
 ``LEVEL_CORNER.lib``           functional-mode timing view, one corner a file
 ``LEVEL_shift_CORNER.lib``     shift-mode timing view, one corner a file
 ``LEVEL.v``                    final netlist without fillers and tap cells
-``LEVEL_CORNER.spef``          parasitics of the final layout
+``LEVEL_CORNER.spef``          parasitics that sign-off extracted and timed at that corner
 ``LEVEL_func.sdc``             functional-mode constraints as read on the final layout
 ``LEVEL_shift.sdc``            shift-mode constraints as read on the final layout
 ``LEVEL_hold_budget.rpt``      hold budget by clock pair and place (section 6)
@@ -90,14 +91,35 @@ exceptions that name their end points (``-to``), of which only the bound
 on ``scan_out`` reaches a port, so those arcs are tighter than the
 constraints.
 
-The kit has one set of extraction rules, so the three SPEF files of a
-level hold the same extraction, as in sign-off. That extraction is the
-flow's own, not sign-off's. On the layouts of release 1.0 (runs
-ltr_cluster-11 and ltr_top-11), flat timing on it read 13.6 ps of setup
-slack (functional, SS) and 8.8 ps of hold slack (shift, FF), where
-sign-off's extraction read 28.0 ps and 3.4 ps. The release run times the
-flat hierarchy on sign-off's extraction alone (section 6), so that
-comparison was not repeated on the final layouts.
+The SPEF files are those that the sign-off command writes for each corner
+of a level's run (``parasitics/CORNER.spef`` in its output folder) and
+times that level with. The kit has one set of extraction rules, so the
+three files of a level are identical. ``make handoff`` does not run the
+command again. The run's record of its inputs must hold the checksum of
+the level's final DEF, and its slack check must have run, or the SPEF
+files are left out and the command fails. The flow's own extraction is
+never put in their place.
+
+The flow's own extraction differs from sign-off's. Both use the kit's
+rules, but sign-off gives each via layer a resistance before it extracts,
+where the kit's technology LEF gives none. The packages of releases 1.0
+and 1.1 held the flow's extraction. On the layouts of release 1.0 (runs
+ltr_cluster-11 and ltr_top-11), flat timing on it read 8.8 ps of hold
+slack (shift, FF) where sign-off's extraction read 3.4 ps, so it was
+5.4 ps optimistic there.
+
+The two extractions were compared again on the partition of a build of
+commit ``e01904e`` (the release 1.1 design), with a sign-off run limited
+to the slack check. Over the same 24,269 nets the flow's extraction holds
+32.68 pF of capacitance and 8.33 Mohm of summed resistance, and
+sign-off's 30.04 pF and 8.50 Mohm. Neither difference was traced to its
+nets. Timed alone at FF in the hold budget's
+session, the partition's worst hold slack is 11.4 ps on the flow's
+extraction and 11.3 ps on sign-off's in both modes, and the sign-off run
+reads 11.3 ps. Both SPEF files leave the same 258 drivers of the final
+netlist unannotated, which are the open outputs of 256 spare cells and
+two half adders. No such comparison was made at the top, since that build has no
+sign-off run of the top.
 
 The SRAM cells in the GDS are empty, because the kit ships no layout for
 ``fakeram_256x128``. The chip must merge the memory layout there. The GDS
@@ -412,30 +434,42 @@ The block has 40 scan chains, numbered by their ``scan_in`` and
 to 39 at the top. No chain holds more than 800 flops or mixes two clock
 domains. The ASAP7 scan flop has an inverted output only, so a chain
 inverts its data once for each flop and inverter on it, and the tester
-must expect each chain's parity. The chains are below, as the scan shift
-test of release 1.0 traced them through the placed netlists of both
-levels. The scan shift test of release run 1.1 passed on its own
-layouts, whose chain lengths were not copied into this table. Latency
-is the number of shift cycles from ``scan_in`` to ``scan_out``, which is
-one less than the flops where a falling-edge flop is followed by a
-rising-edge one.
+must expect each chain's parity. Latency is the number of shift cycles
+from ``scan_in`` to ``scan_out``, which is one less than the flops where a
+falling-edge flop is followed by a rising-edge one. The domain is the
+functional clock port that reaches the clock pins of a chain's flops, and
+a chain with flops of two domains would show both.
 
-============  ========  ======  ========  =========
-Chains        Domain    Flops   Latency   Inverted
-============  ========  ======  ========  =========
-8c to 8c+3    clk_core  637     637       yes
-8c+4          clk_core  633     633       yes
-8c+5, 8c+6    fclk_rx   677     676       yes
-8c+7          fclk_rx   675     674       yes
-32 to 37      clk_core  592     592       no
-38            clk_core  587     587       yes
-39            pclk      53      53        yes
-============  ========  ======  ========  =========
+The table below is generated by ``make scan-table`` from the scan chain
+trace of the hand-off package (``ltr_top_scan_chains.rpt``, the top's final
+netlist traced with the partition's), and is pasted here from its comment
+line to the sentence after it. A trace that holds an error, or a partition
+copy whose chains differ from the first copy's, gives no table. The
+figures come from a build of commit ``e01904e`` (the release 1.1 design)
+at four threads a stage, not from a release run. The trace of that
+build's placed netlists, which the scan shift test reads, gives the same
+table.
+
+.. Generated by scripts/scan_table.py from build/handoff/ltr_top/ltr_top_scan_chains.rpt
+
+============  ==========  =======  =========  ==========
+Chains        Domain      Flops    Latency    Inverted
+============  ==========  =======  =========  ==========
+8c to 8c+3    clk_core    637      637        yes
+8c+4          clk_core    633      633        yes
+8c+5, 8c+6    fclk_rx     677      676        yes
+8c+7          fclk_rx     675      674        yes
+32 to 37      clk_core    592      592        no
+38            clk_core    587      587        yes
+39            pclk        53       53         yes
+============  ==========  =======  =========  ==========
+
+The trace counts 25,032 scan flops, 25,032 of them on a chain, and 148
+spare scan flops on none.
 
 Chains 8c+5 to 8c+7 start with the partition's falling-edge PHY RX capture
-flops (64, 160 and 64 of them). The block holds 25,032 scan flops, all on
-a chain. The 148 spare scan flops of the spare cell layouts (run
-ltr_top-15, section 8) and the SRAMs are on no chain.
+flops (64, 160 and 64 of them). The spare scan flops of both levels
+(section 8) and the SRAMs are on no chain.
 
 8. Spare cells
 ==============
