@@ -83,9 +83,11 @@ for level in ltr_cluster ltr_top; do
   step "$level-scan-shift-fail" make LEVEL=$level scan-shift-fail
 done
 step checks-fail make checks-fail
+step channel-cells    make LEVEL=ltr_top channel-cells
 step cluster-pictures make LEVEL=ltr_cluster pictures
 step top-pictures     make LEVEL=ltr_top pictures
 step handoff          make handoff
+step scan-table       make scan-table
 
 # ----------------------------------------------------------------------------
 # Summary
