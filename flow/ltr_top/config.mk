@@ -125,10 +125,10 @@ export SCAN_CLOCK_LEAD           = SS 50 42 58 TT 38 30 46 FF 30 22 38
 export SCAN_CLOCK_LEAD_TOLERANCE = 6
 export SCAN_CLOCK_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L
 export SCAN_CLOCK_TRUNK_RISE     = 1.5
-export SCAN_CLOCK_TRUNK_STEP     = 60
+export SCAN_CLOCK_TRUNK_STEP     = 120
 export SCAN_CLOCK_DELAY_BUFFER   = BUFx2_ASAP7_75t_L
 export SCAN_CLOCK_DELAY_MAX      = 12
-export SCAN_CLOCK_TRIM_BUFFERS   = $(foreach vt,R L SL,$(foreach size,x2 x3 x4 x6f x8 x12,BUF$(size)_ASAP7_75t_$(vt)))
+export SCAN_CLOCK_TRIM_BUFFERS   = $(foreach vt,R L SL,$(foreach size,x2 x3 x4 x6f x8 x12 x16f,BUF$(size)_ASAP7_75t_$(vt)))
 
 # Clock ECO on the extracted layout: cells that the partition branches and
 # SRAM taps are sized among, those that may drive a partition pin, the gap

@@ -159,10 +159,12 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
 # Partition scan clock pins
 # ============================================================================
 
-# Each partition's scan_clk pin is fed from the scan_clk input of the test
-# mux nearest to it, out along the partitions' north edge. The chain has a
-# buffer at each pin, repeaters at most SCAN_CLOCK_TRUNK_STEP apart between
-# them, and a driver of the pin's own.
+# The scan_clk pins are fed from the scan_clk input of the clk_core test
+# mux, which the tree reaches first, out both ways along the partitions'
+# north edge. The trunk has a buffer at each partition, repeaters at most
+# SCAN_CLOCK_TRUNK_STEP apart between them, and a driver of the pin's own
+# where the trunk goes on. The pclk mux's input is balanced to pclk's
+# shorter tree, so it comes about 180 ps later at SS.
 proc scan_clock_taps {} {
   set taps {}
   set nets [list [[ord::get_db_block] findNet scan_clk]]
@@ -184,62 +186,57 @@ proc scan_clock_taps {} {
   return $taps
 }
 
-set taps [scan_clock_taps]
-if {![llength $taps]} {
-  error "cts: the scan_clk tree reaches no test mux"
+set net [[sta::sta_to_db_pin [get_pins [lindex $partitions 0]/clk_core]] getNet]
+while {[string match BUF* [[[set mux [[scan_driver $net] getInst]] getMaster] getName]]} {
+  set net [[$mux findITerm A] getNet]
 }
-foreach tap $taps {
-  set tap_x($tap) [ord::dbu_to_microns [lindex [[$tap getInst] getLocation] 0]]
+set taps {}
+foreach tap [scan_clock_taps] {
+  if {[$tap getInst] eq $mux} {
+    lappend taps $tap
+  }
 }
+if {[llength $taps] != 1} {
+  error "cts: [llength $taps] scan_clk inputs on the clk_core test mux [$mux getName]"
+}
+set tap [lindex $taps 0]
+set tap_x [ord::dbu_to_microns [lindex [[$tap getInst] getLocation] 0]]
 
-set fed {}
+set west {}
+set east {}
 foreach partition $partitions {
   set box [[[$block findInst $partition] findITerm scan_clk] getBBox]
   set pin_x($partition) [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set trunk_y [ord::dbu_to_microns [expr {[$box yMax] + [ord::microns_to_dbu [setting SCAN_CLOCK_TRUNK_RISE]]}]]
-  set nearest [lindex $taps 0]
-  foreach tap $taps {
-    if {abs($tap_x($tap) - $pin_x($partition)) < abs($tap_x($nearest) - $pin_x($partition))} {
-      set nearest $tap
-    }
+  [[$block findInst $partition] findITerm scan_clk] connect [$tap getNet]
+  if {$pin_x($partition) < $tap_x} {
+    lappend west [list $pin_x($partition) $partition]
+  } else {
+    lappend east [list $pin_x($partition) $partition]
   }
-  dict lappend fed $nearest $partition
 }
 
 set step [setting SCAN_CLOCK_TRUNK_STEP]
-dict for {tap fed_partitions} $fed {
-  set source [$tap getNet]
-  set west {}
-  set east {}
-  foreach partition $fed_partitions {
-    [[$block findInst $partition] findITerm scan_clk] connect $source
-    if {$pin_x($partition) < $tap_x($tap)} {
-      lappend west [list $pin_x($partition) $partition]
-    } else {
-      lappend east [list $pin_x($partition) $partition]
+foreach side [list [lsort -real -decreasing -index 0 $west] [lsort -real -index 0 $east]] {
+  set rest [lmap entry $side { lindex $entry 1 }]
+  set x $tap_x
+  while {[llength $rest]} {
+    set partition [lindex $rest 0]
+    set loads [lmap other $rest { get_pins $other/scan_clk }]
+    set hops [expr {max(1, int(ceil(abs($pin_x($partition) - $x) / $step)))}]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set name scan_clk_trunk_${partition}_$hop
+      insert_buffer -buffer_cell [setting SCAN_CLOCK_TRUNK_BUFFER] -load_pins $loads \
+        -location [list [expr {$x + ($pin_x($partition) - $x) * $hop / $hops}] $trunk_y] \
+        -buffer_name $name -net_name $name
     }
-  }
-  puts "cts: [join $fed_partitions {, }] fed from [[$tap getInst] getName]/[[$tap getMTerm] getName]"
-
-  foreach side [list [lsort -real -decreasing -index 0 $west] [lsort -real -index 0 $east]] {
-    set rest [lmap entry $side { lindex $entry 1 }]
-    set x $tap_x($tap)
-    while {[llength $rest]} {
-      set partition [lindex $rest 0]
-      set loads [lmap other $rest { get_pins $other/scan_clk }]
-      set hops [expr {max(1, int(ceil(abs($pin_x($partition) - $x) / $step)))}]
-      for {set hop 1} {$hop <= $hops} {incr hop} {
-        set name scan_clk_trunk_${partition}_$hop
-        insert_buffer -buffer_cell [setting SCAN_CLOCK_TRUNK_BUFFER] -load_pins $loads \
-          -location [list [expr {$x + ($pin_x($partition) - $x) * $hop / $hops}] $trunk_y] \
-          -buffer_name $name -net_name $name
-      }
+    if {[llength $rest] > 1} {
       insert_buffer -buffer_cell [setting SCAN_CLOCK_TRUNK_BUFFER] -load_pins [get_pins $partition/scan_clk] \
         -location [list $pin_x($partition) $trunk_y] \
         -buffer_name scan_clk_driver_$partition -net_name scan_clk_driver_$partition
-      set x $pin_x($partition)
-      set rest [lrange $rest 1 end]
     }
+    set x $pin_x($partition)
+    set rest [lrange $rest 1 end]
   }
 }
 detailed_placement
