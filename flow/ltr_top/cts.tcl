@@ -144,6 +144,47 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
 }
 
 # ============================================================================
+# Partition clock pins
+# ============================================================================
+
+# The PHY TX outputs leave partition flops and are timed against a top
+# register near the mean arrival, while the adapter inputs run the other
+# way, so the two hold margins move apart as the partition pins move. With
+# clk_core buffered at its pin the tree clocked the pins about 30 ps ahead
+# of the top's flops at SS, and the PHY TX outputs of the earliest
+# partitions took about 660 hold buffers. Each pin is held back by delay
+# buffers until its PHY TX outputs come within 25 ps of its adapter inputs
+# in hold at FF. Routing takes about 25 ps more from the inputs, which run
+# the die's height from the north edge, so the two end up level.
+proc boundary_hold {partition} {
+  set outputs [find_timing_paths -path_delay min -scenes FF -from [get_cells $partition] \
+                 -to [get_ports {phy_tx_data[*]}] -group_path_count 1]
+  set inputs  [find_timing_paths -path_delay min -scenes FF -from [get_ports {adp_tx_data[*] adp_tx_valid[*]}] \
+                 -to [get_pins $partition/*] -group_path_count 1]
+  lmap paths [list $outputs $inputs] { sta::time_sta_ui [[lindex $paths 0] slack] }
+}
+
+set delay_max         4
+set routing_allowance 25
+foreach partition {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
+  set core_pin [get_pins $partition/clk_core]
+  lassign [boundary_hold $partition] output_hold input_hold
+  set outputs_before $output_hold
+  set inputs_before  $input_hold
+  set added 0
+  while {$input_hold - $output_hold > $routing_allowance && $added < $delay_max} {
+    insert_buffer -buffer_cell [setting CLOCK_DELAY_BUFFER] -load_pins $core_pin \
+      -buffer_name core_clock_delay_${partition}_$added -net_name core_clock_delay_${partition}_$added
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [boundary_hold $partition] output_hold input_hold
+    incr added
+  }
+  puts [format "cts: %s hold at FF, PHY TX %.1f to %.1f ps, adapter inputs %.1f to %.1f ps, clk_core %.1f ps at SS, %d delay buffers" \
+          $partition $outputs_before $output_hold $inputs_before $input_hold [late_arrival $core_pin SS] $added]
+}
+
+# ============================================================================
 # Partition scan clock pins
 # ============================================================================
 
