@@ -118,6 +118,12 @@ export SRAM_MASTER       = fakeram_256x128
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_TAP_DROP     = 2
 
+# Partition clk_core pins held back until the PHY TX outputs' hold at FF
+# is within this allowance of the adapter inputs', since routing takes
+# about that much more from the inputs
+export CORE_PIN_HOLD_ALLOWANCE = 25
+export CORE_PIN_DELAY_MAX      = 4
+
 # Shift lead of each partition's clk_core pin over its scan_clk pin: aim,
 # floor and ceiling at each corner, and the trunk and cells that build it
 export PARTITION_MASTER          = ltr_cluster

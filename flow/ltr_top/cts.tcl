@@ -176,15 +176,13 @@ proc boundary_hold {partition} {
   lmap paths [list $outputs $inputs] { sta::time_sta_ui [[lindex $paths 0] slack] }
 }
 
-set delay_max         4
-set routing_allowance 25
-foreach partition {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
+foreach partition $partitions {
   set core_pin [get_pins $partition/clk_core]
   lassign [boundary_hold $partition] output_hold input_hold
   set outputs_before $output_hold
   set inputs_before  $input_hold
   set added 0
-  while {$input_hold - $output_hold > $routing_allowance && $added < $delay_max} {
+  while {$input_hold - $output_hold > [setting CORE_PIN_HOLD_ALLOWANCE] && $added < [setting CORE_PIN_DELAY_MAX]} {
     insert_buffer -buffer_cell [setting CLOCK_DELAY_BUFFER] -load_pins $core_pin \
       -buffer_name core_clock_delay_${partition}_$added -net_name core_clock_delay_${partition}_$added
     detailed_placement
