@@ -118,17 +118,12 @@ $(VIEW_SDC): $(SDC_FUNC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# The partition's shift constraints put one clock on scan_clk and clk_core.
-# The view gives clk_core a clock of its own, so that the arcs of the
-# clk_core chains refer to the clk_core pin, which the top drives through
-# its own tree and test mux. Only the partition's file has that line.
-# The lead of the clk_core pin over the scan_clk pin is left out too: it
-# is the arrival that the level above delivers, not an arc of the view.
+# The lead of the partition's clk_core clock over its scan_clk clock is
+# left out of the shift view: it is the arrival that the level above
+# delivers, not an arc of the view.
 $(VIEW_SDC_SHIFT): $(SDC_SHIFT)
 	mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_clock_latency -source' $< | \
-	  sed -e 's/^create_clock -name scan_clk \(.*\) \[get_ports {scan_clk clk_core}\]$$/create_clock -name scan_clk \1 [get_ports scan_clk]\ncreate_clock -name scan_clk_core \1 [get_ports clk_core]/' \
-	      -e 's/^\(set_clock_uncertainty .*\) \[get_clocks scan_clk\]$$/\1 [get_clocks {scan_clk scan_clk_core}]/' > $@
+	grep -v -e '^set_driving_cell' -e '^set_clock_latency -source' $< > $@
 
 # The functional views keep their plain names, which the level above reads.
 $(BUILD)/views/$(DESIGN_TOP)_%.lib: $(BUILD)/final/$(DESIGN_TOP).odb $(VIEW_SDC) flow/common/views.tcl

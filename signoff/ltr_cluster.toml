@@ -19,6 +19,19 @@ name = "shift"
 sdc  = ["constraints/ltr_cluster_shift.sdc"]
 
 # ============================================================================
+# Clocks
+# ============================================================================
+
+# In shift mode the clk_core port carries scan_clk as a clock of its own,
+# which the top drives after the scan_clk port. It is held to the limits
+# of scan_clk.
+[[timing.clock]]
+name           = ["scan_clk_core"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ============================================================================
 # Port budgets of the partition
 # ============================================================================
 
