@@ -20,7 +20,7 @@ set_case_analysis 1 [get_ports scan_en]
 # The top's own test mux sends scan_clk into clk_core, so both ports carry
 # the one shift clock, and the fclk_rx port is not used. Each port gets a
 # clock of its own, because the top drives the clk_core pin after the
-# scan_clk pin, by 42 to 58 ps at SS, 30 to 46 ps at TT and 22 to 38 ps at
+# scan_clk pin, by 60 to 72 ps at SS, 41 to 57 ps at TT and 31 to 47 ps at
 # FF. The fclk_rx tree behind the test clock mux is about 87 ps longer at
 # SS than the clk_core tree, and the lead keeps both within the skew limit.
 create_clock -name scan_clk      -period 10000 [get_ports scan_clk]
@@ -29,7 +29,7 @@ create_clock -name scan_clk_core -period 10000 [get_ports clk_core]
 # Hold is judged at the top of each band, where paths from the fclk_rx
 # tree into the clk_core tree are shortest, plus the 5% derate on the top's
 # clock paths to the two pins. No path runs the other way.
-set scan_clock_lead [dict get {slow 76 typical 59 fast 49} $::env(SIGNOFF_ROLE)]
+set scan_clock_lead [dict get {slow 90 typical 70 fast 58} $::env(SIGNOFF_ROLE)]
 set_clock_latency -source $scan_clock_lead [get_clocks scan_clk_core]
 
 set_clock_uncertainty -setup 30 [get_clocks {scan_clk scan_clk_core}]

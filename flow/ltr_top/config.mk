@@ -127,7 +127,7 @@ export CORE_PIN_DELAY_MAX      = 4
 # Shift lead of each partition's clk_core pin over its scan_clk pin: aim,
 # floor and ceiling at each corner, and the trunk and cells that build it
 export PARTITION_MASTER          = ltr_cluster
-export SCAN_CLOCK_LEAD           = SS 50 42 58 TT 38 30 46 FF 30 22 38
+export SCAN_CLOCK_LEAD           = SS 66 60 72 TT 49 41 57 FF 39 31 47
 export SCAN_CLOCK_LEAD_TOLERANCE = 6
 export SCAN_CLOCK_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L
 export SCAN_CLOCK_TRUNK_RISE     = 1.5
