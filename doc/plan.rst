@@ -350,42 +350,49 @@ Lead (ps)  Skew over both trees at SS (ps)
 =========  ==============================
 0          104.4
 35         69.4
-55         49.4
+60         44.4
+66         38.4
 87         24.2
 =========  ==============================
 
-The lead is aimed at 50 ps at SS. On the scan_clk tree among the test
-muxes, the partitions' scan_clk pins were reached by way of the die's
-centre and came 14 to 29 ps after their clk_core pins at SS. They are
-therefore taken off that tree before it is built and fed from the
-scan_clk input of the nearest test mux: u_cluster0 and u_cluster1 from the
-pclk mux, u_cluster2 and u_cluster3 from the clk_core mux. From there a
-trunk of the tree's own LVT buffers runs along the partitions' north edge,
-with repeaters at most 60 um apart, a buffer at each partition and a
-driver of each pin's own. Delay buffers at a pin bring its lead at SS to
+On the scan_clk tree among the test muxes, the partitions' scan_clk pins
+were reached by way of the die's centre and came 14 to 29 ps after their
+clk_core pins at SS. They are therefore taken off that tree before it is
+built and fed from the scan_clk input of the clk_core test mux, which the
+tree reaches about 180 ps before the pclk mux's input (balanced to pclk's
+shorter tree). From there a trunk of the tree's own LVT buffer runs both
+ways along the partitions' north edge, with repeaters at most 120 um apart
+and a buffer at each partition, and each pin has a driver of its own
+where the trunk goes on. Delay buffers at a pin bring its lead at SS to
 within 6 ps of the aim, and the pin's own buffers are then sized for the
 aims at all three corners. The routed layout is sized again in the clock
 ECO.
 
+Across the hierarchy the registers of both trees and of pclk, and the
+SRAMs, are held to 100 ps at each corner. A partition's fclk_rx tree ends
+after its clk_core tree unless the lead reaches the difference of the
+latest, so it sets the block's latest register in shift mode. With the
+lead at 51 ps the block spread 108.3 ps at SS, from an SRAM clock pin at
+533.7 ps to a buffer entry of u_cluster2 at 642.0 ps, against 85.9 ps
+over the clk_core tree alone (flat timing of run ltr_top-19 on the flow's
+extraction). The lead is therefore aimed at 66 ps at SS, which puts the
+fclk_rx trees' end within the 100 ps for any lead of 60 ps or more.
+
 The lead is the difference of two paths of about 200 ps at SS. The trunk
 holds more wire than the clk_core path below the mux, and wire delay is
-the same at every corner, so the lead does not scale exactly with the
-trees. The budget between the levels is therefore a band at each corner,
-as below. The bands keep the skew over both trees within the limit with
-room at both ends.
+the same at every corner, so the lead falls from SS to FF somewhat faster
+than the trees (0.75 of SS at TT and 0.59 at FF in run ltr_top-19). The
+budget between the levels is therefore a band at each corner, as below,
+and the skew over both trees of a partition stays within the limit at
+both ends of each band.
 
-======  ==========  =========  ==========  ====================================
-Corner  Aim (ps)    Band (ps)  Difference  Skew over both trees at the ends (ps)
-======  ==========  =========  ==========  ====================================
-SS      50          42 to 58   87.2        62.4 at 42, 46.4 at 58
-TT      38          30 to 46   60.4        42.3 at 30, 26.3 at 46
-FF      30          22 to 38   46.2        35.7 at 22, 19.7 at 38
-======  ==========  =========  ==========  ====================================
-
-Across the hierarchy the registers of both trees and of pclk, and the
-SRAMs, are held to 100 ps at each corner. A partition whose fclk_rx tree
-ends after the block's latest clk_core register widens that figure, which
-sets the floor of the SS band.
+======  ========  =========  ==========  ====================================
+Corner  Aim (ps)  Band (ps)  Difference  Skew over both trees at the ends (ps)
+======  ========  =========  ==========  ====================================
+SS      66        60 to 72   87.2        44.4 at 60, 32.4 at 72
+TT      49        41 to 57   60.4        31.3 at 41, 15.5 at 57
+FF      39        31 to 47   46.2        26.7 at 31, 13.2 at 47
+======  ========  =========  ==========  ====================================
 
 The only paths between the two trees run from the fclk_rx tree into the
 clk_core tree (the elastic buffer's pointer synchroniser and its read
@@ -394,12 +401,13 @@ register of the partition's netlist finds no path, constrained or not. A
 larger lead brings the clk_core capture nearer the fclk_rx launch, so the
 partition's shift constraints judge hold at the top of each band, plus
 the 5% derate on the top's own clock paths to the two pins, which the
-partition does not see (about 175 ps each at SS): 76 ps at SS, 59 ps at
-TT and 49 ps at FF. The constraints read the corner from the role that
-sign-off gives it (slow, typical or fast), and the flow times shift mode
-as one mode a corner to match, all three corners included. Flat timing
-checks the real arrivals at every corner, and the clock report holds each
-lead to its band.
+partition does not see (about 175 ps each at SS): 90 ps at SS, 70 ps at
+TT and 58 ps at FF. The constraints give the clk_core port a clock of its
+own (scan_clk_core) with that source latency, and read the corner from
+the role that sign-off gives it (slow, typical or fast). The flow times
+shift mode as one mode a corner to match, all three corners included.
+Flat timing checks the real arrivals at every corner, and the clock
+report holds each lead to its band.
 
 Capture in test mode (scan_mode at 1 and scan_en at 0) is no mode of the
 specification and is not timed. The scan flops' D pins are timed in shift
