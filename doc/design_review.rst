@@ -333,12 +333,13 @@ are listed below.
        over its ceiling.
      - serious
      - Resolved in the plan and the flow. The trunk is built of the tree's
-       own LVT buffer (BUFx16f) from the nearest test mux's scan_clk input,
-       each pin has a driver of its own, and after the delay buffers the
-       pin's buffers are sized for the aims at all three corners (50, 38
-       and 30 ps), again on the extracted layout in the clock ECO. Each
-       corner has its own band (42 to 58, 30 to 46 and 22 to 38 ps), and
-       the skew over both trees stays within 80 ps at both ends of each.
+       own LVT buffer (BUFx16f) from the clk_core test mux's scan_clk
+       input, and after the delay buffers each pin's own buffers are sized
+       for the aims at all three corners (66, 49 and 39 ps), again on the
+       extracted layout in the clock ECO. Each corner has its own band (60
+       to 72, 41 to 57 and 31 to 47 ps), set from the leads measured at
+       each corner, and the skew over both trees stays within 80 ps at both
+       ends of each.
      - clock report (lead of each partition against its band at SS, TT
        and FF), release run 1.2
    * - S2
@@ -348,7 +349,7 @@ are listed below.
        less margin fails in flat timing.
      - serious
      - Resolved. The partition's shift constraints judge hold at the top
-       of each band plus that derate: 76 ps at SS, 59 ps at TT and 49 ps
+       of each band plus that derate: 90 ps at SS, 70 ps at TT and 58 ps
        at FF.
      - partition sign-off hold and flat timing at every corner, release
        run 1.2
@@ -382,7 +383,7 @@ are listed below.
        nothing said where TT shift hold is timed and repaired.
      - minor
      - The flow times shift mode as one mode a corner, at SS, TT and FF,
-       each with its own lead (59 ps at TT), and flat timing checks TT.
+       each with its own lead (70 ps at TT), and flat timing checks TT.
      - partition flow and flat timing, release run 1.2
    * - S7
      - Leads were tuned at SS only, repairs after the tuning could resize
