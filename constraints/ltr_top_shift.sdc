@@ -116,8 +116,9 @@ set_output_delay {*}$test_outside -min 0    [all_outputs]
 # Sign-off times this mode on the partition's functional views, because its
 # configuration gives a macro one view a corner for every mode. Those views
 # refer PHY RX data to the fclk_rx pin, which is held low here, so PHY RX
-# into the partitions is untimed in this scene. Flat timing of the
-# hierarchy (make flat-timing) times it and stands in.
+# into the partitions is untimed in this scene. The flow times this mode
+# on the partition's shift views, and flat timing of the hierarchy (make
+# flat-timing) checks it.
 if {[llength [get_lib_cells -quiet */ltr_cluster]]} {
   foreach pin [get_pins {u_cluster*/adp_tx_data[*] u_cluster*/adp_tx_valid u_cluster*/ctl_* u_cluster*/core_rst_n}] {
     set_disable_timing -from clk_core -to [get_name $pin] [get_cells -of_objects $pin]

@@ -26,6 +26,12 @@ export MACRO_LIBS_SS = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_SS.lib) $(LIB_DIR
 export MACRO_LIBS_TT = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_TT.lib) $(LIB_DIR)/fakeram_256x128.lib
 export MACRO_LIBS_FF = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_FF.lib) $(LIB_DIR)/fakeram_256x128.lib
 
+# The flow times shift mode on the partition's shift views, which time its
+# chain heads and PHY RX data from the scan_clk pin.
+export MACRO_SHIFT_LIBS_SS = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_shift_SS.lib) $(LIB_DIR)/fakeram_256x128.lib
+export MACRO_SHIFT_LIBS_TT = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_shift_TT.lib) $(LIB_DIR)/fakeram_256x128.lib
+export MACRO_SHIFT_LIBS_FF = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_shift_FF.lib) $(LIB_DIR)/fakeram_256x128.lib
+
 CLUSTER_GDS ?= build/ltr_cluster/final/ltr_cluster.gds
 
 # The kit ships no SRAM layout, so the SRAMs stay empty cells in the GDS.
@@ -133,6 +139,7 @@ export SCAN_CLOCK_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L
 export SCAN_CLOCK_TRUNK_RISE     = 1.5
 export SCAN_CLOCK_TRUNK_STEP     = 120
 export SCAN_CLOCK_DELAY_BUFFER   = BUFx2_ASAP7_75t_L
+export SCAN_PCLK_TOLERANCE       = 15
 export SCAN_CLOCK_DELAY_MAX      = 12
 export SCAN_CLOCK_TRIM_BUFFERS   = $(foreach vt,R L SL,$(foreach size,x2 x3 x4 x6f x8 x12 x16f,BUF$(size)_ASAP7_75t_$(vt)))
 

@@ -308,6 +308,48 @@ foreach partition $partitions {
           [join [lmap corner {SS TT FF} { format %.1f [scan_clock_lead $partition $corner] }] " "] $added]
 }
 
+# ============================================================================
+# pclk registers in shift mode
+# ============================================================================
+
+# In shift mode the pclk registers hang on the pclk test mux, whose scan_clk
+# input the tree balances to pclk's shorter tree, so they came about 60 ps
+# before the top's clk_core registers at SS and set the block's earliest
+# register. Delay buffers at that input bring their mean arrival to within
+# SCAN_PCLK_TOLERANCE of the clk_core registers' mean.
+proc mean_shift_arrival {pins} {
+  mean [lmap pin $pins { late_arrival $pin shift_SS }]
+}
+
+set_mode func
+set pclk_pins [all_registers -clock [get_clocks pclk] -clock_pins]
+set core_pins [all_registers -clock [get_clocks clk_core] -clock_pins]
+set net [[sta::sta_to_db_pin [lindex $pclk_pins 0]] getNet]
+while {[string match BUF* [[[set pclk_mux [[scan_driver $net] getInst]] getMaster] getName]]} {
+  set net [[$pclk_mux findITerm A] getNet]
+}
+set pclk_input ""
+foreach tap [scan_clock_taps] {
+  if {[$tap getInst] eq $pclk_mux} {
+    set pclk_input [get_pins [$pclk_mux getName]/[[$tap getMTerm] getName]]
+  }
+}
+if {$pclk_input eq ""} {
+  error "cts: no scan_clk input on the pclk test mux [$pclk_mux getName]"
+}
+
+set core_mean [mean_shift_arrival $core_pins]
+set added 0
+while {$core_mean - [mean_shift_arrival $pclk_pins] > [setting SCAN_PCLK_TOLERANCE] && $added < [setting SCAN_CLOCK_DELAY_MAX]} {
+  insert_buffer -buffer_cell [setting SCAN_CLOCK_DELAY_BUFFER] -load_pins $pclk_input \
+    -buffer_name scan_pclk_delay_$added -net_name scan_pclk_delay_$added
+  detailed_placement
+  estimate_parasitics -placement
+  incr added
+}
+puts [format "cts: pclk registers %.1f ps and clk_core registers %.1f ps in shift at SS, %d delay buffers" \
+        [mean_shift_arrival $pclk_pins] $core_mean $added]
+
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 hook_repair_hold [setting HOLD_MARGIN]
 
