@@ -45,8 +45,7 @@ FLOW_COMMON = $(filter-out $(VIEW_SCRIPTS),$(wildcard flow/common/*.tcl)) flow/c
               flow/$(LEVEL)/config.mk flow/$(LEVEL)/setup.tcl \
               $(wildcard flow/$(LEVEL)/reports.tcl) \
               $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(PNR_HOOKS) \
-              $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF) \
-              $(MACRO_SHIFT_LIBS_SS) $(MACRO_SHIFT_LIBS_TT) $(MACRO_SHIFT_LIBS_FF)
+              $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
 
 # ============================================================================
 # Synthesis

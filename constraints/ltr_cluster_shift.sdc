@@ -64,6 +64,12 @@ set core_outside [at_mean_arrival scan_clk_core]
 set rx_outside   [at_mean_arrival scan_clk]
 set_input_delay  {*}$core_outside -max 5000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
+
+# The top clocks the clk_core pins after its own registers, which drive
+# the chain inputs, and its views carry no hold check on them. Their hold
+# is kept here against an input up to 25 ps early.
+set core_heads [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay  {*}$core_outside -min -25 $core_heads
 set_input_delay  {*}$rx_outside   -max 5000 $rx_inputs
 set_input_delay  {*}$rx_outside   -min 0    $rx_inputs
 

@@ -116,9 +116,11 @@ set_output_delay {*}$test_outside -min 0    [all_outputs]
 # Sign-off times this mode on the partition's functional views, because its
 # configuration gives a macro one view a corner for every mode. Those views
 # refer PHY RX data to the fclk_rx pin, which is held low here, so PHY RX
-# into the partitions is untimed in this scene. The flow times this mode
-# on the partition's shift views, and flat timing of the hierarchy (make
-# flat-timing) checks it.
+# into the partitions is untimed in this scene, and so is the hold of the
+# partitions' chain heads, which only the shift views check. A session
+# takes a macro's arcs from its first view, so the flow cannot time them
+# on the shift views either. Flat timing of the hierarchy (make
+# flat-timing) times them and stands in.
 if {[llength [get_lib_cells -quiet */ltr_cluster]]} {
   foreach pin [get_pins {u_cluster*/adp_tx_data[*] u_cluster*/adp_tx_valid u_cluster*/ctl_* u_cluster*/core_rst_n}] {
     set_disable_timing -from clk_core -to [get_name $pin] [get_cells -of_objects $pin]

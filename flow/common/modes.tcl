@@ -14,7 +14,7 @@ proc define_modes {corners} {
   foreach corner $corners {
     set_mode shift_$corner
     define_scene shift_$corner -mode shift_$corner \
-      -liberty [concat [setting LIBS_$corner] [setting MACRO_SHIFT_LIBS_$corner [setting MACRO_LIBS_$corner]]]
+      -liberty [concat [setting LIBS_$corner] [setting MACRO_LIBS_$corner]]
     lappend ::shift_modes shift_$corner
   }
   set_mode func

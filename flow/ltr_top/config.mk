@@ -26,11 +26,6 @@ export MACRO_LIBS_SS = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_SS.lib) $(LIB_DIR
 export MACRO_LIBS_TT = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_TT.lib) $(LIB_DIR)/fakeram_256x128.lib
 export MACRO_LIBS_FF = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_FF.lib) $(LIB_DIR)/fakeram_256x128.lib
 
-# The flow times shift mode on the partition's shift views, which time its
-# chain heads and PHY RX data from the scan_clk pin.
-export MACRO_SHIFT_LIBS_SS = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_shift_SS.lib) $(LIB_DIR)/fakeram_256x128.lib
-export MACRO_SHIFT_LIBS_TT = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_shift_TT.lib) $(LIB_DIR)/fakeram_256x128.lib
-export MACRO_SHIFT_LIBS_FF = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_shift_FF.lib) $(LIB_DIR)/fakeram_256x128.lib
 
 CLUSTER_GDS ?= build/ltr_cluster/final/ltr_cluster.gds
 
