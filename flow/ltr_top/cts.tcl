@@ -321,9 +321,20 @@ proc mean_shift_arrival {pins} {
   mean [lmap pin $pins { late_arrival $pin shift_SS }]
 }
 
+# Clock pins of the top's own flops on a functional clock
+proc flop_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[scan_is_flop [[[sta::sta_to_db_pin $pin] getInst] getMaster]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 set_mode func
-set pclk_pins [all_registers -clock [get_clocks pclk] -clock_pins]
-set core_pins [all_registers -clock [get_clocks clk_core] -clock_pins]
+set pclk_pins [flop_clock_pins pclk]
+set core_pins [flop_clock_pins clk_core]
 set net [[sta::sta_to_db_pin [lindex $pclk_pins 0]] getNet]
 while {[string match BUF* [[[set pclk_mux [[scan_driver $net] getInst]] getMaster] getName]]} {
   set net [[$pclk_mux findITerm A] getNet]
