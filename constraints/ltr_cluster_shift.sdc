@@ -20,7 +20,7 @@ set_case_analysis 1 [get_ports scan_en]
 # The top's own test mux sends scan_clk into clk_core, so both ports carry
 # the one shift clock, and the fclk_rx port is not used. Each port gets a
 # clock of its own, because the top drives the clk_core pin after the
-# scan_clk pin, by 60 to 72 ps at SS, 41 to 57 ps at TT and 31 to 47 ps at
+# scan_clk pin, by 45 to 72 ps at SS, 30 to 57 ps at TT and 22 to 47 ps at
 # FF. The fclk_rx tree behind the test clock mux is about 87 ps longer at
 # SS than the clk_core tree, and the lead keeps both within the skew limit.
 create_clock -name scan_clk      -period 10000 [get_ports scan_clk]
@@ -65,11 +65,6 @@ set rx_outside   [at_mean_arrival scan_clk]
 set_input_delay  {*}$core_outside -max 5000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
 
-# The top clocks the clk_core pins after its own registers, which drive
-# the chain inputs, and its views carry no hold check on them. Their hold
-# is kept here against an input up to 25 ps early.
-set core_heads [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_input_delay  {*}$core_outside -min -25 $core_heads
 set_input_delay  {*}$rx_outside   -max 5000 $rx_inputs
 set_input_delay  {*}$rx_outside   -min 0    $rx_inputs
 
@@ -86,6 +81,14 @@ set_input_delay -clock scan_clk -min 0    [get_ports {phy_rx_data[*]}]
 set heads [get_ports {scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$rx_outside -clock_fall -max 5000 $heads
 set_input_delay {*}$rx_outside -clock_fall -min 0    $heads
+
+# The top drives every chain input from its own registers, which its
+# clock tree does not balance to the partition's trees in shift mode, and
+# its views carry no hold check on these inputs. Their hold is therefore
+# kept here against an input up to 25 ps early.
+set core_heads [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay {*}$core_outside -min -25 $core_heads
+set_input_delay {*}$rx_outside -clock_fall -min -25 $heads
 
 set core_outputs {}
 foreach port [all_outputs] {

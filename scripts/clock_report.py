@@ -24,7 +24,7 @@ PARTITION_PIN_SPREAD = 10
 # In shift mode each partition's clk_core pin follows its scan_clk pin by
 # a lead within these bands, which the partition's shift constraints
 # take for hold.
-SCAN_CLOCK_LEAD = {"SS": (60, 72), "TT": (41, 57), "FF": (31, 47)}
+SCAN_CLOCK_LEAD = {"SS": (45, 72), "TT": (30, 57), "FF": (22, 47)}
 
 # SRAM clock pins stand about 30 ps ahead of their input registers. Less
 # costs hold buffers on the SRAM inputs, and more takes from the skew

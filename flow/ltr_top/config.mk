@@ -128,7 +128,7 @@ export CORE_PIN_DELAY_MAX      = 4
 # Shift lead of each partition's clk_core pin over its scan_clk pin: aim,
 # floor and ceiling at each corner, and the trunk and cells that build it
 export PARTITION_MASTER          = ltr_cluster
-export SCAN_CLOCK_LEAD           = SS 66 60 72 TT 49 41 57 FF 39 31 47
+export SCAN_CLOCK_LEAD           = SS 66 45 72 TT 49 30 57 FF 39 22 47
 export SCAN_CLOCK_LEAD_TOLERANCE = 6
 export SCAN_CLOCK_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L
 export SCAN_CLOCK_TRUNK_RISE     = 1.5
