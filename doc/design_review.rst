@@ -336,8 +336,8 @@ are listed below.
        own LVT buffer (BUFx16f) from the clk_core test mux's scan_clk
        input, and after the delay buffers each pin's own buffers are sized
        for the aims at all three corners (66, 49 and 39 ps), again on the
-       extracted layout in the clock ECO. Each corner has its own band (60
-       to 72, 41 to 57 and 31 to 47 ps), set from the leads measured at
+       extracted layout in the clock ECO. Each corner has its own band (45
+       to 72, 30 to 57 and 22 to 47 ps), set from the leads measured at
        each corner, and the skew over both trees stays within 80 ps at both
        ends of each.
      - clock report (lead of each partition against its band at SS, TT

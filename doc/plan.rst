@@ -375,8 +375,15 @@ latest, so it sets the block's latest register in shift mode. With the
 lead at 51 ps the block spread 108.3 ps at SS, from an SRAM clock pin at
 533.7 ps to a buffer entry of u_cluster2 at 642.0 ps, against 85.9 ps
 over the clk_core tree alone (flat timing of run ltr_top-19 on the flow's
-extraction). The lead is therefore aimed at 66 ps at SS, which puts the
-fclk_rx trees' end within the 100 ps for any lead of 60 ps or more.
+extraction). The lead is therefore aimed at 66 ps at SS. In shift mode
+the pclk registers hang on the pclk test mux, whose scan_clk input the
+tree balances to pclk's shorter tree, and they came as the block's
+earliest (556.3 ps against 580.8 ps for the SRAMs at SS). Delay buffers at
+that input bring their mean to within 15 ps of the top's clk_core
+registers' mean in shift mode. A partition whose clk_core pin takes no
+delay buffer for its PHY TX outputs can fall short of the aim, since its
+trunk cannot be made faster, so the bands reach well below it. The skew
+over every register is judged on its own in the clock report.
 
 The lead is the difference of two paths of about 200 ps at SS. The trunk
 holds more wire than the clk_core path below the mux, and wire delay is
@@ -389,9 +396,9 @@ both ends of each band.
 ======  ========  =========  ==========  ====================================
 Corner  Aim (ps)  Band (ps)  Difference  Skew over both trees at the ends (ps)
 ======  ========  =========  ==========  ====================================
-SS      66        60 to 72   87.2        44.4 at 60, 32.4 at 72
-TT      49        41 to 57   60.4        31.3 at 41, 15.5 at 57
-FF      39        31 to 47   46.2        26.7 at 31, 13.2 at 47
+SS      66        45 to 72   87.2        59.4 at 45, 32.4 at 72
+TT      49        30 to 57   60.4        42.3 at 30, 15.5 at 57
+FF      39        22 to 47   46.2        35.7 at 22, 13.2 at 47
 ======  ========  =========  ==========  ====================================
 
 The only paths between the two trees run from the fclk_rx tree into the
@@ -408,6 +415,14 @@ the role that sign-off gives it (slow, typical or fast). The flow times
 shift mode as one mode a corner to match, all three corners included.
 Flat timing checks the real arrivals at every corner, and the clock
 report holds each lead to its band.
+
+The top drives the partitions' chain inputs (``scan_in``) from its own
+registers in shift mode, and its clock tree does not balance them to the
+partition's trees. The partition's views carry no hold check on these
+inputs, and a session takes a macro's arcs from its first view, so the
+top's flow cannot time them. Their hold is therefore kept inside the
+partition against an input up to 25 ps early, from the 9.5 ps that flat
+timing missed at FF without it.
 
 Capture in test mode (scan_mode at 1 and scan_en at 0) is no mode of the
 specification and is not timed. The scan flops' D pins are timed in shift
