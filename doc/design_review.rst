@@ -375,9 +375,12 @@ are listed below.
        tree covered the partition's registers only, not its ports.
      - minor
      - The chains run straight from the top's scan ports to the partition
-       pins and back. Flat timing times those ports against the real
-       arrivals at every corner, in shift mode too.
-     - flat timing, release run 1.2
+       pins and back, and flat timing times those ports against the real
+       arrivals at every corner. It found the chain inputs short of hold
+       at FF by up to 9.5 ps, which the top's flow cannot see on the
+       partition's views, so the partition now keeps their hold against an
+       input 25 ps early.
+     - flat timing, runs ltr_top-20 and -21 and release run 1.2
    * - S6
      - The partition's constraints take the lead from the corner role, but
        nothing said where TT shift hold is timed and repaired.
