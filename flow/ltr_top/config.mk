@@ -113,7 +113,10 @@ export SCAN_ASYNC_PORTS = rst_core_n presetn
 # Tree buffers in the flops' flavour
 export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
-export CTS_MAX_SKEW      = 30
+
+# At 30 ps the tree split the top's flops into groups 50 ps apart (103.1 ps
+# over the hierarchy at SS); at 20 ps the hierarchy read 70.7 ps.
+export CTS_MAX_SKEW      = 20
 export CLOCK_LAYERS      = M4-M7
 export SRAM_MASTER       = fakeram_256x128
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
