@@ -31,3 +31,12 @@ ltr_cluster-14,ltr_cluster,ad507a5,signoff,74.1,0,11.3,0,0,3855.8,whole sign-off
 ltr_top-16,ltr_top,ad507a5,signoff,9.5,0,9.3,0,0,3647.5,partial sign-off (size logic timing layout) of the top with channel rows and spare cells (one site in each channel) on the views of ltr_cluster-14: 19 passed with placement 4 of 4; figures recorded; power and IR recorded again after the partition's run (108.76 mW)
 ltr_cluster-15,ltr_cluster,77b8d9d,signoff,74.1,0,11.3,0,0,3855.8,release run 1.1 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; mutants 27 of 30 and 18 of 20; IR 0.36%; 32.6 min beside the top build
 ltr_top-17,ltr_top,77b8d9d,signoff,9.5,0,9.3,0,0,3647.5,release run 1.1 (make signoff from a clean checkout): SIGNOFF PASS; 30 passed; placement 4 of 4; IR 1.63%; own checks 27 of 28 steps (clock report fails on shift-mode scan_clk skew); 121 min in all
+ltr_cluster-16,ltr_cluster,0f1e0fb,signoff,75.1,0,10.7,,,3869.9,shift lead as a source latency on the clk_core port of the one scan_clk clock (76 59 49 ps at SS TT FF); partial sign-off of the timing groups and crossings: sdc failed (latency must be set on a clock); hold buffers 5.82%
+ltr_top-19,ltr_top,24c7861,final,,,,,,,trunk from the clk_core test mux with repeaters 120 um apart on the views of ltr_cluster-16; leads 51 ps at SS; flat timing and clock report on the flow's extraction: every partition figure passed; 108.3 ps over every register at SS (limit 100)
+ltr_cluster-17,ltr_cluster,1360e07,signoff,76.2,0,10.0,,,3879.2,clk_core port clocked by scan_clk_core with the lead as its source latency (90 70 58 ps); partial sign-off of the timing groups and crossings: 9 passed; clock_skew 12.8 ps (87.9 in release 1.1)
+ltr_top-20,ltr_top,1360e07,final,,,,,,,lead aimed at 66 ps at SS on the views of ltr_cluster-17; flat: 119.0 ps over every register at SS with the pclk registers earliest; shift FF hold -7.1 ps on scan_in[1] into u_cluster0
+ltr_cluster-18,ltr_cluster,c223cb9,final,,,,,,,clk_core chain inputs held 25 ps early in the shift constraints
+ltr_top-21,ltr_top,0265afe,final,,,,,,,pclk mux scan_clk input held back to the clk_core registers' mean on the views of ltr_cluster-18; flat: 53.6 ps across the hierarchy and 71.6 ps over every register at SS; u_cluster0 lead 56.0 ps below its band; shift FF hold -9.5 ps on scan_in[5]
+ltr_cluster-19,ltr_cluster,903a51f,final,72.2,0,11.8,,,3885.5,chain inputs of both trees held 25 ps early; hold buffers 6.24% (603 on the crossings into clk_core)
+ltr_top-22,ltr_top,903a51f,final,,,,,,,bands widened below the aim on the views of ltr_cluster-19; flat: 103.1 ps across the hierarchy at SS (the tree split the top's flops into groups 50 ps apart); SRAM pair 3 40.6 and 41.1 ps ahead
+ltr_top-23,ltr_top,3b5b544,signoff,35.8,0,8.7,,,3620.5,tree skew bound 20 ps (also tried 60 ps and no pin delay); flat: 70.7 ps across the hierarchy and over every register at SS; partition skews 32.5 to 34.8 ps; SRAM 7 40.5 ps ahead at SS and u_cluster2 lead 47.3 ps at FF miss the plan's bands; partial sign-off of slack recorded; hold buffers 1.00%
