@@ -40,3 +40,5 @@ ltr_top-21,ltr_top,0265afe,final,,,,,,,pclk mux scan_clk input held back to the 
 ltr_cluster-19,ltr_cluster,903a51f,final,72.2,0,11.8,,,3885.5,chain inputs of both trees held 25 ps early; hold buffers 6.24% (603 on the crossings into clk_core)
 ltr_top-22,ltr_top,903a51f,final,,,,,,,bands widened below the aim on the views of ltr_cluster-19; flat: 103.1 ps across the hierarchy at SS (the tree split the top's flops into groups 50 ps apart); SRAM pair 3 40.6 and 41.1 ps ahead
 ltr_top-23,ltr_top,3b5b544,signoff,35.8,0,8.7,,,3620.5,tree skew bound 20 ps (also tried 60 ps and no pin delay); flat: 70.7 ps across the hierarchy and over every register at SS; partition skews 32.5 to 34.8 ps; SRAM 7 40.5 ps ahead at SS and u_cluster2 lead 47.3 ps at FF miss the plan's bands; partial sign-off of slack recorded; hold buffers 1.00%
+ltr_cluster-20,ltr_cluster,84760c5,signoff,74.3,0,11.6,0,0,3886.6,release run 1.2 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; clock_skew 12.7 ps (87.9 in 1.1); hold buffers 6.24%; 18.8 min beside the top build
+ltr_top-24,ltr_top,84760c5,signoff,35.8,0,8.7,0,0,3622.8,release run 1.2 (make signoff from a clean checkout): SIGNOFF PASS; 30 passed; IR 1.65%; own checks 26 of 30 steps (flat shift FF hold -4.7 ps on rst_rx0_n into u_cluster0 with the hold budget and hand-off on it; clock report on u_cluster2's FF lead 50.0 ps); 75 min in all
