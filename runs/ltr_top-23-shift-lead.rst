@@ -89,18 +89,18 @@ within 6 ps of its aim, and each pin's own buffers are sized for the aims
 of all three corners, again on the extracted layout in the clock ECO.
 Three layouts of the trunk were tried before run ltr_top-19.
 
-==============================================  ==========================================
-Trunk                                           Lead at SS, TT, FF after the clock stage
-==============================================  ==========================================
-from the clk_core mux, repeaters 60 um apart    u_cluster0 -6.6, -6.1, -5.2 (too slow to
-                                                reach), u_cluster2 48.6, 44.8, 43.4
-from the nearest test mux                       u_cluster0 -77.9 and u_cluster1 -29.8 at SS
-                                                (the pclk mux's input came 184.1 ps after
-                                                the clk_core mux's)
-from the clk_core mux, repeaters 120 um apart,  51.8, 36.9, 28.7 to 49.9, 38.2, 30.5
+===============================================  ==========================================
+Trunk                                            Lead at SS, TT, FF after the clock stage
+===============================================  ==========================================
+from the clk_core mux, repeaters 60 um apart     u_cluster0 -6.6, -6.1, -5.2 (too slow to
+                                                 reach), u_cluster2 48.6, 44.8, 43.4
+from the nearest test mux                        u_cluster0 -77.9 and u_cluster1 -29.8 at SS
+                                                 (the pclk mux's input came 184.1 ps after
+                                                 the clk_core mux's)
+from the clk_core mux, repeaters 120 um apart,   51.8, 36.9, 28.7 to 49.9, 38.2, 30.5
 sizing for all corners (run ltr_top-19)
-aim 66 ps, 20 ps tree bound (run ltr_top-23)   62.1 to 66.0, 47.6 to 50.2, 38.2 to 42.0
-==============================================  ==========================================
+aim 66 ps, 20 ps tree bound (run ltr_top-23)     62.1 to 66.0, 47.6 to 50.2, 38.2 to 42.0
+===============================================  ==========================================
 
 At 51 ps run ltr_top-19 passed every partition figure, but the block
 spread 108.3 ps over every register at SS, from an SRAM clock pin at
