@@ -15,30 +15,33 @@ around the block and what the hand-off package holds. The ports, registers
 and the behaviour at the ports are given in the Kapiti-LTR interface, and
 the budgets and their derivations in the Kapiti-LTR design plan.
 
-The release run of version 1.1 was ``make signoff`` from a clean checkout
-of commit ``77b8d9d``. It built both levels, ran the sign-off command on
+The release run of version 1.2 was ``make signoff`` from a clean checkout
+of commit ``84760c5``. It built both levels, ran the sign-off command on
 each, ran the project's own checks and gathered the hand-off package.
-The partition passed all 28 checks of its sign-off run ltr_cluster-15 and
-the top all 30 of run ltr_top-17, both with SIGNOFF PASS. Of the
-project's own checks in that run, every one passed but the clock report,
-which fails on the shift-mode skew of ``scan_clk`` (section 4), and every
-failing case failed as it should.
-Figures name the run or layout they come from, and the run records are
-kept in ``runs/``.
+The partition passed all 28 checks of its sign-off run ltr_cluster-20 and
+the top all 30 of run ltr_top-24, both with SIGNOFF PASS. Of the
+project's own checks in that run, flat timing misses hold by 4.7 ps on
+one shift-mode path at FF, which also fails the top's hold budget and the
+hand-off step, and the clock report misses the plan's band for one lead
+at FF (section 10). Every other check passed, and every failing case
+failed as it should. Figures name the run or layout they come from, and
+the run records are kept in ``runs/``.
 
 The *final layouts* are the layouts that the release run built on four
-threads a stage. Since release 1.0 (commit ``79474d8``, runs
-ltr_cluster-11 and ltr_top-11) the top has rows in the three channels
-between the partitions and a fixed buffer at its ``clk_core`` pin (run
-ltr_top-13), and both levels carry spare cells (section 8). The top's
-final layout also holds the PHY port buffer band of run ltr_top-06, the
-grid of runs ltr_top-07 and ltr_top-09, the clock balance of run
-ltr_top-08, the design repair of the nets behind ``scan_mode`` and
-``scan_en``, and a clock ECO that moves no SRAM tap in its last round.
-The partition's final layout has 3,855.8 um2 of cells and 23,666 placed
-cells, as in runs ltr_cluster-13 and ltr_cluster-14, whose hold buffers
-took 5.46% of that area without the spares. Every figure that
-the release run measures is taken from it.
+threads a stage. Since release 1.1 (commit ``77b8d9d``, runs
+ltr_cluster-15 and ltr_top-17) the top feeds the partitions' ``scan_clk``
+pins from a trunk of its own with a lead over their ``clk_core`` pins
+(section 4), holds the ``clk_core`` pins back for the PHY TX outputs'
+hold, and builds its tree with a skew bound of 20 ps. The partition's
+shift constraints give its ``clk_core`` port a clock of its own. The
+top's final layout also holds the channel rows of run ltr_top-13, the
+spare cells of section 8, the PHY port buffer band of run ltr_top-06, the
+grid of runs ltr_top-07 and ltr_top-09, the design repair of the nets
+behind ``scan_mode`` and ``scan_en``, and a clock ECO that sizes the
+partition pins' branches, the SRAM taps and the scan_clk pins' buffers.
+The partition's final layout has 3,886.6 um2 of cells and 24,220 placed
+cells, whose hold buffers take 6.24% of the area without the spares.
+Every figure that the release run measures is taken from it.
 
 1. Hand-off package
 ===================
@@ -48,7 +51,8 @@ budget of each level and gathers the files below under
 ``build/handoff/LEVEL/``. The parasitics are taken from each level's
 sign-off run, which must have been made from the same final layout. Every
 file is built from committed sources, and none is committed. In release
-run 1.1 the command took 134 s from the finished layouts.
+run 1.2 the command took 127 s from the finished layouts, and failed on
+the top's hold budget (section 10) after gathering the package.
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
@@ -155,8 +159,14 @@ the partitions, between the 1.08 um halos of its two partitions. Every
 channel row ends in a tap cell on both sides. A fence keeps placed logic
 out of the channel rows, and its only members are the channel's spare
 cells (section 8). Decaps and fillers take the remaining sites. In the
-final layout of run ltr_top-17 the channel rows hold taps, decaps,
-fillers and the spare cells of sites 27 to 29, and no other cell.
+final layout of run ltr_top-24 each channel holds 358 taps, 1,439 or
+1,440 decap cells, 356 fillers and the 10 or 11 cells of its spare site,
+and no other cell, which fill its 459.05 um2 of rows (``make
+channel-cells``). The routed picture's density map counts no filler or
+decap cell, in 10 um bins from the core's origin, so a bin that lies
+wholly inside a channel shows only its taps and spares and is drawn
+darkest. Only the third channel has such a bin, which is why it looks
+darker than the other two.
 
 The pins of ``ltr_top`` are on three sides, as below (final layout).
 
@@ -224,21 +234,22 @@ between the chip's supply and the feed points is the chip's and adds to
 the block's, so the chip must keep the supply at the feed points within
 its own budget, above the block's 3%.
 
-The drops on the final layouts are given below, from runs ltr_top-17 and
-ltr_cluster-15 of the release run. The sum is that of the two sign-off
+The drops on the final layouts are given below, from runs ltr_top-24 and
+ltr_cluster-20 of the release run. The sum is that of the two sign-off
 figures, as the run's own IR share check reads them.
 
 ==========  ===================  ======================  ==========================
 Rail        Top (limit 2%)       Partition (limit 1%)    Sum (limit 3%)
 ==========  ===================  ======================  ==========================
-VDD         1.630%               0.365%                  1.995%
-VSS         1.515%               0.306%                  1.821%
+VDD         1.653%               0.364%                  2.017%
+VSS         1.537%               0.305%                  1.842%
 ==========  ===================  ======================  ==========================
 
-The top's worst drop on both rails lies at the node in the middle of
-``u_cluster0`` where the check draws that partition's current (11.4 mV on
-VDD and 10.6 mV on VSS). The power check of run ltr_top-17 counts each
-partition at the 13.06 mW of its own run. The decaps in the channels draw
+The top's worst drop reads 11.6 mV in run ltr_top-24. In release 1.1 it
+lay on both rails at the node in the middle of ``u_cluster0`` where the
+check draws that partition's current, and its place was not read again.
+The power check of run ltr_top-24 counts each partition at the 13.25 mW
+of its own run. The decaps in the channels draw
 no static current, so they do not lower these drops. The SRAM power and so
 every drop that includes it rests on the typical SRAM model and is an
 estimate.
@@ -249,19 +260,19 @@ estimate.
 The clocks that the chip provides are listed below. Every functional clock
 is asynchronous to the others. The insertion figures are the latest clock
 arrival at any register or macro at SS. They come from the project's clock
-report of release run 1.1, read on flat timing of its layouts with the
-parasitics that runs ltr_top-17 and ltr_cluster-15 extracted.
+report of release run 1.2, read on flat timing of its layouts with the
+parasitics that runs ltr_top-24 and ltr_cluster-20 extracted.
 
 ================  ========  ==================================  =====================================
 Clock             Period    Insertion at SS (limit)             What the chip provides
 ================  ========  ==================================  =====================================
-``clk_core``      1.0 ns    457.1 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
+``clk_core``      1.0 ns    453.3 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
                                                                 adapter layer are balanced to 575 ps
-``fclk_rx0..3``   1.0 ns    243.8 ps from the partition pin     the PHY's forwarded clocks,
+``fclk_rx0..3``   1.0 ns    244.7 ps from the partition pin     the PHY's forwarded clocks,
                             in each partition (350 ps)          frequency-locked to clk_core, duty
                                                                 cycle 50% with at most 5% error
 ``pclk``          10 ns     not limited                         the APB clock
-``scan_clk``      10 ns     611.4 ps from the top pin to the    the shift clock, which every clock
+``scan_clk``      10 ns     630.4 ps from the top pin to the    the shift clock, which every clock
                             clk_core tree in shift mode (not    root takes in shift mode
                             limited)
 ================  ========  ==================================  =====================================
@@ -273,42 +284,49 @@ partitions, where the tree starts, so the pin's load is that one buffer
 input.
 
 The same report gives the balance inside the block, below in ps, the
-worst over both modes (release run 1.1, flat timing). Every figure except the
-two scan_clk skews of shift mode is within its limit at every corner.
+worst over both modes (release run 1.2, flat timing). Every figure is
+within its limit at every corner but one partition's lead at FF.
 
-=========================================  ==============  =============  =============  ===============
-Figure                                     SS              TT             FF             Limit
-=========================================  ==============  =============  =============  ===============
-clk_core skew across the hierarchy         76.3            65.9           63.7           100
-partition clk_core pins, spread            7.6             7.0            7.8            10 (plan)
-clk_core skew in a partition               17.3            12.0           11.5           80
-fclk_rx skew in a partition                24.2            15.5           12.4           80
-scan_clk skew in a partition, both trees   128.7 to 137.3  89.2 to 95.1   68.5 to 74.0   80
-scan_clk skew across the hierarchy         141.2           102.6          85.2           100
-SRAMs ahead of their input registers       29.2 to 35.3    27.0 to 32.0   23.2 to 33.3   20 to 40 (plan)
-=========================================  ==============  =============  =============  ===============
+==========================================  ==============  =============  =============  ===============
+Figure                                      SS              TT             FF             Limit
+==========================================  ==============  =============  =============  ===============
+clk_core skew across the hierarchy          70.3            62.3           57.9           100
+partition clk_core pins, spread             4.2             2.6            2.6            10 (plan)
+clk_core skew in a partition                15.8            10.8           11.3           80
+fclk_rx skew in a partition                 26.1            17.3           14.2           80
+scan_clk skew in a partition, both trees    35.9 to 41.1    17.3 to 26.7   14.2 to 22.1   80
+scan_clk skew across the hierarchy          76.1            62.3           57.9           100
+lead of clk_core pin over scan_clk pin      61.4 to 67.2    45.0 to 56.5   36.4 to 50.0   45 to 72, 30 to
+                                                                                          57, 22 to 47
+                                                                                          (plan)
+SRAMs ahead of their input registers        31.0 to 39.8    27.6 to 29.3   21.0 to 28.4   20 to 40 (plan)
+==========================================  ==============  =============  =============  ===============
 
 In shift mode ``scan_clk`` clocks both trees of a partition and every
-register of the top. The fclk_rx tree is reached through the partition's
-test clock mux, and at SS its insertion from the ``scan_clk`` pin
-(273.1 to 277.4 ps) exceeds that of the clk_core tree from the
-``clk_core`` pin (186.0 to 189.6 ps). The top also delivers ``scan_clk``
-to each partition's ``scan_clk`` pin no earlier than its ``clk_core`` pin,
-as the partition's shift constraints assume. The spread over both trees of
-a partition is therefore over 80 ps at SS and TT in all four partitions,
-and the spread over every register of the block is over 100 ps at SS and
-TT.
-No scan chain mixes the two trees, so no shift path runs between them, and
-hold in shift mode is met in flat timing (7.0 ps at FF). The item stands
-open in ``signoff/pending`` (section 10). The partition's own sign-off
-gives the same spread with both clock pins at time zero as its clock skew,
-87.9 ps at SS in run ltr_cluster-15, from 166.1 ps on the clk_core tree
-to 254.0 ps on the fclk_rx tree.
+register of the top. The fclk_rx tree is reached from the partition's
+``scan_clk`` pin through its test clock mux, and at SS its insertion from
+that pin (273.2 to 274.5 ps) exceeds that of the clk_core tree from the
+``clk_core`` pin (185.1 to 187.3 ps) by about 87 ps. The top therefore
+drives each ``scan_clk`` pin ahead of the ``clk_core`` pin by a lead, from
+a trunk of its own that starts on the clk_core test mux's ``scan_clk``
+input (Kapiti-LTR design plan, section 5.6). The partition's shift
+constraints give its ``clk_core`` port a clock of its own,
+``scan_clk_core``, whose source latency is the lead at which hold is
+judged: 90 ps at SS, 70 ps at TT and 58 ps at FF. A chip that reuses the
+partition's constraints must keep that relation. Its own sign-off reads
+12.7 ps of clock skew in run ltr_cluster-20, against 87.9 ps with both
+pins at time zero in release 1.1.
+
+u_cluster2's lead reads 50.0 ps at FF, 3.0 ps over the plan's band, and
+stands open in ``signoff/pending`` (section 10). Its hold is judged at
+58 ps, so the crossings from the fclk_rx tree into the clk_core tree are
+covered. The shift views of the partition leave the lead out, since it
+is the top's to deliver.
 
 The port budgets count from the mean clock arrival at the block's own port
-registers, not from the 575 ps figure. In run ltr_top-17 the mean clk_core
-arrival at the top's 19 port registers is 402.5 ps at SS and 244.5 ps at
-FF. On the layouts of ``0b92375`` the mean of the early and late clk_core
+registers, not from the 575 ps figure. In run ltr_top-17 of release 1.1
+the mean clk_core arrival at the top's 19 port registers was 402.5 ps at
+SS and 244.5 ps at FF, and release run 1.2 gives no figure for it. On the layouts of ``0b92375`` the mean of the early and late clk_core
 arrivals at the partitions' registers was 390.9 ps at SS and 242.9 ps at
 FF (flat timing of the hold budget), and the release run gives no figure
 for it. The views hold these arrivals, so the chip needs them only to
@@ -385,22 +403,22 @@ check.
 The hold budget times each level alone with the flow's own extraction,
 and the flat hierarchy with the netlists and parasitics of the sign-off
 runs, as ``make flat-timing`` does, so that both give the same flat
-figures. The results below are those of release run 1.1 (layouts of runs
-ltr_cluster-15 and ltr_top-17), where both levels passed. The worst hold
-slack of each level alone is 11.4 ps in the partition and 10.0 ps at the
-top. The flat hierarchy's worst hold slack, in ps over both modes, is
-below.
+figures. The results below are those of release run 1.2 (layouts of runs
+ltr_cluster-20 and ltr_top-24). The worst hold slack of each level alone
+is 11.8 ps in the partition and 10.1 ps at the top. The flat hierarchy's
+worst hold slack, in ps over both modes, is below.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
 ======================================  ===================  ===================  ========================
-flat hierarchy, functional mode         24.7                 16.2                 9.0
-flat hierarchy, shift mode              23.8                 11.0                 7.0
+flat hierarchy, functional mode         30.2                 17.0                 8.6
+flat hierarchy, shift mode              27.1                 6.9                  **-4.7**
 ======================================  ===================  ===================  ========================
 
-The worst flat setup slack is 9.6 ps (functional, SS), on the register
-read path from ``u_apb_bridge.access_addr`` to
-``u_registers.response_data``.
+The shift-mode miss at FF is the one path from the top's ``rst_rx0_n``
+port into the first stage of u_cluster0's fclk_rx reset synchroniser
+(section 10), so the top's hold budget fails. The worst flat setup slack
+is 35.9 ps (functional, SS).
 
 The hold buffers of each level are below. The share is taken over the
 level's standard-cell area without the spare cells.
@@ -408,23 +426,30 @@ level's standard-cell area without the spare cells.
 ==========================================  ==================  ==================
 Place                                       ``ltr_cluster``     ``ltr_top``
 ==========================================  ==================  ==================
-scan chains                                 2,187 (4.72%)       309 (0.69%)
-crossbar inputs                             256 (0.61%)         none
-SRAM inputs                                 none                40 (0.09%)
-partition boundary, ``phy_tx_data``         none                662 (1.35%)
-partition boundary, ``res_lane``            none                98 (0.22%)
-other partition boundary pins               42 (0.09%)          10 (0.02%)
-core logic                                  4 (0.01%)           37 (0.09%)
-total (limit)                               5.46% (8%)          2.46% (10%)
+scan chains                                 2,149 (4.26%)       269 (0.61%)
+core logic, the crossings included          600 (1.29%)         127 (0.29%)
+crossbar inputs                             260 (0.60%)         none
+SRAM inputs                                 none                32 (0.07%)
+partition boundary pins                     47 (0.05%)          10 (0.02%)
+on no worst hold path                       none                2 (0.01%)
+total (limit)                               6.24% (8%)          1.00% (10%)
 ==========================================  ==================  ==================
 
 Inside the partition the buffers pile up on the scan links of the fclk_rx
-chains. At the top most buffers stand on ``phy_tx_data`` between the
-partitions and their port buffers, which release 1.0 did not need
-(1.69% in all then). They came with the new placement of the channel and
-spare-cell layouts and were not traced further. SRAM read data needs none,
-since the SRAM's clock-to-output is 218 ps. The SRAM figures rest on the
-typical SRAM model and are estimates.
+chains, about one a link. Nearly all of those links run between two
+entries of the elastic buffer, whose clock gates share only the root
+buffer below the test clock mux, so the 5% derate on about 75 to 90 ps of
+unshared clock path at FF and the skew between the gated subtrees leave
+most links a few picoseconds short of the 10 ps hold margin (run record
+``runs/ltr_top-23-shift-lead.rst``, section 5). The crossings from the
+fclk_rx tree into the clk_core tree (core logic) took about 600 buffers in
+shift mode, where hold is judged at the top of the lead's band plus the
+top's derate. The 662 buffers that release 1.1 put on ``phy_tx_data`` at
+the top are gone, since the partitions' ``clk_core`` pins are now held
+back until their PHY TX outputs meet hold within 25 ps of their adapter
+inputs (run ltr_top-18). SRAM read data needs none, since the SRAM's
+clock-to-output is 218 ps. The SRAM figures rest on the typical SRAM
+model and are estimates.
 
 7. Scan
 =======
@@ -445,10 +470,9 @@ trace of the hand-off package (``ltr_top_scan_chains.rpt``, the top's final
 netlist traced with the partition's), and is pasted here from its comment
 line to the sentence after it. A trace that holds an error, or a partition
 copy whose chains differ from the first copy's, gives no table. The
-figures come from a build of commit ``e01904e`` (the release 1.1 design)
-at four threads a stage, not from a release run. The trace of that
-build's placed netlists, which the scan shift test reads, gives the same
-table.
+figures come from release run 1.2 (commit ``84760c5``), whose table
+equals that of a build of the release 1.1 design. The trace of the placed
+netlists, which the scan shift test reads, gives the same table.
 
 .. Generated by scripts/scan_table.py from build/handoff/ltr_top/ltr_top_scan_chains.rpt
 
@@ -517,7 +541,7 @@ all                    48   48     48    24     24   24   24    8     8       25
 =====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
 
 The spares of the top's own logic are given below. The top has 30
-sites. In the final layout of run ltr_top-17, 27 stand in bins over its
+sites. In the final layout of run ltr_top-24, 27 stand in bins over its
 logic rows, and one stands in each partition channel, in the row nearest
 the channel's middle (sites 27, 28 and 29, at y = 25.7 to 26.2 um and x =
 157.9, 322.1 and 486.3 um). The map below is that of run ltr_top-15,
@@ -559,55 +583,50 @@ clock offsets of section 4 and the IR drop of section 3.
 10. Open items
 ==============
 
-Both sign-off runs of the release run passed. One item of the project's
-own checks stays open. It stands in ``signoff/pending`` with its figure,
-and its meaning for integration is given beside it.
+Both sign-off runs of the release run passed. Two items of the project's
+own checks stay open. They stand in ``signoff/pending`` with their
+figures, and their meaning for integration is given beside them.
 
 ==============================  ===========================================  =========================================
 Item                            Figure                                       For integration
 ==============================  ===========================================  =========================================
-shift-mode skew of scan_clk     over both trees of a partition 95.0 to       none. No scan chain mixes the clk_core
-(``clock_shift_skew``)          132.3 ps at SS and up to 88.6 ps at TT       and fclk_rx trees, and shift-mode hold
-                                (limit 80), over every register 154.8 ps     is met in flat timing (3.4 ps at FF).
-                                at SS and 106.6 ps at TT (limit 100), on     The chip's ``scan_clk`` is timed against
-                                the layouts of release 1.0                   the port budgets of section 4 alone
+shift hold on ``rst_rx0_n``     flat hold -4.7 ps in shift mode at FF from   none in the functional mode. A chip
+(``flat_shift_hold_rst_rx``)    ``rst_rx0_n`` into u_cluster0's fclk_rx      that holds ``rst_rx0_n`` steady while
+                                reset synchroniser; the top's hold budget    the chains shift never switches the
+                                and the hand-off step fail on it             path. Otherwise the miss is real
+shift lead at FF                u_cluster2's ``clk_core`` pin 50.0 ps        none. Shift hold inside the partition
+(``shift_lead_band_ff``)        after its ``scan_clk`` pin at FF, against    is judged at 58 ps at FF, and flat
+                                the plan's 22 to 47 ps                       timing passes every crossing
 ==============================  ===========================================  =========================================
 
-The release run's own checks, which would renew this figure, are not
-yet in these notes.
-
-The item that stood open in release 1.0 is closed. The sign-off command's
-placement check stopped with an error on the top's rows there, because
-the rows left a gap between the port buffer band and the rows above the
-partitions. The channel rows close that gap, and the check passes 4 of 4
-items on the top in run ltr_top-17. The router's own placement check,
-which stood in for it, is no longer run.
+The shift-mode skew of ``scan_clk``, which stood open in release 1.1, is
+within its limits at every corner (section 4).
 
 11. What was run and what was not
 ==================================
 
 The release run built both levels from a clean checkout of commit
-``77b8d9d`` and ran the sign-off command on each (runs ltr_cluster-15 and
-ltr_top-17). Both passed. It then ran the project's own checks on the
+``84760c5`` and ran the sign-off command on each (runs ltr_cluster-20 and
+ltr_top-24). Both passed. It then ran the project's own checks on the
 final layouts: flat timing and the clock report on sign-off's extraction,
 the threshold-voltage mix and the IR share, and for each level the
 hold-buffer share, the hold budget, utilisation, the spare map, the X
-check after reset and the scan shift. Each check with a failing case was
-run on it as well. The run ended with the pictures and ``make handoff``.
-The partition's sign-off run, beside the top's build, ended its last check
-after 1,946 s, and the top's after 4,601 s, with its DRC check ending at
-4,562 s. The own checks took 220 s, the pictures 17 s and the hand-off
-step 134 s, and the whole run 121 minutes. The build steps ran synthesis and the seven
-layout stages once for each level.
+check after reset and the scan shift, and at the top the channel counts.
+Each check with a failing case was run on it as well. The run ended with
+the pictures, ``make handoff`` and the scan chain table. The partition's
+sign-off run, beside the top's build, ended its last check after 1,059 s,
+and the top's after 2,267 s, with its DRC check ending at 2,256 s. The
+own checks took about 220 s, the pictures 12 s and the hand-off step
+127 s, and the whole run 67 minutes. The build steps ran synthesis and
+the seven layout stages once for each level.
 
 The sign-off command's checks of the final layouts, among them timing,
 slew, IR drop, DRC and LVS, come from the release run. The top's setup
-slack is 9.5 ps (functional, SS) and its hold slack 9.3 ps (FF) in run
-ltr_top-17, against 28.5 ps and 8.7 ps in run ltr_top-11 of release 1.0.
-The partition's worst setup slack is 74.1 ps in run ltr_cluster-15, on the
-shift-mode path from ``phy_rx_data`` into a falling-edge capture flop at
-FF, its functional setup slack at SS is 133.7 ps, and its worst hold slack
-is 11.3 ps at FF.
+slack is 35.8 ps (functional, SS) and its hold slack 8.7 ps (FF) in run
+ltr_top-24, against 9.5 ps and 9.3 ps in run ltr_top-17 of release 1.1.
+The partition's worst setup slack is 74.3 ps in run ltr_cluster-20, in
+shift mode at FF, its functional setup slack at SS is 127.9 ps, and its
+worst hold slack is 11.6 ps at FF.
 
 The package was read back by hand on the layouts of commit ``0b92375``,
 built before release 1.0, and this was not repeated on the final
