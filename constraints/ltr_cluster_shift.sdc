@@ -82,13 +82,14 @@ set heads [get_ports {scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$rx_outside -clock_fall -max 5000 $heads
 set_input_delay {*}$rx_outside -clock_fall -min 0    $heads
 
-# The top drives every chain input from its own registers, which its
-# clock tree does not balance to the partition's trees in shift mode, and
-# its views carry no hold check on these inputs. Their hold is therefore
-# kept here against an input up to 25 ps early.
+# The top drives every chain input and rst_rx_n from its own port timing,
+# which its clock tree does not balance to the partition's trees in shift
+# mode, and its views carry no hold check on these inputs. Their hold is
+# therefore kept here against an input up to 25 ps early.
 set core_heads [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_input_delay {*}$core_outside -min -25 $core_heads
 set_input_delay {*}$rx_outside -clock_fall -min -25 $heads
+set_input_delay {*}$rx_outside -min -25 [get_ports rst_rx_n]
 
 set core_outputs {}
 foreach port [all_outputs] {

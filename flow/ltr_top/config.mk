@@ -133,6 +133,9 @@ export CORE_PIN_DELAY_MAX      = 4
 export PARTITION_MASTER          = ltr_cluster
 export SCAN_CLOCK_LEAD           = SS 66 45 72 TT 49 30 57 FF 39 22 47
 export SCAN_CLOCK_LEAD_TOLERANCE = 6
+
+# Sign-off's extraction read a lead 2.7 ps above the flow's at FF
+export SCAN_CLOCK_LEAD_GUARD     = 4
 export SCAN_CLOCK_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L
 export SCAN_CLOCK_TRUNK_RISE     = 1.5
 export SCAN_CLOCK_TRUNK_STEP     = 120

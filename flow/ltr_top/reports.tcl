@@ -94,12 +94,14 @@ proc scan_lead_band {corner} {
 }
 
 # Distance of a partition's shift lead from its aim at each corner, with
-# any excess over the corner's band weighted tenfold
+# any excess over the corner's band, less a guard, weighted tenfold
 proc scan_lead_cost {partition} {
   set cost 0.0
+  set guard [setting SCAN_CLOCK_LEAD_GUARD]
   foreach {corner aim low high} [setting SCAN_CLOCK_LEAD] {
     set lead [scan_clock_lead $partition $corner]
-    set cost [expr {$cost + abs($lead - $aim) + 10 * (max(0, $low - $lead) + max(0, $lead - $high))}]
+    set cost [expr {$cost + abs($lead - $aim)
+                    + 10 * (max(0, $low + $guard - $lead) + max(0, $lead - $high + $guard))}]
   }
   return $cost
 }
