@@ -42,3 +42,5 @@ ltr_top-22,ltr_top,903a51f,final,,,,,,,bands widened below the aim on the views 
 ltr_top-23,ltr_top,3b5b544,signoff,35.8,0,8.7,,,3620.5,tree skew bound 20 ps (also tried 60 ps and no pin delay); flat: 70.7 ps across the hierarchy and over every register at SS; partition skews 32.5 to 34.8 ps; SRAM 7 40.5 ps ahead at SS and u_cluster2 lead 47.3 ps at FF miss the plan's bands; partial sign-off of slack recorded; hold buffers 1.00%
 ltr_cluster-20,ltr_cluster,84760c5,signoff,74.3,0,11.6,0,0,3886.6,release run 1.2 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; clock_skew 12.7 ps (87.9 in 1.1); hold buffers 6.24%; 18.8 min beside the top build
 ltr_top-24,ltr_top,84760c5,signoff,35.8,0,8.7,0,0,3622.8,release run 1.2 (make signoff from a clean checkout): SIGNOFF PASS; 30 passed; IR 1.65%; own checks 26 of 30 steps (flat shift FF hold -4.7 ps on rst_rx0_n into u_cluster0 with the hold budget and hand-off on it; clock report on u_cluster2's FF lead 50.0 ps); 75 min in all
+ltr_cluster-21,ltr_cluster,b69d9a3,signoff,74.6,0,10.5,0,0,3887.2,make signoff from a clean checkout of the fix of release 1.2's open items (rst_rx_n held 25 ps early): SIGNOFF PASS; 28 passed; hold buffers 6.26%
+ltr_top-25,ltr_top,b69d9a3,signoff,10.6,0,8.3,0,0,3609.9,make signoff from a clean checkout of the fix (lead sizing 4 ps inside each band): SIGNOFF FAIL on record alone (setup 10.6 ps against the recorded 35.8); every own check passed; flat hold 8.5 ps at shift FF; leads within their bands; 62.6 min
