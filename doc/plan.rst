@@ -416,9 +416,9 @@ shift mode as one mode a corner to match, all three corners included.
 Flat timing checks the real arrivals at every corner, and the clock
 report holds each lead to its band.
 
-The top drives the partitions' chain inputs (``scan_in``) from its own
-registers in shift mode, and its clock tree does not balance them to the
-partition's trees. The partition's views carry no hold check on these
+The top drives the partitions' chain inputs (``scan_in``) and their
+``rst_rx_n`` pins from its own port timing in shift mode, and its clock
+tree does not balance them to the partition's trees. The partition's views carry no hold check on these
 inputs, and a session takes a macro's arcs from its first view, so the
 top's flow cannot time them. Their hold is therefore kept inside the
 partition against an input up to 25 ps early, from the 9.5 ps that flat
