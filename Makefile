@@ -61,8 +61,10 @@ export SYNTH_SDC      = $(SDC_FUNC)
 export SYNTH_SDC_DIR  = /opt/signoff
 export SYNTH_DONT_USE = $(DONT_USE_CELLS)
 
+# Synthesis times the partitions through their views, so the views count
+# among its inputs: a new partition layout gives the top a new netlist.
 SYNTH_INPUTS = $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC) \
-               flow/common/asap7.mk flow/$(LEVEL)/config.mk
+               flow/common/asap7.mk flow/$(LEVEL)/config.mk $(MACRO_LIBS_SS)
 
 $(BUILD)/synth/$(DESIGN_TOP).v: $(call stamp,synth,$(SYNTH_INPUTS))
 	$(call synth_run,$(BUILD)/synth/synth.log)
