@@ -4,7 +4,7 @@
 
 .PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
         spare-map channel-cells scan-table flat-timing-fail clock-report-fail clock-report-shift-fail \
-        clock-report-lead-fail hold-buffers-fail hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
+        clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
         spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail checks-fail
 
 CHECKS_DIR    = build/checks
@@ -189,6 +189,15 @@ hold-buffers-fail:
 	  $(call hold_run,$(SMALL_BLOCK).def,$(SMALL_BLOCK).sdc,$(HOLD_LIMIT_ltr_cluster),ltr_small_block), \
 	  ^FAIL hold_buffers ltr_small_block)
 
+# A hold buffer behind registers of two clocks counts under the clocks of
+# its worst hold path alone (fclk_rx > clk_core). The former rule joined
+# every clock of its fan-in and filed it as clk_core,fclk_rx > clk_core.
+hold-buffers-pair:
+	@mkdir -p $(CHECKS_DIR)/hold; \
+	$(call hold_run,tests/cases/ltr_hold_pair.def,tests/cases/ltr_hold_pair.sdc,100,ltr_hold_pair); \
+	status=$$?; cat $(CHECKS_DIR)/hold/ltr_hold_pair.log | grep -E '^(FAIL |hold_buffers )'; \
+	[ $$status -eq 0 ] && grep -qE '^hold_buffers +ltr_hold_pair +pair +fclk_rx > clk_core +1 ' $(CHECKS_DIR)/hold/ltr_hold_pair.log
+
 # Scene tables of the small block with a hold miss, a buffer share over
 # the limit and one table missing.
 hold-budget-fail:
@@ -244,5 +253,5 @@ handoff-parasitics-fail:
 	    --def $(SMALL_BLOCK).def --corners SS --out $(CASES_DIR)/ltr_small_block, \
 	  ^FAIL handoff_parasitics ltr_small_block: tests/cases/ltr_signoff_other_layout was made from another layout)
 
-checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail hold-buffers-fail hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
+checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
              spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail

@@ -76,6 +76,22 @@ proc clock_name {clock} {
   expr {$clock eq "NULL" || $clock eq "" ? "none" : [get_name $clock]}
 }
 
+# Clocks, place and slack of the worst hold path through a hold buffer
+proc buffer_owner {name} {
+  set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -through $input -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    return [list none none "on no hold path" none]
+  }
+  list [clock_name [get_property $worst startpoint_clock]] [clock_name [get_property $worst endpoint_clock]] \
+    [place_of [get_property $worst startpoint] [get_property $worst endpoint]] [ps [get_property $worst slack]]
+}
+
 proc run_scene {} {
   set layout [required_file [setting CHECK_DB]]
   set spef   [required_file [setting CHECK_SPEF]]
@@ -122,7 +138,6 @@ proc run_scene {} {
   set hold_paths [find_timing_paths -path_delay min -group_path_count 10000000 \
                     -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
   set pairs {}
-  set claimed {}
   foreach path $hold_paths {
     set slack  [get_property $path slack]
     set start  [get_property $path startpoint]
@@ -130,15 +145,6 @@ proc run_scene {} {
     set pair   [list [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]]]
     set place  [place_of $start $end]
     dict lappend pairs $pair [list $slack [get_full_name $start] [get_full_name $end] $place]
-
-    # A hold buffer counts under the tightest path that passes through it.
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set name [get_full_name $pin]
-      if {[regexp {^(.*/)?(hold[0-9]+)/A$} $name -> - -] && ![dict exists $claimed [file dirname $name]]} {
-        dict set claimed [file dirname $name] [list {*}$pair $place]
-      }
-    }
   }
   set failing 0
   dict for {pair ends} $pairs {
@@ -190,8 +196,7 @@ proc run_scene {} {
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     if {[string match hold* [$inst getName]]} {
-      set owner [expr {[dict exists $claimed [$inst getName]] ? [dict get $claimed [$inst getName]] : {none none "on no worst hold path"}}]
-      puts $table [join [list buffer [$inst getName] [format %.4f $area] {*}$owner] \t]
+      puts $table [join [list buffer [$inst getName] [format %.4f $area] {*}[buffer_owner [$inst getName]]] \t]
     }
   }
   puts $table [join [list area [format %.2f $cell_area]] \t]
@@ -282,8 +287,12 @@ proc run_summary {} {
             lappend paths [list $mode $corner {*}[lrange $fields 1 end]]
           }
           buffer {
-            lassign $fields - name area launch capture place
-            dict set claims $corner $mode $name [list $area $launch $capture $place]
+            lassign $fields - name area launch capture place slack
+            if {![string is double -strict $slack] && $slack ne "none"} {
+              lappend failures "$mode $corner: buffer line without a slack in $path: $line"
+              continue
+            }
+            dict set claims $corner $mode $name [list $area $launch $capture $place $slack]
           }
           area {
             set cell_area [lindex $fields 1]
@@ -309,16 +318,24 @@ proc run_summary {} {
     set cell_area 0.0
   }
 
-  # Each hold buffer counts under the tightest path through it at the
-  # fastest corner that has one, functional mode first.
+  # Each hold buffer counts under the worst hold path through it over
+  # every mode and corner.
   set buffers {}
-  foreach corner [lreverse $corners] {
+  foreach corner $corners {
     foreach mode $modes {
       if {![dict exists $claims $corner $mode]} {
         continue
       }
       dict for {name owner} [dict get $claims $corner $mode] {
-        if {![dict exists $buffers $name] || [lindex [dict get $buffers $name] 1] eq "none"} {
+        set slack [lindex $owner 4]
+        if {$slack eq "none"} {
+          if {![dict exists $buffers $name]} {
+            dict set buffers $name $owner
+          }
+          continue
+        }
+        set kept [expr {[dict exists $buffers $name] ? [lindex [dict get $buffers $name] 4] : "none"}]
+        if {$kept eq "none" || $slack < $kept} {
           dict set buffers $name $owner
         }
       }
@@ -361,7 +378,7 @@ proc run_summary {} {
   set by_pair {}
   set by_place {}
   dict for {name owner} $buffers {
-    lassign $owner area launch capture place
+    lassign $owner area launch capture place -
     set hold_area [expr {$hold_area + $area}]
     foreach {table key} [list by_pair "$launch > $capture" by_place $place] {
       set entry [expr {[dict exists [set $table] $key] ? [dict get [set $table] $key] : {0 0.0}}]

@@ -76,31 +76,29 @@ proc report_instance_groups {} {
 # Hold buffers
 # ----------------------------------------------------------------------------
 
-# The register's clock in the functional mode, or the port's bus name.
-proc hold_path_end {pin domains} {
-  set name [get_full_name $pin]
-  if {[string first / $name] < 0} {
-    regsub {\[[0-9]+\]$} $name {} bus
-    return "port:$bus"
+# Clocks of the worst hold path through a cell, as "launch > capture"
+proc hold_path_pair {cell} {
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -through $input -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
   }
-  set instance [file dirname $name]
-  if {[dict exists $domains $instance]} {
-    return [dict get $domains $instance]
+  if {$worst eq ""} {
+    return "none > none"
   }
-  return "other"
+  set names {}
+  foreach clock [list [get_property $worst startpoint_clock] [get_property $worst endpoint_clock]] {
+    lappend names [expr {$clock eq "NULL" || $clock eq "" ? "none" : [get_name $clock]}]
+  }
+  join $names " > "
 }
 
 # Share of the standard-cell area (taps, fillers and spares aside) taken
 # by the buffers that hold repair added (named hold*), and their count and
-# area by the clocks at both ends of the paths they serve.
+# area by the clocks of the worst hold path through each.
 proc report_hold_buffers {file limit_pct} {
-  set domains {}
-  foreach clock [all_clocks] {
-    foreach cell [all_registers -cells -clock $clock] {
-      dict set domains [get_full_name $cell] [get_name $clock]
-    }
-  }
-
   set cell_area 0.0
   set spare_area 0.0
   set hold_area 0.0
@@ -121,12 +119,7 @@ proc report_hold_buffers {file limit_pct} {
       continue
     }
     set hold_area [expr {$hold_area + $area}]
-    set cell   [get_cells [$inst getName]]
-    set input  [get_pins -of_objects $cell -filter "direction == input"]
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set starts [lsort -unique [lmap pin [get_fanin -to $input -startpoints_only] { hold_path_end $pin $domains }]]
-    set ends   [lsort -unique [lmap pin [get_fanout -from $output -endpoints_only] { hold_path_end $pin $domains }]]
-    set pair "[join $starts ,] > [join $ends ,]"
+    set pair [hold_path_pair [get_cells [$inst getName]]]
     dict incr pairs $pair
     dict set areas $pair [expr {[dict exists $areas $pair] ? [dict get $areas $pair] + $area : $area}]
   }
