@@ -54,17 +54,16 @@ FLOW_COMMON = $(filter-out $(VIEW_SCRIPTS),$(wildcard flow/common/*.tcl)) flow/c
 export SYNTH_TOP      = $(DESIGN_TOP)
 export SYNTH_DIR      = $(BUILD)/synth
 export SYNTH_RTL      = $(RTL)
-export SYNTH_LIBS     = $(LIBS_SS) $(MACRO_LIBS_SS)
+SYNTH_MACRO_LIBS     ?= $(MACRO_LIBS_SS)
+export SYNTH_LIBS     = $(LIBS_SS) $(SYNTH_MACRO_LIBS)
 export SYNTH_LEFS     = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 export SYNTH_RC       = $(RC_TCL)
 export SYNTH_SDC      = $(SDC_FUNC)
 export SYNTH_SDC_DIR  = /opt/signoff
 export SYNTH_DONT_USE = $(DONT_USE_CELLS)
 
-# Synthesis times the partitions through their views, so the views count
-# among its inputs: a new partition layout gives the top a new netlist.
 SYNTH_INPUTS = $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC) \
-               flow/common/asap7.mk flow/$(LEVEL)/config.mk $(MACRO_LIBS_SS)
+               flow/common/asap7.mk flow/$(LEVEL)/config.mk $(SYNTH_MACRO_LIBS)
 
 $(BUILD)/synth/$(DESIGN_TOP).v: $(call stamp,synth,$(SYNTH_INPUTS))
 	$(call synth_run,$(BUILD)/synth/synth.log)
@@ -127,6 +126,20 @@ $(VIEW_SDC_SHIFT): $(SDC_SHIFT)
 	mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_clock_latency -source' $< > $@
 
+# The budget view gives each port the time that the functional constraints
+# leave inside the level, and the level above is synthesized against it.
+# A layout view would hand every small change of this level's layout on to
+# the level above's netlist (run record ltr_top-26).
+BUDGET_VIEW_CAPACITANCE = 1.0
+BUDGET_VIEW_TRANSITION  = 20
+BUDGET_VIEW_VOLTAGE     = 0.63
+
+$(BUILD)/views/$(DESIGN_TOP)_budget.lib: $(BUILD)/synth/$(DESIGN_TOP).v $(SDC_FUNC) scripts/budget_view.py \
+                                         $(BUILD)/views/$(DESIGN_TOP).lef
+	$(PYTHON) scripts/budget_view.py --netlist $< --module $(DESIGN_TOP) --sdc $(SDC_FUNC) \
+	  --lef $(BUILD)/views/$(DESIGN_TOP).lef --capacitance $(BUDGET_VIEW_CAPACITANCE) \
+	  --transition $(BUDGET_VIEW_TRANSITION) --voltage $(BUDGET_VIEW_VOLTAGE) --out $@
+
 # The functional views keep their plain names, which the level above reads.
 $(BUILD)/views/$(DESIGN_TOP)_%.lib: $(BUILD)/final/$(DESIGN_TOP).odb $(VIEW_SDC) flow/common/views.tcl
 	STAGE=views CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ \
@@ -159,7 +172,8 @@ $(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).odb flow/common/g
 	  --lef $(TECH_LEF) $(SC_LEFS) $(abspath $(MACRO_LEFS)) --gds $(SC_GDS) $(MACRO_GDS) \
 	  $(if $(GDS_ALLOW_EMPTY),--allow-empty '$(GDS_ALLOW_EMPTY)') --out $@)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_TOP)_$(corner).lib \
+views: $(if $(filter ltr_cluster,$(LEVEL)),$(BUILD)/views/$(DESIGN_TOP)_budget.lib) \
+       $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_TOP)_$(corner).lib \
          $(BUILD)/views/$(DESIGN_TOP)_shift_$(corner).lib) \
        $(BUILD)/views/$(DESIGN_TOP)_func.sdc $(BUILD)/views/$(DESIGN_TOP)_shift.sdc
 

@@ -26,6 +26,10 @@ export MACRO_LIBS_SS = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_SS.lib) $(LIB_DIR
 export MACRO_LIBS_TT = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_TT.lib) $(LIB_DIR)/fakeram_256x128.lib
 export MACRO_LIBS_FF = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_FF.lib) $(LIB_DIR)/fakeram_256x128.lib
 
+# Synthesis times the partitions by their port budgets alone, so that the
+# top's netlist does not move with the partition's layout.
+export SYNTH_MACRO_LIBS = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_budget.lib) $(LIB_DIR)/fakeram_256x128.lib
+
 
 CLUSTER_GDS ?= build/ltr_cluster/final/ltr_cluster.gds
 
