@@ -128,6 +128,7 @@ $(VIEW_SDC_SHIFT): $(SDC_SHIFT)
 
 # The budget view gives each port the time that the functional constraints
 # leave inside the level, and the level above is synthesized against it.
+# Its area is the outline of the abstract that the final stage writes.
 # A layout view would hand every small change of this level's layout on to
 # the level above's netlist (run record ltr_top-26).
 BUDGET_VIEW_CAPACITANCE = 1.0
@@ -135,7 +136,7 @@ BUDGET_VIEW_TRANSITION  = 20
 BUDGET_VIEW_VOLTAGE     = 0.63
 
 $(BUILD)/views/$(DESIGN_TOP)_budget.lib: $(BUILD)/synth/$(DESIGN_TOP).v $(SDC_FUNC) scripts/budget_view.py \
-                                         $(BUILD)/views/$(DESIGN_TOP).lef
+                                         | $(BUILD)/final/$(DESIGN_TOP).odb
 	$(PYTHON) scripts/budget_view.py --netlist $< --module $(DESIGN_TOP) --sdc $(SDC_FUNC) \
 	  --lef $(BUILD)/views/$(DESIGN_TOP).lef --capacitance $(BUDGET_VIEW_CAPACITANCE) \
 	  --transition $(BUDGET_VIEW_TRANSITION) --voltage $(BUDGET_VIEW_VOLTAGE) --out $@
