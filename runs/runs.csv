@@ -44,3 +44,4 @@ ltr_cluster-20,ltr_cluster,84760c5,signoff,74.3,0,11.6,0,0,3886.6,release run 1.
 ltr_top-24,ltr_top,84760c5,signoff,35.8,0,8.7,0,0,3622.8,release run 1.2 (make signoff from a clean checkout): SIGNOFF PASS; 30 passed; IR 1.65%; own checks 26 of 30 steps (flat shift FF hold -4.7 ps on rst_rx0_n into u_cluster0 with the hold budget and hand-off on it; clock report on u_cluster2's FF lead 50.0 ps); 75 min in all
 ltr_cluster-21,ltr_cluster,b69d9a3,signoff,74.6,0,10.5,0,0,3887.2,make signoff from a clean checkout of the fix of release 1.2's open items (rst_rx_n held 25 ps early): SIGNOFF PASS; 28 passed; hold buffers 6.26%
 ltr_top-25,ltr_top,b69d9a3,signoff,10.6,0,8.3,0,0,3609.9,make signoff from a clean checkout of the fix (lead sizing 4 ps inside each band): SIGNOFF FAIL on record alone (setup 10.6 ps against the recorded 35.8); every own check passed; flat hold 8.5 ps at shift FF; leads within their bands; 62.6 min
+ltr_top-26,ltr_top,9f3ff8c,final,58.7,0,9.6,,,,top synthesized against the partition's budget view (flat timing on the flow's extraction, partition of run 21): func SS setup 58.7 ps flat, shift FF hold 9.6 ps; against release 1.2's partition 48.3 ps; tree without data-path timing tried and dropped (-17.1 ps at route); partial sign-off of slack recorded 61.5 ps setup, 8.3 ps hold

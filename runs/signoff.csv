@@ -27,11 +27,11 @@ ltr_top,core_area_um2,102236
 ltr_top,die_area_um2,103972
 ltr_top,excepted_endpoints,344
 ltr_top,exceptions,25
-ltr_top,hold_slack_ns,0.008317
+ltr_top,hold_slack_ns,0.008273
 ltr_top,max_delays_ns,6
 ltr_top,period_ns,1
 ltr_top,power_mw,108.761
-ltr_top,setup_slack_ns,0.010619
+ltr_top,setup_slack_ns,0.061468
 ltr_top,synth_cells,17649
 ltr_top,timed_endpoints,25998
 ltr_top,wire_length_um,762919
