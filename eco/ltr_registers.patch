@@ -1,3 +1,7 @@
+# ============================================================================
+# ltr_registers.patch : slip flags hold the RX open bits clear
+# ============================================================================
+
 --- a/rtl/top/ltr_registers.sv
 +++ b/rtl/top/ltr_registers.sv
 @@ -321,6 +321,13 @@

@@ -1,0 +1,53 @@
+# ============================================================================
+# eco.mk : patched copy of the sources and its synthesis
+# ============================================================================
+
+.PHONY: eco-sources eco-sources-fail
+
+ECO_DIR     = build/eco
+ECO_SRC     = $(ECO_DIR)/src
+ECO_FOLDERS = rtl tb
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+# $(call eco_stamp,STAGE,FILES) is the Makefile's stamp, kept under ECO_DIR
+# whatever the level.
+eco_stamp = $(let BUILD,$(ECO_DIR),$(call stamp,$1,$2))
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+# The patches apply in name order to a fresh copy, and the first that does
+# not apply exactly, without fuzz, stops the stage. The copy's design.json
+# is rewritten after the patches, so that a patch may also change the runs
+# that it lists. The stage ends in a mark of its own, written last, so that
+# a copy left half done by a stopped run is never taken as complete.
+ECO_SOURCE_INPUTS = $(shell find $(ECO_FOLDERS) -type f) design.json $(ECO_PATCHES) eco/design_json.py
+ECO_SOURCES       = $(ECO_DIR)/sources/patched
+
+$(ECO_SOURCES): $(call eco_stamp,sources,$(ECO_SOURCE_INPUTS))
+	@rm -rf $@ $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_FOLDERS) design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco_sources: $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $$patch || { echo "FAIL eco_sources: $$patch does not apply to the copy"; exit 1; }; \
+	done
+	$(PYTHON) eco/design_json.py --design $(ECO_SRC)/design.json --root $(ECO_SRC) --copied $(ECO_FOLDERS)
+	@touch $@
+
+eco-sources: $(ECO_SOURCES)
+
+# ============================================================================
+# Failing case
+# ============================================================================
+
+# The copy must refuse a patch whose context has moved, after the ECO's
+# own patch applied.
+eco-sources-fail:
+	@rm -rf build/checks/cases/eco
+	@$(call check_fails,build/checks/cases/eco_sources.log, \
+	  $(MAKE) --no-print-directory eco-sources ECO_DIR=build/checks/cases/eco \
+	    ECO_PATCHES='eco/ltr_registers.patch tests/cases/ltr_eco_stale.patch', \
+	  ^FAIL eco_sources: tests/cases/ltr_eco_stale.patch does not apply to the copy)
