@@ -2,7 +2,7 @@
 # eco.mk : patched copy of the sources and its synthesis
 # ============================================================================
 
-.PHONY: eco-sources eco-sources-fail
+.PHONY: eco-sources eco-synth eco-netlist eco-sources-fail
 
 ECO_DIR     = build/eco
 ECO_SRC     = $(ECO_DIR)/src
@@ -38,6 +38,37 @@ $(ECO_SOURCES): $(call eco_stamp,sources,$(ECO_SOURCE_INPUTS))
 	@touch $@
 
 eco-sources: $(ECO_SOURCES)
+
+# ============================================================================
+# Synthesis of the patched top
+# ============================================================================
+
+# The netlist is the ECO's reference. Its synthesis needs the top's
+# settings, so it runs in a make of the top level, started once the copy
+# is complete, so that the stamp hashes the patched files. Unlike the
+# top's own synthesis it never runs without the partition views, since the
+# routed top that the ECO changes was built on them.
+ECO_RTL           = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SYNTH_INPUTS  = $(ECO_RTL) $(filter-out $(RTL),$(SYNTH_INPUTS))
+ECO_NETLIST       = $(ECO_DIR)/synth/$(DESIGN_TOP).v
+
+eco-synth: eco-sources
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top eco-netlist
+
+ifeq ($(LEVEL),ltr_top)
+ifneq ($(wildcard $(CLUSTER_VIEWS)/ltr_cluster_SS.lib),)
+$(ECO_NETLIST): export SYNTH_RTL = $(ECO_RTL)
+$(ECO_NETLIST): export SYNTH_DIR = $(ECO_DIR)/synth
+$(ECO_NETLIST): $(call eco_stamp,synth,$(ECO_SYNTH_INPUTS))
+	$(call synth_run,$(ECO_DIR)/synth/synth.log)
+
+eco-netlist: $(ECO_NETLIST)
+else
+eco-netlist:
+	@echo "FAIL eco_synth: no partition views in $(CLUSTER_VIEWS)"
+	@exit 1
+endif
+endif
 
 # ============================================================================
 # Failing case
