@@ -164,8 +164,35 @@ position out of its safe band, the buffer recentres by two words and sets
 the sticky flag ``sts_eb_slip`` (STATUS.eb_slip). A repeated word is
 presented with ``adp_rx_valid`` low. Skipped words are not presented at
 all, and the flag tells software that words were lost. The delivered data
-is otherwise the received data, in order, word by word. While the fclk_rx domain is in
-reset, the read side and the flag are frozen.
+is otherwise the received data, in order, word by word. While the fclk_rx
+domain is in reset, the read side is frozen and the flag keeps its value.
+
+From release 1.4, whose ECO adds it, the flag also closes the cluster's RX
+port. Release 1.3 and earlier leave the port open, and the flag is their
+only sign of a slip. The flag clears LINK_OPEN.rx_open[c] and holds it at 0
+until CTRL[4] clears the flag, after which a write of 1 opens the port
+again (section 7). Counted from the recentring
+edge E, the clk_core edge at which the read side moves, the registers on
+the way reach the values below. The ``sts_eb_slip`` pin is the flag's own
+register, so it adds no stage.
+
+========  =====================================================  ============
+Edge      Register                                               Value after
+========  =====================================================  ============
+E         slip flag (``sts_eb_slip``, STATUS.eb_slip[c])         1
+E + 1     LINK_OPEN.rx_open[c]                                   0
+E + 2     the top's ``ctl_rx_open`` register                     0
+E + 3     the partition's RX-open input register                 0
+E + 4     ``adp_rx_valid[c]``                                    0
+========  =====================================================  ============
+
+``adp_rx_valid[c]`` is therefore low from the fourth clk_core edge after
+the recentring edge, and it can be high in at most four cycles after that
+edge (those that follow edges E to E + 3). The words of the first two were
+read before the read side moved. The last two are the first words read at
+its new position, so after a skip the adapter can take at most two words
+beyond the lost ones, and after a repeat both are repeats, presented with
+``adp_rx_valid`` low. The TX port and the other clusters are not affected.
 
 3.3 Transmit path
 -----------------
@@ -306,6 +333,11 @@ cluster's RX open, so that no word is sent before the far die can deliver
 it and no PRBS31 is delivered as data. A cluster whose link-up bit is clear
 keeps both ports idle in ACTIVE.
 
+From release 1.4 a cluster whose elastic buffer has slipped keeps its RX
+port closed (section 3.2). The boundary does not clear STATUS.eb_slip, so
+software reopens such a port by writing CTRL[4] and then setting the RX-open
+bit again.
+
 5. Eye analysis
 ===============
 
@@ -376,7 +408,9 @@ rst_core_n      Within 6 clk_core cycles of the pin falling, every ``adp_tx_read
                 The partitions' core side follows one cycle later, in the same cycle in
                 all four partitions. The core reset returns the link state to
                 IDLE, every register in section 7 to its reset value, the maps to identity and
-                the generators to their seeds. The fclk_rx domains and the APB side are not
+                the generators to their seeds. Every STATUS.eb_slip bit is cleared, so from
+                release 1.4 a port closed by a slip opens again like any other, at a write of 1
+                to its LINK_OPEN bit. The fclk_rx domains and the APB side are not
                 reset. ``phy_ctl_req`` is low in reset. The APB side sees the pin through a
                 two-stage synchroniser in pclk, and the core stops serving accesses within
                 3 clk_core cycles of the pin falling. An access whose completion has not
@@ -390,10 +424,15 @@ rst_core_n      Within 6 clk_core cycles of the pin falling, every ``adp_tx_read
 rst_rxN_n       Within 4 clk_core cycles of the pin falling, cluster N's ``adp_rx_valid`` and
                 ``adp_tx_ready`` are low, and STATUS.rx_reset[N] is set. The fclk_rx logic of
                 cluster N is reset 8 fclk_rx cycles after the pin falls. The elastic buffer's
-                read side and its flag are frozen until the domain leaves reset, after which
-                the buffer recentres and the ports reopen. STATUS.rx_reset[N] clears 17 to
-                19 clk_core cycles after the pin rises, and the ports may reopen from then. Checkers of that cluster see no new
-                data meanwhile. Nothing else is affected.
+                read side is frozen until the domain leaves reset, after which the buffer
+                recentres without setting its flag and the ports reopen. STATUS.rx_reset[N]
+                clears 17 to 19 clk_core cycles after the pin rises, and the ports may reopen
+                from then. Checkers of that cluster see no new data meanwhile. The reset does
+                not clear STATUS.eb_slip[N] or LINK_OPEN, and CTRL[4] still clears the flag
+                while the pin is low. From release 1.4 an RX port closed by a slip therefore
+                stays closed after the reset: LINK_OPEN.rx_open[N] reads 0, and a write of 1
+                to it has no effect until CTRL[4] has cleared the flag. Nothing else is
+                affected.
 presetn         The APB side is reset, and an access in progress is abandoned: its write
                 may or may not take effect. ``apb_pready`` is a pclk register, low from
                 the first pclk edge after presetn falls until presetn rises.
@@ -429,10 +468,14 @@ Address        Name          Type  Fields
                                    [4] clear the sticky STATUS bits. Reads 0.
 0x008          STATUS        RO    [2:0] state, [5:4] cause (0 none, 1 abort, 2 time-out),
                                    [8] cmd_error (sticky), [15:12] link_up copy,
-                                   [19:16] eb_slip (sticky, one a cluster),
+                                   [19:16] eb_slip (sticky, one a cluster, from
+                                   release 1.4 it closes that cluster's RX port),
                                    [23:20] rx_reset (one a cluster, live)
 0x00C          LINK_OPEN     RW    [3:0] rx_open, [7:4] tx_open. Reset 0.
                                    Cleared by the boundary, which wins over a write.
+                                   From release 1.4 rx_open[c] is cleared and held at 0
+                                   while STATUS.eb_slip[c] is set, and a write of 1 to it
+                                   then has no effect (section 3.2).
 0x010          SETTLE        RW    [15:0] cycles, reset 16
 0x014          LOCK_TIME     RW    [15:0] cycles, reset 16
 0x018          DWELL         RW    [15:0] cycles, reset 256
@@ -483,3 +526,20 @@ Where two requests meet on one register or resource, the outcome is:
 * A start during training is ignored, as above. The running sweep goes on.
 * The boundary and a LINK_OPEN write in the same cycle leave LINK_OPEN
   cleared.
+
+From release 1.4 the slip flag of cluster c meets these requests:
+
+* The flag and a LINK_OPEN write at one edge leave rx_open[c] at 0, and
+  the rest of the write takes effect. A write that acts at the recentring
+  edge itself, one edge before the register sees the flag, sets the bit for
+  one cycle, so the port can present one word read at the new position
+  within the four cycles of section 3.2.
+* The flag and the boundary at one edge leave LINK_OPEN cleared, and
+  rx_open[c] stays 0 until CTRL[4] has cleared the flag.
+* CTRL[4] and a LINK_OPEN write never meet in one cycle, because the
+  register port serves one access at a time. CTRL[4] clears the flag at the
+  third clk_core edge after its write acts, before the CTRL write completes
+  on APB, so a LINK_OPEN write issued after that completion sets rx_open[c]
+  unless the buffer has slipped again.
+* A recentre at the edge at which CTRL[4] acts on the flag keeps the flag
+  set, and the port stays closed.
