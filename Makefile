@@ -331,3 +331,4 @@ signoff:
 include scripts/checks.mk
 include tools/equiv.mk
 include tools/gatesim.mk
+include eco/eco.mk
