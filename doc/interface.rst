@@ -83,8 +83,11 @@ each lane to its own eye centre after training (section 4.4).
 -----------------------------
 
 The partition's ports are listed below. Every ``ctl_`` input is registered
-on entry and every ``res_`` and ``sts_`` output leaves a register, so the
-control interface adds one cycle each way.
+on entry, which adds one cycle. Every ``res_`` and ``sts_`` output is driven
+straight from the register that holds its state (the checkers' lock and
+count bits, the crossbars' shadow maps, the elastic buffer's slip flag and
+the control unit's copy of the fclk_rx reset state), with no output stage
+of its own.
 
 ==================  ====  =====  =========  =================================================
 Port                Dir   Width  Clock      Function
@@ -149,6 +152,15 @@ with one cycle of phase uncertainty included.
 * neither clk_core nor cluster c's fclk_rx domain is in reset or closing (section 6);
 * the word leaving the elastic buffer is not a repeated one.
 
+The first condition passes the top's control register and the partition's
+RX-open input register, so ``adp_rx_valid[c]`` follows a change of the link
+state, of the link-up bit or of LINK_OPEN.rx_open[c] three clk_core edges
+after the edge X at which the register changes. After a LINK_OPEN write of 1
+that acts at X, the first valid word is presented in the cycle after edge
+X + 3. After a write of 0, a boundary or a slip that clears the bit at X,
+valid can still be high in the cycles after edges X, X + 1 and X + 2, and it
+is low from edge X + 3.
+
 In ACTIVE, with the conditions above, a valid word is presented every
 cycle. Framing, idle words and the alignment of the four clusters are the
 adapter layer's job: the clusters' RX latencies may differ by up to two
@@ -157,24 +169,38 @@ cycles.
 3.2 Elastic buffer
 ------------------
 
-The buffer holds ``EB_DEPTH`` words of 288 bits. Its read position is set
-from the true occupancy, the words still in the pointer synchroniser
-included, and sits mid-buffer. When the wandering phase moves the read
-position out of its safe band, the buffer recentres by two words and sets
-the sticky flag ``sts_eb_slip`` (STATUS.eb_slip). A repeated word is
-presented with ``adp_rx_valid`` low. Skipped words are not presented at
-all, and the flag tells software that words were lost. The delivered data
-is otherwise the received data, in order, word by word. While the fclk_rx
-domain is in reset, the read side is frozen and the flag keeps its value.
+The buffer holds ``EB_DEPTH`` = 6 words of 288 bits. Its read position is
+set from the true occupancy, the words still in the pointer synchroniser
+included, and sits mid-buffer. The lag of the read pointer behind the
+synchronised write pointer is kept in a safe band of -1 to 1 words, centred
+on 0. When the wandering phase moves the lag to 2 or -2, the buffer
+recentres one cycle later. It moves the read side by the lag seen in that
+cycle, back to a lag of 0, and sets the sticky flag ``sts_eb_slip``
+(STATUS.eb_slip). At a lag of 2 the read side has fallen behind and skips
+two words, which are not presented at all. At -2 it has run ahead and
+repeats two words, which are presented with ``adp_rx_valid`` low. When the
+pointer synchroniser resolves a step late at that edge, the move is one
+word and the lag after it is 1 or -1. The delivered data is otherwise the
+received data, in order, word by word.
+
+A recentre takes place as the phase crosses an edge of the band. It leaves
+the read side two words of wander from the next recentre in the same
+direction, but only just over one word (1 ns of phase) from a recentre in
+the other direction. Every recentre sets the flag, a repeat as well as a
+skip, although a repeat loses no word.
+
+While the fclk_rx domain is in reset the read side is frozen (section 6).
+A frozen read side cannot set the flag, and CTRL[4] clears it as at any
+other time.
 
 From release 1.4, whose ECO adds it, the flag also closes the cluster's RX
 port. Release 1.3 and earlier leave the port open, and the flag is their
-only sign of a slip. The flag clears LINK_OPEN.rx_open[c] and holds it at 0
-until CTRL[4] clears the flag, after which a write of 1 opens the port
-again (section 7). Counted from the recentring
-edge E, the clk_core edge at which the read side moves, the registers on
-the way reach the values below. The ``sts_eb_slip`` pin is the flag's own
-register, so it adds no stage.
+only sign of a slip. The recentring edge E is the clk_core edge at which
+the read pointer takes its new position and the flag is set, so
+``sts_eb_slip`` is 1 after E. At E the read register still takes the last
+word of the old position, and at E + 1 it takes the first word of the new
+one. From E the registers on the way to the adapter port reach the values
+below.
 
 ========  =====================================================  ============
 Edge      Register                                               Value after
@@ -192,7 +218,9 @@ edge (those that follow edges E to E + 3). The words of the first two were
 read before the read side moved. The last two are the first words read at
 its new position, so after a skip the adapter can take at most two words
 beyond the lost ones, and after a repeat both are repeats, presented with
-``adp_rx_valid`` low. The TX port and the other clusters are not affected.
+``adp_rx_valid`` low. LINK_OPEN.rx_open[c] then stays 0 until CTRL[4] has
+cleared the flag, after which a write of 1 opens the port again (section
+7.2). The TX port and the other clusters are not affected.
 
 3.3 Transmit path
 -----------------
@@ -205,7 +233,10 @@ all-zero word on every logical lane.
 
 ``adp_tx_ready[c]`` is asserted when the link state is ACTIVE, cluster c's
 link-up and TX-open bits are set, and neither clk_core nor cluster c's
-fclk_rx domain is in reset or closing.
+fclk_rx domain is in reset or closing. As on the receive path, it follows a
+change of the link state, of the link-up bit or of LINK_OPEN.tx_open[c] at
+edge X from edge X + 3, so after a write of 0 that acts at X, words can
+still be accepted in the cycles after edges X, X + 1 and X + 2.
 
 Physical lane ``j`` sends, by state:
 
@@ -283,6 +314,12 @@ abort     every state but IDLE         FAILED with STATUS.cause = 1. A PHY reque
                                        flight is dropped. In IDLE it does nothing.
 ========  ===========================  ===================================================
 
+CTRL[4] is not one of these commands and acts together with any of them in
+the same write. For a write that acts at edge W (section 7), it clears
+STATUS.cmd_error at W + 1 and the slip flags at W + 3 (section 7.2). A
+command of the same write that is refused sets cmd_error at W + 1 and wins
+over the clear, so CTRL = 0x11 in TRAIN leaves cmd_error set.
+
 4.3 Sweep
 ---------
 
@@ -334,9 +371,28 @@ it and no PRBS31 is delivered as data. A cluster whose link-up bit is clear
 keeps both ports idle in ACTIVE.
 
 From release 1.4 a cluster whose elastic buffer has slipped keeps its RX
-port closed (section 3.2). The boundary does not clear STATUS.eb_slip, so
-software reopens such a port by writing CTRL[4] and then setting the RX-open
-bit again.
+port closed (section 3.2). A buffer can recentre in any link state, SEND
+and TRAIN included, and the boundary does not clear STATUS.eb_slip, so
+software opens the ports as follows:
+
+1. After the boundary, it clears the flags with CTRL[4] (CTRL = 0x14 gives
+   the boundary and the clear in one write). A recentre before the ports
+   open loses no data.
+2. It sets the RX-open bits and reads LINK_OPEN back. An RX-open bit that
+   reads 0 belongs to a buffer that has recentred since the clear, and its
+   STATUS.eb_slip bit is set. Steps 1 and 2 are repeated for that cluster.
+3. It sets the TX-open bits as above.
+
+A port closed by a slip in ACTIVE is reopened in the same way, by CTRL[4]
+and a write of 1 to its RX-open bit. CTRL[4] clears the flags of all four
+clusters, and a buffer that recentres after software's last STATUS read and
+no later than edge W + 2 of the clear loses its flag with the others, while
+its port stays closed (section 7.2). After every CTRL[4]
+software therefore reads LINK_OPEN back and handles each RX-open bit that
+reads 0, on a port that it had opened, as a slip of that cluster. The next
+LINK_OPEN write is built from that value and never from one read before the
+CTRL write, which would open such a port again after its lost words with
+no flag seen.
 
 5. Eye analysis
 ===============
@@ -403,36 +459,37 @@ asynchronously.
 Reset           What it does alone
 ==============  ===============================================================================
 rst_core_n      Within 6 clk_core cycles of the pin falling, every ``adp_tx_ready`` and
-                ``adp_rx_valid`` is low. The core logic, the partitions' core side included, is
-                reset 10 cycles after the pin falls and leaves reset 10 cycles after it rises.
-                The partitions' core side follows one cycle later, in the same cycle in
-                all four partitions. The core reset returns the link state to
-                IDLE, every register in section 7 to its reset value, the maps to identity and
-                the generators to their seeds. Every STATUS.eb_slip bit is cleared, so from
-                release 1.4 a port closed by a slip opens again like any other, at a write of 1
-                to its LINK_OPEN bit. The fclk_rx domains and the APB side are not
-                reset. ``phy_ctl_req`` is low in reset. The APB side sees the pin through a
-                two-stage synchroniser in pclk, and the core stops serving accesses within
-                3 clk_core cycles of the pin falling. An access whose completion has not
-                reached the APB side by the time it sees the pin is not completed then. It is
-                issued to the core again after the core reset ends and completes on the values
-                after the reset: a write takes effect after the reset (and may also have taken
-                effect before it), and a read returns the value after the reset. Only an
-                access that the core served before the pin fell can complete in the first
-                three pclk cycles after it. rst_core_n must stay low for at least three pclk
-                cycles.
+                ``adp_rx_valid`` is low. The top's core logic is reset 10 cycles after the pin
+                falls and leaves reset 10 cycles after it rises. The partitions' core side,
+                which holds the elastic buffers' read side and STATUS.eb_slip, follows one
+                cycle later (11 cycles after each), in the same cycle in all four partitions.
+                The core reset returns the link state to IDLE, every register in section 7 to
+                its reset value, the maps to identity and the generators to their seeds. Every
+                STATUS.eb_slip bit is cleared, and the first read position that a buffer takes
+                after the reset never sets its flag, so from release 1.4 a port closed by a
+                slip opens again like any other, at a write of 1 to its LINK_OPEN bit. The
+                fclk_rx domains and the APB side are not reset. ``phy_ctl_req`` is low in
+                reset. The APB side sees the pin through a two-stage synchroniser in pclk, and
+                the core stops serving accesses within 3 clk_core cycles of the pin falling. An
+                access whose completion has not reached the APB side by the time it sees the
+                pin is not completed then. It is issued to the core again after the core reset
+                ends and completes on the values after the reset: a write takes effect after
+                the reset (and may also have taken effect before it), and a read returns the
+                value after the reset. Only an access that the core served before the pin fell
+                can complete in the first three pclk cycles after it. rst_core_n must stay low
+                for at least three pclk cycles.
 rst_rxN_n       Within 4 clk_core cycles of the pin falling, cluster N's ``adp_rx_valid`` and
                 ``adp_tx_ready`` are low, and STATUS.rx_reset[N] is set. The fclk_rx logic of
                 cluster N is reset 8 fclk_rx cycles after the pin falls. The elastic buffer's
-                read side is frozen until the domain leaves reset, after which the buffer
-                recentres without setting its flag and the ports reopen. STATUS.rx_reset[N]
-                clears 17 to 19 clk_core cycles after the pin rises, and the ports may reopen
-                from then. Checkers of that cluster see no new data meanwhile. The reset does
-                not clear STATUS.eb_slip[N] or LINK_OPEN, and CTRL[4] still clears the flag
-                while the pin is low. From release 1.4 an RX port closed by a slip therefore
-                stays closed after the reset: LINK_OPEN.rx_open[N] reads 0, and a write of 1
-                to it has no effect until CTRL[4] has cleared the flag. Nothing else is
-                affected.
+                read side is frozen from the cycle in which STATUS.rx_reset[N] is set until it
+                clears, 17 to 19 clk_core cycles after the pin rises. The buffer then takes a
+                read position without setting its flag, and the ports may reopen. Checkers of
+                that cluster see no new data meanwhile. The reset does not clear
+                STATUS.eb_slip[N] or LINK_OPEN. The freeze stops only the setting of the flag,
+                so CTRL[4] clears it in every state, while the pin is low and after it rises
+                alike. From release 1.4 an RX port closed by a slip therefore stays closed
+                after the reset: LINK_OPEN.rx_open[N] reads 0, and a write of 1 to it has no
+                effect until CTRL[4] has cleared the flag. Nothing else is affected.
 presetn         The APB side is reset, and an access in progress is abandoned: its write
                 may or may not take effect. ``apb_pready`` is a pclk register, low from
                 the first pclk edge after presetn falls until presetn rises.
@@ -453,7 +510,12 @@ where its strobe is set. Reads and writes of an address not listed answer
 PSLVERR, and so do the accesses marked below. Writes to read-only fields
 are ignored. Every access completes with ``apb_pready`` after its core
 side has acted, which takes a few pclk cycles because of the clock
-crossing. Reset values apply after the core reset.
+crossing. An access to a register from 0x000 to 0x03C other than STORE_DATA
+acts at the sixth clk_core edge after the first pclk edge of its access
+phase (the first at which ``apb_psel`` and ``apb_penable`` are sampled
+high), or at the seventh when the request synchroniser resolves late. A
+write takes effect at that edge, and a read returns the value that the
+register holds just before it. Reset values apply after the core reset.
 
 7.1 Register map
 ----------------
@@ -473,9 +535,10 @@ Address        Name          Type  Fields
                                    [23:20] rx_reset (one a cluster, live)
 0x00C          LINK_OPEN     RW    [3:0] rx_open, [7:4] tx_open. Reset 0.
                                    Cleared by the boundary, which wins over a write.
-                                   From release 1.4 rx_open[c] is cleared and held at 0
-                                   while STATUS.eb_slip[c] is set, and a write of 1 to it
-                                   then has no effect (section 3.2).
+                                   From release 1.4 rx_open[c] takes 0 at every edge from
+                                   E + 1 to W + 3 of a slip of cluster c, and a write of 1
+                                   to it that acts at those edges has no effect
+                                   (section 7.2).
 0x010          SETTLE        RW    [15:0] cycles, reset 16
 0x014          LOCK_TIME     RW    [15:0] cycles, reset 16
 0x018          DWELL         RW    [15:0] cycles, reset 256
@@ -527,19 +590,33 @@ Where two requests meet on one register or resource, the outcome is:
 * The boundary and a LINK_OPEN write in the same cycle leave LINK_OPEN
   cleared.
 
-From release 1.4 the slip flag of cluster c meets these requests:
+From release 1.4 the slip flag of cluster c meets the requests below. E is
+the recentring edge of section 3.2, and W the edge at which a CTRL write
+with bit 4 set acts (section 7). At the partition's ports, E is the edge
+after which cluster c's ``sts_eb_slip`` is first 1, and CTRL[4] reaches the
+partitions as a one-cycle pulse on ``ctl_eb_clear``, high from W + 1 to
+W + 2. The flag clears at W + 3, and LINK_OPEN sees it one edge late, so
+rx_open[c] takes 0 at every edge from E + 1 to W + 3.
 
-* The flag and a LINK_OPEN write at one edge leave rx_open[c] at 0, and
-  the rest of the write takes effect. A write that acts at the recentring
-  edge itself, one edge before the register sees the flag, sets the bit for
-  one cycle, so the port can present one word read at the new position
-  within the four cycles of section 3.2.
-* The flag and the boundary at one edge leave LINK_OPEN cleared, and
-  rx_open[c] stays 0 until CTRL[4] has cleared the flag.
+* A LINK_OPEN write that acts at any edge from E + 1, the first at which
+  LINK_OPEN sees the flag, to W + 3 leaves rx_open[c] at 0, and the rest of
+  the write takes effect. A write of 1 that acts at E itself sets the bit
+  for one cycle, so the port can present one word read at the new position
+  within the four cycles of section 3.2. A write that acts after W + 3
+  takes effect.
+* A boundary clears LINK_OPEN at any edge. With the flag set, rx_open[c]
+  stays 0 after it until W + 3.
 * CTRL[4] and a LINK_OPEN write never meet in one cycle, because the
-  register port serves one access at a time. CTRL[4] clears the flag at the
-  third clk_core edge after its write acts, before the CTRL write completes
-  on APB, so a LINK_OPEN write issued after that completion sets rx_open[c]
-  unless the buffer has slipped again.
-* A recentre at the edge at which CTRL[4] acts on the flag keeps the flag
-  set, and the port stays closed.
+  register port serves one access at a time. CTRL[4] clears the flags of
+  all four clusters at W + 3, before the CTRL write completes on APB.
+* A recentre at W + 3 or later keeps its flag set, and the port stays
+  closed.
+* The clear also removes the flag of any other cluster whose buffer
+  recentred at W + 2 or earlier. If that cluster's port was open, its
+  rx_open bit has been cleared by W + 3, so the port is closed while
+  STATUS.eb_slip shows no slip, and a LINK_OPEN write built from a value
+  read before the recentre opens it again after lost words. Section 4.5
+  gives the rule that software follows.
+* A LINK_OPEN write issued after the CTRL write has completed sets
+  rx_open[c] unless the buffer recentres again at W + 3 or later, before
+  the write acts.
