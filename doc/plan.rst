@@ -54,9 +54,13 @@ gives ``boundary``. One ``ctl_map_load`` pulse reaches all four partitions
 in the same cycle and loads every active select from its shadow map, the
 state becomes ACTIVE and every LINK_OPEN bit is cleared. Software sets a
 cluster's RX-open bit once the far die has taken its own boundary, and its
-TX-open bit once the far die reports that cluster's RX open. The adapter
-ports of a cluster carry data only with its link-up bit and both open bits
-set. An acknowledge time-out or ``abort`` ends training in FAILED.
+TX-open bit once the far die reports that cluster's RX open. A buffer may
+have recentred during training, and from release 1.4 a set slip flag holds
+its RX port closed, so software clears the flags with CTRL[4] before it
+sets the RX-open bits and reads LINK_OPEN back after it (Kapiti-LTR
+interface, section 4.5). The adapter ports of a cluster carry data only
+with its link-up bit and both open bits set. An acknowledge time-out or
+``abort`` ends training in FAILED.
 
 The states, commands, eye rules and register map are those of the
 Kapiti-LTR interface, sections 4, 5 and 7.
@@ -74,17 +78,21 @@ Unit                     Clock           Function
 ``ltr_rx_capture``       fclk_rx (fall)  registers 18 lanes x 16 bits on the falling edge
 ``ltr_elastic_buffer``   fclk_rx, core   ``EB_DEPTH`` entries of 288 bits, Johnson pointers of
                                          2 x ``EB_DEPTH`` states, read position from the true
-                                         occupancy, sticky slip flag
+                                         occupancy, sticky slip flag that drives
+                                         ``sts_eb_slip`` itself
 ``ltr_prbs_checker``     clk_core        18 copies. Seeds from 31 received bits, refuses an
                                          all-zero seed, locks after a run of clean words and
                                          then runs free. Saturating 6-bit count of bit errors
 ``ltr_rx_crossbar``      clk_core        16 logical lanes, each selecting one of 18 physical
-                                         lanes or zero, one register stage
+                                         lanes or zero, one register stage, active selects
+                                         and the shadow map (``sts_rx_map``)
 ``ltr_prbs_generator``   clk_core        18 copies, PRBS31 at 16 bits a cycle, seed a lane
 ``ltr_tx_crossbar``      clk_core        18 physical lanes, each selecting a logical lane, its
-                                         generator or zero, with input and output registers
-``ltr_cluster_control``  clk_core        registered ``ctl_`` inputs, active and shadow maps,
-                                         result and status registers, port closing
+                                         generator or zero, with input and output registers,
+                                         active selects and the shadow map (``sts_tx_map``)
+``ltr_cluster_control``  clk_core        registered ``ctl_`` inputs, the core reset stage,
+                                         the fclk_rx reset state (``sts_rx_reset``), port
+                                         closing
 =======================  ==============  ========================================================
 
 A reseed makes every checker drop its lock. A checker that is not locked
@@ -209,9 +217,10 @@ presetn        ``apb_pready`` held low at once             the core side of the 
 A core reset leaves the APB side alone. Its acknowledge path is reset only
 by presetn, so an access that is waiting when the core reset starts is
 completed after the core reset ends, on the registers' reset values. While
-a fclk_rx domain is in reset its elastic buffer's read side and flag are
-frozen, because the write pointer can move several steps at once. The
-buffer recentres once the domain leaves reset.
+a fclk_rx domain is in reset its elastic buffer's read side is frozen and
+cannot set the slip flag, because the write pointer can move several steps
+at once. CTRL[4] still clears the flag. The buffer takes a new read
+position, without setting the flag, once the domain leaves reset.
 
 5. Budgets
 ==========
@@ -276,10 +285,38 @@ phy_rx_data                       350 ps max, 40 ps min,      none             s
 phy_tx_data                       350 ps                      none             same as block
 ================================  ==========================  ===============  ================
 
-The control ports are registered on both sides of the boundary, so the top
-drives them from a register and the budget leaves it the PHY control port's
-400 ps plus 100 ps of wire. The PHY pins of the top lie directly under the
-partition's lane pins, so those wires are a few micrometres long.
+The top drives every ``ctl_`` port from a register and the partition
+registers it again on entry, so the budget leaves the top the PHY control
+port's 400 ps plus 100 ps of wire. Every ``res_`` and ``sts_`` port leaves
+the register that holds its state. At the top ``res_lane`` goes straight
+into the result store's write registers, and the ``sts_`` ports reach the
+response register through the read multiplexers of STATUS and the map
+registers. The PHY pins of the top lie directly under the partition's lane
+pins, so those wires are a few micrometres long.
+
+From release 1.4 each ``sts_eb_slip`` also drives the next-state logic of
+its LINK_OPEN.rx_open bit, with no register between (section 10). The
+partition's own constraint brings the flag to its pin within 470 ps of the
+clock (1,000 ps less the 500 ps outside and the 30 ps uncertainty), so the
+top must fit the wire, the next-state logic and the flop's setup time into
+500 ps. The pin lies about 85 um from the west corner of each partition's
+north edge, and the register block near the middle of the top, so the
+wires from clusters 0 and 3 run up to 255 um across and up to 112 um up,
+about 370 um in all. The same nets already reach the STATUS multiplexer in
+the register block. The top's share is budgeted at SS as below.
+
+=================================================  ============
+Part of the path at the top                        Budget (ps)
+=================================================  ============
+repeated wire from the pin, up to about 370 um     320
+next-state logic of rx_open, the ECO's gates       120
+setup time of the LINK_OPEN flop                   60
+total                                              500
+=================================================  ============
+
+The ECO's sign-off times the path at the top against the partition's
+views, and flat timing checks it across the hierarchy, hold included, at
+SS, TT and FF in both modes.
 
 5.3 Hold buffers
 ----------------
@@ -483,8 +520,9 @@ fails whenever the synchroniser resolves late. The safe depths are 5 and 6,
 and the RTL refuses the others at elaboration. The read offset can range
 from 0 to ``EB_DEPTH`` - 5, so depth 6 keeps one spare cycle against phase
 wander before a recentre. Throughput does not depend on the depth. The
-depth is chosen among 5 and 6 at the first synthesis, as the RTL's default
-and not as an override, because the partition is hardened.
+depth is the RTL's default and not an override, because the partition is
+hardened, and it is 6 in every build. The band and the recentre that
+follow from it are specified in the Kapiti-LTR interface, section 3.2.
 
 6.3 Falling-edge capture
 ------------------------
@@ -763,3 +801,23 @@ runs ltr_cluster-13 and ltr_top-15 (commit ``e8768b5``).
 
 The elastic buffer depth moves the partition's size most, by 288 flops
 for each entry.
+
+10. Release 1.4 ECO
+===================
+
+Release 1.4 changes the design by one ECO, in which a set STATUS.eb_slip[c]
+clears LINK_OPEN.rx_open[c] and holds it at 0 until CTRL[4] clears the flag
+(Kapiti-LTR interface, sections 3.2 and 7.2). The change is a patch of the
+register block, applied after the boundary clear and the LINK_OPEN write,
+that ANDs each rx_open bit's next state with its inverted flag. It adds no
+register and no port.
+
+The RTL, constraints and scripts of the frozen design stay as they are, so
+make still rebuilds its databases, and the patch is applied to a copy. The
+ECO is made at the top alone, in the metal layers, on the routed top
+database, with the top's spare cells (section 7.3). The partitions are
+unchanged and keep their layouts and views, since their ``sts_eb_slip``
+pins already carry the flag to the top. The patched RTL is synthesised as
+the ECO's reference netlist. The ECO has a sign-off configuration of its
+own, with the top's limits and a table of what must stay frozen, and its
+timing includes the new path of section 5.2.
