@@ -511,11 +511,11 @@ PSLVERR, and so do the accesses marked below. Writes to read-only fields
 are ignored. Every access completes with ``apb_pready`` after its core
 side has acted, which takes a few pclk cycles because of the clock
 crossing. An access to a register from 0x000 to 0x03C other than STORE_DATA
-acts at the sixth clk_core edge after the first pclk edge of its access
-phase (the first at which ``apb_psel`` and ``apb_penable`` are sampled
-high), or at the seventh when the request synchroniser resolves late. A
-write takes effect at that edge, and a read returns the value that the
-register holds just before it. Reset values apply after the core reset.
+acts at the sixth clk_core edge after the first pclk edge at which
+``apb_psel`` and ``apb_penable`` are both sampled high, or at the seventh
+when the request synchroniser resolves late. A write takes effect at that
+edge, and a read returns the value that the register holds just before
+it. Reset values apply after the core reset.
 
 7.1 Register map
 ----------------
