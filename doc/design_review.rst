@@ -415,3 +415,225 @@ are listed below.
      - The figure was removed from the plan. The skew over every register
        and macro is measured in the clock report at each corner.
      - clock report, release run 1.2
+
+5. Review of the slip revision
+==============================
+
+The release 1.4 revision, in which a set slip flag closes its cluster's RX
+port (Kapiti-LTR interface, sections 3.2, 4.5, 6, 7.1 and 7.2), was reviewed
+against the requirements, the interface specification and the plan alone. In
+this section E is the recentring edge of the elastic buffer and W the edge
+at which a CTRL[4] write acts in the core. The cases worked without a fault
+were writes at E + 1 (tx_open and the other clusters unaffected), writes at
+E - 3 to E within the four cycles, the flag with the boundary at E or E + 1,
+a recentre exactly at W + 3, CTRL[4] against a LINK_OPEN write (they cannot
+meet), a second slip outside W to W + 2, a slip on one cluster while another
+is opened, rst_rxN_n alone in each state, rst_core_n alone, presetn, pairs
+of STATUS and LINK_OPEN reads for one cluster, and tx_open and the other
+clusters. The revision is frozen as an ECO, so the findings that proposed a
+design change are answered by a stated hazard and a rule for software. The
+edge counts below were read from the patched RTL register by register and
+seen again in short simulations of the patched top and of the elastic buffer
+alone. The findings and their resolution are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - CTRL[4] clears the flags of all four clusters. With cluster 0 closed
+       by a slip and STATUS read as eb_slip = 0001, cluster 1 recentres at
+       an edge S no later than W + 2, and both flags clear at W + 3. A
+       LINK_OPEN write built from a value read before S opens cluster 1
+       again after lost words with no flag ever seen, and a LINK_OPEN read
+       after W + 3 finds rx_open[1] = 0 with eb_slip[1] = 0. Section 7.2
+       also said that a later write sets the bit "unless the buffer has
+       slipped again", which is wrong for a recentre at W to W + 2.
+     - serious
+     - No design change, since the revision is frozen. The RTL clears every
+       flag at W + 3, so a recentre at W + 2 or earlier is cleared with it
+       and one at W + 3 or later is kept. Section 7.2 now states these edges
+       and section 4.5 the rule for software. After every CTRL[4] it reads
+       LINK_OPEN back, handles each RX-open bit that reads 0 on a port it
+       had opened as a slip, and builds the next LINK_OPEN write from that
+       value.
+     - Kapiti-LTR interface, sections 4.5 and 7.2; ECO bench, test of a
+       recentre of another cluster at W + 1, W + 2 and W + 3 of a CTRL[4]
+       write
+   * - L2
+     - Section 7.1 held rx_open[c] at 0 "while STATUS.eb_slip[c] is set",
+       but the flag is 1 from E while rx_open[c] stays 1 until E + 1, and a
+       write of 1 that acts at E sets the bit. At the other end the flag is
+       0 after W + 3, while a write that acts at W + 3 is still refused.
+     - serious
+     - The rule is now stated one edge late, as the RTL acts, since LINK_OPEN
+       takes the flag of the cycle before and applies it after the write.
+       rx_open[c] takes 0 at every edge from E + 1 to W + 3, and a write of
+       1 that acts at those edges has no effect. One that acts at E sets the
+       bit for one cycle, and one after W + 3 takes effect.
+     - Kapiti-LTR interface, sections 7.1 and 7.2; ECO bench, test of
+       LINK_OPEN writes that act at E, at E + 1 and after W + 3
+   * - L3
+     - Section 3.1 made the RX-open bit a same-cycle condition of
+       ``adp_rx_valid``, yet by section 3.2 valid can be 1 after E + 1 to
+       E + 3 while rx_open[c] is 0. The same lag follows a write of 0 and
+       the boundary, and the delay from a write of 1 to the first valid word
+       was not given. Section 3.3 had the same gap for ``adp_tx_ready``.
+     - serious
+     - Sections 3.1 and 3.3 now state the lag. A change of LINK_OPEN, of
+       the link state or of a link-up bit at edge X passes the top's control
+       register and the partition's input register and reaches
+       ``adp_rx_valid`` and ``adp_tx_ready`` at X + 3, so after a write of 1
+       at X the first valid word is presented in the cycle after X + 3.
+     - Kapiti-LTR interface, sections 3.1 and 3.3; ECO bench, test of the
+       delay from a LINK_OPEN write to ``adp_rx_valid`` and
+       ``adp_tx_ready``
+   * - L4
+     - With rst_rxN_n low, the flag set and CTRL[4] acting, section 6 had
+       the flag read 0, section 3.2 said that it keeps its value during the
+       reset, and the plan (section 4.3) called it frozen. A CTRL[4] after
+       the pin rises but before the read side runs again was covered by no
+       text.
+     - serious
+     - In the RTL the freeze gates only the setting of the flag, and the
+       clear acts in every state. Sections 3.2 and 6 and the plan's section
+       4.3 now say so, and section 6 gives the freeze as the window in which
+       STATUS.rx_reset[N] is set, from within 4 clk_core cycles of the pin
+       falling to 17 to 19 cycles after it rises.
+     - Kapiti-LTR interface, sections 3.2 and 6; design plan, section 4.3;
+       ECO bench, test of CTRL[4] while rst_rxN_n is low and before
+       STATUS.rx_reset[N] clears
+   * - L5
+     - After rst_core_n the read side takes a position again, and "without
+       setting its flag" was stated for rst_rxN_n alone, so a first position
+       that set the flag would keep every port closed after a core reset.
+       Section 6 also had the partitions included in the reset at 10 cycles
+       and then following one cycle later, which left open whether the flag
+       clears at 10 or 11.
+     - serious
+     - The core reset clears the buffer's centred state, and its first
+       position never sets the flag. Section 6 now says so, and that the
+       partitions' core side, which holds the read side and STATUS.eb_slip,
+       follows the top's 10 cycles by one (11 cycles).
+     - Kapiti-LTR interface, section 6; ECO bench, test of a port closed by
+       a slip across rst_core_n
+   * - L6
+     - The plan (section 5.2) left the ``sts_`` ports 500 ps outside the
+       partition with at least 100 ps of top wire, as ports registered on
+       both sides, while the revision puts LINK_OPEN's next-state logic
+       behind the wire from the partition's north edge to the register block
+       (about 255 to 435 um from clusters 0 and 3) with no register first.
+       The plan gave no budget and named neither the revision nor the level
+       that the ECO changes.
+     - serious
+     - The plan's section 5.2 now budgets the path, with the wire (at most
+       about 370 um by the floorplan), the next-state logic and the setup
+       time within the 500 ps at the top, and its section 10 describes the
+       ECO (the top alone, in the metal layers, the partitions unchanged).
+       The ``sts_`` ports already reached the response register through the
+       STATUS multiplexer, so section 5.2 no longer calls them registered on
+       both sides.
+     - timing of the ECO's layout (sign-off and flat timing at SS, TT and FF
+       in both modes)
+   * - L7
+     - A recentre during SEND or TRAIN, with no data flowing, sets
+       eb_slip[c], which the boundary does not clear. Software that follows
+       section 4.5 and the plan's section 1 writes rx_open[c] = 1 after the
+       boundary, the write completes, rx_open[c] reads 0 and the port never
+       opens.
+     - serious
+     - The buffer recentres in every link state, since only the fclk_rx
+       reset holds it. The clear and a read-back of LINK_OPEN were added to
+       the opening sequence of section 4.5 and of the plan's section 1.
+     - Kapiti-LTR interface, section 4.5; design plan, section 1; ECO bench,
+       test of a recentre in SEND or TRAIN before the ports open
+   * - L8
+     - The meeting cases of section 7.2 were defined on the edge at which an
+       access acts, tied to APB only by "a few pclk cycles", and E could be
+       seen only at a partition pin, so a test driven from the ports could
+       neither aim at a case nor tell which one it hit.
+     - serious
+     - Section 7 now gives the acting edge of a register access, the sixth
+       clk_core edge after the first pclk edge at which ``apb_psel`` and
+       ``apb_penable`` are both sampled high, or the seventh when the
+       request synchroniser resolves late. Section 7.2
+       names the points to probe, the partition's ``sts_eb_slip`` pin for E
+       and the one-cycle ``ctl_eb_clear`` pulse from W + 1 to W + 2.
+     - Kapiti-LTR interface, sections 7 and 7.2; ECO bench, test of the
+       acting edge of a register access
+   * - L9
+     - With CTRL = 0x11 in TRAIN, start is refused and sets cmd_error while
+       CTRL[4] clears it. Which wins was not stated, nor the edge at which
+       CTRL[4] clears cmd_error, nor whether CTRL[4] acts together with
+       another command bit.
+     - serious
+     - Section 4.2 now states what the RTL does. CTRL[4] acts with any
+       command bits of its write and clears cmd_error at W + 1 and the flags
+       at W + 3. A refused command of the same write sets cmd_error at
+       W + 1 and wins, so 0x11 in TRAIN leaves cmd_error set.
+     - Kapiti-LTR interface, section 4.2; ECO bench, test of CTRL = 0x11 in
+       TRAIN
+   * - L10
+     - The specification gave no EB_DEPTH, the plan (section 6.2) allowed 5
+       or 6 and the build uses 6. With a band of 0 to 1 every recentre lands
+       on the far edge of the band, so a reversal of the wander by one
+       position recentres again, and from release 1.4 each recentre closes
+       the port.
+     - serious
+     - No hysteresis is added, since the revision is frozen. At depth 6 the
+       band is a lag of -1 to 1 around a centre of 0, three positions wide,
+       but a recentre takes place as the phase crosses an edge of it. That
+       leaves two words of wander to the next recentre in the same direction
+       and just over one word in the other, so the conclusion holds. Section
+       3.2 now gives EB_DEPTH = 6, the band, the step of two words (one when
+       the synchroniser resolves late) and both margins, and the plan's
+       section 6.2 the depth.
+     - Kapiti-LTR interface, section 3.2; design plan, section 6.2; ECO
+       bench, test of a wander reversal after a recentre
+   * - L11
+     - Section 2.2 said that every ``sts_`` output leaves a register, so
+       that the control interface adds one cycle each way, section 3.2 said
+       that the ``sts_eb_slip`` pin adds no stage, and the plan (section 2)
+       put the flag in ``ltr_elastic_buffer`` and the status registers in
+       ``ltr_cluster_control``.
+     - minor
+     - In the RTL every ``res_`` and ``sts_`` port is driven straight from
+       the register that holds its state, the buffer's flag included.
+       Section 2.2 now says so, with only the ``ctl_`` side adding a cycle,
+       and the plan's unit table names the register behind each port.
+     - Kapiti-LTR interface, section 2.2; design plan, section 2
+   * - L12
+     - E was defined as the edge at which the read side moves, while the
+       split into two old and two new words holds only if the read pointer
+       and the flag change at E and the read register takes its word at E
+       from the pointer before E.
+     - minor
+     - That is how the RTL acts. The read register takes the last word of
+       the old position at E and the first of the new one at E + 1. Section
+       3.2 now defines E on the read pointer and the flag and says where
+       each word is read.
+     - Kapiti-LTR interface, section 3.2; ECO bench, test of the words
+       presented around E
+   * - L13
+     - In section 7.2, "the flag and a LINK_OPEN write at one edge" and
+       "the flag and the boundary at one edge" left open whether E or E + 1
+       was meant until the next sentence.
+     - minor
+     - Section 7.2 now names the edge, the first at which LINK_OPEN sees
+       the flag (E + 1).
+     - Kapiti-LTR interface, section 7.2
+   * - L14
+     - Section 3.2 said that the flag tells software that words were lost,
+       but a repeat loses no word (repeats leave with valid low), and from
+       release 1.4 a repeat closes the port as well.
+     - minor
+     - In the RTL every recentre sets the flag. Section 3.2 now says that a
+       repeat sets it as a skip does, and so closes the port, although it
+       loses no word.
+     - Kapiti-LTR interface, section 3.2; ECO bench, test of a repeat
+       closing the port
