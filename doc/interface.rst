@@ -387,12 +387,11 @@ A port closed by a slip in ACTIVE is reopened in the same way, by CTRL[4]
 and a write of 1 to its RX-open bit. CTRL[4] clears the flags of all four
 clusters, and a buffer that recentres after software's last STATUS read and
 no later than edge W + 2 of the clear loses its flag with the others, while
-its port stays closed (section 7.2). After every CTRL[4]
-software therefore reads LINK_OPEN back and handles each RX-open bit that
-reads 0, on a port that it had opened, as a slip of that cluster. The next
-LINK_OPEN write is built from that value and never from one read before the
-CTRL write, which would open such a port again after its lost words with
-no flag seen.
+its port stays closed (section 7.2). After every CTRL[4] software therefore
+reads LINK_OPEN back and handles each RX-open bit that reads 0, on a port
+that it had opened, as a slip of that cluster. The next LINK_OPEN write is
+built from that value and never from one read before the CTRL write, which
+would open such a port again after its lost words with no flag seen.
 
 5. Eye analysis
 ===============
