@@ -211,7 +211,7 @@ class Tracer:
                 net = bits(pins["A"], module)[0]
             elif cell.startswith("BUF"):
                 net = bits(pins["A"], module)[0]
-            elif cell.startswith("INV"):
+            elif cell.startswith(("INV", "CKINV")):
                 inverters += 1
                 net = bits(pins["A"], module)[0]
             elif is_scan_flop(cell):
