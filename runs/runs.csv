@@ -45,3 +45,5 @@ ltr_top-24,ltr_top,84760c5,signoff,35.8,0,8.7,0,0,3622.8,release run 1.2 (make s
 ltr_cluster-21,ltr_cluster,b69d9a3,signoff,74.6,0,10.5,0,0,3887.2,make signoff from a clean checkout of the fix of release 1.2's open items (rst_rx_n held 25 ps early): SIGNOFF PASS; 28 passed; hold buffers 6.26%
 ltr_top-25,ltr_top,b69d9a3,signoff,10.6,0,8.3,0,0,3609.9,make signoff from a clean checkout of the fix (lead sizing 4 ps inside each band): SIGNOFF FAIL on record alone (setup 10.6 ps against the recorded 35.8); every own check passed; flat hold 8.5 ps at shift FF; leads within their bands; 62.6 min
 ltr_top-26,ltr_top,9f3ff8c,final,58.7,0,9.6,,,,top synthesized against the partition's budget view (flat timing on the flow's extraction, partition of run 21): func SS setup 58.7 ps flat, shift FF hold 9.6 ps; against release 1.2's partition 48.3 ps; tree without data-path timing tried and dropped (-17.1 ps at route); partial sign-off of slack recorded 61.5 ps setup, 8.3 ps hold
+ltr_cluster-22,ltr_cluster,2fe7a5c,signoff,74.6,0,10.5,0,0,3887.2,release run 1.3 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; layout that of run ltr_cluster-21 bit for bit; hold buffers 6.26%
+ltr_top-27,ltr_top,2fe7a5c,signoff,61.5,0,8.3,0,0,3626.1,release run 1.3 (make signoff from a clean checkout): SIGNOFF FAIL on record alone (wire length 740984 um against 762919 recorded; only slack had been recorded for the new layout); own checks 26 of 30 steps (partition pins 10.6 and 13.1 ps apart at TT and FF; scan trace of the final netlist stopped at a CKINVDCx20); flat setup 61.4 ps, hold 6.8 ps; 62.1 min in all
