@@ -15,17 +15,21 @@ around the block and what the hand-off package holds. The ports, registers
 and the behaviour at the ports are given in the Kapiti-LTR interface, and
 the budgets and their derivations in the Kapiti-LTR design plan.
 
-The release run of version 1.2 was ``make signoff`` from a clean checkout
-of commit ``84760c5``. It built both levels, ran the sign-off command on
-each, ran the project's own checks and gathered the hand-off package.
-The partition passed all 28 checks of its sign-off run ltr_cluster-20 and
-the top all 30 of run ltr_top-24, both with SIGNOFF PASS. Of the
-project's own checks in that run, flat timing misses hold by 4.7 ps on
-one shift-mode path at FF, which also fails the top's hold budget and the
-hand-off step, and the clock report misses the plan's band for one lead
-at FF (section 10). Every other check passed, and every failing case
-failed as it should. Figures name the run or layout they come from, and
-the run records are kept in ``runs/``.
+The release run of version 1.3 was ``make signoff`` from a clean checkout
+of commit ``2fe7a5c``. It built both levels, ran the sign-off command on
+each, ran the project's own checks and gathered the hand-off package. The
+partition passed all 28 checks of its sign-off run ltr_cluster-22 with
+SIGNOFF PASS. The top passed 29 checks of run ltr_top-27 and failed the
+record check alone, so that run reads SIGNOFF FAIL. Its wire length came
+to 740,984 um against the 762,919 um on record, because the figures
+recorded before the run renewed only the slack figures of the new layout.
+Of the project's own checks, 26 steps passed and 4 failed: the top's
+sign-off step above, the clock report on the spread of the partitions'
+``clk_core`` pins at TT and FF (section 4), and the hand-off step and the
+scan chain table on the trace of the top's final netlist (section 7). Flat
+timing passed at every corner in both modes, and every failing case failed
+as it should. Figures name the run or layout they come from, and the run
+records are kept in ``runs/``.
 
 The *final layouts* are the layouts that the release run built on four
 threads a stage. Since release 1.1 (commit ``77b8d9d``, runs
@@ -39,9 +43,19 @@ spare cells of section 8, the PHY port buffer band of run ltr_top-06, the
 grid of runs ltr_top-07 and ltr_top-09, the design repair of the nets
 behind ``scan_mode`` and ``scan_en``, and a clock ECO that sizes the
 partition pins' branches, the SRAM taps and the scan_clk pins' buffers.
-The partition's final layout has 3,886.6 um2 of cells and 24,220 placed
-cells, whose hold buffers take 6.24% of the area without the spares.
-Every figure that the release run measures is taken from it.
+
+Since release 1.2 (commit ``84760c5``, runs ltr_cluster-20 and
+ltr_top-24) the partition's shift constraints hold ``rst_rx_n`` against
+an input 25 ps early, as they hold the chain inputs, and the top sizes
+each lead to stay 4 ps inside its band. The top is synthesized against a
+budget view of the partition, which carries the partition's port
+budgets, instead of the partition's layout views (run ltr_top-26). The
+top's layout is therefore new, while the partition's is that of run
+ltr_cluster-21. Each hold buffer is now filed under the clocks of the
+worst hold path through it (section 6). The partition's final layout has
+3,887.2 um2 of cells and 24,211 placed cells (run ltr_cluster-22), whose
+hold buffers take 6.26% of the area without the spares. Every figure
+that the release run measures is taken from the final layouts.
 
 1. Hand-off package
 ===================
@@ -51,8 +65,16 @@ budget of each level and gathers the files below under
 ``build/handoff/LEVEL/``. The parasitics are taken from each level's
 sign-off run, which must have been made from the same final layout. Every
 file is built from committed sources, and none is committed. In release
-run 1.2 the command took 127 s from the finished layouts, and failed on
-the top's hold budget (section 10) after gathering the package.
+run 1.3 the command took 119 s from the finished layouts. Both hold
+budgets passed and every file was gathered, but the step failed on the
+scan chain trace of the top. The trace of the top's final netlist stopped
+at a repair inverter on the path to ``scan_out[28]`` (rebuffer7557, a
+CKINVDCx20_ASAP7_75t_R), which the trace script of that commit did not
+read as an inverter. The ``ltr_top_scan_chains.rpt`` of that package
+therefore ends in the error and counts 24,399 of the 25,032 scan flops on
+chains, with chain 28 missing. The script was fixed after the release
+(commit ``6dbf9c5``), and its trace of the package's netlists is given in
+section 7. The package itself was not written again.
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
@@ -159,16 +181,17 @@ the partitions, between the 1.08 um halos of its two partitions. Every
 channel row ends in a tap cell on both sides. A fence keeps placed logic
 out of the channel rows, and its only members are the channel's spare
 cells (section 8). Decaps and fillers take the remaining sites. In the
-final layout of run ltr_top-24 each channel holds 358 taps, 1,439 or
+final layout of run ltr_top-27 each channel holds 358 taps, 1,439 or
 1,440 decap cells, 356 fillers and the 10 or 11 cells of its spare site,
 and no other cell, which fill its 459.05 um2 of rows (``make
-channel-cells``). The routed picture's density map counts no filler or
-decap cell, in 10 um bins from the core's origin, so a bin that lies
-wholly inside a channel shows only its taps and spares and is drawn
-darkest. Only the third channel has such a bin, which is why it looks
-darker than the other two.
+channel-cells`` in release run 1.3). The routed picture's density map
+counts no filler or decap cell, in 10 um bins from the core's origin, so
+a bin that lies wholly inside a channel shows only its taps and spares
+and is drawn darkest. Only the third channel has such a bin, which is
+why it looks darker than the other two.
 
-The pins of ``ltr_top`` are on three sides, as below (final layout).
+The pins of ``ltr_top`` are on three sides, as below (final layout of
+run ltr_top-27).
 
 =====================================  ======  =====  ==============================================
 Pins                                   Side    Layer  Position
@@ -234,24 +257,26 @@ between the chip's supply and the feed points is the chip's and adds to
 the block's, so the chip must keep the supply at the feed points within
 its own budget, above the block's 3%.
 
-The drops on the final layouts are given below, from runs ltr_top-24 and
-ltr_cluster-20 of the release run. The sum is that of the two sign-off
+The drops on the final layouts are given below, from runs ltr_top-27 and
+ltr_cluster-22 of release run 1.3. The sum is that of the two sign-off
 figures, as the run's own IR share check reads them.
 
 ==========  ===================  ======================  ==========================
 Rail        Top (limit 2%)       Partition (limit 1%)    Sum (limit 3%)
 ==========  ===================  ======================  ==========================
-VDD         1.653%               0.364%                  2.017%
+VDD         1.654%               0.363%                  2.018%
 VSS         1.537%               0.305%                  1.842%
 ==========  ===================  ======================  ==========================
 
-The top's worst drop reads 11.6 mV in run ltr_top-24. In release 1.1 it
-lay on both rails at the node in the middle of ``u_cluster0`` where the
-check draws that partition's current, and its place was not read again.
-The power check of run ltr_top-24 counts each partition at the 13.25 mW
-of its own run. The decaps in the channels draw
-no static current, so they do not lower these drops. The SRAM power and so
-every drop that includes it rests on the typical SRAM model and is an
+The top's worst drop reads 11.6 mV on VDD and 10.8 mV on VSS in run
+ltr_top-27. On both rails it lies at the node in the middle of
+``u_cluster0`` (x = 76.3 um, y = 24.7 to 25.1 um) where the check draws
+that partition's current, as the run's node voltages show
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of its output
+folder). The power check of run ltr_top-27 counts each partition at the
+13.26 mW of its own run. The decaps in the channels draw no static
+current, so they do not lower these drops. The SRAM power and so every
+drop that includes it rests on the typical SRAM model and is an
 estimate.
 
 4. Clocks
@@ -260,19 +285,19 @@ estimate.
 The clocks that the chip provides are listed below. Every functional clock
 is asynchronous to the others. The insertion figures are the latest clock
 arrival at any register or macro at SS. They come from the project's clock
-report of release run 1.2, read on flat timing of its layouts with the
-parasitics that runs ltr_top-24 and ltr_cluster-20 extracted.
+report of release run 1.3, read on flat timing of its layouts with the
+parasitics that runs ltr_top-27 and ltr_cluster-22 extracted.
 
 ================  ========  ==================================  =====================================
 Clock             Period    Insertion at SS (limit)             What the chip provides
 ================  ========  ==================================  =====================================
-``clk_core``      1.0 ns    453.3 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
+``clk_core``      1.0 ns    452.9 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
                                                                 adapter layer are balanced to 575 ps
-``fclk_rx0..3``   1.0 ns    244.7 ps from the partition pin     the PHY's forwarded clocks,
+``fclk_rx0..3``   1.0 ns    245.5 ps from the partition pin     the PHY's forwarded clocks,
                             in each partition (350 ps)          frequency-locked to clk_core, duty
                                                                 cycle 50% with at most 5% error
 ``pclk``          10 ns     not limited                         the APB clock
-``scan_clk``      10 ns     630.4 ps from the top pin to the    the shift clock, which every clock
+``scan_clk``      10 ns     626.4 ps from the top pin to the    the shift clock, which every clock
                             clk_core tree in shift mode (not    root takes in shift mode
                             limited)
 ================  ========  ==================================  =====================================
@@ -284,53 +309,60 @@ partitions, where the tree starts, so the pin's load is that one buffer
 input.
 
 The same report gives the balance inside the block, below in ps, the
-worst over both modes (release run 1.2, flat timing). Every figure is
-within its limit at every corner but one partition's lead at FF.
+worst over both modes (release run 1.3, flat timing). Every figure is
+within its limit at every corner but the spread of the partitions'
+``clk_core`` pins at TT and FF, which fails the clock report.
 
 ==========================================  ==============  =============  =============  ===============
 Figure                                      SS              TT             FF             Limit
 ==========================================  ==============  =============  =============  ===============
-clk_core skew across the hierarchy          70.3            62.3           57.9           100
-partition clk_core pins, spread             4.2             2.6            2.6            10 (plan)
-clk_core skew in a partition                15.8            10.8           11.3           80
-fclk_rx skew in a partition                 26.1            17.3           14.2           80
-scan_clk skew in a partition, both trees    35.9 to 41.1    17.3 to 26.7   14.2 to 22.1   80
-scan_clk skew across the hierarchy          76.1            62.3           57.9           100
-lead of clk_core pin over scan_clk pin      61.4 to 67.2    45.0 to 56.5   36.4 to 50.0   45 to 72, 30 to
+clk_core skew across the hierarchy          57.9            46.1           43.9           100
+partition clk_core pins, spread             3.2             **10.6**       **13.1**       10 (plan)
+clk_core skew in a partition                15.2            10.7           11.7           80
+fclk_rx skew in a partition                 26.6            17.7           14.5           80
+scan_clk skew in a partition, both trees    34.3 to 36.6    20.6 to 22.0   18.1 to 19.5   80
+scan_clk skew across the hierarchy          57.9            46.1           43.9           100
+lead of scan_clk pin over clk_core pin      65.5 to 68.4    49.2 to 51.3   38.5 to 40.7   45 to 72, 30 to
                                                                                           57, 22 to 47
                                                                                           (plan)
-SRAMs ahead of their input registers        31.0 to 39.8    27.6 to 29.3   21.0 to 28.4   20 to 40 (plan)
+SRAMs ahead of their input registers        25.0 to 34.8    24.0 to 29.9   22.2 to 27.8   20 to 40 (plan)
 ==========================================  ==============  =============  =============  ===============
+
+The spread of the four partitions' ``clk_core`` pins meets the plan's
+10 ps at SS (3.2 ps) and misses it at TT (10.6 ps) and FF (13.1 ps), in
+both modes. Its cause has not been traced. The clk_core skew across the
+hierarchy stays within its 100 ps limit at every corner, and flat timing
+of the hierarchy passed at every corner in both modes (section 6).
 
 In shift mode ``scan_clk`` clocks both trees of a partition and every
 register of the top. The fclk_rx tree is reached from the partition's
 ``scan_clk`` pin through its test clock mux, and at SS its insertion from
-that pin (273.2 to 274.5 ps) exceeds that of the clk_core tree from the
-``clk_core`` pin (185.1 to 187.3 ps) by about 87 ps. The top therefore
-drives each ``scan_clk`` pin ahead of the ``clk_core`` pin by a lead, from
-a trunk of its own that starts on the clk_core test mux's ``scan_clk``
-input (Kapiti-LTR design plan, section 5.6). The partition's shift
-constraints give its ``clk_core`` port a clock of its own,
-``scan_clk_core``, whose source latency is the lead at which hold is
-judged: 90 ps at SS, 70 ps at TT and 58 ps at FF. A chip that reuses the
-partition's constraints must keep that relation. Its own sign-off reads
-12.7 ps of clock skew in run ltr_cluster-20, against 87.9 ps with both
-pins at time zero in release 1.1.
+that pin (274.2 to 274.7 ps) exceeds that of the clk_core tree from the
+``clk_core`` pin (185.8 to 188.9 ps) by 86 to 89 ps, partition by
+partition. The top therefore drives each ``scan_clk`` pin ahead of the
+``clk_core`` pin by a lead, from a trunk of its own that starts on the
+clk_core test mux's ``scan_clk`` input (Kapiti-LTR design plan, section
+5.6). The partition's shift constraints give its ``clk_core`` port a clock
+of its own, ``scan_clk_core``, whose source latency is the lead at which
+hold is judged: 90 ps at SS, 70 ps at TT and 58 ps at FF. A chip that
+reuses the partition's constraints must keep that relation. Its own
+sign-off reads 12.4 ps of clock skew in run ltr_cluster-22, against 87.9
+ps with both pins at time zero in release 1.1.
 
-u_cluster2's lead reads 50.0 ps at FF, 3.0 ps over the plan's band, and
-stands open in ``signoff/pending`` (section 10). Its hold is judged at
-58 ps, so the crossings from the fclk_rx tree into the clk_core tree are
-covered. The shift views of the partition leave the lead out, since it
-is the top's to deliver.
+Every partition's lead lies within the plan's band at every corner in
+release run 1.3, at most 40.7 ps at FF against the 58 ps at which hold
+is judged, so the crossings from the fclk_rx tree into the clk_core tree
+are covered. The shift views of the partition leave the lead out, since
+it is the top's to deliver.
 
 The port budgets count from the mean clock arrival at the block's own port
 registers, not from the 575 ps figure. In run ltr_top-17 of release 1.1
 the mean clk_core arrival at the top's 19 port registers was 402.5 ps at
-SS and 244.5 ps at FF, and release run 1.2 gives no figure for it. On the layouts of ``0b92375`` the mean of the early and late clk_core
-arrivals at the partitions' registers was 390.9 ps at SS and 242.9 ps at
-FF (flat timing of the hold budget), and the release run gives no figure
-for it. The views hold these arrivals, so the chip needs them only to
-judge how far its balance point lies from the block's.
+SS and 244.5 ps at FF. On the layouts of ``0b92375`` the mean of the early
+and late clk_core arrivals at the partitions' registers was 390.9 ps at SS
+and 242.9 ps at FF (flat timing of the hold budget). Neither figure was
+read in release run 1.3. The views hold these arrivals, so the chip needs
+them only to judge how far its balance point lies from the block's.
 
 The port budgets of both modes are given below, each as the delay left
 outside the block.
@@ -403,53 +435,95 @@ check.
 The hold budget times each level alone with the flow's own extraction,
 and the flat hierarchy with the netlists and parasitics of the sign-off
 runs, as ``make flat-timing`` does, so that both give the same flat
-figures. The results below are those of release run 1.2 (layouts of runs
-ltr_cluster-20 and ltr_top-24). The worst hold slack of each level alone
-is 11.8 ps in the partition and 10.1 ps at the top. The flat hierarchy's
+figures. The results below are those of release run 1.3 (layouts of runs
+ltr_cluster-22 and ltr_top-27). The worst hold slack of each level alone
+is 11.6 ps in the partition and 10.1 ps at the top. The flat hierarchy's
 worst hold slack, in ps over both modes, is below.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
 ======================================  ===================  ===================  ========================
-flat hierarchy, functional mode         30.2                 17.0                 8.6
-flat hierarchy, shift mode              27.1                 6.9                  **-4.7**
+flat hierarchy, functional mode         27.7                 17.5                 6.8
+flat hierarchy, shift mode              26.7                 17.5                 6.8
 ======================================  ===================  ===================  ========================
 
-The shift-mode miss at FF is the one path from the top's ``rst_rx0_n``
-port into the first stage of u_cluster0's fclk_rx reset synchroniser
-(section 10), so the top's hold budget fails. The worst flat setup slack
-is 35.9 ps (functional, SS).
+The worst flat hold at FF lies in both modes on the path from
+u_cluster2's lane checker count (``lane_check[12]``) into the result
+store's write data (``pair_wdata[336]``). Release 1.2's shift-mode miss
+from ``rst_rx0_n`` is closed, and the worst input path into a partition
+reads 11.3 ps in shift mode at FF (from ``adp_tx_data[21]``). The worst
+flat setup slack is 61.4 ps (functional, SS). The top's hold budget
+passed.
 
-The hold buffers of each level are below. The share is taken over the
-level's standard-cell area without the spare cells.
+Each level's worst hold slack by launch and capture clock is given
+below, in ps, from its hold budget report. Every endpoint is counted under
+the clocks of its worst path, and the four fclk_rx clocks of the top are
+given together.
+
+===========  =====  ================================  ==============  ==============  ==============
+Level        Mode   Launch > capture                  SS              TT              FF
+===========  =====  ================================  ==============  ==============  ==============
+partition    func   clk_core > clk_core               32.1            20.4            11.6
+partition    func   fclk_rx > fclk_rx                 31.8            18.8            11.9
+partition    shift  scan_clk_core > scan_clk_core     32.1            20.4            11.6
+partition    shift  scan_clk > scan_clk               31.8            18.8            11.9
+partition    shift  scan_clk > scan_clk_core          64.7            33.9            15.1
+``ltr_top``  func   clk_core > clk_core               28.6            17.9            10.1
+``ltr_top``  func   pclk > pclk                       35.2            19.4            11.9
+``ltr_top``  func   fclk_rxN > fclk_rxN               260.1 to 260.8  334.5 to 335.0  375.1 to 375.5
+``ltr_top``  shift  scan_clk > scan_clk               28.6            17.9            10.1
+===========  =====  ================================  ==============  ==============  ==============
+
+The hold buffers of each level are below, by the clock pair of the worst
+hold path through each buffer. The share is taken over the level's
+standard-cell area without the spare cells.
+
+==========================================  ==================  ==================
+Launch > capture                            ``ltr_cluster``     ``ltr_top``
+==========================================  ==================  ==================
+clk_core > clk_core                         771 (1.60%)         399 (0.92%)
+fclk_rx > fclk_rx                           1,639 (3.29%)       none
+pclk > pclk                                 none                1 (0.00%)
+scan_clk > scan_clk                         20 (0.04%)          33 (0.08%)
+scan_clk > scan_clk_core                    603 (1.30%)         none
+scan_clk_core > scan_clk_core               14 (0.03%)          none
+total (limit)                               3,047, 6.26% (8%)   433, 1.00% (10%)
+==========================================  ==================  ==================
+
+The same buffers are given below by the place they serve. The partition
+boundary row sums the report's rows of the boundary pins, and its share
+is taken from their areas.
 
 ==========================================  ==================  ==================
 Place                                       ``ltr_cluster``     ``ltr_top``
 ==========================================  ==================  ==================
-scan chains                                 2,149 (4.26%)       269 (0.61%)
-core logic, the crossings included          600 (1.29%)         127 (0.29%)
-crossbar inputs                             260 (0.60%)         none
-SRAM inputs                                 none                32 (0.07%)
-partition boundary pins                     47 (0.05%)          10 (0.02%)
-on no worst hold path                       none                2 (0.01%)
-total (limit)                               6.24% (8%)          1.00% (10%)
+scan chains                                 2,134 (4.26%)       349 (0.82%)
+core logic, the crossings included          602 (1.30%)         20 (0.04%)
+crossbar inputs                             260 (0.59%)         none
+SRAM inputs                                 none                47 (0.11%)
+partition boundary pins                     51 (0.11%)          17 (0.04%)
+total (limit)                               6.26% (8%)          1.00% (10%)
 ==========================================  ==================  ==================
 
 Inside the partition the buffers pile up on the scan links of the fclk_rx
-chains, about one a link. Nearly all of those links run between two
-entries of the elastic buffer, whose clock gates share only the root
-buffer below the test clock mux, so the 5% derate on about 75 to 90 ps of
-unshared clock path at FF and the skew between the gated subtrees leave
-most links a few picoseconds short of the 10 ps hold margin (run record
-``runs/ltr_top-23-shift-lead.rst``, section 5). The crossings from the
-fclk_rx tree into the clk_core tree (core logic) took about 600 buffers in
-shift mode, where hold is judged at the top of the lead's band plus the
-top's derate. The 662 buffers that release 1.1 put on ``phy_tx_data`` at
-the top are gone, since the partitions' ``clk_core`` pins are now held
-back until their PHY TX outputs meet hold within 25 ps of their adapter
-inputs (run ltr_top-18). SRAM read data needs none, since the SRAM's
-clock-to-output is 218 ps. The SRAM figures rest on the typical SRAM
-model and are estimates.
+chains. Nearly all of those links run between two entries of the elastic
+buffer, whose clock gates share only the root buffer below the test clock
+mux, so the 5% derate on about 75 to 90 ps of clock path below that root
+at FF and the skew between the gated subtrees leave most links a few
+picoseconds short of the 10 ps hold margin (record of run ltr_top-23,
+section 5). The crossings from the fclk_rx tree into the clk_core tree
+(core logic) took 603 buffers in shift mode (``scan_clk >
+scan_clk_core``), where hold is judged at the top of the lead's band plus
+the top's derate. Release 1.1 put 662 buffers on ``phy_tx_data`` at the
+top, and release 1.3 puts 6 there, since the partitions' ``clk_core`` pins
+are now held back until their PHY TX outputs meet hold within 25 ps of
+their adapter inputs (run ltr_top-18). SRAM read data needs none, since
+the SRAM's clock-to-output is 218 ps. The SRAM figures rest on the typical
+SRAM model and are estimates.
+
+The top's layout is new in this release. Its buffers on core logic fell
+from 127 in release 1.2 to 20, and those on its scan chains rose from
+269 to 349.
 
 7. Scan
 =======
@@ -465,16 +539,27 @@ falling-edge flop is followed by a rising-edge one. The domain is the
 functional clock port that reaches the clock pins of a chain's flops, and
 a chain with flops of two domains would show both.
 
-The table below is generated by ``make scan-table`` from the scan chain
-trace of the hand-off package (``ltr_top_scan_chains.rpt``, the top's final
-netlist traced with the partition's), and is pasted here from its comment
-line to the sentence after it. A trace that holds an error, or a partition
-copy whose chains differ from the first copy's, gives no table. The
-figures come from release run 1.2 (commit ``84760c5``), whose table
-equals that of a build of the release 1.1 design. The trace of the placed
-netlists, which the scan shift test reads, gives the same table.
+The table below is generated by ``make scan-table`` from a scan chain
+trace of the top's final netlist with the partition's, and is pasted here
+from its comment line to the sentence after it. A trace that holds an
+error, or a partition copy whose chains differ from the first copy's,
+gives no table. By default the table reads the hand-off package's trace
+(``ltr_top_scan_chains.rpt``).
 
-.. Generated by scripts/scan_table.py from build/handoff/ltr_top/ltr_top_scan_chains.rpt
+In release run 1.3 that trace stopped at the repair inverter rebuffer7557
+on the path to ``scan_out[28]`` (section 1), and ``make scan-table``
+failed. The table below was made after the release, with the trace
+script of commit ``6dbf9c5``, which reads CKINVDC cells as inverters. It
+traced the release's final netlists as the package holds them
+(``ltr_top.v`` and ``ltr_cluster.v``) into ``build/scan/``, and the table
+was made from that report with ``SCAN_TRACE`` pointing at it. Chain 28
+holds six inverters there, an even count, so its parity is that of the
+other chains 8c+4. The release run's trace of the placed netlists, which
+its scan shift test read and passed on all 40 chains, gives the same
+table, as did release 1.2. The final netlists were not simulated in
+shift mode.
+
+.. Generated by scripts/scan_table.py from build/scan/ltr_top_scan_chains.rpt
 
 ============  ==========  =======  =========  ==========
 Chains        Domain      Flops    Latency    Inverted
@@ -513,18 +598,18 @@ through them.
 ``make spare-map`` writes the map of each level from its final layout
 into ``build/checks/spares/LEVEL.rpt``. It also fails if a spare is not
 fixed, if an input is off its tie or an output drives a net, or if a
-count differs from the plan. The spare maps of the release run are not
-yet in these notes. The maps below are those of the final layouts of runs
-ltr_cluster-13 and ltr_top-15 (commit ``e8768b5``), in four
-columns of the die and two bands split at half its height. The
+count differs from the plan. The maps below are those of release run 1.3
+(final layouts of runs ltr_cluster-22 and ltr_top-27), in four columns
+of the die and two bands split at half its height. Both equal the maps of
+release 1.2. The
 partition's regions are 38.1 um wide and split at y = 22.4 um. The top's
 columns are 161.3 um wide, about one partition each (cluster 0 to 3 west
 to east), and split at y = 80.6 um.
 
 The spares of one partition are given below. Each of the four copies
-holds the same cells. The partition's 24 sites lie in three lines of eight,
-at about y = 2, 15 to 26 and 35 to 38 um, so the middle line counts
-mostly to the south band.
+holds the same cells. The partition's 24 sites lie in three lines of
+eight, at about y = 2 to 8, 15 to 25 and 34 to 38 um, so the middle line
+counts mostly to the south band.
 
 =====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
 Region                 INV  NAND2  NOR2  AOI21  MUX  BUF  SDFH  SDFL  DFFHQN  Total
@@ -541,25 +626,24 @@ all                    48   48     48    24     24   24   24    8     8       25
 =====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
 
 The spares of the top's own logic are given below. The top has 30
-sites. In the final layout of run ltr_top-24, 27 stand in bins over its
-logic rows, and one stands in each partition channel, in the row nearest
-the channel's middle (sites 27, 28 and 29, at y = 25.7 to 26.2 um and x =
-157.9, 322.1 and 486.3 um). The map below is that of run ltr_top-15,
-before the channel sites, so all 30 of its sites stood in bins. The south
-band holds the rows above the partitions, and the north band those around
-and above the SRAMs.
+sites. In the final layout of run ltr_top-27, 27 stand over its logic
+rows, and one stands in each partition channel, in the row nearest the
+channel's middle (sites 27, 28 and 29, with their cells at about
+y = 25 to 26 um and x = 158, 322 and 486 um in the top's final DEF). The
+channel sites count to the south band, which holds the rows above the
+partitions, and the north band holds those around and above the SRAMs.
 
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 Region                     INV  NAND2  NOR2  AOI21  MUX  BUF  SDFH  DFFHQN  DFFASR  Total
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
-south, above cluster 0     4    4      4     2      2    2    2     0       1       21
-south, above cluster 1     4    4      4     2      2    2    1     1       0       20
-south, above cluster 2     4    4      4     2      2    2    1     0       0       19
-south, above cluster 3     4    4      4     2      2    2    2     1       1       22
-north, x 0 to 161          12   12     12    6      6    6    4     1       0       59
-north, x 161 to 322        10   10     10    5      5    5    3     1       0       49
-north, x 322 to 484        10   10     10    5      5    5    3     0       1       49
-north, x 484 to 645        12   12     12    6      6    6    4     2       1       61
+south, x 0 to 161          4    4      4     2      2    2    2     0       0       20
+south, x 161 to 322        8    7      7     3      3    4    2     1       0       35
+south, x 322 to 484        2    3      3     2      2    1    1     0       0       14
+south, x 484 to 645        6    6      6     3      3    3    2     1       1       31
+north, x 0 to 161          8    8      8     4      4    4    2     1       1       40
+north, x 161 to 322        12   12     12    6      6    6    5     1       1       61
+north, x 322 to 484        12   12     10    5      5    6    3     1       0       54
+north, x 484 to 645        8    8      10    5      5    4    3     1       1       45
 all                        60   60     60    30     30   30   20    6       4       300
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 
@@ -568,9 +652,8 @@ one of the site's inverters on the select), BUFx4, the rising-edge scan
 flop SDFHx1, the falling-edge scan flop SDFLx1, DFFHQNx1 and the
 asynchronous set and reset flop DFFASRHQNx1, all LVT. On top of these
 each partition has 24 tie cells and the top 34. The partition's spares
-take 34.64 um2 and the top's 36.54 um2 (runs ltr_cluster-13 and
-ltr_top-15). The Kapiti-LTR design plan
-(section 7.3) derives the mix and the count.
+take 34.64 um2 and the top's 36.54 um2 (release run 1.3). The Kapiti-LTR
+design plan (section 7.3) derives the mix and the count.
 
 9. Typical-only SRAM model
 ==========================
@@ -583,50 +666,66 @@ clock offsets of section 4 and the IR drop of section 3.
 10. Open items
 ==============
 
-Both sign-off runs of the release run passed. Two items of the project's
-own checks stay open. They stand in ``signoff/pending`` with their
-figures, and their meaning for integration is given beside them.
+The partition's sign-off run passed, and the top's failed its record
+check alone. Of the project's own checks, the clock report, the hand-off
+step and the scan chain table failed. The items of release run 1.3 and
+their meaning for integration are given below.
 
 ==============================  ===========================================  =========================================
 Item                            Figure                                       For integration
 ==============================  ===========================================  =========================================
-shift hold on ``rst_rx0_n``     flat hold -4.7 ps in shift mode at FF from   none in the functional mode. A chip
-(``flat_shift_hold_rst_rx``)    ``rst_rx0_n`` into u_cluster0's fclk_rx      that holds ``rst_rx0_n`` steady while
-                                reset synchroniser; the top's hold budget    the chains shift never switches the
-                                and the hand-off step fail on it             path. Otherwise the miss is real
-shift lead at FF                u_cluster2's ``clk_core`` pin 50.0 ps        none. Shift hold inside the partition
-(``shift_lead_band_ff``)        after its ``scan_clk`` pin at FF, against    is judged at 58 ps at FF, and flat
-                                the plan's 22 to 47 ps                       timing passes every crossing
+top sign-off, record check      run ltr_top-27 measured 740,984 um of wire   none. The recorded figures were renewed
+                                against the 762,919 um recorded before the   before the run for slack alone, and
+                                run, outside the 15,300 um tolerance         every check of the layout passed
+spread of the partitions'       10.6 ps at TT and 13.1 ps at FF in both      none seen. Flat timing passed at every
+``clk_core`` pins               modes, against the plan's 10 ps (3.2 ps at   corner in both modes, and clk_core skew
+(clock report)                  SS). The cause has not been traced           across the hierarchy is 43.9 to 57.9 ps
+                                                                             against 100 ps
+scan chain trace of the         the trace stopped at rebuffer7557 (a         take the chains from section 7, not from
+hand-off package (hand-off      CKINVDCx20 repair inverter) on the path to   the package's report. The fixed trace of
+step and scan chain table)      ``scan_out[28]``, so the package's report    the same netlists counts 25,032 flops on
+                                counts 24,399 of 25,032 flops on chains      40 chains
+                                and no table was made
 ==============================  ===========================================  =========================================
 
-The shift-mode skew of ``scan_clk``, which stood open in release 1.1, is
-within its limits at every corner (section 4).
+The two items of release 1.2 are closed in this run. Flat shift hold at
+FF reads 6.8 ps, and the path from ``rst_rx0_n`` is no longer the worst
+input path (section 6). Every partition's lead lies within its band at
+every corner (section 4). The shift-mode skew of ``scan_clk``, which
+stood open in release 1.1, is within its limits at every corner.
 
 11. What was run and what was not
 ==================================
 
 The release run built both levels from a clean checkout of commit
-``84760c5`` and ran the sign-off command on each (runs ltr_cluster-20 and
-ltr_top-24). Both passed. It then ran the project's own checks on the
-final layouts: flat timing and the clock report on sign-off's extraction,
-the threshold-voltage mix and the IR share, and for each level the
-hold-buffer share, the hold budget, utilisation, the spare map, the X
-check after reset and the scan shift, and at the top the channel counts.
-Each check with a failing case was run on it as well. The run ended with
-the pictures, ``make handoff`` and the scan chain table. The partition's
-sign-off run, beside the top's build, ended its last check after 1,059 s,
-and the top's after 2,267 s, with its DRC check ending at 2,256 s. The
-own checks took about 220 s, the pictures 12 s and the hand-off step
-127 s, and the whole run 67 minutes. The build steps ran synthesis and
-the seven layout stages once for each level.
+``2fe7a5c`` on a host of 15 cores, with eight sign-off jobs and four
+threads a layout stage, and ran the sign-off command on each (runs
+ltr_cluster-22 and ltr_top-27). The partition passed, and the top failed
+its record check alone. The run then ran the project's own checks on the
+final layouts: flat timing and the clock report on sign-off's
+extraction, the threshold-voltage mix and the IR share, and for each
+level the hold-buffer share, the hold budget, utilisation, the spare map,
+the X check after reset and the scan shift, and at the top the channel
+counts. Each check with a failing case was run on it as well. The run
+ended with the pictures, ``make handoff`` and the scan chain table, and
+the last two failed on the scan chain trace (section 7). The partition's
+sign-off run, beside the top's build, ended its last check after 979 s,
+and the top's after 2,050 s, its last check being DRC. The own checks
+took 226 s by the step times of the run's summary, the pictures 11 s and
+the hand-off step 119 s, and the whole run 62.1 minutes. The build steps
+ran synthesis and the seven layout stages once for each level.
+
+After the release, the fixed scan chain trace (commit ``6dbf9c5``) was
+run on the release's final netlists, and the scan chain table was made
+from it (section 7). Nothing else of the release run was repeated.
 
 The sign-off command's checks of the final layouts, among them timing,
 slew, IR drop, DRC and LVS, come from the release run. The top's setup
-slack is 35.8 ps (functional, SS) and its hold slack 8.7 ps (FF) in run
-ltr_top-24, against 9.5 ps and 9.3 ps in run ltr_top-17 of release 1.1.
-The partition's worst setup slack is 74.3 ps in run ltr_cluster-20, in
-shift mode at FF, its functional setup slack at SS is 127.9 ps, and its
-worst hold slack is 11.6 ps at FF.
+slack is 61.5 ps (functional, SS) and its hold slack 8.3 ps (FF) in run
+ltr_top-27, against 35.8 ps and 8.7 ps in run ltr_top-24 of release 1.2.
+The partition's worst setup slack is 74.6 ps in run ltr_cluster-22, in
+shift mode at FF, its functional setup slack at SS is 126.0 ps, and its
+worst hold slack is 10.5 ps at FF.
 
 The package was read back by hand on the layouts of commit ``0b92375``,
 built before release 1.0, and this was not repeated on the final
