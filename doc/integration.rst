@@ -330,7 +330,10 @@ SRAMs ahead of their input registers        25.0 to 34.8    24.0 to 29.9   22.2 
 
 The spread of the four partitions' ``clk_core`` pins meets the plan's
 10 ps at SS (3.2 ps) and misses it at TT (10.6 ps) and FF (13.1 ps), in
-both modes. Its cause has not been traced. The clk_core skew across the
+both modes. The clock ECO balances the pins at SS, and the pins are held
+back by 0, 1, 2 and 1 delay buffers for PHY TX hold, whose delay falls
+faster from SS to FF than the tree's wires, so u_cluster2's pin comes
+13.1 ps before u_cluster0's at FF. The clk_core skew across the
 hierarchy stays within its 100 ps limit at every corner, and flat timing
 of the hierarchy passed at every corner in both modes (section 6).
 
@@ -679,7 +682,7 @@ top sign-off, record check      run ltr_top-27 measured 740,984 um of wire   non
                                 run, outside the 15,300 um tolerance         every check of the layout passed
 spread of the partitions'       10.6 ps at TT and 13.1 ps at FF in both      none seen. Flat timing passed at every
 ``clk_core`` pins               modes, against the plan's 10 ps (3.2 ps at   corner in both modes, and clk_core skew
-(clock report)                  SS). The cause has not been traced           across the hierarchy is 43.9 to 57.9 ps
+(clock report)                  SS), from unequal delay buffers (section 4)  across the hierarchy is 43.9 to 57.9 ps
                                                                              against 100 ps
 scan chain trace of the         the trace stopped at rebuffer7557 (a         take the chains from section 7, not from
 hand-off package (hand-off      CKINVDCx20 repair inverter) on the path to   the package's report. The fixed trace of
