@@ -48,12 +48,16 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow settings, for SPARE_CELLS")
     parser.add_argument("--columns", type=int, default=4)
     parser.add_argument("--lines", type=int, default=2)
+    parser.add_argument("--used", help="spare cells that an ECO wired, one a line")
     parser.add_argument("--report", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
     level = arguments.level
 
     try:
+        used = set()
+        if arguments.used:
+            used = {line.strip() for line in open(arguments.used) if line.strip()}
         planned = planned_cells(arguments.config)
         macros = read_lef_macros(arguments.lef)
         design = read_def(arguments.def_path)
@@ -80,8 +84,12 @@ def main():
             if inst not in spares:
                 faults.append(f"tie net {net} reaches {inst}/{pin}, which is no spare")
 
+    for name in sorted(used - set(spares)):
+        faults.append(f"{name} is listed as used and is no spare")
+
     counts = defaultdict(Counter)
     totals = Counter()
+    used_sites = defaultdict(list)
     area = 0.0
     for name, data in sorted(spares.items()):
         master = data["master"]
@@ -94,18 +102,26 @@ def main():
             faults.append(f"{name} is {data['status']}, not FIXED")
         if name in ties:
             continue
+        wired = []
         for pin, direction in macros[master]["pins"].items():
             if pin in ("VDD", "VSS"):
                 continue
             net = pin_nets.get((name, pin))
             if direction == "OUTPUT" and net is not None:
-                faults.append(f"{name}/{pin} drives {net}")
+                wired.append(f"{name}/{pin} drives {net}")
             elif direction == "INPUT" and net not in tie_nets:
-                faults.append(f"{name}/{pin} is on {net or 'no net'}, not on a spare tie")
+                wired.append(f"{name}/{pin} is on {net or 'no net'}, not on a spare tie")
         kind = cell_type(master)
+        totals[kind] += 1
+        if name in used:
+            if not wired:
+                faults.append(f"{name} is listed as used and is still tied and open")
+            site = name[len(SPARE_PREFIX):].split("_")[0]
+            used_sites[site].append((name, kind, data["x"] / design["units"], data["y"] / design["units"]))
+            continue
+        faults.extend(wired)
         region = region_of(data["x"] / design["units"], data["y"] / design["units"], xs, ys)
         counts[region][kind] += 1
-        totals[kind] += 1
 
     for kind in sorted(set(planned) | set(totals)):
         if planned.get(kind, 0) != totals.get(kind, 0):
@@ -123,8 +139,19 @@ def main():
                 row = counts[(line, column)]
                 report.write(f"{label:30}" + "".join(f"{row[kind]:>13}" for kind in kinds)
                              + f"{sum(row.values()):>8}\n")
-        report.write(f"{'all':30}" + "".join(f"{totals[kind]:>13}" for kind in kinds)
-                     + f"{sum(totals.values()):>8}\n")
+        left = Counter()
+        for row in counts.values():
+            left.update(row)
+        report.write(f"{'all':30}" + "".join(f"{left[kind]:>13}" for kind in kinds)
+                     + f"{sum(left.values()):>8}\n")
+        if used:
+            taken = Counter(kind for cells in used_sites.values() for _, kind, _, _ in cells)
+            report.write(f"{'used by the ECO':30}" + "".join(f"{taken[kind]:>13}" for kind in kinds)
+                         + f"{sum(taken.values()):>8}\n")
+            report.write(f"\nused by the ECO, {sum(taken.values())} cells on {len(used_sites)} site{'s' if len(used_sites) > 1 else ''}\n")
+            for site, cells in sorted(used_sites.items()):
+                for name, kind, x, y in sorted(cells):
+                    report.write(f"  site {site}  {name:14} {kind:10} at ({x:.2f}, {y:.2f}) um\n")
         report.write(f"\nlines split y = {', '.join(f'{y:.1f}' for y in ys)} um\n")
 
     with open(arguments.report) as report:
