@@ -316,3 +316,5 @@ signoff:
 include scripts/checks.mk
 include tools/equiv.mk
 include tools/gatesim.mk
+
+include eco/layout.mk

@@ -1,0 +1,495 @@
+# ============================================================================
+# ltr_top_slip.tcl : RX port closed on a buffer slip, in spare gates
+# ============================================================================
+
+source flow/ltr_top/setup.tcl
+
+set corners [setting CORNERS]
+read_libraries $corners
+define_modes $corners
+load_stage
+source flow/common/rc.tcl
+hook_settings
+
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+  -clock [setting CLOCK_LAYERS]
+
+set block [ord::get_db_block]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc is_supply {iterm} {
+  expr {[[$iterm getMTerm] getSigType] in {POWER GROUND}}
+}
+
+proc write_lines {file lines} {
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+
+# ============================================================================
+# Start layout
+# ============================================================================
+
+# Master, place and status of every cell, and the shapes of every wire, so
+# that the end of the script can show that no cell moved and that only the
+# nets of the change carry new wires.
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+                                      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $places
+}
+
+proc wire_shapes {wire} {
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  set shapes {}
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      lappend shapes [list via [$shape getViaXY]]
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+proc wire_digests {} {
+  set digests {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set digests [$net getName] [wire_shapes $wire]
+    }
+  }
+  return $digests
+}
+
+set places_before [cell_places]
+set wires_before  [wire_digests]
+
+# ============================================================================
+# Registers and slip flags
+# ============================================================================
+
+# Bits 0 to 3 of LINK_OPEN are rx_open of clusters 0 to 3, and the D pin of
+# each scan register takes its next state.
+proc link_open_register {bit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "u_registers.link_open\\\[$bit\\\]*" $name] && [scan_is_flop [$inst getMaster]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] registers for link_open\[$bit\]"
+  }
+  return [lindex $found 0]
+}
+
+# The slip flag leaves each partition on sts_eb_slip and reaches the
+# register block through repeaters. Each stage is a net that carries the
+# flag or its inverse, as {net inverted}.
+proc slip_stages {partition} {
+  set net [[[[ord::get_db_block] findInst $partition] findITerm sts_eb_slip] getNet]
+  set stages {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue stage]
+    lappend stages $stage
+    lassign $stage net inverted
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^(INV|BUF)x} $master -> kind]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        lappend queue [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+      }
+    }
+  }
+  return $stages
+}
+
+# Stage whose pins lie nearest a point
+proc nearest_stage {stages point} {
+  set best ""
+  foreach stage $stages {
+    foreach iterm [[lindex $stage 0] getITerms] {
+      set gap [distance [centre [$iterm getInst]] $point]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap {*}$stage]
+      }
+    }
+  }
+  lrange $best 1 2
+}
+
+set bits {}
+set sum_x 0
+set sum_y 0
+set partitions [partition_instances]
+for {set bit 0} {$bit < [llength $partitions]} {incr bit} {
+  set register [link_open_register $bit]
+  dict set bits $bit register $register
+  dict set bits $bit old_net [[$register findITerm D] getNet]
+  dict set bits $bit stages [slip_stages [lindex $partitions $bit]]
+  lassign [centre $register] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set register_centre [list [expr {$sum_x / [dict size $bits]}] [expr {$sum_y / [dict size $bits]}]]
+
+# ============================================================================
+# Spare sites
+# ============================================================================
+
+# A spare is free while every input is on its site's tie net and its
+# output is open.
+proc spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[is_supply $iterm]} {
+      continue
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    } elseif {[$iterm isInputSignal] && ($net eq "NULL" || ![string match ${::spare_prefix}* [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Free gates of each site as a list of cell type (NOR2x1) and instance
+set sites {}
+foreach inst [spare_insts] {
+  if {![regexp "^${spare_prefix}(\\d+)_\\d+\$" [$inst getName] -> site]} {
+    continue
+  }
+  if {![spare_is_flop [$inst getMaster]] && [spare_is_free $inst]} {
+    regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} kind
+    dict lappend sites $site $kind $inst
+  }
+}
+
+set order {}
+dict for {site cells} $sites {
+  set sum_x 0
+  set sum_y 0
+  foreach {kind inst} $cells {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [expr {[llength $cells] / 2}]
+  dict set site_centres $site [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  lappend order [list [distance [dict get $site_centres $site] $register_centre] $site]
+}
+set site_order [lmap entry [lsort -integer -index 0 $order] { lindex $entry 1 }]
+
+# ============================================================================
+# Mapping
+# ============================================================================
+
+# Each form gives the new next state, old AND NOT slip, from a slip stage
+# of the polarity named. Its pins take the old D net, the slip stage or
+# the first cell's output, and a pin left out stays on its tie: AO22 with
+# B1 and B2 low is an AND, NAND2 with both inputs joined an inverter and
+# AOI21 with A1 and A2 joined a NOR. Forms of fewer cells come first.
+set forms {
+  {inverted {AO22x1 {A1 old A2 slip}}}
+  {true     {INVx2 {A old} NOR2x1 {A first B slip}}}
+  {true     {NAND2x1 {A old B old} AOI21x1 {A1 first A2 first B slip}}}
+}
+
+# The cells of a form taken from a site's free list and the list left,
+# or nothing where the site lacks one of them
+proc take_cells {site_cells form_cells} {
+  set taken {}
+  foreach {kind pins} $form_cells {
+    set index [lsearch -exact $site_cells $kind]
+    while {$index >= 0 && $index % 2} {
+      set index [lsearch -exact -start [expr {$index + 1}] $site_cells $kind]
+    }
+    if {$index < 0} {
+      return {}
+    }
+    lappend taken [lindex $site_cells [expr {$index + 1}]] $pins
+    set site_cells [lreplace $site_cells $index [expr {$index + 1}]]
+  }
+  list $taken $site_cells
+}
+
+# Each bit takes the nearest site that can hold one of its forms, and
+# there the form of fewest cells that the polarity of the slip stage
+# nearest the site allows.
+dict for {bit data} $bits {
+  set placed 0
+  foreach site $site_order {
+    lassign [nearest_stage [dict get $data stages] [dict get $site_centres $site]] slip_net inverted
+    foreach form $forms {
+      lassign $form polarity cells
+      if {($polarity eq "inverted") != $inverted} {
+        continue
+      }
+      set result [take_cells [dict get $sites $site] $cells]
+      if {[llength $result]} {
+        lassign $result taken left
+        dict set sites $site $left
+        dict set bits $bit site $site
+        dict set bits $bit slip_net $slip_net
+        dict set bits $bit polarity $polarity
+        dict set bits $bit cells $taken
+        set placed 1
+        break
+      }
+    }
+    if {$placed} {
+      break
+    }
+  }
+  if {!$placed} {
+    error "eco: no free spare site holds the change of bit $bit"
+  }
+}
+
+# ============================================================================
+# Connections
+# ============================================================================
+
+global_route -start_incremental
+
+# Spare gates and their tie nets are kept from repair, so the keep is
+# lifted for the move and set again after it.
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set kept [list $inst [$inst isDoNotTouch]]
+  if {$old ne "NULL"} {
+    lappend kept $old [$old isDoNotTouch]
+  }
+  foreach {object keep} $kept {
+    $object setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach {object keep} $kept {
+    $object setDoNotTouch $keep
+  }
+}
+
+# The old D net, the slip stage, the new nets and the tie net of every
+# moved input are the nets whose pins change.
+set touched {}
+set used {}
+set mapping {}
+dict for {bit data} $bits {
+  set register [dict get $data register]
+  set cells    [dict get $data cells]
+  set nets [dict create old [dict get $data old_net] slip [dict get $data slip_net] \
+              next [odb::dbNet_create $block eco_rx_open_next_$bit]]
+  if {[llength $cells] == 4} {
+    dict set nets first [odb::dbNet_create $block eco_rx_open_old_n_$bit]
+  }
+  set last [lindex $cells end-1]
+  foreach {inst pins} $cells {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[is_supply $iterm]} {
+        continue
+      } elseif {[$iterm isOutputSignal]} {
+        move_pin $iterm [dict get $nets [expr {$inst eq $last ? "next" : "first"}]]
+      } elseif {[dict exists $pins $pin]} {
+        lappend touched [$iterm getNet]
+        move_pin $iterm [dict get $nets [dict get $pins $pin]]
+      }
+    }
+    lappend used [$inst getName]
+  }
+  move_pin [$register findITerm D] [dict get $nets next]
+  lappend touched {*}[dict values $nets]
+
+  set gates [lmap {inst pins} $cells { format "%s (%s)" [$inst getName] [[$inst getMaster] getName] }]
+  lappend mapping [format "bit %d  site %s  %s  old %s  slip %s (%s)" $bit [dict get $data site] \
+                     [join $gates ", "] [[dict get $nets old] getName] [[dict get $nets slip] getName] \
+                     [dict get $data polarity]]
+}
+set touched [lsort -unique $touched]
+set touched_names [lsort [lmap net $touched { $net getName }]]
+foreach line $mapping {
+  puts "eco: $line"
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The touched nets are routed anew from their pins. No cell moves, so the
+# fill stays as it was.
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# The router moves wires of other nets aside to make room, so every other
+# net is held as a special net whose wire shapes stand as fixed metal. The
+# original wires are only detached meanwhile, and come back unchanged.
+set held {}
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || $net in $touched} {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held $net $wire $special
+}
+puts "eco: [expr {[llength $held] / 3}] nets held while [llength $touched] are routed"
+
+detailed_route -output_drc $stage_dir/drc.rpt \
+  -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+  -top_routing_layer [setting MAX_ROUTING_LAYER] \
+  -verbose 1
+
+foreach {net wire special} $held {
+  odb::dbSWire_destroy $special
+  $net clearSpecial
+  $wire attach $net
+}
+
+# The whole layout is checked again with every wire in place.
+drt::check_drc -output_file $stage_dir/drc_check.rpt
+
+save_stage
+write_verilog -remove_cells [concat [setting FILL_CELLS] [setting TAP_CELL_NAME]] \
+  $stage_dir/${design_top}_netlist.v
+
+# ============================================================================
+# Checks of the change
+# ============================================================================
+
+set moved {}
+set places_after [cell_places]
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    lappend moved $name
+  }
+}
+dict for {name place} $places_before {
+  if {![dict exists $places_after $name]} {
+    lappend moved $name
+  }
+}
+
+set others {}
+set wires_after [wire_digests]
+foreach name [lsort -unique [concat [dict keys $wires_before] [dict keys $wires_after]]] {
+  if {$name in $touched_names} {
+    continue
+  }
+  set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : ""}]
+  set after  [expr {[dict exists $wires_after $name] ? [dict get $wires_after $name] : ""}]
+  if {$before ne $after} {
+    lappend others $name
+  }
+}
+
+# The spares that the change did not use must still be tied and open.
+set faults {}
+foreach inst [spare_insts] {
+  set name [$inst getName]
+  if {![string match ${spare_prefix}*_tie_* $name] && $name ni $used && ![spare_is_free $inst]} {
+    lappend faults "$name is wired"
+  }
+}
+
+set channel [open $stage_dir/drc_check.rpt]
+set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+close $channel
+write_lines $stage_dir/eco_nets.txt $touched_names
+write_lines $stage_dir/eco_spares.txt [lsort $used]
+write_lines $stage_dir/eco_mapping.rpt [concat $mapping [list \
+  "nets of the change [llength $touched_names]: [join $touched_names { }]" \
+  "cells moved, added, removed or changed [llength $moved]" \
+  "other nets with new wires [llength $others]" \
+  "routing violations $violations"]]
+
+if {[llength $moved] || [llength $others] || [llength $faults] || $violations} {
+  error "eco: [llength $moved] cells changed ([lrange $moved 0 4]), [llength $others] other nets\
+         rerouted ([lrange $others 0 4]), $violations routing violations, [join $faults {; }]"
+}
+puts "eco: [llength $touched_names] nets rerouted, no cell moved, no routing violation"
+
+# ============================================================================
+# Parasitics and results
+# ============================================================================
+
+extract_parasitics -ext_model_file [setting RCX_RULES]
+write_spef $stage_dir/$design_top.spef
+read_spef $stage_dir/$design_top.spef
+set ::clock_tree_built 1
+read_modes
+
+check_antennas -report_file $stage_dir/antennas.rpt
+report_stage
+report_scene_slacks slacks.rpt
+report_clock_trees clock_trees.rpt
+report_clock_arrivals [sram_instances]
+report_hold_buffers hold_buffers.rpt [setting HOLD_LIMIT_PCT]
+check_stage
+
+# ----------------------------------------------------------------------------
+# Paths through the new gates
+# ----------------------------------------------------------------------------
+
+# The worst setup and hold path through the output of each gate of the
+# change, in every scene
+set table [list [format "%-14s %-10s %-9s %9s  %s" gate master scene slack_ps path]]
+foreach name [lsort $used] {
+  set pin [get_pins $name/Y]
+  set master [regsub {_ASAP7_75t_\w+$} [[[$block findInst $name] getMaster] getName] {}]
+  foreach scene [scene_names] {
+    foreach {side check} {max setup min hold} {
+      set path [lindex [find_timing_paths -through $pin -path_delay $side -scenes $scene] 0]
+      if {$path eq ""} {
+        lappend table [format "%-14s %-10s %-9s %9s  %s" $name $master $scene - "no $check path"]
+        continue
+      }
+      lappend table [format "%-14s %-10s %-9s %9.1f  %s %s -> %s" $name $master $scene \
+                       [get_property $path slack] $check \
+                       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+write_lines $stage_dir/eco_paths.rpt $table
+report_to eco_paths_full.rpt {
+  report_checks -through [get_pins [lmap name $used { string cat $name /Y }]] -scenes [scene_names] -path_delay max -group_path_count 8 -fields {slew cap fanout} -digits 1
+  report_checks -through [get_pins [lmap name $used { string cat $name /Y }]] -scenes [scene_names] -path_delay min -group_path_count 8 -fields {slew cap fanout} -digits 1
+}
