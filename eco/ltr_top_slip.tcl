@@ -293,6 +293,7 @@ proc move_pin {iterm net} {
 # moved input are the nets whose pins change.
 set touched {}
 set used {}
+set slip_pins {}
 set mapping {}
 dict for {bit data} $bits {
   set register [dict get $data register]
@@ -313,6 +314,9 @@ dict for {bit data} $bits {
       } elseif {[dict exists $pins $pin]} {
         lappend touched [$iterm getNet]
         move_pin $iterm [dict get $nets [dict get $pins $pin]]
+        if {[dict get $pins $pin] eq "slip"} {
+          lappend slip_pins [$inst getName]/$pin
+        }
       }
     }
     lappend used [$inst getName]
@@ -470,22 +474,30 @@ check_stage
 # ----------------------------------------------------------------------------
 
 # The worst setup and hold path through the output of each gate of the
-# change, in every scene
-set table [list [format "%-14s %-10s %-9s %9s  %s" gate master scene slack_ps path]]
-foreach name [lsort $used] {
-  set pin [get_pins $name/Y]
-  set master [regsub {_ASAP7_75t_\w+$} [[[$block findInst $name] getMaster] getName] {}]
-  foreach scene [scene_names] {
-    foreach {side check} {max setup min hold} {
-      set path [lindex [find_timing_paths -through $pin -path_delay $side -scenes $scene] 0]
-      if {$path eq ""} {
-        lappend table [format "%-14s %-10s %-9s %9s  %s" $name $master $scene - "no $check path"]
-        continue
-      }
-      lappend table [format "%-14s %-10s %-9s %9.1f  %s %s -> %s" $name $master $scene \
-                       [get_property $path slack] $check \
-                       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+# change, and through each input that takes a slip flag, in every scene
+proc path_line {through pin scene} {
+  set line [format "%-20s %-9s" $through $scene]
+  foreach {side check} {max setup min hold} {
+    set path [lindex [find_timing_paths -through $pin -path_delay $side -scenes $scene] 0]
+    if {$path eq ""} {
+      append line [format "  %s none" $check]
+    } else {
+      append line [format "  %s %7.1f %s -> %s" $check [get_property $path slack] \
+                     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
+  }
+  return $line
+}
+
+set table [list [format "%-20s %-9s  %s" pin scene "check slack_ps start -> end"]]
+foreach name [lsort $used] {
+  foreach scene [scene_names] {
+    lappend table [path_line $name/Y [get_pins $name/Y] $scene]
+  }
+}
+foreach name $slip_pins {
+  foreach scene [scene_names] {
+    lappend table [path_line $name [get_pins $name] $scene]
   }
 }
 write_lines $stage_dir/eco_paths.rpt $table
