@@ -316,5 +316,4 @@ signoff:
 include scripts/checks.mk
 include tools/equiv.mk
 include tools/gatesim.mk
-
 include eco/layout.mk
