@@ -23,3 +23,29 @@ equiv: $(EQUIV_TARGET)
 	THREADS=$(EQUIV_THREADS) \
 	tools/equiv.sh $(DESIGN_TOP) $(EQUIV_NETLIST) $(BUILD)/synth/stages \
 	  $(BUILD)/equiv/$(STAGE) $(RTL)
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The ECO's final netlist against the patched copy of the RTL, with the
+# stages of its synthesis as hints. The checker runs in its own folder, so
+# the partition's views are named by absolute path.
+.PHONY: equiv-eco
+
+ECO_SRC   ?= build/eco/src
+ECO_SYNTH ?= build/eco/synth
+ECO_FINAL ?= build/eco/ltr_top/final
+
+ifeq ($(LEVEL),ltr_top)
+equiv-eco: $(ECO_FINAL)/$(DESIGN_TOP).odb
+	EQUIV_LIBS="$(abspath $(LIBS_SS) $(MACRO_LIBS_SS))" \
+	EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	EQUIV_CLOCKS="$(EQUIV_CLOCKS_$(LEVEL))" \
+	THREADS=$(EQUIV_THREADS) \
+	tools/equiv.sh $(DESIGN_TOP) $(ECO_FINAL)/$(DESIGN_TOP)_netlist.v $(ECO_SYNTH)/stages \
+	  build/eco/equiv $(addprefix $(ECO_SRC)/,$(RTL))
+else
+equiv-eco:
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top $@
+endif
