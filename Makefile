@@ -332,3 +332,4 @@ include scripts/checks.mk
 include tools/equiv.mk
 include tools/gatesim.mk
 include eco/eco.mk
+include eco/layout.mk
