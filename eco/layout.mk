@@ -2,7 +2,7 @@
 # layout.mk : layout, spare map and flat timing of the top's slip ECO
 # ============================================================================
 
-.PHONY: eco-layout eco-wiring eco-spare-map eco-flat-timing eco-wiring-fail eco-spare-map-fail
+.PHONY: eco-layout eco-wiring eco-spare-map eco-flat-timing eco-handoff eco-wiring-fail eco-spare-map-fail
 
 ECO_LAYOUT = build/eco/ltr_top
 ECO_START  = build/ltr_top/final
@@ -21,8 +21,9 @@ ifeq ($(LEVEL),ltr_top)
 
 # The release's final database goes in as a stage's previous one does, and
 # the stamp in the ECO's own folder counts the script and the flow files by
-# content.
-ECO_LAYOUT_STAMP = $(let BUILD,$(ECO_LAYOUT),$(call stamp,final,$(FLOW_COMMON) $(ECO_SCRIPT)))
+# content. The stamp stands apart from the final stage's, since the ECO's
+# checks and hand-off run the flow's targets on the ECO's folder.
+ECO_LAYOUT_STAMP = $(let BUILD,$(ECO_LAYOUT),$(call stamp,slip,$(FLOW_COMMON) $(ECO_SCRIPT)))
 
 $(ECO_LAYOUT)/final/$(DESIGN_TOP).odb: $(ECO_START)/$(DESIGN_TOP).odb $(ECO_LAYOUT_STAMP)
 	BUILD_DIR=$(ECO_LAYOUT) STAGE=final PREVIOUS=$< \
@@ -65,6 +66,37 @@ eco-flat-timing:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off package
+# ----------------------------------------------------------------------------
+
+# The package of the ECO's top beside the partition's unchanged one, after
+# make handoff and the ECO's sign-off run. The top's views, abstract and
+# constraints are written from the ECO's database, and its parasitics and
+# hold budget come from the ECO's sign-off run and own checks.
+ECO_HANDOFF     = build/handoff-eco
+ECO_CHECKS_ALL  = $(CHECKS_DIR)/eco_all
+
+eco-handoff:
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top BUILD_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final/$(DESIGN_TOP).odb views abstract
+	status=0; \
+	rm -rf $(ECO_HANDOFF); mkdir -p $(ECO_HANDOFF); \
+	cp -r $(HANDOFF_DIR)/ltr_cluster $(ECO_HANDOFF)/ || status=1; \
+	dest=$(ECO_HANDOFF)/$(DESIGN_TOP); mkdir -p $$dest; \
+	cp $(ECO_LAYOUT)/final/$(DESIGN_TOP).gds $(ECO_LAYOUT)/views/$(DESIGN_TOP).lef $$dest/; \
+	cp $(ECO_LAYOUT)/final/$(DESIGN_TOP)_netlist.v $$dest/$(DESIGN_TOP).v; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(ECO_LAYOUT)/views/$(DESIGN_TOP)_$$corner.lib $(ECO_LAYOUT)/views/$(DESIGN_TOP)_shift_$$corner.lib $$dest/; \
+	done; \
+	$(PYTHON) scripts/handoff_parasitics.py --level $(DESIGN_TOP) --run $(ECO_SIGNOFF_RUN) \
+	  --def $(ECO_LAYOUT)/final/$(DESIGN_TOP).def --corners $(HANDOFF_CORNERS) --out $$dest/$(DESIGN_TOP) || status=1; \
+	cp $(ECO_LAYOUT)/views/$(DESIGN_TOP)_func.sdc $(ECO_LAYOUT)/views/$(DESIGN_TOP)_shift.sdc $$dest/; \
+	cp $(ECO_CHECKS_ALL)/hold_budget/$(DESIGN_TOP)/$(DESIGN_TOP).rpt $$dest/$(DESIGN_TOP)_hold_budget.rpt || status=1; \
+	$(PYTHON) scripts/scan_chains.py --top $(DESIGN_TOP) --include $(ECO_CHECKS)/scan_chains_$(DESIGN_TOP).svh \
+	  --report $$dest/$(DESIGN_TOP)_scan_chains.rpt $$dest/$(DESIGN_TOP).v $(ECO_HANDOFF)/ltr_cluster/ltr_cluster.v || status=1; \
+	( cd $$dest && sha256sum * > SHA256SUMS ); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Failing cases
 # ----------------------------------------------------------------------------
 
@@ -87,7 +119,7 @@ eco-spare-map-fail:
 
 else
 
-eco-layout eco-wiring eco-spare-map eco-flat-timing eco-wiring-fail eco-spare-map-fail:
+eco-layout eco-wiring eco-spare-map eco-flat-timing eco-handoff eco-wiring-fail eco-spare-map-fail:
 	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top $@
 
 endif

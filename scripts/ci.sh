@@ -69,6 +69,12 @@ step top-early       make LEVEL=ltr_top early-synth
 
 step top-function     wait $top_function
 step cluster-function wait $cluster_function
+
+# Patched copy of the top's ECO and its bench on RTL. Its coverage,
+# mutants and layout are left to make signoff.
+step eco-sources      make eco-sources
+step eco-sources-bad  make eco-sources-fail
+step eco-bench        signoff run signoff/ltr_top_eco.toml --only bench -j "$cores" --out "$out/ltr_top_eco-bench"
 grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$out/top-function.log" "$out/cluster-function.log"
 
 for name in "${failures[@]}"; do

@@ -90,6 +90,40 @@ step handoff          make handoff
 step scan-table       make scan-table
 
 # ----------------------------------------------------------------------------
+# ECO of the top
+# ----------------------------------------------------------------------------
+
+# The ECO changes the routed top of this run in its metal alone. Its own
+# checks run the top's targets on the ECO's folder, with a sign-off folder
+# whose top is the ECO's run.
+step eco-sources make eco-sources
+step eco-synth   make eco-synth
+step eco-layout  make LEVEL=ltr_top eco-layout
+step eco-signoff signoff run signoff/ltr_top_eco.toml -j "$cores"
+
+mkdir -p build/signoff-eco
+ln -sfn ../signoff/ltr_cluster build/signoff-eco/ltr_cluster
+ln -sfn ../signoff/ltr_top_eco build/signoff-eco/ltr_top
+eco_checks() {
+  make LEVEL=ltr_top BUILD_DIR=build/eco/ltr_top -o build/eco/ltr_top/final/ltr_top.odb \
+    SIGNOFF_DIR=build/signoff-eco CHECKS_DIR=build/checks/eco_all \
+    TOP_FINAL=build/eco/ltr_top/final/ltr_top.def "$@"
+}
+step eco-equiv         make LEVEL=ltr_top equiv-eco
+step eco-wiring        make eco-wiring
+step eco-spare-map     make eco-spare-map
+step eco-flat-timing   eco_checks flat-timing
+step eco-clock-report  eco_checks clock-report
+step eco-vt-mix        eco_checks vt-mix
+step eco-ir-share      eco_checks ir-share
+step eco-hold-buffers  eco_checks hold-buffers
+step eco-hold-budget   eco_checks hold-budget
+step eco-checks-fail   make eco-sources-fail eco-wiring-fail eco-spare-map-fail
+step eco-pictures      make LEVEL=ltr_top BUILD_DIR=build/eco/ltr_top -o build/eco/ltr_top/final/ltr_top.odb \
+                         IR_RUN=build/signoff/ltr_top_eco/ir pictures
+step eco-handoff       make eco-handoff
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
@@ -98,7 +132,7 @@ echo "=== summary (logs in $out)"
 printf '%s\n' "${results[@]}"
 echo
 verdicts=0
-for level in cluster top; do
+for level in cluster top eco; do
   verdict=$(grep -E '^SIGNOFF ' "$out/$level-signoff.log" | tail -1)
   echo "$level: ${verdict:-no verdict}"
   case $verdict in
@@ -114,10 +148,10 @@ for log in "$out"/*.log; do
   esac
 done
 echo
-if [ "$failed" -eq 0 ] && [ "$verdicts" -eq 2 ]; then
-  echo "signed off: every level passed sign-off and every own check passed"
+if [ "$failed" -eq 0 ] && [ "$verdicts" -eq 3 ]; then
+  echo "signed off: every level and the ECO passed sign-off and every own check passed"
 else
   echo "not signed off"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$verdicts" -eq 2 ]
+[ "$failed" -eq 0 ] && [ "$verdicts" -eq 3 ]

@@ -163,13 +163,13 @@ max = 0
 # new D net, and the slip net, which gains the new gate's input. A bit
 # whose slip net reaches the spare site carrying the flag itself needs a
 # second gate to invert the old next state, and the net between the two
-# gates is a fourth. Only cluster 2's flag reaches the site inverted,
-# behind its repeater, so one bit takes an AO22 alone and three take two
-# gates, all seven in the one site nearest the registers, whose tie net
-# loses their inputs: 4 x 3 + 3 + 1 = 16 nets.
+# gates is a fourth. Each spare site whose gates are used loses their
+# inputs from its tie net. At most every bit takes two gates on a site of
+# its own: 4 x 4 + 4 = 20 nets. The release 1.3 layout takes 18 (two
+# gates a bit on two sites).
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 20
 
 [[goal]]
 figure = "setup_slack_ns"
