@@ -35,6 +35,11 @@ ltr_top,setup_slack_ns,0.061468
 ltr_top,synth_cells,17675
 ltr_top,timed_endpoints,25998
 ltr_top,wire_length_um,740984
+ltr_top_eco,bench_eye_read_cycles,2048
+ltr_top_eco,bench_rx_bits_per_cycle,1024
+ltr_top_eco,bench_rx_latency_cycles,6
+ltr_top_eco,bench_tx_bits_per_cycle,1024
+ltr_top_eco,bench_tx_latency_cycles,3
 ltr_top_eco,cell_area_um2,3626.1
 ltr_top_eco,core_area_um2,102236
 ltr_top_eco,die_area_um2,103972
