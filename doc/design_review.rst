@@ -462,9 +462,9 @@ alone. The findings and their resolution are listed below.
        LINK_OPEN back, handles each RX-open bit that reads 0 on a port it
        had opened as a slip, and builds the next LINK_OPEN write from that
        value.
-     - Kapiti-LTR interface, sections 4.5 and 7.2; ECO bench, test of a
-       recentre of another cluster at W + 1, W + 2 and W + 3 of a CTRL[4]
-       write
+     - Kapiti-LTR interface, sections 4.5 and 7.2; ECO bench ``eb_close`` (CTRL[4] against a recentre of the cleared
+       cluster at its edge and one edge later); the case of another
+       cluster has no test
    * - L2
      - Section 7.1 held rx_open[c] at 0 "while STATUS.eb_slip[c] is set",
        but the flag is 1 from E while rx_open[c] stays 1 until E + 1, and a
@@ -476,8 +476,8 @@ alone. The findings and their resolution are listed below.
        rx_open[c] takes 0 at every edge from E + 1 to W + 3, and a write of
        1 that acts at those edges has no effect. One that acts at E sets the
        bit for one cycle, and one after W + 3 takes effect.
-     - Kapiti-LTR interface, sections 7.1 and 7.2; ECO bench, test of
-       LINK_OPEN writes that act at E, at E + 1 and after W + 3
+     - Kapiti-LTR interface, sections 7.1 and 7.2; ECO bench ``eb_close`` (writes of 1 acting at E - 1, E and E + 1, and
+       after a clear)
    * - L3
      - Section 3.1 made the RX-open bit a same-cycle condition of
        ``adp_rx_valid``, yet by section 3.2 valid can be 1 after E + 1 to
@@ -490,9 +490,8 @@ alone. The findings and their resolution are listed below.
        register and the partition's input register and reaches
        ``adp_rx_valid`` and ``adp_tx_ready`` at X + 3, so after a write of 1
        at X the first valid word is presented in the cycle after X + 3.
-     - Kapiti-LTR interface, sections 3.1 and 3.3; ECO bench, test of the
-       delay from a LINK_OPEN write to ``adp_rx_valid`` and
-       ``adp_tx_ready``
+     - Kapiti-LTR interface, sections 3.1 and 3.3; ECO bench ``eb_close`` (delay from a LINK_OPEN write to
+       ``adp_rx_valid``); ``adp_tx_ready`` has no test of its own
    * - L4
      - With rst_rxN_n low, the flag set and CTRL[4] acting, section 6 had
        the flag read 0, section 3.2 said that it keeps its value during the
@@ -506,8 +505,7 @@ alone. The findings and their resolution are listed below.
        STATUS.rx_reset[N] is set, from within 4 clk_core cycles of the pin
        falling to 17 to 19 cycles after it rises.
      - Kapiti-LTR interface, sections 3.2 and 6; design plan, section 4.3;
-       ECO bench, test of CTRL[4] while rst_rxN_n is low and before
-       STATUS.rx_reset[N] clears
+       ECO bench ``eb_close_reset`` (CTRL[4] while rst_rx1_n is low)
    * - L5
      - After rst_core_n the read side takes a position again, and "without
        setting its flag" was stated for rst_rxN_n alone, so a first position
@@ -520,8 +518,8 @@ alone. The findings and their resolution are listed below.
        position never sets the flag. Section 6 now says so, and that the
        partitions' core side, which holds the read side and STATUS.eb_slip,
        follows the top's 10 cycles by one (11 cycles).
-     - Kapiti-LTR interface, section 6; ECO bench, test of a port closed by
-       a slip across rst_core_n
+     - Kapiti-LTR interface, section 6; ECO bench ``eb_close_reset`` (cluster 3 closed by a slip across
+       rst_core_n, with an access in the first cycle after it)
    * - L6
      - The plan (section 5.2) left the ``sts_`` ports 500 ps outside the
        partition with at least 100 ps of top wire, as ports registered on
@@ -550,8 +548,7 @@ alone. The findings and their resolution are listed below.
      - The buffer recentres in every link state, since only the fclk_rx
        reset holds it. The clear and a read-back of LINK_OPEN were added to
        the opening sequence of section 4.5 and of the plan's section 1.
-     - Kapiti-LTR interface, section 4.5; design plan, section 1; ECO bench,
-       test of a recentre in SEND or TRAIN before the ports open
+     - Kapiti-LTR interface, section 4.5; design plan, section 1; no test: the ECO bench opens the ports before it makes a cluster slip
    * - L8
      - The meeting cases of section 7.2 were defined on the edge at which an
        access acts, tied to APB only by "a few pclk cycles", and E could be
@@ -564,8 +561,8 @@ alone. The findings and their resolution are listed below.
        request synchroniser resolves late. Section 7.2
        names the points to probe, the partition's ``sts_eb_slip`` pin for E
        and the one-cycle ``ctl_eb_clear`` pulse from W + 1 to W + 2.
-     - Kapiti-LTR interface, sections 7 and 7.2; ECO bench, test of the
-       acting edge of a register access
+     - Kapiti-LTR interface, sections 7 and 7.2; ECO bench ``eb_close`` (accesses placed at chosen edges from the
+       measured latency)
    * - L9
      - With CTRL = 0x11 in TRAIN, start is refused and sets cmd_error while
        CTRL[4] clears it. Which wins was not stated, nor the edge at which
@@ -576,8 +573,7 @@ alone. The findings and their resolution are listed below.
        command bits of its write and clears cmd_error at W + 1 and the flags
        at W + 3. A refused command of the same write sets cmd_error at
        W + 1 and wins, so 0x11 in TRAIN leaves cmd_error set.
-     - Kapiti-LTR interface, section 4.2; ECO bench, test of CTRL = 0x11 in
-       TRAIN
+     - Kapiti-LTR interface, section 4.2; no test
    * - L10
      - The specification gave no EB_DEPTH, the plan (section 6.2) allowed 5
        or 6 and the build uses 6. With a band of 0 to 1 every recentre lands
@@ -593,8 +589,8 @@ alone. The findings and their resolution are listed below.
        3.2 now gives EB_DEPTH = 6, the band, the step of two words (one when
        the synchroniser resolves late) and both margins, and the plan's
        section 6.2 the depth.
-     - Kapiti-LTR interface, section 3.2; design plan, section 6.2; ECO
-       bench, test of a wander reversal after a recentre
+     - Kapiti-LTR interface, section 3.2; design plan, section 6.2; ECO bench ``eb_wander`` (recentres under wander, each port reopened
+       after each); a reversal is not placed on purpose
    * - L11
      - Section 2.2 said that every ``sts_`` output leaves a register, so
        that the control interface adds one cycle each way, section 3.2 said
@@ -617,8 +613,8 @@ alone. The findings and their resolution are listed below.
        the old position at E and the first of the new one at E + 1. Section
        3.2 now defines E on the read pointer and the flag and says where
        each word is read.
-     - Kapiti-LTR interface, section 3.2; ECO bench, test of the words
-       presented around E
+     - Kapiti-LTR interface, section 3.2; ECO bench ``eb_close`` (a repeat and a skip of cluster 2, data
+       checked word by word)
    * - L13
      - In section 7.2, "the flag and a LINK_OPEN write at one edge" and
        "the flag and the boundary at one edge" left open whether E or E + 1
@@ -635,5 +631,4 @@ alone. The findings and their resolution are listed below.
      - In the RTL every recentre sets the flag. Section 3.2 now says that a
        repeat sets it as a skip does, and so closes the port, although it
        loses no word.
-     - Kapiti-LTR interface, section 3.2; ECO bench, test of a repeat
-       closing the port
+     - Kapiti-LTR interface, section 3.2; ECO bench ``eb_close`` (a repeat of cluster 2 closes its port)
