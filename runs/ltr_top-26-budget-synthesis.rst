@@ -89,18 +89,18 @@ also built the tree with the tree builder's option to ignore the data
 paths, to see whether the tree then follows the placement alone. The
 table below holds the results.
 
-====================================  =========  =========  =========  =========  =========  =========
-Figure                                ltr_top-24 ltr_top-25 A          B          A'         B'
-====================================  =========  =========  =========  =========  =========  =========
-partition                             1.2        run 21     1.2        run 21     1.2        run 21
-top netlist                           own        own        budget     budget     budget     budget
-tree skew at the clock stage (ps)     37.4       77.4       25.7       48.8       38.9       37.7
-setup after the tree, func SS (ps)    82.3       51.5       81.2       50.6       66.0       49.8
-setup at route, func SS (ps)          37.3       8.6        54.2       56.3       59.9       -17.1
-flat setup, func SS (ps)              37.3       10.7       48.3       58.7       \          \
-flat hold, shift FF (ps)              2.2        10.1       1.1        9.6        \          \
-hold buffer share                     1.00%      0.60%      1.21%      1.00%      \          \
-====================================  =========  =========  =========  =========  =========  =========
+====================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                                ltr_top-24  ltr_top-25  A           B           A'          B'
+====================================  ==========  ==========  ==========  ==========  ==========  ==========
+partition                             1.2         run 21      1.2         run 21      1.2         run 21
+top netlist                           own         own         budget      budget      budget      budget
+tree skew at the clock stage (ps)     37.4        77.4        25.7        48.8        38.9        37.7
+setup after the tree, func SS (ps)    82.3        51.5        81.2        50.6        66.0        49.8
+setup at route, func SS (ps)          37.3        8.6         54.2        56.3        59.9        -17.1
+flat setup, func SS (ps)              37.3        10.7        48.3        58.7        \           \
+flat hold, shift FF (ps)              2.2         10.1        1.1         9.6         \           \
+hold buffer share                     1.00%       0.60%       1.21%       1.00%       \           \
+====================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 A' and B' were stopped after routing. Ignoring the data paths made the
 tree no steadier (B' missed setup by 17.1 ps at route), so the tree
