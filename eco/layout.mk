@@ -26,6 +26,7 @@ ifeq ($(LEVEL),ltr_top)
 ECO_LAYOUT_STAMP = $(let BUILD,$(ECO_LAYOUT),$(call stamp,slip,$(FLOW_COMMON) $(ECO_SCRIPT)))
 
 $(ECO_LAYOUT)/final/$(DESIGN_TOP).odb: $(ECO_START)/$(DESIGN_TOP).odb $(ECO_LAYOUT_STAMP)
+	mkdir -p $(ECO_LAYOUT)/final
 	BUILD_DIR=$(ECO_LAYOUT) STAGE=final PREVIOUS=$< \
 	  $(call pnr_run,$(ECO_LAYOUT)/final/eco.log,$(ECO_SCRIPT))
 
