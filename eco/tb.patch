@@ -469,7 +469,7 @@
        for (int k = 0; k < RING; k++) begin
 --- a/tb/ltr_tb_tests.svh
 +++ b/tb/ltr_tb_tests.svh
-@@ -1029,8 +1029,55 @@
+@@ -1029,8 +1029,70 @@
    end
  endtask
  
@@ -481,6 +481,7 @@
 +
 +task automatic wander_recovery(output int recoveries);
 +  logic [3:0]  closed;
++  logic [3:0]  moved;
 +  logic [3:0]  earlier;
 +  logic [3:0]  later;
 +  logic [31:0] data;
@@ -506,13 +507,27 @@
 +    check(((data[19:16] ^ later) & ~(earlier ^ later)) == 4'h0,
 +          $sformatf("wander: STATUS.eb_slip %04b after recentres on %04b", data[19:16], later));
 +
++    // A recentre seen during the CTRL write may fall on either side of the
++    // edge at which the clear acts, so the flag of that cluster is taken as
++    // STATUS reads it.
 +    for (int c = 0; c < CLUSTERS; c++) begin
 +      seen[c] = slip_cycle[c];
 +    end
 +    command(CMD_CLEAR);
++    moved = '0;
 +    for (int c = 0; c < CLUSTERS; c++) begin
-+      check(slip_cycle[c] == seen[c],
-+            $sformatf("wander: cluster %0d recentred during the clear, which the bench can't judge", c));
++      moved[c] = slip_cycle[c] != seen[c];
++      seen[c]  = slip_cycle[c];
++    end
++    if (moved != '0) begin
++      reg_read(ADDR_STATUS, data);
++      for (int c = 0; c < CLUSTERS; c++) begin
++        check(slip_cycle[c] == seen[c], $sformatf("wander: cluster %0d recentred during a STATUS read", c));
++        if (moved[c]) begin
++          eb_flag[c] = data[16 + c];
++        end
++      end
++      $display("wander: recentre of clusters %04b during a clear, flags read as %04b", moved, data[19:16]);
 +    end
 +    write_link_open(4'hF, 4'hF, 4'hF);
 +    recoveries++;
@@ -525,7 +540,7 @@
  
    random_clocks();
    channel_margin = 6;
-@@ -1049,28 +1096,583 @@
+@@ -1049,28 +1111,583 @@
    fclk_wander_ps[2]     = 1.0;
    fclk_wander_cycles[2] = 3000;
    wander_start_cycle    = core_cycle;
@@ -1117,7 +1132,7 @@
  // Selection and watchdog
  // ============================================================================
  
-@@ -1098,16 +1700,18 @@
+@@ -1098,16 +1715,18 @@
    $display("test %s seed %0d period %0.3f ns", test_name, test_seed, period_ns);
  
    case (test_name)
