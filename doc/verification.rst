@@ -156,7 +156,8 @@ this window, and no more than 64 cycles below it.
 =======
 
 The bench has ten runs, listed below with what each drives, what it adds
-to the checks of section 3 and what it covers. Training runs use SETTLE 8
+to the checks of section 3 and what it covers. The ECO of release 1.4
+adds two runs and changes the wander run (section 7). Training runs use SETTLE 8
 and LOCK_TIME 8, with DWELL 8, or 32 where single bit errors are
 injected.
 
@@ -506,3 +507,175 @@ b8e1e64    6, top alone            13.0 min (776 s)          not run
 CI gives the top three fifths of the host's cores and the partition the
 rest (9 and 6 on a 15-core host), in place of four jobs each. A whole CI
 run with that split has not been timed here.
+
+7. Release 1.4 ECO
+==================
+
+The ECO of release 1.4 closes the RX port of a cluster whose elastic
+buffer has slipped (Kapiti-LTR interface specification, sections 3.2 and
+7.2). The frozen bench stays as it is. The ECO's bench changes are the
+patch ``eco/tb.patch`` to ``tb/`` and ``design.json``, which make applies
+to a copy of the sources after the RTL patch. The patched bench has
+twelve runs, the most that the sign-off command takes.
+
+7.1 Checks
+----------
+
+The patch adds the checks below to every run. A recentre is placed at
+the port by the cycle that presents the first word read at the new
+position: the word after the skipped ones, or the first repeated word.
+Counted from the recentring edge E, the bench samples that word in cycle
+E + 3, since it samples a register in the cycle after the edge that sets
+it.
+
+=========================  ===============================================================
+Check                      Rule
+=========================  ===============================================================
+Slip closing               adp_rx_valid is low from edge E + 4 until the port is opened
+                           again. After a skip both new words are presented, and after a
+                           repeat neither.
+Repeated words             A cycle with adp_rx_valid low on an open port presents one of
+                           the last four words delivered, and only where a recentre is
+                           allowed.
+STATUS.eb_slip             Reads 1 for every cluster whose recentre the bench has seen,
+                           until CTRL[4]. The reset of a cluster's fclk_rx domain leaves
+                           it, and the core reset clears it.
+LINK_OPEN                  Reads back as written, except that a recentre clears rx_open of
+                           its cluster and a write of 1 leaves that bit at 0 while the flag
+                           is set. The boundary and the core reset clear every bit.
+Other ports                The TX port of a slipped cluster and every port of the other
+                           clusters carry on, checked word by word.
+=========================  ===============================================================
+
+The repeated-word check reads adp_rx_data in a cycle whose valid is low.
+Section 3.2 of the interface specification states that a repeated word is
+presented with valid low, and the bench takes that to mean that its data
+is on the port.
+
+7.2 Runs
+--------
+
+The patch changes one run and adds two, as listed below. Each recentre of
+the two new runs is made by shifting the phase of fclk_rx by 4 ps a cycle
+until the port shows it, and the shift is then held.
+
+======================  ===================================================  ==================
+Run                     Drives and checks                                    Covers
+======================  ===================================================  ==================
+test=eb_wander +seed=3  The wander of section 4. After each recentre that    section 3.2
+                        it sees, the run reads STATUS, writes CTRL[4] and
+                        opens the port again, as software would, and checks
+                        the data word by word after each opening. Before
+                        the ECO the port stayed open through a recentre.
+                        A recentre of another cluster seen during the CTRL
+                        write can fall on either side of the clear, so that
+                        cluster's flag is then taken as STATUS reads it.
+test=eb_close +seed=4   Cluster 2 shifted late (words repeated) and early    sections 3.2, 7.1,
+                        (words skipped). Writes of LINK_OPEN with the flag   7.2
+                        set, with the other bits changed as written. CTRL[4]
+                        leaves the port closed until the next write.
+                        Clusters 0, 1 and 3 slipping together, with cluster
+                        2 open throughout. Then the requests at one edge of
+                        section 7.3.
+test=eb_close_reset     Each reset alone with a slipped port in traffic:     section 6
++seed=5                 rst_rx1_n with the flag set, where a LINK_OPEN
+                        write issued as the pin rises leaves the RX port
+                        closed while the TX port reopens. rst_rx1_n with
+                        CTRL[4] while the pin is low, where that write
+                        opens it. rst_rx0_n beside a slipped cluster 2,
+                        which reopens without setting its flag. presetn,
+                        which keeps the flag and LINK_OPEN, and the first
+                        access after it. rst_core_n, with STATUS read by an
+                        access issued as the pin rises, then a new link.
+======================  ===================================================  ==================
+
+7.3 Requests at one edge
+------------------------
+
+Under a steady early shift of 2 ps a cycle, the recentres of cluster 1
+recur every two words of phase, which is 998 clk_core cycles. The run
+finds two recentres at the port and holds the bench to that period.
+Holding the shift for n cycles delays the next recentre by n cycles, so
+an access can be made to act at a chosen edge against it. The access is
+launched at a pclk edge chosen from the latency of a LINK_OPEN write just
+before, measured at the RX port of cluster 3, which the same write opens
+or closes. A LINK_OPEN bit set at edge W shows at the port in the bench's
+cycle W + 4.
+
+The cases of section 7.2 of the interface specification are placed as
+listed below. Cluster 1's RX port is closed by software and its flag is
+clear before each LINK_OPEN write.
+
+=====================================  ==================  ============================================
+Case                                   Acts at edge        Expected
+=====================================  ==================  ============================================
+LINK_OPEN write of 1, one edge early   E - 1               two new words, then closed from E + 4
+LINK_OPEN write of 1 at the            E                   one new word, then closed
+recentring edge
+Flag and LINK_OPEN write of 1 at one   E + 1               no word, the rest of the write takes effect
+edge
+Flag and boundary at one edge          E + 1               every RX port closed from E + 4, LINK_OPEN
+                                                           reads 0, and a later write of 1 leaves
+                                                           rx_open[1] at 0
+Recentre at the edge at which CTRL[4]  E                   flag still set, port closed
+acts on the flag
+CTRL[4] acting one edge after the      E + 1               flag cleared, a write of 1 opens the port
+recentre
+=====================================  ==================  ============================================
+
+The marker port confirms the edge of every LINK_OPEN write and of the
+boundary. A CTRL write changes no port, so the two CTRL[4] cases are
+placed by taking a CTRL write to act at the edge at which a LINK_OPEN
+write launched at the same pclk edge would. The pair confirms the
+placement, because the flag is expected set in one and cleared in the
+next.
+
+CTRL[4] and a LINK_OPEN write cannot meet in one cycle, since the
+register port serves one access at a time. The runs write LINK_OPEN in
+the access right after CTRL[4], which opens the port, and write it while
+the flag is set before CTRL[4], after which the port stays closed.
+
+7.4 Status
+----------
+
+All twelve runs pass in Verilator and in the four-state simulator on the
+copy patched with both the RTL and the bench patch. On the frozen RTL
+with the bench patch, the nine unchanged runs pass in both, and
+eb_wander, eb_close and eb_close_reset fail at their first recentre,
+where adp_rx_valid stays high two cycles after the first new word. In
+Verilator the eb_close run also passes with seeds 6, 7 and 8,
+eb_close_reset with seed 9 and eb_wander with seeds 7, 8 and 9.
+
+The four-state simulator draws other fclk_rx phases from the same seed.
+Its eb_wander run first failed where a recentre of one cluster came
+during the clear of another, which the run now takes as described in
+section 7.2. That case comes four times in its run and once in
+Verilator's seed 8.
+
+The sign-off command's bench, coverage and mutant checks were run on the
+patched copy with the ECO's sign-off configuration, at four jobs, and
+took 13.7 minutes (819 s of it for the mutants). Their results are listed
+below.
+
+=========================  ==================================================================
+Check                      Result
+=========================  ==================================================================
+Bench                      21 of 21 items, the twelve runs taking 29 s together
+Coverage                   100% of lines (912 of 912), 95% of branches (380 of 400)
+Mutants, all modules       29 of 30 caught, 1 more proved equivalent
+Mutants, control logic     16 of 20 caught, 3 more proved equivalent
+=========================  ==================================================================
+
+The five survivors are the top's survivors 7, 96, 102, 103 and 112 of
+section 6.1, with the same changes. No mutant of that draw lies in the
+logic that the ECO adds, and neither does any of a second draw
+(``--seed 2``) made with the patch before its last change. That draw
+caught 24 of 30 over all modules, below the 26 needed, with its eight
+survivors in the classifier, the eye lanes, the sequencer, the checkers,
+a reset synchroniser and a clock gate of the frozen design. They have not
+been answered with tests here.
+
+Two changes of the RTL, made in a scratch copy only to try the bench,
+were caught. A LINK_OPEN write that wins over the flag in its own cycle
+fails the case at E + 1, and a CTRL[4] clear that wins over a recentre at
+the same edge fails the case at E.
