@@ -35,10 +35,18 @@ def main():
 
         # Parasitics of another layout, or of a run that timed nothing,
         # are not those that sign-off judged.
-        layouts = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
+        # An ECO's run also names the DEF that its frozen check starts from,
+        # so the layout is the input of the DEF's own path.
+        layouts = {os.path.normpath(name): digest for name, digest in report.get("inputs", {}).items()
+                   if name.endswith(".def")}
+        if len(layouts) > 1:
+            own = os.path.normpath(arguments.def_path)
+            if own not in layouts:
+                raise ValueError(f"{arguments.run} names {len(layouts)} DEF files among its inputs, none of them {own}")
+            layouts = {own: layouts[own]}
         if len(layouts) != 1:
-            raise ValueError(f"{arguments.run} names {len(layouts)} DEF files among its inputs, not one")
-        if layouts[0] != sha256(arguments.def_path):
+            raise ValueError(f"{arguments.run} names no DEF file among its inputs")
+        if list(layouts.values())[0] != sha256(arguments.def_path):
             raise ValueError(f"{arguments.run} was made from another layout than {arguments.def_path}")
         slack = report.get("checks", {}).get("slack", {}).get("status")
         if slack not in ("pass", "fail"):
