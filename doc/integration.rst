@@ -15,6 +15,12 @@ around the block and what the hand-off package holds. The ports, registers
 and the behaviour at the ports are given in the Kapiti-LTR interface, and
 the budgets and their derivations in the Kapiti-LTR design plan.
 
+Release 1.4 (commit ``e1b0896``) is release 1.3's layouts with a
+metal-only ECO at the top, which section 12 describes. Its release run
+rebuilt release 1.3's layouts bit for bit, so the figures of release run
+1.3 below still hold for the partition and for the top's cells, clocks
+and power, and section 12 gives those of the ECO.
+
 The release run of version 1.3 was ``make signoff`` from a clean checkout
 of commit ``2fe7a5c``. It built both levels, ran the sign-off command on
 each, ran the project's own checks and gathered the hand-off package. The
@@ -781,3 +787,72 @@ views, and neither was checked by the sign-off command. The package's GDS
 was not given a DRC or LVS run of its own beyond the sign-off runs of
 each level. No analysis of switching transients was made, so the charge
 that the channel decaps hold is not credited anywhere.
+
+12. ECO of release 1.4
+======================
+
+Release 1.4 changes the top's register behaviour by a metal-only ECO on
+the routed top of release 1.3, and leaves the partitions as they were. A
+set STATUS.eb_slip[c] now clears LINK_OPEN.rx_open[c] and holds it at 0
+until CTRL[4] has cleared the flag, after which a write of 1 opens the
+port again. tx_open, the other clusters and the boundary's clearing of
+LINK_OPEN are unchanged. The Kapiti-LTR interface gives the behaviour
+edge by edge (sections 3.2, 4.5, 6, 7.1 and 7.2). Software must read
+LINK_OPEN back after every CTRL[4] and treat an RX-open bit that reads 0
+on a port it had opened as a slip (section 4.5), because CTRL[4] clears
+the flags of all four clusters at once.
+
+The ECO uses eight spare cells of the top on two sites and connects them
+between each cluster's ``sts_eb_slip`` net and the D pin of its
+``link_open`` register. The cells are listed below.
+
+=====  ======  ================================  ==================
+Bit    Site    Cells                             Place (um)
+=====  ======  ================================  ==================
+0      03      spare_03_1 INVx2, spare_03_5      (299.7, 58.1),
+               NOR2x1                            (299.9, 58.3)
+1      03      spare_03_2 INVx2, spare_03_6      (299.7, 58.3),
+               NOR2x1                            (300.2, 58.3)
+2      03      spare_03_3 NAND2x1, spare_03_7    (299.9, 58.6),
+               AOI21x1                           (300.2, 58.1)
+3      10      spare_10_1 INVx2, spare_10_5      (282.5, 103.7),
+               NOR2x1                            (282.7, 104.0)
+=====  ======  ================================  ==================
+
+No cell was added, removed, moved or resized, the fill included. The 18
+nets whose pins changed were routed again and every other wire was held,
+so the masks that change are the metal layers M1 to M7 and the via
+layers V1 to V6. The base layers, the grid above M7, the pins and the
+outline are those of release 1.3. 292 spare cells and the 34 tie cells
+stay free at the top, and the partitions' spares are untouched.
+
+The release run of version 1.4 (commit ``e1b0896``) built release 1.3's
+layouts again bit for bit and then the ECO, and signed off all three. The
+partition (run ltr_cluster-23) and the frozen top (run ltr_top-28) passed
+with SIGNOFF PASS. The ECO's top (run ltr_top_eco-01) passed 30 checks,
+the frozen layout, equivalence, the goals, DRC and LVS among them, and
+failed the electrical check on one net. The NOR2 of bit 3 (spare_10_5)
+hangs on the net that u_cluster3's ``sts_eb_slip`` pin drives itself, and
+the slew there reads 638 ps at SS against 320 ps. The chip sees no other
+effect of it, and timing of the path is met, with 236 ps of setup at SS
+from the pin on the flow's extraction. The ECO's timing is given below,
+in ps, from the sign-off runs of the frozen top and of the ECO's top.
+
+==============  ====================  ====================
+Mode, corner    Setup, before/after   Hold, before/after
+==============  ====================  ====================
+func SS         61.5 / 61.9           27.7 / 28.5
+func TT         225.3 / 223.9         17.6 / 17.7
+func FF         220.7 / 220.7         8.3 / 8.3
+shift SS        4153.5 / 4151.6       25.9 / 23.1
+shift TT        4387.3 / 4385.7       17.6 / 15.8
+shift FF        4515.1 / 4513.3       8.3 / 7.5
+==============  ====================  ====================
+
+Flat timing of the ECO's top with the partitions met setup (61.8 ps at
+func SS) and hold (6.8 ps at FF) at every corner in both modes. The
+hand-off package of release 1.4 is that of the ECO's top, with the
+partition's unchanged, in ``build/handoff-eco/``. Release run 1.4 left its
+parasitics out, because the parasitics step refused the ECO's sign-off
+run, and the step was fixed after the release (commit ``a2112a6``). The run record is
+``runs/ltr_top_eco-01-slip.rst``.

@@ -47,3 +47,6 @@ ltr_top-25,ltr_top,b69d9a3,signoff,10.6,0,8.3,0,0,3609.9,make signoff from a cle
 ltr_top-26,ltr_top,9f3ff8c,final,58.7,0,9.6,,,,top synthesized against the partition's budget view (flat timing on the flow's extraction, partition of run 21): func SS setup 58.7 ps flat, shift FF hold 9.6 ps; against release 1.2's partition 48.3 ps; tree without data-path timing tried and dropped (-17.1 ps at route); partial sign-off of slack recorded 61.5 ps setup, 8.3 ps hold
 ltr_cluster-22,ltr_cluster,2fe7a5c,signoff,74.6,0,10.5,0,0,3887.2,release run 1.3 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; layout that of run ltr_cluster-21 bit for bit; hold buffers 6.26%
 ltr_top-27,ltr_top,2fe7a5c,signoff,61.5,0,8.3,0,0,3626.1,release run 1.3 (make signoff from a clean checkout): SIGNOFF FAIL on record alone (wire length 740984 um against 762919 recorded; only slack had been recorded for the new layout); own checks 26 of 30 steps (partition pins 10.6 and 13.1 ps apart at TT and FF; scan trace of the final netlist stopped at a CKINVDCx20); flat setup 61.4 ps, hold 6.8 ps; 62.1 min in all
+ltr_cluster-23,ltr_cluster,e1b0896,signoff,74.6,0,10.5,0,0,3887.2,release run 1.4 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; layout that of release 1.3
+ltr_top-28,ltr_top,e1b0896,signoff,61.5,0,8.3,0,0,3626.1,release run 1.4, base top (release 1.3's layout bit for bit): SIGNOFF PASS; 30 passed, record included
+ltr_top_eco-01,ltr_top_eco,e1b0896,signoff,61.9,0,7.5,0,0,3626.1,release run 1.4, metal-only slip ECO on release 1.3's top: SIGNOFF FAIL on electrical alone (slew 638 ps at SS on cluster 3's slip net at spare_10_5/B); frozen, equiv, goals (0 cells changed, 18 nets), DRC, LVS, bench, coverage and mutants passed; 8 spares on sites 03 and 10; masks M1 to M7 and V1 to V6; 75.4 min whole run
