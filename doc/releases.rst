@@ -1,0 +1,328 @@
+..
+   ==========================================================================
+   releases.rst : releases of Kapiti-LTR and their release runs
+   ==========================================================================
+
+==========================
+Kapiti-LTR release history
+==========================
+
+A release of Kapiti-LTR is one commit and the release run made from it.
+The release run is one ``make signoff`` from a clean checkout of that
+commit, with ``build/`` linked to an empty cache folder, at a fixed thread
+count (8 sign-off jobs and 4 threads a layout stage in every release so
+far). It builds every level to GDS, runs the sign-off command on each,
+then the project's own checks, the pictures and the hand-off package. The
+README's targets table holds the figures of the latest release run. Each
+new release adds a row to the table of section 1 and a section of its own
+after the last one.
+
+1. Releases and verdicts
+========================
+
+The table below lists each release with its commit, the sign-off runs of
+its release run and their verdicts, and the steps of the whole run that
+passed and failed. The verdicts are given in the order of the runs.
+
+=======  ========  ===============================  ==========================  ==================
+Release  Commit    Sign-off runs                    Verdicts                    Steps
+=======  ========  ===============================  ==========================  ==================
+1.0      79474d8   ltr_cluster-11, ltr_top-11       PASS, OPEN (placement)      none failed
+1.1      77b8d9d   ltr_cluster-15, ltr_top-17       PASS, PASS                  27 passed, 1 failed
+1.2      84760c5   ltr_cluster-20, ltr_top-24       PASS, PASS                  26 passed, 4 failed
+1.3      2fe7a5c   ltr_cluster-22, ltr_top-27       PASS, FAIL (record)         26 passed, 4 failed
+1.4      e1b0896   ltr_cluster-23, ltr_top-28,      PASS, PASS,                 42 passed, 4 failed
+                   ltr_top_eco-01                   FAIL (electrical)
+=======  ========  ===============================  ==========================  ==================
+
+No release so far is signed off, because each release run has a level
+short of SIGNOFF PASS or a failed step among the project's own checks.
+
+2. Release 1.0
+==============
+
+Release 1.0 is commit ``79474d8``, from which its release run was made,
+with its documents completed at commit ``648145c``. The run was made with
+``build/`` linked to an empty folder, at 8 sign-off jobs and 4 threads a
+layout stage. Its partition was signed off, and its top ended in SIGNOFF
+OPEN on the fault of the placement check that release 1.1 removed. Its
+run record gives no step times. Its figures are in
+``runs/release-1.0.rst``, ``runs/signoff/ltr_cluster-11.txt``,
+``runs/signoff/ltr_top-11.txt`` and ``runs/checks/*-release-1.0.txt``.
+
+3. Release 1.1
+==============
+
+Release 1.1 is commit ``77b8d9d``, from which release run 1.1 was made.
+The changes since release 1.0 are listed below.
+
+* Rows in the three partition channels, cut by the partitions' halos,
+  fenced from placed logic and filled with decap cells, with ``clk_core``
+  buffered at its pin in the middle channel (run ltr_top-13, design review
+  section 3). clk_core insertion from the top pin fell from 469.4 to
+  457.1 ps at SS, the partition pins spread 7.6 ps instead of 4.4 ps, and
+  the sign-off placement check gives a verdict and passes.
+* Spare cells for metal-only fixes at both levels, about 1% of the cell
+  area, placed by script after the scan stitch, tied, fixed and counted
+  apart (runs ltr_cluster-12 to -14 and ltr_top-14 to -16, plan section
+  7.3, integration notes section 8).
+* The hold budget's flat timing reads sign-off's extraction, as flat
+  timing does, so both give one figure. The partition's sign-off setup
+  figure is named as its shift FF path. The clock report adds the
+  shift-mode skew over both trees, the one step that release run 1.1
+  failed (section 4).
+* Top mutant 112 is shown unreachable from the ports by cycle count in
+  the verification plan.
+* A make of another level starts from a clean environment, so
+  ``make signoff`` builds each level once, and the GDS is written without
+  dates (run record ``runs/release-1.0-top-rebuild.rst``). The router's
+  placement check, which stood in for the sign-off item, is removed.
+* The partition's picture shows its placement, pins and straps.
+
+Release run 1.1 was ``make signoff`` from a clean checkout of ``77b8d9d``
+with ``build/`` linked to an empty folder, on a 15-core host at 8
+sign-off jobs and 4 threads a layout stage. CI ran from a fresh clone on
+the same host during its first 13 minutes. Its steps took the times
+below.
+
+================================================  ================
+Step                                              Time
+================================================  ================
+partition build, synthesis to GDS and views       4.6 min
+partition whole sign-off, beside the top build    32.6 min
+top build, synthesis to GDS                       13.3 min
+top whole sign-off, after the partition's         77.7 min
+own checks and their failing cases                3.7 min
+pictures of both levels                           0.3 min
+hand-off package of both levels                   2.2 min
+whole run                                         121 min
+================================================  ================
+
+Neither level was rebuilt after its build step. The top's DRC took 76
+minutes of its sign-off run, against about 25 in release 1.0, on the same
+rule deck. That was not traced.
+
+Its report excerpts (``runs/signoff/ltr_cluster-15.txt`` and
+``runs/signoff/ltr_top-17.txt``), the own checks' output
+(``runs/checks/own-checks-release-1.1.txt``, with the clock report, the
+hold budgets and the spare maps of both levels beside it), the pictures,
+and the run record ``runs/release-1.1.rst`` come from that run. Its
+pictures were replaced by those of release run 1.2.
+
+The commits after ``77b8d9d`` add the README's figures, the run records,
+the integration notes' figures and the figures of the pending row, and
+change no design, flow, constraint or sign-off configuration file.
+
+4. Release 1.2
+==============
+
+Release 1.2 is commit ``84760c5``, from which release run 1.2 was made.
+The changes since release 1.1 are listed below.
+
+* Shift clock lead (plan section 5.6, design review section 4, run record
+  ``runs/ltr_top-23-shift-lead.rst``). The top takes the partitions'
+  ``scan_clk`` pins off the scan_clk tree and feeds them from a trunk that
+  starts on the clk_core test mux's ``scan_clk`` input, with delay
+  buffers sized for a lead of the ``clk_core`` pin over the ``scan_clk``
+  pin at SS, TT and FF, again in the clock ECO. The partition's shift
+  constraints give the ``clk_core`` port a clock of its own whose source
+  latency is the top of each corner's band plus the top's derate, and
+  the flow times shift mode as one mode a corner. The pclk registers are
+  held back to the clk_core registers in shift mode, and the partition
+  keeps the hold of its chain inputs against an input 25 ps early.
+  scan_clk skew over both trees of a partition fell from 128.7 to 137.3
+  ps to 35.9 to 41.1 ps at SS, and over every register from 141.2 to
+  76.1 ps. The partition's sign-off clock skew fell from 87.9 to 12.7 ps.
+* The partition ``clk_core`` pins are held back until their PHY TX
+  outputs come within 25 ps of their adapter inputs in hold at FF (run
+  ltr_top-18). The 662 hold buffers on ``phy_tx_data`` are gone, and the
+  top's share fell from 2.46% to 1.00%.
+* The top's tree is built with a skew bound of 20 ps. At 30 ps it split
+  the top's flops into groups 50 ps apart on one layout (run ltr_top-23).
+  Top setup rose from +9.5 to +35.8 ps at sign-off.
+* The hand-off package carries the parasitics that each level's sign-off
+  run extracted and timed, in place of the flow's own.
+* Own checks: the clock report judges each partition's lead against its
+  band, ``make channel-cells`` counts the cells of each channel, and
+  ``make scan-table`` writes the integration notes' scan chain table from
+  the run's trace. Each has a failing case.
+
+Release run 1.2 was ``make signoff`` from a clean checkout of ``84760c5``
+with ``build/`` linked to an empty folder, on a 15-core host at 8
+sign-off jobs and 4 threads a layout stage. CI ran from a fresh clone on
+the same host at the same time. Its steps took the times below.
+
+================================================  ================
+Step                                              Time
+================================================  ================
+partition build, synthesis to GDS and views       4.6 min
+partition whole sign-off, beside the top build    17.7 min
+top build, synthesis to GDS                       18.8 min
+top whole sign-off, after the partition's         37.9 min
+own checks and their failing cases                3.7 min
+pictures of both levels                           0.2 min
+hand-off package of both levels                   2.1 min
+whole run                                         67.2 min
+================================================  ================
+
+The top's DRC took 2,256 s of its sign-off run, against 4,562 s in
+release 1.1, which was not traced. The report excerpts
+(``runs/signoff/ltr_cluster-20.txt`` and ``runs/signoff/ltr_top-24.txt``),
+the own checks' output (``runs/checks/own-checks-release-1.2.txt``, with
+the clock report, the hold budgets, the spare maps and the channel counts
+beside it) and the run record ``runs/release-1.2.rst`` come from this
+run. Its pictures and IR drop maps were replaced by those of release run
+1.3.
+
+The commits after ``84760c5``, up to release 1.3, add the README's
+figures, the run records, the integration notes' figures and the pending
+rows, and change the partition's shift constraints, the top's lead sizing
+and synthesis, the hold buffer reports and the synthesis stamp
+(section 5).
+
+5. Release 1.3
+==============
+
+Release 1.3 is commit ``2fe7a5c``, from which release run 1.3 was made.
+The changes since release 1.2 are listed below.
+
+* The partition's shift constraints hold ``rst_rx_n`` against an input
+  25 ps early, as for the chain inputs, and the top's sizing of each
+  scan_clk pin's buffers keeps 4 ps inside each corner's band (commit
+  ``b69d9a3``, run record ``runs/ltr_top-25-open-items-fix.rst``). Flat
+  shift hold at FF rose from -4.7 to 6.8 ps and the FF leads now lie
+  between 38.5 and 40.7 ps.
+* The top is synthesized against a budget view of the partition, which
+  gives each port the time that the partition's functional constraints
+  leave inside, so a change of the partition's layout no longer changes
+  the top's netlist (run record ``runs/ltr_top-26-budget-synthesis.rst``).
+  Between release 1.2 and run ltr_top-25, a change of the partition's
+  views had taken the top's setup from 35.8 to 10.6 ps through a new
+  netlist. Top setup at sign-off is now 61.5 ps.
+* Hold buffers count under the clocks of the worst hold path through
+  each, in the stage reports, ``make hold-buffers`` and the hold budget.
+  The former rule joined the clocks of a buffer's fan-in and took a
+  partition's clock at the top from whichever clock listed it last.
+  ``make hold-buffers-pair`` holds the rule on a case that the former
+  rule misfiled.
+* The synthesis stamp counts the views that synthesis reads.
+
+Release run 1.3 was ``make signoff`` from a clean checkout of ``2fe7a5c``
+with ``build/`` linked to an empty folder, on a 15-core host at 8
+sign-off jobs and 4 threads a layout stage. Its steps took the times
+below.
+
+================================================  ================
+Step                                              Time
+================================================  ================
+partition build, synthesis to GDS and views       4.4 min
+partition whole sign-off, beside the top build    17.5 min or less
+top build, synthesis to GDS                       17.5 min
+top whole sign-off, after the partition's         34.3 min
+own checks and their failing cases                3.7 min
+pictures of both levels                           0.2 min
+hand-off package of both levels                   2.0 min
+whole run                                         62.1 min
+================================================  ================
+
+The partition's sign-off ran beside the top build and ended before it,
+and the run's log gives only the top build's end. Both levels' layouts
+are those that the runs before the release run had already built: the
+partition's is that of run ltr_cluster-21 bit for bit, and the top's that
+of run ltr_top-26 (same DEF). The report excerpts
+(``runs/signoff/ltr_cluster-22.txt`` and ``runs/signoff/ltr_top-27.txt``),
+the own checks' output (``runs/checks/own-checks-release-1.3.txt``, with
+the clock report, the hold budgets, the spare maps and the channel counts
+beside it), the pictures, the IR drop maps and the run record
+``runs/release-1.3.rst`` come from this run.
+
+The commits after ``2fe7a5c``, up to release 1.4, change the scan chain
+trace script (``6dbf9c5``), the interface specification, the design plan,
+the design review and the verification plan (the revision of release
+1.4), ``make signoff``, CI and the spare map script (the ECO's steps), the
+README, the run records and check excerpts, the integration notes,
+``signoff/pending`` and ``runs/signoff.csv``, and add the ECO of release
+1.4 (``eco/``, ``signoff/ltr_top_eco.toml``, the wiring check and the
+ECO's equivalence target).
+
+6. Release 1.4
+==============
+
+Release 1.4 is commit ``e1b0896``, from which release run 1.4 was made.
+It changes the top's register behaviour by a metal-only ECO on release
+1.3's routed top and leaves the partitions and the rest of the top as
+they were. The frozen design's RTL, bench and scripts are those of
+release 1.3, so ``make`` still rebuilds release 1.3's database, and
+``make signoff`` builds and signs off the ECO after it (run record
+``runs/ltr_top_eco-01-slip.rst``). The changes since release 1.3 are
+listed below.
+
+* Revision. A set STATUS.eb_slip[c] clears LINK_OPEN.rx_open[c] and holds
+  it at 0 until CTRL[4] has cleared the flag, after which a write of 1
+  opens the port again (Kapiti-LTR interface, sections 3.2, 4.5, 6, 7.1
+  and 7.2). ``adp_rx_valid[c]`` is low from the fourth clk_core edge
+  after the recentring edge, and at most two words beyond the lost ones
+  reach the adapter after a skip. The revision was reviewed against the
+  specification and the plan alone, and its 14 findings are in the
+  design review (section 5), each with its fix or the reason for none.
+* ECO. ``eco/ltr_registers.patch`` and ``eco/tb.patch`` apply to a copy of
+  the sources (``make eco-sources``). ``eco/ltr_top_slip.tcl`` finds the
+  four ``link_open`` registers, the slip nets and the nearest free spare
+  sites by query, wires eight spare cells on sites 03 and 10, and routes
+  only the 18 nets whose pins changed. The masks that change are M1 to M7
+  and V1 to V6. ``signoff/ltr_top_eco.toml`` holds the ECO to release
+  1.3's final DEF by a ``[frozen]`` table and to its goals of no cell
+  added, removed, resized or moved and at most 20 nets rerouted.
+* Bench. The patch adds runs ``eb_close`` and ``eb_close_reset`` and
+  changes ``eb_wander``, whose ports now reopen after each recentre.
+* Records. The top's wire length of release 1.3 and the ECO's figures
+  were recorded before the run, and the scan chain trace reads CKINVDC
+  inverters (section 5).
+
+Release run 1.4 was ``make signoff`` from a clean checkout of ``e1b0896``
+with ``build/`` linked to an empty folder, on a 15-core host at 8
+sign-off jobs and 4 threads a layout stage. A first attempt of the same
+run, from a clean checkout of ``46763a0``, had stopped at the ECO's
+layout step, whose folder was not made, and ``e1b0896`` makes it. The
+steps of the run took the times below.
+
+================================================  ================
+Step                                              Time
+================================================  ================
+partition build, synthesis to GDS and views       2.7 min
+partition whole sign-off, beside the top build    11.1 min or less
+top build, synthesis to GDS                       11.1 min
+top whole sign-off, after the partition's         27.5 min
+own checks, pictures and hand-off of the base     4.0 min
+ECO sources, synthesis and layout                 0.6 min
+ECO whole sign-off                                27.3 min
+ECO's own checks, pictures and hand-off           2.3 min
+whole run                                         75.4 min
+================================================  ================
+
+The base levels' layouts are those of release 1.3 bit for bit. The
+report excerpts (``runs/signoff/ltr_cluster-23.txt``,
+``runs/signoff/ltr_top-28.txt`` and ``runs/signoff/ltr_top_eco-01.txt``),
+the own checks' output (``runs/checks/own-checks-release-1.4.txt``, with
+the ECO's clock report, hold budget, wiring and spare map beside it), the
+pictures and the IR drop maps come from this run.
+
+The run gathered the base package in 85 s, with every step passed. The
+ECO's package failed on the parasitics step, which took the ECO's
+sign-off run, whose inputs name the ECO's DEF and its frozen start, for
+a run of another layout, and its parasitics were left out. It stands
+among the open items of the README. Commit ``a2112a6`` fixes the step.
+
+The commits after ``e1b0896`` change the bench patch (``2afa1d1``: the
+wander run reads the flag of a cluster that recentres during the CTRL[4]
+write from STATUS, a race that the four-state simulator showed and
+Verilator did not), the verification plan, the README, the integration
+notes, the run records and ``signoff/pending``, and fix the hand-off's
+parasitics step (``a2112a6``). CI (``.ci/run``, which installs its
+packages and calls ``make ci``) took 9.6 minutes from a fresh clone of
+commit ``a2112a6`` with an empty HOME and 8 cores for its sign-off jobs
+(``CI_CORES``), and ended in 19 passed, 0 failed, the ECO's patched bench
+on RTL among them (65 s). The commits after ``a2112a6`` up to ``f1422b8``
+change only the README, ``signoff/pending`` and the closing records, and
+the commits after ``f1422b8`` move the release history from the README
+into this document.
