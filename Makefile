@@ -82,7 +82,7 @@ STAGE_SCRIPTS_place     = flow/$(LEVEL)/place.tcl $(wildcard flow/$(LEVEL)/port_
 STAGE_SCRIPTS_cts       = flow/$(LEVEL)/cts.tcl
 STAGE_SCRIPTS_grt       = flow/$(LEVEL)/grt.tcl
 STAGE_SCRIPTS_route     = flow/$(LEVEL)/route.tcl
-STAGE_SCRIPTS_eco       = flow/$(LEVEL)/eco.tcl
+STAGE_SCRIPTS_eco       = flow/$(LEVEL)/eco.tcl $(wildcard flow/$(LEVEL)/extract.tcl)
 STAGE_SCRIPTS_final     = flow/$(LEVEL)/final.tcl
 
 # A level with an ECO script finishes the repaired database, any other the

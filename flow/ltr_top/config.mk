@@ -148,19 +148,21 @@ export SCAN_PCLK_TOLERANCE       = 15
 export SCAN_CLOCK_DELAY_MAX      = 12
 export SCAN_CLOCK_TRIM_BUFFERS   = $(foreach vt,R L SL,$(foreach size,x2 x3 x4 x6f x8 x12 x16f,BUF$(size)_ASAP7_75t_$(vt)))
 
-# Clock ECO on the extracted layout: cells that the partition branches and
-# SRAM taps are sized among, those that may drive a partition pin, the gap
-# behind the latest partition pin past which a branch gets a delay buffer,
-# and the aim of the SRAM clocks ahead of their input registers, held 1 ps
-# inside the plan's 20 to 40 ps. A delay buffer on a branch 8.4 ps behind
-# left the pins 13.7 ps apart at SS, so smaller gaps are left to sizing.
-export CLOCK_ECO_BUFFERS  = $(foreach vt,L R,$(foreach size,x4 x4f x5 x6f x8 x10 x12 x12f x16f,BUF$(size)_ASAP7_75t_$(vt)))
-export CLOCK_PIN_DRIVERS  = $(foreach vt,L R,$(foreach size,x8 x10 x12 x12f x16f,BUF$(size)_ASAP7_75t_$(vt)))
-export CLOCK_ECO_ROUNDS   = 3
-export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export CLOCK_DELAY_GAP    = 15
-export SRAM_AHEAD         = 30
-export SRAM_AHEAD_MARGIN  = 9
+# Clock ECO on the extracted layout: cells that the SRAM taps are sized
+# among, those of the partition branches and those that may drive a
+# partition pin, and the aim of the SRAM clocks ahead of their input
+# registers, held 1 ps inside the plan's 20 to 40 ps. The partition
+# branches stay in the tree's own Vt, so that all four scale alike across
+# corners. The clock balance reads sign-off's extraction, run by
+# RC_EXTRACTOR.
+export CLOCK_ECO_BUFFERS    = $(foreach vt,L R,$(foreach size,x4 x4f x5 x6f x8 x10 x12 x12f x16f,BUF$(size)_ASAP7_75t_$(vt)))
+export CLOCK_BRANCH_BUFFERS = $(foreach size,x4 x4f x5 x6f x8 x10 x12 x12f x16f,BUF$(size)_ASAP7_75t_L)
+export CLOCK_PIN_DRIVERS    = $(foreach size,x8 x10 x12 x12f x16f,BUF$(size)_ASAP7_75t_L)
+export CLOCK_ECO_ROUNDS     = 3
+export CLOCK_DELAY_BUFFER   = BUFx4_ASAP7_75t_L
+export RC_EXTRACTOR         = $(VIEWER) -no_splash -no_init -threads $(THREADS) -exit
+export SRAM_AHEAD           = 30
+export SRAM_AHEAD_MARGIN    = 9
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -164,10 +164,16 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
 # way, so the two hold margins move apart as the partition pins move. With
 # clk_core buffered at its pin the tree clocked the pins about 30 ps ahead
 # of the top's flops at SS, and the PHY TX outputs of the earliest
-# partitions took about 660 hold buffers. Each pin is held back by delay
-# buffers until its PHY TX outputs come within 25 ps of its adapter inputs
-# in hold at FF. Routing takes about 25 ps more from the inputs, which run
-# the die's height from the north edge, so the two end up level.
+# partitions took about 660 hold buffers. The pins are held back by delay
+# buffers until the PHY TX outputs come within 25 ps of the adapter inputs
+# in hold at FF, on the mean of the four partitions. Routing takes about
+# 25 ps more from the inputs, which run the die's height from the north
+# edge, so the two end up level.
+#
+# Every pin gets the same number of delay buffers, so that the four
+# branches scale alike from SS to FF, and the clock ECO brings them to one
+# arrival by cell size. Held back one by one, they took 0 to 2 buffers, and
+# pins met at SS were 13.1 ps apart at FF.
 proc boundary_hold {partition} {
   set outputs [find_timing_paths -path_delay min -scenes FF -from [get_cells $partition] \
                  -to [get_ports {phy_tx_data[*]}] -group_path_count 1]
@@ -176,22 +182,27 @@ proc boundary_hold {partition} {
   lmap paths [list $outputs $inputs] { sta::time_sta_ui [[lindex $paths 0] slack] }
 }
 
-foreach partition $partitions {
-  set core_pin [get_pins $partition/clk_core]
-  lassign [boundary_hold $partition] output_hold input_hold
-  set outputs_before $output_hold
-  set inputs_before  $input_hold
-  set added 0
-  while {$input_hold - $output_hold > [setting CORE_PIN_HOLD_ALLOWANCE] && $added < [setting CORE_PIN_DELAY_MAX]} {
-    insert_buffer -buffer_cell [setting CLOCK_DELAY_BUFFER] -load_pins $core_pin \
+proc boundary_gap {partitions} {
+  mean [lmap partition $partitions { lassign [boundary_hold $partition] output input; expr {$input - $output} }]
+}
+
+set holds_before [lmap partition $partitions { boundary_hold $partition }]
+set added 0
+while {[boundary_gap $partitions] > [setting CORE_PIN_HOLD_ALLOWANCE] && $added < [setting CORE_PIN_DELAY_MAX]} {
+  foreach partition $partitions {
+    insert_buffer -buffer_cell [setting CLOCK_DELAY_BUFFER] -load_pins [get_pins $partition/clk_core] \
       -buffer_name core_clock_delay_${partition}_$added -net_name core_clock_delay_${partition}_$added
-    detailed_placement
-    estimate_parasitics -placement
-    lassign [boundary_hold $partition] output_hold input_hold
-    incr added
   }
+  detailed_placement
+  estimate_parasitics -placement
+  incr added
+}
+foreach partition $partitions before $holds_before {
+  lassign $before output_before input_before
+  lassign [boundary_hold $partition] output_hold input_hold
   puts [format "cts: %s hold at FF, PHY TX %.1f to %.1f ps, adapter inputs %.1f to %.1f ps, clk_core %.1f ps at SS, %d delay buffers" \
-          $partition $outputs_before $output_hold $inputs_before $input_hold [late_arrival $core_pin SS] $added]
+          $partition $output_before $output_hold $input_before $input_hold \
+          [late_arrival [get_pins $partition/clk_core] SS] $added]
 }
 
 # ============================================================================

@@ -29,6 +29,22 @@ proc extract_and_time {spef} {
   read_modes
 }
 
+# The router's own extraction read the partition clk_core branches 0.1 to
+# 10.4 ps earlier than sign-off's on one layout, and differently on each
+# branch, so the clock balance is judged on sign-off's extraction. The
+# repair rounds keep the router's, whose margins were set on it.
+proc extract_as_signoff_and_time {spef} {
+  set def $::stage_dir/balance.def
+  write_def $def
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $spef
+  file delete $spef
+  exec {*}[setting RC_EXTRACTOR] flow/ltr_top/extract.tcl >& $::stage_dir/balance_extract.log
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_modes
+}
+
 proc route_changes {} {
   hook_detailed_route [ruled_nets] -output_drc $::stage_dir/drc.rpt \
     -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
@@ -52,6 +68,7 @@ report_to timing_before_repair.rpt {
   report_checks -scenes [scene_names] -path_delay min -group_path_count 20 -digits 1
   report_checks -scenes [scene_names] -path_delay max -group_path_count 5 -digits 1
 }
+extract_as_signoff_and_time $stage_dir/balance.spef
 
 # ============================================================================
 # Clock balance
@@ -60,6 +77,7 @@ report_to timing_before_repair.rpt {
 # The four partition pins and the SRAM clock pins are balanced on the
 # extracted layout, where the router's detours are known. Cells are sized
 # in place, so the extracted wires still hold for the timing of each try.
+# The partition branches keep the cells of the tree, one Vt throughout.
 # A pair whose SRAM clock cannot reach its band by size takes its clock
 # from one stage nearer the root, and the next round judges it routed.
 set corners [setting CORNERS]
@@ -85,9 +103,8 @@ proc pin_cost {mean_before} {
 }
 
 # The buffers of every branch, with the cells each may take. The buffer
-# at a partition pin is held to x8 and up. With x4 allowed there, flat
-# timing read the pins 11.1 to 13.1 ps apart where the flow read 4.2 to
-# 7.3 ps, since the views leave out the wire inside each partition.
+# at a partition pin is held to x8 and up, since the views leave out the
+# wire inside each partition.
 proc branch_sizing {} {
   set buffers {}
   set cell_lists {}
@@ -95,7 +112,7 @@ proc branch_sizing {} {
     set first 1
     foreach inst [branch_buffers $pin] {
       lappend buffers $inst
-      lappend cell_lists [expr {$first ? [setting CLOCK_PIN_DRIVERS] : $::eco_cells}]
+      lappend cell_lists [expr {$first ? [setting CLOCK_PIN_DRIVERS] : [setting CLOCK_BRANCH_BUFFERS]}]
       set first 0
     }
   }
@@ -105,26 +122,6 @@ proc branch_sizing {} {
 proc balance_partition_pins {} {
   set mean_before [mean [lindex [corner_arrivals $::partition_pins] 0]]
   set changed [size_for_cost {*}[branch_sizing] [list pin_cost $mean_before]]
-
-  # A pin still further behind the latest than sizing can make up gets a
-  # delay buffer ahead of its driver, and the branches are sized again.
-  set arrivals [lindex [corner_arrivals $::partition_pins] 0]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set delayed 0
-  foreach pin $::partition_pins arrival $arrivals {
-    set own [lmap inst [branch_buffers $pin] { $inst getName }]
-    if {$latest - $arrival > [setting CLOCK_DELAY_GAP] && [lsearch -glob $own clock_delay_*] < 0} {
-      set name clock_delay_[lindex [split [get_full_name $pin] /] 0]
-      insert_buffer -buffer_cell [setting CLOCK_DELAY_BUFFER] \
-        -load_pins [get_pins [lindex $own 0]/A] -buffer_name $name -net_name $name
-      puts [format "eco: %s %.1f ps behind, delay buffer added" [get_full_name $pin] [expr {$latest - $arrival}]]
-      incr delayed
-    }
-  }
-  if {$delayed} {
-    size_for_cost {*}[branch_sizing] [list pin_cost $mean_before]
-    set changed 1
-  }
   foreach corner $::corners values [corner_arrivals $::partition_pins] {
     puts [format "eco: partition clk_core pins at %s %s ps, spread %.1f ps" $corner \
             [join [lmap value $values { format %.1f $value }] " "] [spread $values]]
@@ -193,7 +190,7 @@ for {set round 1} {$round <= [setting CLOCK_ECO_ROUNDS]} {incr round} {
   global_route -end_incremental
   route_changes
   save_stage
-  extract_and_time $stage_dir/$design_top.spef
+  extract_as_signoff_and_time $stage_dir/balance.spef
 }
 
 # ============================================================================
@@ -201,6 +198,7 @@ for {set round 1} {$round <= [setting CLOCK_ECO_ROUNDS]} {incr round} {
 # ============================================================================
 
 # Extraction drops the router's patches, so each round is saved first.
+extract_and_time $stage_dir/$design_top.spef
 for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
   repair_round
   save_stage
