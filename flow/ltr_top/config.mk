@@ -132,6 +132,10 @@ export SRAM_TAP_DROP     = 2
 export CORE_PIN_HOLD_ALLOWANCE = 25
 export CORE_PIN_DELAY_MAX      = 4
 
+# Trunk of the four partition clk_core pins, above their pins
+export CORE_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CORE_CLOCK_TRUNK_RISE   = 3
+
 # Shift lead of each partition's clk_core pin over its scan_clk pin: aim,
 # floor and ceiling at each corner, and the trunk and cells that build it
 export PARTITION_MASTER          = ltr_cluster

@@ -55,6 +55,74 @@ hook_clock_tree [setting CTS_MAX_SKEW] \
 keep_spare_flops
 
 # ============================================================================
+# Partition clock trunk
+# ============================================================================
+
+# The tree reached the two outer partitions over about 85 um more wire
+# than the inner two, and the inner branches made up for it with delay
+# buffers. The wire's delay is the same at every corner while the cells'
+# falls by almost half from SS to FF, so pins met at SS were 13.1 ps apart
+# at FF. The leaf buffer of each pin is therefore moved beside its pin and
+# fed from the tree's last net common to all four pins, through a buffer
+# midway between each pair of neighbours, so that every pin sees the same
+# cells and about the same wire.
+proc tree_nets {pin} {
+  set nets {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    lappend nets $net
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $nets
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set paths [lmap partition $partitions { tree_nets [get_pins $partition/clk_core] }]
+set trunk_root ""
+foreach net [lindex $paths 0] {
+  if {[llength [lsearch -all -exact [concat {*}$paths] $net]] == [llength $paths]} {
+    set trunk_root $net
+    break
+  }
+}
+if {$trunk_root eq ""} {
+  error "cts: no tree net leads to every partition clk_core pin"
+}
+
+set trunk_rise [ord::microns_to_dbu [setting CORE_CLOCK_TRUNK_RISE]]
+set by_x {}
+foreach partition $partitions {
+  set box [[[$block findInst $partition] findITerm clk_core] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMax] + $trunk_rise}]
+  set net [[[$block findInst $partition] findITerm clk_core] getNet]
+  if {[llength [$net getITerms]] != 2} {
+    error "cts: the clk_core pin of $partition shares its net [$net getName]"
+  }
+  set leaf [[scan_driver $net] getInst]
+  set feed [[$leaf findITerm A] getNet]
+  $leaf setLocation $x $y
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $trunk_root
+  if {[llength [$feed getITerms]] < 2} {
+    error "cts: moving [$leaf getName] left [$feed getName] without loads"
+  }
+  lappend by_x [list $x $y [$leaf getName]]
+}
+
+set by_x [lsort -integer -index 0 $by_x]
+foreach {west east} $by_x side {0 1} {
+  set location [list [ord::dbu_to_microns [expr {([lindex $west 0] + [lindex $east 0]) / 2}]] \
+                     [ord::dbu_to_microns [lindex $west 1]]]
+  insert_buffer -buffer_cell [setting CORE_CLOCK_TRUNK_BUFFER] \
+    -load_pins [list [get_pins [lindex $west 2]/A] [get_pins [lindex $east 2]/A]] \
+    -location $location -buffer_name core_clock_trunk_$side -net_name core_clock_trunk_$side
+}
+puts "cts: partition clk_core trunk from [$trunk_root getName], leaves [join [lmap entry $by_x { lindex $entry 2 }] { }]"
+
+# ============================================================================
 # SRAM clock taps
 # ============================================================================
 
