@@ -63,9 +63,11 @@ keep_spare_flops
 # buffers. The wire's delay is the same at every corner while the cells'
 # falls by almost half from SS to FF, so pins met at SS were 13.1 ps apart
 # at FF. The leaf buffer of each pin is therefore moved beside its pin and
-# fed from the tree's last net common to all four pins, through a buffer
-# midway between each pair of neighbours, so that every pin sees the same
-# cells and about the same wire.
+# fed through a buffer midway between each pair of neighbours, so that
+# every pin sees the same cells and about the same wire. The trunk has a
+# root buffer of its own beside the tree's, on the net that feeds the
+# tree's last buffer common to all four pins. Hung on that buffer's output,
+# the trunk slowed the top's own tree by about 17 ps at SS.
 proc tree_nets {pin} {
   set nets {}
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -80,16 +82,18 @@ proc tree_nets {pin} {
 }
 
 set paths [lmap partition $partitions { tree_nets [get_pins $partition/clk_core] }]
-set trunk_root ""
+set common_net ""
 foreach net [lindex $paths 0] {
   if {[llength [lsearch -all -exact [concat {*}$paths] $net]] == [llength $paths]} {
-    set trunk_root $net
+    set common_net $net
     break
   }
 }
-if {$trunk_root eq ""} {
+if {$common_net eq ""} {
   error "cts: no tree net leads to every partition clk_core pin"
 }
+set root_buffer [[scan_driver $common_net] getInst]
+set trunk_tap [[$root_buffer findITerm A] getNet]
 
 set trunk_rise [ord::microns_to_dbu [setting CORE_CLOCK_TRUNK_RISE]]
 set by_x {}
@@ -105,7 +109,7 @@ foreach partition $partitions {
   set feed [[$leaf findITerm A] getNet]
   $leaf setLocation $x $y
   [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect $trunk_root
+  [$leaf findITerm A] connect $trunk_tap
   if {[llength [$feed getITerms]] < 2} {
     error "cts: moving [$leaf getName] left [$feed getName] without loads"
   }
@@ -120,7 +124,15 @@ foreach {west east} $by_x side {0 1} {
     -load_pins [list [get_pins [lindex $west 2]/A] [get_pins [lindex $east 2]/A]] \
     -location $location -buffer_name core_clock_trunk_$side -net_name core_clock_trunk_$side
 }
-puts "cts: partition clk_core trunk from [$trunk_root getName], leaves [join [lmap entry $by_x { lindex $entry 2 }] { }]"
+
+set pair_inputs [lmap entry [list [lindex $by_x 0] [lindex $by_x 2]] {
+  get_pins [[[scan_driver [[[$block findInst [lindex $entry 2]] findITerm A] getNet]] getInst] getName]/A
+}]
+lassign [$root_buffer getLocation] root_x root_y
+insert_buffer -buffer_cell [setting CORE_CLOCK_TRUNK_BUFFER] -load_pins $pair_inputs \
+  -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+  -buffer_name core_clock_trunk_root -net_name core_clock_trunk_root
+puts "cts: partition clk_core trunk from [$trunk_tap getName] beside [$root_buffer getName], leaves [join [lmap entry $by_x { lindex $entry 2 }] { }]"
 
 # ============================================================================
 # SRAM clock taps
