@@ -58,16 +58,14 @@ keep_spare_flops
 # Partition clock trunk
 # ============================================================================
 
-# The tree reached the two outer partitions over about 85 um more wire
-# than the inner two, and the inner branches made up for it with delay
-# buffers. The wire's delay is the same at every corner while the cells'
-# falls by almost half from SS to FF, so pins met at SS were 13.1 ps apart
-# at FF. The leaf buffer of each pin is therefore moved beside its pin and
-# fed through a buffer midway between each pair of neighbours, so that
-# every pin sees the same cells and about the same wire. The trunk has a
-# root buffer of its own beside the tree's, on the net that feeds the
-# tree's last buffer common to all four pins. Hung on that buffer's output,
-# the trunk slowed the top's own tree by about 17 ps at SS.
+# The tree reached the outer partitions over about 85 um more wire than
+# the inner two, and delay buffers on the inner branches made up for it at
+# SS. Wire delay is the same at every corner while cell delay falls by
+# almost half at FF, so those pins drifted 13 ps apart. Each pin's leaf
+# buffer is therefore moved beside its pin and fed through a buffer midway
+# between each pair of neighbours, from a trunk root beside the tree's
+# root buffer. Hung on that buffer's output, the trunk slowed the top's
+# own tree by about 17 ps at SS.
 proc tree_nets {pin} {
   set nets {}
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -246,14 +244,10 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
 # of the top's flops at SS, and the PHY TX outputs of the earliest
 # partitions took about 660 hold buffers. The pins are held back by delay
 # buffers until the PHY TX outputs come within 25 ps of the adapter inputs
-# in hold at FF, on the mean of the four partitions. Routing takes about
-# 25 ps more from the inputs, which run the die's height from the north
-# edge, so the two end up level.
-#
-# Every pin gets the same number of delay buffers, so that the four
-# branches scale alike from SS to FF, and the clock ECO brings them to one
-# arrival by cell size. Held back one by one, they took 0 to 2 buffers, and
-# pins met at SS were 13.1 ps apart at FF.
+# in hold at FF on the mean of the four partitions, and every pin takes the
+# same number, so that the branches keep the same cells. Routing takes
+# about 25 ps more from the inputs, which run the die's height from the
+# north edge, so the two end up level.
 proc boundary_hold {partition} {
   set outputs [find_timing_paths -path_delay min -scenes FF -from [get_cells $partition] \
                  -to [get_ports {phy_tx_data[*]}] -group_path_count 1]
