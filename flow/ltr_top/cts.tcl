@@ -55,6 +55,84 @@ hook_clock_tree [setting CTS_MAX_SKEW] \
 keep_spare_flops
 
 # ============================================================================
+# Partition clock trunk
+# ============================================================================
+
+# The tree reached the outer partitions over about 85 um more wire than
+# the inner two, and delay buffers on the inner branches made up for it at
+# SS. Wire delay is the same at every corner while cell delay falls by
+# almost half at FF, so those pins drifted 13 ps apart. Each pin's leaf
+# buffer is therefore moved beside its pin and fed through a buffer midway
+# between each pair of neighbours, from a trunk root beside the tree's
+# root buffer. Hung on that buffer's output, the trunk slowed the top's
+# own tree by about 17 ps at SS.
+proc tree_nets {pin} {
+  set nets {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    lappend nets $net
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $nets
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set paths [lmap partition $partitions { tree_nets [get_pins $partition/clk_core] }]
+set common_net ""
+foreach net [lindex $paths 0] {
+  if {[llength [lsearch -all -exact [concat {*}$paths] $net]] == [llength $paths]} {
+    set common_net $net
+    break
+  }
+}
+if {$common_net eq ""} {
+  error "cts: no tree net leads to every partition clk_core pin"
+}
+set root_buffer [[scan_driver $common_net] getInst]
+set trunk_tap [[$root_buffer findITerm A] getNet]
+
+set trunk_rise [ord::microns_to_dbu [setting CORE_CLOCK_TRUNK_RISE]]
+set by_x {}
+foreach partition $partitions {
+  set box [[[$block findInst $partition] findITerm clk_core] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMax] + $trunk_rise}]
+  set net [[[$block findInst $partition] findITerm clk_core] getNet]
+  if {[llength [$net getITerms]] != 2} {
+    error "cts: the clk_core pin of $partition shares its net [$net getName]"
+  }
+  set leaf [[scan_driver $net] getInst]
+  set feed [[$leaf findITerm A] getNet]
+  $leaf setLocation $x $y
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $trunk_tap
+  if {[llength [$feed getITerms]] < 2} {
+    error "cts: moving [$leaf getName] left [$feed getName] without loads"
+  }
+  lappend by_x [list $x $y [$leaf getName]]
+}
+
+set by_x [lsort -integer -index 0 $by_x]
+foreach {west east} $by_x side {0 1} {
+  set location [list [ord::dbu_to_microns [expr {([lindex $west 0] + [lindex $east 0]) / 2}]] \
+                     [ord::dbu_to_microns [lindex $west 1]]]
+  insert_buffer -buffer_cell [setting CORE_CLOCK_TRUNK_BUFFER] \
+    -load_pins [list [get_pins [lindex $west 2]/A] [get_pins [lindex $east 2]/A]] \
+    -location $location -buffer_name core_clock_trunk_$side -net_name core_clock_trunk_$side
+}
+
+set pair_inputs [lmap entry [list [lindex $by_x 0] [lindex $by_x 2]] {
+  get_pins [[[scan_driver [[[$block findInst [lindex $entry 2]] findITerm A] getNet]] getInst] getName]/A
+}]
+lassign [$root_buffer getLocation] root_x root_y
+insert_buffer -buffer_cell [setting CORE_CLOCK_TRUNK_BUFFER] -load_pins $pair_inputs \
+  -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+  -buffer_name core_clock_trunk_root -net_name core_clock_trunk_root
+puts "cts: partition clk_core trunk from [$trunk_tap getName] beside [$root_buffer getName], leaves [join [lmap entry $by_x { lindex $entry 2 }] { }]"
+
+# ============================================================================
 # SRAM clock taps
 # ============================================================================
 
@@ -164,10 +242,12 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
 # way, so the two hold margins move apart as the partition pins move. With
 # clk_core buffered at its pin the tree clocked the pins about 30 ps ahead
 # of the top's flops at SS, and the PHY TX outputs of the earliest
-# partitions took about 660 hold buffers. Each pin is held back by delay
-# buffers until its PHY TX outputs come within 25 ps of its adapter inputs
-# in hold at FF. Routing takes about 25 ps more from the inputs, which run
-# the die's height from the north edge, so the two end up level.
+# partitions took about 660 hold buffers. The pins are held back by delay
+# buffers until the PHY TX outputs come within 25 ps of the adapter inputs
+# in hold at FF on the mean of the four partitions, and every pin takes the
+# same number, so that the branches keep the same cells. Routing takes
+# about 25 ps more from the inputs, which run the die's height from the
+# north edge, so the two end up level.
 proc boundary_hold {partition} {
   set outputs [find_timing_paths -path_delay min -scenes FF -from [get_cells $partition] \
                  -to [get_ports {phy_tx_data[*]}] -group_path_count 1]
@@ -176,22 +256,27 @@ proc boundary_hold {partition} {
   lmap paths [list $outputs $inputs] { sta::time_sta_ui [[lindex $paths 0] slack] }
 }
 
-foreach partition $partitions {
-  set core_pin [get_pins $partition/clk_core]
-  lassign [boundary_hold $partition] output_hold input_hold
-  set outputs_before $output_hold
-  set inputs_before  $input_hold
-  set added 0
-  while {$input_hold - $output_hold > [setting CORE_PIN_HOLD_ALLOWANCE] && $added < [setting CORE_PIN_DELAY_MAX]} {
-    insert_buffer -buffer_cell [setting CLOCK_DELAY_BUFFER] -load_pins $core_pin \
+proc boundary_gap {partitions} {
+  mean [lmap partition $partitions { lassign [boundary_hold $partition] output input; expr {$input - $output} }]
+}
+
+set holds_before [lmap partition $partitions { boundary_hold $partition }]
+set added 0
+while {[boundary_gap $partitions] > [setting CORE_PIN_HOLD_ALLOWANCE] && $added < [setting CORE_PIN_DELAY_MAX]} {
+  foreach partition $partitions {
+    insert_buffer -buffer_cell [setting CLOCK_DELAY_BUFFER] -load_pins [get_pins $partition/clk_core] \
       -buffer_name core_clock_delay_${partition}_$added -net_name core_clock_delay_${partition}_$added
-    detailed_placement
-    estimate_parasitics -placement
-    lassign [boundary_hold $partition] output_hold input_hold
-    incr added
   }
+  detailed_placement
+  estimate_parasitics -placement
+  incr added
+}
+foreach partition $partitions before $holds_before {
+  lassign $before output_before input_before
+  lassign [boundary_hold $partition] output_hold input_hold
   puts [format "cts: %s hold at FF, PHY TX %.1f to %.1f ps, adapter inputs %.1f to %.1f ps, clk_core %.1f ps at SS, %d delay buffers" \
-          $partition $outputs_before $output_hold $inputs_before $input_hold [late_arrival $core_pin SS] $added]
+          $partition $output_before $output_hold $input_before $input_hold \
+          [late_arrival [get_pins $partition/clk_core] SS] $added]
 }
 
 # ============================================================================
