@@ -255,6 +255,17 @@ flat one. Across the hierarchy the partition's 50 ps, the 10 ps between
 partition pins and the 30 ps SRAM offset add to 90 ps in the worst case,
 which leaves 10 ps for the top's own flops within the 100 ps limit.
 
+The 10 ps between partition pins must hold at every corner, not only at
+SS. Wire delay is the same at every corner while cell delay falls by
+almost half from SS to FF, so four branches that reach their pins with
+different mixes of cells and wire drift apart away from the corner at
+which they were balanced. The pins are therefore fed from a trunk of their
+own that starts beside the tree's root: a root buffer, one buffer midway
+between each pair of neighbouring pins and a driver beside each pin, all
+of one size and Vt, with the same number of delay buffers at every pin.
+The branches are balanced after routing on sign-off's extraction at SS, TT
+and FF together.
+
 The top's own flops are aimed at the partitions' mean arrival and kept
 inside their window. Top port budgets count from the top's registers,
 while the adapter and PHY data ports reach partition registers only, so a
