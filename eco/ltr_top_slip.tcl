@@ -15,6 +15,7 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
   -clock [setting CLOCK_LAYERS]
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -23,6 +24,15 @@ proc centre {inst} {
 
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Pin centre where the pin has shapes, else the centre of its cell
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  centre [$iterm getInst]
 }
 
 proc is_supply {iterm} {
@@ -38,6 +48,14 @@ proc write_lines {file lines} {
 # ============================================================================
 # Start layout
 # ============================================================================
+
+# The load rule below reads the start layout's own slews and loads.
+extract_parasitics -ext_model_file [setting RCX_RULES]
+write_spef $stage_dir/${design_top}_start.spef
+read_spef $stage_dir/${design_top}_start.spef
+set ::clock_tree_built 1
+read_modes
+set slow_scene [lindex [get_scenes] 0]
 
 # Master, place and status of every cell, and the shapes of every wire, so
 # that the end of the script can show that no cell moved and that only the
@@ -102,7 +120,21 @@ proc link_open_register {bit} {
 
 # The slip flag leaves each partition on sts_eb_slip and reaches the
 # register block through repeaters. Each stage is a net that carries the
-# flag or its inverse, as {net inverted}.
+# flag or its inverse, as {net inverted}. Repeaters are found by their
+# Liberty function, because the repair also uses clock inverters
+# (CKINVDCx20) as repeaters.
+proc repeater_kind {master} {
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  if {$cell eq ""} {
+    return ""
+  } elseif {[get_property $cell is_buffer]} {
+    return BUF
+  } elseif {[get_property $cell is_inverter]} {
+    return INV
+  }
+  return ""
+}
+
 proc slip_stages {partition} {
   set net [[[[ord::get_db_block] findInst $partition] findITerm sts_eb_slip] getNet]
   set stages {}
@@ -112,8 +144,8 @@ proc slip_stages {partition} {
     lappend stages $stage
     lassign $stage net inverted
     foreach iterm [$net getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isInputSignal] && [regexp {^(INV|BUF)x} $master -> kind]} {
+      set kind [repeater_kind [[$iterm getInst] getMaster]]
+      if {[$iterm isInputSignal] && $kind ne ""} {
         set output [[[$iterm getInst] findITerm Y] getNet]
         lappend queue [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
       }
@@ -122,19 +154,112 @@ proc slip_stages {partition} {
   return $stages
 }
 
-# Stage whose pins lie nearest a point
+# Stage whose pins lie nearest a point, as {net inverted tap}, where the
+# tap is the point of its nearest pin
 proc nearest_stage {stages point} {
   set best ""
   foreach stage $stages {
     foreach iterm [[lindex $stage 0] getITerms] {
-      set gap [distance [centre [$iterm getInst]] $point]
+      set tap [pin_point $iterm]
+      set gap [distance $tap $point]
       if {$best eq "" || $gap < [lindex $best 0]} {
-        set best [list $gap {*}$stage]
+        set best [list $gap {*}$stage $tap]
+      }
+    }
+  }
+  lrange $best 1 3
+}
+
+# ----------------------------------------------------------------------------
+# Load rule
+# ----------------------------------------------------------------------------
+
+# A tap must carry its new branch within its driver's limit. The branch is
+# estimated as a wire of the Manhattan distance from the tap to the site at
+# the signal wire capacitance, plus the inputs that take the flag. The
+# limit of a driver in place is the load at which its worst slew at the
+# slow corner would reach the slew limit, scaled from its present load and
+# slew. Slew grows less than in proportion to load, so this errs low. A
+# spare buffer has no load yet, so its limit is the slew limit over ln 9
+# times its Liberty drive resistance (the 10 to 90% slew of an RC load).
+set wire_cap [expr {[rsz::wire_signal_capacitance $slow_scene] * 1e9}]
+
+proc sta_net {net} {
+  get_nets [$net getName]
+}
+
+proc net_load {net} {
+  expr {[[sta_net $net] capacitance $::slow_scene max] * 1e15}
+}
+
+# Largest value of a Liberty pin's property over the corners' libraries
+proc lib_pin_value {master pin property} {
+  set values [lmap port [get_lib_pins -quiet */[$master getName]/$pin] { get_property $port $property }]
+  if {![llength $values]} {
+    error "eco: no Liberty pin [$master getName]/$pin"
+  }
+  tcl::mathfunc::max {*}$values
+}
+
+proc slew_and_limit {net} {
+  tee -variable text -quiet [list report_check_types -max_slew -verbose -net [sta_net $net]]
+  if {![regexp {max slew\s+([-0-9.]+)\s+slew\s+([-0-9.]+)} $text -> limit slew]} {
+    error "eco: no slew check on net [$net getName]"
+  }
+  list $slew $limit
+}
+
+proc driver_limit {net} {
+  lassign [slew_and_limit $net] slew limit
+  expr {[net_load $net] * $limit / max($slew, 1.0)}
+}
+
+proc buffer_limit {master slew_limit} {
+  expr {$slew_limit / (log(9) * [lib_pin_value $master Y drive_resistance])}
+}
+
+proc wire_load {from to} {
+  expr {[distance $from $to] / double($::units) * $::wire_cap}
+}
+
+# Input load of the pins of a form's cells that take the role given
+proc role_load {cells role} {
+  set load 0.0
+  foreach {inst pins} $cells {
+    dict for {pin name} $pins {
+      if {$name eq $role} {
+        set load [expr {$load + [lib_pin_value [$inst getMaster] $pin capacitance]}]
+      }
+    }
+  }
+  return $load
+}
+
+# Free spare of a kind nearest a point, as {site inst}
+proc nearest_spare {sites kind point} {
+  set best ""
+  dict for {site cells} $sites {
+    foreach {free inst} $cells {
+      if {$free eq $kind} {
+        set gap [distance [centre $inst] $point]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+          set best [list $gap $site $inst]
+        }
       }
     }
   }
   lrange $best 1 2
 }
+
+# A flow setting may name a Tcl file that replaces the procedures above,
+# to map the change by another rule.
+if {[setting ECO_TAP_RULE] ne ""} {
+  source [setting ECO_TAP_RULE]
+}
+
+# ----------------------------------------------------------------------------
+# Slip stages of each bit
+# ----------------------------------------------------------------------------
 
 set bits {}
 set sum_x 0
@@ -231,29 +356,63 @@ proc take_cells {site_cells form_cells} {
   list $taken $site_cells
 }
 
+# ----------------------------------------------------------------------------
+# Sites and taps
+# ----------------------------------------------------------------------------
+
 # Each bit takes the nearest site that can hold one of its forms, and
 # there the form of fewest cells that the polarity of the slip stage
-# nearest the site allows.
+# nearest the site allows. Where the branch from that stage to the site
+# would overload the stage's driver, the nearest free spare buffer to the
+# tap drives the branch instead.
 dict for {bit data} $bits {
   set placed 0
   foreach site $site_order {
-    lassign [nearest_stage [dict get $data stages] [dict get $site_centres $site]] slip_net inverted
+    set site_point [dict get $site_centres $site]
+    lassign [nearest_stage [dict get $data stages] $site_point] slip_net inverted tap
     foreach form $forms {
       lassign $form polarity cells
       if {($polarity eq "inverted") != $inverted} {
         continue
       }
       set result [take_cells [dict get $sites $site] $cells]
-      if {[llength $result]} {
-        lassign $result taken left
-        dict set sites $site $left
-        dict set bits $bit site $site
-        dict set bits $bit slip_net $slip_net
-        dict set bits $bit polarity $polarity
-        dict set bits $bit cells $taken
-        set placed 1
-        break
+      if {![llength $result]} {
+        continue
       }
+      lassign $result taken left
+      dict set sites $site $left
+      set pins [role_load $taken slip]
+      set load [expr {[net_load $slip_net] + [wire_load $tap $site_point] + $pins}]
+      set limit [driver_limit $slip_net]
+      set rule [format "tap %s %.1f of %.1f fF" [$slip_net getName] $load $limit]
+      set buffer ""
+
+      if {$load > $limit} {
+        lassign [nearest_spare $sites BUFx4 $tap] buffer_site buffer
+        if {$buffer eq ""} {
+          error "eco: bit $bit overloads [$slip_net getName] ($rule) and no spare buffer is free"
+        }
+        set index [lsearch -exact [dict get $sites $buffer_site] $buffer]
+        dict set sites $buffer_site [lreplace [dict get $sites $buffer_site] [expr {$index - 1}] $index]
+        set master [$buffer getMaster]
+        set stub [expr {[net_load $slip_net] + [wire_load $tap [centre $buffer]] + [lib_pin_value $master A capacitance]}]
+        set branch [expr {[wire_load [centre $buffer] $site_point] + $pins}]
+        set buffer_max [buffer_limit $master [lindex [slew_and_limit $slip_net] 1]]
+        append rule [format ", buffer %s %.1f of %.1f fF, branch %.1f of %.1f fF" \
+                       [$buffer getName] $stub $limit $branch $buffer_max]
+        if {$stub > $limit || $branch > $buffer_max} {
+          error "eco: bit $bit has no tap within its driver's limit ($rule)"
+        }
+      }
+
+      dict set bits $bit site $site
+      dict set bits $bit slip_net $slip_net
+      dict set bits $bit polarity $polarity
+      dict set bits $bit cells $taken
+      dict set bits $bit buffer $buffer
+      dict set bits $bit rule $rule
+      set placed 1
+      break
     }
     if {$placed} {
       break
@@ -290,7 +449,8 @@ proc move_pin {iterm net} {
 }
 
 # The old D net, the slip stage, the new nets and the tie net of every
-# moved input are the nets whose pins change.
+# moved input are the nets whose pins change. A buffered bit's gates take
+# the flag from the buffer's own branch net.
 set touched {}
 set used {}
 set slip_pins {}
@@ -302,6 +462,16 @@ dict for {bit data} $bits {
               next [odb::dbNet_create $block eco_rx_open_next_$bit]]
   if {[llength $cells] == 4} {
     dict set nets first [odb::dbNet_create $block eco_rx_open_old_n_$bit]
+  }
+  set buffer [dict get $data buffer]
+  if {$buffer ne ""} {
+    set branch [odb::dbNet_create $block eco_rx_open_slip_$bit]
+    set input [$buffer findITerm A]
+    lappend touched [dict get $nets slip] [$input getNet]
+    move_pin $input [dict get $nets slip]
+    move_pin [$buffer findITerm Y] $branch
+    dict set nets slip $branch
+    lappend used [$buffer getName]
   }
   set last [lindex $cells end-1]
   foreach {inst pins} $cells {
@@ -325,9 +495,9 @@ dict for {bit data} $bits {
   lappend touched {*}[dict values $nets]
 
   set gates [lmap {inst pins} $cells { format "%s (%s)" [$inst getName] [[$inst getMaster] getName] }]
-  lappend mapping [format "bit %d  site %s  %s  old %s  slip %s (%s)" $bit [dict get $data site] \
+  lappend mapping [format "bit %d  site %s  %s  old %s  slip %s (%s)  %s" $bit [dict get $data site] \
                      [join $gates ", "] [[dict get $nets old] getName] [[dict get $nets slip] getName] \
-                     [dict get $data polarity]]
+                     [dict get $data polarity] [dict get $data rule]]
 }
 set touched [lsort -unique $touched]
 set touched_names [lsort [lmap net $touched { $net getName }]]
@@ -349,12 +519,50 @@ foreach net $touched {
 }
 global_route -end_incremental
 
+# ----------------------------------------------------------------------------
+# Clock guard
+# ----------------------------------------------------------------------------
+
+# Held wires get only default spacing from the router, so without a guard
+# new wires ran at half the clock rule's spacing beside clock wires. Every
+# clock wire is fenced for the ECO's routing by an obstruction as far out
+# as the extraction rules give it coupling on its layer, so that its
+# extraction does not change. Crossings on the layers above and below
+# remain.
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+set clock_guard {M2 0.144 M3 0.144 M4 0.24 M5 0.24 M6 0.288 M7 0.288}
+set guards {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ne "CLOCK" || $wire eq "NULL"} {
+    continue
+  }
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [$shape getTechLayer]
+    if {![dict exists $clock_guard [$layer getName]]} {
+      continue
+    }
+    set margin [expr {round([dict get $clock_guard [$layer getName]] * $units)}]
+    lappend guards [odb::dbObstruction_create $block $layer \
+                      [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                      [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+  }
+}
+puts "eco: [llength $guards] clock wire guards"
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
 # The router moves wires of other nets aside to make room, so every other
 # net is held as a special net whose wire shapes stand as fixed metal. The
 # original wires are only detached meanwhile, and come back unchanged.
 set held {}
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net isSpecial] || $net in $touched} {
@@ -386,6 +594,9 @@ foreach {net wire special} $held {
   odb::dbSWire_destroy $special
   $net clearSpecial
   $wire attach $net
+}
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
 }
 
 # The whole layout is checked again with every wire in place.
@@ -482,12 +693,17 @@ proc path_line {through pin scene} {
     if {$path eq ""} {
       append line [format "  %s none" $check]
     } else {
-      append line [format "  %s %7.1f %s -> %s" $check [get_property $path slack] \
+      set slack [get_property $path slack]
+      append line [format "  %s %7.1f %s -> %s" $check $slack \
                      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      if {$slack < 0} {
+        lappend ::path_faults [format "%s through %s at %s %.1f ps" $check $through $scene $slack]
+      }
     }
   }
   return $line
 }
+set path_faults {}
 
 set table [list [format "%-20s %-9s  %s" pin scene "check slack_ps start -> end"]]
 foreach name [lsort $used] {
@@ -505,3 +721,29 @@ report_to eco_paths_full.rpt {
   report_checks -through [get_pins [lmap name $used { string cat $name /Y }]] -scenes [scene_names] -path_delay max -group_path_count 8 -fields {slew cap fanout} -digits 1
   report_checks -through [get_pins [lmap name $used { string cat $name /Y }]] -scenes [scene_names] -path_delay min -group_path_count 8 -fields {slew cap fanout} -digits 1
 }
+
+# ----------------------------------------------------------------------------
+# Stop on the change's own faults
+# ----------------------------------------------------------------------------
+
+# The database is saved by now, so a stop here fails the make target, which
+# removes it, while the reports stay for the diagnosis.
+tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set electrical {}
+set check ""
+foreach line [split $text \n] {
+  if {[regexp {^max (slew|capacitance|fanout)} $line -> check]} {
+    continue
+  }
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value]} {
+    lappend electrical [format "%s %s %s (limit %s)" $check $pin $value $limit]
+  }
+}
+foreach fault [concat $electrical $path_faults] {
+  puts "FAIL eco_slip $design_top: $fault"
+}
+if {[llength $electrical] || [llength $path_faults]} {
+  error "eco: [llength $electrical] slew, capacitance or fanout violators and [llength $path_faults]\
+         failing paths of the change, see $stage_dir/violators.rpt and $stage_dir/eco_paths.rpt"
+}
+puts "eco: no slew, capacitance or fanout violator, every path of the change met at [join [scene_names] {, }]"

@@ -160,16 +160,18 @@ max = 0
 # The patch puts one new term, AND NOT the cluster's slip flag, in front
 # of the D pin of each of the four rx_open registers. For each bit three
 # nets are routed anew: the old next-state net, which loses the D pin, the
-# new D net, and the slip net, which gains the new gate's input. A bit
-# whose slip net reaches the spare site carrying the flag itself needs a
-# second gate to invert the old next state, and the net between the two
-# gates is a fourth. Each spare site whose gates are used loses their
-# inputs from its tie net. At most every bit takes two gates on a site of
-# its own: 4 x 4 + 4 = 20 nets. The release 1.3 layout takes 18 (two
-# gates a bit on two sites).
+# new D net, and the slip stage that the gate taps, which gains an input. A
+# bit whose stage carries the flag itself needs a second gate to invert
+# the old next state, and the net between the two gates is a fourth. Where
+# the branch from the stage to the site would load the stage's driver past
+# its limit, a spare buffer beside the tap drives the branch, which adds
+# the buffer's own output net. Each spare site whose cells are used loses
+# their inputs from its tie net, and a buffered bit can use a second site.
+# At most: 4 x 5 + 4 x 2 = 28 nets. The release 1.3 layout takes 18 (two
+# gates a bit on two sites, no buffer).
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 28
 
 [[goal]]
 figure = "setup_slack_ns"
