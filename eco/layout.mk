@@ -2,7 +2,8 @@
 # layout.mk : layout, spare map and flat timing of the top's slip ECO
 # ============================================================================
 
-.PHONY: eco-layout eco-wiring eco-spare-map eco-flat-timing eco-handoff eco-wiring-fail eco-spare-map-fail
+.PHONY: eco-layout eco-wiring eco-spare-map eco-flat-timing eco-clock-coupling eco-handoff \
+        eco-wiring-fail eco-spare-map-fail eco-layout-fail eco-clock-coupling-fail
 
 ECO_LAYOUT = build/eco/ltr_top
 ECO_START  = build/ltr_top/final
@@ -66,6 +67,23 @@ eco-flat-timing:
 	      $(call flat_run,$(mode),$(corner),eco_flat,,$(ECO_SIGNOFF_RUN))) ) || status=1;)) \
 	exit $$status
 
+# Clock nets' capacitance at each corner, the base top's sign-off run against
+# the ECO's, and the nearest ECO wire to each clock wire. The ECO must keep
+# the clock rule's spacing on every layer (CTS_NDR_0), and no clock net may
+# move by more than 0.1 fF, which crossings and the removed wires of the
+# rerouted nets stay well under.
+BASE_SIGNOFF_RUN    ?= $(SIGNOFF_DIR)/ltr_top
+CLOCK_SPACING        = M2=0.036 M3=0.036 M4=0.048 M5=0.048 M6=0.064 M7=0.064
+CLOCK_CHANGE_FF      = 0.1
+
+eco-clock-coupling:
+	@$(call check_run,clock_coupling,$(ECO_CHECKS)/clock_coupling.log, \
+	  $(PYTHON) scripts/clock_coupling.py --level $(DESIGN_TOP) --def $(ECO_LAYOUT)/final/$(DESIGN_TOP).def \
+	    --nets $(ECO_LAYOUT)/final/eco_nets.txt --lef $(TECH_LEF) \
+	    --before $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(BASE_SIGNOFF_RUN)/parasitics/$(corner).spef) \
+	    --after $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(ECO_SIGNOFF_RUN)/parasitics/$(corner).spef) \
+	    --min-gap $(CLOCK_SPACING) --max-change $(CLOCK_CHANGE_FF) --report $(ECO_CHECKS)/clock_coupling.rpt)
+
 # ----------------------------------------------------------------------------
 # Hand-off package
 # ----------------------------------------------------------------------------
@@ -118,9 +136,33 @@ eco-spare-map-fail:
 	    --report $(CASES_DIR)/eco_spare_map.rpt --lef $(SC_LEFS), \
 	  ^FAIL spare_map ltr_spare_clocked: spare_00_1 is listed as used and is still tied and open)
 
+# A wire run beside a clock wire at half its rule's spacing, and the clock
+# net's capacitance grown by 0.5 fF
+eco-clock-coupling-fail:
+	@$(call check_fails,$(CASES_DIR)/eco_clock_coupling.log, \
+	  $(PYTHON) scripts/clock_coupling.py --level ltr_clock_coupled --def tests/cases/ltr_clock_coupled.def \
+	    --nets tests/cases/ltr_clock_coupled_nets.txt --lef $(TECH_LEF) \
+	    --before SS=tests/cases/ltr_clock_coupled_before.spef --after SS=tests/cases/ltr_clock_coupled_after.spef \
+	    --min-gap $(CLOCK_SPACING) --max-change $(CLOCK_CHANGE_FF) --report $(CASES_DIR)/eco_clock_coupling.rpt, \
+	  ^FAIL clock_coupling ltr_clock_coupled: ECO wire 0.024 um beside clock net clk_leaf on M4)
+
+# The ECO on the release's top with release 1.4's tap rule, which hangs bit
+# 3's gate on the partition pin's own net. The ECO must stop on the slew at
+# the gate's input. The run takes about a minute.
+eco-layout-fail:
+	@rm -rf $(CASES_DIR)/eco_layout
+	@$(call check_fails,$(CASES_DIR)/eco_layout.log, \
+	  ( mkdir -p $(CASES_DIR)/eco_layout/final && \
+	    BUILD_DIR=$(CASES_DIR)/eco_layout STAGE=final PREVIOUS=$(ECO_START)/$(DESIGN_TOP).odb \
+	    ECO_TAP_RULE=tests/cases/ltr_eco_release14_rule.tcl \
+	      $(call pnr_run,$(CASES_DIR)/eco_layout/final/eco.log,$(ECO_SCRIPT)); \
+	    status=$$?; grep -E '^(FAIL |eco: bit)' $(CASES_DIR)/eco_layout/final/eco.log; exit $$status ), \
+	  ^FAIL eco_slip ltr_top: slew spare_10_5/B)
+
 else
 
-eco-layout eco-wiring eco-spare-map eco-flat-timing eco-handoff eco-wiring-fail eco-spare-map-fail:
+eco-layout eco-wiring eco-spare-map eco-flat-timing eco-clock-coupling eco-handoff eco-wiring-fail eco-spare-map-fail \
+eco-layout-fail eco-clock-coupling-fail:
 	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top $@
 
 endif

@@ -111,6 +111,7 @@ eco_checks() {
 }
 step eco-equiv         make LEVEL=ltr_top equiv-eco
 step eco-wiring        make eco-wiring
+step eco-clock-nets    make eco-clock-coupling
 step eco-spare-map     make eco-spare-map
 step eco-flat-timing   eco_checks flat-timing
 step eco-clock-report  eco_checks clock-report
@@ -118,7 +119,8 @@ step eco-vt-mix        eco_checks vt-mix
 step eco-ir-share      eco_checks ir-share
 step eco-hold-buffers  eco_checks hold-buffers
 step eco-hold-budget   eco_checks hold-budget
-step eco-checks-fail   make eco-sources-fail eco-wiring-fail eco-spare-map-fail
+step eco-checks-fail   make eco-sources-fail eco-wiring-fail eco-spare-map-fail eco-clock-coupling-fail
+step eco-layout-fail   make eco-layout-fail
 step eco-pictures      make LEVEL=ltr_top BUILD_DIR=build/eco/ltr_top -o build/eco/ltr_top/final/ltr_top.odb \
                          IR_RUN=build/signoff/ltr_top_eco/ir pictures
 step eco-handoff       make eco-handoff

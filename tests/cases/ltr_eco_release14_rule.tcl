@@ -1,0 +1,43 @@
+# ============================================================================
+# ltr_eco_release14_rule.tcl : the ECO's tap rule of release 1.4
+# ============================================================================
+
+# Repeaters by cell name, so a clock inverter ends the search
+proc slip_stages {partition} {
+  set net [[[[ord::get_db_block] findInst $partition] findITerm sts_eb_slip] getNet]
+  set stages {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue stage]
+    lappend stages $stage
+    lassign $stage net inverted
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^(INV|BUF)x} $master -> kind]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        lappend queue [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+      }
+    }
+  }
+  return $stages
+}
+
+# Distance from cell centres, a partition's included
+proc nearest_stage {stages point} {
+  set best ""
+  foreach stage $stages {
+    foreach iterm [[lindex $stage 0] getITerms] {
+      set tap [centre [$iterm getInst]]
+      set gap [distance $tap $point]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap {*}$stage $tap]
+      }
+    }
+  }
+  lrange $best 1 3
+}
+
+# No load limit
+proc driver_limit {net} {
+  return Inf
+}
