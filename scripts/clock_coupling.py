@@ -191,7 +191,7 @@ def main():
         gap, layer = entry
         return "-" if gap == numpy.inf else f"{gap:.3f} {layer}"
 
-    changed = [row for row in rows if any(abs(value) > 0.0005 for value in row[1].values())]
+    changed = [row for row in rows if any(value != 0 for value in row[1].values())]
     near = [row for row in rows if row[2].get("same", (numpy.inf,))[0] < 2.0
             or row[2].get("below", (numpy.inf,))[0] == 0 or row[2].get("above", (numpy.inf,))[0] == 0]
     with open(arguments.report, "w") as report:
@@ -200,7 +200,7 @@ def main():
         for corner in corners:
             total_before = sum(caps_before[corner][name] for name in clocks)
             total_after = sum(caps_after[corner][name] for name in clocks)
-            moved = sum(1 for row in rows if abs(row[1][corner]) > 0.0005)
+            moved = sum(1 for row in rows if row[1][corner] != 0)
             report.write(f"{corner}: {moved} clock nets changed, total {total_before:.3f} -> "
                          f"{total_after:.3f} fF ({total_after - total_before:+.3f})\n")
         report.write(f"\n{'clock net':34}" + "".join(f"{corner + ' fF':>18}" for corner in corners)
