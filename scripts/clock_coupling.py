@@ -219,10 +219,13 @@ def main():
             print(f"clock_coupling {level:12} {line.rstrip()}")
     for fault in faults[:20]:
         print(f"FAIL clock_coupling {level}: {fault}")
+    if len(faults) > 20:
+        print(f"FAIL clock_coupling {level}: {len(faults) - 20} more faults")
     if faults:
+        print(f"clock_coupling {level}: FAIL")
         return 1
-    print(f"PASS clock_coupling {level}: {len(clocks)} clock nets within {arguments.max_change} fF, "
-          f"every ECO wire beside a clock wire at its spacing or more")
+    print(f"clock_coupling {level}: PASS, {len(clocks)} clock nets within {arguments.max_change} fF, "
+          f"every ECO wire beside a clock wire at its layer's spacing or more")
     return 0
 
 
