@@ -2,7 +2,9 @@
 # ltr_eco_release14_rule.tcl : the ECO's tap rule of release 1.4
 # ============================================================================
 
-# Repeaters by cell name, so a clock inverter ends the search
+# Repeaters by cell name, so a clock inverter ends the search. On release
+# 1.3's top that left cluster 3 with its pin's own net alone, and bit 3's
+# gate was hung on it, so the case keeps that net for cluster 3 on any base.
 proc slip_stages {partition} {
   set net [[[[ord::get_db_block] findInst $partition] findITerm sts_eb_slip] getNet]
   set stages {}
@@ -18,6 +20,9 @@ proc slip_stages {partition} {
         lappend queue [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
       }
     }
+  }
+  if {$partition eq "u_cluster3"} {
+    return [lrange $stages 0 0]
   }
   return $stages
 }
