@@ -22,19 +22,19 @@ ltr_top,bench_rx_bits_per_cycle,1024
 ltr_top,bench_rx_latency_cycles,6
 ltr_top,bench_tx_bits_per_cycle,1024
 ltr_top,bench_tx_latency_cycles,3
-ltr_top,cell_area_um2,3626.1
+ltr_top,cell_area_um2,3620.18
 ltr_top,core_area_um2,102236
 ltr_top,die_area_um2,103972
 ltr_top,excepted_endpoints,344
 ltr_top,exceptions,25
-ltr_top,hold_slack_ns,0.008273
+ltr_top,hold_slack_ns,0.009008
 ltr_top,max_delays_ns,6
 ltr_top,period_ns,1
-ltr_top,power_mw,109.495
-ltr_top,setup_slack_ns,0.061468
+ltr_top,power_mw,109.539
+ltr_top,setup_slack_ns,0.045451
 ltr_top,synth_cells,17675
 ltr_top,timed_endpoints,25998
-ltr_top,wire_length_um,740984
+ltr_top,wire_length_um,742347
 ltr_top_eco,bench_eye_read_cycles,2048
 ltr_top_eco,bench_rx_bits_per_cycle,1024
 ltr_top_eco,bench_rx_latency_cycles,6
