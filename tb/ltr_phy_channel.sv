@@ -63,7 +63,7 @@ module ltr_phy_channel #(
       word ^= 16'($urandom() & $urandom());
     end else if (error_pending[global_lane] > 0 &&
                  core_cycle >= error_cycle[global_lane][error_pending[global_lane] - 1]) begin
-      word ^= 16'h0020;
+      word ^= error_mask[global_lane];
       error_pending[global_lane]--;
     end
     if (probe_pending[global_lane] && core_cycle >= probe_cycle[global_lane]) begin

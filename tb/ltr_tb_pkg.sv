@@ -112,6 +112,7 @@ package ltr_tb_pkg;
   // Pass masks, errors and faults by lane
   logic [15:0] eye_pass [GLOBAL_LANES][PHASES];
   logic [2:0]  eye_errors [GLOBAL_LANES][PHASES][VREFS];
+  logic [15:0] error_mask [GLOBAL_LANES];
   int          eye_edge [GLOBAL_LANES];
   int          lane_fault [GLOBAL_LANES];
   logic        far_zero [CLUSTERS];
@@ -137,6 +138,7 @@ package ltr_tb_pkg;
         eye_errors[g][point / VREFS][point % VREFS] = '0;
       end
       eye_edge[g]   = PHASES;
+      error_mask[g] = 16'h0020;
       lane_fault[g] = FAULT_NONE;
       case_given[g] = 1'b0;
     end
@@ -214,6 +216,15 @@ package ltr_tb_pkg;
     eye_errors[lane][phase][vref] = 3'(count);
   endfunction
 
+  // Bits inverted in each error word of a lane, bit 5 unless a case sets more
+  function automatic void eye_error_bits(input int lane, input logic [15:0] mask);
+    error_mask[lane] = mask;
+  endfunction
+
+  function automatic logic [5:0] error_count(input int lane, input int phase, input int vref);
+    return 6'(int'(eye_errors[lane][phase][vref]) * $countones(error_mask[lane]));
+  endfunction
+
   function automatic void eye_data_edge(input int lane, input int phase);
     eye_edge[lane] = phase;
   endfunction
@@ -251,7 +262,7 @@ package ltr_tb_pkg;
     if (!eye_pass[lane][phase][vref]) begin
       return {1'b0, 6'd63};
     end
-    return {1'b1, 3'd0, eye_errors[lane][phase][vref]};
+    return {1'b1, error_count(lane, phase, vref)};
   endfunction
 
   function automatic void eye_expect(input int lane, input int start, input int width, input int centre,

@@ -250,18 +250,18 @@ task automatic test_faults();
   finish_training();
   check_training_results("faults");
 
-  // Single bit errors counted once
-  for (int index = 0; index < LANES * POINTS; index++) begin
-    l     = index / POINTS;
+  // Error bits counted once, one or two a word
+  for (int index = 0; index < 2 * LANES * POINTS; index++) begin
+    l     = (index / POINTS) % LANES;
     p     = (index % POINTS) / VREFS;
     v     = index % VREFS;
-    lane  = 3 * LANES + l;
-    if (eye_errors[lane][p][v] != 0 && eye_pass[lane][p][v]) begin
-      read_store_point(3, p, v, word, l, l);
+    lane  = (2 + index / (LANES * POINTS)) * LANES + l;
+    if (eye_errors[lane][p][v] != 0 && eye_pass[lane][p][v] && p >= far_zero_end[lane / LANES]) begin
+      read_store_point(lane / LANES, p, v, word, l, l);
       entry = word[7*l +: 7];
-      check(entry == {1'b1, 3'd0, eye_errors[lane][p][v]},
-            $sformatf("lane %0d phase %0d Vref %0d: lock %0d count %0d after %0d single bit errors",
-                      lane, p, v, entry[6], entry[5:0], eye_errors[lane][p][v]));
+      check(entry == {1'b1, error_count(lane, p, v)},
+            $sformatf("lane %0d phase %0d Vref %0d: lock %0d count %0d after %0d error words of %0d bits",
+                      lane, p, v, entry[6], entry[5:0], eye_errors[lane][p][v], $countones(error_mask[lane])));
     end
   end
 
@@ -472,6 +472,7 @@ task automatic test_commands();
   logic [31:0] status;
   longint      started;
   int          requests;
+  real         read_start;
 
   shape_offset = 2;
   load_eyes_workload();
@@ -553,6 +554,16 @@ task automatic test_commands();
   reg_write(ADDR_RX_MAP, 32'h03020100, 1'b1);
   command(CMD_BOUNDARY);
   reg_expect(ADDR_STATUS, {23'd0, 1'b1, 5'd0, STATE_ANALYZE}, 32'h107, "boundary in ANALYZE");
+
+  // EYE reads in ANALYZE
+  for (int n = 0; n < GLOBAL_LANES; n += GLOBAL_LANES - 1) begin
+    read_start = $realtime;
+    reg_read(ADDR_EYE + 12'(8 * n), data);
+    check($realtime - read_start < 12.0 * PCLK_PERIOD,
+          $sformatf("EYE read of lane %0d in ANALYZE took %0.1f pclk cycles", n,
+                    ($realtime - read_start) / PCLK_PERIOD));
+  end
+  expect_state(STATE_ANALYZE, "after the EYE reads in ANALYZE");
 
   // Refusals in CENTER
   wait (centre_next >= 2);

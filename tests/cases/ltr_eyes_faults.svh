@@ -43,3 +43,10 @@ eye_error_point(57, 15, 8, 3);
 
 eye_expect(55, 10, 12, 15, 3, 13, 8);
 eye_expect(57, 6, 9, 10, 3, 13, 8);
+
+// Two error bits a word in cluster 2, away from REF_VREF
+for (int lane = 36; lane < 54; lane++) begin
+  eye_error_bits(lane, 16'h0003);
+  eye_error_point(lane, 12, 5, 1);
+  eye_error_point(lane, 14, 10, 3);
+end

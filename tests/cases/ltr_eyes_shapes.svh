@@ -19,10 +19,11 @@ for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
 end
 
 // Cluster 2 on every engine: a run from phase 0 with a full-height column,
-// so that the engine keeps that run's span when cluster 3 follows
+// so that the engine keeps that run's span when cluster 3 follows. The run
+// is narrower than MARGINAL_WIDTH, so every lane fails on its width alone.
 for (int lane = 2 * LANES; lane < 3 * LANES; lane++) begin
   eye_close(lane);
-  eye_window(lane, 0, 6, 5, 9);
+  eye_window(lane, 0, 4, 5, 9);
   eye_column(lane, 2, 0, 15);
 end
 
@@ -31,8 +32,12 @@ for (int lane = 3 * LANES; lane < GLOBAL_LANES; lane++) begin
   eye_close(lane);
   eye_window(lane, 20, 12, 6, 8);
 end
-eye_expect(2 * LANES, 0, 6, 2, 0, 15, 7);
+eye_expect(2 * LANES, 0, 4, 1, 0, 15, 7);
 eye_expect(3 * LANES, 20, 12, 25, 6, 8, 7);
+
+// Count above THRESHOLD at the first phase of a window on engine 10
+eye_error_point(3 * LANES + 10, 20, 7, 2);
+eye_expect(3 * LANES + 10, 21, 11, 26, 6, 8, 7);
 
 // Marginal spare lanes of clusters 0 and 1
 eye_close(17);
