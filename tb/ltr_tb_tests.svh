@@ -300,6 +300,7 @@ endtask
 localparam int LOCK_MINIMUM = 3;
 localparam int PROBE_FIRST  = 7;
 localparam int PROBE_POINTS = 10;
+localparam int END_SCAN     = 16;
 
 // Store entries of one sweep point for all 72 lanes
 task automatic read_point_all(input int phase, input int vref, output logic [6:0] entry [GLOBAL_LANES]);
@@ -333,6 +334,7 @@ task automatic lock_rule();
   logic         failed [GLOBAL_LANES][PROBE_POINTS];
   int           word_of [4];
   int           first_word [GLOBAL_LANES];
+  int           last_counted [GLOBAL_LANES];
   int           fails;
   int           last_fail;
   int           first_fail;
@@ -461,6 +463,46 @@ task automatic lock_rule();
     check(entry[g] == {1'b1, 6'd0}, $sformatf("lane %0d, first point of a sweep at LOCK_TIME %0d: lock %0d count %0d",
                                               g, LOCK_MINIMUM, entry[g][6], entry[g][5:0]));
   end
+
+  // End of the dwell
+  // A scan of one error a point, from END_SCAN words after the first lock
+  // word, across the end of the dwell. Every lane of a cluster counts the
+  // same words, so each counts the probes before one offset and none after.
+  probes_clear();
+  for (int v = 0; v < VREFS; v++) begin
+    probe_offset[1][v] = END_SCAN + v;
+  end
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    probe_lane_offset[g] = first_word[g];
+  end
+  partial_sweep(LOCK_MINIMUM, 2 * VREFS + 1);
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    last_counted[g] = -1;
+  end
+  for (int v = 0; v < VREFS; v++) begin
+    read_point_all(1, v, entry);
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      check(entry[g] == {1'b1, 6'd0} || entry[g] == {1'b1, 6'd1},
+            $sformatf("lane %0d, one error %0d words after the first lock word: lock %0d count %0d", g,
+                      END_SCAN + v, entry[g][6], entry[g][5:0]));
+      if (entry[g][5:0] == 6'd1) begin
+        check(last_counted[g] == v - 1 || v == 0 && last_counted[g] < 0,
+              $sformatf("lane %0d counts the error %0d words after the first lock word, but not the one before",
+                        g, END_SCAN + v));
+        last_counted[g] = v;
+      end
+    end
+  end
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    check(last_counted[g] >= 0 && last_counted[g] < VREFS - 1,
+          $sformatf("lane %0d: the end of the dwell is not within the scan (last counted probe %0d)", g, last_counted[g]));
+    check(last_counted[g] == last_counted[LANES * (g / LANES)],
+          $sformatf("lane %0d counts errors up to %0d words after the first lock word, lane %0d up to %0d", g,
+                    END_SCAN + last_counted[g], LANES * (g / LANES), END_SCAN + last_counted[LANES * (g / LANES)]));
+  end
+  $display("lock rule: last counted error %0d %0d %0d %0d words after the first lock word in clusters 0 to 3",
+           END_SCAN + last_counted[0], END_SCAN + last_counted[LANES], END_SCAN + last_counted[2 * LANES],
+           END_SCAN + last_counted[3 * LANES]);
 endtask
 
 // ============================================================================
