@@ -324,7 +324,7 @@ are listed below.
      - Severity
      - Resolution
      - Covered by
-   * - S1
+   * - C1
      - The TT and FF bands did not follow from any figure. With the trunk
        mostly wire, the lead would fall by corner faster than the trees
        (55k - W(1 - k) for k the corner ratio and W the wire delay at SS),
@@ -342,7 +342,7 @@ are listed below.
        ends of each.
      - clock report (lead of each partition against its band at SS, TT
        and FF), release run 1.2
-   * - S2
+   * - C2
      - Judging hold at the top of each band left out the 5% derate on the
        top's own clock paths to the two pins, about 19 ps at SS, 14 ps at
        TT and 12 ps at FF, so a crossing that the partition closes with
@@ -353,7 +353,7 @@ are listed below.
        at FF.
      - partition sign-off hold and flat timing at every corner, release
        run 1.2
-   * - S3
+   * - C3
      - The block-wide shift skew was given at SS only and left out the
        pclk registers, which shift through the pclk test mux.
      - minor
@@ -361,7 +361,7 @@ are listed below.
        register and macro includes the pclk registers and the SRAMs at each
        corner, and the plan now says so.
      - clock report, release run 1.2
-   * - S4
+   * - C4
      - Capture in test mode (scan_mode at 1, scan_en at 0) is covered by no
        mode, and the elastic buffer's crossings become synchronous on
        scan_clk there.
@@ -370,7 +370,7 @@ are listed below.
        modes only. The plan states that capture is not timed, and that the
        kit's scan flops check D in shift mode whatever scan_en holds.
      - none
-   * - S5
+   * - C5
      - The check that no path runs from the clk_core tree into the fclk_rx
        tree covered the partition's registers only, not its ports.
      - minor
@@ -381,14 +381,14 @@ are listed below.
        partition's views, so the partition now keeps their hold against an
        input 25 ps early.
      - flat timing, runs ltr_top-20 and -21 and release run 1.2
-   * - S6
+   * - C6
      - The partition's constraints take the lead from the corner role, but
        nothing said where TT shift hold is timed and repaired.
      - minor
      - The flow times shift mode as one mode a corner, at SS, TT and FF,
        each with its own lead (70 ps at TT), and flat timing checks TT.
      - partition flow and flat timing, release run 1.2
-   * - S7
+   * - C7
      - Leads were tuned at SS only, repairs after the tuning could resize
        the trunk, no step checked TT and FF, and the scan_clk pin's place
        was missing from the plan.
@@ -397,7 +397,7 @@ are listed below.
        all three corners on the extracted layout, and the clock report
        judges every lead. The pin's place is in the plan (section 7.1).
      - clock report, release run 1.2
-   * - S8
+   * - C8
      - The test clock muxes were not specified: select, glitches, and the
        state of fclk_rx in shift mode.
      - minor
@@ -407,7 +407,7 @@ are listed below.
        does not toggle fclk_rx, so the mux's blocking of it is read from
        the netlist only.
      - none
-   * - S9
+   * - C9
      - The plan's figure of 47.7 ps between the block's latest clk_core
        register and the partitions' latest was inferred, not measured, and
        did not agree with the budget of section 5.1.
@@ -463,8 +463,9 @@ alone. The findings and their resolution are listed below.
        had opened as a slip, and builds the next LINK_OPEN write from that
        value.
      - Kapiti-LTR interface, sections 4.5 and 7.2; ECO bench ``eb_close`` (CTRL[4] against a recentre of the cleared
-       cluster at its edge and one edge later); the case of another
-       cluster has no test
+       cluster at its edge and one edge later, and CTRL[4] written for
+       cluster 2 while cluster 1 recentres with its port open at W, W + 1
+       and W + 2)
    * - L2
      - Section 7.1 held rx_open[c] at 0 "while STATUS.eb_slip[c] is set",
        but the flag is 1 from E while rx_open[c] stays 1 until E + 1, and a
@@ -491,7 +492,9 @@ alone. The findings and their resolution are listed below.
        ``adp_rx_valid`` and ``adp_tx_ready`` at X + 3, so after a write of 1
        at X the first valid word is presented in the cycle after X + 3.
      - Kapiti-LTR interface, sections 3.1 and 3.3; ECO bench ``eb_close`` (delay from a LINK_OPEN write to
-       ``adp_rx_valid``); ``adp_tx_ready`` has no test of its own
+       ``adp_rx_valid``, and ``adp_tx_ready[0]`` changing in the cycle of
+       ``adp_rx_valid[3]`` after one write that acts at the sixth or
+       seventh clk_core edge of its access)
    * - L4
      - With rst_rxN_n low, the flag set and CTRL[4] acting, section 6 had
        the flag read 0, section 3.2 said that it keeps its value during the
@@ -548,7 +551,12 @@ alone. The findings and their resolution are listed below.
      - The buffer recentres in every link state, since only the fclk_rx
        reset holds it. The clear and a read-back of LINK_OPEN were added to
        the opening sequence of section 4.5 and of the plan's section 1.
-     - Kapiti-LTR interface, section 4.5; design plan, section 1; no test: the ECO bench opens the ports before it makes a cluster slip
+     - Kapiti-LTR interface, section 4.5; design plan, section 1; ECO bench ``eb_close`` (a recentre in SEND, a write of 1
+       after the boundary left at 0, then the opening sequence) and
+       ``eb_close_reset`` (the same with CTRL = 0x14). A recentre in TRAIN
+       is not made, because with every RX port closed its edge shows only
+       in STATUS, so the bench cannot keep it out of a dwell, where it
+       would change the counts of the sweep
    * - L8
      - The meeting cases of section 7.2 were defined on the edge at which an
        access acts, tied to APB only by "a few pclk cycles", and E could be
@@ -573,7 +581,8 @@ alone. The findings and their resolution are listed below.
        command bits of its write and clears cmd_error at W + 1 and the flags
        at W + 3. A refused command of the same write sets cmd_error at
        W + 1 and wins, so 0x11 in TRAIN leaves cmd_error set.
-     - Kapiti-LTR interface, section 4.2; no test
+     - Kapiti-LTR interface, section 4.2; run ``commands`` of the ECO bench
+       (CTRL = 0x11 in TRAIN leaves cmd_error set, 0x10 after it clears it)
    * - L10
      - The specification gave no EB_DEPTH, the plan (section 6.2) allowed 5
        or 6 and the build uses 6. With a band of 0 to 1 every recentre lands
@@ -632,3 +641,10 @@ alone. The findings and their resolution are listed below.
        repeat sets it as a skip does, and so closes the port, although it
        loses no word.
      - Kapiti-LTR interface, section 3.2; ECO bench ``eb_close`` (a repeat of cluster 2 closes its port)
+
+The cases placed for L1, L3, L7 and L9 pass in Verilator and in the
+four-state simulator on the patched copy, and in the sign-off command's
+bench check on it (development run so-tst-7, ``build/so-tst-7``). On the
+frozen RTL the eb_close run fails at the L7 case, where cluster 0's RX
+port opens after the boundary although its buffer recentred in SEND.
+
