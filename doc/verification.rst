@@ -157,7 +157,7 @@ this window, and no more than 64 cycles below it.
 
 The bench has ten runs, listed below with what each drives, what it adds
 to the checks of section 3 and what it covers. The ECO of release 1.4
-adds two runs and changes the wander run (section 7). Training runs use SETTLE 8
+adds two runs and changes the wander and commands runs (section 7). Training runs use SETTLE 8
 and LOCK_TIME 8, with DWELL 8, or 32 where single bit errors are
 injected.
 
@@ -193,22 +193,30 @@ test=eyes               THRESHOLD 1, REF_VREF 7, CLASS_LIMITS 10/6/5/3 and   R4,
                         a full-height column on every engine and cluster 3
                         a low window up to phase 31 with phase 0 closed,
                         so that no engine carries the first run's span into
-                        the next cluster. Lanes 17 and 34 are marginal.
+                        the next cluster. The run of cluster 2 is four
+                        phases wide, below MARGINAL_WIDTH, so that every
+                        lane of it fails on its width alone, and lane 64
+                        has a count of 2 at the first phase of its window.
+                        Lanes 17 and 34 are marginal.
                         The case file's own results are held against the
                         model, store words against the eyes.
 test=faults             Stuck lanes at 0 and 1 repaired by the spares,       R2, R8, section 6
                         three failed lanes in cluster 1, a far die sending
                         zeros for phases 0 to 7, 1 to 3 single bit errors
-                        whose store count must equal the number injected,
-                        presetn across a read and rst_rx2_n during           section 4.3
-                        training, then traffic with cluster 1 idle. Then
-                        the lock rule at single sweep points (section 4.1).
+                        in cluster 3 and words with two bit errors (bits 0
+                        and 1) in cluster 2, whose store count must equal
+                        the number of bits injected, presetn across a read   section 4.3
+                        and rst_rx2_n during training, then traffic with
+                        cluster 1 idle. Then
+                        the lock rule at single sweep points and the end
+                        of the dwell (section 4.1).
 test=commands           Reset values, unlisted addresses, byte strobes,      section 4.2, 7.2,
                         command priority, every refusal of section 7.2 in    R8
                         TRAIN, ANALYZE and CENTER, abort with a request in
                         flight, abort and start against a held acknowledge,
                         TIMEOUT 200 (cause 2) and 0, send from FAILED, TX
-                        map write in ACTIVE, boundary in ACTIVE.
+                        map write in ACTIVE, boundary in ACTIVE. EYE reads
+                        in ANALYZE must complete within 12 pclk cycles.
 test=reset_core         rst_core_n during training with a write that the     R6, R7, section 6
                         core has not yet served, register and map reset
                         values, a full training and traffic, rst_core_n
@@ -241,8 +249,9 @@ test=eb_wander +seed=3  Clusters 0 and 2 drift late by up to 3 ns and back,  R1,
 ======================  ===================================================  ==================
 
 The boundary and a LINK_OPEN write cannot meet in one cycle from a single
-APB master, so section 7.2's last case is covered by a LINK_OPEN write
-before a boundary, which the boundary must clear.
+APB master, so the case of section 7.2 of the interface specification in
+which the boundary and a LINK_OPEN write come in the same cycle is covered
+by a LINK_OPEN write before a boundary, which the boundary must clear.
 
 4.1 Lock rule
 -------------
@@ -271,16 +280,26 @@ LOCK_TIME  Stimulus                                     Expected entry
 2          clean                                        count 63 on every lane
 3          first point of a sweep after one aborted     lock, count 0
            with its lanes locked (phase 0, Vref 0)
+3          one bit 15 error on every lane, 16 to 31     count 1 up to one offset and 0 after it, the
+           words after its first lock word (phase 1)    same offset for every lane of a cluster, within
+                                                        the scan
 =========  ===========================================  ==============================================
 
 Six failing points are accepted in the first sweep because the
 specification can be read to count bits received just before the reseed
 in the first predictions.
 
-The last sweep holds the first point of a sweep to the same rule as any
-other. A checker that kept its lock while stopped would predict from its
-own stale words after the next start, instead of the words received
-before the reseed, and lock two words late.
+The last sweep but one holds the first point of a sweep to the same rule
+as any other. A checker that kept its lock while stopped would predict
+from its own stale words after the next start, instead of the words
+received before the reseed, and lock two words late.
+
+The last sweep places its errors from the first lock word found by the
+first sweep, so that they cross the end of the 24-cycle dwell. The lanes
+of every cluster counted the errors up to 26 words after their first
+lock word, and none after it, in both simulators. A count that went on
+after the dwell would take the errors of the seven drain cycles before
+the store write.
 
 4.2 RX selects against live lanes
 ---------------------------------
@@ -314,15 +333,15 @@ tx_latency_cycles          <= 4         the TX latency of section 3
 6. Status
 =========
 
-All ten runs pass on the RTL in Verilator. In the partition's bench
-check at 70e34eb they took 39.3 s of processor time together on a shared
-host, 9.5 s of it in the faults run and 3.9 s and 4.4 s in the two
-eb_phase runs. The
-four-state simulator passed all ten before the lock rule sweeps, the
-cluster 2 and 3 eyes and the reopening check were added, and has not
-repeated the faults, eyes and reset_rx runs since. With the sign-off
-command's coverage check the runs reach 100% of the RTL's lines and 95%
-of its branches.
+All ten runs pass on the RTL in Verilator and in the four-state
+simulator, with the tests of section 6.1 for the second draw's survivors
+(bench at fd628be). The workload's figures did not change: 1024 bits a
+cycle each way, 2048 eye read cycles, an RX latency of 6 cycles and a TX
+latency of 3. In the partition's bench check at 70e34eb the runs took
+39.3 s of processor time together on a shared host, 9.5 s of it in the
+faults run and 3.9 s and 4.4 s in the two eb_phase runs. With the
+sign-off command's coverage check the runs reach 100% of the RTL's lines
+and 95% of its branches.
 
 The workload, reset_core, reset_apb and eb_phase seed 1 runs also pass on
 the synthesized top netlist from a random start, with the partitions as
@@ -331,14 +350,54 @@ not part of this bench.
 
 The mutant check of each level gives the counts below. Each level draws
 its own mutants over the RTL that its configuration reads, and the same
-RTL and configuration always draw the same ones.
+RTL and configuration always draw the same ones. The last four rows are
+development runs of the sign-off command's bench, coverage and mutant
+checks at four jobs (three for the draw) on the bench at aa332ee, run
+together on a shared host, each in its own output folder.
 
-=================  ===========================  ===========================  ======================
+=================  ===========================  ===========================  ==========================
 Level              All modules (26 needed)      Control logic (14 needed)    Run
-=================  ===========================  ===========================  ======================
+=================  ===========================  ===========================  ==========================
 ltr_top            29 of 30                     16 of 20                     check at 70e34eb
 ltr_cluster        27 of 30                     18 of 20                     check at 70e34eb
-=================  ===========================  ===========================  ======================
+ltr_top_eco,       24 of 30                     18 of 20                     so-tst-1, before the tests
+second draw                                                                  of section 6.1
+ltr_cluster        27 of 30                     18 of 20                     so-tst-5
+ltr_top            29 of 30                     16 of 20                     so-tst-6
+ltr_top_eco        29 of 30                     16 of 20                     so-tst-7
+ltr_top_eco,       27 of 30                     20 of 20                     so-tst-8
+second draw
+=================  ===========================  ===========================  ==========================
+
+In the development runs the bench passed every item (15 for the
+partition, 19 for the top, 21 for the ECO's top), and coverage
+reached 100% of lines and 98.9% of branches in the partition (274 of 274
+and 87 of 88), 100% and 95.0% in the top (909 of 909 and 378 of 398) and
+100% and 95% in the ECO's top (912 of 912 and 380 of 400). The recorded
+bench figures are those of release 1.4 at every level. The survivors of
+the partition and of both tops are those of release 1.4, and the second
+draw keeps mutants 13, 15 and 20. The output folders are
+``build/so-tst-N`` of the development cache.
+
+Every test of section 6.1 was also run against its own mutant, with the
+mutated netlist of the second draw built with the new bench and the
+mutant chosen by number, and on the same netlist with no mutant chosen,
+where the eyes, faults and commands runs passed. The failures are listed
+below. The second draw's own check (so-tst-8) caught each of these
+mutants in the same run.
+
+=======  =============  ==================================================================
+Mutant   Run            First failure
+=======  =============  ==================================================================
+10       test=eyes      centre request 33 names lane 45, expected lane 54 (the lanes of
+                        cluster 2 taken as marginal)
+21       test=eyes      lane 64 centred at phase 25, expected phase 26, then its EYE
+                        result start 20 width 12, expected 21 and 11
+26       test=faults    lane 40 phase 12 Vref 5: count 0 after one error word of 2 bits
+90       test=commands  EYE read of lane 0 in ANALYZE took 169.0 pclk cycles
+106      test=faults    lane 32 counts errors up to 31 words after the first lock word,
+                        lane 18 up to 26
+=======  =============  ==================================================================
 
 The partition's mutants are tested through the top, as its four
 instances in this bench. Before the RX select rounds of section 4.2
@@ -354,32 +413,64 @@ falls, so a checker keeps its lock while stopped.
 ---------------------
 
 The survivors are listed below by the number that the mutant check gives
-them. Each was traced in the RTL. None of them can be seen at a port of
-the top, for the reasons given after the table.
+them. Each was traced in the RTL. The survivors of release 1.4 in the
+partition's and the top's draws can be seen at no port of the top, for
+the reasons given after the table. The ECO's top draws the same five
+survivors as the frozen top. A second draw (``--seed 2``) on the patched
+copy, with the ECO's configuration, left eight survivors (development run
+so-tst-1, ``build/so-tst-1``, on the bench before the tests of this
+section). Five of them change the top's ports and are now caught by the
+runs named in the table. Mutant 13 changes no port, mutant 15 shows only
+at the partition's ports, as the partition's mutant 0 does, and mutant
+20 changes the top's ports but has no test yet.
 
-=======  =====  ===================================================  ==========================
-Level    No.    Change                                               Seen only at
-=======  =====  ===================================================  ==========================
-cluster  0      checker clock gate's test enable inverted            partition ports
-cluster  5      ``count_clear_q`` left out of the checker clock      partition ports
-                enable
-cluster  21     TX crossbar active selects without a reset value     partition ports
-cluster  96     elastic buffer write pointer without its fclk_rx     scan chains
-                reset
-cluster  106    as 21, drawn among the control logic                 partition ports
-top      7      core-side presetn synchroniser of the APB bridge,    none
-                first stage stuck at 1
-top      96     ``!rst_n`` inverted in the checker clock enable      partition ports
-top      102    bit 1 of one checker's clean-run register inverted   none
-top      103    ``open`` stuck at 0 where an eye engine writes       none
-                ``first_high``
-top      112    APB bridge copies the held access in every cycle,    none
-                not only when it serves one
-=======  =====  ===================================================  ==========================
+=========  =====  ===================================================  ==========================
+Draw       No.    Change                                               Answer
+=========  =====  ===================================================  ==========================
+cluster    0      checker clock gate's test enable inverted            seen only at partition
+                                                                       ports
+cluster    5      ``count_clear_q`` left out of the checker clock      seen only at partition
+                  enable                                               ports
+cluster    21     TX crossbar active selects without a reset value     seen only at partition
+                                                                       ports
+cluster    96     elastic buffer write pointer without its fclk_rx     seen only in the scan
+                  reset                                                chains
+cluster    106    as 21, drawn among the control logic                 seen only at partition
+                                                                       ports
+top        7      core-side presetn synchroniser of the APB bridge,    no port
+                  first stage stuck at 1
+top        96     ``!rst_n`` inverted in the checker clock enable      seen only at partition
+                                                                       ports
+top        102    bit 1 of one checker's clean-run register inverted   no port
+top        103    ``open`` stuck at 0 where an eye engine writes       no port
+                  ``first_high``
+top        112    APB bridge copies the held access in every cycle,    no port
+                  not only when it serves one
+seed 2     10     classifier takes a lane as marginal whatever its     test=eyes (cluster 2)
+                  width
+seed 2     13     cluster 2's fclk_rx reset synchroniser with six      no port
+                  stages (stage 7 fed from stage 4)
+seed 2     15     cluster 3's checker clock gate test enable stuck     seen only at partition
+                  at 1                                                 ports
+seed 2     20     history bit 11 of lane 9 in cluster 2 cleared in     open
+                  cycles without valid data
+seed 2     21     THRESHOLD bit 5 stuck at 1 in eye engine 10          test=eyes (lane 64)
+seed 2     26     bit 1 of the popcount of bits 0 to 3 stuck at 0,     test=faults (cluster 2)
+                  lane 4 of cluster 2
+seed 2     90     the sequencer asks for centre lookups outside        test=commands (EYE reads
+                  CENTER whenever its step is the lookup               in ANALYZE)
+seed 2     106    count enable stuck at 1 on lane 14 of cluster 1      test=faults (end of the
+                                                                       dwell, section 4.1)
+=========  =====  ===================================================  ==========================
 
-**Checker clock (cluster 0 and 5, top 96).** The checker clock gate
-only saves power when the top drives the partition. With the clock
-running in every cycle, a stopped checker still drops its lock and keeps
+The partition-only survivors stay without a test, because this bench
+sees only the top's ports and the top never gives the partition the
+stimulus that shows them. They count as misses of the partition's draw.
+
+**Checker clock (cluster 0 and 5, top 96, second draw 15).** The checker
+clock gate only saves power when the top drives the partition. Cluster
+mutant 0 and mutant 15 of the second draw (cluster 3's gate, test enable
+stuck at 1) both run the clock in every cycle. With the clock running, a stopped checker still drops its lock and keeps
 its count, and only its history goes on taking received words. The top
 raises ``ctl_check_en`` at least three cycles before the first reseed of
 a sweep (request, acknowledge and the sampled acknowledge), which refills
@@ -412,11 +503,58 @@ value reaches no port of the RTL, whose ``scan_out`` is tied low until the
 chains are stitched in layout. A shift through the chains of the netlist
 would show it.
 
-**APB bridge reset (top 7).** The core side of the bridge leaves the
-presetn reset one clk_core cycle early. Its registers keep their reset
-values until the pclk side toggles its first request, which needs the
-pclk side's own two-stage synchroniser to release after presetn rises,
-at least 10 clk_core cycles later.
+**APB bridge reset (top 7).** With the first stage stuck at 1, the core
+side of the bridge leaves the presetn reset at the first clk_core edge
+after presetn rises instead of the second. While presetn is low both
+designs hold that side in reset, because the second stage is cleared
+asynchronously. The count below shows that the edge gained changes no
+register. Edges are clk_core edges after presetn rises, and the pclk
+side is reset at the first pclk edge after presetn falls, where
+``request_toggle`` is cleared.
+
+=========  ===============================================================
+Edge       Event
+=========  ===============================================================
+1          the mutant's core side leaves reset. ``request_toggle`` has been
+           0 since the pclk edge in presetn, so the request synchroniser
+           takes 0, as the design's reset gives it
+2          the design's core side leaves reset with the same values
+           (``busy``, ``access_valid``, ``ack_toggle`` and the response at
+           their reset values, the synchroniser at 0)
+10         the pclk side's own synchroniser releases at the second pclk
+           edge after presetn rises, at the earliest
+20         the first access after presetn toggles ``request_toggle``, at
+           the third pclk edge at the earliest
+=========  ===============================================================
+
+Between edges 1 and 20 the synchronised request equals ``ack_toggle``,
+so neither design serves an access or changes a register, and from edge
+2 on the two hold the same state. The count needs presetn to be low at
+one rising pclk edge at least, which the interface specification takes
+when it has ``apb_pready`` low from the first pclk edge after presetn
+falls. A shorter pulse leaves the pclk side unreset in both designs.
+
+**fclk_rx reset synchroniser (second draw 13).** Stage 7 of cluster 2's
+eight-stage synchroniser takes stage 4 in place of stage 6, so the fclk_rx
+logic of that cluster enters and leaves reset six fclk_rx cycles after the
+pin moves instead of eight. The sixth rising fclk_rx edge after the pin
+falls comes more than 5 clk_core cycles after it, and by then the core
+side has closed both ports and frozen the read side, which it does within
+4 cycles (interface specification, section 6). The write side then leaves
+reset two fclk_rx cycles earlier, and the read side is released 17 to 19
+clk_core cycles after the pin rises in both designs, at a position taken
+from the synchronised write pointer. Every entry it reads has been written
+after the write side left reset in both, with the same PHY word, and the
+checkers see no data while the read side is frozen. No port of the
+partition or of the top changes. The write side's own registers reach
+only the scan chains, which the RTL ties low.
+
+**Open survivor (second draw 20).** The mutant clears history bit 11 of
+one checker in every cycle without valid data instead of holding it. A
+locked checker that meets a repeat of its elastic buffer inside a dwell
+then predicts from a wrong bit and counts errors where the design counts
+none. No run places a repeat inside a dwell of a training, so it stays
+open as a miss of the draw.
 
 **Clean-run bit (top 102).** The register still holds 0 after a reset, a
 reseed or an error, and the inverted bit reads the run as 2, 1, 0, 3
@@ -513,7 +651,7 @@ run with that split has not been timed here.
 
 The ECO of release 1.4 closes the RX port of a cluster whose elastic
 buffer has slipped (Kapiti-LTR interface specification, sections 3.2 and
-7.2). The frozen bench stays as it is. The ECO's bench changes are the
+7.2). The ECO does not change the frozen bench. Its bench changes are the
 patch ``eco/tb.patch`` to ``tb/`` and ``design.json``, which make applies
 to a copy of the sources after the RTL patch. The patched bench has
 twelve runs, the most that the sign-off command takes.
@@ -555,9 +693,12 @@ is on the port.
 7.2 Runs
 --------
 
-The patch changes one run and adds two, as listed below. Each recentre of
-the two new runs is made by shifting the phase of fclk_rx by 4 ps a cycle
-until the port shows it, and the shift is then held.
+The patch changes two runs and adds two, as listed below. Each recentre
+of the two new runs is made by shifting the phase of fclk_rx by 4 ps a
+cycle until the port shows it, and the shift is then held. The bench
+already has the twelve runs that the sign-off command takes, so the cases
+of the design review's section 5 that had no test are placed in these
+runs rather than in runs of their own.
 
 ======================  ===================================================  ==================
 Run                     Drives and checks                                    Covers
@@ -570,15 +711,32 @@ test=eb_wander +seed=3  The wander of section 4. After each recentre that    sec
                         A recentre of another cluster seen during the CTRL
                         write can fall on either side of the clear, so that
                         cluster's flag is then taken as STATUS reads it.
-test=eb_close +seed=4   Cluster 2 shifted late (words repeated) and early    sections 3.2, 7.1,
-                        (words skipped). Writes of LINK_OPEN with the flag   7.2
-                        set, with the other bits changed as written. CTRL[4]
-                        leaves the port closed until the next write.
-                        Clusters 0, 1 and 3 slipping together, with cluster
-                        2 open throughout. Then the requests at one edge of
-                        section 7.3.
-test=eb_close_reset     Each reset alone with a slipped port in traffic:     section 6
-+seed=5                 rst_rx1_n with the flag set, where a LINK_OPEN
+test=eb_close +seed=4   Cluster 0 shifted late by 2.5 ns in SEND, with       sections 3.2, 3.3,
+                        every port closed, so that its buffer recentres      4.5, 7.1, 7.2
+                        before the ports open. STATUS.eb_slip[0] must read
+                        1 in SEND and after the boundary, and a write of 1
+                        to rx_open[0] after the boundary must leave it at 0
+                        with the port closed. The opening sequence of
+                        section 4.5 follows: CTRL[4], the RX-open bits read
+                        back as 1, then the TX-open bits. Then four
+                        LINK_OPEN writes that close and open the TX port of
+                        cluster 0 and the RX port of cluster 3 together:
+                        adp_tx_ready[0] must change in the cycle that
+                        adp_rx_valid[3] does, and the write must act at the
+                        sixth or seventh clk_core edge after the first pclk
+                        edge at which its access phase is sampled. Then
+                        cluster 2 shifted late (words repeated) and early
+                        (words skipped). Writes of LINK_OPEN with the flag
+                        set, with the other bits changed as written.
+                        CTRL[4] leaves the port closed until the next
+                        write. Clusters 0, 1 and 3 slipping together, with
+                        cluster 2 open throughout. Then the requests at one
+                        edge of section 7.3.
+test=eb_close_reset     Cluster 0 recentred in SEND as in eb_close, then     sections 4.5, 6
++seed=5                 the boundary and the clear in one write (CTRL =
+                        0x14), after which the RX-open bits read back as 1.
+                        Each reset alone with a slipped port in traffic:
+                        rst_rx1_n with the flag set, where a LINK_OPEN
                         write issued as the pin rises leaves the RX port
                         closed while the TX port reopens. rst_rx1_n with
                         CTRL[4] while the pin is low, where that write
@@ -587,7 +745,21 @@ test=eb_close_reset     Each reset alone with a slipped port in traffic:     sec
                         which keeps the flag and LINK_OPEN, and the first
                         access after it. rst_core_n, with STATUS read by an
                         access issued as the pin rises, then a new link.
+test=commands           The run of section 4 with one more case in TRAIN:    section 4.2
+                        CTRL = 0x11 (a refused start with CTRL[4]) must
+                        leave STATUS.cmd_error set and the sweep running,
+                        and CTRL = 0x10 after it must clear cmd_error.
 ======================  ===================================================  ==================
+
+The eb_close run holds a channel margin of 24 words, four more than
+before, because the cases of section 7.3 keep cluster 1 shifting early
+for longer, and the adapter model's first alignment of an RX port
+searches 40 words back, so that it finds the longer loop. A recentre in
+TRAIN is not made on purpose. With every RX port closed, its edge can be
+found only by polling STATUS, so the bench cannot keep it out of a dwell,
+where its skipped or repeated words would change counts that the
+reference model predicts. The recentre in SEND is the case of the design
+review's finding L7, and the opening sequence after it is the same.
 
 7.3 Requests at one edge
 ------------------------
@@ -621,6 +793,10 @@ Recentre at the edge at which CTRL[4]  E                   flag still set, port 
 acts on the flag
 CTRL[4] acting one edge after the      E + 1               flag cleared, a write of 1 opens the port
 recentre
+CTRL[4] written for cluster 2 with     W = E, E - 1 and    both flags cleared, STATUS.eb_slip reads 0,
+cluster 1 open and recentring at W,    E - 2               rx_open[1] reads 0 and port 1 is closed from
+W + 1 or W + 2                                             E + 4, and a write of 1 built from that read
+                                                           opens both ports
 =====================================  ==================  ============================================
 
 The marker port confirms the edge of every LINK_OPEN write and of the
@@ -629,6 +805,12 @@ placed by taking a CTRL write to act at the edge at which a LINK_OPEN
 write launched at the same pclk edge would. The pair confirms the
 placement, because the flag is expected set in one and cleared in the
 next.
+
+In the last three cases the other cluster is the one that software
+clears. Cluster 2 is first closed by a slip, shifted at 8 ps a cycle so
+that it is done before cluster 1's next recentre comes in reach, and the
+marker writes keep cluster 1's RX port open. The recentre of cluster 1
+is seen at its open port in the predicted cycle, which confirms the edge.
 
 CTRL[4] and a LINK_OPEN write cannot meet in one cycle, since the
 register port serves one access at a time. The runs write LINK_OPEN in
@@ -639,12 +821,16 @@ the flag is set before CTRL[4], after which the port stays closed.
 ----------
 
 All twelve runs pass in Verilator and in the four-state simulator on the
-copy patched with both the RTL and the bench patch. On the frozen RTL
-with the bench patch, the nine unchanged runs pass in both, and
-eb_wander, eb_close and eb_close_reset fail at their first recentre,
-where adp_rx_valid stays high two cycles after the first new word. In
-Verilator the eb_close run also passes with seeds 6, 7 and 8,
-eb_close_reset with seed 9 and eb_wander with seeds 7, 8 and 9.
+copy patched with both the RTL and the bench patch, with the cases added
+to eb_close, eb_close_reset and commands. On the frozen RTL with the bench
+patch, the nine other runs pass in both, and eb_wander, eb_close and
+eb_close_reset fail. eb_wander and eb_close_reset fail at their first
+recentre, where adp_rx_valid stays high two cycles after the first new
+word, and eb_close fails earlier, where cluster 0's RX port opens after
+the boundary although its buffer recentred in SEND. Before these cases
+were added, the eb_close run also passed in Verilator with seeds 6, 7 and
+8, eb_close_reset with seed 9 and eb_wander with seeds 7, 8 and 9. Those
+seeds have not been run again.
 
 The four-state simulator draws other fclk_rx phases from the same seed.
 Its eb_wander run first failed where a recentre of one cluster came
@@ -652,30 +838,41 @@ during the clear of another, which the run now takes as described in
 section 7.2. That case comes four times in its run and once in
 Verilator's seed 8.
 
-The sign-off command's bench, coverage and mutant checks were run on the
-patched copy with the ECO's sign-off configuration, at four jobs, and
-took 13.7 minutes (819 s of it for the mutants). Their results are listed
-below.
+The patch is written with ``diff -u`` for each changed file, design.json
+first and then the bench files in name order, labelled ``a/`` and ``b/``,
+from the frozen bench to the patched one. ``make eco-sources`` applies it
+without fuzz after the bench changes of section 6.1, and
+``make eco-sources-fail`` still refuses the stale patch.
 
-=========================  ==================================================================
-Check                      Result
-=========================  ==================================================================
-Bench                      21 of 21 items, the twelve runs taking 29 s together
-Coverage                   100% of lines (912 of 912), 95% of branches (380 of 400)
-Mutants, all modules       29 of 30 caught, 1 more proved equivalent
-Mutants, control logic     16 of 20 caught, 3 more proved equivalent
-=========================  ==================================================================
+The sign-off command's bench, coverage and mutant checks were run on the
+patched copy with the ECO's sign-off configuration, at four jobs, as
+development run so-tst-7 (``build/so-tst-7``), beside the runs of the two
+frozen levels and the second draw. Their results are listed below, with
+those of release 1.4 before the cases of section 7.2 were added.
+
+=========================  ================================  ================================
+Check                      Release 1.4                       so-tst-7
+=========================  ================================  ================================
+Bench                      21 of 21 items, 29 s of runs      21 of 21 items, 29.7 s of runs
+Coverage                   100% of lines (912 of 912),       100% of lines (912 of 912),
+                           95% of branches (380 of 400)      95% of branches (380 of 400)
+Mutants, all modules       29 of 30 caught, 1 more proved    29 of 30 caught, 1 more proved
+                           equivalent                        equivalent
+Mutants, control logic     16 of 20 caught, 3 more proved    16 of 20 caught, 3 more proved
+                           equivalent                        equivalent
+Figures of section 5       1024, 1024, 2048, 6 and 3         1024, 1024, 2048, 6 and 3
+=========================  ================================  ================================
 
 The five survivors are the top's survivors 7, 96, 102, 103 and 112 of
 section 6.1, with the same changes. No mutant of that draw lies in the
-logic that the ECO adds, and neither does any of a second draw
-(``--seed 2``) made with the patch before its last change. That draw
-caught 24 of 30 over all modules, below the 26 needed, with its eight
-survivors in the classifier, the eye lanes, the sequencer, the checkers,
-a reset synchroniser and a clock gate of the frozen design. They have not
-been answered with tests here.
+logic that the ECO adds, and neither does any of the second draw
+(``--seed 2``). That draw caught 24 of 30 over all modules on the bench
+before the tests of section 6.1 (so-tst-1), below the 26 needed, and 27
+of 30 and 20 of 20 with them (so-tst-8). Its survivors are discussed in
+section 6.1.
 
-Two changes of the RTL, made in a scratch copy only to try the bench,
-were caught. A LINK_OPEN write that wins over the flag in its own cycle
+With the bench patch of release 1.4, two changes of the RTL, made in a
+scratch copy only to try the bench, were caught. A LINK_OPEN write that wins over the flag in its own cycle
 fails the case at E + 1, and a CTRL[4] clear that wins over a recentre at
-the same edge fails the case at E.
+the same edge fails the case at E. They have not been tried on the patch
+with the cases added since.
