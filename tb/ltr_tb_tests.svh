@@ -250,18 +250,18 @@ task automatic test_faults();
   finish_training();
   check_training_results("faults");
 
-  // Single bit errors counted once
-  for (int index = 0; index < LANES * POINTS; index++) begin
-    l     = index / POINTS;
+  // Error bits counted once, one or two a word
+  for (int index = 0; index < 2 * LANES * POINTS; index++) begin
+    l     = (index / POINTS) % LANES;
     p     = (index % POINTS) / VREFS;
     v     = index % VREFS;
-    lane  = 3 * LANES + l;
-    if (eye_errors[lane][p][v] != 0 && eye_pass[lane][p][v]) begin
-      read_store_point(3, p, v, word, l, l);
+    lane  = (2 + index / (LANES * POINTS)) * LANES + l;
+    if (eye_errors[lane][p][v] != 0 && eye_pass[lane][p][v] && p >= far_zero_end[lane / LANES]) begin
+      read_store_point(lane / LANES, p, v, word, l, l);
       entry = word[7*l +: 7];
-      check(entry == {1'b1, 3'd0, eye_errors[lane][p][v]},
-            $sformatf("lane %0d phase %0d Vref %0d: lock %0d count %0d after %0d single bit errors",
-                      lane, p, v, entry[6], entry[5:0], eye_errors[lane][p][v]));
+      check(entry == {1'b1, error_count(lane, p, v)},
+            $sformatf("lane %0d phase %0d Vref %0d: lock %0d count %0d after %0d error words of %0d bits",
+                      lane, p, v, entry[6], entry[5:0], eye_errors[lane][p][v], $countones(error_mask[lane])));
     end
   end
 
@@ -300,6 +300,7 @@ endtask
 localparam int LOCK_MINIMUM = 3;
 localparam int PROBE_FIRST  = 7;
 localparam int PROBE_POINTS = 10;
+localparam int END_SCAN     = 16;
 
 // Store entries of one sweep point for all 72 lanes
 task automatic read_point_all(input int phase, input int vref, output logic [6:0] entry [GLOBAL_LANES]);
@@ -333,6 +334,7 @@ task automatic lock_rule();
   logic         failed [GLOBAL_LANES][PROBE_POINTS];
   int           word_of [4];
   int           first_word [GLOBAL_LANES];
+  int           last_counted [GLOBAL_LANES];
   int           fails;
   int           last_fail;
   int           first_fail;
@@ -461,6 +463,46 @@ task automatic lock_rule();
     check(entry[g] == {1'b1, 6'd0}, $sformatf("lane %0d, first point of a sweep at LOCK_TIME %0d: lock %0d count %0d",
                                               g, LOCK_MINIMUM, entry[g][6], entry[g][5:0]));
   end
+
+  // End of the dwell
+  // A scan of one error a point, from END_SCAN words after the first lock
+  // word, across the end of the dwell. Every lane of a cluster counts the
+  // same words, so each counts the probes before one offset and none after.
+  probes_clear();
+  for (int v = 0; v < VREFS; v++) begin
+    probe_offset[1][v] = END_SCAN + v;
+  end
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    probe_lane_offset[g] = first_word[g];
+  end
+  partial_sweep(LOCK_MINIMUM, 2 * VREFS + 1);
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    last_counted[g] = -1;
+  end
+  for (int v = 0; v < VREFS; v++) begin
+    read_point_all(1, v, entry);
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      check(entry[g] == {1'b1, 6'd0} || entry[g] == {1'b1, 6'd1},
+            $sformatf("lane %0d, one error %0d words after the first lock word: lock %0d count %0d", g,
+                      END_SCAN + v, entry[g][6], entry[g][5:0]));
+      if (entry[g][5:0] == 6'd1) begin
+        check(last_counted[g] == v - 1 || v == 0 && last_counted[g] < 0,
+              $sformatf("lane %0d counts the error %0d words after the first lock word, but not the one before",
+                        g, END_SCAN + v));
+        last_counted[g] = v;
+      end
+    end
+  end
+  for (int g = 0; g < GLOBAL_LANES; g++) begin
+    check(last_counted[g] >= 0 && last_counted[g] < VREFS - 1,
+          $sformatf("lane %0d: the end of the dwell is not within the scan (last counted probe %0d)", g, last_counted[g]));
+    check(last_counted[g] == last_counted[LANES * (g / LANES)],
+          $sformatf("lane %0d counts errors up to %0d words after the first lock word, lane %0d up to %0d", g,
+                    END_SCAN + last_counted[g], LANES * (g / LANES), END_SCAN + last_counted[LANES * (g / LANES)]));
+  end
+  $display("lock rule: last counted error %0d %0d %0d %0d words after the first lock word in clusters 0 to 3",
+           END_SCAN + last_counted[0], END_SCAN + last_counted[LANES], END_SCAN + last_counted[2 * LANES],
+           END_SCAN + last_counted[3 * LANES]);
 endtask
 
 // ============================================================================
@@ -472,6 +514,7 @@ task automatic test_commands();
   logic [31:0] status;
   longint      started;
   int          requests;
+  real         read_start;
 
   shape_offset = 2;
   load_eyes_workload();
@@ -553,6 +596,16 @@ task automatic test_commands();
   reg_write(ADDR_RX_MAP, 32'h03020100, 1'b1);
   command(CMD_BOUNDARY);
   reg_expect(ADDR_STATUS, {23'd0, 1'b1, 5'd0, STATE_ANALYZE}, 32'h107, "boundary in ANALYZE");
+
+  // EYE reads in ANALYZE
+  for (int n = 0; n < GLOBAL_LANES; n += GLOBAL_LANES - 1) begin
+    read_start = $realtime;
+    reg_read(ADDR_EYE + 12'(8 * n), data);
+    check($realtime - read_start < 12.0 * PCLK_PERIOD,
+          $sformatf("EYE read of lane %0d in ANALYZE took %0.1f pclk cycles", n,
+                    ($realtime - read_start) / PCLK_PERIOD));
+  end
+  expect_state(STATE_ANALYZE, "after the EYE reads in ANALYZE");
 
   // Refusals in CENTER
   wait (centre_next >= 2);
