@@ -74,6 +74,7 @@ step cluster-function wait $cluster_function
 # mutants and layout are left to make signoff.
 step eco-sources      make eco-sources
 step eco-sources-bad  make eco-sources-fail
+step eco-checks-bad   make eco-wiring-fail eco-spare-map-fail eco-clock-coupling-fail
 step eco-bench        signoff run signoff/ltr_top_eco.toml --only bench -j "$cores" --out "$out/ltr_top_eco-bench"
 grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$out/top-function.log" "$out/cluster-function.log"
 
