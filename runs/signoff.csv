@@ -40,16 +40,16 @@ ltr_top_eco,bench_rx_bits_per_cycle,1024
 ltr_top_eco,bench_rx_latency_cycles,6
 ltr_top_eco,bench_tx_bits_per_cycle,1024
 ltr_top_eco,bench_tx_latency_cycles,3
-ltr_top_eco,cell_area_um2,3626.1
+ltr_top_eco,cell_area_um2,3620.18
 ltr_top_eco,core_area_um2,102236
 ltr_top_eco,die_area_um2,103972
 ltr_top_eco,excepted_endpoints,344
 ltr_top_eco,exceptions,25
-ltr_top_eco,hold_slack_ns,0.00752
+ltr_top_eco,hold_slack_ns,0.009037
 ltr_top_eco,max_delays_ns,6
 ltr_top_eco,period_ns,1
-ltr_top_eco,power_mw,109.498
-ltr_top_eco,setup_slack_ns,0.061884
+ltr_top_eco,power_mw,109.539
+ltr_top_eco,setup_slack_ns,0.045357
 ltr_top_eco,synth_cells,17584
 ltr_top_eco,timed_endpoints,25998
-ltr_top_eco,wire_length_um,741527
+ltr_top_eco,wire_length_um,742610
