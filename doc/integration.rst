@@ -15,72 +15,44 @@ around the block and what the hand-off package holds. The ports, registers
 and the behaviour at the ports are given in the Kapiti-LTR interface, and
 the budgets and their derivations in the Kapiti-LTR design plan.
 
-Release 1.4 (commit ``e1b0896``) is release 1.3's layouts with a
-metal-only ECO at the top, which section 12 describes. Its release run
-rebuilt release 1.3's layouts bit for bit, so the figures of release run
-1.3 below still hold for the partition and for the top's cells, clocks
-and power, and section 12 gives those of the ECO.
+Release 1.5 delivers the metal-only ECO of section 12 on a new base top.
+The base top keeps release 1.3's synthesis, floorplan and placement, and
+its clock stage and every stage after it are new, because the four
+partition ``clk_core`` pins are now fed from a trunk of their own
+(section 4). The partition is that of release 1.3, bit for bit. The
+figures come from the sign-off runs ltr_cluster-23 (the partition),
+ltr_top-29 (the base top) and ltr_top_eco-02 (the ECO's top), which all
+ended in SIGNOFF PASS, and from the project's own checks of the layouts of
+runs ltr_top-29 and ltr_top_eco-02, whose 40 steps passed. Where the two
+tops differ, the figure of the ECO's top is given, since that is the
+layout delivered. Older releases and their runs are described in the
+Kapiti-LTR release history, and the run records are kept in ``runs/``.
 
-The release run of version 1.3 was ``make signoff`` from a clean checkout
-of commit ``2fe7a5c``. It built both levels, ran the sign-off command on
-each, ran the project's own checks and gathered the hand-off package. The
-partition passed all 28 checks of its sign-off run ltr_cluster-22 with
-SIGNOFF PASS. The top passed 29 checks of run ltr_top-27 and failed the
-record check alone, so that run reads SIGNOFF FAIL. Its wire length came
-to 740,984 um against the 762,919 um on record, because the figures
-recorded before the run renewed only the slack figures of the new layout.
-Of the project's own checks, 26 steps passed and 4 failed: the top's
-sign-off step above, the clock report on the spread of the partitions'
-``clk_core`` pins at TT and FF (section 4), and the hand-off step and the
-scan chain table on the trace of the top's final netlist (section 7). Flat
-timing passed at every corner in both modes, and every failing case failed
-as it should. Figures name the run or layout they come from, and the run
-records are kept in ``runs/``.
-
-The *final layouts* are the layouts that the release run built on four
-threads a stage. Since release 1.1 (commit ``77b8d9d``, runs
-ltr_cluster-15 and ltr_top-17) the top feeds the partitions' ``scan_clk``
-pins from a trunk of its own with a lead over their ``clk_core`` pins
-(section 4), holds the ``clk_core`` pins back for the PHY TX outputs'
-hold, and builds its tree with a skew bound of 20 ps. The partition's
-shift constraints give its ``clk_core`` port a clock of its own. The
-top's final layout also holds the channel rows of run ltr_top-13, the
-spare cells of section 8, the PHY port buffer band of run ltr_top-06, the
-grid of runs ltr_top-07 and ltr_top-09, the design repair of the nets
-behind ``scan_mode`` and ``scan_en``, and a clock ECO that sizes the
-partition pins' branches, the SRAM taps and the scan_clk pins' buffers.
-
-Since release 1.2 (commit ``84760c5``, runs ltr_cluster-20 and
-ltr_top-24) the partition's shift constraints hold ``rst_rx_n`` against
-an input 25 ps early, as they hold the chain inputs, and the top sizes
-each lead to stay 4 ps inside its band. The top is synthesized against a
-budget view of the partition, which carries the partition's port
-budgets, instead of the partition's layout views (run ltr_top-26). The
-top's layout is therefore new, while the partition's is that of run
-ltr_cluster-21. Each hold buffer is now filed under the clocks of the
-worst hold path through it (section 6). The partition's final layout has
-3,887.2 um2 of cells and 24,211 placed cells (run ltr_cluster-22), whose
-hold buffers take 6.26% of the area without the spares. Every figure
-that the release run measures is taken from the final layouts.
+The *final layouts* are the layouts that these runs signed off, built on
+four threads a stage. They keep what earlier releases added, among them
+the scan_clk trunk and its lead (section 4), the channel rows, the port
+buffer band, the grid and the spare cells (section 8). The partition's
+final layout has 3,887.2 um2 of cells and 24,211 placed cells (run
+ltr_cluster-23), and the top's has 3,620.2 um2 of cells and 25,962 placed
+cells (run ltr_top_eco-02). Every figure that these runs measure is taken
+from the final layouts.
 
 1. Hand-off package
 ===================
 
 ``make handoff`` finishes both levels, writes their views, runs the hold
 budget of each level and gathers the files below under
-``build/handoff/LEVEL/``. The parasitics are taken from each level's
-sign-off run, which must have been made from the same final layout. Every
-file is built from committed sources, and none is committed. In release
-run 1.3 the command took 119 s from the finished layouts. Both hold
-budgets passed and every file was gathered, but the step failed on the
-scan chain trace of the top. The trace of the top's final netlist stopped
-at a repair inverter on the path to ``scan_out[28]`` (rebuffer7557, a
-CKINVDCx20_ASAP7_75t_R), which the trace script of that commit did not
-read as an inverter. The ``ltr_top_scan_chains.rpt`` of that package
-therefore ends in the error and counts 24,399 of the 25,032 scan flops on
-chains, with chain 28 missing. The script was fixed after the release
-(commit ``6dbf9c5``), and its trace of the package's netlists is given in
-section 7. The package itself was not written again.
+``build/handoff/LEVEL/``. The ECO's package is gathered in the same way
+under ``build/handoff-eco/``, with the ECO's top in place of the base top
+and the partition's files unchanged. Release 1.5 is handed off as that
+package. The parasitics are taken from each level's sign-off run, which
+must have been made from the same final layout, and those of the ECO's
+top come from run ltr_top_eco-02. Every file is built from committed
+sources, and none is committed. The hand-off steps of the own checks took
+104 s for the base top's package and 25 s for the ECO's, and both
+gathered every file below, the SPEF files of each corner included. The
+scan chain trace of both packages counts 25,032 scan flops on 40 chains
+(section 7).
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
