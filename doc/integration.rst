@@ -263,19 +263,19 @@ estimate.
 The clocks that the chip provides are listed below. Every functional clock
 is asynchronous to the others. The insertion figures are the latest clock
 arrival at any register or macro at SS. They come from the project's clock
-report of release run 1.3, read on flat timing of its layouts with the
-parasitics that runs ltr_top-27 and ltr_cluster-22 extracted.
+report of the layout of run ltr_top_eco-02, read on flat timing with the
+parasitics that runs ltr_top_eco-02 and ltr_cluster-23 extracted.
 
 ================  ========  ==================================  =====================================
 Clock             Period    Insertion at SS (limit)             What the chip provides
 ================  ========  ==================================  =====================================
-``clk_core``      1.0 ns    452.9 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
+``clk_core``      1.0 ns    451.7 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
                                                                 adapter layer are balanced to 575 ps
 ``fclk_rx0..3``   1.0 ns    245.5 ps from the partition pin     the PHY's forwarded clocks,
                             in each partition (350 ps)          frequency-locked to clk_core, duty
                                                                 cycle 50% with at most 5% error
 ``pclk``          10 ns     not limited                         the APB clock
-``scan_clk``      10 ns     626.4 ps from the top pin to the    the shift clock, which every clock
+``scan_clk``      10 ns     622.5 ps from the top pin to the    the shift clock, which every clock
                             clk_core tree in shift mode (not    root takes in shift mode
                             limited)
 ================  ========  ==================================  =====================================
@@ -286,40 +286,47 @@ buffer carries the clock up the channel to the test clock mux above the
 partitions, where the tree starts, so the pin's load is that one buffer
 input.
 
+The four partition ``clk_core`` pins are fed from a trunk of their own.
+Its root buffer stands beside the tree's root buffer and takes the same
+input net. A BUFx16f LVT stands midway between clusters 0 and 1 and
+between clusters 2 and 3 (x = 162.7 and 491.0 um), 3 um above the
+partitions' north edge, and a BUFx4 LVT beside each pin drives it. The
+four branches therefore hold the same cells and no delay buffer, so their
+delays scale alike from SS to FF. The clock ECO balances the pins on
+sign-off's extraction at SS, TT and FF together, and its log reads them
+1.5, 1.5 and 1.6 ps apart (run ltr_top-29). The design plan (section
+5.1) gives the reason for the trunk.
+
 The same report gives the balance inside the block, below in ps, the
-worst over both modes (release run 1.3, flat timing). Every figure is
-within its limit at every corner but the spread of the partitions'
-``clk_core`` pins at TT and FF, which fails the clock report.
+worst over both modes. Every figure is within its limit at every corner.
 
 ==========================================  ==============  =============  =============  ===============
 Figure                                      SS              TT             FF             Limit
 ==========================================  ==============  =============  =============  ===============
-clk_core skew across the hierarchy          57.9            46.1           43.9           100
-partition clk_core pins, spread             3.2             **10.6**       **13.1**       10 (plan)
-clk_core skew in a partition                15.2            10.7           11.7           80
+clk_core skew across the hierarchy          62.2            43.6           41.7           100
+partition clk_core pins, spread             1.5             1.5            1.6            10 (plan)
+clk_core skew in a partition                15.1            10.7           11.6           80
 fclk_rx skew in a partition                 26.6            17.7           14.5           80
-scan_clk skew in a partition, both trees    34.3 to 36.6    20.6 to 22.0   18.1 to 19.5   80
-scan_clk skew across the hierarchy          57.9            46.1           43.9           100
-lead of scan_clk pin over clk_core pin      65.5 to 68.4    49.2 to 51.3   38.5 to 40.7   45 to 72, 30 to
+scan_clk skew in a partition, both trees    35.1 to 40.0    19.9 to 23.6   14.5 to 20.0   80
+scan_clk skew across the hierarchy          63.3            47.5           41.7           100
+lead of scan_clk pin over clk_core pin      60.0 to 65.5    46.7 to 50.4   37.7 to 43.4   45 to 72, 30 to
                                                                                           57, 22 to 47
                                                                                           (plan)
-SRAMs ahead of their input registers        25.0 to 34.8    24.0 to 29.9   22.2 to 27.8   20 to 40 (plan)
+SRAMs ahead of their input registers        25.2 to 36.3    24.2 to 31.1   22.0 to 28.6   20 to 40 (plan)
 ==========================================  ==============  =============  =============  ===============
 
-The spread of the four partitions' ``clk_core`` pins meets the plan's
-10 ps at SS (3.2 ps) and misses it at TT (10.6 ps) and FF (13.1 ps), in
-both modes. The clock ECO balances the pins at SS, and the pins are held
-back by 0, 1, 2 and 1 delay buffers for PHY TX hold, whose delay falls
-faster from SS to FF than the tree's wires, so u_cluster2's pin comes
-13.1 ps before u_cluster0's at FF. The clk_core skew across the
-hierarchy stays within its 100 ps limit at every corner, and flat timing
-of the hierarchy passed at every corner in both modes (section 6).
+The base top's clock report (layout of run ltr_top-29) reads the same
+figures but for 0.1 ps less on the clk_core insertion and skew across the
+hierarchy at SS and on one SRAM at TT. In release 1.4 the pins were held
+back by 0, 1, 2 and 1 delay buffers, and the ECO's top read them 5.6,
+11.3 and 13.5 ps apart at SS, TT and FF
+(``runs/checks/clock-report-eco-release-1.4.txt``).
 
 In shift mode ``scan_clk`` clocks both trees of a partition and every
 register of the top. The fclk_rx tree is reached from the partition's
 ``scan_clk`` pin through its test clock mux, and at SS its insertion from
-that pin (274.2 to 274.7 ps) exceeds that of the clk_core tree from the
-``clk_core`` pin (185.8 to 188.9 ps) by 86 to 89 ps, partition by
+that pin (274.4 to 275.1 ps) exceeds that of the clk_core tree from the
+``clk_core`` pin (189.5 to 189.6 ps) by 84.9 to 85.5 ps, partition by
 partition. The top therefore drives each ``scan_clk`` pin ahead of the
 ``clk_core`` pin by a lead, from a trunk of its own that starts on the
 clk_core test mux's ``scan_clk`` input (Kapiti-LTR design plan, section
@@ -327,23 +334,23 @@ clk_core test mux's ``scan_clk`` input (Kapiti-LTR design plan, section
 of its own, ``scan_clk_core``, whose source latency is the lead at which
 hold is judged: 90 ps at SS, 70 ps at TT and 58 ps at FF. A chip that
 reuses the partition's constraints must keep that relation. Its own
-sign-off reads 12.4 ps of clock skew in run ltr_cluster-22, against 87.9
-ps with both pins at time zero in release 1.1.
+sign-off reads 12.4 ps of clock skew in run ltr_cluster-23.
 
-Every partition's lead lies within the plan's band at every corner in
-release run 1.3, at most 40.7 ps at FF against the 58 ps at which hold
-is judged, so the crossings from the fclk_rx tree into the clk_core tree
-are covered. The shift views of the partition leave the lead out, since
-it is the top's to deliver.
+Every partition's lead lies within the plan's band at every corner, at
+most 43.4 ps at FF against the 58 ps at which hold is judged, so the
+crossings from the fclk_rx tree into the clk_core tree are covered. The
+shift views of the partition leave the lead out, since it is the top's to
+deliver.
 
 The port budgets count from the mean clock arrival at the block's own port
-registers, not from the 575 ps figure. In run ltr_top-17 of release 1.1
-the mean clk_core arrival at the top's 19 port registers was 402.5 ps at
-SS and 244.5 ps at FF. On the layouts of ``0b92375`` the mean of the early
-and late clk_core arrivals at the partitions' registers was 390.9 ps at SS
-and 242.9 ps at FF (flat timing of the hold budget). Neither figure was
-read in release run 1.3. The views hold these arrivals, so the chip needs
-them only to judge how far its balance point lies from the block's.
+registers, not from the 575 ps figure. In run ltr_top_eco-02 the mean
+clk_core arrival at the top's 19 port registers is 399.3 ps at SS,
+298.0 ps at TT and 241.0 ps at FF. On the layouts of ``0b92375`` the mean
+of the early and late clk_core arrivals at the partitions' registers was
+390.9 ps at SS and 242.9 ps at FF (flat timing of the hold budget), and
+that figure was not read on the final layouts. The views hold these
+arrivals, so the chip needs them only to judge how far its balance point
+lies from the block's.
 
 The port budgets of both modes are given below, each as the delay left
 outside the block.
