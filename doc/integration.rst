@@ -159,17 +159,17 @@ the partitions, between the 1.08 um halos of its two partitions. Every
 channel row ends in a tap cell on both sides. A fence keeps placed logic
 out of the channel rows, and its only members are the channel's spare
 cells (section 8). Decaps and fillers take the remaining sites. In the
-final layout of run ltr_top-27 each channel holds 358 taps, 1,439 or
+final layout of run ltr_top-29 each channel holds 358 taps, 1,439 or
 1,440 decap cells, 356 fillers and the 10 or 11 cells of its spare site,
 and no other cell, which fill its 459.05 um2 of rows (``make
-channel-cells`` in release run 1.3). The routed picture's density map
+channel-cells`` in the own checks). The routed picture's density map
 counts no filler or decap cell, in 10 um bins from the core's origin, so
 a bin that lies wholly inside a channel shows only its taps and spares
 and is drawn darkest. Only the third channel has such a bin, which is
 why it looks darker than the other two.
 
 The pins of ``ltr_top`` are on three sides, as below (final layout of
-run ltr_top-27).
+run ltr_top-29, which the ECO keeps).
 
 =====================================  ======  =====  ==============================================
 Pins                                   Side    Layer  Position
@@ -235,8 +235,8 @@ between the chip's supply and the feed points is the chip's and adds to
 the block's, so the chip must keep the supply at the feed points within
 its own budget, above the block's 3%.
 
-The drops on the final layouts are given below, from runs ltr_top-27 and
-ltr_cluster-22 of release run 1.3. The sum is that of the two sign-off
+The drops on the final layouts are given below, from runs ltr_top_eco-02 and
+ltr_cluster-23. The sum is that of the two sign-off
 figures, as the run's own IR share check reads them.
 
 ==========  ===================  ======================  ==========================
@@ -247,11 +247,11 @@ VSS         1.537%               0.305%                  1.842%
 ==========  ===================  ======================  ==========================
 
 The top's worst drop reads 11.6 mV on VDD and 10.8 mV on VSS in run
-ltr_top-27. On both rails it lies at the node in the middle of
+ltr_top_eco-02. On both rails it lies at the node in the middle of
 ``u_cluster0`` (x = 76.3 um, y = 24.7 to 25.1 um) where the check draws
 that partition's current, as the run's node voltages show
 (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of its output
-folder). The power check of run ltr_top-27 counts each partition at the
+folder). The power check of run ltr_top_eco-02 counts each partition at the
 13.26 mW of its own run. The decaps in the channels draw no static
 current, so they do not lower these drops. The SRAM power and so every
 drop that includes it rests on the typical SRAM model and is an
@@ -423,25 +423,27 @@ check.
 The hold budget times each level alone with the flow's own extraction,
 and the flat hierarchy with the netlists and parasitics of the sign-off
 runs, as ``make flat-timing`` does, so that both give the same flat
-figures. The results below are those of release run 1.3 (layouts of runs
-ltr_cluster-22 and ltr_top-27). The worst hold slack of each level alone
-is 11.6 ps in the partition and 10.1 ps at the top. The flat hierarchy's
-worst hold slack, in ps over both modes, is below.
+figures. The results below are those of the own checks, the partition on
+the layout of run ltr_cluster-23 and the top on that of run
+ltr_top_eco-02. The worst hold slack of each level alone is 11.6 ps in the
+partition and 10.1 ps at the top. The flat hierarchy's worst hold slack,
+in ps over both modes, is below.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
 ======================================  ===================  ===================  ========================
-flat hierarchy, functional mode         27.7                 17.5                 6.8
-flat hierarchy, shift mode              26.7                 17.5                 6.8
+flat hierarchy, functional mode         21.3                 15.8                 9.1
+flat hierarchy, shift mode              21.3                 15.8                 9.1
 ======================================  ===================  ===================  ========================
 
-The worst flat hold at FF lies in both modes on the path from
-u_cluster2's lane checker count (``lane_check[12]``) into the result
-store's write data (``pair_wdata[336]``). Release 1.2's shift-mode miss
-from ``rst_rx0_n`` is closed, and the worst input path into a partition
-reads 11.3 ps in shift mode at FF (from ``adp_tx_data[21]``). The worst
-flat setup slack is 61.4 ps (functional, SS). The top's hold budget
-passed.
+The worst flat hold at FF lies inside the top, on the path from
+``u_classifier.lane_class[34]`` to ``u_eye_center.lane[9].u_lane.pass``
+in functional mode. The worst path from a partition into the top reads
+14.9 ps at FF (u_cluster2's ``lane_check[9]`` lock into the result
+store's ``pair_wdata[321]``), and the worst input path into a partition
+13.8 ps in shift mode at FF (from ``adp_tx_data[21]``). The worst flat
+setup slack is 44.9 ps (functional, SS). The base top reads 9.0 ps of
+flat hold at FF, and the top's hold budget passed on both layouts.
 
 Each level's worst hold slack by launch and capture clock is given
 below, in ps, from its hold budget report. Every endpoint is counted under
@@ -456,10 +458,10 @@ partition    func   fclk_rx > fclk_rx                 31.8            18.8      
 partition    shift  scan_clk_core > scan_clk_core     32.1            20.4            11.6
 partition    shift  scan_clk > scan_clk               31.8            18.8            11.9
 partition    shift  scan_clk > scan_clk_core          64.7            33.9            15.1
-``ltr_top``  func   clk_core > clk_core               28.6            17.9            10.1
-``ltr_top``  func   pclk > pclk                       35.2            19.4            11.9
+``ltr_top``  func   clk_core > clk_core               20.4            14.9            10.1
+``ltr_top``  func   pclk > pclk                       35.4            19.6            12.1
 ``ltr_top``  func   fclk_rxN > fclk_rxN               260.1 to 260.8  334.5 to 335.0  375.1 to 375.5
-``ltr_top``  shift  scan_clk > scan_clk               28.6            17.9            10.1
+``ltr_top``  shift  scan_clk > scan_clk               20.4            14.9            10.1
 ===========  =====  ================================  ==============  ==============  ==============
 
 The hold buffers of each level are below, by the clock pair of the worst
@@ -469,13 +471,13 @@ standard-cell area without the spare cells.
 ==========================================  ==================  ==================
 Launch > capture                            ``ltr_cluster``     ``ltr_top``
 ==========================================  ==================  ==================
-clk_core > clk_core                         771 (1.60%)         399 (0.92%)
+clk_core > clk_core                         771 (1.60%)         346 (0.75%)
 fclk_rx > fclk_rx                           1,639 (3.29%)       none
 pclk > pclk                                 none                1 (0.00%)
-scan_clk > scan_clk                         20 (0.04%)          33 (0.08%)
+scan_clk > scan_clk                         20 (0.04%)          25 (0.06%)
 scan_clk > scan_clk_core                    603 (1.30%)         none
 scan_clk_core > scan_clk_core               14 (0.03%)          none
-total (limit)                               3,047, 6.26% (8%)   433, 1.00% (10%)
+total (limit)                               3,047, 6.26% (8%)   372, 0.81% (10%)
 ==========================================  ==================  ==================
 
 The same buffers are given below by the place they serve. The partition
@@ -485,12 +487,12 @@ is taken from their areas.
 ==========================================  ==================  ==================
 Place                                       ``ltr_cluster``     ``ltr_top``
 ==========================================  ==================  ==================
-scan chains                                 2,134 (4.26%)       349 (0.82%)
-core logic, the crossings included          602 (1.30%)         20 (0.04%)
+scan chains                                 2,134 (4.26%)       300 (0.65%)
+core logic, the crossings included          602 (1.30%)         15 (0.03%)
 crossbar inputs                             260 (0.59%)         none
 SRAM inputs                                 none                47 (0.11%)
-partition boundary pins                     51 (0.11%)          17 (0.04%)
-total (limit)                               6.26% (8%)          1.00% (10%)
+partition boundary pins                     51 (0.11%)          10 (0.02%)
+total (limit)                               6.26% (8%)          0.81% (10%)
 ==========================================  ==================  ==================
 
 Inside the partition the buffers pile up on the scan links of the fclk_rx
@@ -502,16 +504,17 @@ picoseconds short of the 10 ps hold margin (record of run ltr_top-23,
 section 5). The crossings from the fclk_rx tree into the clk_core tree
 (core logic) took 603 buffers in shift mode (``scan_clk >
 scan_clk_core``), where hold is judged at the top of the lead's band plus
-the top's derate. Release 1.1 put 662 buffers on ``phy_tx_data`` at the
-top, and release 1.3 puts 6 there, since the partitions' ``clk_core`` pins
-are now held back until their PHY TX outputs meet hold within 25 ps of
-their adapter inputs (run ltr_top-18). SRAM read data needs none, since
-the SRAM's clock-to-output is 218 ps. The SRAM figures rest on the typical
-SRAM model and are estimates.
+the top's derate. The top puts no buffer on ``phy_tx_data``. The clock
+stage of run ltr_top-29 estimates PHY TX hold at FF at 27.9 to 30.0 ps
+with no delay buffer on the partition branches, against the 662 buffers
+that release 1.1 put there. SRAM read data needs none, since the SRAM's
+clock-to-output is 218 ps. The SRAM figures rest on the typical SRAM model
+and are estimates.
 
-The top's layout is new in this release. Its buffers on core logic fell
-from 127 in release 1.2 to 20, and those on its scan chains rose from
-269 to 349.
+The base top's layout is new in this release, and the ECO adds no hold
+buffer to it. Against release 1.3's top, its buffers on the scan chains
+fell from 349 to 300, those on core logic from 20 to 15 and those at the
+partition boundary pins from 17 to 10.
 
 7. Scan
 =======
@@ -534,20 +537,14 @@ error, or a partition copy whose chains differ from the first copy's,
 gives no table. By default the table reads the hand-off package's trace
 (``ltr_top_scan_chains.rpt``).
 
-In release run 1.3 that trace stopped at the repair inverter rebuffer7557
-on the path to ``scan_out[28]`` (section 1), and ``make scan-table``
-failed. The table below was made after the release, with the trace
-script of commit ``6dbf9c5``, which reads CKINVDC cells as inverters. It
-traced the release's final netlists as the package holds them
-(``ltr_top.v`` and ``ltr_cluster.v``) into ``build/scan/``, and the table
-was made from that report with ``SCAN_TRACE`` pointing at it. Chain 28
-holds six inverters there, an even count, so its parity is that of the
-other chains 8c+4. The release run's trace of the placed netlists, which
-its scan shift test read and passed on all 40 chains, gives the same
-table, as did release 1.2. The final netlists were not simulated in
-shift mode.
+The table below was made by ``make scan-table`` from the trace in the
+base top's package (own checks of the layout of run ltr_top-29). The
+trace in the ECO's package is the same file, since the ECO touches no
+scan connection. The scan shift test of the own checks traced the placed
+netlists of both levels and passed on all 40 chains. The final netlists
+were not simulated in shift mode.
 
-.. Generated by scripts/scan_table.py from build/scan/ltr_top_scan_chains.rpt
+.. Generated by scripts/scan_table.py from build/handoff/ltr_top/ltr_top_scan_chains.rpt
 
 ============  ==========  =======  =========  ==========
 Chains        Domain      Flops    Latency    Inverted
@@ -586,13 +583,12 @@ through them.
 ``make spare-map`` writes the map of each level from its final layout
 into ``build/checks/spares/LEVEL.rpt``. It also fails if a spare is not
 fixed, if an input is off its tie or an output drives a net, or if a
-count differs from the plan. The maps below are those of release run 1.3
-(final layouts of runs ltr_cluster-22 and ltr_top-27), in four columns
-of the die and two bands split at half its height. Both equal the maps of
-release 1.2. The
-partition's regions are 38.1 um wide and split at y = 22.4 um. The top's
-columns are 161.3 um wide, about one partition each (cluster 0 to 3 west
-to east), and split at y = 80.6 um.
+count differs from the plan. The maps below come from the own checks, the
+partition's on the layout of run ltr_cluster-23 and the top's on that of
+run ltr_top_eco-02, in four columns of the die and two bands split at
+half its height. The partition's regions are 38.1 um wide and split at
+y = 22.4 um. The top's columns are 161.3 um wide, about one partition
+each (cluster 0 to 3 west to east), and split at y = 80.6 um.
 
 The spares of one partition are given below. Each of the four copies
 holds the same cells. The partition's 24 sites lie in three lines of
@@ -613,26 +609,30 @@ north, x 114 to 153    4    4      4     2      2    2    2     0     0       20
 all                    48   48     48    24     24   24   24    8     8       256
 =====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
 
-The spares of the top's own logic are given below. The top has 30
-sites. In the final layout of run ltr_top-27, 27 stand over its logic
+The free spares of the top's own logic are given below. The top has 30
+sites. In the final layout of run ltr_top-29, 27 stand over its logic
 rows, and one stands in each partition channel, in the row nearest the
 channel's middle (sites 27, 28 and 29, with their cells at about
-y = 25 to 26 um and x = 158, 322 and 486 um in the top's final DEF). The
-channel sites count to the south band, which holds the rows above the
-partitions, and the north band holds those around and above the SRAMs.
+y = 25 to 26 um and x = 158, 322 and 486 um). The channel sites count to
+the south band, which holds the rows above the partitions, and the north
+band holds those around and above the SRAMs. The ECO uses eight cells on
+sites 03 and 10 (section 12): three INVx2, one NAND2x1, three NOR2x1 and
+one AOI21x1, of which six count to the south band and two to the north
+band, between x = 161 and 322 um. Of the 300 spares of the base top, 292
+stay free with the 34 tie cells.
 
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 Region                     INV  NAND2  NOR2  AOI21  MUX  BUF  SDFH  DFFHQN  DFFASR  Total
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 south, x 0 to 161          4    4      4     2      2    2    2     0       0       20
-south, x 161 to 322        8    7      7     3      3    4    2     1       0       35
+south, x 161 to 322        6    6      5     2      3    4    2     1       0       29
 south, x 322 to 484        2    3      3     2      2    1    1     0       0       14
 south, x 484 to 645        6    6      6     3      3    3    2     1       1       31
 north, x 0 to 161          8    8      8     4      4    4    2     1       1       40
-north, x 161 to 322        12   12     12    6      6    6    5     1       1       61
+north, x 161 to 322        11   12     11    6      6    6    5     1       1       59
 north, x 322 to 484        12   12     10    5      5    6    3     1       0       54
 north, x 484 to 645        8    8      10    5      5    4    3     1       1       45
-all                        60   60     60    30     30   30   20    6       4       300
+all                        57   59     57    29     30   30   20    6       4       292
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 
 The cells are INVx2, NAND2x1, NOR2x1, AOI21x1, AO22x1 (a 2:1 mux with
@@ -640,8 +640,8 @@ one of the site's inverters on the select), BUFx4, the rising-edge scan
 flop SDFHx1, the falling-edge scan flop SDFLx1, DFFHQNx1 and the
 asynchronous set and reset flop DFFASRHQNx1, all LVT. On top of these
 each partition has 24 tie cells and the top 34. The partition's spares
-take 34.64 um2 and the top's 36.54 um2 (release run 1.3). The Kapiti-LTR
-design plan (section 7.3) derives the mix and the count.
+take 34.64 um2 and the top's 36.54 um2, the ECO's eight included. The
+Kapiti-LTR design plan (section 7.3) derives the mix and the count.
 
 9. Typical-only SRAM model
 ==========================
