@@ -654,66 +654,73 @@ clock offsets of section 4 and the IR drop of section 3.
 10. Open items
 ==============
 
-The partition's sign-off run passed, and the top's failed its record
-check alone. Of the project's own checks, the clock report, the hand-off
-step and the scan chain table failed. The items of release run 1.3 and
-their meaning for integration are given below.
+Runs ltr_cluster-23, ltr_top-29 and ltr_top_eco-02 ended in SIGNOFF PASS,
+and the 40 steps of the own checks of the layouts of runs ltr_top-29 and
+ltr_top_eco-02 passed, every failing case included. The items of release
+1.4 are closed. The partition ``clk_core`` pins meet the plan's 10 ps at
+every corner (section 4), no pin of the ECO's top is over the slew limit
+(section 12), and the ECO's package holds its parasitics (section 1). The
+items that stay open and their meaning for integration are given below.
 
 ==============================  ===========================================  =========================================
 Item                            Figure                                       For integration
 ==============================  ===========================================  =========================================
-top sign-off, record check      run ltr_top-27 measured 740,984 um of wire   none. The recorded figures were renewed
-                                against the 762,919 um recorded before the   before the run for slack alone, and
-                                run, outside the 15,300 um tolerance         every check of the layout passed
-spread of the partitions'       10.6 ps at TT and 13.1 ps at FF in both      none seen. Flat timing passed at every
-``clk_core`` pins               modes, against the plan's 10 ps (3.2 ps at   corner in both modes, and clk_core skew
-(clock report)                  SS), from unequal delay buffers (section 4)  across the hierarchy is 43.9 to 57.9 ps
-                                                                             against 100 ps
-scan chain trace of the         the trace stopped at rebuffer7557 (a         take the chains from section 7, not from
-hand-off package (hand-off      CKINVDCx20 repair inverter) on the path to   the package's report. The fixed trace of
-step and scan chain table)      ``scan_out[28]``, so the package's report    the same netlists counts 25,032 flops on
-                                counts 24,399 of 25,032 flops on chains      40 chains
-                                and no table was made
+partition mutants seen only     cluster mutants 0, 5, 21 and 106, top        none at the block's ports. The top never
+at the partition's ports        mutant 96 and mutant 15 of the second        gives the partition the stimulus that
+                                draw have no test, because no bench of       shows them (verification plan, section
+                                the partition alone exists. The              6.1)
+                                partition's draw catches 27 of 30 and 18
+                                of 20 (run ltr_cluster-23)
+mutant 20 of the second draw    history bit 11 of lane 9 in cluster 2        a locked checker that meets a repeat of
+                                cleared in cycles without valid data. It     its elastic buffer inside a dwell is not
+                                changes the top's ports and has no test.     covered by the bench
+                                The draw catches 27 of 30 and 20 of 20
+                                (development run so-tst-8)
+shift scene of the top's        sign-off times the partitions on their       flat timing stands in and meets every
+sign-off                        functional views in shift mode, so PHY RX    corner in shift mode, with 272.7 ps of
+                                data into the partitions is untimed there    setup from ``phy_rx_data`` and 13.8 ps
+                                (section 11)                                 of hold from ``adp_tx_data[21]`` at FF
+                                                                             (layout of run ltr_top_eco-02)
 ==============================  ===========================================  =========================================
-
-The two items of release 1.2 are closed in this run. Flat shift hold at
-FF reads 6.8 ps, and the path from ``rst_rx0_n`` is no longer the worst
-input path (section 6). Every partition's lead lies within its band at
-every corner (section 4). The shift-mode skew of ``scan_clk``, which
-stood open in release 1.1, is within its limits at every corner.
 
 11. What was run and what was not
 ==================================
 
-The release run built both levels from a clean checkout of commit
-``2fe7a5c`` on a host of 15 cores, with eight sign-off jobs and four
-threads a layout stage, and ran the sign-off command on each (runs
-ltr_cluster-22 and ltr_top-27). The partition passed, and the top failed
-its record check alone. The run then ran the project's own checks on the
-final layouts: flat timing and the clock report on sign-off's
-extraction, the threshold-voltage mix and the IR share, and for each
-level the hold-buffer share, the hold budget, utilisation, the spare map,
-the X check after reset and the scan shift, and at the top the channel
-counts. Each check with a failing case was run on it as well. The run
-ended with the pictures, ``make handoff`` and the scan chain table, and
-the last two failed on the scan chain trace (section 7). The partition's
-sign-off run, beside the top's build, ended its last check after 979 s,
-and the top's after 2,050 s, its last check being DRC. The own checks
-took 226 s by the step times of the run's summary, the pictures 11 s and
-the hand-off step 119 s, and the whole run 62.1 minutes. The build steps
-ran synthesis and the seven layout stages once for each level.
+The base top was built again from its clock stage on, with the partition
+of release 1.3, and the ECO was applied to it. The sign-off command was
+run on both layouts. Run ltr_top-29 passed 29 checks and run
+ltr_top_eco-02 passed 30, the frozen layout (no change to the base
+layers, placement, clock tree, pins or outline), equivalence, the goals,
+DRC, LVS, the bench, coverage and mutants among them. The other checks
+did not apply, because the kit has no antenna rules, no rebuilt view or
+failing case is listed, the base top's configuration freezes nothing and
+the record check wrote its 18 figures to ``runs/signoff.csv`` without
+comparing them. The partition's layout was not built again, and its
+sign-off figures are those of run ltr_cluster-23 of release run 1.4
+(28 checks passed).
 
-After the release, the fixed scan chain trace (commit ``6dbf9c5``) was
-run on the release's final netlists, and the scan chain table was made
-from it (section 7). Nothing else of the release run was repeated.
+The own checks then ran 40 steps on these layouts, all of which passed:
+flat timing and the clock report on sign-off's extraction, the
+threshold-voltage mix and the IR share, and for each level the
+hold-buffer share, the hold budget, utilisation, the spare map, the X
+check after reset and the scan shift, and at the top the channel counts.
+The ECO's top had its own equivalence, wiring, clock net, spare map,
+flat timing, clock report, Vt mix, IR share, hold buffer and hold budget steps. Each
+check with a failing case was run on it as well, and the ECO script with
+release 1.4's tap rule stopped on its own slew violations as it should.
+The steps ended with the pictures, the scan chain table and the hand-off
+package of each top. These runs were not made as one ``make signoff``
+from a clean checkout, and no time is given for them as a whole.
 
-The sign-off command's checks of the final layouts, among them timing,
-slew, IR drop, DRC and LVS, come from the release run. The top's setup
-slack is 61.5 ps (functional, SS) and its hold slack 8.3 ps (FF) in run
-ltr_top-27, against 35.8 ps and 8.7 ps in run ltr_top-24 of release 1.2.
-The partition's worst setup slack is 74.6 ps in run ltr_cluster-22, in
-shift mode at FF, its functional setup slack at SS is 126.0 ps, and its
-worst hold slack is 10.5 ps at FF.
+The top's setup slack is 45.4 ps (functional, SS) and its hold slack
+9.0 ps (FF) in run ltr_top_eco-02, against 61.9 ps and 7.5 ps in run
+ltr_top_eco-01 of release 1.4. The setup path at SS runs from
+``u_apb_bridge.access_addr[3]`` to ``u_registers.response_data[12]``,
+whose data path after timing repair is 16 ps longer than on release 1.3's
+base top (``runs/ltr_top-29-pin-trunk.rst``). The partition's worst setup
+slack is 74.6 ps in run ltr_cluster-23, in shift mode at FF, its
+functional setup slack at SS is 126.0 ps, and its worst hold slack is
+10.5 ps at FF.
 
 The package was read back by hand on the layouts of commit ``0b92375``,
 built before release 1.0, and this was not repeated on the final
@@ -767,13 +774,13 @@ was not given a DRC or LVS run of its own beyond the sign-off runs of
 each level. No analysis of switching transients was made, so the charge
 that the channel decaps hold is not credited anywhere.
 
-12. ECO of release 1.4
-======================
+12. ECO of releases 1.4 and 1.5
+===============================
 
-Release 1.4 changes the top's register behaviour by a metal-only ECO on
-the routed top of release 1.3, and leaves the partitions as they were. A
-set STATUS.eb_slip[c] now clears LINK_OPEN.rx_open[c] and holds it at 0
-until CTRL[4] has cleared the flag, after which a write of 1 opens the
+The ECO changes the top's register behaviour in the metal layers alone
+and leaves the partitions as they were. Its behaviour is that of release
+1.4. A set STATUS.eb_slip[c] clears LINK_OPEN.rx_open[c] and holds it at
+0 until CTRL[4] has cleared the flag, after which a write of 1 opens the
 port again. tx_open, the other clusters and the boundary's clearing of
 LINK_OPEN are unchanged. The Kapiti-LTR interface gives the behaviour
 edge by edge (sections 3.2, 4.5, 6, 7.1 and 7.2). Software must read
@@ -781,57 +788,73 @@ LINK_OPEN back after every CTRL[4] and treat an RX-open bit that reads 0
 on a port it had opened as a slip (section 4.5), because CTRL[4] clears
 the flags of all four clusters at once.
 
-The ECO uses eight spare cells of the top on two sites and connects them
-between each cluster's ``sts_eb_slip`` net and the D pin of its
-``link_open`` register. The cells are listed below.
+Release 1.5 applies the ECO to the trunk base top of run ltr_top-29.
+Each bit takes the nearest site that holds its cells and taps the
+repeater stage of its cluster's ``sts_eb_slip`` net nearest that site,
+with repeaters found by their Liberty function. The estimated load of the
+new branch must lie within the tap driver's limit, or a spare BUFx4 would
+drive the branch. While the ECO's nets are routed, every clock wire on M2
+to M7 is fenced by a routing obstruction (15,219 of them), which is
+removed before the layout is checked and saved. The script stops if the
+change leaves a slew, capacitance or fanout violation or a failing path
+of its own in any mode and corner. The record of run ltr_top_eco-02
+(``runs/ltr_top_eco-02-tap-rule.rst``) gives the causes. The mapping is
+given below, from the ECO's own mapping report, with the estimated load
+of each tap net against its driver's limit. No bit needed the buffer.
 
-=====  ======  ================================  ==================
-Bit    Site    Cells                             Place (um)
-=====  ======  ================================  ==================
-0      03      spare_03_1 INVx2, spare_03_5      (299.7, 58.1),
-               NOR2x1                            (299.9, 58.3)
-1      03      spare_03_2 INVx2, spare_03_6      (299.7, 58.3),
-               NOR2x1                            (300.2, 58.3)
-2      03      spare_03_3 NAND2x1, spare_03_7    (299.9, 58.6),
-               AOI21x1                           (300.2, 58.1)
-3      10      spare_10_1 INVx2, spare_10_5      (282.5, 103.7),
-               NOR2x1                            (282.7, 104.0)
-=====  ======  ================================  ==================
+=====  ====  ======================================  ===========  ==============
+Bit    Site  Cells and place (um)                    Tap net      Load / limit
+=====  ====  ======================================  ===========  ==============
+0      03    spare_03_1 INVx2 (299.7, 58.1),         net6251      29.3 / 42.3 fF
+             spare_03_5 NOR2x1 (299.9, 58.3)
+1      03    spare_03_2 INVx2 (299.7, 58.3),         ``_04875_``  20.6 / 37.5 fF
+             spare_03_6 NOR2x1 (300.2, 58.3)
+2      03    spare_03_3 NAND2x1 (299.9, 58.6),       net4960      21.5 / 50.4 fF
+             spare_03_7 AOI21x1 (300.2, 58.1)
+3      10    spare_10_1 INVx2 (282.5, 103.7),        net7561      28.0 / 81.2 fF
+             spare_10_5 NOR2x1 (282.7, 104.0)
+=====  ====  ======================================  ===========  ==============
 
 No cell was added, removed, moved or resized, the fill included. The 18
-nets whose pins changed were routed again and every other wire was held,
-so the masks that change are the metal layers M1 to M7 and the via
-layers V1 to V6. The base layers, the grid above M7, the pins and the
-outline are those of release 1.3. 292 spare cells and the 34 tie cells
-stay free at the top, and the partitions' spares are untouched.
+nets whose pins changed were routed again, eight of them new, and every
+other wire was held. The wiring check of the ECO's layout against its
+base top lists the metal layers M1 to M7 and the via layers V1 to V6 as
+changed, with 613.4 um of wire added and 349.7 um removed, so those are
+the masks that change against the base top. The base layers, the grid
+above M7, the pins and the outline are those of the base top. Against
+release 1.4 every layer changes, because the base top's clock stage and
+routing are new.
 
-The release run of version 1.4 (commit ``e1b0896``) built release 1.3's
-layouts again bit for bit and then the ECO, and signed off all three. The
-partition (run ltr_cluster-23) and the frozen top (run ltr_top-28) passed
-with SIGNOFF PASS. The ECO's top (run ltr_top_eco-01) passed 30 checks,
-the frozen layout, equivalence, the goals, DRC and LVS among them, and
-failed the electrical check on one net. The NOR2 of bit 3 (spare_10_5)
-hangs on the net that u_cluster3's ``sts_eb_slip`` pin drives itself, and
-the slew there reads 638 ps at SS against 320 ps. The chip sees no other
-effect of it, and timing of the path is met, with 236 ps of setup at SS
-from the pin on the flow's extraction. The ECO's timing is given below,
-in ps, from the sign-off runs of the frozen top and of the ECO's top.
+Of the 240 clock nets, 65 changed their capacitance on the ECO's
+extraction, by +0.246 fF in all (1,562.400 to 1,562.646 fF at each
+corner), and the largest change is +0.055 fF on clknet_3_1_0__06497_. The
+nearest ECO wire beside a clock wire lies 0.058 um away on M2
+(clknet_leaf_14__06498_), so every ECO wire keeps its layer's clock
+spacing. Release 1.4's ECO changed 70 clock nets by +4.811 fF on its own
+base. The clock report of the ECO's top reads within 0.1 ps of the base
+top's (section 4).
+
+The ECO's timing is given below, in ps, from the sign-off runs of the
+base top (ltr_top-29) and of the ECO's top (ltr_top_eco-02).
 
 ==============  ====================  ====================
 Mode, corner    Setup, before/after   Hold, before/after
 ==============  ====================  ====================
-func SS         61.5 / 61.9           27.7 / 28.5
-func TT         225.3 / 223.9         17.6 / 17.7
-func FF         220.7 / 220.7         8.3 / 8.3
-shift SS        4153.5 / 4151.6       25.9 / 23.1
-shift TT        4387.3 / 4385.7       17.6 / 15.8
-shift FF        4515.1 / 4513.3       8.3 / 7.5
+func SS         45.5 / 45.4           21.3 / 21.3
+func TT         239.5 / 239.1         15.9 / 15.9
+func FF         220.8 / 220.8         9.0 / 9.0
+shift SS        4163.3 / 4163.1       21.3 / 21.3
+shift TT        4392.8 / 4393.1       15.9 / 15.9
+shift FF        4513.6 / 4513.7       9.0 / 9.0
 ==============  ====================  ====================
 
-Flat timing of the ECO's top with the partitions met setup (61.8 ps at
-func SS) and hold (6.8 ps at FF) at every corner in both modes. The
-hand-off package of release 1.4 is that of the ECO's top, with the
-partition's unchanged, in ``build/handoff-eco/``. Release run 1.4 left its
-parasitics out, because the parasitics step refused the ECO's sign-off
-run, and the step was fixed after the release (commit ``a2112a6``). The run record is
-``runs/ltr_top_eco-01-slip.rst``.
+The paths through the new gates have at least 154.8 ps of setup at SS
+(spare_10_1 into ``link_open[3]``) and 78.7 ps of hold at FF, by the
+ECO's own report on the flow's extraction. The electrical check of run
+ltr_top_eco-02 finds no pin over its limit. Its worst slew at SS is 294.1 ps at
+``_27120_/C``, as on the base top. Flat timing of the ECO's
+top with the partitions met setup (44.9 ps at func SS) and hold (9.1 ps
+at FF) at every corner in both modes. The hand-off package of release 1.5
+is that of the ECO's top, with the partition's unchanged, in
+``build/handoff-eco/``, and its SPEF files are those of run
+ltr_top_eco-02.
