@@ -15,72 +15,44 @@ around the block and what the hand-off package holds. The ports, registers
 and the behaviour at the ports are given in the Kapiti-LTR interface, and
 the budgets and their derivations in the Kapiti-LTR design plan.
 
-Release 1.4 (commit ``e1b0896``) is release 1.3's layouts with a
-metal-only ECO at the top, which section 12 describes. Its release run
-rebuilt release 1.3's layouts bit for bit, so the figures of release run
-1.3 below still hold for the partition and for the top's cells, clocks
-and power, and section 12 gives those of the ECO.
+Release 1.5 delivers the metal-only ECO of section 12 on a new base top.
+The base top keeps release 1.3's synthesis, floorplan and placement, and
+its clock stage and every stage after it are new, because the four
+partition ``clk_core`` pins are now fed from a trunk of their own
+(section 4). The partition is that of release 1.3, bit for bit. The
+figures come from the sign-off runs ltr_cluster-23 (the partition),
+ltr_top-29 (the base top) and ltr_top_eco-02 (the ECO's top), which all
+ended in SIGNOFF PASS, and from the project's own checks of the layouts of
+runs ltr_top-29 and ltr_top_eco-02, whose 40 steps passed. Where the two
+tops differ, the figure of the ECO's top is given, since that is the
+layout delivered. Older releases and their runs are described in the
+Kapiti-LTR release history, and the run records are kept in ``runs/``.
 
-The release run of version 1.3 was ``make signoff`` from a clean checkout
-of commit ``2fe7a5c``. It built both levels, ran the sign-off command on
-each, ran the project's own checks and gathered the hand-off package. The
-partition passed all 28 checks of its sign-off run ltr_cluster-22 with
-SIGNOFF PASS. The top passed 29 checks of run ltr_top-27 and failed the
-record check alone, so that run reads SIGNOFF FAIL. Its wire length came
-to 740,984 um against the 762,919 um on record, because the figures
-recorded before the run renewed only the slack figures of the new layout.
-Of the project's own checks, 26 steps passed and 4 failed: the top's
-sign-off step above, the clock report on the spread of the partitions'
-``clk_core`` pins at TT and FF (section 4), and the hand-off step and the
-scan chain table on the trace of the top's final netlist (section 7). Flat
-timing passed at every corner in both modes, and every failing case failed
-as it should. Figures name the run or layout they come from, and the run
-records are kept in ``runs/``.
-
-The *final layouts* are the layouts that the release run built on four
-threads a stage. Since release 1.1 (commit ``77b8d9d``, runs
-ltr_cluster-15 and ltr_top-17) the top feeds the partitions' ``scan_clk``
-pins from a trunk of its own with a lead over their ``clk_core`` pins
-(section 4), holds the ``clk_core`` pins back for the PHY TX outputs'
-hold, and builds its tree with a skew bound of 20 ps. The partition's
-shift constraints give its ``clk_core`` port a clock of its own. The
-top's final layout also holds the channel rows of run ltr_top-13, the
-spare cells of section 8, the PHY port buffer band of run ltr_top-06, the
-grid of runs ltr_top-07 and ltr_top-09, the design repair of the nets
-behind ``scan_mode`` and ``scan_en``, and a clock ECO that sizes the
-partition pins' branches, the SRAM taps and the scan_clk pins' buffers.
-
-Since release 1.2 (commit ``84760c5``, runs ltr_cluster-20 and
-ltr_top-24) the partition's shift constraints hold ``rst_rx_n`` against
-an input 25 ps early, as they hold the chain inputs, and the top sizes
-each lead to stay 4 ps inside its band. The top is synthesized against a
-budget view of the partition, which carries the partition's port
-budgets, instead of the partition's layout views (run ltr_top-26). The
-top's layout is therefore new, while the partition's is that of run
-ltr_cluster-21. Each hold buffer is now filed under the clocks of the
-worst hold path through it (section 6). The partition's final layout has
-3,887.2 um2 of cells and 24,211 placed cells (run ltr_cluster-22), whose
-hold buffers take 6.26% of the area without the spares. Every figure
-that the release run measures is taken from the final layouts.
+The *final layouts* are the layouts that these runs signed off, built on
+four threads a stage. They keep what earlier releases added, among them
+the scan_clk trunk and its lead (section 4), the channel rows, the port
+buffer band, the grid and the spare cells (section 8). The partition's
+final layout has 3,887.2 um2 of cells and 24,211 placed cells (run
+ltr_cluster-23), and the top's has 3,620.2 um2 of cells and 25,962 placed
+cells (run ltr_top_eco-02). Every figure that these runs measure is taken
+from the final layouts.
 
 1. Hand-off package
 ===================
 
 ``make handoff`` finishes both levels, writes their views, runs the hold
 budget of each level and gathers the files below under
-``build/handoff/LEVEL/``. The parasitics are taken from each level's
-sign-off run, which must have been made from the same final layout. Every
-file is built from committed sources, and none is committed. In release
-run 1.3 the command took 119 s from the finished layouts. Both hold
-budgets passed and every file was gathered, but the step failed on the
-scan chain trace of the top. The trace of the top's final netlist stopped
-at a repair inverter on the path to ``scan_out[28]`` (rebuffer7557, a
-CKINVDCx20_ASAP7_75t_R), which the trace script of that commit did not
-read as an inverter. The ``ltr_top_scan_chains.rpt`` of that package
-therefore ends in the error and counts 24,399 of the 25,032 scan flops on
-chains, with chain 28 missing. The script was fixed after the release
-(commit ``6dbf9c5``), and its trace of the package's netlists is given in
-section 7. The package itself was not written again.
+``build/handoff/LEVEL/``. The ECO's package is gathered in the same way
+under ``build/handoff-eco/``, with the ECO's top in place of the base top
+and the partition's files unchanged. Release 1.5 is handed off as that
+package. The parasitics are taken from each level's sign-off run, which
+must have been made from the same final layout, and those of the ECO's
+top come from run ltr_top_eco-02. Every file is built from committed
+sources, and none is committed. The hand-off steps of the own checks took
+104 s for the base top's package and 25 s for the ECO's, and both
+gathered every file below, the SPEF files of each corner included. The
+scan chain trace of both packages counts 25,032 scan flops on 40 chains
+(section 7).
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
@@ -187,17 +159,17 @@ the partitions, between the 1.08 um halos of its two partitions. Every
 channel row ends in a tap cell on both sides. A fence keeps placed logic
 out of the channel rows, and its only members are the channel's spare
 cells (section 8). Decaps and fillers take the remaining sites. In the
-final layout of run ltr_top-27 each channel holds 358 taps, 1,439 or
+final layout of run ltr_top-29 each channel holds 358 taps, 1,439 or
 1,440 decap cells, 356 fillers and the 10 or 11 cells of its spare site,
 and no other cell, which fill its 459.05 um2 of rows (``make
-channel-cells`` in release run 1.3). The routed picture's density map
+channel-cells`` in the own checks). The routed picture's density map
 counts no filler or decap cell, in 10 um bins from the core's origin, so
 a bin that lies wholly inside a channel shows only its taps and spares
 and is drawn darkest. Only the third channel has such a bin, which is
 why it looks darker than the other two.
 
 The pins of ``ltr_top`` are on three sides, as below (final layout of
-run ltr_top-27).
+run ltr_top-29, which the ECO keeps).
 
 =====================================  ======  =====  ==============================================
 Pins                                   Side    Layer  Position
@@ -263,8 +235,8 @@ between the chip's supply and the feed points is the chip's and adds to
 the block's, so the chip must keep the supply at the feed points within
 its own budget, above the block's 3%.
 
-The drops on the final layouts are given below, from runs ltr_top-27 and
-ltr_cluster-22 of release run 1.3. The sum is that of the two sign-off
+The drops on the final layouts are given below, from runs ltr_top_eco-02 and
+ltr_cluster-23. The sum is that of the two sign-off
 figures, as the run's own IR share check reads them.
 
 ==========  ===================  ======================  ==========================
@@ -275,11 +247,11 @@ VSS         1.537%               0.305%                  1.842%
 ==========  ===================  ======================  ==========================
 
 The top's worst drop reads 11.6 mV on VDD and 10.8 mV on VSS in run
-ltr_top-27. On both rails it lies at the node in the middle of
+ltr_top_eco-02. On both rails it lies at the node in the middle of
 ``u_cluster0`` (x = 76.3 um, y = 24.7 to 25.1 um) where the check draws
 that partition's current, as the run's node voltages show
 (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of its output
-folder). The power check of run ltr_top-27 counts each partition at the
+folder). The power check of run ltr_top_eco-02 counts each partition at the
 13.26 mW of its own run. The decaps in the channels draw no static
 current, so they do not lower these drops. The SRAM power and so every
 drop that includes it rests on the typical SRAM model and is an
@@ -291,19 +263,19 @@ estimate.
 The clocks that the chip provides are listed below. Every functional clock
 is asynchronous to the others. The insertion figures are the latest clock
 arrival at any register or macro at SS. They come from the project's clock
-report of release run 1.3, read on flat timing of its layouts with the
-parasitics that runs ltr_top-27 and ltr_cluster-22 extracted.
+report of the layout of run ltr_top_eco-02, read on flat timing with the
+parasitics that runs ltr_top_eco-02 and ltr_cluster-23 extracted.
 
 ================  ========  ==================================  =====================================
 Clock             Period    Insertion at SS (limit)             What the chip provides
 ================  ========  ==================================  =====================================
-``clk_core``      1.0 ns    452.9 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
+``clk_core``      1.0 ns    451.7 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
                                                                 adapter layer are balanced to 575 ps
 ``fclk_rx0..3``   1.0 ns    245.5 ps from the partition pin     the PHY's forwarded clocks,
                             in each partition (350 ps)          frequency-locked to clk_core, duty
                                                                 cycle 50% with at most 5% error
 ``pclk``          10 ns     not limited                         the APB clock
-``scan_clk``      10 ns     626.4 ps from the top pin to the    the shift clock, which every clock
+``scan_clk``      10 ns     622.5 ps from the top pin to the    the shift clock, which every clock
                             clk_core tree in shift mode (not    root takes in shift mode
                             limited)
 ================  ========  ==================================  =====================================
@@ -314,40 +286,47 @@ buffer carries the clock up the channel to the test clock mux above the
 partitions, where the tree starts, so the pin's load is that one buffer
 input.
 
+The four partition ``clk_core`` pins are fed from a trunk of their own.
+Its root buffer stands beside the tree's root buffer and takes the same
+input net. A BUFx16f LVT stands midway between clusters 0 and 1 and
+between clusters 2 and 3 (x = 162.7 and 491.0 um), 3 um above the
+partitions' north edge, and a BUFx4 LVT beside each pin drives it. The
+four branches therefore hold the same cells and no delay buffer, so their
+delays scale alike from SS to FF. The clock ECO balances the pins on
+sign-off's extraction at SS, TT and FF together, and its log reads them
+1.5, 1.5 and 1.6 ps apart (run ltr_top-29). The design plan (section
+5.1) gives the reason for the trunk.
+
 The same report gives the balance inside the block, below in ps, the
-worst over both modes (release run 1.3, flat timing). Every figure is
-within its limit at every corner but the spread of the partitions'
-``clk_core`` pins at TT and FF, which fails the clock report.
+worst over both modes. Every figure is within its limit at every corner.
 
 ==========================================  ==============  =============  =============  ===============
 Figure                                      SS              TT             FF             Limit
 ==========================================  ==============  =============  =============  ===============
-clk_core skew across the hierarchy          57.9            46.1           43.9           100
-partition clk_core pins, spread             3.2             **10.6**       **13.1**       10 (plan)
-clk_core skew in a partition                15.2            10.7           11.7           80
+clk_core skew across the hierarchy          62.2            43.6           41.7           100
+partition clk_core pins, spread             1.5             1.5            1.6            10 (plan)
+clk_core skew in a partition                15.1            10.7           11.6           80
 fclk_rx skew in a partition                 26.6            17.7           14.5           80
-scan_clk skew in a partition, both trees    34.3 to 36.6    20.6 to 22.0   18.1 to 19.5   80
-scan_clk skew across the hierarchy          57.9            46.1           43.9           100
-lead of scan_clk pin over clk_core pin      65.5 to 68.4    49.2 to 51.3   38.5 to 40.7   45 to 72, 30 to
+scan_clk skew in a partition, both trees    35.1 to 40.0    19.9 to 23.6   14.5 to 20.0   80
+scan_clk skew across the hierarchy          63.3            47.5           41.7           100
+lead of scan_clk pin over clk_core pin      60.0 to 65.5    46.7 to 50.4   37.7 to 43.4   45 to 72, 30 to
                                                                                           57, 22 to 47
                                                                                           (plan)
-SRAMs ahead of their input registers        25.0 to 34.8    24.0 to 29.9   22.2 to 27.8   20 to 40 (plan)
+SRAMs ahead of their input registers        25.2 to 36.3    24.2 to 31.1   22.0 to 28.6   20 to 40 (plan)
 ==========================================  ==============  =============  =============  ===============
 
-The spread of the four partitions' ``clk_core`` pins meets the plan's
-10 ps at SS (3.2 ps) and misses it at TT (10.6 ps) and FF (13.1 ps), in
-both modes. The clock ECO balances the pins at SS, and the pins are held
-back by 0, 1, 2 and 1 delay buffers for PHY TX hold, whose delay falls
-faster from SS to FF than the tree's wires, so u_cluster2's pin comes
-13.1 ps before u_cluster0's at FF. The clk_core skew across the
-hierarchy stays within its 100 ps limit at every corner, and flat timing
-of the hierarchy passed at every corner in both modes (section 6).
+The base top's clock report (layout of run ltr_top-29) reads the same
+figures but for 0.1 ps less on the clk_core insertion and skew across the
+hierarchy at SS and on one SRAM at TT. In release 1.4 the pins were held
+back by 0, 1, 2 and 1 delay buffers, and the ECO's top read them 5.6,
+11.3 and 13.5 ps apart at SS, TT and FF
+(``runs/checks/clock-report-eco-release-1.4.txt``).
 
 In shift mode ``scan_clk`` clocks both trees of a partition and every
 register of the top. The fclk_rx tree is reached from the partition's
 ``scan_clk`` pin through its test clock mux, and at SS its insertion from
-that pin (274.2 to 274.7 ps) exceeds that of the clk_core tree from the
-``clk_core`` pin (185.8 to 188.9 ps) by 86 to 89 ps, partition by
+that pin (274.4 to 275.1 ps) exceeds that of the clk_core tree from the
+``clk_core`` pin (189.5 to 189.6 ps) by 84.9 to 85.5 ps, partition by
 partition. The top therefore drives each ``scan_clk`` pin ahead of the
 ``clk_core`` pin by a lead, from a trunk of its own that starts on the
 clk_core test mux's ``scan_clk`` input (Kapiti-LTR design plan, section
@@ -355,23 +334,23 @@ clk_core test mux's ``scan_clk`` input (Kapiti-LTR design plan, section
 of its own, ``scan_clk_core``, whose source latency is the lead at which
 hold is judged: 90 ps at SS, 70 ps at TT and 58 ps at FF. A chip that
 reuses the partition's constraints must keep that relation. Its own
-sign-off reads 12.4 ps of clock skew in run ltr_cluster-22, against 87.9
-ps with both pins at time zero in release 1.1.
+sign-off reads 12.4 ps of clock skew in run ltr_cluster-23.
 
-Every partition's lead lies within the plan's band at every corner in
-release run 1.3, at most 40.7 ps at FF against the 58 ps at which hold
-is judged, so the crossings from the fclk_rx tree into the clk_core tree
-are covered. The shift views of the partition leave the lead out, since
-it is the top's to deliver.
+Every partition's lead lies within the plan's band at every corner, at
+most 43.4 ps at FF against the 58 ps at which hold is judged, so the
+crossings from the fclk_rx tree into the clk_core tree are covered. The
+shift views of the partition leave the lead out, since it is the top's to
+deliver.
 
 The port budgets count from the mean clock arrival at the block's own port
-registers, not from the 575 ps figure. In run ltr_top-17 of release 1.1
-the mean clk_core arrival at the top's 19 port registers was 402.5 ps at
-SS and 244.5 ps at FF. On the layouts of ``0b92375`` the mean of the early
-and late clk_core arrivals at the partitions' registers was 390.9 ps at SS
-and 242.9 ps at FF (flat timing of the hold budget). Neither figure was
-read in release run 1.3. The views hold these arrivals, so the chip needs
-them only to judge how far its balance point lies from the block's.
+registers, not from the 575 ps figure. In run ltr_top_eco-02 the mean
+clk_core arrival at the top's 19 port registers is 399.3 ps at SS,
+298.0 ps at TT and 241.0 ps at FF. On the layouts of ``0b92375`` the mean
+of the early and late clk_core arrivals at the partitions' registers was
+390.9 ps at SS and 242.9 ps at FF (flat timing of the hold budget), and
+that figure was not read on the final layouts. The views hold these
+arrivals, so the chip needs them only to judge how far its balance point
+lies from the block's.
 
 The port budgets of both modes are given below, each as the delay left
 outside the block.
@@ -444,25 +423,27 @@ check.
 The hold budget times each level alone with the flow's own extraction,
 and the flat hierarchy with the netlists and parasitics of the sign-off
 runs, as ``make flat-timing`` does, so that both give the same flat
-figures. The results below are those of release run 1.3 (layouts of runs
-ltr_cluster-22 and ltr_top-27). The worst hold slack of each level alone
-is 11.6 ps in the partition and 10.1 ps at the top. The flat hierarchy's
-worst hold slack, in ps over both modes, is below.
+figures. The results below are those of the own checks, the partition on
+the layout of run ltr_cluster-23 and the top on that of run
+ltr_top_eco-02. The worst hold slack of each level alone is 11.6 ps in the
+partition and 10.1 ps at the top. The flat hierarchy's worst hold slack,
+in ps over both modes, is below.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
 ======================================  ===================  ===================  ========================
-flat hierarchy, functional mode         27.7                 17.5                 6.8
-flat hierarchy, shift mode              26.7                 17.5                 6.8
+flat hierarchy, functional mode         21.3                 15.8                 9.1
+flat hierarchy, shift mode              21.3                 15.8                 9.1
 ======================================  ===================  ===================  ========================
 
-The worst flat hold at FF lies in both modes on the path from
-u_cluster2's lane checker count (``lane_check[12]``) into the result
-store's write data (``pair_wdata[336]``). Release 1.2's shift-mode miss
-from ``rst_rx0_n`` is closed, and the worst input path into a partition
-reads 11.3 ps in shift mode at FF (from ``adp_tx_data[21]``). The worst
-flat setup slack is 61.4 ps (functional, SS). The top's hold budget
-passed.
+The worst flat hold at FF lies inside the top, on the path from
+``u_classifier.lane_class[34]`` to ``u_eye_center.lane[9].u_lane.pass``
+in functional mode. The worst path from a partition into the top reads
+14.9 ps at FF (u_cluster2's ``lane_check[9]`` lock into the result
+store's ``pair_wdata[321]``), and the worst input path into a partition
+13.8 ps in shift mode at FF (from ``adp_tx_data[21]``). The worst flat
+setup slack is 44.9 ps (functional, SS). The base top reads 9.0 ps of
+flat hold at FF, and the top's hold budget passed on both layouts.
 
 Each level's worst hold slack by launch and capture clock is given
 below, in ps, from its hold budget report. Every endpoint is counted under
@@ -477,10 +458,10 @@ partition    func   fclk_rx > fclk_rx                 31.8            18.8      
 partition    shift  scan_clk_core > scan_clk_core     32.1            20.4            11.6
 partition    shift  scan_clk > scan_clk               31.8            18.8            11.9
 partition    shift  scan_clk > scan_clk_core          64.7            33.9            15.1
-``ltr_top``  func   clk_core > clk_core               28.6            17.9            10.1
-``ltr_top``  func   pclk > pclk                       35.2            19.4            11.9
+``ltr_top``  func   clk_core > clk_core               20.4            14.9            10.1
+``ltr_top``  func   pclk > pclk                       35.4            19.6            12.1
 ``ltr_top``  func   fclk_rxN > fclk_rxN               260.1 to 260.8  334.5 to 335.0  375.1 to 375.5
-``ltr_top``  shift  scan_clk > scan_clk               28.6            17.9            10.1
+``ltr_top``  shift  scan_clk > scan_clk               20.4            14.9            10.1
 ===========  =====  ================================  ==============  ==============  ==============
 
 The hold buffers of each level are below, by the clock pair of the worst
@@ -490,13 +471,13 @@ standard-cell area without the spare cells.
 ==========================================  ==================  ==================
 Launch > capture                            ``ltr_cluster``     ``ltr_top``
 ==========================================  ==================  ==================
-clk_core > clk_core                         771 (1.60%)         399 (0.92%)
+clk_core > clk_core                         771 (1.60%)         346 (0.75%)
 fclk_rx > fclk_rx                           1,639 (3.29%)       none
 pclk > pclk                                 none                1 (0.00%)
-scan_clk > scan_clk                         20 (0.04%)          33 (0.08%)
+scan_clk > scan_clk                         20 (0.04%)          25 (0.06%)
 scan_clk > scan_clk_core                    603 (1.30%)         none
 scan_clk_core > scan_clk_core               14 (0.03%)          none
-total (limit)                               3,047, 6.26% (8%)   433, 1.00% (10%)
+total (limit)                               3,047, 6.26% (8%)   372, 0.81% (10%)
 ==========================================  ==================  ==================
 
 The same buffers are given below by the place they serve. The partition
@@ -506,12 +487,12 @@ is taken from their areas.
 ==========================================  ==================  ==================
 Place                                       ``ltr_cluster``     ``ltr_top``
 ==========================================  ==================  ==================
-scan chains                                 2,134 (4.26%)       349 (0.82%)
-core logic, the crossings included          602 (1.30%)         20 (0.04%)
+scan chains                                 2,134 (4.26%)       300 (0.65%)
+core logic, the crossings included          602 (1.30%)         15 (0.03%)
 crossbar inputs                             260 (0.59%)         none
 SRAM inputs                                 none                47 (0.11%)
-partition boundary pins                     51 (0.11%)          17 (0.04%)
-total (limit)                               6.26% (8%)          1.00% (10%)
+partition boundary pins                     51 (0.11%)          10 (0.02%)
+total (limit)                               6.26% (8%)          0.81% (10%)
 ==========================================  ==================  ==================
 
 Inside the partition the buffers pile up on the scan links of the fclk_rx
@@ -523,16 +504,17 @@ picoseconds short of the 10 ps hold margin (record of run ltr_top-23,
 section 5). The crossings from the fclk_rx tree into the clk_core tree
 (core logic) took 603 buffers in shift mode (``scan_clk >
 scan_clk_core``), where hold is judged at the top of the lead's band plus
-the top's derate. Release 1.1 put 662 buffers on ``phy_tx_data`` at the
-top, and release 1.3 puts 6 there, since the partitions' ``clk_core`` pins
-are now held back until their PHY TX outputs meet hold within 25 ps of
-their adapter inputs (run ltr_top-18). SRAM read data needs none, since
-the SRAM's clock-to-output is 218 ps. The SRAM figures rest on the typical
-SRAM model and are estimates.
+the top's derate. The top puts no buffer on ``phy_tx_data``. The clock
+stage of run ltr_top-29 estimates PHY TX hold at FF at 27.9 to 30.0 ps
+with no delay buffer on the partition branches, against the 662 buffers
+that release 1.1 put there. SRAM read data needs none, since the SRAM's
+clock-to-output is 218 ps. The SRAM figures rest on the typical SRAM model
+and are estimates.
 
-The top's layout is new in this release. Its buffers on core logic fell
-from 127 in release 1.2 to 20, and those on its scan chains rose from
-269 to 349.
+The base top's layout is new in this release, and the ECO adds no hold
+buffer to it. Against release 1.3's top, its buffers on the scan chains
+fell from 349 to 300, those on core logic from 20 to 15 and those at the
+partition boundary pins from 17 to 10.
 
 7. Scan
 =======
@@ -555,20 +537,14 @@ error, or a partition copy whose chains differ from the first copy's,
 gives no table. By default the table reads the hand-off package's trace
 (``ltr_top_scan_chains.rpt``).
 
-In release run 1.3 that trace stopped at the repair inverter rebuffer7557
-on the path to ``scan_out[28]`` (section 1), and ``make scan-table``
-failed. The table below was made after the release, with the trace
-script of commit ``6dbf9c5``, which reads CKINVDC cells as inverters. It
-traced the release's final netlists as the package holds them
-(``ltr_top.v`` and ``ltr_cluster.v``) into ``build/scan/``, and the table
-was made from that report with ``SCAN_TRACE`` pointing at it. Chain 28
-holds six inverters there, an even count, so its parity is that of the
-other chains 8c+4. The release run's trace of the placed netlists, which
-its scan shift test read and passed on all 40 chains, gives the same
-table, as did release 1.2. The final netlists were not simulated in
-shift mode.
+The table below was made by ``make scan-table`` from the trace in the
+base top's package (own checks of the layout of run ltr_top-29). The
+trace in the ECO's package is the same file, since the ECO touches no
+scan connection. The scan shift test of the own checks traced the placed
+netlists of both levels and passed on all 40 chains. The final netlists
+were not simulated in shift mode.
 
-.. Generated by scripts/scan_table.py from build/scan/ltr_top_scan_chains.rpt
+.. Generated by scripts/scan_table.py from build/handoff/ltr_top/ltr_top_scan_chains.rpt
 
 ============  ==========  =======  =========  ==========
 Chains        Domain      Flops    Latency    Inverted
@@ -607,13 +583,12 @@ through them.
 ``make spare-map`` writes the map of each level from its final layout
 into ``build/checks/spares/LEVEL.rpt``. It also fails if a spare is not
 fixed, if an input is off its tie or an output drives a net, or if a
-count differs from the plan. The maps below are those of release run 1.3
-(final layouts of runs ltr_cluster-22 and ltr_top-27), in four columns
-of the die and two bands split at half its height. Both equal the maps of
-release 1.2. The
-partition's regions are 38.1 um wide and split at y = 22.4 um. The top's
-columns are 161.3 um wide, about one partition each (cluster 0 to 3 west
-to east), and split at y = 80.6 um.
+count differs from the plan. The maps below come from the own checks, the
+partition's on the layout of run ltr_cluster-23 and the top's on that of
+run ltr_top_eco-02, in four columns of the die and two bands split at
+half its height. The partition's regions are 38.1 um wide and split at
+y = 22.4 um. The top's columns are 161.3 um wide, about one partition
+each (cluster 0 to 3 west to east), and split at y = 80.6 um.
 
 The spares of one partition are given below. Each of the four copies
 holds the same cells. The partition's 24 sites lie in three lines of
@@ -634,26 +609,30 @@ north, x 114 to 153    4    4      4     2      2    2    2     0     0       20
 all                    48   48     48    24     24   24   24    8     8       256
 =====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
 
-The spares of the top's own logic are given below. The top has 30
-sites. In the final layout of run ltr_top-27, 27 stand over its logic
+The free spares of the top's own logic are given below. The top has 30
+sites. In the final layout of run ltr_top-29, 27 stand over its logic
 rows, and one stands in each partition channel, in the row nearest the
 channel's middle (sites 27, 28 and 29, with their cells at about
-y = 25 to 26 um and x = 158, 322 and 486 um in the top's final DEF). The
-channel sites count to the south band, which holds the rows above the
-partitions, and the north band holds those around and above the SRAMs.
+y = 25 to 26 um and x = 158, 322 and 486 um). The channel sites count to
+the south band, which holds the rows above the partitions, and the north
+band holds those around and above the SRAMs. The ECO uses eight cells on
+sites 03 and 10 (section 12): three INVx2, one NAND2x1, three NOR2x1 and
+one AOI21x1, of which six count to the south band and two to the north
+band, between x = 161 and 322 um. Of the 300 spares of the base top, 292
+stay free with the 34 tie cells.
 
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 Region                     INV  NAND2  NOR2  AOI21  MUX  BUF  SDFH  DFFHQN  DFFASR  Total
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 south, x 0 to 161          4    4      4     2      2    2    2     0       0       20
-south, x 161 to 322        8    7      7     3      3    4    2     1       0       35
+south, x 161 to 322        6    6      5     2      3    4    2     1       0       29
 south, x 322 to 484        2    3      3     2      2    1    1     0       0       14
 south, x 484 to 645        6    6      6     3      3    3    2     1       1       31
 north, x 0 to 161          8    8      8     4      4    4    2     1       1       40
-north, x 161 to 322        12   12     12    6      6    6    5     1       1       61
+north, x 161 to 322        11   12     11    6      6    6    5     1       1       59
 north, x 322 to 484        12   12     10    5      5    6    3     1       0       54
 north, x 484 to 645        8    8      10    5      5    4    3     1       1       45
-all                        60   60     60    30     30   30   20    6       4       300
+all                        57   59     57    29     30   30   20    6       4       292
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 
 The cells are INVx2, NAND2x1, NOR2x1, AOI21x1, AO22x1 (a 2:1 mux with
@@ -661,8 +640,8 @@ one of the site's inverters on the select), BUFx4, the rising-edge scan
 flop SDFHx1, the falling-edge scan flop SDFLx1, DFFHQNx1 and the
 asynchronous set and reset flop DFFASRHQNx1, all LVT. On top of these
 each partition has 24 tie cells and the top 34. The partition's spares
-take 34.64 um2 and the top's 36.54 um2 (release run 1.3). The Kapiti-LTR
-design plan (section 7.3) derives the mix and the count.
+take 34.64 um2 and the top's 36.54 um2, the ECO's eight included. The
+Kapiti-LTR design plan (section 7.3) derives the mix and the count.
 
 9. Typical-only SRAM model
 ==========================
@@ -675,66 +654,73 @@ clock offsets of section 4 and the IR drop of section 3.
 10. Open items
 ==============
 
-The partition's sign-off run passed, and the top's failed its record
-check alone. Of the project's own checks, the clock report, the hand-off
-step and the scan chain table failed. The items of release run 1.3 and
-their meaning for integration are given below.
+Runs ltr_cluster-23, ltr_top-29 and ltr_top_eco-02 ended in SIGNOFF PASS,
+and the 40 steps of the own checks of the layouts of runs ltr_top-29 and
+ltr_top_eco-02 passed, every failing case included. The items of release
+1.4 are closed. The partition ``clk_core`` pins meet the plan's 10 ps at
+every corner (section 4), no pin of the ECO's top is over the slew limit
+(section 12), and the ECO's package holds its parasitics (section 1). The
+items that stay open and their meaning for integration are given below.
 
 ==============================  ===========================================  =========================================
 Item                            Figure                                       For integration
 ==============================  ===========================================  =========================================
-top sign-off, record check      run ltr_top-27 measured 740,984 um of wire   none. The recorded figures were renewed
-                                against the 762,919 um recorded before the   before the run for slack alone, and
-                                run, outside the 15,300 um tolerance         every check of the layout passed
-spread of the partitions'       10.6 ps at TT and 13.1 ps at FF in both      none seen. Flat timing passed at every
-``clk_core`` pins               modes, against the plan's 10 ps (3.2 ps at   corner in both modes, and clk_core skew
-(clock report)                  SS), from unequal delay buffers (section 4)  across the hierarchy is 43.9 to 57.9 ps
-                                                                             against 100 ps
-scan chain trace of the         the trace stopped at rebuffer7557 (a         take the chains from section 7, not from
-hand-off package (hand-off      CKINVDCx20 repair inverter) on the path to   the package's report. The fixed trace of
-step and scan chain table)      ``scan_out[28]``, so the package's report    the same netlists counts 25,032 flops on
-                                counts 24,399 of 25,032 flops on chains      40 chains
-                                and no table was made
+partition mutants seen only     cluster mutants 0, 5, 21 and 106, top        none at the block's ports. The top never
+at the partition's ports        mutant 96 and mutant 15 of the second        gives the partition the stimulus that
+                                draw have no test, because no bench of       shows them (verification plan, section
+                                the partition alone exists. The              6.1)
+                                partition's draw catches 27 of 30 and 18
+                                of 20 (run ltr_cluster-23)
+mutant 20 of the second draw    history bit 11 of lane 9 in cluster 2        a locked checker that meets a repeat of
+                                cleared in cycles without valid data. It     its elastic buffer inside a dwell is not
+                                changes the top's ports and has no test.     covered by the bench
+                                The draw catches 27 of 30 and 20 of 20
+                                (development run so-tst-8)
+shift scene of the top's        sign-off times the partitions on their       flat timing stands in and meets every
+sign-off                        functional views in shift mode, so PHY RX    corner in shift mode, with 272.7 ps of
+                                data into the partitions is untimed there    setup from ``phy_rx_data`` and 13.8 ps
+                                (section 11)                                 of hold from ``adp_tx_data[21]`` at FF
+                                                                             (layout of run ltr_top_eco-02)
 ==============================  ===========================================  =========================================
-
-The two items of release 1.2 are closed in this run. Flat shift hold at
-FF reads 6.8 ps, and the path from ``rst_rx0_n`` is no longer the worst
-input path (section 6). Every partition's lead lies within its band at
-every corner (section 4). The shift-mode skew of ``scan_clk``, which
-stood open in release 1.1, is within its limits at every corner.
 
 11. What was run and what was not
 ==================================
 
-The release run built both levels from a clean checkout of commit
-``2fe7a5c`` on a host of 15 cores, with eight sign-off jobs and four
-threads a layout stage, and ran the sign-off command on each (runs
-ltr_cluster-22 and ltr_top-27). The partition passed, and the top failed
-its record check alone. The run then ran the project's own checks on the
-final layouts: flat timing and the clock report on sign-off's
-extraction, the threshold-voltage mix and the IR share, and for each
-level the hold-buffer share, the hold budget, utilisation, the spare map,
-the X check after reset and the scan shift, and at the top the channel
-counts. Each check with a failing case was run on it as well. The run
-ended with the pictures, ``make handoff`` and the scan chain table, and
-the last two failed on the scan chain trace (section 7). The partition's
-sign-off run, beside the top's build, ended its last check after 979 s,
-and the top's after 2,050 s, its last check being DRC. The own checks
-took 226 s by the step times of the run's summary, the pictures 11 s and
-the hand-off step 119 s, and the whole run 62.1 minutes. The build steps
-ran synthesis and the seven layout stages once for each level.
+The base top was built again from its clock stage on, with the partition
+of release 1.3, and the ECO was applied to it. The sign-off command was
+run on both layouts. Run ltr_top-29 passed 29 checks and run
+ltr_top_eco-02 passed 30, the frozen layout (no change to the base
+layers, placement, clock tree, pins or outline), equivalence, the goals,
+DRC, LVS, the bench, coverage and mutants among them. The other checks
+did not apply, because the kit has no antenna rules, no rebuilt view or
+failing case is listed, the base top's configuration freezes nothing and
+the record check wrote its 18 figures to ``runs/signoff.csv`` without
+comparing them. The partition's layout was not built again, and its
+sign-off figures are those of run ltr_cluster-23 of release run 1.4
+(28 checks passed).
 
-After the release, the fixed scan chain trace (commit ``6dbf9c5``) was
-run on the release's final netlists, and the scan chain table was made
-from it (section 7). Nothing else of the release run was repeated.
+The own checks then ran 40 steps on these layouts, all of which passed:
+flat timing and the clock report on sign-off's extraction, the
+threshold-voltage mix and the IR share, and for each level the
+hold-buffer share, the hold budget, utilisation, the spare map, the X
+check after reset and the scan shift, and at the top the channel counts.
+The ECO's top had its own equivalence, wiring, clock net, spare map,
+flat timing, clock report, Vt mix, IR share, hold buffer and hold budget steps. Each
+check with a failing case was run on it as well, and the ECO script with
+release 1.4's tap rule stopped on its own slew violations as it should.
+The steps ended with the pictures, the scan chain table and the hand-off
+package of each top. These runs were not made as one ``make signoff``
+from a clean checkout, and no time is given for them as a whole.
 
-The sign-off command's checks of the final layouts, among them timing,
-slew, IR drop, DRC and LVS, come from the release run. The top's setup
-slack is 61.5 ps (functional, SS) and its hold slack 8.3 ps (FF) in run
-ltr_top-27, against 35.8 ps and 8.7 ps in run ltr_top-24 of release 1.2.
-The partition's worst setup slack is 74.6 ps in run ltr_cluster-22, in
-shift mode at FF, its functional setup slack at SS is 126.0 ps, and its
-worst hold slack is 10.5 ps at FF.
+The top's setup slack is 45.4 ps (functional, SS) and its hold slack
+9.0 ps (FF) in run ltr_top_eco-02, against 61.9 ps and 7.5 ps in run
+ltr_top_eco-01 of release 1.4. The setup path at SS runs from
+``u_apb_bridge.access_addr[3]`` to ``u_registers.response_data[12]``,
+whose data path after timing repair is 16 ps longer than on release 1.3's
+base top (``runs/ltr_top-29-pin-trunk.rst``). The partition's worst setup
+slack is 74.6 ps in run ltr_cluster-23, in shift mode at FF, its
+functional setup slack at SS is 126.0 ps, and its worst hold slack is
+10.5 ps at FF.
 
 The package was read back by hand on the layouts of commit ``0b92375``,
 built before release 1.0, and this was not repeated on the final
@@ -788,13 +774,13 @@ was not given a DRC or LVS run of its own beyond the sign-off runs of
 each level. No analysis of switching transients was made, so the charge
 that the channel decaps hold is not credited anywhere.
 
-12. ECO of release 1.4
-======================
+12. ECO of releases 1.4 and 1.5
+===============================
 
-Release 1.4 changes the top's register behaviour by a metal-only ECO on
-the routed top of release 1.3, and leaves the partitions as they were. A
-set STATUS.eb_slip[c] now clears LINK_OPEN.rx_open[c] and holds it at 0
-until CTRL[4] has cleared the flag, after which a write of 1 opens the
+The ECO changes the top's register behaviour in the metal layers alone
+and leaves the partitions as they were. Its behaviour is that of release
+1.4. A set STATUS.eb_slip[c] clears LINK_OPEN.rx_open[c] and holds it at
+0 until CTRL[4] has cleared the flag, after which a write of 1 opens the
 port again. tx_open, the other clusters and the boundary's clearing of
 LINK_OPEN are unchanged. The Kapiti-LTR interface gives the behaviour
 edge by edge (sections 3.2, 4.5, 6, 7.1 and 7.2). Software must read
@@ -802,57 +788,73 @@ LINK_OPEN back after every CTRL[4] and treat an RX-open bit that reads 0
 on a port it had opened as a slip (section 4.5), because CTRL[4] clears
 the flags of all four clusters at once.
 
-The ECO uses eight spare cells of the top on two sites and connects them
-between each cluster's ``sts_eb_slip`` net and the D pin of its
-``link_open`` register. The cells are listed below.
+Release 1.5 applies the ECO to the trunk base top of run ltr_top-29.
+Each bit takes the nearest site that holds its cells and taps the
+repeater stage of its cluster's ``sts_eb_slip`` net nearest that site,
+with repeaters found by their Liberty function. The estimated load of the
+new branch must lie within the tap driver's limit, or a spare BUFx4 would
+drive the branch. While the ECO's nets are routed, every clock wire on M2
+to M7 is fenced by a routing obstruction (15,219 of them), which is
+removed before the layout is checked and saved. The script stops if the
+change leaves a slew, capacitance or fanout violation or a failing path
+of its own in any mode and corner. The record of run ltr_top_eco-02
+(``runs/ltr_top_eco-02-tap-rule.rst``) gives the causes. The mapping is
+given below, from the ECO's own mapping report, with the estimated load
+of each tap net against its driver's limit. No bit needed the buffer.
 
-=====  ======  ================================  ==================
-Bit    Site    Cells                             Place (um)
-=====  ======  ================================  ==================
-0      03      spare_03_1 INVx2, spare_03_5      (299.7, 58.1),
-               NOR2x1                            (299.9, 58.3)
-1      03      spare_03_2 INVx2, spare_03_6      (299.7, 58.3),
-               NOR2x1                            (300.2, 58.3)
-2      03      spare_03_3 NAND2x1, spare_03_7    (299.9, 58.6),
-               AOI21x1                           (300.2, 58.1)
-3      10      spare_10_1 INVx2, spare_10_5      (282.5, 103.7),
-               NOR2x1                            (282.7, 104.0)
-=====  ======  ================================  ==================
+=====  ====  ======================================  ===========  ==============
+Bit    Site  Cells and place (um)                    Tap net      Load / limit
+=====  ====  ======================================  ===========  ==============
+0      03    spare_03_1 INVx2 (299.7, 58.1),         net6251      29.3 / 42.3 fF
+             spare_03_5 NOR2x1 (299.9, 58.3)
+1      03    spare_03_2 INVx2 (299.7, 58.3),         ``_04875_``  20.6 / 37.5 fF
+             spare_03_6 NOR2x1 (300.2, 58.3)
+2      03    spare_03_3 NAND2x1 (299.9, 58.6),       net4960      21.5 / 50.4 fF
+             spare_03_7 AOI21x1 (300.2, 58.1)
+3      10    spare_10_1 INVx2 (282.5, 103.7),        net7561      28.0 / 81.2 fF
+             spare_10_5 NOR2x1 (282.7, 104.0)
+=====  ====  ======================================  ===========  ==============
 
 No cell was added, removed, moved or resized, the fill included. The 18
-nets whose pins changed were routed again and every other wire was held,
-so the masks that change are the metal layers M1 to M7 and the via
-layers V1 to V6. The base layers, the grid above M7, the pins and the
-outline are those of release 1.3. 292 spare cells and the 34 tie cells
-stay free at the top, and the partitions' spares are untouched.
+nets whose pins changed were routed again, eight of them new, and every
+other wire was held. The wiring check of the ECO's layout against its
+base top lists the metal layers M1 to M7 and the via layers V1 to V6 as
+changed, with 613.4 um of wire added and 349.7 um removed, so those are
+the masks that change against the base top. The base layers, the grid
+above M7, the pins and the outline are those of the base top. Against
+release 1.4 every layer changes, because the base top's clock stage and
+routing are new.
 
-The release run of version 1.4 (commit ``e1b0896``) built release 1.3's
-layouts again bit for bit and then the ECO, and signed off all three. The
-partition (run ltr_cluster-23) and the frozen top (run ltr_top-28) passed
-with SIGNOFF PASS. The ECO's top (run ltr_top_eco-01) passed 30 checks,
-the frozen layout, equivalence, the goals, DRC and LVS among them, and
-failed the electrical check on one net. The NOR2 of bit 3 (spare_10_5)
-hangs on the net that u_cluster3's ``sts_eb_slip`` pin drives itself, and
-the slew there reads 638 ps at SS against 320 ps. The chip sees no other
-effect of it, and timing of the path is met, with 236 ps of setup at SS
-from the pin on the flow's extraction. The ECO's timing is given below,
-in ps, from the sign-off runs of the frozen top and of the ECO's top.
+Of the 240 clock nets, 65 changed their capacitance on the ECO's
+extraction, by +0.246 fF in all (1,562.400 to 1,562.646 fF at each
+corner), and the largest change is +0.055 fF on clknet_3_1_0__06497_. The
+nearest ECO wire beside a clock wire lies 0.058 um away on M2
+(clknet_leaf_14__06498_), so every ECO wire keeps its layer's clock
+spacing. Release 1.4's ECO changed 70 clock nets by +4.811 fF on its own
+base. The clock report of the ECO's top reads within 0.1 ps of the base
+top's (section 4).
+
+The ECO's timing is given below, in ps, from the sign-off runs of the
+base top (ltr_top-29) and of the ECO's top (ltr_top_eco-02).
 
 ==============  ====================  ====================
 Mode, corner    Setup, before/after   Hold, before/after
 ==============  ====================  ====================
-func SS         61.5 / 61.9           27.7 / 28.5
-func TT         225.3 / 223.9         17.6 / 17.7
-func FF         220.7 / 220.7         8.3 / 8.3
-shift SS        4153.5 / 4151.6       25.9 / 23.1
-shift TT        4387.3 / 4385.7       17.6 / 15.8
-shift FF        4515.1 / 4513.3       8.3 / 7.5
+func SS         45.5 / 45.4           21.3 / 21.3
+func TT         239.5 / 239.1         15.9 / 15.9
+func FF         220.8 / 220.8         9.0 / 9.0
+shift SS        4163.3 / 4163.1       21.3 / 21.3
+shift TT        4392.8 / 4393.1       15.9 / 15.9
+shift FF        4513.6 / 4513.7       9.0 / 9.0
 ==============  ====================  ====================
 
-Flat timing of the ECO's top with the partitions met setup (61.8 ps at
-func SS) and hold (6.8 ps at FF) at every corner in both modes. The
-hand-off package of release 1.4 is that of the ECO's top, with the
-partition's unchanged, in ``build/handoff-eco/``. Release run 1.4 left its
-parasitics out, because the parasitics step refused the ECO's sign-off
-run, and the step was fixed after the release (commit ``a2112a6``). The run record is
-``runs/ltr_top_eco-01-slip.rst``.
+The paths through the new gates have at least 154.8 ps of setup at SS
+(spare_10_1 into ``link_open[3]``) and 78.7 ps of hold at FF, by the
+ECO's own report on the flow's extraction. The electrical check of run
+ltr_top_eco-02 finds no pin over its limit. Its worst slew at SS is 294.1 ps at
+``_27120_/C``, as on the base top. Flat timing of the ECO's
+top with the partitions met setup (44.9 ps at func SS) and hold (9.1 ps
+at FF) at every corner in both modes. The hand-off package of release 1.5
+is that of the ECO's top, with the partition's unchanged, in
+``build/handoff-eco/``, and its SPEF files are those of run
+ltr_top_eco-02.
