@@ -172,19 +172,33 @@ data path after timing repair is 16 ps longer (0.882 ns against
 0.866 ns), while the clocks at its two ends moved by 5 to 6 ps. Flat hold
 at FF gained 2.2 ps and lost 6.4 ps at SS, where it has 21 ps.
 
-4. Not checked
-==============
+4. Full sign-off
+================
 
-Only the timing groups and the layout groups named above were run at
-sign-off on run clk-3. DRC, LVS, power, IR drop, the bench, gate
-simulation, equivalence, structure, crossings and the record were not.
-Of the own checks only flat timing, the clock report, the hold budget,
-the Vt mix and the utilisation were run, and the scan trace, reset check,
-IR share, spare map and hand-off of this layout were not made. The record
-check will read the new setup and wire figures against
-``runs/signoff.csv``. The partition was not rebuilt, and release 1.4's
-ECO has not been applied to this base.
+The commit after run clk-3 changes comments only. Built again from the
+merged sources, the top's final DEF and netlist equalled run clk-3's
+byte for byte, and that layout had the full sign-off run ltr_top-29
+(``so-top-rec`` in the build cache), which ended in SIGNOFF PASS with 29
+checks passed, DRC, LVS, power, IR drop, the bench, gate simulation,
+equivalence and crossings among them, and wrote the new figures to
+``runs/signoff.csv``::
+
+    figures: ... cell_area_um2=3620.2 wire_length_um=7.4235e+05 power_mw=109.54 period_ns=1 setup_slack_ns=0.045451 hold_slack_ns=0.009008 ...
+    SIGNOFF PASS ltr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check of that layout passed, the clock report included, as did
+the slip ECO applied again to it (run ltr_top_eco-02, record
+``runs/ltr_top_eco-02-tap-rule.rst``). Release run 1.5 (commit
+``67b2b51``) rebuilt the same layout bit for bit, and its sign-off run
+ltr_top-30 passed all 30 checks, the record check included.
 
 The flow's final stage report, on the router's extraction, reads the
 same pins 5.9, 5.4 and 5.0 ps apart at SS, TT and FF, so only the ECO's
 figures and sign-off's judge the spread.
+
+5. Not checked
+==============
+
+The setup margin at SS fell from 61.5 to 45.5 ps. Its cause was traced
+to the repair of one top path, not to the trunk's clock arrivals, and no
+attempt was made to win it back. The partition was not rebuilt.

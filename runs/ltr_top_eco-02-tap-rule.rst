@@ -11,8 +11,11 @@ The slip ECO of release 1.4 (run ltr_top_eco-01) failed the electrical
 check on cluster 3's slip net, and it moved the clock tree's extraction
 although no clock cell or clock net changed. The ECO script
 ``eco/ltr_top_slip.tcl`` was changed in three places and applied again to
-release 1.3's routed top (``build/ltr_top/final``). The runs below are
-development runs, each named by its output folder under the build cache.
+release 1.3's routed top (``build/ltr_top/final``). The runs of sections 1
+to 7 are development runs on that top, each named by its output folder
+under the build cache. Section 8 gives the ECO on the trunk base top of
+release 1.5 (run record ``runs/ltr_top-29-pin-trunk.rst``), in sign-off
+run ltr_top_eco-02 and in release run 1.5's run ltr_top_eco-03.
 
 1. Cause of the slew miss
 =========================
@@ -250,7 +253,74 @@ in both modes, with 61.7 ps of setup at func SS and 6.8 ps of hold at FF.
 * The load estimate of the buffer's input stub was low in that run
   (21.9 fF against 24.6 fF extracted), because the router detoured the
   stub.
-* The clock report fails, as on the base top, on the partition pin
-  spread at TT and FF (10.6 and 13.1 ps against the plan's 10 ps).
+* The clock report failed in these runs, as on release 1.3's top, on the
+  partition pin spread at TT and FF (10.6 and 13.1 ps against the plan's
+  10 ps). The trunk base of section 8 meets it.
 * The ECO's hand-off package, the pictures and the rest of the ECO's own
-  checks in ``scripts/signoff.sh`` were not run.
+  checks in ``scripts/signoff.sh`` were not run on release 1.3's top.
+  Section 8 gives them on the trunk base.
+
+8. Second pass on the trunk base
+================================
+
+Release 1.5's base top feeds the partition clk_core pins from a trunk of
+their own, so its clock stage and every later stage differ from release
+1.3's, and the repeaters behind the slip pins carry other names. The
+script mapped the change on that top without an edit::
+
+    eco: bit 3  site 10  spare_10_1 (INVx2_ASAP7_75t_L), spare_10_5 (NOR2x1_ASAP7_75t_L)  old _14388_  slip net7561 (true)  tap net7561 28.0 of 81.2 fF
+    eco: 15219 clock wire guards
+    eco: 18 nets rerouted, no cell moved, no routing violation
+    eco: no slew, capacitance or fanout violator, every path of the change met at SS, TT, FF, shift_SS, shift_TT, shift_FF
+
+Bits 0 to 2 keep their sites and taps, with estimated loads of 29.3,
+20.6 and 21.5 fF against limits of 42.3, 37.5 and 50.4 fF, and no bit
+needs the spare buffer. The stop case (``make eco-layout-fail``) first
+took the stage list of release 1.4's rule on this top, which here finds a
+buffer behind cluster 3's pin and so did not reproduce release 1.4's
+mapping. The case now keeps cluster 3 on its pin's own net, as release
+1.4 did, and stops on the slew at spare_10_5/B (499.1 ps at SS).
+
+The ECO was signed off on the layout that the merged sources build (run
+ltr_top_eco-02), and release run 1.5 built the same ECO layout bit for bit
+and signed it off again (run ltr_top_eco-03). The clock figures of the
+base top (run ltr_top-30) and of the ECO's top are given below, from the
+clock report and flat timing of release run 1.5 on the sign-off
+extraction.
+
+======================================  =============  =============
+Figure                                  Base top       ECO's top
+======================================  =============  =============
+clk_core insertion, SS (ps)             451.6          451.7
+clk_core insertion, TT (ps)             336.7          336.7
+clk_core insertion, FF (ps)             280.1          280.1
+Partition pin spread, SS TT FF (ps)     1.5, 1.5, 1.6  1.5, 1.5, 1.6
+clk_core skew across levels, SS (ps)    62.1           62.2
+Clock nets changed                      0              65 of 240
+Clock capacitance change (fF)           0              +0.246
+======================================  =============  =============
+
+The largest clock net change is +0.055 fF (clknet_3_1_0__06497_, a
+crossing on M6), and the nearest ECO wire beside a clock wire is
+0.058 um away on M2. The sign-off slack of the two runs is given below in
+ps.
+
+==============  =================  =================
+Mode, corner    Base top           ECO's top
+                (setup / hold)     (setup / hold)
+==============  =================  =================
+func SS         45.5 / 21.3        45.4 / 21.3
+func TT         239.5 / 15.9       239.1 / 15.9
+func FF         220.8 / 9.0        220.8 / 9.0
+shift SS        4163.3 / 21.3      4163.1 / 21.3
+shift TT        4392.8 / 15.9      4393.1 / 15.9
+shift FF        4513.6 / 9.0       4513.7 / 9.0
+==============  =================  =================
+
+Shift hold at FF stays at 9.0 ps, where release 1.4's ECO had moved the
+base top's 8.3 ps to 7.5 ps. Flat timing of the ECO's top met setup
+(44.9 ps at func SS) and hold (9.1 ps at FF) at every corner in both
+modes, and every own check of the ECO's layout passed, the clock
+coupling check, the clock report and the hand-off package with its
+parasitics among them.
+

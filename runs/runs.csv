@@ -52,3 +52,6 @@ ltr_top-28,ltr_top,e1b0896,signoff,61.5,0,8.3,0,0,3626.1,release run 1.4, base t
 ltr_top_eco-01,ltr_top_eco,e1b0896,signoff,61.9,0,7.5,0,0,3626.1,release run 1.4, metal-only slip ECO on release 1.3's top: SIGNOFF FAIL on electrical alone (slew 638 ps at SS on cluster 3's slip net at spare_10_5/B); frozen, equiv, goals (0 cells changed, 18 nets), DRC, LVS, bench, coverage and mutants passed; 8 spares on sites 03 and 10; masks M1 to M7 and V1 to V6; 75.4 min whole run
 ltr_top-29,ltr_top,6002123,signoff,45.5,0,9.0,0,0,3620.2,trunk base top (partition clk_core pins on a trunk of their own; record ltr_top-29-pin-trunk) rebuilt from its clock stage on release 1.3's placement and partition: SIGNOFF PASS; 29 passed; record written; pins 1.5/1.5/1.6 ps apart at SS/TT/FF; setup 45.5 ps (61.5 before); own checks of the layout all passed
 ltr_top_eco-02,ltr_top_eco,33a0b81,signoff,45.4,0,9.0,0,0,3620.2,slip ECO with the tap and load rule and the clock guard (record ltr_top_eco-02-tap-rule) on the trunk base of run ltr_top-29: SIGNOFF PASS; 30 passed; record written; 18 nets rerouted, no cell changed; own checks of the layout all passed
+ltr_cluster-24,ltr_cluster,67b2b51,signoff,74.6,0,10.5,0,0,3887.2,release run 1.5 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; layout that of release 1.3 bit for bit; hold buffers 6.26%
+ltr_top-30,ltr_top,67b2b51,signoff,45.5,0,9.0,0,0,3620.2,release run 1.5, trunk base top (layout of run ltr_top-29 bit for bit): SIGNOFF PASS; 30 passed, record included; partition clk_core pins 1.5/1.5/1.6 ps apart at SS/TT/FF
+ltr_top_eco-03,ltr_top_eco,67b2b51,signoff,45.4,0,9.0,0,0,3620.2,release run 1.5, slip ECO with tap and load rule and clock guard on the trunk base (layout of run ltr_top_eco-02 bit for bit): SIGNOFF PASS; 31 passed, record included; 18 nets rerouted, no cell changed; clock nets +0.246 fF in all; every own check of the run passed (48 steps); 78.8 min whole run
