@@ -25,8 +25,14 @@ ltr_top-29 (the base top) and ltr_top_eco-02 (the ECO's top), which all
 ended in SIGNOFF PASS, and from the project's own checks of the layouts of
 runs ltr_top-29 and ltr_top_eco-02, whose 40 steps passed. Where the two
 tops differ, the figure of the ECO's top is given, since that is the
-layout delivered. Older releases and their runs are described in the
-Kapiti-LTR release history, and the run records are kept in ``runs/``.
+layout delivered. Release run 1.5 (``make signoff`` from a clean checkout
+of commit ``67b2b51``) then built the partition and both tops again bit
+for bit, and its sign-off runs ltr_cluster-24, ltr_top-30 and
+ltr_top_eco-03 ended in SIGNOFF PASS with 28, 30 and 31 checks passed.
+Its own checks gave the same reports and passed all 48 steps of the run,
+so every figure below holds for release run 1.5 as well. Older releases
+and their runs are described in the Kapiti-LTR release history, and the
+run records are kept in ``runs/``.
 
 The *final layouts* are the layouts that these runs signed off, built on
 four threads a stage. They keep what earlier releases added, among them
@@ -710,7 +716,9 @@ check with a failing case was run on it as well, and the ECO script with
 release 1.4's tap rule stopped on its own slew violations as it should.
 The steps ended with the pictures, the scan chain table and the hand-off
 package of each top. These runs were not made as one ``make signoff``
-from a clean checkout, and no time is given for them as a whole.
+from a clean checkout. Release run 1.5 was, and it repeated every step
+above on the same layouts, built again bit for bit, with the same
+verdicts (Kapiti-LTR release history, section 7).
 
 The top's setup slack is 45.4 ps (functional, SS) and its hold slack
 9.0 ps (FF) in run ltr_top_eco-02, against 61.9 ps and 7.5 ps in run

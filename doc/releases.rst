@@ -33,10 +33,14 @@ Release  Commit    Sign-off runs                    Verdicts                    
 1.3      2fe7a5c   ltr_cluster-22, ltr_top-27       PASS, FAIL (record)         26 passed, 4 failed
 1.4      e1b0896   ltr_cluster-23, ltr_top-28,      PASS, PASS,                 42 passed, 4 failed
                    ltr_top_eco-01                   FAIL (electrical)
+1.5      67b2b51   ltr_cluster-24, ltr_top-30,      PASS, PASS, PASS            48 passed, none
+                   ltr_top_eco-03                                               failed
 =======  ========  ===============================  ==========================  ==================
 
-No release so far is signed off, because each release run has a level
-short of SIGNOFF PASS or a failed step among the project's own checks.
+Release 1.5 is the first release whose run signs off the block: every
+level ended in SIGNOFF PASS and every step of the run passed. Each
+earlier release run had a level short of SIGNOFF PASS or a failed step
+among the project's own checks.
 
 2. Release 1.0
 ==============
@@ -326,3 +330,86 @@ on RTL among them (65 s). The commits after ``a2112a6`` up to ``f1422b8``
 change only the README, ``signoff/pending`` and the closing records, and
 the commits after ``f1422b8`` move the release history from the README
 into this document.
+
+7. Release 1.5
+==============
+
+Release 1.5 is commit ``67b2b51``, from which release run 1.5 was made.
+It keeps release 1.4's register behaviour and its partition, rebuilds the
+base top from its clock stage on, and applies the slip ECO again by its
+script to the new base. The changes since release 1.4 are listed below.
+
+* Clock stage. The four partition ``clk_core`` pins are fed from a trunk
+  of their own, with the same cells on every branch, and the clock ECO
+  balances them on sign-off's extraction at SS, TT and FF together. The
+  pins now lie 1.5, 1.5 and 1.6 ps apart at SS, TT and FF, where release
+  1.4 read 5.6, 11.3 and 13.5 ps, and setup at SS fell from 61.9 to
+  45.4 ps (run record ``runs/ltr_top-29-pin-trunk.rst``).
+* ECO. The script finds the slip repeaters by their Liberty function,
+  taps the stage nearest each spare site within a stated load rule, with
+  a spare BUFx4 for a branch over its driver's limit, fences every clock
+  wire while the ECO's nets route, and stops on its own slew,
+  capacitance, fanout, setup or hold faults. The goal bound of nets
+  rerouted follows the rule (28), and 18 nets are rerouted. Bit 3 now
+  taps the stage beside its site, and the slew at its gate fell from
+  638 ps to within the limit (run record
+  ``runs/ltr_top_eco-02-tap-rule.rst``).
+* Checks. ``make eco-clock-coupling`` compares every clock net's
+  capacitance before and after the ECO and the ECO's wires' spacing to
+  clock wires, and ``make eco-layout-fail`` shows the ECO stop on release
+  1.4's mapping. Both run in ``make signoff``, and the clock check's
+  failing case in CI.
+* Bench. The frozen bench gains cases in its eyes, faults and commands
+  runs that catch five survivors of a second mutant draw, and the ECO's
+  bench patch places the cases of the revision's review that had no test
+  (verification plan, sections 6.1 and 7).
+* Documents. The README is short, the release history has a document of
+  its own, the design review's section 4 has IDs of its own, and the
+  integration notes describe release 1.5.
+* Records. The figures of both new layouts were recorded before the run,
+  from full sign-off runs of the layouts that the release's sources build
+  (runs ltr_top-29 and ltr_top_eco-02, both SIGNOFF PASS).
+
+Release run 1.5 was ``make signoff`` from a clean checkout of ``67b2b51``
+with ``build/`` linked to an empty folder, on a 15-core host at 8
+sign-off jobs and 4 threads a layout stage. CI ran beside it for part of
+the time. The steps of the run took the times below.
+
+================================================  ================
+Step                                              Time
+================================================  ================
+partition build, synthesis to GDS and views       3.0 min
+partition whole sign-off, beside the top build    10.5 min
+top build, synthesis to GDS                       9.2 min
+top whole sign-off, after the partition's         27.2 min
+own checks, pictures and hand-off of the base     4.5 min
+ECO sources, synthesis and layout                 1.0 min
+ECO whole sign-off                                29.5 min
+ECO's own checks, pictures and hand-off           3.2 min
+whole run                                         78.8 min
+================================================  ================
+
+The partition's layout is release 1.3's bit for bit, and the two tops'
+are those of runs ltr_top-29 and ltr_top_eco-02 bit for bit. Against
+release 1.4's ECO top, 464 cells were added, 580 removed, 2,001 moved and
+1,462 changed in master (fillers and taps left out), so the base layers
+and every mask from M1 to M7 and V1 to V6 differ. The grid's special nets
+are identical, so V7, M8, V8 and M9 are unchanged
+(``runs/checks/masks-release-1.5.txt``). The report excerpts
+(``runs/signoff/ltr_cluster-24.txt``, ``runs/signoff/ltr_top-30.txt`` and
+``runs/signoff/ltr_top_eco-03.txt``), the own checks' output
+(``runs/checks/own-checks-release-1.5.txt``, with the clock reports, hold
+budgets, spare maps, channel counts, the ECO's wiring and clock nets
+beside it), the pictures and the IR drop maps come from this run. Both
+hand-off packages were gathered with every file, the ECO's with its
+parasitics (78 s and 24 s).
+
+CI (``.ci/run``, which installs its packages and calls ``make ci``) took
+21.5 minutes from a fresh clone of commit ``015d2a5`` with an empty HOME
+and 4 cores for its sign-off jobs (``CI_CORES``), beside the release
+run, and ended in 20 passed, 0 failed. The commits after ``67b2b51``
+change only the README, this document, the integration notes, the run
+records and check excerpts, ``runs/runs.csv`` and ``signoff/pending``,
+and add the script that compares the cells of two DEFs for the masks'
+record (``scripts/def_cells.py``).
+

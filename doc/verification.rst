@@ -350,10 +350,13 @@ not part of this bench.
 
 The mutant check of each level gives the counts below. Each level draws
 its own mutants over the RTL that its configuration reads, and the same
-RTL and configuration always draw the same ones. The last four rows are
-development runs of the sign-off command's bench, coverage and mutant
-checks at four jobs (three for the draw) on the bench at aa332ee, run
-together on a shared host, each in its own output folder.
+RTL and configuration always draw the same ones. The four rows
+after the first three are development runs of the sign-off command's
+bench, coverage and mutant checks at four jobs (three for the draw) on
+the bench at aa332ee, run together on a shared host, each in its own
+output folder. The last three are the whole sign-off runs of release run
+1.5 (commit ``67b2b51``), whose bench, coverage and survivors are those
+of the development runs.
 
 =================  ===========================  ===========================  ==========================
 Level              All modules (26 needed)      Control logic (14 needed)    Run
@@ -367,6 +370,9 @@ ltr_top            29 of 30                     16 of 20                     so-
 ltr_top_eco        29 of 30                     16 of 20                     so-tst-7
 ltr_top_eco,       27 of 30                     20 of 20                     so-tst-8
 second draw
+ltr_cluster        27 of 30                     18 of 20                     ltr_cluster-24
+ltr_top            29 of 30                     16 of 20                     ltr_top-30
+ltr_top_eco        29 of 30                     16 of 20                     ltr_top_eco-03
 =================  ===========================  ===========================  ==========================
 
 In the development runs the bench passed every item (15 for the
