@@ -407,7 +407,9 @@ parasitics (78 s and 24 s).
 CI (``.ci/run``, which installs its packages and calls ``make ci``) took
 21.5 minutes from a fresh clone of commit ``015d2a5`` with an empty HOME
 and 4 cores for its sign-off jobs (``CI_CORES``), beside the release
-run, and ended in 20 passed, 0 failed. The commits after ``67b2b51``
+run, and ended in 20 passed, 0 failed. CI of commit ``d80c8eb``, the
+last of the release's records, took 10.1 minutes with 8 cores alone on
+the host and ended in 20 passed, 0 failed. The commits after ``67b2b51``
 change only the README, this document, the integration notes, the run
 records and check excerpts, ``runs/runs.csv`` and ``signoff/pending``,
 and add the script that compares the cells of two DEFs for the masks'
