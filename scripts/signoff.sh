@@ -8,6 +8,10 @@ cd "$(dirname "$0")/.."
 
 out=build/checks/run
 cores=${SIGNOFF_CORES:-4}
+
+# A development run after a layout change passes --record here, so that its
+# figures become the record that the release run is held to.
+extra=${SIGNOFF_ARGS:-}
 passed=0
 failed=0
 results=()
@@ -49,7 +53,7 @@ step cluster-build make LEVEL=ltr_cluster final views gds
 # while the top is built. The top's run follows it, since its levels check
 # reads the partition's run, and it needs the host's memory alone.
 echo "=== cluster-signoff, in the background"
-signoff run signoff/ltr_cluster.toml -j "$cores" > "$out/cluster-signoff.log" 2>&1 &
+signoff run signoff/ltr_cluster.toml -j "$cores" $extra > "$out/cluster-signoff.log" 2>&1 &
 cluster_signoff=$!
 cluster_start=$SECONDS
 step top-build make LEVEL=ltr_top final gds
@@ -62,7 +66,7 @@ else
 fi
 grep -E '^(FAIL |SIGNOFF )' "$out/cluster-signoff.log" | head -20
 
-step top-signoff signoff run signoff/ltr_top.toml -j "$cores"
+step top-signoff signoff run signoff/ltr_top.toml -j "$cores" $extra
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -99,7 +103,7 @@ step scan-table       make scan-table
 step eco-sources make eco-sources
 step eco-synth   make eco-synth
 step eco-layout  make LEVEL=ltr_top eco-layout
-step eco-signoff signoff run signoff/ltr_top_eco.toml -j "$cores"
+step eco-signoff signoff run signoff/ltr_top_eco.toml -j "$cores" $extra
 
 mkdir -p build/signoff-eco
 ln -sfn ../signoff/ltr_cluster build/signoff-eco/ltr_cluster
