@@ -832,3 +832,113 @@ pins already carry the flag to the top. The patched RTL is synthesised as
 the ECO's reference netlist. The ECO has a sign-off configuration of its
 own, with the top's limits and a table of what must stay frozen, and its
 timing includes the new path of section 5.2.
+
+11. Release 1.6 area and power recovery
+=======================================
+
+Release 1.6 must bring the partition to 3,663 um2 of cells and 12.41 mW,
+and the top to 104.0 mW, with the partition's hold buffers at most 3% of
+its cell area and at most 1% on scan SI pins. The starting point is
+release run 1.5, whose own reports read 3,887.2 um2 and 13.26 mW for the
+partition and 109.54 mW for the top. The breakdown of that run is kept as
+a run record (Release run 1.5: power and hold buffers of both levels, by
+cause), and every saving below is an estimate derived from it, not a
+layout result.
+
+11.1 Where the power and area are
+---------------------------------
+
+The groups that the recovery addresses are listed below with their share
+of release run 1.5.
+
+=================================  ===================  ==========================
+Group                              Release run 1.5      Addressed by
+=================================  ===================  ==========================
+SRAM Liberty power, 8 SRAMs        22.60 mW             SRAM clock gates
+partition registers                6.72 mW, 1,901 um2   scan flops in RVT
+partition hold buffers on SI pins  2,129, 163.5 um2     chains in clock order
+                                   (4.21%), 0.19 mW
+other partition hold buffers       918, 77.7 um2        hold margin by path group
+                                   (2.00%), 0.23 mW
+partition repair buffers and       90.3 and 27.9 um2    Vt and size recovery
+sized-up cells
+=================================  ===================  ==========================
+
+The SRAM view carries all of its internal power on the clock pin
+(2.69 mW at 1 GHz), while the workload enables each SRAM on 1.11% of its
+cycles. The stated 3.0 mW a SRAM that sign-off adds on top is a fixed
+figure and is not reduced by any change. In the partition, 1,944 of the
+2,038 chain hops that cross from one clock gate's branch to another's
+needed a buffer, against none of the 2,630 hops between flops on one leaf
+buffer.
+
+11.2 Changes and expected savings
+---------------------------------
+
+Each change and the saving expected of it are given below. Savings are
+estimates from release run 1.5's files, worked out as the notes after the
+table say.
+
+===============================  ============  ============  ===================
+Change                           Power (mW)    Area (um2)    Level
+===============================  ============  ============  ===================
+SRAM clock gates                 -21.2         about +1      top
+scan flops in RVT                -0.88         0             partition
+chains in clock order            -0.18         -155          partition
+hold margin by path group        -0.02         -6            partition
+Vt and size recovery             0 to -0.1     -63 needed,   partition
+                                               118 at most
+===============================  ============  ============  ===================
+
+The estimates are made as follows.
+
+- SRAM clock gates. A gated clock toggles the SRAM only in cycles with
+  its registered chip enable asserted, so each SRAM's Liberty power falls
+  from 2.82 to about 0.16 mW (2.69 mW times 1.11%, plus 0.13 mW of
+  leakage). The eight gates are taken to cost about 0.1 mW.
+- Scan flops in RVT. The mean of all internal power entries of the RVT
+  scan flops is 15% (SDFHx1) and 17% (SDFLx1) below that of the LVT ones
+  at TT, and is applied to the registers' 5.83 mW of internal power. Area does not
+  change, since the footprints are equal. The flops' clock-to-output
+  grows, against 126 ps of partition setup slack at SS.
+- Chains in clock order. With the chains restitched after the tree in
+  the order of their clock gates and leaves, the scan flops on 210
+  leaves under 35 gates or tree roots leave about 43 hops across gates and 175 between
+  leaves of one gate. At release run 1.5's rates (0.97 and 0.25 buffers a
+  hop) and with the 22 chain heads, about 108 buffers (8 um2, 0.2% of the
+  cell area) stay on SI pins, against 2,129.
+- Hold margin by path group. The routed slack of release run 1.5 leaves
+  about 81 fewer buffers on core logic and crossbar inputs at a 5 ps margin
+  than at 10 ps. Partition boundary paths keep 10 ps, because flat
+  timing reads hold inside a partition 4 to 6 ps worse than the
+  partition alone.
+- Vt and size recovery. The layout stages added 90.3 um2 of repair buffers
+  and sized up 1,514 cells by 27.9 um2, which bounds what recovery can
+  take back. Leakage is 0.02 mW at TT, so the Vt swap saves little power
+  by itself.
+
+11.3 Expected results against the targets
+-----------------------------------------
+
+The expected figures after all changes are compared with the targets
+below.
+
+=====================================  =============  ===========  ==========
+Figure                                 Release 1.5    Expected     Target
+=====================================  =============  ===========  ==========
+partition cell area                    3,887.2 um2    3,663 um2    3,663 um2
+                                                      (with 63
+                                                      from
+                                                      recovery)
+partition power                        13.26 mW       12.18 mW     12.41 mW
+partition hold buffers                 6.20%          about 2.2%   3%
+partition hold buffers on SI pins      4.21%          about 0.2%   1%
+top power                              109.54 mW      about 84 mW  104.0 mW
+=====================================  =============  ===========  ==========
+
+The partition's power target rests mostly on the RVT scan flops, with
+0.23 mW to spare. The area target is the tight one: the chain order and
+the margins are expected to give 161 um2 of the 224 um2 needed, and the
+other 63 um2 must come from Vt and size recovery, about half of its
+bound. The top meets its target through the SRAM clock gates alone, and
+the partitions add about 4.3 mW more.
