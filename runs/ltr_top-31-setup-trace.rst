@@ -90,22 +90,20 @@ with the flow's 10 ps margin. Release 1.5's trunk moved the top's clock
 arrivals by a few picoseconds, and the repair after the tree, working on
 placement estimates, then buffered the APB address decode differently.
 Its choice cost more on the routed layout than its estimate showed, and
-global-route repair could only add to it. Neither the clock stage nor the
-repair settings changed between the two releases for this path.
+global-route repair could only add to it. The repair settings are the
+same in both releases.
 
 Release 1.6 changes the top's clock tree again (a clock gate on each
 SRAM), so the repair after the tree will see new arrivals and can make
 this choice again, better or worse. The SRAM clock gates do not touch the
-APB decode or its clock branch, but the path is exposed to any change
-of the tree.
+APB decode, but the path is exposed to any change of the tree.
 
 The proposed fix is to take the decode out of the post-tree repair's
 freedom: keep the placement stage's buffers on the outputs of
 ``_26011_`` and ``_26014_`` fixed (set_dont_touch on them) after
-placement, so that later repairs can only size those nets, and let the
-repair after the tree use a setup margin of 30 ps for the clk_core group
-at the top, which its estimates need to survive routing. The fix was not
-tried.
+placement, so that later repairs can only size those nets, and to raise
+the setup margin of the top's repair after the tree above the 25 ps that
+this path lost between the two layouts. The fix was not tried.
 
 4. Not checked
 ==============
