@@ -5,6 +5,7 @@
 module ltr_result_store (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                write,
   input  logic [4:0]          write_phase,
@@ -77,9 +78,24 @@ module ltr_result_store (
   // SRAMs, cluster c in 2c (phases 0 to 15) and 2c+1 (phases 16 to 31)
   // --------------------------------------------------------------------------
 
+  // Each SRAM is clocked only in the cycles that its registered chip enable
+  // is set, which the sweep and the eye analysis keep to about 1% of the
+  // workload, and saves most of the 2.7 mW that a clock pin takes when it
+  // toggles every cycle. Nothing that is read later changes. With ce_in low
+  // an edge neither writes nor gives a defined word, and read_select passes
+  // only the SRAM that was enabled for a read in the cycle before.
   for (genvar s = 0; s < 8; s++) begin : sram
+    logic sram_clk;
+
+    ltr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (sram_enable[s]),
+      .test_enable (scan_en),
+      .gated_clk   (sram_clk)
+    );
+
     ltr_sram_256x128 u_sram (
-      .clk    (clk),
+      .clk    (sram_clk),
       .enable (sram_enable[s]),
       .write  (pair_write[s/2]),
       .addr   (pair_addr[s/2]),

@@ -345,6 +345,7 @@ module ltr_top (
   ltr_result_store u_result_store (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .write       (store_write),
     .write_phase (point_phase),
     .write_vref  (point_vref),
