@@ -124,3 +124,12 @@ sources.VSS = [
   ["M9", 11.08, 103.10], ["M9", 51.08, 103.10], ["M9", 91.08, 103.10], ["M9", 131.08, 103.10], ["M9", 171.08, 103.10], ["M9", 211.08, 103.10], ["M9", 251.08, 103.10], ["M9", 291.08, 103.10], ["M9", 331.08, 103.10], ["M9", 371.08, 103.10], ["M9", 411.08, 103.10], ["M9", 451.08, 103.10], ["M9", 491.08, 103.10], ["M9", 531.08, 103.10], ["M9", 571.08, 103.10], ["M9", 611.08, 103.10],
   ["M9", 11.08, 143.10], ["M9", 51.08, 143.10], ["M9", 91.08, 143.10], ["M9", 131.08, 143.10], ["M9", 171.08, 143.10], ["M9", 211.08, 143.10], ["M9", 251.08, 143.10], ["M9", 291.08, 143.10], ["M9", 331.08, 143.10], ["M9", 371.08, 143.10], ["M9", 411.08, 143.10], ["M9", 451.08, 143.10], ["M9", 491.08, 143.10], ["M9", 531.08, 143.10], ["M9", 571.08, 143.10], ["M9", 611.08, 143.10]
 ]
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Release 1.6 recovers power at the workload without changing function.
+[[goal]]
+figure = "power_mw"
+max    = 104.0

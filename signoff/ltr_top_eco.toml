@@ -180,3 +180,8 @@ min = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
+
+# Release 1.6 recovers power at the workload without changing function.
+[[goal]]
+figure = "power_mw"
+max    = 104.0
