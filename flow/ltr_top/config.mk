@@ -124,7 +124,9 @@ export CTS_MAX_SKEW      = 20
 export CLOCK_LAYERS      = M4-M7
 export SRAM_MASTER       = fakeram_256x128
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_GATE   = ICGx8DC_ASAP7_75t_L
 export SRAM_TAP_DROP     = 2
+export SRAM_TAP_STAGES   = 4
 
 # Partition clk_core pins held back until the PHY TX outputs' hold at FF
 # is within this allowance of the adapter inputs', since routing takes

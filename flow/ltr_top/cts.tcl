@@ -18,15 +18,20 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 set block [ord::get_db_block]
 
 # ============================================================================
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ============================================================================
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before their input registers. Their clock pins are taken off here and
-# hung on the register tree once it is built.
+# The tree builder would give the SRAM clock gates a branch of their own,
+# clocked well before the SRAMs' input registers. Their clock pins are taken
+# off here and hung on the register tree once it is built. Each gate drives
+# a 25 fF SRAM clock pin, which the x1 gate of synthesis would reach with
+# about 220 ps of slew at TT, so it takes SRAM_CLOCK_GATE (about 30 ps).
 set srams [sram_instances]
+set gate_master [[ord::get_db] findMaster [setting SRAM_CLOCK_GATE]]
 foreach sram $srams {
-  [$sram findITerm clk] disconnect
+  set gate [sram_clock_gate $sram]
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] disconnect
 }
 
 # ============================================================================
@@ -108,8 +113,19 @@ foreach partition $partitions {
   $leaf setLocation $x $y
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $trunk_tap
-  if {[llength [$feed getITerms]] < 2} {
-    error "cts: moving [$leaf getName] left [$feed getName] without loads"
+
+  # A branch buffer that fed this leaf alone is left driving nothing and is
+  # removed, up to the first net that keeps other loads.
+  while {[llength [$feed getITerms]] < 2} {
+    set driver [scan_driver $feed]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: moving [$leaf getName] left [$feed getName] without loads"
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    puts "cts: [[$driver getInst] getName] drove [$leaf getName] alone and is removed"
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $feed
+    set feed $above
   }
   lappend by_x [list $x $y [$leaf getName]]
 }
@@ -136,19 +152,21 @@ puts "cts: partition clk_core trunk from [$trunk_tap getName] beside [$root_buff
 # SRAM clock taps
 # ============================================================================
 
-# Each SRAM pair takes its clock from a net one to three stages above the
+# Each SRAM pair takes its clock from a net one to four stages above the
 # leaf buffers of its input registers (fenced beside the pair at the
-# floorplan), through a buffer of its own between the two clock pins. That
-# puts the SRAM clocks about 30 ps ahead of those registers and keeps the
-# 50 ps SRAM hold without buffers on about 140 inputs a pair. Taken straight
-# off a tree net, the 25 fF clock pins slowed that branch and the SRAMs came
-# late. The stage is chosen once the tree is timed, below.
+# floorplan), through a buffer of its own between the two clock gates,
+# each placed beside its SRAM clock pin. That puts the SRAM clocks about
+# 30 ps ahead of those registers and keeps the 50 ps SRAM hold without
+# buffers on about 140 inputs a pair. Taken straight off a tree net, the
+# 25 fF clock pins slowed that branch and the SRAMs came late. The gate
+# adds about 35 ps at SS, so the tap can lie a stage higher than without
+# it. The stage is chosen once the tree is timed, below.
 proc tap_above {net} {
   [[[scan_driver $net] getInst] findITerm A] getNet
 }
 
-# Nets one, two and three stages above the leaves of most of the group's
-# registers
+# Nets one to SRAM_TAP_STAGES stages above the leaves of most of the
+# group's registers, up to the first driver that is not a buffer
 proc sram_taps {group} {
   set votes {}
   foreach inst [$group getInsts] {
@@ -162,7 +180,15 @@ proc sram_taps {group} {
       set best $net
     }
   }
-  list $best [tap_above $best] [tap_above [tap_above $best]]
+  set taps [list $best]
+  while {[llength $taps] < [setting SRAM_TAP_STAGES]} {
+    set driver [scan_driver [lindex $taps end]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend taps [[[$driver getInst] findITerm A] getNet]
+  }
+  return $taps
 }
 
 set tap_drop [ord::microns_to_dbu [setting SRAM_TAP_DROP]]
@@ -171,22 +197,26 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
   set pair [lrange $srams [expr {2 * $cluster}] [expr {2 * $cluster + 1}]]
   set taps [sram_taps [$block findGroup sram_inputs_$cluster]]
   lappend sram_taps $taps
-  set tap [lindex $taps 1]
+  set tap [lindex $taps [expr {min(2, [llength $taps] - 1)}]]
 
   set xs {}
   set ys {}
+  set gates {}
   foreach sram $pair {
-    set iterm [$sram findITerm clk]
-    $iterm connect $tap
-    set box [$iterm getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gate [sram_clock_gate $sram]
+    lappend gates $gate
+    set box [[$sram findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    $gate setLocation $x [$box yMin]
+    [$gate findITerm CLK] connect $tap
+    lappend xs $x
     lappend ys [$box yMin]
   }
   set location [list [ord::dbu_to_microns [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]] \
                      [ord::dbu_to_microns [expr {[tcl::mathfunc::min {*}$ys] - $tap_drop}]]]
 
   insert_buffer -buffer_cell [setting SRAM_CLOCK_BUFFER] \
-    -load_pins [lmap sram $pair { get_pins [$sram getName]/clk }] \
+    -load_pins [lmap gate $gates { get_pins [$gate getName]/CLK }] \
     -location $location \
     -buffer_name sram_clock_$cluster -net_name sram_clock_$cluster
 }
@@ -209,7 +239,7 @@ read_modes
 # in the band at every corner.
 for {set cluster 0} {$cluster < 4} {incr cluster} {
   set sram   [lindex $srams [expr {2 * $cluster}]]
-  set buffer [[scan_driver [[$sram findITerm clk] getNet]] getInst]
+  set buffer [sram_clock_buffer $sram]
   set input  [$buffer findITerm A]
   set best_tap  [$input getNet]
   set best_cost [sram_lead_cost $cluster]

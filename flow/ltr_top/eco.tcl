@@ -133,7 +133,7 @@ proc balance_sram_taps {last_round} {
   set changed 0
   for {set cluster 0} {$cluster < 4} {incr cluster} {
     set sram [lindex $::srams [expr {2 * $cluster}]]
-    set buffer [[scan_driver [[$sram findITerm clk] getNet]] getInst]
+    set buffer [sram_clock_buffer $sram]
     if {[size_for_cost [list $buffer] [list $::eco_cells] [list sram_lead_cost $cluster]]} {
       set changed 1
     }

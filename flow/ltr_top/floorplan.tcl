@@ -354,7 +354,8 @@ proc input_register {iterm} {
 
 # The flops that drive a pair's SRAM inputs are fenced into the channel
 # between its two SRAMs, so every SRAM input arrives over a short wire of
-# known length. That is what holds the SRAMs' 50 ps of hold.
+# known length. That is what holds the SRAMs' 50 ps of hold. Each SRAM's
+# clock gate joins them, since the tree step places it beside the clock pin.
 for {set cluster 0} {$cluster < 4} {incr cluster} {
   lassign [lrange $srams [expr {2 * $cluster}] [expr {2 * $cluster + 1}]] west east
   set region [odb::dbRegion_create $block sram_channel_$cluster]
@@ -365,6 +366,12 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
   set group [odb::dbGroup_create $region sram_inputs_$cluster]
 
   foreach sram [list $west $east] {
+    set gate [[scan_driver [[$sram findITerm clk] getNet]] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "floorplan: [$sram getName] is clocked by [$gate getName], not a clock gate"
+    }
+    $group addInst $gate
+
     foreach iterm [$sram getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
         continue
@@ -375,7 +382,7 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
       }
     }
   }
-  puts "floorplan: [llength [$group getInsts]] SRAM input registers fenced beside cluster $cluster"
+  puts "floorplan: [llength [$group getInsts]] SRAM input registers and clock gates fenced beside cluster $cluster"
 }
 
 # ============================================================================

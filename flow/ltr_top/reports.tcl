@@ -23,6 +23,15 @@ proc sram_instances {} {
   lmap name [lsort -dictionary $names] { $block findInst $name }
 }
 
+# Clock gate of an SRAM, and the tap buffer that drives the gate
+proc sram_clock_gate {sram} {
+  [scan_driver [[$sram findITerm clk] getNet]] getInst
+}
+
+proc sram_clock_buffer {sram} {
+  [scan_driver [[[sram_clock_gate $sram] findITerm CLK] getNet]] getInst
+}
+
 # Partition instances in name order
 proc partition_instances {} {
   set names {}
