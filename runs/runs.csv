@@ -55,4 +55,4 @@ ltr_top_eco-02,ltr_top_eco,33a0b81,signoff,45.4,0,9.0,0,0,3620.2,slip ECO with t
 ltr_cluster-24,ltr_cluster,67b2b51,signoff,74.6,0,10.5,0,0,3887.2,release run 1.5 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; layout that of release 1.3 bit for bit; hold buffers 6.26%
 ltr_top-30,ltr_top,67b2b51,signoff,45.5,0,9.0,0,0,3620.2,release run 1.5, trunk base top (layout of run ltr_top-29 bit for bit): SIGNOFF PASS; 30 passed, record included; partition clk_core pins 1.5/1.5/1.6 ps apart at SS/TT/FF
 ltr_top_eco-03,ltr_top_eco,67b2b51,signoff,45.4,0,9.0,0,0,3620.2,release run 1.5, slip ECO with tap and load rule and clock guard on the trunk base (layout of run ltr_top_eco-02 bit for bit): SIGNOFF PASS; 31 passed, record included; 18 nets rerouted, no cell changed; clock nets +0.246 fF in all; every own check of the run passed (48 steps); 78.8 min whole run
-ltr_top-31,ltr_top,e075512,final,40.9,0,2.6,,,,clock gate on each SRAM (release 1.6): power 89.08 mW against 109.54; timing clocks electrical power levels passed; hold buffers 2394 (5.52%) after one delay buffer at each partition pin
+ltr_top-32,ltr_top,e075512,final,40.9,0,2.6,,,,clock gate on each SRAM (release 1.6): power 89.08 mW against 109.54; timing clocks electrical power levels passed; hold buffers 2394 (5.52%) after one delay buffer at each partition pin

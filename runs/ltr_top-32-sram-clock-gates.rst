@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   ltr_top-31-sram-clock-gates.rst : clock gate on each SRAM
+   ltr_top-32-sram-clock-gates.rst : clock gate on each SRAM
    ==========================================================================
 
 ==========================================================
-Run ltr_top-31: a clock gate on each SRAM of the top
+Run ltr_top-32: a clock gate on each SRAM of the top
 ==========================================================
 
 The top was rebuilt from synthesis to GDS on the partition build of
