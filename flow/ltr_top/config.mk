@@ -179,6 +179,9 @@ export SRAM_AHEAD_MARGIN    = 9
 # extraction read a shift-mode path from clk_core to pclk registers 7 ps
 # worse than the flow's own.
 export SETUP_MARGIN       = 10
+# The repair after the tree works on placement estimates and left the APB
+# address decode 25 ps short once routed, so it keeps 30 ps.
+export SETUP_MARGIN_TREE  = 30
 export HOLD_MARGIN        = 0
 export HOLD_MARGIN_ROUTED = 10
 export HOLD_LIMIT_PCT     = 10

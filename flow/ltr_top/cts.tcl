@@ -476,7 +476,7 @@ while {$core_mean - [mean_shift_arrival $pclk_pins] > [setting SCAN_PCLK_TOLERAN
 puts [format "cts: pclk registers %.1f ps and clk_core registers %.1f ps in shift at SS, %d delay buffers" \
         [mean_shift_arrival $pclk_pins] $core_mean $added]
 
-repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+repair_timing -setup -setup_margin [setting SETUP_MARGIN_TREE]
 hook_repair_hold [setting HOLD_MARGIN]
 
 detailed_placement
