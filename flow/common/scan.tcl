@@ -109,11 +109,12 @@ proc scan_is_sync_stage {inst} {
 # Swap
 # ----------------------------------------------------------------------------
 
-# Plain flops become scan flops of the same drive and flavour (DFFHQNx2 to
-# SDFHx2, DFFLQNx1 to SDFLx1). The kit has no scan flop with an asynchronous
-# reset, and synchroniser first stages are kept plain so that no chain can
-# end on one. The new cell takes the old name, place and nets.
-proc scan_swap {scan_enable clock_ports async_ports} {
+# Plain flops become scan flops of the same drive (DFFHQNx2 to SDFHx2,
+# DFFLQNx1 to SDFLx1), in the flavour given or else their own. The kit has
+# no scan flop with an asynchronous reset, and synchroniser first stages are
+# kept plain so that no chain can end on one. The new cell takes the old
+# name, place and nets.
+proc scan_swap {scan_enable clock_ports async_ports {scan_flavour ""}} {
   set ::scan_clock_ports $clock_ports
   set ::scan_async_ports $async_ports
   array unset ::scan_roots
@@ -134,6 +135,9 @@ proc scan_swap {scan_enable clock_ports async_ports} {
     if {[scan_is_sync_stage $inst]} {
       lappend kept [$inst getName]
       continue
+    }
+    if {$scan_flavour ne ""} {
+      set flavour $scan_flavour
     }
     set master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]
     set name   [$inst getName]
@@ -281,4 +285,198 @@ proc scan_stitch {chains max_length scan_in scan_out clock_ports {first 0}} {
     }
   }
   return $chain
+}
+
+# ----------------------------------------------------------------------------
+# Restitch in clock order
+# ----------------------------------------------------------------------------
+
+proc scan_is_buffer {master} {
+  regexp {^(BUF|HB)} [$master getName]
+}
+
+# The scan input pin fed by a net, directly or through the buffers that
+# repair put on the link.
+proc scan_next_input {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [scan_is_buffer [$inst getMaster]]} {
+      set found [scan_next_input [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# The input that takes a chain's last flop toward its scan_out port: the
+# port itself or the input of the first buffer on the way.
+proc scan_chain_exit {block port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set exit $bterm
+  while {[set driver [scan_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![scan_is_buffer [$inst getMaster]]} {
+      break
+    }
+    set exit [$inst findITerm A]
+    set net [$exit getNet]
+  }
+  return $exit
+}
+
+# Buffers left with no load after the links are cut, with their nets
+proc scan_remove_idle {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  set removed 1
+  if {$input ne "NULL" && [llength [$input getBTerms]] == 0} {
+    set driver [scan_driver $input]
+    if {$driver ne "" && [scan_is_buffer [[$driver getInst] getMaster]]} {
+      incr removed [scan_remove_idle [$driver getInst]]
+    }
+  }
+  return $removed
+}
+
+# Each chain keeps its flops, ports and domain, and is reordered once the
+# clock trees exist: falling-edge flops first, then the flops of one clock
+# leaf (buffer or gate) after another, so that a shift hop mostly sees the
+# skew of one leaf. Leaves are visited in bands of rows as in scan_order.
+# Chains never mix domains, so every hop stays on one tree and needs no
+# lock-up latch.
+proc scan_restitch {scan_in scan_out} {
+  set block [ord::get_db_block]
+  set band [expr {16 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set chains 0
+  set removed 0
+
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^${scan_in}\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> port]} {
+      continue
+    }
+
+    # Trace
+    set entry [scan_next_input [$bterm getNet]]
+    if {$entry eq ""} {
+      continue
+    }
+    set entry_net [$entry getNet]
+    set flops {}
+    set input $entry
+    while {$input ne ""} {
+      set inst [$input getInst]
+      if {$inst in $flops} {
+        error "scan_restitch: chain $port loops at [$inst getName]"
+      }
+      lappend flops $inst
+      set input [scan_next_input [[$inst findITerm QN] getNet]]
+    }
+    set exit [scan_chain_exit $block "$scan_out\[$port\]"]
+
+    # Cut
+    set buffers {}
+    foreach inst $flops {
+      set net [[$inst findITerm SI] getNet]
+      set driver [scan_driver $net]
+      if {$net ne $entry_net && $driver ne "" && [scan_is_buffer [[$driver getInst] getMaster]]} {
+        lappend buffers [[$driver getInst] getName]
+      }
+      [$inst findITerm SI] disconnect
+    }
+    $exit disconnect
+    foreach name [lsort -unique $buffers] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        incr removed [scan_remove_idle $inst]
+      }
+    }
+
+    # Order
+    set falling {}
+    set leaves {}
+    foreach inst $flops {
+      if {[string match SDFL* [[$inst getMaster] getName]]} {
+        lappend falling $inst
+      } else {
+        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+      }
+    }
+    set drivers {}
+    dict for {net members} $leaves {
+      set driver [scan_driver $net]
+      if {$driver eq ""} {
+        set driver [[lindex $members 0] findITerm CLK]
+      }
+      lappend drivers [$driver getInst]
+      set leaf_of([$driver getInst]) $net
+    }
+    set order [scan_order $falling $band]
+    foreach driver [scan_order [lsort -unique $drivers] $band] {
+      lappend order {*}[scan_order [dict get $leaves $leaf_of($driver)] $band]
+    }
+    array unset leaf_of
+
+    # Link
+    set net $entry_net
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_link_[$inst getName]"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+    $exit connect $net
+
+    puts [format "scan_restitch: chain %d  flops %4d  falling %4d  leaves %4d" \
+            $port [llength $order] [llength $falling] [dict size $leaves]]
+    incr chains
+  }
+  puts "scan_restitch: $chains chains, $removed link buffers removed"
+  return $chains
+}
+
+# ----------------------------------------------------------------------------
+# Flop flavour by slack
+# ----------------------------------------------------------------------------
+
+# Scan flops of the given flavour whose worst setup slack, at D or behind
+# QN, is under the floor are given the flavour of the tree instead, so
+# that the repair does not grow their logic to pay for a slower flop.
+proc scan_flavour_by_slack {flavour fallback floor} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp "^(SDF\[HL\]x\[0-9\])_ASAP7_75t_$flavour\$" $name -> cell]
+        || [string match ${::spare_prefix}* [$inst getName]]} {
+      continue
+    }
+    set slack [expr {min([get_property [get_pins [$inst getName]/D] slack_max],
+                         [get_property [get_pins [$inst getName]/QN] slack_max])}]
+    if {$slack < $floor} {
+      $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_$fallback]
+      incr swapped
+    }
+  }
+  puts "scan_flavour_by_slack: $swapped flops under $floor ps back to $fallback"
+  return $swapped
 }
