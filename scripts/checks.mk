@@ -16,8 +16,11 @@ FLAT_MODES   = func shift
 FLAT_CORNERS = SS TT FF
 
 # Hold buffer shares of the standard-cell area, in percent
-HOLD_LIMIT_ltr_cluster = 8
+HOLD_LIMIT_ltr_cluster = 3
 HOLD_LIMIT_ltr_top     = 10
+
+# Hold buffers that feed scan inputs, as a share of the standard-cell area
+HOLD_SCAN_LIMIT_ltr_cluster = 1
 
 # The levels' static IR drops add, and their sum is held to this figure.
 IR_TOTAL_LIMIT = 3
@@ -90,6 +93,7 @@ clock-report:
 
 hold-buffers:
 	@$(call check_run,hold_buffers,$(CHECKS_DIR)/hold/$(DESIGN_TOP).log, \
+	  HOLD_SCAN_LIMIT=$(HOLD_SCAN_LIMIT_$(LEVEL)) \
 	  $(call hold_run,$(BUILD)/final/$(DESIGN_TOP).def,$(SDC_FUNC),$(HOLD_LIMIT_$(LEVEL)),$(DESIGN_TOP)))
 
 # Hold budget of a level from its final layout, one session a mode and

@@ -10,6 +10,7 @@ source flow/common/spares.tcl
 set def   [setting CHECK_DEF]
 set sdc   [setting CHECK_SDC]
 set limit [setting HOLD_LIMIT]
+set scan_limit [setting HOLD_SCAN_LIMIT]
 
 # The script runs itself inside a catch, so that an error of any step ends
 # in a FAIL line too.
@@ -34,7 +35,7 @@ read_libraries SS
 read_def $def
 read_sdc $sdc
 
-set share [report_hold_buffers hold_buffers.rpt $limit]
+set share [report_hold_buffers hold_buffers.rpt $limit $scan_limit]
 
 # The report's own lines, in the fixed form of the checks
 set channel [open $stage_dir/hold_buffers.rpt]
@@ -42,6 +43,7 @@ set lines [split [read $channel] \n]
 close $channel
 
 regexp {standard-cell area\s+([0-9.]+)} [join $lines \n] -> cell_area
+regexp {scan input hold share\s+([0-9.]+) %.*, (\d+) buffers} [join $lines \n] -> scan_share scan_buffers
 set buffers 0
 set pairs {}
 foreach line $lines {
@@ -53,13 +55,21 @@ foreach line $lines {
 }
 
 set verdict [expr {$share < $limit ? "pass" : "FAIL"}]
+set scan_verdict [expr {$scan_limit eq "" || $scan_share < $scan_limit ? "pass" : "FAIL"}]
 puts [format "hold_buffers  %-12s share  %5.2f %% of %.1f um2, %d buffers  limit %s %%  %s" \
         $design_top $share $cell_area $buffers $limit $verdict]
+puts [format "hold_buffers  %-12s scan   %5.2f %% on scan inputs, %d buffers  limit %s %%  %s" \
+        $design_top $scan_share $scan_buffers [expr {$scan_limit eq "" ? "none" : $scan_limit}] $scan_verdict]
 foreach pair $pairs {
   puts $pair
 }
 if {$verdict eq "FAIL"} {
   puts [format "FAIL hold_buffers %s: %.2f %% of the standard-cell area, limit %s %%" $design_top $share $limit]
+  exit 1
+}
+if {$scan_verdict eq "FAIL"} {
+  puts [format "FAIL hold_buffers %s: %.2f %% of the standard-cell area on scan inputs, limit %s %%" \
+          $design_top $scan_share $scan_limit]
   exit 1
 }
 puts "hold_buffers $design_top: PASS"

@@ -57,3 +57,32 @@ proc repair_design_every_net {} {
   hook_repair_design
   read_modes
 }
+
+# Hold repair with a margin for each path group: functional paths inside
+# the level, functional paths from and to its clk_core ports, and every
+# path of shift mode. The margin above the smallest one is lent to a group
+# for the repair alone, as hold uncertainty on the clocks of its mode, and
+# for the ports as a minimum port delay below their clock's mean arrival.
+# The constraints are read again after it.
+proc repair_hold_by_group {func_margin port_margin shift_margin} {
+  set floor [expr {min($func_margin, $port_margin, $shift_margin)}]
+  set uncertainty [setting HOLD_UNCERTAINTY]
+  foreach mode [concat func $::shift_modes] {
+    set margin [expr {$mode eq "func" ? $func_margin : $shift_margin}]
+    set_mode $mode
+    if {$margin > $floor} {
+      set_clock_uncertainty -hold [expr {$uncertainty + $margin - $floor}] [all_clocks]
+    }
+  }
+
+  set_mode func
+  set lend [expr {$port_margin - $func_margin}]
+  if {$lend > 0} {
+    set outside [at_mean_arrival clk_core]
+    set_input_delay  {*}$outside -min [expr {-$lend}] [get_ports [setting HOLD_PORT_INPUTS]]
+    set_output_delay {*}$outside -min [expr {-$lend}] [get_ports [setting HOLD_PORT_OUTPUTS]]
+  }
+
+  hook_repair_hold $floor
+  read_modes
+}

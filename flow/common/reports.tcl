@@ -95,13 +95,38 @@ proc hold_path_pair {cell} {
   join $names " > "
 }
 
+# Whether a hold buffer feeds a scan input, alone or through more hold
+# buffers
+proc hold_feeds_scan_input {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$load getMaster] getName]]} {
+      return 1
+    }
+    if {[string match hold* [$load getName]] && [hold_feeds_scan_input $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Share of the standard-cell area (taps, fillers and spares aside) taken
-# by the buffers that hold repair added (named hold*), and their count and
-# area by the clocks of the worst hold path through each.
-proc report_hold_buffers {file limit_pct} {
+# by the buffers that hold repair added (named hold*), those of them that
+# feed scan inputs, and their count and area by the clocks of the worst
+# hold path through each.
+proc report_hold_buffers {file limit_pct {scan_limit_pct ""}} {
   set cell_area 0.0
   set spare_area 0.0
   set hold_area 0.0
+  set scan_area 0.0
+  set scan_buffers 0
   set pairs {}
   set areas {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -119,6 +144,10 @@ proc report_hold_buffers {file limit_pct} {
       continue
     }
     set hold_area [expr {$hold_area + $area}]
+    if {[hold_feeds_scan_input $inst]} {
+      incr scan_buffers
+      set scan_area [expr {$scan_area + $area}]
+    }
     set pair [hold_path_pair [get_cells [$inst getName]]]
     dict incr pairs $pair
     dict set areas $pair [expr {[dict exists $areas $pair] ? [dict get $areas $pair] + $area : $area}]
@@ -130,6 +159,10 @@ proc report_hold_buffers {file limit_pct} {
   puts $channel [format "%-24s %10.1f um2" "spare cell area" $spare_area]
   puts $channel [format "%-24s %10.1f um2" "hold buffer area" $hold_area]
   puts $channel [format "%-24s %10.2f %%   (limit %s %%)" "hold buffer share" $share $limit_pct]
+  puts $channel [format "%-24s %10.1f um2" "scan input hold area" $scan_area]
+  puts $channel [format "%-24s %10.2f %%   (limit %s %%, %d buffers)" "scan input hold share" \
+                   [expr {100.0 * $scan_area / $cell_area}] \
+                   [expr {$scan_limit_pct eq "" ? "none" : $scan_limit_pct}] $scan_buffers]
   puts $channel ""
   puts $channel [format "%-48s %8s %10s %8s" "launch > capture" buffers area_um2 share_%]
   foreach pair [lsort [dict keys $pairs]] {
