@@ -64,6 +64,17 @@ export SCAN_CHAINS      = 8
 export SCAN_MAX_LENGTH  = 800
 export SCAN_CLOCK_PORTS = clk_core fclk_rx
 export SCAN_ASYNC_PORTS = rst_rx_n
+export STATIC_TEST_PORTS = scan_mode scan_en
+
+# Scan flops are RVT: their clock pin takes about 13 % less energy than the
+# LVT flop's, and release run 1.5 left over 70 ps of setup slack in every
+# scene. Synchroniser stages stay LVT.
+export SCAN_FLOP_VT     = R
+
+# Once the tree stands, scan flops on paths with less setup slack than
+# power recovery keeps in hand go back to LVT, because the repair would
+# otherwise upsize their logic by more than the flop saves (ps).
+export SCAN_FLOP_VT_FLOOR = 25
 
 # ----------------------------------------------------------------------------
 # Timing corners of each stage
@@ -81,8 +92,35 @@ export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW      = 30
 export MIN_CLOCK_LAYER   = M4
-export HOLD_MARGIN       = 10
-export HOLD_BUFFER_LIMIT = 8
+
+# Setup slack kept in hand by power recovery at the tree. Release run 1.5
+# lost 7 ps from the tree stage to sign-off in functional mode at SS, and
+# its shift mode stayed over 70 ps.
+export RECOVER_POWER_MARGIN = 20
+
+# Port buffers start as the smallest RVT buffer rather than BUFx3 SLVT,
+# which later repair took down to BUFx2 RVT on most of the 1,430 ports.
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Hold margins in ps of three path groups: functional paths inside the
+# partition, functional paths from and to the clk_core ports, and all
+# shift-mode paths (chain hops among them). Only ends that miss a margin
+# are mended. Release run 1.5 lost hold slack from each stage's wires to
+# the next one's as follows (FF, worst end):
+#   tree to global route     func  -8.5  shift -18.2
+#   global route to routed   func  -0.9  shift  -3.0
+#   routed to sign-off       func  -1.4  shift  -1.4
+# Placement wires move the shift hops too far to pad them at the tree, so
+# that stage mends misses alone. The ports keep the 10 ps for flat timing
+# at the top in every stage.
+export HOLD_UNCERTAINTY  = 8
+export HOLD_MARGIN_CTS   = 0 10 0
+export HOLD_MARGIN_GRT   = 2 10 5
+export HOLD_MARGIN_ECO   = 3 10 3
+export HOLD_PORT_INPUTS  = adp_tx_data[*] adp_tx_valid ctl_* core_rst_n
+export HOLD_PORT_OUTPUTS = adp_tx_ready adp_rx_data[*] adp_rx_valid res_* sts_*
+export HOLD_BUFFER_LIMIT = 3
+export HOLD_SCAN_LIMIT   = 1
 
 # ----------------------------------------------------------------------------
 # Routing

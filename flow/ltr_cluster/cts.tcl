@@ -23,7 +23,7 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 # left out, and keep their single load. The scan_en tree is repaired with
 # the rest, although case analysis holds it in both modes, because its
 # slew is still judged.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell [setting PORT_BUFFER]
 estimate_parasitics -placement
 hook_repair_design
 detailed_placement
@@ -57,13 +57,32 @@ set ::clock_tree_built 1
 read_modes
 
 # ============================================================================
+# Scan chains in clock order
+# ============================================================================
+
+scan_restitch scan_in scan_out
+estimate_parasitics -placement
+hook_repair_design
+
+# ============================================================================
+# Flop flavour by slack
+# ============================================================================
+
+estimate_parasitics -placement
+scan_flavour_by_slack [setting SCAN_FLOP_VT] L [setting SCAN_FLOP_VT_FLOOR]
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
 report_scene_slacks slack_before_repair.rpt
 
 repair_timing -setup
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_timing -recover_power 100 -setup_margin [setting RECOVER_POWER_MARGIN]
+
+# Recovery sizes down the scan_en tree, whose slew case analysis hides.
+repair_design_every_net
+repair_hold_by_group {*}[setting HOLD_MARGIN_CTS]
 detailed_placement
 
 # ============================================================================
@@ -74,7 +93,7 @@ estimate_parasitics -placement
 report_stage
 report_scene_slacks slack.rpt
 report_clock_trees clocks.rpt
-report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT]
+report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT] [setting HOLD_SCAN_LIMIT]
 
 save_stage
 check_stage

@@ -32,7 +32,7 @@ report_to timing_before_repair.rpt {
 global_route -start_incremental
 hook_repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_hold_by_group {*}[setting HOLD_MARGIN_ECO]
 detailed_placement
 global_route -end_incremental
 
@@ -54,4 +54,4 @@ read_spef $stage_dir/$design_top.spef
 report_stage
 report_scene_slacks slack.rpt
 report_clock_trees clocks.rpt
-report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT]
+report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT] [setting HOLD_SCAN_LIMIT]

@@ -49,6 +49,6 @@ check_antennas -report_file $stage_dir/antennas.rpt
 report_stage
 report_scene_slacks slack.rpt
 report_clock_trees clocks.rpt
-report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT]
+report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT] [setting HOLD_SCAN_LIMIT]
 check_stage
 check_spares [spare_count]

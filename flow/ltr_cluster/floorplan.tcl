@@ -152,7 +152,7 @@ source flow/ltr_cluster/pdn.tcl
 # Scan flops
 # ============================================================================
 
-scan_swap scan_en $clock_ports $async_ports
+scan_swap scan_en $clock_ports $async_ports [setting SCAN_FLOP_VT]
 
 # ============================================================================
 # Results

@@ -35,7 +35,7 @@ report_scene_slacks slack_before_repair.rpt
 global_route -start_incremental
 hook_repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_hold_by_group {*}[setting HOLD_MARGIN_GRT]
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_after_repair.rpt
 
@@ -59,7 +59,7 @@ estimate_parasitics -global_routing
 report_stage
 report_scene_slacks slack.rpt
 report_clock_trees clocks.rpt
-report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT]
+report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT] [setting HOLD_SCAN_LIMIT]
 
 save_stage
 check_stage

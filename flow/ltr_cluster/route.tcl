@@ -41,4 +41,4 @@ read_spef $stage_dir/$design_top.spef
 report_stage
 report_scene_slacks slack.rpt
 report_clock_trees clocks.rpt
-report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT]
+report_hold_buffers hold_buffers.rpt [setting HOLD_BUFFER_LIMIT] [setting HOLD_SCAN_LIMIT]
