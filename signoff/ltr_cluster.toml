@@ -122,3 +122,16 @@ scheme = "reset"
 from   = ["rst_rx_n"]
 modes  = ["func"]
 reason = "the fclk_rx domain reset pin, synchronised in fclk_rx (eight stages) and in clk_core (two stages)"
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Targets of release 1.6's area and power recovery
+[[goal]]
+figure = "cell_area_um2"
+max    = 3663
+
+[[goal]]
+figure = "power_mw"
+max    = 12.41
