@@ -65,21 +65,27 @@ xcheck-fail: $(BUILD)/synth/$(DESIGN_TOP).v $(GATESIM_CELLS)
 SCAN_DIR   = $(GATESIM_DIR)/scan
 SCAN_BENCH = tests/scan_shift/ltr_scan_chain_check.sv tests/scan_shift/$(LEVEL)_scan_tb.sv
 
+# The partition restitches its chains after the clock tree, so its chains
+# are traced and shifted in the final netlist. The top's stay as placed.
+SCAN_STAGE_ltr_cluster = final
+SCAN_STAGE_ltr_top     = place
+SCAN_STAGE             = $(SCAN_STAGE_$(LEVEL))
+
 # $(call scan_trace,DIR)
 scan_trace = mkdir -p $1 && \
   $(PYTHON) scripts/scan_chains.py --top $(DESIGN_TOP) \
     --include $1/scan_chains.svh --report $1/scan_chains.rpt \
-    $(filter %.v,$(call gatesim_netlists_$(LEVEL),place))
+    $(filter %.v,$(call gatesim_netlists_$(LEVEL),$(SCAN_STAGE)))
 
-scan-shift: $(BUILD)/place/$(DESIGN_TOP).odb $(GATESIM_CELLS)
-	$(call cluster_stage,place)
+scan-shift: $(BUILD)/$(SCAN_STAGE)/$(DESIGN_TOP).odb $(GATESIM_CELLS)
+	$(call cluster_stage,$(SCAN_STAGE))
 	$(call scan_trace,$(SCAN_DIR))
 	$(GATESIM_RUN) $(LEVEL)_scan_tb $(SCAN_DIR) SCAN pass \
-	  -- $(call gatesim_netlists,place) $(SCAN_BENCH)
+	  -- $(call gatesim_netlists,$(SCAN_STAGE)) $(SCAN_BENCH)
 
 # Passes only when every chain fails with its expected latency one cycle long
-scan-shift-fail: $(BUILD)/place/$(DESIGN_TOP).odb $(GATESIM_CELLS)
-	$(call cluster_stage,place)
+scan-shift-fail: $(BUILD)/$(SCAN_STAGE)/$(DESIGN_TOP).odb $(GATESIM_CELLS)
+	$(call cluster_stage,$(SCAN_STAGE))
 	$(call scan_trace,$(SCAN_DIR)_offset)
 	$(GATESIM_RUN) $(LEVEL)_scan_tb $(SCAN_DIR)_offset SCAN fail +length_offset=1 \
-	  -- $(call gatesim_netlists,place) $(SCAN_BENCH)
+	  -- $(call gatesim_netlists,$(SCAN_STAGE)) $(SCAN_BENCH)
