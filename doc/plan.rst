@@ -333,8 +333,9 @@ SS, TT and FF in both modes.
 ----------------
 
 Hold buffers must stay under 8% of the standard-cell area of each
-partition and under 10% at the top. The plan keeps the large path groups
-free of them as follows.
+partition and under 10% at the top. From release 1.6 the partition holds
+itself to 3%, and to 1% for the buffers that feed scan inputs. The plan
+keeps the large path groups free of them as follows.
 
 =============================  ===================================================
 Path group                     Hold without buffers from
@@ -344,9 +345,24 @@ adapter inputs (1,024)         top flops at the partitions' mean arrival, 10 ps 
                                hold margin kept inside the partition
 SRAM inputs (about 1,100)      SRAM clock offset (section 5.1)
 SRAM read data                 218 ps SRAM clock-to-output
-shift mode                     chains by location within one domain, falling-edge
-                               flops at the head of their chain
+shift mode                     chains within one domain, falling-edge flops at the
+                               head, then the flops of one clock leaf after another
 =============================  ===================================================
+
+Hold repair in the partition keeps a margin for each of three path groups
+and mends only the ends that miss it. The margins cover the hold slack that
+release run 1.5 lost at FF between the wire estimate of one stage and the
+next, as the table shows. Placement wires move the shift paths too far to
+pad them at the tree.
+
+=====================  ======================  ======================  ==============
+Stage of the repair    Functional, inside      Functional, clk_core    Shift mode
+                       (loss to next, ps)      ports (ps)              (loss, ps)
+=====================  ======================  ======================  ==============
+clock tree             0 (8.5)                 10                      0 (18.2)
+global route           2 (0.9)                 10                      5 (3.0)
+routed layout          3 (1.4 to sign-off)     10                      3 (1.4)
+=====================  ======================  ======================  ==============
 
 The partition's timing views are written from a constraint file without
 driving cells, one corner a session. With a driving cell on the clock port
@@ -368,7 +384,12 @@ the partition current only runs from its M6 pins to its rails.
 ----------------------
 
 SLVT cells must be at most 28% of the cells at each level. LVT is
-unrestricted and gives the flops and clock buffers. RVT is also allowed.
+unrestricted and gives the clock buffers, the top's flops and the
+partition's synchroniser stages and spares. RVT is also allowed. From
+release 1.6 the partition's scan flops are RVT, whose clock pin takes about
+13% less energy, and a flop goes back to LVT where its paths keep less than
+25 ps of setup slack once the tree stands. The partition's port buffers
+are BUFx2 RVT.
 
 5.6 Shift clock at the partition pins
 -------------------------------------
@@ -752,8 +773,12 @@ the hold-buffer share count them apart from the logic.
 =======
 
 Flops are replaced by scan flops after the floorplan, and the chains are
-stitched by location after the first global placement. The chains are set
-as below.
+stitched by location after the first global placement. In the partition
+each chain is stitched again once the clock trees stand, with the same
+flops and ports: falling-edge flops first, then the flops of each leaf
+buffer or clock gate together, the leaves in bands of rows. Most shift
+hops then see the skew of one leaf alone. Chains never cross between
+trees, so no lock-up latch is needed. The chains are set as below.
 
 ===========  ======  ==================  ===================================
 Level        Chains  Numbers             Domains

@@ -55,3 +55,6 @@ ltr_top_eco-02,ltr_top_eco,33a0b81,signoff,45.4,0,9.0,0,0,3620.2,slip ECO with t
 ltr_cluster-24,ltr_cluster,67b2b51,signoff,74.6,0,10.5,0,0,3887.2,release run 1.5 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed; layout that of release 1.3 bit for bit; hold buffers 6.26%
 ltr_top-30,ltr_top,67b2b51,signoff,45.5,0,9.0,0,0,3620.2,release run 1.5, trunk base top (layout of run ltr_top-29 bit for bit): SIGNOFF PASS; 30 passed, record included; partition clk_core pins 1.5/1.5/1.6 ps apart at SS/TT/FF
 ltr_top_eco-03,ltr_top_eco,67b2b51,signoff,45.4,0,9.0,0,0,3620.2,release run 1.5, slip ECO with tap and load rule and clock guard on the trunk base (layout of run ltr_top_eco-02 bit for bit): SIGNOFF PASS; 31 passed, record included; 18 nets rerouted, no cell changed; clock nets +0.246 fF in all; every own check of the run passed (48 steps); 78.8 min whole run
+ltr_cluster-25,ltr_cluster,36a8196,signoff,27.7,0,4.7,,,3709.1,release 1.6 recovery first layout (working tree on 36a8196: chains restitched after the tree; hold margins by group; RVT scan flops; recovery to 30 ps; BUFx3 SLVT port buffers): partial sign-off (timing; power; placement); electrical failed on 111 scan_en pins; 12.537 mW; hold buffers 831
+ltr_cluster-26,ltr_cluster,de14b26,signoff,56.7,0,4.5,,,3664.6,release 1.6 recovery (record ltr_cluster-25-area-power-recovery): partial sign-off (timing; power; placement) all passed; 12.407 mW; hold buffers 396 (0.87%); 17 on scan inputs
+ltr_cluster-27,ltr_cluster,1fafd69,signoff,56.7,0,4.5,0,0,3664.6,layout of run 26 (whole run): SIGNOFF FAIL; 26 passed; goals failed on cell area 3664.6 against 3663; record failed before the figures were recorded; own checks of the partition passed
