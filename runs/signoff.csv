@@ -4,7 +4,7 @@ ltr_cluster,bench_rx_bits_per_cycle,1024
 ltr_cluster,bench_rx_latency_cycles,6
 ltr_cluster,bench_tx_bits_per_cycle,1024
 ltr_cluster,bench_tx_latency_cycles,3
-ltr_cluster,cell_area_um2,3855.83
+ltr_cluster,cell_area_um2,3664.58
 ltr_cluster,core_area_um2,6415.64
 ltr_cluster,die_area_um2,6837.29
 ltr_cluster,excepted_endpoints,624
@@ -12,7 +12,7 @@ ltr_cluster,exceptions,15
 ltr_cluster,hold_slack_ns,0.011276
 ltr_cluster,max_delays_ns,6
 ltr_cluster,period_ns,1
-ltr_cluster,power_mw,13.0619
+ltr_cluster,power_mw,12.4073
 ltr_cluster,setup_slack_ns,0.074073
 ltr_cluster,synth_cells,18155
 ltr_cluster,timed_endpoints,22578
