@@ -476,6 +476,18 @@ while {$core_mean - [mean_shift_arrival $pclk_pins] > [setting SCAN_PCLK_TOLERAN
 puts [format "cts: pclk registers %.1f ps and clk_core registers %.1f ps in shift at SS, %d delay buffers" \
         [mean_shift_arrival $pclk_pins] $core_mean $added]
 
+# ============================================================================
+# Scan chains in clock order
+# ============================================================================
+
+scan_restitch scan_in scan_out
+estimate_parasitics -placement
+hook_repair_design
+
+# ============================================================================
+# Setup and hold repair
+# ============================================================================
+
 repair_timing -setup -setup_margin [setting SETUP_MARGIN_TREE]
 hook_repair_hold [setting HOLD_MARGIN]
 
