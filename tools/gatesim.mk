@@ -65,10 +65,10 @@ xcheck-fail: $(BUILD)/synth/$(DESIGN_TOP).v $(GATESIM_CELLS)
 SCAN_DIR   = $(GATESIM_DIR)/scan
 SCAN_BENCH = tests/scan_shift/ltr_scan_chain_check.sv tests/scan_shift/$(LEVEL)_scan_tb.sv
 
-# The partition restitches its chains after the clock tree, so its chains
-# are traced and shifted in the final netlist. The top's stay as placed.
+# Both levels restitch their chains after the clock tree, so the chains
+# are traced and shifted in the final netlist.
 SCAN_STAGE_ltr_cluster = final
-SCAN_STAGE_ltr_top     = place
+SCAN_STAGE_ltr_top     = final
 SCAN_STAGE             = $(SCAN_STAGE_$(LEVEL))
 
 # $(call scan_trace,DIR)
