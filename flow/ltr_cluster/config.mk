@@ -110,11 +110,12 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_R
 #   tree to global route     func  -8.5  shift -18.2
 #   global route to routed   func  -0.9  shift  -3.0
 #   routed to sign-off       func  -1.4  shift  -1.4
-# Placement wires move the shift hops too far to pad them at the tree, so
-# that stage mends misses alone. The ports keep the 10 ps for flat timing
-# at the top in every stage.
+# Placement wires move hold too far to be repaired at the tree: mending
+# its misses there left 31.6 um2 of hold buffers on the routed layout,
+# against 28.4 um2 when hold is first repaired at global route. The ports
+# keep the 10 ps for flat timing at the top in both later stages.
 export HOLD_UNCERTAINTY  = 8
-export HOLD_MARGIN_CTS   = 0 10 0
+export HOLD_MARGIN_CTS   = none
 export HOLD_MARGIN_GRT   = 2 10 5
 export HOLD_MARGIN_ECO   = 3 10 3
 export HOLD_PORT_INPUTS  = adp_tx_data[*] adp_tx_valid ctl_* core_rst_n

@@ -82,7 +82,9 @@ repair_timing -recover_power 100 -setup_margin [setting RECOVER_POWER_MARGIN]
 
 # Recovery sizes down the scan_en tree, whose slew case analysis hides.
 repair_design_every_net
-repair_hold_by_group {*}[setting HOLD_MARGIN_CTS]
+if {[setting HOLD_MARGIN_CTS] ne "none"} {
+  repair_hold_by_group {*}[setting HOLD_MARGIN_CTS]
+}
 detailed_placement
 
 # ============================================================================
