@@ -352,14 +352,16 @@ shift mode                     chains within one domain, falling-edge flops at t
 Hold repair in the partition keeps a margin for each of three path groups
 and mends only the ends that miss it. The margins cover the hold slack that
 release run 1.5 lost at FF between the wire estimate of one stage and the
-next, as the table shows. Placement wires move the shift paths too far to
-pad them at the tree.
+next, as the table shows. Placement wires move hold too far to be repaired
+at the tree, so the first repair is at global route. Mending the tree's
+misses as well left 31.6 um2 of hold buffers on the routed layout, against
+28.4 um2 without.
 
 =====================  ======================  ======================  ==============
 Stage of the repair    Functional, inside      Functional, clk_core    Shift mode
                        (loss to next, ps)      ports (ps)              (loss, ps)
 =====================  ======================  ======================  ==============
-clock tree             0 (8.5)                 10                      0 (18.2)
+clock tree             none (8.5)              none                    none (18.2)
 global route           2 (0.9)                 10                      5 (3.0)
 routed layout          3 (1.4 to sign-off)     10                      3 (1.4)
 =====================  ======================  ======================  ==============
