@@ -528,11 +528,35 @@ global_route -end_incremental
 # clock wire is fenced for the ECO's routing by an obstruction as far out
 # as the extraction rules give it coupling on its layer, so that its
 # extraction does not change. Crossings on the layers above and below
-# remain.
+# remain. Within 1 um of a pin of the change the fence
+# stands only at the clock rule's spacing, because a flop's D pin beside
+# its own clock pin was left unreachable by the wider fence.
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
-set clock_guard {M2 0.144 M3 0.144 M4 0.24 M5 0.24 M6 0.288 M7 0.288}
+set clock_guard      {M2 0.144 M3 0.144 M4 0.24 M5 0.24 M6 0.288 M7 0.288}
+set clock_guard_pins {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set window [expr {round(1.0 * $units)}]
+set pin_windows {}
+foreach net $touched {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_windows [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+                              [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+  }
+}
+
+proc near_pin {windows x0 y0 x1 y1} {
+  foreach box $windows {
+    lassign $box wx0 wy0 wx1 wy1
+    if {$x0 <= $wx1 && $x1 >= $wx0 && $y0 <= $wy1 && $y1 >= $wy0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set guards {}
+set narrow 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net getSigType] ne "CLOCK" || $wire eq "NULL"} {
@@ -548,12 +572,17 @@ foreach net [$block getNets] {
       continue
     }
     set margin [expr {round([dict get $clock_guard [$layer getName]] * $units)}]
+    if {[near_pin $pin_windows [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                               [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]} {
+      set margin [expr {round([dict get $clock_guard_pins [$layer getName]] * $units)}]
+      incr narrow
+    }
     lappend guards [odb::dbObstruction_create $block $layer \
                       [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
                       [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
   }
 }
-puts "eco: [llength $guards] clock wire guards"
+puts "eco: [llength $guards] clock wire guards, $narrow of them at the clock rule's spacing beside the change's pins"
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -728,16 +757,37 @@ report_to eco_paths_full.rpt {
 
 # The database is saved by now, so a stop here fails the make target, which
 # removes it, while the reports stay for the diagnosis.
+# A violator of the base's own final report counts only if the change made
+# it worse, by more than 1% of its limit.
+proc violators {text} {
+  set found {}
+  set check ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> check]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value]} {
+      dict set found "$check $pin" [list $value $limit]
+    }
+  }
+  return $found
+}
+set channel [open [file join [file dirname $::env(PREVIOUS)] violators.rpt]]
+set base_violators [violators [read $channel]]
+close $channel
+
 tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set electrical {}
-set check ""
-foreach line [split $text \n] {
-  if {[regexp {^max (slew|capacitance|fanout)} $line -> check]} {
-    continue
+dict for {key entry} [violators $text] {
+  lassign $entry value limit
+  if {[dict exists $base_violators $key]} {
+    set before [lindex [dict get $base_violators $key] 0]
+    if {$value <= $before + 0.01 * $limit} {
+      puts [format "eco: %s %s (limit %s) stands in the base at %s" $key $value $limit $before]
+      continue
+    }
   }
-  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value]} {
-    lappend electrical [format "%s %s %s (limit %s)" $check $pin $value $limit]
-  }
+  lappend electrical [format "%s %s (limit %s)" $key $value $limit]
 }
 foreach fault [concat $electrical $path_faults] {
   puts "FAIL eco_slip $design_top: $fault"
