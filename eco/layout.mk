@@ -157,7 +157,7 @@ eco-layout-fail:
 	    ECO_TAP_RULE=tests/cases/ltr_eco_release14_rule.tcl \
 	      $(call pnr_run,$(CASES_DIR)/eco_layout/final/eco.log,$(ECO_SCRIPT)); \
 	    status=$$?; grep -E '^(FAIL |eco: bit)' $(CASES_DIR)/eco_layout/final/eco.log; exit $$status ), \
-	  ^FAIL eco_slip ltr_top: slew spare_10_5/B)
+	  ^FAIL eco_slip ltr_top: slew spare_[0-9]+_5/B )
 
 else
 

@@ -4,19 +4,19 @@ ltr_cluster,bench_rx_bits_per_cycle,1024
 ltr_cluster,bench_rx_latency_cycles,6
 ltr_cluster,bench_tx_bits_per_cycle,1024
 ltr_cluster,bench_tx_latency_cycles,3
-ltr_cluster,cell_area_um2,3664.58
+ltr_cluster,cell_area_um2,3661.5
 ltr_cluster,core_area_um2,6415.64
 ltr_cluster,die_area_um2,6837.29
 ltr_cluster,excepted_endpoints,624
 ltr_cluster,exceptions,15
-ltr_cluster,hold_slack_ns,0.011276
+ltr_cluster,hold_slack_ns,0.007149
 ltr_cluster,max_delays_ns,6
 ltr_cluster,period_ns,1
-ltr_cluster,power_mw,12.4073
-ltr_cluster,setup_slack_ns,0.074073
+ltr_cluster,power_mw,12.4048
+ltr_cluster,setup_slack_ns,0.059459
 ltr_cluster,synth_cells,18155
 ltr_cluster,timed_endpoints,22578
-ltr_cluster,wire_length_um,171187
+ltr_cluster,wire_length_um,173593
 ltr_top,bench_eye_read_cycles,2048
 ltr_top,bench_rx_bits_per_cycle,1024
 ltr_top,bench_rx_latency_cycles,6
