@@ -318,6 +318,23 @@ proc scan_next_input {net} {
   return ""
 }
 
+proc scan_leads_to {net exit} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$exit getNet] eq $net} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [scan_is_buffer [$inst getMaster]]
+        && [scan_leads_to [[$inst findITerm Y] getNet] $exit]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The input that takes a chain's last flop toward its scan_out port: the
 # port itself or the input of the first buffer on the way.
 proc scan_chain_exit {block port} {
@@ -390,6 +407,13 @@ proc scan_restitch {scan_in scan_out} {
       set input [scan_next_input [[$inst findITerm QN] getNet]]
     }
     set exit [scan_chain_exit $block "$scan_out\[$port\]"]
+
+    # A chain that passes through a partition is traced only to its pin, and
+    # stays as placed.
+    if {![scan_leads_to [[[lindex $flops end] findITerm QN] getNet] $exit]} {
+      puts "scan_restitch: chain $port left as placed, its trace stops at [[lindex $flops end] getName]"
+      continue
+    }
 
     # Cut
     set buffers {}
