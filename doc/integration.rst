@@ -15,33 +15,35 @@ around the block and what the hand-off package holds. The ports, registers
 and the behaviour at the ports are given in the Kapiti-LTR interface, and
 the budgets and their derivations in the Kapiti-LTR design plan.
 
-Release 1.5 delivers the metal-only ECO of section 12 on a new base top.
-The base top keeps release 1.3's synthesis, floorplan and placement, and
-its clock stage and every stage after it are new, because the four
-partition ``clk_core`` pins are now fed from a trunk of their own
-(section 4). The partition is that of release 1.3, bit for bit. The
-figures come from the sign-off runs ltr_cluster-23 (the partition),
-ltr_top-29 (the base top) and ltr_top_eco-02 (the ECO's top), which all
-ended in SIGNOFF PASS, and from the project's own checks of the layouts of
-runs ltr_top-29 and ltr_top_eco-02, whose 40 steps passed. Where the two
-tops differ, the figure of the ECO's top is given, since that is the
-layout delivered. Release run 1.5 (``make signoff`` from a clean checkout
-of commit ``67b2b51``) then built the partition and both tops again bit
-for bit, and its sign-off runs ltr_cluster-24, ltr_top-30 and
-ltr_top_eco-03 ended in SIGNOFF PASS with 28, 30 and 31 checks passed.
-Its own checks gave the same reports and passed all 48 steps of the run,
-so every figure below holds for release run 1.5 as well. Older releases
-and their runs are described in the Kapiti-LTR release history, and the
-run records are kept in ``runs/``.
+Release 1.6 recovers area and power on the design of release 1.5. The
+partition has RVT scan flops, scan chains restitched in clock-leaf order
+after the tree, hold margins set by path group with the first hold
+repair at global route, and power recovery. The top clocks each SRAM
+through a clock gate of its own (section 4), keeps 30 ps of setup in the
+repair after the tree, and has its chains restitched in clock order too.
+The metal-only ECO of section 12 is applied again by its script on the
+new base top. The figures come from the development run of release 1.6,
+a ``make signoff`` with records on the main checkout: sign-off runs
+ltr_cluster-28 (the partition) and ltr_top-33 (the base top), which ended
+in SIGNOFF PASS with 27 and 29 checks passed, run ltr_top_eco-04 (the
+ECO's top) and the project's own checks of those layouts. The release run
+of 1.6 is to repeat these layouts, which remains to be confirmed. Run
+ltr_top_eco-04 had not finished when these notes were written, so the
+figures below are those of the base top unless an ECO figure is named,
+and section 11 lists what is missing. Older releases and their runs are
+described in the Kapiti-LTR release history, and the run records are
+kept in ``runs/``. The comparison with release run 1.5 is kept in the
+run record of release 1.6 (Release 1.6: area and power recovery against
+1.5).
 
 The *final layouts* are the layouts that these runs signed off, built on
 four threads a stage. They keep what earlier releases added, among them
 the scan_clk trunk and its lead (section 4), the channel rows, the port
 buffer band, the grid and the spare cells (section 8). The partition's
-final layout has 3,887.2 um2 of cells and 24,211 placed cells (run
-ltr_cluster-23), and the top's has 3,620.2 um2 of cells and 25,962 placed
-cells (run ltr_top_eco-02). Every figure that these runs measure is taken
-from the final layouts.
+final layout has 3,661.5 um2 of cells and 21,556 placed cells (run
+ltr_cluster-28), and the base top's has 3,589.4 um2 of cells and 25,634
+placed cells (run ltr_top-33). Every figure that these runs measure is
+taken from the final layouts.
 
 1. Hand-off package
 ===================
@@ -53,12 +55,10 @@ under ``build/handoff-eco/``, with the ECO's top in place of the base top
 and the partition's files unchanged. Release 1.5 is handed off as that
 package. The parasitics are taken from each level's sign-off run, which
 must have been made from the same final layout, and those of the ECO's
-top come from run ltr_top_eco-02. Every file is built from committed
-sources, and none is committed. The hand-off steps of the own checks took
-104 s for the base top's package and 25 s for the ECO's, and both
-gathered every file below, the SPEF files of each corner included. The
-scan chain trace of both packages counts 25,032 scan flops on 40 chains
-(section 7).
+top come from run ltr_top_eco-04. Every file is built from committed
+sources, and none is committed. The development run was still writing
+its packages when these notes were written, so their contents and timing
+were not checked here.
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
@@ -165,8 +165,8 @@ the partitions, between the 1.08 um halos of its two partitions. Every
 channel row ends in a tap cell on both sides. A fence keeps placed logic
 out of the channel rows, and its only members are the channel's spare
 cells (section 8). Decaps and fillers take the remaining sites. In the
-final layout of run ltr_top-29 each channel holds 358 taps, 1,439 or
-1,440 decap cells, 356 fillers and the 10 or 11 cells of its spare site,
+final layout of run ltr_top-33 each channel holds 358 taps, 1,439 or
+1,440 decap cells, 356 or 359 fillers and the 10 or 11 cells of its spare site,
 and no other cell, which fill its 459.05 um2 of rows (``make
 channel-cells`` in the own checks). The routed picture's density map
 counts no filler or decap cell, in 10 um bins from the core's origin, so
@@ -175,7 +175,7 @@ and is drawn darkest. Only the third channel has such a bin, which is
 why it looks darker than the other two.
 
 The pins of ``ltr_top`` are on three sides, as below (final layout of
-run ltr_top-29, which the ECO keeps).
+run ltr_top-33, which the ECO keeps).
 
 =====================================  ======  =====  ==============================================
 Pins                                   Side    Layer  Position
@@ -241,24 +241,22 @@ between the chip's supply and the feed points is the chip's and adds to
 the block's, so the chip must keep the supply at the feed points within
 its own budget, above the block's 3%.
 
-The drops on the final layouts are given below, from runs ltr_top_eco-02 and
-ltr_cluster-23. The sum is that of the two sign-off
+The drops on the final layouts are given below, from runs ltr_top-33 and
+ltr_cluster-28. The sum is that of the two sign-off
 figures, as the run's own IR share check reads them.
 
 ==========  ===================  ======================  ==========================
 Rail        Top (limit 2%)       Partition (limit 1%)    Sum (limit 3%)
 ==========  ===================  ======================  ==========================
-VDD         1.654%               0.363%                  2.018%
-VSS         1.537%               0.305%                  1.842%
+VDD         1.546%               0.262%                  1.809%
+VSS         1.435%               0.286%                  1.721%
 ==========  ===================  ======================  ==========================
 
-The top's worst drop reads 11.6 mV on VDD and 10.8 mV on VSS in run
-ltr_top_eco-02. On both rails it lies at the node in the middle of
-``u_cluster0`` (x = 76.3 um, y = 24.7 to 25.1 um) where the check draws
-that partition's current, as the run's node voltages show
-(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of its output
-folder). The power check of run ltr_top_eco-02 counts each partition at the
-13.26 mW of its own run. The decaps in the channels draw no static
+The top's worst drop reads 10.8 mV on VDD and 10.0 mV on VSS in run
+ltr_top-33, against 11.6 and 10.8 mV in release 1.5, since the SRAM clock gates lower the top's power at the
+workload from 109.54 to 84.81 mW. The power check of run ltr_top-33
+counts each partition at the 12.40 mW of its own run. The place of the
+worst node was not read again for this release. The decaps in the channels draw no static
 current, so they do not lower these drops. The SRAM power and so every
 drop that includes it rests on the typical SRAM model and is an
 estimate.
@@ -269,19 +267,19 @@ estimate.
 The clocks that the chip provides are listed below. Every functional clock
 is asynchronous to the others. The insertion figures are the latest clock
 arrival at any register or macro at SS. They come from the project's clock
-report of the layout of run ltr_top_eco-02, read on flat timing with the
-parasitics that runs ltr_top_eco-02 and ltr_cluster-23 extracted.
+report of the layout of run ltr_top-33, read on flat timing with the
+parasitics that runs ltr_top-33 and ltr_cluster-28 extracted.
 
 ================  ========  ==================================  =====================================
 Clock             Period    Insertion at SS (limit)             What the chip provides
 ================  ========  ==================================  =====================================
-``clk_core``      1.0 ns    451.7 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
+``clk_core``      1.0 ns    493.7 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
                                                                 adapter layer are balanced to 575 ps
-``fclk_rx0..3``   1.0 ns    245.5 ps from the partition pin     the PHY's forwarded clocks,
+``fclk_rx0..3``   1.0 ns    230.6 ps from the partition pin     the PHY's forwarded clocks,
                             in each partition (350 ps)          frequency-locked to clk_core, duty
                                                                 cycle 50% with at most 5% error
 ``pclk``          10 ns     not limited                         the APB clock
-``scan_clk``      10 ns     622.5 ps from the top pin to the    the shift clock, which every clock
+``scan_clk``      10 ns     701.0 ps from the top pin to the    the shift clock, which every clock
                             clk_core tree in shift mode (not    root takes in shift mode
                             limited)
 ================  ========  ==================================  =====================================
@@ -299,9 +297,22 @@ between clusters 2 and 3 (x = 162.7 and 491.0 um), 3 um above the
 partitions' north edge, and a BUFx4 LVT beside each pin drives it. The
 four branches therefore hold the same cells and no delay buffer, so their
 delays scale alike from SS to FF. The clock ECO balances the pins on
-sign-off's extraction at SS, TT and FF together, and its log reads them
-1.5, 1.5 and 1.6 ps apart (run ltr_top-29). The design plan (section
+sign-off's extraction at SS, TT and FF together, and the clock report
+reads them 5.6, 5.8 and 5.8 ps apart on the layout of run ltr_top-33,
+against 1.5, 1.5 and 1.6 ps in release 1.5. The design plan (section
 5.1) gives the reason for the trunk.
+
+Each SRAM is clocked through a clock gate of its own (ICGx8DC LVT),
+placed beside its clock pin in the result store. The gate is enabled by
+the SRAM's registered chip enable and opened by ``scan_en``. The chip
+therefore sees an SRAM clock only in cycles in which that SRAM is
+accessed, and in shift mode every gate is open and passes ``scan_clk``.
+No port or register behaviour changes, because an SRAM edge with the chip
+enable low writes nothing and its read data is not selected. At the
+workload the eight SRAMs draw 1.28 mW on their Liberty view, against
+22.60 mW with free-running clocks (run ltr_top-33). The gate adds about
+35 ps at SS, which the clock stage takes up by tapping the tree higher,
+and the SRAM clock offsets below include it.
 
 The same report gives the balance inside the block, below in ps, the
 worst over both modes. Every figure is within its limit at every corner.
@@ -309,49 +320,47 @@ worst over both modes. Every figure is within its limit at every corner.
 ==========================================  ==============  =============  =============  ===============
 Figure                                      SS              TT             FF             Limit
 ==========================================  ==============  =============  =============  ===============
-clk_core skew across the hierarchy          62.2            43.6           41.7           100
-partition clk_core pins, spread             1.5             1.5            1.6            10 (plan)
-clk_core skew in a partition                15.1            10.7           11.6           80
-fclk_rx skew in a partition                 26.6            17.7           14.5           80
-scan_clk skew in a partition, both trees    35.1 to 40.0    19.9 to 23.6   14.5 to 20.0   80
-scan_clk skew across the hierarchy          63.3            47.5           41.7           100
-lead of scan_clk pin over clk_core pin      60.0 to 65.5    46.7 to 50.4   37.7 to 43.4   45 to 72, 30 to
+clk_core skew across the hierarchy          77.8            63.8           57.3           100
+partition clk_core pins, spread             5.6             5.8            5.8            10 (plan)
+clk_core skew in a partition                13.0            9.4            10.8           80
+fclk_rx skew in a partition                 29.1            19.2           15.2           80
+scan_clk skew in a partition, both trees    65.5 to 78.6    39.2 to 40.9   24.0 to 28.4   80
+scan_clk skew across the hierarchy          99.7            63.8           57.3           100
+lead of scan_clk pin over clk_core pin      54.4 to 67.3    48.3 to 50.0   39.1 to 43.5   45 to 72, 30 to
                                                                                           57, 22 to 47
                                                                                           (plan)
-SRAMs ahead of their input registers        25.2 to 36.3    24.2 to 31.1   22.0 to 28.6   20 to 40 (plan)
+SRAMs ahead of their input registers        31.3 to 35.7    25.5 to 28.6   22.2 to 27.9   20 to 40 (plan)
 ==========================================  ==============  =============  =============  ===============
 
-The base top's clock report (layout of run ltr_top-29) reads the same
-figures but for 0.1 ps less on the clk_core insertion and skew across the
-hierarchy at SS and on one SRAM at TT. In release 1.4 the pins were held
-back by 0, 1, 2 and 1 delay buffers, and the ECO's top read them 5.6,
-11.3 and 13.5 ps apart at SS, TT and FF
-(``runs/checks/clock-report-eco-release-1.4.txt``).
+Note that the scan_clk skew across the hierarchy (99.7 ps) and over both
+trees of cluster 2 (78.6 ps) lie within 1.5 ps of their limits at SS. The
+clock report of the ECO's top (run ltr_top_eco-04) was not available for
+these notes.
 
 In shift mode ``scan_clk`` clocks both trees of a partition and every
 register of the top. The fclk_rx tree is reached from the partition's
 ``scan_clk`` pin through its test clock mux, and at SS its insertion from
-that pin (274.4 to 275.1 ps) exceeds that of the clk_core tree from the
-``clk_core`` pin (189.5 to 189.6 ps) by 84.9 to 85.5 ps, partition by
-partition. The top therefore drives each ``scan_clk`` pin ahead of the
+that pin (304.4 to 304.9 ps) exceeds that of the clk_core tree from the
+``clk_core`` pin (183.8 to 185.1 ps) by 119.8 to 120.6 ps, partition by
+partition, in run ltr_top-33. The top therefore drives each ``scan_clk`` pin ahead of the
 ``clk_core`` pin by a lead, from a trunk of its own that starts on the
 clk_core test mux's ``scan_clk`` input (Kapiti-LTR design plan, section
 5.6). The partition's shift constraints give its ``clk_core`` port a clock
 of its own, ``scan_clk_core``, whose source latency is the lead at which
 hold is judged: 90 ps at SS, 70 ps at TT and 58 ps at FF. A chip that
 reuses the partition's constraints must keep that relation. Its own
-sign-off reads 12.4 ps of clock skew in run ltr_cluster-23.
+sign-off reads 13.3 ps of clock skew in run ltr_cluster-28.
 
 Every partition's lead lies within the plan's band at every corner, at
-most 43.4 ps at FF against the 58 ps at which hold is judged, so the
+most 43.5 ps at FF against the 58 ps at which hold is judged, so the
 crossings from the fclk_rx tree into the clk_core tree are covered. The
 shift views of the partition leave the lead out, since it is the top's to
 deliver.
 
 The port budgets count from the mean clock arrival at the block's own port
-registers, not from the 575 ps figure. In run ltr_top_eco-02 the mean
-clk_core arrival at the top's 19 port registers is 399.3 ps at SS,
-298.0 ps at TT and 241.0 ps at FF. On the layouts of ``0b92375`` the mean
+registers, not from the 575 ps figure. In run ltr_top-33 the mean
+clk_core arrival at the top's port registers is 417.3 ps at SS,
+317.7 ps at TT and 261.6 ps at FF. On the layouts of ``0b92375`` the mean
 of the early and late clk_core arrivals at the partitions' registers was
 390.9 ps at SS and 242.9 ps at FF (flat timing of the hold budget), and
 that figure was not read on the final layouts. The views hold these
@@ -430,97 +439,88 @@ The hold budget times each level alone with the flow's own extraction,
 and the flat hierarchy with the netlists and parasitics of the sign-off
 runs, as ``make flat-timing`` does, so that both give the same flat
 figures. The results below are those of the own checks, the partition on
-the layout of run ltr_cluster-23 and the top on that of run
-ltr_top_eco-02. The worst hold slack of each level alone is 11.6 ps in the
-partition and 10.1 ps at the top. The flat hierarchy's worst hold slack,
-in ps over both modes, is below.
+the layout of run ltr_cluster-28 and the top on that of run ltr_top-33.
+The worst hold slack of each level alone is 5.1 ps in the partition and
+10.2 ps at the top. The flat hierarchy's worst hold slack, in ps over both
+modes, is below.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
 ======================================  ===================  ===================  ========================
-flat hierarchy, functional mode         21.3                 15.8                 9.1
-flat hierarchy, shift mode              21.3                 15.8                 9.1
+flat hierarchy, functional mode         14.9                 12.4                 8.8
+flat hierarchy, shift mode              14.9                 12.4                 8.8
 ======================================  ===================  ===================  ========================
 
-The worst flat hold at FF lies inside the top, on the path from
-``u_classifier.lane_class[34]`` to ``u_eye_center.lane[9].u_lane.pass``
-in functional mode. The worst path from a partition into the top reads
-14.9 ps at FF (u_cluster2's ``lane_check[9]`` lock into the result
-store's ``pair_wdata[321]``), and the worst input path into a partition
-13.8 ps in shift mode at FF (from ``adp_tx_data[21]``). The worst flat
-setup slack is 44.9 ps (functional, SS). The base top reads 9.0 ps of
-flat hold at FF, and the top's hold budget passed on both layouts.
+The worst path from a partition into the top reads 10.9 ps at FF
+(u_cluster3's ``lane_check[3]`` count into the result store's
+``pair_wdata[400]``), and the worst input path into a partition 11.9 ps
+in shift mode at FF (from ``adp_tx_data[539]``). The worst flat setup
+slack is 38.0 ps (functional, SS).
 
-Each level's worst hold slack by launch and capture clock is given
-below, in ps, from its hold budget report. Every endpoint is counted under
-the clocks of its worst path, and the four fclk_rx clocks of the top are
-given together.
+Release 1.6 sets the hold margin by path group. The first hold repair of
+the partition runs at global route, and the repair after the route
+finishes it. Each level's worst hold slack by launch and capture clock is
+given below, in ps, from its hold budget report. Every endpoint is
+counted under the clocks of its worst path, and the four fclk_rx clocks
+of the top are given together.
 
 ===========  =====  ================================  ==============  ==============  ==============
 Level        Mode   Launch > capture                  SS              TT              FF
 ===========  =====  ================================  ==============  ==============  ==============
-partition    func   clk_core > clk_core               32.1            20.4            11.6
-partition    func   fclk_rx > fclk_rx                 31.8            18.8            11.9
-partition    shift  scan_clk_core > scan_clk_core     32.1            20.4            11.6
-partition    shift  scan_clk > scan_clk               31.8            18.8            11.9
-partition    shift  scan_clk > scan_clk_core          64.7            33.9            15.1
-``ltr_top``  func   clk_core > clk_core               20.4            14.9            10.1
-``ltr_top``  func   pclk > pclk                       35.4            19.6            12.1
-``ltr_top``  func   fclk_rxN > fclk_rxN               260.1 to 260.8  334.5 to 335.0  375.1 to 375.5
-``ltr_top``  shift  scan_clk > scan_clk               20.4            14.9            10.1
+partition    func   clk_core > clk_core               39.7            20.6            8.3
+partition    func   fclk_rx > fclk_rx                 35.4            18.8            10.0
+partition    shift  scan_clk_core > scan_clk_core     39.7            20.6            7.7
+partition    shift  scan_clk > scan_clk               35.4            18.8            10.0
+partition    shift  scan_clk > scan_clk_core          62.5            28.9            5.1
+``ltr_top``  func   clk_core > clk_core               17.8            14.3            10.2
+``ltr_top``  func   pclk > pclk                       32.8            18.2            10.2
+``ltr_top``  func   fclk_rxN > fclk_rxN               273.6 to 274.1  344.9 to 345.4  385.5 to 385.9
+``ltr_top``  shift  scan_clk > scan_clk               17.8            14.3            10.2
 ===========  =====  ================================  ==============  ==============  ==============
+
+The partition's own sign-off (run ltr_cluster-28) reads 7.1 ps of hold
+in shift mode at FF and 8.8 ps in functional mode. The hold budget's
+5.1 ps at FF is read on the flow's extraction.
 
 The hold buffers of each level are below, by the clock pair of the worst
 hold path through each buffer. The share is taken over the level's
-standard-cell area without the spare cells.
+standard-cell area without the spare cells. The partition's buffers must
+stay under 3% of that area (design plan, section 11) as well as the 8% of
+the specification.
 
 ==========================================  ==================  ==================
 Launch > capture                            ``ltr_cluster``     ``ltr_top``
 ==========================================  ==================  ==================
-clk_core > clk_core                         771 (1.60%)         346 (0.75%)
-fclk_rx > fclk_rx                           1,639 (3.29%)       none
-pclk > pclk                                 none                1 (0.00%)
-scan_clk > scan_clk                         20 (0.04%)          25 (0.06%)
-scan_clk > scan_clk_core                    603 (1.30%)         none
-scan_clk_core > scan_clk_core               14 (0.03%)          none
-total (limit)                               3,047, 6.26% (8%)   372, 0.81% (10%)
+clk_core > clk_core                         319 (0.71%)         473 (1.12%)
+scan_clk > scan_clk                         16 (0.04%)          41 (0.10%)
+scan_clk > scan_clk_core                    4 (0.01%)           none
+scan_clk_core > scan_clk_core               9 (0.02%)           none
+total (limit)                               348, 0.78% (8%)     514, 1.21% (10%)
 ==========================================  ==================  ==================
 
 The same buffers are given below by the place they serve. The partition
-boundary row sums the report's rows of the boundary pins, and its share
-is taken from their areas.
+boundary row sums the report's rows of the boundary pins.
 
 ==========================================  ==================  ==================
 Place                                       ``ltr_cluster``     ``ltr_top``
 ==========================================  ==================  ==================
-scan chains                                 2,134 (4.26%)       300 (0.65%)
-core logic, the crossings included          602 (1.30%)         15 (0.03%)
-crossbar inputs                             260 (0.59%)         none
-SRAM inputs                                 none                47 (0.11%)
-partition boundary pins                     51 (0.11%)          10 (0.02%)
-total (limit)                               6.26% (8%)          0.81% (10%)
+scan chains                                 22 (0.05%)          194 (0.46%)
+core logic, the crossings included          1 (0.00%)           145 (0.34%)
+crossbar inputs                             274 (0.62%)         none
+SRAM inputs                                 none                84 (0.20%)
+partition boundary pins                     51 (0.11%)          91 (0.22%)
+total (limit)                               0.78% (8%)          1.21% (10%)
 ==========================================  ==================  ==================
 
-Inside the partition the buffers pile up on the scan links of the fclk_rx
-chains. Nearly all of those links run between two entries of the elastic
-buffer, whose clock gates share only the root buffer below the test clock
-mux, so the 5% derate on about 75 to 90 ps of clock path below that root
-at FF and the skew between the gated subtrees leave most links a few
-picoseconds short of the 10 ps hold margin (record of run ltr_top-23,
-section 5). The crossings from the fclk_rx tree into the clk_core tree
-(core logic) took 603 buffers in shift mode (``scan_clk >
-scan_clk_core``), where hold is judged at the top of the lead's band plus
-the top's derate. The top puts no buffer on ``phy_tx_data``. The clock
-stage of run ltr_top-29 estimates PHY TX hold at FF at 27.9 to 30.0 ps
-with no delay buffer on the partition branches, against the 662 buffers
-that release 1.1 put there. SRAM read data needs none, since the SRAM's
-clock-to-output is 218 ps. The SRAM figures rest on the typical SRAM model
-and are estimates.
-
-The base top's layout is new in this release, and the ECO adds no hold
-buffer to it. Against release 1.3's top, its buffers on the scan chains
-fell from 349 to 300, those on core logic from 20 to 15 and those at the
-partition boundary pins from 17 to 10.
+With the chains in clock order the partition's scan links need almost no
+buffers (22, against 2,134 in release 1.5), and no fclk_rx path needs
+one. The crossbar inputs now hold most of the partition's buffers. At the
+top the chain buffers fell from 300 to 194, while those on core logic,
+SRAM inputs and the partition boundary pins (78 of them on ``res_lane``)
+rose, and the cause of that rise was not traced. SRAM read data needs no
+buffer, since the SRAM's clock-to-output is 218 ps. The SRAM figures rest
+on the typical SRAM model and are estimates. The hold budget of the ECO's
+top (run ltr_top_eco-04) was not available for these notes.
 
 7. Scan
 =======
@@ -536,21 +536,22 @@ falling-edge flop is followed by a rising-edge one. The domain is the
 functional clock port that reaches the clock pins of a chain's flops, and
 a chain with flops of two domains would show both.
 
-The table below is generated by ``make scan-table`` from a scan chain
-trace of the top's final netlist with the partition's, and is pasted here
-from its comment line to the sentence after it. A trace that holds an
-error, or a partition copy whose chains differ from the first copy's,
-gives no table. By default the table reads the hand-off package's trace
-(``ltr_top_scan_chains.rpt``).
+In release 1.6 both levels restitch their chains after the clock tree,
+in the order of the clock gates and leaf buffers that clock their flops,
+so that a chain crosses from one leaf to another as seldom as it can.
+Each chain keeps its ``scan_in`` and ``scan_out`` pins and its domain. In
+the partition 4,968 of the 5,242 links join two flops on one leaf buffer
+(run ltr_cluster-28, against 2,630 in release 1.5). The tester must take
+each chain's flop order and parity from the trace of the final netlists
+of the release, never from an earlier one.
 
-The table below was made by ``make scan-table`` from the trace in the
-base top's package (own checks of the layout of run ltr_top-29). The
-trace in the ECO's package is the same file, since the ECO touches no
-scan connection. The scan shift test of the own checks traced the placed
-netlists of both levels and passed on all 40 chains. The final netlists
-were not simulated in shift mode.
-
-.. Generated by scripts/scan_table.py from build/handoff/ltr_top/ltr_top_scan_chains.rpt
+The scan chain table is normally generated by ``make scan-table`` from
+the trace in the hand-off package. It was not generated for these notes,
+since the development run had not yet written its package and its trace
+of the top holds an error. The table below is taken by hand from the
+trace of the final netlists of runs ltr_cluster-28 and ltr_top-33 in the
+own checks (scan shift test of each level). The partition's scan shift
+passed on all 8 chains.
 
 ============  ==========  =======  =========  ==========
 Chains        Domain      Flops    Latency    Inverted
@@ -559,13 +560,15 @@ Chains        Domain      Flops    Latency    Inverted
 8c+4          clk_core    633      633        yes
 8c+5, 8c+6    fclk_rx     677      676        yes
 8c+7          fclk_rx     675      674        yes
-32 to 37      clk_core    592      592        no
-38            clk_core    587      587        yes
-39            pclk        53       53         yes
 ============  ==========  =======  =========  ==========
 
-The trace counts 25,032 scan flops, 25,032 of them on a chain, and 148
-spare scan flops on none.
+The top's chains 32 to 39 are not given, because its scan shift test
+failed on the final netlist of run ltr_top-33. The trace counts 25,032
+scan flops, of which 22,897 are on a chain and 148 are spares, and it
+follows chains 32, 33, 34 and 38 through only 72, 14, 174 and 3 flops.
+Three flops of the top each drive the SI pins of two flops, so the top's
+restitching left forks in its chains. The top's chains must be repaired
+before the block is tested.
 
 Chains 8c+5 to 8c+7 start with the partition's falling-edge PHY RX capture
 flops (64, 160 and 64 of them). The spare scan flops of both levels
@@ -590,8 +593,8 @@ through them.
 into ``build/checks/spares/LEVEL.rpt``. It also fails if a spare is not
 fixed, if an input is off its tie or an output drives a net, or if a
 count differs from the plan. The maps below come from the own checks, the
-partition's on the layout of run ltr_cluster-23 and the top's on that of
-run ltr_top_eco-02, in four columns of the die and two bands split at
+partition's on the layout of run ltr_cluster-28 and the top's on that of
+run ltr_top-33, in four columns of the die and two bands split at
 half its height. The partition's regions are 38.1 um wide and split at
 y = 22.4 um. The top's columns are 161.3 um wide, about one partition
 each (cluster 0 to 3 west to east), and split at y = 80.6 um.
@@ -604,41 +607,38 @@ counts mostly to the south band.
 =====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
 Region                 INV  NAND2  NOR2  AOI21  MUX  BUF  SDFH  SDFL  DFFHQN  Total
 =====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
-south, x 0 to 38       6    7      6     3      3    3    3     2     2       35
-south, x 38 to 76      8    7      8     4      4    4    4     2     2       43
+south, x 0 to 38       8    8      8     4      4    4    4     2     2       44
+south, x 38 to 76      6    6      6     3      3    3    3     2     2       34
 south, x 76 to 114     8    8      8     4      4    4    4     0     0       40
 south, x 114 to 153    8    8      8     4      4    4    4     2     2       44
-north, x 0 to 38       6    6      6     3      3    3    3     0     0       30
-north, x 38 to 76      4    4      4     2      2    2    2     1     1       22
+north, x 0 to 38       4    4      4     2      2    2    2     0     0       20
+north, x 38 to 76      6    6      6     3      3    3    3     1     1       32
 north, x 76 to 114     4    4      4     2      2    2    2     1     1       22
 north, x 114 to 153    4    4      4     2      2    2    2     0     0       20
 all                    48   48     48    24     24   24   24    8     8       256
 =====================  ===  =====  ====  =====  ===  ===  ====  ====  ======  =====
 
-The free spares of the top's own logic are given below. The top has 30
-sites. In the final layout of run ltr_top-29, 27 stand over its logic
-rows, and one stands in each partition channel, in the row nearest the
-channel's middle (sites 27, 28 and 29, with their cells at about
-y = 25 to 26 um and x = 158, 322 and 486 um). The channel sites count to
-the south band, which holds the rows above the partitions, and the north
-band holds those around and above the SRAMs. The ECO uses eight cells on
-sites 03 and 10 (section 12): three INVx2, one NAND2x1, three NOR2x1 and
-one AOI21x1, of which six count to the south band and two to the north
-band, between x = 161 and 322 um. Of the 300 spares of the base top, 292
-stay free with the 34 tie cells.
+The spares of the base top's own logic are given below. The top has 30
+sites. 27 stand over its logic rows, and one stands in each partition
+channel, in the row nearest the channel's middle (sites 27, 28 and 29).
+The channel sites count to the south band, which holds the rows above the
+partitions, and the north band holds those around and above the SRAMs.
+The table is that of the base top (run ltr_top-33), with all 300 spares
+free. The ECO takes eight of them (section 12), and its spare map (run
+ltr_top_eco-04) was not available for these notes.
 
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 Region                     INV  NAND2  NOR2  AOI21  MUX  BUF  SDFH  DFFHQN  DFFASR  Total
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 south, x 0 to 161          4    4      4     2      2    2    2     0       0       20
-south, x 161 to 322        6    6      5     2      3    4    2     1       0       29
-south, x 322 to 484        2    3      3     2      2    1    1     0       0       14
+south, x 161 to 322        7    8      8     3      3    3    2     1       0       35
+south, x 322 to 484        3    2      2     2      2    2    1     0       0       14
 south, x 484 to 645        6    6      6     3      3    3    2     1       1       31
 north, x 0 to 161          8    8      8     4      4    4    2     1       1       40
-north, x 161 to 322        11   12     11    6      6    6    5     1       1       59
+north, x 161 to 322        12   12     12    6      6    6    5     1       1       61
 north, x 322 to 484        12   12     10    5      5    6    3     1       0       54
 north, x 484 to 645        8    8      10    5      5    4    3     1       1       45
-all                        57   59     57    29     30   30   20    6       4       292
+all                        60   60     60    30     30   30   20    6       4       300
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 
 The cells are INVx2, NAND2x1, NOR2x1, AOI21x1, AO22x1 (a 2:1 mux with
@@ -646,7 +646,7 @@ one of the site's inverters on the select), BUFx4, the rising-edge scan
 flop SDFHx1, the falling-edge scan flop SDFLx1, DFFHQNx1 and the
 asynchronous set and reset flop DFFASRHQNx1, all LVT. On top of these
 each partition has 24 tie cells and the top 34. The partition's spares
-take 34.64 um2 and the top's 36.54 um2, the ECO's eight included. The
+take 34.64 um2 and the top's 36.54 um2. The
 Kapiti-LTR design plan (section 7.3) derives the mix and the count.
 
 9. Typical-only SRAM model
@@ -660,13 +660,13 @@ clock offsets of section 4 and the IR drop of section 3.
 10. Open items
 ==============
 
-Runs ltr_cluster-23, ltr_top-29 and ltr_top_eco-02 ended in SIGNOFF PASS,
-and the 40 steps of the own checks of the layouts of runs ltr_top-29 and
-ltr_top_eco-02 passed, every failing case included. The items of release
-1.4 are closed. The partition ``clk_core`` pins meet the plan's 10 ps at
-every corner (section 4), no pin of the ECO's top is over the slew limit
-(section 12), and the ECO's package holds its parasitics (section 1). The
-items that stay open and their meaning for integration are given below.
+Runs ltr_cluster-28 and ltr_top-33 ended in SIGNOFF PASS. The own checks
+of their layouts failed at the top's scan shift test, whose chains 32 to
+38 are forked in the final netlist (section 7), and this item must be
+closed before release 1.6 is handed off. The ECO's run ltr_top_eco-04 and
+its checks had not finished when these notes were written. The items
+that stay open from release 1.5 and their meaning for integration are
+given below.
 
 ==============================  ===========================================  =========================================
 Item                            Figure                                       For integration
@@ -683,52 +683,37 @@ mutant 20 of the second draw    history bit 11 of lane 9 in cluster 2        a l
                                 The draw catches 27 of 30 and 20 of 20
                                 (development run so-tst-8)
 shift scene of the top's        sign-off times the partitions on their       flat timing stands in and meets every
-sign-off                        functional views in shift mode, so PHY RX    corner in shift mode, with 272.7 ps of
-                                data into the partitions is untimed there    setup from ``phy_rx_data`` and 13.8 ps
-                                (section 11)                                 of hold from ``adp_tx_data[21]`` at FF
-                                                                             (layout of run ltr_top_eco-02)
+sign-off                        functional views in shift mode, so PHY RX    corner in shift mode, with 309.3 ps of
+                                data into the partitions is untimed there    setup from ``phy_rx_data`` and 11.9 ps
+                                (section 11)                                 of hold from ``adp_tx_data[539]`` at
+                                                                             FF (layout of run ltr_top-33)
 ==============================  ===========================================  =========================================
 
 11. What was run and what was not
 ==================================
 
-The base top was built again from its clock stage on, with the partition
-of release 1.3, and the ECO was applied to it. The sign-off command was
-run on both layouts. Run ltr_top-29 passed 29 checks and run
-ltr_top_eco-02 passed 30, the frozen layout (no change to the base
-layers, placement, clock tree, pins or outline), equivalence, the goals,
-DRC, LVS, the bench, coverage and mutants among them. The other checks
-did not apply, because the kit has no antenna rules, no rebuilt view or
-failing case is listed, the base top's configuration freezes nothing and
-the record check wrote its 18 figures to ``runs/signoff.csv`` without
-comparing them. The partition's layout was not built again, and its
-sign-off figures are those of run ltr_cluster-23 of release run 1.4
-(28 checks passed).
-
-The own checks then ran 40 steps on these layouts, all of which passed:
-flat timing and the clock report on sign-off's extraction, the
-threshold-voltage mix and the IR share, and for each level the
+Both levels were built from a clean checkout by ``make signoff`` with
+records, and the sign-off command was run on each layout. Run
+ltr_cluster-28 passed 27 checks and run ltr_top-33 passed 29, equivalence,
+the goals, DRC, LVS, the bench, coverage and mutants among them. The
+other checks did not apply, because the kit has no antenna rules, no
+rebuilt view or failing case is listed, the base top's configuration
+freezes nothing and the record check wrote its figures to
+``runs/signoff.csv`` without comparing them. The own checks then ran on
+these layouts: flat timing and the clock report on sign-off's extraction,
+the threshold-voltage mix and the IR share, and for each level the
 hold-buffer share, the hold budget, utilisation, the spare map, the X
-check after reset and the scan shift, and at the top the channel counts.
-The ECO's top had its own equivalence, wiring, clock net, spare map,
-flat timing, clock report, Vt mix, IR share, hold buffer and hold budget steps. Each
-check with a failing case was run on it as well, and the ECO script with
-release 1.4's tap rule stopped on its own slew violations as it should.
-The steps ended with the pictures, the scan chain table and the hand-off
-package of each top. These runs were not made as one ``make signoff``
-from a clean checkout. Release run 1.5 was, and it repeated every step
-above on the same layouts, built again bit for bit, with the same
-verdicts (Kapiti-LTR release history, section 7).
+check after reset and the scan shift. All passed but the top's scan shift
+(section 7). The ECO's top (run ltr_top_eco-04), its own checks and the
+hand-off packages were still running when these notes were written.
 
-The top's setup slack is 45.4 ps (functional, SS) and its hold slack
-9.0 ps (FF) in run ltr_top_eco-02, against 61.9 ps and 7.5 ps in run
-ltr_top_eco-01 of release 1.4. The setup path at SS runs from
-``u_apb_bridge.access_addr[3]`` to ``u_registers.response_data[12]``,
-whose data path after timing repair is 16 ps longer than on release 1.3's
-base top (``runs/ltr_top-29-pin-trunk.rst``). The partition's worst setup
-slack is 74.6 ps in run ltr_cluster-23, in shift mode at FF, its
-functional setup slack at SS is 126.0 ps, and its worst hold slack is
-10.5 ps at FF.
+The top's setup slack is 38.3 ps (functional, SS) and its hold slack
+8.8 ps (FF) in run ltr_top-33, against 45.4 ps and 9.0 ps in run
+ltr_top_eco-03 of release 1.5. The repair after the tree keeps 30 ps of
+setup at SS, which the run meets. The partition's worst setup slack is
+59.5 ps in run ltr_cluster-28, in functional mode at SS, where release 1.5
+read 126.0 ps, since the RVT scan flops have a longer clock-to-output.
+Its worst hold slack is 7.1 ps, in shift mode at FF.
 
 The package was read back by hand on the layouts of commit ``0b92375``,
 built before release 1.0, and this was not repeated on the final
@@ -782,8 +767,8 @@ was not given a DRC or LVS run of its own beyond the sign-off runs of
 each level. No analysis of switching transients was made, so the charge
 that the channel decaps hold is not credited anywhere.
 
-12. ECO of releases 1.4 and 1.5
-===============================
+12. ECO of releases 1.4 to 1.6
+==============================
 
 The ECO changes the top's register behaviour in the metal layers alone
 and leaves the partitions as they were. Its behaviour is that of release
@@ -796,73 +781,31 @@ LINK_OPEN back after every CTRL[4] and treat an RX-open bit that reads 0
 on a port it had opened as a slip (section 4.5), because CTRL[4] clears
 the flags of all four clusters at once.
 
-Release 1.5 applies the ECO to the trunk base top of run ltr_top-29.
-Each bit takes the nearest site that holds its cells and taps the
-repeater stage of its cluster's ``sts_eb_slip`` net nearest that site,
-with repeaters found by their Liberty function. The estimated load of the
-new branch must lie within the tap driver's limit, or a spare BUFx4 would
-drive the branch. While the ECO's nets are routed, every clock wire on M2
-to M7 is fenced by a routing obstruction (15,219 of them), which is
-removed before the layout is checked and saved. The script stops if the
-change leaves a slew, capacitance or fanout violation or a failing path
-of its own in any mode and corner. The record of run ltr_top_eco-02
-(``runs/ltr_top_eco-02-tap-rule.rst``) gives the causes. The mapping is
-given below, from the ECO's own mapping report, with the estimated load
-of each tap net against its driver's limit. No bit needed the buffer.
+Release 1.6 applies the ECO by its script to the base top of run
+ltr_top-33. Each bit takes the nearest site that holds its cells and taps
+the repeater stage of its cluster's ``sts_eb_slip`` net nearest that
+site, with repeaters found by their Liberty function. On this base the
+rule puts bit 3 on site 28, the spare site of the middle partition
+channel, where release 1.5 used site 10. The estimated load of the new
+branch must lie within the tap driver's limit, or a spare BUFx4 would
+drive the branch.
 
-=====  ====  ======================================  ===========  ==============
-Bit    Site  Cells and place (um)                    Tap net      Load / limit
-=====  ====  ======================================  ===========  ==============
-0      03    spare_03_1 INVx2 (299.7, 58.1),         net6251      29.3 / 42.3 fF
-             spare_03_5 NOR2x1 (299.9, 58.3)
-1      03    spare_03_2 INVx2 (299.7, 58.3),         ``_04875_``  20.6 / 37.5 fF
-             spare_03_6 NOR2x1 (300.2, 58.3)
-2      03    spare_03_3 NAND2x1 (299.9, 58.6),       net4960      21.5 / 50.4 fF
-             spare_03_7 AOI21x1 (300.2, 58.1)
-3      10    spare_10_1 INVx2 (282.5, 103.7),        net7561      28.0 / 81.2 fF
-             spare_10_5 NOR2x1 (282.7, 104.0)
-=====  ====  ======================================  ===========  ==============
+While the ECO's nets are routed, every clock wire on M2 to M7 is fenced
+by a routing obstruction, which is removed before the layout is checked
+and saved. Within 1 um of a pin of the change the fence narrows to the
+clock rule's spacing. The full guard left no room to reach the D pin of
+``link_open[0]`` beside its clock pin on this base, and the router left a
+short there. The script stops if the change leaves a failing path of its
+own in any mode and corner, or a slew, capacitance or fanout violation
+that the base's final report does not hold or that the change made
+worse. The base top's own slew of 320.23 ps at ``rebuffer7179/A`` (flow
+extraction) is such a violation of the base, and sign-off's electrical
+check passes on it.
 
-No cell was added, removed, moved or resized, the fill included. The 18
-nets whose pins changed were routed again, eight of them new, and every
-other wire was held. The wiring check of the ECO's layout against its
-base top lists the metal layers M1 to M7 and the via layers V1 to V6 as
-changed, with 613.4 um of wire added and 349.7 um removed, so those are
-the masks that change against the base top. The base layers, the grid
-above M7, the pins and the outline are those of the base top. Against
-release 1.4 every layer changes, because the base top's clock stage and
-routing are new.
-
-Of the 240 clock nets, 65 changed their capacitance on the ECO's
-extraction, by +0.246 fF in all (1,562.400 to 1,562.646 fF at each
-corner), and the largest change is +0.055 fF on clknet_3_1_0__06497_. The
-nearest ECO wire beside a clock wire lies 0.058 um away on M2
-(clknet_leaf_14__06498_), so every ECO wire keeps its layer's clock
-spacing. Release 1.4's ECO changed 70 clock nets by +4.811 fF on its own
-base. The clock report of the ECO's top reads within 0.1 ps of the base
-top's (section 4).
-
-The ECO's timing is given below, in ps, from the sign-off runs of the
-base top (ltr_top-29) and of the ECO's top (ltr_top_eco-02).
-
-==============  ====================  ====================
-Mode, corner    Setup, before/after   Hold, before/after
-==============  ====================  ====================
-func SS         45.5 / 45.4           21.3 / 21.3
-func TT         239.5 / 239.1         15.9 / 15.9
-func FF         220.8 / 220.8         9.0 / 9.0
-shift SS        4163.3 / 4163.1       21.3 / 21.3
-shift TT        4392.8 / 4393.1       15.9 / 15.9
-shift FF        4513.6 / 4513.7       9.0 / 9.0
-==============  ====================  ====================
-
-The paths through the new gates have at least 154.8 ps of setup at SS
-(spare_10_1 into ``link_open[3]``) and 78.7 ps of hold at FF, by the
-ECO's own report on the flow's extraction. The electrical check of run
-ltr_top_eco-02 finds no pin over its limit. Its worst slew at SS is 294.1 ps at
-``_27120_/C``, as on the base top. Flat timing of the ECO's
-top with the partitions met setup (44.9 ps at func SS) and hold (9.1 ps
-at FF) at every corner in both modes. The hand-off package of release 1.5
-is that of the ECO's top, with the partition's unchanged, in
-``build/handoff-eco/``, and its SPEF files are those of run
-ltr_top_eco-02.
+No cell is added, removed, moved or resized by the ECO, the fill
+included, and only the nets whose pins change are routed again. The
+ECO's mapping, the wiring and clock coupling checks against the base top,
+its timing before and after, and its slew figures are those of run
+ltr_top_eco-04, which had not finished when these notes were written. The
+hand-off package of release 1.6 is to be that of the ECO's top, with the
+partition's unchanged, in ``build/handoff-eco/``.
