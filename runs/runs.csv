@@ -59,3 +59,7 @@ ltr_top-32,ltr_top,e075512,final,40.9,0,2.6,,,,clock gate on each SRAM (release 
 ltr_cluster-25,ltr_cluster,36a8196,signoff,27.7,0,4.7,,,3709.1,release 1.6 recovery first layout (working tree on 36a8196: chains restitched after the tree; hold margins by group; RVT scan flops; recovery to 30 ps; BUFx3 SLVT port buffers): partial sign-off (timing; power; placement); electrical failed on 111 scan_en pins; 12.537 mW; hold buffers 831
 ltr_cluster-26,ltr_cluster,de14b26,signoff,56.7,0,4.5,,,3664.6,release 1.6 recovery (record ltr_cluster-25-area-power-recovery): partial sign-off (timing; power; placement) all passed; 12.407 mW; hold buffers 396 (0.87%); 17 on scan inputs
 ltr_cluster-27,ltr_cluster,1fafd69,signoff,56.7,0,4.5,0,0,3664.6,layout of run 26 (whole run): SIGNOFF FAIL; 26 passed; goals failed on cell area 3664.6 against 3663; record failed before the figures were recorded; own checks of the partition passed
+ltr_top-33,ltr_top,8b6c072,final,55.2,0,10.1,,,,trial of the repair after the tree at 30 ps setup margin on release 1.5's partition views with the SRAM clock gates: flow setup at SS 34.5 -> 55.2 ps; partial sign-off (timing and clocks) setup 69.3 ps and hold 5.5 ps (SRAM wd_in at FF); hold buffers 1.51%
+ltr_cluster-28,ltr_cluster,db54a92,signoff,59.5,0,7.1,0,0,3661.5,development run of release 1.6 (make signoff with --record): SIGNOFF PASS; 27 passed; hold first repaired at global route; power 12.405 mW; hold buffers 0.78%
+ltr_top-34,ltr_top,db54a92,signoff,38.3,0,8.8,0,0,3589.4,development run of release 1.6 on ltr_cluster-28: SIGNOFF PASS; 29 passed; power 84.81 mW; scan shift found 2135 flops off the top's chains (restitch forked five chains that hop through output inverters); handoff and scan table failed on the same trace
+ltr_top_eco-04,ltr_top_eco,b73ec59,signoff,38.1,0,8.8,0,0,3589.4,slip ECO on ltr_top-34: SIGNOFF PASS; 30 passed; bit 3 on site 28; clock guards narrowed beside the change's pins; 18 nets rerouted; ECO checks passed; the run ended 43 passed and 5 failed, all from the top's forked chains
