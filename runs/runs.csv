@@ -63,3 +63,5 @@ ltr_top-33,ltr_top,8b6c072,final,55.2,0,10.1,,,,trial of the repair after the tr
 ltr_cluster-28,ltr_cluster,db54a92,signoff,59.5,0,7.1,0,0,3661.5,development run of release 1.6 (make signoff with --record): SIGNOFF PASS; 27 passed; hold first repaired at global route; power 12.405 mW; hold buffers 0.78%
 ltr_top-34,ltr_top,db54a92,signoff,38.3,0,8.8,0,0,3589.4,development run of release 1.6 on ltr_cluster-28: SIGNOFF PASS; 29 passed; power 84.81 mW; scan shift found 2135 flops off the top's chains (restitch forked five chains that hop through output inverters); handoff and scan table failed on the same trace
 ltr_top_eco-04,ltr_top_eco,b73ec59,signoff,38.1,0,8.8,0,0,3589.4,slip ECO on ltr_top-34: SIGNOFF PASS; 30 passed; bit 3 on site 28; clock guards narrowed beside the change's pins; 18 nets rerouted; ECO checks passed; the run ended 43 passed and 5 failed, all from the top's forked chains
+ltr_top-35,ltr_top,e8e0f1e,signoff,6.1,0,8.2,0,0,3587.2,second development run of release 1.6 on ltr_cluster-28 (restitch leaves chains that hop through output inverters as placed: 2 of the top's 8 restitched): SIGNOFF PASS; 29 passed; power 84.82 mW; setup at SS 6.1 ps on the APB address decode path; scan shift, hand-off and scan table passed; recorded
+ltr_top_eco-05,ltr_top_eco,e8e0f1e,signoff,6.0,0,8.1,0,0,3587.2,slip ECO on ltr_top-35: SIGNOFF FAIL on gatesim alone (final netlist, test=eb_close_reset seed 5: cluster 1 presents 1 new word after a skip, 2 expected); 29 passed; every ECO own check passed; recorded
