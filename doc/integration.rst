@@ -20,30 +20,29 @@ partition has RVT scan flops, scan chains restitched in clock-leaf order
 after the tree, hold margins set by path group with the first hold
 repair at global route, and power recovery. The top clocks each SRAM
 through a clock gate of its own (section 4), keeps 30 ps of setup in the
-repair after the tree, and has its chains restitched in clock order too.
+repair after the tree, and restitches in clock order those of its chains
+that trace whole (section 7).
 The metal-only ECO of section 12 is applied again by its script on the
-new base top. The figures come from the development run of release 1.6,
-a ``make signoff`` with records on the main checkout: sign-off runs
-ltr_cluster-28 (the partition) and ltr_top-33 (the base top), which ended
-in SIGNOFF PASS with 27 and 29 checks passed, run ltr_top_eco-04 (the
-ECO's top) and the project's own checks of those layouts. The release run
-of 1.6 is to repeat these layouts, which remains to be confirmed. Run
-ltr_top_eco-04 had not finished when these notes were written, so the
-figures below are those of the base top unless an ECO figure is named,
-and section 11 lists what is missing. Older releases and their runs are
-described in the Kapiti-LTR release history, and the run records are
-kept in ``runs/``. The comparison with release run 1.5 is kept in the
-run record of release 1.6 (Release 1.6: area and power recovery against
-1.5).
+new base top. The figures come from the development runs of release 1.6,
+``make signoff`` with records: sign-off runs ltr_cluster-28 (the
+partition), ltr_top-35 (the base top) and ltr_top_eco-05 (the ECO's top,
+the block as delivered), and the project's own checks of those layouts.
+The first two ended in SIGNOFF PASS. Run ltr_top_eco-05 ended in SIGNOFF
+FAIL on one test of its gate-level simulation (section 10). Release run
+1.6 (runs ltr_cluster-29, ltr_top-36 and ltr_top_eco-06) repeats these
+layouts bit for bit. Older releases and their runs are described in the
+Kapiti-LTR release history, and the run records are kept in ``runs/``.
+The comparison with release run 1.5 is kept in the run record of release
+1.6 (Release 1.6: area and power recovery against 1.5).
 
 The *final layouts* are the layouts that these runs signed off, built on
 four threads a stage. They keep what earlier releases added, among them
 the scan_clk trunk and its lead (section 4), the channel rows, the port
 buffer band, the grid and the spare cells (section 8). The partition's
 final layout has 3,661.5 um2 of cells and 21,556 placed cells (run
-ltr_cluster-28), and the base top's has 3,589.4 um2 of cells and 25,634
-placed cells (run ltr_top-33). Every figure that these runs measure is
-taken from the final layouts.
+ltr_cluster-28), and the base top's has 3,587.2 um2 of cells and 25,598
+placed cells (run ltr_top-35), which the ECO keeps. Every figure that
+these runs measure is taken from the final layouts.
 
 1. Hand-off package
 ===================
@@ -55,10 +54,11 @@ under ``build/handoff-eco/``, with the ECO's top in place of the base top
 and the partition's files unchanged. Release 1.5 is handed off as that
 package. The parasitics are taken from each level's sign-off run, which
 must have been made from the same final layout, and those of the ECO's
-top come from run ltr_top_eco-04. Every file is built from committed
-sources, and none is committed. The development run was still writing
-its packages when these notes were written, so their contents and timing
-were not checked here.
+top come from run ltr_top_eco-05. Every file is built from committed
+sources, and none is committed. The development runs gathered both
+packages, and the scan chain trace of each holds all 25,032 scan flops of
+the block on its 40 chains. Their contents and timing were not read back
+on the final layouts (section 11).
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
@@ -165,7 +165,7 @@ the partitions, between the 1.08 um halos of its two partitions. Every
 channel row ends in a tap cell on both sides. A fence keeps placed logic
 out of the channel rows, and its only members are the channel's spare
 cells (section 8). Decaps and fillers take the remaining sites. In the
-final layout of run ltr_top-33 each channel holds 358 taps, 1,439 or
+final layout of run ltr_top-35 each channel holds 358 taps, 1,439 or
 1,440 decap cells, 356 or 359 fillers and the 10 or 11 cells of its spare site,
 and no other cell, which fill its 459.05 um2 of rows (``make
 channel-cells`` in the own checks). The routed picture's density map
@@ -175,7 +175,7 @@ and is drawn darkest. Only the third channel has such a bin, which is
 why it looks darker than the other two.
 
 The pins of ``ltr_top`` are on three sides, as below (final layout of
-run ltr_top-33, which the ECO keeps).
+run ltr_top-35, which the ECO keeps).
 
 =====================================  ======  =====  ==============================================
 Pins                                   Side    Layer  Position
@@ -241,7 +241,7 @@ between the chip's supply and the feed points is the chip's and adds to
 the block's, so the chip must keep the supply at the feed points within
 its own budget, above the block's 3%.
 
-The drops on the final layouts are given below, from runs ltr_top-33 and
+The drops on the final layouts are given below, from runs ltr_top-35 and
 ltr_cluster-28. The sum is that of the two sign-off
 figures, as the run's own IR share check reads them.
 
@@ -253,9 +253,10 @@ VSS         1.435%               0.286%                  1.721%
 ==========  ===================  ======================  ==========================
 
 The top's worst drop reads 10.8 mV on VDD and 10.0 mV on VSS in run
-ltr_top-33, against 11.6 and 10.8 mV in release 1.5, since the SRAM clock gates lower the top's power at the
-workload from 109.54 to 84.81 mW. The power check of run ltr_top-33
-counts each partition at the 12.40 mW of its own run. The place of the
+ltr_top-35, against 11.6 and 10.8 mV in release 1.5, since the SRAM clock
+gates lower the top's power at the workload from 109.54 to 84.82 mW. The
+power check of run ltr_top-35 counts each partition at the 12.40 mW of
+its own run. The place of the
 worst node was not read again for this release. The decaps in the channels draw no static
 current, so they do not lower these drops. The SRAM power and so every
 drop that includes it rests on the typical SRAM model and is an
@@ -267,19 +268,19 @@ estimate.
 The clocks that the chip provides are listed below. Every functional clock
 is asynchronous to the others. The insertion figures are the latest clock
 arrival at any register or macro at SS. They come from the project's clock
-report of the layout of run ltr_top-33, read on flat timing with the
-parasitics that runs ltr_top-33 and ltr_cluster-28 extracted.
+report of the layout of run ltr_top-35, read on flat timing with the
+parasitics that runs ltr_top-35 and ltr_cluster-28 extracted.
 
 ================  ========  ==================================  =====================================
 Clock             Period    Insertion at SS (limit)             What the chip provides
 ================  ========  ==================================  =====================================
-``clk_core``      1.0 ns    493.7 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
+``clk_core``      1.0 ns    492.8 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
                                                                 adapter layer are balanced to 575 ps
 ``fclk_rx0..3``   1.0 ns    230.6 ps from the partition pin     the PHY's forwarded clocks,
                             in each partition (350 ps)          frequency-locked to clk_core, duty
                                                                 cycle 50% with at most 5% error
 ``pclk``          10 ns     not limited                         the APB clock
-``scan_clk``      10 ns     701.0 ps from the top pin to the    the shift clock, which every clock
+``scan_clk``      10 ns     701.8 ps from the top pin to the    the shift clock, which every clock
                             clk_core tree in shift mode (not    root takes in shift mode
                             limited)
 ================  ========  ==================================  =====================================
@@ -298,7 +299,7 @@ partitions' north edge, and a BUFx4 LVT beside each pin drives it. The
 four branches therefore hold the same cells and no delay buffer, so their
 delays scale alike from SS to FF. The clock ECO balances the pins on
 sign-off's extraction at SS, TT and FF together, and the clock report
-reads them 5.6, 5.8 and 5.8 ps apart on the layout of run ltr_top-33,
+reads them 4.1, 4.4 and 4.5 ps apart on the layout of run ltr_top-35,
 against 1.5, 1.5 and 1.6 ps in release 1.5. The design plan (section
 5.1) gives the reason for the trunk.
 
@@ -310,7 +311,7 @@ accessed, and in shift mode every gate is open and passes ``scan_clk``.
 No port or register behaviour changes, because an SRAM edge with the chip
 enable low writes nothing and its read data is not selected. At the
 workload the eight SRAMs draw 1.28 mW on their Liberty view, against
-22.60 mW with free-running clocks (run ltr_top-33). The gate adds about
+22.60 mW with free-running clocks (run ltr_top-35). The gate adds about
 35 ps at SS, which the clock stage takes up by tapping the tree higher,
 and the SRAM clock offsets below include it.
 
@@ -320,29 +321,29 @@ worst over both modes. Every figure is within its limit at every corner.
 ==========================================  ==============  =============  =============  ===============
 Figure                                      SS              TT             FF             Limit
 ==========================================  ==============  =============  =============  ===============
-clk_core skew across the hierarchy          77.8            63.8           57.3           100
-partition clk_core pins, spread             5.6             5.8            5.8            10 (plan)
-clk_core skew in a partition                13.0            9.4            10.8           80
+clk_core skew across the hierarchy          78.9            61.7           55.3           100
+partition clk_core pins, spread             4.1             4.4            4.5            10 (plan)
+clk_core skew in a partition                13.0            9.5            10.8           80
 fclk_rx skew in a partition                 29.1            19.2           15.2           80
-scan_clk skew in a partition, both trees    65.5 to 78.6    39.2 to 40.9   24.0 to 28.4   80
-scan_clk skew across the hierarchy          99.7            63.8           57.3           100
-lead of scan_clk pin over clk_core pin      54.4 to 67.3    48.3 to 50.0   39.1 to 43.5   45 to 72, 30 to
+scan_clk skew in a partition, both trees    67.4 to 76.8    38.4 to 40.0   23.7 to 27.2   80
+scan_clk skew across the hierarchy          97.3            61.7           55.3           100
+lead of scan_clk pin over clk_core pin      56.1 to 64.8    49.1 to 50.7   40.0 to 43.8   45 to 72, 30 to
                                                                                           57, 22 to 47
                                                                                           (plan)
-SRAMs ahead of their input registers        31.3 to 35.7    25.5 to 28.6   22.2 to 27.9   20 to 40 (plan)
+SRAMs ahead of their input registers        31.3 to 36.1    25.9 to 28.5   22.5 to 27.8   20 to 40 (plan)
 ==========================================  ==============  =============  =============  ===============
 
-Note that the scan_clk skew across the hierarchy (99.7 ps) and over both
-trees of cluster 2 (78.6 ps) lie within 1.5 ps of their limits at SS. The
-clock report of the ECO's top (run ltr_top_eco-04) was not available for
-these notes.
+Note that the scan_clk skew across the hierarchy (97.3 ps) and over both
+trees of cluster 2 (76.8 ps) lie within 3.2 ps of their limits at SS.
+The clock report of the ECO's top (run ltr_top_eco-05) reads within
+0.1 ps of the base top's.
 
 In shift mode ``scan_clk`` clocks both trees of a partition and every
 register of the top. The fclk_rx tree is reached from the partition's
 ``scan_clk`` pin through its test clock mux, and at SS its insertion from
-that pin (304.4 to 304.9 ps) exceeds that of the clk_core tree from the
-``clk_core`` pin (183.8 to 185.1 ps) by 119.8 to 120.6 ps, partition by
-partition, in run ltr_top-33. The top therefore drives each ``scan_clk`` pin ahead of the
+that pin (304.4 ps) exceeds that of the clk_core tree from the
+``clk_core`` pin (184.5 to 185.1 ps) by 119.3 to 119.9 ps, partition by
+partition, in run ltr_top-35. The top therefore drives each ``scan_clk`` pin ahead of the
 ``clk_core`` pin by a lead, from a trunk of its own that starts on the
 clk_core test mux's ``scan_clk`` input (Kapiti-LTR design plan, section
 5.6). The partition's shift constraints give its ``clk_core`` port a clock
@@ -352,15 +353,15 @@ reuses the partition's constraints must keep that relation. Its own
 sign-off reads 13.3 ps of clock skew in run ltr_cluster-28.
 
 Every partition's lead lies within the plan's band at every corner, at
-most 43.5 ps at FF against the 58 ps at which hold is judged, so the
+most 43.8 ps at FF against the 58 ps at which hold is judged, so the
 crossings from the fclk_rx tree into the clk_core tree are covered. The
 shift views of the partition leave the lead out, since it is the top's to
 deliver.
 
 The port budgets count from the mean clock arrival at the block's own port
-registers, not from the 575 ps figure. In run ltr_top-33 the mean
-clk_core arrival at the top's port registers is 417.3 ps at SS,
-317.7 ps at TT and 261.6 ps at FF. On the layouts of ``0b92375`` the mean
+registers, not from the 575 ps figure. In run ltr_top-35 the mean
+clk_core arrival at the top's port registers is 415.9 ps at SS,
+316.3 ps at TT and 260.2 ps at FF. On the layouts of ``0b92375`` the mean
 of the early and late clk_core arrivals at the partitions' registers was
 390.9 ps at SS and 242.9 ps at FF (flat timing of the hold budget), and
 that figure was not read on the final layouts. The views hold these
@@ -439,23 +440,24 @@ The hold budget times each level alone with the flow's own extraction,
 and the flat hierarchy with the netlists and parasitics of the sign-off
 runs, as ``make flat-timing`` does, so that both give the same flat
 figures. The results below are those of the own checks, the partition on
-the layout of run ltr_cluster-28 and the top on that of run ltr_top-33.
+the layout of run ltr_cluster-28 and the top on that of run ltr_top-35.
 The worst hold slack of each level alone is 5.1 ps in the partition and
-10.2 ps at the top. The flat hierarchy's worst hold slack, in ps over both
+10.1 ps at the top. The flat hierarchy's worst hold slack, in ps over both
 modes, is below.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
 ======================================  ===================  ===================  ========================
-flat hierarchy, functional mode         14.9                 12.4                 8.8
-flat hierarchy, shift mode              14.9                 12.4                 8.8
+flat hierarchy, functional mode         22.4                 17.3                 8.2
+flat hierarchy, shift mode              22.4                 17.3                 8.2
 ======================================  ===================  ===================  ========================
 
-The worst path from a partition into the top reads 10.9 ps at FF
-(u_cluster3's ``lane_check[3]`` count into the result store's
-``pair_wdata[400]``), and the worst input path into a partition 11.9 ps
+The worst path from a partition into the top reads 8.6 ps at FF
+(u_cluster3's ``lane_check[13]`` count into the result store's
+``pair_wdata[469]``), and the worst input path into a partition 11.2 ps
 in shift mode at FF (from ``adp_tx_data[539]``). The worst flat setup
-slack is 38.0 ps (functional, SS).
+slack is 6.0 ps (functional, SS), on the top's own APB decode path
+(section 11).
 
 Release 1.6 sets the hold margin by path group. The first hold repair of
 the partition runs at global route, and the repair after the route
@@ -472,10 +474,10 @@ partition    func   fclk_rx > fclk_rx                 35.4            18.8      
 partition    shift  scan_clk_core > scan_clk_core     39.7            20.6            7.7
 partition    shift  scan_clk > scan_clk               35.4            18.8            10.0
 partition    shift  scan_clk > scan_clk_core          62.5            28.9            5.1
-``ltr_top``  func   clk_core > clk_core               17.8            14.3            10.2
-``ltr_top``  func   pclk > pclk                       32.8            18.2            10.2
+``ltr_top``  func   clk_core > clk_core               22.3            17.1            10.1
+``ltr_top``  func   pclk > pclk                       32.8            18.3            10.3
 ``ltr_top``  func   fclk_rxN > fclk_rxN               273.6 to 274.1  344.9 to 345.4  385.5 to 385.9
-``ltr_top``  shift  scan_clk > scan_clk               17.8            14.3            10.2
+``ltr_top``  shift  scan_clk > scan_clk               22.3            17.1            10.1
 ===========  =====  ================================  ==============  ==============  ==============
 
 The partition's own sign-off (run ltr_cluster-28) reads 7.1 ps of hold
@@ -491,11 +493,11 @@ the specification.
 ==========================================  ==================  ==================
 Launch > capture                            ``ltr_cluster``     ``ltr_top``
 ==========================================  ==================  ==================
-clk_core > clk_core                         319 (0.71%)         473 (1.12%)
-scan_clk > scan_clk                         16 (0.04%)          41 (0.10%)
+clk_core > clk_core                         319 (0.71%)         436 (1.01%)
+scan_clk > scan_clk                         16 (0.04%)          27 (0.06%)
 scan_clk > scan_clk_core                    4 (0.01%)           none
 scan_clk_core > scan_clk_core               9 (0.02%)           none
-total (limit)                               348, 0.78% (8%)     514, 1.21% (10%)
+total (limit)                               348, 0.78% (8%)     463, 1.07% (10%)
 ==========================================  ==================  ==================
 
 The same buffers are given below by the place they serve. The partition
@@ -504,23 +506,25 @@ boundary row sums the report's rows of the boundary pins.
 ==========================================  ==================  ==================
 Place                                       ``ltr_cluster``     ``ltr_top``
 ==========================================  ==================  ==================
-scan chains                                 22 (0.05%)          194 (0.46%)
-core logic, the crossings included          1 (0.00%)           145 (0.34%)
+scan chains                                 22 (0.05%)          276 (0.64%)
+core logic, the crossings included          1 (0.00%)           54 (0.12%)
 crossbar inputs                             274 (0.62%)         none
-SRAM inputs                                 none                84 (0.20%)
-partition boundary pins                     51 (0.11%)          91 (0.22%)
-total (limit)                               0.78% (8%)          1.21% (10%)
+SRAM inputs                                 none                84 (0.19%)
+partition boundary pins                     51 (0.11%)          49 (0.12%)
+total (limit)                               0.78% (8%)          1.07% (10%)
 ==========================================  ==================  ==================
 
 With the chains in clock order the partition's scan links need almost no
 buffers (22, against 2,134 in release 1.5), and no fclk_rx path needs
 one. The crossbar inputs now hold most of the partition's buffers. At the
-top the chain buffers fell from 300 to 194, while those on core logic,
-SRAM inputs and the partition boundary pins (78 of them on ``res_lane``)
-rose, and the cause of that rise was not traced. SRAM read data needs no
-buffer, since the SRAM's clock-to-output is 218 ps. The SRAM figures rest
-on the typical SRAM model and are estimates. The hold budget of the ECO's
-top (run ltr_top_eco-04) was not available for these notes.
+top, where only two chains are restitched (section 7), the chain buffers
+fell from 300 to 276, while those on core logic (54, from 15), SRAM
+inputs (84, from 47) and the partition boundary pins (49, 36 of them on
+``res_lane``) rose, and the cause of that rise was not traced. SRAM read
+data needs no buffer, since the SRAM's clock-to-output is 218 ps. The SRAM figures rest
+on the typical SRAM model and are estimates. The hold budget of the
+ECO's top (run ltr_top_eco-05) counts the same buffers, and its flat
+hierarchy reads 22.2, 17.1 and 8.2 ps at SS, TT and FF.
 
 7. Scan
 =======
@@ -540,18 +544,20 @@ In release 1.6 both levels restitch their chains after the clock tree,
 in the order of the clock gates and leaf buffers that clock their flops,
 so that a chain crosses from one leaf to another as seldom as it can.
 Each chain keeps its ``scan_in`` and ``scan_out`` pins and its domain. In
-the partition 4,968 of the 5,242 links join two flops on one leaf buffer
-(run ltr_cluster-28, against 2,630 in release 1.5). The tester must take
-each chain's flop order and parity from the trace of the final netlists
-of the release, never from an earlier one.
+the partition every chain is restitched, and 4,968 of the 5,242 links
+join two flops on one leaf buffer (run ltr_cluster-28, against 2,630 in
+release 1.5). At the top only chains 36 and 37 are restitched. Chains 32
+to 35 and 38 pass from a flop to the next through that flop's output
+inverter, which the restitch does not trace, so they are left in the
+order of placement, as is chain 39. The tester must take each chain's
+flop order and parity from the trace of the final netlists of the
+release, never from an earlier one.
 
-The scan chain table is normally generated by ``make scan-table`` from
-the trace in the hand-off package. It was not generated for these notes,
-since the development run had not yet written its package and its trace
-of the top holds an error. The table below is taken by hand from the
-trace of the final netlists of runs ltr_cluster-28 and ltr_top-33 in the
-own checks (scan shift test of each level). The partition's scan shift
-passed on all 8 chains.
+The scan chain table below is generated by ``make scan-table`` from the
+trace in the hand-off package of the base top (run ltr_top-35), which
+the ECO keeps. The trace counts 25,032 scan flops, all of them on the 40
+chains, and 148 spare scan flops on none. The scan shift test passed on
+every chain of both levels.
 
 ============  ==========  =======  =========  ==========
 Chains        Domain      Flops    Latency    Inverted
@@ -560,15 +566,10 @@ Chains        Domain      Flops    Latency    Inverted
 8c+4          clk_core    633      633        yes
 8c+5, 8c+6    fclk_rx     677      676        yes
 8c+7          fclk_rx     675      674        yes
+32 to 37      clk_core    592      592        no
+38            clk_core    587      587        yes
+39            pclk        53       53         yes
 ============  ==========  =======  =========  ==========
-
-The top's chains 32 to 39 are not given, because its scan shift test
-failed on the final netlist of run ltr_top-33. The trace counts 25,032
-scan flops, of which 22,897 are on a chain and 148 are spares, and it
-follows chains 32, 33, 34 and 38 through only 72, 14, 174 and 3 flops.
-Three flops of the top each drive the SI pins of two flops, so the top's
-restitching left forks in its chains. The top's chains must be repaired
-before the block is tested.
 
 Chains 8c+5 to 8c+7 start with the partition's falling-edge PHY RX capture
 flops (64, 160 and 64 of them). The spare scan flops of both levels
@@ -594,7 +595,7 @@ into ``build/checks/spares/LEVEL.rpt``. It also fails if a spare is not
 fixed, if an input is off its tie or an output drives a net, or if a
 count differs from the plan. The maps below come from the own checks, the
 partition's on the layout of run ltr_cluster-28 and the top's on that of
-run ltr_top-33, in four columns of the die and two bands split at
+run ltr_top-35, in four columns of the die and two bands split at
 half its height. The partition's regions are 38.1 um wide and split at
 y = 22.4 um. The top's columns are 161.3 um wide, about one partition
 each (cluster 0 to 3 west to east), and split at y = 80.6 um.
@@ -623,9 +624,9 @@ sites. 27 stand over its logic rows, and one stands in each partition
 channel, in the row nearest the channel's middle (sites 27, 28 and 29).
 The channel sites count to the south band, which holds the rows above the
 partitions, and the north band holds those around and above the SRAMs.
-The table is that of the base top (run ltr_top-33), with all 300 spares
-free. The ECO takes eight of them (section 12), and its spare map (run
-ltr_top_eco-04) was not available for these notes.
+The table is that of the base top (run ltr_top-35), with all 300 spares
+free. The ECO takes eight of them (section 12), three INVx2, one
+NAND2x1, three NOR2x1 and one AOI21x1, and leaves 292 free.
 
 =========================  ===  =====  ====  =====  ===  ===  ====  ======  ======  =====
 Region                     INV  NAND2  NOR2  AOI21  MUX  BUF  SDFH  DFFHQN  DFFASR  Total
@@ -660,17 +661,31 @@ clock offsets of section 4 and the IR drop of section 3.
 10. Open items
 ==============
 
-Runs ltr_cluster-28 and ltr_top-33 ended in SIGNOFF PASS. The own checks
-of their layouts failed at the top's scan shift test, whose chains 32 to
-38 are forked in the final netlist (section 7), and this item must be
-closed before release 1.6 is handed off. The ECO's run ltr_top_eco-04 and
-its checks had not finished when these notes were written. The items
-that stay open from release 1.5 and their meaning for integration are
+Runs ltr_cluster-28 and ltr_top-35 ended in SIGNOFF PASS, and run
+ltr_top_eco-05 in SIGNOFF FAIL. Sign-off's gate-level simulation of the
+ECO's top failed test ``eb_close_reset`` (seed 5) on the final netlist,
+with each of the four fills of unknown states, as below::
+
+    cluster 1 recentre at cycle 7367, words skipped
+    BENCH FAIL 7368.500 ns: cluster 1 adp_rx_valid 0 1 cycles after the first new word of a recentre
+    BENCH FAIL 7369.500 ns: cluster 1 presented 1 new words after a recentre (skip 1), expected 2
+
+The same test passed on the ECO's synthesized netlist and on the final
+netlist of the first development run's ECO (run ltr_top_eco-04), and
+equivalence of the failing netlist with the ECO's RTL passed in
+functional mode. The base top's bench holds no such test, so the run
+does not show whether the final netlist of run ltr_top-35 fails it too.
+The cause was not traced, and this item must be closed before release
+1.6 is handed off. The open items and their meaning for integration are
 given below.
 
 ==============================  ===========================================  =========================================
 Item                            Figure                                       For integration
 ==============================  ===========================================  =========================================
+gate-level simulation of the    test ``eb_close_reset`` (seed 5) fails on    a cluster's RX valid sequence after a
+ECO's top                       the final netlist of run ltr_top_eco-05:     recentre is not shown right on the
+                                cluster 1 presents 1 new word after a        delivered netlist
+                                recentre where 2 are expected
 partition mutants seen only     cluster mutants 0, 5, 21 and 106, top        none at the block's ports. The top never
 at the partition's ports        mutant 96 and mutant 15 of the second        gives the partition the stimulus that
                                 draw have no test, because no bench of       shows them (verification plan, section
@@ -683,10 +698,13 @@ mutant 20 of the second draw    history bit 11 of lane 9 in cluster 2        a l
                                 The draw catches 27 of 30 and 20 of 20
                                 (development run so-tst-8)
 shift scene of the top's        sign-off times the partitions on their       flat timing stands in and meets every
-sign-off                        functional views in shift mode, so PHY RX    corner in shift mode, with 309.3 ps of
-                                data into the partitions is untimed there    setup from ``phy_rx_data`` and 11.9 ps
+sign-off                        functional views in shift mode, so PHY RX    corner in shift mode, with 311.3 ps of
+                                data into the partitions is untimed there    setup from ``phy_rx_data`` and 11.2 ps
                                 (section 11)                                 of hold from ``adp_tx_data[539]`` at
-                                                                             FF (layout of run ltr_top-33)
+                                                                             FF (layout of run ltr_top-35)
+setup margin of the top at SS   6.1 ps in run ltr_top-35 (6.0 ps in          none at the block's ports. The path runs
+                                run ltr_top_eco-05), against the 30 ps       from the APB bridge to the register
+                                that the repair after the tree keeps         file inside the top (section 11)
 ==============================  ===========================================  =========================================
 
 11. What was run and what was not
@@ -694,26 +712,40 @@ sign-off                        functional views in shift mode, so PHY RX    cor
 
 Both levels were built from a clean checkout by ``make signoff`` with
 records, and the sign-off command was run on each layout. Run
-ltr_cluster-28 passed 27 checks and run ltr_top-33 passed 29, equivalence,
-the goals, DRC, LVS, the bench, coverage and mutants among them. The
-other checks did not apply, because the kit has no antenna rules, no
-rebuilt view or failing case is listed, the base top's configuration
-freezes nothing and the record check wrote its figures to
-``runs/signoff.csv`` without comparing them. The own checks then ran on
-these layouts: flat timing and the clock report on sign-off's extraction,
-the threshold-voltage mix and the IR share, and for each level the
-hold-buffer share, the hold budget, utilisation, the spare map, the X
-check after reset and the scan shift. All passed but the top's scan shift
-(section 7). The ECO's top (run ltr_top_eco-04), its own checks and the
-hand-off packages were still running when these notes were written.
+ltr_cluster-28 passed 27 checks and run ltr_top-35 passed 29,
+equivalence, the goals, DRC, LVS, the bench, coverage and mutants among
+them. Run ltr_top_eco-05 passed 29 and failed the gate-level simulation
+(section 10). The other checks did not apply, because
+the kit has no antenna rules, no rebuilt view or failing case is listed,
+the base top's configuration freezes nothing and the record check wrote
+its figures to ``runs/signoff.csv`` without comparing them. The own
+checks then ran on these layouts: flat timing and the clock report on
+sign-off's extraction, the threshold-voltage mix and the IR share, and
+for each level the hold-buffer share, the hold budget, utilisation, the
+spare map, the X check after reset and the scan shift. On the ECO's top
+they ran as the ECO's checks, with its wiring and clock coupling against
+the base top, its equivalence with the ECO's RTL and its hand-off
+package. Every own check passed on the three layouts.
 
-The top's setup slack is 38.3 ps (functional, SS) and its hold slack
-8.8 ps (FF) in run ltr_top-33, against 45.4 ps and 9.0 ps in run
-ltr_top_eco-03 of release 1.5. The repair after the tree keeps 30 ps of
-setup at SS, which the run meets. The partition's worst setup slack is
-59.5 ps in run ltr_cluster-28, in functional mode at SS, where release 1.5
-read 126.0 ps, since the RVT scan flops have a longer clock-to-output.
-Its worst hold slack is 7.1 ps, in shift mode at FF.
+The base top of the first development run (run ltr_top-34) passed
+sign-off too, but its restitch had left forks in five of the top's
+chains, so its scan shift, the hand-off packages and the scan table
+failed. The restitch now leaves such a chain as placed (section 7), and
+the top was built and signed off again as run ltr_top-35. The partition's
+layout did not change.
+
+The top's setup slack at SS is 6.1 ps in run ltr_top-35 and 6.0 ps in run
+ltr_top_eco-05, against 45.4 ps in run ltr_top_eco-03 of release 1.5, on
+the APB address decode path (``u_apb_bridge.access_addr[11]`` to
+``u_registers.response_data[3]``). It is positive, but it fell well
+under the 30 ps that the repair after the tree keeps, because the
+detailed route took it to -8.9 ps on the flow's extraction and the repair
+after the route recovered it only to 7.9 ps. The top's hold slack is
+8.2 ps (FF) in run ltr_top-35 and 8.1 ps in run ltr_top_eco-05, against
+9.0 ps in release 1.5. The partition's worst setup slack is 59.5 ps in
+run ltr_cluster-28, in functional mode at SS, where release 1.5 read
+126.0 ps, since the RVT scan flops have a longer clock-to-output. Its
+worst hold slack is 7.1 ps, in shift mode at FF.
 
 The package was read back by hand on the layouts of commit ``0b92375``,
 built before release 1.0, and this was not repeated on the final
@@ -782,30 +814,81 @@ on a port it had opened as a slip (section 4.5), because CTRL[4] clears
 the flags of all four clusters at once.
 
 Release 1.6 applies the ECO by its script to the base top of run
-ltr_top-33. Each bit takes the nearest site that holds its cells and taps
+ltr_top-35. Each bit takes the nearest site that holds its cells and taps
 the repeater stage of its cluster's ``sts_eb_slip`` net nearest that
 site, with repeaters found by their Liberty function. On this base the
 rule puts bit 3 on site 28, the spare site of the middle partition
 channel, where release 1.5 used site 10. The estimated load of the new
 branch must lie within the tap driver's limit, or a spare BUFx4 would
-drive the branch.
+drive the branch. The mapping is given below, from the ECO's own mapping
+report, with each cell's origin and the estimated load of each tap net
+against its driver's limit. No bit needed the buffer.
+
+=====  ====  ======================================  ===========  ==============
+Bit    Site  Cells and place (um)                    Tap net      Load / limit
+=====  ====  ======================================  ===========  ==============
+0      03    spare_03_1 INVx2 (310.6, 58.3),         net4950      43.2 / 82.5 fF
+             spare_03_5 NOR2x1 (311.0, 58.3)
+1      03    spare_03_2 INVx2 (310.8, 58.3),         ``_04875_``  28.0 / 36.5 fF
+             spare_03_6 NOR2x1 (311.0, 58.1)
+2      03    spare_03_3 NAND2x1 (310.4, 58.1),       net4952      23.7 / 51.2 fF
+             spare_03_7 AOI21x1 (311.1, 57.8)
+3      28    spare_28_1 INVx2 (322.3, 25.9),         net4955      28.8 / 69.0 fF
+             spare_28_5 NOR2x1 (322.2, 26.2)
+=====  ====  ======================================  ===========  ==============
 
 While the ECO's nets are routed, every clock wire on M2 to M7 is fenced
-by a routing obstruction, which is removed before the layout is checked
-and saved. Within 1 um of a pin of the change the fence narrows to the
-clock rule's spacing. The full guard left no room to reach the D pin of
-``link_open[0]`` beside its clock pin on this base, and the router left a
-short there. The script stops if the change leaves a failing path of its
-own in any mode and corner, or a slew, capacitance or fanout violation
-that the base's final report does not hold or that the change made
-worse. The base top's own slew of 320.23 ps at ``rebuffer7179/A`` (flow
-extraction) is such a violation of the base, and sign-off's electrical
-check passes on it.
+by a routing obstruction (14,988 of them on this base), which is removed
+before the layout is checked and saved. Within 1 um of a pin of the
+change the fence narrows to the clock rule's spacing, which 110 of them
+do here. On the base of the first development run (ltr_top-34) the full
+guard left no room to reach the D pin of ``link_open[0]`` beside its
+clock pin, and the router left a short there. The script stops if the
+change leaves a failing path of its own in any mode and corner, or a
+slew, capacitance or fanout violation that the base's final report does
+not hold or that the change made worse. That base held such a
+violation, a slew of 320.23 ps at ``rebuffer7179/A`` (flow extraction)
+that sign-off's electrical check passes. The final report of run
+ltr_top-35 lists no violator, and the ECO's layout has none.
 
-No cell is added, removed, moved or resized by the ECO, the fill
-included, and only the nets whose pins change are routed again. The
-ECO's mapping, the wiring and clock coupling checks against the base top,
-its timing before and after, and its slew figures are those of run
-ltr_top_eco-04, which had not finished when these notes were written. The
-hand-off package of release 1.6 is to be that of the ECO's top, with the
-partition's unchanged, in ``build/handoff-eco/``.
+No cell was added, removed, moved or resized, the fill included. The 18
+nets whose pins changed were routed again, eight of them new, and every
+other wire was held. The wiring check of the ECO's layout against its
+base top lists the metal layers M1 to M7 and the via layers V1 to V6 as
+changed, with 746.4 um of wire added and 491.2 um removed, so those are
+the masks that change against the base top. The base layers, the grid
+above M7, the pins and the outline are those of the base top.
+
+Of the 262 clock nets, 57 changed their capacitance on the ECO's
+extraction, by +0.015 fF in all (1,561.531 to 1,561.546 fF at each
+corner), and the largest change is -0.059 fF on ``clknet_0__06497_``. The
+nearest ECO wire beside a clock wire lies 0.054 um away on M3
+(``clknet_leaf_31__06497_``), and the check finds every ECO wire at its
+layer's clock spacing or more. The clock report of the ECO's top reads
+within 0.1 ps of the base top's (section 4).
+
+The ECO's timing is given below, in ps, from the sign-off runs of the
+base top (ltr_top-35) and of the ECO's top (ltr_top_eco-05).
+
+==============  ====================  ====================
+Mode, corner    Setup, before/after   Hold, before/after
+==============  ====================  ====================
+func SS         6.1 / 6.0             22.4 / 22.2
+func TT         194.0 / 193.3         17.3 / 17.1
+func FF         210.6 / 210.6         8.2 / 8.1
+shift SS        3960.0 / 3960.1       22.4 / 22.2
+shift TT        4266.1 / 4266.7       17.3 / 17.1
+shift FF        4445.1 / 4443.6       8.2 / 8.1
+==============  ====================  ====================
+
+The paths through the new gates have at least 83.1 ps of setup at SS
+(spare_28_1 into ``link_open[3]``) and 57.5 ps of hold at FF (spare_03_3
+into ``link_open[2]``), by the ECO's own report on the flow's
+extraction. The electrical check of run ltr_top_eco-05 finds no pin over
+its limit. Its worst slew at SS is 286.4 ps at ``output3111/A``, as on
+the base top. Flat timing of the ECO's top with the partitions met setup
+(5.8 ps at func SS) and hold (8.2 ps at FF) at every corner in both
+modes. The ECO's top failed one test of sign-off's gate-level simulation
+(section 10). The hand-off package of release 1.6 is that of the
+ECO's top, with the partition's unchanged, in ``build/handoff-eco/``, and
+its SPEF files are those of run ltr_top_eco-05.
