@@ -737,10 +737,10 @@ layout did not change.
 The top's setup slack at SS is 6.1 ps in run ltr_top-35 and 6.0 ps in run
 ltr_top_eco-05, against 45.4 ps in run ltr_top_eco-03 of release 1.5, on
 the APB address decode path (``u_apb_bridge.access_addr[11]`` to
-``u_registers.response_data[3]``). It is positive, but it fell well
-under the 30 ps that the repair after the tree keeps, because the
-detailed route took it to -8.9 ps on the flow's extraction and the repair
-after the route recovered it only to 7.9 ps. The top's hold slack is
+``u_registers.response_data[3]``). It is positive, but well under the
+30 ps that the repair after the tree keeps. On the flow's extraction that
+repair ends at 30.4 ps, and the final repair after the detailed route at
+7.9 ps. The cause of the loss was not traced. The top's hold slack is
 8.2 ps (FF) in run ltr_top-35 and 8.1 ps in run ltr_top_eco-05, against
 9.0 ps in release 1.5. The partition's worst setup slack is 59.5 ps in
 run ltr_cluster-28, in functional mode at SS, where release 1.5 read

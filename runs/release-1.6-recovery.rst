@@ -342,9 +342,10 @@ gives it::
 
 The slack is positive, so sign-off passes, but it is well under the 30 ps
 that the repair after the tree keeps. On the flow's extraction that
-repair ends at 30.4 ps in both tops of release 1.6. In run ltr_top-35 the
-detailed route then left -8.9 ps and the repair after it 7.9 ps, where
-run ltr_top-34 read 30.4 and 25.2 ps. The cause was not traced.
+repair ends at 30.4 ps in both tops of release 1.6. The flow's later
+stages of run ltr_top-35 read 8.0 ps after the repair at global route,
+-8.9 ps after the detailed route and 7.9 ps after the final repair, where
+run ltr_top-34 read 12.5, 30.4 and 25.2 ps. The cause was not traced.
 
 The top gained 91 hold buffers (8.9 um2) against release 1.5. Its chain
 hop buffers fell from 300 to 276, while those on core logic rose from 67
