@@ -969,3 +969,28 @@ the margins are expected to give 161 um2 of the 224 um2 needed, and the
 other 63 um2 must come from Vt and size recovery, about half of its
 bound. The top meets its target through the SRAM clock gates alone, and
 the partitions add about 4.3 mW more.
+
+11.4 Results
+------------
+
+The layouts of release 1.6 are compared with the expected figures below.
+The measured figures come from sign-off runs ltr_cluster-28 and
+ltr_top_eco-05, whose layouts release run 1.6 builds again.
+
+=====================================  ===========  ==========  ==========
+Figure                                 Expected     Measured    Target
+=====================================  ===========  ==========  ==========
+partition cell area                    3,663 um2    3,661.5     3,663 um2
+                                                    um2
+partition power                        12.18 mW     12.40 mW    12.41 mW
+partition hold buffers                 about 2.2%   0.78%       3%
+partition hold buffers on SI pins      about 0.2%   0.05%       1%
+top power                              about 84 mW  84.82 mW    104.0 mW
+=====================================  ===========  ==========  ==========
+
+The RVT scan flops saved less than expected (sequential power 6.72 to
+6.38 mW), and the rest of the partition's saving came from its
+combinational logic (4.63 to 4.14 mW), which holds the hold buffers and
+the port buffers. The hold buffers' area fell from 241.2 to 28.4 um2 of
+the 225.7 um2 recovered, so the chains in clock order and the later first
+hold repair met the area target, with little from Vt and size recovery.
