@@ -35,6 +35,8 @@ Release  Commit    Sign-off runs                    Verdicts                    
                    ltr_top_eco-01                   FAIL (electrical)
 1.5      67b2b51   ltr_cluster-24, ltr_top-30,      PASS, PASS, PASS            48 passed, none
                    ltr_top_eco-03                                               failed
+1.6      97a27aa   ltr_cluster-29, ltr_top-36,      PASS, PASS, OPEN            48 passed, none
+                   ltr_top_eco-06                   (gatesim)                   failed
 =======  ========  ===============================  ==========================  ==================
 
 Release 1.5 is the first release whose run signs off the block: every
@@ -415,3 +417,110 @@ records and check excerpts, ``runs/runs.csv`` and ``signoff/pending``,
 and add the script that compares the cells of two DEFs for the masks'
 record (``scripts/def_cells.py``).
 
+8. Release 1.6
+==============
+
+Release 1.6 is commit ``97a27aa``, from which release run 1.6 was made.
+It keeps the function of release 1.5 and recovers area and power at both
+levels: the partition is rebuilt with new flow steps, the top is rebuilt
+on the partition's new views with a clock gate on each SRAM, and the slip
+ECO is applied again by its script to the new base top. The changes since
+release 1.5 are listed below.
+
+* Breakdown. Release run 1.5 was taken apart by power group, unit and
+  hold buffer cause (run record ``runs/release-1.5-breakdown.rst``), and
+  the design plan's section 11 derives the recovery from it.
+* SRAM clock gates. Each SRAM is clocked through a clock gate enabled by
+  its registered chip enable and opened by ``scan_en`` in shift. The
+  SRAMs' Liberty power fell from 22.60 to 1.28 mW, because the workload
+  enables them in 1.1% of its cycles (run record
+  ``runs/ltr_top-32-sram-clock-gates.rst``). The bench, coverage,
+  mutants and equivalence passed unchanged, and the ECO's register patch
+  applies unchanged.
+* Partition flow. Scan flops are RVT, chains are restitched in the order
+  of their clock leaves and gates once the tree stands, hold repair keeps
+  a margin by path group and starts at global route, and power recovery
+  runs after the tree (run record
+  ``runs/ltr_cluster-25-area-power-recovery.rst``, design plan sections
+  5.3, 5.5 and 8). The partition's hold buffers fell from 3,047 (6.26%)
+  to 348 (0.78%), and those on scan inputs from 2,129 to 20.
+* Top flow. The repair after the tree keeps 30 ps of setup, after the
+  trace of release 1.5's setup loss to that repair (run record
+  ``runs/ltr_top-31-setup-trace.rst``). The top's chains are restitched in
+  clock order where the trace reaches scan_out through buffers alone,
+  which holds for two of its eight chains; the other five hop through a
+  flop's output inverter and stay as placed.
+* ECO. Its clock guards stand at the clock rule's spacing within 1 um of
+  the change's pins, since the wider guard left link_open[0]'s D pin
+  unreachable beside its clock pin, and a violator already in the base's
+  final report stops it only if the change made it worse. Bit 3 now
+  takes site 28, the site nearest its tap, and 18 nets are rerouted.
+* Goals. The partition's configuration holds cell area at most
+  3,663 um2 and power at most 12.41 mW, and both tops' power at most
+  104.0 mW, as targets of this release.
+* Records. The layouts' figures were recorded before the run from
+  development runs ltr_cluster-28, ltr_top-35 and ltr_top_eco-05
+  (``SIGNOFF_ARGS=--record``). A first development run (ltr_top-34,
+  ltr_top_eco-04) passed sign-off at every level but failed the top's scan
+  shift, hand-off and scan table on forked chains, which the restitch fix
+  removed.
+
+Release run 1.6 was ``make signoff`` from a clean checkout of
+``97a27aa`` with ``build/`` linked to an empty folder, on a 15-core host
+at 8 sign-off jobs and 4 threads a layout stage. CI ran beside it for
+part of the time. The steps of the run took the times below.
+
+================================================  ================
+Step                                              Time
+================================================  ================
+partition build, synthesis to GDS and views       3.6 min
+partition whole sign-off, beside the top build    within 10.8 min
+top build, synthesis to GDS                       10.8 min
+top whole sign-off, after the partition's         25.9 min
+own checks, pictures and hand-off of the base     3.7 min
+ECO sources, synthesis and layout                 0.9 min
+ECO whole sign-off                                25.6 min
+ECO's own checks, pictures and hand-off           2.9 min
+whole run                                         73.4 min
+================================================  ================
+
+The partition ended in SIGNOFF PASS (28 checks passed) and the base top
+in SIGNOFF PASS (30 checks passed), the record check included. The ECO's
+top ended in SIGNOFF OPEN: 30 checks passed, and its gate-level run of
+``test=eb_close_reset`` with seed 5 on the final netlist, which stands in
+``signoff/pending``, failed (run record
+``runs/ltr_top_eco-05-release-1.6-base.rst``). All 48 steps of the run
+passed, so the run ended "not signed off" on the ECO's verdict alone. The
+three layouts are those of runs ltr_cluster-28, ltr_top-35 and
+ltr_top_eco-05 bit for bit. The report excerpts
+(``runs/signoff/ltr_cluster-29.txt``, ``runs/signoff/ltr_top-36.txt`` and
+``runs/signoff/ltr_top_eco-06.txt``), the own checks' output
+(``runs/checks/own-checks-release-1.6.txt``, with the clock reports, hold
+budgets, hold buffers, spare maps, channel counts, the ECO's wiring and
+clock nets beside it), the pictures and the IR drop maps come from this
+run. Both hand-off packages were gathered with every file (76 s and
+22 s).
+
+Area and power against release run 1.5 are compared below. The partition
+figures come from runs ltr_cluster-24 and ltr_cluster-29, the top's from
+runs ltr_top_eco-03 and ltr_top_eco-06.
+
+=====================================  ================  ================
+Figure                                 Release run 1.5   Release run 1.6
+=====================================  ================  ================
+partition cell area                    3,887.2 um2       3,661.5 um2
+partition power                        13.26 mW          12.40 mW
+partition hold buffers                 6.26%             0.78%
+partition hold buffers on scan inputs  4.21%             0.05%
+top power                              109.54 mW         84.82 mW
+SRAMs' Liberty power                   22.60 mW          1.28 mW
+top setup at SS                        45.4 ps           6.0 ps
+placed cells, both levels              122,806           111,822
+=====================================  ================  ================
+
+CI (``.ci/run``) took 20.8 minutes from a fresh clone of commit
+``97a27aa`` with an empty HOME and 4 cores for its sign-off jobs
+(``CI_CORES``), beside the release run, and ended in 20 passed, 0
+failed. The commits after ``97a27aa`` change only the README, this
+document, the design plan's section 11.4, the run records and check
+excerpts, ``runs/runs.csv`` and the pictures.

@@ -65,3 +65,6 @@ ltr_top-34,ltr_top,db54a92,signoff,38.3,0,8.8,0,0,3589.4,development run of rele
 ltr_top_eco-04,ltr_top_eco,b73ec59,signoff,38.1,0,8.8,0,0,3589.4,slip ECO on ltr_top-34: SIGNOFF PASS; 30 passed; bit 3 on site 28; clock guards narrowed beside the change's pins; 18 nets rerouted; ECO checks passed; the run ended 43 passed and 5 failed, all from the top's forked chains
 ltr_top-35,ltr_top,e8e0f1e,signoff,6.1,0,8.2,0,0,3587.2,second development run of release 1.6 on ltr_cluster-28 (restitch leaves chains that hop through output inverters as placed: 2 of the top's 8 restitched): SIGNOFF PASS; 29 passed; power 84.82 mW; setup at SS 6.1 ps on the APB address decode path; scan shift, hand-off and scan table passed; recorded
 ltr_top_eco-05,ltr_top_eco,e8e0f1e,signoff,6.0,0,8.1,0,0,3587.2,slip ECO on ltr_top-35: SIGNOFF FAIL on gatesim alone (final netlist, test=eb_close_reset seed 5: cluster 1 presents 1 new word after a skip, 2 expected); 29 passed; every ECO own check passed; recorded
+ltr_cluster-29,ltr_cluster,97a27aa,signoff,59.5,0,7.1,0,0,3661.5,release run 1.6 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed, record included; layout of run ltr_cluster-28 bit for bit; power 12.405 mW; hold buffers 0.78%, 0.05% on scan inputs
+ltr_top-36,ltr_top,97a27aa,signoff,6.1,0,8.2,0,0,3587.2,release run 1.6, base top (layout of run ltr_top-35 bit for bit): SIGNOFF PASS; 30 passed, record included; power 84.82 mW
+ltr_top_eco-06,ltr_top_eco,97a27aa,signoff,6.0,0,8.1,0,0,3587.2,release run 1.6, slip ECO (layout of run ltr_top_eco-05 bit for bit): SIGNOFF OPEN; 30 passed, gatesim open (pending row: eb_close_reset seed 5 on the final netlist); 48 steps passed, none failed; 73.4 min whole run
