@@ -26,6 +26,8 @@ No.    what                                            result
        ``tests/cases/ltr_eco_race_probe.sv`` compiled
        beside the bench as a second top level
 4      run 1's final-netlist build with the same probe  fails exactly as run 1
+5      run 2's RTL build with a probe that counts      passes as run 2; 0 coincident
+       coincident falling edges of fclk_rx1, clk_core  falling edges
 =====  ==============================================  =====================================
 
 The bench's messages of runs 2 and 3, which compile the same RTL and bench:
@@ -54,11 +56,14 @@ for cycle.
   the two builds (the bench's own shift report differs by 4 ps, and the
   recentres of clusters 2 and 3 by 10 and 11 cycles), so the bench's
   clock stimulus depends on the order of evaluation.
-* A likely source, read in the bench but not shown edge by edge: the
-  forwarded clock source computes each edge's wander from the core cycle
-  count at its own falling edge, and the bench increments that count at
-  the core clock's falling edge; where both fall in one time step, the
-  value read depends on which process runs first.
+* The source of the order dependence is not found. One candidate read in
+  the bench, the forwarded clock source taking the core cycle count at
+  its falling edge while the bench increments it at the core clock's
+  falling edge, was tested and not seen: a fifth build (run 2's RTL with
+  a probe that counts falling edges of ``fclk_rx1`` in the same time step
+  as ``clk_core``'s) passes as run 2 does and counts 0 such edges. The ECO's
+  bench patch, which steps each forwarded clock's phase edge by edge, was
+  not examined for it.
 
 3. Probe trace (runs 3 and 4, cluster 1)
 ========================================
