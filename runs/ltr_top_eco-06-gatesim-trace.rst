@@ -25,7 +25,7 @@ No.    what                                            result
 3      run 2's RTL build, with the passive probe       fails exactly as run 1
        ``tests/cases/ltr_eco_race_probe.sv`` compiled
        beside the bench as a second top level
-4      run 1's final-netlist build with the same probe  fails exactly as run 1
+4      run 1's netlist build with the same probe       fails exactly as run 1
 5      run 2's RTL build with a probe that counts      passes as run 2; 0 coincident
        coincident falling edges of fclk_rx1, clk_core  falling edges
 =====  ==============================================  =====================================
