@@ -696,6 +696,23 @@ Section 3.2 of the interface specification states that a repeated word is
 presented with valid low, and the bench takes that to mean that its data
 is on the port.
 
+A skip is seen at the first word whose index lies beyond the next one
+expected. An idle cycle sends the all-zero word, so where the skipped
+words and the first new word are all idle, the first new word equals the
+next expected word and the skip shows only at the second. The model then
+marks the recentre as ambiguous: the word of the cycle before was taken
+as the next word, and equals the word just before the one found. If
+adp_rx_valid is low in the cycle after the one that showed the skip, the
+recentre is placed a cycle earlier, with both words new, and the model
+prints that it did so. At such a skip the bench can tell neither a close
+one cycle late from an on-time one, nor one new word from two with an
+idle first word; a close one cycle early still fails, since the port is
+then low in the cycle that showed the skip. The case arose in
+eb_close_reset with seed 5 (run record ltr_top_eco-07), and the two RTL
+changes ``tests/cases/ltr_eco_close_early.patch`` and
+``ltr_eco_close_late.patch`` fail eb_close and eb_close_reset with the
+rule in place.
+
 7.2 Runs
 --------
 

@@ -84,3 +84,13 @@ two.
   the bench counts the skip a cycle late was not decided.
 * The bench is locked and was not changed; the race is not removed.
 * The pending row stays, with its reason brought to these runs.
+
+5. Later finding
+================
+
+Run record ``ltr_top_eco-07-idle-word-skip.rst`` gives the cause: the
+first new word of the skip and the two skipped words are idle, all-zero
+words, so the bench patch's count took the first new word as the next
+one. The reading of section 2, that the forwarded clocks' edges differ
+between builds, is not borne out there: the shift figure follows the
+cycle at which the recentre is counted.
