@@ -30,7 +30,10 @@ the block as delivered), and the project's own checks of those layouts.
 The first two ended in SIGNOFF PASS. Run ltr_top_eco-05 ended in SIGNOFF
 FAIL on one test of its gate-level simulation (section 10). Release run
 1.6 (runs ltr_cluster-29, ltr_top-36 and ltr_top_eco-06) repeats these
-layouts bit for bit. Older releases and their runs are described in the
+layouts bit for bit, and release run 1.6.1 (runs ltr_cluster-30,
+ltr_top-37 and ltr_top_eco-08, commit ``cbb867c``) repeats them again
+with the ECO's corrected bench patch and ends in SIGNOFF PASS at every
+level. Older releases and their runs are described in the
 Kapiti-LTR release history, and the run records are kept in ``runs/``.
 The comparison with release run 1.5 is kept in the run record of release
 1.6 (Release 1.6: area and power recovery against 1.5).
@@ -670,22 +673,23 @@ with each of the four fills of unknown states, as below::
     BENCH FAIL 7368.500 ns: cluster 1 adp_rx_valid 0 1 cycles after the first new word of a recentre
     BENCH FAIL 7369.500 ns: cluster 1 presented 1 new words after a recentre (skip 1), expected 2
 
-The same test passed on the ECO's synthesized netlist and on the final
-netlist of the first development run's ECO (run ltr_top_eco-04), and
-equivalence of the failing netlist with the ECO's RTL passed in
-functional mode. The base top's bench holds no such test, so the run
-does not show whether the final netlist of run ltr_top-35 fails it too.
-The cause was not traced, and this item must be closed before release
-1.6 is handed off. The open items and their meaning for integration are
-given below.
+Release run 1.6 ended the same way (SIGNOFF OPEN with a pending row). The
+cause lay in the ECO's bench patch, not in the netlist: the skipped words
+and the first new word were idle, all-zero words, so the bench counted the
+skip a cycle late, while the design closed the port as the interface
+specification's stage table (section 3.2) gives (run record
+``runs/ltr_top_eco-07-idle-word-skip.rst``). With the corrected patch,
+release run 1.6.1 passed every gate-level run and signed off the ECO's
+top, so the item is closed for integration. The open items and their
+meaning for integration are given below.
 
 ==============================  ===========================================  =========================================
 Item                            Figure                                       For integration
 ==============================  ===========================================  =========================================
-gate-level simulation of the    test ``eb_close_reset`` (seed 5) fails on    a cluster's RX valid sequence after a
-ECO's top                       the final netlist of run ltr_top_eco-05:     recentre is not shown right on the
-                                cluster 1 presents 1 new word after a        delivered netlist
-                                recentre where 2 are expected
+ambiguous skip in the ECO's     at a skip whose skipped words and first new  none at the block's ports. The stage
+bench                           word are idle, the bench cannot tell a       table is checked at every skip and
+                                close one cycle late from an on-time one     repeat whose words differ
+                                (verification plan, section 7.1)
 partition mutants seen only     cluster mutants 0, 5, 21 and 106, top        none at the block's ports. The top never
 at the partition's ports        mutant 96 and mutant 15 of the second        gives the partition the stimulus that
                                 draw have no test, because no bench of       shows them (verification plan, section

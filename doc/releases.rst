@@ -37,6 +37,8 @@ Release  Commit    Sign-off runs                    Verdicts                    
                    ltr_top_eco-03                                               failed
 1.6      97a27aa   ltr_cluster-29, ltr_top-36,      PASS, PASS, OPEN            48 passed, none
                    ltr_top_eco-06                   (gatesim)                   failed
+1.6.1    cbb867c   ltr_cluster-30, ltr_top-37,      PASS, PASS, PASS            48 passed, none
+                   ltr_top_eco-08                                               failed
 =======  ========  ===============================  ==========================  ==================
 
 Release 1.5 is the first release whose run signs off the block: every
@@ -524,3 +526,70 @@ CI (``.ci/run``) took 20.8 minutes from a fresh clone of commit
 failed. The commits after ``97a27aa`` change only the README, this
 document, the design plan's section 11.4, the run records and check
 excerpts, ``runs/runs.csv`` and the pictures.
+
+9. Release 1.6.1
+================
+
+Release 1.6.1 is commit ``cbb867c``, from which release run 1.6.1 was
+made. It keeps the design and the layouts of release 1.6 and changes only
+the ECO's bench patch, so that the ECO's top is signed off.
+
+* Cause of release run 1.6's open item. The gate-level run
+  ``test=eb_close_reset`` with seed 5 failed on the ECO's final netlist
+  because the bench patch counted a skip from the wrong cycle: the two
+  skipped words and the first new word were idle, all-zero words, so the
+  first new word equalled the next expected word and the skip showed only
+  at the second new word. The design closes the port as the interface
+  specification's stage table (section 3.2) gives. Whether that happens
+  depends on the random data, which changes from one compilation of the
+  bench to another (run record ``runs/ltr_top_eco-07-idle-word-skip.rst``).
+* Bench patch. At such an ambiguous skip, the adapter model now places the
+  recentre a cycle earlier when the port closes in the cycle after the
+  one that showed the skip (Kapiti-LTR verification plan, section 7.1).
+  The locked bench files are not changed. Two RTL changes, a port that
+  closes one cycle early and one that closes one cycle late, still fail
+  eb_close and eb_close_reset.
+* Pending list. ``signoff/pending`` is empty.
+
+Release run 1.6.1 was ``make signoff`` from a clean checkout of
+``cbb867c`` with ``build/`` linked to an empty folder, on a 15-core host
+at 8 sign-off jobs and 4 threads a layout stage, with nothing else
+running. A first attempt from a checkout in another folder was stopped
+during the top's sign-off, because there the lock check found nothing to
+compare and ended N/A. The steps of the run took the times below.
+
+================================================  ================
+Step                                              Time
+================================================  ================
+partition build, synthesis to GDS and views       3.0 min
+partition whole sign-off, beside the top build    8.9 min
+top build, synthesis to GDS                       8.3 min
+top whole sign-off, after the partition's         22.7 min
+own checks, pictures and hand-off of the base     3.3 min
+ECO sources, synthesis and layout                 0.8 min
+ECO whole sign-off                                24.4 min
+ECO's own checks, pictures and hand-off           2.7 min
+whole run                                         65.7 min
+================================================  ================
+
+The partition ended in SIGNOFF PASS (28 checks passed), the base top in
+SIGNOFF PASS (30 checks passed) and the ECO's top in SIGNOFF PASS (31
+checks passed, its gate-level simulation 24 of 24 items), the record check
+included at each. All 48 steps of the run passed, and the run ended
+"signed off". The GDS of all three layouts is identical to that of a
+development build of ``e171b27`` made in the same session, and the record
+check held each level to the figures recorded for release 1.6's layouts,
+so the figures of release run 1.6 stand: partition 3,661.5 um2 and
+12.40 mW, top 84.82 mW, top setup at SS +6.0 ps. The pictures and the IR
+drop maps are identical to release 1.6's, and the clock reports, hold
+budgets, hold buffers, spare maps, channel counts, ECO wiring and clock
+nets of this run equal release 1.6's files in ``runs/checks/``, with the
+tool's information lines set aside. The report excerpts
+(``runs/signoff/ltr_cluster-30.txt``, ``runs/signoff/ltr_top-37.txt`` and
+``runs/signoff/ltr_top_eco-08.txt``) and the own checks' output
+(``runs/checks/own-checks-release-1.6.1.txt``) come from this run. Both
+hand-off steps passed (65 s and 21 s).
+
+CI was not run beside this release run. The commits after ``cbb867c``
+change only the README, this document, the integration notes, the run
+records and check excerpts and ``runs/runs.csv``.

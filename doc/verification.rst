@@ -855,6 +855,12 @@ were added, the eb_close run also passed in Verilator with seeds 6, 7 and
 8, eb_close_reset with seed 9 and eb_wander with seeds 7, 8 and 9. Those
 seeds have not been run again.
 
+The rule of section 7.1 for an ambiguous skip, added in release 1.6.1,
+was run only with the sign-off command's bench, gate-level, coverage and
+mutant checks (development run ltr_top_eco-07 and release run 1.6.1,
+every run passing, mutants 29 of 30 and 16 of 20 as before). The
+four-state simulator was not run on it.
+
 The four-state simulator draws other fclk_rx phases from the same seed.
 Its eb_wander run first failed where a recentre of one cluster came
 during the clear of another, which the run now takes as described in

@@ -68,3 +68,7 @@ ltr_top_eco-05,ltr_top_eco,e8e0f1e,signoff,6.0,0,8.1,0,0,3587.2,slip ECO on ltr_
 ltr_cluster-29,ltr_cluster,97a27aa,signoff,59.5,0,7.1,0,0,3661.5,release run 1.6 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed, record included; layout of run ltr_cluster-28 bit for bit; power 12.405 mW; hold buffers 0.78%, 0.05% on scan inputs
 ltr_top-36,ltr_top,97a27aa,signoff,6.1,0,8.2,0,0,3587.2,release run 1.6, base top (layout of run ltr_top-35 bit for bit): SIGNOFF PASS; 30 passed, record included; power 84.82 mW
 ltr_top_eco-06,ltr_top_eco,97a27aa,signoff,6.0,0,8.1,0,0,3587.2,release run 1.6, slip ECO (layout of run ltr_top_eco-05 bit for bit): SIGNOFF OPEN; 30 passed, gatesim open (pending row: eb_close_reset seed 5 on the final netlist); 48 steps passed, none failed; 73.4 min whole run
+ltr_top_eco-07,ltr_top_eco,cbb867c,signoff-only,,,,,,,development run on the corrected ECO bench patch (sign-off --only design coverage gatesim mutants, on a development build of e171b27 whose GDS equals run ltr_top_eco-08's): design 14/14; coverage 3/3; gatesim 24 of 25 with every netlist run passed and only the stale pending row failing; mutants 29/30 and 16/20
+ltr_cluster-30,ltr_cluster,cbb867c,signoff,59.5,0,7.1,0,0,3661.5,release run 1.6.1 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed, record included; GDS of all three layouts identical to a development build of e171b27; figures equal to the record; power 12.405 mW
+ltr_top-37,ltr_top,cbb867c,signoff,6.1,0,8.2,0,0,3587.2,release run 1.6.1, base top: SIGNOFF PASS; 30 passed, record included; power 84.82 mW
+ltr_top_eco-08,ltr_top_eco,cbb867c,signoff,6.0,0,8.1,0,0,3587.2,release run 1.6.1, slip ECO on the corrected bench patch: SIGNOFF PASS; 31 passed, gatesim 24 of 24; 48 steps passed, none failed; 65.7 min whole run
