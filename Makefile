@@ -12,6 +12,17 @@ export LEVEL
 export THREADS
 export BUILD_DIR ?= build/$(LEVEL)
 
+# Speed grades in MHz. Layouts are built at BUILD_GRADE, and views, own
+# checks and sign-off runs take GRADE, either grade on the same layout.
+# The functional constraints read the period of the grade in SPEED_GRADE.
+GRADES      = 1000 1100
+BUILD_GRADE ?= 1100
+GRADE       ?= $(BUILD_GRADE)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE $(GRADE) is not one of $(GRADES))
+endif
+export SPEED_GRADE = $(GRADE)
+
 BUILD = $(BUILD_DIR)
 
 # A make of another level, started from a recipe, must not inherit the
@@ -23,17 +34,18 @@ LEVEL_ENV       = env -u BUILD_DIR $(addprefix -u ,$(LEVEL_SETTINGS))
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: synth floorplan place cts grt route eco final views abstract gds handoff images pictures check check-fail check-fail-top early early-synth ci model-check clean
+.PHONY: synth floorplan place cts grt route eco final views views-grades abstract gds handoff images pictures check check-fail check-fail-top early early-synth ci model-check clean
 
 # ============================================================================
 # Stamps
 # ============================================================================
 
 # $(call stamp,STAGE,FILES) rewrites BUILD/STAGE/inputs.sha256 only when the
-# content of the files, the tool versions or the thread count changed, and
-# returns its name. A stage is then redone on new content, never on dates.
+# content of the files, the tool versions, the thread count or the build
+# grade changed, and returns its name. A stage is then redone on new
+# content, never on dates.
 stamp = $(shell mkdir -p $(BUILD)/$1 && \
-          new=$$( (echo '$(TOOL_VERSIONS) $(THREADS)'; cat $(sort $2) 2>/dev/null) | sha256sum | cut -c1-64) && \
+          new=$$( (echo '$(TOOL_VERSIONS) $(THREADS) $(BUILD_GRADE)'; cat $(sort $2) 2>/dev/null) | sha256sum | cut -c1-64) && \
           [ "$$new" = "$$(cat $(BUILD)/$1/inputs.sha256 2>/dev/null)" ] || echo $$new > $(BUILD)/$1/inputs.sha256; \
           echo $(BUILD)/$1/inputs.sha256)
 
@@ -66,7 +78,7 @@ SYNTH_INPUTS = $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC) \
                flow/common/asap7.mk flow/$(LEVEL)/config.mk $(SYNTH_MACRO_LIBS)
 
 $(BUILD)/synth/$(DESIGN_TOP).v: $(call stamp,synth,$(SYNTH_INPUTS))
-	$(call synth_run,$(BUILD)/synth/synth.log)
+	SPEED_GRADE=$(BUILD_GRADE) $(call synth_run,$(BUILD)/synth/synth.log)
 
 synth: $(BUILD)/synth/$(DESIGN_TOP).v
 
@@ -92,7 +104,7 @@ FINAL_INPUT = $(if $(wildcard flow/$(LEVEL)/eco.tcl),eco,route)
 # $(call stage_rule,STAGE,INPUT)
 define stage_rule
 $(BUILD)/$1/$(DESIGN_TOP).odb: $2 $(call stamp,$1,$(FLOW_COMMON) $(STAGE_SCRIPTS_$1))
-	STAGE=$1 PREVIOUS=$2 $$(call pnr_run,$(BUILD)/$1/$1.log,flow/$(LEVEL)/$1.tcl)
+	SPEED_GRADE=$(BUILD_GRADE) STAGE=$1 PREVIOUS=$2 $$(call pnr_run,$(BUILD)/$1/$1.log,flow/$(LEVEL)/$1.tcl)
 
 $1: $(BUILD)/$1/$(DESIGN_TOP).odb
 endef
@@ -109,7 +121,10 @@ $(eval $(call stage_rule,final,$(BUILD)/$(FINAL_INPUT)/$(DESIGN_TOP).odb))
 # Hand-off views
 # ============================================================================
 
+# Liberty views and resolved constraints are written for one grade, GRADE,
+# in a folder of their own. The abstract serves both.
 VIEW_CORNERS   = SS TT FF
+VIEW_DIR       = $(BUILD)/views/$(GRADE)
 VIEW_SDC       = $(BUILD)/views/$(DESIGN_TOP)_views.sdc
 VIEW_SDC_SHIFT = $(BUILD)/views/$(DESIGN_TOP)_shift_views.sdc
 
@@ -135,37 +150,47 @@ BUDGET_VIEW_CAPACITANCE = 1.0
 BUDGET_VIEW_TRANSITION  = 20
 BUDGET_VIEW_VOLTAGE     = 0.63
 
-$(BUILD)/views/$(DESIGN_TOP)_budget.lib: $(BUILD)/synth/$(DESIGN_TOP).v $(SDC_FUNC) scripts/budget_view.py \
-                                         | $(BUILD)/final/$(DESIGN_TOP).odb
+$(VIEW_DIR)/$(DESIGN_TOP)_budget.lib: $(BUILD)/synth/$(DESIGN_TOP).v $(SDC_FUNC) scripts/budget_view.py \
+                                      | $(BUILD)/final/$(DESIGN_TOP).odb
+	mkdir -p $(@D)
 	$(PYTHON) scripts/budget_view.py --netlist $< --module $(DESIGN_TOP) --sdc $(SDC_FUNC) \
 	  --lef $(BUILD)/views/$(DESIGN_TOP).lef --capacitance $(BUDGET_VIEW_CAPACITANCE) \
 	  --transition $(BUDGET_VIEW_TRANSITION) --voltage $(BUDGET_VIEW_VOLTAGE) --out $@
 
+# Views of the blocks inside a level are read at the grade being written.
+grade_macro_libs = $(subst /views/$(BUILD_GRADE)/,/views/$(GRADE)/,$(MACRO_LIBS_$1))
+
 # The functional views keep their plain names, which the level above reads.
-$(BUILD)/views/$(DESIGN_TOP)_%.lib: $(BUILD)/final/$(DESIGN_TOP).odb $(VIEW_SDC) flow/common/views.tcl
-	STAGE=views CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ \
-	  $(call pnr_run,$(BUILD)/views/views_$*.log,flow/common/views.tcl)
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/final/$(DESIGN_TOP).odb $(VIEW_SDC) flow/common/views.tcl \
+                                 $$(call grade_macro_libs,$$*)
+	mkdir -p $(@D)
+	STAGE=views CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ MACRO_LIBS_$*='$(call grade_macro_libs,$*)' \
+	  $(call pnr_run,$(VIEW_DIR)/views_$*.log,flow/common/views.tcl)
 
 # A level's shift view is written with the shift views of the blocks
 # inside it. Their functional views time the fclk_rx chains from the
 # fclk_rx pin, which shift mode holds low, and give the chain heads no hold.
-shift_macro_libs = $(subst _$1.lib,_shift_$1.lib,$(MACRO_LIBS_$1))
+shift_macro_libs = $(subst _$1.lib,_shift_$1.lib,$(call grade_macro_libs,$1))
 
-$(BUILD)/views/$(DESIGN_TOP)_shift_%.lib: $(BUILD)/final/$(DESIGN_TOP).odb $(VIEW_SDC_SHIFT) flow/common/views.tcl \
-                                          $$(call shift_macro_libs,$$*)
+$(VIEW_DIR)/$(DESIGN_TOP)_shift_%.lib: $(BUILD)/final/$(DESIGN_TOP).odb $(VIEW_SDC_SHIFT) flow/common/views.tcl \
+                                       $$(call shift_macro_libs,$$*)
+	mkdir -p $(@D)
 	STAGE=views CORNER=$* VIEW_SDC=$(VIEW_SDC_SHIFT) VIEW_LIB=$@ MACRO_LIBS_$*='$(call shift_macro_libs,$*)' \
-	  $(call pnr_run,$(BUILD)/views/views_shift_$*.log,flow/common/views.tcl)
+	  $(call pnr_run,$(VIEW_DIR)/views_shift_$*.log,flow/common/views.tcl)
 
 # Constraints of each mode as the integrator reads them, resolved against
 # the final layout at the setup corner.
-$(BUILD)/views/$(DESIGN_TOP)_func.sdc: $(BUILD)/final/$(DESIGN_TOP).odb $(SDC_FUNC) flow/common/views.tcl
-	STAGE=views CORNER=SS VIEW_SDC=$(SDC_FUNC) VIEW_CONSTRAINTS=$@ \
-	  $(call pnr_run,$(BUILD)/views/constraints_func.log,flow/common/views.tcl)
+$(VIEW_DIR)/$(DESIGN_TOP)_func.sdc: $(BUILD)/final/$(DESIGN_TOP).odb $(SDC_FUNC) flow/common/views.tcl \
+                                    $(call grade_macro_libs,SS)
+	mkdir -p $(@D)
+	STAGE=views CORNER=SS VIEW_SDC=$(SDC_FUNC) VIEW_CONSTRAINTS=$@ MACRO_LIBS_SS='$(call grade_macro_libs,SS)' \
+	  $(call pnr_run,$(VIEW_DIR)/constraints_func.log,flow/common/views.tcl)
 
-$(BUILD)/views/$(DESIGN_TOP)_shift.sdc: $(BUILD)/final/$(DESIGN_TOP).odb $(SDC_SHIFT) flow/common/views.tcl \
-                                        $(call shift_macro_libs,SS)
+$(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc: $(BUILD)/final/$(DESIGN_TOP).odb $(SDC_SHIFT) flow/common/views.tcl \
+                                     $(call shift_macro_libs,SS)
+	mkdir -p $(@D)
 	STAGE=views CORNER=SS VIEW_SDC=$(SDC_SHIFT) VIEW_CONSTRAINTS=$@ MACRO_LIBS_SS='$(call shift_macro_libs,SS)' \
-	  $(call pnr_run,$(BUILD)/views/constraints_shift.log,flow/common/views.tcl)
+	  $(call pnr_run,$(VIEW_DIR)/constraints_shift.log,flow/common/views.tcl)
 
 $(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).odb flow/common/gds.py $(MACRO_GDS)
 	$(call gds_run,$(BUILD)/final/gds.log,flow/common/gds.py \
@@ -173,10 +198,14 @@ $(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).odb flow/common/g
 	  --lef $(TECH_LEF) $(SC_LEFS) $(abspath $(MACRO_LEFS)) --gds $(SC_GDS) $(MACRO_GDS) \
 	  $(if $(GDS_ALLOW_EMPTY),--allow-empty '$(GDS_ALLOW_EMPTY)') --out $@)
 
-views: $(if $(filter ltr_cluster,$(LEVEL)),$(BUILD)/views/$(DESIGN_TOP)_budget.lib) \
-       $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_TOP)_$(corner).lib \
-         $(BUILD)/views/$(DESIGN_TOP)_shift_$(corner).lib) \
-       $(BUILD)/views/$(DESIGN_TOP)_func.sdc $(BUILD)/views/$(DESIGN_TOP)_shift.sdc
+views: $(if $(filter ltr_cluster,$(LEVEL)),$(VIEW_DIR)/$(DESIGN_TOP)_budget.lib) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib \
+         $(VIEW_DIR)/$(DESIGN_TOP)_shift_$(corner).lib) \
+       $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc $(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc
+
+# Views of every grade, on the one layout
+views-grades:
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) views &&) true
 
 gds: $(BUILD)/final/$(DESIGN_TOP).gds
 

@@ -18,8 +18,12 @@ set_case_analysis 0 [get_ports scan_clk]
 # Clocks
 # ============================================================================
 
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name fclk_rx  -period 1000 [get_ports fclk_rx]
+# The speed grade sets the period of both clocks: 1000 ps for the 1.0 GHz
+# grade and 909 ps for the 1.1 GHz grade.
+set core_period [dict get {1000 1000 1100 909} $::env(SPEED_GRADE)]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name fclk_rx  -period $core_period [get_ports fclk_rx]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk_core fclk_rx}]
 set_clock_uncertainty -hold  8  [get_clocks {clk_core fclk_rx}]
@@ -76,7 +80,7 @@ set_input_delay -clock fclk_rx -min 40  [get_ports {phy_rx_data[*]}]
 
 # The Johnson write pointer enters its two-flop synchroniser. One bit moves
 # a step, so a bound of one cycle keeps the bits in order.
-set_max_delay 1000 -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells {u_elastic_buffer.wr_pointer*}] \
   -to   [get_cells {u_elastic_buffer.u_pointer_sync.stage[0]*}]
 set_false_path -hold \
@@ -86,7 +90,7 @@ set_false_path -hold \
 # Buffer entries are read through the read register only at least one
 # cycle after they are written, as the synchronised pointer shows. One cycle
 # bounds the data path.
-set_max_delay 1000 -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells {u_elastic_buffer.entry*word*}] \
   -to   [get_cells {u_elastic_buffer.rd_data*}]
 set_false_path -hold \
@@ -100,7 +104,7 @@ set_false_path -hold \
 # rst_rx_n asserts asynchronously and is released through reset
 # synchronisers in both domains. Its paths are bounded to one cycle.
 set_input_delay -clock fclk_rx 0 [get_ports rst_rx_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_rx_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_rx_n]
 set_false_path -hold -from [get_ports rst_rx_n]
 
 # scan_in reaches only SI pins, which scan_en = 0 leaves unused, and

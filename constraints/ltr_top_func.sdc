@@ -19,10 +19,14 @@ set_case_analysis 0 [get_ports scan_clk]
 # Clocks
 # ============================================================================
 
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The speed grade sets the period of clk_core and every fclk_rx: 1000 ps
+# for the 1.0 GHz grade and 909 ps for the 1.1 GHz grade.
+set core_period [dict get {1000 1000 1100 909} $::env(SPEED_GRADE)]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk     -period 10000 [get_ports pclk]
 foreach cluster {0 1 2 3} {
-  create_clock -name fclk_rx$cluster -period 1000 [get_ports fclk_rx$cluster]
+  create_clock -name fclk_rx$cluster -period $core_period [get_ports fclk_rx$cluster]
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -126,19 +130,19 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # rst_core_n is sampled only by the first stages of the closing and reset
 # synchronisers. One clk_core period bounds the skew between the two chains.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # presetn clears the reset synchronisers of the APB side and of the bridge's
 # clk_core side asynchronously, and both release through their own chains.
 set_input_delay -clock pclk 0 [get_ports presetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # rst_rxN_n reaches only the partition's fclk_rx reset synchroniser.
 foreach cluster {0 1 2 3} {
   set_input_delay -clock fclk_rx$cluster 0 [get_ports rst_rx${cluster}_n]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_rx${cluster}_n]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_rx${cluster}_n]
   set_false_path -hold -from [get_ports rst_rx${cluster}_n]
 }
 
@@ -147,7 +151,7 @@ foreach cluster {0 1 2 3} {
 # ============================================================================
 
 # The request toggle enters a two-flop synchroniser in clk_core.
-set_max_delay 1000 -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells u_apb_bridge.request_toggle*] \
   -to   [get_cells {u_apb_bridge.u_request_sync.stage[0]*}]
 set_false_path -hold \
@@ -157,7 +161,7 @@ set_false_path -hold \
 # The held access is taken over only once the synchronised toggle has
 # changed, two clk_core edges after the first stage at the earliest, so one
 # clk_core period here and on the toggle keeps it stable when taken.
-set_max_delay 1000 -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells {u_apb_bridge.held_write* u_apb_bridge.held_addr* u_apb_bridge.held_wdata* u_apb_bridge.held_strb*}] \
   -to   [get_cells {u_apb_bridge.access_write* u_apb_bridge.access_addr* u_apb_bridge.access_wdata* u_apb_bridge.access_strb*}]
 set_false_path -hold \
@@ -165,7 +169,7 @@ set_false_path -hold \
   -to   [get_cells {u_apb_bridge.access_write* u_apb_bridge.access_addr* u_apb_bridge.access_wdata* u_apb_bridge.access_strb*}]
 
 # The acknowledge toggle returns through a two-flop synchroniser in pclk.
-set_max_delay 1000 -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells u_apb_bridge.ack_toggle*] \
   -to   [get_cells {u_apb_bridge.u_ack_sync.stage[0]*}]
 set_false_path -hold \
@@ -174,7 +178,7 @@ set_false_path -hold \
 
 # The response is held in clk_core until the synchronised acknowledge lets
 # pclk take it, at least two pclk edges later.
-set_max_delay 1000 -ignore_clock_latency \
+set_max_delay $core_period -ignore_clock_latency \
   -from [get_cells {u_apb_bridge.hold_rdata* u_apb_bridge.hold_error*}] \
   -to   [get_cells {u_apb_bridge.apb_prdata* u_apb_bridge.apb_pslverr*}]
 set_false_path -hold \

@@ -56,16 +56,16 @@ eco-synth: eco-sources
 	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top eco-netlist
 
 ifeq ($(LEVEL),ltr_top)
-ifneq ($(wildcard $(CLUSTER_VIEWS)/ltr_cluster_SS.lib),)
+ifneq ($(wildcard $(CLUSTER_VIEWS)/$(BUILD_GRADE)/ltr_cluster_SS.lib),)
 $(ECO_NETLIST): export SYNTH_RTL = $(ECO_RTL)
 $(ECO_NETLIST): export SYNTH_DIR = $(ECO_DIR)/synth
 $(ECO_NETLIST): $(call eco_stamp,synth,$(ECO_SYNTH_INPUTS))
-	$(call synth_run,$(ECO_DIR)/synth/synth.log)
+	SPEED_GRADE=$(BUILD_GRADE) $(call synth_run,$(ECO_DIR)/synth/synth.log)
 
 eco-netlist: $(ECO_NETLIST)
 else
 eco-netlist:
-	@echo "FAIL eco_synth: no partition views in $(CLUSTER_VIEWS)"
+	@echo "FAIL eco_synth: no partition views in $(CLUSTER_VIEWS)/$(BUILD_GRADE)"
 	@exit 1
 endif
 endif

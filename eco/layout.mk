@@ -28,7 +28,7 @@ ECO_LAYOUT_STAMP = $(let BUILD,$(ECO_LAYOUT),$(call stamp,slip,$(FLOW_COMMON) $(
 
 $(ECO_LAYOUT)/final/$(DESIGN_TOP).odb: $(ECO_START)/$(DESIGN_TOP).odb $(ECO_LAYOUT_STAMP)
 	mkdir -p $(ECO_LAYOUT)/final
-	BUILD_DIR=$(ECO_LAYOUT) STAGE=final PREVIOUS=$< \
+	SPEED_GRADE=$(BUILD_GRADE) BUILD_DIR=$(ECO_LAYOUT) STAGE=final PREVIOUS=$< \
 	  $(call pnr_run,$(ECO_LAYOUT)/final/eco.log,$(ECO_SCRIPT))
 
 $(ECO_LAYOUT)/final/$(DESIGN_TOP).gds: $(ECO_LAYOUT)/final/$(DESIGN_TOP).odb flow/common/gds.py $(MACRO_GDS)
@@ -153,7 +153,7 @@ eco-layout-fail:
 	@rm -rf $(CASES_DIR)/eco_layout
 	@$(call check_fails,$(CASES_DIR)/eco_layout.log, \
 	  ( mkdir -p $(CASES_DIR)/eco_layout/final && \
-	    BUILD_DIR=$(CASES_DIR)/eco_layout STAGE=final PREVIOUS=$(ECO_START)/$(DESIGN_TOP).odb \
+	    SPEED_GRADE=$(BUILD_GRADE) BUILD_DIR=$(CASES_DIR)/eco_layout STAGE=final PREVIOUS=$(ECO_START)/$(DESIGN_TOP).odb \
 	    ECO_TAP_RULE=tests/cases/ltr_eco_release14_rule.tcl \
 	      $(call pnr_run,$(CASES_DIR)/eco_layout/final/eco.log,$(ECO_SCRIPT)); \
 	    status=$$?; grep -E '^(FAIL |eco: bit)' $(CASES_DIR)/eco_layout/final/eco.log; exit $$status ), \

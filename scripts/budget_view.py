@@ -11,11 +11,13 @@ a clock-to-output arc of T - D. Ports without such a budget get no arc.
 """
 
 import argparse
+import os
 import re
 import sys
 
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;")
-CLOCK = re.compile(r"^create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)\s+\[get_ports\s+(\S+)\]")
+CLOCK = re.compile(r"^create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+|\$\w+)\s+\[get_ports\s+(\S+)\]")
+GRADE_TABLE = re.compile(r"^set\s+(\w+)\s+\[dict\s+get\s+\{([^}]*)\}\s+\$::env\((\w+)\)\]")
 REFERENCE = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]")
 DELAY = re.compile(r"^set_(input|output)_delay\s+(.*?)\s+-max\s+([0-9.]+)\s+\[get_ports\s+\{([^}]*)\}\]")
 
@@ -61,13 +63,27 @@ def read_area(lef, module):
 def read_budgets(sdc):
     clocks = {}
     references = {}
+    variables = {}
     budgets = []
     with open(sdc) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
+            match = GRADE_TABLE.match(line)
+            if match:
+                name, table, key = match.groups()
+                entries = dict(zip(table.split()[0::2], table.split()[1::2]))
+                if key not in os.environ or os.environ[key] not in entries:
+                    fail(f"{sdc} line {number}: {key} gives no entry of {{{table}}}")
+                variables[name] = float(entries[os.environ[key]])
+                continue
             match = CLOCK.match(line)
             if match:
-                clocks[match.group(1)] = (float(match.group(2)), match.group(3))
+                period = match.group(2)
+                if period.startswith("$"):
+                    if period[1:] not in variables:
+                        fail(f"{sdc} line {number}: {period} is not set")
+                    period = variables[period[1:]]
+                clocks[match.group(1)] = (float(period), match.group(3))
                 continue
             match = REFERENCE.match(line)
             if match:

@@ -2,8 +2,13 @@
 # ltr_cluster.toml : sign-off configuration of the cluster partition
 # ============================================================================
 
-include = "signoff/ltr_cluster.limits.toml"
+include = ["signoff/ltr_cluster.limits.toml", "signoff/goals/ltr_cluster-$grade.toml"]
+name    = "ltr_cluster-$grade"
 design  = "designs/ltr_cluster.json"
+
+# Speed grade in MHz: 1000 (the specification's) or 1100
+[vars]
+grade = "1000"
 
 [files]
 synth = "build/ltr_cluster/synth/ltr_cluster.v"
@@ -13,6 +18,7 @@ gds   = "build/ltr_cluster/final/ltr_cluster.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/ltr_cluster_func.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
@@ -122,16 +128,3 @@ scheme = "reset"
 from   = ["rst_rx_n"]
 modes  = ["func"]
 reason = "the fclk_rx domain reset pin, synchronised in fclk_rx (eight stages) and in clk_core (two stages)"
-
-# ============================================================================
-# Goals
-# ============================================================================
-
-# Targets of release 1.6's area and power recovery
-[[goal]]
-figure = "cell_area_um2"
-max    = 3663
-
-[[goal]]
-figure = "power_mw"
-max    = 12.41

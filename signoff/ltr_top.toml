@@ -2,8 +2,13 @@
 # ltr_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/ltr_top.limits.toml"
+include = ["signoff/ltr_top.limits.toml", "signoff/goals/ltr_top-$grade.toml"]
+name    = "ltr_top-$grade"
 design  = "design.json"
+
+# Speed grade in MHz: 1000 (the specification's) or 1100
+[vars]
+grade = "1000"
 
 [files]
 synth = "build/ltr_top/synth/ltr_top.v"
@@ -18,11 +23,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "ltr_cluster"
 lef  = "build/ltr_cluster/views/ltr_cluster.lef"
 gds  = "build/ltr_cluster/final/ltr_cluster.gds"
-lib  = { slow = "build/ltr_cluster/views/ltr_cluster_SS.lib", typical = "build/ltr_cluster/views/ltr_cluster_TT.lib", fast = "build/ltr_cluster/views/ltr_cluster_FF.lib" }
+lib  = { slow = "build/ltr_cluster/views/$grade/ltr_cluster_SS.lib", typical = "build/ltr_cluster/views/$grade/ltr_cluster_TT.lib", fast = "build/ltr_cluster/views/$grade/ltr_cluster_FF.lib" }
+report = "build/signoff/ltr_cluster-$grade/report.json"
 
 [[mode]]
 name = "func"
 sdc  = ["constraints/ltr_top_func.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
@@ -124,12 +131,3 @@ sources.VSS = [
   ["M9", 11.08, 103.10], ["M9", 51.08, 103.10], ["M9", 91.08, 103.10], ["M9", 131.08, 103.10], ["M9", 171.08, 103.10], ["M9", 211.08, 103.10], ["M9", 251.08, 103.10], ["M9", 291.08, 103.10], ["M9", 331.08, 103.10], ["M9", 371.08, 103.10], ["M9", 411.08, 103.10], ["M9", 451.08, 103.10], ["M9", 491.08, 103.10], ["M9", 531.08, 103.10], ["M9", 571.08, 103.10], ["M9", 611.08, 103.10],
   ["M9", 11.08, 143.10], ["M9", 51.08, 143.10], ["M9", 91.08, 143.10], ["M9", 131.08, 143.10], ["M9", 171.08, 143.10], ["M9", 211.08, 143.10], ["M9", 251.08, 143.10], ["M9", 291.08, 143.10], ["M9", 331.08, 143.10], ["M9", 371.08, 143.10], ["M9", 411.08, 143.10], ["M9", 451.08, 143.10], ["M9", 491.08, 143.10], ["M9", 531.08, 143.10], ["M9", 571.08, 143.10], ["M9", 611.08, 143.10]
 ]
-
-# ============================================================================
-# Goals
-# ============================================================================
-
-# Release 1.6 recovers power at the workload without changing function.
-[[goal]]
-figure = "power_mw"
-max    = 104.0

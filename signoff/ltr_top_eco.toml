@@ -2,8 +2,13 @@
 # ltr_top_eco.toml : sign-off of the top's slip ECO
 # ============================================================================
 
-include = "signoff/ltr_top.limits.toml"
+include = ["signoff/ltr_top.limits.toml", "signoff/goals/ltr_top_eco-$grade.toml"]
+name    = "ltr_top_eco-$grade"
 design  = "build/eco/src/design.json"
+
+# Speed grade in MHz: 1000 (the specification's) or 1100
+[vars]
+grade = "1000"
 
 [files]
 synth = "build/eco/synth/ltr_top.v"
@@ -18,11 +23,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "ltr_cluster"
 lef  = "build/ltr_cluster/views/ltr_cluster.lef"
 gds  = "build/ltr_cluster/final/ltr_cluster.gds"
-lib  = { slow = "build/ltr_cluster/views/ltr_cluster_SS.lib", typical = "build/ltr_cluster/views/ltr_cluster_TT.lib", fast = "build/ltr_cluster/views/ltr_cluster_FF.lib" }
+lib  = { slow = "build/ltr_cluster/views/$grade/ltr_cluster_SS.lib", typical = "build/ltr_cluster/views/$grade/ltr_cluster_TT.lib", fast = "build/ltr_cluster/views/$grade/ltr_cluster_FF.lib" }
+report = "build/signoff/ltr_cluster-$grade/report.json"
 
 [[mode]]
 name = "func"
 sdc  = ["constraints/ltr_top_func.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
@@ -180,8 +187,3 @@ min = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
-
-# Release 1.6 recovers power at the workload without changing function.
-[[goal]]
-figure = "power_mw"
-max    = 104.0

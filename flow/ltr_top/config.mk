@@ -17,18 +17,19 @@ export SDC_SHIFT = constraints/ltr_top_shift.sdc
 # Macros
 # ----------------------------------------------------------------------------
 
-# The partition's views come from its own flow. Synthesis can run before
-# they exist, with the partition as a plain black box, but layout needs them.
+# The partition's views come from its own flow, at the build grade. Synthesis
+# can run before they exist, with the partition as a plain black box, but
+# layout needs them.
 CLUSTER_VIEWS ?= build/ltr_cluster/views
 
 export MACRO_LEFS    = $(LEF_DIR)/fakeram_256x128.lef $(wildcard $(CLUSTER_VIEWS)/ltr_cluster.lef)
-export MACRO_LIBS_SS = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_SS.lib) $(LIB_DIR)/fakeram_256x128.lib
-export MACRO_LIBS_TT = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_TT.lib) $(LIB_DIR)/fakeram_256x128.lib
-export MACRO_LIBS_FF = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_FF.lib) $(LIB_DIR)/fakeram_256x128.lib
+export MACRO_LIBS_SS = $(wildcard $(CLUSTER_VIEWS)/$(BUILD_GRADE)/ltr_cluster_SS.lib) $(LIB_DIR)/fakeram_256x128.lib
+export MACRO_LIBS_TT = $(wildcard $(CLUSTER_VIEWS)/$(BUILD_GRADE)/ltr_cluster_TT.lib) $(LIB_DIR)/fakeram_256x128.lib
+export MACRO_LIBS_FF = $(wildcard $(CLUSTER_VIEWS)/$(BUILD_GRADE)/ltr_cluster_FF.lib) $(LIB_DIR)/fakeram_256x128.lib
 
 # Synthesis times the partitions by their port budgets alone, so that the
 # top's netlist does not move with the partition's layout.
-export SYNTH_MACRO_LIBS = $(wildcard $(CLUSTER_VIEWS)/ltr_cluster_budget.lib) $(LIB_DIR)/fakeram_256x128.lib
+export SYNTH_MACRO_LIBS = $(wildcard $(CLUSTER_VIEWS)/$(BUILD_GRADE)/ltr_cluster_budget.lib) $(LIB_DIR)/fakeram_256x128.lib
 
 
 CLUSTER_GDS ?= build/ltr_cluster/final/ltr_cluster.gds

@@ -1,0 +1,12 @@
+# ============================================================================
+# ltr_top_eco-1000.toml : goals of the 1.0 GHz grade
+# ============================================================================
+
+# Area and power within 3% of release 1.6
+[[goal]]
+figure = "cell_area_um2"
+max    = 3695
+
+[[goal]]
+figure = "power_mw"
+max    = 87.4
