@@ -34,7 +34,7 @@ LEVEL_ENV       = env -u BUILD_DIR $(addprefix -u ,$(LEVEL_SETTINGS))
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: synth floorplan place cts grt route eco final views views-grades abstract gds handoff images pictures check check-fail check-fail-top early early-synth ci model-check clean
+.PHONY: stage-slack stage-slack-fail synth floorplan place cts grt route eco final views views-grades abstract gds handoff images pictures check check-fail check-fail-top early early-synth ci model-check clean
 
 # ============================================================================
 # Stamps
@@ -318,6 +318,16 @@ model-check:
 	build/model_check/Vmodel_check_tb | tee build/model_check/run.log
 	grep -qx 'BENCH PASS' build/model_check/run.log
 	! grep -q 'BENCH FAIL' build/model_check/run.log
+
+# Setup at SS after each stage, for the run table
+stage-slack:
+	$(PYTHON) scripts/stage_slack.py --build $(BUILD)
+
+# The stage table must refuse a stage report with a line it cannot read.
+stage-slack-fail:
+	@$(call check_fails,build/checks/cases/stage_slack.log, \
+	  $(PYTHON) scripts/stage_slack.py --build tests/cases/ltr_stage_slack_unparsed, \
+	  ^FAIL stage_slack: .*route/setup_by_scene.rpt line 2 is not understood)
 
 # The checker must refuse a settings file that routes the partition on M7.
 check-fail: build/ltr_cluster/place/ltr_cluster.odb

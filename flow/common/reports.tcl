@@ -38,7 +38,27 @@ proc report_stage {} {
   report_to violators.rpt {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
+  report_to setup_by_scene.rpt {
+    report_setup_by_scene
+  }
   report_instance_groups
+}
+
+# Worst setup slack of each scene, one line each, for the run table
+proc report_setup_by_scene {} {
+  foreach scene [scene_names] {
+    set worst ""
+    foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 1] {
+      if {$worst eq "" || [$path slack] < $worst} {
+        set worst [$path slack]
+      }
+    }
+    if {$worst eq ""} {
+      puts "setup $scene none"
+    } else {
+      puts "setup $scene [sta::format_time $worst 1]"
+    }
+  }
 }
 
 # Cells, flops and area by top-level instance of the flat netlist, so the
