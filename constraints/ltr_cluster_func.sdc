@@ -28,6 +28,14 @@ create_clock -name fclk_rx  -period $core_period [get_ports fclk_rx]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core fclk_rx}]
 set_clock_uncertainty -hold  8  [get_clocks {clk_core fclk_rx}]
 
+# PHY RX data moves half a cycle between the edges of fclk_rx, whose duty
+# cycle may be 5% off, so those transfers carry 5% of the period more.
+set duty_error [expr {0.05 * $core_period}]
+set_clock_uncertainty -rise_from fclk_rx -fall_to fclk_rx -setup [expr {30 + $duty_error}]
+set_clock_uncertainty -fall_from fclk_rx -rise_to fclk_rx -setup [expr {30 + $duty_error}]
+set_clock_uncertainty -rise_from fclk_rx -fall_to fclk_rx -hold  [expr {8 + $duty_error}]
+set_clock_uncertainty -fall_from fclk_rx -rise_to fclk_rx -hold  [expr {8 + $duty_error}]
+
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95

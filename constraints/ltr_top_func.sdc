@@ -32,6 +32,17 @@ foreach cluster {0 1 2 3} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# PHY RX data moves half a cycle between the edges of fclk_rx, whose duty
+# cycle may be 5% off, so those transfers carry 5% of the period more.
+set duty_error [expr {0.05 * $core_period}]
+foreach cluster {0 1 2 3} {
+  set clock fclk_rx$cluster
+  set_clock_uncertainty -rise_from $clock -fall_to $clock -setup [expr {30 + $duty_error}]
+  set_clock_uncertainty -fall_from $clock -rise_to $clock -setup [expr {30 + $duty_error}]
+  set_clock_uncertainty -rise_from $clock -fall_to $clock -hold  [expr {8 + $duty_error}]
+  set_clock_uncertainty -fall_from $clock -rise_to $clock -hold  [expr {8 + $duty_error}]
+}
+
 # ============================================================================
 # Derates
 # ============================================================================

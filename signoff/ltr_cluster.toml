@@ -2,7 +2,7 @@
 # ltr_cluster.toml : sign-off configuration of the cluster partition
 # ============================================================================
 
-include = ["signoff/ltr_cluster.limits.toml", "signoff/goals/ltr_cluster-$grade.toml"]
+include = ["signoff/ltr_cluster.limits.toml", "signoff/grades/ltr_cluster-$grade.toml"]
 name    = "ltr_cluster-$grade"
 design  = "designs/ltr_cluster.json"
 
@@ -103,6 +103,15 @@ reason = "scan flops are swapped in and chains stitched after the floorplan, so 
 # ============================================================================
 # Clock-domain crossings
 # ============================================================================
+
+# A write pointer bit can end a chain too, whose scan output only shift
+# mode reads. This entry comes first so that it takes that path from the
+# synchroniser below.
+[[crossing]]
+scheme = "other"
+from   = ["u_elastic_buffer.wr_pointer*"]
+to     = ["scan_out*"]
+reason = "chain tails on scan_out, read only in shift mode, where every flop is on scan_clk"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -2,7 +2,7 @@
 # ltr_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = ["signoff/ltr_top.limits.toml", "signoff/goals/ltr_top-$grade.toml"]
+include = ["signoff/ltr_top.limits.toml", "signoff/grades/ltr_top-$grade.toml"]
 name    = "ltr_top-$grade"
 design  = "design.json"
 

@@ -2,7 +2,7 @@
 # ltr_top_eco.toml : sign-off of the top's slip ECO
 # ============================================================================
 
-include = ["signoff/ltr_top.limits.toml", "signoff/goals/ltr_top_eco-$grade.toml"]
+include = ["signoff/ltr_top.limits.toml", "signoff/grades/ltr_top_eco-$grade.toml"]
 name    = "ltr_top_eco-$grade"
 design  = "build/eco/src/design.json"
 

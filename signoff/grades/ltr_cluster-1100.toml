@@ -1,5 +1,5 @@
 # ============================================================================
-# ltr_cluster-1100.toml : goals of the 1.1 GHz grade
+# ltr_cluster-1100.toml : goals and workload of the 1.1 GHz grade
 # ============================================================================
 
 # Functional clocks at 1.1 GHz
@@ -14,3 +14,8 @@ max    = 0.909
 [[goal]]
 figure = "cell_area_um2"
 max    = 3771
+
+# The workload runs its clocks at the grade's period. Power carries no
+# goal at this grade.
+[power]
+workload = "test=workload +period_ns=0.909"
