@@ -5,7 +5,7 @@
 .PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
         spare-map channel-cells scan-table flat-timing-fail clock-report-fail clock-report-shift-fail \
         clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-        spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail checks-fail
+        spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail path-groups path-groups-fail checks-fail
 
 CHECKS_DIR    = build/checks
 SIGNOFF_DIR   = build/signoff
@@ -156,6 +156,22 @@ scan-table:
 	@$(call check_run,scan_table,$(CHECKS_DIR)/scan_table.log, \
 	  $(PYTHON) scripts/scan_table.py --trace $(SCAN_TRACE) --output $(CHECKS_DIR)/scan_table.rst)
 
+# Worst setup path of every endpoint of a level's sign-off run at SS, timed
+# again with input pins shown and listed by unit and by start and end
+# registers. PATH_RUN names the run's folder.
+PATH_RUN             ?= $(SIGNOFF_DIR)/$(DESIGN_TOP)-$(GRADE)
+PATH_DIR              = $(CHECKS_DIR)/paths/$(DESIGN_TOP)-$(GRADE)
+PATH_MACRO_LIBS_ltr_top = $(CLUSTER_VIEWS)/$(GRADE)/ltr_cluster_SS.lib $(LIB_DIR)/fakeram_256x128.lib
+
+path-groups:
+	@$(call check_run,path_groups,$(PATH_DIR)/path_groups.log, \
+	  BUILD_DIR=$(CHECKS_DIR) STAGE=paths/$(DESIGN_TOP)-$(GRADE) PATH_RUN=$(PATH_RUN) PATH_SDC=$(SDC_FUNC) \
+	    PATH_MACRO_LIBS='$(PATH_MACRO_LIBS_$(LEVEL))' PATH_REPORT=$(PATH_DIR)/setup_paths.rpt \
+	    $(call pnr_run,$(PATH_DIR)/timing.log,scripts/path_groups.tcl); \
+	  status=$$?; grep -E '^(FAIL |path_groups )' $(PATH_DIR)/timing.log; [ $$status -eq 0 ] && \
+	  $(PYTHON) scripts/path_groups.py --level $(DESIGN_TOP) --grade $(GRADE) --run $(PATH_RUN) \
+	    --report $(PATH_DIR)/setup_paths.rpt --output $(PATH_DIR)/path_groups.rst)
+
 # ============================================================================
 # Failing cases
 # ============================================================================
@@ -257,5 +273,13 @@ handoff-parasitics-fail:
 	    --def $(SMALL_BLOCK).def --corners SS --out $(CASES_DIR)/ltr_small_block, \
 	  ^FAIL handoff_parasitics ltr_small_block: tests/cases/ltr_signoff_other_layout was made from another layout)
 
+# A path report written without input pins, where each line holds a net
+# and a cell together
+path-groups-fail:
+	@$(call check_fails,$(CASES_DIR)/path_groups.log, \
+	  $(PYTHON) scripts/path_groups.py --level ltr_small_block --grade 1100 \
+	    --report tests/cases/ltr_setup_paths_no_input_pins.rpt --output $(CASES_DIR)/path_groups.rst, \
+	  ^FAIL path_groups: cannot run, .* _20001_ stands on a single line, so the report lacks input pins)
+
 checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-             spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail
+             spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail path-groups-fail
