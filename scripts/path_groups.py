@@ -183,7 +183,7 @@ def split(path):
     edge = next((time for _, label, _, time in launch_steps if CLOCK_EDGE.match(label)), 0.0)
     launch = points[start][1] - edge - external
 
-    cell = wire = macro = hold = buffer = 0.0
+    cell = wire = macro = hold = buffer = regular = 0.0
     stages = 0
     seen = defaultdict(int)
     previous = points[start]
@@ -196,6 +196,8 @@ def split(path):
             else:
                 cell += delay
                 stages += 1
+                if master.endswith("_ASAP7_75t_R"):
+                    regular += delay
                 if HOLD_BUFFER.match(here):
                     hold += delay
                 elif master.startswith("BUF"):
@@ -241,7 +243,7 @@ def split(path):
     return {"launch": launch, "capture": capture,
             "skew": None if capture is None else capture + pessimism - launch,
             "external": external, "data": data, "cell": cell, "wire": wire, "macro": macro,
-            "hold": hold, "buffer": buffer, "stages": stages}
+            "hold": hold, "buffer": buffer, "regular": regular, "stages": stages}
 
 
 # ============================================================================
@@ -389,7 +391,7 @@ def main():
     lines += ["By unit", "-------", "", table(rows, heads, "lrrrrl"), ""]
 
     heads = ["Start", "End", "Ends", "Fail", "Worst (ps)", "Data (ps)", "Cell %", "Wire %",
-             "Macro %", "Cells", "Hold buf (ps)", "Other buf (ps)", "Launch (ps)", "Skew (ps)", "Outside (ps)"]
+             "Macro %", "Cells", "RVT cell %", "Hold buf (ps)", "Other buf (ps)", "Launch (ps)", "Skew (ps)", "Outside (ps)"]
     grouped = summarise(paths, lambda path: (start_family(path), end_family(path)))
     if options.limit:
         grouped = grouped[:options.limit]
@@ -398,11 +400,12 @@ def main():
         path = group["worst"]
         rows.append([start, end, group["count"], group["failing"], f"{path['slack']:.1f}", f"{path['data']:.1f}",
                      share(path["cell"], path["data"]), share(path["wire"], path["data"]),
-                     share(path["macro"], path["data"]), path["stages"], f"{path['hold']:.1f}",
+                     share(path["macro"], path["data"]), path["stages"], share(path["regular"], path["cell"]),
+                     f"{path['hold']:.1f}",
                      f"{path['buffer']:.1f}", f"{path['launch']:.1f}",
                      "-" if path["skew"] is None else f"{path['skew']:.1f}",
                      f"{path['external']:.0f}" if path["external"] else "-"])
-    lines += ["By start and end", "----------------", "", table(rows, heads, "llrrrrrrrrrrrrr"), ""]
+    lines += ["By start and end", "----------------", "", table(rows, heads, "llrrrrrrrrrrrrrr"), ""]
 
     os.makedirs(os.path.dirname(os.path.abspath(options.output)), exist_ok=True)
     with open(options.output, "w") as handle:

@@ -60,7 +60,7 @@ read_spef $run/parasitics/$corner.spef
 # otherwise hide.
 set through {}
 foreach pattern [setting PATH_THROUGH] {
-  lappend through -through [get_pins $pattern]
+  lappend through -through [concat [get_pins -quiet $pattern] [get_ports -quiet $pattern]]
 }
 report_checks -path_delay max -group_path_count 10000000 -endpoint_path_count 1 {*}$through \
   -format full -fields {input_pins} -digits 4 > $report
