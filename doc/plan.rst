@@ -149,9 +149,10 @@ by presetn alone.
 4.1 Clocks
 ----------
 
-The clocks are listed below. All functional clocks are asynchronous to
-each other, and fclk_rx is frequency-locked to clk_core with a slowly
-wandering phase.
+The clocks are listed below at the 1.0 GHz grade, and the 1.1 GHz grade
+runs clk_core and every fclk_rx at 909 ps (section 12). All functional
+clocks are asynchronous to each other, and fclk_rx is frequency-locked
+to clk_core with a slowly wandering phase.
 
 ============  ========  ============================  =============================================
 Clock         Period    Enters at                     Domain
@@ -283,7 +284,9 @@ figures rest on the typical-only SRAM model.
 -----------------------------------
 
 The partition's port budgets follow from the block's interface budgets as
-below. Each is the delay left outside the partition.
+below. Each is the delay left outside the partition, in ps at both speed
+grades. The times inside that this section gives are those of the
+1.0 GHz grade, and section 12.4 gives them at 909 ps.
 
 ================================  ==========================  ===============  ================
 Partition ports                   Block budget                Top wires        Partition budget
@@ -562,7 +565,8 @@ follow from it are specified in the Kapiti-LTR interface, section 3.2.
 ------------------------
 
 PHY RX data is captured on the falling edge of fclk_rx, which assumes a
-duty cycle of 50% with at most 5% error. The falling edge then lies 450 to
+duty cycle of 50% with at most 5% error. The figures below are those of
+the 1.0 GHz grade, and section 12.4 gives them at 909 ps. The falling edge then lies 450 to
 550 ps after the launching rising edge, and the previous falling edge 450
 to 550 ps before it.
 
@@ -994,3 +998,311 @@ combinational logic (4.63 to 4.14 mW), which holds the hold buffers and
 the port buffers. The hold buffers' area fell from 241.2 to 28.4 um2 of
 the 225.7 um2 recovered, so the chains in clock order and the later first
 hold repair met the area target, with little from Vt and size recovery.
+
+12. 1.1 GHz grade
+=================
+
+The 1.1 GHz grade runs clk_core and every fclk_rx at 909 ps. pclk and
+scan_clk stay at 100 MHz, so shift mode does not change. The interface
+budgets, the insertion and skew limits, the uncertainties and the hold
+limits stay in ps, and the latencies stay in cycles: RX takes 6 of its 8
+cycles and TX 3 of its 4, and each crossbar stays one stage between
+registers with its select fanout. The functional constraints take the
+period from the grade, and the layouts of the grade are built at it.
+
+The figures below come from release 1.6.1's layouts, built for 1.0 GHz and
+timed at 909 ps. Sign-off runs ltr_cluster-1100 and ltr_top-1100 timed them
+on sign-off's extraction, and the path list (make path-groups) timed the
+same netlists and slow-corner extraction again in the router with the
+committed constraints, one path an endpoint with input pins shown. The
+path list reads the partition's worst slack as -31.1 ps against sign-off's
+-31.5 ps, and the top's as -85.0 ps against -84.9 ps in sign-off's setup
+report. Its output for both levels is kept with the run records (Setup
+paths of release 1.6.1 at 909 ps). Every gain in this section is an
+estimate from those paths and the kit's slow Liberty, not a layout result.
+
+12.1 Period budget
+------------------
+
+A path between registers at SS shares the period as below, in ps. The data
+path is given as timed, with its 5% late derate.
+
+=======================================  ===========  ===========
+Item                                     1.0 GHz      1.1 GHz
+=======================================  ===========  ===========
+period                                   1000         909
+setup uncertainty                        30           30
+clock skew and OCV, partition            18 to 29     18 to 29
+clock skew and OCV, top                  up to 46     up to 46
+setup time of the capture flop           15 to 35     15 to 35
+data path in the partition               about 915    about 825
+data path at the top                     about 905    about 815
+=======================================  ===========  ===========
+
+The 5% OCV times the launch clock late and the capture clock early on the
+part of the tree that the two do not share. In the partition that costs 18
+to 29 ps between leaves and on every port path, whose budgets count from
+the mean clock arrival. At the top the two clock paths of a register pair
+are about 425 ps long, so a pair on separate branches loses up to 46 ps
+(the APB bridge and the register block, 21 ps of skew and 25 ps of OCV).
+The read_select registers lose 69 ps to the read_data registers (section
+12.3). The data path is timed 5% slow, so about 785 ps of nominal delay
+fill the partition's 825 ps. Everything but the period stays in ps, so
+every register-to-register path loses the whole 91 ps, and so does every
+partition port (section 12.4). The release 1.6.1 margins at 1.0 GHz, 59.5
+ps in the partition and 6.1 ps at the top, read exactly 91 ps lower at 909
+ps.
+
+12.2 Setup paths at 909 ps
+--------------------------
+
+The path list files every setup endpoint under the unit at its end and
+under the register groups at its start and end, and keeps each endpoint's
+worst path. The partition has 11,289 endpoints (10,437 register pins, as
+sign-off counts them, and 852 output ports), of which 48 fail, 148 are
+under 25 ps and 364 under 100 ps. The top has 14,155 endpoints, of which
+26 fail, 31 are under 50 ps and 147 under 100 ps. The groups that fail and
+those nearest to them are listed below. Data is the worst path's data
+delay from the launching clock pin or port, and skew is its capture clock
+less its launch clock after clock reconvergence pessimism. A path into or
+out of a partition at the top takes the partition's own part from its
+view, with the partition's clock inside, so its skew is not given.
+
+=========  ==========================================  =====  =====  ======  =====  ==========  =====
+Level      Start to end                                Ends   Fail   Worst   Data   Cell, wire  Skew
+                                                                     (ps)    (ps)   (%)         (ps)
+=========  ==========================================  =====  =====  ======  =====  ==========  =====
+partition  port adp_tx_valid to TX input register      256    48     -31.1   300.8  95, 5       -29.4
+partition  checker history to error_bits               113    0      9.7     833.1  100, 0      -5.1
+partition  TX shadow map to port sts_tx_map            90     0      49.4    307.9  97, 3       -21.7
+partition  RX crossbar register to port adp_rx_data    256    0      61.5    244.4  100, 0      -23.1
+partition  checker count to port res_lane              108    0      69.7    281.0  98, 2       -28.3
+partition  active_q to TX crossbar register            162    0      83.8    736.7  98, 2       -25.6
+partition  buffer rd_valid to checker history          341    0      99.0    743.3  97, 3       -18.0
+partition  buffer rd_select to read register           288    0      117.5   719.0  93, 7       -22.1
+partition  capture to buffer entry (half cycle)        1,731  0      125.2   219.8  97, 3       -26.5
+partition  port adp_tx_data to TX input register       256    0      143.9   124.1  92, 8       -27.5
+partition  RX crossbar select to crossbar register     210    0      156.9   676.3  99, 1       -22.4
+partition  port phy_rx_data to capture (falling)       288    0      203.1   30.3   99, 1       -
+top        access_addr to response_data (APB read)     28     20     -85.0   902.8  82, 18      -45.9
+top        port adp_tx_valid to partition pin          4      4      -43.4   56.1   52, 48      -
+top        SRAM read data to read_data                 42     1      -38.0   862.6  53, 19      -25.1
+top        read_select to read_data                    87     1      -13.2   796.5  94, 6       -68.8
+top        partition adp_rx_data to port               1,024  0      38.0    525.9  7, 7        -
+top        ctl_map_value to partition pin              20     0      65.5    594.7  90, 10      -
+top        classifier good_width to lane_class         13     0      74.5    736.5  98, 2       -44.5
+top        sequencer step to timer                     17     0      82.2    764.7  99, 1       -8.0
+=========  ==========================================  =====  =====  ======  =====  ==========  =====
+
+The SRAM read path holds 239.8 ps of SRAM clock-to-output (28% of its data
+delay), which rests on the typical-only SRAM view with its 10% derate. The
+second top row is the partition's first row seen through its view, and the
+partition's adp_rx_data row carries 86% of its delay inside the partition.
+For a port path into the partition, data is the part inside the partition,
+and the budget outside comes on top of it. The top's drivers of the
+``ctl_`` pins are chains of RVT inverters (495 ps on ctl_map_value).
+Nearly every cell on the partition's worst paths is RVT (93% of the cell
+delay of the first row and all of the second), and the first row holds
+51.1 ps of hold buffers and 142.5 ps of buffers on the fanout of
+adp_tx_valid.
+
+On the ECO's top, timed the same way on the flow's extraction, the
+LINK_OPEN write path from access_addr through the ECO's gates reads
+-7.9 ps, where the base top reads 197.7 ps. The flow's extraction reads
+the SRAM read group 19.4 ps worse than sign-off's does on the base top
+(-57.4 against -38.0 ps), so the ECO's figure may be pessimistic by a
+similar amount. The ECO's gates stand on spare sites 03 and 28, away from
+the register block (Release 1.6: area and power recovery against 1.5,
+section 4), and add 183.4 ps to the path.
+
+Sign-off run ltr_top-1100 also fails the minimum period at the four
+partition clk_core pins by 1.7 ps, because the partition's slow view at
+909 ps gives clk_core a minimum period of 910.69 ps (691.17 ps for
+fclk_rx). The path list does not cover this check, and the path behind
+the figure was not traced. A path that the partition's constraints bound
+by set_max_delay, if the view has lost that bound, would give such a
+figure. It must be found before the grade's views are signed off.
+
+12.3 What each group needs
+--------------------------
+
+A group is closed when it keeps 25 ps at the tree stage and 10 ps at
+sign-off, because earlier layouts lost 7 ps between the partition's tree
+stage and sign-off (release run 1.5) and 25 ps on the top's APB decode
+between its tree stage and the routed layout (run ltr_top-31). The steps
+and their expected gains are given below, in ps, each an estimate.
+
+======================  ======  ==========================================  ======  =========
+Group                   Now     Step                                        Gain    Expected
+======================  ======  ==========================================  ======  =========
+adapter TX accept       -31.1   input register takes adp_tx_data and the    180     150
+                                accept unqualified, one flop a port, and
+                                the zeroing moves into the TX crossbar's
+                                source decode
+accept in TX decode     new     the registered accept joins the lane        \       80
+                                selects, as active_q does now
+checker popcount        9.7     LVT on the cone (14 cells, all RVT)         200     at least
+                                                                                    20
+APB read                -85.0   one more clk_core cycle for the decode and  265     180
+                                read multiplexer, split after the decode
+                                fanout
+LINK_OPEN write, ECO    -7.9    the ECO's gates on a site at the register   up to   not
+                                block, or writes through the registered     183     estimated
+                                decode of the APB stage
+SRAM read data          -38.0   read_data clocked from a tap about 50 ps    47      70
+                                later
+\                       \       SRAM output repeaters and the two RVT       60      \
+                                gates of the read multiplexer to SLVT,
+                                sized up
+read_select fanout      -13.2   four copies of each read_select bit, each   200     over 100
+                                driving 32 of the 128 bits, instead of a
+                                buffer tree of six stages
+\                       \       read_data clocked later, as above           47      \
+adapter TX, top         -43.4   the adapter TX accept above                 150     110
+======================  ======  ==========================================  ======  =========
+
+Power recovery in the partition gives back the slack above its 20 ps
+margin, so the partition's expected figures are what a group keeps before
+recovery. The remaining groups keep at least 38.0 ps at the top (the
+adapter RX outputs) and 49.4 ps in the partition (the TX shadow map
+outputs), and no step touches them. The closing figure of each level is
+therefore expected near those two, once the layouts are built at 909 ps
+and signed off.
+
+RTL stages. Only the top's APB read path is long in logic where a cycle is
+free: its worst path has 24 cells, and the requirements fix no latency for
+a register access, which the Kapiti-LTR interface states in clk_core edges
+(section 7). Split after the decode fanout (344 ps from the launching
+clock pin in release 1.6.1's layout), the two stages take about 344 and
+630 ps against 815 ps. The extra cycle moves the edge at which a read
+takes its register's value one clk_core edge later, and the interface must
+say so before the testbench runs against the changed RTL. The acknowledge
+toggle must still follow the loading of the response register, because the
+bridge's response crossing is bounded to one clk_core period with no hold
+check on that order. If register writes take the registered decode as
+well, the ECO's LINK_OPEN write path gains the same. In the partition no
+stage is added. TX keeps its spare fourth cycle, since the accept logic
+can leave the port path without a stage: the input register takes the data
+as it arrives, and the word is zeroed in the source decode of the crossbar
+stage, whose select fanout already carries the lane selects to every bit.
+The port paths then reach one flop each, as the ``ctl_`` inputs do, which
+keep 204.7 ps at 909 ps with 50 ps more time inside than the adapter
+ports. The checker's popcount is long in logic too, but it lies off the
+data path, and a stage there would move the count against the dwell
+window, so it is closed by Vt.
+
+Vt and sizing. The partition is RVT almost throughout (3.3% LVT in release
+1.6), because power recovery kept only 20 ps at 1.0 GHz. At SS the kit's
+LVT cells are about a quarter faster than RVT (SDFHx1 clock to output 57
+against 76 ps, AND2x2 24 against 32 ps, at the smallest load of the slow
+Liberty) and SLVT about 40% faster. The RVT scan flops of release 1.6 took
+66.5 ps of the partition's setup slack (126.0 to 59.5 ps at 1.0 GHz).
+Section 5.5 returns a flop to LVT where its paths keep under 25 ps once
+the tree stands, and in a build at 909 ps it judges them at that period.
+On release 1.6.1's layout 148 endpoints lie under 25 ps at 909 ps, the
+checker's popcount among them. A port path gains only the shorter setup
+time of an LVT capture flop, so the rule does not close the adapter TX
+accept. SLVT stays under its 28% (21.8% at the top in release 1.6). The
+grade's goals allow 3,771 um2 of cells in the partition and 3,695 um2 at
+the top, against 3,661.5 and 3,587.2 um2 now, so sizing has about 110 um2
+at each level. A change of flavour keeps the footprint.
+
+Placement. Wire is at most 8% of any worst path in the partition, whose
+placement already follows the data flow. At the top, wire is 18% of the
+APB read path (162 ps) and 19% of the SRAM read path (160 ps). The access
+and response registers already stand together (x = 273 to 299 um in
+release 1.6.1's layout), and the APB path's wire lies in the decode's
+fanout over the register block, which the added stage splits. The
+read_data registers stand at x = 245 to 278 um, beside the second SRAM
+pair, while the middle of the die is at x = 322 um. Read data from the
+eastern pair therefore crosses about 320 um, and placed at the middle the
+registers would have every pair within about 270 um.
+
+Clock tree. The partition's trees are balanced (13.3 ps of clock skew in
+run ltr_cluster-1100), and its paths lose 18 to 29 ps to the OCV on the
+tree, not to skew, so the partition takes no useful skew. At the top the
+read_data registers are clocked 16 ps before the SRAM clock pins and 43 ps
+before the read_select registers (nominal, at SS), because the SRAM clock
+gates delay the SRAM clock. Taking read_data from a tap about 50 ps later
+gains about 47 ps on both SRAM read groups. Paths leaving read_data keep
+at least 326.9 ps of setup, and its worst hold at FF (65.7 ps, from
+read_select) keeps about 30 ps, with clock delays at FF about 0.7 of those
+at SS. Its clock then stays inside the top's window, under the latest
+register of the hierarchy (492.8 ps in release 1.6), so the skew across
+the hierarchy does not grow. The response register is clocked 21 ps before
+the access registers, but its hold at FF is 23.9 ps, so it keeps its tap
+and the APB read path is closed by its stage.
+
+Repair margins. The setup margins below are kept in ps at the grade. At
+the partition's tree they are those of power recovery and of the LVT scan
+flops, and after the tree those of the repairs at global route and on the
+routed layout. The partition's repairs after the tree keep no setup margin
+at 1.0 GHz, which served while its nearest group kept 59.5 ps. At 909 ps
+148 endpoints lie under 25 ps, so its repairs at global route and on the
+routed layout keep 10 ps, as the top's do.
+
+==============================  ===============  ===============
+Stage                           1.0 GHz          1.1 GHz
+==============================  ===============  ===============
+partition, tree                 20 and 25 ps     20 and 25 ps
+partition, after the tree       0                10 ps
+top, tree                       30 ps            30 ps
+top, after the tree             10 ps            10 ps
+hold, both levels               unchanged        unchanged
+==============================  ===============  ===============
+
+12.4 Port budgets at 909 ps
+---------------------------
+
+The budgets outside the partition stay in ps (section 5.2), so the time
+inside shrinks by 91 ps. The table gives, for each port group, the time
+left inside (the period less the budget outside and the 30 ps
+uncertainty), the part of it that release 1.6.1's partition uses at 909 ps
+(the time left less the slack, clock OCV and setup time included) and the
+slack, all in ps.
+
+=================================  =======  ========  ========  =====  ======  ==========
+Ports                              Outside  Inside,   Inside,   Used   Slack   Enough
+                                            1.0 GHz   1.1 GHz
+=================================  =======  ========  ========  =====  ======  ==========
+adp_tx_data in                     550      420       329       185    143.9   yes
+adp_tx_valid in                    550      420       329       360    -31.1   with the
+                                                                               accept
+                                                                               register
+adp_rx_data out                    550      420       329       268    61.5    yes
+adp_rx_valid, adp_tx_ready out     550      420       329       204    125.0   yes
+ctl_*, core_rst_n in               500      470       379       174    204.7   yes
+res_lane out                       500      470       379       309    69.7    yes
+other sts_* out                    500      470       379       330    49.4    yes
+sts_eb_slip out                    500      470       379       275    103.8   yes
+phy_tx_data out                    350      620       529       340    189.5   yes
+=================================  =======  ========  ========  =====  ======  ==========
+
+Only the adapter TX accept is short of time, and the accept register of
+section 12.3 closes it without a change of budget. Without it the
+partition would need about 40 ps more, a budget of 510 ps outside, which
+would leave the top 60 ps against the 56.1 ps that its adapter TX wires
+and port buffer take now. No budget changes.
+
+The path from ``sts_eb_slip`` through the LINK_OPEN next-state logic keeps
+its 500 ps at the top (section 5.2). The partition's constraint now brings
+the flag to its pin within 379 ps of the clock (909 ps less 500 and 30
+ps), and the partition uses 275 ps of it. On the ECO's top at 909 ps, on
+the flow's extraction, the path from the partition's view through the
+next-state logic to rx_open keeps 261.7 ps, so the shares of section 5.2
+(320, 120 and 60 ps) stand.
+
+PHY RX data keeps its falling-edge capture (section 6.3). With a 5% duty
+cycle error the falling edge lies 409 to 500 ps after the launching rising
+edge at 909 ps. For setup 409 - 350 - 30 = 29 ps remain before the capture
+tree delay, which adds to the margin (70 ps at 1.0 GHz). Sign-off times
+the port on a clock with a 50% duty cycle and reads 203.1 ps, so the port
+keeps 157.6 ps at the worst duty cycle. For hold, 40 + 409 - 8 = 441 ps
+less the capture tree delay (at most 350 ps) leave 91 ps for the flop's
+hold time, against 132 ps at 1.0 GHz. The transfer from the capture flops
+to the buffer entries is half a cycle as well and keeps 125.2 - 45.5 =
+79.7 ps. The functional constraints give fclk_rx a 50% waveform, so
+sign-off does not see the 45.5 ps of duty cycle error on these half-cycle
+transfers. An uncertainty 45.5 ps larger on the rise to fall and fall to
+rise transfers of fclk_rx, setup and hold, would check it, and by the
+figures above it would pass at both grades.
