@@ -34,6 +34,11 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* \
 
 export CORE_UTILIZATION = 52
 export CORE_ASPECT      = 3.5
+
+# Core of the plan: the first synthesis's 2,955 um2 of cells and 380 um2
+# of scan growth at the utilisation and aspect above
+export CORE_WIDTH       = 150.39
+export CORE_HEIGHT      = 42.66
 export CORE_MARGIN      = 1.08
 export PIN_LAYER        = M5
 export PIN_DEPTH        = 0.384

@@ -17,8 +17,7 @@ set db    [ord::get_db]
 # Outline
 # ============================================================================
 
-# The core holds the cell area as it will be placed, with each plain flop
-# already counted as its scan twin, at the planned utilisation.
+# Cell area as it will be placed, each plain flop counted as its scan twin
 set cell_area 0.0
 set scan_growth 0.0
 foreach inst [$block getInsts] {
@@ -39,20 +38,22 @@ foreach library [$db getLibs] {
 }
 set row_height  [ord::dbu_to_microns [$site getHeight]]
 set site_width  [ord::dbu_to_microns [$site getWidth]]
-set utilisation [expr {[setting CORE_UTILIZATION] / 100.0}]
-set aspect      [setting CORE_ASPECT]
 set margin      [setting CORE_MARGIN]
 
-set core_area   [expr {($cell_area + $scan_growth) / $utilisation}]
-set rows        [expr {2 * int(round(sqrt($core_area / $aspect) / (2 * $row_height)))}]
+# The core is the plan's, sized once from the first synthesis at the
+# planned utilisation and aspect. Later netlists keep it, so that a few
+# more sites of logic do not move the partition's edges or its die past
+# the limit.
+set rows        [expr {int(round([setting CORE_HEIGHT] / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {int(ceil($core_area / $core_height / $site_width))}]
+set sites       [expr {int(round([setting CORE_WIDTH] / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, core %.3f x %.3f um (%d rows)" \
-        $cell_area $scan_growth $core_width $core_height $rows]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, core %.3f x %.3f um (%d rows), %.1f %% of it" \
+        $cell_area $scan_growth $core_width $core_height $rows \
+        [expr {100.0 * ($cell_area + $scan_growth) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site [setting PLACE_SITE] \
   -die_area  [list 0 0 $die_width $die_height] \

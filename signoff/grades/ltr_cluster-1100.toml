@@ -15,7 +15,10 @@ max    = 0.909
 figure = "cell_area_um2"
 max    = 3771
 
-# The workload runs its clocks at the grade's period. Power carries no
-# goal at this grade.
+# The workload runs its clocks at the grade's period, as 0.910 ns: the
+# bench's 1 ps step rounds the clk_core half period of 0.4545 ns up, so at
+# 0.909 ns its PHY model drifts a cycle from fclk_rx in about 900 cycles.
+# 0.910 ns lies within the 1% that the power check allows. Power carries
+# no goal at this grade.
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload +period_ns=0.910"
