@@ -72,3 +72,7 @@ ltr_top_eco-07,ltr_top_eco,cbb867c,1000,signoff-only,,,,,,,,,,,,,"development ru
 ltr_cluster-30,ltr_cluster,cbb867c,1000,signoff,59.5,0,7.1,0,0,3661.5,,,,,,,"release run 1.6.1 (make signoff from a clean checkout): SIGNOFF PASS; 28 passed, record included; GDS of all three layouts identical to a development build of e171b27; figures equal to the record; power 12.405 mW"
 ltr_top-37,ltr_top,cbb867c,1000,signoff,6.1,0,8.2,0,0,3587.2,,,,,,,"release run 1.6.1, base top: SIGNOFF PASS; 30 passed, record included; power 84.82 mW"
 ltr_top_eco-08,ltr_top_eco,cbb867c,1000,signoff,6.0,0,8.1,0,0,3587.2,,,,,,,"release run 1.6.1, slip ECO on the corrected bench patch: SIGNOFF PASS; 31 passed, gatesim 24 of 24; 48 steps passed, none failed; 65.7 min whole run"
+ltr_top-38,ltr_top,67b2b51,1000,final,38.8,0,10.1,,,,,,,,,,"rebuild of release 1.5 (partition and top) for the trace of release 1.6's clock and hold-buffer moves (record ltr_top-38-sram-gate-trace), beside rebuilds of e075512 (SRAM clock gates alone) and cbb867c's top on release 1.5's partition views; sign-off parasitics only; clock report equal to release run 1.5's; insertion at SS 451.6 / 462.5 / 463.1 ps against release 1.6's 492.8; hold buffers 372 / 2394 / 1869 against 463"
+ltr_cluster-31,ltr_cluster,c58a5f8,1100,signoff,24.8,0,3.7,,,3689,30.3,25.3,20.3,23.9,26.5,26.2,"first partition built at 909 ps; sign-off at the 1.1 GHz grade: SIGNOFF FAIL on crossings (a write pointer bit ended chain 7), power and IR (workload at the bench's 1 ns), die area 6844.6 um2 over 6840 (outline sized from the new netlist) and record (no row); slack passed in every scene; stage columns are the stage summaries' worst slack over all scenes"
+ltr_top-39,ltr_top,c58a5f8,1100,signoff-only,14.1,0,8.1,,,,-15.0,-12.7,-21.8,-14.0,11.4,10.7,"top of release 1.6.1's RTL built at 909 ps on run ltr_cluster-31's partition (record ltr_top-40-decode-buffers); sign-off --only timing clocks electrical sdc constrained exceptions at 1.1 GHz: slack 45 of 45, the APB decode 14.1 ps and the SRAM read 15.2 ps at SS; power and IR not run (workload failed at 0.909 ns on the bench's time step, passed by hand at 0.910 ns); place and cts columns are the stage summaries' worst slack"
+ltr_top-40,ltr_top,ec189a1,1100,final,-66.8,,,,,,-15.0,-12.7,-108.7,-66.3,-66.0,-66.8,"run ltr_top-39 with the decode's 157 placement buffers kept (tests/cases/ltr_top_decode_keep.patch), the fix that run ltr_top-31 proposed: 77.5 ps worse at the final stage, rejected; flow figures, no sign-off"

@@ -47,13 +47,18 @@ def main():
     figures = []
     for stage in arguments.stages:
         scenes = read_scenes(os.path.join(arguments.build, stage, "setup_by_scene.rpt"))
-        if arguments.scene not in scenes:
+        scene = arguments.scene
+        # A stage timed at one corner (placement, at SS) has one scene,
+        # named default.
+        if scene not in scenes and list(scenes) == ["default"]:
+            scene = "default"
+        if scene not in scenes:
             fail(f"stage {stage} has no scene {arguments.scene}")
-        slack = scenes[arguments.scene]
+        slack = scenes[scene]
         if slack is None:
             fail(f"stage {stage} times no path in scene {arguments.scene}")
         figures.append(slack)
-        print(f"stage_slack {stage:6} {arguments.scene}  {slack:7.1f} ps")
+        print(f"stage_slack {stage:6} {scene:7}  {slack:7.1f} ps")
     print("stage_slack columns " + ",".join(f"{slack:.1f}" for slack in figures))
 
 
