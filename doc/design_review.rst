@@ -648,3 +648,169 @@ bench check on it (development run so-tst-7, ``build/so-tst-7``). On the
 frozen RTL the eb_close run fails at the L7 case, where cluster 0's RX
 port opens after the boundary although its buffer recentred in SEND.
 
+
+6. Review of the 1.1 GHz grade
+==============================
+
+The 1.1 GHz grade runs clk_core and every fclk_rx at 909 ps and keeps every
+other figure of the specification. It was reviewed against the
+requirements, the Kapiti-LTR interface, the design plan (sections 4 to 7
+and 12), the functional and shift constraints of both levels, the sign-off
+configurations and the goals of both grades, and the RTL of the APB bridge
+and the register block. The budgets of sections 12.1 and 12.4 were
+recomputed at 909 ps and add up as written. The cases below were worked on
+the partition's development layout built at 909 ps and on short runs of
+the top-level bench, as each entry states. The runs were made for this
+review only, and their figures are not in the run table.
+
+The checks listed below were made without a fault:
+
+* the period, the duty-cycle term (0.05 of the period) and every
+  period-bound crossing of both functional constraint files follow the
+  grade. Static timing with the committed constraints on the partition's
+  909 ps layout at SS gives an inter-clock uncertainty of 75.4 ps for setup
+  and 53.5 ps for hold on the rise to fall and fall to rise transfers of
+  fclk_rx, 159.1 ps of setup and 204.6 ps of hold from ``phy_rx_data`` to
+  the capture flops and 87.6 ps from the capture flops to the buffer
+  entries.
+* a sign-off run of the slack check alone on that layout passes all 30
+  items at both grades, with setup at 24.8 ps at 909 ps (81.7 ps at
+  1,000 ps, both on ``adp_tx_valid`` into the TX input register) and hold
+  at 3.7 ps.
+* the port skew check takes 5% of the period at this kit, 45.45 ps at
+  909 ps, and the partition's port registers spread 4 to 8 ps.
+* the partition's slow view written at 909 ps gives clk_core a minimum
+  period of 879.8 ps and fclk_rx one of 678.9 ps, so the minimum period
+  failure of section 12.2 does not recur on this layout. Its cause on the
+  1.0 GHz layout was not traced.
+
+The findings are listed below. Each is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - G1
+     - The goals of the 1.1 GHz grade run the power workload with
+       ``+period_ns=0.909`` at all three levels. The bench toggles clk_core
+       every ``period_ns / 2`` on a 1 ps step, so its half period of
+       454.5 ps is rounded to 455 ps and clk_core runs at 910 ps, while
+       fclk_rx follows absolute edge times at 909 ps on average. The two
+       drift one cycle apart in about 900 cycles. At 0.909 every one of the
+       ten bench runs fails (the workload with 198,917 failures, the first
+       "cluster 3 PHY channel lost its place" at cycle 966), and a sign-off
+       run of the power check alone on the partition's 909 ps layout fails
+       with that message. Power, and the static IR drop that takes the
+       workload's power, cannot be judged at this grade at any level. The
+       ten runs pass at 0.908 and at 0.910, and the power check passes at
+       0.910 (13.59 mW, both clocks within the 1% that it allows).
+     - serious
+     - Open.
+     - power and IR checks of each level at the 1.1 GHz grade, with the
+       workload run passing
+   * - G2
+     - Each configuration is now named after its grade (ltr_cluster-1000,
+       ltr_cluster-1100 and so on), while the sign-off record of figures
+       holds rows for ltr_cluster, ltr_top and ltr_top_eco only. Sign-off
+       runs of the slack and record checks on the partition fail the record
+       check at both grades, because the record has no row for
+       ltr_cluster-1100 or ltr_cluster-1000. No level can
+       reach SIGNOFF PASS at either grade until rows of each grade are
+       recorded.
+     - serious
+     - Open.
+     - record check of every level at both grades
+   * - G3
+     - The plan's fix for the APB read path (section 12.3) adds a
+       clk_core cycle and moves the edge at which a read takes its
+       register's value. That edge is a figure of the Kapiti-LTR interface
+       in clk_core cycles (section 7, the sixth edge or the seventh), which
+       the grade keeps. Section 7.2 defines the edge W of a CTRL write by
+       it. No run of the top-level bench checks the edge, and the ECO bench
+       measures it before it places an access, so the change would not be
+       seen. The cycle is not needed: ``access_addr``
+       is loaded when the access is served and held until the response,
+       since a new access is served only when the register block is idle,
+       and the access sequence already spends the DECODE cycle before the
+       REGISTER cycle in which the read multiplexer is sampled. The decode
+       (344 ps from the launching clock pin) can be registered at the end
+       of DECODE and the multiplexer (about 630 ps) sampled at the same
+       edge as now. A probe bound into the register block found
+       ``access_addr`` at the REGISTER step equal to its value at the
+       DECODE step in all 1,564 such accesses (845 reads) of the commands,
+       reset_core, reset_apb, workload and faults runs.
+     - serious
+     - Open.
+     - commands, reset_core and reset_apb runs and the ECO bench's eb_close
+       on the changed RTL with the interface's section 7 unchanged; the
+       top's APB read group at 10 ps or more at 909 ps in sign-off
+   * - G4
+     - The last paragraph of the plan's section 12.4 says that the
+       functional constraints give fclk_rx a 50% waveform and that sign-off
+       does not see the 45.5 ps of duty-cycle error. Both levels' functional
+       constraints now add 0.05 of the period to the setup and hold
+       uncertainty of the half-cycle transfers, which the timing above
+       confirms, and the 30 ps row of section 12.1 holds for full-cycle
+       paths only. The plan's estimates (157.6 ps at the port, 79.7 ps into
+       the buffer entries) stand against 159.1 and 87.6 ps measured.
+     - minor
+     - Open.
+     - plan sections 12.1 and 12.4 against the slack check's half-cycle
+       paths at both grades
+   * - G5
+     - Sign-off's bench, gate-level and mutant runs take the period of
+       the design description (1.0 ns) at both grades. The bench runs of the
+       partition's 1.1 GHz sign-off run at ``+period_ns=1``, so the clock
+       ratio of the grade (pclk against 909 ps) is never simulated by
+       sign-off, and only the power workload follows the grade. The ten
+       runs passed at 0.908 and 0.910 ns in this review, so no fault was
+       seen, but no sign-off check covers it.
+     - minor
+     - Open.
+     - bench check with runs at 0.910 ns (the reset and buffer runs), within
+       the bench's twelve runs
+   * - G6
+     - The Kapiti-LTR interface still gives clk_core and fclk_rx as
+       1.0 GHz (section 2.1) and the margin to a reversed recentre as 1 ns
+       of phase (section 3.2), and names no grade. At 909 ps with 16 bits a
+       lane a cycle the lanes run at 17.6 GT/s, which the plan's section 12
+       does not state, and the reset values that stand for PHY time
+       (SETTLE and LOCK_TIME of 16 cycles, TIMEOUT of 4,096) give 14.5 ns,
+       14.5 ns and 3.72 µs instead of 16 ns, 16 ns and 4.10 µs.
+     - minor
+     - Open.
+     - Kapiti-LTR interface, sections 2.1, 3.2 and 7.1, and plan section 12
+   * - G7
+     - Neither the plan nor the interface derives a synchroniser's mean
+       time between failures at either grade. At 909 ps the resolution
+       time after each first stage falls by 91 ps. Static timing of the
+       partition's 909 ps layout at SS gives the write pointer
+       synchroniser's first to second stage 767.0 ps of slack, against
+       858.0 ps at 1,000 ps, so its failure rate rises by exp(91 ps / tau)
+       for the kit flop's resolution constant tau, which the plan does not
+       give.
+     - minor
+     - Open.
+     - a derivation in the plan for each synchroniser at 909 ps
+   * - G8
+     - Sections 12.3 and 12.4 hold that the adapter TX accept (-31.1 ps on
+       the 1.0 GHz layout) closes only with the accept register. The
+       partition laid out at 909 ps from the unchanged RTL signs off setup
+       at 24.8 ps on that group, above the 10 ps that section 12.3 asks at
+       sign-off, so the RTL step is not needed for closure at this layout.
+     - minor
+     - Open.
+     - slack check of the partition at both grades on the layout that is
+       signed off
+
+The top was not laid out at 909 ps for this review, so its groups, the
+ECO's LINK_OPEN write path, flat timing across the hierarchy, the clock
+and hold-buffer reports and the shift mode at 909 ps were not timed. The
+crossing, equivalence, DRC and LVS checks and the top's and the ECO's
+power were not run. The minimum period figure of section 12.2 was not
+traced.
