@@ -40,9 +40,9 @@ plan, section 5.
 ==================  ======  =====  ===========  ===============================================
 Port                Dir     Width  Clock        Function
 ==================  ======  =====  ===========  ===============================================
-clk_core            in      1      -            core clock, 1.0 GHz
+clk_core            in      1      -            core clock, at the speed grade (section 2.3)
 rst_core_n          in      1      async        core reset, active low
-fclk_rx0..3         in      1      -            forwarded clock of cluster 0 to 3, 1.0 GHz
+fclk_rx0..3         in      1      -            forwarded clock of cluster 0 to 3, at the speed grade
 rst_rx0_n..3        in      1      async        reset of each cluster's fclk_rx domain
 pclk                in      1      -            APB clock, 100 MHz
 presetn             in      1      async        APB reset, active low
@@ -129,6 +129,30 @@ scan_in             in    8      scan_clk
 scan_out            out   8      scan_clk
 ==================  ====  =====  =========  =================================================
 
+2.3 Speed grades
+----------------
+
+The block is built once and specified at two speed grades, which differ
+only in the frequency of clk_core and of every fclk_rx. Each lane carries
+16 bits a cycle over the PHY's 16:1 divider. pclk and scan_clk run at
+100 MHz at both grades.
+
+=======  ===============  ==========  =========
+Grade    clk_core,        Period      Lane rate
+         fclk_rx
+=======  ===============  ==========  =========
+1.0 GHz  1,000 MHz        1,000 ps    16 GT/s
+1.1 GHz  1,100 MHz        909 ps      17.6 GT/s
+=======  ===============  ==========  =========
+
+Every figure of this document that is given in cycles holds at both
+grades, and so does every budget given in ps (the PHY and adapter
+budgets and the clock limits of the design plan). The duty cycle of
+fclk_rx is 50% with at most 5% error at both grades. A count register
+therefore lasts about 9% less at 1.1 GHz.
+The reset values of SETTLE and LOCK_TIME (16 cycles) last 16.0 ns and
+14.5 ns, and that of TIMEOUT (4,096 cycles) 4.10 us and 3.72 us.
+
 3. Data paths
 =============
 
@@ -185,8 +209,8 @@ received data, in order, word by word.
 
 A recentre takes place as the phase crosses an edge of the band. It leaves
 the read side two words of wander from the next recentre in the same
-direction, but only just over one word (1 ns of phase) from a recentre in
-the other direction. Every recentre sets the flag, a repeat as well as a
+direction, but only just over one word (one clk_core period of phase)
+from a recentre in the other direction. Every recentre sets the flag, a repeat as well as a
 skip, although a repeat loses no word.
 
 While the fclk_rx domain is in reset the read side is frozen (section 6).
