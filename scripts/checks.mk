@@ -4,7 +4,7 @@
 
 .PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
         spare-map channel-cells scan-table flat-timing-fail clock-report-fail clock-report-shift-fail \
-        clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
+        clock-report-lead-fail clock-report-margin-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
         spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail checks-fail
 
 CHECKS_DIR    = build/checks
@@ -188,6 +188,16 @@ clock-report-lead-fail:
 	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_shift_skew --modes func shift --corners SS, \
 	  ^FAIL clock_report shift SS: u_cluster0 scan_clk lead of its clk_core pin)
 
+# Shift arrivals inside the limits of 80 and 100 ps but over the targets
+# of 72 and 90 ps, with the lead in its band
+clock-report-margin-fail:
+	@$(call check_fails,$(CASES_DIR)/clock_report_margin.log, \
+	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_shift_margin --modes func shift --corners SS, \
+	  ^FAIL clock_report shift SS: u_cluster0 scan_clk skew over both trees 76.0 ps, target 72)
+	@$(call check_fails,$(CASES_DIR)/clock_report_margin.log, \
+	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_shift_margin --modes func shift --corners SS, \
+	  ^FAIL clock_report shift SS: scan_clk skew across the hierarchy, every tree 95.0 ps, target 90)
+
 hold-buffers-fail:
 	@$(call check_fails,$(CHECKS_DIR)/hold/ltr_small_block.log, \
 	  $(call hold_run,$(SMALL_BLOCK).def,$(SMALL_BLOCK).sdc,$(HOLD_LIMIT_ltr_cluster),ltr_small_block), \
@@ -257,5 +267,5 @@ handoff-parasitics-fail:
 	    --def $(SMALL_BLOCK).def --corners SS --out $(CASES_DIR)/ltr_small_block, \
 	  ^FAIL handoff_parasitics ltr_small_block: tests/cases/ltr_signoff_other_layout was made from another layout)
 
-checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
+checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail clock-report-margin-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
              spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail

@@ -21,6 +21,12 @@ PARTITION_SKEW_BUDGET = 50
 HIERARCHY_SKEW = 100
 PARTITION_PIN_SPREAD = 10
 
+# Targets of the project's own in shift mode, inside the limits above, so
+# that a small change of a partition's scan_clk entry cannot use up the
+# limit unseen
+PARTITION_SHIFT_SKEW_TARGET = 72
+HIERARCHY_SHIFT_SKEW_TARGET = 90
+
 # In shift mode each partition's clk_core pin follows its scan_clk pin by
 # a lead within these bands, which the partition's shift constraints
 # take for hold.
@@ -71,7 +77,7 @@ class Report:
         self.lines.append(line.rstrip())
         print(line.rstrip())
 
-    def figure(self, mode, corner, name, value, low=None, high=None, source="", budget=None):
+    def figure(self, mode, corner, name, value, low=None, high=None, source="", budget=None, target=None):
         limit = ""
         if low is not None and high is not None:
             limit = f"limit {low:g} to {high:g}"
@@ -80,11 +86,16 @@ class Report:
         if limit and source:
             limit = f"{limit} ({source})"
         plan = f"plan {budget:g}" if budget is not None else ""
+        if target is not None:
+            plan = f"target {target:g}"
         missed = (low is not None and value < low) or (high is not None and value > high)
-        verdict = "FAIL" if missed else ("pass" if limit else "")
+        short = not missed and target is not None and value > target
+        verdict = "FAIL" if missed or short else ("pass" if limit else "")
         self.emit(f"clock_report  {mode:5} {corner:2}  {name:60} {value:8.1f} ps  {limit:22} {plan:9} {verdict}")
         if missed:
             self.failures.append(f"FAIL clock_report {mode} {corner}: {name} {value:.1f} ps, {limit}")
+        elif short:
+            self.failures.append(f"FAIL clock_report {mode} {corner}: {name} {value:.1f} ps, target {target:g}")
 
     def note(self, mode, corner, text):
         self.emit(f"clock_report  {mode:5} {corner:2}  note: {text}")
@@ -135,13 +146,15 @@ def judge(report, mode, corner, rows, functional_clock):
                           pins[partition]["clk_core"] - pins[partition]["scan_clk"],
                           low=SCAN_CLOCK_LEAD[corner][0], high=SCAN_CLOCK_LEAD[corner][1], source="plan")
             report.figure(mode, corner, f"{partition} scan_clk skew over both trees",
-                          spread([row["late_ps"] for row in own]), high=PARTITION_SKEW, source="spec")
+                          spread([row["late_ps"] for row in own]), high=PARTITION_SKEW, source="spec",
+                          target=PARTITION_SHIFT_SKEW_TARGET)
 
     report.figure(mode, corner, "clk_core skew across the hierarchy",
                   spread([row["late_ps"] for row in core_tree]), high=HIERARCHY_SKEW, source="spec")
     if mode != "func":
         report.figure(mode, corner, "scan_clk skew across the hierarchy, every tree",
-                      spread([row["late_ps"] for row in sinks]), high=HIERARCHY_SKEW, source="spec")
+                      spread([row["late_ps"] for row in sinks]), high=HIERARCHY_SKEW, source="spec",
+                      target=HIERARCHY_SHIFT_SKEW_TARGET)
     report.figure(mode, corner, "partition clk_core pins spread",
                   spread([pins[partition]["clk_core"] for partition in partitions]),
                   high=PARTITION_PIN_SPREAD, source="plan")
