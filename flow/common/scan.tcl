@@ -295,8 +295,14 @@ proc scan_is_buffer {master} {
   regexp {^(BUF|HB)} [$master getName]
 }
 
-# The scan input pin fed by a net, directly or through the buffers that
-# repair put on the link.
+proc scan_is_link_cell {master} {
+  regexp {^(BUF|HB|INV)} [$master getName]
+}
+
+# The scan input pin fed by a net, directly or through the buffers and
+# inverters on the link. Rebuffering by timing repair can move a link
+# behind the flop's own output inverter and a second inverter, so both
+# are followed.
 proc scan_next_input {net} {
   if {$net eq "NULL"} {
     return ""
@@ -308,7 +314,7 @@ proc scan_next_input {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [scan_is_buffer [$inst getMaster]]} {
+    if {[$iterm isInputSignal] && [scan_is_link_cell [$inst getMaster]]} {
       set found [scan_next_input [[$inst findITerm Y] getNet]]
       if {$found ne ""} {
         return $found
@@ -327,7 +333,7 @@ proc scan_leads_to {net exit} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [scan_is_buffer [$inst getMaster]]
+    if {[$iterm isInputSignal] && [scan_is_link_cell [$inst getMaster]]
         && [scan_leads_to [[$inst findITerm Y] getNet] $exit]} {
       return 1
     }
@@ -336,14 +342,16 @@ proc scan_leads_to {net exit} {
 }
 
 # The input that takes a chain's last flop toward its scan_out port: the
-# port itself or the input of the first buffer on the way.
+# port itself or the input of the first buffer on the way. A buffer whose
+# output also drives other loads belongs to the function and ends the walk.
 proc scan_chain_exit {block port} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set exit $bterm
   while {[set driver [scan_driver $net]] ne ""} {
     set inst [$driver getInst]
-    if {![scan_is_buffer [$inst getMaster]]} {
+    if {![scan_is_buffer [$inst getMaster]]
+        || ($exit ne $bterm && ([llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0))} {
       break
     }
     set exit [$inst findITerm A]
@@ -352,7 +360,8 @@ proc scan_chain_exit {block port} {
   return $exit
 }
 
-# Buffers left with no load after the links are cut, with their nets
+# Buffers and inverters left with no load after the links are cut, with
+# their nets
 proc scan_remove_idle {inst} {
   set net [[$inst findITerm Y] getNet]
   if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
@@ -366,7 +375,7 @@ proc scan_remove_idle {inst} {
   set removed 1
   if {$input ne "NULL" && [llength [$input getBTerms]] == 0} {
     set driver [scan_driver $input]
-    if {$driver ne "" && [scan_is_buffer [[$driver getInst] getMaster]]} {
+    if {$driver ne "" && [scan_is_link_cell [[$driver getInst] getMaster]]} {
       incr removed [scan_remove_idle [$driver getInst]]
     }
   }
@@ -384,6 +393,7 @@ proc scan_restitch {scan_in scan_out} {
   set band [expr {16 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set chains 0
   set removed 0
+  set elsewhere {}
 
   foreach bterm [$block getBTerms] {
     if {![regexp "^${scan_in}\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> port]} {
@@ -393,6 +403,7 @@ proc scan_restitch {scan_in scan_out} {
     # Trace
     set entry [scan_next_input [$bterm getNet]]
     if {$entry eq ""} {
+      lappend elsewhere $port
       continue
     }
     set entry_net [$entry getNet]
@@ -420,10 +431,22 @@ proc scan_restitch {scan_in scan_out} {
     foreach inst $flops {
       set net [[$inst findITerm SI] getNet]
       set driver [scan_driver $net]
-      if {$net ne $entry_net && $driver ne "" && [scan_is_buffer [[$driver getInst] getMaster]]} {
+      if {$net ne $entry_net && $driver ne "" && [scan_is_link_cell [[$driver getInst] getMaster]]} {
         lappend buffers [[$driver getInst] getName]
       }
       [$inst findITerm SI] disconnect
+    }
+    set driver [scan_driver [$exit getNet]]
+    if {$driver ne "" && [scan_is_link_cell [[$driver getInst] getMaster]]} {
+      lappend buffers [[$driver getInst] getName]
+    }
+
+    # The scan_out port buffer is fixed beside its pin and kept from
+    # repair, so its mark is lifted for the new link alone.
+    set kept ""
+    if {[string match *_p_odb__dbITerm $exit] && [[$exit getInst] isDoNotTouch]} {
+      set kept [$exit getInst]
+      $kept setDoNotTouch 0
     }
     $exit disconnect
     foreach name [lsort -unique $buffers] {
@@ -469,12 +492,18 @@ proc scan_restitch {scan_in scan_out} {
       }
     }
     $exit connect $net
+    if {$kept ne ""} {
+      $kept setDoNotTouch 1
+    }
 
     puts [format "scan_restitch: chain %d  flops %4d  falling %4d  leaves %4d" \
             $port [llength $order] [llength $falling] [dict size $leaves]]
     incr chains
   }
-  puts "scan_restitch: $chains chains, $removed link buffers removed"
+  if {[llength $elsewhere]} {
+    puts "scan_restitch: chains [lsort -integer $elsewhere] reach no scan flop of this level"
+  }
+  puts "scan_restitch: $chains chains, $removed link buffers and inverters removed"
   return $chains
 }
 
