@@ -5,7 +5,7 @@
 .PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
         spare-map channel-cells scan-table flat-timing-fail clock-report-fail clock-report-shift-fail \
         clock-report-lead-fail clock-report-margin-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-        spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail checks-fail
+        spare-map-fail channel-cells-fail scan-table-fail scan-table-order-fail handoff-parasitics-fail checks-fail
 
 CHECKS_DIR    = build/checks
 SIGNOFF_DIR   = build/signoff
@@ -260,6 +260,12 @@ scan-table-fail:
 	  $(PYTHON) scripts/scan_table.py --trace tests/cases/ltr_scan_trace_broken.rpt --output $(CASES_DIR)/scan_table.rst, \
 	  ^FAIL scan_table: cannot run, .* the trace holds an error, ltr_top: chain from scan_out\[39\] stops)
 
+# A trace whose chain 32 keeps the order of placement
+scan-table-order-fail:
+	@$(call check_fails,$(CASES_DIR)/scan_table_order.log, \
+	  $(PYTHON) scripts/scan_table.py --trace tests/cases/ltr_scan_trace_placed.rpt --output $(CASES_DIR)/scan_table_order.rst, \
+	  ^FAIL scan_table: chain 32 is not in clock order, 129 runs over 26 clock leaves)
+
 # A sign-off run of another layout than the one handed off
 handoff-parasitics-fail:
 	@$(call check_fails,$(CASES_DIR)/handoff_parasitics.log, \
@@ -268,4 +274,4 @@ handoff-parasitics-fail:
 	  ^FAIL handoff_parasitics ltr_small_block: tests/cases/ltr_signoff_other_layout was made from another layout)
 
 checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail clock-report-margin-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-             spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail
+             spare-map-fail channel-cells-fail scan-table-fail scan-table-order-fail handoff-parasitics-fail

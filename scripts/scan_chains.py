@@ -192,8 +192,8 @@ class Tracer:
 
     def trace(self, module, out_bit, scan_in, path):
         """Returns the scan_in bit and the chain, head first, as a list of
-        (instance path, cell, clock ports) and the count of inverters on the
-        way."""
+        (instance path, cell, clock ports, clock net) and the count of
+        inverters on the way."""
         drivers = self.driver_map(module)
         net = out_bit
         flops = []
@@ -215,7 +215,8 @@ class Tracer:
                 inverters += 1
                 net = bits(pins["A"], module)[0]
             elif is_scan_flop(cell):
-                flops.insert(0, (path + name, cell, self.domain(module, pins)))
+                clock = bits(pins.get("CLK", ""), module)
+                flops.insert(0, (path + name, cell, self.domain(module, pins), path + (clock[0] if clock else "")))
                 net = bits(pins["SI"], module)[0]
             elif cell in self.modules:
                 child = self.modules[cell]
@@ -244,12 +245,21 @@ class Tracer:
         return total, spares
 
 
+def leaf_runs(flops):
+    """Clock nets of the rising-edge flops of a chain, and the runs of
+    neighbouring flops on one net. A chain in clock order visits each net
+    once, so the two are equal. The falling-edge head is ordered by place."""
+    nets = [net for _, cell, _, net in flops if not cell.startswith("SDFL")]
+    runs = sum(1 for index, net in enumerate(nets) if index == 0 or net != nets[index - 1])
+    return len(set(nets)), runs
+
+
 def shift_latency(flops):
     """Shift cycles from scan_in to scan_out, with scan_in set just after a
     rising edge and scan_out sampled after the falling edge. Positions are
     counted in half cycles, rising edges even and falling edges odd."""
     position = 0
-    for _, cell, _ in flops:
+    for _, cell, _, _ in flops:
         parity = 1 if cell.startswith("SDFL") else 0
         position += 1
         if position % 2 != parity:
@@ -288,13 +298,15 @@ def main():
             continue
         if first != port:
             errors.append(f"chain {port} starts at {args.scan_in}[{first}]")
-        falling = sum(1 for _, cell, _ in flops if cell.startswith("SDFL"))
+        falling = sum(1 for _, cell, _, _ in flops if cell.startswith("SDFL"))
+        leaves, runs = leaf_runs(flops)
         invert = (len(flops) + inverters) % 2
-        domains = set().union(*(domain for _, _, domain in flops)) if flops else set()
+        domains = set().union(*(domain for _, _, domain, _ in flops)) if flops else set()
         domain = "+".join(sorted(domains)) or "-"
-        chains.append((port, len(flops), falling, inverters, shift_latency(flops), invert, domain, flops))
+        chains.append((port, len(flops), falling, inverters, shift_latency(flops), invert, leaves, runs,
+                       domain, flops))
 
-    on_chains = [name for chain in chains for name, _, _ in chain[7]]
+    on_chains = [name for chain in chains for name, _, _, _ in chain[9]]
     total, spares = tracer.count_scan_flops(top)
     if len(set(on_chains)) != len(on_chains):
         errors.append("a scan flop is on two chains")
@@ -303,11 +315,11 @@ def main():
 
     with open(args.report, "w") as report:
         report.write(f"{'chain':>5}  {'flops':>5}  {'falling':>7}  {'inverters':>9}  {'latency':>7}  invert  "
-                     f"{'domain':12}  head\n")
-        for port, length, falling, inverters, latency, invert, domain, flops in chains:
+                     f"{'leaves':>6}  {'runs':>5}  {'domain':12}  head\n")
+        for port, length, falling, inverters, latency, invert, leaves, runs, domain, flops in chains:
             head = flops[0][0] if flops else "-"
             report.write(f"{port:>5}  {length:>5}  {falling:>7}  {inverters:>9}  {latency:>7}  {invert:>6}  "
-                         f"{domain:12}  {head}\n")
+                         f"{leaves:>6}  {runs:>5}  {domain:12}  {head}\n")
         report.write(f"scan flops {total}, on chains {len(on_chains)}, spare {spares}\n")
         for error in errors:
             report.write(f"error: {error}\n")

@@ -9,9 +9,9 @@ import sys
 import textwrap
 from collections import defaultdict
 
-ROW = re.compile(r"\s*(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+([01])\s+(\S+)\s+(\S+)$")
+ROW = re.compile(r"\s*(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+([01])\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)$")
 TOTALS = re.compile(r"scan flops (\d+), on chains (\d+), spare (\d+)$")
-HEADER = ("chain", "flops", "falling", "inverters", "latency", "invert", "domain", "head")
+HEADER = ("chain", "flops", "falling", "inverters", "latency", "invert", "leaves", "runs", "domain", "head")
 
 
 def read_trace(path):
@@ -26,9 +26,10 @@ def read_trace(path):
         row = ROW.match(line)
         total = TOTALS.match(line)
         if row:
-            port, flops, falling, inverters, latency, invert, domain, head = row.groups()
+            port, flops, falling, inverters, latency, invert, leaves, runs, domain, head = row.groups()
             chains.append({"port": int(port), "flops": int(flops), "latency": int(latency),
-                           "invert": invert == "1", "domain": domain, "head": head})
+                           "invert": invert == "1", "leaves": int(leaves), "runs": int(runs),
+                           "domain": domain, "head": head})
         elif total:
             totals = tuple(int(value) for value in total.groups())
         elif line.startswith("error: "):
@@ -75,7 +76,11 @@ def label_of(count, index):
 
 
 def key(chain):
-    return (chain["domain"], chain["flops"], chain["latency"], chain["invert"])
+    return (chain["domain"], chain["flops"], chain["latency"], chain["invert"], in_clock_order(chain))
+
+
+def in_clock_order(chain):
+    return chain["runs"] == chain["leaves"]
 
 
 def merge(chains, label):
@@ -87,13 +92,14 @@ def merge(chains, label):
         else:
             rows.append((key(chain), [chain]))
     result = []
-    for (domain, flops, latency, invert), group in rows:
+    for (domain, flops, latency, invert, ordered), group in rows:
         names = [label(chain) for chain in group]
         if len(names) > 2:
             name = f"{names[0]} to {names[-1]}"
         else:
             name = ", ".join(names)
-        result.append((name, domain, f"{flops:,}", f"{latency:,}", "yes" if invert else "no"))
+        result.append((name, domain, f"{flops:,}", f"{latency:,}", "yes" if invert else "no",
+                       "yes" if ordered else "no"))
     return result
 
 
@@ -110,7 +116,7 @@ def main():
         print(f"FAIL scan_table: cannot run, {error}")
         return 1
 
-    rows = [("Chains", "Domain", "Flops", "Latency", "Inverted")]
+    rows = [("Chains", "Domain", "Flops", "Latency", "Inverted", "Clock order")]
     rows += merge(folded, lambda chain: chain["label"])
     rows += merge(own, lambda chain: str(chain["port"]))
     widths = [max(len(row[column]) for row in rows) + 2 for column in range(len(rows[0]))]
@@ -130,7 +136,14 @@ def main():
     with open(arguments.output) as output:
         for line in output:
             print(f"scan_table  {line.rstrip()}")
-    return 0
+
+    # Every chain is restitched after the tree, so its rising-edge flops
+    # visit each clock leaf once.
+    failures = [chain for chain in chains if not in_clock_order(chain)]
+    for chain in failures:
+        print(f"FAIL scan_table: chain {chain['port']} is not in clock order, "
+              f"{chain['runs']} runs over {chain['leaves']} clock leaves")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
