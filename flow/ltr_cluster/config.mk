@@ -102,6 +102,10 @@ export RECOVER_POWER_MARGIN = 20
 # which later repair took down to BUFx2 RVT on most of the 1,430 ports.
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
+# The scan_clk port buffer drives the fclk_rx tree in shift mode. It is
+# idle in functional mode, so its Vt costs no switching power.
+export SCAN_CLOCK_PORT_BUFFER = BUFx2_ASAP7_75t_SL
+
 # Hold margins in ps of three path groups: functional paths inside the
 # partition, functional paths from and to the clk_core ports, and all
 # shift-mode paths (chain hops among them). Only ends that miss a margin

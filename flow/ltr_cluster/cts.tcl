@@ -24,6 +24,19 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 # the rest, although case analysis holds it in both modes, because its
 # slew is still judged.
 buffer_ports -inputs -outputs -buffer_cell [setting PORT_BUFFER]
+
+# The functional constraints hold scan_clk at zero, so it gets a data port
+# buffer, which stands at the pin about 100 um from the fclk_rx test mux and
+# delays the whole fclk_rx tree in shift mode. It takes a stronger cell of
+# its own, kept from later sizing. A faster one still costs hold buffers on
+# the elastic buffer's read paths at FF.
+set loads [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"]
+set buffer [get_cells -of_objects $loads]
+if {[llength $loads] != 1 || ![string match BUF* [get_property $buffer ref_name]]} {
+  error "cts: scan_clk reaches [llength $loads] pins, not its port buffer alone"
+}
+replace_cell $buffer [setting SCAN_CLOCK_PORT_BUFFER]
+set_dont_touch $buffer
 estimate_parasitics -placement
 hook_repair_design
 detailed_placement
