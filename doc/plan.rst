@@ -391,7 +391,7 @@ partition's synchroniser stages and spares. RVT is also allowed. From
 release 1.6 the partition's scan flops are RVT, whose clock pin takes about
 13% less energy, and a flop goes back to LVT where its paths keep less than
 25 ps of setup slack once the tree stands. The partition's port buffers
-are BUFx2 RVT.
+are BUFx2 RVT, except that of scan_clk, which is BUFx2 SLVT (section 5.6).
 
 5.6 Shift clock at the partition pins
 -------------------------------------
@@ -486,6 +486,23 @@ the role that sign-off gives it (slow, typical or fast). The flow times
 shift mode as one mode a corner to match, all three corners included.
 Flat timing checks the real arrivals at every corner, and the clock
 report holds each lead to its band.
+
+The scan_clk pin lies at the north-west corner of the partition, about
+100 um of wire from the fclk_rx test mux, and its port buffer drives that
+wire. In release 1.6 this buffer was the BUFx2 RVT of the data ports,
+which took 73.9 ps at SS in flat timing of release 1.6.1, so the fclk_rx
+tree of u_cluster2 ended 63.8 ps after its clk_core tree, and the skew
+over both trees reached 76.8 ps and that across the hierarchy 97.3 ps.
+The buffer is now a BUFx2 SLVT (47 to 48 ps at SS, 22 ps at FF), kept
+from later sizing. scan_clk does not toggle in functional mode, so the
+SLVT cell costs no switching power. A faster entry would take more hold
+buffers on the elastic buffer's read paths at FF, whose hold slack in
+shift mode was 5.1 ps. Without any buffer the entry was about 70 ps
+faster at SS and the partition took 589 hold buffers on those paths,
+against 64 with the SLVT cell (run record Development builds at 1.1 GHz:
+shift clock entry and top chain order). The clock report holds the skew over both trees of a partition to 72 ps and that
+across the hierarchy to 90 ps in shift mode, as the project's own targets
+inside the limits of 80 and 100 ps.
 
 The top drives the partitions' chain inputs (``scan_in``) and their
 ``rst_rx_n`` pins from its own port timing in shift mode, and its clock
@@ -779,7 +796,11 @@ stitched by location after the first global placement. In the partition
 each chain is stitched again once the clock trees stand, with the same
 flops and ports: falling-edge flops first, then the flops of each leaf
 buffer or clock gate together, the leaves in bands of rows. Most shift
-hops then see the skew of one leaf alone. Chains never cross between
+hops then see the skew of one leaf alone. Timing repair may put a link
+behind a flop's output inverter and a second inverter, so the restitch
+follows inverters as well as buffers, and every chain of both levels is
+restitched. The scan table checks that the rising-edge flops of each
+chain visit each clock leaf once. Chains never cross between
 trees, so no lock-up latch is needed. The chains are set as below.
 
 ===========  ======  ==================  ===================================
