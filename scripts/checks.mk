@@ -4,8 +4,8 @@
 
 .PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
         spare-map channel-cells scan-table flat-timing-fail clock-report-fail clock-report-shift-fail \
-        clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-        spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail path-groups path-groups-fail checks-fail
+        clock-report-lead-fail clock-report-margin-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
+        spare-map-fail channel-cells-fail scan-table-fail scan-table-order-fail handoff-parasitics-fail path-groups path-groups-fail checks-fail
 
 CHECKS_DIR    = build/checks
 SIGNOFF_DIR   = build/signoff
@@ -204,6 +204,16 @@ clock-report-lead-fail:
 	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_shift_skew --modes func shift --corners SS, \
 	  ^FAIL clock_report shift SS: u_cluster0 scan_clk lead of its clk_core pin)
 
+# Shift arrivals inside the limits of 80 and 100 ps but over the targets
+# of 72 and 90 ps, with the lead in its band
+clock-report-margin-fail:
+	@$(call check_fails,$(CASES_DIR)/clock_report_margin.log, \
+	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_shift_margin --modes func shift --corners SS, \
+	  ^FAIL clock_report shift SS: u_cluster0 scan_clk skew over both trees 76.0 ps, target 72)
+	@$(call check_fails,$(CASES_DIR)/clock_report_margin.log, \
+	  $(PYTHON) scripts/clock_report.py --flat tests/cases/ltr_shift_margin --modes func shift --corners SS, \
+	  ^FAIL clock_report shift SS: scan_clk skew across the hierarchy, every tree 95.0 ps, target 90)
+
 hold-buffers-fail:
 	@$(call check_fails,$(CHECKS_DIR)/hold/ltr_small_block.log, \
 	  $(call hold_run,$(SMALL_BLOCK).def,$(SMALL_BLOCK).sdc,$(HOLD_LIMIT_ltr_cluster),ltr_small_block), \
@@ -266,6 +276,12 @@ scan-table-fail:
 	  $(PYTHON) scripts/scan_table.py --trace tests/cases/ltr_scan_trace_broken.rpt --output $(CASES_DIR)/scan_table.rst, \
 	  ^FAIL scan_table: cannot run, .* the trace holds an error, ltr_top: chain from scan_out\[39\] stops)
 
+# A trace whose chain 32 keeps the order of placement
+scan-table-order-fail:
+	@$(call check_fails,$(CASES_DIR)/scan_table_order.log, \
+	  $(PYTHON) scripts/scan_table.py --trace tests/cases/ltr_scan_trace_placed.rpt --output $(CASES_DIR)/scan_table_order.rst, \
+	  ^FAIL scan_table: chain 32 is not in clock order, 129 runs over 26 clock leaves)
+
 # A sign-off run of another layout than the one handed off
 handoff-parasitics-fail:
 	@$(call check_fails,$(CASES_DIR)/handoff_parasitics.log, \
@@ -281,5 +297,5 @@ path-groups-fail:
 	    --report tests/cases/ltr_setup_paths_no_input_pins.rpt --output $(CASES_DIR)/path_groups.rst, \
 	  ^FAIL path_groups: cannot run, .* _20001_ stands on a single line, so the report lacks input pins)
 
-checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-             spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail path-groups-fail
+checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail clock-report-margin-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
+             spare-map-fail channel-cells-fail scan-table-fail scan-table-order-fail handoff-parasitics-fail path-groups-fail
