@@ -78,12 +78,8 @@ module ltr_result_store (
   // SRAMs, cluster c in 2c (phases 0 to 15) and 2c+1 (phases 16 to 31)
   // --------------------------------------------------------------------------
 
-  // Each SRAM is clocked only in the cycles that its registered chip enable
-  // is set, which the sweep and the eye analysis keep to about 1% of the
-  // workload, and saves most of the 2.7 mW that a clock pin takes when it
-  // toggles every cycle. Nothing that is read later changes. With ce_in low
-  // an edge neither writes nor gives a defined word, and read_select passes
-  // only the SRAM that was enabled for a read in the cycle before.
+  // Each SRAM's clock is gated by its registered chip enable, which saves
+  // most of the power that its clock pin takes when it toggles every cycle.
   for (genvar s = 0; s < 8; s++) begin : sram
     logic sram_clk;
 
