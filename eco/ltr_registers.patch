@@ -4,7 +4,7 @@
 
 --- a/rtl/top/ltr_registers.sv
 +++ b/rtl/top/ltr_registers.sv
-@@ -321,6 +321,13 @@
+@@ -371,6 +371,13 @@
          link_open <= access_wdata[7:0];
        end
  

@@ -113,25 +113,31 @@ module ltr_registers (
   localparam logic [3:0] WORD_ANALYZE_CYC  = 4'hF;
 
   // Access steps
-  localparam logic [2:0] ACCESS_IDLE       = 3'd0;
-  localparam logic [2:0] ACCESS_DECODE     = 3'd1;
-  localparam logic [2:0] ACCESS_REGISTER   = 3'd2;
-  localparam logic [2:0] ACCESS_MAP        = 3'd3;
-  localparam logic [2:0] ACCESS_STORE_READ = 3'd4;
-  localparam logic [2:0] ACCESS_STORE_WAIT = 3'd5;
-  localparam logic [2:0] ACCESS_EYE        = 3'd6;
-  localparam logic [2:0] ACCESS_RESPOND    = 3'd7;
+  localparam logic [3:0] ACCESS_IDLE       = 4'd0;
+  localparam logic [3:0] ACCESS_DECODE     = 4'd1;
+  localparam logic [3:0] ACCESS_REGISTER   = 4'd2;
+  localparam logic [3:0] ACCESS_MAP        = 4'd3;
+  localparam logic [3:0] ACCESS_STORE_READ = 4'd4;
+  localparam logic [3:0] ACCESS_STORE_WAIT = 4'd5;
+  localparam logic [3:0] ACCESS_EYE        = 4'd6;
+  localparam logic [3:0] ACCESS_READ       = 4'd7;
+  localparam logic [3:0] ACCESS_RESPOND    = 4'd8;
 
   // --------------------------------------------------------------------------
   // Address decode
   // --------------------------------------------------------------------------
 
+  logic       scalar_match;
+  logic       rx_map_match;
+  logic       tx_map_match;
+  logic       class_match;
+  logic       eye_match;
   logic       scalar_hit;
   logic       rx_map_hit;
   logic       tx_map_hit;
-  logic       class_hit;
   logic       eye_hit;
   logic [3:0] word;
+  logic       second_word;
   logic       training;
   logic       store_owned;
   logic       refused;
@@ -140,16 +146,51 @@ module ltr_registers (
   logic [2:0] map_word;
   logic [6:0] eye_lane;
 
-  assign word        = access_addr[5:2];
-  assign scalar_hit  = (access_addr[11:6] == 6'h00);
-  assign rx_map_hit  = (access_addr[11:6] == 6'h04);
-  assign tx_map_hit  = (access_addr[11:7] == 5'h04) & (access_addr[4:2] <= 3'd4);
-  assign class_hit   = (access_addr[11:5] == 7'h18);
-  assign eye_hit     = (access_addr[11:10] == 2'b01) & (access_addr[9:3] < 7'd72);
-  assign listed      = (access_addr[1:0] == 2'b00) & (scalar_hit | rx_map_hit | tx_map_hit | class_hit | eye_hit);
-  assign eye_lane    = access_addr[9:3];
-  assign map_cluster = tx_map_hit ? access_addr[6:5] : access_addr[5:4];
-  assign map_word    = tx_map_hit ? access_addr[4:2] : {1'b0, access_addr[3:2]};
+  logic [15:0] scalar_select;
+  logic [15:0] rx_map_select;
+  logic [19:0] tx_map_select;
+  logic [7:0]  class_select;
+
+  assign eye_lane = access_addr[9:3];
+
+  assign scalar_match = (access_addr[11:6] == 6'h00);
+  assign rx_map_match = (access_addr[11:6] == 6'h04);
+  assign tx_map_match = (access_addr[11:7] == 5'h04) & (access_addr[4:2] <= 3'd4);
+  assign class_match  = (access_addr[11:5] == 7'h18);
+  assign eye_match    = (access_addr[11:10] == 2'b01) & (access_addr[9:3] < 7'd72);
+
+  // The decode is registered with the request, a cycle before the DECODE
+  // step, so that no step decodes the address again. The read selects are
+  // one-hot, so the read multiplexer is a single AND-OR.
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      scalar_hit  <= scalar_match;
+      rx_map_hit  <= rx_map_match;
+      tx_map_hit  <= tx_map_match;
+      eye_hit     <= eye_match;
+      listed      <= (access_addr[1:0] == 2'b00)
+                   & (scalar_match | rx_map_match | tx_map_match | class_match | eye_match);
+      map_cluster <= tx_map_match ? access_addr[6:5] : access_addr[5:4];
+      map_word    <= tx_map_match ? access_addr[4:2] : {1'b0, access_addr[3:2]};
+      word        <= access_addr[5:2];
+      second_word <= access_addr[2];
+
+      for (int k = 0; k < 16; k++) begin
+        scalar_select[k] <= scalar_match & (access_addr[5:2] == 4'(k));
+      end
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 4; k++) begin
+          rx_map_select[4*c + k] <= rx_map_match & (access_addr[5:4] == 2'(c)) & (access_addr[3:2] == 2'(k));
+        end
+        for (int k = 0; k < 5; k++) begin
+          tx_map_select[5*c + k] <= tx_map_match & (access_addr[6:5] == 2'(c)) & (access_addr[4:2] == 3'(k));
+        end
+        for (int k = 0; k < 2; k++) begin
+          class_select[2*c + k] <= class_match & (access_addr[4:3] == 2'(c)) & (access_addr[2] == 1'(k));
+        end
+      end
+    end
+  end
 
   assign training    = (state == TRAIN) | (state == ANALYZE) | (state == CENTER);
   assign store_owned = (state == TRAIN) | (state == ANALYZE);
@@ -161,11 +202,12 @@ module ltr_registers (
   // Access sequence
   // --------------------------------------------------------------------------
 
-  logic [2:0]  access_step;
+  logic [3:0]  access_step;
   logic [3:0]  map_pending;
   logic [1:0]  map_entry;
   logic        map_grant;
   logic [2:0]  store_pipe;
+  logic [31:0] read_word;
   logic [31:0] response_data;
   logic        response_error;
   logic [31:0] register_data;
@@ -220,10 +262,7 @@ module ltr_registers (
         end
 
         ACCESS_REGISTER: begin
-          if (!access_write) begin
-            response_data <= register_data;
-          end
-          access_step <= ACCESS_RESPOND;
+          access_step <= access_write ? ACCESS_RESPOND : ACCESS_READ;
         end
 
         ACCESS_MAP: begin
@@ -247,9 +286,13 @@ module ltr_registers (
 
         ACCESS_EYE: begin
           if (eye_ready) begin
-            response_data <= eye_data;
-            access_step   <= ACCESS_RESPOND;
+            access_step <= ACCESS_READ;
           end
+        end
+
+        ACCESS_READ: begin
+          response_data <= read_word;
+          access_step   <= ACCESS_RESPOND;
         end
 
         ACCESS_RESPOND: begin
@@ -257,6 +300,13 @@ module ltr_registers (
         end
       endcase
     end
+  end
+
+  // Read word, loaded in every cycle. A register read takes its value at the
+  // edge at which a write would act, and the READ step passes it to the
+  // response register one cycle later.
+  always_ff @(posedge clk) begin
+    read_word <= eye_ready ? eye_data : register_data;
   end
 
   // --------------------------------------------------------------------------
@@ -485,7 +535,7 @@ module ltr_registers (
   assign center_phase  = lookup_centre;
   assign center_vref   = lookup_vref_centre;
 
-  assign eye_data = access_addr[2]
+  assign eye_data = second_word
                   ? {12'd0, lookup_vref_centre, 4'd0, lookup_high, 4'd0, lookup_low}
                   : {11'd0, lookup_centre, 2'd0, lookup_width, 3'd0, lookup_start_phase};
 
@@ -493,58 +543,56 @@ module ltr_registers (
   // Read data
   // --------------------------------------------------------------------------
 
-  logic [31:0] scalar_data;
-  logic [31:0] rx_map_data;
-  logic [31:0] tx_map_data;
-  logic [31:0] class_data;
-  logic [79:0] rx_map_cluster;
-  logic [159:0] tx_map_cluster;
-  logic [63:0] class_cluster;
+  logic [15:0][31:0] scalar_value;
+  logic [35:0]       class_bits;
 
   always_comb begin
-    case (word)
-      WORD_ID:           scalar_data = ID_VALUE;
-      WORD_STATUS:       scalar_data = {8'd0, sts_rx_reset, sts_eb_slip, link_up, 3'd0, cmd_error,
-                                        2'd0, cause, 1'b0, state};
-      WORD_LINK_OPEN:    scalar_data = {24'd0, link_open};
-      WORD_SETTLE:       scalar_data = {16'd0, settle};
-      WORD_LOCK_TIME:    scalar_data = {16'd0, lock_time};
-      WORD_DWELL:        scalar_data = {16'd0, dwell};
-      WORD_TIMEOUT:      scalar_data = {8'd0, timeout};
-      WORD_THRESHOLD:    scalar_data = {26'd0, threshold};
-      WORD_REF_VREF:     scalar_data = {28'd0, ref_vref};
-      WORD_CLASS_LIMITS: scalar_data = {4'd0, marginal_height, 2'd0, marginal_width,
-                                        4'd0, good_height, 2'd0, good_width};
-      WORD_LINK_UP:      scalar_data = {28'd0, link_up};
-      WORD_STORE_ADDR:   scalar_data = {18'd0, store_part, 1'b0, store_bank, store_word};
-      WORD_POINT:        scalar_data = {20'd0, point_vref, 3'd0, point_phase};
-      WORD_ANALYZE_CYC:  scalar_data = {16'd0, analyze_cycles};
-      default:           scalar_data = '0;
-    endcase
+    scalar_value                    = '0;
+    scalar_value[WORD_ID]           = ID_VALUE;
+    scalar_value[WORD_STATUS]       = {8'd0, sts_rx_reset, sts_eb_slip, link_up, 3'd0, cmd_error,
+                                       2'd0, cause, 1'b0, state};
+    scalar_value[WORD_LINK_OPEN]    = {24'd0, link_open};
+    scalar_value[WORD_SETTLE]       = {16'd0, settle};
+    scalar_value[WORD_LOCK_TIME]    = {16'd0, lock_time};
+    scalar_value[WORD_DWELL]        = {16'd0, dwell};
+    scalar_value[WORD_TIMEOUT]      = {8'd0, timeout};
+    scalar_value[WORD_THRESHOLD]    = {26'd0, threshold};
+    scalar_value[WORD_REF_VREF]     = {28'd0, ref_vref};
+    scalar_value[WORD_CLASS_LIMITS] = {4'd0, marginal_height, 2'd0, marginal_width,
+                                       4'd0, good_height, 2'd0, good_width};
+    scalar_value[WORD_LINK_UP]      = {28'd0, link_up};
+    scalar_value[WORD_STORE_ADDR]   = {18'd0, store_part, 1'b0, store_bank, store_word};
+    scalar_value[WORD_POINT]        = {20'd0, point_vref, 3'd0, point_phase};
+    scalar_value[WORD_ANALYZE_CYC]  = {16'd0, analyze_cycles};
   end
 
-  assign rx_map_cluster = sts_rx_map[map_cluster];
-  assign tx_map_cluster = {70'd0, sts_tx_map[map_cluster]};
-  assign class_cluster  = {28'd0, lane_class[18*access_addr[4:3] +: 18]};
-
+  // One AND-OR over every word that the selects can name
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      rx_map_data[8*b +: 8] = {3'd0, rx_map_cluster[5*(4*map_word[1:0] + 3'(b)) +: 5]};
-      tx_map_data[8*b +: 8] = {3'd0, tx_map_cluster[5*(4*map_word + 3'(b)) +: 5]};
+    register_data = '0;
+
+    for (int k = 0; k < 16; k++) begin
+      register_data |= scalar_value[k] & {32{scalar_select[k]}};
     end
-  end
 
-  assign class_data = access_addr[2] ? class_cluster[63:32] : class_cluster[31:0];
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 4; b++) begin
+          register_data[8*b +: 5] |= sts_rx_map[c][5*(4*k + b) +: 5] & {5{rx_map_select[4*c + k]}};
+        end
+      end
 
-  always_comb begin
-    if (scalar_hit) begin
-      register_data = scalar_data;
-    end else if (rx_map_hit) begin
-      register_data = rx_map_data;
-    end else if (tx_map_hit) begin
-      register_data = tx_map_data;
-    end else begin
-      register_data = class_data;
+      // Word 4 holds lanes 16 and 17 only
+      for (int k = 0; k < 5; k++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (4*k + b < 18) begin
+            register_data[8*b +: 5] |= sts_tx_map[c][5*(4*k + b) +: 5] & {5{tx_map_select[5*c + k]}};
+          end
+        end
+      end
+
+      class_bits     = lane_class[18*c +: 18];
+      register_data |= class_bits[31:0] & {32{class_select[2*c]}};
+      register_data |= {28'd0, class_bits[35:32]} & {32{class_select[2*c + 1]}};
     end
   end
 
