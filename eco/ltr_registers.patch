@@ -4,7 +4,7 @@
 
 --- a/rtl/top/ltr_registers.sv
 +++ b/rtl/top/ltr_registers.sv
-@@ -371,6 +371,13 @@
+@@ -385,6 +385,13 @@
          link_open <= access_wdata[7:0];
        end
  

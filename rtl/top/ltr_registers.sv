@@ -208,6 +208,9 @@ module ltr_registers (
   logic        map_grant;
   logic [2:0]  store_pipe;
   logic [31:0] read_word;
+  logic [3:0][19:0] map_data;
+  logic [3:0][19:0] cluster_word;
+  logic [19:0]      map_read;
   logic [31:0] response_data;
   logic        response_error;
   logic [31:0] register_data;
@@ -291,7 +294,8 @@ module ltr_registers (
         end
 
         ACCESS_READ: begin
-          response_data <= read_word;
+          response_data <= read_word | {3'd0, map_read[19:15], 3'd0, map_read[14:10],
+                                        3'd0, map_read[9:5], 3'd0, map_read[4:0]};
           access_step   <= ACCESS_RESPOND;
         end
 
@@ -302,11 +306,21 @@ module ltr_registers (
     end
   end
 
-  // Read word, loaded in every cycle. A register read takes its value at the
-  // edge at which a write would act, and the READ step passes it to the
-  // response register one cycle later.
+  // Read words, loaded in every cycle. A register read takes its value at
+  // the edge at which a write would act, and the READ step passes it to the
+  // response register one cycle later. Each cluster's map fields have their
+  // own register, so that they are selected beside the partition and only
+  // the final OR crosses the top.
   always_ff @(posedge clk) begin
-    read_word <= eye_ready ? eye_data : register_data;
+    read_word    <= eye_ready ? eye_data : register_data;
+    cluster_word <= map_data;
+  end
+
+  always_comb begin
+    map_read = '0;
+    for (int c = 0; c < 4; c++) begin
+      map_read |= cluster_word[c];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -566,7 +580,7 @@ module ltr_registers (
     scalar_value[WORD_ANALYZE_CYC]  = {16'd0, analyze_cycles};
   end
 
-  // One AND-OR over every word that the selects can name
+  // Scalar and class words, one AND-OR over the selects
   always_comb begin
     register_data = '0;
 
@@ -575,9 +589,20 @@ module ltr_registers (
     end
 
     for (int c = 0; c < 4; c++) begin
+      class_bits     = lane_class[18*c +: 18];
+      register_data |= class_bits[31:0] & {32{class_select[2*c]}};
+      register_data |= {28'd0, class_bits[35:32]} & {32{class_select[2*c + 1]}};
+    end
+  end
+
+  // Map words, five bits of each byte, one AND-OR for each cluster
+  always_comb begin
+    map_data = '0;
+
+    for (int c = 0; c < 4; c++) begin
       for (int k = 0; k < 4; k++) begin
         for (int b = 0; b < 4; b++) begin
-          register_data[8*b +: 5] |= sts_rx_map[c][5*(4*k + b) +: 5] & {5{rx_map_select[4*c + k]}};
+          map_data[c][5*b +: 5] |= sts_rx_map[c][5*(4*k + b) +: 5] & {5{rx_map_select[4*c + k]}};
         end
       end
 
@@ -585,14 +610,10 @@ module ltr_registers (
       for (int k = 0; k < 5; k++) begin
         for (int b = 0; b < 4; b++) begin
           if (4*k + b < 18) begin
-            register_data[8*b +: 5] |= sts_tx_map[c][5*(4*k + b) +: 5] & {5{tx_map_select[5*c + k]}};
+            map_data[c][5*b +: 5] |= sts_tx_map[c][5*(4*k + b) +: 5] & {5{tx_map_select[5*c + k]}};
           end
         end
       end
-
-      class_bits     = lane_class[18*c +: 18];
-      register_data |= class_bits[31:0] & {32{class_select[2*c]}};
-      register_data |= {28'd0, class_bits[35:32]} & {32{class_select[2*c + 1]}};
     end
   end
 
