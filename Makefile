@@ -34,7 +34,7 @@ LEVEL_ENV       = env -u BUILD_DIR $(addprefix -u ,$(LEVEL_SETTINGS))
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: stage-slack stage-slack-fail synth floorplan place cts grt route eco final views views-grades abstract gds handoff images pictures check check-fail check-fail-top early early-synth ci model-check clean
+.PHONY: bench-grade bench-grade-fail stage-slack stage-slack-fail synth floorplan place cts grt route eco final views views-grades abstract gds handoff images pictures check check-fail check-fail-top early early-synth ci model-check clean
 
 # ============================================================================
 # Stamps
@@ -328,6 +328,21 @@ stage-slack-fail:
 	@$(call check_fails,build/checks/cases/stage_slack.log, \
 	  $(PYTHON) scripts/stage_slack.py --build tests/cases/ltr_stage_slack_unparsed, \
 	  ^FAIL stage_slack: .*route/setup_by_scene.rpt line 2 is not understood)
+
+# The testbench's runs on the RTL with every clock at the 1.1 GHz grade.
+# The bench steps time by 1 ps, so the grade's 909 ps runs as 910 ps, at
+# which clk_core and fclk_rx keep one period.
+bench-grade:
+	@$(call check_run,bench_grade,build/checks/bench_grade/bench_grade.log, \
+	  $(PYTHON) scripts/bench_grade.py --period 0.910 --build build/checks/bench_grade --threads $(THREADS))
+
+# At 0.909 ns the bench's clk_core runs at 910 ps against fclk_rx's 909 ps,
+# and its PHY model loses its place: the check must see that.
+bench-grade-fail:
+	@$(call check_fails,build/checks/cases/bench_grade.log, \
+	  $(PYTHON) scripts/bench_grade.py --period 0.909 --runs "+test=workload" \
+	    --build build/checks/cases/bench_grade --threads $(THREADS), \
+	  ^FAIL bench_grade \+test=workload: BENCH FAIL .* PHY channel lost its place)
 
 # The checker must refuse a settings file that routes the partition on M7.
 check-fail: build/ltr_cluster/place/ltr_cluster.odb
