@@ -281,15 +281,19 @@ $(BUILD)/final/$(DESIGN_TOP)_routed.png: $(BUILD)/final/$(DESIGN_TOP).odb flow/c
 	DEF=$(BUILD)/final/$(DESIGN_TOP).def IMAGE=$@ $(PICTURE_$(LEVEL)) \
 	  $(call viewer_run,$(BUILD)/final/picture.log,flow/common/image.tcl)
 
-# Static IR drop of each rail from the level's last whole sign-off run
-IR_RUN = build/signoff/$(LEVEL)/ir
+# Static IR drop of each rail from the level's last whole sign-off run at
+# GRADE, whose workload power follows the grade's period. The maps of each
+# grade go in a folder of their own.
+IR_RUN = build/signoff/$(LEVEL)-$(GRADE)/ir
+IR_MAPS = $(BUILD)/final/$(GRADE)
 IR_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(LEVEL).limits.toml)
 
 pictures: $(BUILD)/final/$(DESIGN_TOP)_routed.png
+	mkdir -p $(IR_MAPS)
 	$(PYTHON) scripts/ir_map.py --voltages $(IR_RUN)/VDD.voltage.csv --supply 0.7 \
-	  --limit $(IR_LIMIT_PCT) --def $(BUILD)/final/$(DESIGN_TOP).def --out $(BUILD)/final/$(DESIGN_TOP)_ir_VDD.png
+	  --limit $(IR_LIMIT_PCT) --def $(BUILD)/final/$(DESIGN_TOP).def --out $(IR_MAPS)/$(DESIGN_TOP)_ir_VDD.png
 	$(PYTHON) scripts/ir_map.py --voltages $(IR_RUN)/VSS.voltage.csv --supply 0.7 --ground \
-	  --limit $(IR_LIMIT_PCT) --def $(BUILD)/final/$(DESIGN_TOP).def --out $(BUILD)/final/$(DESIGN_TOP)_ir_VSS.png
+	  --limit $(IR_LIMIT_PCT) --def $(BUILD)/final/$(DESIGN_TOP).def --out $(IR_MAPS)/$(DESIGN_TOP)_ir_VSS.png
 
 check: $(BUILD)/place/$(DESIGN_TOP).odb
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) \

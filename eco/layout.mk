@@ -10,8 +10,11 @@ ECO_START  = build/ltr_top/final
 ECO_SCRIPT = eco/ltr_top_slip.tcl
 ECO_CHECKS = $(CHECKS_DIR)/eco
 
-# The ECO's own sign-off run, which flat timing reads
-ECO_SIGNOFF_RUN ?= $(SIGNOFF_DIR)/ltr_top_eco
+# The ECO's own sign-off run of GRADE. The checks that read sign-off runs
+# write under a folder of their grade, as the top's do.
+ECO_SIGNOFF_RUN ?= $(SIGNOFF_DIR)/ltr_top_eco-$(GRADE)
+
+eco-flat-timing eco-clock-coupling: CHECKS_DIR = $(CHECKS_ROOT)/$(GRADE)
 
 # The ECO runs on the top's settings, so any other level hands it over.
 ifeq ($(LEVEL),ltr_top)
@@ -72,7 +75,7 @@ eco-flat-timing:
 # the clock rule's spacing on every layer (CTS_NDR_0), and no clock net may
 # move by more than 0.1 fF, which crossings and the removed wires of the
 # rerouted nets stay well under.
-BASE_SIGNOFF_RUN    ?= $(SIGNOFF_DIR)/ltr_top
+BASE_SIGNOFF_RUN    ?= $(SIGNOFF_DIR)/ltr_top-$(GRADE)
 CLOCK_SPACING        = M2=0.036 M3=0.036 M4=0.048 M5=0.048 M6=0.064 M7=0.064
 CLOCK_CHANGE_FF      = 0.1
 

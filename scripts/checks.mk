@@ -7,10 +7,22 @@
         clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
         spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail checks-fail
 
-CHECKS_DIR    = build/checks
+CHECKS_ROOT  ?= build/checks
+CHECKS_DIR    = $(CHECKS_ROOT)
 SIGNOFF_DIR   = build/signoff
 CLUSTER_FINAL = build/ltr_cluster/final/ltr_cluster.def
 TOP_FINAL     = build/ltr_top/final/ltr_top.def
+
+# Checks that read the functional constraints or a sign-off run judge the
+# grade GRADE, on the sign-off runs of that grade, and write under a folder
+# of their own grade, so that the results of both grades stand side by
+# side. The ECO's checks name its top's runs in SIGNOFF_TOP.
+GRADE_CHECKS    = flat-timing clock-report hold-buffers hold-budget ir-share flat-timing-fail
+SIGNOFF_TOP    ?= ltr_top
+CLUSTER_SIGNOFF = $(SIGNOFF_DIR)/ltr_cluster-$(GRADE)
+TOP_SIGNOFF     = $(SIGNOFF_DIR)/$(SIGNOFF_TOP)-$(GRADE)
+
+$(GRADE_CHECKS): CHECKS_DIR = $(CHECKS_ROOT)/$(GRADE)
 
 FLAT_MODES   = func shift
 FLAT_CORNERS = SS TT FF
@@ -51,7 +63,7 @@ check_fails = mkdir -p $(dir $1); rm -f $1; { $2; } >> $1 2>&1; status=$$?; \
 # $(call flat_run,MODE,CORNER,FOLDER,EXTRA_SDC[,TOP_RUN,CLUSTER_RUN])
 flat_run = BUILD_DIR=$(CHECKS_DIR) STAGE=$3/$1_$2 MODE=$1 CORNER=$2 \
   TOP_SDC=constraints/ltr_top_$1.sdc CLUSTER_SDC=constraints/ltr_cluster_$1.sdc \
-  TOP_RUN=$(or $5,$(SIGNOFF_DIR)/ltr_top) CLUSTER_RUN=$(or $6,$(SIGNOFF_DIR)/ltr_cluster) \
+  TOP_RUN=$(or $5,$(TOP_SIGNOFF)) CLUSTER_RUN=$(or $6,$(CLUSTER_SIGNOFF)) \
   FLAT_MACRO_LEFS=$(LEF_DIR)/fakeram_256x128.lef FLAT_MACRO_LIBS=$(LIB_DIR)/fakeram_256x128.lib \
   EXTRA_SDC=$4 $(call pnr_run,$(CHECKS_DIR)/$3/$1_$2.log,scripts/flat_timing.tcl)
 
@@ -63,7 +75,7 @@ hold_run = BUILD_DIR=$(CHECKS_DIR) STAGE=hold/$4 DESIGN_TOP=$4 \
 # $(call budget_scene,MODE,CORNER)
 budget_scene = BUILD_DIR=$(CHECKS_DIR) STAGE=hold_budget/$(DESIGN_TOP) BUDGET_STEP=scene \
   MODE=$1 CORNER=$2 CHECK_DB=$(BUILD)/final/$(DESIGN_TOP).odb CHECK_SPEF=$(BUILD)/final/$(DESIGN_TOP).spef \
-  CHECK_SDC=$(SDC_$1) \
+  CHECK_SDC=$(SDC_$1) MACRO_LIBS_$2='$(call grade_macro_libs,$2)' \
   $(call pnr_run,$(CHECKS_DIR)/hold_budget/$(DESIGN_TOP)/$1_$2.log,scripts/hold_budget.tcl)
 
 # $(call budget_summary,NAME,SCENES,LIMIT,FLAT)
@@ -93,7 +105,7 @@ clock-report:
 
 hold-buffers:
 	@$(call check_run,hold_buffers,$(CHECKS_DIR)/hold/$(DESIGN_TOP).log, \
-	  HOLD_SCAN_LIMIT=$(HOLD_SCAN_LIMIT_$(LEVEL)) \
+	  HOLD_SCAN_LIMIT=$(HOLD_SCAN_LIMIT_$(LEVEL)) MACRO_LIBS_SS='$(call grade_macro_libs,SS)' \
 	  $(call hold_run,$(BUILD)/final/$(DESIGN_TOP).def,$(SDC_FUNC),$(HOLD_LIMIT_$(LEVEL)),$(DESIGN_TOP)))
 
 # Hold budget of a level from its final layout, one session a mode and
@@ -129,8 +141,8 @@ utilisation:
 ir-share:
 	@$(call check_run,ir_share,$(CHECKS_DIR)/ir_share.log, \
 	  $(PYTHON) scripts/ir_share.py --total $(IR_TOTAL_LIMIT) \
-	    --level ltr_cluster $(SIGNOFF_DIR)/ltr_cluster/report.json signoff/ltr_cluster.limits.toml \
-	    --level ltr_top $(SIGNOFF_DIR)/ltr_top/report.json signoff/ltr_top.limits.toml)
+	    --level ltr_cluster $(CLUSTER_SIGNOFF)/report.json signoff/ltr_cluster.limits.toml \
+	    --level ltr_top $(TOP_SIGNOFF)/report.json signoff/ltr_top.limits.toml)
 
 # Spare cells by type and region on the final layout, in four columns of
 # the die (about one partition wide at the top) and two bands
