@@ -224,40 +224,60 @@ HANDOFF_LEVELS  = ltr_cluster ltr_top
 HANDOFF_DIR     = build/handoff
 HANDOFF_CORNERS = SS TT FF
 
-# Both levels are finished and their views written before either hold
-# budget runs. The top's budget times the hierarchy flat on the sign-off
-# runs' extraction, so a sign-off run of both levels on the same layouts
-# must come first, as in make signoff. A failing budget still leaves the
-# package gathered, and make then fails.
+# Both levels are finished and their views of every grade written before
+# any hold budget runs. The top's budget times the hierarchy flat on the
+# sign-off runs' extraction, so sign-off runs of both levels at both grades
+# on the same layouts must come first, as in make signoff. A failing budget
+# still leaves the package gathered, and make then fails.
 #
-# The parasitics are those that each level's sign-off run extracted and
-# timed, one file a corner. A run of another layout gives none, and the
-# flow's own extraction never stands in for them, since sign-off did not
-# time it.
+# The parasitics are those that each level's sign-off run at the build
+# grade extracted and timed, one file a corner. They serve both grades,
+# since extraction reads no constraints. A run of another layout gives
+# none, and the flow's own extraction never stands in for them, since
+# sign-off did not time it.
+#
+# Files that depend on the grade (Liberty views, constraints and hold
+# budget) go in a folder named after it, and grades.txt lists every file
+# with its grade. make signoff runs each hold budget as a step of its own
+# first and leaves HANDOFF_BUDGETS empty.
+HANDOFF_BUDGETS ?= yes
+
 handoff:
-	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_cluster BUILD_DIR=build/ltr_cluster final views gds
-	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top BUILD_DIR=build/ltr_top final views abstract gds
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_cluster BUILD_DIR=build/ltr_cluster final views-grades gds
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top BUILD_DIR=build/ltr_top final views-grades abstract gds
 	status=0; \
-	for level in $(HANDOFF_LEVELS); do \
-	  $(LEVEL_ENV) $(MAKE) LEVEL=$$level BUILD_DIR=build/$$level hold-budget || status=1; \
-	done; \
+	$(if $(HANDOFF_BUDGETS),for grade in $(GRADES); do \
+	  for level in $(HANDOFF_LEVELS); do \
+	    $(LEVEL_ENV) $(MAKE) LEVEL=$$level BUILD_DIR=build/$$level GRADE=$$grade hold-budget || status=1; \
+	  done; \
+	done;) \
 	for level in $(HANDOFF_LEVELS); do \
 	  dest=$(HANDOFF_DIR)/$$level; rm -rf $$dest; mkdir -p $$dest; \
 	  cp build/$$level/final/$$level.gds build/$$level/views/$$level.lef $$dest/; \
 	  cp build/$$level/final/$${level}_netlist.v $$dest/$$level.v; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp build/$$level/views/$${level}_$$corner.lib build/$$level/views/$${level}_shift_$$corner.lib $$dest/; \
-	  done; \
-	  $(PYTHON) scripts/handoff_parasitics.py --level $$level --run $(SIGNOFF_DIR)/$$level \
+	  $(PYTHON) scripts/handoff_parasitics.py --level $$level --run $(SIGNOFF_DIR)/$$level-$(BUILD_GRADE) \
 	    --def build/$$level/final/$$level.def --corners $(HANDOFF_CORNERS) --out $$dest/$$level || status=1; \
-	  cp build/$$level/views/$${level}_func.sdc build/$$level/views/$${level}_shift.sdc $$dest/; \
-	  cp $(CHECKS_DIR)/hold_budget/$$level/$$level.rpt $$dest/$${level}_hold_budget.rpt || status=1; \
+	  for grade in $(GRADES); do \
+	    mkdir -p $$dest/$$grade; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      cp build/$$level/views/$$grade/$${level}_$$corner.lib build/$$level/views/$$grade/$${level}_shift_$$corner.lib \
+	        $$dest/$$grade/ || status=1; \
+	    done; \
+	    cp build/$$level/views/$$grade/$${level}_func.sdc build/$$level/views/$$grade/$${level}_shift.sdc \
+	      $$dest/$$grade/ || status=1; \
+	    cp $(CHECKS_ROOT)/$$grade/hold_budget/$$level/$$level.rpt $$dest/$$grade/$${level}_hold_budget.rpt || status=1; \
+	  done; \
 	  netlists=$$dest/$$level.v; [ $$level = ltr_top ] && netlists="$$netlists $(HANDOFF_DIR)/ltr_cluster/ltr_cluster.v"; \
-	  $(PYTHON) scripts/scan_chains.py --top $$level --include $(CHECKS_DIR)/scan_chains_$$level.svh \
+	  $(PYTHON) scripts/scan_chains.py --top $$level --include $(CHECKS_ROOT)/scan_chains_$$level.svh \
 	    --report $$dest/$${level}_scan_chains.rpt $$netlists || status=1; \
-	  ( cd $$dest && sha256sum * > SHA256SUMS ); \
+	  $(call handoff_index,$$dest,$$level) || status=1; \
 	done; \
 	exit $$status
+
+# $(call handoff_index,FOLDER,LEVEL) writes the grade list and the checksums
+# of a package.
+handoff_index = $(PYTHON) scripts/handoff_grades.py --package $1 --level $2 --grades $(GRADES) && \
+  ( cd $1 && find . -type f ! -name SHA256SUMS | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS )
 
 # ============================================================================
 # Pictures and checks

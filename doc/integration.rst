@@ -63,24 +63,34 @@ packages, and the scan chain trace of each holds all 25,032 scan flops of
 the block on its 40 chains. Their contents and timing were not read back
 on the final layouts (section 11).
 
-The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
-``ltr_cluster``, and ``CORNER`` is SS, TT or FF.
+The block has two speed grades, 1000 MHz and 1100 MHz, which set the
+period of ``clk_core`` and every ``fclk_rx`` to 1000 and 909 ps. Both
+grades share one layout of each level, which the Makefile builds for
+1100 MHz, and the package holds the files that depend on the grade once
+for each grade, in a folder named after it. The figures of this document
+come from the layouts of release 1.6.1, which were built for 1000 MHz
+before the grades were added.
 
-=============================  =============================================================
-File                           Contents
-=============================  =============================================================
-``LEVEL.gds``                  layout, the top merged with the partition and SRAM cells
-``LEVEL.lef``                  abstract with pins, supply pins and obstructions (section 2)
-``LEVEL_CORNER.lib``           functional-mode timing view, one corner a file
-``LEVEL_shift_CORNER.lib``     shift-mode timing view, one corner a file
-``LEVEL.v``                    final netlist without fillers and tap cells
-``LEVEL_CORNER.spef``          parasitics that sign-off extracted and timed at that corner
-``LEVEL_func.sdc``             functional-mode constraints as read on the final layout
-``LEVEL_shift.sdc``            shift-mode constraints as read on the final layout
-``LEVEL_hold_budget.rpt``      hold budget by clock pair and place (section 6)
-``LEVEL_scan_chains.rpt``      scan chains traced through the final netlist (section 7)
-``SHA256SUMS``                 checksums of the files above
-=============================  =============================================================
+The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
+``ltr_cluster``, ``GRADE`` is 1000 or 1100, and ``CORNER`` is SS, TT or
+FF.
+
+=================================  =============================================================
+File                               Contents
+=================================  =============================================================
+``LEVEL.gds``                      layout, the top merged with the partition and SRAM cells
+``LEVEL.lef``                      abstract with pins, supply pins and obstructions (section 2)
+``LEVEL.v``                        final netlist without fillers and tap cells
+``LEVEL_CORNER.spef``              parasitics that sign-off extracted and timed at that corner
+``LEVEL_scan_chains.rpt``          scan chains traced through the final netlist (section 7)
+``GRADE/LEVEL_CORNER.lib``         functional-mode timing view, one corner a file
+``GRADE/LEVEL_shift_CORNER.lib``   shift-mode timing view, one corner a file
+``GRADE/LEVEL_func.sdc``           functional-mode constraints as read on the final layout
+``GRADE/LEVEL_shift.sdc``          shift-mode constraints as read on the final layout
+``GRADE/LEVEL_hold_budget.rpt``    hold budget by clock pair and place (section 6)
+``grades.txt``                     each grade's clk_core period, and every file with its grade
+``SHA256SUMS``                     checksums of the files above
+=================================  =============================================================
 
 The views are written in one session a corner, from a copy of the mode's
 constraints without ``set_driving_cell``, because a driving cell on a clock
@@ -105,8 +115,9 @@ on ``scan_out`` reaches a port, so those arcs are tighter than the
 constraints.
 
 The SPEF files are those that the sign-off command writes for each corner
-of a level's run (``parasitics/CORNER.spef`` in its output folder) and
-times that level with. The kit has one set of extraction rules, so the
+of a level's run at 1100 MHz (``parasitics/CORNER.spef`` in its output
+folder) and times that level with. Extraction reads no constraints, so
+they serve both grades. The kit has one set of extraction rules, so the
 three files of a level are identical. ``make handoff`` does not run the
 command again. The run's record of its inputs must hold the checksum of
 the level's final DEF, and its slack check must have run, or the SPEF

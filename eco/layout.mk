@@ -2,7 +2,7 @@
 # layout.mk : layout, spare map and flat timing of the top's slip ECO
 # ============================================================================
 
-.PHONY: eco-layout eco-wiring eco-spare-map eco-flat-timing eco-clock-coupling eco-handoff \
+.PHONY: eco-layout eco-wiring eco-spare-map eco-flat-timing eco-clock-coupling eco-views eco-handoff \
         eco-wiring-fail eco-spare-map-fail eco-layout-fail eco-clock-coupling-fail
 
 ECO_LAYOUT = build/eco/ltr_top
@@ -92,30 +92,42 @@ eco-clock-coupling:
 # ----------------------------------------------------------------------------
 
 # The package of the ECO's top beside the partition's unchanged one, after
-# make handoff and the ECO's sign-off run. The top's views, abstract and
-# constraints are written from the ECO's database, and its parasitics and
-# hold budget come from the ECO's sign-off run and own checks.
+# make handoff and the ECO's sign-off runs. The top's views of every grade,
+# its abstract and its constraints are written from the ECO's database, its
+# parasitics come from the ECO's sign-off run at the build grade and its
+# hold budgets from the ECO's own checks at each grade, as in make handoff.
 ECO_HANDOFF     = build/handoff-eco
-ECO_CHECKS_ALL  = $(CHECKS_DIR)/eco_all
+ECO_CHECKS_ALL  = $(CHECKS_ROOT)/eco_all
+ECO_HANDOFF_RUN = $(SIGNOFF_DIR)/ltr_top_eco-$(BUILD_GRADE)
 
-eco-handoff:
-	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top BUILD_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final/$(DESIGN_TOP).odb views abstract
+# The views are written in one make a grade, since -o, which keeps the
+# ECO's database from the flow's stages, does not reach a make that
+# views-grades starts.
+eco-views:
+	$(foreach grade,$(GRADES),$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top BUILD_DIR=$(ECO_LAYOUT) GRADE=$(grade) \
+	  -o $(ECO_LAYOUT)/final/$(DESIGN_TOP).odb views abstract &&) true
+
+eco-handoff: eco-views
 	status=0; \
 	rm -rf $(ECO_HANDOFF); mkdir -p $(ECO_HANDOFF); \
 	cp -r $(HANDOFF_DIR)/ltr_cluster $(ECO_HANDOFF)/ || status=1; \
 	dest=$(ECO_HANDOFF)/$(DESIGN_TOP); mkdir -p $$dest; \
 	cp $(ECO_LAYOUT)/final/$(DESIGN_TOP).gds $(ECO_LAYOUT)/views/$(DESIGN_TOP).lef $$dest/; \
 	cp $(ECO_LAYOUT)/final/$(DESIGN_TOP)_netlist.v $$dest/$(DESIGN_TOP).v; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(ECO_LAYOUT)/views/$(DESIGN_TOP)_$$corner.lib $(ECO_LAYOUT)/views/$(DESIGN_TOP)_shift_$$corner.lib $$dest/; \
-	done; \
-	$(PYTHON) scripts/handoff_parasitics.py --level $(DESIGN_TOP) --run $(ECO_SIGNOFF_RUN) \
+	$(PYTHON) scripts/handoff_parasitics.py --level $(DESIGN_TOP) --run $(ECO_HANDOFF_RUN) \
 	  --def $(ECO_LAYOUT)/final/$(DESIGN_TOP).def --corners $(HANDOFF_CORNERS) --out $$dest/$(DESIGN_TOP) || status=1; \
-	cp $(ECO_LAYOUT)/views/$(DESIGN_TOP)_func.sdc $(ECO_LAYOUT)/views/$(DESIGN_TOP)_shift.sdc $$dest/; \
-	cp $(ECO_CHECKS_ALL)/hold_budget/$(DESIGN_TOP)/$(DESIGN_TOP).rpt $$dest/$(DESIGN_TOP)_hold_budget.rpt || status=1; \
+	for grade in $(GRADES); do \
+	  views=$(ECO_LAYOUT)/views/$$grade; mkdir -p $$dest/$$grade; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $$views/$(DESIGN_TOP)_$$corner.lib $$views/$(DESIGN_TOP)_shift_$$corner.lib $$dest/$$grade/ || status=1; \
+	  done; \
+	  cp $$views/$(DESIGN_TOP)_func.sdc $$views/$(DESIGN_TOP)_shift.sdc $$dest/$$grade/ || status=1; \
+	  cp $(ECO_CHECKS_ALL)/$$grade/hold_budget/$(DESIGN_TOP)/$(DESIGN_TOP).rpt \
+	    $$dest/$$grade/$(DESIGN_TOP)_hold_budget.rpt || status=1; \
+	done; \
 	$(PYTHON) scripts/scan_chains.py --top $(DESIGN_TOP) --include $(ECO_CHECKS)/scan_chains_$(DESIGN_TOP).svh \
 	  --report $$dest/$(DESIGN_TOP)_scan_chains.rpt $$dest/$(DESIGN_TOP).v $(ECO_HANDOFF)/ltr_cluster/ltr_cluster.v || status=1; \
-	( cd $$dest && sha256sum * > SHA256SUMS ); \
+	$(call handoff_index,$$dest,$(DESIGN_TOP)) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -164,7 +176,7 @@ eco-layout-fail:
 
 else
 
-eco-layout eco-wiring eco-spare-map eco-flat-timing eco-clock-coupling eco-handoff eco-wiring-fail eco-spare-map-fail \
+eco-layout eco-wiring eco-spare-map eco-flat-timing eco-clock-coupling eco-views eco-handoff eco-wiring-fail eco-spare-map-fail \
 eco-layout-fail eco-clock-coupling-fail:
 	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top $@
 
