@@ -374,12 +374,13 @@ clean:
 # Sign-off
 # ============================================================================
 
-# Every level is rebuilt to GDS from a clean build, judged by the sign-off
-# command and by the project's own checks, and the run ends in a summary.
-# It runs outside CI and takes about an hour.
+# Every level is rebuilt to GDS from a clean build at the build grade,
+# judged by the sign-off command and by the project's own checks at every
+# grade, and the run ends in a summary. It runs outside CI and takes about
+# two hours.
 .PHONY: signoff
 signoff:
-	$(LEVEL_ENV) scripts/signoff.sh
+	$(LEVEL_ENV) GRADES='$(GRADES)' BUILD_GRADE=$(BUILD_GRADE) scripts/signoff.sh
 
 include scripts/checks.mk
 include tools/equiv.mk
