@@ -320,12 +320,17 @@ check: $(BUILD)/place/$(DESIGN_TOP).odb
 	  --config flow/$(LEVEL)/config.mk --def $(BUILD)/place/$(DESIGN_TOP).def \
 	  --lef $(SC_LEFS) $(MACRO_LEFS)
 
+# Early sign-off judges the constraints of GRADE, and the top reads the
+# partition's views of that grade.
+EARLY_CONFIG = signoff/$(LEVEL).toml -D grade=$(GRADE)
+EARLY_DIR    = build/signoff-early-$(LEVEL)-$(GRADE)
+
 early: $(BUILD)/place/$(DESIGN_TOP).odb
-	$(call early_run,signoff/$(LEVEL).toml,$(BUILD)/place/$(DESIGN_TOP).def,build/signoff-early-$(LEVEL))
+	$(call early_run,$(EARLY_CONFIG),$(BUILD)/place/$(DESIGN_TOP).def,$(EARLY_DIR))
 
 # A level that is not placed here is judged on its synthesised netlist.
 early-synth: $(BUILD)/synth/$(DESIGN_TOP).v
-	$(call early_run,signoff/$(LEVEL).toml,$(BUILD)/synth/$(DESIGN_TOP).v,build/signoff-early-$(LEVEL))
+	$(call early_run,$(EARLY_CONFIG),$(BUILD)/synth/$(DESIGN_TOP).v,$(EARLY_DIR))
 
 # ============================================================================
 # Continuous integration

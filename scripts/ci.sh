@@ -63,7 +63,8 @@ step top-place       make LEVEL=ltr_top place
 step top-check       make LEVEL=ltr_top check
 step top-check-bad   make check-fail-top
 
-# Early sign-off of every level
+# Early sign-off of every level at the build grade, whose views CI writes.
+# The function checks above read no constraints, so they run once.
 step cluster-early   make LEVEL=ltr_cluster early
 step top-early       make LEVEL=ltr_top early-synth
 
