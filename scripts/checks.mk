@@ -5,7 +5,7 @@
 .PHONY: flat-timing clock-report hold-buffers hold-budget vt-mix utilisation ir-share \
         spare-map channel-cells scan-table flat-timing-fail clock-report-fail clock-report-shift-fail \
         clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-        spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail checks-fail
+        spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail handoff-grades-fail checks-fail
 
 CHECKS_ROOT  ?= build/checks
 CHECKS_DIR    = $(CHECKS_ROOT)
@@ -269,5 +269,12 @@ handoff-parasitics-fail:
 	    --def $(SMALL_BLOCK).def --corners SS --out $(CASES_DIR)/ltr_small_block, \
 	  ^FAIL handoff_parasitics ltr_small_block: tests/cases/ltr_signoff_other_layout was made from another layout)
 
+# A package whose grade folders hold each other's constraints
+handoff-grades-fail:
+	@$(call check_fails,$(CASES_DIR)/handoff_grades.log, \
+	  $(PYTHON) scripts/handoff_grades.py --package tests/cases/ltr_grades_swapped --level ltr_small_block \
+	    --grades 1000 1100, \
+	  ^FAIL handoff_grades ltr_small_block: .*1000/ltr_small_block_func.sdc gives clk_core 909 ps, not the period of 1000 MHz)
+
 checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-             spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail
+             spare-map-fail channel-cells-fail scan-table-fail handoff-parasitics-fail handoff-grades-fail

@@ -60,7 +60,7 @@ def main():
             if not any(grade == served for _, served in rows):
                 raise ValueError(f"no file of grade {grade}")
     except (OSError, ValueError) as error:
-        print(f"FAIL handoff_grades {level}: cannot run, {error}")
+        print(f"FAIL handoff_grades {level}: {error}")
         return 1
 
     width = max(len(path) for path, _ in rows) + 2
