@@ -109,7 +109,7 @@ eco-views:
 
 eco-handoff: eco-views
 	status=0; \
-	rm -rf $(ECO_HANDOFF); mkdir -p $(ECO_HANDOFF); \
+	rm -rf $(ECO_HANDOFF); mkdir -p $(ECO_HANDOFF) $(ECO_CHECKS); \
 	cp -r $(HANDOFF_DIR)/ltr_cluster $(ECO_HANDOFF)/ || status=1; \
 	dest=$(ECO_HANDOFF)/$(DESIGN_TOP); mkdir -p $$dest; \
 	cp $(ECO_LAYOUT)/final/$(DESIGN_TOP).gds $(ECO_LAYOUT)/views/$(DESIGN_TOP).lef $$dest/; \
