@@ -224,40 +224,60 @@ HANDOFF_LEVELS  = ltr_cluster ltr_top
 HANDOFF_DIR     = build/handoff
 HANDOFF_CORNERS = SS TT FF
 
-# Both levels are finished and their views written before either hold
-# budget runs. The top's budget times the hierarchy flat on the sign-off
-# runs' extraction, so a sign-off run of both levels on the same layouts
-# must come first, as in make signoff. A failing budget still leaves the
-# package gathered, and make then fails.
+# Both levels are finished and their views of every grade written before
+# any hold budget runs. The top's budget times the hierarchy flat on the
+# sign-off runs' extraction, so sign-off runs of both levels at both grades
+# on the same layouts must come first, as in make signoff. A failing budget
+# still leaves the package gathered, and make then fails.
 #
-# The parasitics are those that each level's sign-off run extracted and
-# timed, one file a corner. A run of another layout gives none, and the
-# flow's own extraction never stands in for them, since sign-off did not
-# time it.
+# The parasitics are those that each level's sign-off run at the build
+# grade extracted and timed, one file a corner. They serve both grades,
+# since extraction reads no constraints. A run of another layout gives
+# none, and the flow's own extraction never stands in for them, since
+# sign-off did not time it.
+#
+# Files that depend on the grade (Liberty views, constraints and hold
+# budget) go in a folder named after it, and grades.txt lists every file
+# with its grade. make signoff runs each hold budget as a step of its own
+# first and leaves HANDOFF_BUDGETS empty.
+HANDOFF_BUDGETS ?= yes
+
 handoff:
-	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_cluster BUILD_DIR=build/ltr_cluster final views gds
-	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top BUILD_DIR=build/ltr_top final views abstract gds
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_cluster BUILD_DIR=build/ltr_cluster final views-grades gds
+	$(LEVEL_ENV) $(MAKE) LEVEL=ltr_top BUILD_DIR=build/ltr_top final views-grades abstract gds
 	status=0; \
-	for level in $(HANDOFF_LEVELS); do \
-	  $(LEVEL_ENV) $(MAKE) LEVEL=$$level BUILD_DIR=build/$$level hold-budget || status=1; \
-	done; \
+	$(if $(HANDOFF_BUDGETS),for grade in $(GRADES); do \
+	  for level in $(HANDOFF_LEVELS); do \
+	    $(LEVEL_ENV) $(MAKE) LEVEL=$$level BUILD_DIR=build/$$level GRADE=$$grade hold-budget || status=1; \
+	  done; \
+	done;) \
 	for level in $(HANDOFF_LEVELS); do \
 	  dest=$(HANDOFF_DIR)/$$level; rm -rf $$dest; mkdir -p $$dest; \
 	  cp build/$$level/final/$$level.gds build/$$level/views/$$level.lef $$dest/; \
 	  cp build/$$level/final/$${level}_netlist.v $$dest/$$level.v; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp build/$$level/views/$${level}_$$corner.lib build/$$level/views/$${level}_shift_$$corner.lib $$dest/; \
-	  done; \
-	  $(PYTHON) scripts/handoff_parasitics.py --level $$level --run $(SIGNOFF_DIR)/$$level \
+	  $(PYTHON) scripts/handoff_parasitics.py --level $$level --run $(SIGNOFF_DIR)/$$level-$(BUILD_GRADE) \
 	    --def build/$$level/final/$$level.def --corners $(HANDOFF_CORNERS) --out $$dest/$$level || status=1; \
-	  cp build/$$level/views/$${level}_func.sdc build/$$level/views/$${level}_shift.sdc $$dest/; \
-	  cp $(CHECKS_DIR)/hold_budget/$$level/$$level.rpt $$dest/$${level}_hold_budget.rpt || status=1; \
+	  for grade in $(GRADES); do \
+	    mkdir -p $$dest/$$grade; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      cp build/$$level/views/$$grade/$${level}_$$corner.lib build/$$level/views/$$grade/$${level}_shift_$$corner.lib \
+	        $$dest/$$grade/ || status=1; \
+	    done; \
+	    cp build/$$level/views/$$grade/$${level}_func.sdc build/$$level/views/$$grade/$${level}_shift.sdc \
+	      $$dest/$$grade/ || status=1; \
+	    cp $(CHECKS_ROOT)/$$grade/hold_budget/$$level/$$level.rpt $$dest/$$grade/$${level}_hold_budget.rpt || status=1; \
+	  done; \
 	  netlists=$$dest/$$level.v; [ $$level = ltr_top ] && netlists="$$netlists $(HANDOFF_DIR)/ltr_cluster/ltr_cluster.v"; \
-	  $(PYTHON) scripts/scan_chains.py --top $$level --include $(CHECKS_DIR)/scan_chains_$$level.svh \
+	  $(PYTHON) scripts/scan_chains.py --top $$level --include $(CHECKS_ROOT)/scan_chains_$$level.svh \
 	    --report $$dest/$${level}_scan_chains.rpt $$netlists || status=1; \
-	  ( cd $$dest && sha256sum * > SHA256SUMS ); \
+	  $(call handoff_index,$$dest,$$level) || status=1; \
 	done; \
 	exit $$status
+
+# $(call handoff_index,FOLDER,LEVEL) writes the grade list and the checksums
+# of a package.
+handoff_index = $(PYTHON) scripts/handoff_grades.py --package $1 --level $2 --grades $(GRADES) && \
+  ( cd $1 && find . -type f ! -name SHA256SUMS | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS )
 
 # ============================================================================
 # Pictures and checks
@@ -281,27 +301,36 @@ $(BUILD)/final/$(DESIGN_TOP)_routed.png: $(BUILD)/final/$(DESIGN_TOP).odb flow/c
 	DEF=$(BUILD)/final/$(DESIGN_TOP).def IMAGE=$@ $(PICTURE_$(LEVEL)) \
 	  $(call viewer_run,$(BUILD)/final/picture.log,flow/common/image.tcl)
 
-# Static IR drop of each rail from the level's last whole sign-off run
-IR_RUN = build/signoff/$(LEVEL)/ir
+# Static IR drop of each rail from the level's last whole sign-off run at
+# GRADE, whose workload power follows the grade's period. The maps of each
+# grade go in a folder of their own.
+IR_RUN = build/signoff/$(LEVEL)-$(GRADE)/ir
+IR_MAPS = $(BUILD)/final/$(GRADE)
 IR_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(LEVEL).limits.toml)
 
 pictures: $(BUILD)/final/$(DESIGN_TOP)_routed.png
+	mkdir -p $(IR_MAPS)
 	$(PYTHON) scripts/ir_map.py --voltages $(IR_RUN)/VDD.voltage.csv --supply 0.7 \
-	  --limit $(IR_LIMIT_PCT) --def $(BUILD)/final/$(DESIGN_TOP).def --out $(BUILD)/final/$(DESIGN_TOP)_ir_VDD.png
+	  --limit $(IR_LIMIT_PCT) --def $(BUILD)/final/$(DESIGN_TOP).def --out $(IR_MAPS)/$(DESIGN_TOP)_ir_VDD.png
 	$(PYTHON) scripts/ir_map.py --voltages $(IR_RUN)/VSS.voltage.csv --supply 0.7 --ground \
-	  --limit $(IR_LIMIT_PCT) --def $(BUILD)/final/$(DESIGN_TOP).def --out $(BUILD)/final/$(DESIGN_TOP)_ir_VSS.png
+	  --limit $(IR_LIMIT_PCT) --def $(BUILD)/final/$(DESIGN_TOP).def --out $(IR_MAPS)/$(DESIGN_TOP)_ir_VSS.png
 
 check: $(BUILD)/place/$(DESIGN_TOP).odb
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) \
 	  --config flow/$(LEVEL)/config.mk --def $(BUILD)/place/$(DESIGN_TOP).def \
 	  --lef $(SC_LEFS) $(MACRO_LEFS)
 
+# Early sign-off judges the constraints of GRADE, and the top reads the
+# partition's views of that grade.
+EARLY_CONFIG = signoff/$(LEVEL).toml -D grade=$(GRADE)
+EARLY_DIR    = build/signoff-early-$(LEVEL)-$(GRADE)
+
 early: $(BUILD)/place/$(DESIGN_TOP).odb
-	$(call early_run,signoff/$(LEVEL).toml,$(BUILD)/place/$(DESIGN_TOP).def,build/signoff-early-$(LEVEL))
+	$(call early_run,$(EARLY_CONFIG),$(BUILD)/place/$(DESIGN_TOP).def,$(EARLY_DIR))
 
 # A level that is not placed here is judged on its synthesised netlist.
 early-synth: $(BUILD)/synth/$(DESIGN_TOP).v
-	$(call early_run,signoff/$(LEVEL).toml,$(BUILD)/synth/$(DESIGN_TOP).v,build/signoff-early-$(LEVEL))
+	$(call early_run,$(EARLY_CONFIG),$(BUILD)/synth/$(DESIGN_TOP).v,$(EARLY_DIR))
 
 # ============================================================================
 # Continuous integration
@@ -375,12 +404,13 @@ clean:
 # Sign-off
 # ============================================================================
 
-# Every level is rebuilt to GDS from a clean build, judged by the sign-off
-# command and by the project's own checks, and the run ends in a summary.
-# It runs outside CI and takes about an hour.
+# Every level is rebuilt to GDS from a clean build at the build grade,
+# judged by the sign-off command and by the project's own checks at every
+# grade, and the run ends in a summary. It runs outside CI and takes about
+# two hours.
 .PHONY: signoff
 signoff:
-	$(LEVEL_ENV) scripts/signoff.sh
+	$(LEVEL_ENV) GRADES='$(GRADES)' BUILD_GRADE=$(BUILD_GRADE) scripts/signoff.sh
 
 include scripts/checks.mk
 include tools/equiv.mk
