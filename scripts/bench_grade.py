@@ -28,12 +28,14 @@ def main():
     parser.add_argument("--runs", nargs="*", help="plusargs of the runs to make (default: every run of design.json)")
     parser.add_argument("--build", required=True, help="folder for the compiled bench and the logs")
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--cells", default="scripts/models/asap7_rtl_cells.sv",
+                        help="models of the kit cells that the RTL instantiates")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
         design = json.load(handle)
     bench = design["bench"]
-    files = []
+    files = [arguments.cells]
     for pattern in design["files"] + bench["files"]:
         matched = sorted(glob.glob(pattern))
         if not matched:

@@ -124,6 +124,12 @@ independent_checks() {
   done
   step eco-checks-fail     make eco-sources-fail eco-wiring-fail eco-spare-map-fail eco-clock-coupling-fail
   step eco-layout-fail     make eco-layout-fail
+  step bench-grade         make bench-grade
+  step bench-grade-fail    make bench-grade-fail
+  for level in ltr_cluster ltr_top; do
+    step "$level-stage-slack" make LEVEL=$level stage-slack
+  done
+  step stage-slack-fail    make stage-slack-fail
 }
 
 # Checks of the partition's and the base top's runs at one grade
