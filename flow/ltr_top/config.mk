@@ -167,6 +167,12 @@ export CLOCK_BRANCH_BUFFERS = $(foreach size,x4 x4f x5 x6f x8 x10 x12 x12f x16f,
 export CLOCK_PIN_DRIVERS    = $(foreach size,x8 x10 x12 x12f x16f,BUF$(size)_ASAP7_75t_L)
 export CLOCK_ECO_ROUNDS     = 3
 export CLOCK_DELAY_BUFFER   = BUFx4_ASAP7_75t_L
+
+# A partition pin more than this ahead of the latest at SS once its branch
+# is sized takes a delay buffer (the cell above, about 17 ps at SS and 9 at
+# FF), since routed branches have come out up to 17 ps apart, mostly in
+# wire, where sizing reaches about 5 ps (ps)
+export CORE_PIN_DELAY_GAP   = 10
 export RC_EXTRACTOR         = $(VIEWER) -no_splash -no_init -threads $(THREADS) -exit
 export SRAM_AHEAD           = 30
 export SRAM_AHEAD_MARGIN    = 9

@@ -119,9 +119,31 @@ proc branch_sizing {} {
   list $buffers $cell_lists
 }
 
+# A branch whose own buffers cannot be sized late enough takes a delay
+# buffer at its pin, which the next round sizes with the rest. The gap is
+# set by the router's detours on the branches, and is mostly wire.
+proc delay_early_pins {} {
+  set arrivals [lindex [corner_arrivals $::partition_pins] 0]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set added 0
+  foreach pin $::partition_pins arrival $arrivals {
+    if {$latest - $arrival > [setting CORE_PIN_DELAY_GAP]} {
+      set name core_pin_delay_[string map {/ _} [get_full_name $pin]]_$::round
+      insert_buffer -buffer_cell [setting CLOCK_DELAY_BUFFER] -load_pins $pin -buffer_name $name -net_name $name
+      puts [format "eco: %s %.1f ps before the latest pin at %s, delay buffer %s" [get_full_name $pin] \
+              [expr {$latest - $arrival}] [lindex $::corners 0] $name]
+      incr added
+    }
+  }
+  return $added
+}
+
 proc balance_partition_pins {} {
   set mean_before [mean [lindex [corner_arrivals $::partition_pins] 0]]
   set changed [size_for_cost {*}[branch_sizing] [list pin_cost $mean_before]]
+  if {$::round < [setting CLOCK_ECO_ROUNDS] && [delay_early_pins]} {
+    set changed 1
+  }
   foreach corner $::corners values [corner_arrivals $::partition_pins] {
     puts [format "eco: partition clk_core pins at %s %s ps, spread %.1f ps" $corner \
             [join [lmap value $values { format %.1f $value }] " "] [spread $values]]
