@@ -1193,24 +1193,36 @@ and signed off.
 RTL stages. Only the top's APB read path is long in logic where a cycle is
 free: its worst path has 24 cells, and the requirements fix no latency for
 a register access, which the Kapiti-LTR interface states in clk_core edges
-(section 7). Split after the decode fanout (344 ps from the launching
-clock pin in release 1.6.1's layout), the two stages take about 344 and
-630 ps against 815 ps. The extra cycle moves the edge at which a read
-takes its register's value one clk_core edge later, and the interface must
-say so before the testbench runs against the changed RTL. The acknowledge
-toggle must still follow the loading of the response register, because the
-bridge's response crossing is bounded to one clk_core period with no hold
-check on that order. If register writes take the registered decode as
-well, the ECO's LINK_OPEN write path gains the same. In the partition no
-stage is added. TX keeps its spare fourth cycle, since the accept logic
-can leave the port path without a stage: the input register takes the data
-as it arrives, and the word is zeroed in the source decode of the crossbar
-stage, whose select fanout already carries the lane selects to every bit.
-The port paths then reach one flop each, as the ``ctl_`` inputs do, which
-keep 204.7 ps at 909 ps with 50 ps more time inside than the adapter
-ports. The checker's popcount is long in logic too, but it lies off the
-data path, and a stage there would move the count against the dwell
-window, so it is closed by Vt.
+(section 7). The access already spends a cycle waiting for the register
+block before its DECODE step, with ``access_addr`` held, so the decode is
+registered in that cycle: the hits, the map cluster and word, and one-hot
+read selects of every scalar, map and class word. The read multiplexer is
+then a single AND-OR of the selects into a read word register, loaded in
+every cycle, and each cluster's map fields have a register of their own
+beside the partition, since synthesis had merged the four clusters' map
+bits into one OR tree that placement spread over about 620 um. A read
+still takes its value at the sixth clk_core edge, as the interface gives
+it, and a READ step passes the read word to the response register one
+cycle later. Register, map, class and EYE reads are therefore acknowledged
+one clk_core cycle later, which lands before the next pclk edge, so the
+APB wait states do not change. Every stage is a single-cycle path between
+clk_core registers. On the synthesized netlist (SS, no wires) the path of
+15 cells and 664 ps becomes 7 cells and 329 ps to the decode registers, 6
+cells and 396 ps to the read word and 9 cells and 552 ps from the access
+step to the response register.
+
+In the partition no stage is added. The adapter TX accept closes at 909 ps
+on a layout built at that period from the unchanged RTL (24.8 ps at SS in
+run ltr_cluster-31), because the repairs then size its fanout and drop the
+hold buffers that the 1.0 GHz layout had put on it. The accept register
+described below stays an option if the group closes short. TX keeps its
+spare fourth cycle, since the accept logic could leave the port path
+without a stage: the input register would take the data as it arrives,
+and the word would be zeroed in the source decode of the crossbar stage,
+whose select fanout already carries the lane selects to every bit. The
+checker's popcount is long in logic too, but it lies off the data path,
+and a stage there would move the count against the dwell window, so it is
+closed by Vt.
 
 Vt and sizing. The partition is RVT almost throughout (3.3% LVT in release
 1.6), because power recovery kept only 20 ps at 1.0 GHz. At SS the kit's
@@ -1287,9 +1299,9 @@ Ports                              Outside  Inside,   Inside,   Used   Slack   E
                                             1.0 GHz   1.1 GHz
 =================================  =======  ========  ========  =====  ======  ==========
 adp_tx_data in                     550      420       329       185    143.9   yes
-adp_tx_valid in                    550      420       329       360    -31.1   with the
-                                                                               accept
-                                                                               register
+adp_tx_valid in                    550      420       329       360    -31.1   once laid
+                                                                               out at
+                                                                               909 ps
 adp_rx_data out                    550      420       329       268    61.5    yes
 adp_rx_valid, adp_tx_ready out     550      420       329       204    125.0   yes
 ctl_*, core_rst_n in               500      470       379       174    204.7   yes
@@ -1299,11 +1311,12 @@ sts_eb_slip out                    500      470       379       275    103.8   y
 phy_tx_data out                    350      620       529       340    189.5   yes
 =================================  =======  ========  ========  =====  ======  ==========
 
-Only the adapter TX accept is short of time, and the accept register of
-section 12.3 closes it without a change of budget. Without it the
-partition would need about 40 ps more, a budget of 510 ps outside, which
-would leave the top 60 ps against the 56.1 ps that its adapter TX wires
-and port buffer take now. No budget changes.
+The figures are those of release 1.6.1's partition, built for 1.0 GHz.
+Only the adapter TX accept is short of time there, and laid out at 909 ps
+it keeps 24.8 ps (run ltr_cluster-31), so no budget changes. Kept as it
+was, it would have needed about 40 ps more, a budget of 510 ps outside,
+which would leave the top 60 ps against the 56.1 ps that its adapter TX
+wires and port buffer take now.
 
 The path from ``sts_eb_slip`` through the LINK_OPEN next-state logic keeps
 its 500 ps at the top (section 5.2). The partition's constraint now brings
@@ -1322,8 +1335,15 @@ keeps 157.6 ps at the worst duty cycle. For hold, 40 + 409 - 8 = 441 ps
 less the capture tree delay (at most 350 ps) leave 91 ps for the flop's
 hold time, against 132 ps at 1.0 GHz. The transfer from the capture flops
 to the buffer entries is half a cycle as well and keeps 125.2 - 45.5 =
-79.7 ps. The functional constraints give fclk_rx a 50% waveform, so
-sign-off does not see the 45.5 ps of duty cycle error on these half-cycle
-transfers. An uncertainty 45.5 ps larger on the rise to fall and fall to
-rise transfers of fclk_rx, setup and hold, would check it, and by the
-figures above it would pass at both grades.
+79.7 ps. The functional constraints give fclk_rx a 50% waveform and add
+5% of the period (45.5 ps at 909 ps, 50 ps at 1,000 ps) to the setup and
+hold uncertainty of the rise to fall and fall to rise transfers of
+fclk_rx, so that sign-off sees the duty-cycle error on these half-cycle
+transfers. The 30 ps of section 12.1 hold for full-cycle paths.
+
+The first stage of each synchroniser has a period, less its clock to
+output and the second stage's setup time, to resolve, and at 909 ps that
+time is 91 ps shorter. On the partition's layout built at 909 ps the write
+pointer's first to second stage keeps 767.0 ps at SS, against 858.0 ps at
+1,000 ps. The kit gives no resolution time constant or metastability
+window for its flops, so no failure rate is derived at either grade.
