@@ -104,12 +104,14 @@ reason = "scan flops are swapped in and chains stitched after the floorplan, so 
 # Clock-domain crossings
 # ============================================================================
 
-# A write pointer bit can end a chain too, whose scan output only shift
-# mode reads. This entry comes first so that it takes that path from the
-# synchroniser below.
+# Chains end on whichever fclk_rx flop lies last in clock order, and
+# that changes between layouts (buffer entries, a write pointer bit, a
+# reset synchroniser stage). Their scan outputs are read only in shift
+# mode. This entry comes first so that it takes those paths from the
+# schemes below.
 [[crossing]]
 scheme = "other"
-from   = ["u_elastic_buffer.wr_pointer*"]
+from   = ["*"]
 to     = ["scan_out*"]
 reason = "chain tails on scan_out, read only in shift mode, where every flop is on scan_clk"
 
@@ -118,14 +120,6 @@ scheme = "synchroniser"
 from   = ["u_elastic_buffer.wr_pointer*"]
 reason = "Johnson-coded write pointer of the elastic buffer, one bit a step, through a two-flop synchroniser into clk_core"
 
-# The tails of chains 5 to 7 are buffer entries, whose scan outputs only
-# shift mode reads, with every flop on scan_clk. This entry comes first so
-# that it takes those paths from the qualified one below.
-[[crossing]]
-scheme = "other"
-from   = ["u_elastic_buffer.entry*"]
-to     = ["scan_out*"]
-reason = "chain tails on scan_out, read only in shift mode, where every flop is on scan_clk"
 
 [[crossing]]
 scheme = "qualified"
