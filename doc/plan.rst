@@ -502,8 +502,8 @@ SLVT cell costs no switching power. A faster entry would take more hold
 buffers on the elastic buffer's read paths at FF, whose hold slack in
 shift mode was 5.1 ps. Without any buffer the entry was about 70 ps
 faster at SS and the partition took 589 hold buffers on those paths,
-against 64 with the SLVT cell (run record Development builds at 1.1 GHz:
-shift clock entry and top chain order). The clock report holds the skew over both trees of a partition to 72 ps and that
+against 64 with the SLVT cell (runs ltr_cluster-32 and ltr_top-41). The
+clock report holds the skew over both trees of a partition to 72 ps and that
 across the hierarchy to 90 ps in shift mode, as the project's own targets
 inside the limits of 80 and 100 ps.
 

@@ -76,3 +76,5 @@ ltr_top-38,ltr_top,67b2b51,1000,final,38.8,0,10.1,,,,,,,,,,"rebuild of release 1
 ltr_cluster-31,ltr_cluster,c58a5f8,1100,signoff,24.8,0,3.7,,,3689,30.3,25.3,20.3,23.9,26.5,26.2,"first partition built at 909 ps; sign-off at the 1.1 GHz grade: SIGNOFF FAIL on crossings (a write pointer bit ended chain 7), power and IR (workload at the bench's 1 ns), die area 6844.6 um2 over 6840 (outline sized from the new netlist) and record (no row); slack passed in every scene; stage columns are the stage summaries' worst slack over all scenes"
 ltr_top-39,ltr_top,c58a5f8,1100,signoff-only,14.1,0,8.1,,,,-15.0,-12.7,-21.8,-14.0,11.4,10.7,"top of release 1.6.1's RTL built at 909 ps on run ltr_cluster-31's partition (record ltr_top-40-decode-buffers); sign-off --only timing clocks electrical sdc constrained exceptions at 1.1 GHz: slack 45 of 45, the APB decode 14.1 ps and the SRAM read 15.2 ps at SS; power and IR not run (workload failed at 0.909 ns on the bench's time step, passed by hand at 0.910 ns); place and cts columns are the stage summaries' worst slack"
 ltr_top-40,ltr_top,ec189a1,1100,final,-66.8,,,,,,-15.0,-12.7,-108.7,-66.3,-66.0,-66.8,"run ltr_top-39 with the decode's 157 placement buffers kept (tests/cases/ltr_top_decode_keep.patch), the fix that run ltr_top-31 proposed: 77.5 ps worse at the final stage, rejected; flow figures, no sign-off"
+ltr_cluster-32,ltr_cluster,7cd10b1,1100,signoff-only,,,,,,,,,,,,,"development partition with a scan_clk port buffer of its own (BUFx2 SLVT; record ltr_top-41-shift-entry-and-top-chains); sign-off --only timing parasitics at 1.1 GHz; shift-mode scan_clk skew over both trees 54.1 / 28.2 / 20.5 ps at SS / TT / FF (76.8 / 40.0 / 27.2 on release 1.6.1); hold buffers 1.09% of cell area, 0.05% on scan inputs; a control build with the former BUFx2 RVT read 91.2 ps at SS on the flow's extraction"
+ltr_top-41,ltr_top,36e0147,1100,signoff-only,-8.6,,,,,,,,,,,,"development top on run ltr_cluster-32 with chains restitched through inverters (record ltr_top-41-shift-entry-and-top-chains): all eight top chains in clock order, scan shift 40 of 40 chains; shift skew across the hierarchy 74.8 / 59.8 / 52.4 ps at SS / TT / FF; setup -8.6 ps at SS on the APB decode of the release RTL (flat -9.0); partition clk_core pins 11.9 ps apart at SS; hold buffers 3.03% of cell area, not traced"

@@ -1,16 +1,16 @@
 ..
    ==========================================================================
-   shift-entry-and-top-chains.rst : partition scan_clk entry, top chain order
+   ltr_top-41-shift-entry-and-top-chains.rst : scan_clk entry, chain order
    ==========================================================================
 
 =====================================================================
-Development builds at 1.1 GHz: shift clock entry and top chain order
+Runs ltr_cluster-32 and ltr_top-41: shift clock entry and chain order
 =====================================================================
 
 Both levels were built from synthesis to GDS at the 1.1 GHz build grade
 on four threads a stage, the partition first and the top on its views.
 The sign-off command ran the timing groups and parasitics of each level
-(``--only timing,parasitics``, runs ltr_cluster-1100 and ltr_top-1100),
+(``--only timing,parasitics``, at the 1.1 GHz grade),
 and the project's flat timing, clock report, hold buffer check, scan
 shift simulation and scan table ran on those layouts. The layouts of
 release 1.6.1 give the figures before, with flat timing on their sign-off
