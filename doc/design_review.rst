@@ -649,7 +649,85 @@ frozen RTL the eb_close run fails at the L7 case, where cluster 0's RX
 port opens after the boundary although its buffer recentred in SEND.
 
 
-6. Review of the 1.1 GHz grade
+6. Review of release 1.6.1
+==========================
+
+Release 1.6.1 was reviewed against its release run, its run records and
+the plan before the 1.1 GHz grade was started. The findings below were
+answered in the release that adds the grade, whose layouts are built at
+909 ps, so the figures after each fix are those of the development runs
+of that build (ltr_cluster-33, ltr_top-42 and ltr_top_eco-09) unless
+another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The top met setup at SS by 6.0 ps, on the APB address decode from
+       ``u_apb_bridge.access_addr`` to ``u_registers.response_data``. The
+       flow read -8.9 ps there after detailed routing, and only the final
+       repair brought it back. The fix that run ltr_top-31 proposed (keep
+       the decode's placement buffers, a larger margin after the tree) was
+       never built. At 909 ps the path fails by 84.9 ps.
+     - serious
+     - The decode is registered in the cycle before the DECODE step and
+       the read multiplexer feeds a read word register (plan, section
+       12.3), so a read still samples at the sixth clk_core edge and the
+       APB wait states do not change. The fix of run ltr_top-31 was built
+       at 909 ps and rejected, since it left the decode 77.5 ps worse
+       (run ltr_top-40). The top now keeps 37.4 ps of setup at SS at
+       1.1 GHz, on another path, and no stage of the flow reads a negative
+       slack after the tree (stage table of run ltr_top-42).
+     - sign-off slack of ltr_top and ltr_top_eco at both grades; the stage
+       table (make stage-slack); bench and ECO bench on the changed RTL
+   * - R2
+     - Release 1.6's smaller partition port buffer also served the
+       scan_clk port and delayed the partition's scan_clk by 31 ps, which
+       left shift-mode scan_clk skew at 97.3 ps of 100 across the hierarchy
+       and at 76.8 ps of 80 over cluster 2's trees.
+     - moderate
+     - The scan_clk port has a buffer of its own, a BUFx2 SLVT kept from
+       later sizing, and the clock report holds the shift skew to 72 ps
+       over both trees of a partition and to 90 ps across the hierarchy
+       (runs ltr_cluster-32 and ltr_top-41, plan section 5.6).
+     - clock report at both grades; ``clock-report-margin-fail``
+   * - R3
+     - Five of the top's eight chains (32 to 35 and 38) were not
+       restitched in clock order, because they hop through a flop's output
+       inverter that the restitch did not follow.
+     - moderate
+     - The restitch follows inverters as well as buffers, and the scan
+       table requires clock order on every chain (run ltr_top-41).
+     - scan table with its clock order column; ``scan-table-order-fail``;
+       scan shift simulation of both levels
+   * - R4
+     - With the SRAM clock gates, clk_core insertion rose by 41 ps at SS,
+       skew across the hierarchy by 16.7 ps, and the top gained 91 hold
+       buffers, none of it traced.
+     - moderate
+     - Traced in run ltr_top-38: the gates did not cause the moves. The
+       tree of release 1.6's placement had its root buffer 35 um from the
+       test mux (19 ps on every sink), and split one SRAM pair's write
+       registers 57 ps apart, which also made 77 of the SRAM input and all
+       36 res_lane hold buffers. Every figure met its limit, and the
+       layouts of this release have new trees, so the two flow changes
+       that the run proposes (the root beside the mux, each pair's
+       registers balanced as one group) were not made.
+     - run ltr_top-38; clock report at both grades
+   * - R5
+     - The comment on the SRAM clock gates in the result store ran to six
+       lines, where the team's rule keeps it to the action and its reason.
+     - minor
+     - The comment is one sentence.
+     - none (a comment)
+
+7. Review of the 1.1 GHz grade
 ==============================
 
 The 1.1 GHz grade runs clk_core and every fclk_rx at 909 ps and keeps every
@@ -684,7 +762,7 @@ The checks listed below were made without a fault:
   failure of section 12.2 does not recur on this layout. Its cause on the
   1.0 GHz layout was not traced.
 
-The findings are listed below. Each is open.
+The findings and their resolution are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +788,9 @@ The findings are listed below. Each is open.
        ten runs pass at 0.908 and at 0.910, and the power check passes at
        0.910 (13.59 mW, both clocks within the 1% that it allows).
      - serious
-     - Open.
+     - Fixed. The workload of the 1.1 GHz grade runs every clock at
+       0.910 ns, which the power check allows. Power passed at the grade in
+       runs ltr_cluster-33 (13.81 mW) and ltr_top-42 (91.86 mW).
      - power and IR checks of each level at the 1.1 GHz grade, with the
        workload run passing
    * - G2
@@ -723,7 +803,9 @@ The findings are listed below. Each is open.
        reach SIGNOFF PASS at either grade until rows of each grade are
        recorded.
      - serious
-     - Open.
+     - Fixed. Development runs with ``--record`` wrote rows under each
+       graded name (runs ltr_cluster-33, ltr_top-42 and ltr_top_eco-09),
+       to which the release run is held.
      - record check of every level at both grades
    * - G3
      - The plan's fix for the APB read path (section 12.3) adds a
@@ -745,7 +827,14 @@ The findings are listed below. Each is open.
        DECODE step in all 1,564 such accesses (845 reads) of the commands,
        reset_core, reset_apb, workload and faults runs.
      - serious
-     - Open.
+     - The RTL keeps the read edge. The decode is registered in the cycle
+       before DECODE, while ``access_addr`` is held as the finding shows,
+       and the read multiplexer feeds a read word register loaded in every
+       cycle, so a read takes its value at the sixth edge as before. Only
+       the acknowledge leaves one clk_core cycle later, before the next
+       pclk edge, and the wait states of the 4,673 accesses of the ten
+       bench runs are the same as before. No bench run checks the edge
+       itself, which stays a weakness of the locked bench.
      - commands, reset_core and reset_apb runs and the ECO bench's eb_close
        on the changed RTL with the interface's section 7 unchanged; the
        top's APB read group at 10 ps or more at 909 ps in sign-off
@@ -759,7 +848,7 @@ The findings are listed below. Each is open.
        paths only. The plan's estimates (157.6 ps at the port, 79.7 ps into
        the buffer entries) stand against 159.1 and 87.6 ps measured.
      - minor
-     - Open.
+     - Fixed in the plan's sections 12.1 and 12.4.
      - plan sections 12.1 and 12.4 against the slack check's half-cycle
        paths at both grades
    * - G5
@@ -771,7 +860,10 @@ The findings are listed below. Each is open.
        runs passed at 0.908 and 0.910 ns in this review, so no fault was
        seen, but no sign-off check covers it.
      - minor
-     - Open.
+     - An own check (``make bench-grade``) runs the ten runs of the bench
+       on the RTL with every clock at 0.910 ns, and its failing case at
+       0.909 ns shows the bench's drift. On netlists only the power
+       workload runs at the grade.
      - bench check with runs at 0.910 ns (the reset and buffer runs), within
        the bench's twelve runs
    * - G6
@@ -783,7 +875,9 @@ The findings are listed below. Each is open.
        (SETTLE and LOCK_TIME of 16 cycles, TIMEOUT of 4,096) give 14.5 ns,
        14.5 ns and 3.72 µs instead of 16 ns, 16 ns and 4.10 µs.
      - minor
-     - Open.
+     - Fixed. Interface section 2.3 gives both grades with their lane
+       rates and the reset values in time, and section 3.2 gives the
+       margin as one clk_core period.
      - Kapiti-LTR interface, sections 2.1, 3.2 and 7.1, and plan section 12
    * - G7
      - Neither the plan nor the interface derives a synchroniser's mean
@@ -795,7 +889,9 @@ The findings are listed below. Each is open.
        for the kit flop's resolution constant tau, which the plan does not
        give.
      - minor
-     - Open.
+     - In part. Plan section 12.4 gives the resolution time at 909 ps.
+       The kit gives no resolution time constant, so no failure rate is
+       derived at either grade.
      - a derivation in the plan for each synchroniser at 909 ps
    * - G8
      - Sections 12.3 and 12.4 hold that the adapter TX accept (-31.1 ps on
@@ -804,7 +900,9 @@ The findings are listed below. Each is open.
        at 24.8 ps on that group, above the 10 ps that section 12.3 asks at
        sign-off, so the RTL step is not needed for closure at this layout.
      - minor
-     - Open.
+     - Fixed. Plan sections 12.3 and 12.4 say that the accept closes
+       when laid out at 909 ps (runs ltr_cluster-31 and ltr_cluster-33),
+       and the RTL step was not taken.
      - slack check of the partition at both grades on the layout that is
        signed off
 
