@@ -6,7 +6,7 @@
         spare-map channel-cells scan-table flat-timing-fail clock-report-fail clock-report-shift-fail \
         clock-report-lead-fail clock-report-margin-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
         spare-map-fail channel-cells-fail scan-table-fail scan-table-order-fail handoff-parasitics-fail handoff-grades-fail \
-        path-groups path-groups-fail checks-fail
+        path-groups path-groups-fail release-table release-table-fail checks-fail
 
 CHECKS_ROOT  ?= build/checks
 CHECKS_DIR    = $(CHECKS_ROOT)
@@ -185,6 +185,20 @@ path-groups:
 	  $(PYTHON) scripts/path_groups.py --level $(DESIGN_TOP) --grade $(GRADE) --run $(PATH_RUN) \
 	    --report $(PATH_DIR)/setup_paths.rpt --output $(PATH_DIR)/path_groups.rst)
 
+# Release 1.6.1 against a build at every grade. RELEASE_BUILD is the
+# release run's build folder, whose runs and checks carry no grade and were
+# made at 1000 MHz. RELEASE_TIMING holds runs of its layouts at the other
+# grade, named by grade as RELEASE_AFTER's are, with their own checks.
+RELEASE_BUILD  ?= build/release-1.6.1
+RELEASE_TIMING ?= build/release-1.6.1-timing
+RELEASE_AFTER  ?= build
+RELEASE_TABLE  ?= build/release_table.rst
+
+release-table:
+	@$(call check_run,release_table,$(CHECKS_ROOT)/release_table.log, \
+	  $(PYTHON) scripts/release_table.py --before $(RELEASE_BUILD) --before-unsuffixed 1000 \
+	    --before-1100 $(RELEASE_TIMING) --after $(RELEASE_AFTER) --grades $(GRADES) --output $(RELEASE_TABLE))
+
 # ============================================================================
 # Failing cases
 # ============================================================================
@@ -317,5 +331,13 @@ handoff-grades-fail:
 	    --grades 1000 1100, \
 	  ^FAIL handoff_grades ltr_small_block: .*1000/ltr_small_block_func.sdc gives clk_core 909 ps, not the period of 1000 MHz)
 
+# A flat timing log whose setup line was cut short
+release-table-fail:
+	@$(call check_fails,$(CASES_DIR)/release_table.log, \
+	  $(PYTHON) scripts/release_table.py --before tests/cases/ltr_release_cut_log --before-unsuffixed 1000 \
+	    --after tests/cases/ltr_release_cut_log --grades 1000 --output $(CASES_DIR)/release_table.rst, \
+	  ^FAIL release_table: cannot parse tests/cases/ltr_release_cut_log/checks/flat/func_SS.log line 5)
+
 checks-fail: flat-timing-fail clock-report-fail clock-report-shift-fail clock-report-lead-fail clock-report-margin-fail hold-buffers-fail hold-buffers-pair hold-budget-fail vt-mix-fail utilisation-fail ir-share-fail \
-             spare-map-fail channel-cells-fail scan-table-fail scan-table-order-fail handoff-parasitics-fail handoff-grades-fail path-groups-fail
+             spare-map-fail channel-cells-fail scan-table-fail scan-table-order-fail handoff-parasitics-fail handoff-grades-fail path-groups-fail \
+             release-table-fail
