@@ -78,3 +78,9 @@ ltr_top-39,ltr_top,c58a5f8,1100,signoff-only,14.1,0,8.1,,,,-15.0,-12.7,-21.8,-14
 ltr_top-40,ltr_top,ec189a1,1100,final,-66.8,,,,,,-15.0,-12.7,-108.7,-66.3,-66.0,-66.8,"run ltr_top-39 with the decode's 157 placement buffers kept (tests/cases/ltr_top_decode_keep.patch), the fix that run ltr_top-31 proposed: 77.5 ps worse at the final stage, rejected; flow figures, no sign-off"
 ltr_cluster-32,ltr_cluster,7cd10b1,1100,signoff-only,,,,,,,,,,,,,"development partition with a scan_clk port buffer of its own (BUFx2 SLVT; record ltr_top-41-shift-entry-and-top-chains); sign-off --only timing parasitics at 1.1 GHz; shift-mode scan_clk skew over both trees 54.1 / 28.2 / 20.5 ps at SS / TT / FF (76.8 / 40.0 / 27.2 on release 1.6.1); hold buffers 1.09% of cell area, 0.05% on scan inputs; a control build with the former BUFx2 RVT read 91.2 ps at SS on the flow's extraction"
 ltr_top-41,ltr_top,36e0147,1100,signoff-only,-8.6,,,,,,,,,,,,"development top on run ltr_cluster-32 with chains restitched through inverters (record ltr_top-41-shift-entry-and-top-chains): all eight top chains in clock order, scan shift 40 of 40 chains; shift skew across the hierarchy 74.8 / 59.8 / 52.4 ps at SS / TT / FF; setup -8.6 ps at SS on the APB decode of the release RTL (flat -9.0); partition clk_core pins 11.9 ps apart at SS; hold buffers 3.03% of cell area, not traced"
+ltr_cluster-33,ltr_cluster,429fc7b,1100,signoff,49.0,0,7.8,0,0,3699.6,-11.8,49.5,28.3,50.4,52.6,52.6,"development build of the grades (record ltr_top-42-grade-layouts), --record: first run FAIL on crossings (chain 7 ends on the reset synchroniser's second stage), second run with one chain-tail entry SIGNOFF PASS, 28 passed, record compared; power 13.81 mW at 0.910 ns"
+ltr_cluster-33,ltr_cluster,429fc7b,1000,signoff,79.5,0,7.8,0,0,3699.6,,,,,,,"same layout at 1.0 GHz, --record: SIGNOFF PASS, 27 passed; power 12.61 mW; func SS setup 140.0 ps, worst 79.5 ps in shift FF"
+ltr_top-42,ltr_top,429fc7b,1100,signoff,37.4,0,8.7,0,0,3638.9,-60.2,20.1,42.8,45.2,40.3,39.8,"development top on run ltr_cluster-33 with the APB read stage, --record: 28 passed, levels failed on the partition's first run; worst setup adp_tx_valid[2] into u_cluster2; power 91.86 mW at 0.910 ns; flat timing setup 40.2 ps, hold 3.7 ps"
+ltr_top-42,ltr_top,429fc7b,1000,signoff,128.4,0,8.7,0,0,3638.9,,,,,,,"same layout at 1.0 GHz, --record: SIGNOFF PASS, 29 passed; power 86.07 mW"
+ltr_top_eco-09,ltr_top_eco,429fc7b,1100,signoff,21.7,0,8.7,0,0,3638.9,,,,,,,"slip ECO on run ltr_top-42, --record: 27 passed; power, IR and levels found no partition report while the partition's second run ran, and passed in a run of those three alone (power 91.87 mW)"
+ltr_top_eco-09,ltr_top_eco,429fc7b,1000,signoff,112.7,0,8.7,0,0,3638.9,,,,,,,"same ECO at 1.0 GHz, --record: SIGNOFF PASS, 30 passed; power 86.07 mW"
