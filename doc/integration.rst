@@ -67,9 +67,10 @@ The block has two speed grades, 1000 MHz and 1100 MHz, which set the
 period of ``clk_core`` and every ``fclk_rx`` to 1000 and 909 ps. Both
 grades share one layout of each level, which the Makefile builds for
 1100 MHz, and the package holds the files that depend on the grade once
-for each grade, in a folder named after it. The figures of this document
-come from the layouts of release 1.6.1, which were built for 1000 MHz
-before the grades were added.
+for each grade, in a folder named after it. Sections 4 and 6 give the
+figures of the layouts built for 1100 MHz. The other sections keep those
+of release 1.6.1's layouts, built for 1000 MHz before the grades were
+added, unless they name another run.
 
 The package of each level is listed below. ``LEVEL`` is ``ltr_top`` or
 ``ltr_cluster``, ``GRADE`` is 1000 or 1100, and ``CORNER`` is SS, TT or
@@ -281,23 +282,24 @@ estimate.
 
 The clocks that the chip provides are listed below. Every functional clock
 is asynchronous to the others. The insertion figures are the latest clock
-arrival at any register or macro at SS. They come from the project's clock
-report of the layout of run ltr_top-35, read on flat timing with the
-parasitics that runs ltr_top-35 and ltr_cluster-28 extracted.
+arrival at any register or macro at SS, which is the same at both grades.
+They come from the project's clock report of the layout of run ltr_top-42
+at 1.1 GHz, read on flat timing with the parasitics that runs ltr_top-42
+and ltr_cluster-33 extracted.
 
-================  ========  ==================================  =====================================
-Clock             Period    Insertion at SS (limit)             What the chip provides
-================  ========  ==================================  =====================================
-``clk_core``      1.0 ns    492.8 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
-                                                                adapter layer are balanced to 575 ps
-``fclk_rx0..3``   1.0 ns    230.6 ps from the partition pin     the PHY's forwarded clocks,
-                            in each partition (350 ps)          frequency-locked to clk_core, duty
-                                                                cycle 50% with at most 5% error
-``pclk``          10 ns     not limited                         the APB clock
-``scan_clk``      10 ns     701.8 ps from the top pin to the    the shift clock, which every clock
-                            clk_core tree in shift mode (not    root takes in shift mode
-                            limited)
-================  ========  ==================================  =====================================
+================  ==============  ==================================  =====================================
+Clock             Period          Insertion at SS (limit)             What the chip provides
+================  ==============  ==================================  =====================================
+``clk_core``      1.0 ns or       472.7 ps from the top pin (575 ps)  the chiplet PLL. The PHY and the
+                  0.909 ns                                            adapter layer are balanced to 575 ps
+``fclk_rx0..3``   as clk_core     242.9 ps from the partition pin     the PHY's forwarded clocks,
+                                  in each partition (350 ps)          frequency-locked to clk_core, duty
+                                                                      cycle 50% with at most 5% error
+``pclk``          10 ns           not limited                         the APB clock
+``scan_clk``      10 ns           640.8 ps from the top pin to the    the shift clock, which every clock
+                                  clk_core tree in shift mode (not    root takes in shift mode
+                                  limited)
+================  ==============  ==================================  =====================================
 
 The ``clk_core`` pin drives one BUFx16f_ASAP7_75t_L, fixed beside the pin
 in the port buffer band at the foot of the middle channel. That

@@ -343,6 +343,22 @@ faults run and 3.9 s and 4.4 s in the two eb_phase runs. With the
 sign-off command's coverage check the runs reach 100% of the RTL's lines
 and 95% of its branches.
 
+At the 1.1 GHz grade the ten runs pass on the RTL with every clock at
+0.910 ns (``make bench-grade``, own check). The bench steps time by 1 ps,
+so at 0.909 ns clk_core runs at 910 ps while the fclk_rx sources keep
+909 ps on average, and the PHY model loses its place after about 900
+cycles. That run must fail, and ``make bench-grade-fail`` checks that it
+does. The sign-off command runs the bench, the gate-level runs and the
+mutants at the design description's 1.0 ns at both grades. Only its
+power workload runs at the grade, on the final netlist at 0.910 ns. The
+register block's APB read stage of the 1.1 GHz grade keeps the edge at
+which a read takes its value, but no run checks that edge. With the
+change in ``tests/cases/ltr_read_edge_early.patch``, which hands register,
+map and class reads the value of one clk_core edge earlier, all ten runs
+still pass on the RTL (``scripts/bench_grade.py --period 1.0`` on a
+patched copy). The edge is therefore a weakness of the bench, listed in
+``signoff/pending``.
+
 The workload, reset_core, reset_apb and eb_phase seed 1 runs also pass on
 the synthesized top netlist from a random start, with the partitions as
 RTL. They run 50 to 100 times slower there. The scan shift simulation is
