@@ -834,7 +834,9 @@ The findings and their resolution are listed below.
        the acknowledge leaves one clk_core cycle later, before the next
        pclk edge, and the wait states of the 4,673 accesses of the ten
        bench runs are the same as before. No bench run checks the edge
-       itself, which stays a weakness of the locked bench.
+       itself: reads that take the value of one edge early
+       (``tests/cases/ltr_read_edge_early.patch``) pass all ten runs. The
+       weakness stands in ``signoff/pending``.
      - commands, reset_core and reset_apb runs and the ECO bench's eb_close
        on the changed RTL with the interface's section 7 unchanged; the
        top's APB read group at 10 ps or more at 909 ps in sign-off
