@@ -455,30 +455,31 @@ check.
 The hold budget times each level alone with the flow's own extraction,
 and the flat hierarchy with the netlists and parasitics of the sign-off
 runs, as ``make flat-timing`` does, so that both give the same flat
-figures. The results below are those of the own checks, the partition on
-the layout of run ltr_cluster-28 and the top on that of run ltr_top-35.
-The worst hold slack of each level alone is 5.1 ps in the partition and
-10.1 ps at the top. The flat hierarchy's worst hold slack, in ps over both
-modes, is below.
+figures. The results below are those of the own checks of release run
+1.7 at 1.1 GHz, the partition on the layout of run ltr_cluster-34 and the
+top on that of run ltr_top-43. The worst hold slack of each level alone is
+8.0 ps in the partition and 10.2 ps at the top. The flat hierarchy's worst
+hold slack, in ps, is below. Hold does not depend on the grade here, and
+flat timing at 1.0 GHz gives the same figures.
 
 ======================================  ===================  ===================  ========================
 Figure                                  SS                   TT                   FF
 ======================================  ===================  ===================  ========================
-flat hierarchy, functional mode         22.4                 17.3                 8.2
-flat hierarchy, shift mode              22.4                 17.3                 8.2
+flat hierarchy, functional mode         23.1                 16.1                 7.8
+flat hierarchy, shift mode              23.1                 16.1                 3.7
 ======================================  ===================  ===================  ========================
 
-The worst path from a partition into the top reads 8.6 ps at FF
-(u_cluster3's ``lane_check[13]`` count into the result store's
-``pair_wdata[469]``), and the worst input path into a partition 11.2 ps
-in shift mode at FF (from ``adp_tx_data[539]``). The worst flat setup
-slack is 6.0 ps (functional, SS), on the top's own APB decode path
-(section 11).
+The worst path from a partition into the top at SS reads 72.1 ps
+(u_cluster3's ``lane_check[9]`` lock into the result store's
+``pair_wdata[447]``), and the worst input path into a partition 57.2 ps
+(from ``adp_tx_data[59]``). The worst flat setup slack is 40.2 ps at
+1.1 GHz and 131.2 ps at 1.0 GHz (functional, SS).
 
 Release 1.6 sets the hold margin by path group. The first hold repair of
 the partition runs at global route, and the repair after the route
-finishes it. Each level's worst hold slack by launch and capture clock is
-given below, in ps, from its hold budget report. Every endpoint is
+finishes it. Each level's worst hold slack by launch and capture clock on
+release 1.6's layouts (runs ltr_cluster-28 and ltr_top-35) is given
+below, in ps, from its hold budget report. Every endpoint is
 counted under the clocks of its worst path, and the four fclk_rx clocks
 of the top are given together.
 
