@@ -720,9 +720,16 @@ sign-off                        functional views in shift mode, so PHY RX    cor
                                 data into the partitions is untimed there    setup from ``phy_rx_data`` and 11.2 ps
                                 (section 11)                                 of hold from ``adp_tx_data[539]`` at
                                                                              FF (layout of run ltr_top-35)
-setup margin of the top at SS   6.1 ps in run ltr_top-35 (6.0 ps in          none at the block's ports. The path runs
-                                run ltr_top_eco-05), against the 30 ps       from the APB bridge to the register
-                                that the repair after the tree keeps         file inside the top (section 11)
+setup margin of the top at SS   closed in release 1.7 by the APB read        none at the block's ports
+                                stage; at 1.1 GHz the ECO's top keeps
+                                21.7 ps on its LINK_OPEN write through the
+                                ECO's gates (run ltr_top_eco-10)
+read edge of the register       a read that takes the value of one           software sees the value of the sixth
+block                           clk_core edge early passes every bench run   clk_core edge, as the interface gives it;
+                                (verification plan, section 6)               no bench run holds the block to it
+runs at the 1.1 GHz clocks      sign-off simulates at 1.0 ns; the bench's    none at the block's ports
+                                ten runs pass on the RTL at 0.910 ns and
+                                the power workload on the netlist
 ==============================  ===========================================  =========================================
 
 11. What was run and what was not
