@@ -39,6 +39,9 @@ Release  Commit    Sign-off runs                    Verdicts                    
                    ltr_top_eco-06                   (gatesim)                   failed
 1.6.1    cbb867c   ltr_cluster-30, ltr_top-37,      PASS, PASS, PASS            48 passed, none
                    ltr_top_eco-08                                               failed
+1.7      eafd749   ltr_cluster-34, ltr_top-43,      at 1.1 GHz PASS, PASS,      74 passed, none
+                   ltr_top_eco-10, each at both     PASS; at 1.0 GHz PASS,      failed
+                   grades                           PASS, PASS
 =======  ========  ===============================  ==========================  ==================
 
 Release 1.5 is the first release whose run signs off the block: every
@@ -593,3 +596,82 @@ hand-off steps passed (65 s and 21 s).
 CI was not run beside this release run. The commits after ``cbb867c``
 change only the README, this document, the integration notes, the run
 records and check excerpts and ``runs/runs.csv``.
+
+10. Release 1.7
+===============
+
+Release 1.7 is commit ``eafd749``, from which release run 1.7 was made.
+It adds the 1.1 GHz grade (clk_core and every fclk_rx at 909 ps) and
+builds one layout of each level at that period, which is signed off at
+both grades.
+
+* Grades. The functional constraints take the period from the grade, and
+  the half-cycle transfers of fclk_rx carry 5% of the period more
+  uncertainty for the duty-cycle error. Each sign-off configuration takes
+  the grade as a variable, with the goals and the workload of each grade
+  in ``signoff/grades``. Views, own checks and hand-off files are written
+  for each grade (Kapiti-LTR integration notes, section 1).
+* RTL. The register block registers its APB address decode in the cycle
+  before its DECODE step and feeds the read multiplexer into a read word
+  register, so a read still samples at the sixth clk_core edge and the
+  APB wait states do not change (plan, section 12.3). The comment on the
+  SRAM clock gates is one sentence.
+* Flow. The partition's outline is the plan's core, the scan_clk port
+  has a BUFx2 SLVT buffer of its own, the top's restitch follows inverters
+  so that all eight chains are in clock order, and the top's clock balance
+  adds a delay buffer at a partition pin that sizing leaves over 10 ps
+  early. Each stage writes its setup slack by scene for the run table.
+* Decisions by run. The fix that run ltr_top-31 proposed was built and
+  rejected (run ltr_top-40). The moves of release 1.6 were traced (run
+  ltr_top-38), and the shift clock entry and chain order were fixed
+  (runs ltr_cluster-32 and ltr_top-41). The first layouts of the grades
+  were signed off with ``--record`` in development runs ltr_cluster-33,
+  ltr_top-42 and ltr_top_eco-09, whose figures the release run is held
+  to.
+* Own checks. The clock report holds the shift-mode scan_clk skew to 72
+  and 90 ps, the scan table requires clock order, ``make bench-grade``
+  runs the bench at 0.910 ns, and ``make stage-slack`` gives the setup at
+  SS after each stage. Each has a failing case.
+* Pending list. ``signoff/pending`` was empty at the release commit. One
+  row of the project's own was added after it, for the read edge that no
+  bench run checks (verification plan, section 6).
+
+Release run 1.7 was ``make signoff`` from a clean checkout of ``eafd749``
+under ``/work`` with ``build/`` linked to an empty folder, on a 15-core
+host at 8 sign-off jobs and 4 threads a layout stage. CI ran beside it at
+four jobs for its first 23 minutes, and own checks of a development build
+for a few minutes, which slowed the top build. The steps took the times
+below.
+
+================================================  ================
+Step                                              Time
+================================================  ================
+partition build, synthesis to GDS and views       3.6 min
+partition sign-off at 1.1 and 1.0 GHz, side by    14.7 and 14.9 min
+side, beside the top build
+top build, synthesis to GDS                       15.3 min
+top sign-off at 1.1 GHz                           24.0 min
+ECO sign-off at 1.1 GHz                           23.5 min
+top sign-off at 1.0 GHz                           23.2 min
+ECO sign-off at 1.0 GHz                           23.1 min
+whole run                                         113.3 min
+================================================  ================
+
+Every sign-off run ended in SIGNOFF PASS, the record check included: the
+partition with 28 checks passed at each grade, the base top with 30 and
+the ECO's top with 31. All 74 steps of the run passed, and the run ended
+"signed off". Setup at SS is +49.0 ps in the partition, +37.4 ps at the
+base top and +21.7 ps at the ECO's top at 1.1 GHz, and +79.5, +128.4 and
++112.7 ps at 1.0 GHz. The figures equal those of the development runs of
+the same layouts (ltr_cluster-33, ltr_top-42 and ltr_top_eco-09). The
+report excerpts are in ``runs/signoff/`` (one file a run and grade), the
+own checks' output in ``runs/checks/own-checks-release-1.7.txt``, and the
+comparison with release 1.6.1 at both grades in
+``runs/release-1.7-table.rst``, which ``scripts/release_table.py``
+generated from this run's folder and those of release run 1.6.1.
+
+The commits after ``eafd749`` change only documents, run records and
+check excerpts, ``runs/runs.csv``, the pictures and ``signoff/pending``,
+and add a failing case in ``tests/cases``.
+
+

@@ -84,3 +84,9 @@ ltr_top-42,ltr_top,429fc7b,1100,signoff,37.4,0,8.7,0,0,3638.9,-60.2,20.1,42.8,45
 ltr_top-42,ltr_top,429fc7b,1000,signoff,128.4,0,8.7,0,0,3638.9,,,,,,,"same layout at 1.0 GHz, --record: SIGNOFF PASS, 29 passed; power 86.07 mW"
 ltr_top_eco-09,ltr_top_eco,429fc7b,1100,signoff,21.7,0,8.7,0,0,3638.9,,,,,,,"slip ECO on run ltr_top-42, --record: 27 passed; power, IR and levels found no partition report while the partition's second run ran, and passed in a run of those three alone (power 91.87 mW)"
 ltr_top_eco-09,ltr_top_eco,429fc7b,1000,signoff,112.7,0,8.7,0,0,3638.9,,,,,,,"same ECO at 1.0 GHz, --record: SIGNOFF PASS, 30 passed; power 86.07 mW"
+ltr_cluster-34,ltr_cluster,eafd749,1100,signoff,49.0,0,7.8,0,0,3699.6,-11.8,49.5,28.3,50.4,52.6,52.6,"release run 1.7 (make signoff from a clean checkout, 113.3 min): SIGNOFF PASS, 28 passed, record included; power 13.81 mW at 0.910 ns"
+ltr_cluster-34,ltr_cluster,eafd749,1000,signoff,79.5,0,7.8,0,0,3699.6,,,,,,,"release run 1.7 at 1.0 GHz: SIGNOFF PASS, 28 passed; power 12.61 mW"
+ltr_top-43,ltr_top,eafd749,1100,signoff,37.4,0,8.7,0,0,3638.9,-60.2,20.1,42.8,45.2,40.3,39.8,"release run 1.7, base top: SIGNOFF PASS, 30 passed; power 91.86 mW at 0.910 ns"
+ltr_top-43,ltr_top,eafd749,1000,signoff,128.4,0,8.7,0,0,3638.9,,,,,,,"release run 1.7, base top at 1.0 GHz: SIGNOFF PASS, 30 passed; power 86.07 mW"
+ltr_top_eco-10,ltr_top_eco,eafd749,1100,signoff,21.7,0,8.7,0,0,3638.9,,,,,,,"release run 1.7, slip ECO: SIGNOFF PASS, 31 passed; 74 steps passed, none failed"
+ltr_top_eco-10,ltr_top_eco,eafd749,1000,signoff,112.7,0,8.7,0,0,3638.9,,,,,,,"release run 1.7, slip ECO at 1.0 GHz: SIGNOFF PASS, 31 passed"
