@@ -91,6 +91,8 @@
       "+test=eyes",
       "+test=faults",
       "+test=commands",
+      "+test=tx_leave",
+      "+test=wait_write",
       "+test=reset_core",
       "+test=reset_rx",
       "+test=reset_apb",

@@ -139,7 +139,7 @@ module ltr_phy_control (
         if (phy_ctl_req && !req_last) begin
           fail("phy_ctl_req raised while phy_ctl_ack is high");
         end
-        if (!phy_ctl_req) begin
+        if (!phy_ctl_req && !phy_hold_ack) begin
           if (fall_wait <= 0) begin
             phy_ctl_ack <= 1'b0;
           end else begin

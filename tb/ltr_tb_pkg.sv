@@ -288,6 +288,7 @@ package ltr_tb_pkg;
   int     ack_fall_min  = 1;
   int     ack_fall_max  = 4;
   logic   phy_silent = 1'b0;
+  logic   phy_hold_ack = 1'b0;
   logic   phy_drop_allowed = 1'b0;
   int     phy_dropped = 0;
   int     phy_requests = 0;

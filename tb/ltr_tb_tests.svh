@@ -730,6 +730,949 @@ task automatic test_commands();
 endtask
 
 // ============================================================================
+// Runs chained after another
+// ============================================================================
+
+// The two runs below go through one list of tests, which a run may extend
+// with +then=NAME,NAME. A test after the first starts from a core reset in
+// the state that the test before left, in place of the bring-up.
+task automatic begin_test();
+  if (!clocks_go) begin
+    bring_up();
+    return;
+  end
+  ack_delay_min    = 1;
+  ack_delay_max    = 4;
+  ack_fall_min     = 1;
+  ack_fall_max     = 4;
+  phy_silent       = 1'b0;
+  phy_hold_ack     = 1'b0;
+  expected_link_up = '0;
+  core_reset_assert();
+  cycles(40);
+  core_reset_release();
+  eye_reset_all();
+endtask
+
+task automatic run_chain(input string names);
+  string name;
+  int    first;
+
+  while (names.len() > 0) begin
+    first = 0;
+    while (first < names.len() && names[first] != ",") begin
+      first++;
+    end
+    name  = names.substr(0, first - 1);
+    names = (first < names.len()) ? names.substr(first + 1, names.len() - 1) : "";
+    $display("test %s", name);
+    case (name)
+      "tx_leave":   test_tx_leave();
+      "wait_write": test_wait_write();
+      default:      fail($sformatf("test %s cannot be chained", name));
+    endcase
+  end
+endtask
+
+// ============================================================================
+// Write timing at clk_core edges
+// ============================================================================
+
+longint edge_index = 0;
+real    edge_time = 0.0;
+
+always @(posedge clk_core) begin
+  edge_index = core_cycle;
+  edge_time  = $realtime;
+end
+
+function automatic longint edge_after(input real at_ns);
+  return edge_index + longint'($floor((at_ns - edge_time) / period_ns)) + 1;
+endfunction
+
+// A write acts at the sixth clk_core edge after the first pclk edge that
+// samples its access phase, or at the seventh when the request
+// synchroniser resolves late. The task gives the sixth.
+task automatic write_launch(input logic [11:0] address, input logic [31:0] data, output longint acting);
+  access_in_flight(1'b1, address, data);
+  @(posedge apb_psel);
+  acting = edge_after($realtime + 2.0 * PCLK_PERIOD) + 5;
+endtask
+
+task automatic write_landed(input string what);
+  wait_in_flight();
+  check(!flight_error && !flight_abandoned, $sformatf("%s did not complete cleanly", what));
+endtask
+
+// Models sample a knob changed here at the given edge, or at the next one
+// when that edge has passed.
+task automatic before_edge(input longint target);
+  while (edge_index < target - 1 || $realtime - edge_time > 0.5 * period_ns) begin
+    @(posedge clk_core);
+    #(0.01);
+  end
+  if ($realtime - edge_time < 0.25 * period_ns) begin
+    #(0.25 * period_ns - ($realtime - edge_time));
+  end
+endtask
+
+// Steps run by one process of their own, so that the simulator keeps one
+// copy of each however many places call them. A time-out may end training
+// at any cycle, so the pins may go to zero while a window is open.
+localparam int STEP_PINS_ZERO   = 1;
+localparam int STEP_PINS_KEPT   = 2;
+localparam int STEP_SWEEP_START = 3;
+localparam int STEP_ABORT       = 4;
+
+int step_pending = 0;
+
+initial begin
+  forever begin
+    wait (step_pending != 0);
+    case (step_pending)
+      STEP_PINS_ZERO: begin
+        tx_mode_expect(4'hF, TX_ZERO);
+      end
+      STEP_PINS_KEPT: begin
+        for (int c = 0; c < CLUSTERS; c++) begin
+          if (tx_window[c] && tx_mode[c] == TX_PRBS) begin
+            tx_mode_force(c, TX_PRBS);
+          end
+        end
+      end
+      STEP_SWEEP_START: begin
+        start_training();
+        tx_settle();
+      end
+      default: begin
+        tx_mode_expect(4'hF, TX_ZERO);
+        command(CMD_ABORT);
+        tx_settle();
+      end
+    endcase
+    step_pending = 0;
+  end
+end
+
+task automatic step(input int which);
+  step_pending = which;
+  wait (step_pending == 0);
+endtask
+
+// ============================================================================
+// Accepted TX words across a change of link state
+// ============================================================================
+
+logic         leave_on = 1'b0;
+string        leave_name = "";
+int           leave_pattern = TX_ACTIVE;
+longint       leave_start = 0;
+logic         leave_taken [CLUSTERS][RING];
+logic [255:0] leave_data [CLUSTERS][RING];
+longint       leave_closed [CLUSTERS];
+int           leave_accepted [CLUSTERS];
+int           leave_sent [CLUSTERS];
+logic         leave_shown [CLUSTERS];
+int           leave_reports [CLUSTERS];
+
+function automatic void leave_report(input int cluster, input longint slot, input int lane, input logic [15:0] pin,
+                                     input logic [15:0] expected, input string what);
+  string when;
+
+  leave_reports[cluster]++;
+  if (leave_reports[cluster] > 4) begin
+    fail_count++;
+    return;
+  end
+  if (leave_closed[cluster] >= 0) begin
+    when = $sformatf("X + %0d", slot - leave_closed[cluster] + 4);
+  end else begin
+    when = "an edge before the state change";
+  end
+  fail($sformatf("cluster %0d, %s in ACTIVE: %s at %s (adp_tx_ready low from X + 3), lane %0d sends %04h, expected %04h",
+                 cluster, leave_name, what, when, lane, pin, expected));
+endfunction
+
+// The PHY takes the word accepted at edge k at edge k + 3. Once the port
+// has closed, every free slot shows the new state's pattern. The lane loop
+// runs flat over all 72 lanes, which keeps the simulator from unrolling it.
+localparam int SLOT_NONE   = 0;
+localparam int SLOT_WORD   = 1;
+localparam int SLOT_CLOSED = 2;
+
+always @(posedge clk_core) begin
+  longint      slot;
+  int          c;
+  int          j;
+  logic [4:0]  select;
+  logic [15:0] pin;
+  logic [15:0] generator;
+  logic [15:0] data;
+  logic [15:0] idle;
+  logic [15:0] pattern;
+  int          kind [CLUSTERS];
+  int          bad_lane [CLUSTERS];
+  logic [15:0] bad_pin [CLUSTERS];
+  logic [15:0] bad_expected [CLUSTERS];
+
+  if (leave_on) begin
+    slot = core_cycle - 3;
+    for (c = 0; c < CLUSTERS; c++) begin
+      leave_taken[c][core_cycle % RING] = adp_tx_valid[c] && adp_tx_ready[c];
+      leave_data[c][core_cycle % RING]  = adp_tx_data[256*c +: 256];
+      if (adp_tx_valid[c] && adp_tx_ready[c]) begin
+        leave_accepted[c]++;
+      end
+      if (!adp_tx_ready[c] && leave_closed[c] < 0) begin
+        leave_closed[c] = core_cycle;
+      end
+      if (slot < leave_start) begin
+        kind[c] = SLOT_NONE;
+      end else if (leave_taken[c][slot % RING]) begin
+        kind[c] = SLOT_WORD;
+      end else if (leave_closed[c] >= 0 && slot >= leave_closed[c]) begin
+        kind[c] = SLOT_CLOSED;
+      end else begin
+        kind[c] = SLOT_NONE;
+      end
+      bad_lane[c] = -1;
+    end
+
+    for (int index = 0; index < CLUSTERS * LANES; index++) begin
+      c         = index / LANES;
+      j         = index % LANES;
+      select    = tx_active[c][j];
+      pin       = phy_tx_data[16*index +: 16];
+      generator = gen_word(j, core_cycle - gen_delay);
+      data      = (select < 5'd16) ? leave_data[c][slot % RING][16*select +: 16] : 16'h0000;
+      idle      = (select == 5'd16) ? generator : 16'h0000;
+      data      = (select < 5'd16) ? data : idle;
+      case (leave_pattern)
+        TX_PRBS: pattern = generator;
+        TX_ZERO: pattern = 16'h0000;
+        default: pattern = idle;
+      endcase
+      if (kind[c] == SLOT_WORD && pin != data && bad_lane[c] < 0) begin
+        bad_lane[c]     = j;
+        bad_pin[c]      = pin;
+        bad_expected[c] = data;
+      end
+      if (kind[c] == SLOT_CLOSED && pin != pattern && bad_lane[c] < 0) begin
+        bad_lane[c]     = j;
+        bad_pin[c]      = pin;
+        bad_expected[c] = pattern;
+      end
+    end
+
+    for (c = 0; c < CLUSTERS; c++) begin
+      if (kind[c] == SLOT_WORD) begin
+        if (bad_lane[c] < 0) begin
+          leave_sent[c]++;
+        end else begin
+          leave_report(c, slot, bad_lane[c], bad_pin[c], bad_expected[c], "word lost, the word accepted");
+        end
+      end else if (kind[c] == SLOT_CLOSED) begin
+        if (bad_lane[c] < 0) begin
+          leave_shown[c] = 1'b1;
+        end else begin
+          leave_report(c, slot, bad_lane[c], bad_pin[c], bad_expected[c], "wrong pattern in the free slot");
+        end
+      end
+    end
+  end
+end
+
+// Non-identity TX maps: spares carrying data, own generators and zero
+// selects in the middle of the lane range
+task automatic leave_maps();
+  tx_shadow[0][16] = 5'd3;
+  tx_shadow[0][17] = 5'd7;
+  tx_shadow[0][3]  = 5'd16;
+  tx_shadow[0][7]  = 5'd31;
+  for (int j = 0; j < LANES; j++) begin
+    tx_shadow[1][j] = (j >= 2) ? 5'(17 - j) : 5'(16 + 4 * j);
+    tx_shadow[2][j] = ((j + 5) % LANES < LOGICAL) ? 5'((j + 5) % LANES) : 5'(16 + 9 * (j % 2));
+  end
+  for (int c = 0; c < CLUSTERS; c++) begin
+    write_tx_map(c);
+  end
+endtask
+
+task automatic leave_enter_active();
+  for (int c = 0; c < CLUSTERS; c++) begin
+    rx_expect[c] = 1'b0;
+    tx_expect[c] = 1'b0;
+  end
+  maps_boundary();
+  tx_mode_expect(4'hF, TX_ACTIVE);
+  command(CMD_BOUNDARY | CMD_CLEAR);
+  expect_state(STATE_ACTIVE, "boundary with CTRL[4]");
+  tx_settle();
+  for (int c = 0; c < CLUSTERS; c++) begin
+    rx_allow[c] = 1'b0;
+    tx_allow[c] = 1'b0;
+  end
+  open_ports(4'hF, 4'hF, 4'hF);
+  traffic(40, 100);
+endtask
+
+task automatic leave_active(input logic [31:0] bits);
+  longint acting;
+  int     late;
+  logic [2:0] state;
+
+  case (bits)
+    CMD_SEND: begin
+      leave_name    = "send";
+      leave_pattern = TX_PRBS;
+      state         = STATE_SEND;
+    end
+    CMD_START: begin
+      leave_name    = "start";
+      leave_pattern = TX_PRBS;
+      state         = STATE_TRAIN;
+    end
+    CMD_ABORT: begin
+      leave_name    = "abort";
+      leave_pattern = TX_ZERO;
+      state         = STATE_FAILED;
+    end
+    default: begin
+      leave_name    = "boundary";
+      leave_pattern = TX_ACTIVE;
+      state         = STATE_ACTIVE;
+    end
+  endcase
+
+  for (int c = 0; c < CLUSTERS; c++) begin
+    check(adp_tx_ready[c], $sformatf("cluster %0d TX port closed before the %s", c, leave_name));
+    rx_expect[c]      = 1'b0;
+    tx_expect[c]      = 1'b0;
+    leave_closed[c]   = -1;
+    leave_accepted[c] = 0;
+    leave_sent[c]     = 0;
+    leave_shown[c]    = 1'b0;
+    leave_reports[c]  = 0;
+  end
+  if (bits == CMD_BOUNDARY) begin
+    maps_boundary();
+  end
+  tx_mode_expect(4'hF, leave_pattern);
+  if (bits == CMD_START) begin
+    sweep_next       = 0;
+    sweep_period     = 0;
+    phy_drop_allowed = 1'b1;
+  end
+
+  @(posedge clk_core);
+  #(0.1);
+  leave_start = core_cycle + 1;
+  leave_on    = 1'b1;
+  write_launch(ADDR_CTRL, bits, acting);
+  write_landed(leave_name);
+  tx_settle();
+  for (int c = 0; c < CLUSTERS; c++) begin
+    rx_allow[c] = 1'b0;
+    tx_allow[c] = 1'b0;
+  end
+  cycles(12);
+  leave_on = 1'b0;
+
+  // Ready closes at X + 3 = W + 4, the words of edges X + 1 to X + 3 included
+  for (int c = 0; c < CLUSTERS; c++) begin
+    late = 0;
+    for (longint k = leave_closed[c] - 3; k < leave_closed[c]; k++) begin
+      late += leave_taken[c][k % RING] ? 1 : 0;
+    end
+    check(leave_closed[c] - 1 == acting + 4 || leave_closed[c] - 1 == acting + 5,
+          $sformatf("cluster %0d, %s: adp_tx_ready fell at edge %0d, the command acted at edge %0d or %0d", c,
+                    leave_name, leave_closed[c] - 1, acting, acting + 1));
+    check(late == 3, $sformatf("cluster %0d, %s: %0d words accepted at edges X + 1 to X + 3, expected 3", c, leave_name, late));
+    check(leave_sent[c] == leave_accepted[c],
+          $sformatf("cluster %0d, %s in ACTIVE: %0d words accepted, %0d of them reached phy_tx_data", c,
+                    leave_name, leave_accepted[c], leave_sent[c]));
+    check(leave_shown[c], $sformatf("cluster %0d, %s: the pins never showed the new state's pattern", c, leave_name));
+    $display("%s in ACTIVE: cluster %0d accepted %0d words, %0d sent, adp_tx_ready fell %0d edges after the command",
+             leave_name, c, leave_accepted[c], leave_sent[c], leave_closed[c] - 1 - acting);
+  end
+  expect_state(state, $sformatf("after the %s in ACTIVE", leave_name));
+
+  if (bits == CMD_START) begin
+    step(STEP_ABORT);
+    cycles(10);
+    sweep_next       = -1;
+    phy_drop_allowed = 1'b0;
+  end
+endtask
+
+task automatic test_tx_leave();
+  logic [31:0] order [4];
+  int          count;
+
+  if (!clocks_go) begin
+    random_clocks();
+  end
+  begin_test();
+  leave_maps();
+  reg_write(ADDR_LINK_UP, 32'h0000000F);
+  expected_link_up = 4'hF;
+  send_prbs();
+  traffic(0, 100);
+
+  // Each command twice. The loop bound is a variable, so that the loop is
+  // not unrolled.
+  order = '{CMD_SEND, CMD_START, CMD_ABORT, CMD_BOUNDARY};
+  count = 8;
+  for (int index = 0; index < count; index++) begin
+    leave_enter_active();
+    leave_active(order[index % 4]);
+  end
+  check_traffic_seen(4'hF, "words across a change of link state");
+endtask
+
+// ============================================================================
+// Register writes at the start of sweep and centring waits
+// ============================================================================
+
+localparam int WAIT_SETTLE = 0;
+localparam int WAIT_LOCK   = 1;
+localparam int WAIT_DWELL  = 2;
+localparam int STALL_LIMIT = 400;
+
+// Request edges at the PHY control port
+logic       req_before = 1'b0;
+longint     req_rise = -1;
+longint     req_fall = -1;
+int         req_rises = 0;
+int         req_falls = 0;
+int         req_dropped = 0;
+logic [4:0] rise_phase = '0;
+logic [3:0] rise_vref = '0;
+logic [4:0] fall_phase = '0;
+logic [3:0] fall_vref = '0;
+
+// Sweep timing, from the fall of a request to the next rise
+logic       interval_on = 1'b0;
+logic       interval_skip = 1'b1;
+int         interval_fixed = -1;
+int         interval_count = 0;
+int         interval_reports = 0;
+
+// Register values with the first edge at which a wait may load each and
+// the first at which it must
+localparam int HELD_MAX = 64;
+
+int         held_count [3];
+int         held_value [3][HELD_MAX];
+longint     held_may [3][HELD_MAX];
+longint     held_sure [3][HELD_MAX];
+
+string      wait_last_write = "no write";
+int         wait_faults = 0;
+int         fall_lag = -1;
+int         rise_lag = -1;
+
+// Offsets of the acting edge from the wait start, by case
+logic       wait_cover [string];
+
+function automatic void held_reset(input int settle, input int lock_time, input int dwell);
+  int values [3];
+
+  values = '{settle, lock_time, dwell};
+  for (int r = 0; r < 3; r++) begin
+    held_count[r]    = 1;
+    held_value[r][0] = values[r];
+    held_may[r][0]   = 0;
+    held_sure[r][0]  = 0;
+  end
+endfunction
+
+// A write acting at edge a or a + 1 (with one edge of margin either way)
+// is loaded by a wait that starts at edge a at the earliest, and by every
+// wait that starts from edge a + 3.
+function automatic void held_push(input int which, input int value, input longint acting);
+  int k;
+
+  if (held_count[which] == HELD_MAX) begin
+    fail("more register writes than the list of held values takes");
+    return;
+  end
+  k = held_count[which];
+  held_value[which][k] = value;
+  held_may[which][k]   = acting;
+  held_sure[which][k]  = acting + 3;
+  held_count[which]++;
+endfunction
+
+function automatic int held_now(input int which);
+  return held_value[which][held_count[which] - 1];
+endfunction
+
+function automatic string held_list(input int values [$]);
+  string text;
+
+  text = "";
+  foreach (values[k]) begin
+    text = {text, (k == 0) ? "" : " or ", $sformatf("%0d", values[k])};
+  end
+  return text;
+endfunction
+
+// Values that the waits between edges first and last can load
+function automatic void held_between(input int which, input longint first, input longint last, output int values [$]);
+  int count;
+
+  values.delete();
+  count = held_count[which];
+  for (int k = 0; k < count; k++) begin
+    if (held_may[which][k] <= last && (k == count - 1 || held_sure[which][k + 1] > first)) begin
+      values.push_back(held_value[which][k]);
+    end
+  end
+endfunction
+
+function automatic void interval_check();
+  int   settle [$];
+  int   lock_time [$];
+  int   dwell [$];
+  int   interval;
+  logic legal;
+
+  interval = int'(req_rise - req_fall);
+  held_between(WAIT_SETTLE, req_fall, req_rise, settle);
+  held_between(WAIT_LOCK, req_fall, req_rise, lock_time);
+  held_between(WAIT_DWELL, req_fall, req_rise, dwell);
+
+  // The fixed part of the point's time is found on the first point
+  if (interval_fixed < 0) begin
+    interval_fixed = interval - settle[0] - lock_time[0] - dwell[0];
+    $display("wait write: %0d cycles from the fall of phy_ctl_req to the next request, SETTLE + LOCK_TIME + DWELL + %0d",
+             interval, interval_fixed);
+    check(interval_fixed == 13, $sformatf("a sweep point takes SETTLE + LOCK_TIME + DWELL + %0d cycles, expected 13", interval_fixed));
+    return;
+  end
+
+  legal = 1'b0;
+  foreach (settle[a]) begin
+    foreach (lock_time[b]) begin
+      foreach (dwell[d]) begin
+        if (interval == settle[a] + lock_time[b] + dwell[d] + interval_fixed) begin
+          legal = 1'b1;
+        end
+      end
+    end
+  end
+  interval_count++;
+  if (!legal) begin
+    interval_reports++;
+    fail($sformatf("point phase %0d Vref %0d took %0d cycles from the fall of phy_ctl_req to the next request, expected SETTLE %s, LOCK_TIME %s and DWELL %s plus %0d, after %s",
+                   fall_phase, fall_vref, interval, held_list(settle), held_list(lock_time), held_list(dwell),
+                   interval_fixed, wait_last_write));
+  end
+endfunction
+
+always @(posedge clk_core) begin
+  if (armed) begin
+    if (phy_ctl_req && !req_before) begin
+      req_rise = core_cycle - 1;
+      req_rises++;
+      if (interval_on && !interval_skip && req_fall >= 0) begin
+        interval_check();
+      end
+      interval_skip = 1'b0;
+      rise_phase    = phy_ctl_phase;
+      rise_vref     = phy_ctl_vref;
+    end
+    if (!phy_ctl_req && req_before) begin
+      req_fall   = core_cycle - 1;
+      fall_phase = rise_phase;
+      fall_vref  = rise_vref;
+      req_falls++;
+      if (!phy_ctl_ack) begin
+        req_dropped++;
+      end
+    end
+    req_before = phy_ctl_req;
+  end
+end
+
+function automatic string wait_register_name(input int which);
+  case (which)
+    WAIT_SETTLE: return "SETTLE";
+    WAIT_LOCK:   return "LOCK_TIME";
+    default:     return "DWELL";
+  endcase
+endfunction
+
+function automatic logic [11:0] wait_register_address(input int which);
+  case (which)
+    WAIT_SETTLE: return ADDR_SETTLE;
+    WAIT_LOCK:   return ADDR_LOCK_TIME;
+    default:     return ADDR_DWELL;
+  endcase
+endfunction
+
+// Nominal start of each wait after the fall of the request
+function automatic int wait_start(input int which);
+  case (which)
+    WAIT_SETTLE: return 0;
+    WAIT_LOCK:   return held_now(WAIT_SETTLE) + 1;
+    default:     return held_now(WAIT_SETTLE) + held_now(WAIT_LOCK) + 2;
+  endcase
+endfunction
+
+
+// Holds back the acknowledge of the next request that the PHY has not yet
+// answered, and gives the count of rises that includes it.
+task automatic hold_next_request(output int rises);
+  @(posedge clk_core);
+  #(0.1);
+  phy_silent = 1'b1;
+  rises = (req_before && !phy_ctl_ack) ? req_rises : req_rises + 1;
+endtask
+
+// Waits for a count of request edges, bounded
+task automatic wait_rises(input int count, input int limit, output logic seen);
+  longint deadline;
+
+  deadline = core_cycle + limit;
+  while (req_rises < count && core_cycle < deadline) begin
+    cycles(1);
+  end
+  seen = (req_rises >= count);
+endtask
+
+task automatic wait_falls(input int count, input int limit, output logic seen);
+  longint deadline;
+
+  deadline = core_cycle + limit;
+  while (req_falls < count && core_cycle < deadline) begin
+    cycles(1);
+  end
+  seen = (req_falls >= count);
+endtask
+
+// A fault stops the sweep or ends training. It is reported with the state,
+// and the sweep is started again so that the run goes on.
+task automatic wait_fault(input string text, input logic restart = 1'b1);
+  logic [31:0] status;
+
+  wait_faults++;
+  interval_skip = 1'b1;
+  wait_in_flight();
+  read_status(status);
+  fail($sformatf("%s, after %s (STATUS state %0d cause %0d)", text, wait_last_write, status[2:0], status[5:4]));
+  phy_silent   = 1'b0;
+  phy_hold_ack = 1'b0;
+  step(STEP_ABORT);
+  cycles(20);
+  if (!restart) begin
+    return;
+  end
+  write_sweep_settings(2, 6, 4);
+  reg_write(ADDR_TIMEOUT, 32'd0);
+  held_reset(2, 6, 4);
+  step(STEP_SWEEP_START);
+  interval_skip = 1'b1;
+  step(STEP_PINS_ZERO);
+endtask
+
+// TIMEOUT written at an offset from the rise of a request, which starts the
+// wait for the acknowledge. The acknowledge of the request before is held
+// high, so that the wait for it to fall ends at the wanted edge, and
+// writes before the rise act in that wait.
+task automatic timeout_at_rise(input int value, input int offset, input string where, output logic ok);
+  longint acting;
+  int     rises;
+  int     falls;
+  int     dropped;
+  logic   seen;
+  string  name;
+
+  ok      = 1'b0;
+  rises   = req_rises;
+  falls   = req_falls;
+  dropped = req_dropped;
+
+  wait_rises(rises + 1, STALL_LIMIT, seen);
+  if (!seen) begin
+    wait_fault($sformatf("sweep stalled: no request for %0d cycles in %s", STALL_LIMIT, where));
+    return;
+  end
+  phy_hold_ack  = 1'b1;
+  interval_skip = 1'b1;
+  wait_falls(falls + 1, STALL_LIMIT, seen);
+  if (!seen || req_dropped != dropped) begin
+    wait_fault($sformatf("false acknowledge time-out in %s: the request of phase %0d Vref %0d ended without acknowledge",
+                         where, fall_phase, fall_vref));
+    return;
+  end
+
+  cycles(25);
+  write_launch(ADDR_TIMEOUT, value, acting);
+  wait_last_write = $sformatf("a TIMEOUT write of %0d aimed at edge R%s%0d of a wait for the acknowledge in %s",
+                              value, offset < 0 ? "" : "+", offset, where);
+  before_edge(acting - offset - rise_lag);
+  phy_hold_ack = 1'b0;
+
+  wait_rises(rises + 2, STALL_LIMIT, seen);
+  if (!seen) begin
+    wait_fault($sformatf("false acknowledge time-out in %s: no request came after the acknowledge of phase %0d Vref %0d",
+                         where, fall_phase, fall_vref));
+    return;
+  end
+  name = $sformatf("%s %0s %0d", where, value == 0 ? "to 0" : "from 0", acting - req_rise);
+  wait_cover[name] = 1'b1;
+
+  wait_falls(falls + 2, STALL_LIMIT, seen);
+  if (!seen || req_dropped != dropped) begin
+    wait_fault($sformatf("false acknowledge time-out in %s: the request of phase %0d Vref %0d ended without acknowledge %0d cycles after it rose, TIMEOUT write acting at R%s%0d",
+                         where, rise_phase, rise_vref, req_fall - req_rise, acting < req_rise ? "" : "+", acting - req_rise));
+    return;
+  end
+  write_landed("TIMEOUT write");
+  ok = 1'b1;
+endtask
+
+// SETTLE, LOCK_TIME or DWELL written at an offset from the nominal start of
+// its wait. The acknowledge is held back until the edge that places the
+// fall of the request there.
+task automatic wait_at_fall(input int which, input int value, input int offset, output logic ok);
+  longint acting;
+  int     rises;
+  int     falls;
+  int     start;
+  logic   seen;
+  string  name;
+
+  ok    = 1'b0;
+  falls = req_falls;
+  hold_next_request(rises);
+  wait_rises(rises, STALL_LIMIT, seen);
+  if (!seen) begin
+    wait_fault($sformatf("sweep stalled: no request for %0d cycles after the request of phase %0d Vref %0d fell",
+                         STALL_LIMIT, fall_phase, fall_vref));
+    return;
+  end
+
+  start = wait_start(which);
+  name  = $sformatf("%s %0d to %0d", wait_register_name(which), held_now(which), value);
+  write_launch(wait_register_address(which), value, acting);
+  held_push(which, value, acting);
+  before_edge(acting - offset - start - fall_lag);
+  phy_silent = 1'b0;
+
+  wait_falls(falls + 1, STALL_LIMIT, seen);
+  if (!seen) begin
+    wait_fault($sformatf("the request of phase %0d Vref %0d was never acknowledged", rise_phase, rise_vref));
+    return;
+  end
+  wait_last_write = $sformatf("a write of %s acting at edge F%s%0d, F the fall of the request of phase %0d Vref %0d",
+                              name, acting - req_fall < 0 ? "" : "+", acting - req_fall, fall_phase, fall_vref);
+  wait_cover[$sformatf("%s %0d", name, acting - req_fall - start)] = 1'b1;
+  write_landed(wait_register_name(which));
+  case (which)
+    WAIT_SETTLE: reg_settle    = value;
+    WAIT_LOCK:   reg_lock_time = value;
+    default:     reg_dwell     = value;
+  endcase
+  ok = 1'b1;
+endtask
+
+// A sweep started with TIMEOUT 150, so that every wait begins with it. The
+// wait of a held request must keep that limit whatever is written during it.
+task automatic timeout_kept(input int value);
+  longint acting;
+  int     rises;
+  int     falls;
+  int     dropped;
+  logic   seen;
+  logic [31:0] status;
+
+  reg_write(ADDR_TIMEOUT, 32'd150);
+  step(STEP_SWEEP_START);
+  step(STEP_PINS_ZERO);
+  wait_rises(req_rises + 2, STALL_LIMIT, seen);
+  hold_next_request(rises);
+  wait_rises(rises, STALL_LIMIT, seen);
+  falls   = req_falls;
+  dropped = req_dropped;
+  write_launch(ADDR_TIMEOUT, value, acting);
+  wait_last_write = $sformatf("a TIMEOUT write of %0d (was 150) acting at edge R+%0d", value, acting - req_rise);
+  write_landed("TIMEOUT write");
+  wait_falls(falls + 1, 300, seen);
+  if (!seen) begin
+    wait_fault($sformatf("acknowledge wait without its limit: phy_ctl_req of phase %0d Vref %0d still high %0d cycles after it rose",
+                         rise_phase, rise_vref, core_cycle - req_rise), 1'b0);
+    return;
+  end
+  check(req_dropped == dropped + 1, "the timed-out request fell with the acknowledge high");
+  check(req_fall - req_rise == 151,
+        $sformatf("request dropped %0d cycles after it rose, the wait began with TIMEOUT 150 and must end at 151, after %s",
+                  req_fall - req_rise, wait_last_write));
+  tx_settle();
+  read_status(status);
+  check(status[2:0] == STATE_FAILED && status[5:4] == 2'd2,
+        $sformatf("STATUS state %0d cause %0d after the time-out, expected FAILED with cause 2", status[2:0], status[5:4]));
+  phy_silent = 1'b0;
+  $display("wait write: %s, time-out %0d cycles after the request rose", wait_last_write, req_fall - req_rise);
+endtask
+
+task automatic test_wait_write();
+  longint free_edge;
+  logic   ok;
+  logic   seen;
+  int     rises;
+  int     base [3];
+  int     which;
+  int     count;
+
+  begin_test();
+  write_sweep_settings(2, 6, 4);
+  reg_write(ADDR_TIMEOUT, 32'd0);
+  held_reset(2, 6, 4);
+  base = '{2, 6, 4};
+
+  // Every drop of a request is judged by the run
+  phy_drop_allowed = 1'b1;
+  ack_delay_min    = 6;
+  ack_delay_max    = 6;
+  ack_fall_min     = 0;
+  ack_fall_max     = 0;
+  send_prbs();
+  step(STEP_SWEEP_START);
+  step(STEP_PINS_ZERO);
+  interval_on = 1'b1;
+  wait_rises(req_rises + 4, STALL_LIMIT, seen);
+
+  // Edges from a released acknowledge to the fall of the request, and from
+  // a released held acknowledge to the next rise
+  hold_next_request(rises);
+  wait_rises(rises, STALL_LIMIT, seen);
+  cycles(10);
+  free_edge = edge_index + 20;
+  before_edge(free_edge);
+  phy_hold_ack = 1'b1;
+  phy_silent   = 1'b0;
+  wait_falls(req_falls + 1, STALL_LIMIT, seen);
+  fall_lag = int'(req_fall - free_edge);
+  interval_skip = 1'b1;
+  cycles(60);
+  free_edge = edge_index + 5;
+  before_edge(free_edge);
+  phy_hold_ack = 1'b0;
+  wait_rises(rises + 1, STALL_LIMIT, seen);
+  rise_lag = int'(req_rise - free_edge);
+  $display("wait write: request falls %0d edges after the acknowledge is released, rises %0d edges after it falls",
+           fall_lag, rise_lag);
+
+  // TIMEOUT at edges -6 to 6 from the rise of sweep requests, 0 to 5810
+  // and back. Loop bounds are variables, so that no loop is unrolled.
+  ok    = 1'b1;
+  count = 26;
+  for (int index = 0; index < count && ok; index++) begin
+    timeout_at_rise((index % 2 == 0) ? 5810 : 0, index / 2 - 6, "TRAIN", ok);
+  end
+
+  // TIMEOUT deep in an acknowledge held for 300 cycles
+  ok    = 1'b1;
+  count = 2;
+  for (int index = 0; index < count && ok; index++) begin
+    hold_next_request(rises);
+    wait_rises(rises, STALL_LIMIT, seen);
+    timeout_held((index == 0) ? 5810 : 0, ok);
+  end
+
+  // TIMEOUT at edges -3 to 5 from the rise of centring requests
+  interval_on = 1'b0;
+  wait (centre_next >= 2);
+  ok    = 1'b1;
+  count = 18;
+  for (int index = 0; index < count && ok && centre_next < centre_total - 2; index++) begin
+    timeout_at_rise((index % 2 == 0) ? 5810 : 0, index / 2 - 3, "CENTER", ok);
+  end
+  step(STEP_PINS_KEPT);
+  finish_training();
+  check_training_results("training with TIMEOUT writes");
+
+  // SETTLE, LOCK_TIME and DWELL to 0 and back at edges -4 to 4 from the
+  // nominal start of their waits. A fault ends that register's cases.
+  reg_write(ADDR_TIMEOUT, 32'd0);
+  step(STEP_SWEEP_START);
+  step(STEP_PINS_ZERO);
+  interval_skip = 1'b1;
+  interval_on   = 1'b1;
+  count = 54;
+  for (int index = 0; index < count; index++) begin
+    which = index / 18;
+    wait_at_fall(which, (index % 2 == 0) ? 0 : base[which], (index % 18) / 2 - 4, ok);
+    if (!ok) begin
+      index = 18 * which + 17;
+    end
+  end
+  wait_rises(req_rises + 2, STALL_LIMIT, seen);
+  if (!seen) begin
+    wait_fault("sweep stalled after the last write");
+  end
+
+  // A wait keeps its limit
+  interval_on = 1'b0;
+  step(STEP_PINS_KEPT);
+  step(STEP_ABORT);
+  count = 2;
+  for (int index = 0; index < count; index++) begin
+    timeout_kept((index == 0) ? 0 : 5810);
+  end
+  sweep_next = -1;
+
+  // Cases reached, when no fault cut them short
+  if (wait_faults == 0) begin
+    for (int index = 0; index < 6; index++) begin
+      which = index / 2;
+      check(wait_cover.exists($sformatf("%s %0d to 0 %0d", wait_register_name(which), base[which], index % 2 - 1)) &&
+            wait_cover.exists($sformatf("%s 0 to %0d %0d", wait_register_name(which), base[which], index % 2 - 1)),
+            $sformatf("no %s write acted at edge %0d from the nominal start of its wait", wait_register_name(which),
+                      index % 2 - 1));
+    end
+    for (int offset = -1; offset <= 3; offset++) begin
+      check(wait_cover.exists($sformatf("TRAIN from 0 %0d", offset)) && wait_cover.exists($sformatf("TRAIN to 0 %0d", offset)),
+            $sformatf("no TIMEOUT write acted at edge %0d from the rise of a sweep request", offset));
+    end
+    check(wait_cover.exists("CENTER from 0 0") && wait_cover.exists("CENTER from 0 2"),
+          "no TIMEOUT write acted at the start of a centring wait");
+  end
+  $display("wait write: %0d sweep points timed, %0d cases reached, %0d faults", interval_count, wait_cover.num(), wait_faults);
+endtask
+
+// TIMEOUT written while the PHY holds a request's acknowledge back for 300
+// cycles. The request rose before the call.
+task automatic timeout_held(input int value, output logic ok);
+  longint acting;
+  int     falls;
+  int     dropped;
+  logic   seen;
+
+  ok      = 1'b0;
+  falls   = req_falls;
+  dropped = req_dropped;
+  write_launch(ADDR_TIMEOUT, value, acting);
+  wait_last_write = $sformatf("a TIMEOUT write of %0d acting at edge R+%0d of an acknowledge held for 300 cycles",
+                              value, acting - req_rise);
+  write_landed("TIMEOUT write");
+  while (core_cycle < req_rise + 300 && req_falls == falls) begin
+    cycles(1);
+  end
+  phy_silent = 1'b0;
+  wait_falls(falls + 1, STALL_LIMIT, seen);
+  if (!seen || req_dropped != dropped) begin
+    wait_fault($sformatf("false acknowledge time-out: the request of phase %0d Vref %0d ended without acknowledge %0d cycles after it rose",
+                         rise_phase, rise_vref, req_fall - req_rise));
+    return;
+  end
+  ok = 1'b1;
+endtask
+
+// ============================================================================
 // Core reset in training, in traffic and across APB accesses
 // ============================================================================
 
@@ -1128,6 +2071,7 @@ endtask
 // ============================================================================
 
 string test_name = "workload";
+string chain_names = "";
 int    test_seed = 1;
 real   watchdog_ns = 400000.0;
 real   period_arg = 1.0;
@@ -1148,6 +2092,9 @@ initial begin
     fclk_phase[c]    = real'($urandom_range(999)) / 1000.0;
     rx_present_ns[c] = 0.04 + real'($urandom_range(310)) / 1000.0;
   end
+  if (!$value$plusargs("then=%s", chain_names)) begin
+    chain_names = "";
+  end
   $display("test %s seed %0d period %0.3f ns", test_name, test_seed, period_ns);
 
   case (test_name)
@@ -1155,6 +2102,8 @@ initial begin
     "eyes":       test_eyes();
     "faults":     test_faults();
     "commands":   test_commands();
+    "tx_leave":   chain_names = {test_name, ",", chain_names};
+    "wait_write": chain_names = {test_name, ",", chain_names};
     "reset_core": test_reset_core();
     "reset_rx":   test_reset_rx();
     "reset_apb":  test_reset_apb();
@@ -1162,6 +2111,7 @@ initial begin
     "eb_wander":  test_eb_wander();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
+  run_chain(chain_names);
   cycles(20);
   finish_run();
 end
