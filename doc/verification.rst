@@ -85,8 +85,8 @@ presented word as follows:
 
 The setting port acknowledges after a random delay of 1 to 4 cycles and
 drops the acknowledge 1 to 4 cycles after the request falls. A run can
-lengthen both delays, stop acknowledging, or allow a request to be
-withdrawn. The port fails a request raised while the acknowledge is high,
+lengthen both delays, stop acknowledging, hold the acknowledge high after
+the request falls, or allow a request to be withdrawn. The port fails a request raised while the acknowledge is high,
 a setting changed while the request is high, a sweep point out of order, a
 sweep request outside a training, and a centring request that does not
 name the next usable lane in global order with the model's centre phase
@@ -155,7 +155,7 @@ this window, and no more than 64 cycles below it.
 4. Runs
 =======
 
-The bench has ten runs, listed below with what each drives, what it adds
+The bench has twelve runs, listed below with what each drives, what it adds
 to the checks of section 3 and what it covers. The ECO of release 1.4
 adds two runs and changes the wander and commands runs (section 7). Training runs use SETTLE 8
 and LOCK_TIME 8, with DWELL 8, or 32 where single bit errors are
@@ -217,6 +217,33 @@ test=commands           Reset values, unlisted addresses, byte strobes,      sec
                         TIMEOUT 200 (cause 2) and 0, send from FAILED, TX
                         map write in ACTIVE, boundary in ACTIVE. EYE reads
                         in ANALYZE must complete within 12 pclk cycles.
+test=tx_leave           TX maps with spares carrying data, own generators    section 3.3, 4.2
+                        and zero selects, boundary with CTRL[4], LINK_OPEN
+                        0xFF and adp_tx_valid high in every cycle on all
+                        four clusters, then send, start, abort and a
+                        boundary in ACTIVE, twice each. Every accepted word
+                        must reach phy_tx_data through the active TX
+                        selects 3 cycles after its accepting edge, and the
+                        new state's pattern must fill every slot after the
+                        last one. For a command that acts at W,
+                        adp_tx_ready must fall at W + 4 (X + 3), after the
+                        words of X + 1 to X + 3.
+test=wait_write         SETTLE 2, LOCK_TIME 6, DWELL 4. TIMEOUT written      section 4.3
+                        from 0 to 5810 and back, acting at each edge from
+                        R - 6 to R + 6 of a sweep request and R - 3 to
+                        R + 5 of a centring request (R its rise), and
+                        twice in an acknowledge held for 300 cycles, then
+                        the training results. In a second training,
+                        SETTLE, LOCK_TIME and DWELL written to 0 and back
+                        at each edge from 4 before to 4 after the start of
+                        their waits, placed by holding the acknowledge
+                        back. Each point must take SETTLE + LOCK_TIME +
+                        DWELL + 13 cycles from the fall of phy_ctl_req to
+                        the next rise, with values that the registers held
+                        during the point. A wait begun with TIMEOUT 150
+                        must end training at R + 151 after a write of 0 or
+                        5810 in it. A request missing for 400 cycles fails
+                        the run.
 test=reset_core         rst_core_n during training with a write that the     R6, R7, section 6
                         core has not yet served, register and map reset
                         values, a full training and traffic, rst_core_n
@@ -358,6 +385,22 @@ map and class reads the value of one clk_core edge earlier, all ten runs
 still pass on the RTL (``scripts/bench_grade.py --period 1.0`` on a
 patched copy). The edge is therefore a weakness of the bench, listed in
 ``signoff/pending``.
+
+The tx_leave and wait_write runs fail on the RTL before the TX crossbar
+and sweep sequencer were mended, and pass after it, as listed below (run
+times in Verilator at 1.0 ns, from ``scripts/bench_grade.py``).
+
+==========  ==========================================================  ==============
+Run         First failures before the mend                              Time after
+==========  ==========================================================  ==============
+tx_leave    the words accepted at X + 2 and X + 3 after send, start     0.3 s
+            and abort never reach phy_tx_data, on every cluster
+wait_write  false time-outs (cause 2) after a TIMEOUT write of 5810     1.9 s
+            into a TIMEOUT-0 wait in TRAIN and in CENTER, sweeps
+            stalled by writes of 0 to SETTLE, LOCK_TIME and DWELL one
+            edge before their waits, and a wait that lost its limit
+            of 150 after a write of 0
+==========  ==========================================================  ==============
 
 The workload, reset_core, reset_apb and eb_phase seed 1 runs also pass on
 the synthesized top netlist from a random start, with the partitions as
@@ -676,7 +719,10 @@ buffer has slipped (Kapiti-LTR interface specification, sections 3.2 and
 7.2). The ECO does not change the frozen bench. Its bench changes are the
 patch ``eco/tb.patch`` to ``tb/`` and ``design.json``, which make applies
 to a copy of the sources after the RTL patch. The patched bench has
-twelve runs, the most that the sign-off command takes.
+twelve runs, the most that the sign-off command takes, so its reset_apb
+run (``+test=reset_apb +then=tx_leave,wait_write``) also carries the
+tx_leave and wait_write runs of section 4. Each test of that list starts
+from a core reset in the state that the one before left.
 
 7.1 Checks
 ----------
