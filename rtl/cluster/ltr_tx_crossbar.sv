@@ -57,26 +57,33 @@ module ltr_tx_crossbar (
 
   // Zero unless a word is accepted
   logic [255:0] accepted;
+  logic         taken;
 
   always_ff @(posedge clk) begin
     accepted <= adp_tx_data & {256{adp_tx_valid && adp_tx_ready}};
+    taken    <= adp_tx_valid && adp_tx_ready;
   end
 
   // ==========================================================================
   // Steering
   // ==========================================================================
 
-  // Per physical lane: logical lanes 0 to 15, then its own generator
+  // send_data falls one edge ahead of adp_tx_ready, so the last two words
+  // accepted in ACTIVE take the active selects by their own flag.
+  logic         data_mode;
   logic [16:0]  source [18];
   logic [287:0] steered;
   logic [287:0] steered_q;
 
+  assign data_mode = send_data || taken;
+
+  // Per physical lane: logical lanes 0 to 15, then its own generator
   always_comb begin
     for (int j = 0; j < 18; j++) begin
       for (int i = 0; i < 16; i++) begin
-        source[j][i] = send_data && (select[j] == 5'(i));
+        source[j][i] = data_mode && (select[j] == 5'(i));
       end
-      source[j][16] = send_data ? (select[j] == 5'd16) : send_pattern;
+      source[j][16] = data_mode ? (select[j] == 5'd16) : send_pattern;
     end
   end
 

@@ -82,7 +82,7 @@ module ltr_sweep_sequencer (
   logic [2:0]  step;
   logic [23:0] timer;
   logic        timer_zero;
-  logic        timeout_enabled;
+  logic        wait_limited;
   logic        ack_sampled;
   logic        training;
   logic        sweeping;
@@ -100,19 +100,16 @@ module ltr_sweep_sequencer (
     ack_sampled <= phy_ctl_ack;
   end
 
-  // Zero flags of the loaded values. They trail a register write by one
-  // cycle, which no wait can notice, and keep the 24-bit compares off the
-  // timer's own path.
+  // Zero flags of the values that a wait loads
+  logic timeout_zero;
   logic settle_zero;
   logic lock_zero;
   logic dwell_zero;
 
-  always_ff @(posedge clk) begin
-    timeout_enabled <= (timeout != '0);
-    settle_zero     <= (settle == '0);
-    lock_zero       <= (lock_time == '0);
-    dwell_zero      <= (dwell == '0);
-  end
+  assign timeout_zero = (timeout == '0);
+  assign settle_zero  = (settle == '0);
+  assign lock_zero    = (lock_time == '0);
+  assign dwell_zero   = (dwell == '0);
 
   // Command decode
   assign training       = (state == TRAIN) | (state == ANALYZE) | (state == CENTER);
@@ -125,7 +122,7 @@ module ltr_sweep_sequencer (
   // Step decode
   assign sweeping   = (state == TRAIN);
   assign centring   = (state == CENTER);
-  assign timed_out  = timer_zero & timeout_enabled;
+  assign timed_out  = timer_zero & wait_limited;
   assign last_point = (point_phase == 5'd31) & (point_vref == 4'd15);
   assign last_lane  = (center_lane == 7'd71);
 
@@ -192,6 +189,7 @@ module ltr_sweep_sequencer (
       step          <= STEP_ACK_LOW;
       timer         <= '0;
       timer_zero    <= 1'b1;
+      wait_limited  <= 1'b0;
       point_phase   <= '0;
       point_vref    <= '0;
       center_lane   <= '0;
@@ -208,9 +206,10 @@ module ltr_sweep_sequencer (
       case (step)
         STEP_ACK_LOW: begin
           if (!ack_sampled) begin
-            step       <= STEP_ACK_HIGH;
-            timer      <= timeout;
-            timer_zero <= !timeout_enabled;
+            step         <= STEP_ACK_HIGH;
+            timer        <= timeout;
+            timer_zero   <= timeout_zero;
+            wait_limited <= !timeout_zero;
             if (sweeping) begin
               phy_ctl_all   <= 1'b1;
               phy_ctl_lane  <= '0;
@@ -266,9 +265,10 @@ module ltr_sweep_sequencer (
         STEP_STORE: begin
           if (!last_point) begin
             {point_phase, point_vref} <= {point_phase, point_vref} + 9'd1;
-            step       <= STEP_ACK_LOW;
-            timer      <= timeout;
-            timer_zero <= !timeout_enabled;
+            step         <= STEP_ACK_LOW;
+            timer        <= timeout;
+            timer_zero   <= timeout_zero;
+            wait_limited <= !timeout_zero;
           end
         end
 
@@ -277,7 +277,8 @@ module ltr_sweep_sequencer (
             if (center_usable) begin
               step          <= STEP_ACK_LOW;
               timer         <= timeout;
-              timer_zero    <= !timeout_enabled;
+              timer_zero    <= timeout_zero;
+              wait_limited  <= !timeout_zero;
               phy_ctl_all   <= 1'b0;
               phy_ctl_lane  <= center_lane;
               phy_ctl_phase <= center_phase;
@@ -289,11 +290,12 @@ module ltr_sweep_sequencer (
         end
       endcase
     end else if (start_taken) begin
-      step        <= STEP_ACK_LOW;
-      timer       <= timeout;
-      timer_zero  <= !timeout_enabled;
-      point_phase <= '0;
-      point_vref  <= '0;
+      step         <= STEP_ACK_LOW;
+      timer        <= timeout;
+      timer_zero   <= timeout_zero;
+      wait_limited <= !timeout_zero;
+      point_phase  <= '0;
+      point_vref   <= '0;
     end else if (analyzing) begin
       step        <= STEP_LOOKUP;
       center_lane <= '0;
