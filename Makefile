@@ -34,7 +34,7 @@ LEVEL_ENV       = env -u BUILD_DIR $(addprefix -u ,$(LEVEL_SETTINGS))
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: bench-grade bench-grade-fail stage-slack stage-slack-fail synth floorplan place cts grt route eco final views views-grades abstract gds handoff images pictures check check-fail check-fail-top early early-synth ci model-check clean
+.PHONY: bench-grade bench-grade-fail stage-slack stage-slack-fail synth floorplan place cts grt route eco final views views-grades abstract gds handoff images pictures check check-fail check-fail-top early ci model-check clean
 
 # ============================================================================
 # Stamps
@@ -327,10 +327,6 @@ EARLY_DIR    = build/signoff-early-$(LEVEL)-$(GRADE)
 
 early: $(BUILD)/place/$(DESIGN_TOP).odb
 	$(call early_run,$(EARLY_CONFIG),$(BUILD)/place/$(DESIGN_TOP).def,$(EARLY_DIR))
-
-# A level that is not placed here is judged on its synthesised netlist.
-early-synth: $(BUILD)/synth/$(DESIGN_TOP).v
-	$(call early_run,$(EARLY_CONFIG),$(BUILD)/synth/$(DESIGN_TOP).v,$(EARLY_DIR))
 
 # ============================================================================
 # Continuous integration

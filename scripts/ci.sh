@@ -66,7 +66,7 @@ step top-check-bad   make check-fail-top
 # Early sign-off of every level at the build grade, whose views CI writes.
 # The function checks above read no constraints, so they run once.
 step cluster-early   make LEVEL=ltr_cluster early
-step top-early       make LEVEL=ltr_top early-synth
+step top-early       make LEVEL=ltr_top early
 
 step top-function     wait $top_function
 step cluster-function wait $cluster_function
