@@ -276,7 +276,10 @@ ACTIVE              by its active TX select: 0 to 15 the logical lane,
 ==================  ===================================================
 
 Generator ``j`` of every cluster starts from the seed ``{26'h2AAAAAA, j[4:0]}``
-when the core reset ends and runs without stopping in every state.
+when the core reset ends and runs without stopping in every state. Bit n
+of the seed is s[n], so word 0 holds seed bits 0 to 15 (s[0] in bit 0).
+Word m is on ``phy_tx_data`` after the (m + 13)th clk_core edge after
+``rst_core_n`` rises, in every state that sends the generator.
 
 3.4 Crossbar selects
 --------------------
@@ -338,11 +341,14 @@ abort     every state but IDLE         FAILED with STATUS.cause = 1. A PHY reque
                                        flight is dropped. In IDLE it does nothing.
 ========  ===========================  ===================================================
 
+Only start and the core reset clear STATUS.cause.
+
 CTRL[4] is not one of these commands and acts together with any of them in
-the same write. For a write that acts at edge W (section 7), it clears
-STATUS.cmd_error at W + 1 and the slip flags at W + 3 (section 7.2). A
-command of the same write that is refused sets cmd_error at W + 1 and wins
-over the clear, so CTRL = 0x11 in TRAIN leaves cmd_error set.
+the same write. For a write that acts at edge W (section 7), the command
+changes the link state at W + 1, and CTRL[4] clears STATUS.cmd_error at
+W + 1 and the slip flags at W + 3 (section 7.2). A command of the same
+write that is refused sets cmd_error at W + 1 and wins over the clear, so
+CTRL = 0x11 in TRAIN leaves cmd_error set.
 
 4.3 Sweep
 ---------
@@ -360,7 +366,13 @@ At each point the sequencer:
 
 Each wait for the acknowledge (steps 1 and 3) that lasts more than TIMEOUT
 cycles ends training in FAILED with STATUS.cause = 2. A TIMEOUT of 0
-disables the limit. ``phy_ctl_lane`` is 0 during the sweep.
+disables the limit. A wait is counted from the edge b at which its step
+begins to the first edge that samples ``phy_ctl_ack`` at the level awaited.
+Step 3 begins at the edge at which ``phy_ctl_req`` rises, and step 1 at the
+store write, at the edge that takes start, or in CENTER at the edge that
+ends a usable lane's lookup. A wait of TIMEOUT cycles goes on, and one that
+reaches TIMEOUT + 1 cycles ends training at edge b + TIMEOUT + 1.
+``phy_ctl_lane`` is 0 during the sweep.
 
 After a reseed, a checker predicts each word from the 31 bits received
 before it and locks on the fourth consecutive word that it predicts
@@ -377,12 +389,21 @@ After the last point the eye-center unit reads the store cluster by
 cluster, one word a cycle, 2,048 reads in all (section 5). After each
 cluster's 512 reads the classifier writes that cluster's lane classes, its
 link-up bit and, if the cluster can be repaired, its RX shadow map.
+ANALYZE ends at most 46 clk_core cycles after the last store read.
 
 CENTER then sends one four-phase request for each usable lane (class good
 or marginal) in global lane order, with ``phy_ctl_all`` = 0,
 ``phy_ctl_lane`` = the lane, and its centre phase and Vref centre. The
 acknowledge time-out applies. After the last acknowledge the state is
 READY.
+
+The sequencer looks up every lane in global order. A lookup takes 3
+clk_core cycles, and up to 2 more while the lookup of an EYE read is under
+way. A lane that is not usable costs its lookup alone. The first request
+therefore rises 4 cycles after the end of ANALYZE plus 3 for each unusable
+lane ahead of the first usable one, and READY follows the edge that first
+samples the last acknowledge high by 1 cycle plus 3 for each unusable lane
+after the last usable one.
 
 4.5 Boundary and opening the ports
 ----------------------------------
@@ -425,7 +446,9 @@ would open such a port again after its lost words with no flag seen.
 
 At sweep point (phase p, Vref v), cluster c's result is written to SRAM
 ``2c + p[4]`` at address ``{p[3:0], v[3:0]}``. Word bits ``[7l+6:7l]``
-hold lane l's ``{lock, count}`` and bits 127:126 are zero.
+hold lane l's ``{lock, count}`` and bits 127:126 are zero. The store takes
+the checker's lock bit at the store write, after the drain, so a checker
+that locks after its dwell has begun stores lock 1 with count 63.
 
 5.2 Eye centre of a lane
 ------------------------
@@ -537,8 +560,9 @@ crossing. An access to a register from 0x000 to 0x03C other than STORE_DATA
 acts at the sixth clk_core edge after the first pclk edge at which
 ``apb_psel`` and ``apb_penable`` are both sampled high, or at the seventh
 when the request synchroniser resolves late. A write takes effect at that
-edge, and a read returns the value that the register holds just before
-it. Reset values apply after the core reset.
+edge (the link state follows a CTRL command one edge later, section 4.2),
+and a read returns the value that the register holds just before it.
+Reset values apply after the core reset.
 
 7.1 Register map
 ----------------
@@ -576,8 +600,12 @@ Address        Name          Type  Fields
 0x030          STORE_ADDR    RW    [7:0] word address, [10:8] SRAM, [13:12] 32-bit slice
 0x034          STORE_DATA    RO    the slice of the store word that STORE_ADDR names.
                                    A read in TRAIN or ANALYZE answers PSLVERR and 0.
-0x038          POINT         RO    [4:0] phase and [11:8] Vref of the current sweep point
-0x03C          ANALYZE_CYC   RO    [15:0] store read cycles of the last analysis
+0x038          POINT         RO    [4:0] phase and [11:8] Vref of the current sweep point.
+                                   After the sweep, an abort or a time-out it holds the
+                                   last point until the next start, which sets it to 0.
+0x03C          ANALYZE_CYC   RO    [15:0] store read cycles of the last analysis. An
+                                   analysis ended by an abort leaves the number of reads
+                                   that it made.
 0x100 + 16c    RX_MAP c      RW    four words a cluster, word k holds logical lanes 4k to 4k+3,
   + 4k                             lane i in byte i mod 4 at bits [4:0] of that byte.
                                    A write in TRAIN, ANALYZE or CENTER answers PSLVERR.
@@ -610,6 +638,10 @@ Where two requests meet on one register or resource, the outcome is:
 * A boundary, start or send in TRAIN, ANALYZE or CENTER is ignored and
   sets STATUS.cmd_error. An abort there ends in FAILED.
 * A start during training is ignored, as above. The running sweep goes on.
+* A command is judged by the link state before the edge at which it
+  changes the state. A command that is taken wins over the sequencer's own
+  change at that edge (the end of the sweep, of the analysis or of CENTER),
+  and a refused one leaves that change to happen.
 * The boundary and a LINK_OPEN write in the same cycle leave LINK_OPEN
   cleared.
 

@@ -32,9 +32,11 @@ acknowledge port with ``phy_ctl_all`` at 1, waits SETTLE cycles, makes
 every checker drop its lock and seed again, waits LOCK_TIME cycles, clears
 the error counts and counts for DWELL cycles. It then writes the 72 lanes'
 results into the result store, one word for each cluster in one cycle.
-With the reset values (16, 16 and 256 cycles) a point takes 289 cycles
-plus the handshake, so the sweep takes about 148,000 cycles (0.15 ms) plus
-512 handshakes.
+A drain of 8 cycles after the dwell lets the counts reach the store, so
+a point takes SETTLE + LOCK_TIME + DWELL + 13 cycles from the fall of
+``phy_ctl_req`` to the next request. With the reset values (16, 16 and 256
+cycles) that is 301 cycles, and the sweep takes about 154,000 cycles
+(0.15 ms) plus the PHY's acknowledge times.
 
 In ANALYZE the eye-center unit reads the store cluster by cluster, one word
 a cycle, 2,048 reads in all. For each lane it finds the widest window of
