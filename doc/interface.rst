@@ -260,7 +260,10 @@ link-up and TX-open bits are set, and neither clk_core nor cluster c's
 fclk_rx domain is in reset or closing. As on the receive path, it follows a
 change of the link state, of the link-up bit or of LINK_OPEN.tx_open[c] at
 edge X from edge X + 3, so after a write of 0 that acts at X, words can
-still be accepted in the cycles after edges X, X + 1 and X + 2.
+still be accepted in the cycles after edges X, X + 1 and X + 2. A word
+accepted before ``adp_tx_ready`` falls is sent, also after the link state
+has left ACTIVE, and the lanes send the new state's pattern after the last
+such word.
 
 Physical lane ``j`` sends, by state:
 
@@ -366,7 +369,9 @@ At each point the sequencer:
 
 Each wait for the acknowledge (steps 1 and 3) that lasts more than TIMEOUT
 cycles ends training in FAILED with STATUS.cause = 2. A TIMEOUT of 0
-disables the limit. A wait is counted from the edge b at which its step
+disables the limit. A write of SETTLE, LOCK_TIME, DWELL or TIMEOUT applies
+from the next wait that it times. A wait that has begun keeps its length
+and its limit. A wait is counted from the edge b at which its step
 begins to the first edge that samples ``phy_ctl_ack`` at the level awaited.
 Step 3 begins at the edge at which ``phy_ctl_req`` rises, and step 1 at the
 store write, at the edge that takes start, or in CENTER at the edge that
