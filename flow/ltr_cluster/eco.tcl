@@ -30,7 +30,7 @@ report_to timing_before_repair.rpt {
 # ============================================================================
 
 global_route -start_incremental
-hook_repair_design
+repair_design_every_net
 repair_timing -setup
 repair_hold_by_group {*}[setting HOLD_MARGIN_ECO]
 detailed_placement

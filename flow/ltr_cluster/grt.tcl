@@ -33,7 +33,7 @@ report_scene_slacks slack_before_repair.rpt
 # ============================================================================
 
 global_route -start_incremental
-hook_repair_design
+repair_design_every_net
 repair_timing -setup
 repair_hold_by_group {*}[setting HOLD_MARGIN_GRT]
 detailed_placement

@@ -68,12 +68,17 @@ place_spares [setting SPARE_SITES] [setting SPARE_CELLS] [setting SPARE_TIE_LOW]
 
 # scan_en is held by case analysis here but drives every scan flop when
 # shifting, so its port net is buffered too.
+# The tree step finds the test mux from the scan_clk port through buffers
+# alone and builds the partitions' scan_clk trunk itself, so repair leaves
+# that net to it.
+set_dont_touch [get_nets scan_clk]
 estimate_parasitics -placement
 hook_repair_design
 
 # The register read mux gathers the partitions' map outputs from the whole
 # die width, and needs buffering by timing even with ideal clocks.
 repair_timing -setup
+unset_dont_touch [get_nets scan_clk]
 
 detailed_placement
 fix_spares
