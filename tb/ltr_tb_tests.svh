@@ -824,7 +824,8 @@ localparam int STEP_PINS_KEPT   = 2;
 localparam int STEP_SWEEP_START = 3;
 localparam int STEP_ABORT       = 4;
 
-int step_pending = 0;
+int   step_pending = 0;
+logic step_expected = 1'b0;
 
 initial begin
   forever begin
@@ -840,8 +841,19 @@ initial begin
           end
         end
       end
+      // The model's results are computed for the first sweep of a test
+      // only, since the later ones never reach centring.
       STEP_SWEEP_START: begin
-        start_training();
+        if (!step_expected) begin
+          start_training();
+          step_expected = 1'b1;
+        end else begin
+          sweep_next   = 0;
+          centre_next  = 0;
+          sweep_period = 0;
+          tx_mode_expect(4'(tx_mode[0] != TX_PRBS ? 4'hF : 4'h0), TX_PRBS);
+          command(CMD_START);
+        end
         tx_settle();
       end
       default: begin
@@ -1362,8 +1374,10 @@ task automatic wait_fault(input string text, input logic restart = 1'b1);
   wait_in_flight();
   read_status(status);
   fail($sformatf("%s, after %s (STATUS state %0d cause %0d)", text, wait_last_write, status[2:0], status[5:4]));
-  phy_silent   = 1'b0;
-  phy_hold_ack = 1'b0;
+  phy_silent    = 1'b0;
+  phy_hold_ack  = 1'b0;
+  ack_delay_min = 1;
+  ack_delay_max = 4;
   step(STEP_ABORT);
   cycles(20);
   if (!restart) begin
@@ -1389,10 +1403,14 @@ task automatic timeout_at_rise(input int value, input int offset, input string w
   logic   seen;
   string  name;
 
-  ok      = 1'b0;
-  rises   = req_rises;
-  falls   = req_falls;
-  dropped = req_dropped;
+  // The acknowledge comes 6 cycles after the request, so that writes up to
+  // R + 6 act in the wait for it.
+  ok            = 1'b0;
+  ack_delay_min = 6;
+  ack_delay_max = 6;
+  rises         = req_rises;
+  falls         = req_falls;
+  dropped       = req_dropped;
 
   wait_rises(rises + 1, STALL_LIMIT, seen);
   if (!seen) begin
@@ -1431,7 +1449,9 @@ task automatic timeout_at_rise(input int value, input int offset, input string w
     return;
   end
   write_landed("TIMEOUT write");
-  ok = 1'b1;
+  ack_delay_min = 1;
+  ack_delay_max = 4;
+  ok            = 1'b1;
 endtask
 
 // SETTLE, LOCK_TIME or DWELL written at an offset from the nominal start of
@@ -1528,6 +1548,7 @@ task automatic test_wait_write();
   int     count;
 
   begin_test();
+  step_expected = 1'b0;
   write_sweep_settings(2, 6, 4);
   reg_write(ADDR_TIMEOUT, 32'd0);
   held_reset(2, 6, 4);
@@ -1535,8 +1556,6 @@ task automatic test_wait_write();
 
   // Every drop of a request is judged by the run
   phy_drop_allowed = 1'b1;
-  ack_delay_min    = 6;
-  ack_delay_max    = 6;
   ack_fall_min     = 0;
   ack_fall_max     = 0;
   send_prbs();
