@@ -1629,6 +1629,21 @@ task automatic test_wait_write();
       index = 18 * which + 17;
     end
   end
+
+  // An acknowledge released one edge late moves a case by one edge, so the
+  // cases one edge before and at the start of each wait are tried again
+  // until reached.
+  count = 18;
+  for (int index = 0; index < count && wait_faults == 0; index++) begin
+    which = (index / 2) % 3;
+    if (!wait_cover.exists($sformatf("%s %0d to 0 %0d", wait_register_name(which), base[which], index % 2 - 1)) ||
+        !wait_cover.exists($sformatf("%s 0 to %0d %0d", wait_register_name(which), base[which], index % 2 - 1))) begin
+      wait_at_fall(which, 0, index % 2 - 1, ok);
+      if (ok) begin
+        wait_at_fall(which, base[which], index % 2 - 1, ok);
+      end
+    end
+  end
   wait_rises(req_rises + 2, STALL_LIMIT, seen);
   if (!seen) begin
     wait_fault("sweep stalled after the last write");
