@@ -237,10 +237,12 @@ test=wait_write         SETTLE 2, LOCK_TIME 6, DWELL 4. TIMEOUT written      sec
                         SETTLE, LOCK_TIME and DWELL written to 0 and back
                         at each edge from 4 before to 4 after the start of
                         their waits, placed by holding the acknowledge
-                        back. Each point must take SETTLE + LOCK_TIME +
-                        DWELL + 13 cycles from the fall of phy_ctl_req to
-                        the next rise, with values that the registers held
-                        during the point. A wait begun with TIMEOUT 150
+                        back, and the cases one edge before and at the
+                        start again until each is reached. Each point
+                        must take SETTLE + LOCK_TIME + DWELL + 13 cycles
+                        from the fall of phy_ctl_req to the next rise,
+                        with values that the registers held during the
+                        point. A wait begun with TIMEOUT 150
                         must end training at R + 151 after a write of 0 or
                         5810 in it. A request missing for 400 cycles fails
                         the run.
@@ -387,15 +389,17 @@ patched copy). The edge is therefore a weakness of the bench, listed in
 ``signoff/pending``.
 
 The tx_leave and wait_write runs fail on the RTL before the TX crossbar
-and sweep sequencer were mended, and pass after it, as listed below (run
-times in Verilator at 1.0 ns, from ``scripts/bench_grade.py``).
+and sweep sequencer were mended, and pass after it, as listed below. The
+times are the processor time of each run in the sign-off command's bench
+check of the top on the mended RTL, where the twelve runs took 37.5 s
+together.
 
 ==========  ==========================================================  ==============
 Run         First failures before the mend                              Time after
 ==========  ==========================================================  ==============
-tx_leave    the words accepted at X + 2 and X + 3 after send, start     0.3 s
+tx_leave    the words accepted at X + 2 and X + 3 after send, start     0.5 s
             and abort never reach phy_tx_data, on every cluster
-wait_write  false time-outs (cause 2) after a TIMEOUT write of 5810     1.9 s
+wait_write  false time-outs (cause 2) after a TIMEOUT write of 5810     2.9 s
             into a TIMEOUT-0 wait in TRAIN and in CENTER, sweeps
             stalled by writes of 0 to SETTLE, LOCK_TIME and DWELL one
             edge before their waits, and a wait that lost its limit

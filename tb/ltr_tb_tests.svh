@@ -1398,7 +1398,6 @@ endtask
 task automatic timeout_at_rise(input int value, input int offset, input string where, output logic ok);
   longint acting;
   int     rises;
-  int     falls;
   int     dropped;
   logic   seen;
   string  name;
@@ -1409,7 +1408,6 @@ task automatic timeout_at_rise(input int value, input int offset, input string w
   ack_delay_min = 6;
   ack_delay_max = 6;
   rises         = req_rises;
-  falls         = req_falls;
   dropped       = req_dropped;
 
   wait_rises(rises + 1, STALL_LIMIT, seen);
@@ -1419,7 +1417,7 @@ task automatic timeout_at_rise(input int value, input int offset, input string w
   end
   phy_hold_ack  = 1'b1;
   interval_skip = 1'b1;
-  wait_falls(falls + 1, STALL_LIMIT, seen);
+  wait_falls(rises + 1, STALL_LIMIT, seen);
   if (!seen || req_dropped != dropped) begin
     wait_fault($sformatf("false acknowledge time-out in %s: the request of phase %0d Vref %0d ended without acknowledge",
                          where, fall_phase, fall_vref));
@@ -1442,7 +1440,7 @@ task automatic timeout_at_rise(input int value, input int offset, input string w
   name = $sformatf("%s %0s %0d", where, value == 0 ? "to 0" : "from 0", acting - req_rise);
   wait_cover[name] = 1'b1;
 
-  wait_falls(falls + 2, STALL_LIMIT, seen);
+  wait_falls(rises + 2, STALL_LIMIT, seen);
   if (!seen || req_dropped != dropped) begin
     wait_fault($sformatf("false acknowledge time-out in %s: the request of phase %0d Vref %0d ended without acknowledge %0d cycles after it rose, TIMEOUT write acting at R%s%0d",
                          where, rise_phase, rise_vref, req_fall - req_rise, acting < req_rise ? "" : "+", acting - req_rise));
@@ -1460,13 +1458,11 @@ endtask
 task automatic wait_at_fall(input int which, input int value, input int offset, output logic ok);
   longint acting;
   int     rises;
-  int     falls;
   int     start;
   logic   seen;
   string  name;
 
-  ok    = 1'b0;
-  falls = req_falls;
+  ok = 1'b0;
   hold_next_request(rises);
   wait_rises(rises, STALL_LIMIT, seen);
   if (!seen) begin
@@ -1482,7 +1478,7 @@ task automatic wait_at_fall(input int which, input int value, input int offset, 
   before_edge(acting - offset - start - fall_lag);
   phy_silent = 1'b0;
 
-  wait_falls(falls + 1, STALL_LIMIT, seen);
+  wait_falls(rises, STALL_LIMIT, seen);
   if (!seen) begin
     wait_fault($sformatf("the request of phase %0d Vref %0d was never acknowledged", rise_phase, rise_vref));
     return;
@@ -1573,7 +1569,7 @@ task automatic test_wait_write();
   before_edge(free_edge);
   phy_hold_ack = 1'b1;
   phy_silent   = 1'b0;
-  wait_falls(req_falls + 1, STALL_LIMIT, seen);
+  wait_falls(rises, STALL_LIMIT, seen);
   fall_lag = int'(req_fall - free_edge);
   interval_skip = 1'b1;
   cycles(60);
