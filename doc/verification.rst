@@ -391,15 +391,16 @@ patched copy). The edge is therefore a weakness of the bench, listed in
 The tx_leave and wait_write runs fail on the RTL before the TX crossbar
 and sweep sequencer were mended, and pass after it, as listed below. The
 times are the processor time of each run in the sign-off command's bench
-check of the top on the mended RTL, where the twelve runs took 37.5 s
-together.
+check of the top on the mended RTL, where the twelve runs took 31.9 s
+together. In the ECO's bench check the twelve runs took 38.1 s, 3.5 s of
+them in the reset_apb run that carries both.
 
 ==========  ==========================================================  ==============
 Run         First failures before the mend                              Time after
 ==========  ==========================================================  ==============
-tx_leave    the words accepted at X + 2 and X + 3 after send, start     0.5 s
+tx_leave    the words accepted at X + 2 and X + 3 after send, start     0.4 s
             and abort never reach phy_tx_data, on every cluster
-wait_write  false time-outs (cause 2) after a TIMEOUT write of 5810     2.9 s
+wait_write  false time-outs (cause 2) after a TIMEOUT write of 5810     2.6 s
             into a TIMEOUT-0 wait in TRAIN and in CENTER, sweeps
             stalled by writes of 0 to SETTLE, LOCK_TIME and DWELL one
             edge before their waits, and a wait that lost its limit

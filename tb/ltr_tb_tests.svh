@@ -1626,9 +1626,8 @@ task automatic test_wait_write();
     end
   end
 
-  // An acknowledge released one edge late moves a case by one edge, so the
-  // cases one edge before and at the start of each wait are tried again
-  // until reached.
+  // The cases one edge before and at the start of each wait are tried
+  // again until reached, so that no aim that misses drops them.
   count = 18;
   for (int index = 0; index < count && wait_faults == 0; index++) begin
     which = (index / 2) % 3;
