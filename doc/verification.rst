@@ -86,11 +86,11 @@ presented word as follows:
 The setting port acknowledges after a random delay of 1 to 4 cycles and
 drops the acknowledge 1 to 4 cycles after the request falls. A run can
 lengthen both delays, stop acknowledging, hold the acknowledge high after
-the request falls, or allow a request to be withdrawn. The port fails a request raised while the acknowledge is high,
-a setting changed while the request is high, a sweep point out of order, a
-sweep request outside a training, and a centring request that does not
-name the next usable lane in global order with the model's centre phase
-and Vref centre.
+the request falls, or allow a request to be withdrawn. The port fails a
+request raised while the acknowledge is high, a setting changed while the
+request is high, a sweep point out of order, a sweep request outside a
+training, and a centring request that does not name the next usable lane
+in global order with the model's centre phase and Vref centre.
 
 2.3 Adapter model and APB master
 --------------------------------
@@ -362,9 +362,10 @@ tx_latency_cycles          <= 4         the TX latency of section 3
 6. Status
 =========
 
-All ten runs pass on the RTL in Verilator and in the four-state
-simulator, with the tests of section 6.1 for the second draw's survivors
-(bench at fd628be). The workload's figures did not change: 1024 bits a
+All twelve runs pass on the RTL in Verilator. The other ten runs, with
+the tests of section 6.1 for the second draw's survivors, also pass in the
+four-state simulator (bench at fd628be), where tx_leave and wait_write
+have not been run. The workload's figures did not change: 1024 bits a
 cycle each way, 2048 eye read cycles, an RX latency of 6 cycles and a TX
 latency of 3. In the partition's bench check at 70e34eb the runs took
 39.3 s of processor time together on a shared host, 9.5 s of it in the
@@ -383,8 +384,8 @@ power workload runs at the grade, on the final netlist at 0.910 ns. The
 register block's APB read stage of the 1.1 GHz grade keeps the edge at
 which a read takes its value, but no run checks that edge. With the
 change in ``tests/cases/ltr_read_edge_early.patch``, which hands register,
-map and class reads the value of one clk_core edge earlier, all ten runs
-still pass on the RTL (``scripts/bench_grade.py --period 1.0`` on a
+map and class reads the value of one clk_core edge earlier, all twelve
+runs still pass on the RTL (``scripts/bench_grade.py --period 1.0`` on a
 patched copy). The edge is therefore a weakness of the bench, listed in
 ``signoff/pending``.
 
@@ -406,6 +407,22 @@ wait_write  false time-outs (cause 2) after a TIMEOUT write of 5810     2.6 s
             edge before their waits, and a wait that lost its limit
             of 150 after a write of 0
 ==========  ==========================================================  ==============
+
+The two runs leave these gaps:
+
+* A write from 0 to a nonzero value at the start of a wait, which skipped
+  the wait before the mend, looks at the ports like the old value 0, so
+  no run can tell the two apart.
+* A write is taken to act at the sixth clk_core edge after its access
+  phase, with one edge of margin either side, so an RTL that used a value
+  one edge late would still pass.
+* SETTLE, LOCK_TIME and DWELL are written only between 0 and their base
+  values, never from one nonzero value to another.
+* The exact end of a timed-out wait (R + 151) is checked for the sweep's
+  step 3 alone, not for step 1 or CENTER.
+* A TX port closed by a LINK_OPEN write, a link-up change or a reset, and
+  a boundary that changes the TX map, are not placed against accepted
+  words.
 
 The workload, reset_core, reset_apb and eb_phase seed 1 runs also pass on
 the synthesized top netlist from a random start, with the partitions as
@@ -694,7 +711,7 @@ the interface allows.
 CI runs the bench, coverage and mutant checks of both levels beside its
 layout steps. The mutant checks take most of the time, because each
 mutant repeats the runs, shortest first, until one fails, and a survivor
-repeats all ten. The layout steps of CI, from the lock to the top's early
+repeats all twelve. The layout steps of CI, from the lock to the top's early
 sign-off, took 4.5 minutes one after another at four threads (at
 abe02f6).
 
