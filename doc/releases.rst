@@ -42,6 +42,9 @@ Release  Commit    Sign-off runs                    Verdicts                    
 1.7      eafd749   ltr_cluster-34, ltr_top-43,      at 1.1 GHz PASS, PASS,      74 passed, none
                    ltr_top_eco-10, each at both     PASS; at 1.0 GHz PASS,      failed
                    grades                           PASS, PASS
+1.7.1    329f910   ltr_cluster-37, ltr_top-47,      at 1.1 GHz PASS, FAIL,      60 passed, 14 failed
+                   ltr_top_eco-12, each at both     FAIL; at 1.0 GHz PASS,
+                   grades                           FAIL, FAIL (goals)
 =======  ========  ===============================  ==========================  ==================
 
 Release 1.5 is the first release whose run signs off the block: every
@@ -674,4 +677,87 @@ The commits after ``eafd749`` change only documents, run records and
 check excerpts, ``runs/runs.csv``, the pictures and ``signoff/pending``,
 and add a failing case in ``tests/cases``.
 
+11. Release 1.7.1
+=================
 
+Release 1.7.1 is commit ``329f910``, from which release run 1.7.1 was
+made. It mends two faults of the RTL and one check of CI, and both levels
+are laid out again from the mended RTL. Its partition is signed off at
+both grades, and its tops are not.
+
+* TX crossbar. The words accepted at the last two edges before
+  ``adp_tx_ready`` falls after a send, start or abort in ACTIVE were
+  steered as the new state's pattern and never sent. The input register
+  now keeps a flag of the word that it took, and such a word goes through
+  the active TX selects (Kapiti-LTR interface specification, section 3.3).
+* Sweep sequencer. A write of SETTLE, LOCK_TIME, DWELL or TIMEOUT that
+  met the start of a wait could stall the sweep for 2^24 cycles, skip the
+  wait, or end training in a false time-out. Each wait now loads its
+  value and zero flag from one register value, and an acknowledge wait
+  keeps the limit with which it began (section 4.3).
+* Bench. The runs tx_leave and wait_write fail on the RTL of release 1.7
+  and pass on the mended RTL (verification plan, sections 4 and 6). The
+  ECO's patched bench carries them in its reset_apb run, since the
+  sign-off command takes twelve runs at most.
+* CI. The top's early sign-off judges the placed top, as the partition's
+  does.
+* Flow. The partition's global route and ECO stages repair design rules
+  with the test ports' case analysis lifted, which the scan_en tree's slew
+  needed, and the top's placement repair leaves the scan_clk port net to
+  the tree step, which follows buffers alone (run record
+  ``runs/ltr_top-44-mended-rtl.rst``).
+* Documents. The interface specification gives the edge of a command,
+  the generators' bit order and first word, the time-out count, the end
+  of ANALYZE, CENTER's lookups, the stored lock bit, POINT and ANALYZE_CYC
+  after an abort, and commands that meet the sequencer's own change of
+  state. The plan's sweep time is 301 cycles a point with the reset
+  values.
+
+Release run 1.7.1 was ``SIGNOFF_ARGS=--record make signoff`` from a clean
+checkout of ``329f910`` under ``/work`` with ``build/`` linked to an empty
+folder, on a 15-core host at 8 sign-off jobs and 4 threads a layout
+stage, so its figures became the record. CI ran beside it at four jobs
+for its first 24 minutes, and development builds of the top for about
+half an hour. The steps took the times below.
+
+================================================  ================
+Step                                              Time
+================================================  ================
+partition build, synthesis to GDS and views       3.9 min
+partition sign-off at 1.1 and 1.0 GHz, side by    11.6 and 12.5 min
+side, beside the top build
+top build, synthesis to GDS                       12.1 min
+top sign-off at 1.1 GHz                           34.0 min
+ECO sign-off at 1.1 GHz                           31.3 min
+top sign-off at 1.0 GHz                           32.3 min
+ECO sign-off at 1.0 GHz                           33.3 min
+whole run                                         160.0 min
+================================================  ================
+
+The partition ended in SIGNOFF PASS at both grades with 27 checks passed
+(the record check writes and does not compare in such a run). The base
+top and the ECO's top ended in SIGNOFF FAIL at both grades on the goals
+check alone, whose cell area reads 3,806.9 um2 against the goal of 3,695;
+they passed 28 and 29 checks. Of the run's 74 steps 60 passed and 14
+failed: the four sign-off runs of the tops and ten own checks. The own
+checks that failed are
+flat timing and the top's hold budget (hold -3.1 ps in shift mode at FF
+at the base top), the clock report of both tops (91.0 ps of skew across
+the hierarchy against the target of 90) and the ECO's clock coupling
+(+0.137 fF on one scan_clk leaf net against 0.1). Setup at SS is
++30.1 ps in the partition and +12.5 ps at both tops at 1.1 GHz, and
++84.8 ps (shift FF) and +103.5 ps at 1.0 GHz. The misses stand in
+``signoff/pending``, and run record ``runs/ltr_top-44-mended-rtl.rst``
+gives what was traced of their cause. The report excerpts are in
+``runs/signoff/`` and the own checks' output in
+``runs/checks/own-checks-release-1.7.1.txt``.
+
+CI (``.ci/run``, which installs its packages and calls ``make ci``) ran
+from a fresh clone of ``329f910`` with an empty HOME at four jobs
+(``CI_CORES=4``) beside the release run, and ended in 20 passed, 0 failed
+in 23.7 minutes, the top's early sign-off on its placed database among
+them.
+
+The commits after ``329f910`` change only documents, run records and
+check excerpts, ``runs/runs.csv``, ``runs/signoff.csv`` (the run's
+record), the pictures, ``signoff/pending`` and one comment of the bench.

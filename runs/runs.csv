@@ -90,3 +90,15 @@ ltr_top-43,ltr_top,eafd749,1100,signoff,37.4,0,8.7,0,0,3638.9,-60.2,20.1,42.8,45
 ltr_top-43,ltr_top,eafd749,1000,signoff,128.4,0,8.7,0,0,3638.9,,,,,,,"release run 1.7, base top at 1.0 GHz: SIGNOFF PASS, 30 passed; power 86.07 mW"
 ltr_top_eco-10,ltr_top_eco,eafd749,1100,signoff,21.7,0,8.7,0,0,3638.9,,,,,,,"release run 1.7, slip ECO: SIGNOFF PASS, 31 passed; 74 steps passed, none failed"
 ltr_top_eco-10,ltr_top_eco,eafd749,1000,signoff,112.7,0,8.7,0,0,3638.9,,,,,,,"release run 1.7, slip ECO at 1.0 GHz: SIGNOFF PASS, 31 passed"
+ltr_cluster-35,ltr_cluster,bb39486,1100,signoff-partial,31.8,0,5.8,0,,,-11.8,29.0,19.1,32.9,32.2,32.1,"first partition from the mended TX crossbar, slack and electrical only: electrical FAIL, slew of the scan_en tree 0.326 ns against 0.32 at SS (an INVx1 behind the port buffer, five loads, both modes); worst setup adp_tx_valid to the TX input register (record ltr_top-44-mended-rtl)"
+ltr_top-44,ltr_top,bb39486,1100,cts,,,,,,,-52.6,,,,,,"top on ltr_cluster-35 with the mended sweep sequencer: stopped in the tree step, 0 scan_clk inputs on the clk_core test mux (placement's repair had put inverter pairs on the scan_clk port net); early sign-off on the placed top passed"
+ltr_top-45,ltr_top,0fd7a67,1100,signoff-partial,27.6,0,9.9,0,,,-52.6,6.7,41.3,25.4,25.1,25.0,"top on ltr_cluster-35 with scan_clk dont_touch through placement's repairs, slack and electrical only: both PASS"
+ltr_cluster-36,ltr_cluster,0fd7a67,1100,signoff-partial,30.1,0,5.1,0,,,-11.8,29.0,19.1,33.0,32.3,32.2,"partition with design repair of global route and ECO lifting the test ports' case analysis, slack and electrical only: both PASS"
+ltr_top-46,ltr_top,0fd7a67,1100,signoff-partial,12.5,0,7.0,0,,,-52.8,-1.2,5.4,-7.3,12.9,12.6,"top on ltr_cluster-36, slack and electrical only: both PASS; worst setup adp_tx_valid[1] into u_cluster1"
+ltr_top_eco-11,ltr_top_eco,0fd7a67,1100,signoff-partial,12.5,0,7.0,0,,,,,,,,,"slip ECO applied by its script to ltr_top-46, slack and electrical only: both PASS"
+ltr_cluster-37,ltr_cluster,329f910,1100,signoff,30.1,0,5.1,0,0,3696.6,-11.8,29.0,19.1,33.0,32.3,32.2,"release run 1.7.1 (SIGNOFF_ARGS=--record make signoff from a clean checkout, 160.0 min): SIGNOFF PASS, 27 passed, record written; power 13.51 mW at 0.910 ns; same layout as ltr_cluster-36"
+ltr_cluster-37,ltr_cluster,329f910,1000,signoff,84.8,0,5.1,0,0,3696.6,,,,,,,"release run 1.7.1 at 1.0 GHz: SIGNOFF PASS, 27 passed; power 12.34 mW; func SS setup 121.1 ps, worst 84.8 ps in shift FF"
+ltr_top-47,ltr_top,329f910,1100,signoff,12.5,0,7.0,0,0,3806.9,-52.8,-1.2,5.4,-7.3,12.9,12.6,"release run 1.7.1, base top: SIGNOFF FAIL on goals alone (cell area 3806.9 against 3695), 28 passed; hold buffers 4.43%; flat shift FF hold -3.1 ps; skew across the hierarchy 91.0 ps; power 90.76 mW at 0.910 ns (record ltr_top-44-mended-rtl)"
+ltr_top-47,ltr_top,329f910,1000,signoff,103.5,0,7.0,0,0,3806.9,,,,,,,"release run 1.7.1, base top at 1.0 GHz: SIGNOFF FAIL on goals alone (cell area), 28 passed; power 85.07 mW"
+ltr_top_eco-12,ltr_top_eco,329f910,1100,signoff,12.5,0,7.0,0,0,3806.9,,,,,,,"release run 1.7.1, slip ECO: SIGNOFF FAIL on goals alone (cell area), 29 passed; ECO clock coupling +0.137 fF on clknet_leaf_0_scan_clk; 60 steps passed, 14 failed"
+ltr_top_eco-12,ltr_top_eco,329f910,1000,signoff,103.5,0,7.0,0,0,3806.9,,,,,,,"release run 1.7.1, slip ECO at 1.0 GHz: SIGNOFF FAIL on goals alone (cell area), 29 passed; power 85.07 mW"

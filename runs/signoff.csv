@@ -22,37 +22,37 @@ ltr_cluster-1000,bench_rx_bits_per_cycle,1024
 ltr_cluster-1000,bench_rx_latency_cycles,6
 ltr_cluster-1000,bench_tx_bits_per_cycle,1024
 ltr_cluster-1000,bench_tx_latency_cycles,3
-ltr_cluster-1000,cell_area_um2,3699.65
+ltr_cluster-1000,cell_area_um2,3696.64
 ltr_cluster-1000,core_area_um2,6415.64
 ltr_cluster-1000,die_area_um2,6837.29
 ltr_cluster-1000,excepted_endpoints,624
 ltr_cluster-1000,exceptions,15
-ltr_cluster-1000,hold_slack_ns,0.007829
+ltr_cluster-1000,hold_slack_ns,0.005091
 ltr_cluster-1000,max_delays_ns,6
 ltr_cluster-1000,period_ns,1
-ltr_cluster-1000,power_mw,12.6119
-ltr_cluster-1000,setup_slack_ns,0.07952
-ltr_cluster-1000,synth_cells,18218
-ltr_cluster-1000,timed_endpoints,22578
-ltr_cluster-1000,wire_length_um,176120
+ltr_cluster-1000,power_mw,12.3433
+ltr_cluster-1000,setup_slack_ns,0.084776
+ltr_cluster-1000,synth_cells,17940
+ltr_cluster-1000,timed_endpoints,22582
+ltr_cluster-1000,wire_length_um,169697
 ltr_cluster-1100,bench_eye_read_cycles,2048
 ltr_cluster-1100,bench_rx_bits_per_cycle,1024
 ltr_cluster-1100,bench_rx_latency_cycles,6
 ltr_cluster-1100,bench_tx_bits_per_cycle,1024
 ltr_cluster-1100,bench_tx_latency_cycles,3
-ltr_cluster-1100,cell_area_um2,3699.65
+ltr_cluster-1100,cell_area_um2,3696.64
 ltr_cluster-1100,core_area_um2,6415.64
 ltr_cluster-1100,die_area_um2,6837.29
 ltr_cluster-1100,excepted_endpoints,624
 ltr_cluster-1100,exceptions,15
-ltr_cluster-1100,hold_slack_ns,0.007829
+ltr_cluster-1100,hold_slack_ns,0.005091
 ltr_cluster-1100,max_delays_ns,5.909
 ltr_cluster-1100,period_ns,0.909
-ltr_cluster-1100,power_mw,13.8081
-ltr_cluster-1100,setup_slack_ns,0.048994
-ltr_cluster-1100,synth_cells,18218
-ltr_cluster-1100,timed_endpoints,22578
-ltr_cluster-1100,wire_length_um,176120
+ltr_cluster-1100,power_mw,13.5118
+ltr_cluster-1100,setup_slack_ns,0.030053
+ltr_cluster-1100,synth_cells,17940
+ltr_cluster-1100,timed_endpoints,22582
+ltr_cluster-1100,wire_length_um,169697
 ltr_top,bench_eye_read_cycles,2048
 ltr_top,bench_rx_bits_per_cycle,1024
 ltr_top,bench_rx_latency_cycles,6
@@ -76,37 +76,37 @@ ltr_top-1000,bench_rx_bits_per_cycle,1024
 ltr_top-1000,bench_rx_latency_cycles,6
 ltr_top-1000,bench_tx_bits_per_cycle,1024
 ltr_top-1000,bench_tx_latency_cycles,3
-ltr_top-1000,cell_area_um2,3638.86
+ltr_top-1000,cell_area_um2,3806.91
 ltr_top-1000,core_area_um2,102236
 ltr_top-1000,die_area_um2,103972
 ltr_top-1000,excepted_endpoints,344
 ltr_top-1000,exceptions,25
-ltr_top-1000,hold_slack_ns,0.008703
+ltr_top-1000,hold_slack_ns,0.007038
 ltr_top-1000,max_delays_ns,6
 ltr_top-1000,period_ns,1
-ltr_top-1000,power_mw,86.0694
-ltr_top-1000,setup_slack_ns,0.12842
-ltr_top-1000,synth_cells,17612
-ltr_top-1000,timed_endpoints,26758
-ltr_top-1000,wire_length_um,728825
+ltr_top-1000,power_mw,85.072
+ltr_top-1000,setup_slack_ns,0.103506
+ltr_top-1000,synth_cells,17374
+ltr_top-1000,timed_endpoints,26746
+ltr_top-1000,wire_length_um,739476
 ltr_top-1100,bench_eye_read_cycles,2048
 ltr_top-1100,bench_rx_bits_per_cycle,1024
 ltr_top-1100,bench_rx_latency_cycles,6
 ltr_top-1100,bench_tx_bits_per_cycle,1024
 ltr_top-1100,bench_tx_latency_cycles,3
-ltr_top-1100,cell_area_um2,3638.86
+ltr_top-1100,cell_area_um2,3806.91
 ltr_top-1100,core_area_um2,102236
 ltr_top-1100,die_area_um2,103972
 ltr_top-1100,excepted_endpoints,344
 ltr_top-1100,exceptions,25
-ltr_top-1100,hold_slack_ns,0.008703
+ltr_top-1100,hold_slack_ns,0.007038
 ltr_top-1100,max_delays_ns,5.909
 ltr_top-1100,period_ns,0.909
-ltr_top-1100,power_mw,91.8644
-ltr_top-1100,setup_slack_ns,0.03742
-ltr_top-1100,synth_cells,17612
-ltr_top-1100,timed_endpoints,26758
-ltr_top-1100,wire_length_um,728825
+ltr_top-1100,power_mw,90.7639
+ltr_top-1100,setup_slack_ns,0.012506
+ltr_top-1100,synth_cells,17374
+ltr_top-1100,timed_endpoints,26746
+ltr_top-1100,wire_length_um,739476
 ltr_top_eco,bench_eye_read_cycles,2048
 ltr_top_eco,bench_rx_bits_per_cycle,1024
 ltr_top_eco,bench_rx_latency_cycles,6
@@ -130,34 +130,34 @@ ltr_top_eco-1000,bench_rx_bits_per_cycle,1024
 ltr_top_eco-1000,bench_rx_latency_cycles,6
 ltr_top_eco-1000,bench_tx_bits_per_cycle,1024
 ltr_top_eco-1000,bench_tx_latency_cycles,3
-ltr_top_eco-1000,cell_area_um2,3638.86
+ltr_top_eco-1000,cell_area_um2,3806.91
 ltr_top_eco-1000,core_area_um2,102236
 ltr_top_eco-1000,die_area_um2,103972
 ltr_top_eco-1000,excepted_endpoints,344
 ltr_top_eco-1000,exceptions,25
-ltr_top_eco-1000,hold_slack_ns,0.008703
+ltr_top_eco-1000,hold_slack_ns,0.007007
 ltr_top_eco-1000,max_delays_ns,6
 ltr_top_eco-1000,period_ns,1
-ltr_top_eco-1000,power_mw,86.0695
-ltr_top_eco-1000,setup_slack_ns,0.112741
-ltr_top_eco-1000,synth_cells,17710
-ltr_top_eco-1000,timed_endpoints,26758
-ltr_top_eco-1000,wire_length_um,728931
+ltr_top_eco-1000,power_mw,85.0722
+ltr_top_eco-1000,setup_slack_ns,0.103531
+ltr_top_eco-1000,synth_cells,17676
+ltr_top_eco-1000,timed_endpoints,26746
+ltr_top_eco-1000,wire_length_um,739683
 ltr_top_eco-1100,bench_eye_read_cycles,2048
 ltr_top_eco-1100,bench_rx_bits_per_cycle,1024
 ltr_top_eco-1100,bench_rx_latency_cycles,6
 ltr_top_eco-1100,bench_tx_bits_per_cycle,1024
 ltr_top_eco-1100,bench_tx_latency_cycles,3
-ltr_top_eco-1100,cell_area_um2,3638.86
+ltr_top_eco-1100,cell_area_um2,3806.91
 ltr_top_eco-1100,core_area_um2,102236
 ltr_top_eco-1100,die_area_um2,103972
 ltr_top_eco-1100,excepted_endpoints,344
 ltr_top_eco-1100,exceptions,25
-ltr_top_eco-1100,hold_slack_ns,0.008703
+ltr_top_eco-1100,hold_slack_ns,0.007007
 ltr_top_eco-1100,max_delays_ns,5.909
 ltr_top_eco-1100,period_ns,0.909
-ltr_top_eco-1100,power_mw,91.8645
-ltr_top_eco-1100,setup_slack_ns,0.021741
-ltr_top_eco-1100,synth_cells,17710
-ltr_top_eco-1100,timed_endpoints,26758
-ltr_top_eco-1100,wire_length_um,728931
+ltr_top_eco-1100,power_mw,90.7642
+ltr_top_eco-1100,setup_slack_ns,0.012531
+ltr_top_eco-1100,synth_cells,17676
+ltr_top_eco-1100,timed_endpoints,26746
+ltr_top_eco-1100,wire_length_um,739683
