@@ -77,9 +77,9 @@ on the cell area goal alone:
             fail cell_area_um2: 3806.9 (at most 3695)
 
 Hold buffers take 167.0 um2 of the top (4.43%, 0.52% in release 1.7),
-132.7 um2 of them on scan_clk to scan_clk paths. The top's clk_core tree
-reaches the result store's pair_wdata and read_data registers up to
-531.6 ps at SS (insertion 472.7 ps in release 1.7), 142 ps after its
+132.7 um2 of them on scan_clk to scan_clk paths by the flow's report.
+The top's clk_core tree reaches the result store's pair_wdata and
+read_data registers up to 531.6 ps at SS (insertion 472.7 ps in release 1.7), 142 ps after its
 earliest register, and the tree step reports SRAM pair 1's write
 registers last. The shift-mode chains through those registers take the
 buffers. The clock report reads 91.0 ps of skew across the hierarchy in
@@ -102,6 +102,13 @@ tree latency at SS                                 236.8 to        268.3 to
 hold buffers inserted by the step                  57              615
 =================================================  ==============  ==============
 
-Neither the mended RTL's share of the top's netlist nor the
-partition's new views has been traced further as the cause, and no fix
-was tried. The misses stand in ``signoff/pending``.
+A development build of the same top held to one delay buffer a pin
+(``CORE_PIN_DELAY_MAX=1``, after the release run) put the partition pins
+at 260 ps at SS, as in release 1.7, and still took 4.50% of hold
+buffers, so the second buffer is not the cause. Of its 2,026 hold
+buffers, 806 end on D pins of the register block's eye tables
+(``u_registers.lane_width``, ``lane_start``, ``lane_low`` and
+``lane_high``) and 196 on ``u_result_store.pair_wdata``, which take the
+results of units clocked behind clock gates. The tree's balance of those
+gated branches against their capture registers is the lead to follow.
+No fix was landed, and the misses stand in ``signoff/pending``.

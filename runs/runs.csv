@@ -102,3 +102,4 @@ ltr_top-47,ltr_top,329f910,1100,signoff,12.5,0,7.0,0,0,3806.9,-52.8,-1.2,5.4,-7.
 ltr_top-47,ltr_top,329f910,1000,signoff,103.5,0,7.0,0,0,3806.9,,,,,,,"release run 1.7.1, base top at 1.0 GHz: SIGNOFF FAIL on goals alone (cell area), 28 passed; power 85.07 mW"
 ltr_top_eco-12,ltr_top_eco,329f910,1100,signoff,12.5,0,7.0,0,0,3806.9,,,,,,,"release run 1.7.1, slip ECO: SIGNOFF FAIL on goals alone (cell area), 29 passed; ECO clock coupling +0.137 fF on clknet_leaf_0_scan_clk; 60 steps passed, 14 failed"
 ltr_top_eco-12,ltr_top_eco,329f910,1000,signoff,103.5,0,7.0,0,0,3806.9,,,,,,,"release run 1.7.1, slip ECO at 1.0 GHz: SIGNOFF FAIL on goals alone (cell area), 29 passed; power 85.07 mW"
+ltr_top-48,ltr_top,9f3b44b,1100,final,,,,0,,,-52.8,,,,,,"development build of ltr_top-47's top with CORE_PIN_DELAY_MAX=1 (one delay buffer a partition pin, as in release 1.7): partition pins at 260 ps at SS, hold buffers still 4.50% (2,026; 806 on the register block's eye tables, 196 on pair_wdata); not signed off (record ltr_top-44-mended-rtl)"
