@@ -756,7 +756,9 @@ CI (``.ci/run``, which installs its packages and calls ``make ci``) ran
 from a fresh clone of ``329f910`` with an empty HOME at four jobs
 (``CI_CORES=4``) beside the release run, and ended in 20 passed, 0 failed
 in 23.7 minutes, the top's early sign-off on its placed database among
-them.
+them. CI of commit ``61fcd97``, the last before this section was
+completed, ran alone on the host with every core and ended in 20 passed,
+0 failed in 9.3 minutes.
 
 The commits after ``329f910`` change only documents, run records and
 check excerpts, ``runs/runs.csv``, ``runs/signoff.csv`` (the run's
