@@ -257,6 +257,11 @@ The 45 ps left below 575 ps take the 5% late derate on the tree (about
 flat one. Across the hierarchy the partition's 50 ps, the 10 ps between
 partition pins and the 30 ps SRAM offset add to 90 ps in the worst case,
 which leaves 10 ps for the top's own flops within the 100 ps limit.
+The SRAM clock pins are the earliest sinks of the tree, so the top's
+latest register sets the skew across the hierarchy. While the latest
+sink at SS is later than 520 ps, 10 ps inside the 530 ps above, the
+routed stage sizes the five lowest tree buffers above it on sign-off's
+extraction, within the tree's one Vt.
 
 The 10 ps between partition pins must hold at every corner, not only at
 SS. Wire delay is the same at every corner while cell delay falls by
@@ -350,6 +355,9 @@ adapter inputs (1,024)         top flops at the partitions' mean arrival, 10 ps 
                                hold margin kept inside the partition
 SRAM inputs (about 1,100)      SRAM clock offset (section 5.1)
 SRAM read data                 218 ps SRAM clock-to-output
+eye results into the register  the eye centre's lane clock gate held back to its
+block's eye tables and the     capture registers (below)
+result store (about 1,400)
 shift mode                     chains within one domain, falling-edge flops at the
                                head, then the flops of one clock leaf after another
 =============================  ===================================================
@@ -370,6 +378,22 @@ clock tree             none (8.5)              none                    none (18.
 global route           2 (0.9)                 10                      5 (3.0)
 routed layout          3 (1.4 to sign-off)     10                      3 (1.4)
 =====================  ======================  ======================  ==============
+
+The top's tree balances the branch behind the eye centre's lane clock
+gate (about 1,480 registers) on the mean of all its registers, while the
+eye tables of the register block and the result store's write registers
+that take the lane results lie behind the tree's long trunk wires. The
+top therefore holds back every clock gate other than the SRAMs' with
+delay buffers at its clock pin at the tree stage, one at a time while
+that lowers the summed hold shortfall at FF of the branch's paths, and
+while the branch's latest register stays no later at SS than the latest
+other clk_core register.
+
+Global-route estimates read those trunk wires far slower than sign-off's
+extraction does, so the top's global-route stage repairs hold on
+placement estimates, which came closer to the extraction, and the routed
+stage repairs what is left on extraction (run records of ltr_top-48 and
+ltr_top-49).
 
 The partition's timing views are written from a constraint file without
 driving cells, one corner a session. With a driving cell on the clock port

@@ -135,6 +135,11 @@ export SRAM_TAP_STAGES   = 4
 export CORE_PIN_HOLD_ALLOWANCE = 25
 export CORE_PIN_DELAY_MAX      = 4
 
+# Clock gates other than the SRAMs' held back while that lowers the hold
+# shortfall of their branch's paths at FF (the tree stage tells the sums)
+export GATE_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export GATE_CLOCK_DELAY_MAX    = 4
+
 # Trunk of the four partition clk_core pins, above their pins
 export CORE_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CORE_CLOCK_TRUNK_RISE   = 3
@@ -176,6 +181,12 @@ export CORE_PIN_DELAY_GAP   = 10
 export RC_EXTRACTOR         = $(VIEWER) -no_splash -no_init -threads $(THREADS) -exit
 export SRAM_AHEAD           = 30
 export SRAM_AHEAD_MARGIN    = 9
+
+# Tree buffers above the latest clk_core sink that the routed stage sizes
+# while that sink's latency at SS exceeds the aim, 10 ps inside the plan's
+# clk_core insertion of 530 ps (ps)
+export CLOCK_LATEST_LEVELS  = 5
+export CLOCK_LATEST_AIM     = 520
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -264,6 +264,18 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
 }
 
 # ============================================================================
+# Clock gate branches
+# ============================================================================
+
+# The branch behind the eye centre's lane clock gate is held back to the
+# registers that exchange data with it (reports.tcl, balance_gate_branches),
+# on placement wires.
+balance_gate_branches [lmap sram $srams { [sram_clock_gate $sram] getName }] {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ============================================================================
 # Partition clock pins
 # ============================================================================
 
@@ -277,36 +289,11 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
 # in hold at FF on the mean of the four partitions, and every pin takes the
 # same number, so that the branches keep the same cells. Routing takes
 # about 25 ps more from the inputs, which run the die's height from the
-# north edge, so the two end up level.
-proc boundary_hold {partition} {
-  set outputs [find_timing_paths -path_delay min -scenes FF -from [get_cells $partition] \
-                 -to [get_ports {phy_tx_data[*]}] -group_path_count 1]
-  set inputs  [find_timing_paths -path_delay min -scenes FF -from [get_ports {adp_tx_data[*] adp_tx_valid[*]}] \
-                 -to [get_pins $partition/*] -group_path_count 1]
-  lmap paths [list $outputs $inputs] { sta::time_sta_ui [[lindex $paths 0] slack] }
-}
-
-proc boundary_gap {partitions} {
-  mean [lmap partition $partitions { lassign [boundary_hold $partition] output input; expr {$input - $output} }]
-}
-
-set holds_before [lmap partition $partitions { boundary_hold $partition }]
-set added 0
-while {[boundary_gap $partitions] > [setting CORE_PIN_HOLD_ALLOWANCE] && $added < [setting CORE_PIN_DELAY_MAX]} {
-  foreach partition $partitions {
-    insert_buffer -buffer_cell [setting CLOCK_DELAY_BUFFER] -load_pins [get_pins $partition/clk_core] \
-      -buffer_name core_clock_delay_${partition}_$added -net_name core_clock_delay_${partition}_$added
-  }
+# north edge, so the two end up level (reports.tcl,
+# hold_back_partition_pins).
+hold_back_partition_pins $partitions {
   detailed_placement
   estimate_parasitics -placement
-  incr added
-}
-foreach partition $partitions before $holds_before {
-  lassign $before output_before input_before
-  lassign [boundary_hold $partition] output_hold input_hold
-  puts [format "cts: %s hold at FF, PHY TX %.1f to %.1f ps, adapter inputs %.1f to %.1f ps, clk_core %.1f ps at SS, %d delay buffers" \
-          $partition $output_before $output_hold $input_before $input_hold \
-          [late_arrival [get_pins $partition/clk_core] SS] $added]
 }
 
 # ============================================================================

@@ -196,8 +196,36 @@ proc balance_scan_leads {} {
   return $changed
 }
 
+# The latest sink of clk_core sets the skew across the hierarchy, whose
+# earliest sinks are the SRAM clock pins that the tree leads on purpose.
+# While the latest late latency at SS over every sink exceeds
+# CLOCK_LATEST_AIM, the lowest tree buffers above that sink are sized
+# within the tree's one Vt, on a cost that counts the latest over every
+# sink, so that a sibling branch that comes out later counts too, and
+# nothing below the aim. Branches held back on purpose, such as the eye
+# centre's, end below the aim and are left as they are.
+proc latest_cost {} {
+  expr {max([lindex [latest_core_sink] 0], [setting CLOCK_LATEST_AIM])}
+}
+
+proc trim_latest_branch {} {
+  lassign [latest_core_sink] before pin
+  if {$before <= [setting CLOCK_LATEST_AIM]} {
+    return 0
+  }
+  set buffers [lrange [clock_path_buffers $pin] 0 [expr {[setting CLOCK_LATEST_LEVELS] - 1}]]
+  set changed [size_for_cost $buffers [lrepeat [llength $buffers] [setting CLOCK_BRANCH_BUFFERS]] latest_cost]
+  lassign [latest_core_sink] after latest
+  puts [format "eco: latest clk_core sink %s at %.1f ps at SS, %s at %.1f ps after sizing %s" $pin $before \
+          $latest $after [join [lmap inst $buffers { format %s=%s [$inst getName] [[$inst getMaster] getName] }] " "]]
+  return $changed
+}
+
 for {set round 1} {$round <= [setting CLOCK_ECO_ROUNDS]} {incr round} {
   set changed [balance_partition_pins]
+  if {[trim_latest_branch]} {
+    set changed 1
+  }
   if {[balance_scan_leads]} {
     set changed 1
   }

@@ -36,7 +36,18 @@ report_scene_slacks slack_before_repair.rpt
 global_route -start_incremental
 repair_design_every_net
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+
+# Hold is repaired on placement estimates. Global-route estimates read the
+# clock tree's long trunk wires far slower than sign-off's extraction: on
+# one routed top they put the eye tables' latest register 81 ps later at
+# SS and the eye centre's branch 42 ps later, where placement estimates
+# came within 13 ps of both, and hold repair on them buffered several
+# hundred paths into the eye tables that meet hold once routed. Placement
+# estimates leave out the detours of data wires, which errs on the safe
+# side for hold. The routed stage repairs what is left on extraction.
+estimate_parasitics -placement
 hook_repair_hold [setting HOLD_MARGIN]
+estimate_parasitics -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_after_repair.rpt
 

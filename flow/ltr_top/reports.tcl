@@ -164,3 +164,207 @@ proc report_clock_arrivals {srams} {
   }
   close $channel
 }
+
+# ----------------------------------------------------------------------------
+# Clock gate branches
+# ----------------------------------------------------------------------------
+
+# The tree balances the branch behind a clock gate on the mean of the other
+# registers, while the registers that exchange data with the branch lie
+# anywhere in that spread and share little of its path. The eye centre's
+# lane results reach the register block's eye tables and the result store
+# through one gate or none, so a branch that comes a few picoseconds early
+# puts hundreds of those short paths under the hold margin of the routed
+# stages, and each of them takes a chain of hold buffers. The clock of each
+# gate other than the SRAMs' is therefore held back by delay buffers, one
+# at a time while that lowers the hold shortfall at FF below
+# HOLD_MARGIN_ROUTED, summed over the endpoints of paths out of the branch,
+# into it and onto the gate's enable. A buffer that raises it, or that puts
+# the branch's latest register after the latest other clk_core register at
+# SS, is taken out again, so that the tree's skew and insertion do not
+# grow. The refresh script places the buffer and times it anew.
+
+# Flops behind a gate, through buffers and inverters
+proc gate_branch_flops {gate} {
+  set flops {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[scan_is_flop $master]} {
+        lappend flops [$inst getName]
+      }
+    }
+  }
+  return $flops
+}
+
+proc hold_shortfall {paths margin} {
+  set sum 0.0
+  foreach path $paths {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$slack < $margin} {
+      set sum [expr {$sum + $margin - $slack}]
+    }
+  }
+  return $sum
+}
+
+proc gate_branch_shortfall {gate flops margin} {
+  set cells [get_cells $flops]
+  set ends [concat [get_pins [$gate getName]/ENA] [get_pins -of_objects $cells -filter "direction == input"]]
+  set count 100000
+  expr {[hold_shortfall [find_timing_paths -path_delay min -scenes FF -from $cells \
+                           -group_path_count $count -endpoint_path_count 1 -slack_max $margin] $margin]
+        + [hold_shortfall [find_timing_paths -path_delay min -scenes FF -to $ends \
+                             -group_path_count $count -endpoint_path_count 1 -slack_max $margin] $margin]}
+}
+
+# Latest late arrival at SS over clock pins, in ps
+proc latest_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+    if {[regexp -line {^\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      set latest [expr {max($latest, $late)}]
+    }
+  }
+  return $latest
+}
+
+proc balance_gate_branches {skip refresh} {
+  set block [ord::get_db_block]
+  set margin [setting HOLD_MARGIN_ROUTED]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $skip} {
+      continue
+    }
+    set flops [gate_branch_flops $gate]
+    if {![llength $flops]} {
+      continue
+    }
+    set own [lmap flop $flops { get_pins $flop/CLK }]
+    array unset in_branch
+    foreach flop $flops {
+      set in_branch($flop) 1
+    }
+    set others {}
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+      if {![info exists in_branch([regsub {/[^/]+$} [get_full_name $pin] {}])]} {
+        lappend others $pin
+      }
+    }
+    set ceiling [latest_arrival $others]
+    set clock_pin [$gate findITerm CLK]
+    set before [gate_branch_shortfall $gate $flops $margin]
+    set shortfall $before
+    set added 0
+    while {$added < [setting GATE_CLOCK_DELAY_MAX]} {
+      set feed [$clock_pin getNet]
+      set name gate_clock_delay_${::stage}_[regsub -all {[^A-Za-z0-9_]} [$gate getName] _]_$added
+      insert_buffer -buffer_cell [setting GATE_CLOCK_DELAY_BUFFER] -load_pins [get_pins [$gate getName]/CLK] \
+        -buffer_name $name -net_name $name
+      uplevel #0 $refresh
+      set tried [gate_branch_shortfall $gate $flops $margin]
+      if {$tried >= $shortfall || [latest_arrival $own] > $ceiling} {
+        set net [$clock_pin getNet]
+        set buffer [[scan_driver $net] getInst]
+        $clock_pin disconnect
+        [$buffer findITerm A] disconnect
+        $clock_pin connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        uplevel #0 $refresh
+        break
+      }
+      set shortfall $tried
+      incr added
+    }
+    puts [format "%s: %s branch of %d registers, hold shortfall at FF %.0f to %.0f ps under %s ps, %d delay buffers, latest register %.1f ps at SS against %.1f ps elsewhere" \
+            $::stage [$gate getName] [llength $flops] $before $shortfall $margin $added [latest_arrival $own] $ceiling]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock pins held back
+# ----------------------------------------------------------------------------
+
+# Worst hold slack at FF of a partition's PHY TX outputs and of the adapter
+# inputs into it
+proc boundary_hold {partition} {
+  set outputs [find_timing_paths -path_delay min -scenes FF -from [get_cells $partition] \
+                 -to [get_ports {phy_tx_data[*]}] -group_path_count 1]
+  set inputs  [find_timing_paths -path_delay min -scenes FF -from [get_ports {adp_tx_data[*] adp_tx_valid[*]}] \
+                 -to [get_pins $partition/*] -group_path_count 1]
+  lmap paths [list $outputs $inputs] { sta::time_sta_ui [[lindex $paths 0] slack] }
+}
+
+proc boundary_gap {partitions} {
+  mean [lmap partition $partitions { lassign [boundary_hold $partition] output input; expr {$input - $output} }]
+}
+
+# Delay buffers at every partition clk_core pin, the same number at each,
+# while the adapter inputs' hold at FF exceeds the PHY TX outputs' by more
+# than CORE_PIN_HOLD_ALLOWANCE on the mean of the partitions. Both count
+# from the mean register arrival, so the step follows it when the top's
+# registers move.
+proc hold_back_partition_pins {partitions refresh} {
+  set holds_before [lmap partition $partitions { boundary_hold $partition }]
+  set added 0
+  while {[boundary_gap $partitions] > [setting CORE_PIN_HOLD_ALLOWANCE] && $added < [setting CORE_PIN_DELAY_MAX]} {
+    foreach partition $partitions {
+      set name core_clock_delay_${::stage}_${partition}_$added
+      insert_buffer -buffer_cell [setting CLOCK_DELAY_BUFFER] -load_pins [get_pins $partition/clk_core] \
+        -buffer_name $name -net_name $name
+    }
+    uplevel #0 $refresh
+    incr added
+  }
+  foreach partition $partitions before $holds_before {
+    lassign $before output_before input_before
+    lassign [boundary_hold $partition] output_hold input_hold
+    puts [format "%s: %s hold at FF, PHY TX %.1f to %.1f ps, adapter inputs %.1f to %.1f ps, clk_core %.1f ps at SS, %d delay buffers" \
+            $::stage $partition $output_before $output_hold $input_before $input_hold \
+            [late_arrival [get_pins $partition/clk_core] SS] $added]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Latest branch of clk_core
+# ----------------------------------------------------------------------------
+
+# Latest late clk_core latency at SS over every sink, the partitions' own
+# trees included through their views, and the sink that has it
+proc latest_core_sink {} {
+  with_output_to_variable text {report_clock_latency -clock clk_core -scenes SS -include_internal_latency -digits 3}
+  set rise [lindex [regexp -inline {rise -> rise.*?\n-+\n[^\n]*} $text] 0]
+  if {![regexp -line {^ {8,}([-0-9.]+) network latency (\S+)$} $rise -> latest pin]} {
+    error "latest_core_sink: no latest clk_core sink in the latency report"
+  }
+  list $latest $pin
+}
+
+# Tree buffers that clock a pin, from the pin up, as far as the first
+# cell that is not a buffer
+proc clock_path_buffers {pin} {
+  set buffers {}
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  while {1} {
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend buffers [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $buffers
+}
+
