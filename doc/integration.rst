@@ -720,14 +720,10 @@ sign-off                        functional views in shift mode, so PHY RX    cor
                                 data into the partitions is untimed there    setup from ``phy_rx_data`` and 11.2 ps
                                 (section 11)                                 of hold from ``adp_tx_data[539]`` at
                                                                              FF (layout of run ltr_top-35)
-setup margin of the top at SS   at 1.1 GHz the tops of release 1.7.1 keep    none at the block's ports
-                                12.5 ps from ``adp_tx_valid[1]`` into
-                                u_cluster1 (runs ltr_top-47 and
-                                ltr_top_eco-12)
-area and clocks of the top,     cell area 3,806.9 um2 against the goal of    the block is not signed off; release 1.7
-release 1.7.1                   3,695, skew across the hierarchy 91.0 ps     is the last one signed off
-                                against the target of 90, flat shift hold
-                                -3.1 ps at FF (README, section 3)
+setup margin of the top at SS   at 1.1 GHz the tops of release 1.7.2 keep    none at the block's ports
+                                9.5 ps from ``adp_tx_valid[0]`` into
+                                u_cluster0 (runs ltr_top-55 and
+                                ltr_top_eco-13)
 read edge of the register       a read that takes the value of one           software sees the value of the sixth
 block                           clk_core edge early passes every bench run   clk_core edge, as the interface gives it;
                                 (verification plan, section 6)               no bench run holds the block to it

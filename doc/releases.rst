@@ -45,6 +45,9 @@ Release  Commit    Sign-off runs                    Verdicts                    
 1.7.1    329f910   ltr_cluster-37, ltr_top-47,      at 1.1 GHz PASS, FAIL,      60 passed, 14 failed
                    ltr_top_eco-12, each at both     FAIL; at 1.0 GHz PASS,
                    grades                           FAIL, FAIL (goals)
+1.7.2    acaab06   ltr_cluster-39, ltr_top-55,      at 1.1 GHz PASS, PASS,      74 passed, none
+                   ltr_top_eco-13, each at both     PASS; at 1.0 GHz PASS,      failed
+                   grades                           PASS, PASS
 =======  ========  ===============================  ==========================  ==================
 
 Release 1.5 is the first release whose run signs off the block: every
@@ -763,3 +766,68 @@ completed, ran alone on the host with every core and ended in 20 passed,
 The commits after ``329f910`` change only documents, run records and
 check excerpts, ``runs/runs.csv``, ``runs/signoff.csv`` (the run's
 record), the pictures, ``signoff/pending`` and one comment of the bench.
+
+12. Release 1.7.2
+=================
+
+Release 1.7.2 is commit ``acaab06``, from which release run 1.7.2 was
+made. Its RTL is that of release 1.7.1, and only the top's flow changed,
+so that the top meets its cell area goal. Every level is signed off at
+both grades.
+
+* Flow. The tree stage of the top holds the eye centre's lane clock gate
+  back by two BUFx2 delay buffers, the global-route stage repairs hold on
+  placement estimates, whose clock arrivals came within 13 ps of
+  sign-off's extraction where the global-route estimates read up to
+  81 ps late, and the routed stage sizes the five lowest tree buffers
+  above the latest clk_core sink while it is later than 520 ps at SS.
+  Hold buffers take 1.02% of the top (4.43% in release 1.7.1), and the
+  cell area is 3,672.8 um2 against the goal of 3,695 (run record
+  ``runs/ltr_top-49-gate-branch.rst``; plan, sections 5.1 and 5.3).
+* Pending list. The rows of release run 1.7.1's misses were removed: the
+  two rows of the tops' cell area before the run (a first run of
+  ``ce8f6f2`` failed the top's goals check only because nothing failed
+  under them), and those of the own checks after it, whose checks this
+  run passed. The row of the bench's read edge stays.
+
+Release run 1.7.2 was ``SIGNOFF_ARGS=--record make signoff`` from a clean
+checkout of ``acaab06`` under ``/work`` with ``build/`` linked to an empty
+folder, on a 15-core host at 8 sign-off jobs and 4 threads a layout
+stage. CI of ``ce8f6f2`` ran beside it at four jobs for its first
+27 minutes. The steps took the times below.
+
+================================================  ================
+Step                                              Time
+================================================  ================
+partition build, synthesis to GDS and views       4.5 min
+partition sign-off at 1.1 and 1.0 GHz, one after  14.0 and 11.9 min
+the other, beside the top build
+top build, synthesis to GDS                       12.2 min
+top sign-off at 1.1 GHz                           28.0 min
+ECO sign-off at 1.1 GHz                           28.7 min
+top sign-off at 1.0 GHz                           28.0 min
+ECO sign-off at 1.0 GHz                           32.1 min
+whole run                                         148.2 min
+================================================  ================
+
+Every sign-off run ended in SIGNOFF PASS: the partition with 27 checks
+passed at each grade, the base top with 29 and the ECO's top with 30
+(the record check writes and does not compare in such a run). All 74
+steps of the run passed, and the run ended "signed off". Setup at SS is
++30.1 ps in the partition and +9.5 ps at both tops at 1.1 GHz, and
++84.8 ps (shift FF) and +100.5 ps at 1.0 GHz; hold is +5.1 ps in the
+partition and +4.9 ps at the tops. The layouts equal those of the first
+run of ``ce8f6f2`` (ltr_cluster-38, ltr_top-54) and of development build
+ltr_top-53. The report excerpts are in ``runs/signoff/`` (one file a run
+and grade) and the own checks' output in
+``runs/checks/own-checks-release-1.7.2.txt``.
+
+CI (``.ci/run``, which installs its packages and calls ``make ci``) ran
+from a fresh clone of ``ce8f6f2`` with an empty HOME at four jobs
+(``CI_CORES=4``) beside the release run, and ended in 20 passed, 0 failed
+in 26.8 minutes, the top's early sign-off on its placed database among
+them.
+
+The commits after ``acaab06`` change only documents, run records and
+check excerpts, ``runs/runs.csv``, ``runs/signoff.csv`` (the run's
+record), the pictures and ``signoff/pending``.

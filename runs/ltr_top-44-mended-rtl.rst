@@ -111,4 +111,7 @@ buffers, 806 end on D pins of the register block's eye tables
 ``lane_high``) and 196 on ``u_result_store.pair_wdata``, which take the
 results of units clocked behind clock gates. The tree's balance of those
 gated branches against their capture registers is the lead to follow.
-No fix was landed, and the misses stand in ``signoff/pending``.
+No fix was landed, and the misses stand in ``signoff/pending``. Runs
+ltr_top-49 to 53 follow that lead (run record
+``runs/ltr_top-49-gate-branch.rst``), and release run 1.7.2 closes the
+misses.

@@ -103,3 +103,17 @@ ltr_top-47,ltr_top,329f910,1000,signoff,103.5,0,7.0,0,0,3806.9,,,,,,,"release ru
 ltr_top_eco-12,ltr_top_eco,329f910,1100,signoff,12.5,0,7.0,0,0,3806.9,,,,,,,"release run 1.7.1, slip ECO: SIGNOFF FAIL on goals alone (cell area), 29 passed; ECO clock coupling +0.137 fF on clknet_leaf_0_scan_clk; 60 steps passed, 14 failed"
 ltr_top_eco-12,ltr_top_eco,329f910,1000,signoff,103.5,0,7.0,0,0,3806.9,,,,,,,"release run 1.7.1, slip ECO at 1.0 GHz: SIGNOFF FAIL on goals alone (cell area), 29 passed; power 85.07 mW"
 ltr_top-48,ltr_top,9f3b44b,1100,final,,,,0,,,-52.8,,,,,,"development build of ltr_top-47's top with CORE_PIN_DELAY_MAX=1 (one delay buffer a partition pin, as in release 1.7): partition pins at 260 ps at SS, hold buffers still 4.50% (2,026; 806 on the register block's eye tables, 196 on pair_wdata); not signed off (record ltr_top-44-mended-rtl)"
+ltr_top-49,ltr_top,fe83cc8,1100,eco,,,,0,,,,,,,,,"development build, working tree on fe83cc8 at 8 threads: eye centre's lane clock gate held back at the tree stage alone (2 BUFx2); tree hold repair 189 buffers (615 in ltr_top-48); routed standard cells 3719.4 um2, hold buffers 3.18%; not signed off (record ltr_top-49-gate-branch)"
+ltr_top-50,ltr_top,fe83cc8,1100,eco,-19.3,,,0,,,,,,,-19.3,,"development build, working tree on fe83cc8 at 8 threads: gate also held back at global route on global-route estimates (4 more BUFx2); routed standard cells 3642.3 um2, hold buffers 1.22%; flow setup at SS -19.3 ps on adp_tx_valid[1]; not signed off (record ltr_top-49-gate-branch)"
+ltr_top-51,ltr_top,fe83cc8,1100,signoff-partial,-0.4,-0.4,8.8,0,,,,-1.2,16.0,0.8,0.3,0.1,"development build, working tree on fe83cc8 at 8 threads: gate balance bounded by the latest other register, partition pins follow the mean at global route; 3637.6 um2 of standard cells, hold buffers 1.11%; sign-off slack FAIL (adp_tx_valid[1] -0.42 ps); clock report FAIL, skew across the hierarchy 123.0 ps (record ltr_top-49-gate-branch)"
+ltr_top-52,ltr_top,fe83cc8,1100,signoff-partial,8.5,0,4.9,0,,,,-1.2,8.2,17.3,11.9,11.8,"development build, working tree on fe83cc8 at 8 threads: gate held back at the tree only, hold at global route on placement estimates; 3637.6 um2 of standard cells, hold buffers 1.07%; sign-off slack PASS; flat timing PASS; clock report FAIL, skew across the hierarchy 109.8 ps (record ltr_top-49-gate-branch)"
+ltr_top-53,ltr_top,ce8f6f2,1100,signoff-partial,9.5,0,4.9,0,,,,-1.2,8.2,17.3,12.6,12.5,"development build of ce8f6f2 at 8 threads: latest clk_core branch sized at the routed stage; 3635.5 um2 of standard cells, hold buffers 1.02%; sign-off slack PASS; flat timing PASS; clock report PASS, skew across the hierarchy 78.2 ps, insertion 516.9 ps (record ltr_top-49-gate-branch)"
+ltr_cluster-38,ltr_cluster,ce8f6f2,1100,signoff,30.1,0,5.1,0,0,3696.6,,,,,,,"first release run of ce8f6f2, stopped after ltr_top-54: SIGNOFF PASS, 27 passed; same layout as ltr_cluster-37"
+ltr_cluster-38,ltr_cluster,ce8f6f2,1000,signoff,84.8,0,5.1,0,0,3696.6,,,,,,,"first release run of ce8f6f2 at 1.0 GHz: SIGNOFF PASS, 27 passed"
+ltr_top-54,ltr_top,ce8f6f2,1100,signoff,9.5,0,4.9,0,0,3672.8,,-1.2,8.2,17.3,12.6,12.5,"first release run of ce8f6f2 at 4 threads, same layout as ltr_top-53: SIGNOFF FAIL on goals alone, where the pending row ltr_top:goals:cell_area_um2 had nothing left to fail under (cell area 3672.8 against 3695), 28 passed; power 90.75 mW; the run was stopped here and the rows removed (acaab06)"
+ltr_cluster-39,ltr_cluster,acaab06,1100,signoff,30.1,0,5.1,0,0,3696.6,-11.8,29.0,19.1,33.0,32.3,32.2,"release run 1.7.2 (SIGNOFF_ARGS=--record make signoff from a clean checkout, 148.2 min): SIGNOFF PASS, 27 passed, record written; power 13.51 mW at 0.910 ns; same layout as ltr_cluster-37"
+ltr_cluster-39,ltr_cluster,acaab06,1000,signoff,84.8,0,5.1,0,0,3696.6,,,,,,,"release run 1.7.2 at 1.0 GHz: SIGNOFF PASS, 27 passed; power 12.34 mW; func SS setup 121.1 ps, worst 84.8 ps in shift FF"
+ltr_top-55,ltr_top,acaab06,1100,signoff,9.5,0,4.9,0,0,3672.8,,-1.2,8.2,17.3,12.6,12.5,"release run 1.7.2, base top: SIGNOFF PASS, 29 passed; hold buffers 1.02%; power 90.75 mW at 0.910 ns; worst setup adp_tx_valid[0] into u_cluster0; same layout as ltr_top-53 and ltr_top-54"
+ltr_top-55,ltr_top,acaab06,1000,signoff,100.5,0,4.9,0,0,3672.8,,,,,,,"release run 1.7.2, base top at 1.0 GHz: SIGNOFF PASS, 29 passed; power 85.06 mW"
+ltr_top_eco-13,ltr_top_eco,acaab06,1100,signoff,9.5,0,4.9,0,0,3672.8,,,,,,,"release run 1.7.2, slip ECO: SIGNOFF PASS, 30 passed; ECO clock coupling at most +0.030 fF a clock net; 74 steps passed, none failed"
+ltr_top_eco-13,ltr_top_eco,acaab06,1000,signoff,100.5,0,4.9,0,0,3672.8,,,,,,,"release run 1.7.2, slip ECO at 1.0 GHz: SIGNOFF PASS, 30 passed; power 85.06 mW"

@@ -76,37 +76,37 @@ ltr_top-1000,bench_rx_bits_per_cycle,1024
 ltr_top-1000,bench_rx_latency_cycles,6
 ltr_top-1000,bench_tx_bits_per_cycle,1024
 ltr_top-1000,bench_tx_latency_cycles,3
-ltr_top-1000,cell_area_um2,3806.91
+ltr_top-1000,cell_area_um2,3672.82
 ltr_top-1000,core_area_um2,102236
 ltr_top-1000,die_area_um2,103972
 ltr_top-1000,excepted_endpoints,344
 ltr_top-1000,exceptions,25
-ltr_top-1000,hold_slack_ns,0.007038
+ltr_top-1000,hold_slack_ns,0.004932
 ltr_top-1000,max_delays_ns,6
 ltr_top-1000,period_ns,1
-ltr_top-1000,power_mw,85.072
-ltr_top-1000,setup_slack_ns,0.103506
+ltr_top-1000,power_mw,85.0565
+ltr_top-1000,setup_slack_ns,0.100524
 ltr_top-1000,synth_cells,17374
 ltr_top-1000,timed_endpoints,26746
-ltr_top-1000,wire_length_um,739476
+ltr_top-1000,wire_length_um,737914
 ltr_top-1100,bench_eye_read_cycles,2048
 ltr_top-1100,bench_rx_bits_per_cycle,1024
 ltr_top-1100,bench_rx_latency_cycles,6
 ltr_top-1100,bench_tx_bits_per_cycle,1024
 ltr_top-1100,bench_tx_latency_cycles,3
-ltr_top-1100,cell_area_um2,3806.91
+ltr_top-1100,cell_area_um2,3672.82
 ltr_top-1100,core_area_um2,102236
 ltr_top-1100,die_area_um2,103972
 ltr_top-1100,excepted_endpoints,344
 ltr_top-1100,exceptions,25
-ltr_top-1100,hold_slack_ns,0.007038
+ltr_top-1100,hold_slack_ns,0.004932
 ltr_top-1100,max_delays_ns,5.909
 ltr_top-1100,period_ns,0.909
-ltr_top-1100,power_mw,90.7639
-ltr_top-1100,setup_slack_ns,0.012506
+ltr_top-1100,power_mw,90.7469
+ltr_top-1100,setup_slack_ns,0.009524
 ltr_top-1100,synth_cells,17374
 ltr_top-1100,timed_endpoints,26746
-ltr_top-1100,wire_length_um,739476
+ltr_top-1100,wire_length_um,737914
 ltr_top_eco,bench_eye_read_cycles,2048
 ltr_top_eco,bench_rx_bits_per_cycle,1024
 ltr_top_eco,bench_rx_latency_cycles,6
@@ -130,34 +130,34 @@ ltr_top_eco-1000,bench_rx_bits_per_cycle,1024
 ltr_top_eco-1000,bench_rx_latency_cycles,6
 ltr_top_eco-1000,bench_tx_bits_per_cycle,1024
 ltr_top_eco-1000,bench_tx_latency_cycles,3
-ltr_top_eco-1000,cell_area_um2,3806.91
+ltr_top_eco-1000,cell_area_um2,3672.82
 ltr_top_eco-1000,core_area_um2,102236
 ltr_top_eco-1000,die_area_um2,103972
 ltr_top_eco-1000,excepted_endpoints,344
 ltr_top_eco-1000,exceptions,25
-ltr_top_eco-1000,hold_slack_ns,0.007007
+ltr_top_eco-1000,hold_slack_ns,0.00493
 ltr_top_eco-1000,max_delays_ns,6
 ltr_top_eco-1000,period_ns,1
-ltr_top_eco-1000,power_mw,85.0722
-ltr_top_eco-1000,setup_slack_ns,0.103531
+ltr_top_eco-1000,power_mw,85.0566
+ltr_top_eco-1000,setup_slack_ns,0.100526
 ltr_top_eco-1000,synth_cells,17676
 ltr_top_eco-1000,timed_endpoints,26746
-ltr_top_eco-1000,wire_length_um,739683
+ltr_top_eco-1000,wire_length_um,738101
 ltr_top_eco-1100,bench_eye_read_cycles,2048
 ltr_top_eco-1100,bench_rx_bits_per_cycle,1024
 ltr_top_eco-1100,bench_rx_latency_cycles,6
 ltr_top_eco-1100,bench_tx_bits_per_cycle,1024
 ltr_top_eco-1100,bench_tx_latency_cycles,3
-ltr_top_eco-1100,cell_area_um2,3806.91
+ltr_top_eco-1100,cell_area_um2,3672.82
 ltr_top_eco-1100,core_area_um2,102236
 ltr_top_eco-1100,die_area_um2,103972
 ltr_top_eco-1100,excepted_endpoints,344
 ltr_top_eco-1100,exceptions,25
-ltr_top_eco-1100,hold_slack_ns,0.007007
+ltr_top_eco-1100,hold_slack_ns,0.00493
 ltr_top_eco-1100,max_delays_ns,5.909
 ltr_top_eco-1100,period_ns,0.909
-ltr_top_eco-1100,power_mw,90.7642
-ltr_top_eco-1100,setup_slack_ns,0.012531
+ltr_top_eco-1100,power_mw,90.747
+ltr_top_eco-1100,setup_slack_ns,0.009526
 ltr_top_eco-1100,synth_cells,17676
 ltr_top_eco-1100,timed_endpoints,26746
-ltr_top_eco-1100,wire_length_um,739683
+ltr_top_eco-1100,wire_length_um,738101
