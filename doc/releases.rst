@@ -826,7 +826,8 @@ CI (``.ci/run``, which installs its packages and calls ``make ci``) ran
 from a fresh clone of ``ce8f6f2`` with an empty HOME at four jobs
 (``CI_CORES=4``) beside the release run, and ended in 20 passed, 0 failed
 in 26.8 minutes, the top's early sign-off on its placed database among
-them.
+them. CI of commit ``6029ac6``, which recorded the run, ran alone on the
+host with every core and ended in 20 passed, 0 failed in 12.0 minutes.
 
 The commits after ``acaab06`` change only documents, run records and
 check excerpts, ``runs/runs.csv``, ``runs/signoff.csv`` (the run's
